@@ -1,0 +1,538 @@
+.. ===========================================================================
+.. plan.rst : Inola-CGRA specification, floorplan and clocking
+.. ===========================================================================
+
+===============================
+Inola-CGRA specification
+===============================
+
+1. Overview
+===========
+
+Inola-CGRA is a 2 x 12 mesh of dataflow processing elements (PEs) in the
+sky130hd library, clocked at 108 MHz at the ss_100C_1v60 corner. Four copies
+of one hardened partition, ``cgra_cluster`` (instances ``u_cluster0`` to
+``u_cluster3``, west to east), hold six PEs each. The top level,
+``inola_cgra``, holds eight 512 x 32 data banks behind a 5 x 8 crossbar, a
+configuration manager with two 512 x 32 context SRAMs, the DMA controller,
+the stream ports, three ring nodes, and the reset synchronizers. The ports
+and ring registers are given in the interface document.
+
+PEs exchange 16-bit data packets and 1-bit event packets over valid/ready
+links. Every link starts at a registered output segment of a PE, so a packet
+moves from one PE to the next in one cycle. A PE fires when its operands are
+present and every output that it will use can accept.
+
+The table gives the clocks.
+
+==============  ==========  =========  =========================================
+Clock           Period      Domain     Registers
+==============  ==========  =========  =========================================
+``clk``         9.259 ns    core       PEs, crossbar, banks, manager, DMA, streams
+``ring_clk``    37.037 ns   ring       ring nodes, core-to-ring handshakes
+==============  ==========  =========  =========================================
+
+2. Processing element
+=====================
+
+2.1 Structure
+-------------
+
+A PE contains the following parts.
+
+=====================  =====================================================
+Part                   Content
+=====================  =====================================================
+Operand buffer A       six entries of 16 bits, first in first out
+Operand buffer B       two entries of 16 bits
+Event buffer           two entries of 1 bit
+Contexts               eight slots of 32 bits, one of them active
+Own register C         16 bits, with a 16-bit shadow register
+Stage 1                ALU result or 32-bit product, with the operation's
+                       output set, B operand and event
+Stage 2                shift, add and accumulate, writing the outputs
+Accumulator            40 bits
+Output segments        N, S, A-ward, B-ward, two entries each, for data
+                       and for events
+Request register       one bank request
+Response buffer        two entries of 16 bits
+=====================  =====================================================
+
+Directions are north (N), south (S), A-ward and B-ward. A-ward points to
+side A of the cluster, which is the side away from the memory region.
+
+2.2 Firing
+----------
+
+An active context whose operation is not ``NOP`` fires in a cycle when all
+of the following hold.
+
+* Each operand that the operation uses is present: the head of its buffer
+  when the select names a link, always when it names C or zero.
+* The event buffer holds a packet, if the context selects an event input.
+* Stage 1 is empty, or it moves to stage 2 in this cycle.
+* Every segment of the forward set can accept, if forwarding is on fire.
+* No operation that writes C is in stage 1, if an operand selects C.
+* For ``LOAD`` and ``STORE``, the request register is empty or is taken by
+  the cluster's arbiter in this cycle, and a response entry is free
+  (section 2.8).
+
+Firing takes the operands from their buffers and loads stage 1 at the end of
+the cycle. Stage 1 moves to stage 2 when every segment of the output set can
+accept, and holds otherwise. Stage 2 writes the output segments, C and the
+accumulator at the end of that cycle. A segment can accept when it holds
+fewer than two packets.
+
+2.3 Context format
+------------------
+
+A context is one 32-bit word.
+
+=======  ===========  =====================================================
+Bits     Field        Meaning
+=======  ===========  =====================================================
+4:0      op           operation (section 2.4)
+7:5      asel         source of A (section 2.5)
+10:8     bsel         source of B
+15:11    outset       bit 11 N, 12 S, 13 A-ward, 14 B-ward, 15 C
+19:16    fwdset       bit 16 N, 17 S, 18 A-ward, 19 B-ward
+20       fwdfire      0 forward on arrival, 1 forward on fire
+23:21    evsel        event input: 0 none, 1 N, 2 S, 3 A-ward, 4 B-ward
+24       evemit       send an event packet with each result
+25       preload      put one zero packet into buffer B at the release
+26       raise        raise the cluster event at each firing
+27       \-           0
+31:28    shift        shift amount s
+=======  ===========  =====================================================
+
+Values of ``asel``, ``bsel`` and ``evsel`` not listed, and unused operation
+codes, make the context act as ``NOP``.
+
+2.4 Operations
+--------------
+
+Arithmetic is two's complement and wraps at 16 bits unless stated. The
+product P = A x B or A x C is the signed 32-bit product.
+
+======  ========  =================================================  ========
+Code    Name      Result                                             Operands
+======  ========  =================================================  ========
+0       NOP       none; the PE only routes (section 2.6)             \-
+1       PASS      A                                                  A
+2       ADD       A + B                                              A, B
+3       SUB       A - B                                              A, B
+4       AND       A and B                                            A, B
+5       OR        A or B                                             A, B
+6       XOR       A xor B                                            A, B
+7       NOT       not A                                              A
+8       SHL       A shifted left by B[3:0]                           A, B
+9       SHR       A shifted right by B[3:0], zero fill               A, B
+10      SRA       A shifted right by B[3:0], sign fill               A, B
+11      EQ        1 if A = B, else 0                                 A, B
+12      NE        1 if A /= B                                        A, B
+13      LT        1 if A < B, signed                                 A, B
+14      LE        1 if A <= B, signed                                A, B
+15      GT        1 if A > B, signed                                 A, B
+16      GE        1 if A >= B, signed                                A, B
+17      MUL       bits 15:0 of (A x B) >> s, arithmetic shift        A, B
+18      MADD      B + bits 15:0 of ((A x C) >> s)                    A, B
+19      MAC       acc = acc + A x B; result bits 15:0 of acc >> s    A, B
+20      LOAD      the half-word at address A (section 2.8)           A
+21      STORE     writes B at address A; result is B                 A, B
+======  ========  =================================================  ========
+
+Compare results are 0 or 1, and the event packet of a compare carries the
+same bit.
+
+2.5 Operand sources
+-------------------
+
+===========  =========================================================
+Select       Source
+===========  =========================================================
+0            N link
+1            S link
+2            A-ward link
+3            B-ward link
+4            own register C, always present
+5            zero, always present
+===========  =========================================================
+
+Each input link feeds at most one consumer of the active context: buffer A,
+buffer B or the event buffer. A link that no consumer selects is not
+accepted, and its packets wait in the neighbor's segment. A link selected by
+both A and B feeds A.
+
+2.6 Outputs and forwarding
+--------------------------
+
+A result goes to every direction of ``outset`` in one cycle, and to C if bit
+15 is set. An empty ``outset`` discards the result.
+
+``fwdset`` sends a copy of each A packet to other neighbors.
+
+* With ``fwdfire`` = 0 the copy is made when the packet leaves its link and
+  enters buffer A. The link is accepted only when buffer A and every segment
+  of ``fwdset`` can accept.
+* With ``fwdfire`` = 1 the copy is made when the PE fires, from the operand
+  that it takes. The copy reaches the segment one cycle before the result
+  would.
+* Under ``NOP`` the packet does not enter buffer A. It passes from the link
+  named by ``asel`` straight into the segments of ``fwdset``, and an event on
+  the link named by ``evsel`` passes into the event segments of ``fwdset``.
+
+``outset`` and ``fwdset`` must not share a direction. Where they do, the
+result is written first and the copy waits.
+
+2.7 Events
+----------
+
+Events are 1-bit packets on a second set of links with the same segments and
+handshake as data. With ``evsel`` set, the PE fires only with an event
+present and takes it. An event of value 0 cancels the firing's effect: no
+result, no copy on fire, no write of C or the accumulator and no raised
+event. An event of value 1 lets the firing act normally.
+
+With ``evemit`` set, each firing also sends an event packet to the event
+segments of the directions in ``outset``. It carries the compare result for
+compare operations, else the value of the event taken, or 1 when there is
+none. A cancelled firing still sends its event packet (value 0).
+
+With ``raise`` set, each firing that is not cancelled raises the cluster
+event (section 3.4).
+
+2.8 Bank access
+---------------
+
+A PE addresses half-words. Address A[12:0] selects bank A[12:10], word
+A[9:1] and half A[0] (0 for bits 15:0 of the word). ``LOAD`` and ``STORE``
+fire into the request register. Each request has one response, which the
+crossbar returns in issue order: the read data for a load, the written value
+for a store. The response enters the response buffer, and its head goes to
+the outputs of ``outset`` when every segment can accept. So the result of a
+store is its completion: it leaves the PE only after the bank has written
+the value.
+
+A PE may fire a request only while its requests in flight and its responses
+held number fewer than two. A response therefore always finds a free entry,
+and a PE alone has at most two requests in flight. ``evsel`` is ignored for
+``LOAD`` and ``STORE``.
+
+2.9 Release
+-----------
+
+A release makes the next slot active (slot 0 after reset, then slot + 1
+modulo 8). At the same edge the PE
+
+* copies the shadow register into C if own-register values are pending,
+* clears the accumulator,
+* appends one zero packet to buffer B if the new context has ``preload`` set.
+
+A release does not flush buffers or segments. A program issues it once the
+previous configuration's packets have drained. Before the first release no
+context is active and the PE neither fires nor routes.
+
+2.10 Timing
+-----------
+
+The table gives the edges of one firing that sends its result to a
+neighbor. Edge 0 ends the cycle in which the PE fires.
+
+=====  =================================================================
+Edge   Register loaded
+=====  =================================================================
+0      stage 1; the copy of a forward on fire; the request register
+1      stage 2 writes the output segment, C and the accumulator
+2      the neighbor's operand buffer
+=====  =================================================================
+
+The neighbor can fire in the cycle after edge 2. A packet forwarded on
+arrival, or routed under ``NOP``, enters the segment at the same edge at
+which it leaves its link, and reaches the next PE's buffer one edge later.
+A ``LOAD`` result enters the output segment one edge after its response
+enters the response buffer.
+
+3. Cluster
+==========
+
+3.1 Mesh
+--------
+
+A cluster holds ``PES_PER_CLUSTER`` PEs (6) in two rows of three columns.
+PE i sits in row i div 3 and column i mod 3, counted from side A. Row 0 is
+north. Side B faces the memory region. The west clusters are placed as
+drawn, with side A to the west, and the east clusters are mirrored, with side
+A to the east. A configuration therefore names directions by side, and the
+array's column of a PE is 3c + j in clusters 0 and 1 and 3c + 2 - j in
+clusters 2 and 3, for cluster c and column j.
+
+Links between PEs of one cluster are internal. The links of the PEs at
+column 0 leave on side A and those at column 2 on side B, one data and one
+event link each way for each row.
+
+3.2 Ports
+---------
+
+The cluster's ports are listed by group. ``S`` is ``a`` or ``b`` for the
+side and ``R`` is 0 or 1 for the row.
+
+==============================  =====  =====  ====  ==============================================
+Port                            Dir    Width  Side  Function
+==============================  =====  =====  ====  ==============================================
+``clk``, ``ring_clk``           in     1      B     clocks
+``rst_n``                       in     1      B     core reset, synchronized by the top
+``ring_rst_n``                  in     1      B     ring reset, synchronized by the top
+``core_rst_ring_n``             in     1      B     core reset synchronized to ``ring_clk``
+``ring_rst_core_n``             in     1      B     ring reset synchronized to ``clk``
+``scan_en``, ``test_mode``      in     1      B     test controls
+``cluster_id``                  in     2      B     cluster number, tied in the top
+``SR_in_valid/_data/_ready``    mixed  1/16/1 S     data link into row R
+``SR_out_valid/_data/_ready``   mixed  1/16/1 S     data link out of row R
+``SR_ev_in_valid/_data/_ready`` mixed  1/1/1  S     event link into row R
+``SR_ev_out_valid/_data/_ready`` mixed 1/1/1  S     event link out of row R
+``bank_req_valid``              out    1      B     request valid
+``bank_req_write``              out    1      B     1 store, 0 load
+``bank_req_tag``                out    3      B     PE number
+``bank_req_addr``               out    13     B     half-word address
+``bank_req_data``               out    16     B     store data
+``bank_req_credit``             in     1      B     one request slot freed at the crossbar
+``bank_rsp_valid``              in     1      B     response valid
+``bank_rsp_write``              in     1      B     response to a store
+``bank_rsp_tag``                in     3      B     PE number
+``bank_rsp_data``               in     16     B     read data or stored value
+``cfg_valid``                   in     1      B     configuration word valid
+``cfg_cluster``                 in     2      B     target cluster
+``cfg_pe``                      in     3      B     target PE
+``cfg_kind``                    in     1      B     0 context slot, 1 shadow register
+``cfg_slot``                    in     3      B     target slot
+``cfg_data``                    in     32     B     word
+``cfg_release``                 in     1      B     release
+``event_valid``                 out    1      B     cluster event
+``event_parity``                out    1      B     release parity of the event
+``ring_node_in_*``              in     10     A     ring bytes into the node (data 8, frame, valid)
+``ring_node_out_*``             out    10     B     ring bytes out of the node
+``scan_in``                     in     8      A     scan chains into the cluster
+``scan_out``                    out    8      B     scan chains out of the cluster
+==============================  =====  =====  ====  ==============================================
+
+Each cluster also carries one lane of every long bus, which passes through it
+without logic. The A-side end of a lane lies level with the cluster's own
+port of that bus on side B, so that two abutting clusters connect straight
+across their channel.
+
+====================================  =====  =======  ===================================
+Lane ports                            In     Out      Bus carried
+====================================  =====  =======  ===================================
+``lane_req_*`` (34 bits)              A      B        bank request of the A-side neighbor
+``lane_credit``                       B      A        its credit
+``lane_rsp_*`` (21 bits)              B      A        its response
+``lane_cfg_*`` (43 bits)              B      A        configuration bus
+``lane_event_*`` (2 bits)             A      B        cluster event of the neighbor
+``lane_ring_*`` (10 bits)             B      A        ring return
+``lane_scan`` (8 bits)                B      A        scan return
+====================================  =====  =======  ===================================
+
+The ports are named ``lane_X_in_*`` and ``lane_X_out_*`` after the bus X.
+In the end clusters the lane inputs are tied off in the top and the lane
+outputs are left open.
+
+3.3 Bank port
+-------------
+
+Each PE has a request register. The cluster's arbiter takes one of them per
+cycle in round robin over the PEs, from the PE after the last one taken,
+while it holds a crossbar credit. It loads the request, tagged with the PE
+number, into the port register at the next edge and frees the PE's request
+register at that edge. The cluster holds four credits after reset, spends
+one for each request sent and regains one for each ``bank_req_credit``
+pulse. Responses are registered at the port and written into the response
+buffer of the PE that the tag names one edge later.
+
+3.4 Configuration, release and events
+-------------------------------------
+
+The configuration bus is registered at the cluster input. A word whose
+``cfg_cluster`` equals ``cluster_id`` is written at the next edge into slot
+``cfg_slot`` of PE ``cfg_pe`` (``cfg_kind`` = 0) or into its shadow register
+(``cfg_kind`` = 1), which marks own-register values pending. A release
+reaches every PE of the cluster at the next edge and toggles the cluster's
+release parity there.
+
+The cluster event is the OR of the ``raise`` pulses of its PEs in one cycle,
+registered with the release parity in force in that cycle.
+
+3.5 Ring node and counters
+--------------------------
+
+The cluster's ring node is the node of the interface document, with the node
+number equal to ``cluster_id``. The cluster holds a 16-bit cycle counter and
+records the release count and stamp when a release enters the input
+register.
+
+4. Top level
+============
+
+4.1 Crossbar and banks
+----------------------
+
+The crossbar has five ports: the four clusters and the DMA. Each cluster
+port ends in a four-entry queue at the band end nearest to its cluster,
+whose head alone can be granted, so that a port's requests are served in
+order. A credit pulse is sent back each time an entry leaves the queue.
+Each bank has a round-robin arbiter over the five port heads that target it.
+
+The bank input register drives the SRAM pins and is loaded when the bank
+grants a request. The SRAM latches the address at the next rising edge and
+returns data after the falling edge. The bank output register takes the data
+at the following rising edge, with the tag, port and write flag carried
+alongside. A store's response carries the stored half-word. From the bank
+output register a response reaches the band-end response register of its
+port, then the cluster. Every bank lies one register stage from each band
+end, so the latency of a port is the same for every bank.
+
+4.2 Bank read timing
+--------------------
+
+The table gives the edges of a read from a PE of ``u_cluster0`` to bank 7,
+without contention. Edge 0 loads the PE's request register.
+
+=====  =====================================  ==============================
+Edge   Register                               Place
+=====  =====================================  ==============================
+0      PE request                             ``u_cluster0``
+1      port register                          ``u_cluster0``, side B
+2      crossbar queue                         band, west end
+3      bank input (drives the SRAM pins)      beside bank 7
+4      SRAM latches the address               bank 7
+5      bank output (half-cycle path)          beside bank 7
+6      crossbar response                      band, west end
+7      port response                          ``u_cluster0``, side B
+8      PE response buffer                     ``u_cluster0``
+=====  =====================================  ==============================
+
+The latency is 8 cycles, against the limit of 9.
+
+4.3 Configuration manager
+-------------------------
+
+The manager is started by a ring write to ``START``. It then loads
+configurations in order, from the one named in ``START`` through the
+``next`` field of each settings word, until it has loaded one with ``last``
+set.
+
+* A configuration of contexts is written into the next free slot of every PE,
+  one word per cycle. At most seven slots may be loaded and not yet released.
+* A configuration of own-register values is written into the shadow
+  registers. The manager loads it only when no own-register values are
+  pending, and they stay pending until the next release.
+
+The manager issues a release when a loaded slot waits and either no slot is
+active yet, or the active configuration's event count has been reached. An
+event count of 0 releases at once. Events come from the cluster named in the
+active configuration's settings, and the manager counts an event only when
+its parity equals the parity of the releases that the manager has issued.
+At each release the manager also applies the new configuration's stream
+rows.
+
+4.4 Release timing
+------------------
+
+=====  ================================================================
+Edge   Register
+=====  ================================================================
+0      manager release register
+1      band-end stations, west and east
+2      configuration input register of every cluster
+3      PE slot, C, accumulator and buffer B (section 2.9)
+=====  ================================================================
+
+All four clusters take the release at edge 2, within the limit of 3 cycles.
+
+4.5 DMA controller
+------------------
+
+The DMA controller takes one request per cycle from the port. Bank requests
+go to crossbar port 4. Context SRAM requests go to the manager's SRAM port,
+ahead of the manager. Reads of both kinds return with the same latency, so
+responses leave in order. A read is issued only while fewer than four reads
+are outstanding or queued.
+
+4.6 Stream ports
+----------------
+
+Each stream port has a two-entry register at its pin. ``stream_in`` feeds
+the data link into row 0 or row 1 of side A of ``u_cluster0``, and the other
+row's link sees no valid. ``stream_out`` takes the data link out of the
+chosen row of side A of ``u_cluster3``, and the other row's ready is low.
+The far links of the end clusters are tied inactive.
+
+4.7 Resets
+----------
+
+Each domain has a reset synchronizer of three stages in the top. The core
+reset forces the chip select and write enable of every SRAM inactive after
+two stages, and resets the rest of the core one edge later, so that no SRAM
+pin changes while a write is being sampled. A copy of each reset,
+synchronized to the other clock, goes to the ring nodes and to the core side
+of every ring handshake. Under ``test_mode`` the resets come straight from
+the pins.
+
+5. Floorplan
+============
+
+The die is a 4.4 : 1 strip of 5128 x 1160 um (5.95 mm2). The data flow runs
+west to east through the clusters, and the host reaches the memory in the
+middle, so the clusters sit two at each end at full height, and the ten SRAMs
+fill the middle as five columns of two, with port 0 facing a horizontal logic
+band.
+
+=====================  =======  =======  ==========================================
+Region                 x from   x to     Contents
+=====================  =======  =======  ==========================================
+west margin            0        20       north-west and south-west pin groups
+``u_cluster0``         20       388      as drawn, side A to the west
+channel                388      408      plain, 20 um
+``u_cluster1``         408      776      as drawn
+channel                776      796      cluster 1 to the memory region
+column 1               796      1479     bank 0 (north), bank 1 (south)
+column 2               1499     2182     bank 2, bank 3
+column 3               2222     2905     context SRAM 0, context SRAM 1
+column 4               2945     3628     bank 4, bank 5
+column 5               3648     4332     bank 6, bank 7
+channel                4332     4352     memory region to cluster 2
+``u_cluster2``         4352     4720     mirrored, side A to the east
+channel                4720     4740     plain, 20 um
+``u_cluster3``         4740     5108     mirrored
+east margin            5108     5128     ring and scan loop-back, south-east pins
+=====================  =======  =======  ==========================================
+
+North SRAMs are placed as drawn and south SRAMs flipped (FS), both flush with
+the core edge, so that port 0 faces the band. The band between the rows is
+about 317 um high and holds the crossbar, the manager, the DMA controller,
+the top's ring nodes and the clock trunk. The gaps between SRAM columns get
+soft placement blockages.
+
+The DMA port, ``clk`` and ``rst_n`` enter through the gaps beside column 3.
+The ring ports, ``ring_clk``, ``ring_rst_n``, the scan ports and
+``test_mode`` sit on the north edge over the west margin. ``stream_in_*``
+sits on the south edge over the west margin and ``stream_out_*`` over the
+east margin.
+
+6. Clocks, scan and power
+=========================
+
+The core tree runs from ``clk`` beside column 3 down to the band and along it
+as a balanced trunk, whose taps feed the SRAM clock pins, the top's registers
+and the four cluster clock pins. Each cluster pin is fed early by that
+cluster's own insertion delay, so that all registers share one latency at
+the slow corner. The ring tree is built the same way.
+
+Clock gates (``cgra_clock_gate``) sit on the context slots, on each PE and on
+the SRAM input registers, with ``test_mode`` as their test enable. Every flop
+is on a scan chain of its own domain: chains 0 to 6 on ``clk`` and chain 7
+on ``ring_clk``. A lockup latch sits where a chain leaves a cluster.
+
+Clusters build their grid on met1 rails and met4 straps, with supply pins on
+met4. The top builds met4 straps in the band and met5 straps over the die.
+The static drop limit of 3% per rail is split as 2% in the top and 1% in each
+cluster.
