@@ -1,0 +1,30 @@
+// ==========================================================================
+// cgra_sram.v : 512 x 32 single-port SRAM wrapper
+// ==========================================================================
+
+module cgra_sram (
+    input  wire        clk,
+    input  wire        csb,
+    input  wire        web,
+    input  wire [3:0]  wmask,
+    input  wire [8:0]  addr,
+    input  wire [31:0] din,
+    output wire [31:0] dout
+);
+
+    // read port 1 unused
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (csb),
+        .web0   (web),
+        .wmask0 (wmask),
+        .addr0  (addr),
+        .din0   (din),
+        .dout0  (dout),
+        .clk1   (1'b0),
+        .csb1   (1'b1),
+        .addr1  (9'd0),
+        .dout1  ()
+    );
+
+endmodule
