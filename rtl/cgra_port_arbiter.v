@@ -1,0 +1,161 @@
+// ==========================================================================
+// cgra_port_arbiter.v : cluster bank port with round-robin arbiter
+// ==========================================================================
+
+module cgra_port_arbiter #(
+    parameter PORTS = 6
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire [PORTS-1:0]    req_valid,
+    input  wire [PORTS-1:0]    req_write,
+    input  wire [13*PORTS-1:0] req_addr,
+    input  wire [16*PORTS-1:0] req_data,
+    output wire [PORTS-1:0]    req_taken,
+    output wire                bank_req_valid,
+    output wire                bank_req_write,
+    output wire [2:0]          bank_req_tag,
+    output wire [12:0]         bank_req_addr,
+    output wire [15:0]         bank_req_data,
+    input  wire                bank_req_credit,
+    input  wire                bank_rsp_valid,
+    input  wire [2:0]          bank_rsp_tag,
+    input  wire [15:0]         bank_rsp_data,
+    output wire [PORTS-1:0]    rsp_valid,
+    output wire [15:0]         rsp_data
+);
+
+    localparam [2:0] CREDITS = 3'd4;
+    localparam integer LAST_PORT = PORTS - 1;
+
+    integer port;
+
+    reg  [2:0]       credits;
+    reg  [2:0]       last;
+    reg              above_found;
+    reg  [2:0]       above_index;
+    reg              any_found;
+    reg  [2:0]       any_index;
+    reg  [12:0]      taken_addr;
+    reg  [15:0]      taken_data;
+    reg              port_valid;
+    reg              port_write;
+    reg  [2:0]       port_tag;
+    reg  [12:0]      port_addr;
+    reg  [15:0]      port_data;
+    reg              response_valid;
+    reg  [2:0]       response_tag;
+    reg  [15:0]      response_data;
+    reg  [PORTS-1:0] taken;
+    reg  [PORTS-1:0] response_select;
+
+    wire             take;
+    wire [2:0]       chosen;
+
+    // round robin from the port after the last one taken
+    always @(*) begin
+        above_found = 1'b0;
+        above_index = 3'd0;
+        any_found   = 1'b0;
+        any_index   = 3'd0;
+        for (port = PORTS - 1; port >= 0; port = port - 1) begin
+            if (req_valid[port]) begin
+                any_found = 1'b1;
+                any_index = port[2:0];
+                if (port[2:0] > last) begin
+                    above_found = 1'b1;
+                    above_index = port[2:0];
+                end
+            end
+        end
+    end
+
+    assign chosen = above_found ? above_index : any_index;
+    assign take   = any_found & (credits != 3'd0);
+
+    // selected request
+    always @(*) begin
+        taken      = {PORTS{1'b0}};
+        taken_addr = 13'd0;
+        taken_data = 16'd0;
+        for (port = 0; port < PORTS; port = port + 1) begin
+            if (take && chosen == port[2:0]) begin
+                taken[port] = 1'b1;
+                taken_addr  = req_addr[13*port +: 13];
+                taken_data  = req_data[16*port +: 16];
+            end
+        end
+    end
+
+    assign req_taken = taken;
+
+    // credits
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credits <= CREDITS;
+        end else if (take && !bank_req_credit) begin
+            credits <= credits - 3'd1;
+        end else if (!take && bank_req_credit) begin
+            credits <= credits + 3'd1;
+        end
+    end
+
+    // port register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last       <= LAST_PORT[2:0];
+            port_valid <= 1'b0;
+            port_write <= 1'b0;
+            port_tag   <= 3'd0;
+        end else begin
+            port_valid <= take;
+            if (take) begin
+                last       <= chosen;
+                port_write <= |(req_write & taken);
+                port_tag   <= chosen;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            port_addr <= taken_addr;
+            port_data <= taken_data;
+        end
+    end
+
+    // response register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_valid <= 1'b0;
+        end else begin
+            response_valid <= bank_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (bank_rsp_valid) begin
+            response_tag  <= bank_rsp_tag;
+            response_data <= bank_rsp_data;
+        end
+    end
+
+    // response to the tagged PE
+    always @(*) begin
+        response_select = {PORTS{1'b0}};
+        for (port = 0; port < PORTS; port = port + 1) begin
+            if (response_valid && response_tag == port[2:0]) begin
+                response_select[port] = 1'b1;
+            end
+        end
+    end
+
+    assign rsp_valid      = response_select;
+    assign rsp_data       = response_data;
+    assign bank_req_valid = port_valid;
+    assign bank_req_write = port_write;
+    assign bank_req_tag   = port_tag;
+    assign bank_req_addr  = port_addr;
+    assign bank_req_data  = port_data;
+
+endmodule
