@@ -1,0 +1,57 @@
+// ==========================================================================
+// cgra_link_segment.v : two-entry registered link output segment
+// ==========================================================================
+
+module cgra_link_segment #(
+    parameter WIDTH = 16
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    input  wire             push,
+    input  wire [WIDTH-1:0] push_data,
+    output wire             can_accept,
+
+    output wire             out_valid,
+    output wire [WIDTH-1:0] out_data,
+    input  wire             out_ready
+);
+
+    reg             head_valid;
+    reg [WIDTH-1:0] head_data;
+    reg             skid_valid;
+    reg [WIDTH-1:0] skid_data;
+
+    wire pop = head_valid & out_ready;
+
+    // occupancy
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            head_valid <= skid_valid | push | (head_valid & ~pop);
+            skid_valid <= ~pop & (skid_valid | (head_valid & push));
+        end
+    end
+
+    // head entry
+    always @(posedge clk) begin
+        if ((pop | ~head_valid) & (skid_valid | push)) begin
+            head_data <= skid_valid ? skid_data : push_data;
+        end
+    end
+
+    // skid entry
+    always @(posedge clk) begin
+        if (~pop & head_valid & push) begin
+            skid_data <= push_data;
+        end
+    end
+
+    // accept only while the skid entry is free, so ready is a register
+    assign can_accept = ~skid_valid;
+    assign out_valid  = head_valid;
+    assign out_data   = head_data;
+
+endmodule

@@ -1,0 +1,67 @@
+// ==========================================================================
+// cgra_operand_fifo.v : first-in first-out buffer with registered head
+// ==========================================================================
+
+module cgra_operand_fifo #(
+    parameter DEPTH = 2,
+    parameter WIDTH = 16
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    input  wire             push,
+    input  wire [WIDTH-1:0] push_data,
+    input  wire             pop,
+
+    output wire [WIDTH-1:0] head,
+    output wire             not_empty,
+    output wire             can_accept
+);
+
+    localparam COUNT_WIDTH = $clog2(DEPTH + 1);
+    localparam [COUNT_WIDTH-1:0] FULL = DEPTH;
+
+    reg  [COUNT_WIDTH-1:0] fill;
+    wire [WIDTH*DEPTH-1:0] entries;
+
+    // entry i+1 moves to entry i on a pop; the last entry keeps its value
+    wire [WIDTH*DEPTH-1:0] following = {entries[WIDTH*DEPTH-1 -: WIDTH], entries[WIDTH*DEPTH-1:WIDTH]};
+
+    // fill level
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill <= {COUNT_WIDTH{1'b0}};
+        end else if (push & ~pop) begin
+            fill <= fill + 1'b1;
+        end else if (pop & ~push) begin
+            fill <= fill - 1'b1;
+        end
+    end
+
+    // entries, head always at entry 0
+    genvar i;
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : entry
+            localparam [COUNT_WIDTH-1:0] HERE = i;
+            localparam [COUNT_WIDTH-1:0] AFTER = i + 1;
+
+            reg [WIDTH-1:0] word;
+
+            // pop arrives late from the firing decision, so it selects last
+            always @(posedge clk) begin
+                if (pop) begin
+                    word <= (push & (fill == AFTER)) ? push_data : following[i*WIDTH +: WIDTH];
+                end else if (push & (fill == HERE)) begin
+                    word <= push_data;
+                end
+            end
+
+            assign entries[i*WIDTH +: WIDTH] = word;
+        end
+    endgenerate
+
+    assign head       = entries[WIDTH-1:0];
+    assign not_empty  = (fill != {COUNT_WIDTH{1'b0}});
+    assign can_accept = (fill != FULL);
+
+endmodule

@@ -1,0 +1,709 @@
+// ==========================================================================
+// cgra_pe.v : dataflow processing element
+// ==========================================================================
+
+module cgra_pe (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+    input  wire        enable,
+
+    input  wire        n_in_valid,
+    input  wire [15:0] n_in_data,
+    output wire        n_in_ready,
+    output wire        n_out_valid,
+    output wire [15:0] n_out_data,
+    input  wire        n_out_ready,
+
+    input  wire        s_in_valid,
+    input  wire [15:0] s_in_data,
+    output wire        s_in_ready,
+    output wire        s_out_valid,
+    output wire [15:0] s_out_data,
+    input  wire        s_out_ready,
+
+    input  wire        a_in_valid,
+    input  wire [15:0] a_in_data,
+    output wire        a_in_ready,
+    output wire        a_out_valid,
+    output wire [15:0] a_out_data,
+    input  wire        a_out_ready,
+
+    input  wire        b_in_valid,
+    input  wire [15:0] b_in_data,
+    output wire        b_in_ready,
+    output wire        b_out_valid,
+    output wire [15:0] b_out_data,
+    input  wire        b_out_ready,
+
+    input  wire        n_ev_in_valid,
+    input  wire        n_ev_in_data,
+    output wire        n_ev_in_ready,
+    output wire        n_ev_out_valid,
+    output wire        n_ev_out_data,
+    input  wire        n_ev_out_ready,
+
+    input  wire        s_ev_in_valid,
+    input  wire        s_ev_in_data,
+    output wire        s_ev_in_ready,
+    output wire        s_ev_out_valid,
+    output wire        s_ev_out_data,
+    input  wire        s_ev_out_ready,
+
+    input  wire        a_ev_in_valid,
+    input  wire        a_ev_in_data,
+    output wire        a_ev_in_ready,
+    output wire        a_ev_out_valid,
+    output wire        a_ev_out_data,
+    input  wire        a_ev_out_ready,
+
+    input  wire        b_ev_in_valid,
+    input  wire        b_ev_in_data,
+    output wire        b_ev_in_ready,
+    output wire        b_ev_out_valid,
+    output wire        b_ev_out_data,
+    input  wire        b_ev_out_ready,
+
+    input  wire        cfg_write,
+    input  wire        cfg_kind,
+    input  wire [2:0]  cfg_slot,
+    input  wire [31:0] cfg_data,
+    input  wire        cfg_release,
+
+    output wire        req_valid,
+    output wire        req_write,
+    output wire [12:0] req_addr,
+    output wire [15:0] req_data,
+    input  wire        req_taken,
+
+    input  wire        rsp_valid,
+    input  wire [15:0] rsp_data,
+
+    output wire        raise,
+    output wire        active,
+    output wire [2:0]  active_slot
+);
+
+    // ======================================================================
+    // Encodings
+    // ======================================================================
+
+    localparam [4:0] OP_NOP   = 5'd0;
+    localparam [4:0] OP_PASS  = 5'd1;
+    localparam [4:0] OP_NOT   = 5'd7;
+    localparam [4:0] OP_EQ    = 5'd11;
+    localparam [4:0] OP_GE    = 5'd16;
+    localparam [4:0] OP_MUL   = 5'd17;
+    localparam [4:0] OP_MADD  = 5'd18;
+    localparam [4:0] OP_MAC   = 5'd19;
+    localparam [4:0] OP_LOAD  = 5'd20;
+    localparam [4:0] OP_STORE = 5'd21;
+
+    localparam [2:0] SEL_OWN  = 3'd4;
+    localparam [2:0] SEL_ZERO = 3'd5;
+
+    // link bit order in every 4-bit vector below: 0 N, 1 S, 2 A-ward, 3 B-ward
+
+    // ======================================================================
+    // Clocking
+    // ======================================================================
+
+    // Configuration writes, releases and bank responses open the gate while
+    // the PE is disabled, so none of them is lost. Every other state change
+    // is qualified by enable.
+    wire gate_enable = enable | cfg_release | cfg_write | rsp_valid;
+    wire pe_clk;
+
+    cgra_clock_gate u_pe_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (test_mode),
+        .gated_clk   (pe_clk)
+    );
+
+    // ======================================================================
+    // Link bundles
+    // ======================================================================
+
+    wire [3:0]  in_valid        = {b_in_valid, a_in_valid, s_in_valid, n_in_valid};
+    wire [63:0] in_data         = {b_in_data, a_in_data, s_in_data, n_in_data};
+    wire [3:0]  out_ready       = {b_out_ready, a_out_ready, s_out_ready, n_out_ready};
+    wire [3:0]  event_in_valid  = {b_ev_in_valid, a_ev_in_valid, s_ev_in_valid, n_ev_in_valid};
+    wire [3:0]  event_in_data   = {b_ev_in_data, a_ev_in_data, s_ev_in_data, n_ev_in_data};
+    wire [3:0]  event_out_ready = {b_ev_out_ready, a_ev_out_ready, s_ev_out_ready, n_ev_out_ready};
+
+    wire [3:0]  in_ready;
+    wire [3:0]  event_in_ready;
+    wire [3:0]  out_valid;
+    wire [63:0] out_data;
+    wire [3:0]  event_out_valid;
+    wire [3:0]  event_out_data;
+
+    // ======================================================================
+    // Slot pointer and contexts
+    // ======================================================================
+
+    reg        slot_active;
+    reg  [2:0] slot_pointer;
+    wire [2:0] next_slot = slot_active ? slot_pointer + 3'd1 : 3'd0;
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_active  <= 1'b0;
+            slot_pointer <= 3'd0;
+        end else if (cfg_release) begin
+            slot_active  <= 1'b1;
+            slot_pointer <= next_slot;
+        end
+    end
+
+    wire context_write = cfg_write & ~cfg_kind;
+    wire shadow_write  = cfg_write & cfg_kind;
+    wire [31:0] next_word;
+
+    cgra_pe_contexts u_contexts (
+        .clk        (clk),
+        .test_mode  (test_mode),
+        .write      (context_write),
+        .write_slot (cfg_slot),
+        .write_data (cfg_data),
+        .read_slot  (next_slot),
+        .read_data  (next_word)
+    );
+
+    // The active context is kept in a register of its own, loaded at the
+    // release, so that no slot read lies on the firing paths. A write to the
+    // slot being activated or to the active slot updates it as well.
+    wire write_next   = context_write & (cfg_slot == next_slot);
+    wire write_active = context_write & slot_active & (cfg_slot == slot_pointer);
+
+    wire [31:0] incoming_word = write_next ? cfg_data : next_word;
+    wire        next_preload  = incoming_word[25];
+
+    // bit 27 is reserved and bit 25 (preload) is read from the incoming word
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [31:0] context_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge pe_clk) begin
+        if (cfg_release) begin
+            context_word <= incoming_word;
+        end else if (write_active) begin
+            context_word <= cfg_data;
+        end
+    end
+
+    // context fields
+    wire [4:0] op           = context_word[4:0];
+    wire [2:0] asel         = context_word[7:5];
+    wire [2:0] bsel         = context_word[10:8];
+    wire [4:0] outset       = context_word[15:11];
+    wire [3:0] fwdset       = context_word[19:16];
+    wire       fwdfire      = context_word[20];
+    wire [2:0] evsel        = context_word[23:21];
+    wire       evemit       = context_word[24];
+    wire       raise_enable = context_word[26];
+    wire [3:0] shift        = context_word[31:28];
+
+    // ======================================================================
+    // Context decode
+    // ======================================================================
+
+    wire op_known      = (op != OP_NOP) & (op <= OP_STORE);
+    wire selects_known = (asel <= SEL_ZERO) & (bsel <= SEL_ZERO) & (evsel <= 3'd4);
+
+    // run: the context fires; route: it acts as NOP and only forwards
+    wire run   = slot_active & op_known & selects_known;
+    wire route = slot_active & ~(op_known & selects_known) & (fwdset != 4'd0);
+
+    wire is_load_store = (op == OP_LOAD) | (op == OP_STORE);
+    wire is_multiply   = (op == OP_MUL) | (op == OP_MADD) | (op == OP_MAC);
+    wire is_compare    = (op >= OP_EQ) & (op <= OP_GE);
+    wire uses_b        = ~((op == OP_PASS) | (op == OP_NOT) | (op == OP_LOAD));
+    wire event_used    = (evsel != 3'd0) & ~is_load_store;
+    wire reads_own     = (asel == SEL_OWN) | (uses_b & (bsel == SEL_OWN)) | (op == OP_MADD);
+
+    wire a_from_link   = ~asel[2];
+    wire b_from_link   = ~bsel[2];
+
+    wire [3:0] a_link     = {asel == 3'd3, asel == 3'd2, asel == 3'd1, asel == 3'd0};
+    wire [3:0] b_link     = {bsel == 3'd3, bsel == 3'd2, bsel == 3'd1, bsel == 3'd0};
+    wire [3:0] event_link = {evsel == 3'd4, evsel == 3'd3, evsel == 3'd2, evsel == 3'd1};
+    wire [1:0] event_index = evsel[1:0] - 2'd1;
+
+    // ======================================================================
+    // Declarations shared by the steps below
+    // ======================================================================
+
+    wire [3:0]  data_can_accept;
+    wire [3:0]  event_can_accept;
+
+    wire [15:0] a_head;
+    wire        a_not_empty;
+    wire        a_can_accept;
+    wire [15:0] b_head;
+    wire        b_not_empty;
+    wire        b_can_accept;
+    wire        event_head;
+    wire        event_not_empty;
+    wire        event_can_accept_buffer;
+    wire [15:0] response_head;
+    wire        response_not_empty;
+
+    reg         preload_pending;
+    reg  [15:0] own_value;
+    reg  [1:0]  outstanding;
+    reg         request_pending;
+
+    reg         stage_valid;
+    reg  [3:0]  stage_data_dirs;
+    reg  [3:0]  stage_event_dirs;
+    reg         stage_write_own;
+    reg         stage_accumulate;
+    reg  [31:0] stage_value;
+    reg  [1:0]  stage_kind;
+    reg  [15:0] stage_addend;
+    reg  [3:0]  stage_shift;
+    reg         stage_event_value;
+
+    // ======================================================================
+    // Segment claims
+    // ======================================================================
+
+    // Stage 2 writes a segment first, then the response, then a forward copy.
+    // A copy is held off from every segment that a waiting result or
+    // response names, whether or not that one moves in this cycle, which
+    // keeps input ready shallow.
+    wire [3:0] response_data_dirs  = outset[3:0];
+    wire [3:0] response_event_dirs = evemit ? outset[3:0] : 4'd0;
+
+    wire [3:0] data_claimed  = ({4{stage_valid}} & stage_data_dirs)
+                             | ({4{response_not_empty}} & response_data_dirs);
+    wire [3:0] event_claimed = ({4{stage_valid}} & stage_event_dirs)
+                             | ({4{response_not_empty}} & response_event_dirs);
+
+    wire data_forward_free  = &(~fwdset | (data_can_accept & ~data_claimed));
+    wire event_forward_free = &(~fwdset | (event_can_accept & ~event_claimed));
+
+    // ======================================================================
+    // Input links
+    // ======================================================================
+
+    // a link shared by asel and bsel feeds buffer A only
+    wire [3:0] a_feed           = {4{run}} & a_link;
+    wire [3:0] b_feed           = {4{run & uses_b}} & b_link & ~a_link;
+    wire [3:0] route_feed       = {4{route}} & a_link;
+    wire [3:0] event_feed       = {4{run & ~is_load_store}} & event_link;
+    wire [3:0] event_route_feed = {4{route}} & event_link;
+
+    wire a_accept = a_can_accept & (fwdfire | data_forward_free);
+    wire b_accept = b_can_accept & ~preload_pending;
+
+    assign in_ready = {4{enable}} & ((a_feed & {4{a_accept}})
+                                   | (b_feed & {4{b_accept}})
+                                   | (route_feed & {4{data_forward_free}}));
+
+    assign event_in_ready = {4{enable}} & ((event_feed & {4{event_can_accept_buffer}})
+                                         | (event_route_feed & {4{event_forward_free}}));
+
+    wire [3:0] taken       = in_valid & in_ready;
+    wire [3:0] event_taken = event_in_valid & event_in_ready;
+
+    wire a_push           = |(taken & a_feed);
+    wire b_link_push      = |(taken & b_feed);
+    wire route_push       = |(taken & route_feed);
+    wire event_push       = |(event_taken & event_feed);
+    wire event_route_push = |(event_taken & event_route_feed);
+
+    wire [15:0] a_link_data     = in_data[asel[1:0]*16 +: 16];
+    wire [15:0] b_link_data     = in_data[bsel[1:0]*16 +: 16];
+    wire        event_link_data = event_in_data[event_index];
+
+    // ======================================================================
+    // Firing
+    // ======================================================================
+
+    wire advance;
+
+    wire a_present     = ~a_from_link | a_not_empty;
+    wire b_present     = ~uses_b | ~b_from_link | b_not_empty;
+    wire event_present = ~event_used | event_not_empty;
+
+    // an event of value 0 cancels the firing's effects
+    wire cancel = event_used & ~event_head;
+
+    wire copy_on_fire = fwdfire & a_from_link & (fwdset != 4'd0) & ~cancel;
+
+    // C is read only after the result or response that writes it has landed
+    wire own_busy  = (stage_valid & stage_write_own) | ((outstanding != 2'd0) & outset[4]);
+    wire own_ready = ~reads_own | ~own_busy;
+
+    // requests in flight plus responses held stay below two
+    wire request_taken = req_taken & req_valid;
+    wire bank_ready  = (~request_pending | request_taken) & ~outstanding[1];
+    wire stage_ready = ~stage_valid | advance;
+
+    wire fire = enable
+              & run
+              & a_present
+              & b_present
+              & event_present
+              & own_ready
+              & (~copy_on_fire | data_forward_free)
+              & (is_load_store ? bank_ready : stage_ready);
+
+    wire a_pop     = fire & a_from_link;
+    wire b_pop     = fire & uses_b & b_from_link;
+    wire event_pop = fire & event_used;
+
+    // ======================================================================
+    // Operands and stage 1
+    // ======================================================================
+
+    wire [15:0] a_operand  = (asel == SEL_OWN)  ? own_value :
+                             (asel == SEL_ZERO) ? 16'd0 :
+                             a_head;
+    wire [15:0] b_operand  = (bsel == SEL_OWN)  ? own_value :
+                             (bsel == SEL_ZERO) ? 16'd0 :
+                             b_head;
+    wire [15:0] multiplier = (op == OP_MADD) ? own_value : b_operand;
+
+    wire [31:0] product = $signed(a_operand) * $signed(multiplier);
+    wire [15:0] alu_result;
+
+    cgra_pe_alu u_alu (
+        .op     (op),
+        .a      (a_operand),
+        .b      (b_operand),
+        .result (alu_result)
+    );
+
+    wire stage_load = fire & ~is_load_store;
+
+    // stage 1 control
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid      <= 1'b0;
+            stage_data_dirs  <= 4'd0;
+            stage_event_dirs <= 4'd0;
+            stage_write_own  <= 1'b0;
+            stage_accumulate <= 1'b0;
+        end else begin
+            stage_valid <= stage_load | (stage_valid & ~advance);
+            if (stage_load) begin
+                stage_data_dirs  <= cancel ? 4'd0 : outset[3:0];
+                stage_event_dirs <= evemit ? outset[3:0] : 4'd0;
+                stage_write_own  <= ~cancel & outset[4];
+                stage_accumulate <= ~cancel & (op == OP_MAC);
+            end
+        end
+    end
+
+    // stage 1 data
+    always @(posedge pe_clk) begin
+        if (stage_load) begin
+            stage_value       <= is_multiply ? product : {16'd0, alu_result};
+            stage_kind        <= {(op == OP_MADD) | (op == OP_MAC), (op == OP_MUL) | (op == OP_MAC)};
+            stage_addend      <= b_operand;
+            stage_shift       <= shift;
+            stage_event_value <= ~cancel & (~is_compare | alu_result[0]);
+        end
+    end
+
+    // ======================================================================
+    // Stage 2
+    // ======================================================================
+
+    reg  [39:0] accumulator;
+    wire [39:0] accumulator_next;
+    wire [15:0] stage_result;
+
+    cgra_pe_stage2 u_stage2 (
+        .kind             (stage_kind),
+        .value            (stage_value),
+        .addend           (stage_addend),
+        .shift            (stage_shift),
+        .accumulator      (accumulator),
+        .result           (stage_result),
+        .accumulator_next (accumulator_next)
+    );
+
+    assign advance = enable
+                   & stage_valid
+                   & (&(~stage_data_dirs | data_can_accept))
+                   & (&(~stage_event_dirs | event_can_accept));
+
+    // a release clears the accumulator even if a MAC completes at that edge
+    always @(posedge pe_clk) begin
+        if (cfg_release) begin
+            accumulator <= 40'd0;
+        end else if (advance & stage_accumulate) begin
+            accumulator <= accumulator_next;
+        end
+    end
+
+    // ======================================================================
+    // Bank request and response
+    // ======================================================================
+
+    wire response_go;
+
+    wire request_load = fire & is_load_store;
+
+    reg         request_write;
+    reg  [12:0] request_addr;
+    reg  [15:0] request_data;
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_pending <= 1'b0;
+            request_write   <= 1'b0;
+        end else begin
+            request_pending <= request_load | (request_pending & ~request_taken);
+            if (request_load) begin
+                request_write <= (op == OP_STORE);
+            end
+        end
+    end
+
+    always @(posedge pe_clk) begin
+        if (request_load) begin
+            request_addr <= a_operand[12:0];
+            request_data <= b_operand;
+        end
+    end
+
+    assign req_valid = request_pending & enable;
+    assign req_write = request_write;
+    assign req_addr  = request_addr;
+    assign req_data  = request_data;
+
+    // requests fired whose responses have not left the buffer
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            outstanding <= 2'd0;
+        end else if (request_load & ~response_go) begin
+            outstanding <= outstanding + 2'd1;
+        end else if (response_go & ~request_load) begin
+            outstanding <= outstanding - 2'd1;
+        end
+    end
+
+    // the credit rule keeps an entry free for every response, so the
+    // buffer's own accept flag is not needed
+    /* verilator lint_off PINCONNECTEMPTY */
+    cgra_operand_fifo #(
+        .DEPTH (2),
+        .WIDTH (16)
+    ) u_response (
+        .clk        (pe_clk),
+        .rst_n      (rst_n),
+        .push       (rsp_valid),
+        .push_data  (rsp_data),
+        .pop        (response_go),
+        .head       (response_head),
+        .not_empty  (response_not_empty),
+        .can_accept ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // the response head leaves under the active context's outset
+    wire response_blocked = stage_valid & (|(stage_data_dirs & response_data_dirs)
+                                         | |(stage_event_dirs & response_event_dirs)
+                                         | (stage_write_own & outset[4]));
+
+    assign response_go = enable
+                       & slot_active
+                       & response_not_empty
+                       & ~response_blocked
+                       & (&(~response_data_dirs | data_can_accept))
+                       & (&(~response_event_dirs | event_can_accept));
+
+    // ======================================================================
+    // Operand and event buffers
+    // ======================================================================
+
+    cgra_operand_fifo #(
+        .DEPTH (6),
+        .WIDTH (16)
+    ) u_buffer_a (
+        .clk        (pe_clk),
+        .rst_n      (rst_n),
+        .push       (a_push),
+        .push_data  (a_link_data),
+        .pop        (a_pop),
+        .head       (a_head),
+        .not_empty  (a_not_empty),
+        .can_accept (a_can_accept)
+    );
+
+    // The preload zero of a release goes in at the release edge when B has
+    // room and no link packet enters it then; otherwise it waits, and B
+    // takes no link packet until it is in.
+    wire preload_request = (cfg_release & next_preload) | preload_pending;
+    wire preload_push    = preload_request & b_can_accept & ~b_link_push;
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            preload_pending <= 1'b0;
+        end else begin
+            preload_pending <= preload_request & ~preload_push;
+        end
+    end
+
+    cgra_operand_fifo #(
+        .DEPTH (2),
+        .WIDTH (16)
+    ) u_buffer_b (
+        .clk        (pe_clk),
+        .rst_n      (rst_n),
+        .push       (b_link_push | preload_push),
+        .push_data  (preload_push ? 16'd0 : b_link_data),
+        .pop        (b_pop),
+        .head       (b_head),
+        .not_empty  (b_not_empty),
+        .can_accept (b_can_accept)
+    );
+
+    cgra_operand_fifo #(
+        .DEPTH (2),
+        .WIDTH (1)
+    ) u_buffer_event (
+        .clk        (pe_clk),
+        .rst_n      (rst_n),
+        .push       (event_push),
+        .push_data  (event_link_data),
+        .pop        (event_pop),
+        .head       (event_head),
+        .not_empty  (event_not_empty),
+        .can_accept (event_can_accept_buffer)
+    );
+
+    // ======================================================================
+    // Own register and shadow
+    // ======================================================================
+
+    reg [15:0] shadow;
+    reg        shadow_pending;
+
+    always @(posedge pe_clk) begin
+        if (shadow_write) begin
+            shadow <= cfg_data[15:0];
+        end
+    end
+
+    // a shadow write in the release cycle stays pending for the next release
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow_pending <= 1'b0;
+        end else begin
+            shadow_pending <= shadow_write | (shadow_pending & ~cfg_release);
+        end
+    end
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            own_value <= 16'd0;
+        end else if (cfg_release & shadow_pending) begin
+            own_value <= shadow;
+        end else if (advance & stage_write_own) begin
+            own_value <= stage_result;
+        end else if (response_go & outset[4]) begin
+            own_value <= response_head;
+        end
+    end
+
+    // ======================================================================
+    // Output segments
+    // ======================================================================
+
+    wire forward_push = (fire & copy_on_fire) | (a_push & ~fwdfire) | route_push;
+
+    // a copy on fire is the operand taken, one on arrival the link packet
+    wire [15:0] forward_data = (run & fwdfire) ? a_head : a_link_data;
+
+    wire [3:0] stage_data_push     = {4{advance}} & stage_data_dirs;
+    wire [3:0] response_data_push  = {4{response_go}} & response_data_dirs;
+    wire [3:0] forward_data_push   = {4{forward_push}} & fwdset;
+    wire [3:0] stage_event_push    = {4{advance}} & stage_event_dirs;
+    wire [3:0] response_event_push = {4{response_go}} & response_event_dirs;
+    wire [3:0] route_event_push    = {4{event_route_push}} & fwdset;
+
+    genvar d;
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : direction
+            wire [15:0] data_in = stage_data_push[d]    ? stage_result :
+                                  response_data_push[d] ? response_head :
+                                  forward_data;
+            wire        event_in = stage_event_push[d]    ? stage_event_value :
+                                   response_event_push[d] ? 1'b1 :
+                                   event_link_data;
+
+            cgra_link_segment #(
+                .WIDTH (16)
+            ) u_data (
+                .clk        (pe_clk),
+                .rst_n      (rst_n),
+                .push       (stage_data_push[d] | response_data_push[d] | forward_data_push[d]),
+                .push_data  (data_in),
+                .can_accept (data_can_accept[d]),
+                .out_valid  (out_valid[d]),
+                .out_data   (out_data[d*16 +: 16]),
+                .out_ready  (out_ready[d] & enable)
+            );
+
+            cgra_link_segment #(
+                .WIDTH (1)
+            ) u_event (
+                .clk        (pe_clk),
+                .rst_n      (rst_n),
+                .push       (stage_event_push[d] | response_event_push[d] | route_event_push[d]),
+                .push_data  (event_in),
+                .can_accept (event_can_accept[d]),
+                .out_valid  (event_out_valid[d]),
+                .out_data   (event_out_data[d]),
+                .out_ready  (event_out_ready[d] & enable)
+            );
+        end
+    endgenerate
+
+    // ======================================================================
+    // Ports
+    // ======================================================================
+
+    // a gated PE shows no valid and no ready, so no packet is lost or repeated
+    assign n_in_ready  = in_ready[0];
+    assign s_in_ready  = in_ready[1];
+    assign a_in_ready  = in_ready[2];
+    assign b_in_ready  = in_ready[3];
+
+    assign n_out_valid = out_valid[0] & enable;
+    assign s_out_valid = out_valid[1] & enable;
+    assign a_out_valid = out_valid[2] & enable;
+    assign b_out_valid = out_valid[3] & enable;
+
+    assign n_out_data  = out_data[15:0];
+    assign s_out_data  = out_data[31:16];
+    assign a_out_data  = out_data[47:32];
+    assign b_out_data  = out_data[63:48];
+
+    assign n_ev_in_ready  = event_in_ready[0];
+    assign s_ev_in_ready  = event_in_ready[1];
+    assign a_ev_in_ready  = event_in_ready[2];
+    assign b_ev_in_ready  = event_in_ready[3];
+
+    assign n_ev_out_valid = event_out_valid[0] & enable;
+    assign s_ev_out_valid = event_out_valid[1] & enable;
+    assign a_ev_out_valid = event_out_valid[2] & enable;
+    assign b_ev_out_valid = event_out_valid[3] & enable;
+
+    assign n_ev_out_data  = event_out_data[0];
+    assign s_ev_out_data  = event_out_data[1];
+    assign a_ev_out_data  = event_out_data[2];
+    assign b_ev_out_data  = event_out_data[3];
+
+    assign raise       = fire & raise_enable & ~cancel;
+    assign active      = slot_active;
+    assign active_slot = slot_pointer;
+
+endmodule
