@@ -1,0 +1,164 @@
+// ==========================================================================
+// cgra_cluster_control.v : cluster configuration, events and counters
+// ==========================================================================
+
+module cgra_cluster_control #(
+    parameter PES = 6
+) (
+    input  wire           clk,
+    input  wire           rst_n,
+    input  wire [1:0]     cluster_id,
+    input  wire           cfg_valid,
+    input  wire [1:0]     cfg_cluster,
+    input  wire [2:0]     cfg_pe,
+    input  wire           cfg_kind,
+    input  wire [2:0]     cfg_slot,
+    input  wire [31:0]    cfg_data,
+    input  wire           cfg_release,
+    output wire [PES-1:0] pe_cfg_write,
+    output wire           pe_cfg_kind,
+    output wire [2:0]     pe_cfg_slot,
+    output wire [31:0]    pe_cfg_data,
+    output wire           pe_cfg_release,
+    input  wire [PES-1:0] pe_raise,
+    input  wire [PES-1:0] pe_active,
+    input  wire [3*PES-1:0] pe_active_slot,
+    output wire           event_valid,
+    output wire           event_parity,
+    input  wire           core_write,
+    input  wire [3:0]     core_addr,
+    // PE_ENABLE is the only core register, and it is six bits wide.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]    core_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [PES-1:0] pe_enable,
+    output wire [47:0]    snap_values
+);
+
+    localparam [3:0] ADDRESS_PE_ENABLE = 4'h0;
+
+    integer pe;
+
+    reg             input_valid;
+    reg             input_release;
+    reg  [1:0]      input_cluster;
+    reg  [2:0]      input_pe;
+    reg             input_kind;
+    reg  [2:0]      input_slot;
+    reg  [31:0]     input_data;
+    reg             parity;
+    reg             event_valid_reg;
+    reg             event_parity_reg;
+    reg  [15:0]     cycle_count;
+    reg  [15:0]     release_count;
+    reg  [15:0]     release_stamp;
+    reg  [PES-1:0]  enable_reg;
+    reg  [PES-1:0]  write_select;
+    reg  [2:0]      shown_slot;
+    reg  [5:0]      shown_enable;
+
+    wire            any_active;
+    wire [15:0]     cluster_state;
+
+    // configuration input register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid   <= 1'b0;
+            input_release <= 1'b0;
+        end else begin
+            input_valid   <= cfg_valid;
+            input_release <= cfg_release;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cfg_valid) begin
+            input_cluster <= cfg_cluster;
+            input_pe      <= cfg_pe;
+            input_kind    <= cfg_kind;
+            input_slot    <= cfg_slot;
+            input_data    <= cfg_data;
+        end
+    end
+
+    // word decode
+    always @(*) begin
+        write_select = {PES{1'b0}};
+        for (pe = 0; pe < PES; pe = pe + 1) begin
+            if (input_valid && input_cluster == cluster_id && input_pe == pe[2:0]) begin
+                write_select[pe] = 1'b1;
+            end
+        end
+    end
+
+    assign pe_cfg_write   = write_select;
+    assign pe_cfg_kind    = input_kind;
+    assign pe_cfg_slot    = input_slot;
+    assign pe_cfg_data    = input_data;
+    assign pe_cfg_release = input_release;
+
+    // release parity and cluster event
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity           <= 1'b0;
+            event_valid_reg  <= 1'b0;
+            event_parity_reg <= 1'b0;
+        end else begin
+            parity           <= parity ^ input_release;
+            event_valid_reg  <= |pe_raise;
+            event_parity_reg <= parity;
+        end
+    end
+
+    assign event_valid  = event_valid_reg;
+    assign event_parity = event_parity_reg;
+
+    // cycle counter, release count and stamp
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_count   <= 16'd0;
+            release_count <= 16'd0;
+            release_stamp <= 16'd0;
+        end else begin
+            cycle_count <= cycle_count + 16'd1;
+            if (cfg_release) begin
+                release_count <= release_count + 16'd1;
+                release_stamp <= cycle_count;
+            end
+        end
+    end
+
+    // PE_ENABLE
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_reg <= {PES{1'b1}};
+        end else if (core_write && core_addr == ADDRESS_PE_ENABLE) begin
+            enable_reg <= core_data[PES-1:0];
+        end
+    end
+
+    assign pe_enable = enable_reg;
+
+    // The PEs take every release together, so the lowest active PE
+    // stands for the cluster's slot.
+    always @(*) begin
+        shown_slot = 3'd0;
+        for (pe = PES - 1; pe >= 0; pe = pe - 1) begin
+            if (pe_active[pe]) begin
+                shown_slot = pe_active_slot[3*pe +: 3];
+            end
+        end
+    end
+
+    always @(*) begin
+        shown_enable = 6'd0;
+        shown_enable[PES-1:0] = enable_reg;
+    end
+
+    assign any_active    = |pe_active;
+    assign cluster_state = {2'b00, shown_enable, 3'b000, any_active, shown_slot, parity};
+
+    // snapshot words
+    assign snap_values = {cluster_state, release_stamp, release_count};
+
+endmodule
