@@ -80,14 +80,14 @@ module cgra_ring_node #(
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            in_packet   <= 1'b0;
-            position <= 2'd0;
+            in_packet <= 1'b0;
+            position  <= 2'd0;
         end else if (first_byte) begin
-            in_packet   <= 1'b1;
-            position <= 2'd1;
+            in_packet <= 1'b1;
+            position  <= 2'd1;
         end else if (next_byte) begin
-            in_packet   <= (position != 2'd3);
-            position <= position + 2'd1;
+            in_packet <= (position != 2'd3);
+            position  <= position + 2'd1;
         end
     end
 
