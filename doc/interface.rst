@@ -172,8 +172,9 @@ Ring registers are 16 bits wide. Each node holds three kinds.
   eight ``ring_clk`` cycles. Reads of these addresses return 0; their values
   appear in the snapshot.
 * Snapshot registers (0x10 to 0x1F) hold core values captured by a write to
-  ``SNAPSHOT``. They are stable until the next snapshot, which must wait
-  until ``STATUS.busy`` is clear.
+  ``SNAP``. They have no reset, so they are undefined until the first
+  snapshot. They are stable until the next snapshot, which must wait until
+  ``STATUS.busy`` is clear.
 
 5. Ring registers
 =================
@@ -198,9 +199,9 @@ Cluster nodes (0 to 3).
 ==========  ===============  ==========  =======  =============================================
 Address     Name             Access      Reset    Function
 ==========  ===============  ==========  =======  =============================================
-0x10        RELEASES         snapshot    0        releases received since core reset
-0x11        RELEASE_STAMP    snapshot    0        cycle counter at the last release received
-0x12        CLUSTER_STATE    snapshot    0        bit 0 release parity, bits 3:1 active slot,
+0x10        RELEASES         snapshot    \-       releases received since core reset
+0x11        RELEASE_STAMP    snapshot    \-       cycle counter at the last release received
+0x12        CLUSTER_STATE    snapshot    \-       bit 0 release parity, bits 3:1 active slot,
                                                   bit 4 a slot is active, bits 13:8 PE_ENABLE
 0x20        PE_ENABLE        WO, core    0x3F     bit i enables PE i. A disabled PE has its
                                                   clock gated and neither fires nor routes
@@ -211,12 +212,12 @@ The manager node (4).
 ==========  ===============  ==========  =======  =============================================
 Address     Name             Access      Reset    Function
 ==========  ===============  ==========  =======  =============================================
-0x10        MGR_STATE        snapshot    0        bit 0 loading, bit 1 program ended, bits 4:2
+0x10        MGR_STATE        snapshot    \-       bit 0 loading, bit 1 program ended, bits 4:2
                                                   slots loaded and not released, bit 5 own
                                                   values pending, bits 10:6 next configuration
-0x11        RELEASES         snapshot    0        releases issued since core reset
-0x12        RELEASE_STAMP    snapshot    0        cycle counter when the last release was issued
-0x13        EVENTS           snapshot    0        events counted toward the next release
+0x11        RELEASES         snapshot    \-       releases issued since core reset
+0x12        RELEASE_STAMP    snapshot    \-       cycle counter when the last release was issued
+0x13        EVENTS           snapshot    \-       events counted toward the next release
 0x20        START            WO, core    \-       bits 4:0 first configuration. Starts loading
                                                   if the manager is idle, else ignored
 ==========  ===============  ==========  =======  =============================================
@@ -226,9 +227,9 @@ The memory node (5).
 ==========  ===============  ==========  =======  =============================================
 Address     Name             Access      Reset    Function
 ==========  ===============  ==========  =======  =============================================
-0x10        STREAM_IN        snapshot    0        samples accepted on ``stream_in``
-0x11        STREAM_OUT       snapshot    0        samples delivered on ``stream_out``
-0x12        BANK_WAITS       snapshot    0        cycles in which a bank request waited
+0x10        STREAM_IN        snapshot    \-       samples accepted on ``stream_in``
+0x11        STREAM_OUT       snapshot    \-       samples delivered on ``stream_out``
+0x12        BANK_WAITS       snapshot    \-       cycles in which a bank request waited
 ==========  ===============  ==========  =======  =============================================
 
 The system node (6).
@@ -236,7 +237,7 @@ The system node (6).
 ==========  ===============  ==========  =======  =============================================
 Address     Name             Access      Reset    Function
 ==========  ===============  ==========  =======  =============================================
-0x10        CYCLE            snapshot    0        core cycle counter at the snapshot
+0x10        CYCLE            snapshot    \-       core cycle counter at the snapshot
 ==========  ===============  ==========  =======  =============================================
 
 Every counter is 16 bits wide and wraps. The cycle counters of the clusters
@@ -247,11 +248,14 @@ so stamps from different nodes can be compared.
 ------------------
 
 A write to a core control register or to ``SNAP`` starts a handshake and sets
-``STATUS.busy``. The node refuses such a write, sets the refused bit in the
-packet and ``STATUS.refused``, and leaves the core untouched, when
+``STATUS.busy``. The node must set the refused bit in byte 0 before it has
+seen the address, so it refuses every write addressed to it, sets
+``STATUS.refused`` and leaves the core untouched, when
 
 * ``STATUS.busy`` is set, or
 * the core is in reset (``STATUS`` bit 0).
+
+Note that a write-1-to-clear of ``STATUS`` is refused too in these states.
 
 If the core enters reset while a handshake is pending, the node abandons it,
 clears busy and sets ``STATUS.refused``. The core side of every handshake
