@@ -1,0 +1,151 @@
+# ==========================================================================
+# shift.sdc : cgra_cluster constraints in scan shift mode
+# ==========================================================================
+
+# ==========================================================================
+# Clocks
+# ==========================================================================
+
+# The tester drives both clock pins at 25 MHz.
+create_clock -name clk      -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.28 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.28 [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ==========================================================================
+# Variation
+# ==========================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ==========================================================================
+# Mode
+# ==========================================================================
+
+# Shift mode: every flop takes its scan input and every clock gate is held
+# open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ==========================================================================
+# Electrical
+# ==========================================================================
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# Every port keeps its functional budget, which 40 ns meets easily.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Links on side A, forward
+set side_a_forward_inputs  [get_ports {a?_in_valid a?_in_data* a?_ev_in_valid a?_ev_in_data}]
+set side_a_forward_outputs [get_ports {a?_out_valid a?_out_data* a?_ev_out_valid a?_ev_out_data}]
+set_input_delay  {*}$core -max 2.25 $side_a_forward_inputs
+set_input_delay  {*}$core -min 0.0  $side_a_forward_inputs
+set_output_delay {*}$core -max 4.6  $side_a_forward_outputs
+set_output_delay {*}$core -min 0.0  $side_a_forward_outputs
+
+# Links on side A, ready
+set side_a_ready_inputs  [get_ports {a?_out_ready a?_ev_out_ready}]
+set side_a_ready_outputs [get_ports {a?_in_ready a?_ev_in_ready}]
+set_input_delay  {*}$core -max 3.2 $side_a_ready_inputs
+set_input_delay  {*}$core -min 0.0 $side_a_ready_inputs
+set_output_delay {*}$core -max 3.6 $side_a_ready_outputs
+set_output_delay {*}$core -min 0.0 $side_a_ready_outputs
+
+# Links on side B, forward
+set side_b_forward_inputs  [get_ports {b?_in_valid b?_in_data* b?_ev_in_valid b?_ev_in_data}]
+set side_b_forward_outputs [get_ports {b?_out_valid b?_out_data* b?_ev_out_valid b?_ev_out_data}]
+set_input_delay  {*}$core -max 4.9  $side_b_forward_inputs
+set_input_delay  {*}$core -min 0.0  $side_b_forward_inputs
+set_output_delay {*}$core -max 7.25 $side_b_forward_outputs
+set_output_delay {*}$core -min 0.0  $side_b_forward_outputs
+
+# Links on side B, ready
+set side_b_ready_inputs  [get_ports {b?_out_ready b?_ev_out_ready}]
+set side_b_ready_outputs [get_ports {b?_in_ready b?_ev_in_ready}]
+set_input_delay  {*}$core -max 5.9 $side_b_ready_inputs
+set_input_delay  {*}$core -min 0.0 $side_b_ready_inputs
+set_output_delay {*}$core -max 6.3 $side_b_ready_outputs
+set_output_delay {*}$core -min 0.0 $side_b_ready_outputs
+
+# Bank port, configuration bus and events
+set bus_inputs  [get_ports {bank_req_credit bank_rsp_* cfg_*}]
+set bus_outputs [get_ports {bank_req_valid bank_req_write bank_req_tag* bank_req_addr* bank_req_data* event_*}]
+set_input_delay  {*}$core -max 4.0 $bus_inputs
+set_input_delay  {*}$core -min 0.0 $bus_inputs
+set_output_delay {*}$core -max 7.0 $bus_outputs
+set_output_delay {*}$core -min 0.0 $bus_outputs
+
+# Resets, each released by a register of the top in its own domain. The
+# least delay counts that register and the top's reset tree, which keep a
+# release clear of the removal window of the cluster's flops.
+set core_resets [get_ports {rst_n ring_rst_core_n}]
+set ring_resets [get_ports {ring_rst_n core_rst_ring_n}]
+set_input_delay {*}$core -max 4.0  $core_resets
+set_input_delay {*}$core -min 0.4  $core_resets
+set_input_delay {*}$ring -max 20.0 $ring_resets
+set_input_delay {*}$ring -min 0.4  $ring_resets
+
+# Ring node
+set ring_inputs  [get_ports ring_node_in_*]
+set ring_outputs [get_ports ring_node_out_*]
+set_input_delay  {*}$ring -max 20.0 $ring_inputs
+set_input_delay  {*}$ring -min 0.0  $ring_inputs
+set_output_delay {*}$ring -max 30.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0  $ring_outputs
+
+# Scan chains 0 to 6 on clk and chain 7 on ring_clk
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 6.8 $scan_core_inputs
+set_input_delay  {*}$core -min 0.0 $scan_core_inputs
+set_output_delay {*}$core -max 2.8 $scan_core_outputs
+set_output_delay {*}$core -min 0.0 $scan_core_outputs
+set_input_delay  {*}$ring -max 6.8 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 2.8 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
+
+# ==========================================================================
+# Lanes
+# ==========================================================================
+
+# A lane is a plain wire across the cluster, with no register at either
+# end. Its delay is bounded so that two lanes in a row still fit the bus
+# budgets of the array.
+set_max_delay 1.5 -from [get_ports lane_*_in*] -to [get_ports lane_*_out*]
+
+# ==========================================================================
+# Static inputs
+# ==========================================================================
+
+# cluster_id is tied to a constant in the top and feeds both clock domains.
+# It is bounded to one core period, and hold has no meaning for it.
+set_max_delay 9.259 -ignore_clock_latency -from [get_ports cluster_id*]
+set_false_path -hold -from [get_ports cluster_id*]
+
+# ==========================================================================
+# Clock crossings
+# ==========================================================================
+
+# The two clock pins are driven apart in shift too. Functional paths between
+# them keep the bound of functional mode and have no hold check.
+set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 9.259 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
