@@ -1,0 +1,130 @@
+# ==========================================================================
+# cgra_cluster.toml : sign-off of the cluster partition
+# ==========================================================================
+
+include = "signoff/cgra_cluster.limits.toml"
+design  = "designs/cgra_cluster.json"
+
+[files]
+synth = "build/cgra_cluster/1_synth.v"
+# The placed DEF stands in until the flow writes the routed DEF, which then
+# takes its place here.
+def   = "build/cgra_cluster/3_place.def"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cgra_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cgra_cluster/shift.sdc"]
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# Links, forward (valid, data, event valid and event data)
+[[timing.port]]
+name      = ["a*_in_valid", "a*_in_data"]
+input_ns  = [0.0, 2.25]
+
+[[timing.port]]
+name      = ["a*_out_valid", "a*_out_data"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name      = ["b*_in_valid", "b*_in_data"]
+input_ns  = [0.0, 4.9]
+
+[[timing.port]]
+name      = ["b*_out_valid", "b*_out_data"]
+output_ns = [0.0, 7.25]
+
+# Links, ready
+[[timing.port]]
+name      = ["a*_out_ready"]
+input_ns  = [0.0, 3.2]
+
+[[timing.port]]
+name      = ["a*_in_ready"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name      = ["b*_out_ready"]
+input_ns  = [0.0, 5.9]
+
+[[timing.port]]
+name      = ["b*_in_ready"]
+output_ns = [0.0, 6.3]
+
+# Bank port, configuration bus and events
+[[timing.port]]
+name      = ["bank_req_credit", "bank_rsp_*", "cfg_*"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["bank_req_valid", "bank_req_write", "bank_req_tag", "bank_req_addr", "bank_req_data", "event_*"]
+output_ns = [0.0, 7.0]
+
+# Resets
+[[timing.port]]
+name      = ["rst_n", "ring_rst_core_n"]
+input_ns  = [0.4, 4.0]
+
+[[timing.port]]
+name      = ["ring_rst_n", "core_rst_ring_n"]
+input_ns  = [0.4, 20.0]
+
+# Ring node
+[[timing.port]]
+name      = ["ring_node_in_*"]
+input_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["ring_node_out_*"]
+output_ns = [0.0, 30.0]
+
+# Scan chains
+[[timing.port]]
+name      = ["scan_in"]
+input_ns  = [0.0, 6.8]
+
+[[timing.port]]
+name      = ["scan_out"]
+output_ns = [0.0, 2.8]
+
+# Every port: drivers and loads
+[[timing.port]]
+name      = ["*"]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "static"
+from   = ["cluster_id"]
+reason = "tied to a constant in the top for each cluster"
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
