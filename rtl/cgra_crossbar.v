@@ -1,0 +1,131 @@
+// ==========================================================================
+// cgra_crossbar.v : cluster port queues, credits and response stations
+// ==========================================================================
+
+module cgra_crossbar (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // cluster ports 0 to 3
+    input  wire [3:0]   req_valid,
+    input  wire [3:0]   req_write,
+    input  wire [11:0]  req_tag,
+    input  wire [51:0]  req_addr,
+    input  wire [63:0]  req_data,
+    output reg  [3:0]   req_credit,
+    output wire [3:0]   rsp_valid,
+    output wire [3:0]   rsp_write,
+    output wire [11:0]  rsp_tag,
+    output wire [63:0]  rsp_data,
+
+    // queue heads toward the banks
+    output wire [3:0]   head_valid,
+    output wire [11:0]  head_bank,
+    output wire [35:0]  head_word,
+    output wire [3:0]   head_half,
+    output wire [3:0]   head_write,
+    output wire [11:0]  head_tag,
+    output wire [127:0] head_data,
+    output wire [15:0]  head_mask,
+    input  wire [39:0]  bank_grant,
+
+    // bank output registers
+    input  wire [7:0]   bank_valid,
+    input  wire [23:0]  bank_port,
+    input  wire [23:0]  bank_tag,
+    input  wire [7:0]   bank_write,
+    input  wire [7:0]   bank_half,
+    input  wire [255:0] bank_data,
+
+    // DMA head toward the banks
+    input  wire         dma_request,
+    output reg          dma_granted,
+    output reg  [15:0]  bank_waits
+);
+
+    localparam ENTRY = 33;
+
+    integer bank;
+
+    reg  [3:0] pop;
+
+    wire [4*ENTRY-1:0] head_entry;
+
+    genvar p;
+
+    // grants seen by each port
+    always @(*) begin
+        pop         = 4'd0;
+        dma_granted = 1'b0;
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            pop         = pop | bank_grant[5*bank +: 4];
+            dma_granted = dma_granted | bank_grant[5*bank+4];
+        end
+    end
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : gen_port
+
+            // request queue at the band end
+            cgra_port_queue #(
+                .WIDTH (ENTRY),
+                .DEPTH (4)
+            ) u_queue (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .push       (req_valid[p]),
+                .push_data  ({req_write[p], req_tag[3*p +: 3], req_addr[13*p +: 13], req_data[16*p +: 16]}),
+                .pop        (pop[p]),
+                .head_valid (head_valid[p]),
+                .head_data  (head_entry[ENTRY*p +: ENTRY])
+            );
+
+            // head fields, a store writes one half of the word
+            assign head_write[p]         = head_entry[ENTRY*p + 32];
+            assign head_tag[3*p +: 3]    = head_entry[ENTRY*p + 29 +: 3];
+            assign head_bank[3*p +: 3]   = head_entry[ENTRY*p + 26 +: 3];
+            assign head_word[9*p +: 9]   = head_entry[ENTRY*p + 17 +: 9];
+            assign head_half[p]          = head_entry[ENTRY*p + 16];
+            assign head_data[32*p +: 32] = {2{head_entry[ENTRY*p +: 16]}};
+            assign head_mask[4*p +: 4]   = head_half[p] ? 4'b1100 : 4'b0011;
+
+            // response station at the band end
+            cgra_response_station #(
+                .PORT (p)
+            ) u_station (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .bank_valid (bank_valid),
+                .bank_port  (bank_port),
+                .bank_tag   (bank_tag),
+                .bank_write (bank_write),
+                .bank_half  (bank_half),
+                .bank_data  (bank_data),
+                .rsp_valid  (rsp_valid[p]),
+                .rsp_write  (rsp_write[p]),
+                .rsp_tag    (rsp_tag[3*p +: 3]),
+                .rsp_data   (rsp_data[16*p +: 16])
+            );
+
+        end
+    endgenerate
+
+    // credit for every entry that leaves a queue
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_credit <= 4'd0;
+        end else begin
+            req_credit <= pop;
+        end
+    end
+
+    // cycles in which a bank request waited
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_waits <= 16'd0;
+        end else if (|(head_valid & ~pop) || (dma_request && !dma_granted)) begin
+            bank_waits <= bank_waits + 16'd1;
+        end
+    end
+
+endmodule
