@@ -1,0 +1,418 @@
+// ==========================================================================
+// cgra_config_manager.v : configuration loading, release and events
+// ==========================================================================
+
+module cgra_config_manager (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        sram_rst_n,
+    input  wire        test_mode,
+
+    // core writes from the manager's ring node, START uses five bits
+    input  wire        core_write,
+    input  wire [3:0]  core_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0] core_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // DMA access to the context SRAMs
+    input  wire        dma_valid,
+    input  wire        dma_write,
+    input  wire        dma_select,
+    input  wire [8:0]  dma_word,
+    input  wire [31:0] dma_data,
+    output wire        dma_rsp_valid,
+    output wire [31:0] dma_rsp_data,
+
+    // context SRAM 0
+    output wire        ctx0_csb,
+    output wire        ctx0_web,
+    output wire [3:0]  ctx0_wmask,
+    output wire [8:0]  ctx0_addr,
+    output wire [31:0] ctx0_din,
+    input  wire [31:0] ctx0_dout,
+
+    // context SRAM 1
+    output wire        ctx1_csb,
+    output wire        ctx1_web,
+    output wire [3:0]  ctx1_wmask,
+    output wire [8:0]  ctx1_addr,
+    output wire [31:0] ctx1_din,
+    input  wire [31:0] ctx1_dout,
+
+    // configuration bus register
+    output reg         cfg_valid,
+    output reg  [1:0]  cfg_cluster,
+    output reg  [2:0]  cfg_pe,
+    output reg         cfg_kind,
+    output reg  [2:0]  cfg_slot,
+    output reg  [31:0] cfg_data,
+    output reg         cfg_release,
+    output reg         stream_in_row,
+    output reg         stream_out_row,
+
+    // cluster events from the band-end stations
+    input  wire [3:0]  event_valid,
+    input  wire [3:0]  event_parity,
+
+    // counters
+    output reg  [15:0] cycle,
+    output wire [63:0] snap_values
+);
+
+    localparam [2:0] STATE_IDLE          = 3'd0;
+    localparam [2:0] STATE_SETTINGS      = 3'd1;
+    localparam [2:0] STATE_SETTINGS_WAIT = 3'd2;
+    localparam [2:0] STATE_ROOM          = 3'd3;
+    localparam [2:0] STATE_WORDS         = 3'd4;
+    localparam [2:0] STATE_DRAIN         = 3'd5;
+
+    localparam [3:0] ADDRESS_START = 4'h0;
+    localparam [4:0] LAST_WORD     = 5'd24;
+    localparam [5:0] TAG_SETTINGS  = 6'b100000;
+    localparam [5:0] TAG_LAST_WORD = {1'b0, 2'd3, 3'd5};
+
+    // loading
+    reg  [2:0]  state;
+    reg  [4:0]  config_number;
+    reg         ended;
+    reg  [4:0]  word_number;
+    reg  [1:0]  word_cluster;
+    reg  [2:0]  word_pe;
+
+    // settings of the configuration being loaded
+    reg         settings_kind;
+    reg         settings_last;
+    reg  [4:0]  settings_next;
+    reg         settings_in_row;
+    reg         settings_out_row;
+    reg  [1:0]  settings_event_cluster;
+    reg  [15:0] settings_event_count;
+
+    // slots
+    reg  [2:0]  load_slot;
+    reg  [2:0]  release_slot;
+    reg  [2:0]  loaded_count;
+    reg         active_any;
+    reg         own_pending;
+    reg  [1:0]  slot_event_cluster [0:7];
+    reg  [15:0] slot_event_count [0:7];
+    reg         slot_in_row [0:7];
+    reg         slot_out_row [0:7];
+
+    // release and events
+    reg  [1:0]  active_cluster;
+    reg  [15:0] active_count;
+    reg  [15:0] event_counter;
+    reg         parity;
+    reg  [15:0] releases;
+    reg  [15:0] release_stamp;
+
+    wire        start;
+    wire        manager_valid;
+    wire [8:0]  manager_word;
+    wire [5:0]  manager_tag;
+    wire        taken0;
+    wire        taken1;
+    wire        taken;
+    wire        out0_valid;
+    wire        out0_dma;
+    wire [5:0]  out0_tag;
+    wire [31:0] out0_data;
+    wire        out1_valid;
+    wire        out1_dma;
+    wire [5:0]  out1_tag;
+    wire [31:0] out1_data;
+    wire        return0;
+    wire        return1;
+    wire        return_valid;
+    wire [5:0]  return_tag;
+    wire [31:0] return_data;
+    wire        settings_return;
+    wire        word_return;
+    wire        complete;
+    wire        own_loading;
+    wire        room;
+    wire        release_now;
+    wire        event_counts;
+    wire [15:0] manager_state;
+
+    // START
+    assign start = core_write & (core_addr == ADDRESS_START) & (state == STATE_IDLE);
+
+    // manager read request
+    assign manager_valid = (state == STATE_SETTINGS) | (state == STATE_WORDS);
+    assign manager_word  = {config_number[3:0], (state == STATE_SETTINGS) ? 5'd0 : word_number};
+    assign manager_tag   = (state == STATE_SETTINGS) ? TAG_SETTINGS : {1'b0, word_cluster, word_pe};
+    assign taken         = taken0 | taken1;
+
+    // context SRAM ports
+    cgra_context_port u_context0 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .sram_rst_n    (sram_rst_n),
+        .test_mode     (test_mode),
+        .dma_valid     (dma_valid & ~dma_select),
+        .dma_write     (dma_write),
+        .dma_word      (dma_word),
+        .dma_data      (dma_data),
+        .manager_valid (manager_valid & ~config_number[4]),
+        .manager_word  (manager_word),
+        .manager_tag   (manager_tag),
+        .manager_taken (taken0),
+        .sram_csb      (ctx0_csb),
+        .sram_web      (ctx0_web),
+        .sram_wmask    (ctx0_wmask),
+        .sram_addr     (ctx0_addr),
+        .sram_din      (ctx0_din),
+        .sram_dout     (ctx0_dout),
+        .out_valid     (out0_valid),
+        .out_dma       (out0_dma),
+        .out_tag       (out0_tag),
+        .out_data      (out0_data)
+    );
+
+    cgra_context_port u_context1 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .sram_rst_n    (sram_rst_n),
+        .test_mode     (test_mode),
+        .dma_valid     (dma_valid & dma_select),
+        .dma_write     (dma_write),
+        .dma_word      (dma_word),
+        .dma_data      (dma_data),
+        .manager_valid (manager_valid & config_number[4]),
+        .manager_word  (manager_word),
+        .manager_tag   (manager_tag),
+        .manager_taken (taken1),
+        .sram_csb      (ctx1_csb),
+        .sram_web      (ctx1_web),
+        .sram_wmask    (ctx1_wmask),
+        .sram_addr     (ctx1_addr),
+        .sram_din      (ctx1_din),
+        .sram_dout     (ctx1_dout),
+        .out_valid     (out1_valid),
+        .out_dma       (out1_dma),
+        .out_tag       (out1_tag),
+        .out_data      (out1_data)
+    );
+
+    // read data for the DMA
+    assign dma_rsp_valid = (out0_valid & out0_dma) | (out1_valid & out1_dma);
+    assign dma_rsp_data  = ({32{out0_valid & out0_dma}} & out0_data) | ({32{out1_valid & out1_dma}} & out1_data);
+
+    // read data for the manager
+    assign return0         = out0_valid & ~out0_dma;
+    assign return1         = out1_valid & ~out1_dma;
+    assign return_valid    = return0 | return1;
+    assign return_tag      = ({6{return0}} & out0_tag) | ({6{return1}} & out1_tag);
+    assign return_data     = ({32{return0}} & out0_data) | ({32{return1}} & out1_data);
+    assign settings_return = return_valid & (return_tag == TAG_SETTINGS);
+    assign word_return     = return_valid & ~return_tag[5];
+    assign complete        = word_return & (return_tag == TAG_LAST_WORD);
+
+    // Own-register values must reach every shadow register before a release
+    // copies them, so no release leaves while they are being loaded.
+    assign own_loading = settings_kind & ((state == STATE_WORDS) | (state == STATE_DRAIN));
+    assign room        = settings_kind ? ~own_pending : (loaded_count != 3'd7);
+
+    // release decision
+    assign release_now = (loaded_count != 3'd0) & (~active_any | (event_counter == active_count)) & ~own_loading;
+
+    // events of the named cluster with the parity of the issued releases
+    assign event_counts = active_any & (event_counter != active_count) & event_valid[active_cluster] & (event_parity[active_cluster] == parity);
+
+    // loading sequence
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= STATE_IDLE;
+            config_number <= 5'd0;
+            ended         <= 1'b0;
+            word_number   <= 5'd1;
+            word_cluster  <= 2'd0;
+            word_pe       <= 3'd0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (start) begin
+                        state         <= STATE_SETTINGS;
+                        config_number <= core_data[4:0];
+                        ended         <= 1'b0;
+                    end
+                end
+                STATE_SETTINGS: begin
+                    if (taken) begin
+                        state <= STATE_SETTINGS_WAIT;
+                    end
+                end
+                STATE_SETTINGS_WAIT: begin
+                    if (settings_return) begin
+                        state        <= STATE_ROOM;
+                        word_number  <= 5'd1;
+                        word_cluster <= 2'd0;
+                        word_pe      <= 3'd0;
+                    end
+                end
+                STATE_ROOM: begin
+                    if (room) begin
+                        state <= STATE_WORDS;
+                    end
+                end
+                STATE_WORDS: begin
+                    if (taken) begin
+                        word_number <= word_number + 5'd1;
+                        if (word_pe == 3'd5) begin
+                            word_pe      <= 3'd0;
+                            word_cluster <= word_cluster + 2'd1;
+                        end else begin
+                            word_pe <= word_pe + 3'd1;
+                        end
+                        if (word_number == LAST_WORD) begin
+                            state <= STATE_DRAIN;
+                        end
+                    end
+                end
+                STATE_DRAIN: begin
+                    if (complete) begin
+                        config_number <= settings_next;
+                        if (settings_last) begin
+                            state <= STATE_IDLE;
+                            ended <= 1'b1;
+                        end else begin
+                            state <= STATE_SETTINGS;
+                        end
+                    end
+                end
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // settings word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settings_kind          <= 1'b0;
+            settings_last          <= 1'b0;
+            settings_next          <= 5'd0;
+            settings_in_row        <= 1'b0;
+            settings_out_row       <= 1'b0;
+            settings_event_cluster <= 2'd0;
+            settings_event_count   <= 16'd0;
+        end else if (settings_return && state == STATE_SETTINGS_WAIT) begin
+            settings_kind          <= return_data[0];
+            settings_last          <= return_data[1];
+            settings_next          <= return_data[6:2];
+            settings_in_row        <= return_data[7];
+            settings_out_row       <= return_data[8];
+            settings_event_cluster <= return_data[10:9];
+            settings_event_count   <= return_data[31:16];
+        end
+    end
+
+    // configuration bus register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_valid      <= 1'b0;
+            cfg_release    <= 1'b0;
+            stream_in_row  <= 1'b0;
+            stream_out_row <= 1'b0;
+        end else begin
+            cfg_valid   <= word_return;
+            cfg_release <= release_now;
+            if (release_now) begin
+                stream_in_row  <= slot_in_row[release_slot];
+                stream_out_row <= slot_out_row[release_slot];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (word_return) begin
+            cfg_cluster <= return_tag[4:3];
+            cfg_pe      <= return_tag[2:0];
+            cfg_kind    <= settings_kind;
+            cfg_slot    <= load_slot;
+            cfg_data    <= return_data;
+        end
+    end
+
+    // slot table
+    always @(posedge clk) begin
+        if (complete && !settings_kind) begin
+            slot_event_cluster[load_slot] <= settings_event_cluster;
+            slot_event_count[load_slot]   <= settings_event_count;
+            slot_in_row[load_slot]        <= settings_in_row;
+            slot_out_row[load_slot]       <= settings_out_row;
+        end
+    end
+
+    // slot bookkeeping
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_slot    <= 3'd0;
+            release_slot <= 3'd0;
+            loaded_count <= 3'd0;
+            active_any   <= 1'b0;
+            own_pending  <= 1'b0;
+        end else begin
+            if (complete && !settings_kind) begin
+                load_slot <= load_slot + 3'd1;
+            end
+            if (release_now) begin
+                release_slot <= release_slot + 3'd1;
+                active_any   <= 1'b1;
+            end
+            if (complete && !settings_kind && !release_now) begin
+                loaded_count <= loaded_count + 3'd1;
+            end else if (release_now && !(complete && !settings_kind)) begin
+                loaded_count <= loaded_count - 3'd1;
+            end
+            if (complete && settings_kind) begin
+                own_pending <= 1'b1;
+            end else if (release_now) begin
+                own_pending <= 1'b0;
+            end
+        end
+    end
+
+    // active configuration and its events
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_cluster <= 2'd0;
+            active_count   <= 16'd0;
+            event_counter  <= 16'd0;
+            parity         <= 1'b0;
+        end else begin
+            if (release_now) begin
+                active_cluster <= slot_event_cluster[release_slot];
+                active_count   <= slot_event_count[release_slot];
+                event_counter  <= 16'd0;
+                parity         <= ~parity;
+            end else if (event_counts) begin
+                event_counter <= event_counter + 16'd1;
+            end
+        end
+    end
+
+    // cycle counter, releases and stamp
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle         <= 16'd0;
+            releases      <= 16'd0;
+            release_stamp <= 16'd0;
+        end else begin
+            cycle <= cycle + 16'd1;
+            if (release_now) begin
+                releases      <= releases + 16'd1;
+                release_stamp <= cycle;
+            end
+        end
+    end
+
+    // snapshot words
+    assign manager_state = {5'd0, config_number, own_pending, loaded_count, ended, state != STATE_IDLE};
+    assign snap_values   = {event_counter, release_stamp, releases, manager_state};
+
+endmodule
