@@ -11,6 +11,7 @@ module cgra_link_segment #(
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     output wire             can_accept,
+    output wire             can_accept_next,
 
     output wire             out_valid,
     output wire [WIDTH-1:0] out_data,
@@ -24,6 +25,8 @@ module cgra_link_segment #(
 
     wire pop = head_valid & out_ready;
 
+    wire skid_valid_next = ~pop & (skid_valid | (head_valid & push));
+
     // occupancy
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -31,7 +34,7 @@ module cgra_link_segment #(
             skid_valid <= 1'b0;
         end else begin
             head_valid <= skid_valid | push | (head_valid & ~pop);
-            skid_valid <= ~pop & (skid_valid | (head_valid & push));
+            skid_valid <= skid_valid_next;
         end
     end
 
@@ -50,7 +53,8 @@ module cgra_link_segment #(
     end
 
     // accept only while the skid entry is free, so ready is a register
-    assign can_accept = ~skid_valid;
+    assign can_accept      = ~skid_valid;
+    assign can_accept_next = ~skid_valid_next;
     assign out_valid  = head_valid;
     assign out_data   = head_data;
 

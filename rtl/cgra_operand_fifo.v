@@ -22,19 +22,27 @@ module cgra_operand_fifo #(
     localparam [COUNT_WIDTH-1:0] FULL = DEPTH;
 
     reg  [COUNT_WIDTH-1:0] fill;
+    reg                    has_data;
+    reg                    has_room;
     wire [WIDTH*DEPTH-1:0] entries;
 
     // entry i+1 moves to entry i on a pop; the last entry keeps its value
     wire [WIDTH*DEPTH-1:0] following = {entries[WIDTH*DEPTH-1 -: WIDTH], entries[WIDTH*DEPTH-1:WIDTH]};
 
-    // fill level
+    // fill level, with the empty and full flags kept as registers
+    wire [COUNT_WIDTH-1:0] fill_next = (push & ~pop) ? fill + 1'b1 :
+                                       (pop & ~push) ? fill - 1'b1 :
+                                       fill;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fill <= {COUNT_WIDTH{1'b0}};
-        end else if (push & ~pop) begin
-            fill <= fill + 1'b1;
-        end else if (pop & ~push) begin
-            fill <= fill - 1'b1;
+            fill     <= {COUNT_WIDTH{1'b0}};
+            has_data <= 1'b0;
+            has_room <= 1'b1;
+        end else begin
+            fill     <= fill_next;
+            has_data <= (fill_next != {COUNT_WIDTH{1'b0}});
+            has_room <= (fill_next != FULL);
         end
     end
 
@@ -61,7 +69,7 @@ module cgra_operand_fifo #(
     endgenerate
 
     assign head       = entries[WIDTH-1:0];
-    assign not_empty  = (fill != {COUNT_WIDTH{1'b0}});
-    assign can_accept = (fill != FULL);
+    assign not_empty  = has_data;
+    assign can_accept = has_room;
 
 endmodule

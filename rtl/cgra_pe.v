@@ -88,15 +88,9 @@ module cgra_pe (
     // Encodings
     // ======================================================================
 
-    localparam [4:0] OP_NOP   = 5'd0;
-    localparam [4:0] OP_PASS  = 5'd1;
-    localparam [4:0] OP_NOT   = 5'd7;
-    localparam [4:0] OP_EQ    = 5'd11;
-    localparam [4:0] OP_GE    = 5'd16;
     localparam [4:0] OP_MUL   = 5'd17;
     localparam [4:0] OP_MADD  = 5'd18;
     localparam [4:0] OP_MAC   = 5'd19;
-    localparam [4:0] OP_LOAD  = 5'd20;
     localparam [4:0] OP_STORE = 5'd21;
 
     localparam [2:0] SEL_OWN  = 3'd4;
@@ -180,16 +174,17 @@ module cgra_pe (
     wire [31:0] incoming_word = write_next ? cfg_data : next_word;
     wire        next_preload  = incoming_word[25];
 
+    wire        context_load = cfg_release | write_active;
+    wire [31:0] load_word    = cfg_release ? incoming_word : cfg_data;
+
     // bit 27 is reserved and bit 25 (preload) is read from the incoming word
     /* verilator lint_off UNUSEDSIGNAL */
     reg [31:0] context_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge pe_clk) begin
-        if (cfg_release) begin
-            context_word <= incoming_word;
-        end else if (write_active) begin
-            context_word <= cfg_data;
+        if (context_load) begin
+            context_word <= load_word;
         end
     end
 
@@ -200,36 +195,69 @@ module cgra_pe (
     wire [4:0] outset       = context_word[15:11];
     wire [3:0] fwdset       = context_word[19:16];
     wire       fwdfire      = context_word[20];
-    wire [2:0] evsel        = context_word[23:21];
     wire       evemit       = context_word[24];
     wire       raise_enable = context_word[26];
     wire [3:0] shift        = context_word[31:28];
+
+    wire a_from_link = ~asel[2];
+    wire b_from_link = ~bsel[2];
+
+    // evsel 1 to 4 name links 0 to 3
+    wire [1:0] event_index = context_word[22:21] - 2'd1;
 
     // ======================================================================
     // Context decode
     // ======================================================================
 
-    wire op_known      = (op != OP_NOP) & (op <= OP_STORE);
-    wire selects_known = (asel <= SEL_ZERO) & (bsel <= SEL_ZERO) & (evsel <= 3'd4);
+    // Input ready leaves the cluster on side B with little of the cycle
+    // left, so the context is decoded as it is loaded and the flags are
+    // registers. They reset to zero, so nothing runs before the first
+    // release.
+    wire [27:0] flags_next;
+    reg  [27:0] flags;
 
-    // run: the context fires; route: it acts as NOP and only forwards
-    wire run   = slot_active & op_known & selects_known;
-    wire route = slot_active & ~(op_known & selects_known) & (fwdset != 4'd0);
+    cgra_pe_decode u_decode (
+        .op               (load_word[4:0]),
+        .asel             (load_word[7:5]),
+        .bsel             (load_word[10:8]),
+        .fwdset           (load_word[19:16]),
+        .evsel            (load_word[23:21]),
+        .run              (flags_next[0]),
+        .is_load_store    (flags_next[1]),
+        .is_multiply      (flags_next[2]),
+        .is_compare       (flags_next[3]),
+        .uses_b           (flags_next[4]),
+        .event_used       (flags_next[5]),
+        .reads_own        (flags_next[6]),
+        .b_starved        (flags_next[7]),
+        .a_feed           (flags_next[11:8]),
+        .b_feed           (flags_next[15:12]),
+        .route_feed       (flags_next[19:16]),
+        .event_feed       (flags_next[23:20]),
+        .event_route_feed (flags_next[27:24])
+    );
 
-    wire is_load_store = (op == OP_LOAD) | (op == OP_STORE);
-    wire is_multiply   = (op == OP_MUL) | (op == OP_MADD) | (op == OP_MAC);
-    wire is_compare    = (op >= OP_EQ) & (op <= OP_GE);
-    wire uses_b        = ~((op == OP_PASS) | (op == OP_NOT) | (op == OP_LOAD));
-    wire event_used    = (evsel != 3'd0) & ~is_load_store;
-    wire reads_own     = (asel == SEL_OWN) | (uses_b & (bsel == SEL_OWN)) | (op == OP_MADD);
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flags <= 28'd0;
+        end else if (context_load) begin
+            flags <= flags_next;
+        end
+    end
 
-    wire a_from_link   = ~asel[2];
-    wire b_from_link   = ~bsel[2];
-
-    wire [3:0] a_link     = {asel == 3'd3, asel == 3'd2, asel == 3'd1, asel == 3'd0};
-    wire [3:0] b_link     = {bsel == 3'd3, bsel == 3'd2, bsel == 3'd1, bsel == 3'd0};
-    wire [3:0] event_link = {evsel == 3'd4, evsel == 3'd3, evsel == 3'd2, evsel == 3'd1};
-    wire [1:0] event_index = evsel[1:0] - 2'd1;
+    wire       run              = flags[0];
+    wire       is_load_store    = flags[1];
+    wire       is_multiply      = flags[2];
+    wire       is_compare       = flags[3];
+    wire       uses_b           = flags[4];
+    wire       event_used       = flags[5];
+    wire       reads_own        = flags[6];
+    wire       b_starved        = flags[7];
+    wire [3:0] a_feed           = flags[11:8];
+    wire [3:0] b_feed           = flags[15:12];
+    wire [3:0] route_feed       = flags[19:16];
+    wire [3:0] event_feed       = flags[23:20];
+    wire [3:0] event_route_feed = flags[27:24];
 
     // ======================================================================
     // Declarations shared by the steps below
@@ -237,6 +265,8 @@ module cgra_pe (
 
     wire [3:0]  data_can_accept;
     wire [3:0]  event_can_accept;
+    wire [3:0]  data_can_accept_next;
+    wire [3:0]  event_can_accept_next;
 
     wire [15:0] a_head;
     wire        a_not_empty;
@@ -249,6 +279,7 @@ module cgra_pe (
     wire        event_can_accept_buffer;
     wire [15:0] response_head;
     wire        response_not_empty;
+    wire [5:0]  response_route;
 
     reg         preload_pending;
     reg  [15:0] own_value;
@@ -257,6 +288,7 @@ module cgra_pe (
 
     reg         stage_valid;
     reg  [3:0]  stage_data_dirs;
+    reg         stage_write_data;
     reg  [3:0]  stage_event_dirs;
     reg         stage_write_own;
     reg         stage_accumulate;
@@ -266,35 +298,17 @@ module cgra_pe (
     reg  [3:0]  stage_shift;
     reg         stage_event_value;
 
-    // ======================================================================
-    // Segment claims
-    // ======================================================================
+    wire [3:0] response_data_dirs  = response_route[3:0];
+    wire       response_write_own  = response_route[4];
+    wire [3:0] response_event_dirs = response_route[5] ? response_route[3:0] : 4'd0;
 
-    // Stage 2 writes a segment first, then the response, then a forward copy.
-    // A copy is held off from every segment that a waiting result or
-    // response names, whether or not that one moves in this cycle, which
-    // keeps input ready shallow.
-    wire [3:0] response_data_dirs  = outset[3:0];
-    wire [3:0] response_event_dirs = evemit ? outset[3:0] : 4'd0;
-
-    wire [3:0] data_claimed  = ({4{stage_valid}} & stage_data_dirs)
-                             | ({4{response_not_empty}} & response_data_dirs);
-    wire [3:0] event_claimed = ({4{stage_valid}} & stage_event_dirs)
-                             | ({4{response_not_empty}} & response_event_dirs);
-
-    wire data_forward_free  = &(~fwdset | (data_can_accept & ~data_claimed));
-    wire event_forward_free = &(~fwdset | (event_can_accept & ~event_claimed));
+    // forward permission, a register (see the forward permission step)
+    reg data_forward_free;
+    reg event_forward_free;
 
     // ======================================================================
     // Input links
     // ======================================================================
-
-    // a link shared by asel and bsel feeds buffer A only
-    wire [3:0] a_feed           = {4{run}} & a_link;
-    wire [3:0] b_feed           = {4{run & uses_b}} & b_link & ~a_link;
-    wire [3:0] route_feed       = {4{route}} & a_link;
-    wire [3:0] event_feed       = {4{run & ~is_load_store}} & event_link;
-    wire [3:0] event_route_feed = {4{route}} & event_link;
 
     wire a_accept = a_can_accept & (fwdfire | data_forward_free);
     wire b_accept = b_can_accept & ~preload_pending;
@@ -332,10 +346,13 @@ module cgra_pe (
     // an event of value 0 cancels the firing's effects
     wire cancel = event_used & ~event_head;
 
-    wire copy_on_fire = fwdfire & a_from_link & (fwdset != 4'd0) & ~cancel;
+    wire copy_on_fire = fwdfire & (fwdset != 4'd0);
 
     // C is read only after the result or response that writes it has landed
-    wire own_busy  = (stage_valid & stage_write_own) | ((outstanding != 2'd0) & outset[4]);
+    reg  [3:0] bank_data_dirs;
+    reg  [3:0] bank_event_dirs;
+    reg        bank_writes_own;
+    wire own_busy  = (stage_valid & stage_write_own) | bank_writes_own;
     wire own_ready = ~reads_own | ~own_busy;
 
     // requests in flight plus responses held stay below two
@@ -347,6 +364,7 @@ module cgra_pe (
               & run
               & a_present
               & b_present
+              & ~b_starved
               & event_present
               & own_ready
               & (~copy_on_fire | data_forward_free)
@@ -380,19 +398,31 @@ module cgra_pe (
 
     wire stage_load = fire & ~is_load_store;
 
+    // a cancelled firing that emits its event still waits for every
+    // segment of outset, though it writes no data there
+    wire       stage_valid_next      = stage_load | (stage_valid & ~advance);
+    wire [3:0] stage_data_dirs_next  = ~stage_load ? stage_data_dirs :
+                                       (cancel & ~evemit) ? 4'd0 :
+                                       outset[3:0];
+    wire [3:0] stage_event_dirs_next = ~stage_load ? stage_event_dirs :
+                                       evemit ? outset[3:0] :
+                                       4'd0;
+
     // stage 1 control
     always @(posedge pe_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid      <= 1'b0;
             stage_data_dirs  <= 4'd0;
+            stage_write_data <= 1'b0;
             stage_event_dirs <= 4'd0;
             stage_write_own  <= 1'b0;
             stage_accumulate <= 1'b0;
         end else begin
-            stage_valid <= stage_load | (stage_valid & ~advance);
+            stage_valid      <= stage_valid_next;
+            stage_data_dirs  <= stage_data_dirs_next;
+            stage_event_dirs <= stage_event_dirs_next;
             if (stage_load) begin
-                stage_data_dirs  <= cancel ? 4'd0 : outset[3:0];
-                stage_event_dirs <= evemit ? outset[3:0] : 4'd0;
+                stage_write_data <= ~cancel;
                 stage_write_own  <= ~cancel & outset[4];
                 stage_accumulate <= ~cancel & (op == OP_MAC);
             end
@@ -479,13 +509,52 @@ module cgra_pe (
     assign req_data  = request_data;
 
     // requests fired whose responses have not left the buffer
+    wire [1:0] outstanding_next = (request_load & ~response_go) ? outstanding + 2'd1 :
+                                  (response_go & ~request_load) ? outstanding - 2'd1 :
+                                  outstanding;
+
     always @(posedge pe_clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding <= 2'd0;
-        end else if (request_load & ~response_go) begin
-            outstanding <= outstanding + 2'd1;
-        end else if (response_go & ~request_load) begin
-            outstanding <= outstanding - 2'd1;
+        end else begin
+            outstanding <= outstanding_next;
+        end
+    end
+
+    // Each request keeps the outset, C bit and evemit of its firing, so its
+    // response leaves the same way even after a release.
+    /* verilator lint_off PINCONNECTEMPTY */
+    cgra_operand_fifo #(
+        .DEPTH (2),
+        .WIDTH (6)
+    ) u_response_route (
+        .clk        (pe_clk),
+        .rst_n      (rst_n),
+        .push       (request_load),
+        .push_data  ({evemit, outset}),
+        .pop        (response_go),
+        .head       (response_route),
+        .not_empty  (),
+        .can_accept ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // everything the outstanding requests will write, cleared once none is left
+    wire       bank_idle_next       = (outstanding_next == 2'd0);
+    wire [3:0] bank_data_dirs_next  = bank_idle_next ? 4'd0 :
+                                      bank_data_dirs | ({4{request_load}} & outset[3:0]);
+    wire [3:0] bank_event_dirs_next = bank_idle_next ? 4'd0 :
+                                      bank_event_dirs | ({4{request_load & evemit}} & outset[3:0]);
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_data_dirs  <= 4'd0;
+            bank_event_dirs <= 4'd0;
+            bank_writes_own <= 1'b0;
+        end else begin
+            bank_data_dirs  <= bank_data_dirs_next;
+            bank_event_dirs <= bank_event_dirs_next;
+            bank_writes_own <= ~bank_idle_next & (bank_writes_own | (request_load & outset[4]));
         end
     end
 
@@ -507,13 +576,12 @@ module cgra_pe (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // the response head leaves under the active context's outset
+    // response head to the segments of its outset
     wire response_blocked = stage_valid & (|(stage_data_dirs & response_data_dirs)
                                          | |(stage_event_dirs & response_event_dirs)
-                                         | (stage_write_own & outset[4]));
+                                         | (stage_write_own & response_write_own));
 
     assign response_go = enable
-                       & slot_active
                        & response_not_empty
                        & ~response_blocked
                        & (&(~response_data_dirs | data_can_accept))
@@ -608,8 +676,32 @@ module cgra_pe (
             own_value <= shadow;
         end else if (advance & stage_write_own) begin
             own_value <= stage_result;
-        end else if (response_go & outset[4]) begin
+        end else if (response_go & response_write_own) begin
             own_value <= response_head;
+        end
+    end
+
+    // ======================================================================
+    // Forward permission
+    // ======================================================================
+
+    // Stage 2 writes a segment first, then the response, then a forward
+    // copy. A copy is held off from every segment that stage 1 or an
+    // outstanding request names, whether or not that one moves in this
+    // cycle. The permission depends on registers only, so it is computed
+    // from their next values into a register of its own, and input ready is
+    // a few gates after a flop.
+    wire [3:0] fwdset_next        = context_load ? load_word[19:16] : fwdset;
+    wire [3:0] data_blocked_next  = ({4{stage_valid_next}} & stage_data_dirs_next) | bank_data_dirs_next;
+    wire [3:0] event_blocked_next = ({4{stage_valid_next}} & stage_event_dirs_next) | bank_event_dirs_next;
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_forward_free  <= 1'b0;
+            event_forward_free <= 1'b0;
+        end else begin
+            data_forward_free  <= &(~fwdset_next | (data_can_accept_next & ~data_blocked_next));
+            event_forward_free <= &(~fwdset_next | (event_can_accept_next & ~event_blocked_next));
         end
     end
 
@@ -617,12 +709,12 @@ module cgra_pe (
     // Output segments
     // ======================================================================
 
-    wire forward_push = (fire & copy_on_fire) | (a_push & ~fwdfire) | route_push;
+    wire forward_push = (fire & copy_on_fire & ~cancel) | (a_push & ~fwdfire) | route_push;
 
     // a copy on fire is the operand taken, one on arrival the link packet
-    wire [15:0] forward_data = (run & fwdfire) ? a_head : a_link_data;
+    wire [15:0] forward_data = (run & fwdfire) ? a_operand : a_link_data;
 
-    wire [3:0] stage_data_push     = {4{advance}} & stage_data_dirs;
+    wire [3:0] stage_data_push     = {4{advance & stage_write_data}} & stage_data_dirs;
     wire [3:0] response_data_push  = {4{response_go}} & response_data_dirs;
     wire [3:0] forward_data_push   = {4{forward_push}} & fwdset;
     wire [3:0] stage_event_push    = {4{advance}} & stage_event_dirs;
@@ -642,27 +734,29 @@ module cgra_pe (
             cgra_link_segment #(
                 .WIDTH (16)
             ) u_data (
-                .clk        (pe_clk),
-                .rst_n      (rst_n),
-                .push       (stage_data_push[d] | response_data_push[d] | forward_data_push[d]),
-                .push_data  (data_in),
-                .can_accept (data_can_accept[d]),
-                .out_valid  (out_valid[d]),
-                .out_data   (out_data[d*16 +: 16]),
-                .out_ready  (out_ready[d] & enable)
+                .clk             (pe_clk),
+                .rst_n           (rst_n),
+                .push            (stage_data_push[d] | response_data_push[d] | forward_data_push[d]),
+                .push_data       (data_in),
+                .can_accept      (data_can_accept[d]),
+                .can_accept_next (data_can_accept_next[d]),
+                .out_valid       (out_valid[d]),
+                .out_data        (out_data[d*16 +: 16]),
+                .out_ready       (out_ready[d] & enable)
             );
 
             cgra_link_segment #(
                 .WIDTH (1)
             ) u_event (
-                .clk        (pe_clk),
-                .rst_n      (rst_n),
-                .push       (stage_event_push[d] | response_event_push[d] | route_event_push[d]),
-                .push_data  (event_in),
-                .can_accept (event_can_accept[d]),
-                .out_valid  (event_out_valid[d]),
-                .out_data   (event_out_data[d]),
-                .out_ready  (event_out_ready[d] & enable)
+                .clk             (pe_clk),
+                .rst_n           (rst_n),
+                .push            (stage_event_push[d] | response_event_push[d] | route_event_push[d]),
+                .push_data       (event_in),
+                .can_accept      (event_can_accept[d]),
+                .can_accept_next (event_can_accept_next[d]),
+                .out_valid       (event_out_valid[d]),
+                .out_data        (event_out_data[d]),
+                .out_ready       (event_out_ready[d] & enable)
             );
         end
     endgenerate
