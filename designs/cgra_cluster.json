@@ -1,0 +1,114 @@
+{
+  "top": "cgra_cluster",
+  "files": [
+    "rtl/cgra_sync.v",
+    "rtl/cgra_clock_gate.v",
+    "rtl/cgra_link_segment.v",
+    "rtl/cgra_operand_fifo.v",
+    "rtl/cgra_pe_decode.v",
+    "rtl/cgra_pe_contexts.v",
+    "rtl/cgra_pe_alu.v",
+    "rtl/cgra_pe_stage2.v",
+    "rtl/cgra_pe.v",
+    "rtl/cgra_port_arbiter.v",
+    "rtl/cgra_ring_handshake.v",
+    "rtl/cgra_ring_node.v",
+    "rtl/cgra_cluster_control.v",
+    "rtl/cgra_cluster.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 37.037,
+      "target_ns": 37.037
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "core_rst_ring_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_core_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "inola_cgra_tb",
+    "files": [
+      "rtl/cgra_sram.v",
+      "rtl/cgra_sram_port.v",
+      "rtl/cgra_bank.v",
+      "rtl/cgra_context_port.v",
+      "rtl/cgra_config_manager.v",
+      "rtl/cgra_port_queue.v",
+      "rtl/cgra_response_station.v",
+      "rtl/cgra_crossbar.v",
+      "rtl/cgra_stream_buffer.v",
+      "rtl/cgra_dma.v",
+      "rtl/cgra_stream_in.v",
+      "rtl/cgra_stream_out.v",
+      "rtl/cgra_band_station.v",
+      "rtl/cgra_ring_stage.v",
+      "rtl/cgra_reset_control.v",
+      "rtl/inola_cgra.v",
+      "tb/inola_cgra_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "instance": "dut.u_cluster0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=dma",
+      "+test=contention",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=burst_backpressure",
+      "+test=mac_backpressure",
+      "+test=event_parity",
+      "+test=store_load",
+      "+test=reconfig",
+      "+test=fir2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cgra_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/cgra_cluster/settings.tcl",
+    "sdc": [
+      "constraints/cgra_cluster/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_pe_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,71 @@
+#!/bin/sh
+# ==========================================================================
+# run.sh : builds the top-level testbench and runs its tests
+# ==========================================================================
+#
+# tb/run.sh [TEST ...]             Verilator, every test when none is named
+# SIMULATOR=four tb/run.sh TEST    the four-state simulator, one seed
+#
+# Outputs go to build/bench/ only.
+
+set -e
+cd "$(dirname "$0")/.."
+
+simulator=${SIMULATOR:-verilator}
+seed=${SEED:-1}
+period=${PERIOD_NS:-9.259}
+folder=build/bench/$simulator
+mkdir -p "$folder"
+
+# sources in the order of the design description
+python3 - > "$folder/files.f" <<'EOF'
+import json
+design = json.load(open("designs/inola_cgra.json"))
+cells = "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+print(f"{cells}/primitives.v")
+print(f"{cells}/sky130_fd_sc_hd.v")
+for macro in design["macros"]:
+    print(macro["model"])
+for name in design["files"] + design["bench"]["files"]:
+    print(name)
+EOF
+sed -i "s|\$PDK_ROOT|$PDK_ROOT|" "$folder/files.f"
+
+tests="$*"
+if [ -z "$tests" ]; then
+    tests=$(python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/inola_cgra.json"))["bench"]["plusargs"]))')
+fi
+
+status=0
+if [ "$simulator" = "verilator" ]; then
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+        -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+        --top-module inola_cgra_tb --Mdir "$folder/obj" -o bench \
+        -j 2 --build-jobs 2 -f "$folder/files.f" > "$folder/build.log" 2>&1 \
+        || { tail -30 "$folder/build.log"; exit 1; }
+    for test in $tests; do
+        log="$folder/$test.log"
+        start=$(date +%s.%N)
+        "$folder/obj/bench" +verilator+seed+$seed "+test=$test" "+period_ns=$period" > "$log" 2>&1 || true
+        end=$(date +%s.%N)
+        verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+        [ -n "$verdict" ] || verdict="no verdict"
+        printf "%-20s %6.2f s  %s\n" "$test" "$(echo "$end - $start" | bc)" "$verdict"
+        grep -E '^FIGURE ' "$log" | sed 's/^/    /'
+        case "$verdict" in "BENCH PASS") ;; *) status=1 ;; esac
+    done
+else
+    for test in $tests; do
+        log="$folder/$test.log"
+        poppy sim -f "$folder/files.f" -DFUNCTIONAL -DUNIT_DELAY= --top inola_cgra_tb \
+            --seed "$seed" --threads 2 --build-threads 2 "+test=$test" "+period_ns=$period" \
+            > "$log" 2>&1 || true
+        verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+        [ -n "$verdict" ] || verdict="no verdict"
+        printf '%-20s %s\n' "$test" "$verdict"
+        grep -E '^FIGURE ' "$log" | sed 's/^/    /'
+        case "$verdict" in "BENCH PASS") ;; *) status=1 ;; esac
+    done
+fi
+exit $status
