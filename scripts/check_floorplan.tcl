@@ -1,0 +1,675 @@
+# ==========================================================================
+# check_floorplan.tcl : placed layout and flow settings against targets
+# ==========================================================================
+
+# Run by check_floorplan.sh in openroad, which passes the level, the placed
+# DEF, the settings file and the LEF files in the environment.
+
+set level    $::env(CHECK_LEVEL)
+set def_file $::env(CHECK_DEF)
+set settings_file $::env(CHECK_SETTINGS)
+
+source [file join [file dirname [info script]] floorplan_targets.tcl]
+if {![dict exists $targets $level]} {
+  puts "FAIL level: no targets for $level"
+  exit 1
+}
+set target [dict get $targets $level]
+
+set passed 0
+set failed 0
+
+proc verdict {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# A few names of a list, for a readable message
+proc some {names {count 4}} {
+  set shown [lrange $names 0 [expr {$count - 1}]]
+  if {[llength $names] > $count} {
+    lappend shown "and [expr {[llength $names] - $count}] more"
+  }
+  return [join $shown ", "]
+}
+
+proc finish {} {
+  puts "floorplan $::level: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0 ? 1 : 0}]
+}
+
+# ==========================================================================
+# Reading
+# ==========================================================================
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  verdict read 0 "$def_file holds no design"
+  finish
+}
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+
+proc um {value} {
+  return [expr {$value / $::micron}]
+}
+
+# Flow settings, read in an interpreter of their own
+set settings [interp create]
+if {[catch {$settings eval [list source $settings_file]} message]} {
+  verdict settings 0 "$settings_file cannot be read: $message"
+  finish
+}
+
+proc setting {name} {
+  if {![$::settings eval [list info exists ::$name]]} {
+    return -code error "$::settings_file does not set $name"
+  }
+  return [$::settings eval [list set ::$name]]
+}
+
+# ==========================================================================
+# Outline and settings
+# ==========================================================================
+
+lassign [dict get $target die] width height
+set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+verdict outline [expr {abs($die_width - $width) < 0.01 && abs($die_height - $height) < 0.01}] \
+  "die $die_width x $die_height um (target $width x $height)"
+
+dict for {name wanted} [dict get $target settings] {
+  if {[catch {setting $name} value]} {
+    verdict setting/$name 0 $value
+    continue
+  }
+  if {[string is double -strict $wanted]} {
+    set ok [expr {[string is double -strict $value] && abs($value - $wanted) < 0.01}]
+  } else {
+    set ok [expr {$value eq $wanted}]
+  }
+  verdict setting/$name $ok "$value (target $wanted)"
+}
+
+# ==========================================================================
+# Utilization
+# ==========================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER" && ![string match *fill* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}]
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {$free_area > 0 ? 100.0 * $cell_area / $free_area : 100.0}]
+set limit [dict get $target max_utilization]
+verdict utilization [expr {$utilization <= $limit}] \
+  [format "%.1f%% of the core outside macros, taps included (at most %.0f%%)" $utilization $limit]
+
+# ==========================================================================
+# Layers
+# ==========================================================================
+
+proc routing_level {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    return -code error "no layer $name"
+  }
+  return [$layer getRoutingLevel]
+}
+
+lassign [dict get $target signal_layers] lowest highest
+set low_level  [routing_level $lowest]
+set high_level [routing_level $highest]
+
+# Pins on the allowed layers
+set outside {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level_of_pin [[$box getTechLayer] getRoutingLevel]
+      if {$level_of_pin < $low_level || $level_of_pin > $high_level} {
+        lappend outside "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict layers/pins [expr {[llength $outside] == 0}] \
+  [expr {[llength $outside] ? "[some $outside]" : "every pin lies on $lowest to $highest"}]
+
+# Supply wires up to the level's own top layer
+set supply_top [routing_level [dict get $target supply_layer]]
+set above {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $supply_top} {
+        lappend above "[$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+verdict layers/supply [expr {[llength $above] == 0}] \
+  [expr {[llength $above] ? "[some [lsort -unique $above]]" : "supply wires stay at or below [dict get $target supply_layer]"}]
+
+# Flow settings: the router's layer range
+if {[catch {setting signal_layers} range]} {
+  verdict layers/settings 0 $range
+} else {
+  verdict layers/settings [expr {$range eq "$lowest-$highest"}] "signal layers $range (target $lowest-$highest)"
+}
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+
+# Edge of a pin and the centre of its shapes
+proc pin_place {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] == 0} {
+    return {}
+  }
+  set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set die $::die
+  if {$x0 <= [$die xMin]} {
+    set edge west
+  } elseif {$x1 >= [$die xMax]} {
+    set edge east
+  } elseif {$y1 >= [$die yMax]} {
+    set edge north
+  } elseif {$y0 <= [$die yMin]} {
+    set edge south
+  } else {
+    set edge inside
+  }
+  return [list $edge [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
+}
+
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins [$bterm getName] [pin_place $bterm]
+}
+
+proc pins_matching {patterns} {
+  set found {}
+  foreach name [dict keys $::pins] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set unplaced {}
+dict for {name place} $pins {
+  if {$place eq ""} {
+    lappend unplaced $name
+  }
+}
+verdict pins/placed [expr {[llength $unplaced] == 0}] \
+  [expr {[llength $unplaced] ? "no shape for [some $unplaced]" : "[dict size $pins] signal pins have shapes"}]
+
+if {$level eq "cgra_cluster"} {
+
+  # Side of every pin
+  set wrong {}
+  set checked {}
+  dict for {edge patterns} [dict get $target sides] {
+    foreach name [pins_matching $patterns] {
+      lappend checked $name
+      set place [dict get $pins $name]
+      if {[lindex $place 0] ne $edge} {
+        lappend wrong "$name on [lindex $place 0], not $edge"
+      }
+    }
+  }
+  set missing {}
+  foreach name [dict keys $pins] {
+    if {$name ni $checked} {
+      lappend missing $name
+    }
+  }
+  verdict pins/sides [expr {[llength $wrong] == 0 && [llength $missing] == 0}] \
+    [expr {[llength $wrong] || [llength $missing] ? "[some [concat $wrong $missing]]" : "[llength $checked] pins on side A (west) or B (east) as specified"}]
+
+  # Partners level across the cluster
+  set apart {}
+  set pairs 0
+  foreach pair [dict get $target level_pairs] {
+    lassign $pair west_pattern east_pattern
+    foreach name [pins_matching [list [string map {% *} $west_pattern]]] {
+      set rest [string range $name [string first % $west_pattern] end]
+      if {[string first % $west_pattern] < 0} {
+        set rest ""
+      }
+      set partner [string map [list % $rest] $east_pattern]
+      if {![dict exists $pins $partner]} {
+        lappend apart "$name has no partner $partner"
+        continue
+      }
+      incr pairs
+      set dy [expr {[lindex [dict get $pins $name] 2] - [lindex [dict get $pins $partner] 2]}]
+      if {abs($dy) > 0.001} {
+        lappend apart [format "%s and %s %.3f um apart" $name $partner $dy]
+      }
+    }
+  }
+  verdict pins/level [expr {[llength $apart] == 0 && $pairs > 0}] \
+    [expr {[llength $apart] ? "[some $apart]" : "$pairs pin pairs lie level across the cluster"}]
+
+} else {
+
+  # Pin groups on their edges and x ranges
+  set wrong {}
+  set grouped 0
+  foreach group [dict get $target pin_groups] {
+    lassign $group edges x_from x_to patterns
+    set allowed [expr {$edges eq "north_or_south" ? {north south} : [list $edges]}]
+    foreach name [pins_matching $patterns] {
+      incr grouped
+      lassign [dict get $pins $name] edge x y
+      if {$edge ni $allowed || $x < $x_from || $x > $x_to} {
+        lappend wrong [format "%s on %s at x %.1f, not %s within %.0f to %.0f" $name $edge $x $edges $x_from $x_to]
+      }
+    }
+  }
+  verdict pins/groups [expr {[llength $wrong] == 0 && $grouped > 0}] \
+    [expr {[llength $wrong] ? "[some $wrong]" : "$grouped pins in their groups"}]
+
+  # Nothing on the short edges
+  set short {}
+  dict for {name place} $pins {
+    if {[lindex $place 0] in {west east inside}} {
+      lappend short "$name on [lindex $place 0]"
+    }
+  }
+  verdict pins/short_edges [expr {[llength $short] == 0}] \
+    [expr {[llength $short] ? "[some $short]" : "no pin on a short edge"}]
+}
+
+# ==========================================================================
+# Macros and keep-outs
+# ==========================================================================
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Instance of a wrapper, named alone or with its macro below it
+proc find_macro {prefix} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {$name eq $prefix || [regexp "^[string map {[ \\[ ] \\]} $prefix](\[^0-9A-Za-z_\].*)\$" $name]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+if {$level eq "inola_cgra"} {
+  set tolerance [dict get $target position_tolerance]
+  set spans {}
+
+  # Clusters
+  set wrong {}
+  dict for {name wanted} [dict get $target clusters] {
+    lassign $wanted x orient
+    set inst [find_macro $name]
+    if {$inst eq ""} {
+      lappend wrong "$name is missing"
+      continue
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend spans [list $x0 $x1 $name]
+    if {abs($x0 - $x) > $tolerance || [$inst getOrient] ne $orient} {
+      lappend wrong [format "%s at x %.2f %s, not %.0f %s" $name $x0 [$inst getOrient] $x $orient]
+    }
+    if {$y0 < [um [$die yMin]] || $y1 > [um [$die yMax]]} {
+      lappend wrong "$name leaves the die"
+    }
+  }
+  verdict macros/clusters [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[some $wrong]" : "four clusters in place, the east two mirrored"}]
+
+  # SRAMs: columns, rows and orientation
+  set wrong {}
+  lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
+  set rows {}
+  foreach column [dict get $target sram_columns] {
+    lassign $column x north south
+    foreach {name orient side} [list $north R0 north $south MX south] {
+      set inst [find_macro $name]
+      if {$inst eq ""} {
+        lappend wrong "$name is missing"
+        continue
+      }
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      dict lappend rows $side [list $x0 $y0 $x1 $y1]
+      if {$side eq "north"} {
+        lappend spans [list $x0 $x1 "column of $name"]
+        set flush [expr {abs($y1 - $core_y1) <= $tolerance}]
+      } else {
+        set flush [expr {abs($y0 - $core_y0) <= $tolerance}]
+      }
+      if {abs($x0 - $x) > $tolerance || [$inst getOrient] ne $orient || !$flush} {
+        lappend wrong [format "%s at (%.2f, %.2f) %s, not x %.0f %s flush with the %s core edge" \
+                         $name $x0 $y0 [$inst getOrient] $x $orient $side]
+      }
+    }
+  }
+  verdict macros/srams [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[some $wrong]" : "ten SRAMs in five columns, north as drawn and south flipped"}]
+
+  # Channels between clusters and the memory region, and the margins
+  set memory {}
+  set others {}
+  foreach span $spans {
+    if {[string match "column*" [lindex $span 2]]} {
+      lappend memory $span
+    } else {
+      lappend others $span
+    }
+  }
+  if {[llength $memory]} {
+    set memory [lsort -real -index 0 $memory]
+    lappend others [list [lindex $memory 0 0] [lindex $memory end 1] "the memory region"]
+  }
+  set wrong {}
+  set edge_x [um [$die xMin]]
+  set last "the west edge"
+  foreach span [concat [lsort -real -index 0 $others] [list [list [um [$die xMax]] 0 "the east edge"]]] {
+    lassign $span x0 x1 name
+    set gap [expr {$x0 - $edge_x}]
+    if {$gap > [dict get $target max_channel] + 0.001 || $gap < 0} {
+      lappend wrong [format "%.2f um between %s and %s" $gap $last $name]
+    }
+    set edge_x $x1
+    set last $name
+  }
+  verdict keepouts/channels [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[some $wrong]" : [format "channels and margins at most %.0f um" [dict get $target max_channel]]}]
+
+  # Soft placement blockages over the gaps between SRAM columns
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend soft [box_um [$blockage getBBox]]
+    }
+  }
+  set open {}
+  set gaps 0
+  dict for {side boxes} $rows {
+    set boxes [lsort -real -index 0 $boxes]
+    for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
+      lassign [lindex $boxes $i] -> y0 x0 y1
+      lassign [lindex $boxes [expr {$i + 1}]] x1
+      set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+      if {$area <= 0} {
+        continue
+      }
+      incr gaps
+      set best 0.0
+      foreach box $soft {
+        lassign $box bx0 by0 bx1 by1
+        set w [expr {min($x1, $bx1) - max($x0, $bx0)}]
+        set h [expr {min($y1, $by1) - max($y0, $by0)}]
+        if {$w > 0 && $h > 0} {
+          set best [expr {max($best, $w * $h / $area)}]
+        }
+      }
+      if {$best < 0.99} {
+        lappend open [format "%s gap at x %.0f to %.0f is %.0f%% covered" $side $x0 $x1 [expr {100 * $best}]]
+      }
+    }
+  }
+  verdict keepouts/gaps [expr {[llength $open] == 0 && $gaps > 0}] \
+    [expr {[llength $open] ? "[some $open]" : "$gaps gaps between SRAM columns under soft blockages"}]
+}
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+
+proc master_of {iterm} {
+  return [[$iterm getInst] getMaster]
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SCD] ne "NULL"}]
+}
+
+proc is_latch {master} {
+  return [regexp {__dl[a-z]*_[0-9]+$} [$master getName]]
+}
+
+proc is_buffer {master} {
+  return [regexp {__(buf|inv|clkbuf|clkinv|clkinvlp|dlygate[a-z0-9]*|dlymetal[a-z0-9]*)_[0-9]+$} [$master getName]]
+}
+
+proc is_plain_flop {master} {
+  return [regexp {__(df|edf|dfb|dfr|dfs|dfx)[a-z]*_[0-9]+$} [$master getName]]
+}
+
+# Output iterm or input port that drives a net
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+# Port whose clock reaches a pin, through buffers, inverters and gates
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of [$iterm getNet]] kind object
+    if {$kind eq "port"} {
+      return [$object getName]
+    }
+    if {$kind ne "pin"} {
+      return ""
+    }
+    set inst [$object getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Chain from scan_out[k] back to its input, as {start members problem}
+proc trace_chain {port} {
+  set members {}
+  set seen [dict create]
+  set net [$port getNet]
+  while {1} {
+    lassign [driver_of $net] kind object
+    if {$kind eq ""} {
+      return [list "" $members "a net with no driver"]
+    }
+    if {$kind eq "port"} {
+      return [list [$object getName] $members ""]
+    }
+    set inst [$object getInst]
+    set name [$inst getName]
+    set pin "$name/[[$object getMTerm] getName]"
+    if {[dict exists $seen $pin]} {
+      return [list "" $members "a loop at $pin"]
+    }
+    dict set seen $pin 1
+    set master [$inst getMaster]
+    if {[is_scan_flop $inst]} {
+      lappend members [list flop $inst]
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[$master isBlock]} {
+      set pin [[$object getMTerm] getName]
+      if {![regexp {^(lane_scan_out|scan_out)(\[[0-9]+\])$} $pin -> stem bit]} {
+        return [list "" $members "$name/$pin, which is no scan output of the block"]
+      }
+      set stem [expr {$stem eq "scan_out" ? "scan_in" : "lane_scan_in"}]
+      lappend members [list block $inst]
+      set net [[$inst findITerm $stem$bit] getNet]
+    } elseif {[is_latch $master] && [$inst findITerm D] ne "NULL"} {
+      lappend members [list latch $inst]
+      set net [[$inst findITerm D] getNet]
+    } elseif {[is_buffer $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $members "$name ([$master getName]), which is no scan element"]
+    }
+  }
+}
+
+set domains [dict get $target scan_domains]
+set chained [dict create]
+set chain_count 0
+set broken {}
+set mixed {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  lassign [trace_chain $bterm] start members problem
+  if {$problem ne "" || $start ne "scan_in\[$chain\]"} {
+    lappend broken "chain $chain: [expr {$problem ne "" ? "meets $problem" : "starts at $start"}]"
+    continue
+  }
+  incr chain_count
+  set wanted [expr {[dict exists $domains $chain] ? [dict get $domains $chain] : ""}]
+  set flops 0
+  foreach member $members {
+    lassign $member kind inst
+    dict set chained [$inst getName] $chain
+    if {$kind ne "flop"} {
+      continue
+    }
+    incr flops
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$clock ne $wanted} {
+      lappend mixed "[$inst getName] on $clock in chain $chain of $wanted"
+    }
+  }
+  puts [format "     chain %d: %d flops, %d elements, on %s" $chain $flops [llength $members] $wanted]
+}
+verdict scan/chains [expr {[llength $broken] == 0 && $chain_count > 0 && $chain_count <= [dict get $target scan_chains]}] \
+  [expr {[llength $broken] ? "[some $broken 8]" : "$chain_count chains from scan_in to scan_out (at most [dict get $target scan_chains])"}]
+verdict scan/domains [expr {[llength $mixed] == 0 && $chain_count > 0}] \
+  [expr {[llength $mixed] ? "[some $mixed]" : "every chained flop is clocked by its chain's clock"}]
+
+# Every flop on a chain
+set loose {}
+set plain {}
+set total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_scan_flop $inst]} {
+    incr total
+    if {![dict exists $chained [$inst getName]]} {
+      lappend loose [$inst getName]
+    }
+  } elseif {[is_plain_flop $master]} {
+    lappend plain "[$inst getName] ([$master getName])"
+  }
+}
+verdict scan/flops [expr {[llength $loose] == 0 && [llength $plain] == 0 && $total > 0}] \
+  [expr {[llength $loose] || [llength $plain] ? "[llength $loose] scan flops off every chain ([some $loose 3]); [llength $plain] flops without scan ([some $plain 3])" : "all $total flops are on chains"}]
+
+# A synchronizer's first stage feeds its second stage and nothing else
+proc loads_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer [$inst getMaster]]} {
+      lappend found {*}[loads_of [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]]
+    } else {
+      lappend found [$inst getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found "port [$bterm getName]"
+  }
+  return $found
+}
+
+set stray {}
+set stages 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*[./])stage1(\$.*)?$} [$inst getName] -> head tail]} {
+    continue
+  }
+  incr stages
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    lappend stray "[$inst getName] has no output net"
+    continue
+  }
+  foreach load [lsort -unique [loads_of [$output getNet]]] {
+    if {![regexp {^(.*[./])stage2(\$.*)?$} $load -> other] || $other ne $head} {
+      lappend stray "[$inst getName] feeds $load"
+    }
+  }
+}
+verdict scan/synchronizers [expr {[llength $stray] == 0}] \
+  [expr {[llength $stray] ? "[some $stray]" : "$stages first stages feed only their second stage"}]
+
+finish

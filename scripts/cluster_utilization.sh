@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# cluster_utilization.sh : cluster area after synthesis and placement
+# ==========================================================================
+# usage: scripts/cluster_utilization.sh [NETLIST] [DEF]
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${1:-$root/build/cgra_cluster/1_synth.v}
+def=${2:-$root/build/cgra_cluster/3_place.def}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
+lefs="$platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef"
+
+# Each stage counts only with its closing line, so a crash fails too
+result=0
+for stage in synthesis placement; do
+  input=$([ $stage = synthesis ] && echo "$netlist" || echo "$def")
+  if [ ! -f "$input" ]; then
+    echo "FAIL read: $input does not exist"
+    echo "utilization $stage: 0 passed, 1 failed"
+    result=1
+    continue
+  fi
+  log=$(mktemp)
+  UTIL_STAGE=$stage UTIL_INPUT=$input UTIL_LEFS=$lefs \
+    openroad -no_init -no_splash -exit -threads 2 "$root/scripts/cluster_utilization.tcl" 2>&1 \
+    | grep -v -e "^\[INFO" -e "^\[WARNING ORD-2011" | tee "$log"
+  status=$?
+  closing=$(grep -E "^utilization $stage: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+  rm -f "$log"
+  if [ $status -ne 0 ] || [ -z "$closing" ] || ! [[ $closing =~ " 0 failed"$ ]]; then
+    [ -z "$closing" ] && echo "utilization $stage: 0 passed, 1 failed"
+    result=1
+  fi
+done
+exit $result
