@@ -11,7 +11,8 @@ module cgra_link_segment #(
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     output wire             can_accept,
-    output wire             can_accept_next,
+    output wire             room_if_push,
+    output wire             room_if_idle,
 
     output wire             out_valid,
     output wire [WIDTH-1:0] out_data,
@@ -53,8 +54,11 @@ module cgra_link_segment #(
     end
 
     // accept only while the skid entry is free, so ready is a register
-    assign can_accept      = ~skid_valid;
-    assign can_accept_next = ~skid_valid_next;
+    assign can_accept = ~skid_valid;
+
+    // room in the next cycle with and without a push in this one
+    assign room_if_push = pop | ~head_valid;
+    assign room_if_idle = pop | ~skid_valid;
     assign out_valid  = head_valid;
     assign out_data   = head_data;
 

@@ -15,7 +15,9 @@ module cgra_operand_fifo #(
 
     output wire [WIDTH-1:0] head,
     output wire             not_empty,
-    output wire             can_accept
+    output wire             can_accept,
+    output wire             room_if_push,
+    output wire             room_if_idle
 );
 
     localparam COUNT_WIDTH = $clog2(DEPTH + 1);
@@ -71,5 +73,12 @@ module cgra_operand_fifo #(
     assign head       = entries[WIDTH-1:0];
     assign not_empty  = has_data;
     assign can_accept = has_room;
+
+    // room in the next cycle with and without a push in this one, so that a
+    // late push only selects between them
+    wire [COUNT_WIDTH-1:0] fill_after_pop = fill - {{(COUNT_WIDTH-1){1'b0}}, pop};
+
+    assign room_if_idle = (fill_after_pop != FULL);
+    assign room_if_push = (fill_after_pop != FULL) & (fill_after_pop != FULL - 1'b1);
 
 endmodule

@@ -93,9 +93,6 @@ module cgra_pe (
     localparam [4:0] OP_MAC   = 5'd19;
     localparam [4:0] OP_STORE = 5'd21;
 
-    localparam [2:0] SEL_OWN  = 3'd4;
-    localparam [2:0] SEL_ZERO = 3'd5;
-
     // link bit order in every 4-bit vector below: 0 N, 1 S, 2 A-ward, 3 B-ward
 
     // ======================================================================
@@ -137,17 +134,20 @@ module cgra_pe (
     // Slot pointer and contexts
     // ======================================================================
 
+    // next_slot is the slot that the next release makes active
     reg        slot_active;
     reg  [2:0] slot_pointer;
-    wire [2:0] next_slot = slot_active ? slot_pointer + 3'd1 : 3'd0;
+    reg  [2:0] next_slot;
 
     always @(posedge pe_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_active  <= 1'b0;
             slot_pointer <= 3'd0;
+            next_slot    <= 3'd0;
         end else if (cfg_release) begin
             slot_active  <= 1'b1;
             slot_pointer <= next_slot;
+            next_slot    <= next_slot + 3'd1;
         end
     end
 
@@ -213,8 +213,8 @@ module cgra_pe (
     // left, so the context is decoded as it is loaded and the flags are
     // registers. They reset to zero, so nothing runs before the first
     // release.
-    wire [27:0] flags_next;
-    reg  [27:0] flags;
+    wire [31:0] flags_next;
+    reg  [31:0] flags;
 
     cgra_pe_decode u_decode (
         .op               (load_word[4:0]),
@@ -234,12 +234,16 @@ module cgra_pe (
         .b_feed           (flags_next[15:12]),
         .route_feed       (flags_next[19:16]),
         .event_feed       (flags_next[23:20]),
-        .event_route_feed (flags_next[27:24])
+        .event_route_feed (flags_next[27:24]),
+        .a_own            (flags_next[28]),
+        .b_own            (flags_next[29]),
+        .multiplier_own   (flags_next[30]),
+        .multiplier_head  (flags_next[31])
     );
 
     always @(posedge pe_clk or negedge rst_n) begin
         if (!rst_n) begin
-            flags <= 28'd0;
+            flags <= 32'd0;
         end else if (context_load) begin
             flags <= flags_next;
         end
@@ -258,6 +262,10 @@ module cgra_pe (
     wire [3:0] route_feed       = flags[19:16];
     wire [3:0] event_feed       = flags[23:20];
     wire [3:0] event_route_feed = flags[27:24];
+    wire       a_own            = flags[28];
+    wire       b_own            = flags[29];
+    wire       multiplier_own   = flags[30];
+    wire       multiplier_head  = flags[31];
 
     // ======================================================================
     // Declarations shared by the steps below
@@ -265,18 +273,24 @@ module cgra_pe (
 
     wire [3:0]  data_can_accept;
     wire [3:0]  event_can_accept;
-    wire [3:0]  data_can_accept_next;
-    wire [3:0]  event_can_accept_next;
+    wire [3:0]  data_room_if_push;
+    wire [3:0]  data_room_if_idle;
+    wire [3:0]  event_room_if_push;
+    wire [3:0]  event_room_if_idle;
 
     wire [15:0] a_head;
     wire        a_not_empty;
-    wire        a_can_accept;
     wire [15:0] b_head;
     wire        b_not_empty;
     wire        b_can_accept;
+    wire        a_room_if_push;
+    wire        a_room_if_idle;
+    wire        b_room_if_push;
+    wire        b_room_if_idle;
+    wire        event_room_if_push_buffer;
+    wire        event_room_if_idle_buffer;
     wire        event_head;
     wire        event_not_empty;
-    wire        event_can_accept_buffer;
     wire [15:0] response_head;
     wire        response_not_empty;
     wire [5:0]  response_route;
@@ -304,21 +318,17 @@ module cgra_pe (
 
     // forward permission, a register (see the forward permission step)
     reg data_forward_free;
-    reg event_forward_free;
 
     // ======================================================================
     // Input links
     // ======================================================================
 
-    wire a_accept = a_can_accept & (fwdfire | data_forward_free);
-    wire b_accept = b_can_accept & ~preload_pending;
+    // held readiness of each link, a register (see the input ready step)
+    reg [3:0] ready_held;
+    reg [3:0] event_ready_held;
 
-    assign in_ready = {4{enable}} & ((a_feed & {4{a_accept}})
-                                   | (b_feed & {4{b_accept}})
-                                   | (route_feed & {4{data_forward_free}}));
-
-    assign event_in_ready = {4{enable}} & ((event_feed & {4{event_can_accept_buffer}})
-                                         | (event_route_feed & {4{event_forward_free}}));
+    assign in_ready       = ready_held & {4{enable}};
+    assign event_in_ready = event_ready_held & {4{enable}};
 
     wire [3:0] taken       = in_valid & in_ready;
     wire [3:0] event_taken = event_in_valid & event_in_ready;
@@ -378,13 +388,10 @@ module cgra_pe (
     // Operands and stage 1
     // ======================================================================
 
-    wire [15:0] a_operand  = (asel == SEL_OWN)  ? own_value :
-                             (asel == SEL_ZERO) ? 16'd0 :
-                             a_head;
-    wire [15:0] b_operand  = (bsel == SEL_OWN)  ? own_value :
-                             (bsel == SEL_ZERO) ? 16'd0 :
-                             b_head;
-    wire [15:0] multiplier = (op == OP_MADD) ? own_value : b_operand;
+    // selects decoded at the release leave one AND-OR before the multiplier
+    wire [15:0] a_operand  = ({16{a_from_link}} & a_head) | ({16{a_own}} & own_value);
+    wire [15:0] b_operand  = ({16{b_from_link}} & b_head) | ({16{b_own}} & own_value);
+    wire [15:0] multiplier = ({16{multiplier_head}} & b_head) | ({16{multiplier_own}} & own_value);
 
     wire [31:0] product = $signed(a_operand) * $signed(multiplier);
     wire [15:0] alu_result;
@@ -534,8 +541,10 @@ module cgra_pe (
         .push_data  ({evemit, outset}),
         .pop        (response_go),
         .head       (response_route),
-        .not_empty  (),
-        .can_accept ()
+        .not_empty       (),
+        .can_accept      (),
+        .room_if_push    (),
+        .room_if_idle    ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -571,8 +580,10 @@ module cgra_pe (
         .push_data  (rsp_data),
         .pop        (response_go),
         .head       (response_head),
-        .not_empty  (response_not_empty),
-        .can_accept ()
+        .not_empty       (response_not_empty),
+        .can_accept      (),
+        .room_if_push    (),
+        .room_if_idle    ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -591,6 +602,8 @@ module cgra_pe (
     // Operand and event buffers
     // ======================================================================
 
+    // the room of A and of the event buffer is read for the next cycle only
+    /* verilator lint_off PINCONNECTEMPTY */
     cgra_operand_fifo #(
         .DEPTH (6),
         .WIDTH (16)
@@ -601,9 +614,12 @@ module cgra_pe (
         .push_data  (a_link_data),
         .pop        (a_pop),
         .head       (a_head),
-        .not_empty  (a_not_empty),
-        .can_accept (a_can_accept)
+        .not_empty       (a_not_empty),
+        .can_accept      (),
+        .room_if_push    (a_room_if_push),
+        .room_if_idle    (a_room_if_idle)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // The preload zero of a release goes in at the release edge when B has
     // room and no link packet enters it then; otherwise it waits, and B
@@ -611,11 +627,13 @@ module cgra_pe (
     wire preload_request = (cfg_release & next_preload) | preload_pending;
     wire preload_push    = preload_request & b_can_accept & ~b_link_push;
 
+    wire preload_pending_next = preload_request & ~preload_push;
+
     always @(posedge pe_clk or negedge rst_n) begin
         if (!rst_n) begin
             preload_pending <= 1'b0;
         end else begin
-            preload_pending <= preload_request & ~preload_push;
+            preload_pending <= preload_pending_next;
         end
     end
 
@@ -629,10 +647,13 @@ module cgra_pe (
         .push_data  (preload_push ? 16'd0 : b_link_data),
         .pop        (b_pop),
         .head       (b_head),
-        .not_empty  (b_not_empty),
-        .can_accept (b_can_accept)
+        .not_empty       (b_not_empty),
+        .can_accept      (b_can_accept),
+        .room_if_push    (b_room_if_push),
+        .room_if_idle    (b_room_if_idle)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     cgra_operand_fifo #(
         .DEPTH (2),
         .WIDTH (1)
@@ -643,9 +664,12 @@ module cgra_pe (
         .push_data  (event_link_data),
         .pop        (event_pop),
         .head       (event_head),
-        .not_empty  (event_not_empty),
-        .can_accept (event_can_accept_buffer)
+        .not_empty       (event_not_empty),
+        .can_accept      (),
+        .room_if_push    (event_room_if_push_buffer),
+        .room_if_idle    (event_room_if_idle_buffer)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ======================================================================
     // Own register and shadow
@@ -682,26 +706,103 @@ module cgra_pe (
     end
 
     // ======================================================================
-    // Forward permission
+    // Forward permission and input ready
     // ======================================================================
 
     // Stage 2 writes a segment first, then the response, then a forward
     // copy. A copy is held off from every segment that stage 1 or an
     // outstanding request names, whether or not that one moves in this
-    // cycle. The permission depends on registers only, so it is computed
-    // from their next values into a register of its own, and input ready is
-    // a few gates after a flop.
-    wire [3:0] fwdset_next        = context_load ? load_word[19:16] : fwdset;
+    // cycle.
+    //
+    // Input ready leaves the cluster on side B with little of the cycle
+    // left. Like the forward permission it depends on registers only, so
+    // both are held in registers loaded with their next values, and only
+    // enable follows the flop. A packet taken in this cycle is known late,
+    // so each next value is formed with and without the take, and the take
+    // selects last.
+
+    wire [3:0] stage_data_push     = {4{advance & stage_write_data}} & stage_data_dirs;
+    wire [3:0] response_data_push  = {4{response_go}} & response_data_dirs;
+    wire [3:0] stage_event_push    = {4{advance}} & stage_event_dirs;
+    wire [3:0] response_event_push = {4{response_go}} & response_event_dirs;
+
+    // packets taken in this cycle, by consumer
+    wire a_side_take = a_push | route_push;
+
+    // context after this edge
+    wire [3:0]  fwdset_next  = context_load ? load_word[19:16] : fwdset;
+    wire        fwdfire_next = context_load ? load_word[20] : fwdfire;
+    wire [19:0] feeds_next   = context_load ? flags_next[27:8] : flags[27:8];
+
+    wire [3:0] a_feed_next           = feeds_next[3:0];
+    wire [3:0] b_feed_next           = feeds_next[7:4];
+    wire [3:0] route_feed_next       = feeds_next[11:8];
+    wire [3:0] event_feed_next       = feeds_next[15:12];
+    wire [3:0] event_route_feed_next = feeds_next[19:16];
+
+    // segments held by stage 1 or the outstanding requests after this edge
     wire [3:0] data_blocked_next  = ({4{stage_valid_next}} & stage_data_dirs_next) | bank_data_dirs_next;
     wire [3:0] event_blocked_next = ({4{stage_valid_next}} & stage_event_dirs_next) | bank_event_dirs_next;
 
+    // data segment pushes without a take, and with one (a copy on arrival
+    // or a NOP route)
+    wire [3:0] data_push_idle  = stage_data_push | response_data_push
+                               | ({4{fire & copy_on_fire & ~cancel}} & fwdset);
+    wire [3:0] data_push_taken = data_push_idle | (fwdset & {4{~run | ~fwdfire}});
+
+    wire [3:0] data_room_idle  = (data_push_idle & data_room_if_push) | (~data_push_idle & data_room_if_idle);
+    wire [3:0] data_room_taken = (data_push_taken & data_room_if_push) | (~data_push_taken & data_room_if_idle);
+
+    wire data_free_idle  = &(~fwdset_next | (data_room_idle & ~data_blocked_next));
+    wire data_free_taken = &(~fwdset_next | (data_room_taken & ~data_blocked_next));
+
+    wire data_forward_free_next = a_side_take ? data_free_taken : data_free_idle;
+
     always @(posedge pe_clk or negedge rst_n) begin
         if (!rst_n) begin
-            data_forward_free  <= 1'b0;
-            event_forward_free <= 1'b0;
+            data_forward_free <= 1'b0;
         end else begin
-            data_forward_free  <= &(~fwdset_next | (data_can_accept_next & ~data_blocked_next));
-            event_forward_free <= &(~fwdset_next | (event_can_accept_next & ~event_blocked_next));
+            data_forward_free <= data_forward_free_next;
+        end
+    end
+
+    // event segment pushes without and with a routed event
+    wire [3:0] event_push_idle  = stage_event_push | response_event_push;
+    wire [3:0] event_push_taken = event_push_idle | fwdset;
+
+    wire [3:0] event_room_idle  = (event_push_idle & event_room_if_push) | (~event_push_idle & event_room_if_idle);
+    wire [3:0] event_room_taken = (event_push_taken & event_room_if_push) | (~event_push_taken & event_room_if_idle);
+
+    wire event_free_idle  = &(~fwdset_next | (event_room_idle & ~event_blocked_next));
+    wire event_free_taken = &(~fwdset_next | (event_room_taken & ~event_blocked_next));
+
+    // buffer A, pushed by a take under a firing context
+    wire a_room_taken = run ? a_room_if_push : a_room_if_idle;
+    wire a_ok_idle    = a_room_if_idle & (fwdfire_next | data_free_idle);
+    wire a_ok_taken   = a_room_taken & (fwdfire_next | data_free_taken);
+
+    // buffer B; without a take a waiting preload zero may go in instead
+    wire preload_push_idle = preload_request & b_can_accept;
+    wire b_ok_taken        = b_room_if_push & ~preload_request;
+    wire b_ok_idle         = (preload_push_idle ? b_room_if_push : b_room_if_idle)
+                           & ~(preload_request & ~b_can_accept);
+
+    // the take selects last
+    wire a_ok     = a_side_take ? a_ok_taken : a_ok_idle;
+    wire b_ok     = b_link_push ? b_ok_taken : b_ok_idle;
+    wire event_ok = event_push ? event_room_if_push_buffer : event_room_if_idle_buffer;
+    wire route_ok = event_route_push ? event_free_taken : event_free_idle;
+
+    always @(posedge pe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_held       <= 4'd0;
+            event_ready_held <= 4'd0;
+        end else begin
+            ready_held       <= (a_feed_next & {4{a_ok}})
+                              | (b_feed_next & {4{b_ok}})
+                              | (route_feed_next & {4{data_forward_free_next}});
+            event_ready_held <= (event_feed_next & {4{event_ok}})
+                              | (event_route_feed_next & {4{route_ok}});
         end
     end
 
@@ -714,11 +815,7 @@ module cgra_pe (
     // a copy on fire is the operand taken, one on arrival the link packet
     wire [15:0] forward_data = (run & fwdfire) ? a_operand : a_link_data;
 
-    wire [3:0] stage_data_push     = {4{advance & stage_write_data}} & stage_data_dirs;
-    wire [3:0] response_data_push  = {4{response_go}} & response_data_dirs;
     wire [3:0] forward_data_push   = {4{forward_push}} & fwdset;
-    wire [3:0] stage_event_push    = {4{advance}} & stage_event_dirs;
-    wire [3:0] response_event_push = {4{response_go}} & response_event_dirs;
     wire [3:0] route_event_push    = {4{event_route_push}} & fwdset;
 
     genvar d;
@@ -739,7 +836,8 @@ module cgra_pe (
                 .push            (stage_data_push[d] | response_data_push[d] | forward_data_push[d]),
                 .push_data       (data_in),
                 .can_accept      (data_can_accept[d]),
-                .can_accept_next (data_can_accept_next[d]),
+                .room_if_push    (data_room_if_push[d]),
+                .room_if_idle    (data_room_if_idle[d]),
                 .out_valid       (out_valid[d]),
                 .out_data        (out_data[d*16 +: 16]),
                 .out_ready       (out_ready[d] & enable)
@@ -753,7 +851,8 @@ module cgra_pe (
                 .push            (stage_event_push[d] | response_event_push[d] | route_event_push[d]),
                 .push_data       (event_in),
                 .can_accept      (event_can_accept[d]),
-                .can_accept_next (event_can_accept_next[d]),
+                .room_if_push    (event_room_if_push[d]),
+                .room_if_idle    (event_room_if_idle[d]),
                 .out_valid       (event_out_valid[d]),
                 .out_data        (event_out_data[d]),
                 .out_ready       (event_out_ready[d] & enable)

@@ -17,6 +17,10 @@ module cgra_pe_decode (
     output wire        event_used,
     output wire        reads_own,
     output wire        b_starved,
+    output wire        a_own,
+    output wire        b_own,
+    output wire        multiplier_own,
+    output wire        multiplier_head,
 
     output wire [3:0]  a_feed,
     output wire [3:0]  b_feed,
@@ -58,6 +62,12 @@ module cgra_pe_decode (
     wire [3:0] a_link     = {asel == 3'd3, asel == 3'd2, asel == 3'd1, asel == 3'd0};
     wire [3:0] b_link     = {bsel == 3'd3, bsel == 3'd2, bsel == 3'd1, bsel == 3'd0};
     wire [3:0] event_link = {evsel == 3'd4, evsel == 3'd3, evsel == 3'd2, evsel == 3'd1};
+
+    // operand selects beside the buffer heads; zero when neither is set
+    assign a_own           = (asel == SEL_OWN);
+    assign b_own           = (bsel == SEL_OWN);
+    assign multiplier_own  = (op == OP_MADD) | b_own;
+    assign multiplier_head = (op != OP_MADD) & ~bsel[2];
 
     // a link named by both asel and bsel feeds buffer A only
     assign b_starved = uses_b & ~bsel[2] & (bsel == asel);
