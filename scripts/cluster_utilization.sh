@@ -2,13 +2,14 @@
 # ==========================================================================
 # cluster_utilization.sh : cluster area after synthesis and placement
 # ==========================================================================
-# usage: scripts/cluster_utilization.sh [NETLIST] [DEF]
+# usage: scripts/cluster_utilization.sh [NETLIST] [DEF] [SETTINGS]
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-$root/build/cgra_cluster/1_synth.v}
 def=${2:-$root/build/cgra_cluster/3_place.def}
+settings=${3:-$root/flow/cgra_cluster/settings.tcl}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
 lefs="$platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef"
 
@@ -23,7 +24,7 @@ for stage in synthesis placement; do
     continue
   fi
   log=$(mktemp)
-  UTIL_STAGE=$stage UTIL_INPUT=$input UTIL_LEFS=$lefs \
+  UTIL_STAGE=$stage UTIL_INPUT=$input UTIL_SETTINGS=$settings UTIL_LEFS=$lefs \
     openroad -no_init -no_splash -exit -threads 2 "$root/scripts/cluster_utilization.tcl" 2>&1 \
     | grep -v -e "^\[INFO" -e "^\[WARNING ORD-2011" | tee "$log"
   status=$?

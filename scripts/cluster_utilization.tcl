@@ -7,9 +7,9 @@
 
 set stage $::env(UTIL_STAGE)
 set input $::env(UTIL_INPUT)
+set settings_file $::env(UTIL_SETTINGS)
 
 # Area budget of the specification, section 7
-set die_area_um2      [expr {368.0 * 1150.0}]
 set planned_cells     23000
 set planned_flops     3700
 set planned_scan_um2  254000.0
@@ -41,6 +41,18 @@ proc finish {} {
 # ==========================================================================
 # Reading
 # ==========================================================================
+
+# The die of the flow's settings, which the floorplan check holds to the
+# specification's
+set settings [interp create]
+if {[catch {$settings eval [list source $settings_file]} message]} {
+  verdict settings 0 "$settings_file cannot be read: $message"
+  finish
+}
+if {[catch {expr {[$settings eval set ::die_width] * [$settings eval set ::die_height]}} die_area_um2]} {
+  verdict settings 0 "$settings_file gives no die_width and die_height"
+  finish
+}
 
 foreach lef $::env(UTIL_LEFS) {
   read_lef $lef

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# test_checks.sh : show that each project check fails on its bad input
+# ==========================================================================
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/checks
+passed=0
+failed=0
+
+# Run one check on a bad input; it must exit non-zero and report each item
+expect_failures() {
+  local title=$1 items=$2
+  shift 2
+  local output status item
+  output=$("$@" 2>&1)
+  status=$?
+  if [ $status -eq 0 ]; then
+    echo "FAIL $title: the check passed a bad input"
+    failed=$((failed + 1))
+  fi
+  for item in $items; do
+    if grep -q "^FAIL $item:" <<<"$output"; then
+      echo "PASS $title: $item fails as it should"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $title: $item was not reported"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
+expect_failures "floorplan cgra_cluster" \
+  "outline setting/die_width setting/die_height setting/signal_layers setting/strap_layer
+   utilization layers/pins layers/supply layers/settings pins/placed pins/sides pins/level
+   scan/chains scan/domains scan/flops scan/synchronizers" \
+  "$root/scripts/check_floorplan.sh" cgra_cluster "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
+
+CHECK_CLUSTER_LEF=$cases/cgra_cluster_stub.lef expect_failures "floorplan inola_cgra" \
+  "setting/signal_layers layers/settings pins/groups pins/short_edges macros/clusters macros/srams
+   keepouts/channels keepouts/gaps scan/chains scan/domains scan/flops" \
+  "$root/scripts/check_floorplan.sh" inola_cgra "$cases/top_bad.def" "$cases/top_bad_settings.tcl"
+
+expect_failures "utilization" "budget placed" \
+  "$root/scripts/cluster_utilization.sh" "$cases/cluster_bad.v" "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
+
+# A missing input fails too
+expect_failures "floorplan without a layout" "read" \
+  "$root/scripts/check_floorplan.sh" cgra_cluster "$cases/no_such.def"
+
+echo "bad inputs: $passed passed, $failed failed"
+[ $failed -eq 0 ]
