@@ -70,8 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=dma",
-      "+test=contention",
+      "+test=memory",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=burst_backpressure",
@@ -79,7 +78,8 @@
       "+test=event_parity",
       "+test=store_load",
       "+test=reconfig",
-      "+test=fir2"
+      "+test=fir2",
+      "+test=operations"
     ]
   },
   "spec": "doc/plan.rst",

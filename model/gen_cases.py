@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cgra_model import (  # noqa: E402
     Array, ModelError, COLUMNS, WEST, EAST, NORTH, SOUTH,
-    PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
+    NOP, PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
     MUL, MADD, MAC, LOAD, STORE, cluster_of,
 )
 from mappings import (  # noqa: E402
@@ -341,9 +341,7 @@ def case_latency():
 # 3. dma
 # ----------------------------------------------------------------------
 
-def case_dma():
-    case = Case("dma", "DMA load and unload of every bank and both context SRAMs.")
-    generator = random.Random(3)
+def dma_phase(case, generator):
     addresses = []
     for bank in range(8):
         words = list(range(0, 24)) + list(range(500, 512)) + generator.sample(range(24, 500), 12)
@@ -386,7 +384,6 @@ def case_dma():
     case.wait(200)
     case.emit(RSP_READY, 1, 1)
     case.dma_sync()
-    return case
 
 
 # ----------------------------------------------------------------------
@@ -418,9 +415,7 @@ def write_pointers(case, table, filler=0):
         case.dma_write(dma_address(bank, word), low | high << 16)
 
 
-def case_contention():
-    case = Case("contention", "Four clusters and the DMA on one bank.")
-    generator = random.Random(4)
+def contention_phase(case, generator):
     bank = 3
     table = pointer_table(generator, bank, range(0, 64), 128)
     case.note("every PE of row 0 loads the address that the previous one read")
@@ -470,6 +465,13 @@ def case_contention():
     case.model.dma_write(dma_address(bank, 250), new)
     case.dma_read(dma_address(bank, 250))
     case.dma_sync()
+
+
+def case_memory():
+    case = Case("memory", "DMA load and unload, then four clusters and the DMA on one bank.")
+    generator = random.Random(3)
+    dma_phase(case, generator)
+    contention_phase(case, generator)
     return case
 
 
@@ -561,6 +563,20 @@ def case_ring_reset():
     case.load_program([(0, straight(0), 1, 0)])
     case.start(0)
     case.wait(SETTLE)
+
+    case.note("ring registers of every node")
+    for node in range(7):
+        case.ring_read(node, ID, 0x0C00 + node)
+        case.ring_read(node, STATUS, 0x0000, 0x0007)
+    case.ring_read(SYSTEM_NODE, 0x05, 0x0000)
+    case.ring_write(SYSTEM_NODE, 0x05, 0x1234)
+    case.ring_read(SYSTEM_NODE, 0x05, 0x0000)
+    case.ring_read(MANAGER_NODE, CORE_REGISTER, 0x0000)
+    case.emit(RING_READ, 7, ID, 0, 0x10000)
+    case.emit(RING_WRITE, 7, ID, 0x55AA, 0x4)
+    case.model.run(2 * RING_PACKET)
+    case.ring_save(SYSTEM_NODE, 0x10, 31)
+    case.emit(CHECK_MIN, 0, 31, 0, 1)
 
     case.note("long stream traffic that the ring resets must not disturb")
     samples = signed_values(generator, 500, -30000, 30000)
@@ -817,11 +833,93 @@ def case_fir2():
     return case
 
 
+# ----------------------------------------------------------------------
+# 12. operations
+# ----------------------------------------------------------------------
+
+EDGE_VALUES = [0x0000, 0x0001, 0xFFFF, 0x8000, 0x7FFF, 0x0010, 0x0100, 0xFF00, 0x4000,
+               0xC000, 0x0040, 0x0041, 0x003F, 0x0FFF, 0xF001]
+
+
+def arithmetic_chain():
+    """Row 0: one operation in each PE, with C as the second operand."""
+    steps = [(ADD, 0x1234, {}), (XOR, 0x5A5A, {}), (SUB, 0x0F0F, {}), (SHL, 3, {}),
+             (OR, 0x0101, {}), (SRA, 2, {}), (AND, 0xF0FF, {}), (SHR, 1, {}),
+             (NOT, 0, {}), (MUL, 0xFFFD, {"shift": 1}), (MADD, 5, {"shift": 2}),
+             (ADD, 0x0007, {"write_c": 1})]
+    config = Configuration(kind=0)
+    own = Configuration(kind=1)
+    for column, (op, value, fields) in enumerate(steps):
+        b = "zero" if op == MADD else ("C" if op not in (NOT,) else None)
+        config.place(0, column, pe_context(column, op, a=WEST, b=b, out=[EAST], **fields))
+        own.own(0, column, value)
+    return own, config
+
+
+def compare_signature():
+    """Row 0 compares each sample with C; row 1 adds bit k as 2**k."""
+    tests = [(EQ, 0x0010), (NE, 0x0010), (LT, 0x0000), (LE, 0x0000), (GT, 0x0000),
+             (GE, 0x0000), (EQ, 0x8000), (NE, 0x7FFF), (LT, 0x0100), (LE, 0xFF00),
+             (GT, 0x4000), (GE, 0xC000)]
+    config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = 1
+    own = Configuration(kind=1)
+    for column, (op, threshold) in enumerate(tests):
+        forward = [] if column == COLUMNS - 1 else [EAST]
+        config.place(0, column, pe_context(column, op, a=WEST, b="C", out=[SOUTH],
+                                           forward=forward))
+        config.place(1, column, pe_context(column, MADD, a=NORTH,
+                                           b="zero" if column == 0 else WEST, out=[EAST]))
+        own.own(0, column, threshold)
+        own.own(1, column, 1 << column)
+    return own, config
+
+
+def event_gate():
+    """A compare's event lets a sample through (value 1) or cancels its firing (value 0)."""
+    config = Configuration(kind=0)
+    config.place(0, 0, route(0, WEST, EAST, SOUTH))
+    config.place(1, 0, pe_context(0, GT, a=NORTH, b="C", out=[EAST], evemit=1))
+    config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
+    config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
+                                  raise_event=1))
+    for column in range(2, COLUMNS):
+        config.place(0, column, route(column, WEST, EAST))
+    # a count far above the samples, so that every event counts and none releases
+    config.event_cluster = 0
+    config.event_count = 1000
+    own = Configuration(kind=1)
+    own.own(1, 0, 0x0040)
+    return own, config
+
+
+def case_operations():
+    case = Case("operations", "Every ALU operation, compares, events and own-register writes.")
+    generator = random.Random(13)
+    program = []
+    for index, (own, config) in enumerate((arithmetic_chain(), compare_signature(), event_gate())):
+        program.append((2 * index, own, 0, 2 * index + 1))
+        program.append((2 * index + 1, config, 1, 0))
+    case.load_program(program)
+
+    samples = EDGE_VALUES + signed_values(generator, 60, -0x8000, 0x7FFF)
+    for index, title in enumerate(("arithmetic chain with a running sum in C",
+                                   "compare signatures", "events from a compare gate the samples")):
+        case.note(title)
+        case.start(2 * index)
+        case.wait(SETTLE)
+        case.send(samples, gap=index)
+        case.settle()
+    passed = sum(1 for value in samples if 0x40 < value < 0x8000)
+    case.ring_poll(MANAGER_NODE, MGR_EVENTS, passed)
+    return case
+
+
 CASES_BY_NAME = {
     "workload": case_workload,
     "latency": case_latency,
-    "dma": case_dma,
-    "contention": case_contention,
+    "memory": case_memory,
     "core_reset": case_core_reset,
     "ring_reset": case_ring_reset,
     "burst_backpressure": case_burst_backpressure,
@@ -830,6 +928,7 @@ CASES_BY_NAME = {
     "store_load": case_store_load,
     "reconfig": case_reconfig,
     "fir2": case_fir2,
+    "operations": case_operations,
 }
 
 

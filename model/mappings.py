@@ -40,8 +40,10 @@ def select(column, direction):
     return to_local(cluster_of(column), direction)
 
 
-def pe_context(column, op, a=None, b=None, out=(), forward=(), on_fire=0, **fields):
+def pe_context(column, op, a=None, b=None, out=(), forward=(), on_fire=0, event=None, **fields):
     """A context with its links given as array directions, or 'C' and 'zero'."""
+    if event is not None:
+        fields["evsel"] = 1 + select(column, event)
     def source(value):
         if value is None or value == "zero":
             return SELECT_ZERO

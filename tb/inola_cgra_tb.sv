@@ -321,8 +321,17 @@ module inola_cgra_tb;
     // the pipeline to the SRAM, so either value is accepted for it
     localparam int DMA_PIPELINE_MARGIN = 16;
 
+    int          reads_accepted = 0;
+    int          reads_answered = 0;
+
     initial begin
         for (int i = 0; i < 8192; i++) dma_write_time[i] = -1;
+    end
+
+    // sampled after the negedge updates of both counters
+    always @(posedge clk) begin
+        if (reads_accepted - reads_answered > 4)
+            fail($sformatf("%0d DMA reads outstanding, more than four", reads_accepted - reads_answered));
     end
 
     always @(negedge clk) begin
@@ -334,8 +343,10 @@ module inola_cgra_tb;
             if (dma_req_ready === 1'b1) begin
                 if (dma_queue[0].write)
                     dma_write_time[dma_queue[0].index] = cycle;
-                else
+                else begin
                     dma_reads.push_back(dma_queue[0]);
+                    reads_accepted++;
+                end
                 void'(dma_queue.pop_front());
             end
         end else begin
@@ -363,6 +374,7 @@ module inola_cgra_tb;
                 dma_item_t item;
                 bit ok;
                 item = dma_reads.pop_front();
+                reads_answered++;
                 case (item.mode)
                     0: ok = dma_rsp_rdata === item.data;
                     1: ok = dma_rsp_rdata === item.data || dma_rsp_rdata === item.other;
@@ -427,7 +439,8 @@ module inola_cgra_tb;
         ring_in_data = 8'h00;
     endtask
 
-    task automatic ring_transfer(input logic [31:0] packet, output logic [31:0] back, output bit ok);
+    task automatic ring_transfer(input logic [31:0] packet, input bit acknowledged,
+                                 output logic [31:0] back, output bit ok);
         int waited;
         ring_send(packet);
         waited = 0;
@@ -447,8 +460,9 @@ module inola_cgra_tb;
             fail($sformatf("ring packet %h came back as %h", packet, back));
             ok = 1'b0;
         end
-        if (back[27] !== 1'b1) begin
-            fail($sformatf("ring packet %h came back without acknowledge (%h)", packet, back));
+        if (back[27] !== acknowledged) begin
+            fail($sformatf("ring packet %h came back as %h, acknowledge expected %b",
+                           packet, back, acknowledged));
             ok = 1'b0;
         end
     endtask
@@ -466,16 +480,17 @@ module inola_cgra_tb;
             ring_send(ring_packet(1'b1, node, address, data));
             return;
         end
-        ring_transfer(ring_packet(1'b1, node, address, data), back, ok);
+        ring_transfer(ring_packet(1'b1, node, address, data), !flags[2], back, ok);
         if (ok && back[26] !== flags[1])
             fail($sformatf("ring write to node %0d register %h: refused bit %b, expected %b",
                            node, address, back[26], flags[1]));
     endtask
 
-    task automatic ring_read(input int node, input int address, output logic [15:0] data);
+    task automatic ring_read(input int node, input int address, output logic [15:0] data,
+                             input bit acknowledged = 1'b1);
         logic [31:0] back;
         bit ok;
-        ring_transfer(ring_packet(1'b0, node, address, 16'h0), back, ok);
+        ring_transfer(ring_packet(1'b0, node, address, 16'h0), acknowledged, back, ok);
         data = back[15:0];
         if (ok && back[26] !== 1'b0)
             fail($sformatf("ring read of node %0d register %h refused", node, address));
@@ -556,6 +571,7 @@ module inola_cgra_tb;
         if (dma_queue.size() > 0 || dma_reads.size() > 0)
             fail($sformatf("DMA did not finish: %0d requests waiting, %0d reads unanswered",
                            dma_queue.size(), dma_reads.size()));
+        reads_answered += dma_reads.size();
         dma_queue.delete();
         dma_reads.delete();
     endtask
@@ -589,7 +605,7 @@ module inola_cgra_tb;
             OP_WAIT: wait_cycles(int'(a));
             OP_RING_WRITE: ring_write(int'(a), int'(b), c[15:0], int'(d));
             OP_RING_READ: begin
-                ring_read(int'(a), int'(b), value);
+                ring_read(int'(a), int'(b), value, !d[16]);
                 if ((value & d[15:0]) !== (c[15:0] & d[15:0]))
                     fail($sformatf("ring read of node %0d register %h gave %h, expected %h under mask %h",
                                    a, b[7:0], value, c[15:0], d[15:0]));

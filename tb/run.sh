@@ -5,6 +5,7 @@
 #
 # tb/run.sh [TEST ...]             Verilator, every test when none is named
 # SIMULATOR=four tb/run.sh TEST    the four-state simulator, one seed
+# REVISION=HEAD tb/run.sh          the RTL as committed, not the work tree
 #
 # Outputs go to build/bench/ only.
 
@@ -30,6 +31,17 @@ for name in design["files"] + design["bench"]["files"]:
     print(name)
 EOF
 sed -i "s|\$PDK_ROOT|$PDK_ROOT|" "$folder/files.f"
+
+# RTL of a commit, copied out so that files being edited are left out
+if [ -n "$REVISION" ]; then
+    source=$folder/source
+    rm -rf "$source"
+    for name in $(grep '^rtl/' "$folder/files.f"); do
+        mkdir -p "$source/$(dirname "$name")"
+        git show "$REVISION:$name" > "$source/$name"
+    done
+    sed -i "s|^rtl/|$source/rtl/|" "$folder/files.f"
+fi
 
 tests="$*"
 if [ -z "$tests" ]; then
