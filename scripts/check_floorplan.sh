@@ -28,13 +28,13 @@ done
 
 # A result counts only with its closing line, so a crash fails too
 log=$(mktemp)
-CHECK_LEVEL=$level CHECK_DEF=$def CHECK_SETTINGS=$settings CHECK_LEFS=$lefs \
+CHECK_PENDING=${CHECK_PENDING:-$root/signoff/pending} CHECK_LEVEL=$level CHECK_DEF=$def CHECK_SETTINGS=$settings CHECK_LEFS=$lefs \
   openroad -no_init -no_splash -exit -threads 2 "$root/scripts/check_floorplan.tcl" 2>&1 \
   | grep -v '^\[INFO' | tee "$log"
 status=$?
-closing=$(grep -E "^floorplan $level: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+closing=$(grep -E "^floorplan $level: [0-9]+ passed, [0-9]+ failed, [0-9]+ open$" "$log" | tail -1)
 rm -f "$log"
-if [ $status -ne 0 ] || [ -z "$closing" ] || ! [[ $closing =~ " 0 failed"$ ]]; then
+if [ $status -ne 0 ] || [ -z "$closing" ] || ! [[ $closing =~ " 0 failed, " ]]; then
   [ -z "$closing" ] && echo "floorplan $level: 0 passed, 1 failed"
   exit 1
 fi

@@ -18,11 +18,38 @@ set target [dict get $targets $level]
 
 set passed 0
 set failed 0
+set open 0
 
+# Open items of the pending list, under keys without a colon
+set pending [dict create]
+if {[file readable $::env(CHECK_PENDING)]} {
+  set handle [open $::env(CHECK_PENDING)]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set key [lindex [split $line] 0]
+    if {[string match "floorplan/$::level/*" $key]} {
+      dict set pending [string range $key [string length "floorplan/$::level/"] end] [string trim [string range $line [string length $key] end]]
+    }
+  }
+  close $handle
+}
+
+# A miss on the pending list stays open and fails nothing; a listed item
+# that passes has a stale row.
 proc verdict {name ok detail} {
-  if {$ok} {
+  set listed [dict exists $::pending $name]
+  if {$ok && $listed} {
+    incr ::failed
+    puts "FAIL $name: $detail, and its pending row is stale"
+  } elseif {$ok} {
     incr ::passed
     puts "PASS $name: $detail"
+  } elseif {$listed} {
+    incr ::open
+    puts "OPEN $name: $detail ([dict get $::pending $name])"
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
@@ -39,7 +66,7 @@ proc some {names {count 4}} {
 }
 
 proc finish {} {
-  puts "floorplan $::level: $::passed passed, $::failed failed"
+  puts "floorplan $::level: $::passed passed, $::failed failed, $::open open"
   exit [expr {$::failed > 0 ? 1 : 0}]
 }
 
@@ -439,7 +466,7 @@ if {$level eq "inola_cgra"} {
       lappend soft [box_um [$blockage getBBox]]
     }
   }
-  set open {}
+  set uncovered {}
   set gaps 0
   dict for {side boxes} $rows {
     set boxes [lsort -real -index 0 $boxes]
@@ -461,12 +488,12 @@ if {$level eq "inola_cgra"} {
         }
       }
       if {$best < 0.99} {
-        lappend open [format "%s gap at x %.0f to %.0f is %.0f%% covered" $side $x0 $x1 [expr {100 * $best}]]
+        lappend uncovered [format "%s gap at x %.0f to %.0f is %.0f%% covered" $side $x0 $x1 [expr {100 * $best}]]
       }
     }
   }
-  verdict keepouts/gaps [expr {[llength $open] == 0 && $gaps > 0}] \
-    [expr {[llength $open] ? "[some $open]" : "$gaps gaps between SRAM columns under soft blockages"}]
+  verdict keepouts/gaps [expr {[llength $uncovered] == 0 && $gaps > 0}] \
+    [expr {[llength $uncovered] ? "[some $uncovered]" : "$gaps gaps between SRAM columns under soft blockages"}]
 }
 
 # ==========================================================================
@@ -486,7 +513,7 @@ proc is_latch {master} {
 }
 
 proc is_buffer {master} {
-  return [regexp {__(buf|inv|clkbuf|clkinv|clkinvlp|dlygate[a-z0-9]*|dlymetal[a-z0-9]*)_[0-9]+$} [$master getName]]
+  return [regexp {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|clkdlybuf[a-z0-9]*|dlygate[a-z0-9]*|dlymetal[a-z0-9]*)_[0-9]+$} [$master getName]]
 }
 
 proc is_plain_flop {master} {

@@ -24,13 +24,13 @@ for stage in synthesis placement; do
     continue
   fi
   log=$(mktemp)
-  UTIL_STAGE=$stage UTIL_INPUT=$input UTIL_SETTINGS=$settings UTIL_LEFS=$lefs \
+  CHECK_PENDING=${CHECK_PENDING:-$root/signoff/pending} UTIL_STAGE=$stage UTIL_INPUT=$input UTIL_SETTINGS=$settings UTIL_LEFS=$lefs \
     openroad -no_init -no_splash -exit -threads 2 "$root/scripts/cluster_utilization.tcl" 2>&1 \
     | grep -v -e "^\[INFO" -e "^\[WARNING ORD-2011" | tee "$log"
   status=$?
-  closing=$(grep -E "^utilization $stage: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+  closing=$(grep -E "^utilization $stage: [0-9]+ passed, [0-9]+ failed, [0-9]+ open$" "$log" | tail -1)
   rm -f "$log"
-  if [ $status -ne 0 ] || [ -z "$closing" ] || ! [[ $closing =~ " 0 failed"$ ]]; then
+  if [ $status -ne 0 ] || [ -z "$closing" ] || ! [[ $closing =~ " 0 failed, " ]]; then
     [ -z "$closing" ] && echo "utilization $stage: 0 passed, 1 failed"
     result=1
   fi

@@ -22,11 +22,38 @@ set placed_limit_pct    70.0
 
 set passed 0
 set failed 0
+set open 0
 
+# Open items of the pending list, under keys without a colon
+set pending [dict create]
+if {[file readable $::env(CHECK_PENDING)]} {
+  set handle [open $::env(CHECK_PENDING)]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set key [lindex [split $line] 0]
+    if {[string match "utilization/$::stage/*" $key]} {
+      dict set pending [string range $key [string length "utilization/$::stage/"] end] [string trim [string range $line [string length $key] end]]
+    }
+  }
+  close $handle
+}
+
+# A miss on the pending list stays open and fails nothing; a listed item
+# that passes has a stale row.
 proc verdict {name ok detail} {
-  if {$ok} {
+  set listed [dict exists $::pending $name]
+  if {$ok && $listed} {
+    incr ::failed
+    puts "FAIL $name: $detail, and its pending row is stale"
+  } elseif {$ok} {
     incr ::passed
     puts "PASS $name: $detail"
+  } elseif {$listed} {
+    incr ::open
+    puts "OPEN $name: $detail ([dict get $::pending $name])"
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
@@ -34,7 +61,7 @@ proc verdict {name ok detail} {
 }
 
 proc finish {} {
-  puts "utilization $::stage: $::passed passed, $::failed failed"
+  puts "utilization $::stage: $::passed passed, $::failed failed, $::open open"
   exit [expr {$::failed > 0 ? 1 : 0}]
 }
 

@@ -7,6 +7,9 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/checks
+
+# The pending list covers the design, never a bad input
+export CHECK_PENDING=/dev/null
 passed=0
 failed=0
 
