@@ -268,7 +268,7 @@ module cgra_pe (
     wire       multiplier_head  = flags[31];
 
     // ======================================================================
-    // Declarations shared by the steps below
+    // Declarations used by the steps below
     // ======================================================================
 
     wire [3:0]  data_can_accept;
