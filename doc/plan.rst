@@ -160,8 +160,10 @@ Select       Source
 
 Each input link feeds at most one consumer of the active context: buffer A,
 buffer B or the event buffer. A link that no consumer selects is not
-accepted, and its packets wait in the neighbor's segment. A link selected by
-both A and B feeds A.
+accepted, and its packets wait in the neighbor's segment. An operation that
+does not use B does not accept the link of ``bsel``. ``asel`` and ``bsel``
+must name different links, and a context where they name the same link
+never fires.
 
 2.6 Outputs and forwarding
 --------------------------
@@ -181,6 +183,7 @@ A result goes to every direction of ``outset`` in one cycle, and to C if bit
   named by ``asel`` straight into the segments of ``fwdset``, and an event on
   the link named by ``evsel`` passes into the event segments of ``fwdset``.
 
+Under ``NOP`` with an empty ``fwdset`` the link is not accepted.
 ``outset`` and ``fwdset`` must not share a direction. Where they do, the
 result is written first and the copy waits.
 
@@ -216,7 +219,11 @@ the value.
 A PE may fire a request only while its requests in flight and its responses
 held number fewer than two. A response therefore always finds a free entry,
 and a PE alone has at most two requests in flight. ``evsel`` is ignored for
-``LOAD`` and ``STORE``.
+``LOAD`` and ``STORE``. Their result goes to every part of ``outset``, C
+included, with an event of value 1 when ``evemit`` is set, and
+``fwdfire`` copies the address operand when the request fires. A response
+leaves under the ``outset`` of the firing that issued it, even after a
+release.
 
 2.9 Release
 -----------
@@ -231,6 +238,16 @@ modulo 8). At the same edge the PE
 A release does not flush buffers or segments. A program issues it once the
 previous configuration's packets have drained. Before the first release no
 context is active and the PE neither fires nor routes.
+
+Where a release meets other updates at one edge, the release wins: the
+accumulator is cleared even if a ``MAC`` completes at that edge (its result
+still leaves), and the shadow copy wins over a write of C by a result. A
+shadow write in the cycle of a release stays pending for the next release.
+A preload that finds buffer B full waits, and B takes no packet from its
+link until the zero is in.
+
+Context slots are written through their clock gates, which ``test_mode``
+holds open, so configuration writes are made with ``test_mode`` low.
 
 2.10 Timing
 -----------
