@@ -108,3 +108,99 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+# The chip's grid joins the top's met5 straps where they end on the two
+# short edges: one point at each end of every strap.
+[power]
+sources.VPWR = [
+  ["met5", 1.0, 16.32], ["met5", 5127.0, 16.32],
+  ["met5", 1.0, 43.52], ["met5", 5127.0, 43.52],
+  ["met5", 1.0, 70.72], ["met5", 5127.0, 70.72],
+  ["met5", 1.0, 97.92], ["met5", 5127.0, 97.92],
+  ["met5", 1.0, 125.12], ["met5", 5127.0, 125.12],
+  ["met5", 1.0, 152.32], ["met5", 5127.0, 152.32],
+  ["met5", 1.0, 179.52], ["met5", 5127.0, 179.52],
+  ["met5", 1.0, 206.72], ["met5", 5127.0, 206.72],
+  ["met5", 1.0, 233.92], ["met5", 5127.0, 233.92],
+  ["met5", 1.0, 261.12], ["met5", 5127.0, 261.12],
+  ["met5", 1.0, 288.32], ["met5", 5127.0, 288.32],
+  ["met5", 1.0, 315.52], ["met5", 5127.0, 315.52],
+  ["met5", 1.0, 342.72], ["met5", 5127.0, 342.72],
+  ["met5", 1.0, 369.92], ["met5", 5127.0, 369.92],
+  ["met5", 1.0, 397.12], ["met5", 5127.0, 397.12],
+  ["met5", 1.0, 424.32], ["met5", 5127.0, 424.32],
+  ["met5", 1.0, 451.52], ["met5", 5127.0, 451.52],
+  ["met5", 1.0, 478.72], ["met5", 5127.0, 478.72],
+  ["met5", 1.0, 505.92], ["met5", 5127.0, 505.92],
+  ["met5", 1.0, 533.12], ["met5", 5127.0, 533.12],
+  ["met5", 1.0, 560.32], ["met5", 5127.0, 560.32],
+  ["met5", 1.0, 587.52], ["met5", 5127.0, 587.52],
+  ["met5", 1.0, 614.72], ["met5", 5127.0, 614.72],
+  ["met5", 1.0, 641.92], ["met5", 5127.0, 641.92],
+  ["met5", 1.0, 669.12], ["met5", 5127.0, 669.12],
+  ["met5", 1.0, 696.32], ["met5", 5127.0, 696.32],
+  ["met5", 1.0, 723.52], ["met5", 5127.0, 723.52],
+  ["met5", 1.0, 750.72], ["met5", 5127.0, 750.72],
+  ["met5", 1.0, 777.92], ["met5", 5127.0, 777.92],
+  ["met5", 1.0, 805.12], ["met5", 5127.0, 805.12],
+  ["met5", 1.0, 832.32], ["met5", 5127.0, 832.32],
+  ["met5", 1.0, 859.52], ["met5", 5127.0, 859.52],
+  ["met5", 1.0, 886.72], ["met5", 5127.0, 886.72],
+  ["met5", 1.0, 913.92], ["met5", 5127.0, 913.92],
+  ["met5", 1.0, 941.12], ["met5", 5127.0, 941.12],
+  ["met5", 1.0, 968.32], ["met5", 5127.0, 968.32],
+  ["met5", 1.0, 995.52], ["met5", 5127.0, 995.52],
+  ["met5", 1.0, 1022.72], ["met5", 5127.0, 1022.72],
+  ["met5", 1.0, 1049.92], ["met5", 5127.0, 1049.92],
+  ["met5", 1.0, 1077.12], ["met5", 5127.0, 1077.12],
+  ["met5", 1.0, 1104.32], ["met5", 5127.0, 1104.32],
+  ["met5", 1.0, 1131.52], ["met5", 5127.0, 1131.52]
+]
+sources.VGND = [
+  ["met5", 1.0, 29.92], ["met5", 5127.0, 29.92],
+  ["met5", 1.0, 57.12], ["met5", 5127.0, 57.12],
+  ["met5", 1.0, 84.32], ["met5", 5127.0, 84.32],
+  ["met5", 1.0, 111.52], ["met5", 5127.0, 111.52],
+  ["met5", 1.0, 138.72], ["met5", 5127.0, 138.72],
+  ["met5", 1.0, 165.92], ["met5", 5127.0, 165.92],
+  ["met5", 1.0, 193.12], ["met5", 5127.0, 193.12],
+  ["met5", 1.0, 220.32], ["met5", 5127.0, 220.32],
+  ["met5", 1.0, 247.52], ["met5", 5127.0, 247.52],
+  ["met5", 1.0, 274.72], ["met5", 5127.0, 274.72],
+  ["met5", 1.0, 301.92], ["met5", 5127.0, 301.92],
+  ["met5", 1.0, 329.12], ["met5", 5127.0, 329.12],
+  ["met5", 1.0, 356.32], ["met5", 5127.0, 356.32],
+  ["met5", 1.0, 383.52], ["met5", 5127.0, 383.52],
+  ["met5", 1.0, 410.72], ["met5", 5127.0, 410.72],
+  ["met5", 1.0, 437.92], ["met5", 5127.0, 437.92],
+  ["met5", 1.0, 465.12], ["met5", 5127.0, 465.12],
+  ["met5", 1.0, 492.32], ["met5", 5127.0, 492.32],
+  ["met5", 1.0, 519.52], ["met5", 5127.0, 519.52],
+  ["met5", 1.0, 546.72], ["met5", 5127.0, 546.72],
+  ["met5", 1.0, 573.92], ["met5", 5127.0, 573.92],
+  ["met5", 1.0, 601.12], ["met5", 5127.0, 601.12],
+  ["met5", 1.0, 628.32], ["met5", 5127.0, 628.32],
+  ["met5", 1.0, 655.52], ["met5", 5127.0, 655.52],
+  ["met5", 1.0, 682.72], ["met5", 5127.0, 682.72],
+  ["met5", 1.0, 709.92], ["met5", 5127.0, 709.92],
+  ["met5", 1.0, 737.12], ["met5", 5127.0, 737.12],
+  ["met5", 1.0, 764.32], ["met5", 5127.0, 764.32],
+  ["met5", 1.0, 791.52], ["met5", 5127.0, 791.52],
+  ["met5", 1.0, 818.72], ["met5", 5127.0, 818.72],
+  ["met5", 1.0, 845.92], ["met5", 5127.0, 845.92],
+  ["met5", 1.0, 873.12], ["met5", 5127.0, 873.12],
+  ["met5", 1.0, 900.32], ["met5", 5127.0, 900.32],
+  ["met5", 1.0, 927.52], ["met5", 5127.0, 927.52],
+  ["met5", 1.0, 954.72], ["met5", 5127.0, 954.72],
+  ["met5", 1.0, 981.92], ["met5", 5127.0, 981.92],
+  ["met5", 1.0, 1009.12], ["met5", 5127.0, 1009.12],
+  ["met5", 1.0, 1036.32], ["met5", 5127.0, 1036.32],
+  ["met5", 1.0, 1063.52], ["met5", 5127.0, 1063.52],
+  ["met5", 1.0, 1090.72], ["met5", 5127.0, 1090.72],
+  ["met5", 1.0, 1117.92], ["met5", 5127.0, 1117.92],
+  ["met5", 1.0, 1145.12], ["met5", 5127.0, 1145.12]
+]
