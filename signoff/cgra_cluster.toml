@@ -119,6 +119,21 @@ scheme = "static"
 from   = ["cluster_id"]
 reason = "tied to a constant in the top for each cluster"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_ring_node.u_handshake.acknowledge_reg"]
+reason = "request and acknowledge of the ring node's handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_data", "u_ring_node.held_address", "u_ring_node.held_snap"]
+reason = "held data of a ring write, stable while the request is high; the core side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.u_handshake.snapshot_reg"]
+reason = "snapshot words change only at a snapshot, and a ring read of them waits until STATUS.busy has cleared on the synchronized acknowledge, as the interface requires"
+
 # ==========================================================================
 # Scan
 # ==========================================================================
