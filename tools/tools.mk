@@ -1,0 +1,23 @@
+# ==========================================================================
+# tools.mk : tool names and tool options for the build
+# ==========================================================================
+
+# Tools
+SYNTH        := gatesyn
+PNR          := laypnr
+VIEWER       := openroad
+
+# Synthesis
+SYNTH_EFFORT ?= medium
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Pictures
+# The viewer reads only DEF from the router, and draws without a display.
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
+
+# Tool settings that count toward the stage stamps
+TOOL_SETTINGS = $(SYNTH) $(SYNTH_EFFORT) $(PNR)
