@@ -211,12 +211,13 @@ def alu(op, a, b, c, shift, accumulator):
 # ------------------------------------------------------------------------
 
 class Request:
-    def __init__(self, pe, write, address, data, outset):
+    def __init__(self, pe, write, address, data, outset, write_c=False):
         self.pe = pe
         self.write = write
         self.address = address & 0x1FFF
         self.data = data & MASK16
         self.outset = outset
+        self.write_c = write_c
         self.bank = (self.address >> 10) & 7
         self.word = (self.address >> 1) & 0x1FF
         self.half = self.address & 1
@@ -483,7 +484,6 @@ class Array:
         outset = pe.directions(context.outset)
         fwdset = pe.directions(context.fwdset)
         claimed = {}
-        self._claimed = claimed
 
         def room(direction, events=False):
             table = pe.event_segment if events else pe.segment
@@ -512,6 +512,8 @@ class Array:
                 for d in head.outset:
                     claim(d, "response")
                     edge.push(pe.segment[d], head.value, SEGMENT_DEPTH, pe.name())
+                if head.write_c:
+                    edge.later(lambda value=head.value: setattr(pe, "own", value))
                 edge.pop(pe.responses)
 
         # firing
@@ -550,7 +552,7 @@ class Array:
         for direction in range(4):
             data, events = self.offer(pe, direction)
             if data:
-                self._take_data(pe, context, direction, data, fwdset, edge, claim, room)
+                self._take_data(pe, context, direction, data, fwdset, edge, claim, claimed, room)
             if events:
                 self._take_event(pe, context, direction, events, fwdset, edge, room)
         return raised
@@ -573,7 +575,7 @@ class Array:
         pe.fired += 1
 
         if is_bank(op):
-            request = Request(pe, op == STORE, a, b, outset)
+            request = Request(pe, op == STORE, a, b, outset, bool(context.write_c))
             edge.later(lambda: setattr(pe, "request", request))
             return bool(context.raise_event)
 
@@ -624,7 +626,7 @@ class Array:
         if entry["write_c"]:
             edge.later(lambda: setattr(pe, "own", result))
 
-    def _take_data(self, pe, context, direction, data, fwdset, edge, claim, room):
+    def _take_data(self, pe, context, direction, data, fwdset, edge, claim, claimed, room):
         op = context.op
         a_link = to_global(pe.cluster, context.asel)
         b_link = to_global(pe.cluster, context.bsel) if uses_b(op) else None
@@ -632,7 +634,7 @@ class Array:
         if op == NOP:
             if a_link != direction or not fwdset:
                 return
-            if not all(room(d) and d not in self._claimed for d in fwdset):
+            if not all(room(d) and d not in claimed for d in fwdset):
                 return
             edge.pop(data)
             for d in fwdset:
@@ -643,7 +645,7 @@ class Array:
             if len(pe.buffer_a) >= BUFFER_A_DEPTH:
                 return
             arrival = not context.fwdfire and fwdset
-            if arrival and not all(room(d) and d not in self._claimed for d in fwdset):
+            if arrival and not all(room(d) and d not in claimed for d in fwdset):
                 return
             edge.pop(data)
             edge.push(pe.buffer_a, value, BUFFER_A_DEPTH, pe.name() + " buffer A")

@@ -877,21 +877,53 @@ def compare_signature():
 
 
 def event_gate():
-    """A compare's event lets a sample through (value 1) or cancels its firing (value 0)."""
+    """Three compares whose events let a sample through (1) or cancel its firing (0).
+
+    The stages use event links in every direction: east and north in cluster
+    0, east and north in the mirrored cluster 2, south in cluster 3.
+    """
     config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = 1
+    own = Configuration(kind=1)
+
+    # stage 1: x > 0x40 passes as x + 1
     config.place(0, 0, route(0, WEST, EAST, SOUTH))
     config.place(1, 0, pe_context(0, GT, a=NORTH, b="C", out=[EAST], evemit=1))
     config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
     config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
                                   raise_event=1))
-    for column in range(2, COLUMNS):
+    own.own(1, 0, 0x0040)
+    for column in range(2, 6):
         config.place(0, column, route(column, WEST, EAST))
+
+    # stage 2: below 0x1000 passes as x - 1
+    config.place(0, 6, route(6, WEST, EAST, SOUTH))
+    config.place(1, 6, pe_context(6, LT, a=NORTH, b="C", out=[EAST], evemit=1))
+    config.place(1, 7, pe_context(7, NOP, a=WEST, forward=[NORTH], event=WEST))
+    config.place(0, 7, pe_context(7, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
+    own.own(1, 6, 0x1000)
+
+    # stage 3: from 0x200 up passes as x + 1, into row 1
+    config.place(0, 8, route(8, WEST, EAST, SOUTH))
+    config.place(1, 8, route(8, NORTH, EAST))
+    config.place(0, 9, pe_context(9, GE, a=WEST, b="C", out=[SOUTH], evemit=1))
+    config.place(1, 9, pe_context(9, ADD, a=WEST, b=NORTH, out=[EAST], event=NORTH))
+    own.own(0, 9, 0x0200)
+    config.place(1, 10, route(10, WEST, EAST))
+    config.place(1, 11, route(11, WEST, EAST))
+
     # a count far above the samples, so that every event counts and none releases
     config.event_cluster = 0
     config.event_count = 1000
-    own = Configuration(kind=1)
-    own.own(1, 0, 0x0040)
     return own, config
+
+
+def load_into_own():
+    """A LOAD whose result also goes to C, then an ADD of C in the next configuration."""
+    load = straight(0, pe_context(0, LOAD, a=WEST, out=[EAST], write_c=1))
+    use = straight(0, pe_context(0, ADD, a=WEST, b="C", out=[EAST]))
+    return load, use
 
 
 def case_operations():
@@ -901,11 +933,27 @@ def case_operations():
     for index, (own, config) in enumerate((arithmetic_chain(), compare_signature(), event_gate())):
         program.append((2 * index, own, 0, 2 * index + 1))
         program.append((2 * index + 1, config, 1, 0))
+    load, use = load_into_own()
+    program += [(6, load, 1, 0), (7, use, 1, 0)]
     case.load_program(program)
+    samples = (EDGE_VALUES + signed_values(generator, 60, -0x8000, 0x7FFF)
+               + [0x01FF, 0x0200, 0x0FFE, 0x0FFF, 0x1000] + signed_values(generator, 30, 0, 0x1400))
 
-    samples = EDGE_VALUES + signed_values(generator, 60, -0x8000, 0x7FFF)
+    case.note("a loaded word written into C is the operand of the next configuration")
+    case.dma_write(dma_address(6, 77), 0x4321_0123)
+    case.dma_sync()
+    case.start(6)
+    case.wait(SETTLE)
+    case.send([halfword(6, 77, 1)])
+    case.settle(reference=[0x4321])
+    case.start(7)
+    case.wait(SETTLE)
+    case.send(samples[:20])
+    case.settle(reference=[(value + 0x4321) & 0xFFFF for value in samples[:20]])
+
+    # the event gate comes last: its event count holds back any later release
     for index, title in enumerate(("arithmetic chain with a running sum in C",
-                                   "compare signatures", "events from a compare gate the samples")):
+                                   "compare signatures", "events from compares gate the samples")):
         case.note(title)
         case.start(2 * index)
         case.wait(SETTLE)

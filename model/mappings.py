@@ -3,7 +3,7 @@
 # ==========================================================================
 
 from cgra_model import (
-    COLUMNS, NORTH, SOUTH, WEST, EAST, SELECT_C, SELECT_ZERO,
+    COLUMNS, NORTH, SOUTH, WEST, EAST, OPPOSITE, SELECT_C, SELECT_ZERO,
     NOP, PASS, ADD, MADD, LOAD, STORE,
     cluster_of, context_word, pe_word_index, settings_word, to_local,
 )
@@ -188,21 +188,17 @@ def detour_route(start_row, columns, start_down=False):
     detours = 0
     source = WEST
     if start_down:
-        other = 1 - row
         config.place(row, 0, route(0, WEST, vertical(row)))
-        row = other
-        source = vertical(1 - row)
-        source = NORTH if row == 1 else SOUTH
+        config.place(1 - row, 0, route(0, OPPOSITE[vertical(row)], EAST))
+        row = 1 - row
         extra_hops += 1
-        config.place(row, 0, route(0, source, EAST))
-        source = WEST
         column = 1
     while column < COLUMNS:
         if column in columns:
             other = 1 - row
             down = vertical(row)
             config.place(row, column, route(column, source, down))
-            arrive = NORTH if other == 1 else SOUTH
+            arrive = OPPOSITE[down]
             config.place(other, column, pe_context(column, ADD, a=arrive, b=WEST, out=[EAST],
                                                     forward=[WEST]))
             config.place(other, column - 1, route(column - 1, EAST, EAST))

@@ -2,16 +2,12 @@
 # ==========================================================================
 # run.sh : builds the top-level testbench and runs its tests
 # ==========================================================================
-#
-# tb/run.sh [TEST ...]             Verilator, every test when none is named
-# SIMULATOR=four tb/run.sh TEST    the four-state simulator, one seed
-# REVISION=HEAD tb/run.sh          the RTL as committed, not the work tree
-#
-# Outputs go to build/bench/ only.
 
 set -e
 cd "$(dirname "$0")/.."
 
+# Tests are named on the command line, all of them when none is. SIMULATOR=four
+# takes the four-state simulator, and REVISION=HEAD the RTL as committed.
 simulator=${SIMULATOR:-verilator}
 seed=${SEED:-1}
 period=${PERIOD_NS:-9.259}
