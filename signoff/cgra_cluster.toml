@@ -143,3 +143,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup"]
+reason = "lockup latches where a scan chain leaves this level, so that the next element samples half a cycle later"

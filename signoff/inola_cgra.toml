@@ -99,6 +99,32 @@ scheme = "synchroniser"
 from   = ["rst_n", "ring_rst_n"]
 reason = "each reset pin is sampled as data by a two-stage synchronizer of its own clock"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.core_third", "u_reset.ring_third"]
+modes  = ["func"]
+reason = "each domain's reset, once released by its third stage, clears a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_node_*.request", "u_node_*.u_handshake.acknowledge_reg"]
+reason = "request and acknowledge of each ring node's handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node_*.held_data", "u_node_*.held_address", "u_node_*.held_snap"]
+reason = "held data of a ring write, stable while the request is high; the core side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_node_*.u_handshake.snapshot_reg"]
+reason = "snapshot words change only at a snapshot, and a ring read of them waits until STATUS.busy has cleared on the synchronized acknowledge, as the interface requires"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "scan inputs carry no data in functional mode, where the false paths free them from their clocks"
+
 # ==========================================================================
 # Scan
 # ==========================================================================
@@ -108,6 +134,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_segment*_lockup"]
+reason = "lockup latches where a scan chain leaves this level, so that the next element samples half a cycle later"
 
 # ==========================================================================
 # Power
