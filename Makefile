@@ -1,0 +1,208 @@
+# ==========================================================================
+# Makefile : Inola-CGRA implementation from synthesis to placement
+# ==========================================================================
+
+include tools/tools.mk
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+LEVEL          ?= cgra_cluster
+LEVELS         := cgra_cluster inola_cgra
+THREADS        ?= 8
+
+# ==========================================================================
+# Kit
+# ==========================================================================
+
+PDK_ROOT       ?= /opt/pdk
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB       := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CORNERS        := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Enable flops have slow scan twins, and the rest are kept off the kit's list.
+DONT_USE_CELLS := *probe* *lpflow* *edfxtp* *edfxbp* *sedf*
+
+# ==========================================================================
+# Levels
+# ==========================================================================
+
+# Sources of each level, as its sign-off description lists them
+rtl_files_of    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+RTL_FILES_cgra_cluster ?= $(call rtl_files_of,cgra_cluster)
+RTL_FILES_inola_cgra   ?= $(call rtl_files_of,inola_cgra)
+SDC_DIR        ?= /opt/signoff
+
+TOP_cgra_cluster        := cgra_cluster
+BLACKBOXES_cgra_cluster :=
+SDC_cgra_cluster        ?= constraints/cgra_cluster/func.sdc
+SYNTH_LIBS_cgra_cluster := $(SLOW_LIB)
+MACRO_LEFS_cgra_cluster :=
+MACRO_LIBS_cgra_cluster :=
+MACRO_FILES_cgra_cluster :=
+SYNTH_FILES_cgra_cluster :=
+
+TOP_inola_cgra          := inola_cgra
+BLACKBOXES_inola_cgra   := cgra_cluster
+SDC_inola_cgra          ?= constraints/inola_cgra/func.sdc
+KIT_inola_cgra          := build/inola_cgra/kit
+ABSTRACT_DIR            := build/cgra_cluster/abstract
+SRAM_LIB_COPY           := $(KIT_inola_cgra)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF_COPY           := $(KIT_inola_cgra)/$(SRAM).lef
+ABSTRACT_LEF            := $(ABSTRACT_DIR)/cgra_cluster.lef
+ABSTRACT_LIBS           := $(foreach corner,$(CORNERS),$(ABSTRACT_DIR)/cgra_cluster_$(corner).lib)
+SYNTH_LIBS_inola_cgra   := $(SLOW_LIB) $(SRAM_LIB_COPY)
+MACRO_LEFS_inola_cgra   := $(SRAM_LEF_COPY) $(ABSTRACT_LEF)
+MACRO_LIBS_inola_cgra   := $(SRAM_LIB_COPY) $(ABSTRACT_DIR)/cgra_cluster_%CORNER%.lib
+MACRO_FILES_inola_cgra  := $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+SYNTH_FILES_inola_cgra  := $(SRAM_LIB_COPY)
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+
+.PHONY: synth floorplan place grt abstract flow pictures clean-level FORCE
+
+synth:     build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+place:     build/$(LEVEL)/3_place.odb
+grt:       build/inola_cgra/4_grt.odb
+abstract:  $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+flow:      build/cgra_cluster/3_place.odb abstract build/inola_cgra/3_place.odb build/inola_cgra/4_grt.odb
+
+PICTURES := runs/cgra_cluster_place.png runs/inola_cgra_place.png runs/inola_cgra_congestion.png
+pictures:  $(PICTURES)
+
+clean-level:
+	rm -rf build/$(LEVEL)
+
+# ==========================================================================
+# Stamps and stage runs
+# ==========================================================================
+
+# A stamp holds a hash of its input files and settings, and is rewritten
+# only when that hash changes, so stages follow content rather than dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha1sum $(1); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# One step of one level, with its log and run time
+define run_step
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "== $(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	  tail -40 build/$(1)/logs/$(2).log; echo "== $(1): $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "runtime_s $$(( $$(date +%s) - start ))" > build/$(1)/reports/$(2)_runtime.txt; \
+	echo "== $(1): $(2) done in $$(( $$(date +%s) - start )) s"
+
+endef
+
+flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS) \
+  SDC_FILE=$(SDC_$(1)) SDC_DIR=$(SDC_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  CELL_LIB_DIR=$(CELL_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+stage_scripts = $(FLOW_COMMON) $(wildcard $(foreach name,settings $(2),flow/$(1)/$(name).tcl))
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+build/%/stamps/synth.sum: $$(SYNTH_FILES_$$*) FORCE
+	$(call stamp,$(RTL_FILES_$*) $(SDC_$*) $(SYNTH_SCRIPT) $(SYNTH_LIBS_$*),$(TOOL_SETTINGS) $(TOP_$*) $(BLACKBOXES_$*) $(DONT_USE_CELLS))
+
+build/%/1_synth.v: build/%/stamps/synth.sum
+	@rm -f $@
+	$(call run_step,$*,synth,DESIGN_TOP=$(TOP_$*) SYNTH_OUT_DIR=build/$* REPORT_DIR=build/$*/reports \
+	  THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS_$*)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" BLACKBOXES="$(BLACKBOXES_$*)" RTL_FILES="$(RTL_FILES_$*)" \
+	  SDC_FILE=$(SDC_$*) SDC_DIR=$(SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN))
+	@test -s $@
+
+# ==========================================================================
+# Floorplan, placement and trial global route
+# ==========================================================================
+
+build/%/stamps/floorplan.sum: build/%/1_synth.v $$(MACRO_FILES_$$*) FORCE
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,floorplan pins pdn scan_swap),$(TOOL_SETTINGS) $(THREADS))
+
+build/%/2_floorplan.odb: build/%/stamps/floorplan.sum
+	@rm -f $@
+	$(call run_step,$*,floorplan,$(call flow_env,$*) $(PNR_RUN) flow/$*/floorplan.tcl)
+	@test -s $@
+
+build/%/stamps/place.sum: build/%/2_floorplan.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,place scan_stitch),$(TOOL_SETTINGS) $(THREADS))
+
+build/%/3_place.odb: build/%/stamps/place.sum
+	@rm -f $@
+	$(call run_step,$*,place,$(call flow_env,$*) $(PNR_RUN) flow/$*/place.tcl)
+	@test -s $@
+
+build/%/stamps/grt.sum: build/%/3_place.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,grt),$(TOOL_SETTINGS) $(THREADS))
+
+build/%/4_grt.odb: build/%/stamps/grt.sum
+	@rm -f $@
+	$(call run_step,$*,grt,$(call flow_env,$*) $(PNR_RUN) flow/$*/grt.tcl)
+	@test -s $@
+
+# ==========================================================================
+# Cluster abstract
+# ==========================================================================
+
+# Each corner's view is written in a session of its own, since a session
+# with several corners gives every view the slow clock-to-output times.
+build/cgra_cluster/stamps/abstract.sum: build/cgra_cluster/3_place.odb FORCE
+	$(call stamp,$< $(SDC_cgra_cluster) $(call stage_scripts,cgra_cluster,abstract),$(TOOL_SETTINGS) $(CORNERS))
+
+$(ABSTRACT_LEF) $(ABSTRACT_LIBS) &: build/cgra_cluster/stamps/abstract.sum
+	@rm -f $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+	@mkdir -p $(ABSTRACT_DIR)
+	$(foreach corner,$(CORNERS),$(call run_step,cgra_cluster,abstract_$(corner),$(call flow_env,cgra_cluster) CORNER=$(corner) $(PNR_RUN) flow/cgra_cluster/abstract.tcl))
+	@for view in $(ABSTRACT_LEF) $(ABSTRACT_LIBS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+
+# ==========================================================================
+# Run-time copies of the SRAM views
+# ==========================================================================
+
+# The SRAM's 0.04 ns slew limit on its address and mask pins is met by no
+# cell and stops repair, so the copy drops it; the constraints set a limit.
+$(SRAM_LIB_COPY): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Antenna gate area on every input pin, which the SRAM's own view lacks
+$(SRAM_LEF_COPY): $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{input = 0} /DIRECTION INPUT/{input = 1} \
+	  {print} input && /DIRECTION INPUT/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+
+# ==========================================================================
+# Pictures
+# ==========================================================================
+
+runs/%_place.png: build/%/3_place.odb flow/common/picture.tcl
+	@mkdir -p runs build/$*/logs
+	DEF_FILE=build/$*/3_place.def IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(MACRO_LEFS_$*)" $(VIEWER_RUN) flow/common/picture.tcl > build/$*/logs/picture.log 2>&1
+
+runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb flow/inola_cgra/congestion.tcl
+	@mkdir -p runs
+	DEF_FILE=build/inola_cgra/3_place.def IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(MACRO_LEFS_inola_cgra)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(VIEWER_RUN) flow/inola_cgra/congestion.tcl > build/inola_cgra/logs/congestion_picture.log 2>&1

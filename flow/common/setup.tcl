@@ -1,0 +1,142 @@
+# ==========================================================================
+# setup.tcl : reading, saving and timing reports for every stage
+# ==========================================================================
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+
+# Libraries of one corner
+# Macro views come after the cells, and the corner name picks each file.
+proc read_kit {{corner ss_100C_1v60}} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_liberty [file join $::env(CELL_LIB_DIR) sky130_fd_sc_hd__$corner.lib]
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty [string map [list %CORNER% $corner] $lib]
+  }
+}
+
+# Constraints and wire values
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Stage database
+proc load_stage {stage} {
+  read_db [file join $::build_dir $stage.odb]
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db [file join $::build_dir $stage.odb]
+  write_def [file join $::build_dir $stage.def]
+}
+
+# Setup timing at the slow corner
+# The summary keeps one figure a line for the run table; the paths go beside it.
+proc report_stage {stage {parasitics placement}} {
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
+  set worst [worst_slack -max]
+  set total [total_negative_slack -max]
+  set summary [open [file join $::report_dir ${stage}_timing.txt] w]
+  puts $summary "stage    $stage"
+  puts $summary "corner   ss_100C_1v60"
+  puts $summary [format "wns_ns   %.3f" [expr {min(0.0, $worst)}]]
+  puts $summary [format "tns_ns   %.3f" $total]
+  puts $summary [format "worst_ns %.3f" $worst]
+  close $summary
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 > [file join $::report_dir ${stage}_paths.txt]
+  puts [format "%s: worst setup slack %.3f ns, total negative %.3f ns" $stage $worst $total]
+}
+
+# Cell counts and area
+proc report_cells {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+  set counts [dict create]
+  set areas [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set kind tap
+    } elseif {[$master isSequential]} {
+      set kind register
+    } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [$master getName]]} {
+      set kind buffer
+    } else {
+      set kind logic
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    dict incr counts $kind
+    dict set areas $kind [expr {[value_or_zero $areas $kind] + $area}]
+  }
+  set report [open [file join $::report_dir ${stage}_cells.txt] w]
+  foreach kind {logic buffer register tap macro} {
+    puts $report [format "%-12s %8d %12.1f um2" $kind [value_or_zero $counts $kind] [value_or_zero $areas $kind]]
+  }
+
+  # Utilization counts cells, taps and macros over the core
+  set cell_area 0.0
+  foreach kind {logic buffer register} {
+    set cell_area [expr {$cell_area + [value_or_zero $areas $kind]}]
+  }
+  set used [expr {$cell_area + [value_or_zero $areas tap] + [value_or_zero $areas macro]}]
+  puts $report [format "core_um2     %.1f" $core_area]
+  puts $report [format "cell_um2     %.1f" $cell_area]
+  puts $report [format "util_pct     %.1f" [expr {100.0 * $used / $core_area}]]
+  close $report
+}
+
+proc value_or_zero {dictionary key} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return 0
+}
+
+# Buffers on every switching port
+# Ports held by case analysis are passed over by buffer_ports, so they get
+# their buffer one by one.
+proc buffer_all_ports {buffer_cell} {
+  buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set name [$bterm getName]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {__buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name input_[string map {[ _ ] _} $name] -net_name [string map {[ _ ] _} $name]_buffered
+    incr count
+  }
+  puts "ports: $count inputs under case analysis buffered one by one"
+}

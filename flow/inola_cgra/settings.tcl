@@ -1,0 +1,138 @@
+# ==========================================================================
+# settings.tcl : inola_cgra settings by flow stage
+# ==========================================================================
+
+set design_top inola_cgra
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# The core holds 424 rows, enough to enclose the clusters, and the clusters
+# sit on a multiple of the met3 pitch so that their pins stay on the top's
+# met3 tracks.
+set die_width        5128.0
+set die_height       1160.0
+set core_box         {0.92 2.72 5127.08 1156.0}
+set row_halo         0.5
+set site             unithd
+set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance     14
+set tie_cell         sky130_fd_sc_hd__conb_1
+
+# Routing layers
+set signal_layers    met1-met5
+set clock_layers     met3-met5
+
+# Clusters, west to east; the east pair is mirrored
+set cluster_y        4.76
+set clusters {
+  {u_cluster0   20.0 R0}
+  {u_cluster1  408.0 R0}
+  {u_cluster2 4352.0 MY}
+  {u_cluster3 4740.0 MY}
+}
+
+# Plain channels between abutting clusters hold no rows
+set cluster_channels {
+  {388.0 408.0}
+  {4720.0 4740.0}
+}
+
+# SRAM columns, north SRAM first
+# North SRAMs are flush with the top core edge and south SRAMs, flipped,
+# with the bottom edge, so that port 0 of each faces the band.
+set sram_height      416.54
+set sram_columns {
+  { 796.0 u_sram_bank0/u_macro    u_sram_bank1/u_macro}
+  {1499.0 u_sram_bank2/u_macro    u_sram_bank3/u_macro}
+  {2222.0 u_sram_context0/u_macro u_sram_context1/u_macro}
+  {2945.0 u_sram_bank4/u_macro    u_sram_bank5/u_macro}
+  {3648.0 u_sram_bank6/u_macro    u_sram_bank7/u_macro}
+}
+set sram_width       683.1
+
+# Soft blockages between SRAM columns and beside the outer columns
+set gap_blockages {
+  {776.0 796.0}
+  {1479.1 1499.0}
+  {2182.1 2222.0}
+  {2905.1 2945.0}
+  {3628.1 3648.0}
+  {4331.1 4352.0}
+}
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+
+# Pins on the long edges alternate between met2 and met4 tracks.
+set pin_layers       {met2 met4}
+set pin_step         0.46
+set pin_depth        1.0
+set pin_thickness    0.3
+
+# North-west corner, over the west margin
+set north_west_x     1.0
+set north_west_pins {
+  ring_in_* ring_out_* ring_clk ring_rst_n scan_in* scan_out* scan_en test_mode
+}
+
+# Gaps beside column 3, within 400 um of the centre
+set dma_west_x       2184.0
+set dma_west_pins    {dma_req_*}
+set dma_east_x       2907.0
+set dma_east_pins    {clk rst_n dma_rsp_*}
+
+# South corners, over the margins
+set south_west_x     1.0
+set south_west_pins  {stream_in_*}
+set south_east_x     5110.0
+set south_east_pins  {stream_out_*}
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+
+set power_net        VPWR
+set ground_net       VGND
+set rail_width       0.48
+
+# met4 straps in the band, and a close pair at one side of each margin,
+# channel and gap, which leaves room for a flop beside it.
+set band_strap_width 1.6
+set band_strap_pitch 40.0
+set band_strap_offset 20.0
+set local_strap_x {
+  1.3 776.6 1479.7 2182.7 2905.7 3628.7 4331.7 5122.8
+}
+set local_strap_spacing 0.5
+
+# met5 straps over the whole die, fed at both short edges
+set top_strap_width  1.6
+set top_strap_pitch  27.2
+set top_strap_offset 13.6
+
+# ==========================================================================
+# Placement and trial global route
+# ==========================================================================
+
+set port_buffer      sky130_fd_sc_hd__buf_4
+set place_density    0.60
+set scan_enable_port scan_en
+set scan_column_width 20.0
+
+# Scan segments of the top, between cluster 1 and the return lane of cluster 2
+set scan_chains {
+  {0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 clk} {6 clk} {7 ring_clk}
+}
+set scan_segment_start {u_cluster1 scan_out}
+set scan_segment_end   {u_cluster2 lane_scan_in}
+set scan_return        {u_cluster0 lane_scan_out}
+
+set layer_adjustments {
+  met1 0.45 met2 0.35 met3 0.25 met4 0.25 met5 0.2
+}
+
+# Macro-to-macro nets up to this span are abutting links across a channel
+set abutting_reach   30.0
