@@ -27,7 +27,7 @@ END, HEADER, DMA_WRITE, DMA_READ, DMA_SYNC, STREAM_IN, STREAM_EXPECT = range(7)
 STREAM_SYNC, WAIT, RING_WRITE, RING_READ, RING_SAVE, RING_EITHER = range(7, 13)
 OUT_READY, RSP_READY, CORE_RESET, RING_RESET, STREAM_DROP, LATENCY = range(13, 19)
 CHECK_DIFF, CHECK_SPREAD, THROUGHPUT, MARK, HOPS, HOPS_FIGURE = range(19, 25)
-RING_POLL, CHECK_MIN, CYCLES = range(25, 28)
+RING_POLL, CHECK_MIN, CYCLES, RING_COLLECT, OUT_COUNT = range(25, 30)
 MAGIC = 0x1A0CCA5E
 
 # figures
@@ -149,7 +149,9 @@ class Case:
         self.model.run(RING_PACKET * (4 if snapshot else 1))
 
     def ring_poll(self, node, address, value, mask=0xFFFF, tries=6):
-        self.emit(RING_POLL, node, address, (mask << 16) | value, tries)
+        """Bench: snapshot and read until the value shows; ring registers need no snapshot."""
+        snapshot = address >= 0x10
+        self.emit(RING_POLL, node, address, (mask << 16) | value, tries | (0 if snapshot else 0x10000))
         self.model.run(RING_PACKET * 3)
 
     def start(self, configuration):
@@ -592,7 +594,7 @@ def case_ring_reset():
     for value, delay in zip(values, delays):
         case.note(f"PE_ENABLE of node 1 to {value:02x}, ring reset {delay} ring cycles into the write")
         case.emit(RING_WRITE, 1, CORE_REGISTER, 0x3F, 0x1)
-        case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 20)
+        case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 1, CORE_REGISTER, value, 0x11)
         case.emit(WAIT, 4 * delay)
         case.emit(RING_RESET, 1)
@@ -601,7 +603,7 @@ def case_ring_reset():
         case.emit(RING_READ, MEMORY_NODE, ID, 0x0C05, 0xFFFF)
         case.emit(RING_READ, 1, STATUS, 0x0000, 0x0007)
         case.emit(RING_WRITE, 1, SNAP, 1, 0x1)
-        case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 20)
+        case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_EITHER, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state),
                   (value << 8) | state)
     case.note("back to every PE enabled")
@@ -613,6 +615,29 @@ def case_ring_reset():
     if [value for value, _ in case.model.outputs] != samples:
         raise ModelError("ring_reset: the route does not pass the samples")
     case.emit(STREAM_SYNC, 20000)
+
+    case.note("a second core write while the first is in its handshake is refused")
+    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x3F, 0x11)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x3E, 0x11)
+    case.emit(RING_COLLECT, 2, CORE_REGISTER, 0x3F, 0x1)
+    case.emit(RING_COLLECT, 2, CORE_REGISTER, 0x3E, 0x3)
+    case.emit(RING_POLL, 2, STATUS, (0x0006 << 16) | 0x0002, 0x10000 | 20)
+    case.ring_write(2, STATUS, 0x0002)
+    case.ring_read(2, STATUS, 0x0000, 0x0007)
+    case.ring_poll(2, CLUSTER_STATE, 0x3F00 | state, 0x3F1F)
+
+    case.note("a disabled PE on the route holds the samples until it is enabled again")
+    case.mark()
+    case.ring_write(1, CORE_REGISTER, 0x3D)
+    case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
+    case.model.run(200)
+    held = signed_values(generator, 3, -30000, 30000)
+    case.send(held)
+    case.wait(300)
+    case.emit(OUT_COUNT, 0)
+    case.ring_write(1, CORE_REGISTER, 0x3F)
+    case.settle(reference=held)
+    case.emit(OUT_COUNT, len(held))
     return case
 
 
@@ -799,8 +824,16 @@ def case_reconfig():
 
     case.note("first filter streams while the second filter's values load")
     case.send(phase1, gap=1)
+    images = [(0x1000 + 32 * 2 + offset, word) for offset, word in
+              enumerate(fir_coefficients(second).image(0, 3))]
+    images += [(0x1000 + 32 * 3 + offset, word) for offset, word in
+               enumerate(following.image(1, 0))]
     case.start(2)
+    case.note("the DMA reads both configurations while the manager loads them")
+    for address, _ in images[:50]:
+        case.dma_read(address)
     case.ring_poll(MANAGER_NODE, MGR_STATE, 0x0020, 0x0020, tries=3)
+    case.dma_sync()
     case.settle(reference=fir_reference(phase1, first, shifts))
     case.wait(100)
 

@@ -38,6 +38,8 @@ module inola_cgra_tb;
     localparam logic [7:0] OP_RING_POLL     = 8'h19;
     localparam logic [7:0] OP_CHECK_MIN     = 8'h1A;
     localparam logic [7:0] OP_CYCLES        = 8'h1B;
+    localparam logic [7:0] OP_RING_COLLECT  = 8'h1C;
+    localparam logic [7:0] OP_OUT_COUNT     = 8'h1D;
 
     localparam int PROGRAM_WORDS = 16384;
     localparam logic [31:0] MAGIC = 32'h1A0C_CA5E;
@@ -441,8 +443,14 @@ module inola_cgra_tb;
 
     task automatic ring_transfer(input logic [31:0] packet, input bit acknowledged,
                                  output logic [31:0] back, output bit ok);
-        int waited;
         ring_send(packet);
+        ring_collect(packet, acknowledged, back, ok);
+    endtask
+
+    // the next packet to come back, which must be the one sent as packet
+    task automatic ring_collect(input logic [31:0] packet, input bit acknowledged,
+                                output logic [31:0] back, output bit ok);
+        int waited;
         waited = 0;
         while (ring_received.size() == 0 && waited < 64) begin
             @(negedge ring_clk);
@@ -710,16 +718,30 @@ module inola_cgra_tb;
             OP_RING_POLL: begin
                 int tries;
                 tries = 0;
+                // ring registers are read as they are; others need a snapshot first
                 do begin
-                    ring_snapshot(int'(a));
+                    if (!d[16]) ring_snapshot(int'(a));
                     ring_read(int'(a), int'(b), value);
                     tries++;
-                end while ((value & c[31:16]) !== (c[15:0] & c[31:16]) && tries < int'(d));
+                end while ((value & c[31:16]) !== (c[15:0] & c[31:16]) && tries < int'(d[15:0]));
                 if ((value & c[31:16]) !== (c[15:0] & c[31:16]))
                     fail($sformatf("node %0d register %h stays at %h, waiting for %h under mask %h",
                                    a, b[7:0], value, c[15:0], c[31:16]));
             end
             OP_CYCLES: $display("FIGURE cycles %0d", cycle);
+            OP_RING_COLLECT: begin
+                logic [31:0] back;
+                bit ok;
+                ring_collect(ring_packet(1'b1, int'(a), int'(b), c[15:0]), 1'b1, back, ok);
+                if (ok && back[26] !== d[1])
+                    fail($sformatf("ring write to node %0d register %h: refused bit %b, expected %b",
+                                   a, b[7:0], back[26], d[1]));
+            end
+            OP_OUT_COUNT: begin
+                if (out_times.size() - mark_out != int'(a))
+                    fail($sformatf("%0d stream outputs since the mark, expected %0d",
+                                   out_times.size() - mark_out, a));
+            end
             default: begin
                 fail($sformatf("unknown command %h", op));
                 done = 1'b1;
