@@ -95,7 +95,15 @@ input_ns  = [0.0, 20.0]
 name      = ["ring_node_out_*"]
 output_ns = [0.0, 30.0]
 
-# Scan chains
+# Scan chains; chain 7 runs on the ring clock
+[[timing.port]]
+name      = ["scan_in[7]"]
+input_ns  = [0.0, 34.5]
+
+[[timing.port]]
+name      = ["scan_out[7]"]
+output_ns = [0.0, 16.7]
+
 [[timing.port]]
 name      = ["scan_in"]
 input_ns  = [0.0, 6.8]
