@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# sim_scan_shift.sh : scan shift simulation through every chain
+# ==========================================================================
+
+set -u -o pipefail
+source "$(dirname "$0")/sim_common.sh"
+
+levels=${*:-cgra_cluster inola_cgra}
+
+# ==========================================================================
+# Chain report
+# ==========================================================================
+
+# Chain lengths that the flow reported when it stitched a level, one
+# "index length" line per chain. The report must belong to the placed DEF
+# on disk, or it describes another run. CHAIN_REPORT_<level> names
+# another report.
+chain_report() {
+  local level=$1 override="CHAIN_REPORT_$1" report recorded actual
+  report=${!override:-build/$level/logs/place.log}
+  [ -s "$report" ] || { echo "no chain report $report"; return 1; }
+  [ -s "build/$level/3_place.def" ] || { echo "no placed DEF build/$level/3_place.def"; return 1; }
+  recorded=$(sed -n "s|^wrote \(.*/\)\{0,1\}build/$level/3_place.def sha256=\([0-9a-f]*\).*|\2|p" "$report" | tail -1)
+  actual=$(sha256sum "build/$level/3_place.def" | cut -d' ' -f1)
+  if [ "$recorded" != "$actual" ]; then
+    echo "chain report $report belongs to another placement than build/$level/3_place.def"
+    return 1
+  fi
+  sed -n 's/^scan: chain scan_[a-z]*\([0-9][0-9]*\) holds \([0-9][0-9]*\) flops$/\1 \2/p' "$report" \
+    | sort -n -k1,1
+}
+
+# Lengths of a whole chain in index order. A top chain passes chain k of
+# every cluster and the top's own segment k.
+chain_lengths() {
+  local level=$1 cluster top clusters
+  cluster=$(chain_report cgra_cluster) || { echo "$cluster"; return 1; }
+  if [ "$level" = cgra_cluster ]; then
+    echo "$cluster" | awk '{print $2}'
+    return 0
+  fi
+  top=$(chain_report inola_cgra) || { echo "$top"; return 1; }
+  clusters=$2
+  join <(echo "$cluster") <(echo "$top") | sort -n -k1,1 \
+    | awk -v clusters="$clusters" '{print clusters * $2 + $3}'
+}
+
+# ==========================================================================
+# Runs
+# ==========================================================================
+
+for level in $levels; do
+  folder=$out/scan/$level
+  mkdir -p "$folder"
+
+  # netlists
+  netlist=$(netlist_of "$level") || { cannot_run "scan/$level" "$netlist"; continue; }
+  files=("$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v")
+  clusters=0
+  if [ "$level" = inola_cgra ]; then
+    cluster_netlist=$(netlist_of cgra_cluster) || { cannot_run "scan/$level" "$cluster_netlist"; continue; }
+    files+=("$sram_model" "$cluster_netlist")
+    clusters=$(grep -c '^ *cgra_cluster ' "$netlist")
+    bench=scan_top_tb
+  else
+    bench=scan_cluster_tb
+  fi
+  files+=("$netlist" tests/scan/scan_shifter.sv "tests/scan/$bench.sv")
+  printf '%s\n' "${files[@]}" > "$folder/files.f"
+
+  # lengths
+  lengths=$(chain_lengths "$level" "$clusters") || { cannot_run "scan/$level" "$lengths"; continue; }
+  count=$(echo "$lengths" | wc -w)
+  if [ "$count" -ne 8 ]; then
+    cannot_run "scan/$level" "the chain report lists $count chains, not 8"
+    continue
+  fi
+  plusargs=()
+  index=0
+  for length in $lengths; do
+    plusargs+=("+length$index=$length")
+    index=$((index + 1))
+  done
+
+  echo "scan/$level: $(describe_netlist "$level"), chains $(echo $lengths)"
+  run_four_state "$folder/files.f" "$bench" "$folder/sim.log" "${plusargs[@]}"
+  status=$?
+  grep -E '^(ERROR.*)?SCAN ' "$folder/sim.log" | grep -v 'bits compared\|held at' | sed 's/^ERROR: [^ ]* /    /'
+  closing=$(grep -E '^SCAN (PASS|FAIL)' "$folder/sim.log" | tail -1)
+  if [ $status -eq 124 ]; then
+    cannot_run "scan/$level" "timed out after $sim_timeout s, see $folder/sim.log"
+  elif [ -z "$closing" ]; then
+    cannot_run "scan/$level" "the simulation ended without a verdict, see $folder/sim.log"
+  elif [ $status -ne 0 ] || [ "$closing" != "SCAN PASS" ]; then
+    verdict "scan/$level" 0 "$(grep -c '^ERROR.*SCAN chain' "$folder/sim.log") chain faults, see $folder/sim.log"
+  else
+    verdict "scan/$level" 1 "every chain shifts through exactly its reported length, with each clock alone too"
+  fi
+done
+
+finish "scan shift"
