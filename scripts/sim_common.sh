@@ -74,6 +74,11 @@ cannot_run() {
   failed=$((failed + 1))
 }
 
+# First errors of a run that ended without a verdict
+show_errors() {
+  grep -m 5 -i 'error' "$1" | cut -c 1-200 | sed 's/^/    /'
+}
+
 # Closing line; the script fails on any failure, or when nothing ran
 finish() {
   echo "$1: $passed passed, $failed failed, $open_items open"

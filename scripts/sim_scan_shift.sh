@@ -91,6 +91,7 @@ for level in $levels; do
   if [ $status -eq 124 ]; then
     cannot_run "scan/$level" "timed out after $sim_timeout s, see $folder/sim.log"
   elif [ -z "$closing" ]; then
+    show_errors "$folder/sim.log"
     cannot_run "scan/$level" "the simulation ended without a verdict, see $folder/sim.log"
   elif [ $status -ne 0 ] || [ "$closing" != "SCAN PASS" ]; then
     verdict "scan/$level" 0 "$(grep -c '^ERROR.*SCAN chain' "$folder/sim.log") chain faults, see $folder/sim.log"
