@@ -76,7 +76,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 5,
     "instance": "dut.u_cluster0",
     "plusargs": [
       "+test=workload",

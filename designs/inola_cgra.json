@@ -66,7 +66,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=latency",
