@@ -277,7 +277,7 @@ module inola_cgra_tb;
     always @(negedge clk) begin
         stream_out_ready = out_ready_mask[out_ready_phase % out_ready_length];
         out_ready_phase++;
-        if (stream_out_valid === 1'b1 && stream_out_ready) begin
+        if (!core_held && stream_out_valid === 1'b1 && stream_out_ready) begin
             got_values.push_back(stream_out_data);
             out_times.push_back(cycle);
         end
@@ -369,7 +369,7 @@ module inola_cgra_tb;
     always @(negedge clk) begin
         dma_rsp_ready = rsp_ready_mask[rsp_ready_phase % rsp_ready_length];
         rsp_ready_phase++;
-        if (dma_rsp_valid === 1'b1 && dma_rsp_ready) begin
+        if (!core_held && dma_rsp_valid === 1'b1 && dma_rsp_ready) begin
             if (dma_reads.size() == 0) begin
                 fail($sformatf("DMA response %h with no read outstanding", dma_rsp_rdata));
             end else begin
