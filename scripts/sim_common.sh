@@ -11,7 +11,7 @@ if [ "$threads" -gt 4 ]; then
 fi
 seed=${SEED:-1}
 sim_timeout=${SIM_TIMEOUT:-1800}
-out=build/gatesim
+out=${GATESIM_OUT:-build/gatesim}
 mkdir -p "$out"
 
 # ==========================================================================
@@ -106,15 +106,16 @@ latest_def() {
 
 # Verilog netlist of a level, written from its latest DEF unless the flow
 # wrote one for that stage. NETLIST_<level> names another file instead.
+# On failure the reason takes the place of the path.
 netlist_of() {
   local level=$1 override="NETLIST_$1" def stage netlist
   if [ -n "${!override:-}" ]; then
-    [ -s "${!override}" ] || { echo "no netlist ${!override}" >&2; return 1; }
+    [ -s "${!override}" ] || { echo "no netlist ${!override}"; return 1; }
     echo "${!override}"
     return 0
   fi
   def=$(latest_def "$level")
-  [ -n "$def" ] || { echo "no placed or later DEF in build/$level" >&2; return 1; }
+  [ -n "$def" ] || { echo "no placed or later DEF in build/$level"; return 1; }
   stage=$(basename "$def" .def)
   if [ -s "build/$level/$stage.v" ] && [ ! "build/$level/$stage.v" -ot "$def" ]; then
     echo "build/$level/$stage.v"
@@ -127,7 +128,7 @@ netlist_of() {
   fi
   mkdir -p "$(dirname "$netlist")"
   write_netlist "$level" "$def" "$netlist" > "$out/netlist/$level/$stage.log" 2>&1 \
-    || { echo "could not write $netlist from $def, see $out/netlist/$level/$stage.log" >&2; return 1; }
+    || { echo "could not write $netlist from $def, see $out/netlist/$level/$stage.log"; return 1; }
   echo "$netlist"
 }
 

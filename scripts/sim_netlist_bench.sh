@@ -50,6 +50,7 @@ fi
 # Runs
 # ==========================================================================
 
+passing=()
 for test in $tests; do
   log=$folder/$test.log
   rm -f "$log"
@@ -73,6 +74,7 @@ for test in $tests; do
     verdict "bench/$test" 0 "${closing#BENCH }, see $log"
   else
     verdict "bench/$test" 1 "BENCH PASS on the netlist"
+    passing+=("$test")
   fi
 done
 
@@ -80,8 +82,8 @@ done
 # Targets
 # ==========================================================================
 
-# Figures measured on the netlist against the locked goals of the top
-goals=$(python3 - signoff/inola_cgra.limits.toml "$folder" $tests <<'EOF'
+# Figures of the passing runs against the locked goals of the top
+goals=$(python3 - signoff/inola_cgra.limits.toml "$folder" "${passing[@]}" <<'EOF'
 import re
 import sys
 import tomllib
