@@ -1,0 +1,175 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# flat_timing.sh : flat timing of one mode and corner
+# ==========================================================================
+# usage: scripts/flat_timing.sh MODE CORNER, or scripts/flat_timing.sh all
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+threads=${THREADS:-4}
+if [ "$threads" -gt 4 ]; then
+  threads=4
+fi
+
+if [ "${1:-}" = all ]; then
+  status=0
+  for mode in func shift; do
+    for corner in ss_100C_1v60 ff_n40C_1v95; do
+      "$0" $mode $corner || status=1
+    done
+  done
+  python3 scripts/bus_slack.py || status=1
+  exit $status
+fi
+
+mode=${1:?mode: func or shift}
+corner=${2:?corner: ss_100C_1v60 or ff_n40C_1v95}
+out=build/flat/${mode}_$corner
+
+# Extraction corner of each library corner
+case $corner in
+  ss_*) rc=max ;;
+  ff_*) rc=min ;;
+  tt_*) rc=nom ;;
+  *) echo "FAIL corner: $corner is not a kit corner"; exit 1 ;;
+esac
+
+# ==========================================================================
+# Inputs
+# ==========================================================================
+
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
+rules_dir=${PDK_ROOT:-/opt/pdk}/sky130A/libs.tech/openlane
+cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+
+# The SRAM has a typical view only, used at every corner. The flow's
+# run-time copy is taken, which drops the address pins' slew limit.
+sram_lib=build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+abstract_lib=build/cgra_cluster/abstract/cgra_cluster_$corner.lib
+
+# Latest database of a level, unless FLAT_STAGE_<level> names one. The
+# top's trial global route comes after its placement and carries routes.
+latest_stage() {
+  local level=$1 override stage
+  override=$(eval echo "\${FLAT_STAGE_$level:-}")
+  if [ -n "$override" ]; then
+    echo "$override"
+    return
+  fi
+  for stage in 6_final 5_route 4_cts 4_grt 3_place; do
+    if [ -f build/$level/$stage.odb ]; then
+      echo $stage
+      return
+    fi
+  done
+  echo 3_place
+}
+
+# Clocks are propagated from the clock tree on, and ideal before it.
+propagated() {
+  case $1 in
+    3_*|4_grt) echo 0 ;;
+    *) echo 1 ;;
+  esac
+}
+
+# Extracted parasitics and their netlist, once they exist, replace the
+# estimate: FLAT_SPEF_<level> (a path, where %CORNER% stands for the corner)
+# and FLAT_NETLIST_<level>.
+given_spef() {
+  local value
+  value=$(eval echo "\${FLAT_SPEF_$1:-}")
+  echo "${value//%CORNER%/$corner}"
+}
+given_netlist() {
+  eval echo "\${FLAT_NETLIST_$1:-}"
+}
+
+router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
+
+rm -rf "$out"
+mkdir -p "$out/logs"
+
+# ==========================================================================
+# Record of the run
+# ==========================================================================
+
+changed=$(git status --porcelain -- rtl constraints flow tools Makefile 2>/dev/null | awk '{print $2}' | tr '\n' ' ')
+{
+  echo "mode        $mode"
+  echo "corner      $corner"
+  echo "rc          $rc"
+  echo "commit      $(git rev-parse --short=12 HEAD)"
+  echo "changed     ${changed:-none}"
+  echo "date        $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+  for level in cgra_cluster inola_cgra; do
+    stage=$(latest_stage $level)
+    spef=$(given_spef $level)
+    if [ -n "$spef" ]; then
+      parasitics="extracted $spef"
+    elif [ $stage = 4_grt ]; then
+      parasitics=estimated_global_route
+    else
+      parasitics=estimated_placement
+    fi
+    echo "stage_$level $stage"
+    echo "database_$level build/$level/$stage.odb $(date -u -r build/$level/$stage.odb +%Y-%m-%dT%H:%M:%SZ 2>/dev/null)"
+    echo "parasitics_$level $parasitics"
+  done
+} > "$out/run.txt"
+
+# ==========================================================================
+# Steps
+# ==========================================================================
+
+status=0
+run_step() {
+  local name=$1
+  shift
+  if env "$@" $router scripts/flat_timing.tcl > "$out/logs/$name.log" 2>&1 \
+     && grep -q "^flat timing .*: passed$" "$out/logs/$name.log"; then
+    echo "== $mode $corner: $name passed"
+  else
+    grep "^FAIL\|^Error\|ERROR" "$out/logs/$name.log" | head -20
+    echo "== $mode $corner: $name failed, see $out/logs/$name.log"
+    status=1
+  fi
+}
+
+common=(FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RC=$rc FLAT_OUT=$out
+        FLAT_RULES_DIR=$rules_dir PLATFORM_DIR=$platform)
+
+stage=$(latest_stage cgra_cluster)
+run_step level_cgra_cluster "${common[@]}" FLAT_STEP=level FLAT_LEVEL=cgra_cluster \
+  FLAT_LIBS="$cell_lib" FLAT_DB=build/cgra_cluster/$stage.odb \
+  FLAT_SDC=constraints/cgra_cluster/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
+  FLAT_SPEF="$(given_spef cgra_cluster)" FLAT_NETLIST="$(given_netlist cgra_cluster)" FLAT_ESTIMATE=placement
+
+stage=$(latest_stage inola_cgra)
+top_estimate=placement
+[ $stage = 4_grt ] && top_estimate=global_routing
+run_step level_inola_cgra "${common[@]}" FLAT_STEP=level FLAT_LEVEL=inola_cgra \
+  FLAT_LIBS="$cell_lib $sram_lib $abstract_lib" FLAT_DB=build/inola_cgra/$stage.odb \
+  FLAT_SDC=constraints/inola_cgra/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
+  FLAT_SPEF="$(given_spef inola_cgra)" FLAT_NETLIST="$(given_netlist inola_cgra)" FLAT_ESTIMATE=$top_estimate
+
+# The flat read needs both levels' netlists and parasitics.
+if [ $status -eq 0 ]; then
+  run_step flat "${common[@]}" FLAT_STEP=flat \
+    FLAT_LIBS="$cell_lib $sram_lib" \
+    FLAT_NETLISTS="$out/cgra_cluster.v $out/inola_cgra.v" \
+    FLAT_SPEF_TOP=$out/inola_cgra.spef FLAT_SPEF_CLUSTER=$out/cgra_cluster.spef \
+    FLAT_SDC=constraints/inola_cgra/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
+    FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-0}
+fi
+
+if [ $status -eq 0 ]; then
+  echo "status      passed" >> "$out/run.txt"
+  echo "flat timing $mode $corner: passed"
+else
+  echo "status      failed" >> "$out/run.txt"
+  echo "flat timing $mode $corner: failed"
+fi
+exit $status

@@ -1,0 +1,541 @@
+# ==========================================================================
+# flat_timing.tcl : both levels timed flat, with bus segments
+# ==========================================================================
+
+# Run by flat_timing.sh, which passes every input in the environment.
+
+set step      $::env(FLAT_STEP)
+set corner    $::env(FLAT_CORNER)
+set mode      $::env(FLAT_MODE)
+set out_dir   $::env(FLAT_OUT)
+set failures  {}
+
+proc fail {message} {
+  puts "FAIL $message"
+  lappend ::failures $message
+}
+
+proc finish {} {
+  if {[llength $::failures] > 0} {
+    puts "flat timing $::step: [llength $::failures] failed"
+    exit 1
+  }
+  puts "flat timing $::step: passed"
+  exit 0
+}
+
+proc require_file {path} {
+  if {![file readable $path] || [file size $path] == 0} {
+    fail "missing or empty file $path"
+    finish
+  }
+}
+
+proc ns {seconds} {
+  format %.3f [sta::time_sta_ui $seconds]
+}
+
+# Worst path of one selection as {slack startpoint endpoint pins}, or empty
+proc worst_path {delay selection} {
+  set ends [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set pins [lmap pin [[$end path] pins] {get_full_name $pin}]
+  list [ns [$end slack]] [get_full_name [$end startpoint]] [get_full_name [$end pin]] $pins
+}
+
+# ==========================================================================
+# Wire values of the corner
+# ==========================================================================
+
+# The platform's layer values are nominal, so each layer is scaled by the
+# ratio of the kit's corner rules to its nominal rules (resistance at least
+# width, capacitance with no neighbour). Vias keep their nominal values.
+proc rules_values {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set values [dict create]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^Metal (\d+) RESOVER 0$} $line -> layer]} {
+      dict set values $layer resistance [lindex [lindex $lines [expr {$index + 2}]] 3]
+    } elseif {[regexp {^Metal (\d+) OVER 0$} $line -> layer]} {
+      set row $index
+      while {![string match "END DIST*" [lindex $lines [expr {$row + 1}]]]} {
+        incr row
+      }
+      set widest [lindex $lines $row]
+      dict set values $layer capacitance [expr {2 * [lindex $widest 1] + [lindex $widest 2]}]
+    }
+  }
+  return $values
+}
+
+proc set_corner_wires {rc_corner} {
+  set rules_dir $::env(FLAT_RULES_DIR)
+  set nominal [rules_values [file join $rules_dir rules.openrcx.sky130A.nom.calibre]]
+  set chosen  [rules_values [file join $rules_dir rules.openrcx.sky130A.$rc_corner.calibre]]
+  set layer_names {li1 met1 met2 met3 met4 met5}
+
+  set handle [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
+      set rule_layer [expr {[lsearch $layer_names $layer] + 1}]
+      set resistance_scale [expr {[dict get $chosen $rule_layer resistance] / [dict get $nominal $rule_layer resistance]}]
+      set capacitance_scale [expr {[dict get $chosen $rule_layer capacitance] / [dict get $nominal $rule_layer capacitance]}]
+      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $capacitance_scale}] \
+        -resistance [expr {$resistance * $resistance_scale}]
+      puts [format "wires %-5s resistance x%.3f capacitance x%.3f" $layer $resistance_scale $capacitance_scale]
+    } elseif {[regexp {^\s*set_(layer_rc -via|wire_rc)} $line]} {
+      eval $line
+    }
+  }
+}
+
+# ==========================================================================
+# Port groups of the cluster, as its constraints budget them
+# ==========================================================================
+
+set port_groups {
+  side_a_forward_in  input  {a?_in_valid a?_in_data* a?_ev_in_valid a?_ev_in_data}
+  side_a_forward_out output {a?_out_valid a?_out_data* a?_ev_out_valid a?_ev_out_data}
+  side_a_ready_in    input  {a?_out_ready a?_ev_out_ready}
+  side_a_ready_out   output {a?_in_ready a?_ev_in_ready}
+  side_b_forward_in  input  {b?_in_valid b?_in_data* b?_ev_in_valid b?_ev_in_data}
+  side_b_forward_out output {b?_out_valid b?_out_data* b?_ev_out_valid b?_ev_out_data}
+  side_b_ready_in    input  {b?_out_ready b?_ev_out_ready}
+  side_b_ready_out   output {b?_in_ready b?_ev_in_ready}
+  bank_request       output {bank_req_valid bank_req_write bank_req_tag* bank_req_addr* bank_req_data*}
+  bank_credit        input  {bank_req_credit}
+  bank_response      input  {bank_rsp_*}
+  configuration      input  {cfg_*}
+  event              output {event_*}
+  ring_in            input  {ring_node_in_*}
+  ring_out           output {ring_node_out_*}
+  scan_in            input  {scan_in*}
+  scan_out           output {scan_out*}
+}
+
+# Worst slack of each group, by the level's own constraints or flat
+proc report_port_groups {file instances} {
+  set handle [open $file w]
+  foreach {group direction patterns} $::port_groups {
+    puts $handle "# group $group $direction $patterns"
+  }
+  puts $handle "# slack: group instance setup_ns hold_ns"
+  foreach {group direction patterns} $::port_groups {
+    foreach instance $instances {
+      if {$instance eq "-"} {
+        set ports [get_ports -quiet $patterns]
+        set selection [expr {$direction eq "input" ? [list -from $ports] : [list -to $ports]}]
+      } else {
+        set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
+        set selection [list -through $pins]
+      }
+      set figures {}
+      foreach delay {max min} {
+        set worst [worst_path $delay $selection]
+        lappend figures [expr {[llength $worst] ? [lindex $worst 0] : "none"}]
+      }
+      puts $handle [format "%-20s %-12s %10s %10s" $group $instance {*}$figures]
+    }
+  }
+  close $handle
+}
+
+# ==========================================================================
+# One level: netlist, parasitics and own port slack
+# ==========================================================================
+
+if {$step eq "level"} {
+  set level $::env(FLAT_LEVEL)
+
+  foreach library $::env(FLAT_LIBS) {
+    require_file $library
+    read_liberty $library
+  }
+  require_file $::env(FLAT_DB)
+  read_db $::env(FLAT_DB)
+
+  # Constraints, then wires
+  set ::clock_tree_built $::env(FLAT_PROPAGATED)
+  require_file $::env(FLAT_SDC)
+  read_sdc $::env(FLAT_SDC)
+  set_corner_wires $::env(FLAT_RC)
+
+  # Parasitics
+  # Nets held constant by case analysis get no estimate, which is why the
+  # SPEF is written after the constraints are read.
+  set spef [file join $out_dir $level.spef]
+  if {$::env(FLAT_SPEF) ne ""} {
+    require_file $::env(FLAT_SPEF)
+    read_spef $::env(FLAT_SPEF)
+    file copy -force $::env(FLAT_SPEF) $spef
+  } else {
+    estimate_parasitics -$::env(FLAT_ESTIMATE) -spef_file $spef
+  }
+  require_file $spef
+
+  # Netlist
+  # Cells without a timing view (taps) are left out, so that the flat read
+  # links from Liberty alone.
+  set no_timing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $no_timing $master] < 0 && [llength [get_lib_cells -quiet */$master]] == 0} {
+      lappend no_timing $master
+    }
+  }
+  if {$::env(FLAT_NETLIST) ne ""} {
+    require_file $::env(FLAT_NETLIST)
+    file copy -force $::env(FLAT_NETLIST) [file join $out_dir $level.v]
+  } else {
+    write_verilog -remove_cells $no_timing [file join $out_dir $level.v]
+  }
+
+  # Own slack on port paths
+  if {$level eq "cgra_cluster"} {
+    set instances {-}
+  } else {
+    set instances [lsort [lmap cell [get_cells -quiet -filter "ref_name == cgra_cluster" *] {get_full_name $cell}]]
+  }
+  report_port_groups [file join $out_dir level_$level.txt] $instances
+
+  set handle [open [file join $out_dir level_${level}_summary.txt] w]
+  puts $handle [format "setup_ns %.3f" [worst_slack -max]]
+  puts $handle [format "hold_ns  %.3f" [worst_slack -min]]
+  close $handle
+  finish
+}
+
+# ==========================================================================
+# Flat: link, annotate, constrain
+# ==========================================================================
+
+foreach library $::env(FLAT_LIBS) {
+  require_file $library
+  read_liberty $library
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  require_file $netlist
+  read_verilog $netlist
+}
+if {![link_design -no_black_boxes inola_cgra]} {
+  fail "link: inola_cgra has cells that are neither a module nor a library cell"
+  finish
+}
+
+# Every cluster instance must be linked to the cluster's netlist, not left
+# as a box.
+set clusters [lsort [lmap cell [get_cells -quiet -filter "ref_name == cgra_cluster" *] {get_full_name $cell}]]
+if {[llength $clusters] != 4} {
+  fail "link: [llength $clusters] instances of cgra_cluster, expected 4"
+}
+foreach cluster $clusters {
+  set inside [llength [get_cells -quiet $cluster/*]]
+  if {![get_property [get_cells $cluster] is_hierarchical] || $inside == 0} {
+    fail "link: $cluster holds no cells"
+  }
+}
+puts "linked: [llength [get_cells -hierarchical *]] cells, clusters $clusters"
+
+set ::clock_tree_built $::env(FLAT_PROPAGATED)
+require_file $::env(FLAT_SDC)
+read_sdc $::env(FLAT_SDC)
+
+# Parasitics of the top, then of each cluster under its instance
+require_file $::env(FLAT_SPEF_TOP)
+require_file $::env(FLAT_SPEF_CLUSTER)
+read_spef $::env(FLAT_SPEF_TOP)
+foreach cluster $clusters {
+  read_spef -path $cluster $::env(FLAT_SPEF_CLUSTER)
+}
+
+# Drivers without parasitics
+# Constant nets and unloaded outputs have none and do not count. Before the
+# clock tree, neither do the ideal clock nets.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set missing {}
+set kind ""
+foreach line [split $text "\n"] {
+  if {[regexp {Found \d+ (partially )?unannotated} $line -> partial]} {
+    set kind [expr {$partial eq "" ? "unannotated" : "partly annotated"}]
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $kind eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
+  if {$pin eq "" && $port ne ""} {
+    set pin [sta::get_port_pin $port]
+  }
+  if {$pin eq ""} {
+    lappend missing "$name (not found)"
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || abs($slack) > 1e6} {
+    continue
+  }
+  if {!$::clock_tree_built && [sta::is_clock $pin]} {
+    continue
+  }
+  lappend missing "$name ($kind)"
+}
+set limit $::env(FLAT_UNANNOTATED_LIMIT)
+set handle [open [file join $out_dir unannotated.txt] w]
+puts $handle [join $missing "\n"]
+close $handle
+puts "annotation: [llength $missing] timed drivers without full parasitics, limit $limit"
+if {[llength $missing] > $limit} {
+  fail "annotation: [llength $missing] timed drivers without full parasitics, over the limit of $limit, see unannotated.txt"
+}
+
+# ==========================================================================
+# Flat: worst paths overall and across cluster boundaries
+# ==========================================================================
+
+set handle [open [file join $out_dir summary.txt] w]
+puts $handle "mode      $mode"
+puts $handle "corner    $corner"
+puts $handle [format "setup_ns  %.3f" [worst_slack -max]]
+puts $handle [format "setup_tns %.3f" [total_negative_slack -max]]
+puts $handle [format "hold_ns   %.3f" [worst_slack -min]]
+puts $handle [format "hold_tns  %.3f" [total_negative_slack -min]]
+puts $handle "cells     [llength [get_cells -hierarchical *]]"
+puts $handle "missing   [llength $missing]"
+close $handle
+
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full -fields {cap slew} -digits 3 \
+  > [file join $out_dir worst_setup.txt]
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full -fields {cap slew} -digits 3 \
+  > [file join $out_dir worst_hold.txt]
+
+set boundary [get_pins [lmap cluster $clusters {string cat $cluster /*}]]
+set handle [open [file join $out_dir boundary_paths.txt] w]
+foreach delay {max min} {
+  set ends [find_timing_paths -through $boundary -path_delay $delay -group_path_count 10 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends] 0 9]
+  puts $handle "# [expr {$delay eq "max" ? "setup" : "hold"}]: slack_ns startpoint endpoint"
+  foreach end $ends {
+    puts $handle [format "%8s  %s  %s" [ns [$end slack]] [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+  }
+}
+close $handle
+report_checks -through $boundary -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format full -fields {cap slew} -digits 3 > [file join $out_dir boundary_setup.txt]
+report_checks -through $boundary -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format full -fields {cap slew} -digits 3 > [file join $out_dir boundary_hold.txt]
+
+# ==========================================================================
+# Flat: port groups of every cluster instance
+# ==========================================================================
+
+report_port_groups [file join $out_dir flat_ports.txt] $clusters
+
+# ==========================================================================
+# Flat: long-bus segments
+# ==========================================================================
+
+# A segment names its registers by instance pattern: -from and -to take
+# registers, -through cluster pins or ports. Each must match objects and
+# paths, or the run fails.
+set segments {}
+proc segment {bus name args} {
+  lappend ::segments [list $bus $name $args]
+}
+
+# Bank request and response
+# West ports reach banks 0 and 1 first, east ports banks 6 and 7.
+foreach port {0 1 2 3} {
+  set cluster u_cluster$port
+  set queue u_crossbar.gen_port?$port?.u_queue.*
+  set station u_crossbar.gen_port?$port?.u_station.*
+  set near [expr {$port < 2 ? {0 1} : {6 7}}]
+  set far  [expr {$port < 2 ? {6 7} : {0 1}}]
+  segment bank "port $port: cluster port register to band-end queue" \
+    -from $cluster/u_port_arbiter.port_* -to $queue
+  foreach bank [concat $near $far] {
+    set reach [expr {$bank in $near ? "nearest" : "farthest"}]
+    segment bank "port $port: queue to bank $bank input ($reach)" \
+      -from $queue -to "u_bank$bank.u_input.* u_bank$bank.issue_* u_bank$bank.last_served*"
+  }
+  segment bank "port $port: queue head to bank grant and pop" -from $queue -to $queue
+  foreach bank [concat $near $far] {
+    set reach [expr {$bank in $near ? "nearest" : "farthest"}]
+    segment bank "port $port: bank $bank output to band-end station ($reach)" \
+      -from u_bank$bank.out_* -to $station
+  }
+  segment bank "port $port: band-end station to cluster port response" \
+    -from $station -to $cluster/u_port_arbiter.response_*
+  segment bank "port $port: credit to cluster port" \
+    -from u_crossbar.req_credit?$port?* -to $cluster/u_port_arbiter.credits*
+}
+foreach bank {0 1 2 3 4 5 6 7} {
+  segment bank "bank $bank: input register to SRAM pins" \
+    -from "u_bank$bank.u_input.*" -to u_sram_bank$bank.u_macro
+  segment bank "bank $bank: SRAM read data to output register" \
+    -from u_sram_bank$bank.u_macro -to u_bank$bank.out_*
+}
+
+# Configuration bus
+segment configuration "manager to west station" -from u_manager.cfg_* -to u_station_west.out_cfg_*
+segment configuration "manager to east station" -from u_manager.cfg_* -to u_station_east.out_cfg_*
+foreach {station cluster} {west 0 west 1 east 2 east 3} {
+  segment configuration "$station station to u_cluster$cluster input register" \
+    -from u_station_$station.out_cfg_* -to u_cluster$cluster/u_control.input_*
+}
+segment configuration "west station to stream_in row register" \
+  -from "u_station_west.out_cfg_release* u_station_west.out_stream_row*" -to u_stream_in.*
+segment configuration "east station to stream_out row register" \
+  -from "u_station_east.out_cfg_release* u_station_east.out_stream_row*" -to u_stream_out.*
+
+# Cluster events
+foreach {cluster station} {0 west 1 west 2 east 3 east} {
+  segment event "u_cluster$cluster event register to $station station" \
+    -from u_cluster$cluster/u_control.event_* -to u_station_$station.out_event_*
+}
+segment event "west station to manager" -from u_station_west.out_event_* -to u_manager.*
+segment event "east station to manager" -from u_station_east.out_event_* -to u_manager.*
+
+# DMA to banks and back
+foreach bank {0 1 2 3 4 5 6 7} {
+  segment dma "request buffer to bank $bank input" \
+    -from u_dma.u_request.* -to "u_bank$bank.u_input.* u_bank$bank.issue_* u_bank$bank.last_served*"
+}
+segment dma "request buffer to bank grant and pop" -from u_dma.u_request.* -to u_dma.u_request.*
+foreach context {0 1} {
+  segment dma "request buffer to context SRAM $context input" \
+    -from u_dma.u_request.* -to u_manager.u_context$context.u_input.*
+}
+foreach bank {0 1 2 3 4 5 6 7} {
+  segment dma "bank $bank output to response queue" -from u_bank$bank.out_* -to u_dma.u_response.*
+}
+
+# Band link, row 0 at PE 2 and row 1 at PE 5 of each cluster
+foreach {row pe} {0 2 1 5} {
+  foreach {sender receiver} {u_cluster1 u_cluster2 u_cluster2 u_cluster1} {
+    set segment $sender/pe?$pe?.u_pe.direction?3?
+    segment band "row $row data, $sender to $receiver" \
+      -from $segment.u_data.* -through "$receiver/b${row}_in_valid $receiver/b${row}_in_data*"
+    segment band "row $row data ready, $receiver to $sender" \
+      -through $receiver/b${row}_in_ready -to $segment.u_data.*
+    segment band "row $row event, $sender to $receiver" \
+      -from $segment.u_event.* -through "$receiver/b${row}_ev_in_valid $receiver/b${row}_ev_in_data"
+    segment band "row $row event ready, $receiver to $sender" \
+      -through $receiver/b${row}_ev_in_ready -to $segment.u_event.*
+  }
+}
+
+# Ring, in the order the nodes are visited
+set nodes {
+  u_ring_in                u_ring_in.*
+  u_cluster0/u_ring_node   u_cluster0/u_ring_node.out_*
+  u_cluster1/u_ring_node   u_cluster1/u_ring_node.out_*
+  u_node_manager           u_node_manager.out_*
+  u_node_memory            u_node_memory.out_*
+  u_node_system            u_node_system.out_*
+  u_cluster3/u_ring_node   u_cluster3/u_ring_node.out_*
+  u_cluster2/u_ring_node   u_cluster2/u_ring_node.out_*
+  u_ring_out               u_ring_out.*
+}
+segment ring "ring_in pins to pin register" -from "ring_in_*" -to u_ring_in.*
+foreach {node outputs} [lrange $nodes 0 end-2] {next_node next_outputs} [lrange $nodes 2 end] {
+  segment ring "$node to $next_node" -from $outputs -to $next_node.*
+}
+segment ring "pin register to ring_out pins" -from u_ring_out.* -to "ring_out_*"
+
+# Stream ports: row 0 at PE 0 and row 1 at PE 3 of the end clusters
+segment stream "stream_in pins to pin register" -from "stream_in_valid stream_in_data*" -to u_stream_in.u_buffer.*
+segment stream "pin register to stream_in_ready pin" -from u_stream_in.u_buffer.* -to "stream_in_ready"
+foreach {row pe} {0 0 1 3} {
+  segment stream "stream_in register to u_cluster0 row $row" \
+    -from u_stream_in.* -through "u_cluster0/a${row}_in_valid u_cluster0/a${row}_in_data*"
+  segment stream "u_cluster0 row $row ready to stream_in register" \
+    -through u_cluster0/a${row}_in_ready -to u_stream_in.*
+  segment stream "u_cluster3 row $row to stream_out register" \
+    -from u_cluster3/pe?$pe?.u_pe.direction?2?.u_data.* -to u_stream_out.*
+  segment stream "stream_out ready to u_cluster3 row $row" \
+    -from u_stream_out.* -through u_cluster3/a${row}_out_ready
+}
+segment stream "stream_out pins to pin register" -from "stream_out_ready" -to u_stream_out.u_buffer.*
+segment stream "pin register to stream_out pins" -from u_stream_out.u_buffer.* -to "stream_out_valid stream_out_data*"
+
+# Objects of one option: ports, cluster pins or register instances
+proc segment_objects {option patterns} {
+  set objects {}
+  foreach pattern $patterns {
+    set found [get_ports -quiet $pattern]
+    if {[llength $found] == 0 && $option eq "-through"} {
+      set found [get_pins -quiet $pattern]
+    }
+    if {[llength $found] == 0} {
+      set found [get_cells -quiet $pattern]
+    }
+    if {[llength $found] == 0} {
+      return {}
+    }
+    lappend objects {*}$found
+  }
+  return $objects
+}
+
+set handle [open [file join $out_dir segments.txt] w]
+set paths [open [file join $out_dir segment_paths.txt] w]
+set sram_cells [lmap cell [get_cells -quiet -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {get_full_name $cell}]
+puts $handle "# bus | segment | setup_ns | hold_ns | sram | setup startpoint | setup endpoint | hold startpoint | hold endpoint"
+foreach entry $segments {
+  lassign $entry bus name options
+  set selection {}
+  foreach {option patterns} $options {
+    set objects [segment_objects $option $patterns]
+    if {[llength $objects] == 0} {
+      fail "segment $bus/$name: $option $patterns matches nothing"
+      set selection {}
+      break
+    }
+    lappend selection $option $objects
+  }
+  if {$selection eq ""} {
+    continue
+  }
+
+  set row [list $bus $name]
+  set ends {}
+  set sram 0
+  foreach delay {max min} {
+    set worst [worst_path $delay $selection]
+    if {[llength $worst] == 0} {
+      fail "segment $bus/$name: no [expr {$delay eq "max" ? "setup" : "hold"}] path"
+      lappend row none
+      lappend ends - -
+      continue
+    }
+    lassign $worst slack start end pins
+    lappend row $slack
+    lappend ends $start $end
+    foreach pin $pins {
+      if {[lsearch -exact $sram_cells [file dirname $pin]] >= 0} {
+        set sram 1
+      }
+    }
+    puts $paths "# $bus | $name | [expr {$delay eq "max" ? "setup" : "hold"}]"
+    with_output_to_variable text [list report_checks {*}$selection -path_delay $delay -group_path_count 1 \
+      -format full -fields {cap slew} -digits 3]
+    puts $paths $text
+  }
+  puts $handle [join [concat $row $sram $ends] " | "]
+}
+close $paths
+close $handle
+puts "segments: [llength $segments] reported"
+
+finish
