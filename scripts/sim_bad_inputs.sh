@@ -50,6 +50,9 @@ edit move-clock cluster_mixed_domains --match 'u_pe' --flop 300 --net ring_clk
 edit drop-reset cluster_no_core_reset --port rst_n
 edit tie-port cluster_no_bank_response --port bank_rsp_valid --value 0
 
+# A netlist cut off in the middle, which cannot compile
+head -c 200000 "$cluster" > "$bad/cluster_cut_off.v"
+
 # A chain report that claims one flop more on chain 3
 report=build/cgra_cluster/logs/place.log
 awk '/^scan: chain scan_chain3 holds [0-9]+ flops$/ {$5 = $5 + 1} {print}' "$report" \
@@ -79,6 +82,15 @@ CHAIN_REPORT_cgra_cluster=$bad/no_such_report.log \
 NETLIST_cgra_cluster=$bad/no_such_netlist.v \
   expect_failure scan/no_netlist 'FAIL scan/cgra_cluster: no netlist' \
   scripts/sim_scan_shift.sh cgra_cluster
+
+NETLIST_cgra_cluster=$bad/cluster_cut_off.v \
+  expect_failure scan/cut_off_netlist 'FAIL scan/cgra_cluster: the simulation ended without a verdict' \
+  scripts/sim_scan_shift.sh cgra_cluster
+
+# The top's chains take several seconds, so a one-second limit must end them.
+SIM_TIMEOUT=1 \
+  expect_failure scan/time_limit 'FAIL scan/inola_cgra: timed out' \
+  scripts/sim_scan_shift.sh inola_cgra
 
 # ==========================================================================
 # Four-state reset
