@@ -167,17 +167,16 @@ describe_netlist() {
 # ==========================================================================
 
 # RTL files of a level as its design description lists them. With
-# REVISION set, they are copied out of that commit, which leaves out
-# files being edited in the work tree.
+# REVISION set, the description and the files are copied out of that
+# commit, which leaves out files being edited in the work tree.
 rtl_files() {
-  local level=$1 name source=$out/source
-  local names
-  names=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
-    "designs/$level.json") || return 1
+  local level=$1 name source=$out/source names
+  local list_files="import json, sys; print('\n'.join(json.load(sys.stdin)['files']))"
   if [ -z "${REVISION:-}" ]; then
-    echo "$names"
-    return 0
+    python3 -c "$list_files" < "designs/$level.json"
+    return
   fi
+  names=$(git show "$REVISION:designs/$level.json" | python3 -c "$list_files") || return 1
   for name in $names; do
     mkdir -p "$source/$(dirname "$name")"
     git show "$REVISION:$name" > "$source/$name" || return 1
