@@ -242,6 +242,9 @@ foreach cluster $clusters {
     fail "link: $cluster holds no cells"
   }
 }
+if {[llength $failures] > 0} {
+  finish
+}
 puts "linked: [llength [get_cells -hierarchical *]] cells, clusters $clusters"
 
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
@@ -345,9 +348,10 @@ report_port_groups [file join $out_dir flat_ports.txt] $clusters
 # Flat: long-bus segments
 # ==========================================================================
 
-# A segment names its registers by instance pattern: -from and -to take
-# registers, -through cluster pins or ports. Each must match objects and
-# paths, or the run fails.
+# A segment names its registers by instance pattern, and its cluster pins
+# or ports. Every pattern must match and every segment must have paths, or
+# the run fails. A queue or the DMA reaches only the input stage of a bank
+# within one cycle, so a segment into a bank names the whole bank.
 set segments {}
 proc segment {bus name args} {
   lappend ::segments [list $bus $name $args]
@@ -365,8 +369,7 @@ foreach port {0 1 2 3} {
     -from $cluster/u_port_arbiter.port_* -to $queue
   foreach bank [concat $near $far] {
     set reach [expr {$bank in $near ? "nearest" : "farthest"}]
-    segment bank "port $port: queue to bank $bank input ($reach)" \
-      -from $queue -to "u_bank$bank.u_input.* u_bank$bank.issue_* u_bank$bank.last_served*"
+    segment bank "port $port: queue to bank $bank input ($reach)" -from $queue -to u_bank$bank.*
   }
   segment bank "port $port: queue head to bank grant and pop" -from $queue -to $queue
   foreach bank [concat $near $far] {
@@ -377,7 +380,7 @@ foreach port {0 1 2 3} {
   segment bank "port $port: band-end station to cluster port response" \
     -from $station -to $cluster/u_port_arbiter.response_*
   segment bank "port $port: credit to cluster port" \
-    -from u_crossbar.req_credit?$port?* -to $cluster/u_port_arbiter.credits*
+    -through $cluster/bank_req_credit -to $cluster/u_port_arbiter.credits*
 }
 foreach bank {0 1 2 3 4 5 6 7} {
   segment bank "bank $bank: input register to SRAM pins" \
@@ -408,8 +411,7 @@ segment event "east station to manager" -from u_station_east.out_event_* -to u_m
 
 # DMA to banks and back
 foreach bank {0 1 2 3 4 5 6 7} {
-  segment dma "request buffer to bank $bank input" \
-    -from u_dma.u_request.* -to "u_bank$bank.u_input.* u_bank$bank.issue_* u_bank$bank.last_served*"
+  segment dma "request buffer to bank $bank input" -from u_dma.u_request.* -to u_bank$bank.*
 }
 segment dma "request buffer to bank grant and pop" -from u_dma.u_request.* -to u_dma.u_request.*
 foreach context {0 1} {
