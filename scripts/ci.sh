@@ -7,6 +7,7 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS}
 out=build/signoff-work/ci
 passed=0
 failed=0
@@ -36,14 +37,14 @@ if [ ! -d build ]; then
 fi
 
 # Bench on the RTL
-step "bench" signoff run signoff/inola_cgra.toml --only lock,design,bench --out $out/bench
+step "bench" signoff run $jobs signoff/inola_cgra.toml --only lock,design,bench --out $out/bench
 
 # Flow at full size, every level
 step "flow" make flow THREADS=$threads
 
 # Constraints of each level on its placed layout
-step "early cgra_cluster" signoff run signoff/cgra_cluster.toml --early build/cgra_cluster/3_place.def --out $out/cgra_cluster-early
-step "early inola_cgra" signoff run signoff/inola_cgra.toml --early build/inola_cgra/3_place.def --out $out/inola_cgra-early
+step "early cgra_cluster" signoff run $jobs signoff/cgra_cluster.toml --early build/cgra_cluster/3_place.def --out $out/cgra_cluster-early
+step "early inola_cgra" signoff run $jobs signoff/inola_cgra.toml --early build/inola_cgra/3_place.def --out $out/inola_cgra-early
 
 # Floorplan, scan and utilization targets
 step "checks on bad inputs" scripts/test_checks.sh
