@@ -193,7 +193,15 @@ if {$step eq "level"} {
   }
   if {$::env(FLAT_NETLIST) ne ""} {
     require_file $::env(FLAT_NETLIST)
-    file copy -force $::env(FLAT_NETLIST) [file join $out_dir $level.v]
+    set handle [open $::env(FLAT_NETLIST)]
+    set text [read $handle]
+    close $handle
+    foreach master $no_timing {
+      regsub -all "\n\\s*$master\\s+\[^;\]*;" $text "" text
+    }
+    set handle [open [file join $out_dir $level.v] w]
+    puts -nonewline $handle $text
+    close $handle
   } else {
     write_verilog -remove_cells $no_timing [file join $out_dir $level.v]
   }
