@@ -2,17 +2,14 @@
 // cgra_bank.v : data bank arbiter and SRAM pipeline
 // ==========================================================================
 
-module cgra_bank #(
-    parameter BANK = 0
-) (
+module cgra_bank (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         sram_rst_n,
     input  wire         test_mode,
 
     // port heads, port 4 is the DMA
-    input  wire [4:0]   port_valid,
-    input  wire [14:0]  port_bank,
+    input  wire [4:0]   port_request,
     input  wire [44:0]  port_word,
     input  wire [4:0]   port_half,
     input  wire [4:0]   port_write,
@@ -38,17 +35,19 @@ module cgra_bank #(
     output reg  [31:0]  out_data
 );
 
-    localparam [3:0] PORTS = 4'd5;
+    localparam PORTS = 5;
 
-    integer step;
     integer port;
 
-    reg  [4:0]  request;
-    reg  [2:0]  last_served;
-    reg  [3:0]  position;
-    reg  [2:0]  candidate;
-    reg  [2:0]  granted_port;
+    reg  [4:0]  after_last;
+    reg  [4:0]  next_after_last;
+    reg  [4:0]  masked;
+    reg  [4:0]  first_masked;
+    reg  [4:0]  first_any;
+    reg  [4:0]  seen_masked;
+    reg  [4:0]  seen_any;
     reg         granted;
+    reg  [2:0]  granted_port;
     reg  [8:0]  select_word;
     reg         select_half;
     reg         select_write;
@@ -68,51 +67,61 @@ module cgra_bank #(
     reg         access_half;
     reg  [15:0] access_store;
 
-    // requests for this bank
+    // Round robin from the port after the last one served. Ports above the
+    // last one go first, and the lowest requesting port among them wins.
+    // The requests come one-hot from registered queue heads, so the grant
+    // is a few gates behind the long wires from the band ends.
     always @(*) begin
-        for (port = 0; port < PORTS; port = port + 1) begin
-            request[port] = port_valid[port] & (port_bank[3*port +: 3] == BANK[2:0]);
+        seen_masked[0] = 1'b0;
+        seen_any[0]    = 1'b0;
+        masked         = port_request & after_last;
+        for (port = 1; port < PORTS; port = port + 1) begin
+            seen_masked[port] = seen_masked[port-1] | masked[port-1];
+            seen_any[port]    = seen_any[port-1] | port_request[port-1];
         end
+        first_masked = masked & ~seen_masked;
+        first_any    = port_request & ~seen_any;
+        grant        = (masked != 5'd0) ? first_masked : first_any;
+        granted      = port_request != 5'd0;
     end
 
-    // round robin from the port after the last one served
     always @(*) begin
-        grant        = 5'd0;
-        granted      = 1'b0;
-        granted_port = 3'd0;
-        candidate    = 3'd0;
-        for (step = 1; step <= PORTS; step = step + 1) begin
-            position = {1'b0, last_served} + step[3:0];
-            if (position >= PORTS) begin
-                position = position - PORTS;
-            end
-            candidate = position[2:0];
-            if (!granted && request[candidate]) begin
-                granted      = 1'b1;
-                granted_port = candidate;
-            end
-        end
-        if (granted) begin
-            grant[granted_port] = 1'b1;
+        granted_port = {grant[4], grant[3] | grant[2], grant[3] | grant[1]};
+    end
+
+    // The register holds the ports after the last one served, so that
+    // the grant needs no decode of it. Port 0 goes first after reset.
+    always @(*) begin
+        next_after_last[0] = 1'b0;
+        for (port = 1; port < PORTS; port = port + 1) begin
+            next_after_last[port] = next_after_last[port-1] | grant[port-1];
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_served <= 3'd4;
+            after_last <= 5'd0;
         end else if (granted) begin
-            last_served <= granted_port;
+            after_last <= next_after_last;
         end
     end
 
     // granted head
     always @(*) begin
-        select_word  = port_word[9*granted_port +: 9];
-        select_half  = port_half[granted_port];
-        select_write = port_write[granted_port];
-        select_tag   = port_tag[3*granted_port +: 3];
-        select_data  = port_data[32*granted_port +: 32];
-        select_mask  = port_mask[4*granted_port +: 4];
+        select_word  = 9'd0;
+        select_half  = 1'b0;
+        select_write = 1'b0;
+        select_tag   = 3'd0;
+        select_data  = 32'd0;
+        select_mask  = 4'd0;
+        for (port = 0; port < PORTS; port = port + 1) begin
+            select_word  = select_word | ({9{grant[port]}} & port_word[9*port +: 9]);
+            select_half  = select_half | (grant[port] & port_half[port]);
+            select_write = select_write | (grant[port] & port_write[port]);
+            select_tag   = select_tag | ({3{grant[port]}} & port_tag[3*port +: 3]);
+            select_data  = select_data | ({32{grant[port]}} & port_data[32*port +: 32]);
+            select_mask  = select_mask | ({4{grant[port]}} & port_mask[4*port +: 4]);
+        end
     end
 
     // bank input register

@@ -12,15 +12,14 @@ module cgra_crossbar (
     input  wire [11:0]  req_tag,
     input  wire [51:0]  req_addr,
     input  wire [63:0]  req_data,
-    output reg  [3:0]   req_credit,
+    output wire [3:0]   req_credit,
     output wire [3:0]   rsp_valid,
     output wire [3:0]   rsp_write,
     output wire [11:0]  rsp_tag,
     output wire [63:0]  rsp_data,
 
     // queue heads toward the banks
-    output wire [3:0]   head_valid,
-    output wire [11:0]  head_bank,
+    output wire [31:0]  head_request,
     output wire [35:0]  head_word,
     output wire [3:0]   head_half,
     output wire [3:0]   head_write,
@@ -39,19 +38,36 @@ module cgra_crossbar (
 
     // DMA head toward the banks
     input  wire         dma_request,
+    input  wire         dma_taken,
     output reg          dma_granted,
     output reg  [15:0]  bank_waits
 );
 
-    localparam ENTRY = 33;
+    localparam ENTRY = 41;
 
     integer bank;
+    integer port;
 
-    reg  [3:0] pop;
+    reg  [3:0]  pop;
+    reg  [3:0]  valid_before;
+    reg         dma_before;
+    reg         waited;
+    reg  [31:0] target;
+
+    wire [3:0]  head_valid;
 
     wire [4*ENTRY-1:0] head_entry;
 
     genvar p;
+
+    // bank of each request as a one-hot target, decoded before the queue
+    always @(*) begin
+        for (port = 0; port < 4; port = port + 1) begin
+            for (bank = 0; bank < 8; bank = bank + 1) begin
+                target[8*port+bank] = req_addr[13*port+10 +: 3] == bank[2:0];
+            end
+        end
+    end
 
     // grants seen by each port
     always @(*) begin
@@ -66,7 +82,9 @@ module cgra_crossbar (
     generate
         for (p = 0; p < 4; p = p + 1) begin : gen_port
 
-            // request queue at the band end
+            // Request queue at the band end. The credits bound its occupancy,
+            // so the spare flag is not needed here.
+            /* verilator lint_off PINCONNECTEMPTY */
             cgra_port_queue #(
                 .WIDTH (ENTRY),
                 .DEPTH (4)
@@ -74,16 +92,19 @@ module cgra_crossbar (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .push       (req_valid[p]),
-                .push_data  ({req_write[p], req_tag[3*p +: 3], req_addr[13*p +: 13], req_data[16*p +: 16]}),
-                .pop        (pop[p]),
+                .push_data  ({target[8*p +: 8], req_write[p], req_tag[3*p +: 3], req_addr[13*p +: 13], req_data[16*p +: 16]}),
+                .take       (pop[p]),
                 .head_valid (head_valid[p]),
-                .head_data  (head_entry[ENTRY*p +: ENTRY])
+                .head_data  (head_entry[ENTRY*p +: ENTRY]),
+                .taken      (req_credit[p]),
+                .spare_next ()
             );
+            /* verilator lint_on PINCONNECTEMPTY */
 
             // head fields, a store writes one half of the word
+            assign head_request[8*p +: 8] = {8{head_valid[p]}} & head_entry[ENTRY*p + 33 +: 8];
             assign head_write[p]         = head_entry[ENTRY*p + 32];
             assign head_tag[3*p +: 3]    = head_entry[ENTRY*p + 29 +: 3];
-            assign head_bank[3*p +: 3]   = head_entry[ENTRY*p + 26 +: 3];
             assign head_word[9*p +: 9]   = head_entry[ENTRY*p + 17 +: 9];
             assign head_half[p]          = head_entry[ENTRY*p + 16];
             assign head_data[32*p +: 32] = {2{head_entry[ENTRY*p +: 16]}};
@@ -110,21 +131,22 @@ module cgra_crossbar (
         end
     endgenerate
 
-    // credit for every entry that leaves a queue
+    // Cycles in which a bank request waited. A head that was valid and did
+    // not set its taken flag waited, so the count runs two edges late and
+    // keeps the grants out of its logic.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_credit <= 4'd0;
+            valid_before <= 4'd0;
+            dma_before   <= 1'b0;
+            waited       <= 1'b0;
+            bank_waits   <= 16'd0;
         end else begin
-            req_credit <= pop;
-        end
-    end
-
-    // cycles in which a bank request waited
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bank_waits <= 16'd0;
-        end else if (|(head_valid & ~pop) || (dma_request && !dma_granted)) begin
-            bank_waits <= bank_waits + 16'd1;
+            valid_before <= head_valid;
+            dma_before   <= dma_request;
+            waited       <= (|(valid_before & ~req_credit)) | (dma_before & ~dma_taken);
+            if (waited) begin
+                bank_waits <= bank_waits + 16'd1;
+            end
         end
     end
 

@@ -8,7 +8,7 @@ module cgra_dma (
 
     // host port
     input  wire         req_valid,
-    output wire         req_ready,
+    output reg          req_ready,
     input  wire         req_write,
     input  wire [12:0]  req_addr,
     input  wire [31:0]  req_wdata,
@@ -18,7 +18,8 @@ module cgra_dma (
 
     // head toward the banks, crossbar port 4
     output wire         bank_valid,
-    output wire [2:0]   bank_index,
+    output wire         head_taken,
+    output wire [7:0]   bank_request,
     output wire [8:0]   bank_word,
     output wire         bank_write,
     output wire [31:0]  bank_data,
@@ -30,10 +31,9 @@ module cgra_dma (
     input  wire [7:0]   bank_out_write,
     input  wire [255:0] bank_out_data,
 
-    // context SRAMs through the manager's port
-    output wire         context_valid,
+    // context SRAMs through the manager's port, one valid for each SRAM
+    output wire [1:0]   context_valid,
     output wire         context_write,
-    output wire         context_select,
     output wire [8:0]   context_word,
     output wire [31:0]  context_data,
     input  wire         context_rsp_valid,
@@ -44,6 +44,8 @@ module cgra_dma (
 
     integer bank;
 
+    reg  [7:0]  bank_target;
+    reg  [1:0]  context_target;
     reg  [2:0]  reads;
     reg  [2:0]  next_reads;
     reg  [2:0]  empty_delay;
@@ -51,54 +53,73 @@ module cgra_dma (
     reg  [31:0] bank_hit_data;
     reg         selected;
 
+    wire        empty_target;
     wire        head_valid;
-    wire        head_ready;
-    wire        head_write;
-    wire [12:0] head_addr;
-    wire [31:0] head_wdata;
-    wire        head_bank;
-    wire        head_context;
+    wire        head_take;
+    wire        spare_next;
     wire        head_empty;
+    wire [1:0]  head_context;
+    wire [7:0]  head_bank;
+    wire        head_write;
+    wire [8:0]  head_word;
+    wire [31:0] head_wdata;
     wire        accept_read;
     wire        deliver;
     wire        push;
     wire [31:0] push_data;
 
-    // request buffer at the pins
-    cgra_stream_buffer #(
-        .WIDTH (46)
+    // Address map, decoded before the queue into one-hot targets so that
+    // the banks and the context port see flops.
+    always @(*) begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            bank_target[bank] = ~req_addr[12] & (req_addr[11:9] == bank[2:0]);
+        end
+        context_target[0] = req_addr[12:9] == 4'b1000;
+        context_target[1] = req_addr[12:9] == 4'b1001;
+    end
+
+    assign empty_target = req_addr[12] & (req_addr[11:10] != 2'b00);
+
+    // request queue at the pins
+    cgra_port_queue #(
+        .WIDTH (53),
+        .DEPTH (4)
     ) u_request (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (req_valid),
-        .in_ready  (req_ready),
-        .in_data   ({req_write, req_addr, req_wdata}),
-        .in_allow  (next_reads != 3'd4),
-        .out_valid (head_valid),
-        .out_ready (head_ready),
-        .out_data  ({head_write, head_addr, head_wdata})
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .push       (req_valid & req_ready),
+        .push_data  ({empty_target, context_target, bank_target, req_write, req_addr[8:0], req_wdata}),
+        .take       (head_take),
+        .head_valid (head_valid),
+        .head_data  ({head_empty, head_context, head_bank, head_write, head_word, head_wdata}),
+        .taken      (head_taken),
+        .spare_next (spare_next)
     );
 
-    // address map
-    assign head_bank    = ~head_addr[12];
-    assign head_context = head_addr[12:10] == 3'b100;
-    assign head_empty   = head_addr[12] & (head_addr[11:10] != 2'b00);
+    // The ready pin is a flop. It counts the entry that leaves at the next
+    // edge as occupied, so it never waits on this cycle's bank grant.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_ready <= 1'b0;
+        end else begin
+            req_ready <= spare_next & (next_reads != 3'd4);
+        end
+    end
 
     // Only a bank can refuse the head. Context SRAMs give the DMA priority,
     // and the empty range needs no resource.
-    assign head_ready = head_bank ? bank_granted : 1'b1;
+    assign bank_valid   = head_valid & (head_bank != 8'd0);
+    assign bank_request = {8{head_valid}} & head_bank;
+    assign head_take    = bank_valid ? bank_granted : head_valid;
 
-    assign bank_valid = head_valid & head_bank;
-    assign bank_index = head_addr[11:9];
-    assign bank_word  = head_addr[8:0];
+    assign bank_word  = head_word;
     assign bank_write = head_write;
     assign bank_data  = head_wdata;
 
-    assign context_valid  = head_valid & head_context;
-    assign context_write  = head_write;
-    assign context_select = head_addr[9];
-    assign context_word   = head_addr[8:0];
-    assign context_data   = head_wdata;
+    assign context_valid = {2{head_valid}} & head_context;
+    assign context_write = head_write;
+    assign context_word  = head_word;
+    assign context_data  = head_wdata;
 
     // A read of the empty range returns 0 with the latency of a bank read,
     // so responses stay in request order.
@@ -124,19 +145,24 @@ module cgra_dma (
     assign push      = bank_hit | context_rsp_valid | empty_delay[2];
     assign push_data = bank_hit_data | ({32{context_rsp_valid}} & context_rsp_data);
 
-    // response queue
+    // Response queue. Its head is entry 0 alone, so the valid pin is a flop.
+    /* verilator lint_off PINCONNECTEMPTY */
     cgra_port_queue #(
-        .WIDTH (32),
-        .DEPTH (4)
+        .WIDTH    (32),
+        .DEPTH    (4),
+        .DEFERRED (0)
     ) u_response (
         .clk        (clk),
         .rst_n      (rst_n),
         .push       (push),
         .push_data  (push_data),
-        .pop        (deliver),
+        .take       (deliver),
         .head_valid (rsp_valid),
-        .head_data  (rsp_rdata)
+        .head_data  (rsp_rdata),
+        .taken      (),
+        .spare_next ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign deliver = rsp_valid & rsp_ready;
 

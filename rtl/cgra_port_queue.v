@@ -1,18 +1,21 @@
 // ==========================================================================
-// cgra_port_queue.v : four-entry queue with a registered head
+// cgra_port_queue.v : four-entry queue with a registered taken flag
 // ==========================================================================
 
 module cgra_port_queue #(
-    parameter WIDTH = 34,
-    parameter DEPTH = 4
+    parameter WIDTH    = 33,
+    parameter DEPTH    = 4,
+    parameter DEFERRED = 1
 ) (
     input  wire             clk,
     input  wire             rst_n,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
-    input  wire             pop,
+    input  wire             take,
     output wire             head_valid,
-    output wire [WIDTH-1:0] head_data
+    output wire [WIDTH-1:0] head_data,
+    output reg              taken,
+    output wire             spare_next
 );
 
     integer i;
@@ -21,23 +24,42 @@ module cgra_port_queue #(
     reg [DEPTH-1:0] remaining;
     reg [DEPTH-1:0] shift_in;
     reg [DEPTH-1:0] load_push;
+    reg [DEPTH-1:0] next_occupied;
     reg [WIDTH-1:0] entry [0:DEPTH-1];
 
-    // Entry 0 is the head. Entries stay packed toward it, so the
-    // occupancy is a thermometer code and the first free entry takes
-    // the pushed word.
+    wire            leaving;
+    wire            skip_first;
+
+    // With DEFERRED set, a take only sets the taken flag and the taken entry
+    // leaves at the following edge. Meanwhile the next entry stands as the
+    // head, so the grant loop from the banks ends at one flop and the queue
+    // still gives one head per cycle. Without it, the head is entry 0 alone
+    // and a take removes it at once.
+    assign leaving    = (DEFERRED != 0) ? taken : take;
+    assign skip_first = (DEFERRED != 0) & taken;
+    assign head_valid = skip_first ? occupied[1] : occupied[0];
+    assign head_data  = skip_first ? entry[1] : entry[0];
+
+    // Entries stay packed toward entry 0, so the occupancy is a thermometer
+    // code and the first free entry takes the pushed word.
     always @(*) begin
-        remaining = pop ? (occupied >> 1) : occupied;
-        shift_in  = pop ? (occupied >> 1) : {DEPTH{1'b0}};
-        load_push = push ? (~remaining & {remaining[DEPTH-2:0], 1'b1}) : {DEPTH{1'b0}};
+        remaining     = leaving ? (occupied >> 1) : occupied;
+        shift_in      = leaving ? (occupied >> 1) : {DEPTH{1'b0}};
+        load_push     = push ? (~remaining & {remaining[DEPTH-2:0], 1'b1}) : {DEPTH{1'b0}};
+        next_occupied = remaining | load_push;
     end
+
+    // one free entry after this edge, not counting the one that leaves
+    assign spare_next = ~next_occupied[DEPTH-1];
 
     // occupancy
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             occupied <= {DEPTH{1'b0}};
+            taken    <= 1'b0;
         end else begin
-            occupied <= remaining | load_push;
+            occupied <= next_occupied;
+            taken    <= take;
         end
     end
 
@@ -54,8 +76,5 @@ module cgra_port_queue #(
             entry[DEPTH-1] <= push_data;
         end
     end
-
-    assign head_valid = occupied[0];
-    assign head_data  = entry[0];
 
 endmodule

@@ -25,25 +25,27 @@ module cgra_response_station #(
     reg        hit_write;
     reg [2:0]  hit_tag;
     reg [15:0] hit_data;
-    reg        selected;
+    reg [7:0]  selected;
+    reg [15:0] half_data [0:7];
+
+    // half-word of each bank output
+    always @(*) begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            selected[bank]  = bank_valid[bank] & (bank_port[3*bank +: 3] == PORT[2:0]);
+            half_data[bank] = bank_half[bank] ? bank_data[32*bank+16 +: 16] : bank_data[32*bank +: 16];
+        end
+    end
 
     // Every bank has the same latency and a port issues one request per
     // cycle, so at most one bank holds a response for this port.
     always @(*) begin
-        hit       = 1'b0;
-        hit_write = 1'b0;
+        hit       = |selected;
+        hit_write = |(selected & bank_write);
         hit_tag   = 3'd0;
         hit_data  = 16'd0;
         for (bank = 0; bank < 8; bank = bank + 1) begin
-            selected  = bank_valid[bank] & (bank_port[3*bank +: 3] == PORT[2:0]);
-            hit       = hit | selected;
-            hit_write = hit_write | (selected & bank_write[bank]);
-            hit_tag   = hit_tag | ({3{selected}} & bank_tag[3*bank +: 3]);
-            if (bank_half[bank]) begin
-                hit_data = hit_data | ({16{selected}} & bank_data[32*bank+16 +: 16]);
-            end else begin
-                hit_data = hit_data | ({16{selected}} & bank_data[32*bank +: 16]);
-            end
+            hit_tag  = hit_tag | ({3{selected[bank]}} & bank_tag[3*bank +: 3]);
+            hit_data = hit_data | ({16{selected[bank]}} & half_data[bank]);
         end
     end
 

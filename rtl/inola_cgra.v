@@ -271,8 +271,7 @@ module inola_cgra (
     wire [63:0]  xbar_rsp_data;
 
     // crossbar, bank side
-    wire [3:0]   head_valid;
-    wire [11:0]  head_bank;
+    wire [31:0]  head_request;
     wire [35:0]  head_word;
     wire [3:0]   head_half;
     wire [3:0]   head_write;
@@ -282,8 +281,6 @@ module inola_cgra (
     wire [15:0]  bank_waits;
 
     // port heads of all five ports at every bank
-    wire [4:0]   port_valid;
-    wire [14:0]  port_bank;
     wire [44:0]  port_word;
     wire [4:0]   port_half;
     wire [4:0]   port_write;
@@ -308,14 +305,14 @@ module inola_cgra (
 
     // DMA
     wire         dma_bank_valid;
-    wire [2:0]   dma_bank_index;
+    wire         dma_head_taken;
+    wire [7:0]   dma_bank_request;
     wire [8:0]   dma_bank_word;
     wire         dma_bank_write;
     wire [31:0]  dma_bank_data;
     wire         dma_bank_granted;
-    wire         dma_context_valid;
+    wire [1:0]   dma_context_valid;
     wire         dma_context_write;
-    wire         dma_context_select;
     wire [8:0]   dma_context_word;
     wire [31:0]  dma_context_data;
     wire         dma_context_rsp_valid;
@@ -1023,8 +1020,7 @@ module inola_cgra (
         .rsp_write   (xbar_rsp_write),
         .rsp_tag     (xbar_rsp_tag),
         .rsp_data    (xbar_rsp_data),
-        .head_valid  (head_valid),
-        .head_bank   (head_bank),
+        .head_request (head_request),
         .head_word   (head_word),
         .head_half   (head_half),
         .head_write  (head_write),
@@ -1039,13 +1035,12 @@ module inola_cgra (
         .bank_half   (bank_out_half),
         .bank_data   (bank_out_data),
         .dma_request (dma_bank_valid),
+        .dma_taken   (dma_head_taken),
         .dma_granted (dma_bank_granted),
         .bank_waits  (bank_waits)
     );
 
     // the DMA is port 4
-    assign port_valid = {dma_bank_valid, head_valid};
-    assign port_bank  = {dma_bank_index, head_bank};
     assign port_word  = {dma_bank_word, head_word};
     assign port_half  = {1'b0, head_half};
     assign port_write = {dma_bank_write, head_write};
@@ -1053,13 +1048,12 @@ module inola_cgra (
     assign port_data  = {dma_bank_data, head_data};
     assign port_mask  = {4'b1111, head_mask};
 
-    cgra_bank #(.BANK(0)) u_bank0 (
+    cgra_bank u_bank0 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[0], head_request[24], head_request[16], head_request[8], head_request[0]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1081,13 +1075,12 @@ module inola_cgra (
         .out_data   (bank_out_data[31:0])
     );
 
-    cgra_bank #(.BANK(1)) u_bank1 (
+    cgra_bank u_bank1 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[1], head_request[25], head_request[17], head_request[9], head_request[1]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1109,13 +1102,12 @@ module inola_cgra (
         .out_data   (bank_out_data[63:32])
     );
 
-    cgra_bank #(.BANK(2)) u_bank2 (
+    cgra_bank u_bank2 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[2], head_request[26], head_request[18], head_request[10], head_request[2]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1137,13 +1129,12 @@ module inola_cgra (
         .out_data   (bank_out_data[95:64])
     );
 
-    cgra_bank #(.BANK(3)) u_bank3 (
+    cgra_bank u_bank3 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[3], head_request[27], head_request[19], head_request[11], head_request[3]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1165,13 +1156,12 @@ module inola_cgra (
         .out_data   (bank_out_data[127:96])
     );
 
-    cgra_bank #(.BANK(4)) u_bank4 (
+    cgra_bank u_bank4 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[4], head_request[28], head_request[20], head_request[12], head_request[4]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1193,13 +1183,12 @@ module inola_cgra (
         .out_data   (bank_out_data[159:128])
     );
 
-    cgra_bank #(.BANK(5)) u_bank5 (
+    cgra_bank u_bank5 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[5], head_request[29], head_request[21], head_request[13], head_request[5]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1221,13 +1210,12 @@ module inola_cgra (
         .out_data   (bank_out_data[191:160])
     );
 
-    cgra_bank #(.BANK(6)) u_bank6 (
+    cgra_bank u_bank6 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[6], head_request[30], head_request[22], head_request[14], head_request[6]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1249,13 +1237,12 @@ module inola_cgra (
         .out_data   (bank_out_data[223:192])
     );
 
-    cgra_bank #(.BANK(7)) u_bank7 (
+    cgra_bank u_bank7 (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .sram_rst_n (sram_rst_n),
         .test_mode  (test_mode),
-        .port_valid (port_valid),
-        .port_bank  (port_bank),
+        .port_request ({dma_bank_request[7], head_request[31], head_request[23], head_request[15], head_request[7]}),
         .port_word  (port_word),
         .port_half  (port_half),
         .port_write (port_write),
@@ -1397,7 +1384,8 @@ module inola_cgra (
         .rsp_ready         (dma_rsp_ready),
         .rsp_rdata         (dma_rsp_rdata),
         .bank_valid        (dma_bank_valid),
-        .bank_index        (dma_bank_index),
+        .head_taken        (dma_head_taken),
+        .bank_request      (dma_bank_request),
         .bank_word         (dma_bank_word),
         .bank_write        (dma_bank_write),
         .bank_data         (dma_bank_data),
@@ -1408,7 +1396,6 @@ module inola_cgra (
         .bank_out_data     (bank_out_data),
         .context_valid     (dma_context_valid),
         .context_write     (dma_context_write),
-        .context_select    (dma_context_select),
         .context_word      (dma_context_word),
         .context_data      (dma_context_data),
         .context_rsp_valid (dma_context_rsp_valid),
@@ -1429,7 +1416,6 @@ module inola_cgra (
         .core_data      (manager_core_data),
         .dma_valid      (dma_context_valid),
         .dma_write      (dma_context_write),
-        .dma_select     (dma_context_select),
         .dma_word       (dma_context_word),
         .dma_data       (dma_context_data),
         .dma_rsp_valid  (dma_context_rsp_valid),
