@@ -15,10 +15,9 @@ module cgra_config_manager (
     input  wire [15:0] core_data,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // DMA access to the context SRAMs
-    input  wire        dma_valid,
+    // DMA access to the context SRAMs, one valid for each SRAM
+    input  wire [1:0]  dma_valid,
     input  wire        dma_write,
-    input  wire        dma_select,
     input  wire [8:0]  dma_word,
     input  wire [31:0] dma_data,
     output wire        dma_rsp_valid,
@@ -103,7 +102,8 @@ module cgra_config_manager (
     // release and events
     reg  [1:0]  active_cluster;
     reg  [15:0] active_count;
-    reg  [15:0] event_counter;
+    reg  [15:0] events_left;
+    reg         reached;
     reg         parity;
     reg  [15:0] releases;
     reg  [15:0] release_stamp;
@@ -135,7 +135,9 @@ module cgra_config_manager (
     wire        room;
     wire        release_now;
     wire        event_counts;
+    wire [15:0] release_count;
     wire [15:0] manager_state;
+    wire [15:0] events_counted;
 
     // START
     assign start = core_write & (core_addr == ADDRESS_START) & (state == STATE_IDLE);
@@ -152,7 +154,7 @@ module cgra_config_manager (
         .rst_n         (rst_n),
         .sram_rst_n    (sram_rst_n),
         .test_mode     (test_mode),
-        .dma_valid     (dma_valid & ~dma_select),
+        .dma_valid     (dma_valid[0]),
         .dma_write     (dma_write),
         .dma_word      (dma_word),
         .dma_data      (dma_data),
@@ -177,7 +179,7 @@ module cgra_config_manager (
         .rst_n         (rst_n),
         .sram_rst_n    (sram_rst_n),
         .test_mode     (test_mode),
-        .dma_valid     (dma_valid & dma_select),
+        .dma_valid     (dma_valid[1]),
         .dma_write     (dma_write),
         .dma_word      (dma_word),
         .dma_data      (dma_data),
@@ -217,10 +219,10 @@ module cgra_config_manager (
     assign room        = settings_kind ? ~own_pending : (loaded_count != 3'd7);
 
     // release decision
-    assign release_now = (loaded_count != 3'd0) & (~active_any | (event_counter == active_count)) & ~own_loading;
+    assign release_now = (loaded_count != 3'd0) & (~active_any | reached) & ~own_loading;
 
     // events of the named cluster with the parity of the issued releases
-    assign event_counts = active_any & (event_counter != active_count) & event_valid[active_cluster] & (event_parity[active_cluster] == parity);
+    assign event_counts = active_any & ~reached & event_valid[active_cluster] & (event_parity[active_cluster] == parity);
 
     // loading sequence
     always @(posedge clk or negedge rst_n) begin
@@ -377,26 +379,32 @@ module cgra_config_manager (
         end
     end
 
-    // active configuration and its events
+    // Active configuration and its events. The count runs down to a
+    // registered flag, so no wide compare sits in front of the release.
+    assign release_count = slot_event_count[release_slot];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_cluster <= 2'd0;
             active_count   <= 16'd0;
-            event_counter  <= 16'd0;
+            events_left    <= 16'd0;
+            reached        <= 1'b0;
             parity         <= 1'b0;
         end else begin
             if (release_now) begin
                 active_cluster <= slot_event_cluster[release_slot];
-                active_count   <= slot_event_count[release_slot];
-                event_counter  <= 16'd0;
+                active_count   <= release_count;
+                events_left    <= release_count;
+                reached        <= release_count == 16'd0;
                 parity         <= ~parity;
             end else if (event_counts) begin
-                event_counter <= event_counter + 16'd1;
+                events_left <= events_left - 16'd1;
+                reached     <= events_left == 16'd1;
             end
         end
     end
 
-    // cycle counter, releases and stamp
+    // cycle counter, releases and stamp, one edge after the release register
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle         <= 16'd0;
@@ -404,15 +412,16 @@ module cgra_config_manager (
             release_stamp <= 16'd0;
         end else begin
             cycle <= cycle + 16'd1;
-            if (release_now) begin
+            if (cfg_release) begin
                 releases      <= releases + 16'd1;
-                release_stamp <= cycle;
+                release_stamp <= cycle - 16'd1;
             end
         end
     end
 
     // snapshot words
     assign manager_state = {5'd0, config_number, own_pending, loaded_count, ended, state != STATE_IDLE};
-    assign snap_values   = {event_counter, release_stamp, releases, manager_state};
+    assign events_counted = active_count - events_left;
+    assign snap_values    = {events_counted, release_stamp, releases, manager_state};
 
 endmodule
