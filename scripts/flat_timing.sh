@@ -49,22 +49,30 @@ cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 sram_lib=build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 abstract_lib=build/cgra_cluster/abstract/cgra_cluster_$corner.lib
 
-# Latest database of a level, unless FLAT_STAGE_<level> names one. The
-# top's trial global route comes after its placement and carries routes.
+# Latest database of a level from placement on, unless FLAT_STAGE_<level>
+# names one. The newest file is taken, since a stage rebuilt after a later
+# one leaves that later one stale.
 latest_stage() {
-  local level=$1 override stage
+  local level=$1 override newest
   override=$(eval echo "\${FLAT_STAGE_$level:-}")
   if [ -n "$override" ]; then
     echo "$override"
     return
   fi
-  for stage in 6_final 5_route 4_cts 4_grt 3_place; do
-    if [ -f build/$level/$stage.odb ]; then
-      echo $stage
-      return
-    fi
-  done
-  echo 3_place
+  newest=$(ls -t build/$level/[3-9]_*.odb 2>/dev/null | head -1)
+  if [ -z "$newest" ]; then
+    echo 3_place
+    return
+  fi
+  basename "$newest" .odb
+}
+
+# Estimates come from the global routes once a database has them.
+estimate_kind() {
+  case $1 in
+    *grt*|*route*|*final*|*fill*) echo global_routing ;;
+    *) echo placement ;;
+  esac
 }
 
 # Clocks are propagated from the clock tree on, and ideal before it.
@@ -109,14 +117,16 @@ changed=$(git status --porcelain -- rtl constraints flow tools Makefile 2>/dev/n
     spef=$(given_spef $level)
     if [ -n "$spef" ]; then
       parasitics="extracted $spef"
-    elif [ $stage = 4_grt ]; then
-      parasitics=estimated_global_route
     else
-      parasitics=estimated_placement
+      parasitics=estimated_$(estimate_kind $stage)
     fi
     echo "stage_$level $stage"
     echo "database_$level build/$level/$stage.odb $(date -u -r build/$level/$stage.odb +%Y-%m-%dT%H:%M:%SZ 2>/dev/null)"
     echo "parasitics_$level $parasitics"
+    sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))" 2>/dev/null)
+    newer=$(find $sources constraints/$level flow/$level flow/common -type f -newer build/$level/$stage.odb 2>/dev/null \
+      | sort | tr '\n' ' ')
+    echo "newer_$level ${newer:-none}"
   done
 } > "$out/run.txt"
 
@@ -145,15 +155,15 @@ stage=$(latest_stage cgra_cluster)
 run_step level_cgra_cluster "${common[@]}" FLAT_STEP=level FLAT_LEVEL=cgra_cluster \
   FLAT_LIBS="$cell_lib" FLAT_DB=build/cgra_cluster/$stage.odb \
   FLAT_SDC=constraints/cgra_cluster/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
-  FLAT_SPEF="$(given_spef cgra_cluster)" FLAT_NETLIST="$(given_netlist cgra_cluster)" FLAT_ESTIMATE=placement
+  FLAT_SPEF="$(given_spef cgra_cluster)" FLAT_NETLIST="$(given_netlist cgra_cluster)" \
+  FLAT_ESTIMATE=$(estimate_kind $stage)
 
 stage=$(latest_stage inola_cgra)
-top_estimate=placement
-[ $stage = 4_grt ] && top_estimate=global_routing
 run_step level_inola_cgra "${common[@]}" FLAT_STEP=level FLAT_LEVEL=inola_cgra \
   FLAT_LIBS="$cell_lib $sram_lib $abstract_lib" FLAT_DB=build/inola_cgra/$stage.odb \
   FLAT_SDC=constraints/inola_cgra/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
-  FLAT_SPEF="$(given_spef inola_cgra)" FLAT_NETLIST="$(given_netlist inola_cgra)" FLAT_ESTIMATE=$top_estimate
+  FLAT_SPEF="$(given_spef inola_cgra)" FLAT_NETLIST="$(given_netlist inola_cgra)" \
+  FLAT_ESTIMATE=$(estimate_kind $stage)
 
 # The flat read needs both levels' netlists and parasitics.
 if [ $status -eq 0 ]; then
