@@ -152,6 +152,45 @@ verdict utilization [expr {$utilization <= $limit}] \
   [format "%.1f%% of the core outside macros, taps included (at most %.0f%%)" $utilization $limit]
 
 # ==========================================================================
+# Supplies
+# ==========================================================================
+
+# Every supply pin on a net, and every supply net with grid wires
+set loose {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    if {[$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply/pins [expr {[llength $loose] == 0 && $supply_pins > 0}] \
+  [expr {[llength $loose] ? "[llength $loose] supply pins on no net ([some $loose 3])" : "$supply_pins supply pins on their nets"}]
+
+set bare {}
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  lappend supply_nets [$net getName]
+  if {[llength [$net getSWires]] == 0} {
+    lappend bare [$net getName]
+  }
+}
+if {[llength $supply_nets] < 2} {
+  verdict supply/grid 0 "a power and a ground net are needed, and the layout has [expr {[llength $supply_nets] ? [join $supply_nets {, }] : {none}}]"
+} else {
+  verdict supply/grid [expr {[llength $bare] == 0}] \
+    [expr {[llength $bare] ? "[join $bare {, }] have no grid wires" : "[join $supply_nets {, }] have grid wires"}]
+}
+
+# ==========================================================================
 # Layers
 # ==========================================================================
 
@@ -429,6 +468,26 @@ if {$level eq "inola_cgra"} {
   }
   verdict macros/srams [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? "[some $wrong]" : "ten SRAMs in five columns, north as drawn and south flipped"}]
+
+  # No macro overlaps another
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [list [$inst getName] {*}[box_um [$inst getBBox]]]
+    }
+  }
+  set overlaps {}
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] name ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      lassign [lindex $boxes $j] other bx0 by0 bx1 by1
+      if {min($ax1, $bx1) - max($ax0, $bx0) > 0.001 && min($ay1, $by1) - max($ay0, $by0) > 0.001} {
+        lappend overlaps "$name and $other"
+      }
+    }
+  }
+  verdict macros/overlaps [expr {[llength $overlaps] == 0}] \
+    [expr {[llength $overlaps] ? "[some $overlaps]" : "[llength $boxes] macros, none overlapping"}]
 
   # Channels between clusters and the memory region, and the margins
   set memory {}
