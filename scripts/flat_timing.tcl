@@ -131,11 +131,15 @@ proc report_port_groups {file instances} {
   foreach {group direction patterns} $::port_groups {
     foreach instance $instances {
       if {$instance eq "-"} {
-        set ports [get_ports -quiet $patterns]
-        set selection [expr {$direction eq "input" ? [list -from $ports] : [list -to $ports]}]
+        set objects [get_ports -quiet $patterns]
+        set selection [expr {$direction eq "input" ? [list -from $objects] : [list -to $objects]}]
       } else {
-        set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
-        set selection [list -through $pins]
+        set objects [get_pins -quiet [lmap pattern $patterns {string cat $instance / $pattern}]]
+        set selection [list -through $objects]
+      }
+      if {[llength $objects] == 0} {
+        fail "port group $group matches no port of $instance"
+        continue
       }
       set figures {}
       foreach delay {max min} {
@@ -211,6 +215,9 @@ if {$step eq "level"} {
     set instances {-}
   } else {
     set instances [lsort [lmap cell [get_cells -quiet -filter "ref_name == cgra_cluster" *] {get_full_name $cell}]]
+    if {[llength $instances] != 4} {
+      fail "level: [llength $instances] instances of cgra_cluster in the top, expected 4"
+    }
   }
   report_port_groups [file join $out_dir level_$level.txt] $instances
 
