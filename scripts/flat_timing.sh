@@ -175,11 +175,51 @@ if [ $status -eq 0 ]; then
     FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-0}
 fi
 
+# The analysis is complete only when every step passed.
 if [ $status -eq 0 ]; then
   echo "status      passed" >> "$out/run.txt"
-  echo "flat timing $mode $corner: passed"
 else
   echo "status      failed" >> "$out/run.txt"
+  echo "flat timing $mode $corner: failed"
+  exit 1
+fi
+
+# ==========================================================================
+# Timing verdict
+# ==========================================================================
+
+# A miss fails unless the pending list names it under flat/MODE_CORNER/CHECK,
+# and a listed check that now meets has a stale row.
+pending=${FLAT_PENDING:-signoff/pending}
+open=0
+for check in setup hold; do
+  key=flat/${mode}_$corner/$check
+  slack=$(awk -v name=${check}_ns '$1 == name {print $2}' "$out/summary.txt")
+  listed=$(awk -v key=$key '$1 == key' "$pending" 2>/dev/null)
+  if [ -z "$slack" ]; then
+    echo "FAIL $key: no figure in $out/summary.txt"
+    status=1
+  elif awk -v slack=$slack 'BEGIN {exit !(slack >= 0)}'; then
+    if [ -n "$listed" ]; then
+      echo "FAIL $key: $slack ns meets, and its pending row is stale"
+      status=1
+    else
+      echo "PASS $key: $slack ns"
+    fi
+  elif [ -n "$listed" ]; then
+    echo "OPEN $key: $slack ns, listed as pending"
+    open=$((open + 1))
+  else
+    echo "FAIL $key: $slack ns"
+    status=1
+  fi
+done
+
+if [ $status -eq 0 ]; then
+  echo "timing      $([ $open -eq 0 ] && echo met || echo open)" >> "$out/run.txt"
+  echo "flat timing $mode $corner: passed"
+else
+  echo "timing      missed" >> "$out/run.txt"
   echo "flat timing $mode $corner: failed"
 fi
 exit $status
