@@ -68,8 +68,7 @@ module cgra_config_manager (
 
     localparam [3:0] ADDRESS_START = 4'h0;
     localparam [4:0] LAST_WORD     = 5'd24;
-    localparam [5:0] TAG_SETTINGS  = 6'b100000;
-    localparam [5:0] TAG_LAST_WORD = {1'b0, 2'd3, 3'd5};
+    localparam [6:0] TAG_SETTINGS  = 7'b1000000;
 
     // loading
     reg  [2:0]  state;
@@ -78,6 +77,7 @@ module cgra_config_manager (
     reg  [4:0]  word_number;
     reg  [1:0]  word_cluster;
     reg  [2:0]  word_pe;
+    reg         finished;
 
     // settings of the configuration being loaded
     reg         settings_kind;
@@ -111,22 +111,22 @@ module cgra_config_manager (
     wire        start;
     wire        manager_valid;
     wire [8:0]  manager_word;
-    wire [5:0]  manager_tag;
+    wire [6:0]  manager_tag;
     wire        taken0;
     wire        taken1;
     wire        taken;
     wire        out0_valid;
     wire        out0_dma;
-    wire [5:0]  out0_tag;
+    wire [6:0]  out0_tag;
     wire [31:0] out0_data;
     wire        out1_valid;
     wire        out1_dma;
-    wire [5:0]  out1_tag;
+    wire [6:0]  out1_tag;
     wire [31:0] out1_data;
     wire        return0;
     wire        return1;
     wire        return_valid;
-    wire [5:0]  return_tag;
+    wire [6:0]  return_tag;
     wire [31:0] return_data;
     wire        settings_return;
     wire        word_return;
@@ -145,7 +145,7 @@ module cgra_config_manager (
     // manager read request
     assign manager_valid = (state == STATE_SETTINGS) | (state == STATE_WORDS);
     assign manager_word  = {config_number[3:0], (state == STATE_SETTINGS) ? 5'd0 : word_number};
-    assign manager_tag   = (state == STATE_SETTINGS) ? TAG_SETTINGS : {1'b0, word_cluster, word_pe};
+    assign manager_tag   = (state == STATE_SETTINGS) ? TAG_SETTINGS : {1'b0, word_number == LAST_WORD, word_cluster, word_pe};
     assign taken         = taken0 | taken1;
 
     // context SRAM ports
@@ -207,11 +207,12 @@ module cgra_config_manager (
     assign return0         = out0_valid & ~out0_dma;
     assign return1         = out1_valid & ~out1_dma;
     assign return_valid    = return0 | return1;
-    assign return_tag      = ({6{return0}} & out0_tag) | ({6{return1}} & out1_tag);
+    assign return_tag      = ({7{return0}} & out0_tag) | ({7{return1}} & out1_tag);
     assign return_data     = ({32{return0}} & out0_data) | ({32{return1}} & out1_data);
-    assign settings_return = return_valid & (return_tag == TAG_SETTINGS);
-    assign word_return     = return_valid & ~return_tag[5];
-    assign complete        = word_return & (return_tag == TAG_LAST_WORD);
+    // the tag marks the settings word and the last PE word
+    assign settings_return = return_valid & return_tag[6];
+    assign word_return     = return_valid & ~return_tag[6];
+    assign complete        = word_return & return_tag[5];
 
     // Own-register values must reach every shadow register before a release
     // copies them, so no release leaves while they are being loaded.
@@ -275,7 +276,7 @@ module cgra_config_manager (
                     end
                 end
                 STATE_DRAIN: begin
-                    if (complete) begin
+                    if (finished) begin
                         config_number <= settings_next;
                         if (settings_last) begin
                             state <= STATE_IDLE;
@@ -342,11 +343,21 @@ module cgra_config_manager (
 
     // slot table
     always @(posedge clk) begin
-        if (complete && !settings_kind) begin
+        if (finished && !settings_kind) begin
             slot_event_cluster[load_slot] <= settings_event_cluster;
             slot_event_count[load_slot]   <= settings_event_count;
             slot_in_row[load_slot]        <= settings_in_row;
             slot_out_row[load_slot]       <= settings_out_row;
+        end
+    end
+
+    // The last word's return is registered first, so the slot table and the
+    // counts act one edge after it, away from the context SRAM outputs.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            finished <= 1'b0;
+        end else begin
+            finished <= complete;
         end
     end
 
@@ -359,19 +370,19 @@ module cgra_config_manager (
             active_any   <= 1'b0;
             own_pending  <= 1'b0;
         end else begin
-            if (complete && !settings_kind) begin
+            if (finished && !settings_kind) begin
                 load_slot <= load_slot + 3'd1;
             end
             if (release_now) begin
                 release_slot <= release_slot + 3'd1;
                 active_any   <= 1'b1;
             end
-            if (complete && !settings_kind && !release_now) begin
+            if (finished && !settings_kind && !release_now) begin
                 loaded_count <= loaded_count + 3'd1;
-            end else if (release_now && !(complete && !settings_kind)) begin
+            end else if (release_now && !(finished && !settings_kind)) begin
                 loaded_count <= loaded_count - 3'd1;
             end
-            if (complete && settings_kind) begin
+            if (finished && settings_kind) begin
                 own_pending <= 1'b1;
             end else if (release_now) begin
                 own_pending <= 1'b0;
