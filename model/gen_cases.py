@@ -16,7 +16,8 @@ from cgra_model import (  # noqa: E402
 )
 from mappings import (  # noqa: E402
     Configuration, bank_head, detour_route, fir2_coefficients, fir2_contexts,
-    fir_coefficients, fir_contexts, fir_reference, pe_context, route, straight,
+    fir_coefficients, fir_contexts, fir_reference, passing_row, pe_context, route,
+    straight, zigzag_path,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -254,6 +255,7 @@ def case_workload():
     case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, len(samples))
     case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, len(samples))
     case.ring_poll(MANAGER_NODE, MGR_RELEASES, 1)
+    case.ring_poll(MEMORY_NODE, BANK_WAITS, 0, tries=1)
     case.emit(CYCLES)
     return case
 
@@ -336,6 +338,7 @@ def case_latency():
                              f"not {hops + 2 * count}")
         case.emit(HOPS, 22 + k, 20, hops, 2 * count)
     case.emit(HOPS_FIGURE, NEIGHBOR_LATENCY)
+    case.ring_poll(MEMORY_NODE, BANK_WAITS, 0, tries=1)
     return case
 
 
@@ -392,11 +395,11 @@ def dma_phase(case, generator):
 # 4. contention
 # ----------------------------------------------------------------------
 
-def chase_route(columns):
-    """Row 0 from stream_in to stream_out, with a LOAD at each listed column."""
-    config = straight(0)
+def chase_route(columns, row=0):
+    """A row from stream_in to stream_out, with a LOAD at each listed column."""
+    config = straight(row)
     for column in columns:
-        config.place(0, column, pe_context(column, LOAD, a=WEST, out=[EAST]))
+        config.place(row, column, pe_context(column, LOAD, a=WEST, out=[EAST]))
     return config
 
 
@@ -420,14 +423,15 @@ def write_pointers(case, table, filler=0):
 def contention_phase(case, generator):
     bank = 3
     table = pointer_table(generator, bank, range(0, 64), 128)
-    case.note("every PE of row 0 loads the address that the previous one read")
-    case.load_program([(0, chase_route(range(COLUMNS)), 1, 0),
-                       (1, bank_head(LOAD), 1, 0)])
+    case.note("every PE of a row loads the address that the previous one read")
+    case.load_program([(16, chase_route(range(COLUMNS)), 1, 0),
+                       (17, bank_head(LOAD), 1, 0),
+                       (18, chase_route(range(COLUMNS), row=1), 1, 0)])
     write_pointers(case, table)
     for word in range(64, 200):
         case.dma_write(dma_address(bank, word), generator.getrandbits(32))
     case.dma_sync()
-    case.start(0)
+    case.start(16)
     case.wait(SETTLE)
 
     case.note("chases from every cell while the DMA reads and writes other words of the bank")
@@ -446,8 +450,16 @@ def contention_phase(case, generator):
     case.emit(CHECK_MIN, 0, 30, 0, 1)
     case.model.run(RING_PACKET * 4)
 
+    case.note("the chase on row 1 against stream_out back-pressure")
+    case.start(18)
+    case.wait(SETTLE)
+    for length, mask in ((3, 0b011), (5, 0b10110), (1, 1)):
+        case.ready(length, mask)
+        case.send(starts[96:128] + starts[:16])
+        case.settle()
+
     case.note("a PE reads one word while the DMA writes it: old or new data")
-    case.start(1)
+    case.start(17)
     case.wait(SETTLE)
     target = halfword(bank, 250, 0)
     old = 0x0000_1111
@@ -484,7 +496,7 @@ def case_memory():
 def case_core_reset():
     case = Case("core_reset", "Core reset in a DMA write burst and stream traffic.")
     generator = random.Random(5)
-    case.load_program([(0, straight(0), 1, 0)])
+    case.load_program([(0, passing_row(0), 1, 0)])
 
     case.note("both banks filled with known words")
     old = {}
@@ -712,19 +724,21 @@ def case_mac_backpressure():
 # 9. event parity
 # ----------------------------------------------------------------------
 
-def event_stage(op, count, b=None):
-    config = straight(0, pe_context(0, op, a=WEST, b=b, out=[EAST], raise_event=1))
-    config.event_cluster = 0
+def event_stage(op, count, column, b=None):
+    """A route with op at column raising its cluster's event; count events release the next."""
+    config = straight(0)
+    config.place(0, column, pe_context(column, op, a=WEST, b=b, out=[EAST], raise_event=1))
+    config.event_cluster = cluster_of(column)
     config.event_count = count
     return config
 
 
 def case_event_parity():
     case = Case("event_parity", "An event raised twice inside the release window.")
-    program = [(0, event_stage(PASS, 1), 0, 1), (1, event_stage(NOT, 1), 0, 2),
-               (2, event_stage(GT, 1, b="zero"), 1, 0),
-               (3, event_stage(PASS, 1), 0, 4), (4, event_stage(NOT, 1), 0, 5),
-               (5, event_stage(GT, 1, b="zero"), 1, 0)]
+    program = [(0, event_stage(PASS, 1, 0), 0, 1), (1, event_stage(NOT, 1, 0), 0, 2),
+               (2, event_stage(GT, 1, 0, b="zero"), 1, 0),
+               (3, event_stage(PASS, 1, 4), 0, 4), (4, event_stage(NOT, 1, 4), 0, 5),
+               (5, event_stage(GT, 1, 4, b="zero"), 1, 0)]
     case.load_program(program)
     case.start(0)
     case.wait(SETTLE)
@@ -832,7 +846,7 @@ def case_reconfig():
     case.note("the DMA reads both configurations while the manager loads them")
     for address, _ in images[:50]:
         case.dma_read(address)
-    case.ring_poll(MANAGER_NODE, MGR_STATE, 0x0020, 0x0020, tries=3)
+    case.ring_poll(MANAGER_NODE, MGR_STATE, 0x0026, 0x003F, tries=3)
     case.dma_sync()
     case.settle(reference=fir_reference(phase1, first, shifts))
     case.wait(100)
@@ -924,8 +938,7 @@ def event_gate():
     config.place(0, 0, route(0, WEST, EAST, SOUTH))
     config.place(1, 0, pe_context(0, GT, a=NORTH, b="C", out=[EAST], evemit=1))
     config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
-    config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
-                                  raise_event=1))
+    config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
     own.own(1, 0, 0x0040)
     for column in range(2, 6):
         config.place(0, column, route(column, WEST, EAST))
@@ -934,7 +947,8 @@ def event_gate():
     config.place(0, 6, route(6, WEST, EAST, SOUTH))
     config.place(1, 6, pe_context(6, LT, a=NORTH, b="C", out=[EAST], evemit=1))
     config.place(1, 7, pe_context(7, NOP, a=WEST, forward=[NORTH], event=WEST))
-    config.place(0, 7, pe_context(7, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
+    config.place(0, 7, pe_context(7, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
+                                  raise_event=1))
     own.own(1, 6, 0x1000)
 
     # stage 3: from 0x200 up passes as x + 1, into row 1
@@ -947,8 +961,29 @@ def event_gate():
     config.place(1, 11, route(11, WEST, EAST))
 
     # a count far above the samples, so that every event counts and none releases
-    config.event_cluster = 0
+    config.event_cluster = 2
     config.event_count = 1000
+    return own, config
+
+
+ZIGZAG_OPS = [ADD, SUB, AND, OR, XOR, NOT, SHL, SHR, SRA, MUL, MADD, MAC, PASS]
+
+
+def zigzag_chain(generator, rotation):
+    """Every PE on one path, each with an operation on C, passing data and an event."""
+    path = zigzag_path()
+    config = Configuration(kind=0)
+    own = Configuration(kind=1)
+    for position, (row, column, source, target) in enumerate(path):
+        op = ZIGZAG_OPS[(position + 5 * rotation) % len(ZIGZAG_OPS)]
+        last = position == len(path) - 1
+        fields = {"shift": generator.randint(0, 3)} if op in (MUL, MADD, MAC) else {}
+        if position > 0:
+            fields["event"] = source
+        config.place(row, column, pe_context(column, op, a=source,
+                                             b=None if op in (NOT, PASS) else "C",
+                                             out=[target], evemit=0 if last else 1, **fields))
+        own.own(row, column, generator.getrandbits(16))
     return own, config
 
 
@@ -984,6 +1019,18 @@ def case_operations():
     case.send(samples[:20])
     case.settle(reference=[(value + 0x4321) & 0xFFFF for value in samples[:20]])
 
+    case.note("zigzag chains through all 24 PEs, with data and events on every link")
+    zigzags = [zigzag_chain(generator, rotation) for rotation in range(3)]
+    case.load_program([(20 + 2 * k, own, 0, 21 + 2 * k) for k, (own, _) in enumerate(zigzags)]
+                      + [(21 + 2 * k, config, 1, 0) for k, (_, config) in enumerate(zigzags)])
+    for k in range(len(zigzags)):
+        case.start(20 + 2 * k)
+        case.wait(SETTLE)
+        case.ready(5 - k, (1 << (5 - k)) - 2 if k < 2 else 1)
+        case.send(samples[:60], gap=k % 2)
+        case.settle()
+    case.ready(1, 1)
+
     # the event gate comes last: its event count holds back any later release
     for index, title in enumerate(("arithmetic chain with a running sum in C",
                                    "compare signatures", "events from compares gate the samples")):
@@ -992,8 +1039,7 @@ def case_operations():
         case.wait(SETTLE)
         case.send(samples, gap=index)
         case.settle()
-    passed = sum(1 for value in samples if 0x40 < value < 0x8000)
-    case.ring_poll(MANAGER_NODE, MGR_EVENTS, passed)
+    case.ring_poll(MANAGER_NODE, MGR_EVENTS, case.model.manager.events)
     return case
 
 

@@ -213,6 +213,33 @@ def detour_route(start_row, columns, start_down=False):
     return config, extra_hops, detours
 
 
+def zigzag_path():
+    """Every PE once, from stream_in row 0 to stream_out row 0: (row, column, from, to).
+
+    Each column is crossed vertically, down in even columns and up in odd
+    ones, and the horizontal links alternate between the rows.
+    """
+    path = []
+    for column in range(COLUMNS):
+        if column % 2 == 0:
+            path.append((0, column, WEST, SOUTH))
+            path.append((1, column, NORTH, EAST))
+        else:
+            path.append((1, column, WEST, NORTH))
+            path.append((0, column, SOUTH, EAST))
+    return path
+
+
+def passing_row(row):
+    """A row of PASS stages, so that stage 1 of each PE carries the traffic."""
+    config = Configuration(kind=0)
+    config.in_row = row
+    config.out_row = row
+    for column in range(COLUMNS):
+        config.place(row, column, pe_context(column, PASS, a=WEST, out=[EAST]))
+    return config
+
+
 # ------------------------------------------------------------------------
 # Bank access
 # ------------------------------------------------------------------------

@@ -464,7 +464,9 @@ module inola_cgra_tb;
         end
         back = ring_received.pop_front();
         ok = 1'b1;
-        if (back[31] !== packet[31] || back[30:28] !== packet[30:28] || back[23:16] !== packet[23:16]) begin
+        // a write comes back with its data as sent
+        if (back[31] !== packet[31] || back[30:28] !== packet[30:28] || back[23:16] !== packet[23:16]
+            || (packet[31] && back[15:0] !== packet[15:0])) begin
             fail($sformatf("ring packet %h came back as %h", packet, back));
             ok = 1'b0;
         end
