@@ -743,6 +743,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*[./])stage1(\$.*)?$} [$inst getName] -> head tail]} {
     continue
   }
+  if {![is_scan_flop $inst] && ![is_plain_flop [$inst getMaster]]} {
+    continue
+  }
   incr stages
   set output [$inst findITerm Q]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
