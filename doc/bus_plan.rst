@@ -54,9 +54,9 @@ Stream in, stream out     18 each                     corner pins to the end    
                                                       clusters                     pin
 ========================  ==========================  ===========================  ==========================  ================  =========
 
-The layers are those planned for the band: met3 for the buses that end at
-the band, met5 for those that cross the SRAM rows or run the length of the
-die. The flow does not yet assign them. The top routes signals on met1 to
+The layers are those planned for the band, met3 for the buses that end at
+the band and met5 for those that cross the SRAM rows or run the length of
+the die. The flow does not yet assign them. The top routes signals on met1 to
 met5 and the clusters on met1 to met4, so each bus takes the layers that the
 router chooses, and the lanes inside a cluster stay on met1 to met4.
 
@@ -88,9 +88,9 @@ The cluster's constraints bound a lane from input pin to output pin to
 
 Each cluster has one bank port on side B. Its request has 34 wires (valid,
 write, tag 3, address 13, data 16) and runs to the request queue of its port
-at the band end nearest to the cluster: the west end for ports 0 and 1 and
-the east end for ports 2 and 3. One credit wire runs back from the crossbar,
-pulsed each time an entry leaves the queue. The response has 21 wires
+at the band end nearest to the cluster, which is the west end for ports 0
+and 1 and the east end for ports 2 and 3. One credit wire runs back from the
+crossbar, pulsed each time an entry leaves the queue. The response has 21 wires
 (valid, write, tag 3, data 16) and comes from the response station of the
 port at the same band end.
 
@@ -130,8 +130,8 @@ the SRAM gives its data only after the falling edge.
 4. Configuration bus
 ====================
 
-The configuration bus has 43 wires: valid, cluster 2, PE 3, kind, slot 3,
-data 32 and release. The manager drives both band-end stations, the west
+The configuration bus has 43 wires (valid, cluster 2, PE 3, kind, slot 3,
+data 32 and release). The manager drives both band-end stations, the west
 station drives ``u_cluster1`` and, through the lane of ``u_cluster1``,
 ``u_cluster0``, and the east station drives ``u_cluster2`` and, through the
 lane of ``u_cluster2``, ``u_cluster3``. Every cluster therefore sees the
