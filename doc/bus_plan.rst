@@ -99,8 +99,8 @@ and input register of every bank. Every bank output register runs back
 along the band to the response stations of all four ports and to the DMA
 controller. A bank's registers are planned at the mouth of the gap beside its
 SRAM column, so the longest band segments are those between a port's band
-end and the banks at the far end of the band. The cycle of each station in a read is
-given in the specification (section 4.2).
+end and the banks at the far end of the band. The cycle of each station in a
+read is given in the specification (section 4.2).
 
 The table lists the stations of port N in the order that a read passes them.
 
