@@ -43,7 +43,7 @@ module cgra_crossbar (
     output reg  [15:0]  bank_waits
 );
 
-    localparam ENTRY = 41;
+    localparam ENTRY = 38;
 
     integer bank;
     integer port;
@@ -92,7 +92,7 @@ module cgra_crossbar (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .push       (req_valid[p]),
-                .push_data  ({target[8*p +: 8], req_write[p], req_tag[3*p +: 3], req_addr[13*p +: 13], req_data[16*p +: 16]}),
+                .push_data  ({target[8*p +: 8], req_write[p], req_tag[3*p +: 3], req_addr[13*p +: 10], req_data[16*p +: 16]}),
                 .take       (pop[p]),
                 .head_valid (head_valid[p]),
                 .head_data  (head_entry[ENTRY*p +: ENTRY]),
@@ -102,13 +102,13 @@ module cgra_crossbar (
             /* verilator lint_on PINCONNECTEMPTY */
 
             // head fields, a store writes one half of the word
-            assign head_request[8*p +: 8] = {8{head_valid[p]}} & head_entry[ENTRY*p + 33 +: 8];
-            assign head_write[p]         = head_entry[ENTRY*p + 32];
-            assign head_tag[3*p +: 3]    = head_entry[ENTRY*p + 29 +: 3];
-            assign head_word[9*p +: 9]   = head_entry[ENTRY*p + 17 +: 9];
-            assign head_half[p]          = head_entry[ENTRY*p + 16];
-            assign head_data[32*p +: 32] = {2{head_entry[ENTRY*p +: 16]}};
-            assign head_mask[4*p +: 4]   = head_half[p] ? 4'b1100 : 4'b0011;
+            assign head_request[8*p +: 8] = {8{head_valid[p]}} & head_entry[ENTRY*p + 30 +: 8];
+            assign head_write[p]          = head_entry[ENTRY*p + 29];
+            assign head_tag[3*p +: 3]     = head_entry[ENTRY*p + 26 +: 3];
+            assign head_word[9*p +: 9]    = head_entry[ENTRY*p + 17 +: 9];
+            assign head_half[p]           = head_entry[ENTRY*p + 16];
+            assign head_data[32*p +: 32]  = {2{head_entry[ENTRY*p +: 16]}};
+            assign head_mask[4*p +: 4]    = head_half[p] ? 4'b1100 : 4'b0011;
 
             // response station at the band end
             cgra_response_station #(
