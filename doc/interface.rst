@@ -112,7 +112,10 @@ Port                          Core in reset   Ring in reset
 ============================  ==============  ==============================
 
 A core reset alone clears the core logic and leaves every SRAM's contents,
-every context slot and the ring nodes as they are. The chip select and write
+every context slot and the ring nodes as they are. The DMA port stays ready
+until the reset takes effect, so up to two writes accepted in the cycles
+after ``rst_n`` falls can be lost with the requests in flight. No other word
+changes. The chip select and write
 enable of each SRAM are forced inactive one cycle before the rest of the core
 logic is reset, so that no SRAM writes during the assertion. Ring packets
 keep passing. A ring write to a core register during a core reset is refused
