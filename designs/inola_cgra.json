@@ -29,6 +29,7 @@
     "rtl/cgra_stream_out.v",
     "rtl/cgra_band_station.v",
     "rtl/cgra_ring_stage.v",
+    "rtl/cgra_test_mux.v",
     "rtl/cgra_reset_control.v",
     "rtl/inola_cgra.v"
   ],

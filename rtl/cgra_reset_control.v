@@ -49,9 +49,26 @@ module cgra_reset_control (
     end
 
     // SRAM chip selects leave one cycle ahead of the rest of the core
-    assign sram_rst_n   = test_mode ? rst_n : core_second;
-    assign core_rst_n   = test_mode ? rst_n : core_third;
-    assign ring_reset_n = test_mode ? ring_rst_n : ring_third;
+    cgra_test_mux u_sram_bypass (
+        .test_mode  (test_mode),
+        .functional (core_second),
+        .bypass     (rst_n),
+        .out        (sram_rst_n)
+    );
+
+    cgra_test_mux u_core_bypass (
+        .test_mode  (test_mode),
+        .functional (core_third),
+        .bypass     (rst_n),
+        .out        (core_rst_n)
+    );
+
+    cgra_test_mux u_ring_bypass (
+        .test_mode  (test_mode),
+        .functional (ring_third),
+        .bypass     (ring_rst_n),
+        .out        (ring_reset_n)
+    );
 
     // copies for the other domain
     cgra_sync u_core_to_ring (
@@ -68,7 +85,18 @@ module cgra_reset_control (
         .q     (ring_in_core)
     );
 
-    assign core_rst_ring_n = test_mode ? rst_n : core_in_ring;
-    assign ring_rst_core_n = test_mode ? ring_rst_n : ring_in_core;
+    cgra_test_mux u_core_to_ring_bypass (
+        .test_mode  (test_mode),
+        .functional (core_in_ring),
+        .bypass     (rst_n),
+        .out        (core_rst_ring_n)
+    );
+
+    cgra_test_mux u_ring_to_core_bypass (
+        .test_mode  (test_mode),
+        .functional (ring_in_core),
+        .bypass     (ring_rst_n),
+        .out        (ring_rst_core_n)
+    );
 
 endmodule
