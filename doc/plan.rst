@@ -553,3 +553,96 @@ Clusters build their grid on met1 rails and met4 straps, with supply pins on
 met4. The top builds met4 straps in the band and met5 straps over the die.
 The static drop limit of 3% per rail is split as 2% in the top and 1% in each
 cluster.
+
+7. Budgets
+==========
+
+7.1 Cells and area
+------------------
+
+The architecture plan estimated 23,000 cells and 3,700 flops for a cluster
+and 20,000 cells for the top. The first synthesis of the full design at the
+slow corner gives the counts below (runs record of the first synthesis).
+
+=======================  ==========  =========  ===================================
+Level                    Cells       Flops      Note
+=======================  ==========  =========  ===================================
+``cgra_cluster``         29,878      5,055      six PEs of about 840 flops each
+``inola_cgra``           13,200      2,933      top logic, ten SRAMs, four clusters
+whole array              132,712     23,153     four clusters and the top
+=======================  ==========  =========  ===================================
+
+The PE has more flops than planned because of the review fixes: the six
+entries of buffer A, the response buffer, the shadow register, the event
+links and the registered active context. ``PES_PER_CLUSTER`` stays at six.
+Five would come nearer the estimate of 112,000 cells, but it would give 20
+MAC per cycle against the 24 that the sustained workload must reach, and it
+would leave columns with one PE, where the FIR's samples and sums cannot
+both pass.
+
+With scan, the cluster's synthesized cell area is 0.291 mm2, 68.8% of the
+planned 0.423 mm2 against the 60% that the statement of work asks. The
+outline is therefore derived again from the clusters' measured area when
+the RTL is frozen.
+
+7.2 Cluster port budgets
+------------------------
+
+The port budgets of ``cgra_cluster`` are set from the flat timing of the
+paths that cross its edges. Every delay counts from the mean clock arrival
+at the cluster's registers. An output delay O leaves the cluster T - O of
+the period T for its own logic, and an input delay I leaves it T - I, the
+setup uncertainty of 0.28 ns included in both. Where an output of one
+cluster meets an input of another, the top has O + I - T + 0.28 ns for the
+wire between them. T is 9.259 ns for the core clock and 37.037 ns for the
+ring clock.
+
+The band link joins side B of ``u_cluster1`` to side B of ``u_cluster2``
+over a repeated wire of 3.6 mm with no register, about 2.5 ns at the slow
+corner and 2.63 ns with the 5% derate. The side-B link ports are therefore
+kept short inside the cluster, and the band gets 3.17 ns forward and 3.22 ns
+for ready. Side A always abuts a side B across a 20 um channel, or meets a
+stream pin buffer of the top, so its budgets take what side B leaves and
+give the channel 0.52 ns. Lanes are plain wires with a bound of their own,
+so that two lanes in a row on the ring and scan returns still fit.
+
+The table lists each port group, its delay and the time that the cluster
+keeps for itself.
+
+=====================================  ====  =========  =====  ==============================================
+Ports                                  Dir   Delay ns   Keeps  Reason
+=====================================  ====  =========  =====  ==============================================
+``b*_out_*``, ``b*_ev_out_*``          out   7.25       2.01   segment register beside side B; the band
+                                                               link takes 3.17 ns
+``b*_in_*``, ``b*_ev_in_*`` (data)     in    4.9        4.36   operand buffer or forward into a segment
+``b*_in_ready``, ``b*_ev_in_ready``    out   6.3        2.96   ready is a register and a few gates; the band
+                                                               takes 3.22 ns
+``b*_out_ready``, ``b*_ev_out_ready``  in    5.9        3.36   segment pop and refill
+``a*_in_*``, ``a*_ev_in_*`` (data)     in    2.25       7.01   from a side-B output across the channel, or
+                                                               from the stream-in pin buffer
+``a*_out_*``, ``a*_ev_out_*``          out   4.6        4.66   into a side-B input across the channel, or
+                                                               into the stream-out pin buffer
+``a*_out_ready``, ``a*_ev_out_ready``  in    3.2        6.06   from a side-B ready output
+``a*_in_ready``, ``a*_ev_in_ready``    out   3.6        5.66   into a side-B ready input
+``bank_req_*``, ``event_*``            out   7.0        2.26   port and event registers beside side B;
+                                                               clusters 0 and 3 cross one lane and two
+                                                               channels to the band-end station
+``bank_req_credit``, ``bank_rsp_*``,   in    4.0        5.26   band-end station register, one lane and two
+``cfg_*``                                                      channels; each enters a register
+``rst_n``, ``ring_rst_core_n``         in    4.0        5.26   a reset register of the top and its tree
+                                                               across the band; 0.4 ns least delay
+``ring_rst_n``, ``core_rst_ring_n``    in    20.0       17.04  as above, on the ring clock
+``ring_node_in_*``                     in    20.0       17.04  ring bytes cross the band and up to two lanes
+``ring_node_out_*``                    out   30.0       7.04   between nodes; the top gets 13.24 ns
+``scan_in``, chains 0 to 6             in    6.8        2.46   the chain leaves each cluster through a
+``scan_out``, chains 0 to 6            out   2.8        6.46   lockup latch open from the falling edge; the
+                                                               channel gets 0.62 ns
+``scan_in[7]``                         in    34.5       2.54   the same on the ring clock; the channel gets
+``scan_out[7]``                        out   16.7       20.34  14.44 ns
+``lane_*_in`` to ``lane_*_out``        thru  1.5 max    1.5    368 um of wire and two port buffers
+``cluster_id``                         in    9.259 max  \-     tied in the top
+=====================================  ====  =========  =====  ==============================================
+
+In shift mode both clocks run at 40 ns and every port keeps the delay above.
+Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives
+20 fF.
