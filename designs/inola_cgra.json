@@ -16,6 +16,7 @@
     "rtl/cgra_cluster_control.v",
     "rtl/cgra_cluster.v",
     "rtl/cgra_sram.v",
+    "rtl/cgra_counter.v",
     "rtl/cgra_sram_port.v",
     "rtl/cgra_bank.v",
     "rtl/cgra_context_port.v",

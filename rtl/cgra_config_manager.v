@@ -55,7 +55,7 @@ module cgra_config_manager (
     input  wire [3:0]  event_parity,
 
     // counters
-    output reg  [15:0] cycle,
+    output wire [15:0] cycle,
     output wire [63:0] snap_values
 );
 
@@ -101,11 +101,8 @@ module cgra_config_manager (
 
     // release and events
     reg  [1:0]  active_cluster;
-    reg  [15:0] active_count;
-    reg  [15:0] events_left;
     reg         reached;
     reg         parity;
-    reg  [15:0] releases;
     reg  [15:0] release_stamp;
 
     wire        start;
@@ -136,8 +133,10 @@ module cgra_config_manager (
     wire        release_now;
     wire        event_counts;
     wire [15:0] release_count;
-    wire [15:0] manager_state;
+    wire [15:0] events_left;
     wire [15:0] events_counted;
+    wire [15:0] releases;
+    wire [15:0] manager_state;
 
     // START
     assign start = core_write & (core_addr == ADDRESS_START) & (state == STATE_IDLE);
@@ -397,42 +396,72 @@ module cgra_config_manager (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_cluster <= 2'd0;
-            active_count   <= 16'd0;
-            events_left    <= 16'd0;
             reached        <= 1'b0;
             parity         <= 1'b0;
         end else begin
             if (release_now) begin
                 active_cluster <= slot_event_cluster[release_slot];
-                active_count   <= release_count;
-                events_left    <= release_count;
                 reached        <= release_count == 16'd0;
                 parity         <= ~parity;
             end else if (event_counts) begin
-                events_left <= events_left - 16'd1;
-                reached     <= events_left == 16'd1;
+                reached <= events_left == 16'd1;
             end
         end
     end
 
-    // cycle counter, releases and stamp, one edge after the release register
+    cgra_counter #(
+        .DOWN (1)
+    ) u_events_left (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (release_now),
+        .load_value (release_count),
+        .step       (event_counts),
+        .value      (events_left)
+    );
+
+    // Events counted for the snapshot, kept beside the down count so that
+    // no subtraction sits in front of the snapshot register
+    cgra_counter u_events_counted (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (release_now),
+        .load_value (16'd0),
+        .step       (event_counts),
+        .value      (events_counted)
+    );
+
+    // cycle counter
+    cgra_counter u_cycle (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (1'b0),
+        .load_value (16'd0),
+        .step       (1'b1),
+        .value      (cycle)
+    );
+
+    // Releases are counted from the release register, one edge after the
+    // decision, and the stamp takes the cycle at the decision.
+    cgra_counter u_releases (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (1'b0),
+        .load_value (16'd0),
+        .step       (cfg_release),
+        .value      (releases)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cycle         <= 16'd0;
-            releases      <= 16'd0;
             release_stamp <= 16'd0;
-        end else begin
-            cycle <= cycle + 16'd1;
-            if (cfg_release) begin
-                releases      <= releases + 16'd1;
-                release_stamp <= cycle - 16'd1;
-            end
+        end else if (release_now) begin
+            release_stamp <= cycle;
         end
     end
 
     // snapshot words
     assign manager_state = {5'd0, config_number, own_pending, loaded_count, ended, state != STATE_IDLE};
-    assign events_counted = active_count - events_left;
-    assign snap_values    = {events_counted, release_stamp, releases, manager_state};
+    assign snap_values   = {events_counted, release_stamp, releases, manager_state};
 
 endmodule
