@@ -10,7 +10,6 @@ module cgra_stream_buffer #(
     input  wire             in_valid,
     output reg              in_ready,
     input  wire [WIDTH-1:0] in_data,
-    input  wire             in_allow,
     output reg              out_valid,
     input  wire             out_ready,
     output reg  [WIDTH-1:0] out_data
@@ -24,23 +23,23 @@ module cgra_stream_buffer #(
     wire push;
     wire pop;
 
+    // in_ready is high exactly while the second entry is free, so a push
+    // never meets a full buffer
     assign push = in_valid & in_ready;
     assign pop  = out_valid & out_ready;
 
-    // occupancy
+    // Occupancy. Either side may be a pin, so each handshake is the last
+    // select in front of the flops.
     always @(*) begin
-        next_out_valid    = out_valid;
-        next_second_valid = second_valid;
-        if (pop) begin
-            next_out_valid    = second_valid | push;
-            next_second_valid = second_valid & push;
-        end else if (push) begin
+        if (push) begin
             next_out_valid    = 1'b1;
-            next_second_valid = out_valid;
+            next_second_valid = out_valid & ~pop;
+        end else begin
+            next_out_valid    = second_valid | (out_valid & ~pop);
+            next_second_valid = second_valid & ~pop;
         end
     end
 
-    // in_ready is a flop of its own, so the pin sees no logic behind it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid    <= 1'b0;
@@ -49,25 +48,21 @@ module cgra_stream_buffer #(
         end else begin
             out_valid    <= next_out_valid;
             second_valid <= next_second_valid;
-            in_ready     <= ~next_second_valid & in_allow;
+            in_ready     <= ~next_second_valid;
         end
     end
 
-    // entries
+    // Entries. The head reloads whenever it is free or leaves, and the
+    // second entry takes every push. A word loaded without a push is never
+    // marked valid, so neither enable waits on the other side's handshake.
     always @(posedge clk) begin
-        if (pop) begin
-            if (second_valid) begin
-                out_data <= second_data;
-            end else if (push) begin
-                out_data <= in_data;
-            end
-        end else if (push && !out_valid) begin
-            out_data <= in_data;
+        if (!out_valid || out_ready) begin
+            out_data <= second_valid ? second_data : in_data;
         end
     end
 
     always @(posedge clk) begin
-        if (push && (second_valid || (out_valid && !pop))) begin
+        if (push) begin
             second_data <= in_data;
         end
     end

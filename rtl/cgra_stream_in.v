@@ -23,12 +23,13 @@ module cgra_stream_in (
     output wire [15:0] row1_data,
     input  wire        row1_ready,
 
-    output reg  [15:0] accepted
+    output wire [15:0] accepted
 );
 
     reg         load_pending;
     reg         row_pending;
     reg         row;
+    reg         transfer;
 
     wire        buffer_valid;
     wire        buffer_ready;
@@ -43,7 +44,6 @@ module cgra_stream_in (
         .in_valid  (pin_valid),
         .in_ready  (pin_ready),
         .in_data   (pin_data),
-        .in_allow  (1'b1),
         .out_valid (buffer_valid),
         .out_ready (buffer_ready),
         .out_data  (buffer_data)
@@ -72,13 +72,23 @@ module cgra_stream_in (
     assign row1_data    = buffer_data;
     assign buffer_ready = row ? row1_ready : row0_ready;
 
-    // samples accepted at the pins
+    // Samples accepted at the pins, registered first and counted one
+    // edge later
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accepted <= 16'd0;
-        end else if (pin_valid && pin_ready) begin
-            accepted <= accepted + 16'd1;
+            transfer <= 1'b0;
+        end else begin
+            transfer <= pin_valid & pin_ready;
         end
     end
+
+    cgra_counter u_accepted (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (1'b0),
+        .load_value (16'd0),
+        .step       (transfer),
+        .value      (accepted)
+    );
 
 endmodule

@@ -23,12 +23,13 @@ module cgra_stream_out (
     input  wire        pin_ready,
     output wire [15:0] pin_data,
 
-    output reg  [15:0] delivered
+    output wire [15:0] delivered
 );
 
     reg         load_pending;
     reg         row_pending;
     reg         row;
+    reg         transfer;
 
     wire        buffer_valid;
     wire        buffer_ready;
@@ -65,19 +66,28 @@ module cgra_stream_out (
         .in_valid  (buffer_valid),
         .in_ready  (buffer_ready),
         .in_data   (buffer_data),
-        .in_allow  (1'b1),
         .out_valid (pin_valid),
         .out_ready (pin_ready),
         .out_data  (pin_data)
     );
 
-    // samples delivered at the pins
+    // Samples delivered at the pins, registered first and counted one
+    // edge later
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            delivered <= 16'd0;
-        end else if (pin_valid && pin_ready) begin
-            delivered <= delivered + 16'd1;
+            transfer <= 1'b0;
+        end else begin
+            transfer <= pin_valid & pin_ready;
         end
     end
+
+    cgra_counter u_delivered (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (1'b0),
+        .load_value (16'd0),
+        .step       (transfer),
+        .value      (delivered)
+    );
 
 endmodule
