@@ -97,6 +97,23 @@ given_netlist() {
 
 router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
 
+# A database older than its level's synthesis or floorplan is left over
+# from an earlier flow run, so the run stops until the flow catches up.
+for level in cgra_cluster inola_cgra; do
+  database=build/$level/$(latest_stage $level).odb
+  if [ ! -f "$database" ]; then
+    echo "FAIL $level: no database $database"
+    echo "flat timing $mode $corner: failed"
+    exit 1
+  fi
+  earlier=$(find build/$level -maxdepth 1 -name '[12]_*' -newer "$database" | tr '\n' ' ')
+  if [ -n "$earlier" ]; then
+    echo "FAIL $level: $database is older than $earlier"
+    echo "flat timing $mode $corner: failed"
+    exit 1
+  fi
+done
+
 rm -rf "$out"
 mkdir -p "$out/logs"
 
