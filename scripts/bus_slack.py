@@ -278,6 +278,7 @@ for key in ("database_cgra_cluster", "database_inola_cgra"):
         fail(f"{SETUP_RUN} and {HOLD_RUN} differ in {key}: {setup_record.get(key)} and {hold_record.get(key)}")
 if set(setup_segments) != set(hold_segments):
     fail(f"{SETUP_RUN} and {HOLD_RUN} report different segments")
+    setup_segments = {}
 for key, values in setup_segments.items():
     if values["setup"] == "none" or hold_segments.get(key, {}).get("hold", "none") == "none":
         fail(f"segment {key[0]}/{key[1]} has no path")
