@@ -12,9 +12,9 @@ module cgra_dma (
     input  wire         req_write,
     input  wire [12:0]  req_addr,
     input  wire [31:0]  req_wdata,
-    output wire         rsp_valid,
+    output reg          rsp_valid,
     input  wire         rsp_ready,
-    output wire [31:0]  rsp_rdata,
+    output reg  [31:0]  rsp_rdata,
 
     // head toward the banks, crossbar port 4
     output wire         bank_valid,
@@ -46,14 +46,21 @@ module cgra_dma (
 
     reg  [7:0]  bank_target;
     reg  [1:0]  context_target;
-    reg  [2:0]  reads;
-    reg  [2:0]  next_reads;
+    reg  [3:0]  reads;
+    reg  [3:0]  reads_kept;
+    reg  [3:0]  reads_added;
     reg  [2:0]  empty_delay;
     reg         bank_hit;
     reg  [31:0] bank_hit_data;
     reg         selected;
+    reg  [31:0] response [0:3];
+    reg  [1:0]  response_write;
+    reg  [1:0]  response_read;
+    reg  [2:0]  response_count;
+    reg         response_waiting;
+    reg  [2:0]  count_held;
+    reg  [2:0]  count_loaded;
 
-    wire        empty_target;
     wire        head_valid;
     wire        head_take;
     wire        spare_next;
@@ -63,8 +70,10 @@ module cgra_dma (
     wire        head_write;
     wire [8:0]  head_word;
     wire [31:0] head_wdata;
+    wire        empty_target;
     wire        accept_read;
     wire        deliver;
+    wire        reload;
     wire        push;
     wire [31:0] push_data;
 
@@ -80,10 +89,11 @@ module cgra_dma (
 
     assign empty_target = req_addr[12] & (req_addr[11:10] != 2'b00);
 
-    // request queue at the pins
+    // request queue at the pins, with the eleven targets as its lead bits
     cgra_port_queue #(
         .WIDTH (53),
-        .DEPTH (4)
+        .DEPTH (4),
+        .LEAD  (11)
     ) u_request (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -101,8 +111,10 @@ module cgra_dma (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_ready <= 1'b0;
+        end else if (accept_read) begin
+            req_ready <= spare_next & ~reads_added[3];
         end else begin
-            req_ready <= spare_next & (next_reads != 3'd4);
+            req_ready <= spare_next & ~reads_kept[3];
         end
     end
 
@@ -145,45 +157,73 @@ module cgra_dma (
     assign push      = bank_hit | context_rsp_valid | empty_delay[2];
     assign push_data = bank_hit_data | ({32{context_rsp_valid}} & context_rsp_data);
 
-    // Response queue. Its head is entry 0 alone, so the valid pin is a flop.
-    /* verilator lint_off PINCONNECTEMPTY */
-    cgra_port_queue #(
-        .WIDTH    (32),
-        .DEPTH    (4),
-        .DEFERRED (0)
-    ) u_response (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .push       (push),
-        .push_data  (push_data),
-        .take       (deliver),
-        .head_valid (rsp_valid),
-        .head_data  (rsp_rdata),
-        .taken      (),
-        .spare_next ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
+    // Responses. The pins are driven by the head register, and a four-entry
+    // buffer behind it takes every response, so that the buffer's writes
+    // never wait on the ready pin. A response that finds the buffer empty
+    // and the head free passes into the head at once and leaves the buffer
+    // at the same edge. The ready pin only chooses whether the head reloads,
+    // between values formed from registers.
     assign deliver = rsp_valid & rsp_ready;
-
-    // The response queue holds every read that is accepted and not yet
-    // delivered, so the port stops taking reads at four.
-    assign accept_read = req_valid & req_ready & ~req_write;
+    assign reload  = ~rsp_valid | rsp_ready;
 
     always @(*) begin
-        next_reads = reads;
-        if (accept_read && !deliver) begin
-            next_reads = reads + 3'd1;
-        end else if (deliver && !accept_read) begin
-            next_reads = reads - 3'd1;
-        end
+        response_waiting = (response_count != 3'd0) | push;
+        count_held       = push ? response_count + 3'd1 : response_count;
+        count_loaded     = response_waiting ? count_held - 3'd1 : count_held;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reads <= 3'd0;
+            response_write <= 2'd0;
+            response_read  <= 2'd0;
+            response_count <= 3'd0;
+            rsp_valid      <= 1'b0;
         end else begin
-            reads <= next_reads;
+            if (push) begin
+                response_write <= response_write + 2'd1;
+            end
+            if (reload) begin
+                response_count <= count_loaded;
+                rsp_valid      <= response_waiting;
+                if (response_waiting) begin
+                    response_read <= response_read + 2'd1;
+                end
+            end else begin
+                response_count <= count_held;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            response[response_write] <= push_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reload) begin
+            rsp_rdata <= (response_count != 3'd0) ? response[response_read] : push_data;
+        end
+    end
+
+    // The response buffer holds every read that is accepted and not yet
+    // delivered, so the port stops taking reads at four. The count is a
+    // thermometer code (bit k set while more than k reads are open), formed
+    // both ways ahead of the request pins, which only choose.
+    assign accept_read = req_valid & req_ready & ~req_write;
+
+    always @(*) begin
+        reads_kept  = deliver ? {1'b0, reads[3:1]} : reads;
+        reads_added = deliver ? reads : {reads[2:0], 1'b1};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reads <= 4'd0;
+        end else if (accept_read) begin
+            reads <= reads_added;
+        end else begin
+            reads <= reads_kept;
         end
     end
 

@@ -3,9 +3,9 @@
 // ==========================================================================
 
 module cgra_port_queue #(
-    parameter WIDTH    = 33,
-    parameter DEPTH    = 4,
-    parameter DEFERRED = 1
+    parameter WIDTH = 33,
+    parameter DEPTH = 4,
+    parameter LEAD  = 8
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -23,56 +23,64 @@ module cgra_port_queue #(
     reg [DEPTH-1:0] occupied;
     reg [DEPTH-1:0] remaining;
     reg [DEPTH-1:0] shift_in;
-    reg [DEPTH-1:0] load_push;
-    reg [DEPTH-1:0] next_occupied;
+    reg [DEPTH-1:0] first_free;
     reg [WIDTH-1:0] entry [0:DEPTH-1];
 
-    wire            leaving;
-    wire            skip_first;
+    // Copies of the taken flag, each loaded from the same take. A take only
+    // sets them, and the taken entry leaves at the following edge while the
+    // next entry stands as the head, so the grant loop from the banks ends
+    // at these flops. lead_skip selects the head's valid and its LEAD top
+    // bits (the request targets) with a small load, data_skip the other
+    // head bits, and leaving moves the entries.
+    reg             leaving;
+    reg             lead_skip;
+    reg             data_skip;
 
-    // With DEFERRED set, a take only sets the taken flag and the taken entry
-    // leaves at the following edge. Meanwhile the next entry stands as the
-    // head, so the grant loop from the banks ends at one flop and the queue
-    // still gives one head per cycle. Without it, the head is entry 0 alone
-    // and a take removes it at once.
-    assign leaving    = (DEFERRED != 0) ? taken : take;
-    assign skip_first = (DEFERRED != 0) & taken;
-    assign head_valid = skip_first ? occupied[1] : occupied[0];
-    assign head_data  = skip_first ? entry[1] : entry[0];
+    assign head_valid = lead_skip ? occupied[1] : occupied[0];
+    assign head_data[WIDTH-1:WIDTH-LEAD] = lead_skip ? entry[1][WIDTH-1:WIDTH-LEAD] : entry[0][WIDTH-1:WIDTH-LEAD];
+    assign head_data[WIDTH-LEAD-1:0]     = data_skip ? entry[1][WIDTH-LEAD-1:0] : entry[0][WIDTH-LEAD-1:0];
 
     // Entries stay packed toward entry 0, so the occupancy is a thermometer
-    // code and the first free entry takes the pushed word.
+    // code. The first free entry takes the bus in every cycle and counts
+    // as occupied only on a push, so push reaches the occupancy alone.
     always @(*) begin
-        remaining     = leaving ? (occupied >> 1) : occupied;
-        shift_in      = leaving ? (occupied >> 1) : {DEPTH{1'b0}};
-        load_push     = push ? (~remaining & {remaining[DEPTH-2:0], 1'b1}) : {DEPTH{1'b0}};
-        next_occupied = remaining | load_push;
+        remaining  = leaving ? (occupied >> 1) : occupied;
+        shift_in   = leaving ? (occupied >> 1) : {DEPTH{1'b0}};
+        first_free = ~remaining & {remaining[DEPTH-2:0], 1'b1};
     end
 
     // one free entry after this edge, not counting the one that leaves
-    assign spare_next = ~next_occupied[DEPTH-1];
+    assign spare_next = push ? ~remaining[DEPTH-2] : ~remaining[DEPTH-1];
 
-    // occupancy
+    // occupancy and taken flags
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            occupied <= {DEPTH{1'b0}};
-            taken    <= 1'b0;
+            occupied  <= {DEPTH{1'b0}};
+            taken     <= 1'b0;
+            leaving   <= 1'b0;
+            lead_skip <= 1'b0;
+            data_skip <= 1'b0;
         end else begin
-            occupied <= next_occupied;
-            taken    <= take;
+            occupied  <= push ? (remaining | first_free) : remaining;
+            taken     <= take;
+            leaving   <= take;
+            lead_skip <= take;
+            data_skip <= take;
         end
     end
 
-    // entries
+    // Entries. The first free entry is never one that shifts, so the
+    // pushed word, which arrives late from the pins or the lanes, is the
+    // last select in front of the flops.
     always @(posedge clk) begin
         for (i = 0; i < DEPTH - 1; i = i + 1) begin
-            if (shift_in[i]) begin
-                entry[i] <= entry[i+1];
-            end else if (load_push[i]) begin
+            if (first_free[i]) begin
                 entry[i] <= push_data;
+            end else if (shift_in[i]) begin
+                entry[i] <= entry[i+1];
             end
         end
-        if (load_push[DEPTH-1]) begin
+        if (first_free[DEPTH-1]) begin
             entry[DEPTH-1] <= push_data;
         end
     end
