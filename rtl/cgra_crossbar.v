@@ -40,7 +40,7 @@ module cgra_crossbar (
     input  wire         dma_request,
     input  wire         dma_taken,
     output reg          dma_granted,
-    output reg  [15:0]  bank_waits
+    output wire [15:0]  bank_waits
 );
 
     localparam ENTRY = 38;
@@ -87,7 +87,8 @@ module cgra_crossbar (
             /* verilator lint_off PINCONNECTEMPTY */
             cgra_port_queue #(
                 .WIDTH (ENTRY),
-                .DEPTH (4)
+                .DEPTH (4),
+                .LEAD  (8)
             ) u_queue (
                 .clk        (clk),
                 .rst_n      (rst_n),
@@ -139,15 +140,20 @@ module cgra_crossbar (
             valid_before <= 4'd0;
             dma_before   <= 1'b0;
             waited       <= 1'b0;
-            bank_waits   <= 16'd0;
         end else begin
             valid_before <= head_valid;
             dma_before   <= dma_request;
             waited       <= (|(valid_before & ~req_credit)) | (dma_before & ~dma_taken);
-            if (waited) begin
-                bank_waits <= bank_waits + 16'd1;
-            end
         end
     end
+
+    cgra_counter u_bank_waits (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (1'b0),
+        .load_value (16'd0),
+        .step       (waited),
+        .value      (bank_waits)
+    );
 
 endmodule
