@@ -38,14 +38,11 @@ module cgra_bank (
     localparam PORTS = 5;
 
     integer port;
+    integer other;
 
     reg  [4:0]  after_last;
     reg  [4:0]  next_after_last;
-    reg  [4:0]  masked;
-    reg  [4:0]  first_masked;
-    reg  [4:0]  first_any;
-    reg  [4:0]  seen_masked;
-    reg  [4:0]  seen_any;
+    reg  [4:0]  ahead [0:4];
     reg         granted;
     reg  [2:0]  granted_port;
     reg  [8:0]  select_word;
@@ -68,21 +65,28 @@ module cgra_bank (
     reg  [15:0] access_store;
 
     // Round robin from the port after the last one served. Ports above the
-    // last one go first, and the lowest requesting port among them wins.
-    // The requests come one-hot from registered queue heads, so the grant
-    // is a few gates behind the long wires from the band ends.
+    // last one go first, then the others, each group from the lowest port.
+    // The ports ahead of each port follow from the register alone, so a
+    // request from the long wires passes one AND-OR to become a grant.
     always @(*) begin
-        seen_masked[0] = 1'b0;
-        seen_any[0]    = 1'b0;
-        masked         = port_request & after_last;
-        for (port = 1; port < PORTS; port = port + 1) begin
-            seen_masked[port] = seen_masked[port-1] | masked[port-1];
-            seen_any[port]    = seen_any[port-1] | port_request[port-1];
+        for (port = 0; port < PORTS; port = port + 1) begin
+            for (other = 0; other < PORTS; other = other + 1) begin
+                if (other < port) begin
+                    ahead[port][other] = after_last[other] | ~after_last[port];
+                end else if (other > port) begin
+                    ahead[port][other] = after_last[other] & ~after_last[port];
+                end else begin
+                    ahead[port][other] = 1'b0;
+                end
+            end
         end
-        first_masked = masked & ~seen_masked;
-        first_any    = port_request & ~seen_any;
-        grant        = (masked != 5'd0) ? first_masked : first_any;
-        granted      = port_request != 5'd0;
+    end
+
+    always @(*) begin
+        for (port = 0; port < PORTS; port = port + 1) begin
+            grant[port] = port_request[port] & ~|(port_request & ahead[port]);
+        end
+        granted = port_request != 5'd0;
     end
 
     always @(*) begin
