@@ -78,6 +78,10 @@ module cgra_config_manager (
     reg  [1:0]  word_cluster;
     reg  [2:0]  word_pe;
     reg         finished;
+    reg  [2:0]  issued_state;
+    reg  [4:0]  issued_number;
+    reg  [1:0]  issued_cluster;
+    reg  [2:0]  issued_pe;
 
     // settings of the configuration being loaded
     reg         settings_kind;
@@ -224,6 +228,26 @@ module cgra_config_manager (
     // events of the named cluster with the parity of the issued releases
     assign event_counts = active_any & ~reached & event_valid[active_cluster] & (event_parity[active_cluster] == parity);
 
+    // Loading state after a read that the SRAM port takes. It is formed from
+    // registers alone, because the port's grant arrives late behind the
+    // DMA's request and is the outermost select of the sequence below.
+    always @(*) begin
+        issued_state   = STATE_SETTINGS_WAIT;
+        issued_number  = word_number;
+        issued_cluster = word_cluster;
+        issued_pe      = word_pe;
+        if (state == STATE_WORDS) begin
+            issued_state  = (word_number == LAST_WORD) ? STATE_DRAIN : STATE_WORDS;
+            issued_number = word_number + 5'd1;
+            if (word_pe == 3'd5) begin
+                issued_pe      = 3'd0;
+                issued_cluster = word_cluster + 2'd1;
+            end else begin
+                issued_pe = word_pe + 3'd1;
+            end
+        end
+    end
+
     // loading sequence
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -233,6 +257,11 @@ module cgra_config_manager (
             word_number   <= 5'd1;
             word_cluster  <= 2'd0;
             word_pe       <= 3'd0;
+        end else if (taken) begin
+            state        <= issued_state;
+            word_number  <= issued_number;
+            word_cluster <= issued_cluster;
+            word_pe      <= issued_pe;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -240,11 +269,6 @@ module cgra_config_manager (
                         state         <= STATE_SETTINGS;
                         config_number <= core_data[4:0];
                         ended         <= 1'b0;
-                    end
-                end
-                STATE_SETTINGS: begin
-                    if (taken) begin
-                        state <= STATE_SETTINGS_WAIT;
                     end
                 end
                 STATE_SETTINGS_WAIT: begin
@@ -260,20 +284,6 @@ module cgra_config_manager (
                         state <= STATE_WORDS;
                     end
                 end
-                STATE_WORDS: begin
-                    if (taken) begin
-                        word_number <= word_number + 5'd1;
-                        if (word_pe == 3'd5) begin
-                            word_pe      <= 3'd0;
-                            word_cluster <= word_cluster + 2'd1;
-                        end else begin
-                            word_pe <= word_pe + 3'd1;
-                        end
-                        if (word_number == LAST_WORD) begin
-                            state <= STATE_DRAIN;
-                        end
-                    end
-                end
                 STATE_DRAIN: begin
                     if (finished) begin
                         config_number <= settings_next;
@@ -284,6 +294,9 @@ module cgra_config_manager (
                             state <= STATE_SETTINGS;
                         end
                     end
+                end
+                STATE_SETTINGS, STATE_WORDS: begin
+                    // waiting for the SRAM port
                 end
                 default: begin
                     state <= STATE_IDLE;
