@@ -13,41 +13,15 @@ if [ "$threads" -gt 4 ]; then
   threads=4
 fi
 
-if [ "${1:-}" = all ]; then
-  status=0
-  for mode in func shift; do
-    for corner in ss_100C_1v60 ff_n40C_1v95; do
-      "$0" $mode $corner || status=1
-    done
-  done
-  python3 scripts/bus_slack.py || status=1
-  exit $status
-fi
-
-mode=${1:?mode: func or shift}
-corner=${2:?corner: ss_100C_1v60 or ff_n40C_1v95}
-out=build/flat/${mode}_$corner
-
-# Extraction corner of each library corner
-case $corner in
-  ss_*) rc=max ;;
-  ff_*) rc=min ;;
-  tt_*) rc=nom ;;
-  *) echo "FAIL corner: $corner is not a kit corner"; exit 1 ;;
-esac
-
 # ==========================================================================
-# Inputs
+# Databases
 # ==========================================================================
 
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
-rules_dir=${PDK_ROOT:-/opt/pdk}/sky130A/libs.tech/openlane
-cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-
-# The SRAM has a typical view only, used at every corner. The flow's
-# run-time copy is taken, which drops the address pins' slew limit.
-sram_lib=build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-abstract_lib=build/cgra_cluster/abstract/cgra_cluster_$corner.lib
+# Folder of a level's databases, the flow's own unless FLAT_DIR_<level>
+# names a copy
+level_dir() {
+  eval echo "\${FLAT_DIR_$1:-build/$1}"
+}
 
 # Latest database of a level from placement on, unless FLAT_STAGE_<level>
 # names one. The newest file is taken, since a stage rebuilt after a later
@@ -59,7 +33,7 @@ latest_stage() {
     echo "$override"
     return
   fi
-  newest=$(ls -t build/$level/[3-9]_*.odb 2>/dev/null | head -1)
+  newest=$(ls -t $(level_dir $level)/[3-9]_*.odb 2>/dev/null | head -1)
   if [ -z "$newest" ]; then
     echo 3_place
     return
@@ -95,24 +69,84 @@ given_netlist() {
   eval echo "\${FLAT_NETLIST_$1:-}"
 }
 
-router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
-
 # A database older than its level's synthesis or floorplan is left over
 # from an earlier flow run, so the run stops until the flow catches up.
-for level in cgra_cluster inola_cgra; do
-  database=build/$level/$(latest_stage $level).odb
-  if [ ! -f "$database" ]; then
-    echo "FAIL $level: no database $database"
-    echo "flat timing $mode $corner: failed"
-    exit 1
-  fi
-  earlier=$(find build/$level -maxdepth 1 -name '[12]_*' -newer "$database" | tr '\n' ' ')
-  if [ -n "$earlier" ]; then
-    echo "FAIL $level: $database is older than $earlier"
-    echo "flat timing $mode $corner: failed"
-    exit 1
-  fi
-done
+check_databases() {
+  local level database earlier
+  for level in cgra_cluster inola_cgra; do
+    database=$(level_dir $level)/$(latest_stage $level).odb
+    if [ ! -f "$database" ]; then
+      echo "FAIL $level: no database $database"
+      return 1
+    fi
+    earlier=$(find $(level_dir $level) -maxdepth 1 -name '[12]_*' -newer "$database" | tr '\n' ' ')
+    if [ -n "$earlier" ]; then
+      echo "FAIL $level: $database is older than $earlier"
+      return 1
+    fi
+  done
+}
+
+# ==========================================================================
+# All modes and corners
+# ==========================================================================
+
+# The four runs read one copy of the databases, so that a flow running
+# meanwhile cannot give them different layouts.
+if [ "${1:-}" = all ]; then
+  check_databases || exit 1
+  snapshot=build/flat/databases
+  rm -rf $snapshot
+  for level in cgra_cluster inola_cgra; do
+    stage=$(latest_stage $level)
+    mkdir -p $snapshot/$level
+    cp -p $(level_dir $level)/$stage.odb $(level_dir $level)/$stage.def $snapshot/$level/ || exit 1
+    export FLAT_STAGE_$level=$stage FLAT_DIR_$level=$snapshot/$level
+  done
+  cp -p build/cgra_cluster/abstract/*.lib $snapshot/cgra_cluster/ || exit 1
+  export FLAT_ABSTRACT_DIR=$snapshot/cgra_cluster
+
+  status=0
+  for mode in func shift; do
+    for corner in ss_100C_1v60 ff_n40C_1v95; do
+      "$0" $mode $corner || status=1
+    done
+  done
+  python3 scripts/bus_slack.py || status=1
+  exit $status
+fi
+
+# ==========================================================================
+# One mode and corner
+# ==========================================================================
+
+mode=${1:?mode: func or shift}
+corner=${2:?corner: ss_100C_1v60 or ff_n40C_1v95}
+out=build/flat/${mode}_$corner
+
+# Extraction corner of each library corner
+case $corner in
+  ss_*) rc=max ;;
+  ff_*) rc=min ;;
+  tt_*) rc=nom ;;
+  *) echo "FAIL corner: $corner is not a kit corner"; exit 1 ;;
+esac
+
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
+rules_dir=${PDK_ROOT:-/opt/pdk}/sky130A/libs.tech/openlane
+cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+
+# The SRAM has a typical view only, used at every corner. The flow's
+# run-time copy is taken, which drops the address pins' slew limit.
+sram_lib=build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+abstract_lib=${FLAT_ABSTRACT_DIR:-build/cgra_cluster/abstract}/cgra_cluster_$corner.lib
+
+router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
+
+if ! check_databases; then
+  echo "flat timing $mode $corner: failed"
+  exit 1
+fi
 
 rm -rf "$out"
 mkdir -p "$out/logs"
@@ -138,10 +172,11 @@ changed=$(git status --porcelain -- rtl constraints flow tools Makefile 2>/dev/n
       parasitics=estimated_$(estimate_kind $stage)
     fi
     echo "stage_$level $stage"
-    echo "database_$level build/$level/$stage.odb $(date -u -r build/$level/$stage.odb +%Y-%m-%dT%H:%M:%SZ 2>/dev/null)"
+    database=$(level_dir $level)/$stage.odb
+    echo "database_$level $database $(date -u -r $database +%Y-%m-%dT%H:%M:%SZ 2>/dev/null)"
     echo "parasitics_$level $parasitics"
     sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))" 2>/dev/null)
-    newer=$(find $sources constraints/$level flow/$level flow/common -type f -newer build/$level/$stage.odb 2>/dev/null \
+    newer=$(find $sources constraints/$level flow/$level flow/common -type f -newer $database 2>/dev/null \
       | sort | tr '\n' ' ')
     echo "newer_$level ${newer:-none}"
   done
@@ -170,14 +205,14 @@ common=(FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RC=$rc FLAT_OUT=$out
 
 stage=$(latest_stage cgra_cluster)
 run_step level_cgra_cluster "${common[@]}" FLAT_STEP=level FLAT_LEVEL=cgra_cluster \
-  FLAT_LIBS="$cell_lib" FLAT_DB=build/cgra_cluster/$stage.odb \
+  FLAT_LIBS="$cell_lib" FLAT_DB=$(level_dir cgra_cluster)/$stage.odb \
   FLAT_SDC=constraints/cgra_cluster/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
   FLAT_SPEF="$(given_spef cgra_cluster)" FLAT_NETLIST="$(given_netlist cgra_cluster)" \
   FLAT_ESTIMATE=$(estimate_kind $stage)
 
 stage=$(latest_stage inola_cgra)
 run_step level_inola_cgra "${common[@]}" FLAT_STEP=level FLAT_LEVEL=inola_cgra \
-  FLAT_LIBS="$cell_lib $sram_lib $abstract_lib" FLAT_DB=build/inola_cgra/$stage.odb \
+  FLAT_LIBS="$cell_lib $sram_lib $abstract_lib" FLAT_DB=$(level_dir inola_cgra)/$stage.odb \
   FLAT_SDC=constraints/inola_cgra/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
   FLAT_SPEF="$(given_spef inola_cgra)" FLAT_NETLIST="$(given_netlist inola_cgra)" \
   FLAT_ESTIMATE=$(estimate_kind $stage)
