@@ -178,20 +178,26 @@ module cgra_bank (
         end
     end
 
-    // The read data appear after the falling edge, so this register closes
-    // a half-cycle path from the macro. A store returns the stored half-word,
-    // which a cluster port sends on both halves of the SRAM data.
+    // bank output register
     always @(posedge clk) begin
         if (access_valid) begin
             out_port  <= access_port;
             out_tag   <= access_tag;
             out_write <= access_write;
             out_half  <= access_half;
-            if (access_write) begin
-                out_data <= {access_store, access_store};
-            end else begin
-                out_data <= sram_dout;
-            end
+        end
+    end
+
+    // The read data appear after the falling edge, so this register closes
+    // a half-cycle path from the macro. It loads in every cycle, without a
+    // hold select in that path, and is read only with out_valid. A store
+    // returns the stored half-word, which a cluster port sends on both
+    // halves of the SRAM data.
+    always @(posedge clk) begin
+        if (access_write) begin
+            out_data <= {access_store, access_store};
+        end else begin
+            out_data <= sram_dout;
         end
     end
 

@@ -91,13 +91,18 @@ module cgra_context_port (
         end
     end
 
-    // Read data appear after the falling edge, a half-cycle path.
+    // read data register
     always @(posedge clk) begin
         if (access_valid) begin
-            out_dma  <= access_dma;
-            out_tag  <= access_tag;
-            out_data <= sram_dout;
+            out_dma <= access_dma;
+            out_tag <= access_tag;
         end
+    end
+
+    // Read data appear after the falling edge, a half-cycle path, so the
+    // data register loads in every cycle and is read only with out_valid.
+    always @(posedge clk) begin
+        out_data <= sram_dout;
     end
 
 endmodule
