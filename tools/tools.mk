@@ -6,6 +6,7 @@
 SYNTH        := gatesyn
 PNR          := laypnr
 VIEWER       := openroad
+TCLSH        := tclsh
 
 # Synthesis
 SYNTH_EFFORT ?= medium
