@@ -156,10 +156,17 @@ build/%/3_place.odb: build/%/stamps/place.sum
 build/%/stamps/grt.sum: build/%/3_place.odb FORCE
 	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,grt),$(TOOL_SETTINGS) $(THREADS))
 
+# The overflow table of the route's log and a map of the overflowed gcells
+# go beside the timing reports.
 build/%/4_grt.odb: build/%/stamps/grt.sum
 	@rm -f $@
 	$(call run_step,$*,grt,$(call flow_env,$*) $(PNR_RUN) flow/$*/grt.tcl)
 	@test -s $@
+	@sed -n '/Final congestion report/,/^Total/p' build/$*/logs/grt.log > build/$*/reports/4_grt_layers.txt
+	@test -s build/$*/reports/4_grt_layers.txt
+	$(TCLSH) flow/common/congestion_map.tcl build/$*/4_grt.def "$(MACRO_LEFS_$*)" \
+	  build/$*/reports/4_grt_congestion.rpt build/$*/reports/4_grt_congestion.png build/$*/reports/4_grt_overflow.txt
+	@cat build/$*/reports/4_grt_overflow.txt
 
 # ==========================================================================
 # Cluster abstract
@@ -196,13 +203,11 @@ $(SRAM_LEF_COPY): $(SRAM_DIR)/lef/$(SRAM).lef
 # Pictures
 # ==========================================================================
 
-runs/%_place.png: build/%/3_place.odb flow/common/picture.tcl
+runs/%_place.png: build/%/3_place.odb
 	@mkdir -p runs build/$*/logs
 	DEF_FILE=build/$*/3_place.def IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  MACRO_LEFS="$(MACRO_LEFS_$*)" $(VIEWER_RUN) flow/common/picture.tcl > build/$*/logs/picture.log 2>&1
 
-runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb flow/inola_cgra/congestion.tcl
+runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 	@mkdir -p runs
-	DEF_FILE=build/inola_cgra/3_place.def IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	  MACRO_LEFS="$(MACRO_LEFS_inola_cgra)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(VIEWER_RUN) flow/inola_cgra/congestion.tcl > build/inola_cgra/logs/congestion_picture.log 2>&1
+	cp build/inola_cgra/reports/4_grt_congestion.png $@

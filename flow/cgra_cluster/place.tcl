@@ -38,6 +38,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

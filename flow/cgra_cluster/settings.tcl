@@ -10,7 +10,7 @@ set design_top cgra_cluster
 
 set die_width        368.0
 set die_height       1150.0
-set core_margin      {5.44 5.44 4.6 4.6}
+set core_margin      {2.72 2.72 1.38 1.38}
 set site             unithd
 set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance     14

@@ -18,7 +18,7 @@ proc scan_twin {master_name} {
   return $twin
 }
 
-# Replace one instance by another master, keeping name, place and nets
+# Replace one instance by another master, keeping name, place, region and nets
 # The database refuses a master with more pins, so the instance is made
 # anew; pins that the old master lacks are left open.
 proc replace_master {inst master} {
@@ -27,6 +27,7 @@ proc replace_master {inst master} {
   set location [$inst getLocation]
   set status [$inst getPlacementStatus]
   set orient [$inst getOrient]
+  set region [$inst getRegion]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -38,6 +39,9 @@ proc replace_master {inst master} {
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
+  }
+  if {$region ne "NULL"} {
+    $region addInst $inst
   }
   if {$status ne "NONE"} {
     $inst setOrient $orient

@@ -67,7 +67,8 @@ set core_high [expr {[$core yMax] / 1000.0}]
 # Clusters
 foreach cluster $clusters {
   lassign $cluster name x orient
-  place_macro -macro_name [flat_instance $name] -location [list $x $cluster_y] -orientation $orient -exact
+  place_macro -macro_name [flat_instance $name] -location [list $x $cluster_y] \
+    -orientation $orient -exact
 }
 
 # SRAMs

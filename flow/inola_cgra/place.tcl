@@ -41,8 +41,54 @@ proc abutting_macro_nets {reach} {
   return $nets
 }
 
+# Tie cell of its own for the tied pins of each macro
+# The synthesized netlist ties every constant pin to one net. Split by
+# macro and held as one net each, a cluster's tied lane inputs on the
+# channel side cost one wire over its neighbour instead of one a pin.
+proc tie_macro_pins {tie_master_name} {
+  set block [ord::get_db_block]
+  set tie_master [[ord::get_db] findMaster $tie_master_name]
+  set nets {}
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $tie_master} {
+      continue
+    }
+    foreach output {LO HI} {
+      set net [[$tie findITerm $output] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          dict lappend groups [$inst getName] $iterm
+        }
+      }
+      dict for {name iterms} $groups {
+        set base [string map {. _ / _ [ _ ] _} $name]_tie_$output
+        set new_tie [odb::dbInst_create $block $tie_master $base]
+        set new_net [odb::dbNet_create $block $base]
+        [$new_tie findITerm $output] connect $new_net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        lappend nets [get_nets $base]
+      }
+    }
+  }
+  return $nets
+}
+
 read_kit
 load_stage 2_floorplan
+
+# Macro ties
+set macro_tie_nets [tie_macro_pins $tie_cell]
+set_dont_touch $macro_tie_nets
+global_connect
+puts "macro ties: [llength $macro_tie_nets] nets held whole"
 
 # Abutting links
 # Nets that join facing cluster pins across a plain channel stay single
@@ -79,6 +125,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

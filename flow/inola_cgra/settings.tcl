@@ -8,9 +8,7 @@ set design_top inola_cgra
 # Floorplan
 # ==========================================================================
 
-# The core holds 424 rows, enough to enclose the clusters, and the clusters
-# sit on a multiple of the met3 pitch so that their pins stay on the top's
-# met3 tracks.
+# The core holds 424 rows, enough to enclose the clusters.
 set die_width        5128.0
 set die_height       1160.0
 set core_box         {0.92 2.72 5127.08 1156.0}
@@ -25,6 +23,8 @@ set signal_layers    met1-met5
 set clock_layers     met3-met5
 
 # Clusters, west to east; the east pair is mirrored
+# Their lower edge sits on a multiple of the met3 pitch, so that their pins
+# stay on the top's met3 tracks.
 set cluster_y        4.76
 set clusters {
   {u_cluster0   20.0 R0}
