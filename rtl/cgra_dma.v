@@ -206,7 +206,7 @@ module cgra_dma (
         end
     end
 
-    // The response buffer holds every read that is accepted and not yet
+    // The head and the buffer hold every read that is accepted and not yet
     // delivered, so the port stops taking reads at four. The count is a
     // thermometer code (bit k set while more than k reads are open), formed
     // both ways ahead of the request pins, which only choose.

@@ -23,7 +23,7 @@ module cgra_stream_buffer #(
     wire push;
     wire pop;
 
-    // in_ready is high exactly while the second entry is free, so a push
+    // in_ready is high only while the second entry is free, so a push
     // never meets a full buffer
     assign push = in_valid & in_ready;
     assign pop  = out_valid & out_ready;
