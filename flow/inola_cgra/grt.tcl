@@ -18,8 +18,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Route, keeping an overflowed result so that it can be judged
+# The clock nets, one wire tree of thousands of pins before the clock tree
+# is built, are left out; the tree builder routes them later.
 set congestion_file [file join $report_dir 4_grt_congestion.rpt]
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file \
+  -skip_large_fanout_nets $unrouted_fanout
 
 report_stage 4_grt global_routing
 save_stage 4_grt

@@ -130,6 +130,7 @@ set scan_segment_start {u_cluster1 scan_out}
 set scan_segment_end   {u_cluster2 lane_scan_in}
 set scan_return        {u_cluster0 lane_scan_out}
 
+set unrouted_fanout  1000
 set layer_adjustments {
   met1 0.45 met2 0.35 met3 0.25 met4 0.25 met5 0.2
 }
