@@ -338,6 +338,23 @@ def case_latency():
                              f"not {hops + 2 * count}")
         case.emit(HOPS, 22 + k, 20, hops, 2 * count)
     case.emit(HOPS_FIGURE, NEIGHBOR_LATENCY)
+
+    case.note("first-sample latency of the FIR and of a zigzag chain, against the straight route")
+    generator = random.Random(2)
+    coefficients = signed_values(generator, 24, -400, 400)
+    shifts = [generator.randint(0, 3) for _ in range(24)]
+    chain = zigzag_chain(generator, 3, 0, 0)
+    case.load_program([(8, fir_coefficients(coefficients), 0, 9),
+                       (9, fir_contexts(shifts), 1, 0),
+                       (10, zigzag_own(generator), 0, 11), (11, chain, 1, 0)])
+    for number, slot in ((8, 40), (10, 41)):
+        case.start(number)
+        case.wait(SETTLE)
+        case.mark()
+        case.send([0x0123])
+        case.settle()
+        extra = case.latency(slot) - straight_latency
+        case.emit(CHECK_DIFF, 0, slot, 20, extra)
     case.ring_poll(MEMORY_NODE, BANK_WAITS, 0, tries=1)
     return case
 
@@ -403,9 +420,10 @@ def chase_route(columns, row=0):
     return config
 
 
-def pointer_table(generator, bank, words, count):
-    """Half-word addresses in bank that point at one another."""
-    cells = [halfword(bank, word, half) for word in words for half in (0, 1)]
+def pointer_table(generator, bank, words):
+    """Half-word addresses in bank, or in every bank for None, that point at one another."""
+    banks = range(8) if bank is None else [bank]
+    cells = [halfword(b, word, half) for b in banks for word in words for half in (0, 1)]
     targets = cells[:]
     generator.shuffle(targets)
     return dict(zip(cells, targets))
@@ -422,7 +440,7 @@ def write_pointers(case, table, filler=0):
 
 def contention_phase(case, generator):
     bank = 3
-    table = pointer_table(generator, bank, range(0, 64), 128)
+    table = pointer_table(generator, bank, range(0, 64))
     case.note("every PE of a row loads the address that the previous one read")
     case.load_program([(16, chase_route(range(COLUMNS)), 1, 0),
                        (17, bank_head(LOAD), 1, 0),
@@ -450,12 +468,22 @@ def contention_phase(case, generator):
     case.emit(CHECK_MIN, 0, 30, 0, 1)
     case.model.run(RING_PACKET * 4)
 
-    case.note("the chase on row 1 against stream_out back-pressure")
+    case.note("a chase over every bank and both halves on row 1, first against a long stop")
+    spread = pointer_table(generator, None, range(300, 316))
+    write_pointers(case, spread)
+    case.dma_sync()
     case.start(18)
     case.wait(SETTLE)
+    cells = list(spread)
+    generator.shuffle(cells)
+    case.ready(1, 0)
+    case.send(cells[:150])
+    case.wait(1200)
+    case.ready(1, 1)
+    case.settle()
     for length, mask in ((3, 0b011), (5, 0b10110), (1, 1)):
         case.ready(length, mask)
-        case.send(starts[96:128] + starts[:16])
+        case.send(cells[150:200])
         case.settle()
 
     case.note("a PE reads one word while the DMA writes it: old or new data")
@@ -586,7 +614,7 @@ def case_ring_reset():
     case.ring_write(SYSTEM_NODE, 0x05, 0x1234)
     case.ring_read(SYSTEM_NODE, 0x05, 0x0000)
     case.ring_read(MANAGER_NODE, CORE_REGISTER, 0x0000)
-    case.emit(RING_READ, 7, ID, 0, 0x10000)
+    case.emit(RING_READ, 7, ID, 0, 0x1FFFF)
     case.emit(RING_WRITE, 7, ID, 0x55AA, 0x4)
     case.model.run(2 * RING_PACKET)
     case.ring_save(SYSTEM_NODE, 0x10, 31)
@@ -618,6 +646,18 @@ def case_ring_reset():
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_EITHER, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state),
                   (value << 8) | state)
+    case.note("core addresses that hold no register take writes without effect")
+    for node, address in ((0, 0x21), (3, 0x2F), (MANAGER_NODE, 0x21)):
+        case.emit(RING_WRITE, node, address, 0x0000, 0x1)
+        case.emit(RING_POLL, node, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
+    for node in (0, 3):
+        case.emit(RING_POLL, node, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state), 3)
+    case.emit(RING_POLL, MANAGER_NODE, MGR_RELEASES, (0xFFFF << 16) | 1, 3)
+
+    case.note("the system node's snapshot still follows the core after the ring resets")
+    case.ring_save(SYSTEM_NODE, 0x10, 32)
+    case.emit(CHECK_MIN, 0, 32, 31 | 0x100, 1000)
+
     case.note("back to every PE enabled")
     case.emit(RING_WRITE, 1, CORE_REGISTER, 0x3F, 0x1)
     case.emit(RING_POLL, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state), 20)
@@ -660,7 +700,7 @@ def case_ring_reset():
 def case_burst_backpressure():
     case = Case("burst_backpressure", "Read bursts against a stopped stream_out.")
     generator = random.Random(7)
-    first = pointer_table(generator, 0, range(0, 40), 80)
+    first = pointer_table(generator, 0, range(0, 40))
     second = {cell: generator.getrandbits(16) for cell in
               [halfword(7, word, half) for word in range(100, 140) for half in (0, 1)]}
     targets = list(second)
@@ -755,19 +795,26 @@ def case_event_parity():
         case.settle()
         case.wait(100)
         case.send([base + 4])
-        outputs = case.settle()
+        case.settle()
         if round_ == 0:
             case.ring_poll(MANAGER_NODE, MGR_RELEASES, 3)
             case.ring_poll(MANAGER_NODE, MGR_EVENTS, 1)
             case.ring_poll(0, RELEASES, 3)
+            case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 4)
             case.start(3)
             case.wait(SETTLE)
     expected = [0x101, 0x102, 0xFEFC, 1, 0x201, 0x202, 0xFDFC, 1]
     got = [value for value, _ in case.model.outputs]
     if got != expected:
         raise ModelError(f"event_parity: the model gives {[hex(v) for v in got]}")
+    case.note("snapshots taken before the second round still hold its old values")
+    case.ring_read(MANAGER_NODE, MGR_RELEASES, 3)
+    case.ring_read(0, RELEASES, 3)
+    case.ring_read(MEMORY_NODE, STREAM_OUT_COUNT, 4)
     case.ring_poll(MANAGER_NODE, MGR_RELEASES, 6)
     case.ring_poll(2, RELEASES, 6)
+    case.ring_poll(0, RELEASES, 6)
+    case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 8)
     case.ring_poll(3, CLUSTER_STATE, 0x3F00 | 0x10 | (5 << 1) | 0, 0x3F1F)
     return case
 
@@ -805,7 +852,7 @@ def case_store_load():
         case.dma_read(dma_address(bank, word))
         case.dma_write(dma_address(bank, word + 100 if word < 412 else word - 100),
                        generator.getrandbits(32))
-    outputs = case.settle(reference=chosen)
+    case.settle(reference=chosen)
     case.dma_sync()
     for cell in chosen:
         case.dma_read(dma_address(bank, (cell >> 1) & 0x1FF))
@@ -969,22 +1016,37 @@ def event_gate():
 ZIGZAG_OPS = [ADD, SUB, AND, OR, XOR, NOT, SHL, SHR, SRA, MUL, MADD, MAC, PASS]
 
 
-def zigzag_chain(generator, rotation):
-    """Every PE on one path, each with an operation on C, passing data and an event."""
-    path = zigzag_path()
+def zigzag_own(generator):
+    config = Configuration(kind=1)
+    for row in range(2):
+        for column in range(COLUMNS):
+            config.own(row, column, generator.getrandbits(16))
+    return config
+
+
+def zigzag_chain(generator, rotation, start_row, count):
+    """Every PE on one path, each with an operation on C, passing data and an event.
+
+    The last PE raises its cluster's event, so that count samples release the
+    next configuration.
+    """
+    path = zigzag_path(start_row)
     config = Configuration(kind=0)
-    own = Configuration(kind=1)
+    config.in_row = start_row
+    config.out_row = path[-1][0]
     for position, (row, column, source, target) in enumerate(path):
-        op = ZIGZAG_OPS[(position + 5 * rotation) % len(ZIGZAG_OPS)]
+        op = ZIGZAG_OPS[(position + rotation) % len(ZIGZAG_OPS)]
         last = position == len(path) - 1
         fields = {"shift": generator.randint(0, 3)} if op in (MUL, MADD, MAC) else {}
         if position > 0:
             fields["event"] = source
         config.place(row, column, pe_context(column, op, a=source,
                                              b=None if op in (NOT, PASS) else "C",
-                                             out=[target], evemit=0 if last else 1, **fields))
-        own.own(row, column, generator.getrandbits(16))
-    return own, config
+                                             out=[target], evemit=0 if last else 1,
+                                             raise_event=1 if last else 0, **fields))
+    config.event_cluster = cluster_of(path[-1][1])
+    config.event_count = count
+    return config
 
 
 def load_into_own():
@@ -1019,17 +1081,26 @@ def case_operations():
     case.send(samples[:20])
     case.settle(reference=[(value + 0x4321) & 0xFFFF for value in samples[:20]])
 
-    case.note("zigzag chains through all 24 PEs, with data and events on every link")
-    zigzags = [zigzag_chain(generator, rotation) for rotation in range(3)]
-    case.load_program([(20 + 2 * k, own, 0, 21 + 2 * k) for k, (own, _) in enumerate(zigzags)]
-                      + [(21 + 2 * k, config, 1, 0) for k, (_, config) in enumerate(zigzags)])
-    for k in range(len(zigzags)):
-        case.start(20 + 2 * k)
-        case.wait(SETTLE)
-        case.ready(5 - k, (1 << (5 - k)) - 2 if k < 2 else 1)
-        case.send(samples[:60], gap=k % 2)
+    case.note("zigzag chains through all 24 PEs with every operation in every PE;")
+    case.note("each chain's last PE counts the samples that release the next chain")
+    count = 40
+    rotations = len(ZIGZAG_OPS)
+    chains = [zigzag_chain(generator, rotation, rotation % 2, count) for rotation in range(rotations)]
+    first_batch = 7
+    program = [(16, zigzag_own(generator), 0, 17)]
+    for k, config in enumerate(chains):
+        last = k in (first_batch - 1, rotations - 1)
+        program.append((17 + k, config, 1 if last else 0, 18 + k))
+    case.load_program(program)
+    case.start(16)
+    case.wait(SETTLE)
+    for k in range(rotations):
+        if k == first_batch:
+            case.start(17 + first_batch)
+            case.wait(SETTLE)
+        case.send(samples[:count], gap=k % 3)
         case.settle()
-    case.ready(1, 1)
+        case.wait(40)
 
     # the event gate comes last: its event count holds back any later release
     for index, title in enumerate(("arithmetic chain with a running sum in C",

@@ -4,7 +4,7 @@
 
 from cgra_model import (
     COLUMNS, NORTH, SOUTH, WEST, EAST, OPPOSITE, SELECT_C, SELECT_ZERO,
-    NOP, PASS, ADD, MADD, LOAD, STORE,
+    NOP, PASS, ADD, MADD, LOAD,
     cluster_of, context_word, pe_word_index, settings_word, to_local,
 )
 
@@ -213,20 +213,18 @@ def detour_route(start_row, columns, start_down=False):
     return config, extra_hops, detours
 
 
-def zigzag_path():
-    """Every PE once, from stream_in row 0 to stream_out row 0: (row, column, from, to).
+def zigzag_path(start_row=0):
+    """Every PE once, from stream_in to stream_out on start_row: (row, column, from, to).
 
-    Each column is crossed vertically, down in even columns and up in odd
-    ones, and the horizontal links alternate between the rows.
+    Each column is crossed vertically, and the horizontal links alternate
+    between the rows; the two start rows use every vertical link both ways.
     """
     path = []
     for column in range(COLUMNS):
-        if column % 2 == 0:
-            path.append((0, column, WEST, SOUTH))
-            path.append((1, column, NORTH, EAST))
-        else:
-            path.append((1, column, WEST, NORTH))
-            path.append((0, column, SOUTH, EAST))
+        first = start_row if column % 2 == 0 else 1 - start_row
+        down = SOUTH if first == 0 else NORTH
+        path.append((first, column, WEST, down))
+        path.append((1 - first, column, OPPOSITE[down], EAST))
     return path
 
 

@@ -679,8 +679,11 @@ module inola_cgra_tb;
                 check_value(int'(a), high - low, d, $sformatf("spread of slots %0d to %0d", b, b + c - 1));
             end
             OP_CHECK_MIN: begin
-                if (slots[b[5:0]] < int'(d))
-                    fail($sformatf("slot %0d is %0d, expected at least %0d", b, slots[b[5:0]], d));
+                int value;
+                value = slots[b[5:0]] - (c[8] ? slots[c[5:0]] : 0);
+                if (value < int'(d))
+                    fail($sformatf("slot %0d%s is %0d, expected at least %0d", b,
+                                   c[8] ? $sformatf(" less slot %0d", c[5:0]) : "", value, d));
             end
             OP_THROUGHPUT: begin
                 int first, last, span;
