@@ -43,6 +43,7 @@ set worst [worst_slack -max]
 set report [open $report_dir/1_synth_timing.txt w]
 puts $report "stage    synth"
 puts $report "corner   ss_100C_1v60"
+puts $report "wires    estimate"
 puts $report [format "wns_ns   %.3f" [expr {min(0.0, $worst)}]]
 puts $report [format "tns_ns   %.3f" [total_negative_slack -max]]
 puts $report [format "worst_ns %.3f" $worst]
