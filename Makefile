@@ -10,8 +10,11 @@ SHELL          := /bin/bash
 .SECONDARY:
 .DELETE_ON_ERROR:
 
+# Steps run one at a time, so that the tools never hold more than THREADS
+# threads in all.
+.NOTPARALLEL:
+
 LEVEL          ?= cgra_cluster
-LEVELS         := cgra_cluster inola_cgra
 THREADS        ?= 8
 
 # ==========================================================================

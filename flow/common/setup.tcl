@@ -48,6 +48,7 @@ proc report_stage {stage {parasitics placement}} {
   set summary [open [file join $::report_dir ${stage}_timing.txt] w]
   puts $summary "stage    $stage"
   puts $summary "corner   ss_100C_1v60"
+  puts $summary "wires    $parasitics"
   puts $summary [format "wns_ns   %.3f" [expr {min(0.0, $worst)}]]
   puts $summary [format "tns_ns   %.3f" $total]
   puts $summary [format "worst_ns %.3f" $worst]
