@@ -398,8 +398,14 @@ module inola_cgra_tb;
     // ----------------------------------------------------------------------
 
     logic [31:0] ring_received[$];
+    int          ring_arrivals[$];
+    int          ring_departures[$];
     logic [31:0] ring_partial;
     int          ring_bytes = 0;
+    int          ring_frame_cycle = 0;
+
+    // one register at each pin and in each of the seven nodes
+    localparam int RING_LATENCY = 9;
 
     always @(negedge ring_clk) begin
         if (!ring_held && ring_out_valid === 1'b1) begin
@@ -407,6 +413,7 @@ module inola_cgra_tb;
                 if (ring_bytes != 0) fail("ring packet cut short by a new frame");
                 ring_partial = {ring_out_data, 24'h0};
                 ring_bytes = 1;
+                ring_frame_cycle = ring_cycle;
             end else if (ring_bytes == 0) begin
                 fail($sformatf("ring byte %h outside a packet", ring_out_data));
             end else begin
@@ -415,6 +422,7 @@ module inola_cgra_tb;
             end
             if (ring_bytes == 4) begin
                 ring_received.push_back(ring_partial);
+                ring_arrivals.push_back(ring_frame_cycle);
                 ring_bytes = 0;
             end
         end else if (!ring_held && ring_bytes != 0) begin
@@ -426,6 +434,8 @@ module inola_cgra_tb;
     task automatic ring_abort();
         ring_bytes = 0;
         ring_received.delete();
+        ring_arrivals.delete();
+        ring_departures.delete();
     endtask
 
     task automatic ring_send(input logic [31:0] packet);
@@ -434,6 +444,7 @@ module inola_cgra_tb;
             ring_in_valid = 1'b1;
             ring_in_frame = i == 0;
             ring_in_data = packet[31 - 8 * i -: 8];
+            if (i == 0) ring_departures.push_back(ring_cycle);
         end
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
@@ -451,6 +462,7 @@ module inola_cgra_tb;
     task automatic ring_collect(input logic [31:0] packet, input bit acknowledged,
                                 output logic [31:0] back, output bit ok);
         int waited;
+        int arrived;
         waited = 0;
         while (ring_received.size() == 0 && waited < 64) begin
             @(negedge ring_clk);
@@ -464,6 +476,14 @@ module inola_cgra_tb;
         end
         back = ring_received.pop_front();
         ok = 1'b1;
+        arrived = ring_arrivals.pop_front();
+        if (ring_departures.size() > 0) begin
+            int sent;
+            sent = ring_departures.pop_front();
+            if (arrived - sent != RING_LATENCY)
+                fail($sformatf("ring packet %h took %0d ring_clk cycles from ring_in to ring_out, not %0d",
+                               packet, arrived - sent, RING_LATENCY));
+        end
         // a write comes back with its data as sent
         if (back[31] !== packet[31] || back[30:28] !== packet[30:28] || back[23:16] !== packet[23:16]
             || (packet[31] && back[15:0] !== packet[15:0])) begin

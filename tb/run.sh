@@ -66,9 +66,8 @@ if [ "$simulator" = "verilator" ]; then
 else
     for test in $tests; do
         log="$folder/$test.log"
-        poppy sim -f "$folder/files.f" -DFUNCTIONAL -DUNIT_DELAY= --top inola_cgra_tb \
-            --seed "$seed" --threads 2 --build-threads 2 "+test=$test" "+period_ns=$period" \
-            > "$log" 2>&1 || true
+        tools/simulator.sh "$folder/files.f" inola_cgra_tb 2 "$seed" -DFUNCTIONAL -DUNIT_DELAY= \
+            "+test=$test" "+period_ns=$period" > "$log" 2>&1 || true
         verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
         [ -n "$verdict" ] || verdict="no verdict"
         printf '%-20s %s\n' "$test" "$verdict"
