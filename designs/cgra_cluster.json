@@ -55,6 +55,7 @@
     "top": "inola_cgra_tb",
     "files": [
       "rtl/cgra_sram.v",
+      "rtl/cgra_counter.v",
       "rtl/cgra_sram_port.v",
       "rtl/cgra_bank.v",
       "rtl/cgra_context_port.v",
@@ -68,6 +69,7 @@
       "rtl/cgra_stream_out.v",
       "rtl/cgra_band_station.v",
       "rtl/cgra_ring_stage.v",
+      "rtl/cgra_test_mux.v",
       "rtl/cgra_reset_control.v",
       "rtl/inola_cgra.v",
       "tb/inola_cgra_tb.sv"
