@@ -194,10 +194,11 @@ module cgra_dma (
         end
     end
 
+    // At most four reads are open and the head holds one of them whenever
+    // the buffer holds any, so the entry at the write pointer is always free
+    // and takes the data in every cycle. Only the pointer waits on push.
     always @(posedge clk) begin
-        if (push) begin
-            response[response_write] <= push_data;
-        end
+        response[response_write] <= push_data;
     end
 
     always @(posedge clk) begin

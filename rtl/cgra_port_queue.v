@@ -42,11 +42,23 @@ module cgra_port_queue #(
 
     // Entries stay packed toward entry 0, so the occupancy is a thermometer
     // code. The first free entry takes the bus in every cycle and counts
-    // as occupied only on a push, so push reaches the occupancy alone.
+    // as occupied only on a push, so push reaches the occupancy alone. Each
+    // entry's selects are formed from the registers directly rather than
+    // from its neighbour's, since each of them drives a whole entry.
     always @(*) begin
-        remaining  = leaving ? (occupied >> 1) : occupied;
-        shift_in   = leaving ? (occupied >> 1) : {DEPTH{1'b0}};
-        first_free = ~remaining & {remaining[DEPTH-2:0], 1'b1};
+        remaining = leaving ? (occupied >> 1) : occupied;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (i == DEPTH - 1) begin
+                shift_in[i]   = 1'b0;
+                first_free[i] = leaving ? occupied[i] : (~occupied[i] & occupied[i-1]);
+            end else if (i == 0) begin
+                shift_in[i]   = leaving & occupied[i+1];
+                first_free[i] = leaving ? ~occupied[i+1] : ~occupied[i];
+            end else begin
+                shift_in[i]   = leaving & occupied[i+1];
+                first_free[i] = leaving ? (~occupied[i+1] & occupied[i]) : (~occupied[i] & occupied[i-1]);
+            end
+        end
     end
 
     // one free entry after this edge, not counting the one that leaves
