@@ -1,0 +1,74 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+==========
+Runs
+==========
+
+Each row is one run of the flow at full size. Slack is the worst setup
+(WNS) and its total (TNS) at ss_100C_1v60, and hold at ff_n40C_1v95, in ns.
+Figures before the clock tree use ideal clocks, and figures of the top rest
+on the cluster's views and on the SRAM's typical-only view, so they are
+estimates. A dash marks a figure that the stage does not give. The record
+named in the last column gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 9 10 8 8 7 9 6 9 15
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area mm2
+     - Record
+   * - 1
+     - e8da89e
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.254 (cluster, no scan)
+     - 2026-12-21-first-synthesis
+   * - 2
+     - e8b0090
+     - cgra_cluster
+     - placement
+     - +0.010
+     - 0
+     - \-
+     - \-
+     - \-
+     - 0.300
+     - 2026-12-21-first-placement
+   * - 2
+     - e8b0090
+     - inola_cgra
+     - trial global route
+     - +0.225
+     - 0
+     - \-
+     - 2,842
+     - \-
+     - 0.237 (cells)
+     - 2026-12-21-first-placement
+   * - 3
+     - cca5409
+     - flat, both levels
+     - placement and global route
+     - -0.266
+     - -0.266
+     - +0.078
+     - \-
+     - \-
+     - \-
+     - doc/bus_plan_slack.rst
