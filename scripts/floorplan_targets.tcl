@@ -11,13 +11,13 @@
 # ==========================================================================
 
 dict set targets cgra_cluster {
-  die                {368.0 1150.0}
+  die                {452.18 1085.28}
   max_utilization    70.0
   signal_layers      {met1 met4}
   supply_layer       met4
   settings {
-    die_width        368.0
-    die_height       1150.0
+    die_width        452.18
+    die_height       1085.28
     signal_layers    met1-met4
     strap_layer      met4
   }
@@ -65,13 +65,13 @@ dict set targets cgra_cluster level_pairs {
 # ==========================================================================
 
 dict set targets inola_cgra {
-  die                {5128.0 1160.0}
+  die                {5464.22 1093.44}
   max_utilization    70.0
   signal_layers      {met1 met5}
   supply_layer       met5
   settings {
-    die_width        5128.0
-    die_height       1160.0
+    die_width        5464.22
+    die_height       1093.44
     signal_layers    met1-met5
   }
   scan_chains        8
@@ -82,26 +82,26 @@ dict set targets inola_cgra {
 
 # Hardened clusters: lower left x and orientation
 dict set targets inola_cgra clusters {
-  u_cluster0 {20.0   R0}
-  u_cluster1 {408.0  R0}
-  u_cluster2 {4352.0 MY}
-  u_cluster3 {4740.0 MY}
+  u_cluster0 {20.0    R0}
+  u_cluster1 {492.18  R0}
+  u_cluster2 {4519.86 MY}
+  u_cluster3 {4992.04 MY}
 }
 
 # SRAM columns: lower left x, north instance, south instance
 dict set targets inola_cgra sram_columns {
-  {796.0  u_sram_bank0    u_sram_bank1}
-  {1499.0 u_sram_bank2    u_sram_bank3}
-  {2222.0 u_sram_context0 u_sram_context1}
-  {2945.0 u_sram_bank4    u_sram_bank5}
-  {3648.0 u_sram_bank6    u_sram_bank7}
+  {964.36  u_sram_bank0    u_sram_bank1}
+  {1667.46 u_sram_bank2    u_sram_bank3}
+  {2390.56 u_sram_context0 u_sram_context1}
+  {3113.66 u_sram_bank4    u_sram_bank5}
+  {3816.76 u_sram_bank6    u_sram_bank7}
 }
 
 # Pin groups: edge and the x range they must lie in
 dict set targets inola_cgra pin_groups {
-  {north_or_south 2164.0 2964.0 {dma_* clk rst_n}}
-  {north          0.0    20.0   {ring_in_* ring_out_* ring_clk ring_rst_n
-                                 scan_in* scan_out* scan_en test_mode}}
-  {south          0.0    20.0   {stream_in_*}}
-  {south          5108.0 5128.0 {stream_out_*}}
+  {north_or_south 2332.11 3132.11 {dma_* clk rst_n}}
+  {north          0.0     20.0    {ring_in_* ring_out_* ring_clk ring_rst_n
+                                   scan_in* scan_out* scan_en test_mode}}
+  {south          0.0     20.0    {stream_in_*}}
+  {south          5444.22 5464.22 {stream_out_*}}
 }

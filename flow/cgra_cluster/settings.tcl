@@ -8,8 +8,9 @@ set design_top cgra_cluster
 # Floorplan
 # ==========================================================================
 
-set die_width        368.0
-set die_height       1150.0
+# The core holds the cells with scan at 60% in 397 rows of 977 sites.
+set die_width        452.18
+set die_height       1085.28
 set core_margin      {2.72 2.72 1.38 1.38}
 set site             unithd
 set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -31,9 +32,10 @@ set pin_layer        met3
 set pin_depth        1.0
 set pin_thickness    0.3
 
-# Row links, each group centred on its PE row
-set row0_link_top    930.0
-set row1_link_top    355.0
+# Row links, each group centred on its PE row, a quarter of the height
+# from the north or south edge
+set row0_link_top    869.72
+set row1_link_top    327.08
 set link_pitch       2.72
 set row_link_pairs {
   {a%_in_     b%_out_}
@@ -44,9 +46,11 @@ set row_link_pairs {
 
 # Middle group, level with the band of the top
 # Bank and configuration buses sit at the centre; ring, scan and clock pins
-# take the ends of the group.
-set middle_top       746.0
-set middle_pitch     1.36
+# take the ends of the group. Its 248 rows take every met3 track, since
+# the band between the SRAM rows of the top is only 254.9 um high; the
+# group spans 168 um around the band's centre line.
+set middle_top       625.94
+set middle_pitch     0.68
 set middle_groups {
   {pair {ring_node_in_    ring_node_out_}}
   {pair {lane_ring_out_   lane_ring_in_}}

@@ -8,10 +8,10 @@ set design_top inola_cgra
 # Floorplan
 # ==========================================================================
 
-# The core holds 424 rows, enough to enclose the clusters.
-set die_width        5128.0
-set die_height       1160.0
-set core_box         {0.92 2.72 5127.08 1156.0}
+# The core holds 400 rows, enough to enclose the clusters.
+set die_width        5464.22
+set die_height       1093.44
+set core_box         {0.92 2.72 5463.30 1090.72}
 set row_halo         0.5
 set site             unithd
 set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -27,10 +27,10 @@ set clock_layers     met3-met5
 # stay on the top's met3 tracks.
 set cluster_y        4.76
 set clusters {
-  {u_cluster0   20.0 R0}
-  {u_cluster1  408.0 R0}
-  {u_cluster2 4352.0 MY}
-  {u_cluster3 4740.0 MY}
+  {u_cluster0   20.00 R0}
+  {u_cluster1  492.18 R0}
+  {u_cluster2 4519.86 MY}
+  {u_cluster3 4992.04 MY}
 }
 
 # Plain channels between abutting clusters hold no rows
@@ -44,11 +44,11 @@ set cluster_channels {
 # with the bottom edge, so that port 0 of each faces the band.
 set sram_height      416.54
 set sram_columns {
-  { 796.0 u_sram_bank0/u_macro    u_sram_bank1/u_macro}
-  {1499.0 u_sram_bank2/u_macro    u_sram_bank3/u_macro}
-  {2222.0 u_sram_context0/u_macro u_sram_context1/u_macro}
-  {2945.0 u_sram_bank4/u_macro    u_sram_bank5/u_macro}
-  {3648.0 u_sram_bank6/u_macro    u_sram_bank7/u_macro}
+  { 964.36 u_sram_bank0/u_macro    u_sram_bank1/u_macro}
+  {1667.46 u_sram_bank2/u_macro    u_sram_bank3/u_macro}
+  {2390.56 u_sram_context0/u_macro u_sram_context1/u_macro}
+  {3113.66 u_sram_bank4/u_macro    u_sram_bank5/u_macro}
+  {3816.76 u_sram_bank6/u_macro    u_sram_bank7/u_macro}
 }
 set sram_width       683.1
 
@@ -137,3 +137,9 @@ set layer_adjustments {
 
 # Macro-to-macro nets up to this span are abutting links across a channel
 set abutting_reach   30.0
+
+# ==========================================================================
+# Band
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings_band.tcl]
