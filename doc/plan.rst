@@ -497,43 +497,79 @@ the pins.
 5. Floorplan
 ============
 
-The die is a 4.4 : 1 strip of 5128 x 1160 um (5.95 mm2). The data flow runs
-west to east through the clusters, and the host reaches the memory in the
-middle, so the clusters sit two at each end at full height, and the ten SRAMs
-fill the middle as five columns of two, with port 0 facing a horizontal logic
-band.
+5.1 Outline
+-----------
 
-=====================  =======  =======  ==========================================
-Region                 x from   x to     Contents
-=====================  =======  =======  ==========================================
-west margin            0        20       north-west and south-west pin groups
-``u_cluster0``         20       388      as drawn, side A to the west
-channel                388      408      plain, 20 um
-``u_cluster1``         408      776      as drawn
-channel                776      796      cluster 1 to the memory region
-column 1               796      1479     bank 0 (north), bank 1 (south)
-column 2               1499     2182     bank 2, bank 3
-column 3               2222     2905     context SRAM 0, context SRAM 1
-column 4               2945     3628     bank 4, bank 5
-column 5               3648     4332     bank 6, bank 7
-channel                4332     4352     memory region to cluster 2
-``u_cluster2``         4352     4720     mirrored, side A to the east
-channel                4720     4740     plain, 20 um
-``u_cluster3``         4740     5108     mirrored
-east margin            5108     5128     ring and scan loop-back, south-east pins
-=====================  =======  =======  ==========================================
+The data flow runs west to east through the clusters, and the host reaches
+the memory in the middle, so the clusters sit two at each end at full
+height, and the ten SRAMs fill the middle as five columns of two, with port
+0 facing a horizontal logic band.
+
+The outline is derived from the clusters' measured area. The first
+synthesis gives a cluster 0.291 mm2 of cells with scan (section 7.1), so
+its core must be 0.485 mm2 to hold them at the 60% utilization of the
+statement of work. Five SRAM columns of 683.1 um with gaps of 20, 40, 40
+and 20 um make a memory region 3535.5 um wide, and margins and channels of
+20 um add 120 um, so the die is 4 Wc + 3655.5 um wide for a cluster width
+Wc. The die height is the largest on the 2.72 um row grid that keeps the
+die under 6 mm2 with the clusters at 60%. The derivation is recorded in the
+runs record of the outline.
+
+==========================================  ==================  ==================
+Figure                                      Architecture plan   Derived
+==========================================  ==================  ==================
+Cluster cells with scan                     0.254 mm2 (est.)    0.291 mm2
+Cluster core, utilization with scan         0.417 mm2, 69.8%    0.485 mm2, 60.0%
+Cluster outline                             368 x 1150 um       452.18 x 1085.28 um
+Die                                         5128 x 1160 um      5464.22 x 1093.44 um
+Die area                                    5.948 mm2           5.975 mm2
+Aspect ratio                                4.42 : 1            5.00 : 1
+Band between the SRAM rows                  320 um              255 um
+==========================================  ==================  ==================
+
+The aspect ratio moves from the statement of work's 4 : 1 to 5 : 1, because
+the clusters grow by 0.068 mm2 each while the die must stay under 6 mm2 at
+full height. The band is 65 um lower than planned, which leaves about 370
+met3 tracks across it for the long buses (bus plan).
+
+5.2 Placement of regions
+------------------------
+
+The table gives the x positions in um.
+
+=====================  =========  =========  ==========================================
+Region                 x from     x to       Contents
+=====================  =========  =========  ==========================================
+west margin            0          20.00      north-west and south-west pin groups
+``u_cluster0``         20.00      472.18     as drawn, side A to the west
+channel                472.18     492.18     plain, 20 um
+``u_cluster1``         492.18     944.36     as drawn
+channel                944.36     964.36     cluster 1 to the memory region
+column 1               964.36     1647.46    bank 0 (north), bank 1 (south)
+column 2               1667.46    2350.56    bank 2, bank 3
+column 3               2390.56    3073.66    context SRAM 0, context SRAM 1
+column 4               3113.66    3796.76    bank 4, bank 5
+column 5               3816.76    4499.86    bank 6, bank 7
+channel                4499.86    4519.86    memory region to cluster 2
+``u_cluster2``         4519.86    4972.04    mirrored, side A to the east
+channel                4972.04    4992.04    plain, 20 um
+``u_cluster3``         4992.04    5444.22    mirrored
+east margin            5444.22    5464.22    ring and scan loop-back, south-east pins
+=====================  =========  =========  ==========================================
 
 North SRAMs are placed as drawn and south SRAMs flipped (FS), both flush with
-the core edge, so that port 0 faces the band. The band between the rows is
-about 317 um high and holds the crossbar, the manager, the DMA controller,
-the top's ring nodes and the clock trunk. The gaps between SRAM columns get
-soft placement blockages.
+the core edge, so that port 0 faces the band. The south SRAMs span y 2.72 to
+419.26 um, the band 419.26 to 674.18 um and the north SRAMs 674.18 to
+1090.72 um. The clusters stand at y 4.76 um, on the met3 pitch, so that
+their pins stay on the top's tracks. The band holds the crossbar, the
+manager, the DMA controller, the top's ring nodes and the clock trunk. The
+gaps between SRAM columns get soft placement blockages.
 
-The DMA port, ``clk`` and ``rst_n`` enter through the gaps beside column 3.
-The ring ports, ``ring_clk``, ``ring_rst_n``, the scan ports and
-``test_mode`` sit on the north edge over the west margin. ``stream_in_*``
-sits on the south edge over the west margin and ``stream_out_*`` over the
-east margin.
+The DMA port, ``clk`` and ``rst_n`` sit on the north edge within 400 um of
+the die's centre, beside column 3. The ring ports, ``ring_clk``,
+``ring_rst_n``, the scan ports and ``test_mode`` sit on the north edge over
+the west margin. ``stream_in_*`` sits on the south edge over the west margin
+and ``stream_out_*`` over the east margin. No pin is on a short edge.
 
 6. Clocks, scan and power
 =========================
@@ -582,8 +618,8 @@ both pass.
 
 With scan, the cluster's synthesized cell area is 0.291 mm2, 68.8% of the
 planned 0.423 mm2 against the 60% that the statement of work asks. The
-outline is therefore derived again from the clusters' measured area when
-the RTL is frozen.
+outline is therefore derived from the clusters' measured area (section
+5.1), and checked again when the RTL is frozen.
 
 7.2 Cluster port budgets
 ------------------------
