@@ -7,6 +7,7 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/inola_cgra/settings.tcl
+source $flow_dir/inola_cgra/geometry.tcl
 
 # Row pieces outside an x range
 proc remove_rows_between {x_low x_high} {
@@ -35,19 +36,6 @@ proc remove_rows_between {x_low x_high} {
       odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $site_width
     }
   }
-}
-
-# Instance of a hierarchical name in the flat netlist
-# Synthesis joins the levels of a name with a dot, so both spellings are
-# tried.
-proc flat_instance {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {/ .} $name]] {
-    if {[$block findInst $candidate] ne "NULL"} {
-      return $candidate
-    }
-  }
-  error "no instance $name"
 }
 
 # Netlist
@@ -96,7 +84,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The channels also get hard blockages, since the global placer does not
 # look at rows.
 cut_rows -halo_width_x $row_halo -halo_width_y 0
-foreach channel $cluster_channels {
+foreach channel [spaces_of_kind channel] {
   remove_rows_between {*}$channel
   lassign $channel x_low x_high
   create_blockage -region [list $x_low $core_low $x_high $core_high]
@@ -104,10 +92,12 @@ foreach channel $cluster_channels {
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
 # Soft blockages in the gaps beside SRAM columns, over both SRAM rows
-foreach gap $gap_blockages {
+lassign [band_box] memory_west band_low memory_east band_high
+foreach gap [spaces_of_kind gap] {
   lassign $gap x_low x_high
-  create_blockage -soft -region [list $x_low $core_low $x_high [expr {$core_low + $sram_height}]]
-  create_blockage -soft -region [list $x_low [expr {$core_high - $sram_height}] $x_high $core_high]
+  create_blockage -soft -region [list $x_low $core_low $x_high $band_low]
+  create_blockage -soft -region [list $x_low $band_high $x_high $core_high]
+  puts [format "gap %9.2f %9.2f under soft blockages" $x_low $x_high]
 }
 
 # Pins

@@ -33,12 +33,6 @@ set clusters {
   {u_cluster3 4992.04 MY}
 }
 
-# Plain channels between abutting clusters hold no rows
-set cluster_channels {
-  {388.0 408.0}
-  {4720.0 4740.0}
-}
-
 # SRAM columns, north SRAM first
 # North SRAMs are flush with the top core edge and south SRAMs, flipped,
 # with the bottom edge, so that port 0 of each faces the band.
@@ -51,16 +45,6 @@ set sram_columns {
   {3816.76 u_sram_bank6/u_macro    u_sram_bank7/u_macro}
 }
 set sram_width       683.1
-
-# Soft blockages between SRAM columns and beside the outer columns
-set gap_blockages {
-  {776.0 796.0}
-  {1479.1 1499.0}
-  {2182.1 2222.0}
-  {2905.1 2945.0}
-  {3628.1 3648.0}
-  {4331.1 4352.0}
-}
 
 # ==========================================================================
 # Pins
@@ -78,16 +62,16 @@ set north_west_pins {
   ring_in_* ring_out_* ring_clk ring_rst_n scan_in* scan_out* scan_en test_mode
 }
 
-# Gaps beside column 3, within 400 um of the centre
-set dma_west_x       2184.0
+# Gaps beside the context SRAM column (index 2), within 400 um of the
+# centre; each row starts this far into its gap or margin
+set dma_column       2
+set pin_inset        2.0
 set dma_west_pins    {dma_req_*}
-set dma_east_x       2907.0
 set dma_east_pins    {clk rst_n dma_rsp_*}
 
 # South corners, over the margins
 set south_west_x     1.0
 set south_west_pins  {stream_in_*}
-set south_east_x     5110.0
 set south_east_pins  {stream_out_*}
 
 # ==========================================================================
@@ -98,14 +82,12 @@ set power_net        VPWR
 set ground_net       VGND
 set rail_width       0.48
 
-# met4 straps in the band, and a close pair at one side of each margin,
-# channel and gap, which leaves room for a flop beside it.
+# met4 straps in the band, and a close pair at one side of each margin
+# and gap, which leaves room for a flop beside it.
 set band_strap_width 1.6
 set band_strap_pitch 40.0
 set band_strap_offset 20.0
-set local_strap_x {
-  1.3 776.6 1479.7 2182.7 2905.7 3628.7 4331.7 5122.8
-}
+set local_strap_inset 0.4
 set local_strap_spacing 0.5
 
 # met5 straps over the whole die, fed at both short edges
