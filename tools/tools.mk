@@ -7,6 +7,7 @@ SYNTH        := gatesyn
 PNR          := laypnr
 VIEWER       := openroad
 TCLSH        := tclsh
+PYTHON       := python3
 
 # Synthesis
 SYNTH_EFFORT ?= medium
@@ -19,6 +20,9 @@ PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
 # Pictures
 # The viewer reads only DEF from the router, and draws without a display.
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
+
+# Stream edits, with the layout module of Python
+GDS_EDIT_RUN  = $(PYTHON)
 
 # Tool settings that count toward the stage stamps
 TOOL_SETTINGS = $(SYNTH) $(SYNTH_EFFORT) $(PNR)
