@@ -486,6 +486,21 @@ def contention_phase(case, generator):
         case.send(cells[150:200])
         case.settle()
 
+    case.note("one LOAD in each cluster reads random words of every bank and half")
+    for bank_ in range(8):
+        for word in range(400, 408):
+            case.dma_write(dma_address(bank_, word), generator.getrandbits(32))
+    case.dma_sync()
+    cells = [halfword(bank_, word, half) for bank_ in range(8) for word in range(400, 408)
+             for half in (0, 1)]
+    for number, column in ((19, 1), (20, 4), (21, 7), (22, 10)):
+        case.load_program([(number, chase_route([column]), 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        generator.shuffle(cells)
+        case.send(cells)
+        case.settle()
+
     case.note("a PE reads one word while the DMA writes it: old or new data")
     case.start(17)
     case.wait(SETTLE)
@@ -1037,6 +1052,10 @@ def zigzag_chain(generator, rotation, start_row, count):
     for position, (row, column, source, target) in enumerate(path):
         op = ZIGZAG_OPS[(position + rotation) % len(ZIGZAG_OPS)]
         last = position == len(path) - 1
+        # The release may clear the accumulator while the last PE's stage 1
+        # waits on stream_out, so the last PE never accumulates.
+        if last and op == MAC:
+            op = ADD
         fields = {"shift": generator.randint(0, 3)} if op in (MUL, MADD, MAC) else {}
         if position > 0:
             fields["event"] = source
@@ -1098,9 +1117,11 @@ def case_operations():
         if k == first_batch:
             case.start(17 + first_batch)
             case.wait(SETTLE)
+        case.ready(*((1, 1), (3, 0b110), (4, 0b0101), (5, 0b00111))[k % 4])
         case.send(samples[:count], gap=k % 3)
         case.settle()
         case.wait(40)
+    case.ready(1, 1)
 
     # the event gate comes last: its event count holds back any later release
     for index, title in enumerate(("arithmetic chain with a running sum in C",
