@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : Inola-CGRA implementation from synthesis to placement
+# Makefile : Inola-CGRA implementation from synthesis to GDS
 # ==========================================================================
 
 include tools/tools.mk
@@ -31,6 +31,9 @@ SLOW_LIB       := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 CORNERS        := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RCX_RULES_DIR  := $(PDK_ROOT)/sky130A/libs.tech/openlane
+GDS_TECH       := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS       := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 
 # Enable flops have slow scan twins, and the rest are kept off the kit's list.
 DONT_USE_CELLS := *probe* *lpflow* *edfxtp* *edfxbp* *sedf*
@@ -52,6 +55,7 @@ SYNTH_LIBS_cgra_cluster := $(SLOW_LIB)
 MACRO_LEFS_cgra_cluster :=
 MACRO_LIBS_cgra_cluster :=
 MACRO_FILES_cgra_cluster :=
+MACRO_GDS_cgra_cluster  :=
 SYNTH_FILES_cgra_cluster :=
 
 TOP_inola_cgra          := inola_cgra
@@ -67,22 +71,35 @@ SYNTH_LIBS_inola_cgra   := $(SLOW_LIB) $(SRAM_LIB_COPY)
 MACRO_LEFS_inola_cgra   := $(SRAM_LEF_COPY) $(ABSTRACT_LEF)
 MACRO_LIBS_inola_cgra   := $(SRAM_LIB_COPY) $(ABSTRACT_DIR)/cgra_cluster_%CORNER%.lib
 MACRO_FILES_inola_cgra  := $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+MACRO_GDS_inola_cgra    := $(SRAM_DIR)/gds/$(SRAM).gds build/cgra_cluster/6_final.gds
 SYNTH_FILES_inola_cgra  := $(SRAM_LIB_COPY)
 
 # ==========================================================================
 # Targets
 # ==========================================================================
 
-.PHONY: synth floorplan place grt abstract flow pictures clean-level FORCE
+.PHONY: synth floorplan place cts route finish grt abstract flow pictures clean-level FORCE
 
 synth:     build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
 place:     build/$(LEVEL)/3_place.odb
+cts:       build/$(LEVEL)/4_cts.odb
+route:     build/$(LEVEL)/5_route.odb
+finish:    build/$(LEVEL)/6_final.gds
 grt:       build/inola_cgra/4_grt.odb
 abstract:  $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
-flow:      build/cgra_cluster/3_place.odb abstract build/inola_cgra/3_place.odb build/inola_cgra/4_grt.odb
 
-PICTURES := runs/cgra_cluster_place.png runs/inola_cgra_place.png runs/inola_cgra_congestion.png
+# Each level goes as far as its stage scripts do: to GDS once it has a
+# final stage, and the top to its trial global route until it routes.
+last_stage = $(or $(if $(wildcard flow/$(1)/finish.tcl),build/$(1)/6_final.gds), \
+  $(if $(wildcard flow/$(1)/route.tcl),build/$(1)/5_route.odb), \
+  $(if $(wildcard flow/$(1)/cts.tcl),build/$(1)/4_cts.odb), \
+  build/$(1)/3_place.odb)
+TOP_TRIAL_ROUTE := $(if $(wildcard flow/inola_cgra/route.tcl),,build/inola_cgra/4_grt.odb)
+flow:      $(call last_stage,cgra_cluster) abstract $(call last_stage,inola_cgra) $(TOP_TRIAL_ROUTE)
+
+PICTURES := runs/cgra_cluster_place.png runs/cgra_cluster_route.png runs/inola_cgra_place.png \
+  runs/inola_cgra_congestion.png
 pictures:  $(PICTURES)
 
 clean-level:
@@ -116,7 +133,8 @@ endef
 flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS) \
   SDC_FILE=$(SDC_$(1)) SDC_DIR=$(SDC_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   CELL_LIB_DIR=$(CELL_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  RCX_RULES_DIR=$(RCX_RULES_DIR) GDS_TECH=$(GDS_TECH) GDS_FILES="$(CELL_GDS) $(MACRO_GDS_$(1))"
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 stage_scripts = $(FLOW_COMMON) $(wildcard $(foreach name,settings $(2),flow/$(1)/$(name).tcl))
@@ -172,12 +190,49 @@ build/%/4_grt.odb: build/%/stamps/grt.sum
 	@cat build/$*/reports/4_grt_overflow.txt
 
 # ==========================================================================
+# Clock tree, routing and final stage
+# ==========================================================================
+
+build/%/stamps/cts.sum: build/%/3_place.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,cts),$(TOOL_SETTINGS) $(THREADS))
+
+build/%/4_cts.odb: build/%/stamps/cts.sum
+	@rm -f $@
+	$(call run_step,$*,cts,$(call flow_env,$*) $(PNR_RUN) flow/$*/cts.tcl)
+	@test -s $@
+
+build/%/stamps/route.sum: build/%/4_cts.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,route),$(TOOL_SETTINGS) $(THREADS))
+
+# The congestion map of the route's global route goes beside its reports.
+build/%/5_route.odb: build/%/stamps/route.sum
+	@rm -f $@
+	$(call run_step,$*,route,$(call flow_env,$*) $(PNR_RUN) flow/$*/route.tcl)
+	@test -s $@
+	$(TCLSH) flow/common/congestion_map.tcl build/$*/5_route.def "$(MACRO_LEFS_$*)" \
+	  build/$*/reports/5_route_congestion.rpt build/$*/reports/5_route_congestion.png build/$*/reports/5_route_overflow.txt
+	@cat build/$*/reports/5_route_overflow.txt
+
+build/%/stamps/finish.sum: build/%/5_route.odb $$(MACRO_GDS_$$*) FORCE
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(MACRO_GDS_$*) $(call stage_scripts,$*,finish),$(TOOL_SETTINGS) $(THREADS))
+
+# The stream of the final stage gets a drawn copy of its pin shapes, so
+# that the wires of the level above meet metal at every pin.
+build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
+	@rm -f build/$*/6_final.odb build/$*/6_final.gds
+	$(call run_step,$*,finish,$(call flow_env,$*) $(PNR_RUN) flow/$*/finish.tcl)
+	@test -s build/$*/6_final.odb
+	$(GDS_EDIT_RUN) flow/common/gds_pins.py build/$*/6_final_stream.gds build/$*/6_final.gds
+	@rm -f build/$*/6_final_stream.gds
+
+# ==========================================================================
 # Cluster abstract
 # ==========================================================================
 
-# Each corner's view is written in a session of its own, since a session
-# with several corners gives every view the slow clock-to-output times.
-build/cgra_cluster/stamps/abstract.sum: build/cgra_cluster/3_place.odb FORCE
+# The views come from the routed cluster. Each corner's view is written in
+# a session of its own, since a session with several corners gives every
+# view the slow clock-to-output times.
+build/cgra_cluster/stamps/abstract.sum: build/cgra_cluster/6_final.odb FORCE
 	$(call stamp,$< $(SDC_cgra_cluster) $(call stage_scripts,cgra_cluster,abstract),$(TOOL_SETTINGS) $(CORNERS))
 
 $(ABSTRACT_LEF) $(ABSTRACT_LIBS) &: build/cgra_cluster/stamps/abstract.sum
@@ -210,6 +265,12 @@ runs/%_place.png: build/%/3_place.odb
 	@mkdir -p runs build/$*/logs
 	DEF_FILE=build/$*/3_place.def IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  MACRO_LEFS="$(MACRO_LEFS_$*)" $(VIEWER_RUN) flow/common/picture.tcl > build/$*/logs/picture.log 2>&1
+
+# The routed picture is drawn small, from the final DEF.
+runs/%_route.png: build/%/6_final.gds
+	@mkdir -p runs build/$*/logs
+	DEF_FILE=build/$*/6_final.def IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(MACRO_LEFS_$*)" $(VIEWER_RUN) flow/common/route_picture.tcl > build/$*/logs/route_picture.log 2>&1
 
 runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 	@mkdir -p runs

@@ -100,10 +100,13 @@ short edges at 40 power and 40 ground points, from y = 16.32 to 1090.72 um.
 
 The middle pin group of side B has 248 rows and must lie level with the
 band. At the former pitch of 1.36 um it would span 337 um against a band
-of 255 um, so it now takes every met3 track (0.68 um) and spans 168 um
-around the band's centre line, 458 to 626 um in the cluster. The row link
-groups stay centred on their PE rows, a quarter of the cluster's height
-from each end (271.3 and 814.0 um).
+of 255 um. The rows now step by one and two met3 tracks in turn (1.02 um
+on average) and span 251.6 um, from 415.8 to 667.4 um in the cluster,
+within 2 um of the band's ends. Every row still lies on a track. At a pitch
+of one track (168 um) the lanes that cross the cluster at these rows left
+7 to 12 tracks of global route overflow on the horizontal layers, and 2
+with the wider steps. The row link groups stay centred on their PE rows, a
+quarter of the cluster's height from each end (271.3 and 814.0 um).
 
 5. Result
 =========

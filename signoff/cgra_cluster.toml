@@ -7,9 +7,8 @@ design  = "designs/cgra_cluster.json"
 
 [files]
 synth = "build/cgra_cluster/1_synth.v"
-# The placed DEF stands in until the flow writes the routed DEF, which then
-# takes its place here.
-def   = "build/cgra_cluster/3_place.def"
+def   = "build/cgra_cluster/6_final.def"
+gds   = "build/cgra_cluster/6_final.gds"
 
 # ==========================================================================
 # Modes

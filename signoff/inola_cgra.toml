@@ -33,6 +33,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "cgra_cluster"
 lef  = "build/cgra_cluster/abstract/cgra_cluster.lef"
+gds  = "build/cgra_cluster/6_final.gds"
 lib  = { ss_100C_1v60 = "build/cgra_cluster/abstract/cgra_cluster_ss_100C_1v60.lib", tt_025C_1v80 = "build/cgra_cluster/abstract/cgra_cluster_tt_025C_1v80.lib", ff_n40C_1v95 = "build/cgra_cluster/abstract/cgra_cluster_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]

@@ -10,13 +10,20 @@ source $flow_dir/cgra_cluster/settings.tcl
 read_kit
 load_stage 2_floorplan
 
+# Routing capacity as the router will see it, so that the placer's own
+# congestion estimate spreads the crowded middle of side B
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Global placement
 # The scan tie is held from buffering, since stitching replaces it, and so
 # are the nets between synchronizer stages.
 set_dont_touch [get_nets scan_tie_low]
 set_dont_touch [synchronizer_nets]
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
 unset_dont_touch [get_nets scan_tie_low]
 unset_dont_touch [synchronizer_nets]
 report_stage 3_global_place

@@ -45,6 +45,9 @@ set worst {0 {}}
 foreach {match capacity usage x0 y0 x1 y1} [regexp -all -inline \
     {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
   set over [expr {$usage - $capacity}]
+  if {$over <= 0} {
+    continue
+  }
   lappend cells [list $x0 $y0 $x1 $y1 $over]
   incr total $over
   if {$over > [lindex $worst 0]} {

@@ -5,21 +5,37 @@
 set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
 
-# Libraries of one corner
+# Libraries of one or more corners
 # Macro views come after the cells, and the corner name picks each file.
-proc read_kit {{corner ss_100C_1v60}} {
+# Several corners are declared to the timer first, so that one session
+# times and repairs them all.
+proc read_kit {{corners ss_100C_1v60}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  read_liberty [file join $::env(CELL_LIB_DIR) sky130_fd_sc_hd__$corner.lib]
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty [string map [list %CORNER% $corner] $lib]
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    read_liberty {*}$options [file join $::env(CELL_LIB_DIR) sky130_fd_sc_hd__$corner.lib]
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty {*}$options [string map [list %CORNER% $corner] $lib]
+    }
+  }
+  set ::corners $corners
 }
 
 # Constraints and wire values
+# The constraints count port delays from the mean clock arrival once
+# clock_tree_built is set, so they are read again after the tree.
+set clock_tree_built 0
+
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
@@ -71,6 +87,8 @@ proc report_cells {stage} {
       set kind macro
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set kind tap
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set kind fill
     } elseif {[$master isSequential]} {
       set kind register
     } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [$master getName]]} {
@@ -83,11 +101,11 @@ proc report_cells {stage} {
     dict set areas $kind [expr {[value_or_zero $areas $kind] + $area}]
   }
   set report [open [file join $::report_dir ${stage}_cells.txt] w]
-  foreach kind {logic buffer register tap macro} {
+  foreach kind {logic buffer register tap fill macro} {
     puts $report [format "%-12s %8d %12.1f um2" $kind [value_or_zero $counts $kind] [value_or_zero $areas $kind]]
   }
 
-  # Utilization counts cells, taps and macros over the core
+  # Utilization counts cells, taps and macros over the core, without fill
   set cell_area 0.0
   foreach kind {logic buffer register} {
     set cell_area [expr {$cell_area + [value_or_zero $areas $kind]}]

@@ -1,0 +1,248 @@
+# ==========================================================================
+# backend.tcl : clock tree, routing and final stage helpers
+# ==========================================================================
+
+# ==========================================================================
+# Corners and extraction
+# ==========================================================================
+
+# Setup is judged at the slow corner and hold at the fast one, each with the
+# kit's extraction rules of its own end of the process, as sign-off does.
+set corner_rules {
+  ss_100C_1v60 max
+  tt_025C_1v80 nom
+  ff_n40C_1v95 min
+}
+
+proc extraction_rules {corner} {
+  set end [dict get $::corner_rules $corner]
+  return [file join $::env(RCX_RULES_DIR) rules.openrcx.sky130A.$end.calibre]
+}
+
+proc extract_corner {corner} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [extraction_rules $corner] -for_timing
+}
+
+# ==========================================================================
+# Timing of every corner
+# ==========================================================================
+
+# Setup and hold of each corner, one figure a line, and the worst paths of
+# setup at the first corner and of hold at the last. With extracted wires
+# each corner is timed on its own extraction.
+proc report_corners {stage wires} {
+  if {$wires eq "placement" || $wires eq "global_routing"} {
+    estimate_parasitics -$wires
+  }
+  set summary [open [file join $::report_dir ${stage}_timing.txt] w]
+  puts $summary [format "%-26s %s" stage $stage]
+  puts $summary [format "%-26s %s" wires $wires]
+  puts $summary [format "%-26s %s" clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
+  foreach corner $::corners {
+    if {$wires eq "extracted"} {
+      extract_corner $corner
+    }
+    foreach {check side} {setup max hold min} {
+      set worst [worst_slack -$side -corner $corner]
+      set total [total_negative_slack -$side -corner $corner]
+      puts $summary [format "%-26s %.3f" ${check}_wns_ns_$corner [expr {min(0.0, $worst)}]]
+      puts $summary [format "%-26s %.3f" ${check}_tns_ns_$corner $total]
+      puts $summary [format "%-26s %.3f" ${check}_worst_ns_$corner $worst]
+      puts [format "%s: %s at %s, worst %.3f ns, total negative %.3f ns" $stage $check $corner $worst $total]
+    }
+    if {$corner eq [lindex $::corners 0]} {
+      report_checks -path_delay max -scenes $corner -group_path_count 10 -sort_by_slack \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
+        > [file join $::report_dir ${stage}_paths.txt]
+    }
+    if {$corner eq [lindex $::corners end]} {
+      report_checks -path_delay min -scenes $corner -group_path_count 10 -sort_by_slack \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
+        > [file join $::report_dir ${stage}_hold_paths.txt]
+    }
+  }
+  close $summary
+}
+
+# ==========================================================================
+# Clock trees
+# ==========================================================================
+
+# Register clock pins of one clock with their arrival at one corner
+# The rising edge's arrival is taken midway between early and late.
+proc clock_arrivals {clock corner} {
+  set head "([get_name $clock] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+# Insertion delay and skew of each clock at each corner, from the arrival
+# at every register clock pin
+proc report_clock_tree {stage} {
+  set report [open [file join $::report_dir ${stage}_clocks.txt] w]
+  puts $report [format "%-10s %-14s %6s %9s %9s %9s %9s  %s" clock corner sinks min_ns mean_ns max_ns skew_ns "latest sink"]
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    foreach corner $::corners {
+      set arrivals [clock_arrivals $clock $corner]
+      set count [expr {[llength $arrivals] / 2}]
+      if {$count == 0} {
+        puts $report [format "%-10s %-14s %6d" [get_name $clock] $corner 0]
+        continue
+      }
+      set times [lsort -real [dict values $arrivals]]
+      set low [lindex $times 0]
+      set high [lindex $times end]
+      set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+      set latest ""
+      dict for {pin time} $arrivals {
+        if {$time == $high} {
+          set latest $pin
+          break
+        }
+      }
+      puts $report [format "%-10s %-14s %6d %9.3f %9.3f %9.3f %9.3f  %s" \
+        [get_name $clock] $corner $count $low $mean $high [expr {$high - $low}] $latest]
+    }
+  }
+  close $report
+}
+
+# Registers that capture a failing path from an input port get their
+# clock one buffer later. The budgets count from the mean clock arrival,
+# and the derates of a deep tree take some of the budget back, which a
+# later capture returns; one buffer keeps the register well within the
+# 300 ps that sign-off allows between port registers and the mean.
+proc delay_port_captures {buffer_cell corner} {
+  set block [ord::get_db_block]
+  set list_file [file join $::report_dir port_captures.tsv]
+  report_failing_paths -format tsv -bits -scene $corner -file $list_file
+  set channel [open $list_file]
+  set columns [split [gets $channel] "\t"]
+  set delayed {}
+  while {[gets $channel line] >= 0} {
+    set row [dict create {*}[concat {*}[lmap column $columns value [split $line "\t"] {list $column $value}]]]
+    if {[dict get $row check] ne "setup" || [$block findBTerm [dict get $row start]] eq "NULL"} {
+      continue
+    }
+    set end [dict get $row end]
+    set inst_name [string range $end 0 [expr {[string last / $end] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || $inst_name in $delayed} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $inst_name]/CLK]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -buffer_name late_clock -net_name late_clock]
+    set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]]
+    lappend delayed $inst_name
+  }
+  close $channel
+  puts "clock: [llength $delayed] registers behind port paths clocked one buffer later"
+  return $delayed
+}
+
+# A clock port that still drives register pins directly after the tree
+# gets one buffer, since sign-off asks for a built tree on every clock.
+proc mend_unbuilt_trees {buffer_cell} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL"} {
+        continue
+      }
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+          incr sinks
+        }
+      }
+      if {$sinks > 0} {
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+          -buffer_name [$net getName]_root -net_name [$net getName]_tree
+        puts "clock [get_name $clock]: $sinks registers on the port net got a root buffer"
+      }
+    }
+  }
+}
+
+# ==========================================================================
+# Routing checks
+# ==========================================================================
+
+# Antenna violations and router markers, one figure a line
+proc report_route_checks {stage} {
+  set antenna_file [file join $::report_dir ${stage}_antennas.rpt]
+  set antennas [check_antennas -report_file $antenna_file]
+  set drc_file [file join $::report_dir ${stage}_drc.rpt]
+  drt::check_drc -output_file $drc_file
+  set markers 0
+  set channel [open $drc_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+    }
+  }
+  close $channel
+  set summary [open [file join $::report_dir ${stage}_checks.txt] w]
+  puts $summary [format "%-14s %d" antennas $antennas]
+  puts $summary [format "%-14s %d" drc_markers $markers]
+  close $summary
+  puts "$stage: $antennas antenna violations, $markers router markers"
+  return [list $antennas $markers]
+}
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+# Tracks over capacity in a congestion report of the global route
+proc overflow_tracks {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  set total 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr total [expr {max(0, $usage - $capacity)}]
+  }
+  return $total
+}
+
+# Global route that stops the stage on overflow
+# An overflowed route is saved for judging, since detailed routing on it
+# would not converge. A few tracks over the reserved capacity on edges
+# that still have free tracks are left to the detailed route.
+proc route_globally {stage limit} {
+  set report_file [file join $::report_dir ${stage}_congestion.rpt]
+  file delete $report_file
+  global_route -allow_congestion -verbose -congestion_report_file $report_file
+  set overflow [overflow_tracks $report_file]
+  puts "$stage: global route overflow $overflow tracks over the reserved capacity"
+  if {$overflow > $limit} {
+    save_stage ${stage}_overflow
+    error "$stage: global route left $overflow tracks of overflow, over the $limit allowed, see $report_file"
+  }
+  return $overflow
+}
+
+# Router markers stop the stage once the layout is saved for judging
+proc stop_on_markers {stage markers} {
+  if {$markers > 0} {
+    save_stage ${stage}_markers
+    error "$stage: $markers router markers left, see [file join $::report_dir ${stage}_drc.rpt]"
+  }
+}
