@@ -196,6 +196,25 @@ proc synchronizer_nets {} {
   return $nets
 }
 
+# Flop with an asynchronous reset or set
+proc has_reset {inst} {
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+
+# Units of a walk, the last one ending on a flop with a reset
+# A chain's last flop drives the scan output through the lockup latch in
+# operation too, so a flop without reset there leaves that output unknown
+# after reset. The nearest such unit before the end is moved last.
+proc end_on_reset {walk} {
+  for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
+    if {[has_reset [lindex $walk $index 2 end]]} {
+      set unit [lindex $walk $index]
+      return [concat [lreplace $walk $index $index] [list $unit]]
+    }
+  }
+  error "scan: a chain of [llength $walk] units holds no flop with a reset"
+}
+
 # Units split into bands by height, each walked in columns from west to east
 # The walk turns at the end of each column, so a chain ends at the east side.
 proc order_chains {units chain_count column_width} {
@@ -211,18 +230,19 @@ proc order_chains {units chain_count column_width} {
       set column [expr {int(floor([lindex $unit 0] / $column_width))}]
       dict lappend columns $column $unit
     }
-    set order {}
+    set walk {}
     set upward 1
     foreach column [lsort -integer [dict keys $columns]] {
       if {$upward} {
-        set walk [lsort -real -increasing -index 1 [dict get $columns $column]]
+        lappend walk {*}[lsort -real -increasing -index 1 [dict get $columns $column]]
       } else {
-        set walk [lsort -real -decreasing -index 1 [dict get $columns $column]]
-      }
-      foreach unit $walk {
-        lappend order {*}[lindex $unit 2]
+        lappend walk {*}[lsort -real -decreasing -index 1 [dict get $columns $column]]
       }
       set upward [expr {!$upward}]
+    }
+    set order {}
+    foreach unit [end_on_reset $walk] {
+      lappend order {*}[lindex $unit 2]
     }
     lappend chains $order
   }
@@ -297,7 +317,7 @@ proc stitch_chain {name flops start_net end_net enable_net clock_net latch_maste
   lassign [exit_point $end_net] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
-  puts "scan: chain $name holds [llength $flops] flops"
+  puts "scan: chain $name holds [llength $flops] flops and ends on [[lindex $flops end] getName]"
 }
 
 # Core point nearest to the first pin that a net reaches
