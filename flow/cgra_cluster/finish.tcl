@@ -20,6 +20,8 @@ check_placement -verbose
 set wiring_faults [check_wiring]
 puts "6_final: $wiring_faults wiring faults"
 report_corners 6_final extracted
+report_clock_tree 6_final extracted
+report_port_tree 6_final $scan_enable_port
 lassign [report_route_checks 6_final] antennas markers
 report_cells 6_final
 if {$wiring_faults > 0} {

@@ -85,15 +85,19 @@ proc clock_arrivals {clock corner} {
 }
 
 # Insertion delay and skew of each clock at each corner, from the arrival
-# at every register clock pin
-proc report_clock_tree {stage} {
+# at every register clock pin; with extracted wires each corner is timed
+# on its own extraction.
+proc report_clock_tree {stage {wires estimated}} {
   set report [open [file join $::report_dir ${stage}_clocks.txt] w]
   puts $report [format "%-10s %-14s %6s %9s %9s %9s %9s  %s" clock corner sinks min_ns mean_ns max_ns skew_ns "latest sink"]
-  foreach clock [all_clocks] {
-    if {[$clock is_virtual]} {
-      continue
+  foreach corner $::corners {
+    if {$wires eq "extracted"} {
+      extract_corner $corner
     }
-    foreach corner $::corners {
+    foreach clock [all_clocks] {
+      if {[$clock is_virtual]} {
+        continue
+      }
       set arrivals [clock_arrivals $clock $corner]
       set count [expr {[llength $arrivals] / 2}]
       if {$count == 0} {
@@ -115,6 +119,47 @@ proc report_clock_tree {stage} {
         [get_name $clock] $corner $count $low $mean $high [expr {$high - $low}] $latest]
     }
   }
+  close $report
+}
+
+# Buffer tree behind an input port: levels, buffers and inverters, and the
+# largest load on one net, which shows that a wide enable is buffered
+proc report_port_tree {stage port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $net]
+  set levels 0
+  set buffers 0
+  set sinks 0
+  set widest 0
+  while {[llength $nets] > 0} {
+    incr levels
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set output [$inst findITerm [expr {[regexp {__(clk)?inv} [[$inst getMaster] getName]] ? "Y" : "X"}]]
+        if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          incr buffers
+          lappend next [$output getNet]
+        } else {
+          incr sinks
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+  }
+  set report [open [file join $::report_dir ${stage}_${port}_tree.txt] w]
+  puts $report [format "%-14s %s" port $port]
+  puts $report [format "%-14s %d" levels $levels]
+  puts $report [format "%-14s %d" buffers $buffers]
+  puts $report [format "%-14s %d" sinks $sinks]
+  puts $report [format "%-14s %d" widest_net $widest]
   close $report
 }
 
