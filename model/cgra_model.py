@@ -366,7 +366,8 @@ class Array:
         for _ in range(limit):
             moved = self.step()
             quiet = 0 if moved else quiet + 1
-            if quiet >= settle and not self.host and not self.timed and not self.manager.loading:
+            # a manager that waits for a release is at rest; its writes count as moves
+            if quiet >= settle and not self.host and not self.timed:
                 return
         raise ModelError("the array did not come to rest")
 

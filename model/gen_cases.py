@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cgra_model import (  # noqa: E402
-    Array, ModelError, COLUMNS, WEST, EAST, NORTH, SOUTH,
+    Array, Context, ModelError, pe_word_index, COLUMNS, WEST, EAST, NORTH, SOUTH,
     NOP, PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
     MUL, MADD, MAC, LOAD, STORE, cluster_of,
 )
@@ -1031,11 +1031,26 @@ def event_gate():
 ZIGZAG_OPS = [ADD, SUB, AND, OR, XOR, NOT, SHL, SHR, SRA, MUL, MADD, MAC, PASS]
 
 
-def zigzag_own(generator):
+def own_value(generator, op):
+    """A constant for op that keeps most of the operand's information."""
+    if op == AND:
+        return 0xFFFF ^ (1 << generator.randint(0, 15))
+    if op == OR:
+        return 1 << generator.randint(0, 15)
+    if op in (SHL, SHR, SRA):
+        return generator.getrandbits(12) << 4 | generator.randint(1, 3)
+    if op in (MUL, MADD, MAC):
+        return generator.randrange(3, 64, 2)
+    return generator.getrandbits(16)
+
+
+def zigzag_own(generator, chain=None):
+    """Own-register values: random, or shaped to the operations of a chain."""
     config = Configuration(kind=1)
     for row in range(2):
         for column in range(COLUMNS):
-            config.own(row, column, generator.getrandbits(16))
+            op = Context(chain.words[pe_word_index(row, column)]).op if chain else None
+            config.own(row, column, own_value(generator, op))
     return config
 
 
@@ -1056,7 +1071,7 @@ def zigzag_chain(generator, rotation, start_row, count):
         # waits on stream_out, so the last PE never accumulates.
         if last and op == MAC:
             op = ADD
-        fields = {"shift": generator.randint(0, 3)} if op in (MUL, MADD, MAC) else {}
+        fields = {"shift": generator.randint(0, 1)} if op in (MUL, MADD, MAC) else {}
         if position > 0:
             fields["event"] = source
         config.place(row, column, pe_context(column, op, a=source,
@@ -1104,23 +1119,27 @@ def case_operations():
     case.note("each chain's last PE counts the samples that release the next chain")
     count = 40
     rotations = len(ZIGZAG_OPS)
-    chains = [zigzag_chain(generator, rotation, rotation % 2, count) for rotation in range(rotations)]
-    first_batch = 7
-    program = [(16, zigzag_own(generator), 0, 17)]
-    for k, config in enumerate(chains):
-        last = k in (first_batch - 1, rotations - 1)
-        program.append((17 + k, config, 1 if last else 0, 18 + k))
-    case.load_program(program)
-    case.start(16)
-    case.wait(SETTLE)
-    for k in range(rotations):
-        if k == first_batch:
-            case.start(17 + first_batch)
-            case.wait(SETTLE)
-        case.ready(*((1, 1), (3, 0b110), (4, 0b0101), (5, 0b00111))[k % 4])
-        case.send(samples[:count], gap=k % 3)
-        case.settle()
-        case.wait(40)
+    pairs = []
+    for rotation in range(rotations):
+        chain = zigzag_chain(generator, rotation, rotation % 2, count)
+        pairs.append((zigzag_own(generator, chain), chain))
+
+    # each chain's own values load while the previous chain runs
+    batches = [pairs[:7], pairs[7:]]
+    for batch in batches:
+        program = []
+        for k, (own, chain) in enumerate(batch):
+            last = k == len(batch) - 1
+            program.append((16 + 2 * k, own, 0, 17 + 2 * k))
+            program.append((17 + 2 * k, chain, 1 if last else 0, 18 + 2 * k))
+        case.load_program(program)
+        case.start(16)
+        case.wait(SETTLE)
+        for k, (_, chain) in enumerate(batch):
+            case.ready(*((1, 1), (3, 0b110), (4, 0b0101), (5, 0b00111))[k % 4])
+            case.send(samples[:count], gap=k % 3)
+            case.settle()
+            case.wait(60)
     case.ready(1, 1)
 
     # the event gate comes last: its event count holds back any later release
