@@ -30,7 +30,7 @@ mkdir -p "$inputs"
 real_paths() {
   local path
   for path in "$@"; do
-    realpath "$path" || return 1
+    realpath -e "$path" || return 1
   done
 }
 
