@@ -100,7 +100,7 @@ start=$SECONDS
 TOP=$(design_field "design['top']") RTL_FILES=$rtl_files CELL_LIBS=$cell_libs MACRO_LIBS=$macro_libs \
   BLACKBOXES=$blackboxes NETLIST=$netlist DATABASE=$database STAGES_DIR=$level_dir/stages \
   WORK_DIR=$out CLOCKS=$clocks HELD_INPUTS="scan_en=0" REMOVED_OUTPUTS="scan_out" \
-  OPEN_BOX_PINS=$open_box_pins BOX_COUNT=$box_count THREADS=$threads BUDGET_S=${EQUIV_BUDGET_S:-900} \
+  OPEN_BOX_PINS=$open_box_pins BOX_COUNT=$box_count THREADS=$threads BUDGET_S=${EQUIV_BUDGET_S:-600} \
   tools/equiv.sh 2>&1 | tee "$out/equiv.log"
 status=${PIPESTATUS[0]}
 seconds=$((SECONDS - start))
