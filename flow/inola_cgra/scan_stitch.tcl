@@ -5,6 +5,30 @@
 # Each chain leaves u_cluster1 on side B, passes the top's flops of its
 # clock from west to east, and enters the return lane of u_cluster2.
 set enable_net [port_net $scan_enable_port]
+
+# Flops chained from a start net, the last one driving the end pin itself
+# No lockup latch stands at this exit. Behind one, the lanes of u_cluster2
+# and u_cluster3 would form a half-cycle path to the first flop of
+# u_cluster3, which they do not fit at the slow corner, and their own delay
+# keeps the hold margin that a latch would add.
+proc stitch_segment {name flops start_net end_iterm enable_net} {
+  set block [ord::get_db_block]
+  set previous $start_net
+  foreach inst $flops {
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $enable_net
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block ${name}_q[$inst getId]]
+      [$inst findITerm Q] connect $previous
+    }
+  }
+  $end_iterm disconnect
+  $end_iterm connect $previous
+  puts "scan: chain $name holds [llength $flops] flops"
+}
 lassign $scan_segment_start start_inst start_pin
 lassign $scan_segment_end end_inst end_pin
 
@@ -18,9 +42,8 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
   set orders [order_chains [scan_units $clock] [llength $indexes] $scan_column_width]
   foreach index $indexes flops $orders {
     set start_net [instance_pin_net $start_inst $start_pin\[$index\]]
-    set end_net [split_instance_pin $end_inst $end_pin\[$index\]]
-    stitch_chain scan_segment$index $flops $start_net $end_net $enable_net \
-      [port_net $clock] sky130_fd_sc_hd__dlxtn_1
+    set end_iterm [[[ord::get_db_block] findInst $end_inst] findITerm $end_pin\[$index\]]
+    stitch_segment scan_segment$index $flops $start_net $end_iterm $enable_net
     incr chained [llength $flops]
   }
 }

@@ -113,8 +113,13 @@ set scan_segment_end   {u_cluster2 lane_scan_in}
 set scan_return        {u_cluster0 lane_scan_out}
 
 set unrouted_fanout  1000
+
+# Share of each layer's tracks kept from global routing
+# The band's cells fill about a quarter of its rows, so their pins need
+# fewer of the band's tracks than a full block keeps back. The placer
+# reads the same shares.
 set layer_adjustments {
-  met1 0.45 met2 0.35 met3 0.25 met4 0.25 met5 0.2
+  met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0.1
 }
 
 # Macro-to-macro nets up to this span are abutting links across a channel

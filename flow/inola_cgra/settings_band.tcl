@@ -10,8 +10,12 @@
 # ==========================================================================
 
 # Band-end stations stand between the gap next to the cluster and this far
-# into the memory region.
+# into the memory region, clear of the band's edges, where the wires of the
+# SRAM pins turn into the band. The bank and DMA registers are left to the timing
+# of the placer: held at their SRAM columns they made the band's global
+# route overflow several times over (runs record of the band stations).
 set band_end_reach      150.0
+set band_end_margin     40.0
 set west_end_stations {
   u_crossbar.gen_port[0].u_queue.
   u_crossbar.gen_port[1].u_queue.
@@ -27,29 +31,6 @@ set east_end_stations {
   u_station_east.
 }
 
-# Registers of each SRAM, at the band edge that its port 0 faces, from the
-# gap that its control pins face to the end of its data pins
-set sram_registers {
-  u_sram_bank0    u_bank0.
-  u_sram_bank1    u_bank1.
-  u_sram_bank2    u_bank2.
-  u_sram_bank3    u_bank3.
-  u_sram_bank4    u_bank4.
-  u_sram_bank5    u_bank5.
-  u_sram_bank6    u_bank6.
-  u_sram_bank7    u_bank7.
-  u_sram_context0 u_manager.u_context0.
-  u_sram_context1 u_manager.u_context1.
-}
-set sram_register_west  20.0
-set sram_register_east  540.0
-set sram_register_depth 40.0
-
-# DMA registers between the two gaps of the context SRAM column, whose pins
-# enter there
-set dma_stations        {u_dma.}
-set dma_column          2
-
 # ==========================================================================
 # Band link
 # ==========================================================================
@@ -61,6 +42,51 @@ set band_link_pins      {b[01]_*}
 set band_link_repeater  sky130_fd_sc_hd__buf_16
 set band_link_layers    met4-met5
 
-# Repeaters stand in the west part of each gap, away from the control pins
-# of the SRAM east of it.
+# Repeaters are packed into the west part of each gap, away from the
+# control pins of the SRAM east of it, one to a row in a 20 um gap.
 set band_link_gap_share 0.5
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Setup is repaired at the slow corner and hold at the fast one, in one
+# session from the clock tree on.
+set timing_corners     {ss_100C_1v60 ff_n40C_1v95}
+set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 24
+set clock_max_skew     0.2
+set sram_clock_pin     clk0
+set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
+set late_clock_buffer  sky130_fd_sc_hd__clkbuf_2
+set setup_margin       0.1
+set hold_margin        0.1
+set area_per_period    10
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# The route's global route counts each layer's whole capacity above met2,
+# since the band needs nearly all of its tracks for the crossbar's buses,
+# and the shares that placement keeps back put it thousands of tracks
+# over on paper, all of which the detailed route cleared (runs record of
+# the band stations). A few tracks over are left to the detailed route.
+set route_layer_adjustments {
+  met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0
+}
+set overflow_limit       200
+set diode_cell           sky130_fd_sc_hd__diode_2
+set antenna_margin       30
+set routed_repair_rounds 3
+set routed_setup_margin  0.02
+set routed_hold_margin   0.05
+
+# ==========================================================================
+# Finish
+# ==========================================================================
+
+# Filler cells after routing; they and the taps leave the final netlist.
+set fill_cells       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_cells   [concat $fill_cells $tap_cell]

@@ -1,0 +1,186 @@
+# ==========================================================================
+# clocks.tcl : inola_cgra macro clock pins and clock branch report
+# ==========================================================================
+
+# ==========================================================================
+# SRAM clock pins
+# ==========================================================================
+
+# Clock pins of every SRAM, taken off their net
+# The tree builder puts macro pins on a tree of their own, which clocked the
+# SRAMs of a sky130 top 1.5 ns before its registers, so the SRAMs join the
+# register tree once it stands.
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach column $::sram_columns {
+    foreach macro [lrange $column 1 2] {
+      set inst [[ord::get_db_block] findInst [flat_instance $macro]]
+      set iterm [$inst findITerm $::sram_clock_pin]
+      lappend detached [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Clock buffers whose output reaches register clock pins directly
+proc leaf_buffers {clock_port} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {__clkbuf_} [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getMaster]
+      if {[$load isSequential] && [[$iterm getMTerm] getName] eq "CLK" && ![regexp {dlclkp} [$load getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && [clock_source [$inst findITerm A]] eq $clock_port} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# Each detached pin driven by a buffer of its own beside the nearest leaf
+# buffer of the register tree, from that buffer's input, so that the SRAM
+# sees the latency of the registers around it.
+proc hang_on_tree {detached clock_port buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set leaves [leaf_buffers $clock_port]
+  if {[llength $leaves] == 0} {
+    error "clock $clock_port has no leaf buffer to hang macros on"
+  }
+  lassign [band_box] memory_west band_low memory_east band_high
+  foreach entry $detached {
+    lassign $entry iterm net_name
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {min(max($y, round($band_low * 1000) + 3000), round($band_high * 1000) - 6000)}]
+    set nearest ""
+    set best 1e18
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s hung beside %s, %.0f um away" [[$iterm getInst] getName] \
+      [$nearest getName] [expr {$best / 1000.0}]]
+  }
+}
+
+# ==========================================================================
+# Branch report
+# ==========================================================================
+
+# Arrival of the rising clock edge at one pin, midway between early and late
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Insertion delay of a hardened block's clock pin, from its timing view
+# The first entry of the rising max_clock_tree_path table is taken, which
+# is its value at the sharpest input edge.
+proc block_insertion_delay {lib_file pin_name} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices "pin\\(\"?$pin_name\"?\\)" $text found]} {
+    error "$lib_file has no pin $pin_name"
+  }
+  set start [lindex $found 0]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set group [string range $text $start $end]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $group -> delay]} {
+    return 0.0
+  }
+  return $delay
+}
+
+# Latency of each branch of each clock at each corner
+# Branches are the top's registers, the SRAM clock pins and each cluster,
+# whose pin arrival counts with the insertion delay of its timing view.
+proc report_clock_branches {stage} {
+  set report [open [file join $::report_dir ${stage}_branches.txt] w]
+  puts $report [format "%-10s %-14s %-26s %6s %8s %8s %8s %8s" clock corner branch sinks min_ns mean_ns max_ns skew_ns]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach corner $::corners {
+      set branches [dict create]
+      foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match "u_cluster*" $name]} {
+          continue
+        }
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+          dict lappend branches registers $arrival
+        }
+      }
+      foreach column $::sram_columns {
+        foreach macro [lrange $column 1 2] {
+          set pin [get_pins [flat_instance $macro]/$::sram_clock_pin]
+          set arrival [clock_arrival $pin $clock $corner]
+          if {$arrival ne ""} {
+            dict lappend branches srams $arrival
+          }
+        }
+      }
+      set insertion [block_insertion_delay [file join $::env(ABSTRACT_DIR) cgra_cluster_$corner.lib] $clock_name]
+      foreach cluster $::clusters {
+        set name [lindex $cluster 0]
+        set arrival [clock_arrival [get_pins $name/$clock_name] $clock $corner]
+        if {$arrival ne ""} {
+          dict lappend branches "$name pin" $arrival
+          dict lappend branches "$name registers" [expr {$arrival + $insertion}]
+        }
+      }
+      set means {}
+      dict for {branch times} $branches {
+        set times [lsort -real $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {![string match "* pin" $branch]} {
+          lappend means $mean
+        }
+        puts $report [format "%-10s %-14s %-26s %6d %8.3f %8.3f %8.3f %8.3f" $clock_name $corner $branch \
+          [llength $times] [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+      }
+      if {[llength $means] > 0} {
+        set means [lsort -real $means]
+        puts $report [format "%-10s %-14s %-26s %6s %8.3f %8s %8.3f %8.3f" $clock_name $corner "spread of branch means" \
+          "" [lindex $means 0] "" [lindex $means end] [expr {[lindex $means end] - [lindex $means 0]}]]
+      }
+    }
+  }
+  close $report
+}

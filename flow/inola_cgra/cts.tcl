@@ -1,0 +1,46 @@
+# ==========================================================================
+# cts.tcl : inola_cgra clock trees and timing repair at two corners
+# ==========================================================================
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/backend.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/inola_cgra/settings.tcl
+source $flow_dir/inola_cgra/geometry.tcl
+source $flow_dir/inola_cgra/clocks.tcl
+
+read_kit $timing_corners
+load_stage 3_place
+
+# Trees for clk and ring_clk
+# The clusters' clock pins are sinks with the insertion delay of their
+# timing views, so that the tree reaches them that much earlier than the
+# top's registers.
+set sram_clocks [detach_sram_clocks]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+mend_unbuilt_trees $clock_root_buffer
+hang_on_tree $sram_clocks clk $sram_clock_buffer
+
+# Constraints again, now counting port delays from the tree's mean arrival
+set clock_tree_built 1
+read_constraints
+report_clock_branches 4_cts_built
+
+# Repair at both corners
+set_opt_config -area_per_period $area_per_period
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+report_corners 4_cts placement
+report_clock_tree 4_cts
+report_clock_branches 4_cts
+report_cells 4_cts
+save_stage 4_cts

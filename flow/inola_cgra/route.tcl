@@ -1,0 +1,64 @@
+# ==========================================================================
+# route.tcl : inola_cgra global route, antennas and detailed route
+# ==========================================================================
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/backend.tcl
+source $flow_dir/inola_cgra/settings.tcl
+source $flow_dir/inola_cgra/geometry.tcl
+source $flow_dir/inola_cgra/clocks.tcl
+
+read_kit $timing_corners
+set clock_tree_built 1
+load_stage 4_cts
+set_opt_config -area_per_period $area_per_period
+
+# Routing capacity
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+set_placement_padding -masters $tie_cell -left 1 -right 1
+route_globally 5_route $overflow_limit
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+# Diodes go in on the global route with a margin below the allowed ratios,
+# and the detailed route cures what it leaves. The tie nets of the
+# clusters and the band link nets, held whole since placement, are freed
+# for it, since neither repair leaves a net under dont_touch.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)$|^band_link)} [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc [file join $report_dir 5_route_drc_route.rpt] -verbose 1
+
+# Repair on extracted wires
+repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
+  -hold_margin $routed_hold_margin -extract_args [list -ext_model_file [extraction_rules [lindex $timing_corners 0]]]
+
+report_corners 5_route extracted
+report_clock_branches 5_route
+lassign [report_route_checks 5_route] antennas markers
+report_cells 5_route
+stop_on_markers 5_route $markers
+save_stage 5_route
