@@ -72,3 +72,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - \-
      - \-
      - doc/bus_plan_slack.rst
+   * - 4
+     - 9053e47
+     - cgra_cluster
+     - placement, derived outline
+     - +0.004
+     - 0
+     - \-
+     - \-
+     - \-
+     - 0.300
+     - 2026-12-21-outline
+   * - 5
+     - 6dbbce7
+     - cgra_cluster
+     - GDS and sign-off
+     - +0.018 (sign-off +0.082)
+     - 0
+     - +0.130 (sign-off +0.120)
+     - 1 track, cleared by the route
+     - 0
+     - 0.309
+     - 2026-12-21-cluster-route
