@@ -1045,12 +1045,15 @@ def own_value(generator, op):
 
 
 def zigzag_own(generator, chain=None):
-    """Own-register values: random, or shaped to the operations of a chain."""
+    """Own-register values shaped to the operations of a chain, or fit for any operation."""
     config = Configuration(kind=1)
     for row in range(2):
         for column in range(COLUMNS):
-            op = Context(chain.words[pe_word_index(row, column)]).op if chain else None
-            config.own(row, column, own_value(generator, op))
+            if chain is None:
+                value = generator.getrandbits(12) << 4 | generator.choice((1, 3))
+            else:
+                value = own_value(generator, Context(chain.words[pe_word_index(row, column)]).op)
+            config.own(row, column, value)
     return config
 
 
@@ -1124,14 +1127,22 @@ def case_operations():
         chain = zigzag_chain(generator, rotation, rotation % 2, count)
         pairs.append((zigzag_own(generator, chain), chain))
 
-    # each chain's own values load while the previous chain runs
-    batches = [pairs[:7], pairs[7:]]
-    for batch in batches:
+    # In the first batch each chain's own values load while the previous
+    # chain runs; in the second, values fit for any operation serve every
+    # chain, so that all its chains wait in slots at once.
+    shared = zigzag_own(generator)
+    batches = [pairs[:7], [(shared, chain) for _, chain in pairs[7:]]]
+    for number, batch in enumerate(batches):
         program = []
         for k, (own, chain) in enumerate(batch):
             last = k == len(batch) - 1
-            program.append((16 + 2 * k, own, 0, 17 + 2 * k))
-            program.append((17 + 2 * k, chain, 1 if last else 0, 18 + 2 * k))
+            if number == 0:
+                program.append((16 + 2 * k, own, 0, 17 + 2 * k))
+                program.append((17 + 2 * k, chain, 1 if last else 0, 18 + 2 * k))
+            else:
+                if k == 0:
+                    program.append((16, own, 0, 17))
+                program.append((17 + k, chain, 1 if last else 0, 18 + k))
         case.load_program(program)
         case.start(16)
         case.wait(SETTLE)
