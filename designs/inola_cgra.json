@@ -90,6 +90,9 @@
     {
       "name": "sky130_sram_2kbyte_1rw1r_32x512_8",
       "model": "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+    },
+    {
+      "name": "cgra_cluster"
     }
   ],
   "platform": "sky130hd",

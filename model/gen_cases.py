@@ -571,8 +571,8 @@ def case_core_reset():
     case.emit(RING_READ, 0, STATUS, 0x0001, 0x0007)
     case.emit(RING_WRITE, 2, CORE_REGISTER, 0x003F, 0x3)
     case.emit(RING_READ, 2, STATUS, 0x0003, 0x0007)
-    case.emit(RING_WRITE, 2, STATUS, 0x0002, 0x1)
-    case.emit(RING_READ, 2, STATUS, 0x0001, 0x0007)
+    case.emit(RING_WRITE, 2, STATUS, 0x0002, 0x3)
+    case.emit(RING_READ, 2, STATUS, 0x0003, 0x0007)
     case.emit(RING_WRITE, MANAGER_NODE, SNAP, 0x0001, 0x3)
     case.emit(RING_READ, MANAGER_NODE, ID, 0x0C04, 0xFFFF)
     case.emit(WAIT, 20)
@@ -581,6 +581,8 @@ def case_core_reset():
     case.emit(CORE_RESET, 0)
     case.dma_sync()
     case.emit(RING_READ, 0, STATUS, 0x0000, 0x0001)
+    case.emit(RING_READ, 2, STATUS, 0x0002, 0x0007)
+    case.emit(RING_WRITE, 2, STATUS, 0x0002, 0x1)
     case.emit(RING_READ, 2, STATUS, 0x0000, 0x0007)
 
     # model: the reset clears the array; every word ends new or old
