@@ -452,7 +452,8 @@ class Array:
         self.manager.cycle(edge)
 
         moved = edge.apply()
-        for item in sorted([entry for entry in self.timed if entry[0] <= cycle], key=lambda e: e[0]):
+        due = [entry for entry in self.timed if entry[0] <= cycle]
+        for item in sorted(due, key=lambda e: (e[0], not getattr(e[1], "release", False))):
             self.timed.remove(item)
             item[1]()
             moved = True
@@ -509,10 +510,13 @@ class Array:
         # response buffer head to the outputs
         if pe.responses:
             head = pe.responses[0]
-            if all(room(d) and d not in claimed for d in head.outset):
+            emit = getattr(head, "emit", False)
+            if all(room(d) and d not in claimed and (not emit or room(d, True)) for d in head.outset):
                 for d in head.outset:
                     claim(d, "response")
                     edge.push(pe.segment[d], head.value, SEGMENT_DEPTH, pe.name())
+                    if emit:
+                        edge.push(pe.event_segment[d], 1, SEGMENT_DEPTH, pe.name())
                 if head.write_c:
                     edge.later(lambda value=head.value: setattr(pe, "own", value))
                 edge.pop(pe.responses)
@@ -577,7 +581,12 @@ class Array:
 
         if is_bank(op):
             request = Request(pe, op == STORE, a, b, outset, bool(context.write_c))
+            request.emit = bool(context.evemit)
             edge.later(lambda: setattr(pe, "request", request))
+            if context.fwdfire and fwdset:
+                for d in fwdset:
+                    claim(d, "forward on fire")
+                    edge.push(pe.segment[d], a, SEGMENT_DEPTH, pe.name())
             return bool(context.raise_event)
 
         if context.fwdfire and fwdset and not cancelled:
@@ -799,6 +808,7 @@ class Array:
             self.in_row = in_row
             self.out_row = out_row
 
+        at_pes.release = True
         self.timed.append((self.cycle + CLUSTER_EDGES, at_clusters))
         self.timed.append((self.cycle + CONFIG_EDGES, at_pes))
 
