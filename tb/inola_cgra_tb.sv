@@ -359,6 +359,9 @@ module inola_cgra_tb;
         end
     end
 
+    // writes accepted after rst_n fell that the reset lost
+    int lost_after_fall = 0;
+
     function automatic bit dma_window_new(input int index);
         int accepted;
         accepted = dma_write_time[index];
@@ -388,6 +391,13 @@ module inola_cgra_tb;
                     fail($sformatf("DMA read of %h gave %h, expected %h%s", item.address,
                                    dma_rsp_rdata, item.data,
                                    item.mode == 0 ? "" : $sformatf(" (or %h)", item.other)));
+                if (item.mode == 3 && dma_rsp_rdata !== item.data
+                    && dma_write_time[item.index] >= core_reset_fall) begin
+                    lost_after_fall++;
+                    if (lost_after_fall > 2)
+                        fail($sformatf("%0d DMA writes accepted after rst_n fell were lost, more than two",
+                                       lost_after_fall));
+                end
                 dma_checked++;
             end
         end

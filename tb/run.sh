@@ -22,7 +22,8 @@ cells = "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 print(f"{cells}/primitives.v")
 print(f"{cells}/sky130_fd_sc_hd.v")
 for macro in design["macros"]:
-    print(macro["model"])
+    if "model" in macro:
+        print(macro["model"])
 for name in design["files"] + design["bench"]["files"]:
     print(name)
 EOF
