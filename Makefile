@@ -214,10 +214,12 @@ build/%/5_route.odb: build/%/stamps/route.sum
 	@cat build/$*/reports/5_route_overflow.txt
 
 build/%/stamps/finish.sum: build/%/5_route.odb $$(MACRO_GDS_$$*) FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(MACRO_GDS_$*) $(call stage_scripts,$*,finish),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(MACRO_GDS_$*) flow/common/gds_pins.py \
+	  $(call stage_scripts,$*,finish),$(TOOL_SETTINGS) $(THREADS))
 
-# The stream of the final stage gets a drawn copy of its pin shapes, so
-# that the wires of the level above meet metal at every pin.
+# The final stage writes its stream as 6_final_stream.gds, and a copy with
+# its pin shapes also on drawn metal becomes 6_final.gds, so that the wires
+# of the level above meet metal at every pin.
 build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
 	@rm -f build/$*/6_final.odb build/$*/6_final.gds
 	$(call run_step,$*,finish,$(call flow_env,$*) $(PNR_RUN) flow/$*/finish.tcl)

@@ -31,5 +31,8 @@ for name, number in METAL_LAYERS.items():
 if copied == 0:
     sys.exit(f"gds_pins: {source} has no pin shapes on the top cell {top.name}")
 
-layout.write(target)
+# No time stamps, so that the same layout always gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"gds_pins: {copied} pin shapes of {top.name} copied to drawn metal in {target}")
