@@ -49,6 +49,12 @@ CHECK_CLUSTER_LEF=$cases/cgra_cluster_stub.lef expect_failures "floorplan inola_
 expect_failures "utilization" "budget placed" \
   "$root/scripts/cluster_utilization.sh" "$cases/cluster_bad.v" "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
 
+expect_failures "stage reports" "drc_markers setup/ss_100C_1v60 hold/ff_n40C_1v95" \
+  python3 "$root/scripts/check_stage_reports.py" cgra_cluster "$cases/stage_bad"
+
+expect_failures "stage reports without reports" "read" \
+  python3 "$root/scripts/check_stage_reports.py" cgra_cluster "$cases/no_such_folder"
+
 # A missing input fails too
 expect_failures "floorplan without a layout" "read" \
   "$root/scripts/check_floorplan.sh" cgra_cluster "$cases/no_such.def"
