@@ -155,3 +155,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what   = "latch"
 names  = ["scan_chain*_lockup"]
 reason = "lockup latches where a scan chain leaves this level, so that the next element samples half a cycle later"
+
+[[allow]]
+what   = "unread_input"
+names  = ["bank_rsp_write", "cfg_data[27]"]
+reason = "a PE knows the kind of each of its own requests, so the response's write flag is carried on the bus but not read; context bit 27 is reserved and reads as 0"
