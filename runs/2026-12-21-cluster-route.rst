@@ -142,17 +142,25 @@ Router and DRC markers         0, 0        0
 
 Every layout and timing check passed: placement, grid, antenna, routing,
 drc, lvs, parasitics, electrical, slack, corners, clocks, constrained,
-sdc, exceptions, power, ir, equiv, rtl and crossings. The run failed on
+sdc, exceptions, power, ir, equiv, rtl and crossings. A first run failed on
 the bench's ``core_reset`` test (and so on coverage, mutants and gatesim,
-which rerun it), where the RTL refuses a ring write to node 2 that the
-bench expects to pass, on two inputs that no logic reads
-(``bank_rsp_write`` and ``cfg_data[27]``, under structure), and on the
-missing row of the run record, which a run with ``--record`` adds.
+which rerun it). After the bench was brought in line with the interface
+(commit e46bbb4), a second run on a layout rebuilt byte for byte the same
+passed bench, coverage and gatesim too, and ended on two items:
+
+* mutants, with 19 of 30 mutants caught (63.3% against 85%), for example
+  ``~is_load_store`` stuck at 1 in the PE decoder and ``seen_low`` stuck at
+  1 in the ring handshake;
+* structure, with two inputs that no logic reads, ``bank_rsp_write`` and
+  ``cfg_data[27]``, not listed as allowed.
+
+The second run also wrote the run record (``runs/signoff.csv``).
 
 4. Open points
 ==============
 
-The core reset test and the two unread inputs are matters of the RTL and
-the bench, not of the layout. The top was not routed in this run. The
-cluster's views now come from the final layout, so the top must be placed
+The surviving mutants and the two unread inputs are matters of the bench,
+the RTL and the sign-off configuration, not of the layout. The remaining
+track of global route overflow stands against the reserved capacity only.
+The cluster's views now come from the final layout, so the top is placed
 again on them.

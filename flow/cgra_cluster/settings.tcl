@@ -87,14 +87,14 @@ set strap_offset     20.0
 # Placement
 # ==========================================================================
 
-set port_buffer      sky130_fd_sc_hd__buf_4
-set place_density    0.68
-set routability_target 0.9
-set scan_enable_port scan_en
+set port_buffer         sky130_fd_sc_hd__buf_4
+set place_density       0.68
+set routability_target  0.9
+set scan_enable_port    scan_en
 set scan_chains {
   {0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 clk} {6 clk} {7 ring_clk}
 }
-set scan_column_width 20.0
+set scan_column_width   20.0
 
 # ==========================================================================
 # Clock tree
@@ -102,15 +102,15 @@ set scan_column_width 20.0
 
 # Setup is repaired at the slow corner and hold at the fast one, in one
 # session from the clock tree on.
-set timing_corners    {ss_100C_1v60 ff_n40C_1v95}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 24
-set clock_max_skew    0.15
-set late_clock_buffer sky130_fd_sc_hd__clkbuf_2
-set setup_margin      0.1
-set hold_margin       0.1
-set area_per_period   10
+set timing_corners      {ss_100C_1v60 ff_n40C_1v95}
+set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
+set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size  24
+set clock_max_skew      0.15
+set late_clock_buffer   sky130_fd_sc_hd__clkbuf_2
+set setup_margin        0.1
+set hold_margin         0.1
+set area_per_period     10
 
 # ==========================================================================
 # Routing
@@ -120,9 +120,9 @@ set area_per_period   10
 set layer_adjustments {
   met1 0.25 met2 0.25 met3 0.15 met4 0.15
 }
-set overflow_limit    10
-set diode_cell        sky130_fd_sc_hd__diode_2
-set antenna_margin    30
+set overflow_limit       10
+set diode_cell           sky130_fd_sc_hd__diode_2
+set antenna_margin       30
 set routed_repair_rounds 3
 set routed_setup_margin  0.02
 set routed_hold_margin   0.05
@@ -132,8 +132,8 @@ set routed_hold_margin   0.05
 # ==========================================================================
 
 # Filler cells after routing; they and the taps leave the final netlist.
-set fill_cells       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set physical_cells   [concat $fill_cells $tap_cell]
+set fill_cells     {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_cells [concat $fill_cells $tap_cell]
 
 # ==========================================================================
 # Abstract
