@@ -631,6 +631,8 @@ def case_ring_reset():
     case.ring_write(SYSTEM_NODE, 0x05, 0x1234)
     case.ring_read(SYSTEM_NODE, 0x05, 0x0000)
     case.ring_read(MANAGER_NODE, CORE_REGISTER, 0x0000)
+    case.note("a read for no node passes node 0 right after node 0 answered one, and comes back empty")
+    case.ring_read(0, ID, 0x0C00)
     case.emit(RING_READ, 7, ID, 0, 0x1FFFF)
     case.emit(RING_WRITE, 7, ID, 0x55AA, 0x4)
     case.model.run(2 * RING_PACKET)
@@ -745,7 +747,107 @@ def case_burst_backpressure():
         case.send(starts[60:80] + starts[:20])
         case.settle()
     case.ready(1, 1)
+
+    case.note("a LOAD in cluster 0 holds two responses and drains them one at a time")
+    case.load_program([(1, chase_route([1], row=1), 1, 0)])
+    case.start(1)
+    case.wait(SETTLE)
+    for length, mask in ((16, 1), (11, 0b100)):
+        case.ready(length, mask)
+        case.send(targets[:30])
+        case.settle(reference=[second[cell] for cell in targets[:30]])
+    case.ready(1, 1)
+
+    copy_phase(case, generator)
+    event_route_phase(case, generator)
     return case
+
+
+def forward_copy():
+    """Copy on arrival to the south, with the result discarded one PE east."""
+    config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = 1
+    config.place(0, 0, pe_context(0, PASS, a=WEST, out=[EAST], forward=[SOUTH]))
+    config.place(0, 1, pe_context(1, PASS, a=WEST))
+    config.place(1, 0, route(0, NORTH, EAST))
+    for column in range(1, COLUMNS):
+        config.place(1, column, route(column, WEST, EAST))
+    return config
+
+
+def copy_phase(case, generator):
+    case.note("only the copies on arrival reach stream_out, so they alone hold the links back")
+    case.load_program([(2, forward_copy(), 1, 0)])
+    case.start(2)
+    case.wait(SETTLE)
+    samples = signed_values(generator, 40, -30000, 30000)
+    case.ready(1, 0)
+    case.send(samples)
+    case.wait(300)
+    case.ready(1, 1)
+    case.settle(reference=samples)
+    for length, mask in ((3, 0b010), (4, 0b1001), (9, 0b100000001)):
+        case.ready(length, mask)
+        samples = signed_values(generator, 30, -30000, 30000)
+        case.send(samples)
+        case.settle(reference=samples)
+    case.ready(1, 1)
+
+
+def event_route(into_last):
+    """Compare events routed through the last column of cluster 3.
+
+    A sample passes as x + 1 when it is above the threshold, and its firing
+    is cancelled otherwise. With into_last false the last PE of row 0 routes
+    the event south to an ADD of row 1; with it true, the last PE of row 1
+    routes the event north to an ADD of row 0.
+    """
+    compare_row, add_row = (1, 0) if into_last else (0, 1)
+    config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = add_row
+    for column in range(9):
+        config.place(0, column, route(column, WEST, EAST))
+    config.place(0, 9, route(9, WEST, EAST, SOUTH))
+    if into_last:
+        config.place(1, 9, route(9, NORTH, EAST))
+        config.place(0, 10, route(10, WEST, EAST))
+    else:
+        config.place(1, 9, route(9, NORTH, EAST))
+        config.place(1, 10, route(10, WEST, EAST))
+    across = NORTH if into_last else SOUTH
+    back = SOUTH if into_last else NORTH
+    config.place(compare_row, 10, pe_context(10, GT, a=WEST, b="C", out=[EAST], evemit=1))
+    config.place(compare_row, 11, pe_context(11, NOP, a=WEST, forward=[across], event=WEST))
+    config.place(add_row, 11, pe_context(11, ADD, a=WEST, b=back, out=[EAST], event=back))
+    return config
+
+
+def event_route_phase(case, generator):
+    threshold = 0x0100
+    own = own_values({(0, 10): threshold, (1, 10): threshold})
+    case.load_program([(3, own, 0, 4), (4, event_route(False), 1, 0),
+                       (5, event_route(True), 1, 0)])
+    for number, title in ((3, "events of both values routed south by the last PE of row 0"),
+                          (5, "events of both values routed north into the last PE of row 0")):
+        case.note(title)
+        case.start(number)
+        case.wait(SETTLE)
+        samples = [generator.choice((0x0080, 0x0100, 0x0101, 0x7000, 0x8000, 0x00FF))
+                   for _ in range(12)] + signed_values(generator, 36, -0x0400, 0x0400)
+        expected = [(value + 1) & 0xFFFF for value in samples
+                    if value < 0x8000 and value > threshold]
+        case.ready(1, 0)
+        case.send(samples)
+        case.wait(300)
+        case.ready(1, 1)
+        case.settle(reference=expected)
+        for length, mask in ((3, 0b001), (5, 0b01101), (2, 0b10)):
+            case.ready(length, mask)
+            case.send(samples)
+            case.settle(reference=expected)
+        case.ready(1, 1)
 
 
 # ----------------------------------------------------------------------
@@ -773,6 +875,18 @@ def case_mac_backpressure():
         case.settle()
         case.send(signed_values(generator, 12, -500, 500), gap=1)
         case.settle()
+    case.ready(1, 1)
+
+    case.note("SHL results of the last PE of row 1 in cluster 0 go straight to stream_out")
+    shifter = straight(1, None)
+    shifter.place(1, 2, pe_context(2, SHL, a=WEST, b="C", out=[EAST]))
+    case.load_program([(2, own_values({(1, 2): 0x5A43}), 0, 3), (3, shifter, 1, 0)])
+    case.start(2)
+    case.wait(SETTLE)
+    samples = EDGE_VALUES + [generator.getrandbits(16) for _ in range(40)]
+    case.ready(3, 0b011)
+    case.send(samples)
+    case.settle(reference=[(value << 3) & 0xFFFF for value in samples])
     case.ready(1, 1)
     return case
 
