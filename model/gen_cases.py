@@ -754,8 +754,8 @@ def case_burst_backpressure():
     case.wait(SETTLE)
     for length, mask in ((16, 1), (11, 0b100)):
         case.ready(length, mask)
-        case.send(targets[:30])
-        case.settle(reference=[second[cell] for cell in targets[:30]])
+        case.send(targets)
+        case.settle(reference=[second[cell] for cell in targets])
     case.ready(1, 1)
 
     copy_phase(case, generator)
