@@ -270,7 +270,9 @@ proc overflow_tracks {report_file} {
 # Global route that stops the stage on overflow
 # An overflowed route is saved for judging, since detailed routing on it
 # would not converge. A few tracks over the reserved capacity on edges
-# that still have free tracks are left to the detailed route.
+# that still have free tracks are left to the detailed route. Layouts kept
+# for judging take names without a stage number, which scripts that look
+# for the latest stage would otherwise pick up.
 proc route_globally {stage limit} {
   set report_file [file join $::report_dir ${stage}_congestion.rpt]
   file delete $report_file
@@ -278,7 +280,7 @@ proc route_globally {stage limit} {
   set overflow [overflow_tracks $report_file]
   puts "$stage: global route overflow $overflow tracks over the reserved capacity"
   if {$overflow > $limit} {
-    save_stage ${stage}_overflow
+    save_stage overflow_$stage
     error "$stage: global route left $overflow tracks of overflow, over the $limit allowed, see $report_file"
   }
   return $overflow
@@ -287,7 +289,7 @@ proc route_globally {stage limit} {
 # Router markers stop the stage once the layout is saved for judging
 proc stop_on_markers {stage markers} {
   if {$markers > 0} {
-    save_stage ${stage}_markers
+    save_stage markers_$stage
     error "$stage: $markers router markers left, see [file join $::report_dir ${stage}_drc.rpt]"
   }
 }
