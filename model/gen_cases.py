@@ -609,6 +609,22 @@ def case_core_reset():
         else:
             case.dma_read(address)
     case.dma_sync()
+
+    case.note("a short core reset lands on a PE_ENABLE write of node 0 at several points;")
+    case.note("the write is either done before the reset or abandoned, never taken after it")
+    for delay in (0, 2, 4, 6, 8, 12, 16):
+        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0035, 0x11)
+        case.emit(WAIT, delay)
+        case.emit(CORE_RESET, 1)
+        case.emit(WAIT, 1)
+        case.emit(CORE_RESET, 0)
+        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0035, 0x1)
+        case.emit(RING_POLL, 0, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
+        case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
+        case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
+        case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
+    case.model.core_reset()
+    case.model.run(4000)
     return case
 
 
@@ -758,8 +774,17 @@ def case_burst_backpressure():
         case.settle(reference=[second[cell] for cell in targets])
     case.ready(1, 1)
 
+    case.note("a LOAD ignores its event select and waits for no event")
+    head = pe_context(0, LOAD, a=WEST, out=[EAST], event=SOUTH)
+    case.load_program([(6, straight(0, head), 1, 0)])
+    case.start(6)
+    case.wait(SETTLE)
+    case.send(targets[:20])
+    case.settle(reference=[second[cell] for cell in targets[:20]])
+
     copy_phase(case, generator)
     event_route_phase(case, generator)
+    westward_event_phase(case, generator)
     return case
 
 
@@ -822,6 +847,44 @@ def event_route(into_last):
     config.place(compare_row, 11, pe_context(11, NOP, a=WEST, forward=[across], event=WEST))
     config.place(add_row, 11, pe_context(11, ADD, a=WEST, b=back, out=[EAST], event=back))
     return config
+
+
+def westward_events(threshold):
+    """Compare events of row 1 samples carried A-ward along row 0 of cluster 0.
+
+    The PE at row 0, column 0 takes each event and raises the cluster event
+    unless the event is 0, so the manager's count tells how many samples
+    were above the threshold. The count is far above the samples, so that
+    no release follows.
+    """
+    config = straight(1)
+    config.place(1, 3, route(3, WEST, EAST, NORTH))
+    config.place(0, 3, pe_context(3, GT, a=SOUTH, b="C", out=[WEST], evemit=1))
+    config.place(0, 2, pe_context(2, NOP, a=EAST, forward=[WEST], event=EAST))
+    config.place(0, 1, pe_context(1, NOP, a=EAST, forward=[WEST], event=EAST))
+    config.place(0, 0, pe_context(0, PASS, a=EAST, event=EAST, raise_event=1))
+    config.event_cluster = 0
+    config.event_count = 1000
+    return config
+
+
+def westward_event_phase(case, generator):
+    case.note("events of both values pass A-ward through two routing PEs and are counted")
+    threshold = 0x0040
+    case.load_program([(7, own_values({(0, 3): threshold}), 0, 8),
+                       (8, westward_events(threshold), 1, 0)])
+    case.start(7)
+    case.wait(SETTLE)
+    samples = signed_values(generator, 60, -0x0100, 0x0100)
+    case.ready(4, 0b0111)
+    case.send(samples)
+    case.settle(reference=samples)
+    case.ready(1, 1)
+    above = sum(1 for value in samples if value < 0x8000 and value > threshold)
+    if case.model.manager.events != above:
+        raise ModelError(f"burst_backpressure: the model counts {case.model.manager.events} "
+                         f"events, not {above}")
+    case.ring_poll(MANAGER_NODE, MGR_EVENTS, above)
 
 
 def event_route_phase(case, generator):
@@ -887,6 +950,34 @@ def case_mac_backpressure():
     case.ready(3, 0b011)
     case.send(samples)
     case.settle(reference=[(value << 3) & 0xFFFF for value in samples])
+    case.ready(1, 1)
+
+    case.note("NOT does not wait for the link its B select names")
+    inverter = straight(1, None)
+    inverter.place(1, 2, pe_context(2, NOT, a=WEST, b=NORTH, out=[EAST]))
+    case.load_program([(4, inverter, 1, 0)])
+    case.start(4)
+    case.wait(SETTLE)
+    samples = [generator.getrandbits(16) for _ in range(20)]
+    case.send(samples)
+    case.settle(reference=[value ^ 0xFFFF for value in samples])
+
+    case.note("a running sum kept in C by the second PE of row 0")
+    summer = straight(0, None)
+    summer.place(0, 1, pe_context(1, ADD, a=WEST, b="C", out=[EAST], write_c=1))
+    case.load_program([(5, own_values({(0, 1): 0x0007}), 0, 6), (6, summer, 1, 0)])
+    case.start(5)
+    case.wait(SETTLE)
+    samples = [generator.getrandbits(16) for _ in range(30)]
+    sums = []
+    total = 0x0007
+    for value in samples:
+        total = (total + value) & 0xFFFF
+        sums.append(total)
+    for length, mask in ((1, 1), (3, 0b101)):
+        case.ready(length, mask)
+        case.send(samples[:15] if length == 1 else samples[15:])
+    case.settle(reference=sums)
     case.ready(1, 1)
     return case
 
@@ -987,6 +1078,21 @@ def case_store_load():
     case.dma_sync()
     for cell in chosen:
         case.dma_read(dma_address(bank, (cell >> 1) & 0x1FF))
+    case.dma_sync()
+
+    case.note("stores from the last PE of row 1 in cluster 0 to the address in its C")
+    storer = straight(1, None)
+    storer.place(1, 2, pe_context(2, STORE, a="C", b=WEST, out=[EAST]))
+    target = halfword(bank, 450, 1)
+    case.load_program([(1, own_values({(1, 2): target}), 0, 2), (2, storer, 1, 0)])
+    case.dma_write(dma_address(bank, 450), 0x0000_5555)
+    case.dma_sync()
+    case.start(1)
+    case.wait(SETTLE)
+    values = [generator.getrandbits(16) for _ in range(24)] + [0x1000, 0xEFFF, 0x5A5A]
+    case.send(values)
+    case.settle(reference=values)
+    case.dma_read(dma_address(bank, 450))
     case.dma_sync()
     return case
 
