@@ -782,10 +782,48 @@ def case_burst_backpressure():
     case.send(targets[:20])
     case.settle(reference=[second[cell] for cell in targets[:20]])
 
+    disable_phase(case, generator, targets, second)
     copy_phase(case, generator)
     event_route_phase(case, generator)
     westward_event_phase(case, generator)
     return case
+
+
+def crowded_bank(count, loaders):
+    """PE 1 of cluster 0 loads the stream's addresses while row 1 loads from C without end.
+
+    Every row 1 PE reads the address in its C and discards the word, so the
+    bank and the cluster's credits stay busy and PE 1's requests wait. PE 1
+    raises its cluster's event at each LOAD, so that count of them releases
+    the next configuration, which stops the loads.
+    """
+    config = straight(0)
+    config.place(0, 1, pe_context(1, LOAD, a=WEST, out=[EAST], raise_event=1))
+    for column in range(loaders):
+        config.place(1, column, pe_context(column, LOAD, a="C"))
+    config.event_cluster = 0
+    config.event_count = count
+    return config
+
+
+def disable_phase(case, generator, targets, second):
+    case.note("PE 1 of cluster 0 is disabled and enabled again while its requests wait")
+    count = 40
+    cells = targets[:count]
+    own = own_values({(1, column): targets[40 + column] for column in range(COLUMNS)})
+    case.load_program([(9, own, 0, 10), (10, crowded_bank(count, COLUMNS), 0, 11),
+                       (11, straight(0), 1, 0)])
+    case.start(9)
+    case.wait(SETTLE)
+    case.model.send(cells, 0)
+    for cell in cells:
+        case.emit(STREAM_IN, 0, cell)
+    for pause in (1, 2, 3, 5, 8, 13):
+        case.ring_write(0, CORE_REGISTER, 0x3D)
+        case.wait(pause)
+        case.ring_write(0, CORE_REGISTER, 0x3F)
+    case.settle(reference=[second[cell] for cell in cells])
+    case.ring_poll(MANAGER_NODE, MGR_RELEASES, case.model.manager.releases)
 
 
 def forward_copy():
