@@ -251,6 +251,7 @@ class PE:
         self.shadow = None
         self.pending = False
         self.fired = 0
+        self.own_writes = 0              # bank requests in flight that write C
 
     def name(self):
         return f"PE row {self.row} column {self.column}"
@@ -518,7 +519,7 @@ class Array:
                     if emit:
                         edge.push(pe.event_segment[d], 1, SEGMENT_DEPTH, pe.name())
                 if head.write_c:
-                    edge.later(lambda value=head.value: setattr(pe, "own", value))
+                    edge.later(lambda value=head.value: self._land_own(pe, value))
                 edge.pop(pe.responses)
 
         # firing
@@ -543,6 +544,9 @@ class Array:
                 fires = False
             reads_c = context.asel == SELECT_C or (uses_b(op) and context.bsel == SELECT_C) or op == MADD
             if reads_c and pe.stage1 is not None and pe.stage1["write_c"]:
+                fires = False
+            # a LOAD or STORE that writes C holds off readers of C like stage 1
+            if reads_c and pe.own_writes:
                 fires = False
             if is_bank(op):
                 if pe.request is not None and self._arbiter_choice(pe.cluster) is not pe:
@@ -582,6 +586,8 @@ class Array:
         if is_bank(op):
             request = Request(pe, op == STORE, a, b, outset, bool(context.write_c))
             request.emit = bool(context.evemit)
+            if context.write_c:
+                edge.later(lambda: setattr(pe, "own_writes", pe.own_writes + 1))
             edge.later(lambda: setattr(pe, "request", request))
             if context.fwdfire and fwdset:
                 for d in fwdset:
@@ -605,6 +611,10 @@ class Array:
         }
         edge.later(lambda: setattr(pe, "stage1", entry))
         return bool(context.raise_event) and not cancelled
+
+    def _land_own(self, pe, value):
+        pe.own = value
+        pe.own_writes -= 1
 
     def _constant(self, pe, select):
         if select == SELECT_C:

@@ -1132,6 +1132,21 @@ def case_store_load():
     case.settle(reference=values)
     case.dma_read(dma_address(bank, 450))
     case.dma_sync()
+
+    case.note("each store of the first PE of row 1 writes C, the address of the next store")
+    chain = straight(1, pe_context(0, STORE, a="C", b=WEST, out=[EAST], write_c=1))
+    for word in range(460, 482):
+        case.dma_write(dma_address(bank, word), 0xA5A5_0000 | word)
+    case.load_program([(3, own_values({(1, 0): halfword(bank, 481, 0)}), 0, 4), (4, chain, 1, 0)])
+    case.start(3)
+    case.wait(SETTLE)
+    cells = [halfword(bank, word, half) for word in range(460, 480) for half in (0, 1)]
+    generator.shuffle(cells)
+    case.send(cells)
+    case.settle(reference=cells)
+    for word in range(460, 482):
+        case.dma_read(dma_address(bank, word))
+    case.dma_sync()
     return case
 
 
