@@ -7,9 +7,8 @@ design  = "designs/inola_cgra.json"
 
 [files]
 synth = "build/inola_cgra/1_synth.v"
-# The placed DEF stands in until the flow writes the routed DEF, which then
-# takes its place here.
-def   = "build/inola_cgra/3_place.def"
+def   = "build/inola_cgra/6_final.def"
+gds   = "build/inola_cgra/6_final.gds"
 
 # ==========================================================================
 # Modes

@@ -184,3 +184,62 @@ proc report_clock_branches {stage} {
   }
   close $report
 }
+
+# ==========================================================================
+# Cluster clock pins
+# ==========================================================================
+
+# Mean arrival of the top's own register clock pins of one clock
+proc top_register_latency {clock corner} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match "u_cluster*" [get_full_name $pin]]} {
+      set arrival [clock_arrival $pin $clock $corner]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Clusters whose registers the tree reaches later than the top's by over
+# the limit take their clock one tree level earlier: the buffer that drives
+# the cluster pin alone moves to the input net of the buffer ahead of it.
+# The tree builder balances these pins on estimated wires, and the long
+# met5 hop over the neighbouring cluster to an end cluster's pin comes out
+# a level slower once routed.
+proc hasten_late_clusters {clock_name corner limit} {
+  set block [ord::get_db_block]
+  set clock [get_clocks $clock_name]
+  set target [top_register_latency $clock $corner]
+  set insertion [block_insertion_delay [file join $::env(ABSTRACT_DIR) cgra_cluster_$corner.lib] $clock_name]
+  foreach cluster $::clusters {
+    set name [lindex $cluster 0]
+    set arrival [clock_arrival [get_pins $name/$clock_name] $clock $corner]
+    set late [expr {$arrival + $insertion - $target}]
+    if {$late <= $limit} {
+      puts [format "clock: %s %s registers %+.3f ns from the top's, left as built" $name $clock_name $late]
+      continue
+    }
+    set pin_net [[[$block findInst $name] findITerm $clock_name] getNet]
+    set driver [lindex [lmap iterm [$pin_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+    set leaf [$driver getInst]
+    set upper_net [[$leaf findITerm A] getNet]
+    set parent [lindex [lmap iterm [$upper_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $iterm getInst
+    }] 0]
+    if {[llength [$pin_net getITerms]] != 2 || $parent eq "" || [$parent findITerm A] eq "NULL"} {
+      puts [format "clock: %s %s registers %+.3f ns from the top's, and its pin has no buffer of its own" $name $clock_name $late]
+      continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+    puts [format "clock: %s %s registers %+.3f ns from the top's, %s moved ahead of %s" \
+      $name $clock_name $late [$leaf getName] [$parent getName]]
+  }
+}

@@ -13,6 +13,10 @@ source $flow_dir/inola_cgra/clocks.tcl
 read_kit $timing_corners
 load_stage 3_place
 
+# Wire estimates from the kit's extraction rules of the slow corner, so
+# that the long wires over the SRAMs and clusters are priced as extracted
+set_extraction_rules_file [extraction_rules ss_100C_1v60]
+
 # Trees for clk and ring_clk
 # The clusters' clock pins are sinks with the insertion delay of their
 # timing views, so that the tree reaches them that much earlier than the

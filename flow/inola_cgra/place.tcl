@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/common/setup.tcl
+source $flow_dir/common/backend.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/inola_cgra/settings.tcl
 source $flow_dir/inola_cgra/geometry.tcl
@@ -42,10 +43,85 @@ proc abutting_macro_nets {reach} {
   return $nets
 }
 
-# Tie cell of its own for the tied pins of each macro
+# Tied pins of one macro in runs along its edges
+# A run ends where the next pin lies farther than the gap or the run is
+# full, so that no tie net's wire along an edge breaks the antenna rule.
+proc pin_runs {iterms gap size} {
+  set placed {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set runs {}
+  set run {}
+  set last {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+    lassign $entry x y iterm
+    if {[llength $run] > 0 && ([llength $run] >= $size || abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) > $gap * 1000)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $iterm
+    set last [list $x $y]
+  }
+  if {[llength $run] > 0} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+# Tied pins of one macro, those facing a plain channel in two runs
+# A channel has no rows, so the tie cells of its pins stand beyond the
+# neighbouring cluster, and many gates share each long met5 wire, which
+# keeps it under the antenna rule. Neighbouring pins go to different runs,
+# since a met3 join between two of them adds the lane wire inside the
+# cluster behind one pin to the other's gate.
+proc tie_runs {iterms} {
+  set channels [spaces_of_kind channel]
+  set facing {}
+  set others {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set inside 0
+    foreach channel $channels {
+      if {$x >= [lindex $channel 0] - 1.0 && $x <= [lindex $channel 1] + 1.0} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      lappend facing $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set runs [pin_runs $others $::tie_run_gap $::tie_run_size]
+  set even {}
+  set odd {}
+  set index 0
+  foreach run [pin_runs $facing 1e6 1000000] {
+    foreach iterm $run {
+      if {$index % 2 == 0} {
+        lappend even $iterm
+      } else {
+        lappend odd $iterm
+      }
+      incr index
+    }
+  }
+  foreach run [list $even $odd] {
+    if {[llength $run] > 0} {
+      lappend runs $run
+    }
+  }
+  return $runs
+}
+
+# Tie cells of their own for the tied pins of each macro
 # The synthesized netlist ties every constant pin to one net. Split by
-# macro and held as one net each, a cluster's tied lane inputs on the
-# channel side cost one wire over its neighbour instead of one a pin.
+# macro and edge run and held as one net each, a cluster's tied lane
+# inputs on the channel side cost a few wires over its neighbour instead of
+# one a pin.
 proc tie_macro_pins {tie_master_name} {
   set block [ord::get_db_block]
   set tie_master [[ord::get_db] findMaster $tie_master_name]
@@ -67,15 +143,23 @@ proc tie_macro_pins {tie_master_name} {
         }
       }
       dict for {name iterms} $groups {
-        set base [string map {. _ / _ [ _ ] _} $name]_tie_$output
-        set new_tie [odb::dbInst_create $block $tie_master $base]
-        set new_net [odb::dbNet_create $block $base]
-        [$new_tie findITerm $output] connect $new_net
-        foreach iterm $iterms {
-          $iterm disconnect
-          $iterm connect $new_net
+        set runs [tie_runs $iterms]
+        set index 0
+        foreach run $runs {
+          set base [string map {. _ / _ [ _ ] _} $name]_tie_$output
+          if {[llength $runs] > 1} {
+            append base _$index
+          }
+          set new_tie [odb::dbInst_create $block $tie_master $base]
+          set new_net [odb::dbNet_create $block $base]
+          [$new_tie findITerm $output] connect $new_net
+          foreach iterm $run {
+            $iterm disconnect
+            $iterm connect $new_net
+          }
+          lappend nets [get_nets $base]
+          incr index
         }
-        lappend nets [get_nets $base]
       }
     }
   }
@@ -284,6 +368,10 @@ proc repeat_band_link {net gap_x cell} {
 
 read_kit
 load_stage 2_floorplan
+
+# Wire estimates from the kit's extraction rules of the slow corner, so
+# that the long wires over the SRAMs and clusters are priced as extracted
+set_extraction_rules_file [extraction_rules ss_100C_1v60]
 
 # Macro ties
 set macro_tie_nets [tie_macro_pins $tie_cell]

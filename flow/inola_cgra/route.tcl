@@ -12,6 +12,10 @@ source $flow_dir/inola_cgra/clocks.tcl
 read_kit $timing_corners
 set clock_tree_built 1
 load_stage 4_cts
+
+# Wire estimates from the kit's extraction rules of the slow corner, so
+# that the long wires over the SRAMs and clusters are priced as extracted
+set_extraction_rules_file [extraction_rules ss_100C_1v60]
 set_opt_config -area_per_period $area_per_period
 
 # Routing capacity
@@ -24,9 +28,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 route_globally 5_route $overflow_limit
 
-# Repair on global routes
+# Cluster clocks and repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+hasten_late_clusters clk [lindex $timing_corners 0] $cluster_clock_limit
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -40,7 +46,7 @@ global_route -end_incremental
 # clusters and the band link nets, held whole since placement, are freed
 # for it, since neither repair leaves a net under dont_touch.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)$|^band_link)} [$net getName]]} {
+  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?$|^band_link)} [$net getName]]} {
     $net setDoNotTouch 0
   }
 }

@@ -125,6 +125,11 @@ set layer_adjustments {
 # Macro-to-macro nets up to this span are abutting links across a channel
 set abutting_reach   30.0
 
+# Tied macro pins share a tie cell in runs of this many, with pins at most
+# this far apart
+set tie_run_size     24
+set tie_run_gap      30.0
+
 # ==========================================================================
 # Band
 # ==========================================================================

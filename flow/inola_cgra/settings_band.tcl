@@ -59,7 +59,12 @@ set clock_cluster_size 24
 set clock_max_skew     0.2
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
-set late_clock_buffer  sky130_fd_sc_hd__clkbuf_2
+
+# A cluster whose registers the tree reaches later than the top's by over
+# this much on global routes takes its clock one tree level earlier. The
+# limit is small, since extracted wires put every cluster pin about 0.2 ns
+# later against the top's registers than the global routes do.
+set cluster_clock_limit 0.05
 set setup_margin       0.1
 set hold_margin        0.1
 set area_per_period    10
