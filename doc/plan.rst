@@ -72,7 +72,8 @@ of the following hold.
 * The event buffer holds a packet, if the context selects an event input.
 * Stage 1 is empty, or it moves to stage 2 in this cycle.
 * Every segment of the forward set can accept, if forwarding is on fire.
-* No operation that writes C is in stage 1, if an operand selects C.
+* No operation that writes C is in stage 1, and no ``LOAD`` or ``STORE``
+  whose result writes C is in flight, if an operand selects C.
 * For ``LOAD`` and ``STORE``, the request register is empty or is taken by
   the cluster's arbiter in this cycle, and a response entry is free
   (section 2.8).
