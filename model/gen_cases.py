@@ -783,6 +783,7 @@ def case_burst_backpressure():
     case.settle(reference=[second[cell] for cell in targets[:20]])
 
     disable_phase(case, generator, targets, second)
+    handover_phase(case, generator, targets, second)
     copy_phase(case, generator)
     event_route_phase(case, generator)
     westward_event_phase(case, generator)
@@ -811,8 +812,17 @@ def disable_phase(case, generator, targets, second):
     count = 40
     cells = targets[:count]
     own = own_values({(1, column): targets[40 + column] for column in range(COLUMNS)})
-    case.load_program([(9, own, 0, 10), (10, crowded_bank(count, COLUMNS), 0, 11),
-                       (11, straight(0), 1, 0)])
+
+    # The row 1 PE of cluster 0's last column first holds a STORE that never
+    # fires, then loads alone in its cluster from the cycle after the release.
+    waiting = straight(0)
+    waiting.place(1, 2, pe_context(2, STORE, a="C", b=SOUTH))
+    alone = straight(0)
+    alone.place(1, 2, pe_context(2, LOAD, a="C", raise_event=1))
+    alone.event_cluster = 0
+    alone.event_count = 4
+    case.load_program([(9, own, 0, 12), (12, waiting, 0, 15), (15, alone, 0, 10),
+                       (10, crowded_bank(count, COLUMNS), 0, 11), (11, straight(0), 1, 0)])
     case.start(9)
     case.wait(SETTLE)
     case.model.send(cells, 0)
@@ -824,6 +834,31 @@ def disable_phase(case, generator, targets, second):
         case.ring_write(0, CORE_REGISTER, 0x3F)
     case.settle(reference=[second[cell] for cell in cells])
     case.ring_poll(MANAGER_NODE, MGR_RELEASES, case.model.manager.releases)
+    case.note("the words that row 1 read are unchanged")
+    for word in sorted({(cell >> 1) & 0x1FF for cell in targets[40:40 + COLUMNS]}):
+        case.dma_read(dma_address(7, word))
+    case.dma_sync()
+
+
+def handover_phase(case, generator, targets, second):
+    case.note("responses of a LOAD leave after the release that makes the same PE a PASS,")
+    case.note("and share its output segment with the PASS results")
+    count = 12
+    loads = straight(0, None)
+    loads.place(0, 2, pe_context(2, LOAD, a=WEST, out=[EAST], raise_event=1))
+    loads.event_cluster = 0
+    loads.event_count = count
+    passes = straight(0, None)
+    passes.place(0, 2, pe_context(2, PASS, a=WEST, out=[EAST]))
+    case.load_program([(13, loads, 0, 14), (14, passes, 1, 0)])
+    case.start(13)
+    case.wait(SETTLE)
+    cells = targets[:count]
+    values = [generator.getrandbits(16) for _ in range(count)]
+    case.send(cells + values)
+    outputs = case.settle()
+    if sorted(outputs) != sorted([second[cell] for cell in cells] + values):
+        raise ModelError("burst_backpressure: the hand-over loses or adds samples")
 
 
 def forward_copy():
@@ -1017,6 +1052,28 @@ def case_mac_backpressure():
         case.send(samples[:15] if length == 1 else samples[15:])
     case.settle(reference=sums)
     case.ready(1, 1)
+
+    # Row 1's south links lead nowhere, so the segment fills for good and
+    # only the count of samples taken at stream_in shows the order.
+    case.note("a result and a copy on arrival share the south segment of row 1: the result")
+    case.note("goes first and the copy waits, so the row takes a known count of samples")
+    dead_end = straight(1, None)
+    dead_end.place(1, 2, pe_context(2, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
+    case.load_program([(7, dead_end, 1, 0)])
+    case.start(7)
+    case.wait(SETTLE)
+    taken = case.model.stream_in_count
+    samples = [generator.getrandbits(16) for _ in range(12)]
+    case.model.send(samples, 1)
+    for value in samples:
+        case.emit(STREAM_IN, 1, value)
+    case.wait(300)
+    taken = case.model.stream_in_count - taken
+    if taken >= len(samples):
+        raise ModelError("mac_backpressure: the dead end takes every sample")
+    case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, case.model.stream_in_count)
+    case.emit(STREAM_DROP)
+    case.model.drop_stream()
     return case
 
 
@@ -1147,6 +1204,24 @@ def case_store_load():
     for word in range(460, 482):
         case.dma_read(dma_address(bank, word))
     case.dma_sync()
+
+    case.note("the LOAD of row 0 in cluster 2 sent nothing south: a route down its column")
+    case.note("carries only the new samples")
+    down = Configuration(kind=0)
+    down.in_row = 0
+    down.out_row = 1
+    for column in range(7):
+        down.place(0, column, route(column, WEST, EAST))
+    down.place(0, 7, route(7, WEST, SOUTH))
+    down.place(1, 7, route(7, NORTH, EAST))
+    for column in range(8, COLUMNS):
+        down.place(1, column, route(column, WEST, EAST))
+    case.load_program([(5, down, 1, 0)])
+    case.start(5)
+    case.wait(SETTLE)
+    samples = [generator.getrandbits(16) for _ in range(8)]
+    case.send(samples)
+    case.settle(reference=samples)
     return case
 
 
