@@ -42,11 +42,46 @@ proc leaf_buffers {clock_port} {
         incr registers
       }
     }
-    if {$registers > 0 && [clock_source [$inst findITerm A]] eq $clock_port} {
+    if {$registers > 0 && [ungated_source [$inst findITerm A]] eq $clock_port} {
       lappend leaves $inst
     }
   }
   return $leaves
+}
+
+# Clock port that reaches an input through buffers and inverters alone
+# A branch behind a clock gate returns nothing: an SRAM hung there would be
+# clocked only in the cycles its gate opens.
+proc ungated_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
 }
 
 # Each detached pin driven by a buffer of its own beside the nearest leaf
