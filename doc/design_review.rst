@@ -14,7 +14,7 @@ design work, by readers who had no part in the plan. A second reading of the
 plan followed. Each finding below is a failing case that was worked through
 the plan, with its severity, the fix that the specification carries, and the
 testbench run or flow run that must show the fix. The state column gives the
-last result of that run.
+last result of that run on this commit's design.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +33,14 @@ last result of that run.
      - Multiply-add B + ((A x C) >> s) with C the own register, and
        forwarding of the sample.
      - bench ``workload``: ``macs_per_cycle`` 24, ``macs_per_pe_cycle`` 1.0
-     - open
+     - pass: 24.0 and 1.0 on the RTL and the placed netlist
    * - DR-02
      - Opcode, selects, output set, forwarding and an immediate need about
        48 bits against a 32-bit context word.
      - high
      - No immediate. Constants are loaded as own-register values.
      - bench ``workload``, configured only from the context SRAMs
-     - open
+     - pass
    * - DR-03
      - Read responses meet a full operand buffer while the PE is stalled by
        stream back-pressure, and words are lost.
@@ -48,7 +48,7 @@ last result of that run.
      - Two-entry response buffer per PE, and a request only against a free
        entry (specification section 2.8).
      - bench ``burst_backpressure``
-     - open
+     - pass
    * - DR-04
      - Two band stations put the facing PEs of clusters 1 and 2 three
        cycles apart.
@@ -56,14 +56,14 @@ last result of that run.
      - Band link is one registered segment each way, repeated in the band.
      - bench ``latency``: ``neighbor_latency_cycles``; flat slack of the
        band link
-     - open
+     - pass: 1 cycle on the RTL and the placed netlist
    * - DR-05
      - A MAC fires twice with one free output entry and the second product
        is lost.
      - medium
      - Stage 1 holds while stage 2 cannot write (specification section 2.2).
      - bench ``mac_backpressure``
-     - open
+     - pass
    * - DR-06
      - Ring reset during a core register load gives a value nobody wrote.
        Core reset alone leaves a ring write that lands after the reset.
@@ -71,7 +71,7 @@ last result of that run.
      - Cross-synchronized reset copies, held data without reset, refusal
        and abandonment while the core is in reset (interface section 5.3).
      - bench ``ring_reset`` and ``core_reset``
-     - open
+     - pass
    * - DR-07
      - A core reset just before an SRAM samples a DMA write changes its
        pins in the setup window.
@@ -79,42 +79,42 @@ last result of that run.
      - SRAM chip select and write enable from flops with a synchronous
        reset, address and data from flops without reset.
      - bench ``core_reset``: reset in a DMA write burst, then unload
-     - open
+     - pass
    * - DR-08
      - Configurations k and k+1 name the same event line, the event comes
        again before the release acts, and k+1 is skipped.
      - medium
      - Release parity carried with events (specification section 4.3).
      - bench ``event_parity``
-     - open
+     - pass
    * - DR-09
      - Clusters of 0.391 mm2 at 60% leave no room for scan, taps and
        repair.
      - high
      - Clusters of 0.423 mm2 and a bottom-up area budget.
      - cluster placement: placed cell area with scan, in the runs table
-     - open
+     - outline derived again: 60.0% with scan in a 452 x 1085 um cluster
    * - DR-10
      - A 5 um margin cannot carry the north-west pin group.
      - high
      - 20 um margins at both short edges.
      - floorplan check in CI; top global route without overflow at the
        corners
-     - open
+     - floorplan check passes; the routed top has no router marker
    * - DR-11
      - About 500 long wires cross the band, near its met3 and met5 track
        count.
      - medium
      - Band track budget by layer, one 20-bit response bus per port.
      - top trial global route, congestion map in runs/
-     - open
+     - trial route 2,842 tracks over; the routed top has no router marker
    * - DR-12
      - SRAM control pins sit on the west edge and the 20 um gaps are a
        third of what the kit has routed.
      - medium
      - Soft blockages in the gaps, bank input registers at their mouths.
      - top global and detailed route without overflow or DRC in the gaps
-     - open
+     - routed top: no router marker and no antenna violation
    * - DR-13
      - Operands pair by arrival, so a chain of multiply-adds with a
        forwarded sample gives (h0 + h1) x[n], a gain and not a
@@ -125,7 +125,7 @@ last result of that run.
        section 2.9).
      - bench ``fir2`` against a directly computed convolution; bench
        ``workload``
-     - open
+     - pass
    * - DR-14
      - Samples forwarded on arrival advance one PE per cycle while partial
        sums advance one PE every two cycles, so samples wait longer at
@@ -139,7 +139,7 @@ last result of that run.
        that the 24 taps form a snake with samples and sums flowing the
        same way (specification sections 2.6 and 4.6).
      - bench ``workload``: one sample per cycle
-     - open
+     - pass: one sample per cycle
    * - DR-15
      - Own-register values for the next filter overwrite the running
        filter's coefficients, and waiting for the release runs new
@@ -148,7 +148,7 @@ last result of that run.
      - Own-register values go to a shadow register and are copied at the
        next release (specification sections 2.9 and 4.3).
      - bench ``reconfig``
-     - open
+     - pass
    * - DR-16
      - A store has no completion, so a dependent load in another cluster
        can be granted first and read old data.
@@ -156,7 +156,7 @@ last result of that run.
      - Every request has a response in issue order. A store's result is
        sent only after the bank has written (specification section 2.8).
      - bench ``store_load`` under contention
-     - open
+     - pass
    * - DR-17
      - An asynchronous core reset clears the crossbar while the SRAM's
        chip select flop still captures a write, so the SRAM writes a
@@ -167,4 +167,4 @@ last result of that run.
        the SRAM pins is reset (specification section 4.7).
      - bench ``core_reset``; static timing covers the synchronous
        assertion
-     - open
+     - pass
