@@ -36,11 +36,13 @@ if [ ! -d build ]; then
   mkdir build
 fi
 
-# Bench on the RTL
-step "bench" signoff run $jobs signoff/inola_cgra.toml --only lock,design,bench --out $out/bench
+# Bench, coverage and mutants on the RTL
+step "bench" signoff run $jobs signoff/inola_cgra.toml --only lock,design,bench,coverage,mutants --out $out/bench
 
-# Flow at full size, every level
+# Flow at full size, every level, through detailed routing
 step "flow" make flow THREADS=$threads
+step "routed cgra_cluster" python3 scripts/check_stage_reports.py cgra_cluster
+step "routed inola_cgra" python3 scripts/check_stage_reports.py inola_cgra
 
 # Constraints of each level on its placed layout
 step "early cgra_cluster" signoff run $jobs signoff/cgra_cluster.toml --early build/cgra_cluster/3_place.def --out $out/cgra_cluster-early
@@ -51,6 +53,17 @@ step "checks on bad inputs" scripts/test_checks.sh
 step "cluster utilization" scripts/cluster_utilization.sh
 step "floorplan cgra_cluster" scripts/check_floorplan.sh cgra_cluster
 step "floorplan inola_cgra" scripts/check_floorplan.sh inola_cgra
+
+# Flat timing across both levels, with the slack of every long bus
+step "flat timing" scripts/flat_timing.sh all
+
+# Scan shift through every chain, and no unknown control output after reset
+step "scan shift" scripts/sim_scan_shift.sh cgra_cluster inola_cgra
+step "four-state reset" scripts/sim_four_state.sh rtl netlist
+
+# Last netlist of the flow against the RTL
+step "equivalence cgra_cluster" scripts/equiv.sh cgra_cluster
+step "equivalence inola_cgra" scripts/equiv.sh inola_cgra
 
 echo
 echo "ci: time $SECONDS s"
