@@ -23,6 +23,10 @@ links. Every link starts at a registered output segment of a PE, so a packet
 moves from one PE to the next in one cycle. A PE fires when its operands are
 present and every output that it will use can accept.
 
+The RTL is frozen at commit ddabeef, on which the bench, the mutant and
+coverage runs and both levels' layouts were made. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
 The table gives the clocks.
 
 ==============  ==========  =========  =========================================
