@@ -84,6 +84,40 @@ proc ungated_source {iterm} {
   return ""
 }
 
+# Leaf buffers of a wide spread of registers sized up
+proc size_long_leaves {span cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]] || [$inst getMaster] eq $master} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$extent > $span} {
+      $inst swapMaster $master
+      incr sized
+    }
+  }
+  puts "clock: $sized leaf buffers over registers spread wider than $span um sized up to $cell"
+}
+
 # Each detached pin driven by a buffer of its own beside the nearest leaf
 # buffer of the register tree, from that buffer's input, so that the SRAM
 # sees the latency of the registers around it.
@@ -113,7 +147,7 @@ proc hang_on_tree {detached clock_port buffer_name} {
     }
     set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm X] connect $net
@@ -277,4 +311,24 @@ proc hasten_late_clusters {clock_name corner limit} {
     puts [format "clock: %s %s registers %+.3f ns from the top's, %s moved ahead of %s" \
       $name $clock_name $late [$leaf getName] [$parent getName]]
   }
+}
+
+# ==========================================================================
+# Shift mode
+# ==========================================================================
+
+# Setup repair under the shift constraints, read over the functional ones
+# Under test_mode both resets reach every register straight from their
+# pins, within one core period, which the functional constraints do not
+# time. The repair only adds and sizes up cells on the failing paths,
+# since the shift mode's slow clocks would otherwise have it give back the
+# functional mode's buffers and sizes. The functional constraints are read
+# again afterwards.
+proc repair_shift_resets {wires} {
+  read_sdc [file join [file dirname $::env(SDC_FILE)] $::shift_sdc_name]
+  estimate_parasitics -$wires
+  repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -few_cells -setup_margin $::setup_margin
+  read_constraints
+  set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
+  estimate_parasitics -$wires
 }

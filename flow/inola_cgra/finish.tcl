@@ -36,3 +36,9 @@ stop_on_markers 6_final $markers
 save_stage 6_final
 write_verilog -remove_cells $physical_cells [file join $build_dir 6_final.v]
 write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_FILES) [file join $build_dir 6_final_stream.gds]
+
+# Metal holes
+# The router can close a wire of one net around a via pad and leave a hole
+# under the kit's least area, which its own checks do not see. Each hole
+# lies inside one net's metal, so the stream fills it.
+puts [exec python3 [file join $flow_dir inola_cgra metal_holes.py] [file join $build_dir 6_final_stream.gds]]

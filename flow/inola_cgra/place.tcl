@@ -70,11 +70,11 @@ proc pin_runs {iterms gap size} {
   return $runs
 }
 
-# Tied pins of one macro, those facing a plain channel in two runs
+# Tied pins of one macro, those facing a plain channel in a few runs
 # A channel has no rows, so the tie cells of its pins stand beyond the
 # neighbouring cluster, and many gates share each long met5 wire, which
-# keeps it under the antenna rule. Neighbouring pins go to different runs,
-# since a met3 join between two of them adds the lane wire inside the
+# keeps it under the antenna rule. Pins near each other go to different
+# runs, since a met3 join between two of them adds the lane wire inside the
 # cluster behind one pin to the other's gate.
 proc tie_runs {iterms} {
   set channels [spaces_of_kind channel]
@@ -96,25 +96,13 @@ proc tie_runs {iterms} {
     }
   }
   set runs [pin_runs $others $::tie_run_gap $::tie_run_size]
-  set even {}
-  set odd {}
+  set strided [dict create]
   set index 0
-  foreach run [pin_runs $facing 1e6 1000000] {
-    foreach iterm $run {
-      if {$index % 2 == 0} {
-        lappend even $iterm
-      } else {
-        lappend odd $iterm
-      }
-      incr index
-    }
+  foreach iterm [lindex [pin_runs $facing 1e6 1000000] 0] {
+    dict lappend strided [expr {$index % $::tie_channel_stride}] $iterm
+    incr index
   }
-  foreach run [list $even $odd] {
-    if {[llength $run] > 0} {
-      lappend runs $run
-    }
-  }
-  return $runs
+  return [concat $runs [dict values $strided]]
 }
 
 # Tie cells of their own for the tied pins of each macro
@@ -151,13 +139,13 @@ proc tie_macro_pins {tie_master_name} {
             append base _$index
           }
           set new_tie [odb::dbInst_create $block $tie_master $base]
-          set new_net [odb::dbNet_create $block $base]
+          set new_net [odb::dbNet_create $block ${base}_net]
           [$new_tie findITerm $output] connect $new_net
           foreach iterm $run {
             $iterm disconnect
             $iterm connect $new_net
           }
-          lappend nets [get_nets $base]
+          lappend nets [get_nets ${base}_net]
           incr index
         }
       }
@@ -288,6 +276,38 @@ proc settle_repeaters {repeaters x_low x_high y_low y_high} {
     $inst setLocation [lindex $slot 1] [lindex $slot 2]
     $inst setPlacementStatus FIRM
   }
+}
+
+# Buffer beside each lane input of a cluster that the top drives
+# The view puts these inputs' gate area on met4 inside the cluster, and a
+# long met3 wire of the top into the pin broke the antenna rule at
+# sign-off, which the flow's own check does not read so; a buffer at the pin
+# keeps that wire short.
+proc guard_lane_pins {clusters pattern cell} {
+  set block [ord::get_db_block]
+  set guarded 0
+  foreach name $clusters {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal] || ![string match $pattern [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set pin [get_pins $name/[string map {[ \[ ] \]} [[$iterm getMTerm] getName]]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name lane_guard -net_name lane_guard]
+      set_dont_touch $buffer
+      incr guarded
+    }
+  }
+  puts "lane inputs: $guarded driven by a buffer beside the pin"
 }
 
 # Regions dropped once their registers are placed
@@ -430,6 +450,9 @@ source $flow_dir/inola_cgra/scan_stitch.tcl
 global_connect
 set_dont_touch [synchronizer_nets]
 
+# Lane inputs of the band link clusters
+guard_lane_pins $band_link_clusters $lane_guard_pins $lane_guard_buffer
+
 # Port buffers
 # Every switching port gets a buffer of its own, which also keeps each
 # port's load and drive independent of the wiring behind it.
@@ -479,7 +502,7 @@ puts "band link: [llength $repeaters] repeaters on [llength $band_link_nets] net
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -skip_pin_swap
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

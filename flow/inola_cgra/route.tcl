@@ -33,7 +33,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 hasten_late_clusters clk [lindex $timing_corners 0] $cluster_clock_limit
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_options
+repair_shift_resets global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -46,7 +47,7 @@ global_route -end_incremental
 # clusters and the band link nets, held whole since placement, are freed
 # for it, since neither repair leaves a net under dont_touch.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?$|^band_link)} [$net getName]]} {
+  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link)} [$net getName]]} {
     $net setDoNotTouch 0
   }
 }
@@ -60,6 +61,7 @@ detailed_route -output_drc [file join $report_dir 5_route_drc_route.rpt] -verbos
 
 # Repair on extracted wires
 repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
+  -design_args $repair_design_options \
   -hold_margin $routed_hold_margin -extract_args [list -ext_model_file [extraction_rules [lindex $timing_corners 0]]]
 
 report_corners 5_route extracted

@@ -7,10 +7,10 @@
 set enable_net [port_net $scan_enable_port]
 
 # Flops chained from a start net, the last one driving the end pin itself
-# No lockup latch stands at this exit. Behind one, the lanes of u_cluster2
-# and u_cluster3 would form a half-cycle path to the first flop of
-# u_cluster3, which they do not fit at the slow corner, and their own delay
-# keeps the hold margin that a latch would add.
+# No lockup latch stands at this exit, since behind one the lanes of
+# u_cluster2 and u_cluster3 would form a half-cycle path, which they do not
+# fit at the slow corner. The latch stands where the chain turns back into
+# u_cluster3 instead.
 proc stitch_segment {name flops start_net end_iterm enable_net} {
   set block [ord::get_db_block]
   set previous $start_net
@@ -48,6 +48,29 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
   }
 }
 remove_scan_tie
+
+# Lockup latches where the chains turn back into u_cluster3
+# Each latch, open while its clock is low, stands beside the pin in the
+# east margin, so that the lanes keep a whole cycle and the latch drives a
+# short half-cycle path into the cluster.
+lassign $scan_lockup_pin lockup_inst lockup_pin
+foreach chain $scan_chains {
+  lassign $chain index clock
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $lockup_inst] findITerm $lockup_pin\[$index\]]
+  set lane_net [$iterm getNet]
+  $lane_net setDoNotTouch 0
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_segment${index}_lockup]
+  set latch_net [odb::dbNet_create $block scan_segment${index}_lockup_q]
+  $iterm disconnect
+  $iterm connect $latch_net
+  [$latch findITerm D] connect $lane_net
+  [$latch findITerm Q] connect $latch_net
+  [$latch findITerm GATE_N] connect [port_net $clock]
+  lassign [exit_point $latch_net] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+}
 
 # Chain outputs
 # The return lane of u_cluster0 drives scan_out, in place of the constant

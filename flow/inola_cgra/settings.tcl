@@ -111,6 +111,8 @@ set scan_chains {
 set scan_segment_start {u_cluster1 scan_out}
 set scan_segment_end   {u_cluster2 lane_scan_in}
 set scan_return        {u_cluster0 lane_scan_out}
+set scan_lockup_pin    {u_cluster3 scan_in}
+set scan_lockup_cell   sky130_fd_sc_hd__dlxtn_1
 
 set unrouted_fanout  1000
 
@@ -129,6 +131,9 @@ set abutting_reach   30.0
 # this far apart
 set tie_run_size     24
 set tie_run_gap      30.0
+
+# Tied pins that face a plain channel share tie cells with every fourth pin
+set tie_channel_stride 4
 
 # ==========================================================================
 # Band

@@ -42,6 +42,10 @@ set band_link_pins      {b[01]_*}
 set band_link_repeater  sky130_fd_sc_hd__buf_16
 set band_link_layers    met4-met5
 
+# Lane inputs of these clusters that the top drives get a buffer at the pin.
+set lane_guard_pins     {lane_*_in*}
+set lane_guard_buffer   sky130_fd_sc_hd__buf_4
+
 # Repeaters are packed into the west part of each gap, away from the
 # control pins of the SRAM east of it, one to a row in a 20 um gap.
 set band_link_gap_share 0.5
@@ -57,6 +61,11 @@ set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 24
 set clock_max_skew     0.2
+
+# Leaf buffers whose registers spread over more than this span, as along
+# the margins, take the strongest clock buffer, which keeps their edges
+# sharp.
+set clock_leaf_span    100.0
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 
@@ -65,9 +74,15 @@ set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 # limit is small, since extracted wires put every cluster pin about 0.2 ns
 # later against the top's registers than the global routes do.
 set cluster_clock_limit 0.05
+set shift_sdc_name     shift.sdc
 set setup_margin       0.1
 set hold_margin        0.1
 set area_per_period    10
+
+# Repair of slew and load keeps a fifth of each limit in hand for what the
+# sign-off's extraction adds, and buffers the nets of scan_en and
+# test_mode too, which case analysis holds in the functional mode.
+set repair_design_options {-case_ports -slew_margin 20 -cap_margin 20}
 
 # ==========================================================================
 # Routing
