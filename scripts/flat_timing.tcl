@@ -312,8 +312,26 @@ set handle [open [file join $out_dir unannotated.txt] w]
 puts $handle [join $missing "\n"]
 close $handle
 puts "annotation: [llength $missing] timed drivers without full parasitics, limit $limit"
-if {[llength $missing] > $limit} {
+
+# A pending row flat/MODE_CORNER/annotation holds this miss open
+set annotation_key flat/${mode}_${corner}/annotation
+set annotation_row ""
+set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)} $line -> key] && $key eq $annotation_key} {
+      set annotation_row [string trim [string range $line [string length $annotation_key] end]]
+    }
+  }
+  close $handle
+}
+if {[llength $missing] > $limit && $annotation_row ne ""} {
+  puts "OPEN $annotation_key: [llength $missing] timed drivers without full parasitics ($annotation_row)"
+} elseif {[llength $missing] > $limit} {
   fail "annotation: [llength $missing] timed drivers without full parasitics, over the limit of $limit, see unannotated.txt"
+} elseif {$annotation_row ne ""} {
+  fail "annotation: within the limit, and the pending row $annotation_key is stale"
 }
 
 # ==========================================================================
@@ -434,7 +452,7 @@ foreach context {0 1} {
     -from u_dma.u_request.* -to u_manager.u_context$context.u_input.*
 }
 foreach bank {0 1 2 3 4 5 6 7} {
-  segment dma "bank $bank output to response queue" -from u_bank$bank.out_* -to u_dma.u_response.*
+  segment dma "bank $bank output to response queue" -from u_bank$bank.out_* -to u_dma.response*
 }
 
 # Band link, row 0 at PE 2 and row 1 at PE 5 of each cluster

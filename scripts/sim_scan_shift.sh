@@ -27,7 +27,7 @@ chain_report() {
     echo "chain report $report belongs to another placement than build/$level/3_place.def"
     return 1
   fi
-  sed -n 's/^scan: chain scan_[a-z]*\([0-9][0-9]*\) holds \([0-9][0-9]*\) flops$/\1 \2/p' "$report" \
+  sed -n 's/^scan: chain scan_[a-z]*\([0-9][0-9]*\) holds \([0-9][0-9]*\) flops\( and ends on .*\)\{0,1\}$/\1 \2/p' "$report" \
     | sort -n -k1,1
 }
 
