@@ -298,44 +298,44 @@ event link each way for each row.
 The cluster's ports are listed by group. ``S`` is ``a`` or ``b`` for the
 side and ``R`` is 0 or 1 for the row.
 
-==============================  =====  =====  ====  ==============================================
-Port                            Dir    Width  Side  Function
-==============================  =====  =====  ====  ==============================================
-``clk``, ``ring_clk``           in     1      B     clocks
-``rst_n``                       in     1      B     core reset, synchronized by the top
-``ring_rst_n``                  in     1      B     ring reset, synchronized by the top
-``core_rst_ring_n``             in     1      B     core reset synchronized to ``ring_clk``
-``ring_rst_core_n``             in     1      B     ring reset synchronized to ``clk``
-``scan_en``, ``test_mode``      in     1      B     test controls
-``cluster_id``                  in     2      B     cluster number, tied in the top
-``SR_in_valid/_data/_ready``    mixed  1/16/1 S     data link into row R
-``SR_out_valid/_data/_ready``   mixed  1/16/1 S     data link out of row R
-``SR_ev_in_valid/_data/_ready`` mixed  1/1/1  S     event link into row R
-``SR_ev_out_valid/_data/_ready`` mixed 1/1/1  S     event link out of row R
-``bank_req_valid``              out    1      B     request valid
-``bank_req_write``              out    1      B     1 store, 0 load
-``bank_req_tag``                out    3      B     PE number
-``bank_req_addr``               out    13     B     half-word address
-``bank_req_data``               out    16     B     store data
-``bank_req_credit``             in     1      B     one request slot freed at the crossbar
-``bank_rsp_valid``              in     1      B     response valid
-``bank_rsp_write``              in     1      B     response to a store
-``bank_rsp_tag``                in     3      B     PE number
-``bank_rsp_data``               in     16     B     read data or stored value
-``cfg_valid``                   in     1      B     configuration word valid
-``cfg_cluster``                 in     2      B     target cluster
-``cfg_pe``                      in     3      B     target PE
-``cfg_kind``                    in     1      B     0 context slot, 1 shadow register
-``cfg_slot``                    in     3      B     target slot
-``cfg_data``                    in     32     B     word
-``cfg_release``                 in     1      B     release
-``event_valid``                 out    1      B     cluster event
-``event_parity``                out    1      B     release parity of the event
-``ring_node_in_*``              in     10     A     ring bytes into the node (data 8, frame, valid)
-``ring_node_out_*``             out    10     B     ring bytes out of the node
-``scan_in``                     in     8      A     scan chains into the cluster
-``scan_out``                    out    8      B     scan chains out of the cluster
-==============================  =====  =====  ====  ==============================================
+=================================  ======  ======  ====  ==============================================
+Port                               Dir     Width   Side  Function
+=================================  ======  ======  ====  ==============================================
+``clk``, ``ring_clk``              in      1       B     clocks
+``rst_n``                          in      1       B     core reset, synchronized by the top
+``ring_rst_n``                     in      1       B     ring reset, synchronized by the top
+``core_rst_ring_n``                in      1       B     core reset synchronized to ``ring_clk``
+``ring_rst_core_n``                in      1       B     ring reset synchronized to ``clk``
+``scan_en``, ``test_mode``         in      1       B     test controls
+``cluster_id``                     in      2       B     cluster number, tied in the top
+``SR_in_valid/_data/_ready``       mixed   1/16/1  S     data link into row R
+``SR_out_valid/_data/_ready``      mixed   1/16/1  S     data link out of row R
+``SR_ev_in_valid/_data/_ready``    mixed   1/1/1   S     event link into row R
+``SR_ev_out_valid/_data/_ready``   mixed   1/1/1   S     event link out of row R
+``bank_req_valid``                 out     1       B     request valid
+``bank_req_write``                 out     1       B     1 store, 0 load
+``bank_req_tag``                   out     3       B     PE number
+``bank_req_addr``                  out     13      B     half-word address
+``bank_req_data``                  out     16      B     store data
+``bank_req_credit``                in      1       B     one request slot freed at the crossbar
+``bank_rsp_valid``                 in      1       B     response valid
+``bank_rsp_write``                 in      1       B     response to a store
+``bank_rsp_tag``                   in      3       B     PE number
+``bank_rsp_data``                  in      16      B     read data or stored value
+``cfg_valid``                      in      1       B     configuration word valid
+``cfg_cluster``                    in      2       B     target cluster
+``cfg_pe``                         in      3       B     target PE
+``cfg_kind``                       in      1       B     0 context slot, 1 shadow register
+``cfg_slot``                       in      3       B     target slot
+``cfg_data``                       in      32      B     word
+``cfg_release``                    in      1       B     release
+``event_valid``                    out     1       B     cluster event
+``event_parity``                   out     1       B     release parity of the event
+``ring_node_in_*``                 in      10      A     ring bytes into the node (data 8, frame, valid)
+``ring_node_out_*``                out     10      B     ring bytes out of the node
+``scan_in``                        in      8       A     scan chains into the cluster
+``scan_out``                       out     8       B     scan chains out of the cluster
+=================================  ======  ======  ====  ==============================================
 
 Each cluster also carries one lane of every long bus, which passes through it
 without logic. The A-side end of a lane lies level with the cluster's own
