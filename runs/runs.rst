@@ -94,3 +94,36 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.309
      - 2026-12-21-cluster-route
+   * - 4
+     - 6dbbce7
+     - cgra_cluster
+     - final, GDS, sign-off
+     - +0.082
+     - 0
+     - +0.120
+     - 1 track
+     - 0
+     - 0.309 (cells)
+     - 2026-12-21-cluster-route; SIGNOFF PASS on the RTL of ddabeef
+   * - 5
+     - 8de085b
+     - inola_cgra
+     - final, GDS
+     - +0.067
+     - 0
+     - +0.119
+     - 71 tracks
+     - 0
+     - 0.259 (cells)
+     - 2026-12-21-top-route
+   * - 6
+     - 0830167
+     - both, clean clone
+     - final, GDS
+     - 0.000 (top)
+     - 0
+     - +0.086 (top)
+     - \-
+     - 0
+     - \-
+     - CI rebuild; 3 antenna violations at the top; flat -0.284
