@@ -1,0 +1,245 @@
+.. ===========================================================================
+.. 2026-12-21-top-route.rst : top band stations, clock tree, routing and GDS
+.. ===========================================================================
+
+==================================================================
+Top band stations, clock tree, routing and GDS
+==================================================================
+
+The top was carried from synthesis to GDS on the derived outline (5464.22 x
+1093.44 um, a band of 254.9 um between the SRAM rows) and on the views of
+the routed cluster, with the stage scripts of ``flow/inola_cgra`` on 6
+threads. Setup is timed at ss_100C_1v60 with the kit's maximum extraction
+rules and hold at ff_n40C_1v95 with its minimum rules. The clusters enter
+by their timing views and the SRAMs by their typical view, so every figure
+of the top is an estimate until the flat timing of both levels reads the
+extracted layouts.
+
+1. Results
+==========
+
+The table gives each stage's figures from ``build/inola_cgra/reports`` for
+the final run, on the flow of commit 8de085b. The worst setup slack is that
+of flops; the scan lockup latches borrow from their open phase and read
+0.000 ns.
+
+===========================  =========  =========  ==========  =========
+Figure                       Placed     Tree       Routed      Final
+===========================  =========  =========  ==========  =========
+Worst setup, ss (ns)         +0.186     +0.243     +0.074      +0.074
+Total negative setup (ns)    0          0          0           0
+Worst hold, ff (ns)          \-         +0.101     +0.086      +0.086
+Global route overflow        \-         \-         30 tracks   \-
+Router markers               \-         \-         0           0
+Antenna violations           \-         \-         3           3
+Metal holes filled           \-         \-         \-          0
+Cell area (um2)              242,882    255,855    262,035     262,035
+Buffers                      5,833      6,732      7,373       7,373
+Run time (s)                 26         22         631         63
+===========================  =========  =========  ==========  =========
+
+The placed slack uses ideal clocks. Synthesis took 6 s and the floorplan
+2 s. The cells, taps included, fill 24% of the core outside the macros,
+and 85.6% of the core with the macros. The final stream, with the SRAMs
+from the kit and the cluster from its own final stream, holds the drawn
+copies of 400 pin shapes. The routed picture is ``inola_cgra_route.png``.
+
+The first route, on the flow of commit fc69526 with the tie nets of
+8de085b, reached +0.067 ns of setup,
++0.119 ns of hold, no router markers and one antenna violation, and its
+sign-off is given in section 2.6.
+
+2. Decisions
+============
+
+2.1 Band-end stations
+---------------------
+
+The first placement had put the request queues, the response stations and
+the two band-end stations of the crossbar between x 1,900 and 2,900 um,
+near the middle of the band. Each is now held, for global placement only,
+in a region between the gap beside the outer SRAM column and 150 um into
+the memory region, clear of the band's top and bottom 40 um, where the
+wires of the SRAM pins turn into the band. The regions are then dropped,
+since the legalizer keeps every other cell out of a region. The queues and
+stations of ports 0 and 1 end at mean x 980 to 1,070 um and those of ports
+2 and 3 at 4,380 to 4,480 um.
+
+The band could not take the rest of the plan's stations. Each trial below
+was judged at the global route of the placement, on the new outline and
+with the placer's reserves of 0.3, 0.35, 0.1, 0.25 and 0.1 (met1 to met5).
+
+========================================================  ===========  ==========
+Registers held by region                                  Overflow     WNS (ns)
+========================================================  ===========  ==========
+None (the placer's choice)                                1,004        -0.20
+Band-end stations                                         2,428        -0.21
+Band-end stations and bank output registers               4,386        -1.65
+Band-end stations and the DMA registers at column 3       5,527        -0.74
+Bank registers at their SRAM edges                        24,661       -0.94
+Band-end stations, bank and DMA registers                 31,028       -1.01
+Bank registers under their columns, full band height      74,967 (1)   -0.21
+========================================================  ===========  ==========
+
+(1) after the clock tree.
+
+Every bank's arbiter and input register takes the heads of all five ports
+(198 wires), and every bank's output goes to all four stations and the DMA
+(41 wires each). Held at the SRAMs, these broadcasts run the whole length
+of the band, which at 255 um holds about 750 horizontal tracks at a cut on
+met1, met3 and met5, against some 700 long wires that cross its middle in
+either case. The placer keeps the bank logic near the middle instead, so
+that only each SRAM's own pin bus runs out to it. The bank and DMA
+registers therefore stay where the placer puts them, which moves the
+plan's bank input and output registers off their columns; the latency in
+cycles does not change.
+
+2.2 Routing capacity
+--------------------
+
+With the stock reserves (0.45, 0.35, 0.25, 0.25, 0.2) the placed top
+overflowed by 10,536 tracks on the new outline, against 2,842 on the old
+one with its 320 um band. The band's cells fill only about a quarter of
+its rows, so the placer's reserves were lowered to 0.3, 0.2, 0.1, 0.1 and
+0.1, which it reads as well, and the route's global route counts the
+whole capacity above met2 (reserves 0.1, 0.1, 0, 0, 0). On the placer's
+reserves the tree stage showed about 4,100 tracks over, in the middle of
+the band west of column 3 and down the west margin; on the route's the
+global route left 40 to 101 tracks, and the detailed route reached no
+markers in each of five runs, in five to six iterations.
+
+2.3 Band link
+-------------
+
+The link of 84 wires between side B of ``u_cluster1`` and ``u_cluster2``
+was left to the placer's buffering, which strung nine buffers of uneven
+strength through the band (worst -0.133 ns at the trial global route).
+Each wire now gets a ``buf_16`` in each of the six gaps between the
+clusters and the SRAM columns, packed one to a row in the gap's west half
+at the height that a straight line between its two pins has there, and
+the wires between them are held to met4 and met5, so that they run
+straight over the SRAM rows. A run with ``buf_8`` in the gaps put 0.28 pF
+on each stage and broke the 0.5 ns slew limit. The repeater beside the
+receiving cluster keeps the long met5 wire off the cluster's pin, which
+broke the antenna rule on all 53 nets of the first route without it.
+
+2.4 Clock tree
+--------------
+
+The SRAM clock pins are taken off the net before the tree is built and
+then driven each by a ``clkbuf_8`` from the input of the nearest leaf
+buffer of the register tree. The cluster pins stay sinks of the tree,
+which reaches them earlier by the insertion delay of the cluster's timing
+view (2.27 ns at ss, 0.83 ns at ff). With wires estimated by
+``set_wire_rc`` the first tree had a latency of 5.9 ns at ss and routed
+the end clusters' branches through the margins; priced by the slow
+extraction rules from placement on, the tree runs as a trunk along the
+band and the latency fell to 4.8 ns. The end clusters still came out about
+0.2 ns later than their neighbours once routed, because the hop of 480 um
+over the neighbouring cluster reads faster on the global route than
+extracted, so an end cluster whose registers the tree reaches more than
+0.05 ns late on the global route now takes its clock one tree level up.
+
+The final trees, each corner on its own extraction, are given below. A
+cluster's registers are its pin's arrival plus its view's insertion delay.
+
+==========  ==============  ===================  ============  ==========  ===========
+Clock       Corner          Branch               Mean (ns)     Span (ns)   Spread (ns)
+==========  ==============  ===================  ============  ==========  ===========
+clk         ss_100C_1v60    top registers        4.920         0.429       0.148
+clk         ss_100C_1v60    SRAM pins            4.910         0.304
+clk         ss_100C_1v60    cluster registers    4.825-4.973   \-
+clk         ff_n40C_1v95    top registers        1.906         0.211       0.030
+clk         ff_n40C_1v95    SRAM pins            1.895         0.078
+clk         ff_n40C_1v95    cluster registers    1.876-1.899   \-
+ring_clk    ss_100C_1v60    top registers        5.228         0.746       0.786
+ring_clk    ss_100C_1v60    cluster registers    5.157-5.942   \-
+ring_clk    ff_n40C_1v95    top registers        2.094         0.436       0.510
+ring_clk    ff_n40C_1v95    cluster registers    2.028-2.538   \-
+==========  ==============  ===================  ============  ==========  ===========
+
+The spread is that of the branch means. ``build/inola_cgra/reports/``
+``6_final_branches.txt`` has each branch and each cluster.
+
+2.5 Scan exit and ties
+----------------------
+
+The top's scan segments ended in a lockup latch before the return lane of
+``u_cluster2``. Behind that latch, the lanes of ``u_cluster2`` and
+``u_cluster3`` formed a half-cycle path to the first flop of
+``u_cluster3``, which missed by 1.1 ns at ss in the functional mode, where
+the clusters' views still time their scan inputs. The last flop of each
+segment now drives the lane itself, and the two lanes' own delay keeps the
+hold margin.
+
+The tied inputs of each macro shared one tie cell. The tie nets of the end
+clusters' side-A inputs ran the length of their edge and broke the antenna
+rule, so tied pins now share tie cells in runs of at most 24 along an
+edge. Tie cells and nets also had the same names, which the sign-off's
+netlist reader refused; the nets now carry a suffix of their own, as do
+those of the SRAM clock buffers.
+
+2.6 Sign-off of the first route
+-------------------------------
+
+The first whole sign-off (``signoff run signoff/inola_cgra.toml -j 5``, 28
+minutes) read the route of section 1 before the fixes below. It passed
+placement, grid, routing, LVS, IR (1.16% against 2%), parasitics, corners,
+power (217.6 mW), bench, coverage, mutants and crossings, and failed these
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Check
+     - Finding
+     - Cause and fix
+   * - gatesim, equiv, rtl
+     - SRAM reads wrong in five tests, and ``clk0`` of banks 2, 3, 6 and 7 differs from the netlist
+     - The nearest leaf buffer was on a gated branch. Only buffers that no clock gate feeds now take SRAM clock pins.
+   * - structure
+     - ``[[allow]]`` of latches ``scan_segment*_lockup`` matches nothing
+     - The latches had left the exit. They now stand at the re-entry into ``u_cluster3`` (section 2.5).
+   * - slack
+     - shift, ss: -2.831 ns from ``ring_rst_n``
+     - The reset bypass is timed only in the shift mode. A setup repair under the shift constraints now runs ahead of the functional one.
+   * - antenna
+     - 2 nets into ``lane_scan_in`` of ``u_cluster1`` and ``u_cluster2`` (ratio 868, at most 400)
+     - A long met3 wire into a pin whose gate area the view gives on met4. A buffer now stands beside each lane input.
+   * - clocks
+     - 157 ps of clock slew at tt on 7 pins (at most 150)
+     - Leaf buffers over registers spread along a margin now take ``clkbuf_16``.
+   * - electrical
+     - 463 pins over the 0.5 ns slew limit at ss
+     - ``scan_en`` under case analysis and the SRAM address pins are now repaired with a fifth of the limit in hand. The rest is in section 3.
+   * - drc
+     - 2 markers of m4.7 (a metal4 hole under 0.2 um2)
+     - A wire closed round its own via pad. The stream now fills such holes.
+   * - levels
+     - the run of ``cgra_cluster`` says FAIL
+     - The cluster's bench and unread inputs.
+   * - record
+     - no row in ``runs/signoff.csv``
+     - The last run records it.
+
+3. Open points
+==============
+
+A second whole sign-off, finished at 12:18 on the route with the fixes of
+section 2.6, passed every check of the first run's list but these, which
+stand in ``signoff/pending`` with their figures.
+
+* equiv and rtl: 16 ``lane_scan_in`` pins of ``u_cluster2`` and
+  ``u_cluster3`` differ, because the stitching rewires the scan return
+  lanes, which ``[[inserted]]`` does not name yet.
+* slack: -1.559 ns in the shift mode from ``ring_rst_n`` across the die,
+  and -0.311 ns of hold from ``scan_in[7]`` into ``u_cluster0``.
+* clocks: the ring tree reaches the ``ring_out`` pin registers 1.3 ns after
+  the mean of the ring registers, against 1.11 ns.
+* electrical: 562 pins over the slew limit, worst on ``u_cluster0``'s bank
+  request where it crosses ``u_cluster1``'s lane as a plain wire.
+
+A clean rebuild of commit 0830167 gave a final stage with setup met at ss
+(0.000 ns), hold +0.086 ns at ff, no router marker and three antenna
+violations on tie nets of ``u_cluster0``.
