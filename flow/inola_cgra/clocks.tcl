@@ -84,6 +84,44 @@ proc ungated_source {iterm} {
   return ""
 }
 
+# Loads of a clock's net beyond the reach get a strong buffer of their own
+# The ring clock's small tree hops over the clusters, where no row takes a
+# buffer, and a hop shared with near loads put a 1.5 ns edge on it at tt.
+# The core clock's tree is left alone: the extra stage on its hops put
+# its cluster branches 0.65 ns apart.
+proc isolate_far_clock_loads {clock_name reach cell} {
+  set block [ord::get_db_block]
+  set isolated 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]
+        || ![string match "*_$clock_name" [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 3} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $reach * 1000} {
+        lappend far [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_hop -net_name clock_hop
+    incr isolated
+  }
+  puts "clock: $isolated $clock_name nets give their loads beyond $reach um a buffer of their own"
+}
+
 # Leaf buffers of a wide spread of registers sized up
 proc size_long_leaves {span cell} {
   set master [[ord::get_db] findMaster $cell]
@@ -317,17 +355,36 @@ proc hasten_late_clusters {clock_name corner limit} {
 # Shift mode
 # ==========================================================================
 
-# Setup repair under the shift constraints, read over the functional ones
+# Repair under the shift constraints, read over the functional ones
 # Under test_mode both resets reach every register straight from their
-# pins, within one core period, which the functional constraints do not
-# time. The repair only adds and sizes up cells on the failing paths,
-# since the shift mode's slow clocks would otherwise have it give back the
-# functional mode's buffers and sizes. The functional constraints are read
+# pins, within one core period, and scan_in of the ring chain enters a
+# cluster with no register between; the functional constraints time
+# neither. The setup repair only adds and sizes up cells on the failing
+# paths, since the shift mode's slow clocks would otherwise have it give
+# back the functional mode's buffers and sizes, and it keeps a margin for
+# the long reset wires of the route. The functional constraints are read
 # again afterwards.
-proc repair_shift_resets {wires} {
+proc repair_shift_mode {wires} {
   read_sdc [file join [file dirname $::env(SDC_FILE)] $::shift_sdc_name]
   estimate_parasitics -$wires
-  repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -few_cells -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -few_cells -setup_margin $::shift_setup_margin
+  read_constraints
+  set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
+  estimate_parasitics -$wires
+}
+
+# Slew and load repair of the nets that case analysis holds
+# scan_en and test_mode are constant in both modes' constraints, so the
+# repair passes over their nets behind the port buffers, which reach
+# thousands of scan and clock gate pins. They are freed for this repair
+# alone, and the functional constraints are read again afterwards.
+proc repair_held_nets {ports wires} {
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
+  estimate_parasitics -$wires
+  repair_design {*}$::repair_design_options
   read_constraints
   set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
   estimate_parasitics -$wires

@@ -27,6 +27,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 mend_unbuilt_trees $clock_root_buffer
 size_long_leaves $clock_leaf_span $clock_root_buffer
+isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
 hang_on_tree $sram_clocks clk $sram_clock_buffer
 
 # Constraints again, now counting port delays from the tree's mean arrival
@@ -39,7 +40,8 @@ report_clock_branches 4_cts_built
 set_opt_config -area_per_period $area_per_period
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
-repair_shift_resets placement
+repair_held_nets $held_ports placement
+repair_shift_mode placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1

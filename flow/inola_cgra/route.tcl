@@ -31,10 +31,13 @@ route_globally 5_route $overflow_limit
 # Cluster clocks and repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-hasten_late_clusters clk [lindex $timing_corners 0] $cluster_clock_limit
+foreach clock {clk ring_clk} {
+  hasten_late_clusters $clock [lindex $timing_corners 0] $cluster_clock_limit
+}
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_options
-repair_shift_resets global_routing
+repair_held_nets $held_ports global_routing
+repair_shift_mode global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1

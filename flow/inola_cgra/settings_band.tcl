@@ -66,6 +66,10 @@ set clock_max_skew     0.2
 # the margins, take the strongest clock buffer, which keeps their edges
 # sharp.
 set clock_leaf_span    100.0
+
+# A ring clock net's loads farther than this from its driver, over the
+# clusters, get a buffer of their own.
+set clock_hop_reach    600.0
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 
@@ -75,6 +79,7 @@ set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 # later against the top's registers than the global routes do.
 set cluster_clock_limit 0.05
 set shift_sdc_name     shift.sdc
+set shift_setup_margin 1.0
 set setup_margin       0.1
 set hold_margin        0.1
 set area_per_period    10
@@ -83,6 +88,7 @@ set area_per_period    10
 # sign-off's extraction adds, and buffers the nets of scan_en and
 # test_mode too, which case analysis holds in the functional mode.
 set repair_design_options {-case_ports -slew_margin 20 -cap_margin 20}
+set held_ports           {scan_en test_mode}
 
 # ==========================================================================
 # Routing
