@@ -362,10 +362,13 @@ proc hasten_late_clusters {clock_name corner limit} {
 # neither. The setup repair only adds and sizes up cells on the failing
 # paths, since the shift mode's slow clocks would otherwise have it give
 # back the functional mode's buffers and sizes, and it keeps a margin for
-# the long reset wires of the route. The functional constraints are read
-# again afterwards.
+# the long reset wires of the route. Sign-off prices the ring clock's hop
+# to u_cluster0 up to 1.2 ns slower than the flow's extraction, so the ring
+# clock's hold paths, in this mode nearly all on chain 7's scan path, keep
+# that much in hand. The functional constraints are read again afterwards.
 proc repair_shift_mode {wires} {
   read_sdc [file join [file dirname $::env(SDC_FILE)] $::shift_sdc_name]
+  set_clock_uncertainty -hold $::shift_ring_hold_margin [get_clocks ring_clk]
   estimate_parasitics -$wires
   repair_timing -hold -hold_margin $::hold_margin
   repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -few_cells -setup_margin $::shift_setup_margin

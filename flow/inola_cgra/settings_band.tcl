@@ -80,6 +80,7 @@ set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 set cluster_clock_limit 0.05
 set shift_sdc_name     shift.sdc
 set shift_setup_margin 1.0
+set shift_ring_hold_margin 1.2
 set setup_margin       0.1
 set hold_margin        0.1
 set area_per_period    10
@@ -106,7 +107,7 @@ set overflow_limit       200
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set routed_repair_rounds 3
-set routed_setup_margin  0.02
+set routed_setup_margin  0.1
 set routed_hold_margin   0.05
 
 # ==========================================================================
