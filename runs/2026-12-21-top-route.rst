@@ -19,35 +19,43 @@ extracted layouts.
 ==========
 
 The table gives each stage's figures from ``build/inola_cgra/reports`` for
-the final run, on the flow of commit 8de085b. The worst setup slack is that
-of flops; the scan lockup latches borrow from their open phase and read
+the final run, on the flow of commit bba9721: the placement of commit
+8de085b, whose placement script it keeps, then the tree, route and final
+stage of bba9721, the route on 4 threads. The worst setup slack is that of
+flops; the scan lockup latches borrow from their open phase and read
 0.000 ns.
 
 ===========================  =========  =========  ==========  =========
 Figure                       Placed     Tree       Routed      Final
 ===========================  =========  =========  ==========  =========
-Worst setup, ss (ns)         +0.186     +0.243     +0.074      +0.074
+Worst setup, ss (ns)         +0.186     +0.164     +0.105      +0.090
 Total negative setup (ns)    0          0          0           0
-Worst hold, ff (ns)          \-         +0.101     +0.086      +0.086
-Global route overflow        \-         \-         30 tracks   \-
+Worst hold, ff (ns)          \-         +0.101     +0.095      +0.095
+Worst hold, ss (ns)          \-         +0.404     +0.391      +0.391
+Global route overflow        \-         \-         121 tracks  \-
 Router markers               \-         \-         0           0
-Antenna violations           \-         \-         3           3
-Metal holes filled           \-         \-         \-          0
-Cell area (um2)              242,882    255,855    262,035     262,035
-Buffers                      5,833      6,732      7,373       7,373
-Run time (s)                 26         22         631         63
+Antenna violations           \-         \-         1           1
+Metal holes filled           \-         \-         \-          1
+Cell area (um2)              242,882    261,039    270,025     270,025
+Buffers                      5,833      7,380      8,154       8,154
+Run time (s)                 26         28         934         71
 ===========================  =========  =========  ==========  =========
 
 The placed slack uses ideal clocks. Synthesis took 6 s and the floorplan
-2 s. The cells, taps included, fill 24% of the core outside the macros,
-and 85.6% of the core with the macros. The final stream, with the SRAMs
+2 s. The cells, taps included, fill 25% of the core outside the macros,
+and 85.7% of the core with the macros. The final stream, with the SRAMs
 from the kit and the cluster from its own final stream, holds the drawn
 copies of 400 pin shapes. The routed picture is ``inola_cgra_route.png``.
+The one antenna violation is the tie net of ``lane_cfg_in_slot[0]`` of
+``u_cluster3`` (section 3).
 
-The first route, on the flow of commit fc69526 with the tie nets of
-8de085b, reached +0.067 ns of setup,
-+0.119 ns of hold, no router markers and one antenna violation, and its
-sign-off is given in section 2.6.
+Earlier routes: the first, on the flow of commit fc69526 with the tie nets
+of 8de085b, reached +0.067 ns of setup, +0.119 ns of hold, no router
+markers and one antenna violation, and its sign-off is given in section
+2.6. The route of commit 8de085b reached +0.074 ns and +0.086 ns, no
+markers and three antenna violations, and that of f30e0cd +0.026 ns and
++0.115 ns, no markers and four antenna violations; their sign-offs are
+compared in section 3.
 
 2. Decisions
 ============
@@ -146,20 +154,35 @@ cluster's registers are its pin's arrival plus its view's insertion delay.
 ==========  ==============  ===================  ============  ==========  ===========
 Clock       Corner          Branch               Mean (ns)     Span (ns)   Spread (ns)
 ==========  ==============  ===================  ============  ==========  ===========
-clk         ss_100C_1v60    top registers        4.920         0.429       0.148
-clk         ss_100C_1v60    SRAM pins            4.910         0.304
-clk         ss_100C_1v60    cluster registers    4.825-4.973   \-
-clk         ff_n40C_1v95    top registers        1.906         0.211       0.030
-clk         ff_n40C_1v95    SRAM pins            1.895         0.078
-clk         ff_n40C_1v95    cluster registers    1.876-1.899   \-
-ring_clk    ss_100C_1v60    top registers        5.228         0.746       0.786
-ring_clk    ss_100C_1v60    cluster registers    5.157-5.942   \-
-ring_clk    ff_n40C_1v95    top registers        2.094         0.436       0.510
-ring_clk    ff_n40C_1v95    cluster registers    2.028-2.538   \-
+clk         ss_100C_1v60    top registers        4.959         0.439       0.144
+clk         ss_100C_1v60    SRAM pins            4.953         0.298
+clk         ss_100C_1v60    cluster registers    4.861-5.005   \-
+clk         ff_n40C_1v95    top registers        1.925         0.197       0.027
+clk         ff_n40C_1v95    SRAM pins            1.915         0.092
+clk         ff_n40C_1v95    cluster registers    1.898-1.919   \-
+ring_clk    ss_100C_1v60    top registers        5.229         1.309       0.940
+ring_clk    ss_100C_1v60    cluster registers    5.081-6.021   \-
+ring_clk    ff_n40C_1v95    top registers        2.100         0.636       0.554
+ring_clk    ff_n40C_1v95    cluster registers    2.024-2.579   \-
 ==========  ==============  ===================  ============  ==========  ===========
 
 The spread is that of the branch means. ``build/inola_cgra/reports/``
 ``6_final_branches.txt`` has each branch and each cluster.
+
+The ring clock's tree starts at its pin in the north-west corner and hops
+over the clusters to its far loads. A hop shared with near loads gave a
+1.46 ns edge at tt at the second sign-off, so each ring clock net now
+gives its loads beyond 600 um a ``clkbuf_16`` of its own, and its late end
+clusters take their clock one level up as the core clock's do. The same
+buffers on the core clock put its cluster branches 0.65 ns apart, so that
+tree is left as built. Moving the leaf buffers of the ring's pin
+registers one level up as well was tried and dropped: on extraction those
+registers came 0.2 ns later, not earlier, and shift hold fell to
+-0.18 ns at tt.
+
+In the final run the ring tree's registers span 1.31 ns at ss, the pin
+registers in the corner among the latest, and sign-off finds those 1.6 ns
+after the mean (section 3).
 
 2.5 Scan exit and ties
 ----------------------
@@ -223,23 +246,128 @@ checks.
      - no row in ``runs/signoff.csv``
      - The last run records it.
 
-3. Open points
-==============
+2.7 Fixes after the second sign-off
+-----------------------------------
 
-A second whole sign-off, finished at 12:18 on the route with the fixes of
-section 2.6, passed every check of the first run's list but these, which
-stand in ``signoff/pending`` with their figures.
+The shift mode's repair now mends hold ahead of setup, and its setup
+repair keeps 1.0 ns in hand against the reset wires that the route
+lengthens. The hold miss from ``scan_in[7]`` into ``u_cluster0`` (-0.311
+ns at tt) is met at every corner (section 1). ``scan_en`` and
+``test_mode`` are freed from case analysis for one more slew and load
+repair after the tree and on the global route, since the repair passes
+over held nets. These trials were judged and dropped:
 
-* equiv and rtl: 16 ``lane_scan_in`` pins of ``u_cluster2`` and
-  ``u_cluster3`` differ, because the stitching rewires the scan return
-  lanes, which ``[[inserted]]`` does not name yet.
-* slack: -1.559 ns in the shift mode from ``ring_rst_n`` across the die,
-  and -0.311 ns of hold from ``scan_in[7]`` into ``u_cluster0``.
-* clocks: the ring tree reaches the ``ring_out`` pin registers 1.3 ns after
-  the mean of the ring registers, against 1.11 ns.
-* electrical: 562 pins over the slew limit, worst on ``u_cluster0``'s bank
-  request where it crosses ``u_cluster1``'s lane as a plain wire.
+* The same held-net repair at placement moved the placement enough that
+  the tree came 0.85 ns later, and its routed branches 0.47 ns apart,
+  though it met the shift setup at ss (+0.037 ns).
+* The scan segments ended at the chain ends rather than at the re-entry
+  latches: a half-cycle path from the exit latch of ``u_cluster1`` through
+  the lanes into ``scan_in`` of ``u_cluster3`` missed by 3.38 ns.
+* Antenna repair with diodes alone left seven violations in the flow's
+  check, and its diodes are open ends of the reset paths in the shift
+  mode just as the load gates are.
+
+The third sign-off, on the flow of commit f30e0cd, met the shift hold in
+the flow's own timing but not in its own: the ring clock's hop to
+``u_cluster0`` comes 1.2 ns slower there, and the shift hold from
+``scan_in[7]`` missed by 0.604 ns at ss. It also missed functional setup
+by 0.074 ns into ``u_cluster0`` and the core clock's pin skew by 0.08 ns.
+The shift repair now keeps 1.2 ns of hold in hand on the ring clock, which
+put 634 delay buffers on chain 7 at the tree stage, and the routed repair
+keeps 0.1 ns of setup in hand instead of 0.02 ns. That run (commit
+bba9721) is the final one of section 1.
+
+3. Sign-off and open points
+===========================
+
+Four whole sign-offs were run, each with ``-j 6`` in 28 to 30 minutes.
+The table gives the misses of the last three; the first is in section
+2.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - 8de085b (12:18)
+     - f30e0cd (13:58)
+     - bba9721 (final)
+   * - setup, func, ss
+     - met
+     - -0.074 ns
+     - met
+   * - setup, shift, ss (reset paths)
+     - -1.559 ns
+     - -1.256 ns
+     - -0.312 ns
+   * - output setup, shift, ss (``scan_out[6]``)
+     - met
+     - met
+     - -0.020 ns
+   * - hold, shift, ss / tt / ff (``scan_in[7]``)
+     - -0.190 / -0.311 / -0.212
+     - -0.604 / -0.481 / -0.339
+     - -0.286 / -0.341 / -0.201
+   * - core clock pin skew, ss (at most 0.5 ns)
+     - 0.395 ns
+     - 0.581 ns
+     - passes
+   * - ring clock pin skew, ss (at most 1.111 ns)
+     - 1.297 ns
+     - passes
+     - 1.615 ns
+   * - pins over the slew limit, ss
+     - 562
+     - 328
+     - 341
+   * - equiv and rtl
+     - 16 macro inputs
+     - 16 macro inputs
+     - 16 macro inputs
 
 A clean rebuild of commit 0830167 gave a final stage with setup met at ss
 (0.000 ns), hold +0.086 ns at ff, no router marker and three antenna
 violations on tie nets of ``u_cluster0``.
+
+The final sign-off (``signoff run signoff/inola_cgra.toml -j 6 --record``,
+28 minutes) reads ``SIGNOFF FAIL inola_cgra (not signed off): 25 passed;
+failed: slack; open: equiv, rtl, clocks, electrical``. It passed DRC (236
+rules), LVS (147,834 instances, 27,399 nets, 162 ports), antennas, routing,
+gate-level simulation, power (230.4 mW at tt on the workload), IR drop
+(1.26% on VGND and 1.19% on VPWR, against 2%), placement, crossings and the
+bench. The core clock's pin registers come within 0.459 ns of the mean at
+ss (at most 0.5) and the clock slew at tt is 141 ps (at most 150). Slack
+failed only for the shift output setup at ``scan_out[6]``, which no
+pending row named then; the rows now name every miss of this run with its
+figure.
+
+The open points, each in ``signoff/pending`` with its figure:
+
+* Shift setup: in the shift mode ``test_mode`` takes ``ring_rst_n`` from
+  its pin in the north-west corner to every ring-domain reset pin across
+  the die, within the 9.259 ns bound. The worst end is the open output of
+  a load gate that the antenna repair put on the reset net of
+  ``u_cluster3`` (``antload19/X``); the repair cannot shorten a wire that
+  the cluster's own reset pin needs at the die's far end.
+* Shift output setup: chain 6 leaves ``u_cluster2`` on the falling edge
+  and crosses the band link and the lanes of ``u_cluster1`` and
+  ``u_cluster0`` to ``scan_out[6]`` at the west edge, 12.5 ns in half a
+  shift cycle less the 10 ns budget.
+* Shift hold: the ring clock reaches ``u_cluster0`` through a hop over
+  the clusters that sign-off prices 1.2 ns slower than the flow's
+  extraction, so the padding that the flow puts ahead of the pin falls
+  short by 0.2 to 0.34 ns.
+* Ring clock pin skew: the ring tree's registers span 1.3 ns at ss, and
+  the ``ring_out`` pin registers in the north-west corner come 1.6 ns after
+  the mean, against 1.11 ns.
+* Electrical: every pin over the limit is a cluster's bank request or
+  lane pin where it meets the neighbouring cluster's lane, worst
+  ``u_cluster0/bank_req_addr[7]`` at 2.48 ns and 136 fF. The clusters abut
+  there, so the top has no room for a buffer; the cluster's port driver
+  or its view has to carry the lane's load.
+* Equivalence: the 16 ``lane_scan_in`` pins of ``u_cluster2`` and
+  ``u_cluster3`` differ, because the stitching rewires the scan return
+  lanes, which the configuration's ``[[inserted]]`` table does not name.
+* Flow antenna check: one tie net of ``u_cluster3`` breaks the met3
+  side-area ratio in the flow's check, which reads the cluster view's
+  small gate areas; sign-off's antenna check passes.

@@ -127,3 +127,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - \-
      - CI rebuild; 3 antenna violations at the top; flat -0.284
+   * - 7
+     - bba9721
+     - inola_cgra
+     - final, GDS, sign-off
+     - +0.090
+     - 0
+     - +0.095
+     - 121 tracks, cleared by the route
+     - 0
+     - 0.270 (cells)
+     - 2026-12-21-top-route; SIGNOFF FAIL: shift mode slack, ring clock pin skew, cluster lane slews, stitched scan lanes in equivalence

@@ -19,3 +19,23 @@ cgra_cluster,setup_slack_ns,0.081839
 cgra_cluster,synth_cells,29878
 cgra_cluster,timed_endpoints,22444
 cgra_cluster,wire_length_um,1.22507e+06
+inola_cgra,bench_bank_read_latency_cycles,8
+inola_cgra,bench_cycles,1760
+inola_cgra,bench_macs_per_cycle,24
+inola_cgra,bench_macs_per_pe_cycle,1
+inola_cgra,bench_neighbor_latency_cycles,1
+inola_cgra,bench_release_latency_cycles,2
+inola_cgra,bench_release_skew_cycles,0
+inola_cgra,cell_area_um2,270025
+inola_cgra,core_area_um2,5.9427e+06
+inola_cgra,die_area_um2,5.9748e+06
+inola_cgra,excepted_endpoints,1910
+inola_cgra,exceptions,18
+inola_cgra,hold_slack_ns,-0.340528
+inola_cgra,max_delays_ns,9.259
+inola_cgra,period_ns,9.259
+inola_cgra,power_mw,230.445
+inola_cgra,setup_slack_ns,-0.312073
+inola_cgra,synth_cells,11326
+inola_cgra,timed_endpoints,16273
+inola_cgra,wire_length_um,2.88956e+06
