@@ -94,7 +94,9 @@ finish() {
 # from an earlier run, so it ends the walk.
 latest_def() {
   local level=$1 best="" def
-  for def in $(ls build/"$level"/[3-9]_*.def 2>/dev/null | sort); do
+  # The trial global route (4_grt) is a side branch of the stages and is
+  # passed over.
+  for def in $(ls build/"$level"/[3-9]_*.def 2>/dev/null | grep -v '/4_grt\.def$' | sort); do
     if [ -z "$best" ] || [ ! "$def" -ot "$best" ]; then
       best=$def
     else
