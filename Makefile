@@ -136,8 +136,12 @@ flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS)
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   RCX_RULES_DIR=$(RCX_RULES_DIR) GDS_TECH=$(GDS_TECH) GDS_FILES="$(CELL_GDS) $(MACRO_GDS_$(1))"
 
+# A stage's scripts: the common procedures, the level's settings and shared
+# procedures (settings*.tcl, geometry.tcl), and the scripts that the stage
+# itself sources, named after it.
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
-stage_scripts = $(FLOW_COMMON) $(wildcard $(foreach name,settings $(2),flow/$(1)/$(name).tcl))
+stage_scripts = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/settings*.tcl flow/$(1)/geometry.tcl)) \
+  $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl flow/$(1)/$(name).py))
 
 # ==========================================================================
 # Synthesis
@@ -159,7 +163,7 @@ build/%/1_synth.v: build/%/stamps/synth.sum
 # ==========================================================================
 
 build/%/stamps/floorplan.sum: build/%/1_synth.v $$(MACRO_FILES_$$*) FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,floorplan pins pdn scan_swap),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(call stage_scripts,$*,floorplan pins pdn scan_swap),$(TOOL_SETTINGS) $(THREADS))
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan.sum
 	@rm -f $@
@@ -167,7 +171,7 @@ build/%/2_floorplan.odb: build/%/stamps/floorplan.sum
 	@test -s $@
 
 build/%/stamps/place.sum: build/%/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,place scan_stitch),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(call stage_scripts,$*,place scan_stitch),$(TOOL_SETTINGS) $(THREADS))
 
 build/%/3_place.odb: build/%/stamps/place.sum
 	@rm -f $@
@@ -175,7 +179,7 @@ build/%/3_place.odb: build/%/stamps/place.sum
 	@test -s $@
 
 build/%/stamps/grt.sum: build/%/3_place.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,grt),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(call stage_scripts,$*,grt),$(TOOL_SETTINGS) $(THREADS))
 
 # The overflow table of the route's log and a map of the overflowed gcells
 # go beside the timing reports.
@@ -194,7 +198,7 @@ build/%/4_grt.odb: build/%/stamps/grt.sum
 # ==========================================================================
 
 build/%/stamps/cts.sum: build/%/3_place.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,cts),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(call stage_scripts,$*,cts clocks),$(TOOL_SETTINGS) $(THREADS))
 
 build/%/4_cts.odb: build/%/stamps/cts.sum
 	@rm -f $@
@@ -202,7 +206,7 @@ build/%/4_cts.odb: build/%/stamps/cts.sum
 	@test -s $@
 
 build/%/stamps/route.sum: build/%/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,route),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(call stage_scripts,$*,route clocks),$(TOOL_SETTINGS) $(THREADS))
 
 # The congestion map of the route's global route goes beside its reports.
 build/%/5_route.odb: build/%/stamps/route.sum
@@ -214,8 +218,8 @@ build/%/5_route.odb: build/%/stamps/route.sum
 	@cat build/$*/reports/5_route_overflow.txt
 
 build/%/stamps/finish.sum: build/%/5_route.odb $$(MACRO_GDS_$$*) FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(MACRO_GDS_$*) flow/common/gds_pins.py \
-	  $(call stage_scripts,$*,finish),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(MACRO_GDS_$*) flow/common/gds_pins.py \
+	  $(call stage_scripts,$*,finish clocks metal_holes),$(TOOL_SETTINGS) $(THREADS))
 
 # The final stage writes its stream as 6_final_stream.gds, and a copy with
 # its pin shapes also on drawn metal becomes 6_final.gds, so that the wires
@@ -235,7 +239,7 @@ build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
 # a session of its own, since a session with several corners gives every
 # view the slow clock-to-output times.
 build/cgra_cluster/stamps/abstract.sum: build/cgra_cluster/6_final.odb FORCE
-	$(call stamp,$< $(SDC_cgra_cluster) $(call stage_scripts,cgra_cluster,abstract),$(TOOL_SETTINGS) $(CORNERS))
+	$(call stamp,$< $(SDC_cgra_cluster) $(wildcard constraints/cgra_cluster/*.sdc) $(call stage_scripts,cgra_cluster,abstract),$(TOOL_SETTINGS) $(CORNERS))
 
 $(ABSTRACT_LEF) $(ABSTRACT_LIBS) &: build/cgra_cluster/stamps/abstract.sum
 	@rm -f $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
