@@ -61,6 +61,9 @@ step "flat timing" scripts/flat_timing.sh all
 step "scan shift" scripts/sim_scan_shift.sh cgra_cluster inola_cgra
 step "four-state reset" scripts/sim_four_state.sh rtl netlist
 
+# Latency and throughput runs of the bench on the routed netlists
+step "netlist bench" scripts/sim_netlist_bench.sh latency workload
+
 # Last netlist of the flow against the RTL
 step "equivalence cgra_cluster" scripts/equiv.sh cgra_cluster
 step "equivalence inola_cgra" scripts/equiv.sh inola_cgra
