@@ -15,7 +15,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route
-PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
+# The stage scripts reach the router's own commands through the procedures
+# of PNR_HOOKS.
+PNR_HOOKS    := tools/pnr_hooks.tcl
+PNR_RUN       = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_splash -threads $(THREADS)
 
 # Pictures
 # The viewer reads only DEF from the router, and draws without a display.
