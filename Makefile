@@ -134,12 +134,12 @@ flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS)
   SDC_FILE=$(SDC_$(1)) SDC_DIR=$(SDC_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   CELL_LIB_DIR=$(CELL_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  RCX_RULES_DIR=$(RCX_RULES_DIR) GDS_TECH=$(GDS_TECH) GDS_FILES="$(CELL_GDS) $(MACRO_GDS_$(1))"
+  RCX_RULES_DIR=$(RCX_RULES_DIR)
 
 # A stage's scripts: the common procedures, the level's settings and shared
 # procedures (settings*.tcl, geometry.tcl), and the scripts that the stage
 # itself sources, named after it.
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(PNR_HOOKS)
 stage_scripts = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/settings*.tcl flow/$(1)/geometry.tcl)) \
   $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl flow/$(1)/$(name).py))
 
@@ -218,16 +218,23 @@ build/%/5_route.odb: build/%/stamps/route.sum
 	@cat build/$*/reports/5_route_overflow.txt
 
 build/%/stamps/finish.sum: build/%/5_route.odb $$(MACRO_GDS_$$*) FORCE
-	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(MACRO_GDS_$*) flow/common/gds_pins.py \
+	$(call stamp,$< $(SDC_$*) $(wildcard constraints/$*/*.sdc) $(MACRO_FILES_$*) $(MACRO_GDS_$*) flow/common/gds_pins.py flow/common/merge_gds.py \
 	  $(call stage_scripts,$*,finish clocks metal_holes),$(TOOL_SETTINGS) $(THREADS))
 
-# The final stage writes its stream as 6_final_stream.gds, and a copy with
-# its pin shapes also on drawn metal becomes 6_final.gds, so that the wires
-# of the level above meet metal at every pin.
+# The final stage writes the database, DEF and netlist. The layout tool then
+# merges the DEF with the layouts of the kit's cells and the macros into
+# 6_final_stream.gds, fills the metal holes where the level has a script
+# for them, and writes a copy with the pin shapes also on drawn metal as
+# 6_final.gds, so that the wires of the level above meet metal at every pin.
 build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
-	@rm -f build/$*/6_final.odb build/$*/6_final.gds
+	@rm -f build/$*/6_final.odb build/$*/6_final.gds build/$*/6_final_stream.gds
 	$(call run_step,$*,finish,$(call flow_env,$*) $(PNR_RUN) flow/$*/finish.tcl)
 	@test -s build/$*/6_final.odb
+	$(GDS_EDIT_RUN) flow/common/merge_gds.py $(GDS_TECH) $(TOP_$*) build/$*/6_final.def build/$*/6_final_stream.gds \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*) --gds $(CELL_GDS) $(MACRO_GDS_$*) > build/$*/logs/merge_gds.log 2>&1 \
+	  || { cat build/$*/logs/merge_gds.log; exit 1; }
+	@tail -1 build/$*/logs/merge_gds.log
+	$(if $(wildcard flow/$*/metal_holes.py),$(GDS_EDIT_RUN) flow/$*/metal_holes.py build/$*/6_final_stream.gds)
 	$(GDS_EDIT_RUN) flow/common/gds_pins.py build/$*/6_final_stream.gds build/$*/6_final.gds
 	@rm -f build/$*/6_final_stream.gds
 

@@ -13,7 +13,7 @@ load_stage 3_place
 # Trees for clk and ring_clk
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+  -sink_clustering_size $clock_cluster_size {*}[flow_clock_tree_options $clock_max_skew]
 mend_unbuilt_trees $clock_root_buffer
 
 # Constraints again, now counting port delays from the tree's mean arrival
@@ -24,7 +24,7 @@ read_constraints
 # The core has room, so repair may spend more area on a near miss than its
 # default price allows. Hold is padded with a margin, since the wires of
 # the route and the extraction rules of sign-off take some of it back.
-set_opt_config -area_per_period $area_per_period
+flow_repair_price $area_per_period
 estimate_parasitics -placement
 delay_port_captures $late_clock_buffer [lindex $timing_corners 0]
 repair_design

@@ -17,7 +17,7 @@ global_connect
 check_placement -verbose
 
 # Final checks
-set wiring_faults [check_wiring]
+set wiring_faults [flow_wiring_faults]
 puts "6_final: $wiring_faults wiring faults"
 report_corners 6_final extracted
 report_clock_tree 6_final extracted
@@ -29,7 +29,7 @@ if {$wiring_faults > 0} {
 }
 stop_on_markers 6_final $markers
 
-# Database, netlist and stream
+# Database and netlist
+# The stream is merged from the final DEF after this stage.
 save_stage 6_final
 write_verilog -remove_cells $physical_cells [file join $build_dir 6_final.v]
-write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_FILES) [file join $build_dir 6_final_stream.gds]

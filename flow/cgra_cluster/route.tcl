@@ -10,7 +10,7 @@ source $flow_dir/cgra_cluster/settings.tcl
 read_kit $timing_corners
 set clock_tree_built 1
 load_stage 4_cts
-set_opt_config -area_per_period $area_per_period
+flow_repair_price $area_per_period
 
 # Routing capacity
 # Each layer keeps a share of its tracks for pin access and the local
@@ -48,8 +48,8 @@ detailed_route -output_drc [file join $report_dir 5_route_drc_route.rpt] -verbos
 # Repair on extracted wires
 # Each round extracts with the slow corner's rules, repairs setup and hold,
 # and routes the changed nets again.
-repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
-  -hold_margin $routed_hold_margin -extract_args [list -ext_model_file [extraction_rules [lindex $timing_corners 0]]]
+flow_routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margin \
+  [extraction_rules [lindex $timing_corners 0]]
 
 report_corners 5_route extracted
 lassign [report_route_checks 5_route] antennas markers

@@ -21,7 +21,7 @@ proc extraction_rules {corner} {
 
 proc extract_corner {corner} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [extraction_rules $corner] -for_timing
+  extract_parasitics -ext_model_file [extraction_rules $corner] {*}[flow_extract_options]
 }
 
 # ==========================================================================
@@ -171,7 +171,7 @@ proc report_port_tree {stage port} {
 proc delay_port_captures {buffer_cell corner} {
   set block [ord::get_db_block]
   set list_file [file join $::report_dir port_captures.tsv]
-  report_failing_paths -format tsv -bits -scene $corner -file $list_file
+  flow_failing_paths $corner $list_file
   set channel [open $list_file]
   set columns [split [gets $channel] "\t"]
   set delayed {}

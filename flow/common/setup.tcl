@@ -5,6 +5,13 @@
 set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
 
+# Procedures that reach the router's own commands and options, from the
+# file that the build names in PNR_HOOKS
+if {![info exists ::env(PNR_HOOKS)] || ![file readable $::env(PNR_HOOKS)]} {
+  error "setup: PNR_HOOKS names no readable file of the router's procedures"
+}
+source $::env(PNR_HOOKS)
+
 # Libraries of one or more corners
 # Macro views come after the cells, and the corner name picks each file.
 # Several corners are declared to the timer first, so that one session

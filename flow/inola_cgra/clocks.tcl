@@ -371,7 +371,7 @@ proc repair_shift_mode {wires} {
   set_clock_uncertainty -hold $::shift_ring_hold_margin [get_clocks ring_clk]
   estimate_parasitics -$wires
   repair_timing -hold -hold_margin $::hold_margin
-  repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -few_cells -setup_margin $::shift_setup_margin
+  repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal {*}[flow_few_cells_options] -setup_margin $::shift_setup_margin
   read_constraints
   set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
   estimate_parasitics -$wires
@@ -387,7 +387,7 @@ proc repair_held_nets {ports wires} {
     unset_case_analysis [get_ports $port]
   }
   estimate_parasitics -$wires
-  repair_design {*}$::repair_design_options
+  flow_repair_design {*}$::repair_design_margins
   read_constraints
   set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
   estimate_parasitics -$wires

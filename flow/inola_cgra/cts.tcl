@@ -24,7 +24,7 @@ set_extraction_rules_file [extraction_rules ss_100C_1v60]
 set sram_clocks [detach_sram_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+  -sink_clustering_size $clock_cluster_size {*}[flow_clock_tree_options $clock_max_skew]
 mend_unbuilt_trees $clock_root_buffer
 size_long_leaves $clock_leaf_span $clock_root_buffer
 isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
@@ -37,9 +37,9 @@ estimate_parasitics -placement
 report_clock_branches 4_cts_built
 
 # Repair at both corners
-set_opt_config -area_per_period $area_per_period
+flow_repair_price $area_per_period
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+flow_repair_design {*}$repair_design_margins
 repair_held_nets $held_ports placement
 repair_shift_mode placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

@@ -491,7 +491,7 @@ foreach inst $repeaters {
 }
 set band_link_nets [lsort -unique $band_link_nets]
 set band_link_sta [lmap net $band_link_nets {get_nets [$net getName]}]
-set_net_routing -layers $band_link_layers $band_link_sta
+flow_hold_net_layers $band_link_layers $band_link_sta
 set_dont_touch $band_link_sta
 set_dont_touch [lmap inst $repeaters {get_cells [$inst getName]}]
 puts "band link: [llength $repeaters] repeaters on [llength $band_link_nets] nets"
@@ -502,7 +502,7 @@ puts "band link: [llength $repeaters] repeaters on [llength $band_link_nets] net
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+flow_repair_design {*}$repair_design_margins
 repair_timing -setup -skip_pin_swap
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

@@ -16,7 +16,7 @@ load_stage 4_cts
 # Wire estimates from the kit's extraction rules of the slow corner, so
 # that the long wires over the SRAMs and clusters are priced as extracted
 set_extraction_rules_file [extraction_rules ss_100C_1v60]
-set_opt_config -area_per_period $area_per_period
+flow_repair_price $area_per_period
 
 # Routing capacity
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -35,7 +35,7 @@ foreach clock {clk ring_clk} {
   hasten_late_clusters $clock [lindex $timing_corners 0] $cluster_clock_limit
 }
 estimate_parasitics -global_routing
-repair_design {*}$repair_design_options
+flow_repair_design {*}$repair_design_margins
 repair_held_nets $held_ports global_routing
 repair_shift_mode global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
@@ -63,9 +63,8 @@ check_placement -verbose
 detailed_route -output_drc [file join $report_dir 5_route_drc_route.rpt] -verbose 1
 
 # Repair on extracted wires
-repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
-  -design_args $repair_design_options \
-  -hold_margin $routed_hold_margin -extract_args [list -ext_model_file [extraction_rules [lindex $timing_corners 0]]]
+flow_routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margin \
+  [extraction_rules [lindex $timing_corners 0]] $repair_design_margins
 
 report_corners 5_route extracted
 report_clock_branches 5_route

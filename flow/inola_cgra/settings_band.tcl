@@ -87,8 +87,9 @@ set area_per_period    10
 
 # Repair of slew and load keeps a fifth of each limit in hand for what the
 # sign-off's extraction adds, and buffers the nets of scan_en and
-# test_mode too, which case analysis holds in the functional mode.
-set repair_design_options {-case_ports -slew_margin 20 -cap_margin 20}
+# test_mode too, which case analysis holds in the functional mode: slew
+# margin and load margin in percent, then 1 for the held nets.
+set repair_design_margins {20 20 1}
 set held_ports           {scan_en test_mode}
 
 # ==========================================================================
