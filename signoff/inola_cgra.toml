@@ -26,8 +26,12 @@ sdc  = ["constraints/inola_cgra/shift.sdc"]
 # Macros
 # ==========================================================================
 
+# The run-time copy of the SRAM's LEF states an antenna gate area on every
+# input pin, which the kit's view lacks, so that the antenna check counts
+# the SRAM's gates as the flow's repair does.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "cgra_cluster"

@@ -123,6 +123,7 @@ set layer_adjustments {
 set overflow_limit       10
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
+set antenna_rounds       3
 set routed_repair_rounds 3
 set routed_setup_margin  0.02
 set routed_hold_margin   0.05

@@ -226,6 +226,23 @@ proc mend_unbuilt_trees {buffer_cell} {
 # Routing checks
 # ==========================================================================
 
+# Antenna repair on the detailed route
+# The repairs on extracted wires route long nets again, which can break the
+# antenna rules anew. Each round puts diodes on the nets that break a rule
+# and routes them again, until none is left or the rounds run out; what is
+# left stands in the stage's antenna report.
+proc repair_routed_antennas {diode_cell rounds margin} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [check_antennas]
+    if {$violations == 0} {
+      break
+    }
+    puts "antennas: round $round, $violations nets break a rule"
+    repair_antennas $diode_cell -ratio_margin $margin
+    detailed_route -output_drc [file join $::report_dir 5_route_drc_antennas.rpt] -verbose 1
+  }
+}
+
 # Antenna violations and router markers, one figure a line
 proc report_route_checks {stage} {
   set antenna_file [file join $::report_dir ${stage}_antennas.rpt]

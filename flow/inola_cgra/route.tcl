@@ -65,6 +65,7 @@ detailed_route -output_drc [file join $report_dir 5_route_drc_route.rpt] -verbos
 # Repair on extracted wires
 flow_routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margin \
   [extraction_rules [lindex $timing_corners 0]] $repair_design_margins
+repair_routed_antennas $diode_cell $antenna_rounds $antenna_margin
 
 report_corners 5_route extracted
 report_clock_branches 5_route

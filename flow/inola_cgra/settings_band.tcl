@@ -107,6 +107,7 @@ set route_layer_adjustments {
 set overflow_limit       200
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
+set antenna_rounds       3
 set routed_repair_rounds 3
 set routed_setup_margin  0.1
 set routed_hold_margin   0.05
