@@ -78,7 +78,7 @@ SYNTH_FILES_inola_cgra  := $(SRAM_LIB_COPY)
 # Targets
 # ==========================================================================
 
-.PHONY: synth floorplan place cts route finish grt abstract flow pictures clean-level FORCE
+.PHONY: synth floorplan place cts route finish grt abstract spef flow pictures clean-level FORCE
 
 synth:     build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -89,6 +89,11 @@ finish:    build/$(LEVEL)/6_final.gds
 grt:       build/inola_cgra/4_grt.odb
 abstract:  $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 
+# Extracted parasitics of each final layout at every corner
+spef_files = $(foreach corner,$(CORNERS),build/$(1)/6_final_$(corner).spef)
+FINAL_SPEFS := $(foreach level,cgra_cluster inola_cgra,$(if $(wildcard flow/$(level)/finish.tcl),$(call spef_files,$(level))))
+spef:      $(FINAL_SPEFS)
+
 # Each level goes as far as its stage scripts do: to GDS once it has a
 # final stage, and the top to its trial global route until it routes.
 last_stage = $(or $(if $(wildcard flow/$(1)/finish.tcl),build/$(1)/6_final.gds), \
@@ -96,7 +101,7 @@ last_stage = $(or $(if $(wildcard flow/$(1)/finish.tcl),build/$(1)/6_final.gds),
   $(if $(wildcard flow/$(1)/cts.tcl),build/$(1)/4_cts.odb), \
   build/$(1)/3_place.odb)
 TOP_TRIAL_ROUTE := $(if $(wildcard flow/inola_cgra/route.tcl),,build/inola_cgra/4_grt.odb)
-flow:      $(call last_stage,cgra_cluster) abstract $(call last_stage,inola_cgra) $(TOP_TRIAL_ROUTE)
+flow:      $(call last_stage,cgra_cluster) abstract $(call last_stage,inola_cgra) $(TOP_TRIAL_ROUTE) spef
 
 PICTURES := runs/cgra_cluster_place.png runs/cgra_cluster_route.png runs/inola_cgra_place.png \
   runs/inola_cgra_congestion.png
@@ -136,7 +141,8 @@ flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS)
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   RCX_RULES_DIR=$(RCX_RULES_DIR) GDS_TECH=$(GDS_TECH) GDS_FILES="$(CELL_GDS) $(MACRO_GDS_$(1))"
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+# The extraction script reads only final layouts, so no stage stamp counts it.
+FLOW_COMMON := $(filter-out flow/common/spef.tcl,$(sort $(wildcard flow/common/*.tcl)))
 stage_scripts = $(FLOW_COMMON) $(wildcard $(foreach name,settings $(2),flow/$(1)/$(name).tcl))
 
 # ==========================================================================
@@ -226,6 +232,20 @@ build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
 	@test -s build/$*/6_final.odb
 	$(GDS_EDIT_RUN) flow/common/gds_pins.py build/$*/6_final_stream.gds build/$*/6_final.gds
 	@rm -f build/$*/6_final_stream.gds
+
+# ==========================================================================
+# Extracted parasitics
+# ==========================================================================
+
+# Each corner is extracted in a session of its own, with the kit's rules of
+# its end of the process, from the final database.
+build/%/stamps/spef.sum: build/%/6_final.odb FORCE
+	$(call stamp,$< flow/common/spef.tcl flow/common/setup.tcl flow/common/backend.tcl,$(TOOL_SETTINGS) $(CORNERS))
+
+$(call spef_files,%) &: build/%/stamps/spef.sum
+	@rm -f $(call spef_files,$*)
+	$(foreach corner,$(CORNERS),$(call run_step,$*,spef_$(corner),$(call flow_env,$*) CORNER=$(corner) $(PNR_RUN) flow/common/spef.tcl))
+	@for file in $(call spef_files,$*); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
 # ==========================================================================
 # Cluster abstract
