@@ -331,7 +331,7 @@ lines = [
 text = (f"The figures come from the flat timing run of {setup_record['date']} on the databases of "
         f"stage {stages}, at commit {commit_text}. Setup slack is taken at ss_100C_1v60 "
         f"with maximum wire values and hold slack at ff_n40C_1v95 with minimum wire values, both "
-        f"in the functional mode. Clocks are ideal until the clock tree is built.")
+        f"in the functional mode, with propagated clocks.")
 lines += paragraph(text)
 if basis == "estimate":
     text = (f"The parasitics are estimated, {parasitics_text(setup_record)}, so every figure is an "

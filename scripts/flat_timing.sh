@@ -14,76 +14,46 @@ if [ "$threads" -gt 4 ]; then
 fi
 
 # ==========================================================================
-# Databases
+# Final netlists and extracted parasitics
 # ==========================================================================
 
-# Folder of a level's databases, the flow's own unless FLAT_DIR_<level>
+# Folder of a level's final stage, the flow's own unless FLAT_DIR_<level>
 # names a copy
 level_dir() {
   eval echo "\${FLAT_DIR_$1:-build/$1}"
 }
 
-# Latest database of a level from placement on, unless FLAT_STAGE_<level>
-# names one. The newest file is taken, since a stage rebuilt after a later
-# one leaves that later one stale.
-latest_stage() {
-  local level=$1 override newest
-  override=$(eval echo "\${FLAT_STAGE_$level:-}")
-  if [ -n "$override" ]; then
-    echo "$override"
-    return
-  fi
-  newest=$(ls -t $(level_dir $level)/[3-9]_*.odb 2>/dev/null | head -1)
-  if [ -z "$newest" ]; then
-    echo 3_place
-    return
-  fi
-  basename "$newest" .odb
+# Parasitics of a level at one corner, as make spef writes them
+spef_of() {
+  echo "$(level_dir $1)/6_final_$2.spef"
 }
 
-# Estimates come from the global routes once a database has them.
-estimate_kind() {
-  case $1 in
-    *grt*|*route*|*final*|*fill*) echo global_routing ;;
-    *) echo placement ;;
-  esac
-}
-
-# Clocks are propagated from the clock tree on, and ideal before it.
-propagated() {
-  case $1 in
-    3_*|4_grt) echo 0 ;;
-    *) echo 1 ;;
-  esac
-}
-
-# Extracted parasitics and their netlist, once they exist, replace the
-# estimate: FLAT_SPEF_<level> (a path, where %CORNER% stands for the corner)
-# and FLAT_NETLIST_<level>.
-given_spef() {
-  local value
-  value=$(eval echo "\${FLAT_SPEF_$1:-}")
-  echo "${value//%CORNER%/$corner}"
-}
-given_netlist() {
-  eval echo "\${FLAT_NETLIST_$1:-}"
-}
-
-# A database older than its level's synthesis or floorplan is left over
-# from an earlier flow run, so the run stops until the flow catches up.
-check_databases() {
-  local level database earlier
+# Every input must be there, and no older than the final database it was
+# made from. A stage file newer than the final database means that a flow
+# run has started on the level, so the run stops until it ends.
+check_inputs() {
+  local level database file earlier
   for level in cgra_cluster inola_cgra; do
-    database=$(level_dir $level)/$(latest_stage $level).odb
-    if [ ! -f "$database" ]; then
-      echo "FAIL $level: no database $database"
+    database=$(level_dir $level)/6_final.odb
+    if [ ! -s "$database" ]; then
+      echo "FAIL database: $level has no final database $database"
       return 1
     fi
-    earlier=$(find $(level_dir $level) -maxdepth 1 -name '[12]_*' -newer "$database" | tr '\n' ' ')
+    earlier=$(find $(level_dir $level)/ -maxdepth 1 -name '[1-5]_*' -newer "$database" | tr '\n' ' ')
     if [ -n "$earlier" ]; then
-      echo "FAIL $level: $database is older than $earlier"
+      echo "FAIL database: $database is older than $earlier"
       return 1
     fi
+    for file in $(level_dir $level)/6_final.v $(spef_of $level $corner); do
+      if [ ! -s "$file" ]; then
+        echo "FAIL spef: $level has no $file, which make spef writes"
+        return 1
+      fi
+      if [ "$file" -ot "$database" ]; then
+        echo "FAIL spef: $file is older than $database"
+        return 1
+      fi
+    done
   done
 }
 
@@ -91,22 +61,25 @@ check_databases() {
 # All modes and corners
 # ==========================================================================
 
-# The four runs read one copy of the databases, so that a flow running
+# The four runs read one copy of the inputs, so that a flow running
 # meanwhile cannot give them different layouts.
 if [ "${1:-}" = all ]; then
-  check_databases || exit 1
+  status=0
+  for corner in ss_100C_1v60 ff_n40C_1v95; do
+    check_inputs || status=1
+  done
+  [ $status -eq 0 ] || exit 1
+
   snapshot=build/flat/databases
   rm -rf $snapshot
   for level in cgra_cluster inola_cgra; do
-    stage=$(latest_stage $level)
     mkdir -p $snapshot/$level
-    cp -p $(level_dir $level)/$stage.odb $(level_dir $level)/$stage.def $snapshot/$level/ || exit 1
-    export FLAT_STAGE_$level=$stage FLAT_DIR_$level=$snapshot/$level
+    cp -p $(level_dir $level)/6_final.{odb,def,v} $(level_dir $level)/6_final_*.spef $snapshot/$level/ || exit 1
+    export FLAT_DIR_$level=$snapshot/$level
   done
   cp -p build/cgra_cluster/abstract/*.lib $snapshot/cgra_cluster/ || exit 1
   export FLAT_ABSTRACT_DIR=$snapshot/cgra_cluster
 
-  status=0
   for mode in func shift; do
     for corner in ss_100C_1v60 ff_n40C_1v95; do
       "$0" $mode $corner || status=1
@@ -122,18 +95,13 @@ fi
 
 mode=${1:?mode: func or shift}
 corner=${2:?corner: ss_100C_1v60 or ff_n40C_1v95}
-out=build/flat/${mode}_$corner
+out=${FLAT_RESULTS:-build/flat}/${mode}_$corner
 
-# Extraction corner of each library corner
 case $corner in
-  ss_*) rc=max ;;
-  ff_*) rc=min ;;
-  tt_*) rc=nom ;;
+  ss_*|ff_*|tt_*) ;;
   *) echo "FAIL corner: $corner is not a kit corner"; exit 1 ;;
 esac
 
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
-rules_dir=${PDK_ROOT:-/opt/pdk}/sky130A/libs.tech/openlane
 cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 
 # The SRAM has a typical view only, used at every corner. The flow's
@@ -143,7 +111,7 @@ abstract_lib=${FLAT_ABSTRACT_DIR:-build/cgra_cluster/abstract}/cgra_cluster_$cor
 
 router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
 
-if ! check_databases; then
+if ! check_inputs; then
   echo "flat timing $mode $corner: failed"
   exit 1
 fi
@@ -159,25 +127,22 @@ changed=$(git status --porcelain -- rtl constraints flow tools Makefile 2>/dev/n
 {
   echo "mode        $mode"
   echo "corner      $corner"
-  echo "rc          $rc"
   echo "commit      $(git rev-parse --short=12 HEAD)"
   echo "changed     ${changed:-none}"
   echo "date        $(date -u +%Y-%m-%dT%H:%M:%SZ)"
   for level in cgra_cluster inola_cgra; do
-    stage=$(latest_stage $level)
-    spef=$(given_spef $level)
-    if [ -n "$spef" ]; then
-      parasitics="extracted $spef"
-    else
-      parasitics=estimated_$(estimate_kind $stage)
-    fi
-    echo "stage_$level $stage"
-    database=$(level_dir $level)/$stage.odb
-    echo "database_$level $database $(date -u -r $database +%Y-%m-%dT%H:%M:%SZ 2>/dev/null)"
-    echo "parasitics_$level $parasitics"
+    database=$(level_dir $level)/6_final.odb
+    echo "stage_$level 6_final"
+    echo "database_$level $database $(date -u -r $database +%Y-%m-%dT%H:%M:%SZ)"
+    echo "netlist_$level $(level_dir $level)/6_final.v"
+    echo "parasitics_$level extracted $(spef_of $level $corner)"
+    # Sources committed after the database was written, which it may not
+    # reflect; file dates would name every file of a fresh clone. The
+    # extraction script comes after the database anyway.
     sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))" 2>/dev/null)
-    newer=$(find $sources constraints/$level flow/$level flow/common -type f -newer $database 2>/dev/null \
-      | sort | tr '\n' ' ')
+    newer=$(git log --since="$(date -u -r $database +%Y-%m-%dT%H:%M:%SZ)" --name-only --format= -- \
+      $sources constraints/$level flow/$level flow/common ':(exclude)flow/common/spef.tcl' 2>/dev/null \
+      | sort -u | tr '\n' ' ')
     echo "newer_$level ${newer:-none}"
   done
 } > "$out/run.txt"
@@ -200,31 +165,25 @@ run_step() {
   fi
 }
 
-common=(FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RC=$rc FLAT_OUT=$out
-        FLAT_RULES_DIR=$rules_dir PLATFORM_DIR=$platform)
+common=(FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out)
 
-stage=$(latest_stage cgra_cluster)
-run_step level_cgra_cluster "${common[@]}" FLAT_STEP=level FLAT_LEVEL=cgra_cluster \
-  FLAT_LIBS="$cell_lib" FLAT_DB=$(level_dir cgra_cluster)/$stage.odb \
-  FLAT_SDC=constraints/cgra_cluster/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
-  FLAT_SPEF="$(given_spef cgra_cluster)" FLAT_NETLIST="$(given_netlist cgra_cluster)" \
-  FLAT_ESTIMATE=$(estimate_kind $stage)
+# Each level alone, the top with the cluster's timing view
+for level in cgra_cluster inola_cgra; do
+  libs=$cell_lib
+  if [ $level = inola_cgra ]; then
+    libs="$cell_lib $sram_lib $abstract_lib"
+  fi
+  run_step level_$level "${common[@]}" FLAT_STEP=level FLAT_LEVEL=$level FLAT_LIBS="$libs" \
+    FLAT_NETLIST=$(level_dir $level)/6_final.v FLAT_SPEF=$(spef_of $level $corner) \
+    FLAT_SDC=constraints/$level/$mode.sdc
+done
 
-stage=$(latest_stage inola_cgra)
-run_step level_inola_cgra "${common[@]}" FLAT_STEP=level FLAT_LEVEL=inola_cgra \
-  FLAT_LIBS="$cell_lib $sram_lib $abstract_lib" FLAT_DB=$(level_dir inola_cgra)/$stage.odb \
-  FLAT_SDC=constraints/inola_cgra/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
-  FLAT_SPEF="$(given_spef inola_cgra)" FLAT_NETLIST="$(given_netlist inola_cgra)" \
-  FLAT_ESTIMATE=$(estimate_kind $stage)
-
-# The flat read needs both levels' netlists and parasitics.
+# Both levels flat, once each level reads whole
 if [ $status -eq 0 ]; then
-  run_step flat "${common[@]}" FLAT_STEP=flat \
-    FLAT_LIBS="$cell_lib $sram_lib" \
-    FLAT_NETLISTS="$out/cgra_cluster.v $out/inola_cgra.v" \
-    FLAT_SPEF_TOP=$out/inola_cgra.spef FLAT_SPEF_CLUSTER=$out/cgra_cluster.spef \
-    FLAT_SDC=constraints/inola_cgra/$mode.sdc FLAT_PROPAGATED=$(propagated $stage) \
-    FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-0}
+  run_step flat "${common[@]}" FLAT_STEP=flat FLAT_LIBS="$cell_lib $sram_lib" \
+    FLAT_NETLISTS="$(level_dir cgra_cluster)/6_final.v $(level_dir inola_cgra)/6_final.v" \
+    FLAT_SPEF_TOP=$(spef_of inola_cgra $corner) FLAT_SPEF_CLUSTER=$(spef_of cgra_cluster $corner) \
+    FLAT_SDC=constraints/inola_cgra/$mode.sdc
 fi
 
 # The analysis is complete only when every step passed.

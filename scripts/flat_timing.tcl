@@ -47,57 +47,6 @@ proc worst_path {delay selection} {
 }
 
 # ==========================================================================
-# Wire values of the corner
-# ==========================================================================
-
-# The platform's layer values are nominal, so each layer is scaled by the
-# ratio of the kit's corner rules to its nominal rules (resistance at least
-# width, capacitance with no neighbour). Vias keep their nominal values.
-proc rules_values {file} {
-  set handle [open $file]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set values [dict create]
-  for {set index 0} {$index < [llength $lines]} {incr index} {
-    set line [lindex $lines $index]
-    if {[regexp {^Metal (\d+) RESOVER 0$} $line -> layer]} {
-      dict set values $layer resistance [lindex [lindex $lines [expr {$index + 2}]] 3]
-    } elseif {[regexp {^Metal (\d+) OVER 0$} $line -> layer]} {
-      set row $index
-      while {![string match "END DIST*" [lindex $lines [expr {$row + 1}]]]} {
-        incr row
-      }
-      set widest [lindex $lines $row]
-      dict set values $layer capacitance [expr {2 * [lindex $widest 1] + [lindex $widest 2]}]
-    }
-  }
-  return $values
-}
-
-proc set_corner_wires {rc_corner} {
-  set rules_dir $::env(FLAT_RULES_DIR)
-  set nominal [rules_values [file join $rules_dir rules.openrcx.sky130A.nom.calibre]]
-  set chosen  [rules_values [file join $rules_dir rules.openrcx.sky130A.$rc_corner.calibre]]
-  set layer_names {li1 met1 met2 met3 met4 met5}
-
-  set handle [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
-  set text [read $handle]
-  close $handle
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
-      set rule_layer [expr {[lsearch $layer_names $layer] + 1}]
-      set resistance_scale [expr {[dict get $chosen $rule_layer resistance] / [dict get $nominal $rule_layer resistance]}]
-      set capacitance_scale [expr {[dict get $chosen $rule_layer capacitance] / [dict get $nominal $rule_layer capacitance]}]
-      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $capacitance_scale}] \
-        -resistance [expr {$resistance * $resistance_scale}]
-      puts [format "wires %-5s resistance x%.3f capacitance x%.3f" $layer $resistance_scale $capacitance_scale]
-    } elseif {[regexp {^\s*set_(layer_rc -via|wire_rc)} $line]} {
-      eval $line
-    }
-  }
-}
-
-# ==========================================================================
 # Port groups of the cluster, as its constraints budget them
 # ==========================================================================
 
@@ -153,62 +102,105 @@ proc report_port_groups {file instances} {
 }
 
 # ==========================================================================
+# Parasitics and constraints
+# ==========================================================================
+
+# Each file is read before the constraints, so that the mean clock arrival
+# of the port budgets counts the extracted clock wires, and again after
+# them, since a port load set after a file is read is not timed until the
+# file is read once more.
+proc read_parasitics_and_constraints {files} {
+  foreach {path spef} $files {
+    require_file $spef
+  }
+  foreach {path spef} $files {
+    read_spef {*}[expr {$path eq "" ? {} : [list -path $path]}] $spef
+  }
+  set ::clock_tree_built 1
+  require_file $::env(FLAT_SDC)
+  read_sdc $::env(FLAT_SDC)
+  foreach {path spef} $files {
+    read_spef {*}[expr {$path eq "" ? {} : [list -path $path]}] $spef
+  }
+}
+
+# Drivers of loaded nets without full parasitics
+# Every net with a load must be annotated. An output pin with no net or
+# no load has no wire to annotate: the antenna repair's load gates leave
+# their outputs open, and such a pin is listed apart.
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  set open_drivers {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {Found \d+ (partially )?unannotated} $line -> partial]} {
+      set kind [expr {$partial eq "" ? "unannotated" : "partly annotated"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $kind eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        lappend missing "$name (not found)"
+        continue
+      }
+      set pin [sta::get_port_pin $port]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set others 0
+    if {$net ne "" && $net ne "NULL"} {
+      set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    }
+    if {$others <= 0} {
+      lappend open_drivers $name
+      continue
+    }
+    lappend missing "$name ($kind, net [get_full_name $net])"
+  }
+
+  set handle [open [file join $::out_dir unannotated.txt] w]
+  puts $handle [join $missing "\n"]
+  close $handle
+  set handle [open [file join $::out_dir open_drivers.txt] w]
+  puts $handle [join $open_drivers "\n"]
+  close $handle
+  puts "annotation: [llength $missing] drivers of loaded nets without full parasitics,\
+    [llength $open_drivers] drivers without a load"
+  if {[llength $missing] > 0} {
+    fail "annotation: [llength $missing] drivers of loaded nets have no full parasitics,\
+      first [lindex $missing 0], see [file join $::out_dir unannotated.txt]"
+  }
+  return [list [llength $missing] [llength $open_drivers]]
+}
+
+proc read_libraries {} {
+  foreach library $::env(FLAT_LIBS) {
+    require_file $library
+    read_liberty $library
+  }
+}
+
+# ==========================================================================
 # One level: netlist, parasitics and own port slack
 # ==========================================================================
 
 if {$step eq "level"} {
   set level $::env(FLAT_LEVEL)
 
-  foreach library $::env(FLAT_LIBS) {
-    require_file $library
-    read_liberty $library
+  read_libraries
+  require_file $::env(FLAT_NETLIST)
+  read_verilog $::env(FLAT_NETLIST)
+  if {![link_design -no_black_boxes $level]} {
+    fail "link: $level has cells that are neither a module nor a library cell"
+    finish
   }
-  require_file $::env(FLAT_DB)
-  read_db $::env(FLAT_DB)
-
-  # Constraints, then wires
-  set ::clock_tree_built $::env(FLAT_PROPAGATED)
-  require_file $::env(FLAT_SDC)
-  read_sdc $::env(FLAT_SDC)
-  set_corner_wires $::env(FLAT_RC)
-
-  # Parasitics
-  # Nets held constant by case analysis get no estimate, which is why the
-  # SPEF is written after the constraints are read.
-  set spef [file join $out_dir $level.spef]
-  if {$::env(FLAT_SPEF) ne ""} {
-    require_file $::env(FLAT_SPEF)
-    read_spef $::env(FLAT_SPEF)
-    file copy -force $::env(FLAT_SPEF) $spef
-  } else {
-    estimate_parasitics -$::env(FLAT_ESTIMATE) -spef_file $spef
-  }
-  require_file $spef
-
-  # Netlist
-  # Cells without a timing view (taps) are left out, so that the flat read
-  # links from Liberty alone.
-  set no_timing {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[lsearch -exact $no_timing $master] < 0 && [llength [get_lib_cells -quiet */$master]] == 0} {
-      lappend no_timing $master
-    }
-  }
-  if {$::env(FLAT_NETLIST) ne ""} {
-    require_file $::env(FLAT_NETLIST)
-    set handle [open $::env(FLAT_NETLIST)]
-    set text [read $handle]
-    close $handle
-    foreach master $no_timing {
-      regsub -all "\n\\s*$master\\s+\[^;\]*;" $text "" text
-    }
-    set handle [open [file join $out_dir $level.v] w]
-    puts -nonewline $handle $text
-    close $handle
-  } else {
-    write_verilog -remove_cells $no_timing [file join $out_dir $level.v]
-  }
+  read_parasitics_and_constraints [list "" $::env(FLAT_SPEF)]
+  lassign [check_annotation] missing open_drivers
 
   # Own slack on port paths
   if {$level eq "cgra_cluster"} {
@@ -224,6 +216,7 @@ if {$step eq "level"} {
   set handle [open [file join $out_dir level_${level}_summary.txt] w]
   puts $handle [format "setup_ns %.3f" [worst_slack -max]]
   puts $handle [format "hold_ns  %.3f" [worst_slack -min]]
+  puts $handle "missing  $missing"
   close $handle
   finish
 }
@@ -232,10 +225,7 @@ if {$step eq "level"} {
 # Flat: link, annotate, constrain
 # ==========================================================================
 
-foreach library $::env(FLAT_LIBS) {
-  require_file $library
-  read_liberty $library
-}
+read_libraries
 foreach netlist $::env(FLAT_NETLISTS) {
   require_file $netlist
   read_verilog $netlist
@@ -262,91 +252,34 @@ if {[llength $failures] > 0} {
 }
 puts "linked: [llength [get_cells -hierarchical *]] cells, clusters $clusters"
 
-set ::clock_tree_built $::env(FLAT_PROPAGATED)
-require_file $::env(FLAT_SDC)
-read_sdc $::env(FLAT_SDC)
-
 # Parasitics of the top, then of each cluster under its instance
-require_file $::env(FLAT_SPEF_TOP)
-require_file $::env(FLAT_SPEF_CLUSTER)
-read_spef $::env(FLAT_SPEF_TOP)
+set files [list "" $::env(FLAT_SPEF_TOP)]
 foreach cluster $clusters {
-  read_spef -path $cluster $::env(FLAT_SPEF_CLUSTER)
+  lappend files $cluster $::env(FLAT_SPEF_CLUSTER)
 }
-
-# Drivers without parasitics
-# Constant nets and unloaded outputs have none and do not count. Before the
-# clock tree, neither do the ideal clock nets.
-with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-set missing {}
-set kind ""
-foreach line [split $text "\n"] {
-  if {[regexp {Found \d+ (partially )?unannotated} $line -> partial]} {
-    set kind [expr {$partial eq "" ? "unannotated" : "partly annotated"}]
-    continue
-  }
-  set name [string trim $line]
-  if {$name eq "" || $kind eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  set port [get_ports -quiet $name]
-  if {$pin eq "" && $port ne ""} {
-    set pin [sta::get_port_pin $port]
-  }
-  if {$pin eq ""} {
-    lappend missing "$name (not found)"
-    continue
-  }
-  set slack [get_property $pin slack_max]
-  if {$slack eq "INF" || abs($slack) > 1e6} {
-    continue
-  }
-  if {!$::clock_tree_built && [sta::is_clock $pin]} {
-    continue
-  }
-  lappend missing "$name ($kind)"
-}
-set limit $::env(FLAT_UNANNOTATED_LIMIT)
-set handle [open [file join $out_dir unannotated.txt] w]
-puts $handle [join $missing "\n"]
-close $handle
-puts "annotation: [llength $missing] timed drivers without full parasitics, limit $limit"
-
-# A pending row flat/MODE_CORNER/annotation holds this miss open
-set annotation_key flat/${mode}_${corner}/annotation
-set annotation_row ""
-set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]
-if {[file readable $pending_file]} {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)} $line -> key] && $key eq $annotation_key} {
-      set annotation_row [string trim [string range $line [string length $annotation_key] end]]
-    }
-  }
-  close $handle
-}
-if {[llength $missing] > $limit && $annotation_row ne ""} {
-  puts "OPEN $annotation_key: [llength $missing] timed drivers without full parasitics ($annotation_row)"
-} elseif {[llength $missing] > $limit} {
-  fail "annotation: [llength $missing] timed drivers without full parasitics, over the limit of $limit, see unannotated.txt"
-} elseif {$annotation_row ne ""} {
-  fail "annotation: within the limit, and the pending row $annotation_key is stale"
-}
+read_parasitics_and_constraints $files
+lassign [check_annotation] missing open_drivers
 
 # ==========================================================================
 # Flat: worst paths overall and across cluster boundaries
 # ==========================================================================
 
+# A latch that borrows reads a slack of exactly zero, which rounding
+# would print as -0.000.
+proc slack_figure {value} {
+  format %.3f [expr {abs($value) < 1e-6 ? 0.0 : $value}]
+}
+
 set handle [open [file join $out_dir summary.txt] w]
 puts $handle "mode      $mode"
 puts $handle "corner    $corner"
-puts $handle [format "setup_ns  %.3f" [worst_slack -max]]
-puts $handle [format "setup_tns %.3f" [total_negative_slack -max]]
-puts $handle [format "hold_ns   %.3f" [worst_slack -min]]
-puts $handle [format "hold_tns  %.3f" [total_negative_slack -min]]
+puts $handle "setup_ns  [slack_figure [worst_slack -max]]"
+puts $handle "setup_tns [slack_figure [total_negative_slack -max]]"
+puts $handle "hold_ns   [slack_figure [worst_slack -min]]"
+puts $handle "hold_tns  [slack_figure [total_negative_slack -min]]"
 puts $handle "cells     [llength [get_cells -hierarchical *]]"
-puts $handle "missing   [llength $missing]"
+puts $handle "missing   $missing"
+puts $handle "open      $open_drivers"
 close $handle
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full -fields {cap slew} -digits 3 \

@@ -59,5 +59,32 @@ expect_failures "stage reports without reports" "read" \
 expect_failures "floorplan without a layout" "read" \
   "$root/scripts/check_floorplan.sh" cgra_cluster "$cases/no_such.def"
 
+# Flat timing without a level's extracted parasitics, and with parasitics
+# that lack two nets. Both are made from the cluster's final layout in the
+# build, and the runs write into a scratch folder.
+cluster=$root/build/cgra_cluster
+spef=$cluster/6_final_ss_100C_1v60.spef
+if [ -s "$cluster/6_final.odb" ] && [ -s "$cluster/6_final.v" ] && [ -s "$spef" ]; then
+  scratch=$(mktemp -d)
+  for folder in no_spef short_spef; do
+    mkdir -p "$scratch/$folder"
+    ln -s "$cluster/6_final.odb" "$cluster/6_final.v" "$scratch/$folder/"
+  done
+  awk '/^\*D_NET/ {nets++; if (nets <= 2) skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+    "$spef" > "$scratch/short_spef/6_final_ss_100C_1v60.spef"
+
+  FLAT_DIR_cgra_cluster=$scratch/no_spef FLAT_RESULTS=$scratch/results FLAT_PENDING=/dev/null \
+    expect_failures "flat timing without parasitics" "spef" \
+    "$root/scripts/flat_timing.sh" func ss_100C_1v60
+
+  FLAT_DIR_cgra_cluster=$scratch/short_spef FLAT_RESULTS=$scratch/results FLAT_PENDING=/dev/null \
+    expect_failures "flat timing with nets missing" "annotation" \
+    "$root/scripts/flat_timing.sh" func ss_100C_1v60
+  rm -rf "$scratch"
+else
+  echo "FAIL flat timing: no final cluster layout with its parasitics in $cluster to make bad inputs from"
+  failed=$((failed + 1))
+fi
+
 echo "bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]
