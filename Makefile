@@ -78,7 +78,7 @@ SYNTH_FILES_inola_cgra  := $(SRAM_LIB_COPY)
 # Targets
 # ==========================================================================
 
-.PHONY: synth floorplan place cts route finish grt abstract spef flow pictures clean-level FORCE
+.PHONY: synth floorplan place cts route finish grt abstract spef flow signoff pictures clean-level FORCE
 
 synth:     build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -297,3 +297,60 @@ runs/%_route.png: build/%/6_final.gds
 runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 	@mkdir -p runs
 	cp build/inola_cgra/reports/4_grt_congestion.png $@
+
+# ==========================================================================
+# Sign-off of every level and the project's own checks
+# ==========================================================================
+
+# Both levels are built again from nothing, then signed off, cluster first,
+# since the top's run reads the cluster's verdict under build/signoff. A
+# failed step does not stop the run: every step leaves its log and a line
+# of the summary, and the target fails if any step did. A sign-off run
+# whose misses all stand in signoff/pending says SIGNOFF OPEN and passes
+# as a step, but only SIGNOFF PASS at both levels signs the design off.
+SIGNOFF_LOGS := build/signoff-all
+SIGNOFF_JOBS ?=
+signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) signoff/$(1).toml --out build/signoff/$(1)
+
+# One step: its log, and a summary line with its result and last line
+define signoff_step
+	@echo "== signoff: $(1)"; \
+	start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; then result=passed; else result=FAILED; fi; \
+	last=$$(grep -v '^\s*$$' $(SIGNOFF_LOGS)/$(3).log | tail -1 | cut -c 1-100); \
+	printf '%-26s %-7s %6s s  %s\n' '$(1)' $$result $$(( $$(date +%s) - start )) "$$last" >> $(SIGNOFF_LOGS)/summary.txt; \
+	echo "== signoff: $(1) $$result, see $(SIGNOFF_LOGS)/$(3).log"
+
+endef
+
+signoff:
+	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@printf '%-26s %-7s %8s  %s\n' step result time "last line of the log" > $(SIGNOFF_LOGS)/summary.txt
+	$(call signoff_step,flow cgra_cluster,$(MAKE) finish LEVEL=cgra_cluster THREADS=$(THREADS),flow_cgra_cluster)
+	$(call signoff_step,abstract cgra_cluster,$(MAKE) abstract THREADS=$(THREADS),abstract_cgra_cluster)
+	$(call signoff_step,flow inola_cgra,$(MAKE) finish LEVEL=inola_cgra THREADS=$(THREADS),flow_inola_cgra)
+	$(call signoff_step,extraction,$(MAKE) spef THREADS=$(THREADS),spef)
+	$(call signoff_step,sign-off cgra_cluster,$(call signoff_run,cgra_cluster),signoff_cgra_cluster)
+	$(call signoff_step,sign-off inola_cgra,$(call signoff_run,inola_cgra),signoff_inola_cgra)
+	$(call signoff_step,flat timing,THREADS=$(THREADS) scripts/flat_timing.sh all,flat_timing)
+	$(call signoff_step,scan shift,THREADS=$(THREADS) scripts/sim_scan_shift.sh cgra_cluster inola_cgra,scan_shift)
+	$(call signoff_step,four-state reset,THREADS=$(THREADS) scripts/sim_four_state.sh rtl netlist,four_state)
+	$(call signoff_step,netlist bench,THREADS=$(THREADS) scripts/sim_netlist_bench.sh,netlist_bench)
+	$(call signoff_step,equivalence cgra_cluster,scripts/equiv.sh cgra_cluster,equiv_cgra_cluster)
+	$(call signoff_step,equivalence inola_cgra,scripts/equiv.sh inola_cgra,equiv_inola_cgra)
+	$(call signoff_step,floorplan cgra_cluster,scripts/check_floorplan.sh cgra_cluster,floorplan_cgra_cluster)
+	$(call signoff_step,floorplan inola_cgra,scripts/check_floorplan.sh inola_cgra,floorplan_inola_cgra)
+	$(call signoff_step,cluster utilization,scripts/cluster_utilization.sh,utilization)
+	@echo
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@if grep -q ' FAILED ' $(SIGNOFF_LOGS)/summary.txt; then \
+	  echo "signoff: not signed off, $$(grep -c ' FAILED ' $(SIGNOFF_LOGS)/summary.txt) steps failed"; \
+	  exit 1; \
+	elif grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_cgra_cluster.log \
+	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_inola_cgra.log \
+	  && ! grep -q '^OPEN ' $(SIGNOFF_LOGS)/*.log; then \
+	  echo "signoff: signed off, SIGNOFF PASS at both levels and every check passed"; \
+	else \
+	  echo "signoff: not signed off, the open items stand in signoff/pending"; \
+	fi
