@@ -293,16 +293,14 @@ Output row select                   ``u_stream_out``                          ``
 ==============
 
 The slack of each segment comes from flat timing of both levels
-(``scripts/flat_timing.sh``). The script takes each level's netlist and
-parasitics from its latest database, links the top with the cluster's
-netlist at all four instances, reads the cluster's parasitics under each
-instance, and applies the top's constraints of each mode at ss_100C_1v60
-with maximum wire values and at ff_n40C_1v95 with minimum wire values. Until
-the layouts are extracted, the parasitics are estimated from placement or
-from the trial global route, and the extracted files replace them once they
-exist. Each segment is timed from the registers of one station to those of
-the next, by their instance names. ``scripts/bus_slack.py`` writes the
-tables below from the runs, and the reports of every run stay in
-``build/flat``.
+(``scripts/flat_timing.sh``). The script takes each level's final netlist
+and its parasitics extracted at the corner (``make spef``), links the top
+with the cluster's netlist at all four instances, reads the cluster's
+parasitics under each instance, and applies the top's constraints of each
+mode at ss_100C_1v60 with the maximum extraction rules and at ff_n40C_1v95
+with the minimum rules. Every net with a load must be annotated. Each
+segment is timed from the registers of one station to those of the next,
+by their instance names. ``scripts/bus_slack.py`` writes the tables below
+from the runs, and the reports of every run stay in ``build/flat``.
 
 .. include:: bus_plan_slack.rst

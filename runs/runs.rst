@@ -138,3 +138,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.270 (cells)
      - 2026-12-21-top-route; SIGNOFF FAIL: shift mode slack, ring clock pin skew, cluster lane slews, stitched scan lanes in equivalence
+   * - 8
+     - 16bb75d
+     - flat, both levels
+     - final, extracted
+     - 0.000 (latches; flops +0.031)
+     - 0
+     - +0.095
+     - \-
+     - \-
+     - \-
+     - 2026-12-21-flat-timing; shift setup -0.572 at ss
