@@ -78,7 +78,7 @@ SYNTH_FILES_inola_cgra  := $(SRAM_LIB_COPY)
 # Targets
 # ==========================================================================
 
-.PHONY: synth floorplan place cts route finish grt abstract flow pictures clean-level FORCE
+.PHONY: synth floorplan place cts route finish grt abstract spef flow signoff pictures clean-level FORCE
 
 synth:     build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -89,6 +89,11 @@ finish:    build/$(LEVEL)/6_final.gds
 grt:       build/inola_cgra/4_grt.odb
 abstract:  $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 
+# Extracted parasitics of each final layout at every corner
+spef_files = $(foreach corner,$(CORNERS),build/$(1)/6_final_$(corner).spef)
+FINAL_SPEFS := $(foreach level,cgra_cluster inola_cgra,$(if $(wildcard flow/$(level)/finish.tcl),$(call spef_files,$(level))))
+spef:      $(FINAL_SPEFS)
+
 # Each level goes as far as its stage scripts do: to GDS once it has a
 # final stage, and the top to its trial global route until it routes.
 last_stage = $(or $(if $(wildcard flow/$(1)/finish.tcl),build/$(1)/6_final.gds), \
@@ -96,7 +101,7 @@ last_stage = $(or $(if $(wildcard flow/$(1)/finish.tcl),build/$(1)/6_final.gds),
   $(if $(wildcard flow/$(1)/cts.tcl),build/$(1)/4_cts.odb), \
   build/$(1)/3_place.odb)
 TOP_TRIAL_ROUTE := $(if $(wildcard flow/inola_cgra/route.tcl),,build/inola_cgra/4_grt.odb)
-flow:      $(call last_stage,cgra_cluster) abstract $(call last_stage,inola_cgra) $(TOP_TRIAL_ROUTE)
+flow:      $(call last_stage,cgra_cluster) abstract $(call last_stage,inola_cgra) $(TOP_TRIAL_ROUTE) spef
 
 PICTURES := runs/cgra_cluster_place.png runs/cgra_cluster_route.png runs/inola_cgra_place.png \
   runs/inola_cgra_congestion.png
@@ -138,8 +143,9 @@ flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS)
 
 # A stage's scripts: the common procedures, the level's settings and shared
 # procedures (settings*.tcl, geometry.tcl), and the scripts that the stage
-# itself sources, named after it.
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(PNR_HOOKS)
+# itself sources, named after it. The extraction script reads only final
+# layouts, so no stage stamp counts it.
+FLOW_COMMON := $(filter-out flow/common/spef.tcl,$(sort $(wildcard flow/common/*.tcl))) $(PNR_HOOKS)
 stage_scripts = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/settings*.tcl flow/$(1)/geometry.tcl)) \
   $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl flow/$(1)/$(name).py))
 
@@ -239,6 +245,20 @@ build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
 	@rm -f build/$*/6_final_stream.gds
 
 # ==========================================================================
+# Extracted parasitics
+# ==========================================================================
+
+# Each corner is extracted in a session of its own, with the kit's rules of
+# its end of the process, from the final database.
+build/%/stamps/spef.sum: build/%/6_final.odb FORCE
+	$(call stamp,$< flow/common/spef.tcl flow/common/setup.tcl flow/common/backend.tcl $(PNR_HOOKS),$(TOOL_SETTINGS) $(CORNERS))
+
+$(call spef_files,%) &: build/%/stamps/spef.sum
+	@rm -f $(call spef_files,$*)
+	$(foreach corner,$(CORNERS),$(call run_step,$*,spef_$(corner),$(call flow_env,$*) CORNER=$(corner) $(PNR_RUN) flow/common/spef.tcl))
+	@for file in $(call spef_files,$*); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+# ==========================================================================
 # Cluster abstract
 # ==========================================================================
 
@@ -288,3 +308,60 @@ runs/%_route.png: build/%/6_final.gds
 runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 	@mkdir -p runs
 	cp build/inola_cgra/reports/4_grt_congestion.png $@
+
+# ==========================================================================
+# Sign-off of every level and the project's own checks
+# ==========================================================================
+
+# Both levels are built again from nothing, then signed off, cluster first,
+# since the top's run reads the cluster's verdict under build/signoff. A
+# failed step does not stop the run: every step leaves its log and a line
+# of the summary, and the target fails if any step did. A sign-off run
+# whose misses all stand in signoff/pending says SIGNOFF OPEN and passes
+# as a step, but only SIGNOFF PASS at both levels signs the design off.
+SIGNOFF_LOGS := build/signoff-all
+SIGNOFF_JOBS ?=
+signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) signoff/$(1).toml --out build/signoff/$(1)
+
+# One step: its log, and a summary line with its result and last line
+define signoff_step
+	@echo "== signoff: $(1)"; \
+	start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; then result=passed; else result=FAILED; fi; \
+	last=$$(grep -v '^\s*$$' $(SIGNOFF_LOGS)/$(3).log | tail -1 | cut -c 1-100); \
+	printf '%-26s %-7s %6s s  %s\n' '$(1)' $$result $$(( $$(date +%s) - start )) "$$last" >> $(SIGNOFF_LOGS)/summary.txt; \
+	echo "== signoff: $(1) $$result, see $(SIGNOFF_LOGS)/$(3).log"
+
+endef
+
+signoff:
+	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@printf '%-26s %-7s %8s  %s\n' step result time "last line of the log" > $(SIGNOFF_LOGS)/summary.txt
+	$(call signoff_step,flow cgra_cluster,$(MAKE) finish LEVEL=cgra_cluster THREADS=$(THREADS),flow_cgra_cluster)
+	$(call signoff_step,abstract cgra_cluster,$(MAKE) abstract THREADS=$(THREADS),abstract_cgra_cluster)
+	$(call signoff_step,flow inola_cgra,$(MAKE) finish LEVEL=inola_cgra THREADS=$(THREADS),flow_inola_cgra)
+	$(call signoff_step,extraction,$(MAKE) spef THREADS=$(THREADS),spef)
+	$(call signoff_step,sign-off cgra_cluster,$(call signoff_run,cgra_cluster),signoff_cgra_cluster)
+	$(call signoff_step,sign-off inola_cgra,$(call signoff_run,inola_cgra),signoff_inola_cgra)
+	$(call signoff_step,flat timing,THREADS=$(THREADS) scripts/flat_timing.sh all,flat_timing)
+	$(call signoff_step,scan shift,THREADS=$(THREADS) scripts/sim_scan_shift.sh cgra_cluster inola_cgra,scan_shift)
+	$(call signoff_step,four-state reset,THREADS=$(THREADS) scripts/sim_four_state.sh rtl netlist,four_state)
+	$(call signoff_step,netlist bench,THREADS=$(THREADS) scripts/sim_netlist_bench.sh,netlist_bench)
+	$(call signoff_step,equivalence cgra_cluster,scripts/equiv.sh cgra_cluster,equiv_cgra_cluster)
+	$(call signoff_step,equivalence inola_cgra,scripts/equiv.sh inola_cgra,equiv_inola_cgra)
+	$(call signoff_step,floorplan cgra_cluster,scripts/check_floorplan.sh cgra_cluster,floorplan_cgra_cluster)
+	$(call signoff_step,floorplan inola_cgra,scripts/check_floorplan.sh inola_cgra,floorplan_inola_cgra)
+	$(call signoff_step,cluster utilization,scripts/cluster_utilization.sh,utilization)
+	@echo
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@if grep -q ' FAILED ' $(SIGNOFF_LOGS)/summary.txt; then \
+	  echo "signoff: not signed off, $$(grep -c ' FAILED ' $(SIGNOFF_LOGS)/summary.txt) steps failed"; \
+	  exit 1; \
+	elif grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_cgra_cluster.log \
+	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_inola_cgra.log \
+	  && ! grep -q '^OPEN ' $(SIGNOFF_LOGS)/*.log; then \
+	  echo "signoff: signed off, SIGNOFF PASS at both levels and every check passed"; \
+	else \
+	  echo "signoff: not signed off, the open items stand in signoff/pending"; \
+	fi
