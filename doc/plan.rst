@@ -685,5 +685,8 @@ Ports                                  Dir   Delay ns   Keeps  Reason
 =====================================  ====  =========  =====  ==============================================
 
 In shift mode both clocks run at 40 ns and every port keeps the delay above.
-Every input is driven by sky130_fd_sc_hd__buf_4 and every output drives
-20 fF.
+Every input is driven by sky130_fd_sc_hd__buf_4. Every output drives
+40 fF with at most 0.5 ns of slew, which covers the longest wire that a
+cluster output drives in the top (113 um and 22 fF into the band) and the
+cell at its end. Each input has a buffer of its own beside its pin, and
+each lane input a sky130_fd_sc_hd__buf_6 that drives the lane's wire.

@@ -111,11 +111,12 @@ input_ns  = [0.0, 6.8]
 name      = ["scan_out"]
 output_ns = [0.0, 2.8]
 
-# Every port: drivers and loads
+# Every port: drivers and loads; 40 fF covers the longest wire that a
+# cluster output drives in the top and the cell at its end
 [[timing.port]]
 name      = ["*"]
 driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 20
+load_ff   = 40
 
 # ==========================================================================
 # Crossings

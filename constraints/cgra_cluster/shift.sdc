@@ -40,7 +40,14 @@ set_case_analysis 1 [get_ports test_mode]
 # ==========================================================================
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+
+# Every output drives one cell of the top or a port buffer of the
+# neighbouring cluster. The longest of these wires in the routed top runs
+# 113 um into the band (scan_out[3] of u_cluster1, 22 fF at the slow
+# extraction), and the cell at its end adds up to 13 fF (the band link's
+# buf_16), so each output is given 40 fF. The top holds its nets to 0.5 ns.
+set_load 0.040 [all_outputs]
+set_max_transition 0.5 [all_outputs]
 
 # ==========================================================================
 # Port budgets

@@ -87,7 +87,11 @@ set strap_offset     20.0
 # Placement
 # ==========================================================================
 
+# Input buffers keep these sizes through every repair. buf_4 shows the top
+# 2.4 fF at an input. A lane's input buffer drives the lane across the
+# cluster to its output buffer, about 500 um of wire and 85 fF.
 set port_buffer         sky130_fd_sc_hd__buf_4
+set lane_input_buffer   sky130_fd_sc_hd__buf_6
 set place_density       0.68
 set routability_target  0.9
 set scan_enable_port    scan_en
