@@ -164,3 +164,86 @@ the RTL and the sign-off configuration, not of the layout. The remaining
 track of global route overflow stands against the reserved capacity only.
 The cluster's views now come from the final layout, so the top is placed
 again on them.
+
+5. Port drivers
+===============
+
+The top's whole sign-off on commit bba9721 found 341 pins over the 0.5 ns
+slew limit at ss, nearly all where two clusters abut. The worst was
+``u_cluster0/bank_req_addr[7]`` at 2.479 ns, loaded with 136 fF against
+the 81.5 fF that the cluster's view allows there. Of that load, 132 fF was
+the view's capacitance of ``lane_req_in_addr[7]`` of ``u_cluster1``.
+Synthesis leaves one ``buf_1`` in each lane, which ``buffer_ports`` took
+for the input's buffer, and repair then sized it or took it out. The lane
+input thus carried the whole wire across the cluster to the lane's output
+buffer at side B. Repair had also sized 346 of the port buffers down to
+``clkbuf_1`` for the 20 fF of the constraints, and moved input buffers up
+to 228 um off their pins (36 fF at ``scan_in[1]``).
+
+The loads were read from the routed top (``6_final.odb`` of commit
+bba9721, extracted with the slow rules). Every cluster output drives one
+pin. The wire is 3 to 5 fF across a channel and at most 12 fF from the
+bank request, lane and ring outputs into the band and the margin. The
+longest wires are 21 fF from ``a1_out_data`` of ``u_cluster3`` to the
+stream-out stations and 22 fF, 113 um, from ``scan_out[3]`` of
+``u_cluster1``. The cell at the far end adds at most 13 fF (a band link
+``buf_16``).
+
+The flow of commit 278a696 changes three things.
+
+* Each output is given 40 fF and a slew limit of 0.5 ns in both modes, and
+  the sign-off configuration asks for that load. Repair then keeps every
+  output driver at ``buf_4`` strength or above.
+* Each lane's first buffer becomes a ``buf_6``, which drives the lane's
+  121 fF of wire with 0.38 ns of slew at ss.
+* Every input buffer is placed beside its pin after ``buffer_ports`` and
+  held there, at its size, by ``set_dont_touch`` and a firm placement
+  status, through every later repair.
+
+Holding the output buffers at ``buf_4`` as well was tried first. The
+routed cluster then missed setup by 0.117 ns at ss on
+``b0_ev_out_valid`` and ``b0_out_valid`` (7.25 ns budgets), which repair
+had met before with a ``buf_6``. The output buffers were therefore left
+free, under the load and slew limit above.
+
+The table compares the timing view at ss_100C_1v60 and the sign-off of the
+routed cluster before and after the change.
+
+====================================================  ================  ================
+Figure                                                Commit 6dbbce7    Commit 278a696
+====================================================  ================  ================
+``lane_req_in_addr[7]`` pin capacitance               131.9 fF          6.5 fF
+Largest lane input capacitance                        131.9 fF          10.9 fF
+Largest other input capacitance, clocks aside         36.4 fF           5.9 fF
+``bank_req_addr[7]`` pin capacitance                  0.8 fF            2.0 fF
+``bank_req_addr[7]`` max capacitance                  81.5 fF           353.4 fF
+Smallest output max capacitance                       81.5 fF           330.5 fF
+Worst lane delay, ss, flow (limit 1.5 ns)             1.041 ns          0.981 ns
+Setup slack, ss, flow and sign-off                    +0.018, +0.082    +0.032, +0.102
+Hold slack, ff, flow and sign-off                     +0.130, +0.120    +0.113, +0.101
+Port skew, sign-off                                   0.223 ns          0.201 ns
+Cell area                                             308,502 um2       315,405 um2
+Utilization, taps included                            65.2%             66.6%
+Power                                                 29.2 mW           30.3 mW
+Global route overflow, router markers, antennas       1 track, 0, 0     1 track, 0, 0
+====================================================  ================  ================
+
+The new constraints also changed synthesis (30,089 cells against 29,878).
+The whole sign-off, ``signoff run signoff/cgra_cluster.toml --out
+build/so_cluster -j 4 --record``, gave SIGNOFF PASS. A run before it,
+without ``--record``, passed every other check and failed only
+``record``, since cell area and power had moved by more than 2% from
+``runs/signoff.csv``. The configuration's port load was raised from 20 to
+40 fF between the two runs.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 283 s
+   PASS  slack        42 of 42 items passed, 285 s
+   figures: ... cell_area_um2=3.154e+05 ... power_mw=30.31 period_ns=9.259 setup_slack_ns=0.1023 hold_slack_ns=0.10127 ...
+   SIGNOFF PASS cgra_cluster: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The top was not placed or signed off again on the new views. With a lane
+input of 6.5 fF and 4.5 fF of channel wire, a ``buf_4`` at ss gives about
+0.08 ns of slew by its table, so the 341 slew misses should go once the
+top is rebuilt. That is an estimate until the top's own sign-off runs.

@@ -138,3 +138,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.270 (cells)
      - 2026-12-21-top-route; SIGNOFF FAIL: shift mode slack, ring clock pin skew, cluster lane slews, stitched scan lanes in equivalence
+   * - 8
+     - 278a696
+     - cgra_cluster
+     - final, GDS, sign-off
+     - +0.102 (flow +0.032)
+     - 0
+     - +0.101 (flow +0.113)
+     - 1 track
+     - 0
+     - 0.315 (cells)
+     - 2026-12-21-cluster-route, section 5; SIGNOFF PASS; port drivers for the top's loads

@@ -9,35 +9,40 @@ Sign-off report excerpts
 1. cgra_cluster
 ===============
 
-Whole run ``signoff run signoff/cgra_cluster.toml -j 6 --record`` on the
-routed cluster of the flow at commit 6dbbce7 and the RTL of ddabeef, with
-the bench, coverage and mutant cases of commit d512162.
+Whole run ``signoff run signoff/cgra_cluster.toml --out build/so_cluster
+-j 4 --record`` on the routed cluster of the flow at commit 278a696 and
+the RTL of ddabeef.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 16 s
-   PASS  structure    7 of 7 items passed, 44 s
-   PASS  placement    4 of 4 items passed, 72 s
-   PASS  grid         7 of 7 items passed, 81 s
-   PASS  crossings    6 of 6 items passed, 101 s
-   PASS  antenna      1 of 1 items passed, 160 s
-   PASS  equiv        5 of 5 items passed, 169 s
-   PASS  electrical   13 of 13 items passed, 416 s
-   PASS  slack        42 of 42 items passed, 422 s
-   PASS  routing      6 of 6 items passed, 480 s
-   PASS  coverage     3 of 3 items passed, 482 s
-   PASS  bench        16 of 16 items passed, 615 s
-   PASS  power        4 of 4 items passed, 692 s
-   PASS  ir           2 of 2 items passed, 735 s
-   PASS  lvs          9 of 9 items passed, 740 s
-   PASS  clocks       16 of 16 items passed, 774 s
-   PASS  gatesim      24 of 24 items passed, 812 s
-   PASS  rtl          6 of 6 items passed, 903 s
-   PASS  mutants      2 of 2 items passed, 954 s
-   PASS  drc          3 of 3 items passed, 1006 s
-   figures: setup_slack_ns=0.081839 hold_slack_ns=0.1204 power_mw=29.188 synth_cells=29878
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 125 s
+   PASS  equiv        5 of 5 items passed, 127 s
+   PASS  antenna      1 of 1 items passed, 161 s
+   PASS  crossings    6 of 6 items passed, 263 s
+   PASS  parasitics   3 of 3 items passed, 281 s
+   PASS  electrical   13 of 13 items passed, 283 s
+   PASS  slack        42 of 42 items passed, 285 s
+   PASS  corners      12 of 12 items passed, 285 s
+   PASS  routing      6 of 6 items passed, 435 s
+   PASS  exceptions   3 of 3 items passed, 456 s
+   PASS  clocks       16 of 16 items passed, 456 s
+   PASS  constrained  19 of 19 items passed, 456 s
+   PASS  sdc          23 of 23 items passed, 457 s
+   PASS  power        4 of 4 items passed, 752 s
+   PASS  coverage     3 of 3 items passed, 812 s
+   PASS  bench        16 of 16 items passed, 820 s
+   PASS  lvs          9 of 9 items passed, 831 s
+   PASS  rtl          6 of 6 items passed, 838 s
+   PASS  ir           2 of 2 items passed, 851 s
+   PASS  gatesim      24 of 24 items passed, 903 s
+   PASS  drc          3 of 3 items passed, 1146 s
+   PASS  mutants      2 of 2 items passed, 1154 s
+   figures: setup_slack_ns=0.1023 hold_slack_ns=0.10127 power_mw=30.31 synth_cells=30089
    SIGNOFF PASS cgra_cluster: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
 2. inola_cgra
