@@ -149,3 +149,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - \-
      - \-
      - 2026-12-21-flat-timing; shift setup -0.572 at ss
+   * - 9
+     - 278a696
+     - cgra_cluster
+     - final, GDS, sign-off
+     - +0.102 (flow +0.032)
+     - 0
+     - +0.101 (flow +0.113)
+     - 1 track
+     - 0
+     - 0.315 (cells)
+     - 2026-12-21-cluster-route, section 5; SIGNOFF PASS; port drivers for the top's loads
