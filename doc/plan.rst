@@ -680,7 +680,7 @@ Ports                                  Dir   Delay ns   Keeps  Reason
                                                                channel gets 0.62 ns
 ``scan_in[7]``                         in    34.5       2.54   the same on the ring clock; the channel gets
 ``scan_out[7]``                        out   16.7       20.34  14.44 ns
-``lane_*_in`` to ``lane_*_out``        thru  1.5 max    1.5    368 um of wire and two port buffers
+``lane_*_in`` to ``lane_*_out``        thru  1.5 max    1.5    452 um of wire and two port buffers
 ``cluster_id``                         in    9.259 max  \-     tied in the top
 =====================================  ====  =========  =====  ==============================================
 
