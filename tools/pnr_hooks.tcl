@@ -25,10 +25,11 @@ proc flow_repair_design {slew_margin cap_margin {held_nets 0}} {
 
 # Repair on extracted wires: each round extracts with the given rules,
 # repairs setup and hold, and routes the changed nets again. Slew and load
-# are repaired in each round too where design margins are given.
+# are repaired in each round too where design margins are given. Antennas
+# are left to the flow's own repair with diodes, which follows.
 proc flow_routed_repair {rounds setup_margin hold_margin rules_file {design_margins {}}} {
   set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules_file]]
+    -extract_args [list -ext_model_file $rules_file] -skip_antennas]
   if {[llength $design_margins] == 3} {
     lassign $design_margins slew_margin cap_margin held_nets
     set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
