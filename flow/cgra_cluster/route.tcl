@@ -37,7 +37,7 @@ global_route -end_incremental
 # Antennas
 # Diodes go in on the global route with a margin below the allowed ratios,
 # and the detailed route cures what it leaves.
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -230,7 +230,9 @@ proc mend_unbuilt_trees {buffer_cell} {
 # The repairs on extracted wires route long nets again, which can break the
 # antenna rules anew. Each round puts diodes on the nets that break a rule
 # and routes them again, until none is left or the rounds run out; what is
-# left stands in the stage's antenna report.
+# left stands in the stage's antenna report. Only diodes are used: load
+# gates with open outputs, which the repair may also add, end timing paths
+# of their own and take slew from long nets.
 proc repair_routed_antennas {diode_cell rounds margin} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas]
@@ -238,7 +240,7 @@ proc repair_routed_antennas {diode_cell rounds margin} {
       break
     }
     puts "antennas: round $round, $violations nets break a rule"
-    repair_antennas $diode_cell -ratio_margin $margin
+    repair_antennas $diode_cell -ratio_margin $margin -diode_only
     detailed_route -output_drc [file join $::report_dir 5_route_drc_antennas.rpt] -verbose 1
   }
 }

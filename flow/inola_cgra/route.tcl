@@ -54,7 +54,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net setDoNotTouch 0
   }
 }
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
