@@ -9,12 +9,13 @@ Design review record
 1. Findings
 ===========
 
-The architecture plan was reviewed against the statement of work before any
-design work, by readers who had no part in the plan. A second reading of the
-plan followed. Each finding below is a failing case that was worked through
-the plan, with its severity, the fix that the specification carries, and the
-testbench run or flow run that must show the fix. The state column gives the
-last result of that run on this commit's design.
+The first architecture plan was reviewed against the requirements in three
+independent readings, which the Inola-CGRA design review record gives, and
+the plan was revised. A second reading of the plan followed. Each finding
+below is a failing case that was worked through the plan, with its severity,
+the fix that the specification carries, and the testbench run or flow run
+that must show the fix. The state column gives the last result of that run
+on this commit's design.
 
 .. list-table::
    :header-rows: 1
