@@ -228,11 +228,13 @@ proc mend_unbuilt_trees {buffer_cell} {
 
 # Antenna repair on the detailed route
 # The repairs on extracted wires route long nets again, which can break the
-# antenna rules anew. Each round puts diodes on the nets that break a rule
-# and routes them again, until none is left or the rounds run out; what is
-# left stands in the stage's antenna report. Only diodes are used: load
-# gates with open outputs, which the repair may also add, end timing paths
-# of their own and take slew from long nets.
+# antenna rules anew. Each round repairs the nets that break a rule and
+# routes them again, until none is left or the rounds run out; what is left
+# stands in the stage's antenna report. The first round uses diodes alone,
+# since load gates with open outputs, which the repair may also add, end
+# timing paths of their own and take slew from long nets; the later rounds
+# may use repeaters, load gates and metal bridges for the wires too long
+# for a diode (about 20 of the top's, over the clusters).
 proc repair_routed_antennas {diode_cell rounds margin} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas]
@@ -240,7 +242,11 @@ proc repair_routed_antennas {diode_cell rounds margin} {
       break
     }
     puts "antennas: round $round, $violations nets break a rule"
-    repair_antennas $diode_cell -ratio_margin $margin -diode_only
+    if {$round == 1} {
+      repair_antennas $diode_cell -ratio_margin $margin -diode_only
+    } else {
+      repair_antennas $diode_cell -ratio_margin $margin
+    }
     detailed_route -output_drc [file join $::report_dir 5_route_drc_antennas.rpt] -verbose 1
   }
 }
