@@ -197,6 +197,43 @@ proc delay_port_captures {buffer_cell corner} {
   return $delayed
 }
 
+# Clock buffers at the far end of a long hop sized up
+# A clock net that spans more than the given length, as where a tree hops
+# over a cluster to the margins, reaches its buffers with a slow edge, and
+# a small buffer then adds over a nanosecond (a clkbuf_4 after a 0.46 pF
+# hop to the east margin took 1.31 ns at ss, which put the stream-out
+# registers 0.97 ns after the core clock's mean). The clock buffers that
+# such a net drives take the given cell. Returns the count.
+proc size_hop_receivers {span cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set sized 0
+  foreach driver [[ord::get_db_block] getInsts] {
+    if {![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {max([$box dx], [$box dy]) / 1000.0 <= $span} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || $load eq $driver} {
+        continue
+      }
+      if {[regexp {__clkbuf_} [[$load getMaster] getName]] && [$load getMaster] ne $master} {
+        $load swapMaster $master
+        incr sized
+      }
+    }
+  }
+  puts "clock: $sized clock buffers at the far end of nets longer than $span um sized up to $cell"
+  return $sized
+}
+
 # A clock port that still drives register pins directly after the tree
 # gets one buffer, since sign-off asks for a built tree on every clock.
 proc mend_unbuilt_trees {buffer_cell} {

@@ -28,6 +28,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 mend_unbuilt_trees $clock_root_buffer
 size_long_leaves $clock_leaf_span $clock_root_buffer
 isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
+size_hop_receivers $clock_hop_span $clock_root_buffer
 hang_on_tree $sram_clocks clk $sram_clock_buffer
 
 # Constraints again, now counting port delays from the tree's mean arrival

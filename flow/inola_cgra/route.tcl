@@ -34,6 +34,7 @@ global_route -start_incremental
 foreach clock {clk ring_clk} {
   hasten_late_clusters $clock [lindex $timing_corners 0] $cluster_clock_limit
 }
+size_hop_receivers $clock_hop_span $clock_root_buffer
 estimate_parasitics -global_routing
 flow_repair_design {*}$repair_design_margins
 repair_held_nets $held_ports global_routing

@@ -70,6 +70,10 @@ set clock_leaf_span    100.0
 # A ring clock net's loads farther than this from its driver, over the
 # clusters, get a buffer of their own.
 set clock_hop_reach    600.0
+
+# Clock buffers that a clock net longer than this drives, at the far end of
+# a hop over the clusters, take the strongest clock buffer.
+set clock_hop_span     400.0
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 
