@@ -91,7 +91,9 @@ set_output_delay {*}$ring -min 0.0  $ring_outputs
 
 # Both resets are asserted at any time and enter only their synchronizers
 # here. Each is bounded to one core period, and hold has no meaning for it.
-set_max_delay 9.259 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The bound ends at registers: the antenna diodes on the long reset nets are
+# no endpoints of it.
+set_max_delay 9.259 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ==========================================================================

@@ -102,7 +102,9 @@ set_output_delay {*}$ring -min 0.0  $ring_outputs
 
 # With test_mode high both resets reach every reset pin straight from their
 # ports. They are bounded to one core period, and hold has no meaning for them.
-set_max_delay 9.259 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The bound ends at registers, the clusters' included: the antenna diodes on
+# the long reset nets are no endpoints of it.
+set_max_delay 9.259 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ==========================================================================
