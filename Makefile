@@ -136,8 +136,10 @@ flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS)
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   RCX_RULES_DIR=$(RCX_RULES_DIR) GDS_TECH=$(GDS_TECH) GDS_FILES="$(CELL_GDS) $(MACRO_GDS_$(1))"
 
+# A stage's stamp takes the level's settings and shared scripts as well as
+# its own, so that an edit to any of them runs the stage again.
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
-stage_scripts = $(FLOW_COMMON) $(wildcard $(foreach name,settings $(2),flow/$(1)/$(name).tcl))
+stage_scripts = $(FLOW_COMMON) $(wildcard $(foreach name,settings settings_band geometry $(2),flow/$(1)/$(name).tcl))
 
 # ==========================================================================
 # Synthesis
@@ -194,7 +196,7 @@ build/%/4_grt.odb: build/%/stamps/grt.sum
 # ==========================================================================
 
 build/%/stamps/cts.sum: build/%/3_place.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,cts),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,cts clocks),$(TOOL_SETTINGS) $(THREADS))
 
 build/%/4_cts.odb: build/%/stamps/cts.sum
 	@rm -f $@
@@ -202,7 +204,7 @@ build/%/4_cts.odb: build/%/stamps/cts.sum
 	@test -s $@
 
 build/%/stamps/route.sum: build/%/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,route),$(TOOL_SETTINGS) $(THREADS))
+	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(call stage_scripts,$*,route clocks),$(TOOL_SETTINGS) $(THREADS))
 
 # The congestion map of the route's global route goes beside its reports.
 build/%/5_route.odb: build/%/stamps/route.sum
@@ -215,7 +217,7 @@ build/%/5_route.odb: build/%/stamps/route.sum
 
 build/%/stamps/finish.sum: build/%/5_route.odb $$(MACRO_GDS_$$*) FORCE
 	$(call stamp,$< $(SDC_$*) $(MACRO_FILES_$*) $(MACRO_GDS_$*) flow/common/gds_pins.py \
-	  $(call stage_scripts,$*,finish),$(TOOL_SETTINGS) $(THREADS))
+	  $(call stage_scripts,$*,finish clocks),$(TOOL_SETTINGS) $(THREADS))
 
 # The final stage writes its stream as 6_final_stream.gds, and a copy with
 # its pin shapes also on drawn metal becomes 6_final.gds, so that the wires
