@@ -235,14 +235,21 @@ proc block_insertion_delay {lib_file pin_name} {
 }
 
 # Latency of each branch of each clock at each corner
-# Branches are the top's registers, the SRAM clock pins and each cluster,
-# whose pin arrival counts with the insertion delay of its timing view.
-proc report_clock_branches {stage} {
-  set report [open [file join $::report_dir ${stage}_branches.txt] w]
-  puts $report [format "%-10s %-14s %-26s %6s %8s %8s %8s %8s" clock corner branch sinks min_ns mean_ns max_ns skew_ns]
-  foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    foreach corner $::corners {
+# Branches are the top's registers, the ring's port registers among them,
+# the SRAM clock pins and each cluster, whose pin arrival counts with the
+# insertion delay of its timing view. With extracted wires each corner is
+# timed on its own extraction; the slow corner's figures had been read on
+# the fast corner's extraction, the last one made, which put the ring
+# tree's latest registers 1 ns early.
+proc report_clock_branches {stage {wires estimated}} {
+  set port_names [lmap inst [port_registers $::ring_port_inputs $::ring_port_outputs] {string map {\\ {}} [$inst getName]}]
+  set lines [dict create]
+  foreach corner $::corners {
+    if {$wires eq "extracted"} {
+      extract_corner $corner
+    }
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
       set branches [dict create]
       foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
@@ -252,6 +259,9 @@ proc report_clock_branches {stage} {
         set arrival [clock_arrival $pin $clock $corner]
         if {$arrival ne ""} {
           dict lappend branches registers $arrival
+          if {[string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] in $port_names} {
+            dict lappend branches "port registers" $arrival
+          }
         }
       }
       foreach column $::sram_columns {
@@ -273,20 +283,29 @@ proc report_clock_branches {stage} {
         }
       }
       set means {}
+      set text {}
       dict for {branch times} $branches {
         set times [lsort -real $times]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         if {![string match "* pin" $branch]} {
           lappend means $mean
         }
-        puts $report [format "%-10s %-14s %-26s %6d %8.3f %8.3f %8.3f %8.3f" $clock_name $corner $branch \
+        lappend text [format "%-10s %-14s %-26s %6d %8.3f %8.3f %8.3f %8.3f" $clock_name $corner $branch \
           [llength $times] [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
       }
       if {[llength $means] > 0} {
         set means [lsort -real $means]
-        puts $report [format "%-10s %-14s %-26s %6s %8.3f %8s %8.3f %8.3f" $clock_name $corner "spread of branch means" \
+        lappend text [format "%-10s %-14s %-26s %6s %8.3f %8s %8.3f %8.3f" $clock_name $corner "spread of branch means" \
           "" [lindex $means 0] "" [lindex $means end] [expr {[lindex $means end] - [lindex $means 0]}]]
       }
+      dict set lines $clock_name $corner $text
+    }
+  }
+  set report [open [file join $::report_dir ${stage}_branches.txt] w]
+  puts $report [format "%-10s %-14s %-26s %6s %8s %8s %8s %8s" clock corner branch sinks min_ns mean_ns max_ns skew_ns]
+  dict for {clock_name by_corner} $lines {
+    dict for {corner text} $by_corner {
+      puts $report [join $text \n]
     }
   }
   close $report
@@ -335,6 +354,10 @@ proc hasten_late_clusters {clock_name corner limit} {
       set iterm
     }] 0]
     set leaf [$driver getInst]
+    if {[$leaf isDoNotTouch]} {
+      puts [format "clock: %s %s registers %+.3f ns from the top's, on a held branch of its own" $name $clock_name $late]
+      continue
+    }
     set upper_net [[$leaf findITerm A] getNet]
     set parent [lindex [lmap iterm [$upper_net getITerms] {
       if {![$iterm isOutputSignal]} continue
@@ -391,4 +414,568 @@ proc repair_held_nets {ports wires} {
   read_constraints
   set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
   estimate_parasitics -$wires
+}
+
+# ==========================================================================
+# Ring clock at the north-west pins
+# ==========================================================================
+
+# Registers on the paths of the given input and output ports
+proc port_registers {inputs outputs} {
+  set block [ord::get_db_block]
+  set cells [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]]
+  set found {}
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && $inst ni $found} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Cluster whose clock pin lies nearest the clock's port
+proc nearest_cluster_pin {clock_port} {
+  set block [ord::get_db_block]
+  set port_box [[$block findBTerm $clock_port] getBBox]
+  set nearest ""
+  set best 1e18
+  foreach cluster $::clusters {
+    set iterm [[$block findInst [lindex $cluster 0]] findITerm $clock_port]
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xMin] - [$port_box xMin]) + abs([$box yMin] - [$port_box yMin])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $iterm
+    }
+  }
+  return $nearest
+}
+
+# Clock pins of the ring's port registers and of the nearest cluster, taken
+# off their net ahead of the tree
+# The tree builder had reached these sinks, which stand beside the ring
+# pins, through a return hop of a millimetre from the band's registers, and
+# that hop came out 1.6 ns later than the mean of the top's ring registers
+# at sign-off.
+proc detach_port_sinks {clock_port} {
+  set registers [port_registers $::ring_port_inputs $::ring_port_outputs]
+  set detached {}
+  foreach inst $registers {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    lappend detached $iterm
+  }
+  set cluster_pin [nearest_cluster_pin $clock_port]
+  $cluster_pin disconnect
+  puts "clock: [llength $registers] port registers and [[$cluster_pin getInst] getName]/$clock_port taken off $clock_port ahead of the tree"
+  return [list $detached $cluster_pin]
+}
+
+proc new_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# Branch of the port sinks, fed from the clock port
+# A chain of delay cells beside the pin ends in leaf buffers, one for each
+# group of port registers in height order. The nearest cluster's pin gets a
+# buffer of its own, hung on the chain where it meets the cluster's
+# insertion delay; its wire runs over that cluster. The chain starts with
+# one stage and is matched to the tree by match_port_branch.
+proc build_port_branch {clock_port detached} {
+  lassign $detached registers cluster_pin
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set port_box [[$block findBTerm $clock_port] getBBox]
+  set x [expr {max(([$port_box xMin] + [$port_box xMax]) / 2000.0, [$core xMin] / 1000.0 + 2.0)}]
+  set port_net [[$block findBTerm $clock_port] getNet]
+
+  # Leaves over the registers, the chain between them
+  set placed {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    lappend placed [list $register_y $iterm]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {int(ceil([llength $placed] / double($::port_leaf_size)))}]
+  set leaves {}
+  set leaf_heights {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $::port_leaf_size}] [expr {($group + 1) * $::port_leaf_size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] register_x register_y
+      set sum_x [expr {$sum_x + $register_x / 1000.0}]
+      set sum_y [expr {$sum_y + $register_y / 1000.0}]
+    }
+    set leaf [new_cell $::port_leaf_cell ${clock_port}_port_leaf_$group \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach member $members {
+      [lindex $member 1] connect [output_net $leaf]
+    }
+    lappend leaves $leaf
+    lappend leaf_heights [expr {$sum_y / [llength $members]}]
+  }
+  set y [expr {[tcl::mathop::+ {*}$leaf_heights] / [llength $leaf_heights]}]
+  set stage [new_cell $::port_branch_cell ${clock_port}_port_branch_1 $x $y]
+  [$stage findITerm A] connect $port_net
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect [output_net $stage]
+  }
+
+  set box [$cluster_pin getBBox]
+  set hop [new_cell $::port_leaf_cell ${clock_port}_port_cluster $x [expr {[$box yMin] / 1000.0}]]
+  [$hop findITerm A] connect $port_net
+  $cluster_pin connect [output_net $hop]
+  puts "clock: $clock_port port branch with $groups leaves and a buffer for [[$cluster_pin getInst] getName]"
+}
+
+# Stages of the port branch in order from the port, its leaves and the
+# cluster's buffer
+proc port_branch {clock_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $clock_port] getNet]
+  set stages {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[string match "${clock_port}_port_branch_*" [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend stages $next
+    set net [output_net $next]
+  }
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[string match "${clock_port}_port_leaf_*" [[$iterm getInst] getName]]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+  return [list $stages $leaves [$block findInst ${clock_port}_port_cluster]]
+}
+
+proc sta_pin {inst pin} {
+  return [get_pins [string map {[ \[ ] \]} [$inst getName]]/$pin]
+}
+
+# Mean arrival at the clock pins of registers on the given nets, and at the
+# top's other registers of the clock
+proc branch_arrivals {clock leaves corner} {
+  set leaf_pins {}
+  foreach leaf $leaves {
+    foreach iterm [[output_net $leaf] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend leaf_pins [get_full_name [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  set on_branch {}
+  set others {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match "u_cluster*" $name]} {
+      continue
+    }
+    set arrival [clock_arrival $pin [get_clocks $clock] $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$name in $leaf_pins} {
+      lappend on_branch $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$on_branch] / [llength $on_branch]}] \
+    [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
+}
+
+# Chain of the port branch made this many stages long at its end
+proc set_port_branch_length {clock_port length} {
+  while {1} {
+    lassign [port_branch $clock_port] stages leaves hop
+    set last [lindex $stages end]
+    if {[llength $stages] < $length} {
+      lassign [$last getLocation] x y
+      set stage [new_cell $::port_branch_cell ${clock_port}_port_branch_[expr {[llength $stages] + 1}] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0 - 2.72}]]
+      foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect [output_net $stage]
+      }
+      [$stage findITerm A] connect [output_net $last]
+    } elseif {[llength $stages] > $length} {
+      set previous [output_net [lindex $stages end-1]]
+      foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $previous
+      }
+      if {[[$hop findITerm A] getNet] eq [output_net $last]} {
+        [$hop findITerm A] disconnect
+        [$hop findITerm A] connect $previous
+      }
+      set net [output_net $last]
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $net
+    } else {
+      return
+    }
+  }
+}
+
+# Port branch matched to the tree at one corner
+# Stages are added to or taken off the end of the chain, and the length
+# that brings the port registers nearest the mean of the top's other
+# registers of the clock is kept. The cluster's buffer then moves to the
+# point of the chain where the cluster's registers, its pin's arrival plus
+# the insertion delay of its timing view, come nearest that mean. Its load
+# slows the stage that drives it, so both are matched again until the
+# buffer stays where it is.
+proc match_port_branch {clock_port corner wires} {
+  hold_port_branch $clock_port 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    match_port_length $clock_port $corner $wires
+    if {![move_cluster_tap $clock_port $corner $wires]} {
+      break
+    }
+  }
+  estimate_parasitics -$wires
+  lassign [port_branch $clock_port] stages leaves hop
+  lassign [branch_arrivals $clock_port $leaves $corner] arrival target
+  set cluster [cluster_of_hop $hop]
+  set insertion [block_insertion_delay [file join $::env(ABSTRACT_DIR) cgra_cluster_$corner.lib] $clock_port]
+  set cluster_registers [expr {[clock_arrival [get_pins $cluster/$clock_port] [get_clocks $clock_port] $corner] + $insertion}]
+  puts [format "clock: %s port branch of %d stages, port registers at %.3f ns and %s registers at %.3f ns against a mean of %.3f ns at %s" \
+    $clock_port [llength $stages] $arrival $cluster $cluster_registers $target $corner]
+  hold_port_branch $clock_port 1
+}
+
+proc match_port_length {clock_port corner wires} {
+  set tried [dict create]
+  while {1} {
+    lassign [port_branch $clock_port] stages leaves hop
+    estimate_parasitics -$wires
+    lassign [branch_arrivals $clock_port $leaves $corner] arrival target
+    set error [expr {$arrival - $target}]
+    dict set tried [llength $stages] $error
+    puts [format "clock: %s port branch of %d stages, port registers %+.3f ns from the mean" $clock_port [llength $stages] $error]
+    if {$error < 0} {
+      set next [expr {[llength $stages] + 1}]
+    } else {
+      set next [expr {max(1, [llength $stages] - 1)}]
+    }
+    if {[dict exists $tried $next] || [dict size $tried] >= 40} {
+      set best [llength $stages]
+      dict for {count gap} $tried {
+        if {abs($gap) < abs([dict get $tried $best])} {
+          set best $count
+        }
+      }
+      set_port_branch_length $clock_port $best
+      return
+    }
+    set_port_branch_length $clock_port $next
+  }
+}
+
+proc cluster_of_hop {hop} {
+  foreach iterm [[output_net $hop] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "the port branch's cluster buffer drives no cluster"
+}
+
+# Cluster's buffer moved to the best point of the chain; 1 if it moved
+proc move_cluster_tap {clock_port corner wires} {
+  set block [ord::get_db_block]
+  set clock [get_clocks $clock_port]
+  lassign [port_branch $clock_port] stages leaves hop
+  estimate_parasitics -$wires
+  lassign [branch_arrivals $clock_port $leaves $corner] arrival target
+  set cluster [cluster_of_hop $hop]
+  set insertion [block_insertion_delay [file join $::env(ABSTRACT_DIR) cgra_cluster_$corner.lib] $clock_port]
+  set hop_delay [expr {[clock_arrival [get_pins $cluster/$clock_port] $clock $corner] \
+    - [clock_arrival [sta_pin $hop A] $clock $corner]}]
+  set taps [list [list [[$block findBTerm $clock_port] getNet] [clock_arrival [get_ports $clock_port] $clock $corner]]]
+  foreach stage $stages {
+    lappend taps [list [output_net $stage] [clock_arrival [sta_pin $stage X] $clock $corner]]
+  }
+  set best ""
+  set best_gap 1e9
+  foreach tap $taps {
+    lassign $tap net at
+    set gap [expr {abs($at + $hop_delay + $insertion - $target)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $net
+    }
+  }
+  if {$best eq [[$hop findITerm A] getNet]} {
+    return 0
+  }
+  [$hop findITerm A] disconnect
+  [$hop findITerm A] connect $best
+  return 1
+}
+
+# Cells of the port branch held from the repairs, or freed for matching
+proc hold_port_branch {clock_port held} {
+  lassign [port_branch $clock_port] stages leaves hop
+  foreach inst [concat $stages $leaves [list $hop]] {
+    $inst setDoNotTouch $held
+  }
+}
+
+# Nets of a clock's tree that span more than the reach run on the upper
+# layers, so that the hops over the clusters take met5 rather than the
+# narrow rows of met1 to met3 between the clusters and the die's edge,
+# which the router chose before and sign-off priced 0.2 to 0.5 ns slower
+# than the flow.
+proc lift_long_clock_nets {clock_port reach layers} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $clock_port] getNet]]
+  set lifted {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[net_span $net] > $reach * 1000} {
+      lappend lifted [get_nets [$net getName]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  if {[llength $lifted] > 0} {
+    set_net_routing -layers $layers $lifted
+  }
+  puts "clock: [llength $lifted] $clock_port nets over $reach um run on $layers"
+}
+
+# Larger side of the box of a net's pins, in database units
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# ==========================================================================
+# Long nets of the shift mode
+# ==========================================================================
+
+# Nets behind the given nets through buffers, inverters and the bypass input
+# of the reset test muxes, and the buffers among them that a repair put in
+# A buffer on a port's own net and cells under dont_touch stay, and the
+# walk stops at them.
+proc buffered_tree {nets} {
+  set seen {}
+  set buffers {}
+  set queue $nets
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      if {[regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} $master]} {
+        if {[llength [$net getBTerms]] == 0} {
+          lappend buffers $inst
+        }
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {__mux2_[0-9]+$} $master] && [[$iterm getMTerm] getName] eq "A1"} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [list $seen $buffers]
+}
+
+# Ring reset buffered afresh on the upper layers
+# The nets behind the port lose the buffers of earlier repairs, and what
+# remains runs on the upper layers while repair_design buffers it for load;
+# settle_long_nets then gives the nets shorter than the reach every layer
+# again. The reset had been cut into some 35 buffers of 0.2 to 0.3 ns each
+# by the repairs of placement and of each mode, 9.6 ns across the die
+# against the bound of one core period in the shift mode.
+proc rebuffer_long_nets {layers} {
+  lassign [buffered_tree [shift_long_nets]] tree buffers
+  if {[llength $buffers] > 0} {
+    remove_buffers [lmap inst $buffers {get_cells [string map {[ \[ ] \]} [$inst getName]]}]
+  }
+  lassign [buffered_tree [shift_long_nets]] tree
+  set_net_routing -layers $layers [lmap net $tree {get_nets [string map {[ \[ ] \]} [$net getName]]}]
+  puts "long nets: [llength $buffers] buffers taken off, [llength $tree] nets on $layers for buffering"
+}
+
+proc settle_long_nets {reach} {
+  lassign [buffered_tree [shift_long_nets]] tree
+  set short {}
+  foreach net $tree {
+    if {[net_span $net] <= $reach * 1000} {
+      lappend short [get_nets [string map {[ \[ ] \]} [$net getName]]]
+    }
+  }
+  if {[llength $short] > 0} {
+    set_net_routing -reset $short
+  }
+  puts "long nets: [expr {[llength $tree] - [llength $short]}] of [llength $tree] nets over $reach um stay on the upper layers"
+}
+
+# Nets of the shift mode's long paths: the ring reset from its port
+proc shift_long_nets {} {
+  return [list [[[ord::get_db_block] findBTerm $::ring_reset_port] getNet]]
+}
+
+# ==========================================================================
+# Scan returns across the band
+# ==========================================================================
+
+# Chain of buffers and inverters from a net to the first cell that is held
+# or branches, taken out so that the net reaches that cell directly
+proc collapse_chain {net} {
+  set chain {}
+  set inversions 0
+  set current $net
+  while {1} {
+    set loads [lmap iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      error "scan return [$net getName] branches at [$current getName]"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} $master]} {
+      break
+    }
+    if {[regexp {__(inv|clkinv)_} $master]} {
+      incr inversions
+    }
+    lappend chain $inst
+    set current [[$inst findITerm [expr {[regexp {inv_} $master] ? "Y" : "X"}]] getNet]
+  }
+  if {$inversions % 2} {
+    error "scan return [$net getName] inverts"
+  }
+  set end [lindex $loads 0]
+  set held [[$end getInst] isDoNotTouch]
+  [$end getInst] setDoNotTouch 0
+  $end disconnect
+  foreach inst $chain {
+    set output [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  $end connect $net
+  [$end getInst] setDoNotTouch $held
+  return [llength $chain]
+}
+
+# Scan returns repeated as the band link is
+# Each chain leaves u_cluster2 on side B and crosses the band to a buffer
+# beside the return lane of u_cluster1. Left to the repairs, each had been
+# cut into some 15 buffers and inverters of about 0.35 ns, 4.8 ns in all,
+# and chain 6 missed its output budget by 0.02 ns at sign-off. The chain is
+# taken out, and one repeater stands in each gap at the height of the
+# straight line between the two ends, with the wires between them on the
+# upper layers.
+proc repeat_scan_returns {cell layers} {
+  set block [ord::get_db_block]
+  lassign $::scan_band_return inst_name pin_name
+  set gap_x [lmap gap [spaces_of_kind gap] {
+    expr {[lindex $gap 0] + ([lindex $gap 1] - [lindex $gap 0]) * $::band_link_gap_share / 2.0}
+  }]
+  set removed 0
+  set repeaters {}
+  set nets {}
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if {![string match "$pin_name\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    incr removed [collapse_chain $net]
+    set end [lindex [lmap load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load
+    }] 0]
+    lassign [pin_centre $iterm] x_driver y_driver
+    lassign [pin_centre $end] x_load y_load
+    set steps [lsort -real -index 0 [lmap x $gap_x {
+      if {$x < min($x_driver, $x_load) || $x > max($x_driver, $x_load)} continue
+      list [expr {abs($x - $x_driver)}] $x
+    }]]
+    set current [get_nets [$net getName]]
+    lappend nets $current
+    foreach step $steps {
+      set x [lindex $step 1]
+      set y [expr {$y_driver + ($y_load - $y_driver) * ($x - $x_driver) / ($x_load - $x_driver)}]
+      set repeater [insert_buffer -buffer_cell $cell -net $current -location [list $x $y] \
+        -buffer_name scan_return_repeater -net_name scan_return]
+      lappend repeaters $repeater
+      set current [get_nets [[[[$block findInst [get_full_name $repeater]] findITerm X] getNet] getName]]
+      lappend nets $current
+    }
+  }
+  set_net_routing -layers $layers $nets
+  set_dont_touch $nets
+  set_dont_touch $repeaters
+  puts "scan returns: $removed buffers and inverters taken out, [llength $repeaters] repeaters on [llength $nets] nets"
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }

@@ -22,6 +22,7 @@ set_extraction_rules_file [extraction_rules ss_100C_1v60]
 # timing views, so that the tree reaches them that much earlier than the
 # top's registers.
 set sram_clocks [detach_sram_clocks]
+set port_sinks [detach_port_sinks ring_clk]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
@@ -29,17 +30,25 @@ mend_unbuilt_trees $clock_root_buffer
 size_long_leaves $clock_leaf_span $clock_root_buffer
 isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
 hang_on_tree $sram_clocks clk $sram_clock_buffer
+build_port_branch ring_clk $port_sinks
 
 # Constraints again, now counting port delays from the tree's mean arrival
 set clock_tree_built 1
 read_constraints
+match_port_branch ring_clk [lindex $timing_corners 0] placement
+lift_long_clock_nets ring_clk $long_net_reach $long_net_layers
 estimate_parasitics -placement
 report_clock_branches 4_cts_built
 
 # Repair at both corners
+# The ring reset is buffered afresh on the upper layers, and the scan
+# returns across the band are repeated, ahead of the repairs.
 set_opt_config -area_per_period $area_per_period
+rebuffer_long_nets $long_net_layers
+repeat_scan_returns $band_link_repeater $band_link_layers
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
+settle_long_nets $long_net_reach
 repair_held_nets $held_ports placement
 repair_shift_mode placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

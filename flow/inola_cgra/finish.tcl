@@ -22,7 +22,7 @@ check_placement -verbose
 set wiring_faults [check_wiring]
 puts "6_final: $wiring_faults wiring faults"
 report_corners 6_final extracted
-report_clock_branches 6_final
+report_clock_branches 6_final extracted
 lassign [report_route_checks 6_final] antennas markers
 report_cells 6_final
 if {$wiring_faults > 0} {

@@ -34,6 +34,7 @@ global_route -start_incremental
 foreach clock {clk ring_clk} {
   hasten_late_clusters $clock [lindex $timing_corners 0] $cluster_clock_limit
 }
+match_port_branch ring_clk [lindex $timing_corners 0] global_routing
 estimate_parasitics -global_routing
 repair_design {*}$repair_design_options
 repair_held_nets $held_ports global_routing
@@ -50,7 +51,7 @@ global_route -end_incremental
 # clusters and the band link nets, held whole since placement, are freed
 # for it, since neither repair leaves a net under dont_touch.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link)} [$net getName]]} {
+  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link|^scan_return)} [$net getName]]} {
     $net setDoNotTouch 0
   }
 }
@@ -68,7 +69,7 @@ repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_m
   -hold_margin $routed_hold_margin -extract_args [list -ext_model_file [extraction_rules [lindex $timing_corners 0]]]
 
 report_corners 5_route extracted
-report_clock_branches 5_route
+report_clock_branches 5_route extracted
 lassign [report_route_checks 5_route] antennas markers
 report_cells 5_route
 stop_on_markers 5_route $markers

@@ -42,6 +42,10 @@ set band_link_pins      {b[01]_*}
 set band_link_repeater  sky130_fd_sc_hd__buf_16
 set band_link_layers    met4-met5
 
+# Scan outputs of this cluster return across the band to the other band
+# link cluster's lane, repeated as the band link is.
+set scan_band_return    {u_cluster2 scan_out}
+
 # Lane inputs of these clusters that the top drives get a buffer at the pin.
 set lane_guard_pins     {lane_*_in*}
 set lane_guard_buffer   sky130_fd_sc_hd__buf_4
@@ -72,6 +76,21 @@ set clock_leaf_span    100.0
 set clock_hop_reach    600.0
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
+
+# The ring's port registers and the nearest cluster's clock pin take a
+# chain of delay cells from the ring clock's port, matched to the mean of
+# the tree, with leaf buffers of this many registers each.
+set ring_port_inputs   {ring_in_*}
+set ring_port_outputs  {ring_out_*}
+set port_branch_cell   sky130_fd_sc_hd__clkdlybuf4s18_2
+set port_leaf_cell     sky130_fd_sc_hd__clkbuf_16
+set port_leaf_size     10
+
+# Ring clock and ring reset nets that span more than this run on the
+# upper layers.
+set long_net_reach     300.0
+set long_net_layers    met4-met5
+set ring_reset_port    ring_rst_n
 
 # A cluster whose registers the tree reaches later than the top's by over
 # this much on global routes takes its clock one tree level earlier. The
