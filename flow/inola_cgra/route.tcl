@@ -48,8 +48,9 @@ global_route -end_incremental
 # Antennas
 # Diodes go in on the global route with a margin below the allowed ratios,
 # and the detailed route cures what it leaves. The tie nets of the
-# clusters and the band link nets, held whole since placement, are freed
-# for it, since neither repair leaves a net under dont_touch.
+# clusters and the band link and scan return nets, held whole since
+# placement or the tree, are freed for it, since neither repair leaves a
+# net under dont_touch.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link|^scan_return)} [$net getName]]} {
     $net setDoNotTouch 0
