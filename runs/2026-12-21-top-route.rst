@@ -371,3 +371,169 @@ The open points, each in ``signoff/pending`` with its figure:
 * Flow antenna check: one tie net of ``u_cluster3`` breaks the met3
   side-area ratio in the flow's check, which reads the cluster view's
   small gate areas; sign-off's antenna check passes.
+
+4. Ring clock, ring reset and scan returns
+==========================================
+
+A rebuild of commit 291b3e3 (``make flow THREADS=4``, top from synthesis
+on the cluster's standing views) gave a layout whose quick sign-off
+(``signoff run signoff/inola_cgra.toml --only slack,clocks,electrical``)
+repeated the figures of the final sign-off of section 3 to the last digit.
+That layout was read in the database and against sign-off's parasitics
+before any change.
+
+4.1 Diagnosis
+-------------
+
+The ring clock's tree put 15 buffers ahead of the port registers of
+``u_ring_in`` and ``u_ring_out``. Its root stood 240 um below the pin in
+the north-west corner and hopped 960 um east to the band, ran east to
+x 2,530 um, came back west through five levels to x 1,020 um, and from
+there a ``clock_hop`` buffer drove a return hop of 1 mm to the west margin,
+where four more levels fed the 20 port registers and ``u_cluster0``'s
+clock pin. None of the long hops ran on met5 over the clusters. The
+return hop ran 904 um of met1 in the 3.4 um row between the clusters'
+north edge and the die edge, and down the 20 um channel on met2, 2.3 mm of
+thin wire and 3.9 kOhm. The root's hop ran 904 um of met3 in the same row.
+
+The flow's branch report had put the port registers at 6.10 ns at ss,
+1.6 ns earlier than sign-off's 7.695 ns. Most of that gap was the report's
+own: the slow corner was read after the fast corner's extraction, the last
+one made. Read on its own extraction, the same layout puts them at
+7.09 ns.
+
+The ring reset from ``ring_rst_n`` passed about 35 buffers of 0.2 to
+0.3 ns from the pin to ``antload19`` beside ``u_cluster3``. The
+``antload*`` cells are load gates with an open output that
+``repair_antennas`` puts on long nets in place of many diodes (19
+repeaters and 18 such gates in that route). Their outputs are path ends
+under the reset's maximum delay in the shift mode.
+
+4.2 Flow against sign-off extraction
+------------------------------------
+
+The flow's extraction of the same layout (slow rules, one corner)
+was compared net by net with sign-off's ``parasitics/ss_100C_1v60.spef``.
+
+=========================================  ================  ================  =========================
+Nets                                       Flow C, R         Sign-off C, R     Ratio C, R
+=========================================  ================  ================  =========================
+return hop, 904 um met1 in the edge row    0.416 pF, 3.93 k  0.492 pF, 4.03 k  1.18, 1.03
+root hop, 904 um met3 in the edge row      0.232 pF, 831     0.245 pF, 911     1.06, 1.10
+leaf to ``u_cluster0``, 452 um met3        0.239 pF, 792     0.302 pF, 888     1.26, 1.12
+65 nets with over 300 um of met5 over      \-                \-                0.86, 1.10 (medians)
+the clusters (net14961: 937 um met5)       0.142 pF, 76      0.110 pF, 86      0.78, 1.12
+4,051 nets over 50 fF                      \-                \-                1.00, 1.04 (medians)
+=========================================  ================  ================  =========================
+
+The flow does not under-price met5 over the clusters. Sign-off gives
+those wires 14% less capacitance and 10% more resistance, about the same
+delay. Its resistance is 4% higher on all nets because it gives the vias
+the kit's resistances (9.3, 4.5, 3.41, 3.41 and 0.38 ohm from mcon to
+via4), which the platform's LEF leaves at zero; with them the flow's
+return hop came 0.015 ns slower, so the flow's extraction was left as it
+is. The gap lies in the crowded rows and channels beside the clusters,
+where sign-off finds twice the coupling: the return hop took 1.25 ns in
+the flow and 1.50 ns in sign-off, with 1.63 and 2.08 ns of slew at ss.
+
+4.3 Changes
+-----------
+
+* The port registers of the ring ports and ``u_cluster0``'s ring clock pin
+  leave the net before the tree is built. A chain of ``clkdlybuf4s18_2``
+  cells beside the pin, fed from the ring clock's port, ends in one
+  ``clkbuf_16`` for each ten port registers, and a ``clkbuf_16`` hung on
+  the chain drives ``u_cluster0``'s pin over that cluster. After the tree
+  and again on the global route, the chain is made as long as brings the
+  port registers nearest the mean of the top's other ring registers at
+  ss, and the cluster's buffer moves to the stage where the cluster's
+  registers, its pin plus the insertion delay of its view, meet that
+  mean. The chain's cells are held from the repairs.
+* Ring clock nets that span more than 300 um run on met4 and met5, so that
+  the hops cross the clusters on met5.
+* The ring reset's buffers are taken off ahead of the tree's repairs, and
+  its nets run on met4 and met5 while ``repair_design`` buffers them for
+  load. Nets then shorter than 300 um go back to every layer.
+* The scan returns from ``u_cluster2``'s ``scan_out`` to the buffers
+  beside ``u_cluster1``'s return lane lose the chains of buffers and
+  inverters that placement left on them, after the tree, and take
+  repeaters as the band link does: one ``buf_16`` in each gap at the height
+  of the straight line between the two ends, and met4 and met5 between
+  them, held from the repairs.
+* The branch report times each corner on its own extraction and gives the
+  port registers a row of their own.
+* A stage's stamp also covers ``settings_band.tcl``, ``geometry.tcl`` and
+  ``clocks.tcl``, so that an edit there runs the stage again.
+
+Two runs failed on the way. The first buffered the scan returns afresh
+like the reset, by ``repair_design`` on met4 and met5. It met every other
+target, but ``repair_antennas`` put repeaters on the long met5 wires after
+the last shift repair, and chain 4 missed its output budget by 1.97 ns.
+The second gave the returns their repeaters at placement, on the net from
+``scan_out`` to its first load, which was by then a buffer that timed
+placement had put beside ``u_cluster2``, so the repeaters ran across the
+band and back (chain 6 missed by 9.0 ns). Its new placement also moved the
+core clock's tree, whose stream port registers came 1.39 ns after the
+mean at ss (at most 0.5). The repeaters were then moved after the tree,
+where the chain is taken out up to the buffer beside the lane and the
+placement stays as before.
+
+4.4 Results
+-----------
+
+The final run (commit 677c6ef, ``make flow THREADS=4``, top from
+floorplan on the cluster's standing views) reached the final stage with
+setup met at ss (0.000 ns), hold +0.118 ns at ff, no router marker, no
+antenna violation and 83 tracks of global route overflow, cleared by the
+detailed route. The tree took 28 s and the route 617 s. The port branch
+has 12 stages. At ss in the flow's final branch report the port registers
+arrive at 5.226 ns and ``u_cluster0``'s registers at 5.028 ns, against a
+mean of 5.645 ns.
+
+The table compares the quick sign-off of the rebuild of 291b3e3 (before)
+with that of this run (after).
+
+========================================  ==============================  ==============================
+Item (sign-off, quick run)                Before                          After
+========================================  ==============================  ==============================
+Ring clock port skew, ss (at most 1.111)  1.615 ns, port registers at     0.197 ns, 5.324 against 5.521
+                                          7.695 against a mean of 6.080
+Ring clock port skew, tt and ff           passes                          0.044 ns and 0.006 ns
+Core clock port skew, ss (at most 0.5)    0.459 ns                        0.436 ns
+Shift setup from ``ring_rst_n``, ss       -0.312 ns                       +0.305 ns
+Shift output setup, ss                    -0.020 ns (``scan_out[6]``)     +0.105 ns (``scan_out[4]``),
+                                                                          ``scan_out[6]`` +1.720 ns
+Shift hold from ``scan_in[7]``,           -0.286, -0.341, -0.201 ns       +1.68, +0.73, +0.48 ns
+ss, tt and ff
+Worst shift hold, ff                      -0.201 ns                       +0.089 ns (a bank register)
+Functional setup, ss, and hold, ff        0.000 ns, +0.083 ns             0.000 ns, +0.089 ns
+Clock pin slew at tt (at most 150 ps)     140.6 ps                        138.8 ps
+Pins over the slew limit at ss            341                             322
+Worst slew at tt                          ``clkbuf_9_0_0_ring_clk/A``     ``u_cluster0/bank_req_addr[7]``
+                                          1.536 ns                        1.411 ns
+========================================  ==============================  ==============================
+
+The ``scan_in[7]`` figures of the after column were read on sign-off's
+own parasitics of the run with the shift constraints, since the quick
+run lists only the worst hold path. The scan returns now cross the band
+in 3.15 ns (4.8 ns before). The worst output path, ``scan_out[4]``, keeps
+0.105 ns, and 1.08 ns of it lies in its port buffer, a ``clkbuf_2`` that
+drives 141 fF to the pin. The ring reset reaches its
+test mux in 2.68 ns and its far end, a load gate beside ``u_cluster3``,
+in 8.95 ns at ss, so its margin is small: the repairs of the global route
+buffered it again for load in 15 stages after the mux, and the four
+repeaters and the load gate that ``repair_antennas`` puts on it after the
+last shift repair take 1.1 ns. Every pin left over the slew limit is a
+cluster's bank request or lane pin, which the cluster's own port buffers
+are to mend.
+
+The flat timing of both levels (``scripts/flat_timing.sh all``) on this
+top gave -0.156 ns of functional setup at ss, from the stream-in station
+into ``u_cluster0``, -0.003 ns of hold at ff on a DMA input, and
+-1.003 ns of shift setup at ss, now from ``rst_n`` through the
+core-to-ring reset mux into ``u_cluster3`` rather than from
+``ring_rst_n`` (-2.163 ns before). Shift hold at ss meets (+0.143 ns).
+The pending rows follow these figures.
+
+Not checked: the whole sign-off (DRC, LVS, antennas, IR, equivalence,
+gate-level simulation) of this run.

@@ -138,3 +138,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.270 (cells)
      - 2026-12-21-top-route; SIGNOFF FAIL: shift mode slack, ring clock pin skew, cluster lane slews, stitched scan lanes in equivalence
+   * - 8
+     - 677c6ef
+     - inola_cgra
+     - final, GDS, quick sign-off
+     - 0.000
+     - 0
+     - +0.118
+     - 83 tracks, cleared by the route
+     - 0
+     - 0.270 (cells)
+     - 2026-12-21-top-route, section 4; quick sign-off: ring clock pin skew and shift slack met, cluster lane slews open
