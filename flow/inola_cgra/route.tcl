@@ -34,6 +34,7 @@ global_route -start_incremental
 foreach clock {clk ring_clk} {
   hasten_late_clusters $clock [lindex $timing_corners 0] $cluster_clock_limit
 }
+match_port_branch ring_clk [lindex $timing_corners 0] global_routing
 size_hop_receivers $clock_hop_span $clock_root_buffer
 estimate_parasitics -global_routing
 flow_repair_design {*}$repair_design_margins
@@ -48,10 +49,11 @@ global_route -end_incremental
 # Antennas
 # Diodes go in on the global route with a margin below the allowed ratios,
 # and the detailed route cures what it leaves. The tie nets of the
-# clusters and the band link nets, held whole since placement, are freed
-# for it, since neither repair leaves a net under dont_touch.
+# clusters and the band link and scan return nets, held whole since
+# placement or the tree, are freed for it, since neither repair leaves a
+# net under dont_touch.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link)} [$net getName]]} {
+  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link|^scan_return)} [$net getName]]} {
     $net setDoNotTouch 0
   }
 }
@@ -69,7 +71,7 @@ flow_routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margi
 repair_routed_antennas $diode_cell $antenna_rounds $antenna_margin
 
 report_corners 5_route extracted
-report_clock_branches 5_route
+report_clock_branches 5_route extracted
 lassign [report_route_checks 5_route] antennas markers
 report_cells 5_route
 stop_on_markers 5_route $markers
