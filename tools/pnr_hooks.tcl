@@ -75,3 +75,8 @@ proc flow_few_cells_options {} {
 proc flow_extract_options {} {
   return [list -for_timing]
 }
+
+# Nets let go of the layer range that flow_hold_net_layers gave them
+proc flow_release_net_layers {nets} {
+  set_net_routing -reset $nets
+}
