@@ -38,6 +38,7 @@ set clock_tree_built 1
 read_constraints
 match_port_branch ring_clk [lindex $timing_corners 0] placement
 lift_long_clock_nets ring_clk $long_net_reach $long_net_layers
+lift_long_clock_nets clk $long_net_reach $long_net_layers
 estimate_parasitics -placement
 report_clock_branches 4_cts_built
 
