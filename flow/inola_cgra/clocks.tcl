@@ -881,7 +881,9 @@ proc shift_long_nets {} {
 # ==========================================================================
 
 # Chain of buffers and inverters from a net to the first cell that is held
-# or branches, taken out so that the net reaches that cell directly
+# or branches, taken out so that the net reaches that cell directly. Where
+# the chain inverts, its last inverter and the buffers behind it stay, and
+# the net reaches that inverter instead.
 proc collapse_chain {net} {
   set chain {}
   set inversions 0
@@ -905,10 +907,17 @@ proc collapse_chain {net} {
     lappend chain $inst
     set current [[$inst findITerm [expr {[regexp {inv_} $master] ? "Y" : "X"}]] getNet]
   }
-  if {$inversions % 2} {
-    error "scan return [$net getName] inverts"
-  }
   set end [lindex $loads 0]
+  if {$inversions % 2} {
+    set last 0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      if {[regexp {__(inv|clkinv)_} [[[lindex $chain $index] getMaster] getName]]} {
+        set last $index
+      }
+    }
+    set end [[lindex $chain $last] findITerm A]
+    set chain [lrange $chain 0 [expr {$last - 1}]]
+  }
   set held [[$end getInst] isDoNotTouch]
   [$end getInst] setDoNotTouch 0
   $end disconnect
