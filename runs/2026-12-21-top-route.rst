@@ -535,5 +535,15 @@ core-to-ring reset mux into ``u_cluster3`` rather than from
 ``ring_rst_n`` (-2.163 ns before). Shift hold at ss meets (+0.143 ns).
 The pending rows follow these figures.
 
-Not checked: the whole sign-off (DRC, LVS, antennas, IR, equivalence,
-gate-level simulation) of this run.
+A whole sign-off of this route (``signoff run signoff/inola_cgra.toml
+-j 4``, 40 minutes) passed slack, clocks, DRC (236 rules), antennas,
+routing, gate-level simulation, IR drop (0.98% against 2%), bench,
+coverage and mutants, and compared the top in LVS with no open or short
+(147,706 instances, 27,370 nets, 162 ports). It left equivalence, rtl and
+electrical open on their pending rows, and failed levels, the inside of
+``cgra_cluster`` in LVS and the record. The first two ask for a sign-off
+run of the cluster's GDS in the same build folder, which this one did not
+hold, and without it the cluster's power came from its view: 113.8 mW in
+all, against 230.4 mW in section 3, with the top's own share unchanged.
+The record fails on the figures that moved (setup 0.000 ns, hold
++0.089 ns), which this run did not write to ``runs/signoff.csv``.
