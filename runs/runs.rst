@@ -141,11 +141,11 @@ named in the last column gives the paths, the diagnosis and the fix.
    * - 8
      - 677c6ef
      - inola_cgra
-     - final, GDS, quick sign-off
+     - final, GDS, sign-off
      - 0.000
      - 0
      - +0.118
      - 83 tracks, cleared by the route
      - 0
      - 0.270 (cells)
-     - 2026-12-21-top-route, section 4; quick sign-off: ring clock pin skew and shift slack met, cluster lane slews open
+     - 2026-12-21-top-route, section 4; SIGNOFF FAIL: slack and clocks pass; cluster lane slews and stitched scan lanes open; levels and the cluster's LVS want a cluster run in the same build folder
