@@ -536,8 +536,11 @@ proc build_port_branch {clock_port detached} {
     [$leaf findITerm A] connect [output_net $stage]
   }
 
-  set box [$cluster_pin getBBox]
-  set hop [new_cell $::port_leaf_cell ${clock_port}_port_cluster $x [expr {[$box yMin] / 1000.0}]]
+  # The cluster's buffer stands beside the chain, so that the delay cells
+  # drive no long wire: its own output runs down the margin and over the
+  # cluster to the pin (a buffer at the pin's height left 0.2 pF on a
+  # delay cell and a 1.53 ns edge at ss).
+  set hop [new_cell $::port_leaf_cell ${clock_port}_port_cluster $x $y]
   [$hop findITerm A] connect $port_net
   $cluster_pin connect [output_net $hop]
   puts "clock: $clock_port port branch with $groups leaves and a buffer for [[$cluster_pin getInst] getName]"
@@ -987,4 +990,124 @@ proc repeat_scan_returns {cell layers} {
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# ==========================================================================
+# Core clock at the margins
+# ==========================================================================
+
+# Output pin of a clock buffer, and the one load of its net if it has one
+proc clock_output {inst} {
+  return [$inst findITerm X]
+}
+
+proc single_load {net} {
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+# Port registers whose clock comes late take it from higher up their chain
+# The tree balances the branches to the margins, which hop over the
+# clusters, with chains of single buffers in the band. The hop is priced
+# faster there than it routes, and the stream-out registers in the east
+# margin came 0.97 ns after the clock's mean at ss in sign-off, against the
+# 0.5 ns allowed at port registers. For each leaf whose port registers are
+# more than the limit late, the first buffer below the chain takes its
+# input from as far up the chain as the lateness pays for, and the buffers
+# passed over are removed. Returns the count of buffers removed.
+proc hasten_late_port_branches {clock_name inputs outputs corner limit} {
+  set block [ord::get_db_block]
+  set clock [get_clocks $clock_name]
+  set target [top_register_latency $clock $corner]
+  set removed 0
+  set leaves [dict create]
+  foreach inst [port_registers $inputs $outputs] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+    set arrival [clock_arrival [get_pins $pin_name] $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict lappend leaves [[$clock_pin getNet] getName] $arrival
+  }
+  dict for {net_name arrivals} $leaves {
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+    if {$late <= $limit} {
+      continue
+    }
+    # Walk up from the leaf to the first buffer whose input net has one
+    # load and whose driver is a clock buffer with a single load too.
+    set net [$block findNet $net_name]
+    set below ""
+    set chain {}
+    while {1} {
+      set driver [lindex [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $iterm getInst
+      }] 0]
+      if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        break
+      }
+      set input_net [[$driver findITerm A] getNet]
+      if {$below eq ""} {
+        set below $driver
+        set net $input_net
+        continue
+      }
+      if {[single_load $net] eq ""} {
+        # the driver feeds several buffers: the chain ends above it
+        if {[llength $chain] > 0} {
+          break
+        }
+        set below $driver
+        set net $input_net
+        continue
+      }
+      lappend chain $driver
+      set net $input_net
+    }
+    if {[llength $chain] == 0} {
+      puts [format "clock: %s port registers on %s %+.3f ns from the mean, no chain to shorten" $clock_name $net_name $late]
+      continue
+    }
+    # Buffers to pass over, from the bottom of the chain up, as long as
+    # the arrival they take away stays within the lateness.
+    set bottom_arrival [clock_arrival [get_pins [string map {[ \\[ ] \\]} [$below getName]]/A] $clock $corner]
+    set skip 0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set upper [lindex $chain $index]
+      set upper_arrival [clock_arrival [get_pins [string map {[ \\[ ] \\]} [$upper getName]]/A] $clock $corner]
+      if {$upper_arrival eq "" || $bottom_arrival - $upper_arrival > $late} {
+        break
+      }
+      set skip [expr {$index + 1}]
+    }
+    if {$skip == 0} {
+      continue
+    }
+    set top [lindex $chain [expr {$skip - 1}]]
+    set new_net [[$top findITerm A] getNet]
+    [$below findITerm A] disconnect
+    [$below findITerm A] connect $new_net
+    foreach inst [lrange $chain 0 [expr {$skip - 1}]] {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+    puts [format "clock: %s port registers on %s %+.3f ns from the mean, %d chain buffers passed over ahead of %s" \
+      $clock_name $net_name $late $skip [$below getName]]
+  }
+  return $removed
 }

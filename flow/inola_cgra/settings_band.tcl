@@ -78,6 +78,13 @@ set clock_hop_reach    600.0
 # Clock buffers that a clock net longer than this drives, at the far end of
 # a hop over the clusters, take the strongest clock buffer.
 set clock_hop_span     400.0
+
+# Stream port registers in the margins whose core clock comes later than
+# this after the mean of the top's registers on the global route take it
+# from higher up their balancing chain (half the 0.5 ns allowed).
+set stream_port_inputs  {stream_in_valid stream_in_data* stream_out_ready}
+set stream_port_outputs {stream_in_ready stream_out_valid stream_out_data*}
+set port_branch_limit   0.25
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 
