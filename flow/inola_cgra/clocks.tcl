@@ -1015,13 +1015,15 @@ proc single_load {net} {
 # Port registers whose clock comes late take it from higher up their chain
 # The tree balances the branches to the margins, which hop over the
 # clusters, with chains of single buffers in the band. The hop is priced
-# faster there than it routes, and the stream-out registers in the east
-# margin came 0.97 ns after the clock's mean at ss in sign-off, against the
-# 0.5 ns allowed at port registers. For each leaf whose port registers are
-# more than the limit late, the first buffer below the chain takes its
-# input from as far up the chain as the lateness pays for, and the buffers
+# faster on the global route than sign-off prices it once routed: the
+# stream-out registers in the east margin came 0.97 ns after the clock's
+# mean at ss in sign-off where the global route had read 0.58 ns, against
+# the 0.5 ns allowed at port registers. Leaves are grouped by the first
+# buffer below their chain. Where a group's port registers are more than
+# the limit late, that buffer takes its input from as far up the chain as
+# the lateness and the given allowance for the hop pay for, and the buffers
 # passed over are removed. Returns the count of buffers removed.
-proc hasten_late_port_branches {clock_name inputs outputs corner limit} {
+proc hasten_late_port_branches {clock_name inputs outputs corner limit hop_allowance} {
   set block [ord::get_db_block]
   set clock [get_clocks $clock_name]
   set target [top_register_latency $clock $corner]
@@ -1039,13 +1041,10 @@ proc hasten_late_port_branches {clock_name inputs outputs corner limit} {
     }
     dict lappend leaves [[$clock_pin getNet] getName] $arrival
   }
-  dict for {net_name arrivals} $leaves {
-    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
-    if {$late <= $limit} {
-      continue
-    }
-    # Walk up from the leaf to the first buffer whose input net has one
-    # load and whose driver is a clock buffer with a single load too.
+
+  # The buffer below each leaf's chain, and the chain above it
+  set groups [dict create]
+  dict for {net_name leaf_arrivals} $leaves {
     set net [$block findNet $net_name]
     set below ""
     set chain {}
@@ -1058,35 +1057,41 @@ proc hasten_late_port_branches {clock_name inputs outputs corner limit} {
         break
       }
       set input_net [[$driver findITerm A] getNet]
-      if {$below eq ""} {
+      if {$below ne "" && [single_load $net] ne ""} {
+        lappend chain $driver
+      } elseif {[llength $chain] > 0} {
+        break
+      } else {
         set below $driver
-        set net $input_net
-        continue
       }
-      if {[single_load $net] eq ""} {
-        # the driver feeds several buffers: the chain ends above it
-        if {[llength $chain] > 0} {
-          break
-        }
-        set below $driver
-        set net $input_net
-        continue
-      }
-      lappend chain $driver
       set net $input_net
     }
     if {[llength $chain] == 0} {
-      puts [format "clock: %s port registers on %s %+.3f ns from the mean, no chain to shorten" $clock_name $net_name $late]
+      continue
+    }
+    set key [$below getName]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [dict create below $below chain $chain arrivals {}]
+    }
+    dict set groups $key arrivals [concat [dict get $groups $key arrivals] $leaf_arrivals]
+  }
+
+  dict for {key group} $groups {
+    set below [dict get $group below]
+    set chain [dict get $group chain]
+    set arrivals [dict get $group arrivals]
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+    if {$late <= $limit} {
       continue
     }
     # Buffers to pass over, from the bottom of the chain up, as long as
-    # the arrival they take away stays within the lateness.
+    # the arrival they take away stays within the lateness and allowance.
     set bottom_arrival [clock_arrival [get_pins [string map {[ \\[ ] \\]} [$below getName]]/A] $clock $corner]
     set skip 0
     for {set index 0} {$index < [llength $chain]} {incr index} {
       set upper [lindex $chain $index]
       set upper_arrival [clock_arrival [get_pins [string map {[ \\[ ] \\]} [$upper getName]]/A] $clock $corner]
-      if {$upper_arrival eq "" || $bottom_arrival - $upper_arrival > $late} {
+      if {$upper_arrival eq "" || $bottom_arrival - $upper_arrival > $late + $hop_allowance} {
         break
       }
       set skip [expr {$index + 1}]
@@ -1106,8 +1111,8 @@ proc hasten_late_port_branches {clock_name inputs outputs corner limit} {
       }
       incr removed
     }
-    puts [format "clock: %s port registers on %s %+.3f ns from the mean, %d chain buffers passed over ahead of %s" \
-      $clock_name $net_name $late $skip [$below getName]]
+    puts [format "clock: %s port registers under %s %+.3f ns from the mean, %d chain buffers passed over" \
+      $clock_name $key $late $skip]
   }
   return $removed
 }

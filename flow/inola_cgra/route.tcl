@@ -37,7 +37,8 @@ foreach clock {clk ring_clk} {
 match_port_branch ring_clk [lindex $timing_corners 0] global_routing
 size_hop_receivers $clock_hop_span $clock_root_buffer
 estimate_parasitics -global_routing
-hasten_late_port_branches clk $stream_port_inputs $stream_port_outputs [lindex $timing_corners 0] $port_branch_limit
+hasten_late_port_branches clk $stream_port_inputs $stream_port_outputs [lindex $timing_corners 0] $port_branch_limit \
+  $port_branch_hop_allowance
 estimate_parasitics -global_routing
 flow_repair_design {*}$repair_design_margins
 repair_held_nets $held_ports global_routing

@@ -85,6 +85,13 @@ set clock_hop_span     400.0
 set stream_port_inputs  {stream_in_valid stream_in_data* stream_out_ready}
 set stream_port_outputs {stream_in_ready stream_out_valid stream_out_data*}
 set port_branch_limit   0.25
+
+# What sign-off adds to the hop over the clusters against the global route,
+# read on the stream-out registers in the east margin: 0.97 ns after the
+# core clock's mean in sign-off on the route of commit 6fd76fe, and 0.58 ns
+# on the global route of the next run (commit 280c68b), whose core clock
+# tree was built alike.
+set port_branch_hop_allowance 0.39
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 
