@@ -34,7 +34,7 @@ on this commit's design.
      - Multiply-add B + ((A x C) >> s) with C the own register, and
        forwarding of the sample.
      - bench ``workload``: ``macs_per_cycle`` 24, ``macs_per_pe_cycle`` 1.0
-     - pass: 24.0 and 1.0 on the RTL and the placed netlist
+     - pass: 24.0 and 1.0 on the RTL and the routed netlists (run record of the final sign-off)
    * - DR-02
      - Opcode, selects, output set, forwarding and an immediate need about
        48 bits against a 32-bit context word.
@@ -57,7 +57,7 @@ on this commit's design.
      - Band link is one registered segment each way, repeated in the band.
      - bench ``latency``: ``neighbor_latency_cycles``; flat slack of the
        band link
-     - pass: 1 cycle on the RTL and the placed netlist
+     - pass: 1 cycle on the RTL and the routed netlists (run record of the final sign-off)
    * - DR-05
      - A MAC fires twice with one free output entry and the second product
        is lost.
@@ -108,7 +108,8 @@ on this commit's design.
      - medium
      - Band track budget by layer, one 20-bit response bus per port.
      - top trial global route, congestion map in runs/
-     - trial route 2,842 tracks over; the routed top has no router marker
+     - trial route 2,842 tracks over; the final route's global route 573
+       tracks over, which the detailed route cleared with no router marker
    * - DR-12
      - SRAM control pins sit on the west edge and the 20 um gaps are a
        third of what the kit has routed.

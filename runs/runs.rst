@@ -171,3 +171,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.270 (cells)
      - 2026-12-21-top-route, section 4; SIGNOFF FAIL: slack and clocks pass; cluster lane slews and stitched scan lanes open; levels and the cluster's LVS want a cluster run in the same build folder
+   * - 11
+     - 280c68b
+     - cgra_cluster
+     - final, GDS, sign-off
+     - +0.104 (flow -0.028)
+     - 0
+     - +0.100 (flow +0.125)
+     - \-
+     - 0
+     - 0.316 (cells)
+     - 2026-12-21-final-signoff; SIGNOFF PASS; repeated byte for byte by a clean build of 81c7960
+   * - 11
+     - 280c68b
+     - inola_cgra
+     - final, GDS, sign-off
+     - 0.000
+     - 0
+     - +0.086 (flow +0.066)
+     - 573 tracks, cleared by the route
+     - 0
+     - 0.268 (cells)
+     - 2026-12-21-final-signoff; SIGNOFF OPEN: slack, clocks, DRC, LVS and antennas pass; electrical (113 slew pins) and the stitched scan lanes (tool) open

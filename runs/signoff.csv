@@ -26,16 +26,16 @@ inola_cgra,bench_macs_per_pe_cycle,1
 inola_cgra,bench_neighbor_latency_cycles,1
 inola_cgra,bench_release_latency_cycles,2
 inola_cgra,bench_release_skew_cycles,0
-inola_cgra,cell_area_um2,270025
+inola_cgra,cell_area_um2,267914
 inola_cgra,core_area_um2,5.9427e+06
 inola_cgra,die_area_um2,5.9748e+06
-inola_cgra,excepted_endpoints,1910
+inola_cgra,excepted_endpoints,1880
 inola_cgra,exceptions,18
-inola_cgra,hold_slack_ns,-0.340528
+inola_cgra,hold_slack_ns,0.085717
 inola_cgra,max_delays_ns,9.259
 inola_cgra,period_ns,9.259
-inola_cgra,power_mw,230.445
-inola_cgra,setup_slack_ns,-0.312073
+inola_cgra,power_mw,235.063
+inola_cgra,setup_slack_ns,0
 inola_cgra,synth_cells,11326
-inola_cgra,timed_endpoints,16273
-inola_cgra,wire_length_um,2.88956e+06
+inola_cgra,timed_endpoints,16258
+inola_cgra,wire_length_um,2.88728e+06
