@@ -623,8 +623,22 @@ def case_core_reset():
         case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
         case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
         case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
+
+    case.note("a core reset of one cycle lands on a PE_ENABLE write of node 0 at every phase of")
+    case.note("ring_clk: the ring side abandons the request only at its next edge, so the core")
+    case.note("side may see it still high after the reset, and must not take it until it has")
+    case.note("been low; PE_ENABLE reads its reset value each time")
+    for delay in range(16):
+        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0035, 0x11)
+        case.emit(WAIT, delay)
+        case.emit(CORE_RESET, 2)
+        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0035, 0x1)
+        case.emit(RING_POLL, 0, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
+        case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
+        case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
+        case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
     case.model.core_reset()
-    case.model.run(4000)
+    case.model.run(4000 + 16 * 500)
     return case
 
 
@@ -1335,8 +1349,13 @@ def compare_signature():
     return own, config
 
 
-def event_gate():
+def event_gate(mac=False):
     """Three compares whose events let a sample through (1) or cancel its firing (0).
+
+    With mac, the first gated stage (row 0, column 1: PE 1 of cluster 0) is a
+    MAC of the sample and the compared value instead of an ADD, so that a
+    cancelled firing must leave its accumulator as it was: every later sum
+    that passes shows it.
 
     The stages use event links in every direction: east and north in cluster
     0, east and north in the mirrored cluster 2, south in cluster 3.
@@ -1350,7 +1369,7 @@ def event_gate():
     config.place(0, 0, route(0, WEST, EAST, SOUTH))
     config.place(1, 0, pe_context(0, GT, a=NORTH, b="C", out=[EAST], evemit=1))
     config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
-    config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
+    config.place(0, 1, pe_context(1, MAC if mac else ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
     own.own(1, 0, 0x0040)
     for column in range(2, 6):
         config.place(0, column, route(column, WEST, EAST))
@@ -1452,6 +1471,8 @@ def case_operations():
         program.append((2 * index + 1, config, 1, 0))
     load, use = load_into_own()
     program += [(6, load, 1, 0), (7, use, 1, 0)]
+    mac_own, mac_gate = event_gate(mac=True)
+    program += [(8, mac_own, 0, 9), (9, mac_gate, 1, 0)]
     case.load_program(program)
     samples = (EDGE_VALUES + signed_values(generator, 60, -0x8000, 0x7FFF)
                + [0x01FF, 0x0200, 0x0FFE, 0x0FFF, 0x1000] + signed_values(generator, 30, 0, 0x1400))
@@ -1504,12 +1525,14 @@ def case_operations():
     case.ready(1, 1)
 
     # the event gate comes last: its event count holds back any later release
-    for index, title in enumerate(("arithmetic chain with a running sum in C",
-                                   "compare signatures", "events from compares gate the samples")):
+    runs = (("arithmetic chain with a running sum in C", 0, 0), ("compare signatures", 2, 1),
+            ("events from compares gate a MAC: a cancelled firing adds nothing to the sum", 8, 2),
+            ("events from compares gate the samples", 4, 2))
+    for title, number, gap in runs:
         case.note(title)
-        case.start(2 * index)
+        case.start(number)
         case.wait(SETTLE)
-        case.send(samples, gap=index)
+        case.send(samples, gap=gap)
         case.settle()
     case.ring_poll(MANAGER_NODE, MGR_EVENTS, case.model.manager.events)
     return case

@@ -204,6 +204,19 @@ module inola_cgra_tb;
         core_reset_end = cycle;
     endtask
 
+    // rst_n low for one clock cycle: the core reset lasts one cycle, while its
+    // copy in the ring domain lasts until two ring_clk edges after it ends;
+    // no port transfers in this test around it, so core_held stays clear
+    task automatic core_reset_pulse();
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_reset_fall = cycle;
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        core_reset_end = cycle;
+    endtask
+
     task automatic ring_reset_assert();
         @(negedge ring_clk);
         ring_rst_n = 1'b0;
@@ -671,7 +684,7 @@ module inola_cgra_tb;
                 rsp_ready_mask = b;
                 rsp_ready_phase = 0;
             end
-            OP_CORE_RESET: if (a[0]) core_reset_assert(); else core_reset_release();
+            OP_CORE_RESET: if (a[1]) core_reset_pulse(); else if (a[0]) core_reset_assert(); else core_reset_release();
             OP_RING_RESET: if (a[0]) ring_reset_assert(); else ring_reset_release();
             OP_STREAM_DROP: begin
                 if (got_values.size() > 0)
