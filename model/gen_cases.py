@@ -1349,13 +1349,8 @@ def compare_signature():
     return own, config
 
 
-def event_gate(mac=False):
+def event_gate():
     """Three compares whose events let a sample through (1) or cancel its firing (0).
-
-    With mac, the first gated stage (row 0, column 1: PE 1 of cluster 0) is a
-    MAC of the sample and the compared value instead of an ADD, so that a
-    cancelled firing must leave its accumulator as it was: every later sum
-    that passes shows it.
 
     The stages use event links in every direction: east and north in cluster
     0, east and north in the mirrored cluster 2, south in cluster 3.
@@ -1369,7 +1364,7 @@ def event_gate(mac=False):
     config.place(0, 0, route(0, WEST, EAST, SOUTH))
     config.place(1, 0, pe_context(0, GT, a=NORTH, b="C", out=[EAST], evemit=1))
     config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
-    config.place(0, 1, pe_context(1, MAC if mac else ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
+    config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
     own.own(1, 0, 0x0040)
     for column in range(2, 6):
         config.place(0, column, route(column, WEST, EAST))
@@ -1394,6 +1389,34 @@ def event_gate(mac=False):
     # a count far above the samples, so that every event counts and none releases
     config.event_cluster = 2
     config.event_count = 1000
+    return own, config
+
+
+def mac_gate():
+    """A MAC in PE 1 of cluster 0 (row 0, column 1) gated by events, whose cancelled firings
+    multiply two non-zero operands.
+
+    A compare's event of value 0 comes with a data word of 0, so an ADD of
+    that word and C turns it into an event alone: a passed sample gives the
+    MAC a word C + 1 and an event 1, a cancelled one an event 0 and no word.
+    The MAC therefore takes the words of later samples as B, and its
+    cancelled firings have a non-zero product that must not reach the sum.
+    Each cancel leaves one event without a word, so the run has a single
+    sample at or below the threshold and its last sample stays in the MAC's
+    buffers, as the model and the bench both expect.
+    """
+    config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = 0
+    own = Configuration(kind=1)
+    config.place(0, 0, route(0, WEST, EAST, SOUTH))
+    config.place(1, 0, pe_context(0, GT, a=NORTH, b="C", out=[EAST], evemit=1))
+    config.place(1, 1, pe_context(1, ADD, a=WEST, b="C", out=[NORTH], event=WEST, evemit=1))
+    config.place(0, 1, pe_context(1, MAC, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
+    own.own(1, 0, 0x0040)
+    own.own(1, 1, 0x0002)
+    for column in range(2, COLUMNS):
+        config.place(0, column, route(column, WEST, EAST))
     return own, config
 
 
@@ -1471,8 +1494,8 @@ def case_operations():
         program.append((2 * index + 1, config, 1, 0))
     load, use = load_into_own()
     program += [(6, load, 1, 0), (7, use, 1, 0)]
-    mac_own, mac_gate = event_gate(mac=True)
-    program += [(8, mac_own, 0, 9), (9, mac_gate, 1, 0)]
+    mac_own, mac_config = mac_gate()
+    program += [(8, mac_own, 0, 9), (9, mac_config, 1, 0)]
     case.load_program(program)
     samples = (EDGE_VALUES + signed_values(generator, 60, -0x8000, 0x7FFF)
                + [0x01FF, 0x0200, 0x0FFE, 0x0FFF, 0x1000] + signed_values(generator, 30, 0, 0x1400))
@@ -1524,9 +1547,15 @@ def case_operations():
             case.wait(60)
     case.ready(1, 1)
 
+    case.note("events from a compare gate a MAC; a cancelled firing leaves the sum as it was")
+    case.start(8)
+    case.wait(SETTLE)
+    gated = [0x1234, 0x0F00, 0x0010, 0x2345, 0x0321, 0x7001, 0x0123, 0x4000, 0x0555, 0x0AAA]
+    case.send(gated)
+    case.settle()
+
     # the event gate comes last: its event count holds back any later release
     runs = (("arithmetic chain with a running sum in C", 0, 0), ("compare signatures", 2, 1),
-            ("events from compares gate a MAC: a cancelled firing adds nothing to the sum", 8, 2),
             ("events from compares gate the samples", 4, 2))
     for title, number, gap in runs:
         case.note(title)
