@@ -135,12 +135,28 @@ The top's DRC and LVS passed on the merged stream.
 - The flow's own reading of the cluster's setup at ss is -0.028 ns on one
   output port path, where sign-off reads +0.104 ns on the same layout.
 - Flat timing in shift mode, section 4.
-- Mutant survivors within the bars, not yet answered by a better test:
-  one control mutant at the top (``rtl/cgra_pe.v`` line 419, the reset of
-  ``stage_valid`` removed) and three of all and one control mutant of the
-  cluster (the ring handshake's ``seen_low``, the entry select of an
-  operand buffer, a clock gate's clock inverted, and ``~cancel`` in
-  the accumulate stage).
+- Mutant survivors within the bars. After the whole runs, two bench
+  checks were added (commits 9070e78 and 5ffa850, in
+  ``core_reset`` and ``operations``) that catch two of the cluster's
+  survivors: the ring handshake's ``seen_low`` stuck at 1 (a one-cycle
+  core reset during a ring write, at every phase of ``ring_clk``) and
+  ``~cancel`` stuck at 1 in the accumulate stage (a MAC gated by a
+  compare's events whose cancelled firing has a non-zero product).
+  ``signoff run ... --only lock,design,bench,coverage,mutants`` with these
+  tests then gave the cluster 28 of 30 mutants (93.3%) and 19 of 20
+  control mutants (95%), and the top 30 of 30 and 19 of 20, with the bench
+  figures unchanged; gate-level simulation passed on both levels. Four
+  survivors stay unanswered, each traced through the RTL without a proof
+  that finished: the top's ``stage_valid`` of ``u_cluster3.pe[2]`` not
+  reset (the reset clears the stage's direction, write and accumulate
+  flags, so a stale valid pushes nothing), the cluster's
+  ``response_valid`` of the port arbiter not reset (it shows only if the
+  bank response is valid while the cluster is in reset, and the station
+  that drives it shares the reset), the entry select of entry 1 of PE 0's
+  operand buffer B (garbage only in an empty entry), and a clock gate's
+  clock inverted for context slot 4 of PE 5 (the slot is written half a
+  cycle early with the same data, and a write in the reading cycle is
+  bypassed). The whole runs of section 1 ran before these tests.
 
 4. Flat timing and bus slack
 ============================
