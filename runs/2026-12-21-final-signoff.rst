@@ -214,3 +214,36 @@ margin beside the north-west pins and along a line over ``u_cluster2`` and
 cross on met5; the detailed route cleared them with no router markers.
 The top's cells fill 85.7% of the core with the macros (267,915 um2 of
 cells, 7,841 buffers); the cluster's 66.7% (315,879 um2).
+
+7. The sign-off target from a clean checkout
+============================================
+
+``make signoff`` ran whole in a clean clone of commit df81c36 (with an
+empty home folder), which deleted and rebuilt both levels and then ran
+every step; it took 54 minutes. Both final DEFs came out byte for byte as
+those of sections 1 to 6. Its summary:
+
+.. code-block:: text
+
+   step                       result      time
+   flow cgra_cluster          passed     101 s
+   abstract cgra_cluster      passed      19 s
+   flow inola_cgra            passed     629 s
+   extraction                 passed      65 s
+   sign-off cgra_cluster      passed     843 s  SIGNOFF PASS cgra_cluster: 28 passed
+   sign-off inola_cgra        passed    1446 s  SIGNOFF OPEN inola_cgra: 28 passed; open: equiv, rtl, electrical
+   flat timing                passed      46 s
+   scan shift                 passed       4 s
+   four-state reset           passed       2 s
+   netlist bench              passed       3 s
+   equivalence cgra_cluster   passed      18 s
+   equivalence inola_cgra     passed       8 s
+   floorplan cgra_cluster     passed       7 s
+   floorplan inola_cgra       passed       7 s
+   cluster utilization        passed       5 s
+   signoff: not signed off, the open items stand in signoff/pending
+
+In these runs the ``record`` check compared the figures with
+``runs/signoff.csv`` and passed at both levels, which is why each level
+counts 28 checks there against 27 in the runs of section 1. The bench of
+that commit is the one before the two checks of section 3.
