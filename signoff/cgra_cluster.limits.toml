@@ -2,7 +2,7 @@
 # Port budgets of the partition are set by the project (not locked).
 kind = "block"
 kit = "sky130hd"
-cells = 46000                      # twice the planned 23,000 cells at six PEs
+cells = 46000                      # twice the estimate of 23,000 cells a partition
 
 [limits]
 ir_drop_pct = 1.0                  # 1% of the 3% static drop allowed per rail; the top holds the other 2%

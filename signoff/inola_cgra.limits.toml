@@ -72,10 +72,11 @@ output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
-# Throughput of the sustained workload (one MAC per PE per cycle, 24 PEs at the planned size)
+# Throughput of the sustained workload: one MAC per PE per cycle at four PEs per
+# partition (16 PEs), which carries the 16-tap FIR at one sample per cycle
 [[goal]]
 figure = "bench_macs_per_cycle"
-min = 24
+min = 16
 
 [[goal]]
 figure = "bench_macs_per_pe_cycle"
@@ -97,3 +98,8 @@ max = 0
 [[goal]]
 figure = "bench_neighbor_latency_cycles"
 max = 1
+
+# Outline, SRAMs included, under 6 mm2 (fixed at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 6000000
