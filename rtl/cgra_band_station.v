@@ -9,7 +9,7 @@ module cgra_band_station (
     // configuration bus from the manager
     input  wire        in_cfg_valid,
     input  wire [1:0]  in_cfg_cluster,
-    input  wire [2:0]  in_cfg_pe,
+    input  wire [1:0]  in_cfg_pe,
     input  wire        in_cfg_kind,
     input  wire [2:0]  in_cfg_slot,
     input  wire [31:0] in_cfg_data,
@@ -19,7 +19,7 @@ module cgra_band_station (
     // configuration bus toward the clusters
     output reg         out_cfg_valid,
     output reg  [1:0]  out_cfg_cluster,
-    output reg  [2:0]  out_cfg_pe,
+    output reg  [1:0]  out_cfg_pe,
     output reg         out_cfg_kind,
     output reg  [2:0]  out_cfg_slot,
     output reg  [31:0] out_cfg_data,

@@ -13,7 +13,7 @@ module cgra_bank (
     input  wire [44:0]  port_word,
     input  wire [4:0]   port_half,
     input  wire [4:0]   port_write,
-    input  wire [14:0]  port_tag,
+    input  wire [9:0]   port_tag,
     input  wire [159:0] port_data,
     input  wire [19:0]  port_mask,
     output reg  [4:0]   grant,
@@ -29,7 +29,7 @@ module cgra_bank (
     // bank output register
     output reg          out_valid,
     output reg  [2:0]   out_port,
-    output reg  [2:0]   out_tag,
+    output reg  [1:0]   out_tag,
     output reg          out_write,
     output reg          out_half,
     output reg  [31:0]  out_data
@@ -48,18 +48,18 @@ module cgra_bank (
     reg  [8:0]  select_word;
     reg         select_half;
     reg         select_write;
-    reg  [2:0]  select_tag;
+    reg  [1:0]  select_tag;
     reg  [31:0] select_data;
     reg  [3:0]  select_mask;
 
     reg         issue_valid;
     reg  [2:0]  issue_port;
-    reg  [2:0]  issue_tag;
+    reg  [1:0]  issue_tag;
     reg         issue_write;
     reg         issue_half;
     reg         access_valid;
     reg  [2:0]  access_port;
-    reg  [2:0]  access_tag;
+    reg  [1:0]  access_tag;
     reg         access_write;
     reg         access_half;
     reg  [15:0] access_store;
@@ -115,14 +115,14 @@ module cgra_bank (
         select_word  = 9'd0;
         select_half  = 1'b0;
         select_write = 1'b0;
-        select_tag   = 3'd0;
+        select_tag   = 2'd0;
         select_data  = 32'd0;
         select_mask  = 4'd0;
         for (port = 0; port < PORTS; port = port + 1) begin
             select_word  = select_word | ({9{grant[port]}} & port_word[9*port +: 9]);
             select_half  = select_half | (grant[port] & port_half[port]);
             select_write = select_write | (grant[port] & port_write[port]);
-            select_tag   = select_tag | ({3{grant[port]}} & port_tag[3*port +: 3]);
+            select_tag   = select_tag | ({2{grant[port]}} & port_tag[2*port +: 2]);
             select_data  = select_data | ({32{grant[port]}} & port_data[32*port +: 32]);
             select_mask  = select_mask | ({4{grant[port]}} & port_mask[4*port +: 4]);
         end

@@ -3,62 +3,63 @@
 // ==========================================================================
 
 module cgra_cluster_control #(
-    parameter PES = 6
+    parameter PES = 4
 ) (
-    input  wire           clk,
-    input  wire           rst_n,
-    input  wire [1:0]     cluster_id,
-    input  wire           cfg_valid,
-    input  wire [1:0]     cfg_cluster,
-    input  wire [2:0]     cfg_pe,
-    input  wire           cfg_kind,
-    input  wire [2:0]     cfg_slot,
-    input  wire [31:0]    cfg_data,
-    input  wire           cfg_release,
-    output wire [PES-1:0] pe_cfg_write,
-    output wire           pe_cfg_kind,
-    output wire [2:0]     pe_cfg_slot,
-    output wire [31:0]    pe_cfg_data,
-    output wire           pe_cfg_release,
-    input  wire [PES-1:0] pe_raise,
-    input  wire [PES-1:0] pe_active,
-    input  wire [3*PES-1:0] pe_active_slot,
-    output wire           event_valid,
-    output wire           event_parity,
-    input  wire           core_write,
-    input  wire [3:0]     core_addr,
-    // PE_ENABLE is the only core register, and it is six bits wide.
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire [1:0]             cluster_id,
+    input  wire                   cfg_valid,
+    input  wire [1:0]             cfg_cluster,
+    input  wire [$clog2(PES)-1:0] cfg_pe,
+    input  wire                   cfg_kind,
+    input  wire [2:0]             cfg_slot,
+    input  wire [31:0]            cfg_data,
+    input  wire                   cfg_release,
+    output wire [PES-1:0]         pe_cfg_write,
+    output wire                   pe_cfg_kind,
+    output wire [2:0]             pe_cfg_slot,
+    output wire [31:0]            pe_cfg_data,
+    output wire                   pe_cfg_release,
+    input  wire [PES-1:0]         pe_raise,
+    input  wire [PES-1:0]         pe_active,
+    input  wire [3*PES-1:0]       pe_active_slot,
+    output wire                   event_valid,
+    output wire                   event_parity,
+    input  wire                   core_write,
+    input  wire [3:0]             core_addr,
+    // PE_ENABLE is the only core register, one bit for each PE.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0]    core_data,
+    input  wire [15:0]            core_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [PES-1:0] pe_enable,
-    output wire [47:0]    snap_values
+    output wire [PES-1:0]         pe_enable,
+    output wire [47:0]            snap_values
 );
 
     localparam [3:0] ADDRESS_PE_ENABLE = 4'h0;
+    localparam       PE_BITS           = $clog2(PES);
 
     integer pe;
 
-    reg             input_valid;
-    reg             input_release;
-    reg  [1:0]      input_cluster;
-    reg  [2:0]      input_pe;
-    reg             input_kind;
-    reg  [2:0]      input_slot;
-    reg  [31:0]     input_data;
-    reg             parity;
-    reg             event_valid_reg;
-    reg             event_parity_reg;
-    reg  [15:0]     cycle_count;
-    reg  [15:0]     release_count;
-    reg  [15:0]     release_stamp;
-    reg  [PES-1:0]  enable_reg;
-    reg  [PES-1:0]  write_select;
-    reg  [2:0]      shown_slot;
-    reg  [5:0]      shown_enable;
+    reg                 input_valid;
+    reg                 input_release;
+    reg  [1:0]          input_cluster;
+    reg  [PE_BITS-1:0]  input_pe;
+    reg                 input_kind;
+    reg  [2:0]          input_slot;
+    reg  [31:0]         input_data;
+    reg                 parity;
+    reg                 event_valid_reg;
+    reg                 event_parity_reg;
+    reg  [15:0]         cycle_count;
+    reg  [15:0]         release_count;
+    reg  [15:0]         release_stamp;
+    reg  [PES-1:0]      enable_reg;
+    reg  [PES-1:0]      write_select;
+    reg  [2:0]          shown_slot;
+    reg  [5:0]          shown_enable;
 
-    wire            any_active;
-    wire [15:0]     cluster_state;
+    wire                any_active;
+    wire [15:0]         cluster_state;
 
     // configuration input register
     always @(posedge clk or negedge rst_n) begin
@@ -85,7 +86,7 @@ module cgra_cluster_control #(
     always @(*) begin
         write_select = {PES{1'b0}};
         for (pe = 0; pe < PES; pe = pe + 1) begin
-            if (input_valid && input_cluster == cluster_id && input_pe == pe[2:0]) begin
+            if (input_valid && input_cluster == cluster_id && input_pe == pe[PE_BITS-1:0]) begin
                 write_select[pe] = 1'b1;
             end
         end

@@ -42,7 +42,7 @@ module cgra_config_manager (
     // configuration bus register
     output reg         cfg_valid,
     output reg  [1:0]  cfg_cluster,
-    output reg  [2:0]  cfg_pe,
+    output reg  [1:0]  cfg_pe,
     output reg         cfg_kind,
     output reg  [2:0]  cfg_slot,
     output reg  [31:0] cfg_data,
@@ -67,21 +67,17 @@ module cgra_config_manager (
     localparam [2:0] STATE_DRAIN         = 3'd5;
 
     localparam [3:0] ADDRESS_START = 4'h0;
-    localparam [4:0] LAST_WORD     = 5'd24;
-    localparam [6:0] TAG_SETTINGS  = 7'b1000000;
+    localparam [3:0] LAST_INDEX    = 4'd15;
+    localparam [5:0] TAG_SETTINGS  = 6'b100000;
 
     // loading
     reg  [2:0]  state;
     reg  [4:0]  config_number;
     reg         ended;
-    reg  [4:0]  word_number;
-    reg  [1:0]  word_cluster;
-    reg  [2:0]  word_pe;
+    reg  [3:0]  word_index;
     reg         finished;
     reg  [2:0]  issued_state;
-    reg  [4:0]  issued_number;
-    reg  [1:0]  issued_cluster;
-    reg  [2:0]  issued_pe;
+    reg  [3:0]  issued_index;
 
     // settings of the configuration being loaded
     reg         settings_kind;
@@ -111,23 +107,24 @@ module cgra_config_manager (
 
     wire        start;
     wire        manager_valid;
+    wire [4:0]  word_next;
     wire [8:0]  manager_word;
-    wire [6:0]  manager_tag;
+    wire [5:0]  manager_tag;
     wire        taken0;
     wire        taken1;
     wire        taken;
     wire        out0_valid;
     wire        out0_dma;
-    wire [6:0]  out0_tag;
+    wire [5:0]  out0_tag;
     wire [31:0] out0_data;
     wire        out1_valid;
     wire        out1_dma;
-    wire [6:0]  out1_tag;
+    wire [5:0]  out1_tag;
     wire [31:0] out1_data;
     wire        return0;
     wire        return1;
     wire        return_valid;
-    wire [6:0]  return_tag;
+    wire [5:0]  return_tag;
     wire [31:0] return_data;
     wire        settings_return;
     wire        word_return;
@@ -145,10 +142,13 @@ module cgra_config_manager (
     // START
     assign start = core_write & (core_addr == ADDRESS_START) & (state == STATE_IDLE);
 
-    // manager read request
+    // Manager read request. PE word i lies at SRAM word i + 1 and goes to
+    // PE i mod 4 of cluster i div 4, so the index is the cluster and PE
+    // numbers side by side, and the tag carries it back.
+    assign word_next     = {1'b0, word_index} + 5'd1;
     assign manager_valid = (state == STATE_SETTINGS) | (state == STATE_WORDS);
-    assign manager_word  = {config_number[3:0], (state == STATE_SETTINGS) ? 5'd0 : word_number};
-    assign manager_tag   = (state == STATE_SETTINGS) ? TAG_SETTINGS : {1'b0, word_number == LAST_WORD, word_cluster, word_pe};
+    assign manager_word  = {config_number[3:0], (state == STATE_SETTINGS) ? 5'd0 : word_next};
+    assign manager_tag   = (state == STATE_SETTINGS) ? TAG_SETTINGS : {1'b0, word_index == LAST_INDEX, word_index};
     assign taken         = taken0 | taken1;
 
     // context SRAM ports
@@ -210,12 +210,12 @@ module cgra_config_manager (
     assign return0         = out0_valid & ~out0_dma;
     assign return1         = out1_valid & ~out1_dma;
     assign return_valid    = return0 | return1;
-    assign return_tag      = ({7{return0}} & out0_tag) | ({7{return1}} & out1_tag);
+    assign return_tag      = ({6{return0}} & out0_tag) | ({6{return1}} & out1_tag);
     assign return_data     = ({32{return0}} & out0_data) | ({32{return1}} & out1_data);
     // the tag marks the settings word and the last PE word
-    assign settings_return = return_valid & return_tag[6];
-    assign word_return     = return_valid & ~return_tag[6];
-    assign complete        = word_return & return_tag[5];
+    assign settings_return = return_valid & return_tag[5];
+    assign word_return     = return_valid & ~return_tag[5];
+    assign complete        = word_return & return_tag[4];
 
     // Own-register values must reach every shadow register before a release
     // copies them, so no release leaves while they are being loaded.
@@ -232,19 +232,11 @@ module cgra_config_manager (
     // registers alone, because the port's grant arrives late behind the
     // DMA's request and is the outermost select of the sequence below.
     always @(*) begin
-        issued_state   = STATE_SETTINGS_WAIT;
-        issued_number  = word_number;
-        issued_cluster = word_cluster;
-        issued_pe      = word_pe;
+        issued_state = STATE_SETTINGS_WAIT;
+        issued_index = word_index;
         if (state == STATE_WORDS) begin
-            issued_state  = (word_number == LAST_WORD) ? STATE_DRAIN : STATE_WORDS;
-            issued_number = word_number + 5'd1;
-            if (word_pe == 3'd5) begin
-                issued_pe      = 3'd0;
-                issued_cluster = word_cluster + 2'd1;
-            end else begin
-                issued_pe = word_pe + 3'd1;
-            end
+            issued_state = (word_index == LAST_INDEX) ? STATE_DRAIN : STATE_WORDS;
+            issued_index = word_next[3:0];
         end
     end
 
@@ -254,14 +246,10 @@ module cgra_config_manager (
             state         <= STATE_IDLE;
             config_number <= 5'd0;
             ended         <= 1'b0;
-            word_number   <= 5'd1;
-            word_cluster  <= 2'd0;
-            word_pe       <= 3'd0;
+            word_index    <= 4'd0;
         end else if (taken) begin
-            state        <= issued_state;
-            word_number  <= issued_number;
-            word_cluster <= issued_cluster;
-            word_pe      <= issued_pe;
+            state      <= issued_state;
+            word_index <= issued_index;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -273,10 +261,8 @@ module cgra_config_manager (
                 end
                 STATE_SETTINGS_WAIT: begin
                     if (settings_return) begin
-                        state        <= STATE_ROOM;
-                        word_number  <= 5'd1;
-                        word_cluster <= 2'd0;
-                        word_pe      <= 3'd0;
+                        state      <= STATE_ROOM;
+                        word_index <= 4'd0;
                     end
                 end
                 STATE_ROOM: begin
@@ -345,8 +331,8 @@ module cgra_config_manager (
 
     always @(posedge clk) begin
         if (word_return) begin
-            cfg_cluster <= return_tag[4:3];
-            cfg_pe      <= return_tag[2:0];
+            cfg_cluster <= return_tag[3:2];
+            cfg_pe      <= return_tag[1:0];
             cfg_kind    <= settings_kind;
             cfg_slot    <= load_slot;
             cfg_data    <= return_data;

@@ -17,7 +17,7 @@ module cgra_context_port (
     // manager read
     input  wire        manager_valid,
     input  wire [8:0]  manager_word,
-    input  wire [6:0]  manager_tag,
+    input  wire [5:0]  manager_tag,
     output wire        manager_taken,
 
     // SRAM pins
@@ -31,16 +31,16 @@ module cgra_context_port (
     // read data register
     output reg         out_valid,
     output reg         out_dma,
-    output reg  [6:0]  out_tag,
+    output reg  [5:0]  out_tag,
     output reg  [31:0] out_data
 );
 
     reg        issue_valid;
     reg        issue_dma;
-    reg [6:0]  issue_tag;
+    reg [5:0]  issue_tag;
     reg        access_valid;
     reg        access_dma;
-    reg [6:0]  access_tag;
+    reg [5:0]  access_tag;
 
     wire       access;
     wire       read;

@@ -9,13 +9,13 @@ module cgra_crossbar (
     // cluster ports 0 to 3
     input  wire [3:0]   req_valid,
     input  wire [3:0]   req_write,
-    input  wire [11:0]  req_tag,
+    input  wire [7:0]   req_tag,
     input  wire [51:0]  req_addr,
     input  wire [63:0]  req_data,
     output wire [3:0]   req_credit,
     output wire [3:0]   rsp_valid,
     output wire [3:0]   rsp_write,
-    output wire [11:0]  rsp_tag,
+    output wire [7:0]   rsp_tag,
     output wire [63:0]  rsp_data,
 
     // queue heads toward the banks
@@ -23,7 +23,7 @@ module cgra_crossbar (
     output wire [35:0]  head_word,
     output wire [3:0]   head_half,
     output wire [3:0]   head_write,
-    output wire [11:0]  head_tag,
+    output wire [7:0]   head_tag,
     output wire [127:0] head_data,
     output wire [15:0]  head_mask,
     input  wire [39:0]  bank_grant,
@@ -31,7 +31,7 @@ module cgra_crossbar (
     // bank output registers
     input  wire [7:0]   bank_valid,
     input  wire [23:0]  bank_port,
-    input  wire [23:0]  bank_tag,
+    input  wire [15:0]  bank_tag,
     input  wire [7:0]   bank_write,
     input  wire [7:0]   bank_half,
     input  wire [255:0] bank_data,
@@ -43,7 +43,7 @@ module cgra_crossbar (
     output wire [15:0]  bank_waits
 );
 
-    localparam ENTRY = 38;
+    localparam ENTRY = 37;
 
     integer bank;
     integer port;
@@ -93,7 +93,7 @@ module cgra_crossbar (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .push       (req_valid[p]),
-                .push_data  ({target[8*p +: 8], req_write[p], req_tag[3*p +: 3], req_addr[13*p +: 10], req_data[16*p +: 16]}),
+                .push_data  ({target[8*p +: 8], req_write[p], req_tag[2*p +: 2], req_addr[13*p +: 10], req_data[16*p +: 16]}),
                 .take       (pop[p]),
                 .head_valid (head_valid[p]),
                 .head_data  (head_entry[ENTRY*p +: ENTRY]),
@@ -103,9 +103,9 @@ module cgra_crossbar (
             /* verilator lint_on PINCONNECTEMPTY */
 
             // head fields, a store writes one half of the word
-            assign head_request[8*p +: 8] = {8{head_valid[p]}} & head_entry[ENTRY*p + 30 +: 8];
-            assign head_write[p]          = head_entry[ENTRY*p + 29];
-            assign head_tag[3*p +: 3]     = head_entry[ENTRY*p + 26 +: 3];
+            assign head_request[8*p +: 8] = {8{head_valid[p]}} & head_entry[ENTRY*p + 29 +: 8];
+            assign head_write[p]          = head_entry[ENTRY*p + 28];
+            assign head_tag[2*p +: 2]     = head_entry[ENTRY*p + 26 +: 2];
             assign head_word[9*p +: 9]    = head_entry[ENTRY*p + 17 +: 9];
             assign head_half[p]           = head_entry[ENTRY*p + 16];
             assign head_data[32*p +: 32]  = {2{head_entry[ENTRY*p +: 16]}};
@@ -125,7 +125,7 @@ module cgra_crossbar (
                 .bank_data  (bank_data),
                 .rsp_valid  (rsp_valid[p]),
                 .rsp_write  (rsp_write[p]),
-                .rsp_tag    (rsp_tag[3*p +: 3]),
+                .rsp_tag    (rsp_tag[2*p +: 2]),
                 .rsp_data   (rsp_data[16*p +: 16])
             );
 

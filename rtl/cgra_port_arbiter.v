@@ -3,68 +3,69 @@
 // ==========================================================================
 
 module cgra_port_arbiter #(
-    parameter PORTS = 6
+    parameter PORTS = 4
 ) (
-    input  wire                clk,
-    input  wire                rst_n,
-    input  wire [PORTS-1:0]    req_valid,
-    input  wire [PORTS-1:0]    req_write,
-    input  wire [13*PORTS-1:0] req_addr,
-    input  wire [16*PORTS-1:0] req_data,
-    output wire [PORTS-1:0]    req_taken,
-    output wire                bank_req_valid,
-    output wire                bank_req_write,
-    output wire [2:0]          bank_req_tag,
-    output wire [12:0]         bank_req_addr,
-    output wire [15:0]         bank_req_data,
-    input  wire                bank_req_credit,
-    input  wire                bank_rsp_valid,
-    input  wire [2:0]          bank_rsp_tag,
-    input  wire [15:0]         bank_rsp_data,
-    output wire [PORTS-1:0]    rsp_valid,
-    output wire [15:0]         rsp_data
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire [PORTS-1:0]         req_valid,
+    input  wire [PORTS-1:0]         req_write,
+    input  wire [13*PORTS-1:0]      req_addr,
+    input  wire [16*PORTS-1:0]      req_data,
+    output wire [PORTS-1:0]         req_taken,
+    output wire                     bank_req_valid,
+    output wire                     bank_req_write,
+    output wire [$clog2(PORTS)-1:0] bank_req_tag,
+    output wire [12:0]              bank_req_addr,
+    output wire [15:0]              bank_req_data,
+    input  wire                     bank_req_credit,
+    input  wire                     bank_rsp_valid,
+    input  wire [$clog2(PORTS)-1:0] bank_rsp_tag,
+    input  wire [15:0]              bank_rsp_data,
+    output wire [PORTS-1:0]         rsp_valid,
+    output wire [15:0]              rsp_data
 );
 
-    localparam [2:0] CREDITS = 3'd4;
+    localparam [2:0]   CREDITS   = 3'd4;
     localparam integer LAST_PORT = PORTS - 1;
+    localparam integer TAG_BITS  = $clog2(PORTS);
 
     integer port;
 
-    reg  [2:0]       credits;
-    reg  [2:0]       last;
-    reg              above_found;
-    reg  [2:0]       above_index;
-    reg              any_found;
-    reg  [2:0]       any_index;
-    reg  [12:0]      taken_addr;
-    reg  [15:0]      taken_data;
-    reg              port_valid;
-    reg              port_write;
-    reg  [2:0]       port_tag;
-    reg  [12:0]      port_addr;
-    reg  [15:0]      port_data;
-    reg              response_valid;
-    reg  [2:0]       response_tag;
-    reg  [15:0]      response_data;
-    reg  [PORTS-1:0] taken;
-    reg  [PORTS-1:0] response_select;
+    reg  [2:0]           credits;
+    reg  [TAG_BITS-1:0]  last;
+    reg                  above_found;
+    reg  [TAG_BITS-1:0]  above_index;
+    reg                  any_found;
+    reg  [TAG_BITS-1:0]  any_index;
+    reg  [12:0]          taken_addr;
+    reg  [15:0]          taken_data;
+    reg                  port_valid;
+    reg                  port_write;
+    reg  [TAG_BITS-1:0]  port_tag;
+    reg  [12:0]          port_addr;
+    reg  [15:0]          port_data;
+    reg                  response_valid;
+    reg  [TAG_BITS-1:0]  response_tag;
+    reg  [15:0]          response_data;
+    reg  [PORTS-1:0]     taken;
+    reg  [PORTS-1:0]     response_select;
 
-    wire             take;
-    wire [2:0]       chosen;
+    wire                 take;
+    wire [TAG_BITS-1:0]  chosen;
 
     // round robin from the port after the last one taken
     always @(*) begin
         above_found = 1'b0;
-        above_index = 3'd0;
+        above_index = {TAG_BITS{1'b0}};
         any_found   = 1'b0;
-        any_index   = 3'd0;
+        any_index   = {TAG_BITS{1'b0}};
         for (port = PORTS - 1; port >= 0; port = port - 1) begin
             if (req_valid[port]) begin
                 any_found = 1'b1;
-                any_index = port[2:0];
-                if (port[2:0] > last) begin
+                any_index = port[TAG_BITS-1:0];
+                if (port[TAG_BITS-1:0] > last) begin
                     above_found = 1'b1;
-                    above_index = port[2:0];
+                    above_index = port[TAG_BITS-1:0];
                 end
             end
         end
@@ -79,7 +80,7 @@ module cgra_port_arbiter #(
         taken_addr = 13'd0;
         taken_data = 16'd0;
         for (port = 0; port < PORTS; port = port + 1) begin
-            if (take && chosen == port[2:0]) begin
+            if (take && chosen == port[TAG_BITS-1:0]) begin
                 taken[port] = 1'b1;
                 taken_addr  = req_addr[13*port +: 13];
                 taken_data  = req_data[16*port +: 16];
@@ -103,10 +104,10 @@ module cgra_port_arbiter #(
     // port register
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last       <= LAST_PORT[2:0];
+            last       <= LAST_PORT[TAG_BITS-1:0];
             port_valid <= 1'b0;
             port_write <= 1'b0;
-            port_tag   <= 3'd0;
+            port_tag   <= {TAG_BITS{1'b0}};
         end else begin
             port_valid <= take;
             if (take) begin
@@ -144,7 +145,7 @@ module cgra_port_arbiter #(
     always @(*) begin
         response_select = {PORTS{1'b0}};
         for (port = 0; port < PORTS; port = port + 1) begin
-            if (response_valid && response_tag == port[2:0]) begin
+            if (response_valid && response_tag == port[TAG_BITS-1:0]) begin
                 response_select[port] = 1'b1;
             end
         end

@@ -9,13 +9,13 @@ module cgra_response_station #(
     input  wire         rst_n,
     input  wire [7:0]   bank_valid,
     input  wire [23:0]  bank_port,
-    input  wire [23:0]  bank_tag,
+    input  wire [15:0]  bank_tag,
     input  wire [7:0]   bank_write,
     input  wire [7:0]   bank_half,
     input  wire [255:0] bank_data,
     output reg          rsp_valid,
     output reg          rsp_write,
-    output reg  [2:0]   rsp_tag,
+    output reg  [1:0]   rsp_tag,
     output reg  [15:0]  rsp_data
 );
 
@@ -23,7 +23,7 @@ module cgra_response_station #(
 
     reg        hit;
     reg        hit_write;
-    reg [2:0]  hit_tag;
+    reg [1:0]  hit_tag;
     reg [15:0] hit_data;
     reg [7:0]  selected;
     reg [15:0] half_data [0:7];
@@ -41,10 +41,10 @@ module cgra_response_station #(
     always @(*) begin
         hit       = |selected;
         hit_write = |(selected & bank_write);
-        hit_tag   = 3'd0;
+        hit_tag   = 2'd0;
         hit_data  = 16'd0;
         for (bank = 0; bank < 8; bank = bank + 1) begin
-            hit_tag  = hit_tag | ({3{selected[bank]}} & bank_tag[3*bank +: 3]);
+            hit_tag  = hit_tag | ({2{selected[bank]}} & bank_tag[2*bank +: 2]);
             hit_data = hit_data | ({16{selected[bank]}} & half_data[bank]);
         end
     end
@@ -54,7 +54,7 @@ module cgra_response_station #(
         if (!rst_n) begin
             rsp_valid <= 1'b0;
             rsp_write <= 1'b0;
-            rsp_tag   <= 3'd0;
+            rsp_tag   <= 2'd0;
         end else begin
             rsp_valid <= hit;
             rsp_write <= hit_write;

@@ -13,6 +13,7 @@ module cgra_sram (
 );
 
     // read port 1 unused
+    /* verilator lint_off PINCONNECTEMPTY */
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
         .csb0   (csb),
@@ -26,5 +27,6 @@ module cgra_sram (
         .addr1  (9'd0),
         .dout1  ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -81,7 +81,7 @@ module inola_cgra (
     wire        c0_b1_ev_out_data;
     wire        c0_bank_req_valid;
     wire        c0_bank_req_write;
-    wire [2:0]  c0_bank_req_tag;
+    wire [1:0]  c0_bank_req_tag;
     wire [12:0] c0_bank_req_addr;
     wire [15:0] c0_bank_req_data;
     wire        c0_event_valid;
@@ -121,7 +121,7 @@ module inola_cgra (
     wire        c1_b1_ev_out_data;
     wire        c1_bank_req_valid;
     wire        c1_bank_req_write;
-    wire [2:0]  c1_bank_req_tag;
+    wire [1:0]  c1_bank_req_tag;
     wire [12:0] c1_bank_req_addr;
     wire [15:0] c1_bank_req_data;
     wire        c1_event_valid;
@@ -132,17 +132,17 @@ module inola_cgra (
     wire [7:0]  c1_scan_out;
     wire        c1_lane_req_out_valid;
     wire        c1_lane_req_out_write;
-    wire [2:0]  c1_lane_req_out_tag;
+    wire [1:0]  c1_lane_req_out_tag;
     wire [12:0] c1_lane_req_out_addr;
     wire [15:0] c1_lane_req_out_data;
     wire        c1_lane_credit_out;
     wire        c1_lane_rsp_out_valid;
     wire        c1_lane_rsp_out_write;
-    wire [2:0]  c1_lane_rsp_out_tag;
+    wire [1:0]  c1_lane_rsp_out_tag;
     wire [15:0] c1_lane_rsp_out_data;
     wire        c1_lane_cfg_out_valid;
     wire [1:0]  c1_lane_cfg_out_cluster;
-    wire [2:0]  c1_lane_cfg_out_pe;
+    wire [1:0]  c1_lane_cfg_out_pe;
     wire        c1_lane_cfg_out_kind;
     wire [2:0]  c1_lane_cfg_out_slot;
     wire [31:0] c1_lane_cfg_out_data;
@@ -181,7 +181,7 @@ module inola_cgra (
     wire        c2_b1_ev_out_data;
     wire        c2_bank_req_valid;
     wire        c2_bank_req_write;
-    wire [2:0]  c2_bank_req_tag;
+    wire [1:0]  c2_bank_req_tag;
     wire [12:0] c2_bank_req_addr;
     wire [15:0] c2_bank_req_data;
     wire        c2_event_valid;
@@ -192,17 +192,17 @@ module inola_cgra (
     wire [7:0]  c2_scan_out;
     wire        c2_lane_req_out_valid;
     wire        c2_lane_req_out_write;
-    wire [2:0]  c2_lane_req_out_tag;
+    wire [1:0]  c2_lane_req_out_tag;
     wire [12:0] c2_lane_req_out_addr;
     wire [15:0] c2_lane_req_out_data;
     wire        c2_lane_credit_out;
     wire        c2_lane_rsp_out_valid;
     wire        c2_lane_rsp_out_write;
-    wire [2:0]  c2_lane_rsp_out_tag;
+    wire [1:0]  c2_lane_rsp_out_tag;
     wire [15:0] c2_lane_rsp_out_data;
     wire        c2_lane_cfg_out_valid;
     wire [1:0]  c2_lane_cfg_out_cluster;
-    wire [2:0]  c2_lane_cfg_out_pe;
+    wire [1:0]  c2_lane_cfg_out_pe;
     wire        c2_lane_cfg_out_kind;
     wire [2:0]  c2_lane_cfg_out_slot;
     wire [31:0] c2_lane_cfg_out_data;
@@ -233,7 +233,7 @@ module inola_cgra (
     wire        c3_b1_ev_out_data;
     wire        c3_bank_req_valid;
     wire        c3_bank_req_write;
-    wire [2:0]  c3_bank_req_tag;
+    wire [1:0]  c3_bank_req_tag;
     wire [12:0] c3_bank_req_addr;
     wire [15:0] c3_bank_req_data;
     wire        c3_event_valid;
@@ -267,7 +267,7 @@ module inola_cgra (
     wire [3:0]   xbar_credit;
     wire [3:0]   xbar_rsp_valid;
     wire [3:0]   xbar_rsp_write;
-    wire [11:0]  xbar_rsp_tag;
+    wire [7:0]   xbar_rsp_tag;
     wire [63:0]  xbar_rsp_data;
 
     // crossbar, bank side
@@ -275,7 +275,7 @@ module inola_cgra (
     wire [35:0]  head_word;
     wire [3:0]   head_half;
     wire [3:0]   head_write;
-    wire [11:0]  head_tag;
+    wire [7:0]   head_tag;
     wire [127:0] head_data;
     wire [15:0]  head_mask;
     wire [15:0]  bank_waits;
@@ -284,7 +284,7 @@ module inola_cgra (
     wire [44:0]  port_word;
     wire [4:0]   port_half;
     wire [4:0]   port_write;
-    wire [14:0]  port_tag;
+    wire [9:0]   port_tag;
     wire [159:0] port_data;
     wire [19:0]  port_mask;
 
@@ -298,7 +298,7 @@ module inola_cgra (
     wire [255:0] bank_dout;
     wire [7:0]   bank_out_valid;
     wire [23:0]  bank_out_port;
-    wire [23:0]  bank_out_tag;
+    wire [15:0]  bank_out_tag;
     wire [7:0]   bank_out_write;
     wire [7:0]   bank_out_half;
     wire [255:0] bank_out_data;
@@ -335,7 +335,7 @@ module inola_cgra (
     // manager
     wire         manager_cfg_valid;
     wire [1:0]   manager_cfg_cluster;
-    wire [2:0]   manager_cfg_pe;
+    wire [1:0]   manager_cfg_pe;
     wire         manager_cfg_kind;
     wire [2:0]   manager_cfg_slot;
     wire [31:0]  manager_cfg_data;
@@ -351,7 +351,7 @@ module inola_cgra (
     // band-end stations
     wire         west_cfg_valid;
     wire [1:0]   west_cfg_cluster;
-    wire [2:0]   west_cfg_pe;
+    wire [1:0]   west_cfg_pe;
     wire         west_cfg_kind;
     wire [2:0]   west_cfg_slot;
     wire [31:0]  west_cfg_data;
@@ -361,7 +361,7 @@ module inola_cgra (
     wire [1:0]   west_event_parity;
     wire         east_cfg_valid;
     wire [1:0]   east_cfg_cluster;
-    wire [2:0]   east_cfg_pe;
+    wire [1:0]   east_cfg_pe;
     wire         east_cfg_kind;
     wire [2:0]   east_cfg_slot;
     wire [31:0]  east_cfg_data;
@@ -488,7 +488,7 @@ module inola_cgra (
 
         .lane_req_in_valid     (1'b0),
         .lane_req_in_write     (1'b0),
-        .lane_req_in_tag       (3'd0),
+        .lane_req_in_tag       (2'd0),
         .lane_req_in_addr      (13'd0),
         .lane_req_in_data      (16'd0),
         .lane_req_out_valid    (),
@@ -500,7 +500,7 @@ module inola_cgra (
         .lane_credit_out       (),
         .lane_rsp_in_valid     (1'b0),
         .lane_rsp_in_write     (1'b0),
-        .lane_rsp_in_tag       (3'd0),
+        .lane_rsp_in_tag       (2'd0),
         .lane_rsp_in_data      (16'd0),
         .lane_rsp_out_valid    (),
         .lane_rsp_out_write    (),
@@ -508,7 +508,7 @@ module inola_cgra (
         .lane_rsp_out_data     (),
         .lane_cfg_in_valid     (1'b0),
         .lane_cfg_in_cluster   (2'd0),
-        .lane_cfg_in_pe        (3'd0),
+        .lane_cfg_in_pe        (2'd0),
         .lane_cfg_in_kind      (1'b0),
         .lane_cfg_in_slot      (3'd0),
         .lane_cfg_in_data      (32'd0),
@@ -605,7 +605,7 @@ module inola_cgra (
         .bank_req_credit       (xbar_credit[1]),
         .bank_rsp_valid        (xbar_rsp_valid[1]),
         .bank_rsp_write        (xbar_rsp_write[1]),
-        .bank_rsp_tag          (xbar_rsp_tag[5:3]),
+        .bank_rsp_tag          (xbar_rsp_tag[3:2]),
         .bank_rsp_data         (xbar_rsp_data[31:16]),
 
         .cfg_valid             (west_cfg_valid),
@@ -643,7 +643,7 @@ module inola_cgra (
         .lane_credit_out       (c1_lane_credit_out),
         .lane_rsp_in_valid     (xbar_rsp_valid[0]),
         .lane_rsp_in_write     (xbar_rsp_write[0]),
-        .lane_rsp_in_tag       (xbar_rsp_tag[2:0]),
+        .lane_rsp_in_tag       (xbar_rsp_tag[1:0]),
         .lane_rsp_in_data      (xbar_rsp_data[15:0]),
         .lane_rsp_out_valid    (c1_lane_rsp_out_valid),
         .lane_rsp_out_write    (c1_lane_rsp_out_write),
@@ -748,7 +748,7 @@ module inola_cgra (
         .bank_req_credit       (xbar_credit[2]),
         .bank_rsp_valid        (xbar_rsp_valid[2]),
         .bank_rsp_write        (xbar_rsp_write[2]),
-        .bank_rsp_tag          (xbar_rsp_tag[8:6]),
+        .bank_rsp_tag          (xbar_rsp_tag[5:4]),
         .bank_rsp_data         (xbar_rsp_data[47:32]),
 
         .cfg_valid             (east_cfg_valid),
@@ -786,7 +786,7 @@ module inola_cgra (
         .lane_credit_out       (c2_lane_credit_out),
         .lane_rsp_in_valid     (xbar_rsp_valid[3]),
         .lane_rsp_in_write     (xbar_rsp_write[3]),
-        .lane_rsp_in_tag       (xbar_rsp_tag[11:9]),
+        .lane_rsp_in_tag       (xbar_rsp_tag[7:6]),
         .lane_rsp_in_data      (xbar_rsp_data[63:48]),
         .lane_rsp_out_valid    (c2_lane_rsp_out_valid),
         .lane_rsp_out_write    (c2_lane_rsp_out_write),
@@ -917,7 +917,7 @@ module inola_cgra (
 
         .lane_req_in_valid     (1'b0),
         .lane_req_in_write     (1'b0),
-        .lane_req_in_tag       (3'd0),
+        .lane_req_in_tag       (2'd0),
         .lane_req_in_addr      (13'd0),
         .lane_req_in_data      (16'd0),
         .lane_req_out_valid    (),
@@ -929,7 +929,7 @@ module inola_cgra (
         .lane_credit_out       (),
         .lane_rsp_in_valid     (1'b0),
         .lane_rsp_in_write     (1'b0),
-        .lane_rsp_in_tag       (3'd0),
+        .lane_rsp_in_tag       (2'd0),
         .lane_rsp_in_data      (16'd0),
         .lane_rsp_out_valid    (),
         .lane_rsp_out_write    (),
@@ -937,7 +937,7 @@ module inola_cgra (
         .lane_rsp_out_data     (),
         .lane_cfg_in_valid     (1'b0),
         .lane_cfg_in_cluster   (2'd0),
-        .lane_cfg_in_pe        (3'd0),
+        .lane_cfg_in_pe        (2'd0),
         .lane_cfg_in_kind      (1'b0),
         .lane_cfg_in_slot      (3'd0),
         .lane_cfg_in_data      (32'd0),
@@ -1044,7 +1044,7 @@ module inola_cgra (
     assign port_word  = {dma_bank_word, head_word};
     assign port_half  = {1'b0, head_half};
     assign port_write = {dma_bank_write, head_write};
-    assign port_tag   = {3'd0, head_tag};
+    assign port_tag   = {2'd0, head_tag};
     assign port_data  = {dma_bank_data, head_data};
     assign port_mask  = {4'b1111, head_mask};
 
@@ -1069,7 +1069,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[31:0]),
         .out_valid  (bank_out_valid[0]),
         .out_port   (bank_out_port[2:0]),
-        .out_tag    (bank_out_tag[2:0]),
+        .out_tag    (bank_out_tag[1:0]),
         .out_write  (bank_out_write[0]),
         .out_half   (bank_out_half[0]),
         .out_data   (bank_out_data[31:0])
@@ -1096,7 +1096,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[63:32]),
         .out_valid  (bank_out_valid[1]),
         .out_port   (bank_out_port[5:3]),
-        .out_tag    (bank_out_tag[5:3]),
+        .out_tag    (bank_out_tag[3:2]),
         .out_write  (bank_out_write[1]),
         .out_half   (bank_out_half[1]),
         .out_data   (bank_out_data[63:32])
@@ -1123,7 +1123,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[95:64]),
         .out_valid  (bank_out_valid[2]),
         .out_port   (bank_out_port[8:6]),
-        .out_tag    (bank_out_tag[8:6]),
+        .out_tag    (bank_out_tag[5:4]),
         .out_write  (bank_out_write[2]),
         .out_half   (bank_out_half[2]),
         .out_data   (bank_out_data[95:64])
@@ -1150,7 +1150,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[127:96]),
         .out_valid  (bank_out_valid[3]),
         .out_port   (bank_out_port[11:9]),
-        .out_tag    (bank_out_tag[11:9]),
+        .out_tag    (bank_out_tag[7:6]),
         .out_write  (bank_out_write[3]),
         .out_half   (bank_out_half[3]),
         .out_data   (bank_out_data[127:96])
@@ -1177,7 +1177,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[159:128]),
         .out_valid  (bank_out_valid[4]),
         .out_port   (bank_out_port[14:12]),
-        .out_tag    (bank_out_tag[14:12]),
+        .out_tag    (bank_out_tag[9:8]),
         .out_write  (bank_out_write[4]),
         .out_half   (bank_out_half[4]),
         .out_data   (bank_out_data[159:128])
@@ -1204,7 +1204,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[191:160]),
         .out_valid  (bank_out_valid[5]),
         .out_port   (bank_out_port[17:15]),
-        .out_tag    (bank_out_tag[17:15]),
+        .out_tag    (bank_out_tag[11:10]),
         .out_write  (bank_out_write[5]),
         .out_half   (bank_out_half[5]),
         .out_data   (bank_out_data[191:160])
@@ -1231,7 +1231,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[223:192]),
         .out_valid  (bank_out_valid[6]),
         .out_port   (bank_out_port[20:18]),
-        .out_tag    (bank_out_tag[20:18]),
+        .out_tag    (bank_out_tag[13:12]),
         .out_write  (bank_out_write[6]),
         .out_half   (bank_out_half[6]),
         .out_data   (bank_out_data[223:192])
@@ -1258,7 +1258,7 @@ module inola_cgra (
         .sram_dout  (bank_dout[255:224]),
         .out_valid  (bank_out_valid[7]),
         .out_port   (bank_out_port[23:21]),
-        .out_tag    (bank_out_tag[23:21]),
+        .out_tag    (bank_out_tag[15:14]),
         .out_write  (bank_out_write[7]),
         .out_half   (bank_out_half[7]),
         .out_data   (bank_out_data[255:224])
