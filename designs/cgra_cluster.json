@@ -71,6 +71,8 @@
       "rtl/cgra_ring_stage.v",
       "rtl/cgra_test_mux.v",
       "rtl/cgra_reset_control.v",
+      "rtl/cgra_scan_stage.v",
+      "rtl/cgra_lockup_latch.v",
       "rtl/inola_cgra.v",
       "tb/inola_cgra_tb.sv"
     ],

@@ -112,9 +112,9 @@ module cgra_cluster #(
 
     // scan
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]                          scan_in,
+    input  wire [5:0]                          scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [7:0]                          scan_out,
+    output wire [5:0]                          scan_out,
 
     // bank request lane
     input  wire                                lane_req_in_valid,
@@ -173,8 +173,8 @@ module cgra_cluster #(
     output wire                                lane_ring_out_valid,
 
     // scan return lane
-    input  wire [7:0]                          lane_scan_in,
-    output wire [7:0]                          lane_scan_out
+    input  wire [5:0]                          lane_scan_in,
+    output wire [5:0]                          lane_scan_out
 );
 
     localparam PES     = PES_PER_CLUSTER;
@@ -594,7 +594,7 @@ module cgra_cluster #(
     assign lane_ring_out_valid   = lane_ring_in_valid;
     assign lane_scan_out         = lane_scan_in;
 
-    // scan chains are stitched after placement
-    assign scan_out = 8'd0;
+    // Chains 0 to 4 on clk and 5 on ring_clk are stitched after placement.
+    assign scan_out = 6'd0;
 
 endmodule

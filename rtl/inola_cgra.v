@@ -9,7 +9,11 @@ module inola_cgra (
     input  wire        ring_rst_n,
     input  wire        test_mode,
     input  wire        scan_en,
+    // Chains 6 and 7 are stitched after placement, so scan_in[7:6] is
+    // unread here.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]  scan_out,
 
     // stream ports
@@ -89,10 +93,11 @@ module inola_cgra (
     wire [7:0]  c0_ring_out_data;
     wire        c0_ring_out_frame;
     wire        c0_ring_out_valid;
-    wire [7:0]  c0_scan_out;
+    wire [5:0]  c0_scan_out;
     wire [7:0]  c0_lane_ring_out_data;
     wire        c0_lane_ring_out_frame;
     wire        c0_lane_ring_out_valid;
+    wire [5:0]  c0_lane_scan_out;
 
     // u_cluster1
     wire        c1_a0_in_ready;
@@ -129,7 +134,7 @@ module inola_cgra (
     wire [7:0]  c1_ring_out_data;
     wire        c1_ring_out_frame;
     wire        c1_ring_out_valid;
-    wire [7:0]  c1_scan_out;
+    wire [5:0]  c1_scan_out;
     wire        c1_lane_req_out_valid;
     wire        c1_lane_req_out_write;
     wire [1:0]  c1_lane_req_out_tag;
@@ -152,7 +157,7 @@ module inola_cgra (
     wire [7:0]  c1_lane_ring_out_data;
     wire        c1_lane_ring_out_frame;
     wire        c1_lane_ring_out_valid;
-    wire [7:0]  c1_lane_scan_out;
+    wire [5:0]  c1_lane_scan_out;
 
     // u_cluster2
     wire        c2_a0_in_ready;
@@ -189,7 +194,7 @@ module inola_cgra (
     wire [7:0]  c2_ring_out_data;
     wire        c2_ring_out_frame;
     wire        c2_ring_out_valid;
-    wire [7:0]  c2_scan_out;
+    wire [5:0]  c2_scan_out;
     wire        c2_lane_req_out_valid;
     wire        c2_lane_req_out_write;
     wire [1:0]  c2_lane_req_out_tag;
@@ -212,7 +217,7 @@ module inola_cgra (
     wire [7:0]  c2_lane_ring_out_data;
     wire        c2_lane_ring_out_frame;
     wire        c2_lane_ring_out_valid;
-    wire [7:0]  c2_lane_scan_out;
+    wire [5:0]  c2_lane_scan_out;
 
     // u_cluster3
     wire        c3_a0_out_valid;
@@ -241,11 +246,11 @@ module inola_cgra (
     wire [7:0]  c3_ring_out_data;
     wire        c3_ring_out_frame;
     wire        c3_ring_out_valid;
-    wire [7:0]  c3_scan_out;
+    wire [5:0]  c3_scan_out;
     wire [7:0]  c3_lane_ring_out_data;
     wire        c3_lane_ring_out_frame;
     wire        c3_lane_ring_out_valid;
-    wire [7:0]  c3_lane_scan_out;
+    wire [5:0]  c3_lane_scan_out;
 
     // ======================================================================
     // Top signals
@@ -384,6 +389,10 @@ module inola_cgra (
     wire         node6_out_frame;
     wire         node6_out_valid;
 
+    // scan chains between the clusters
+    wire [5:0]   scan_band;
+    wire [5:0]   scan_reentry;
+
     // ======================================================================
     // Clusters, west to east
     // ======================================================================
@@ -483,7 +492,7 @@ module inola_cgra (
         .ring_node_out_frame   (c0_ring_out_frame),
         .ring_node_out_valid   (c0_ring_out_valid),
 
-        .scan_in               (scan_in),
+        .scan_in               (scan_in[5:0]),
         .scan_out              (c0_scan_out),
 
         .lane_req_in_valid     (1'b0),
@@ -531,7 +540,7 @@ module inola_cgra (
         .lane_ring_out_frame   (c0_lane_ring_out_frame),
         .lane_ring_out_valid   (c0_lane_ring_out_valid),
         .lane_scan_in          (c1_lane_scan_out),
-        .lane_scan_out         ()
+        .lane_scan_out         (c0_lane_scan_out)
     );
 
     cgra_cluster u_cluster1 (
@@ -816,7 +825,7 @@ module inola_cgra (
         .lane_ring_out_data    (c2_lane_ring_out_data),
         .lane_ring_out_frame   (c2_lane_ring_out_frame),
         .lane_ring_out_valid   (c2_lane_ring_out_valid),
-        .lane_scan_in          (c1_scan_out),
+        .lane_scan_in          (scan_band),
         .lane_scan_out         (c2_lane_scan_out)
     );
 
@@ -912,7 +921,7 @@ module inola_cgra (
         .ring_node_out_frame   (c3_ring_out_frame),
         .ring_node_out_valid   (c3_ring_out_valid),
 
-        .scan_in               (c3_lane_scan_out),
+        .scan_in               (scan_reentry),
         .scan_out              (c3_scan_out),
 
         .lane_req_in_valid     (1'b0),
@@ -1598,7 +1607,36 @@ module inola_cgra (
     // Scan
     // ======================================================================
 
-    // Chains are stitched after placement, which also drives scan_out.
-    assign scan_out = 8'd0;
+    // cluster chains 0 to 5, out through the clusters and back in the lanes
+
+    // A core chain meets about 5.5 ns of band and lanes between u_cluster1
+    // and u_cluster3, more than the clusters' scan port budgets leave the
+    // top. A stage flop at the west end of the band starts a new cycle, and
+    // a lockup latch in the east margin gives the re-entry into u_cluster3
+    // half a cycle of hold margin.
+    genvar chain;
+
+    generate
+        for (chain = 0; chain < 5; chain = chain + 1) begin : scan_cross
+            cgra_scan_stage u_stage (
+                .clk (clk),
+                .d   (c1_scan_out[chain]),
+                .q   (scan_band[chain])
+            );
+
+            cgra_lockup_latch u_lockup (
+                .clk (clk),
+                .d   (c3_lane_scan_out[chain]),
+                .q   (scan_reentry[chain])
+            );
+        end
+    endgenerate
+
+    // The ring clock's chain has the crossing's time in its port budgets.
+    assign scan_band[5]    = c1_scan_out[5];
+    assign scan_reentry[5] = c3_lane_scan_out[5];
+
+    // Chains 6 and 7 are stitched after placement, which drives their outputs.
+    assign scan_out = {2'b00, c0_lane_scan_out};
 
 endmodule
