@@ -23,8 +23,8 @@ Port                      Dir    Width   Clock     Function
 ``ring_rst_n``            in     1       async     ring reset, active low
 ``test_mode``             in     1       static    1 in test, bypasses reset synchronizers
 ``scan_en``               in     1       clk       scan shift enable
-``scan_in``               in     8       clk/ring  scan chain inputs (chain 7 is on ``ring_clk``)
-``scan_out``              out    8       clk/ring  scan chain outputs
+``scan_in``               in     8       clk/ring  scan chain inputs (section 8)
+``scan_out``              out    8       clk/ring  scan chain outputs (section 8)
 ``stream_in_valid``       in     1       clk       input sample valid
 ``stream_in_ready``       out    1       clk       input sample accepted
 ``stream_in_data``        in     16      clk       input sample
@@ -205,10 +205,14 @@ Address     Name             Access      Reset    Function
 0x10        RELEASES         snapshot    \-       releases received since core reset
 0x11        RELEASE_STAMP    snapshot    \-       cycle counter at the last release received
 0x12        CLUSTER_STATE    snapshot    \-       bit 0 release parity, bits 3:1 active slot,
-                                                  bit 4 a slot is active, bits 13:8 PE_ENABLE
-0x20        PE_ENABLE        WO, core    0x3F     bit i enables PE i. A disabled PE has its
+                                                  bit 4 a slot is active, bits 11:8 PE_ENABLE
+0x20        PE_ENABLE        WO, core    0x0F     bit i enables PE i. A disabled PE has its
                                                   clock gated and neither fires nor routes
 ==========  ===============  ==========  =======  =============================================
+
+The PE_ENABLE field has one bit for each PE of the cluster, so its width is
+``PES_PER_CLUSTER`` (4). Bits 15:4 of a PE_ENABLE write are ignored, and bits
+15:12 and 7:5 of CLUSTER_STATE read 0.
 
 The manager node (4).
 
@@ -269,8 +273,9 @@ of either domain.
 =======================
 
 The two context SRAMs hold 32 configurations of 32 words. Configuration c
-lies at DMA address 0x1000 + 32c. Word 0 holds the settings, words 1 to 24
-the PE words for PEs 0 to 23, and words 25 to 31 are not read.
+lies at DMA address 0x1000 + 32c. Word 0 holds the settings, words 1 to 16
+the PE words for PEs 0 to 15, and words 17 to 31 are not read. The count of
+PE words is four times ``PES_PER_CLUSTER``.
 
 =======  ==========================================================================
 Bits     Settings word field
@@ -285,7 +290,7 @@ Bits     Settings word field
 31:16    event count: events that release the next slot, 0 for at once
 =======  ==========================================================================
 
-PE word i is for PE (i mod 6) of cluster (i div 6). Fields 7 to 31 of a
+PE word i is for PE (i mod 4) of cluster (i div 4). Fields 7 to 31 of a
 configuration of own-register values are not used. The context format is
 given in the specification (section 2.3).
 
@@ -307,7 +312,7 @@ A PE and the DMA access one word                Served in the bank's grant order
 A read and a write of one word, same port       In issue order. The read sees the write if
                                                 it was issued after it.
 A read and a write of one word, two ports       Order free: as granted by round robin.
-Two PEs of one cluster request in one cycle     Round robin over the six PEs. The other
+Two PEs of one cluster request in one cycle     Round robin over the four PEs. The other
                                                 waits in its request register.
 A store, then a load of that word by another    The load sees the store if it is issued
 PE                                              after the store's completion packet.
@@ -324,3 +329,26 @@ cycle
 A release and a configuration word in one       Both act; the word never targets the slot
 cycle                                           being activated.
 ==============================================  ============================================
+
+8. Scan
+=======
+
+Every flop is on a scan chain of its own clock. With ``test_mode`` and
+``scan_en`` high, each chain shifts one bit at every rising edge of its
+clock, from ``scan_in[k]`` toward ``scan_out[k]``. ``scan_in`` is sampled at
+the rising edge, and ``scan_out`` is valid from the falling edge until the
+next rising edge. The table gives the contents of each chain in shift order.
+
+=====  ============  ==============================================================
+Chain  Clock         Contents
+=====  ============  ==============================================================
+0-4    ``clk``       chain k of ``u_cluster0`` and ``u_cluster1``, one stage flop,
+                     chain k of ``u_cluster3`` and ``u_cluster2``
+5      ``ring_clk``  chain 5 of ``u_cluster0``, ``u_cluster1``, ``u_cluster3`` and
+                     ``u_cluster2``
+6      ``clk``       the top's flops on ``clk``
+7      ``ring_clk``  the top's flops on ``ring_clk``
+=====  ============  ==============================================================
+
+A chain's length is the number of its flops. A lockup latch adds no bit,
+and the stage flop of chains 0 to 4 adds one.

@@ -9,10 +9,10 @@ Inola-CGRA specification
 1. Overview
 ===========
 
-Inola-CGRA is a 2 x 12 mesh of dataflow processing elements (PEs) in the
+Inola-CGRA is a 2 x 8 mesh of 16 dataflow processing elements (PEs) in the
 sky130hd library, clocked at 108 MHz at the ss_100C_1v60 corner. Four copies
 of one hardened partition, ``cgra_cluster`` (instances ``u_cluster0`` to
-``u_cluster3``, west to east), hold six PEs each. The top level,
+``u_cluster3``, west to east), hold four PEs each. The top level,
 ``inola_cgra``, holds eight 512 x 32 data banks behind a 5 x 8 crossbar, a
 configuration manager with two 512 x 32 context SRAMs, the DMA controller,
 the stream ports, three ring nodes, and the reset synchronizers. The ports
@@ -21,7 +21,9 @@ and ring registers are given in the interface document.
 PEs exchange 16-bit data packets and 1-bit event packets over valid/ready
 links. Every link starts at a registered output segment of a PE, so a packet
 moves from one PE to the next in one cycle. A PE fires when its operands are
-present and every output that it will use can accept.
+present and every output that it will use can accept. Each PE can complete
+one multiply-accumulate per cycle, so the array does 16 per cycle, enough
+for a 16-tap FIR filter at one sample per cycle.
 
 The RTL is frozen at commit ddabeef, on which the bench, the mutant and
 coverage runs and both levels' layouts were made. After the freeze an RTL
@@ -280,16 +282,16 @@ enters the response buffer.
 3.1 Mesh
 --------
 
-A cluster holds ``PES_PER_CLUSTER`` PEs (6) in two rows of three columns.
-PE i sits in row i div 3 and column i mod 3, counted from side A. Row 0 is
+A cluster holds ``PES_PER_CLUSTER`` PEs (4) in two rows of two columns.
+PE i sits in row i div 2 and column i mod 2, counted from side A. Row 0 is
 north. Side B faces the memory region. The west clusters are placed as
 drawn, with side A to the west, and the east clusters are mirrored, with side
 A to the east. A configuration therefore names directions by side, and the
-array's column of a PE is 3c + j in clusters 0 and 1 and 3c + 2 - j in
-clusters 2 and 3, for cluster c and column j.
+array's column of a PE is 2c + j in clusters 0 and 1 and 2c + 1 - j in
+clusters 2 and 3, for cluster c and column j. The array has 8 columns.
 
 Links between PEs of one cluster are internal. The links of the PEs at
-column 0 leave on side A and those at column 2 on side B, one data and one
+column 0 leave on side A and those at column 1 on side B, one data and one
 event link each way for each row.
 
 3.2 Ports
@@ -314,17 +316,17 @@ Port                               Dir     Width   Side  Function
 ``SR_ev_out_valid/_data/_ready``   mixed   1/1/1   S     event link out of row R
 ``bank_req_valid``                 out     1       B     request valid
 ``bank_req_write``                 out     1       B     1 store, 0 load
-``bank_req_tag``                   out     3       B     PE number
+``bank_req_tag``                   out     2       B     PE number
 ``bank_req_addr``                  out     13      B     half-word address
 ``bank_req_data``                  out     16      B     store data
 ``bank_req_credit``                in      1       B     one request slot freed at the crossbar
 ``bank_rsp_valid``                 in      1       B     response valid
 ``bank_rsp_write``                 in      1       B     response to a store
-``bank_rsp_tag``                   in      3       B     PE number
+``bank_rsp_tag``                   in      2       B     PE number
 ``bank_rsp_data``                  in      16      B     read data or stored value
 ``cfg_valid``                      in      1       B     configuration word valid
 ``cfg_cluster``                    in      2       B     target cluster
-``cfg_pe``                         in      3       B     target PE
+``cfg_pe``                         in      2       B     target PE
 ``cfg_kind``                       in      1       B     0 context slot, 1 shadow register
 ``cfg_slot``                       in      3       B     target slot
 ``cfg_data``                       in      32      B     word
@@ -333,9 +335,12 @@ Port                               Dir     Width   Side  Function
 ``event_parity``                   out     1       B     release parity of the event
 ``ring_node_in_*``                 in      10      A     ring bytes into the node (data 8, frame, valid)
 ``ring_node_out_*``                out     10      B     ring bytes out of the node
-``scan_in``                        in      8       A     scan chains into the cluster
-``scan_out``                       out     8       B     scan chains out of the cluster
+``scan_in``                        in      6       A     scan chains into the cluster (section 6)
+``scan_out``                       out     6       B     scan chains out of the cluster
 =================================  ======  ======  ====  ==============================================
+
+A PE number is as wide as a PE index of the cluster, 2 bits for four PEs
+and 3 for five or six.
 
 Each cluster also carries one lane of every long bus, which passes through it
 without logic. The A-side end of a lane lies level with the cluster's own
@@ -345,13 +350,13 @@ across their channel.
 ====================================  =====  =======  ===================================
 Lane ports                            In     Out      Bus carried
 ====================================  =====  =======  ===================================
-``lane_req_*`` (34 bits)              A      B        bank request of the A-side neighbor
+``lane_req_*`` (33 bits)              A      B        bank request of the A-side neighbor
 ``lane_credit``                       B      A        its credit
-``lane_rsp_*`` (21 bits)              B      A        its response
-``lane_cfg_*`` (43 bits)              B      A        configuration bus
+``lane_rsp_*`` (20 bits)              B      A        its response
+``lane_cfg_*`` (42 bits)              B      A        configuration bus
 ``lane_event_*`` (2 bits)             A      B        cluster event of the neighbor
 ``lane_ring_*`` (10 bits)             B      A        ring return
-``lane_scan`` (8 bits)                B      A        scan return
+``lane_scan`` (6 bits)                B      A        scan return
 ====================================  =====  =======  ===================================
 
 The ports are named ``lane_X_in_*`` and ``lane_X_out_*`` after the bus X.
@@ -586,9 +591,50 @@ cluster's own insertion delay, so that all registers share one latency at
 the slow corner. The ring tree is built the same way.
 
 Clock gates (``cgra_clock_gate``) sit on the context slots, on each PE and on
-the SRAM input registers, with ``test_mode`` as their test enable. Every flop
-is on a scan chain of its own domain: chains 0 to 6 on ``clk`` and chain 7
-on ``ring_clk``. A lockup latch sits where a chain leaves a cluster.
+the SRAM input registers, with ``test_mode`` as their test enable.
+
+Every flop is on a scan chain of its own domain. Scan is hierarchical, so
+that no cluster pin is rewired after synthesis. Each cluster has six
+chains, 0 to 4 on ``clk`` and 5 on ``ring_clk``, which the cluster's flow
+stitches from ``scan_in[k]`` to ``scan_out[k]`` after placement, with a
+lockup latch where each chain leaves the cluster. The top's RTL joins the
+clusters' chains. The top's own flops form chain 6 on ``clk`` and chain 7 on
+``ring_clk``, stitched after placement between the top's scan ports of
+those numbers, and only those ports are inserted at the top level.
+
+The table gives the path of chain k, for k from 0 to 5, from its
+``scan_in`` pin over the west margin.
+
+=====  =========================================  ================================
+Step   Element                                    Place
+=====  =========================================  ================================
+1      chain k of ``u_cluster0``, then            west clusters
+       ``u_cluster1``
+2      stage flop ``scan_cross[k].u_stage``       west end of the band
+       (chains 0 to 4)
+3      return lanes of ``u_cluster2``, then       band and east clusters
+       ``u_cluster3``
+4      lockup latch ``scan_cross[k].u_lockup``    east margin, beside
+       (chains 0 to 4)                            ``u_cluster3``
+5      chain k of ``u_cluster3``, then            east clusters
+       ``u_cluster2``
+6      return lanes of ``u_cluster1``, then       west clusters, to
+       ``u_cluster0``                             ``scan_out[k]``
+=====  =========================================  ================================
+
+From ``u_cluster1`` to ``u_cluster3`` a chain crosses about 3.58 mm of band
+and two lanes, about 5.5 ns at the slow corner, while the cluster's scan port
+budgets (2.8 ns out and 6.8 ns in, section 7.2) leave the top 0.62 ns between
+two clusters. A ``clk`` chain therefore passes a stage flop
+(``cgra_scan_stage``) at the west end of the band, so that the band and
+lanes get the cycle up to the 6.8 ns of ``u_cluster3``'s input budget. A
+lockup latch (``cgra_lockup_latch``), open while ``clk`` is low, stands
+beside ``u_cluster3``'s pins and holds the bit through the first half of the
+next cycle, which gives the cluster's first flop half a cycle of hold margin
+against the skew between the top's clock and the cluster's. Chain 5 has
+14.44 ns between clusters in its ``ring_clk`` budgets and needs neither.
+The stage flop is a kit flop instantiated by name, so that the top's scan
+insertion leaves it off chain 6.
 
 Clusters build their grid on met1 rails and met4 straps, with supply pins on
 met4. The top builds met4 straps in the band and met5 straps over the die.
@@ -602,29 +648,32 @@ cluster.
 ------------------
 
 The architecture plan estimated 23,000 cells and 3,700 flops for a cluster
-and 20,000 cells for the top. The first synthesis of the full design at the
-slow corner gives the counts below (runs record of the first synthesis).
+and 20,000 cells for the top. The table gives the counts of the first
+synthesis at six PEs a cluster (runs record of the first synthesis) and of
+the synthesis at four, both at the slow corner with registers kept as
+written and the cluster a black box in the top.
 
-=======================  ==========  =========  ===================================
-Level                    Cells       Flops      Note
-=======================  ==========  =========  ===================================
-``cgra_cluster``         29,878      5,055      six PEs of about 840 flops each
-``inola_cgra``           13,200      2,933      top logic, ten SRAMs, four clusters
-whole array              132,712     23,153     four clusters and the top
-=======================  ==========  =========  ===================================
+=======================  ===========  ===========  ===========  ===========
+Level                    Cells, six   Flops, six   Cells, four  Flops, four
+=======================  ===========  ===========  ===========  ===========
+``cgra_cluster``         29,878       5,055        20,162       3,449
+``inola_cgra``           13,200       2,933        11,247       3,187
+whole array              132,712      23,153       91,895       16,983
+=======================  ===========  ===========  ===========  ===========
 
-The PE has more flops than planned because of the review fixes: the six
-entries of buffer A, the response buffer, the shadow register, the event
-links and the registered active context. ``PES_PER_CLUSTER`` stays at six.
-Five would come nearer the estimate of 112,000 cells, but it would give 20
-MAC per cycle against the 24 that the sustained workload must reach, and it
-would leave columns with one PE, where the FIR's samples and sums cannot
-both pass.
+A PE has about 800 flops against the 575 planned, because of the review
+fixes: the six entries of buffer A, the response buffer, the shadow
+register, the event links and the registered active context. At six PEs
+the clusters' area left no outline of about 4 : 1 under 6 mm2, so
+``PES_PER_CLUSTER`` is 4, inside the accepted range of 3 to 6. Five would
+leave each cluster a column of one PE, where the FIR's samples and partial
+sums cannot both pass. Four give 16 MAC per cycle, which carries the 16-tap
+FIR of the statement of work at one sample per cycle. The top's flops
+include the five scan stage flops.
 
-With scan, the cluster's synthesized cell area is 0.291 mm2, 68.8% of the
-planned 0.423 mm2 against the 60% that the statement of work asks. The
-outline is therefore derived from the clusters' measured area (section
-5.1), and checked again when the RTL is frozen.
+The cluster's synthesized cells take 0.176 mm2, and 0.198 mm2 with scan,
+each plain flop counted at the area of its scan twin (0.291 mm2 at six
+PEs). The outline is derived from this area (section 5.1).
 
 7.2 Cluster port budgets
 ------------------------
@@ -675,11 +724,11 @@ Ports                                  Dir   Delay ns   Keeps  Reason
 ``ring_rst_n``, ``core_rst_ring_n``    in    20.0       17.04  as above, on the ring clock
 ``ring_node_in_*``                     in    20.0       17.04  ring bytes cross the band and up to two lanes
 ``ring_node_out_*``                    out   30.0       7.04   between nodes; the top gets 13.24 ns
-``scan_in``, chains 0 to 6             in    6.8        2.46   the chain leaves each cluster through a
-``scan_out``, chains 0 to 6            out   2.8        6.46   lockup latch open from the falling edge; the
-                                                               channel gets 0.62 ns
-``scan_in[7]``                         in    34.5       2.54   the same on the ring clock; the channel gets
-``scan_out[7]``                        out   16.7       20.34  14.44 ns
+``scan_in``, chains 0 to 4             in    6.8        2.46   the chain leaves each cluster through a
+``scan_out``, chains 0 to 4            out   2.8        6.46   lockup latch open from the falling edge; the
+                                                               channel gets 0.62 ns, the band a stage flop
+``scan_in[5]``                         in    34.5       2.54   the same on the ring clock; the channel gets
+``scan_out[5]``                        out   16.7       20.34  14.44 ns
 ``lane_*_in`` to ``lane_*_out``        thru  1.5 max    1.5    452 um of wire and two port buffers
 ``cluster_id``                         in    9.259 max  \-     tied in the top
 =====================================  ====  =========  =====  ==============================================
