@@ -334,9 +334,10 @@ lines = [
 ]
 lines += textwrap.fill(
     f"The table gives the routed length of each long bus of ``{layout.design}`` on each layer, in mm, "
-    f"from the wires of the final DEF. A bus holds the nets on the paths between its stations, "
-    f"repeaters and the gates ahead of a station included. The planned layer is that of the bus plan "
-    f"in the band, or the margin that a stream port runs in.", width=78).split("\n") + [""]
+    f"from the wires of the final DEF. A bus holds the nets on the paths from the registers or pins "
+    f"of one station to those of the next, where the path leaves the first station through repeaters "
+    f"and at most {GATE_DEPTH} gates. The planned layer is that of the bus plan in the band, or the margin "
+    f"that a stream port runs in.", width=78).split("\n") + [""]
 lines += table(["Bus", "Planned", "Nets"] + layers + ["Total", "Most on"], rows)
 lines.append("")
 Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
