@@ -365,3 +365,81 @@ signoff:
 	else \
 	  echo "signoff: not signed off, the open items stand in signoff/pending"; \
 	fi
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The views are taken from the final layouts and parasitics as they stand
+# in build/, which make flow and make spef write. This target rebuilds no
+# layout, so that the views are those of the layouts that were signed off,
+# and it stops where one of them is missing. The pin order and long-bus
+# tables also go into doc/, where the integration notes and the bus plan
+# include them.
+VIEWS_DIR      := build/views
+VIEW_LEVELS    := cgra_cluster inola_cgra
+VIEW_MODES     := func shift
+final_views     = build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.gds $(call spef_files,$(1))
+VIEW_SOURCES   := $(foreach level,$(VIEW_LEVELS),$(call final_views,$(level))) build/inola_cgra/6_final.odb \
+  $(ABSTRACT_LEF) $(ABSTRACT_LIBS) $(ABSTRACT_DIR)/cgra_cluster_views.sdc $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
+VIEW_SCRIPTS   := flow/inola_cgra/abstract.tcl flow/inola_cgra/settings.tcl flow/common/setup.tcl \
+  flow/common/backend.tcl $(PNR_HOOKS) $(wildcard scripts/def_view.py scripts/pin_order.py scripts/bus_layers.py \
+  scripts/check_lef.py scripts/check_gds.py scripts/check_pin_order.py scripts/check_timing_model.* scripts/check_views.sh)
+TOP_MODELS     := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/inola_cgra/inola_cgra_$(corner).lib)
+VIEW_LEFS      := $(CELL_LEF) $(SRAM_LEF_COPY) $(ABSTRACT_LEF)
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/checks/summary.txt
+
+# Layout, netlist, parasitics and constraints of one level, as read
+define copy_level_views
+	@mkdir -p $(VIEWS_DIR)/$(1)
+	cp build/$(1)/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp build/$(1)/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+	$(foreach corner,$(CORNERS),cp build/$(1)/6_final_$(corner).spef $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef
+	)$(foreach mode,$(VIEW_MODES),cp constraints/$(1)/$(mode).sdc $(VIEWS_DIR)/$(1)/$(1)_$(mode).sdc
+	)
+endef
+
+# Words that name the layout a generated table comes from
+layout_run = layout of $$(date -u -r build/$(1)/6_final.def +%Y-%m-%dT%H:%MZ), read at commit $$(git rev-parse --short=12 HEAD)
+
+$(VIEWS_DIR)/stamps/sources.sum: FORCE
+	@for file in $(VIEW_SOURCES); do \
+	  test -s $$file || { echo "views: no $$file, which make flow and make spef write"; exit 1; }; \
+	done
+	$(call stamp,$(VIEW_SOURCES) $(wildcard constraints/*/*.sdc) $(VIEW_SCRIPTS),$(TOOL_SETTINGS) $(CORNERS))
+
+# LEF abstract and timing models of the top, one session a corner, on the
+# extracted parasitics of each corner
+$(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS) &: $(VIEWS_DIR)/stamps/sources.sum
+	@rm -f $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
+	@mkdir -p $(VIEWS_DIR)/inola_cgra
+	$(foreach corner,$(CORNERS),$(call run_step,views,model_$(corner),$(call flow_env,inola_cgra) CORNER=$(corner) \
+	  VIEWS_DIR=$(VIEWS_DIR)/inola_cgra $(PNR_RUN) flow/inola_cgra/abstract.tcl))
+	@for view in $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+
+# The remaining views of both levels, the cluster's as the top reads them,
+# and the generated tables
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
+	@rm -f $@
+	$(call copy_level_views,inola_cgra)
+	$(call copy_level_views,cgra_cluster)
+	cp $(ABSTRACT_LEF) $(ABSTRACT_LIBS) $(VIEWS_DIR)/cgra_cluster/
+	cp $(ABSTRACT_DIR)/cgra_cluster_views.sdc $(VIEWS_DIR)/cgra_cluster/cgra_cluster_model.sdc
+	$(PYTHON) scripts/pin_order.py build/inola_cgra/6_final.def $(VIEWS_DIR)/inola_cgra/pin_order.rst \
+	  --run "$(call layout_run,inola_cgra)"
+	$(PYTHON) scripts/pin_order.py build/cgra_cluster/6_final.def $(VIEWS_DIR)/cgra_cluster/pin_order.rst \
+	  --run "$(call layout_run,cgra_cluster)"
+	$(PYTHON) scripts/bus_layers.py build/inola_cgra/6_final.def $(VIEWS_DIR)/inola_cgra/bus_layers.rst \
+	  --lef $(VIEW_LEFS) --run "$(call layout_run,inola_cgra)"
+	cp $(VIEWS_DIR)/inola_cgra/pin_order.rst doc/integration_pins.rst
+	cp $(VIEWS_DIR)/inola_cgra/bus_layers.rst doc/bus_plan_layers.rst
+	@cd $(VIEWS_DIR) && find $(VIEW_LEVELS) -type f | sort | xargs sha1sum > manifest.txt.new && mv manifest.txt.new manifest.txt
+	@echo "views: $$(wc -l < $@) files in $(VIEWS_DIR), listed in $@"
+
+# Each view checked against its source; a failed check fails the target.
+$(VIEWS_DIR)/checks/summary.txt: $(VIEWS_DIR)/manifest.txt
+	@rm -f $@
+	THREADS=$(THREADS) scripts/check_views.sh $(VIEWS_DIR)
