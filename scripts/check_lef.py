@@ -111,8 +111,7 @@ verdict("lef/shapes", not moved,
 supplies = {use: sorted(name for name, pin in lef_pins.items() if pin["use"] == use and pin["shapes"])
             for use in ("POWER", "GROUND")}
 verdict("lef/supply", all(supplies.values()),
-        f"power pins {some(supplies['POWER'])}, ground pins {some(supplies['GROUND'])}"
-        if all(supplies.values()) else f"power pins {supplies['POWER']}, ground pins {supplies['GROUND']}")
+        f"power pins {some(supplies['POWER']) or 'none'}, ground pins {some(supplies['GROUND']) or 'none'}")
 
 # ==========================================================================
 # Obstructions by layer
