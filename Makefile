@@ -403,7 +403,7 @@ define copy_level_views
 endef
 
 # Words that name the layout a generated table comes from
-layout_run = layout of $$(date -u -r build/$(1)/6_final.def +%Y-%m-%dT%H:%MZ), read at commit $$(git rev-parse --short=12 HEAD)
+layout_run = final layout of $$(date -u -r build/$(1)/6_final.def +%Y-%m-%dT%H:%MZ)
 
 $(VIEWS_DIR)/stamps/sources.sum: FORCE
 	@for file in $(VIEW_SOURCES); do \
