@@ -230,7 +230,7 @@ entered it.
 parasitics as they stand in ``build/``, into ``build/views/LEVEL/``, lists
 each file with its checksum in ``build/views/manifest.txt``, and checks each
 view against its source (``scripts/check_views.sh``). It rebuilds no layout.
-On the present layout it took 69 s at two threads.
+On the present layout two runs took 69 s and 79 s at two threads.
 
 The table gives each view of ``inola_cgra``, what it rests on and the check
 that compares it with its source.
