@@ -264,7 +264,7 @@ checked against its final DEF in the same way. Every timing figure whose
 path passes through an SRAM rests on the SRAM's typical-only view and is an
 estimate.
 
-The constraints source the sign-off command's helper file for the mean
+The constraints source the sign-off command's procedures for the mean
 clock arrival (``sdc.tcl``), so a chip flow that reads them needs that file,
 or ``at_mean_arrival`` replaced by the reference pin that it returns.
 
@@ -275,5 +275,5 @@ or ``at_mean_arrival`` replaced by the reference pin that it returns.
   at the final layouts of the four-PE design.
 * Timing model of the shift mode, for the scan ports at 25 MHz.
 * Power of the workload and static drop at the final layouts.
-* Constraints for the chip flow without the sign-off tool's helper.
+* Constraints for the chip flow without the sign-off command's procedures.
 * Chain lengths of section 6.
