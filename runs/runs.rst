@@ -193,3 +193,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.268 (cells)
      - 2026-12-21-final-signoff; SIGNOFF OPEN: slack, clocks, DRC, LVS and antennas pass; electrical (113 slew pins) and the stitched scan lanes (tool) open
+   * - 12
+     - cabf4f6
+     - both, four PEs
+     - synthesis
+     - -1.700 (cluster), -0.043 (top)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.198 (cluster, with scan)
+     - 2026-12-21-four-pe-synthesis
