@@ -170,3 +170,54 @@ on this commit's design.
      - bench ``core_reset``; static timing covers the synchronous
        assertion
      - pass
+
+2. Findings on the revision to four PEs
+=======================================
+
+The revision to four PEs a cluster (specification sections 5.1 and 7.1)
+was read against the statement of work and the design as built by one
+independent reading, which recomputed the outline and worked the cases
+below. The outline arithmetic, the 16-tap FIR on the 2 x 8 mesh, the band
+link of one cycle, the 8-cycle bank read and the band's track budget held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - DR-18
+     - With the scan connections as plain RTL wires, a ``clk`` chain runs
+       from the lockup latch of ``u_cluster1`` across 3.58 mm of band and
+       two lanes into ``u_cluster3``, about 5.5 ns, against the 0.62 ns
+       that the cluster's scan port budgets leave the top.
+     - high
+     - A scan stage flop at the west end of the band and a re-entry
+       lockup latch in the east margin for each ``clk`` chain, in the
+       top's RTL behind wrappers (specification section 6).
+     - top sign-off in both modes and flat timing in shift; scan shift
+       simulation through every chain
+     - open
+   * - DR-19
+     - The top's own flops on both clocks need chains of their own, so
+       with eight cluster chains the array needs ten scan ports against
+       at most eight, and the north-west pin row outgrows the 20 um
+       margin.
+     - medium
+     - Six chains in each cluster (five on ``clk``, one on
+       ``ring_clk``), chains 6 and 7 for the top's own flops.
+     - floorplan and pin check in CI; scan shift simulation through every
+       chain
+     - open
+   * - DR-20
+     - The estimated cluster of 1197 um at y = 4.76 um ends 2.24 um above
+       a top core of 440 rows.
+     - low
+     - A cluster of N - 1 rows of height for a top core of N rows
+       (specification section 5.1).
+     - outline record at four PEs; floorplan check
+     - open
