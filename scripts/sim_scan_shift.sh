@@ -31,19 +31,31 @@ chain_report() {
     | sort -n -k1,1
 }
 
-# Lengths of a whole chain in index order. A top chain passes chain k of
-# every cluster and the top's own segment k.
+# Stage flops that the top's RTL puts on each chain that passes the
+# clusters, one "index count" line per chain, from the same report
+stage_report() {
+  local report=${CHAIN_REPORT_inola_cgra:-build/inola_cgra/logs/place.log}
+  sed -n 's/^scan: chain \([0-9][0-9]*\) passes \([0-9][0-9]*\) stage flops .*/\1 \2/p' "$report" \
+    | sort -n -k1,1
+}
+
+# Lengths of a whole chain in index order. A cluster has six chains. Chains
+# 0 to 5 of the top pass chain k of every cluster and the stage flops of
+# the top's RTL on it, and chains 6 and 7 hold the top's own flops.
 chain_lengths() {
-  local level=$1 cluster top clusters
+  local level=$1 cluster top stages clusters
   cluster=$(chain_report cgra_cluster) || { echo "$cluster"; return 1; }
   if [ "$level" = cgra_cluster ]; then
     echo "$cluster" | awk '{print $2}'
     return 0
   fi
   top=$(chain_report inola_cgra) || { echo "$top"; return 1; }
+  stages=$(stage_report)
   clusters=$2
-  join <(echo "$cluster") <(echo "$top") | sort -n -k1,1 \
-    | awk -v clusters="$clusters" '{print clusters * $2 + $3}'
+  {
+    join <(echo "$cluster") <(echo "$stages") | awk -v clusters="$clusters" '{print $1, clusters * $2 + $3}'
+    echo "$top"
+  } | sort -n -k1,1 | awk '{print $2}'
 }
 
 # ==========================================================================
@@ -72,8 +84,9 @@ for level in $levels; do
   # lengths
   lengths=$(chain_lengths "$level" "$clusters") || { cannot_run "scan/$level" "$lengths"; continue; }
   count=$(echo "$lengths" | wc -w)
-  if [ "$count" -ne 8 ]; then
-    cannot_run "scan/$level" "the chain report lists $count chains, not 8"
+  wanted=$([ "$level" = cgra_cluster ] && echo 6 || echo 8)
+  if [ "$count" -ne "$wanted" ]; then
+    cannot_run "scan/$level" "the chain reports list $count chains, not $wanted"
     continue
   fi
   plusargs=()

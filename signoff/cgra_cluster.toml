@@ -94,22 +94,39 @@ input_ns  = [0.0, 20.0]
 name      = ["ring_node_out_*"]
 output_ns = [0.0, 30.0]
 
-# Scan chains; chain 7 runs on the ring clock
-[[timing.port]]
-name      = ["scan_in[7]"]
-input_ns  = [0.0, 34.5]
+# Scan chains 0 to 4 on clk and chain 5 on ring_clk. A delay counts from
+# the mean clock arrival; where an output of one cluster meets an input of
+# another, the top has O + I - T + 0.28 ns for the wire between them.
 
+# The ring chain's exit latch opens at the falling edge, 18.52 ns, and
+# keeps 1.82 ns after it, as on clk: 37.037 - 16.7 = 20.34 ns
 [[timing.port]]
-name      = ["scan_out[7]"]
+name      = ["scan_out[5]"]
 output_ns = [0.0, 16.7]
 
+# The ring chain crosses the band with no stage flop or latch of the top:
+# its wire from the exit latch of u_cluster1 over the band and through two
+# lanes, about 5.5 ns, gets 16.7 + 34.5 - 37.037 + 0.28 = 14.44 ns, and
+# the cluster keeps 2.54 ns to its first flop
 [[timing.port]]
-name      = ["scan_in"]
-input_ns  = [0.0, 6.8]
+name      = ["scan_in[5]"]
+input_ns  = [0.0, 34.5]
 
+# The exit latch opens at the falling edge, 4.63 ns, and keeps 1.83 ns
+# after it for the latch and the output buffer: 9.259 - 2.8 = 6.46 ns.
+# Behind the pin the top has the channel to the next cluster, or the few
+# um to the stage flop at the band's west end and its setup.
 [[timing.port]]
 name      = ["scan_out"]
 output_ns = [0.0, 2.8]
+
+# An input comes from an exit latch across a 20 um channel (0.62 ns with
+# the output budget), or from the re-entry latch in the east margin, which
+# passes the stage flop's value after the band and two lanes at about
+# 6 ns; the cluster keeps 2.46 ns for its input buffer and first flop
+[[timing.port]]
+name      = ["scan_in"]
+input_ns  = [0.0, 6.8]
 
 # Every port: drivers and loads; 40 fF covers the longest wire that a
 # cluster output drives in the top and the cell at its end

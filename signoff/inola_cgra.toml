@@ -135,14 +135,14 @@ reason = "scan inputs carry no data in functional mode, where the false paths fr
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in[6]", "scan_in[7]", "scan_out[6]", "scan_out[7]"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "the top's own flops are swapped in after the floorplan and stitched after placement into chains 6 and 7, between ports of their own; chains 0 to 5 pass the clusters by wires of the RTL"
 
 [[allow]]
 what   = "latch"
-names  = ["scan_segment*_lockup"]
-reason = "lockup latches where a scan chain leaves this level, so that the next element samples half a cycle later"
+names  = ["scan_cross*u_lockup*"]
+reason = "re-entry lockup latches of the RTL, open while clk is low, where the clk chains come back into u_cluster3 in the east margin after the band, so that its first flop samples half a cycle later"
 
 # ==========================================================================
 # Power

@@ -114,19 +114,21 @@ set_input_delay  {*}$ring -min 0.0  $ring_inputs
 set_output_delay {*}$ring -max 30.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0  $ring_outputs
 
-# Scan chains 0 to 6 on clk and chain 7 on ring_clk. Each chain leaves a
-# cluster through a lockup latch that opens at the falling edge, so the
-# next cluster sees it half a period late.
-set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan chains 0 to 4 on clk and chain 5 on ring_clk. Each leaves through
+# a lockup latch open from the falling edge, which keeps the cluster 1.83
+# ns after that edge behind an output. An input comes from such a latch
+# across a channel, or from the top's re-entry latch in the east margin,
+# and leaves the cluster 2.46 ns (2.54 ns on ring_clk) to its first flop.
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay  {*}$core -max 6.8 $scan_core_inputs
 set_input_delay  {*}$core -min 0.0 $scan_core_inputs
 set_output_delay {*}$core -max 2.8 $scan_core_outputs
 set_output_delay {*}$core -min 0.0 $scan_core_outputs
-set_input_delay  {*}$ring -max 34.5 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 16.7 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[7]}]
+set_input_delay  {*}$ring -max 34.5 [get_ports {scan_in[5]}]
+set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[5]}]
+set_output_delay {*}$ring -max 16.7 [get_ports {scan_out[5]}]
+set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[5]}]
 
 # ==========================================================================
 # Lanes

@@ -102,16 +102,18 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The shift delays stand here too, so that the false paths below have paths
 # to act on.
-set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6]}]
+set scan_ring_inputs  [get_ports {scan_in[5] scan_in[7]}]
+set scan_ring_outputs [get_ports {scan_out[5] scan_out[7]}]
 set_input_delay  {*}$core -max 10.0 $scan_core_inputs
 set_input_delay  {*}$core -min 0.0  $scan_core_inputs
 set_output_delay {*}$core -max 10.0 $scan_core_outputs
 set_output_delay {*}$core -min 0.0  $scan_core_outputs
-set_input_delay  {*}$ring -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[7]}]
+set_input_delay  {*}$ring -max 10.0 $scan_ring_inputs
+set_input_delay  {*}$ring -min 0.0  $scan_ring_inputs
+set_output_delay {*}$ring -max 10.0 $scan_ring_outputs
+set_output_delay {*}$ring -min 0.0  $scan_ring_outputs
 
 # While scan_en is low the first flop of each chain ignores scan_in and
 # nothing reads scan_out, so neither carries functional data.

@@ -62,17 +62,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Scan chains 0 to 6 shift on clk and chain 7 on ring_clk
-set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan chains 0 to 4 and 6 shift on clk, chains 5 and 7 on ring_clk
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6]}]
+set scan_ring_inputs  [get_ports {scan_in[5] scan_in[7]}]
+set scan_ring_outputs [get_ports {scan_out[5] scan_out[7]}]
 set_input_delay  {*}$core -max 10.0 $scan_core_inputs
 set_input_delay  {*}$core -min 0.0  $scan_core_inputs
 set_output_delay {*}$core -max 10.0 $scan_core_outputs
 set_output_delay {*}$core -min 0.0  $scan_core_outputs
-set_input_delay  {*}$ring -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[7]}]
+set_input_delay  {*}$ring -max 10.0 $scan_ring_inputs
+set_input_delay  {*}$ring -min 0.0  $scan_ring_inputs
+set_output_delay {*}$ring -max 10.0 $scan_ring_outputs
+set_output_delay {*}$ring -min 0.0  $scan_ring_outputs
 
 # Functional ports keep their functional budgets, which 40 ns meets easily.
 set stream_inputs  [get_ports {stream_in_valid stream_in_data* stream_out_ready}]

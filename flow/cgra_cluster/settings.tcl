@@ -96,7 +96,7 @@ set place_density       0.68
 set routability_target  0.9
 set scan_enable_port    scan_en
 set scan_chains {
-  {0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 clk} {6 clk} {7 ring_clk}
+  {0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 ring_clk}
 }
 set scan_column_width   20.0
 

@@ -51,9 +51,9 @@ proc replace_master {inst master} {
   return $inst
 }
 
-# Swap every flop for its scan twin
+# Swap every flop for its scan twin, but for the kept instances
 # Scan data and enable stay tied low until the chains are stitched.
-proc swap_scan_flops {tie_master_name} {
+proc swap_scan_flops {tie_master_name {kept {}}} {
   set block [ord::get_db_block]
   set tie_master [[ord::get_db] findMaster $tie_master_name]
   set tie [odb::dbInst_create $block $tie_master scan_tie]
@@ -61,6 +61,9 @@ proc swap_scan_flops {tie_master_name} {
   [$tie findITerm LO] connect $tie_net
   set swapped 0
   foreach inst [$block getInsts] {
+    if {[$inst getName] in $kept} {
+      continue
+    }
     set twin [scan_twin [[$inst getMaster] getName]]
     if {$twin eq ""} {
       continue
@@ -109,6 +112,62 @@ proc clock_source {iterm} {
     }
   }
   return ""
+}
+
+# ==========================================================================
+# Scan elements of the RTL
+# ==========================================================================
+
+# Register that drives an instance pin, through buffers and inverters, or
+# an empty string
+proc register_driving {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return ""
+    }
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Registers that drive the bits of a bus pin of one instance, as a dict
+# from bit to register; bits that no register drives are left out
+proc registers_driving_bus {inst_name pin_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set found [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(.*)\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> stem bit] || $stem ne $pin_name} {
+      continue
+    }
+    set register [register_driving $iterm]
+    if {$register ne ""} {
+      dict set found $bit $register
+    }
+  }
+  return $found
 }
 
 # ==========================================================================
@@ -215,8 +274,39 @@ proc end_on_reset {walk} {
   error "scan: a chain of [llength $walk] units holds no flop with a reset"
 }
 
+# Units walked in columns, west to east or east to west
+# The walk turns at the end of each column.
+proc walk_columns {units column_width direction} {
+  set columns [dict create]
+  foreach unit $units {
+    set column [expr {int(floor([lindex $unit 0] / $column_width))}]
+    dict lappend columns $column $unit
+  }
+  set order [expr {$direction eq "east" ? "-increasing" : "-decreasing"}]
+  set walk {}
+  set upward 1
+  foreach column [lsort -integer $order [dict keys $columns]] {
+    if {$upward} {
+      lappend walk {*}[lsort -real -increasing -index 1 [dict get $columns $column]]
+    } else {
+      lappend walk {*}[lsort -real -decreasing -index 1 [dict get $columns $column]]
+    }
+    set upward [expr {!$upward}]
+  }
+  return $walk
+}
+
+# Flops of a walk in order, its last unit one with a reset
+proc walk_flops {walk} {
+  set order {}
+  foreach unit [end_on_reset $walk] {
+    lappend order {*}[lindex $unit 2]
+  }
+  return $order
+}
+
 # Units split into bands by height, each walked in columns from west to east
-# The walk turns at the end of each column, so a chain ends at the east side.
+# A chain thus ends at the east side.
 proc order_chains {units chain_count column_width} {
   set units [lsort -real -index 1 $units]
   set total [llength $units]
@@ -224,29 +314,19 @@ proc order_chains {units chain_count column_width} {
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set band [lrange $units $first $last]
-    set columns [dict create]
-    foreach unit $band {
-      set column [expr {int(floor([lindex $unit 0] / $column_width))}]
-      dict lappend columns $column $unit
-    }
-    set walk {}
-    set upward 1
-    foreach column [lsort -integer [dict keys $columns]] {
-      if {$upward} {
-        lappend walk {*}[lsort -real -increasing -index 1 [dict get $columns $column]]
-      } else {
-        lappend walk {*}[lsort -real -decreasing -index 1 [dict get $columns $column]]
-      }
-      set upward [expr {!$upward}]
-    }
-    set order {}
-    foreach unit [end_on_reset $walk] {
-      lappend order {*}[lindex $unit 2]
-    }
-    lappend chains $order
+    lappend chains [walk_flops [walk_columns [lrange $units $first $last] $column_width east]]
   }
   return $chains
+}
+
+# Units in one chain that runs east through the south half and comes back
+# west through the north half, so that it ends near its start
+proc order_loop {units column_width} {
+  set units [lsort -real -index 1 $units]
+  set half [expr {[llength $units] / 2}]
+  set outward [walk_columns [lrange $units 0 [expr {$half - 1}]] $column_width east]
+  set back [walk_columns [lrange $units $half end] $column_width west]
+  return [walk_flops [concat $outward $back]]
 }
 
 # Drivers of a net are cut off, and cells left driving nothing are removed
@@ -294,6 +374,8 @@ proc clear_drivers {net} {
 # The latch opens while the clock is low, so that the next domain's first
 # flop gets half a cycle of hold margin whatever the clock skew. It stands
 # at the chain's exit, which keeps the half-cycle path behind it short.
+# Without a latch master the end net's ports move to the last flop's
+# output.
 proc stitch_chain {name flops start_net end_net enable_net clock_net latch_master_name} {
   set block [ord::get_db_block]
   set previous $start_net
@@ -308,15 +390,24 @@ proc stitch_chain {name flops start_net end_net enable_net clock_net latch_maste
       [$inst findITerm Q] connect $previous
     }
   }
-  set latch_master [[ord::get_db] findMaster $latch_master_name]
-  set latch [odb::dbInst_create $block $latch_master ${name}_lockup]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm GATE_N] connect $clock_net
   clear_drivers $end_net
-  [$latch findITerm Q] connect $end_net
-  lassign [exit_point $end_net] x y
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
+  if {$latch_master_name eq ""} {
+    foreach bterm [$end_net getBTerms] {
+      $bterm connect $previous
+    }
+    if {[llength [$end_net getITerms]] == 0} {
+      odb::dbNet_destroy $end_net
+    }
+  } else {
+    set latch_master [[ord::get_db] findMaster $latch_master_name]
+    set latch [odb::dbInst_create $block $latch_master ${name}_lockup]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm GATE_N] connect $clock_net
+    [$latch findITerm Q] connect $end_net
+    lassign [exit_point $end_net] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+  }
   puts "scan: chain $name holds [llength $flops] flops and ends on [[lindex $flops end] getName]"
 }
 

@@ -1,88 +1,122 @@
 # ==========================================================================
-# scan_stitch.tcl : inola_cgra chain segments between the clusters
+# scan_stitch.tcl : inola_cgra own chains and the RTL's scan crossings
 # ==========================================================================
 
-# Each chain leaves u_cluster1 on side B, passes the top's flops of its
-# clock from west to east, and enters the return lane of u_cluster2.
-set enable_net [port_net $scan_enable_port]
+# Pin that drives an input pin, past the buffers and inverters that
+# timing-driven placement may have put between them, as {pin inverters}
+proc source_before {iterm} {
+  set inverters 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(clk)?(buf|inv)_} $master] || [llength [[$driver getNet] getITerms]] != 2} {
+      return [list $driver $inverters]
+    }
+    if {[regexp {__(clk)?inv_} $master]} {
+      incr inverters
+    }
+    set iterm [$inst findITerm A]
+  }
+  error "scan: no source drives [[$iterm getInst] getName]"
+}
 
-# Flops chained from a start net, the last one driving the end pin itself
-# No lockup latch stands at this exit, since behind one the lanes of
-# u_cluster2 and u_cluster3 would form a half-cycle path, which they do not
-# fit at the slow corner. The latch stands where the chain turns back into
-# u_cluster3 instead.
-proc stitch_segment {name flops start_net end_iterm enable_net} {
-  set block [ord::get_db_block]
-  set previous $start_net
-  foreach inst $flops {
-    [$inst findITerm SCD] disconnect
-    [$inst findITerm SCD] connect $previous
-    [$inst findITerm SCE] disconnect
-    [$inst findITerm SCE] connect $enable_net
-    set previous [[$inst findITerm Q] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block ${name}_q[$inst getId]]
-      [$inst findITerm Q] connect $previous
+# Input pin joined straight to its source
+# Buffers that timing-driven placement put on the wire served the places
+# that the global placer gave the stage flops and latches, and the repairs
+# that follow placement buffer the wire again for their final places.
+proc join_to_source {iterm} {
+  lassign [source_before $iterm] source inverters
+  set net [$iterm getNet]
+  if {$net eq [$source getNet] || [regexp {__(clk)?(buf|inv)_} [[[$source getInst] getMaster] getName]]} {
+    return 0
+  }
+  if {$inverters % 2} {
+    error "scan: an odd count of inverters drives [[$iterm getInst] getName]"
+  }
+  $iterm disconnect
+  $iterm connect [$source getNet]
+  clear_drivers $net
+  return 1
+}
+
+# Register placed at x, level with a pin
+proc place_level_with {inst iterm x} {
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax] - [[$inst getMaster] getHeight]) / 2}]
+  $inst setLocation [expr {round($x * 1000)}] $y
+  $inst setPlacementStatus PLACED
+}
+
+# ==========================================================================
+# Stage flops and re-entry latches
+# ==========================================================================
+
+# A stage flop stands at the west end of the band, in the gap beside the
+# pin of u_cluster1 that feeds it, and a re-entry latch in the east margin
+# beside the pin of u_cluster3 that it drives. Each wire to a cluster stays
+# short, and the long wire of the band and the two lanes lies between them,
+# a whole cycle from the stage flop to the closing edge of the latch.
+set stage_x [expr {[lindex [column_gaps 0] 0 0] + $scan_element_inset}]
+set reentry_x [expr {[lindex [spaces_of_kind margin] end 0] + $scan_element_inset}]
+set stages [registers_driving_bus {*}$scan_stage_pin]
+set reentries [registers_driving_bus {*}$scan_reentry_pin]
+lassign $scan_stage_pin stage_cluster stage_pin
+lassign $scan_reentry_pin reentry_cluster reentry_pin
+set joined 0
+dict for {bit inst} $stages {
+  incr joined [join_to_source [$inst findITerm D]]
+  incr joined [join_to_source [[[ord::get_db_block] findInst $stage_cluster] findITerm $stage_pin\[$bit\]]]
+  place_level_with $inst [lindex [source_before [$inst findITerm D]] 0] $stage_x
+}
+dict for {bit inst} $reentries {
+  set pin [[[ord::get_db_block] findInst $reentry_cluster] findITerm $reentry_pin\[$bit\]]
+  incr joined [join_to_source [$inst findITerm D]]
+  incr joined [join_to_source $pin]
+  place_level_with $inst $pin $reentry_x
+}
+puts "scan: $joined wires of the stage flops and latches joined straight to their sources"
+
+# Each clk chain of the clusters holds one of each, the ring chain none.
+foreach chain $scan_cluster_chains {
+  lassign $chain index clock
+  set count [expr {$clock eq "clk" ? 1 : 0}]
+  set names {}
+  foreach elements [list $stages $reentries] {
+    if {[dict exists $elements $index] != $count} {
+      error "scan: chain $index on $clock should hold $count stage flop and $count re-entry latch"
+    }
+    if {$count} {
+      lappend names [[dict get $elements $index] getName]
     }
   }
-  $end_iterm disconnect
-  $end_iterm connect $previous
-  puts "scan: chain $name holds [llength $flops] flops"
+  puts "scan: chain $index passes $count stage flops and $count re-entry latches of the RTL: $names"
 }
-lassign $scan_segment_start start_inst start_pin
-lassign $scan_segment_end end_inst end_pin
 
-# Segments by clock domain
+# ==========================================================================
+# Own chains
+# ==========================================================================
+
+# Each runs east and back, so that it ends beside its ports in the
+# north-west corner. It ends on the port itself: the tester samples it.
+set enable_net [port_net $scan_enable_port]
 set chained 0
-foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
-  set indexes [lmap chain $scan_chains {
-    if {[lindex $chain 1] ne $clock} continue
-    lindex $chain 0
-  }]
-  set orders [order_chains [scan_units $clock] [llength $indexes] $scan_column_width]
-  foreach index $indexes flops $orders {
-    set start_net [instance_pin_net $start_inst $start_pin\[$index\]]
-    set end_iterm [[[ord::get_db_block] findInst $end_inst] findITerm $end_pin\[$index\]]
-    stitch_segment scan_segment$index $flops $start_net $end_iterm $enable_net
-    incr chained [llength $flops]
-  }
-}
-remove_scan_tie
-
-# Lockup latches where the chains turn back into u_cluster3
-# Each latch, open while its clock is low, stands beside the pin in the
-# east margin, so that the lanes keep a whole cycle and the latch drives a
-# short half-cycle path into the cluster.
-lassign $scan_lockup_pin lockup_inst lockup_pin
 foreach chain $scan_chains {
   lassign $chain index clock
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $lockup_inst] findITerm $lockup_pin\[$index\]]
-  set lane_net [$iterm getNet]
-  $lane_net setDoNotTouch 0
-  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_segment${index}_lockup]
-  set latch_net [odb::dbNet_create $block scan_segment${index}_lockup_q]
-  $iterm disconnect
-  $iterm connect $latch_net
-  [$latch findITerm D] connect $lane_net
-  [$latch findITerm Q] connect $latch_net
-  [$latch findITerm GATE_N] connect [port_net $clock]
-  lassign [exit_point $latch_net] x y
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
+  set flops [order_loop [scan_units $clock] $scan_column_width]
+  stitch_chain scan_chain$index $flops [port_net scan_in\[$index\]] [port_net scan_out\[$index\]] \
+    $enable_net [port_net $clock] ""
+  incr chained [llength $flops]
 }
-
-# Chain outputs
-# The return lane of u_cluster0 drives scan_out, in place of the constant
-# that the netlist holds there until the chains exist.
-lassign $scan_return return_inst return_pin
-for {set index 0} {$index < [llength $scan_chains]} {incr index} {
-  set port [port_net scan_out\[$index\]]
-  clear_drivers $port
-  set iterm [[[ord::get_db_block] findInst $return_inst] findITerm $return_pin\[$index\]]
-  $iterm disconnect
-  $iterm connect $port
-}
+remove_scan_tie
 
 # Every scan flop on a chain
 if {$chained != [count_scan_flops]} {

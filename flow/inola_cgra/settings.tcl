@@ -104,15 +104,21 @@ set place_density    0.60
 set scan_enable_port scan_en
 set scan_column_width 20.0
 
-# Scan segments of the top, between cluster 1 and the return lane of cluster 2
+# The top's own flops form chains 6 and 7 between ports of their own.
+# Chains 0 to 5 pass the clusters by wires of the RTL, and each clk chain
+# among them holds a stage flop, which drives the scan lane of
+# u_cluster2, and a re-entry latch, which drives the scan input of
+# u_cluster3. Neither is swapped or stitched; each is found by what it
+# drives and placed where its wires meet the clusters.
 set scan_chains {
-  {0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 clk} {6 clk} {7 ring_clk}
+  {6 clk} {7 ring_clk}
 }
-set scan_segment_start {u_cluster1 scan_out}
-set scan_segment_end   {u_cluster2 lane_scan_in}
-set scan_return        {u_cluster0 lane_scan_out}
-set scan_lockup_pin    {u_cluster3 scan_in}
-set scan_lockup_cell   sky130_fd_sc_hd__dlxtn_1
+set scan_cluster_chains {
+  {0 clk} {1 clk} {2 clk} {3 clk} {4 clk} {5 ring_clk}
+}
+set scan_stage_pin     {u_cluster2 lane_scan_in}
+set scan_reentry_pin   {u_cluster3 scan_in}
+set scan_element_inset 5.0
 
 set unrouted_fanout  1000
 

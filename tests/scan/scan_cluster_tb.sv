@@ -8,10 +8,14 @@ module scan_cluster_tb;
 
     wire       clk;
     wire       ring_clk;
-    wire [7:0] scan_in;
-    wire [7:0] scan_out;
+    wire [5:0] scan_in;
+    wire [5:0] scan_out;
 
-    scan_shifter u_shifter (
+    // Chains 0 to 4 shift on clk and chain 5 on ring_clk.
+    scan_shifter #(
+        .CHAINS      (6),
+        .RING_CHAINS (6'b100000)
+    ) u_shifter (
         .clk      (clk),
         .ring_clk (ring_clk),
         .scan_in  (scan_in),
@@ -32,7 +36,7 @@ module scan_cluster_tb;
         .cluster_id      (2'd0),
         .scan_in         (scan_in),
         .scan_out        (scan_out),
-        .lane_scan_in    (8'd0),
+        .lane_scan_in    (6'd0),
         .lane_scan_out   ()
     );
 

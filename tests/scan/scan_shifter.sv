@@ -5,8 +5,8 @@
 `timescale 1ns / 1ps
 
 module scan_shifter #(
-    parameter int CHAINS     = 8,
-    parameter int RING_CHAIN = 7
+    parameter int              CHAINS      = 8,
+    parameter bit [CHAINS-1:0] RING_CHAINS = '0
 ) (
     output logic              clk,
     output logic              ring_clk,
@@ -164,7 +164,7 @@ module scan_shifter #(
         int longest = 0;
         int count;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            bit runs = (chain == RING_CHAIN) ? run_ring : run_core;
+            bit runs = RING_CHAINS[chain] ? run_ring : run_core;
             if (runs && lengths[chain] > longest) longest = lengths[chain];
         end
         count = longest + MARGIN;
@@ -173,7 +173,7 @@ module scan_shifter #(
         end
         shift(run_core, run_ring, count);
         for (int chain = 0; chain < CHAINS; chain++) begin
-            bit runs = (chain == RING_CHAIN) ? run_ring : run_core;
+            bit runs = RING_CHAINS[chain] ? run_ring : run_core;
             if (runs) check_shift(chain, pass_name);
             else check_hold(chain, pass_name);
         end

@@ -11,7 +11,13 @@ module scan_top_tb;
     wire [7:0] scan_in;
     wire [7:0] scan_out;
 
-    scan_shifter u_shifter (
+    // Chains 0 to 4 and 6 shift on clk, chains 5 and 7 on ring_clk. Chains
+    // 0 to 5 pass all four clusters, and chains 6 and 7 hold the top's own
+    // flops.
+    scan_shifter #(
+        .CHAINS      (8),
+        .RING_CHAINS (8'b10100000)
+    ) u_shifter (
         .clk      (clk),
         .ring_clk (ring_clk),
         .scan_in  (scan_in),
