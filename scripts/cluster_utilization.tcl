@@ -9,10 +9,11 @@ set stage $::env(UTIL_STAGE)
 set input $::env(UTIL_INPUT)
 set settings_file $::env(UTIL_SETTINGS)
 
-# Area budget of the specification, section 7
-set planned_cells     23000
-set planned_flops     3700
-set planned_scan_um2  254000.0
+# Area budget of the architecture plan at four PEs: about 20,000 cells,
+# four PEs of about 840 flops, and 0.20 mm2 of cells with scan
+set planned_cells     20000
+set planned_flops     3360
+set planned_scan_um2  200000.0
 set budget_pct        60.0
 
 # The budget may be missed by 5% of itself (63%): taps, the clock tree and

@@ -152,86 +152,93 @@ reason = "re-entry lockup latches of the RTL, open while clk is low, where the c
 # short edges: one point at each end of every strap.
 [power]
 sources.VPWR = [
-  ["met5", 1.0, 16.32], ["met5", 5463.22, 16.32],
-  ["met5", 1.0, 43.52], ["met5", 5463.22, 43.52],
-  ["met5", 1.0, 70.72], ["met5", 5463.22, 70.72],
-  ["met5", 1.0, 97.92], ["met5", 5463.22, 97.92],
-  ["met5", 1.0, 125.12], ["met5", 5463.22, 125.12],
-  ["met5", 1.0, 152.32], ["met5", 5463.22, 152.32],
-  ["met5", 1.0, 179.52], ["met5", 5463.22, 179.52],
-  ["met5", 1.0, 206.72], ["met5", 5463.22, 206.72],
-  ["met5", 1.0, 233.92], ["met5", 5463.22, 233.92],
-  ["met5", 1.0, 261.12], ["met5", 5463.22, 261.12],
-  ["met5", 1.0, 288.32], ["met5", 5463.22, 288.32],
-  ["met5", 1.0, 315.52], ["met5", 5463.22, 315.52],
-  ["met5", 1.0, 342.72], ["met5", 5463.22, 342.72],
-  ["met5", 1.0, 369.92], ["met5", 5463.22, 369.92],
-  ["met5", 1.0, 397.12], ["met5", 5463.22, 397.12],
-  ["met5", 1.0, 424.32], ["met5", 5463.22, 424.32],
-  ["met5", 1.0, 451.52], ["met5", 5463.22, 451.52],
-  ["met5", 1.0, 478.72], ["met5", 5463.22, 478.72],
-  ["met5", 1.0, 505.92], ["met5", 5463.22, 505.92],
-  ["met5", 1.0, 533.12], ["met5", 5463.22, 533.12],
-  ["met5", 1.0, 560.32], ["met5", 5463.22, 560.32],
-  ["met5", 1.0, 587.52], ["met5", 5463.22, 587.52],
-  ["met5", 1.0, 614.72], ["met5", 5463.22, 614.72],
-  ["met5", 1.0, 641.92], ["met5", 5463.22, 641.92],
-  ["met5", 1.0, 669.12], ["met5", 5463.22, 669.12],
-  ["met5", 1.0, 696.32], ["met5", 5463.22, 696.32],
-  ["met5", 1.0, 723.52], ["met5", 5463.22, 723.52],
-  ["met5", 1.0, 750.72], ["met5", 5463.22, 750.72],
-  ["met5", 1.0, 777.92], ["met5", 5463.22, 777.92],
-  ["met5", 1.0, 805.12], ["met5", 5463.22, 805.12],
-  ["met5", 1.0, 832.32], ["met5", 5463.22, 832.32],
-  ["met5", 1.0, 859.52], ["met5", 5463.22, 859.52],
-  ["met5", 1.0, 886.72], ["met5", 5463.22, 886.72],
-  ["met5", 1.0, 913.92], ["met5", 5463.22, 913.92],
-  ["met5", 1.0, 941.12], ["met5", 5463.22, 941.12],
-  ["met5", 1.0, 968.32], ["met5", 5463.22, 968.32],
-  ["met5", 1.0, 995.52], ["met5", 5463.22, 995.52],
-  ["met5", 1.0, 1022.72], ["met5", 5463.22, 1022.72],
-  ["met5", 1.0, 1049.92], ["met5", 5463.22, 1049.92],
-  ["met5", 1.0, 1077.12], ["met5", 5463.22, 1077.12]
+  ["met5", 1.0, 16.32], ["met5", 4780.58, 16.32],
+  ["met5", 1.0, 43.52], ["met5", 4780.58, 43.52],
+  ["met5", 1.0, 70.72], ["met5", 4780.58, 70.72],
+  ["met5", 1.0, 97.92], ["met5", 4780.58, 97.92],
+  ["met5", 1.0, 125.12], ["met5", 4780.58, 125.12],
+  ["met5", 1.0, 152.32], ["met5", 4780.58, 152.32],
+  ["met5", 1.0, 179.52], ["met5", 4780.58, 179.52],
+  ["met5", 1.0, 206.72], ["met5", 4780.58, 206.72],
+  ["met5", 1.0, 233.92], ["met5", 4780.58, 233.92],
+  ["met5", 1.0, 261.12], ["met5", 4780.58, 261.12],
+  ["met5", 1.0, 288.32], ["met5", 4780.58, 288.32],
+  ["met5", 1.0, 315.52], ["met5", 4780.58, 315.52],
+  ["met5", 1.0, 342.72], ["met5", 4780.58, 342.72],
+  ["met5", 1.0, 369.92], ["met5", 4780.58, 369.92],
+  ["met5", 1.0, 397.12], ["met5", 4780.58, 397.12],
+  ["met5", 1.0, 424.32], ["met5", 4780.58, 424.32],
+  ["met5", 1.0, 451.52], ["met5", 4780.58, 451.52],
+  ["met5", 1.0, 478.72], ["met5", 4780.58, 478.72],
+  ["met5", 1.0, 505.92], ["met5", 4780.58, 505.92],
+  ["met5", 1.0, 533.12], ["met5", 4780.58, 533.12],
+  ["met5", 1.0, 560.32], ["met5", 4780.58, 560.32],
+  ["met5", 1.0, 587.52], ["met5", 4780.58, 587.52],
+  ["met5", 1.0, 614.72], ["met5", 4780.58, 614.72],
+  ["met5", 1.0, 641.92], ["met5", 4780.58, 641.92],
+  ["met5", 1.0, 669.12], ["met5", 4780.58, 669.12],
+  ["met5", 1.0, 696.32], ["met5", 4780.58, 696.32],
+  ["met5", 1.0, 723.52], ["met5", 4780.58, 723.52],
+  ["met5", 1.0, 750.72], ["met5", 4780.58, 750.72],
+  ["met5", 1.0, 777.92], ["met5", 4780.58, 777.92],
+  ["met5", 1.0, 805.12], ["met5", 4780.58, 805.12],
+  ["met5", 1.0, 832.32], ["met5", 4780.58, 832.32],
+  ["met5", 1.0, 859.52], ["met5", 4780.58, 859.52],
+  ["met5", 1.0, 886.72], ["met5", 4780.58, 886.72],
+  ["met5", 1.0, 913.92], ["met5", 4780.58, 913.92],
+  ["met5", 1.0, 941.12], ["met5", 4780.58, 941.12],
+  ["met5", 1.0, 968.32], ["met5", 4780.58, 968.32],
+  ["met5", 1.0, 995.52], ["met5", 4780.58, 995.52],
+  ["met5", 1.0, 1022.72], ["met5", 4780.58, 1022.72],
+  ["met5", 1.0, 1049.92], ["met5", 4780.58, 1049.92],
+  ["met5", 1.0, 1077.12], ["met5", 4780.58, 1077.12],
+  ["met5", 1.0, 1104.32], ["met5", 4780.58, 1104.32],
+  ["met5", 1.0, 1131.52], ["met5", 4780.58, 1131.52],
+  ["met5", 1.0, 1158.72], ["met5", 4780.58, 1158.72],
+  ["met5", 1.0, 1185.92], ["met5", 4780.58, 1185.92]
 ]
 sources.VGND = [
-  ["met5", 1.0, 29.92], ["met5", 5463.22, 29.92],
-  ["met5", 1.0, 57.12], ["met5", 5463.22, 57.12],
-  ["met5", 1.0, 84.32], ["met5", 5463.22, 84.32],
-  ["met5", 1.0, 111.52], ["met5", 5463.22, 111.52],
-  ["met5", 1.0, 138.72], ["met5", 5463.22, 138.72],
-  ["met5", 1.0, 165.92], ["met5", 5463.22, 165.92],
-  ["met5", 1.0, 193.12], ["met5", 5463.22, 193.12],
-  ["met5", 1.0, 220.32], ["met5", 5463.22, 220.32],
-  ["met5", 1.0, 247.52], ["met5", 5463.22, 247.52],
-  ["met5", 1.0, 274.72], ["met5", 5463.22, 274.72],
-  ["met5", 1.0, 301.92], ["met5", 5463.22, 301.92],
-  ["met5", 1.0, 329.12], ["met5", 5463.22, 329.12],
-  ["met5", 1.0, 356.32], ["met5", 5463.22, 356.32],
-  ["met5", 1.0, 383.52], ["met5", 5463.22, 383.52],
-  ["met5", 1.0, 410.72], ["met5", 5463.22, 410.72],
-  ["met5", 1.0, 437.92], ["met5", 5463.22, 437.92],
-  ["met5", 1.0, 465.12], ["met5", 5463.22, 465.12],
-  ["met5", 1.0, 492.32], ["met5", 5463.22, 492.32],
-  ["met5", 1.0, 519.52], ["met5", 5463.22, 519.52],
-  ["met5", 1.0, 546.72], ["met5", 5463.22, 546.72],
-  ["met5", 1.0, 573.92], ["met5", 5463.22, 573.92],
-  ["met5", 1.0, 601.12], ["met5", 5463.22, 601.12],
-  ["met5", 1.0, 628.32], ["met5", 5463.22, 628.32],
-  ["met5", 1.0, 655.52], ["met5", 5463.22, 655.52],
-  ["met5", 1.0, 682.72], ["met5", 5463.22, 682.72],
-  ["met5", 1.0, 709.92], ["met5", 5463.22, 709.92],
-  ["met5", 1.0, 737.12], ["met5", 5463.22, 737.12],
-  ["met5", 1.0, 764.32], ["met5", 5463.22, 764.32],
-  ["met5", 1.0, 791.52], ["met5", 5463.22, 791.52],
-  ["met5", 1.0, 818.72], ["met5", 5463.22, 818.72],
-  ["met5", 1.0, 845.92], ["met5", 5463.22, 845.92],
-  ["met5", 1.0, 873.12], ["met5", 5463.22, 873.12],
-  ["met5", 1.0, 900.32], ["met5", 5463.22, 900.32],
-  ["met5", 1.0, 927.52], ["met5", 5463.22, 927.52],
-  ["met5", 1.0, 954.72], ["met5", 5463.22, 954.72],
-  ["met5", 1.0, 981.92], ["met5", 5463.22, 981.92],
-  ["met5", 1.0, 1009.12], ["met5", 5463.22, 1009.12],
-  ["met5", 1.0, 1036.32], ["met5", 5463.22, 1036.32],
-  ["met5", 1.0, 1063.52], ["met5", 5463.22, 1063.52],
-  ["met5", 1.0, 1090.72], ["met5", 5463.22, 1090.72]
+  ["met5", 1.0, 29.92], ["met5", 4780.58, 29.92],
+  ["met5", 1.0, 57.12], ["met5", 4780.58, 57.12],
+  ["met5", 1.0, 84.32], ["met5", 4780.58, 84.32],
+  ["met5", 1.0, 111.52], ["met5", 4780.58, 111.52],
+  ["met5", 1.0, 138.72], ["met5", 4780.58, 138.72],
+  ["met5", 1.0, 165.92], ["met5", 4780.58, 165.92],
+  ["met5", 1.0, 193.12], ["met5", 4780.58, 193.12],
+  ["met5", 1.0, 220.32], ["met5", 4780.58, 220.32],
+  ["met5", 1.0, 247.52], ["met5", 4780.58, 247.52],
+  ["met5", 1.0, 274.72], ["met5", 4780.58, 274.72],
+  ["met5", 1.0, 301.92], ["met5", 4780.58, 301.92],
+  ["met5", 1.0, 329.12], ["met5", 4780.58, 329.12],
+  ["met5", 1.0, 356.32], ["met5", 4780.58, 356.32],
+  ["met5", 1.0, 383.52], ["met5", 4780.58, 383.52],
+  ["met5", 1.0, 410.72], ["met5", 4780.58, 410.72],
+  ["met5", 1.0, 437.92], ["met5", 4780.58, 437.92],
+  ["met5", 1.0, 465.12], ["met5", 4780.58, 465.12],
+  ["met5", 1.0, 492.32], ["met5", 4780.58, 492.32],
+  ["met5", 1.0, 519.52], ["met5", 4780.58, 519.52],
+  ["met5", 1.0, 546.72], ["met5", 4780.58, 546.72],
+  ["met5", 1.0, 573.92], ["met5", 4780.58, 573.92],
+  ["met5", 1.0, 601.12], ["met5", 4780.58, 601.12],
+  ["met5", 1.0, 628.32], ["met5", 4780.58, 628.32],
+  ["met5", 1.0, 655.52], ["met5", 4780.58, 655.52],
+  ["met5", 1.0, 682.72], ["met5", 4780.58, 682.72],
+  ["met5", 1.0, 709.92], ["met5", 4780.58, 709.92],
+  ["met5", 1.0, 737.12], ["met5", 4780.58, 737.12],
+  ["met5", 1.0, 764.32], ["met5", 4780.58, 764.32],
+  ["met5", 1.0, 791.52], ["met5", 4780.58, 791.52],
+  ["met5", 1.0, 818.72], ["met5", 4780.58, 818.72],
+  ["met5", 1.0, 845.92], ["met5", 4780.58, 845.92],
+  ["met5", 1.0, 873.12], ["met5", 4780.58, 873.12],
+  ["met5", 1.0, 900.32], ["met5", 4780.58, 900.32],
+  ["met5", 1.0, 927.52], ["met5", 4780.58, 927.52],
+  ["met5", 1.0, 954.72], ["met5", 4780.58, 954.72],
+  ["met5", 1.0, 981.92], ["met5", 4780.58, 981.92],
+  ["met5", 1.0, 1009.12], ["met5", 4780.58, 1009.12],
+  ["met5", 1.0, 1036.32], ["met5", 4780.58, 1036.32],
+  ["met5", 1.0, 1063.52], ["met5", 4780.58, 1063.52],
+  ["met5", 1.0, 1090.72], ["met5", 4780.58, 1090.72],
+  ["met5", 1.0, 1117.92], ["met5", 4780.58, 1117.92],
+  ["met5", 1.0, 1145.12], ["met5", 4780.58, 1145.12],
+  ["met5", 1.0, 1172.32], ["met5", 4780.58, 1172.32]
 ]

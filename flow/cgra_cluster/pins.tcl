@@ -2,6 +2,17 @@
 # pins.tcl : cgra_cluster pins on sides A and B
 # ==========================================================================
 
+# Rows of ports on side B alone, each with an empty A port
+proc b_rows {patterns} {
+  set rows {}
+  foreach pattern $patterns {
+    foreach name [ports_by_pattern $pattern] {
+      lappend rows [list "" $name]
+    }
+  }
+  return $rows
+}
+
 # Track of a row on one edge; a track taken twice stops the run
 set taken_tracks [dict create]
 proc row_track {y side name} {
@@ -13,59 +24,50 @@ proc row_track {y side name} {
   return $y_track
 }
 
-# Next row down; the pitch list is taken in turn, row by row
-set row_count 0
-proc next_row {y pitches} {
-  set pitch [lindex $pitches [expr {$::row_count % [llength $pitches]}]]
-  incr ::row_count
-  return [expr {$y - $pitch}]
-}
-
-# Paired rows: A port on the west edge, B port on the east edge, same y
-proc place_pair_rows {pairs y pitches} {
-  foreach pair $pairs {
-    lassign $pair a_name b_name
-    set y_track [row_track $y west $a_name]
-    row_track $y east $b_name
-    place_side_pin $a_name west $y_track $::pin_layer $::pin_depth $::pin_thickness $::die_width
+# Rows centred on a height, stepping down by the pitches in turn
+# The A port of a row goes on the west edge and its B port on the east
+# edge, at one y, so that abutting copies connect straight across.
+proc place_rows {rows centre pitches} {
+  set span 0.0
+  for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+    set span [expr {$span + [lindex $pitches [expr {$index % [llength $pitches]}]]}]
+  }
+  set y [expr {$centre + $span / 2.0}]
+  set index 0
+  foreach row $rows {
+    lassign $row a_name b_name
+    set y_track [row_track $y east $b_name]
     place_side_pin $b_name east $y_track $::pin_layer $::pin_depth $::pin_thickness $::die_width
-    set y [next_row $y $pitches]
+    if {$a_name ne ""} {
+      row_track $y west $a_name
+      place_side_pin $a_name west $y_track $::pin_layer $::pin_depth $::pin_thickness $::die_width
+    }
+    set y [expr {$y - [lindex $pitches [expr {$index % [llength $pitches]}]]}]
+    incr index
   }
-  return $y
+  puts [format "pins: %d rows from %.2f to %.2f um" [llength $rows] [expr {$centre + $span / 2.0}] [expr {$centre - $span / 2.0}]]
 }
 
-# Rows with a port on side B alone
-proc place_b_rows {names y pitches} {
-  foreach name $names {
-    place_side_pin $name east [row_track $y east $name] $::pin_layer \
-      $::pin_depth $::pin_thickness $::die_width
-    set y [next_row $y $pitches]
-  }
-  return $y
-}
-
-# Row links
-foreach {row y} [list 0 $row0_link_top 1 $row1_link_top] {
+# Row links, each group centred on its PE row, a quarter of the height
+# from the north or south edge
+foreach {row centre} [list 0 [expr {0.75 * $die_height}] 1 [expr {0.25 * $die_height}]] {
+  set rows {}
   foreach group $row_link_pairs {
-    lassign [string map [list % $row] $group] a_prefix b_prefix
-    set y [place_pair_rows [port_pairs $a_prefix $b_prefix] $y $link_pitch]
+    lappend rows {*}[port_pairs {*}[string map [list % $row] $group]]
   }
+  place_rows $rows $centre $link_pitch
 }
 
-# Middle group
-set y $middle_top
-set row_count 0
+# Middle group, level with the band of the top
+set rows {}
 foreach group $middle_groups {
   lassign $group kind patterns
   if {$kind eq "pair"} {
-    set y [place_pair_rows [port_pairs {*}$patterns] $y $middle_pitch]
+    lappend rows {*}[port_pairs {*}$patterns]
   } else {
-    set names {}
-    foreach pattern $patterns {
-      lappend names {*}[ports_by_pattern $pattern]
-    }
-    set y [place_b_rows $names $y $middle_pitch]
+    lappend rows {*}[b_rows $patterns]
   }
 }
+place_rows $rows $middle_centre $middle_pitch
 
 check_all_pins_placed

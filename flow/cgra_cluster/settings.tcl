@@ -8,9 +8,10 @@ set design_top cgra_cluster
 # Floorplan
 # ==========================================================================
 
-# The core holds the cells with scan at 60% in 397 rows of 977 sites.
-set die_width        452.18
-set die_height       1085.28
+# The core holds the cells with scan at 60% in 435 rows of 606 sites
+# (outline record of four PEs).
+set die_width        281.52
+set die_height       1188.64
 set core_margin      {2.72 2.72 1.38 1.38}
 set site             unithd
 set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -34,8 +35,6 @@ set pin_thickness    0.3
 
 # Row links, each group centred on its PE row, a quarter of the height
 # from the north or south edge
-set row0_link_top    869.72
-set row1_link_top    327.08
 set link_pitch       2.72
 set row_link_pairs {
   {a%_in_     b%_out_}
@@ -44,14 +43,13 @@ set row_link_pairs {
   {a%_ev_out_ b%_ev_in_}
 }
 
-# Middle group, level with the band of the top
+# Middle group, centred on the band of the top
 # Bank and configuration buses sit at the centre; ring, scan and clock pins
-# take the ends of the group. Its 248 rows step by one and two met3 tracks
-# in turn, which fills the band of the top (254.9 um between its SRAM
-# rows) to within 2 um at each end; the lanes crossing the cluster at
-# these rows then leave a third of the met3 tracks free.
-set middle_top       667.42
-set middle_pitch     {0.68 1.36}
+# take the ends of the group. The band's centre lies 0.68 um below the
+# cluster's, and the 238 rows step by two met3 tracks over 322 um, which
+# leaves about 18 um of the 358 um band at each end.
+set middle_centre    593.64
+set middle_pitch     {1.36}
 set middle_groups {
   {pair {ring_node_in_    ring_node_out_}}
   {pair {lane_ring_out_   lane_ring_in_}}

@@ -8,10 +8,11 @@ set design_top inola_cgra
 # Floorplan
 # ==========================================================================
 
-# The core holds 400 rows, enough to enclose the clusters.
-set die_width        5464.22
-set die_height       1093.44
-set core_box         {0.92 2.72 5463.30 1090.72}
+# The core holds 438 rows, and each cluster 435 rows of its own (outline
+# record of four PEs).
+set die_width        4781.58
+set die_height       1196.80
+set core_box         {0.92 2.72 4780.66 1194.08}
 set row_halo         0.5
 set site             unithd
 set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -28,9 +29,9 @@ set clock_layers     met3-met5
 set cluster_y        4.76
 set clusters {
   {u_cluster0   20.00 R0}
-  {u_cluster1  492.18 R0}
-  {u_cluster2 4519.86 MY}
-  {u_cluster3 4992.04 MY}
+  {u_cluster1  321.52 R0}
+  {u_cluster2 4178.54 MY}
+  {u_cluster3 4480.06 MY}
 }
 
 # SRAM columns, north SRAM first
@@ -38,11 +39,11 @@ set clusters {
 # with the bottom edge, so that port 0 of each faces the band.
 set sram_height      416.54
 set sram_columns {
-  { 964.36 u_sram_bank0/u_macro    u_sram_bank1/u_macro}
-  {1667.46 u_sram_bank2/u_macro    u_sram_bank3/u_macro}
-  {2390.56 u_sram_context0/u_macro u_sram_context1/u_macro}
-  {3113.66 u_sram_bank4/u_macro    u_sram_bank5/u_macro}
-  {3816.76 u_sram_bank6/u_macro    u_sram_bank7/u_macro}
+  { 623.04 u_sram_bank0/u_macro    u_sram_bank1/u_macro}
+  {1326.14 u_sram_bank2/u_macro    u_sram_bank3/u_macro}
+  {2049.24 u_sram_context0/u_macro u_sram_context1/u_macro}
+  {2772.34 u_sram_bank4/u_macro    u_sram_bank5/u_macro}
+  {3475.44 u_sram_bank6/u_macro    u_sram_bank7/u_macro}
 }
 set sram_width       683.1
 
