@@ -254,7 +254,7 @@ if {[catch {setting signal_layers} range]} {
 # Pins
 # ==========================================================================
 
-# Edge of a pin and the centre of its shapes
+# Edge of a pin, the centre of its shapes and their extent in x
 proc pin_place {bterm} {
   set boxes {}
   foreach bpin [$bterm getBPins] {
@@ -282,7 +282,7 @@ proc pin_place {bterm} {
   } else {
     set edge inside
   }
-  return [list $edge [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
+  return [list $edge [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]] [um $x0] [um $x1]]
 }
 
 set pins {}
@@ -363,6 +363,22 @@ if {$level eq "cgra_cluster"} {
   verdict pins/level [expr {[llength $apart] == 0 && $pairs > 0}] \
     [expr {[llength $apart] ? "[some $apart]" : "$pairs pin pairs lie level across the cluster"}]
 
+  # Middle group level with the band of the top
+  lassign [dict get $target band] band_low band_high
+  set outside {}
+  set middle 0
+  foreach name [pins_matching [dict get $target band_pins]] {
+    incr middle
+    set y [lindex [dict get $pins $name] 2]
+    if {$y eq ""} {
+      lappend outside "$name without a shape"
+    } elseif {$y < $band_low || $y > $band_high} {
+      lappend outside [format "%s at y %.2f" $name $y]
+    }
+  }
+  verdict pins/band [expr {[llength $outside] == 0 && $middle > 0}] \
+    [expr {[llength $outside] ? "[llength $outside] pins off the band's [format {%.2f to %.2f} $band_low $band_high] um: [some $outside]" : [format "%d pins of the middle group within the band's %.2f to %.2f um" $middle $band_low $band_high]}]
+
 } else {
 
   # Pin groups on their edges and x ranges
@@ -373,9 +389,9 @@ if {$level eq "cgra_cluster"} {
     set allowed [expr {$edges eq "north_or_south" ? {north south} : [list $edges]}]
     foreach name [pins_matching $patterns] {
       incr grouped
-      lassign [dict get $pins $name] edge x y
-      if {$edge ni $allowed || $x < $x_from || $x > $x_to} {
-        lappend wrong [format "%s on %s at x %.1f, not %s within %.0f to %.0f" $name $edge $x $edges $x_from $x_to]
+      lassign [dict get $pins $name] edge x y x0 x1
+      if {$edge ni $allowed || $x0 < $x_from || $x1 > $x_to} {
+        lappend wrong [format "%s on %s from x %.2f to %.2f, not %s within %.2f to %.2f" $name $edge $x0 $x1 $edges $x_from $x_to]
       }
     }
   }
@@ -655,6 +671,9 @@ proc trace_chain {port} {
     } elseif {[is_latch $master] && [$inst findITerm D] ne "NULL"} {
       lappend members [list latch $inst]
       set net [[$inst findITerm D] getNet]
+    } elseif {[is_plain_flop $master] && [$inst findITerm D] ne "NULL"} {
+      lappend members [list stage $inst]
+      set net [[$inst findITerm D] getNet]
     } elseif {[is_buffer $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
@@ -663,11 +682,27 @@ proc trace_chain {port} {
   }
 }
 
+# Clock pin of a chain's flop, stage flop or latch
+proc clock_pin {inst} {
+  foreach name {CLK GATE_N GATE} {
+    if {[set iterm [$inst findITerm $name]] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Each chain from its own scan_in to its scan_out, clocked by its domain's
+# clock, with the cluster passes, stage flops, latches and own flops that
+# its level asks for
 set domains [dict get $target scan_domains]
+set wanted_elements [dict get $target scan_elements]
 set chained [dict create]
+set stages [dict create]
 set chain_count 0
 set broken {}
 set mixed {}
+set miscounted {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
     continue
@@ -679,27 +714,41 @@ foreach bterm [$block getBTerms] {
   }
   incr chain_count
   set wanted [expr {[dict exists $domains $chain] ? [dict get $domains $chain] : ""}]
-  set flops 0
+  set counts [dict create block 0 stage 0 latch 0 flop 0]
   foreach member $members {
     lassign $member kind inst
-    dict set chained [$inst getName] $chain
-    if {$kind ne "flop"} {
+    dict incr counts $kind
+    if {$kind eq "block"} {
       continue
     }
-    incr flops
-    set clock [clock_port [$inst findITerm CLK]]
+    dict set chained [$inst getName] $chain
+    if {$kind eq "stage"} {
+      dict set stages [$inst getName] $chain
+    }
+    set clock [clock_port [clock_pin $inst]]
     if {$clock ne $wanted} {
       lappend mixed "[$inst getName] on $clock in chain $chain of $wanted"
     }
   }
-  puts [format "     chain %d: %d flops, %d elements, on %s" $chain $flops [llength $members] $wanted]
+  set found [list [dict get $counts block] [dict get $counts stage] [dict get $counts latch] \
+    [expr {[dict get $counts flop] > 0 ? "some" : "none"}]]
+  if {![dict exists $wanted_elements $chain]} {
+    lappend miscounted "chain $chain is not among the targets"
+  } elseif {$found ne [dict get $wanted_elements $chain]} {
+    lappend miscounted "chain $chain holds {$found}, not {[dict get $wanted_elements $chain]}"
+  }
+  puts [format "     chain %d on %s: %d flops, %d cluster passes, %d stage flops, %d latches" $chain $wanted \
+    [dict get $counts flop] [dict get $counts block] [dict get $counts stage] [dict get $counts latch]]
 }
-verdict scan/chains [expr {[llength $broken] == 0 && $chain_count > 0 && $chain_count <= [dict get $target scan_chains]}] \
-  [expr {[llength $broken] ? "[some $broken 8]" : "$chain_count chains from scan_in to scan_out (at most [dict get $target scan_chains])"}]
+set chains_wanted [dict get $target scan_chains]
+verdict scan/chains [expr {[llength $broken] == 0 && $chain_count == $chains_wanted}] \
+  [expr {[llength $broken] ? "[some $broken 8]" : "$chain_count chains from scan_in to scan_out (target $chains_wanted)"}]
 verdict scan/domains [expr {[llength $mixed] == 0 && $chain_count > 0}] \
-  [expr {[llength $mixed] ? "[some $mixed]" : "every chained flop is clocked by its chain's clock"}]
+  [expr {[llength $mixed] ? "[some $mixed]" : "every chained flop and latch is clocked by its chain's clock"}]
+verdict scan/elements [expr {[llength $miscounted] == 0 && $chain_count > 0}] \
+  [expr {[llength $miscounted] ? "[some $miscounted 8]" : "every chain holds the cluster passes, stage flops, latches and own flops of its target"}]
 
-# Every flop on a chain
+# Every flop on a chain; a flop without scan only as a chain's stage flop
 set loose {}
 set plain {}
 set total 0
@@ -710,12 +759,40 @@ foreach inst [$block getInsts] {
     if {![dict exists $chained [$inst getName]]} {
       lappend loose [$inst getName]
     }
-  } elseif {[is_plain_flop $master]} {
+  } elseif {[is_plain_flop $master] && ![dict exists $stages [$inst getName]]} {
     lappend plain "[$inst getName] ([$master getName])"
   }
 }
 verdict scan/flops [expr {[llength $loose] == 0 && [llength $plain] == 0 && $total > 0}] \
-  [expr {[llength $loose] || [llength $plain] ? "[llength $loose] scan flops off every chain ([some $loose 3]); [llength $plain] flops without scan ([some $plain 3])" : "all $total flops are on chains"}]
+  [expr {[llength $loose] || [llength $plain] ? "[llength $loose] scan flops off every chain ([some $loose 3]); [llength $plain] flops without scan ([some $plain 3])" : "all $total scan flops are on chains, with [dict size $stages] stage flops"}]
+
+# Stage flops at the band's west end and latches of the crossings in the
+# east margin
+if {[dict exists $target scan_places]} {
+  set misplaced {}
+  set placed 0
+  foreach member [dict get $target scan_places] {
+    lassign $member kind x_from x_to
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $chained $name]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set is_kind [expr {$kind eq "stage" ? [dict exists $stages $name] : [is_latch $master]}]
+      if {!$is_kind} {
+        continue
+      }
+      incr placed
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      if {$x0 < $x_from || $x1 > $x_to} {
+        lappend misplaced [format "%s %s at x %.2f to %.2f, not within %.2f to %.2f" $kind $name $x0 $x1 $x_from $x_to]
+      }
+    }
+  }
+  verdict scan/places [expr {[llength $misplaced] == 0 && $placed > 0}] \
+    [expr {[llength $misplaced] ? "[some $misplaced]" : "$placed stage flops and latches at the band's west end and in the east margin"}]
+}
 
 # A synchronizer's first stage feeds its second stage and nothing else
 proc loads_of {net} {

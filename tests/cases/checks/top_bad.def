@@ -9,7 +9,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 5128000 1160000 ) ;
 ROW ROW_0 unithd 5060 2720 N DO 11133 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 5060 1153280 FS DO 11133 BY 1 STEP 460 0 ;
-PINS 8 ;
+PINS 10 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -150 -500 ) ( 150 500 )
@@ -34,6 +34,14 @@ PINS 8 ;
       + PORT
         + LAYER met2 ( -150 -500 ) ( 150 500 )
         + PLACED ( 8000 1159500 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER met2 ( -150 -500 ) ( 150 500 )
+        + PLACED ( 11000 1159500 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER met2 ( -150 -500 ) ( 150 500 )
+        + PLACED ( 25000 1159500 ) N ;
     - dma_req_valid + NET dma_req_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -150 -500 ) ( 150 500 )
@@ -43,7 +51,7 @@ PINS 8 ;
         + LAYER met2 ( -500 -150 ) ( 500 150 )
         + PLACED ( 5127500 500000 ) N ;
 END PINS
-COMPONENTS 17 ;
+COMPONENTS 19 ;
     - u_cluster0 cgra_cluster + FIXED ( 20000 4760 ) N ;
     - u_cluster1 cgra_cluster + FIXED ( 430000 4760 ) N ;
     - u_cluster2 cgra_cluster + FIXED ( 4352000 4760 ) N ;
@@ -61,6 +69,8 @@ COMPONENTS 17 ;
     - t0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 900000 500000 ) N ;
     - t1 sky130_fd_sc_hd__dfxtp_1 + PLACED ( 900000 502720 ) FS ;
     - g1 sky130_fd_sc_hd__and2_1 + PLACED ( 910000 500000 ) N ;
+    - s2 sky130_fd_sc_hd__dfxtp_1 + PLACED ( 3000000 500000 ) N ;
+    - l2 sky130_fd_sc_hd__dlxtn_1 + PLACED ( 100000 500000 ) N ;
 END COMPONENTS
 BLOCKAGES 7 ;
     - PLACEMENT + SOFT RECT ( 1479100 2720 ) ( 1499000 419260 ) ;
@@ -71,14 +81,17 @@ BLOCKAGES 7 ;
     - PLACEMENT + SOFT RECT ( 3628100 2720 ) ( 3648000 419260 ) ;
     - PLACEMENT + SOFT RECT ( 3628100 739460 ) ( 3648000 1156000 ) ;
 END BLOCKAGES
-NETS 9 ;
-    - clk ( PIN clk ) ( u_cluster0 clk ) ( t1 CLK ) + USE SIGNAL ;
+NETS 12 ;
+    - clk ( PIN clk ) ( u_cluster0 clk ) ( t1 CLK ) ( s2 CLK ) ( l2 GATE_N ) + USE SIGNAL ;
     - ring_clk ( PIN ring_clk ) ( t0 CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_cluster0 scan_in[0] ) + USE SIGNAL ;
     - chain0_cluster ( u_cluster0 scan_out[0] ) ( t0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( t0 Q ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( g1 A ) + USE SIGNAL ;
     - scan_out[1] ( g1 X ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( s2 D ) + USE SIGNAL ;
+    - chain2_stage ( s2 Q ) ( l2 D ) + USE SIGNAL ;
+    - scan_out[2] ( l2 Q ) ( PIN scan_out[2] ) + USE SIGNAL ;
     - dma_req_valid ( PIN dma_req_valid ) ( t1 D ) + USE SIGNAL ;
     - stream_out_valid ( t1 Q ) ( PIN stream_out_valid ) + USE SIGNAL ;
 END NETS
