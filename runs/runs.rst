@@ -193,3 +193,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.268 (cells)
      - 2026-12-21-final-signoff; SIGNOFF OPEN: slack, clocks, DRC, LVS and antennas pass; electrical (113 slew pins) and the stitched scan lanes (tool) open
+   * - 12
+     - cc9003f
+     - cgra_cluster
+     - route, abstract; four PEs, derived outline
+     - -0.414
+     - -11.365
+     - +0.090
+     - 1 track
+     - 0
+     - 0.213 (cells)
+     - 2026-12-21-outline-four-pes; setup misses on side-B ready inputs and multiplier registers
+   * - 12
+     - cc9003f
+     - inola_cgra
+     - trial global route; four PEs, derived outline
+     - 0.000 (latches; flops +0.332)
+     - 0
+     - \-
+     - 67 tracks (trial), 39 in gaps, 7 at the north-west corner
+     - \-
+     - 0.232 (cells)
+     - 2026-12-21-outline-four-pes; 5.723 mm2, 4.0 : 1
