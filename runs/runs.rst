@@ -204,3 +204,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - \-
      - 0.198 (cluster, with scan)
      - 2026-12-21-four-pe-synthesis
+   * - 13
+     - cc9003f
+     - cgra_cluster
+     - route, abstract; four PEs, derived outline
+     - -0.414
+     - -11.365
+     - +0.090
+     - 1 track
+     - 0
+     - 0.213 (cells)
+     - 2026-12-21-outline-four-pes; setup misses on side-B ready inputs and multiplier registers
+   * - 13
+     - cc9003f
+     - inola_cgra
+     - trial global route; four PEs, derived outline
+     - 0.000 (latches; flops +0.332)
+     - 0
+     - \-
+     - 67 tracks (trial), 39 in gaps, 7 at the north-west corner
+     - \-
+     - 0.232 (cells)
+     - 2026-12-21-outline-four-pes; 5.723 mm2, 4.0 : 1
