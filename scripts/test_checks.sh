@@ -38,12 +38,13 @@ expect_failures() {
 expect_failures "floorplan cgra_cluster" \
   "outline setting/die_width setting/die_height setting/signal_layers setting/strap_layer
    utilization supply/grid supply/pins layers/pins layers/supply layers/settings pins/placed pins/sides pins/level
-   scan/chains scan/domains scan/flops scan/synchronizers" \
+   pins/band scan/chains scan/domains scan/flops scan/synchronizers scan/elements" \
   "$root/scripts/check_floorplan.sh" cgra_cluster "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
 
 CHECK_CLUSTER_LEF=$cases/cgra_cluster_stub.lef expect_failures "floorplan inola_cgra" \
   "setting/signal_layers supply/pins supply/grid layers/settings pins/groups pins/short_edges
-   macros/clusters macros/srams macros/overlaps keepouts/channels keepouts/gaps scan/chains scan/domains scan/flops" \
+   macros/clusters macros/srams macros/overlaps keepouts/channels keepouts/gaps scan/chains scan/domains scan/flops
+   scan/elements scan/places" \
   "$root/scripts/check_floorplan.sh" inola_cgra "$cases/top_bad.def" "$cases/top_bad_settings.tcl"
 
 expect_failures "utilization" "budget placed" \
