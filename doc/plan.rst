@@ -515,32 +515,38 @@ the memory in the middle, so the clusters sit two at each end at full
 height, and the ten SRAMs fill the middle as five columns of two, with port
 0 facing a horizontal logic band.
 
-The outline is derived from the clusters' measured area. The first
-synthesis gives a cluster 0.291 mm2 of cells with scan (section 7.1), so
-its core must be 0.485 mm2 to hold them at the 60% utilization of the
-statement of work. Five SRAM columns of 683.1 um with gaps of 20, 40, 40
-and 20 um make a memory region 3535.5 um wide, and margins and channels of
-20 um add 120 um, so the die is 4 Wc + 3655.5 um wide for a cluster width
-Wc. The die height is the largest on the 2.72 um row grid that keeps the
-die under 6 mm2 with the clusters at 60%. The derivation is recorded in the
-runs record of the outline.
+The outline is derived from the clusters' measured area. At four PEs a
+cluster holds 0.198 mm2 of cells with scan (section 7.1), so its core must
+be 0.329 mm2 to hold them at the 60% utilization of the statement of work.
+Five SRAM columns of 683.1 um with gaps of 20, 40, 40 and 20 um make a
+memory region 3535.5 um wide, and margins and channels of 20 um add 120 um,
+so the die is 4 Wc + 3655.5 um wide for a cluster width Wc. A top core of N
+rows of 2.72 um holds each cluster at y = 4.76 um with a core of N - 3 rows,
+so the cluster is (N - 1) x 2.72 um high and the die 2.72 (N + 2) um. For
+each N the cluster takes the narrowest core of whole sites that holds its
+cells at 60%, and N is the row count whose die comes nearest 4 : 1 under
+6 mm2. ``scripts/derive_outline.tcl`` applies the rule, and the run record
+of the outline at four PEs gives the derivation.
 
-==========================================  ==================  ==================
-Figure                                      Architecture plan   Derived
-==========================================  ==================  ==================
-Cluster cells with scan                     0.254 mm2 (est.)    0.291 mm2
-Cluster core, utilization with scan         0.417 mm2, 69.8%    0.485 mm2, 60.0%
-Cluster outline                             368 x 1150 um       452.18 x 1085.28 um
-Die                                         5128 x 1160 um      5464.22 x 1093.44 um
-Die area                                    5.948 mm2           5.975 mm2
-Aspect ratio                                4.42 : 1            5.00 : 1
-Band between the SRAM rows                  320 um              255 um
-==========================================  ==================  ==================
+The table gives the outline of the architecture plan, the one derived at
+six PEs, and the one derived at four.
 
-The aspect ratio moves from the statement of work's 4 : 1 to 5 : 1, because
-the clusters grow by 0.068 mm2 each while the die must stay under 6 mm2 at
-full height. The band is 65 um lower than planned, which leaves about 370
-met3 tracks across it for the long buses (bus plan).
+==========================================  ==================  ====================  ====================
+Figure                                      Architecture plan   Six PEs               Four PEs
+==========================================  ==================  ====================  ====================
+Cluster cells with scan                     0.254 mm2 (est.)    0.291 mm2             0.198 mm2
+Cluster core, utilization with scan         0.417 mm2, 69.8%    0.485 mm2, 60.0%      0.330 mm2, 59.9%
+Top core rows N                             424                 400                   438
+Cluster outline                             368 x 1150 um       452.18 x 1085.28 um   281.52 x 1188.64 um
+Die                                         5128 x 1160 um      5464.22 x 1093.44 um  4781.58 x 1196.80 um
+Die area                                    5.948 mm2           5.975 mm2             5.723 mm2
+Aspect ratio                                4.42 : 1            5.00 : 1              3.995 : 1
+Band between the SRAM rows                  320 um              255 um                358.28 um
+==========================================  ==================  ====================  ====================
+
+At six PEs no outline of about 4 : 1 held the clusters at 60% under 6 mm2,
+which is why the cluster has four PEs (section 7.1). The outline is fixed
+with the RTL at four PEs.
 
 5.2 Placement of regions
 ------------------------
@@ -551,35 +557,42 @@ The table gives the x positions in um.
 Region                 x from     x to       Contents
 =====================  =========  =========  ==========================================
 west margin            0          20.00      north-west and south-west pin groups
-``u_cluster0``         20.00      472.18     as drawn, side A to the west
-channel                472.18     492.18     plain, 20 um
-``u_cluster1``         492.18     944.36     as drawn
-channel                944.36     964.36     cluster 1 to the memory region
-column 1               964.36     1647.46    bank 0 (north), bank 1 (south)
-column 2               1667.46    2350.56    bank 2, bank 3
-column 3               2390.56    3073.66    context SRAM 0, context SRAM 1
-column 4               3113.66    3796.76    bank 4, bank 5
-column 5               3816.76    4499.86    bank 6, bank 7
-channel                4499.86    4519.86    memory region to cluster 2
-``u_cluster2``         4519.86    4972.04    mirrored, side A to the east
-channel                4972.04    4992.04    plain, 20 um
-``u_cluster3``         4992.04    5444.22    mirrored
-east margin            5444.22    5464.22    ring and scan loop-back, south-east pins
+``u_cluster0``         20.00      301.52     as drawn, side A to the west
+channel                301.52     321.52     plain, 20 um
+``u_cluster1``         321.52     603.04     as drawn
+gap                    603.04     623.04     cluster 1 to the memory region
+column 1               623.04     1306.14    bank 0 (north), bank 1 (south)
+column 2               1326.14    2009.24    bank 2, bank 3
+column 3               2049.24    2732.34    context SRAM 0, context SRAM 1
+column 4               2772.34    3455.44    bank 4, bank 5
+column 5               3475.44    4158.54    bank 6, bank 7
+gap                    4158.54    4178.54    memory region to cluster 2
+``u_cluster2``         4178.54    4460.06    mirrored, side A to the east
+channel                4460.06    4480.06    plain, 20 um
+``u_cluster3``         4480.06    4761.58    mirrored
+east margin            4761.58    4781.58    scan re-entry latches, south-east pins
 =====================  =========  =========  ==========================================
 
 North SRAMs are placed as drawn and south SRAMs flipped (FS), both flush with
 the core edge, so that port 0 faces the band. The south SRAMs span y 2.72 to
-419.26 um, the band 419.26 to 674.18 um and the north SRAMs 674.18 to
-1090.72 um. The clusters stand at y 4.76 um, on the met3 pitch, so that
-their pins stay on the top's tracks. The band holds the crossbar, the
-manager, the DMA controller, the top's ring nodes and the clock trunk. The
-gaps between SRAM columns get soft placement blockages.
+419.26 um, the band 419.26 to 777.54 um and the north SRAMs 777.54 to
+1194.08 um. The clusters stand at y 4.76 um, on the met3 pitch, so that
+their pins stay on the top's tracks, and reach 1193.40 um. The band holds
+the crossbar, the manager, the DMA controller, the top's ring nodes, the
+scan stage flops at its west end and the clock trunk. The gaps between SRAM
+columns get soft placement blockages.
 
 The DMA port, ``clk`` and ``rst_n`` sit on the north edge within 400 um of
-the die's centre, beside column 3. The ring ports, ``ring_clk``,
-``ring_rst_n``, the scan ports and ``test_mode`` sit on the north edge over
-the west margin. ``stream_in_*`` sits on the south edge over the west margin
-and ``stream_out_*`` over the east margin. No pin is on a short edge.
+the die's centre (x = 2390.79 um), beside column 3. The ring ports,
+``ring_clk``, ``ring_rst_n``, the scan ports and ``test_mode`` sit on the
+north edge over the west margin, 40 pins from x 1.00 to 19.01 um.
+``stream_in_*`` sits on the south edge over the west margin and
+``stream_out_*`` over the east margin. No pin is on a short edge.
+
+The cluster's middle pin group, which carries the bank port, the
+configuration bus and the lanes, lies level with the band: 238 rows two
+met3 tracks apart from 432.48 to 754.80 um in the cluster. The row link
+groups are centred on the PE rows, a quarter of the height from each end.
 
 6. Clocks, scan and power
 =========================
