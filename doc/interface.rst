@@ -95,9 +95,12 @@ a write to the same word returns the new data.
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and each takes
 effect at the third rising edge of its own clock after it falls. They are
 released through two-stage synchronizers, so the logic leaves reset at the
-third rising edge after the pin rises. The clock must run while a reset is
-held, for at least four cycles. Under ``test_mode`` both resets bypass their
-synchronizers and act at once.
+third rising edge after the pin rises. The pin is sampled at each rising
+edge, so the logic stays in reset for as many cycles as the edges at which
+the pin was low, one cycle at the least for a pulse that spans one edge. A
+pulse that spans no rising edge has no effect. The clock must run while a
+reset is held. Under ``test_mode`` both resets bypass their synchronizers
+and act at once.
 
 The table gives the state of each port while the logic behind it is in reset.
 
