@@ -9,9 +9,12 @@ from collections import deque
 # ------------------------------------------------------------------------
 
 ROWS = 2
-COLUMNS = 12
 CLUSTERS = 4
-PES_PER_CLUSTER = 6
+PES_PER_CLUSTER = 4
+CLUSTER_COLUMNS = PES_PER_CLUSTER // ROWS
+COLUMNS = CLUSTERS * CLUSTER_COLUMNS
+PE_WORDS = CLUSTERS * PES_PER_CLUSTER
+PE_ENABLE_MASK = (1 << PES_PER_CLUSTER) - 1
 
 NOP, PASS, ADD, SUB, AND, OR, XOR, NOT, SHL, SHR, SRA = range(11)
 EQ, NE, LT, LE, GT, GE, MUL, MADD, MAC, LOAD, STORE = range(11, 22)
@@ -125,21 +128,29 @@ def settings_word(kind, last, next_config, in_row=0, out_row=0, event_cluster=0,
 # ------------------------------------------------------------------------
 
 def cluster_of(column):
-    return column // 3
+    return column // CLUSTER_COLUMNS
 
 
 def local_column(column):
+    """Column inside the cluster, counted from side A; clusters 2 and 3 are mirrored."""
     cluster = cluster_of(column)
-    return column % 3 if cluster < 2 else 2 - column % 3
+    offset = column % CLUSTER_COLUMNS
+    return offset if cluster < 2 else CLUSTER_COLUMNS - 1 - offset
 
 
 def array_column(cluster, local):
-    return 3 * cluster + (local if cluster < 2 else 2 - local)
+    offset = local if cluster < 2 else CLUSTER_COLUMNS - 1 - local
+    return CLUSTER_COLUMNS * cluster + offset
+
+
+def pe_index(row, local):
+    """PE number inside its cluster."""
+    return CLUSTER_COLUMNS * row + local
 
 
 def pe_word_index(row, column):
-    """Position of a PE's word in a configuration (0 to 23)."""
-    return PES_PER_CLUSTER * cluster_of(column) + 3 * row + local_column(column)
+    """Position of a PE's word in a configuration (0 to 15)."""
+    return PES_PER_CLUSTER * cluster_of(column) + pe_index(row, local_column(column))
 
 
 def to_global(cluster, select):
@@ -231,7 +242,7 @@ class PE:
         self.row = row
         self.column = column
         self.cluster = cluster_of(column)
-        self.index = 3 * row + local_column(column)
+        self.index = pe_index(row, local_column(column))
         self.contexts = [0] * 8
         self.core_reset()
 
@@ -287,7 +298,7 @@ class Array:
         for row in self.pes:
             for pe in row:
                 pe.core_reset()
-        self.pe_enable = [0x3F] * CLUSTERS
+        self.pe_enable = [PE_ENABLE_MASK] * CLUSTERS
         self.pin_in = deque()
         self.pin_out = deque()
         self.in_row = 0
@@ -340,7 +351,7 @@ class Array:
 
     def write_enable(self, cluster, value, delay):
         def apply():
-            self.pe_enable[cluster] = value & 0x3F
+            self.pe_enable[cluster] = value & PE_ENABLE_MASK
         self.host.append((self.cycle + delay, apply))
 
     def send(self, values, gap=0):
@@ -706,7 +717,7 @@ class Array:
             return None
         for offset in range(1, PES_PER_CLUSTER + 1):
             index = (self.last_pe[cluster] + offset) % PES_PER_CLUSTER
-            row, local = divmod(index, 3)
+            row, local = divmod(index, CLUSTER_COLUMNS)
             pe = self.pes[row][array_column(cluster, local)]
             if pe.request is not None:
                 return pe
@@ -792,7 +803,7 @@ class Array:
     def send_word(self, word_index, kind, slot, data):
         """A configuration word leaves the manager's register at this edge."""
         cluster, index = divmod(word_index, PES_PER_CLUSTER)
-        row, local = divmod(index, 3)
+        row, local = divmod(index, CLUSTER_COLUMNS)
         pe = self.pes[row][array_column(cluster, local)]
 
         def write():
@@ -936,11 +947,11 @@ class Manager:
             return
         if self.settings is None:
             base = 32 * self.configuration
-            words = array.context_sram[base:base + 25]
+            words = array.context_sram[base:base + 1 + PE_WORDS]
             if any(word is None for word in words):
                 raise ModelError(f"configuration {self.configuration} is not in the context SRAM")
             self.settings = words[0]
-            self.words = deque(enumerate(words[1:25]))
+            self.words = deque(enumerate(words[1:]))
         kind = self.settings & 1
         if not self.writing:
             if kind == 1 and self.own_pending:

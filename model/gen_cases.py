@@ -10,7 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cgra_model import (  # noqa: E402
-    Array, Context, ModelError, pe_word_index, COLUMNS, WEST, EAST, NORTH, SOUTH,
+    Array, Context, ModelError, pe_word_index, CLUSTER_COLUMNS, COLUMNS, PE_ENABLE_MASK,
+    PE_WORDS, WEST, EAST, NORTH, SOUTH,
     NOP, PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
     MUL, MADD, MAC, LOAD, STORE, cluster_of,
 )
@@ -43,6 +44,11 @@ CORE_REGISTER = 0x20
 RELEASES, RELEASE_STAMP, CLUSTER_STATE = 0x10, 0x11, 0x12
 MGR_STATE, MGR_RELEASES, MGR_STAMP, MGR_EVENTS = 0x10, 0x11, 0x12, 0x13
 STREAM_IN_COUNT, STREAM_OUT_COUNT, BANK_WAITS = 0x10, 0x11, 0x12
+
+# PE_ENABLE values and the fields of CLUSTER_STATE
+ALL_PES = PE_ENABLE_MASK
+STATE_ENABLE = PE_ENABLE_MASK << 8
+STATE_MASK = STATE_ENABLE | 0x1F
 
 # Core cycles that a ring write takes to reach the core, and to come back
 # to the host. The bench waits on the ring itself, so these only pace the
@@ -228,10 +234,10 @@ def own_values(entries):
 # ----------------------------------------------------------------------
 
 def case_workload():
-    case = Case("workload", "24-tap FIR at one sample per cycle, from the context SRAMs.")
+    case = Case("workload", "16-tap FIR at one sample per cycle, from the context SRAMs.")
     generator = random.Random(1)
-    coefficients = signed_values(generator, 24, -400, 400)
-    shifts = [generator.randint(0, 3) for _ in range(24)]
+    coefficients = signed_values(generator, PE_WORDS, -400, 400)
+    shifts = [generator.randint(0, 3) for _ in range(PE_WORDS)]
     samples = signed_values(generator, 600, -3000, 3000)
 
     case.note("own-register values (configuration 0), then the taps (configuration 1)")
@@ -249,7 +255,7 @@ def case_workload():
     rate = (last - first) / (outputs[last][1] - outputs[first][1])
     if rate < 1.0:
         raise ModelError(f"workload: the model reaches only {rate:.3f} samples per cycle")
-    case.emit(THROUGHPUT, first, last, 24, (1000 << 16) | 24)
+    case.emit(THROUGHPUT, first, last, PE_WORDS, (1000 << 16) | PE_WORDS)
 
     case.note("counters of the memory and manager nodes")
     case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, len(samples))
@@ -266,11 +272,13 @@ def case_workload():
 
 def case_latency():
     case = Case("latency", "Bank read, release and neighbour latencies.")
+    odd = list(range(1, COLUMNS, 2))
+    even = list(range(2, COLUMNS, 2))
     detours = [
-        detour_route(0, [1, 3, 5, 7, 9, 11]),
-        detour_route(1, [1, 3, 5, 7, 9, 11]),
-        detour_route(1, [2, 4, 6, 8, 10], start_down=True),
-        detour_route(0, [2, 4, 6, 8, 10], start_down=True),
+        detour_route(0, odd),
+        detour_route(1, odd),
+        detour_route(1, even, start_down=True),
+        detour_route(0, even, start_down=True),
     ]
     program = [(0, bank_head(PASS), 1, 0), (1, bank_head(LOAD), 1, 0),
                (2, straight(0), 1, 0), (3, straight(1), 1, 0)]
@@ -341,8 +349,8 @@ def case_latency():
 
     case.note("first-sample latency of the FIR and of a zigzag chain, against the straight route")
     generator = random.Random(2)
-    coefficients = signed_values(generator, 24, -400, 400)
-    shifts = [generator.randint(0, 3) for _ in range(24)]
+    coefficients = signed_values(generator, PE_WORDS, -400, 400)
+    shifts = [generator.randint(0, 3) for _ in range(PE_WORDS)]
     chain = zigzag_chain(generator, 3, 0, 0)
     case.load_program([(8, fir_coefficients(coefficients), 0, 9),
                        (9, fir_contexts(shifts), 1, 0),
@@ -493,7 +501,7 @@ def contention_phase(case, generator):
     case.dma_sync()
     cells = [halfword(bank_, word, half) for bank_ in range(8) for word in range(400, 408)
              for half in (0, 1)]
-    for number, column in ((19, 1), (20, 4), (21, 7), (22, 10)):
+    for number, column in ((19, 1), (20, 2), (21, 5), (22, 6)):
         case.load_program([(number, chase_route([column]), 1, 0)])
         case.start(number)
         case.wait(SETTLE)
@@ -569,7 +577,7 @@ def case_core_reset():
 
     case.note("the ring passes packets and refuses core writes while the core is in reset")
     case.emit(RING_READ, 0, STATUS, 0x0001, 0x0007)
-    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x003F, 0x3)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, ALL_PES, 0x3)
     case.emit(RING_READ, 2, STATUS, 0x0003, 0x0007)
     case.emit(RING_WRITE, 2, STATUS, 0x0002, 0x3)
     case.emit(RING_READ, 2, STATUS, 0x0003, 0x0007)
@@ -613,30 +621,30 @@ def case_core_reset():
     case.note("a short core reset lands on a PE_ENABLE write of node 0 at several points;")
     case.note("the write is either done before the reset or abandoned, never taken after it")
     for delay in (0, 2, 4, 6, 8, 12, 16):
-        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0035, 0x11)
+        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0005, 0x11)
         case.emit(WAIT, delay)
         case.emit(CORE_RESET, 1)
         case.emit(WAIT, 1)
         case.emit(CORE_RESET, 0)
-        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0035, 0x1)
+        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0005, 0x1)
         case.emit(RING_POLL, 0, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
         case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
-        case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
+        case.emit(RING_POLL, 0, CLUSTER_STATE, (STATE_MASK << 16) | STATE_ENABLE, 3)
 
     case.note("a core reset of one cycle lands on a PE_ENABLE write of node 0 at every phase of")
     case.note("ring_clk: the ring side abandons the request only at its next edge, so the core")
     case.note("side may see it still high after the reset, and must not take it until it has")
     case.note("been low; PE_ENABLE reads its reset value each time")
     for delay in range(16):
-        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0035, 0x11)
+        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0005, 0x11)
         case.emit(WAIT, delay)
         case.emit(CORE_RESET, 2)
-        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0035, 0x1)
+        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0005, 0x1)
         case.emit(RING_POLL, 0, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
         case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
-        case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
+        case.emit(RING_POLL, 0, CLUSTER_STATE, (STATE_MASK << 16) | STATE_ENABLE, 3)
     case.model.core_reset()
     case.model.run(4000 + 16 * 500)
     return case
@@ -677,12 +685,12 @@ def case_ring_reset():
     case.model.send(samples, 3)
 
     # row 1 carries nothing, so PE_ENABLE may drop its PEs
-    values = [0x07, 0x0F, 0x17, 0x27, 0x1F, 0x37]
+    values = [0x03, 0x07, 0x0B, 0x03, 0x07, 0x0B]
     delays = [1, 3, 5, 7, 9, 12]
     state = 0x11
     for value, delay in zip(values, delays):
         case.note(f"PE_ENABLE of node 1 to {value:02x}, ring reset {delay} ring cycles into the write")
-        case.emit(RING_WRITE, 1, CORE_REGISTER, 0x3F, 0x1)
+        case.emit(RING_WRITE, 1, CORE_REGISTER, ALL_PES, 0x1)
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 1, CORE_REGISTER, value, 0x11)
         case.emit(WAIT, 4 * delay)
@@ -693,14 +701,14 @@ def case_ring_reset():
         case.emit(RING_READ, 1, STATUS, 0x0000, 0x0007)
         case.emit(RING_WRITE, 1, SNAP, 1, 0x1)
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
-        case.emit(RING_EITHER, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state),
+        case.emit(RING_EITHER, 1, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state),
                   (value << 8) | state)
     case.note("core addresses that hold no register take writes without effect")
     for node, address in ((0, 0x21), (3, 0x2F), (MANAGER_NODE, 0x21)):
         case.emit(RING_WRITE, node, address, 0x0000, 0x1)
         case.emit(RING_POLL, node, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
     for node in (0, 3):
-        case.emit(RING_POLL, node, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state), 3)
+        case.emit(RING_POLL, node, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state), 3)
     case.emit(RING_POLL, MANAGER_NODE, MGR_RELEASES, (0xFFFF << 16) | 1, 3)
 
     case.note("the system node's snapshot still follows the core after the ring resets")
@@ -708,8 +716,8 @@ def case_ring_reset():
     case.emit(CHECK_MIN, 0, 32, 31 | 0x100, 1000)
 
     case.note("back to every PE enabled")
-    case.emit(RING_WRITE, 1, CORE_REGISTER, 0x3F, 0x1)
-    case.emit(RING_POLL, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state), 20)
+    case.emit(RING_WRITE, 1, CORE_REGISTER, ALL_PES, 0x1)
+    case.emit(RING_POLL, 1, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state), 20)
     case.model.run(6 * 800)
     case.model.run_until_quiet()
     case.expected_out = len(case.model.outputs)
@@ -718,25 +726,25 @@ def case_ring_reset():
     case.emit(STREAM_SYNC, 20000)
 
     case.note("a second core write while the first is in its handshake is refused")
-    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x3F, 0x11)
-    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x3E, 0x11)
-    case.emit(RING_COLLECT, 2, CORE_REGISTER, 0x3F, 0x1)
-    case.emit(RING_COLLECT, 2, CORE_REGISTER, 0x3E, 0x3)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, ALL_PES, 0x11)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, ALL_PES ^ 1, 0x11)
+    case.emit(RING_COLLECT, 2, CORE_REGISTER, ALL_PES, 0x1)
+    case.emit(RING_COLLECT, 2, CORE_REGISTER, ALL_PES ^ 1, 0x3)
     case.emit(RING_POLL, 2, STATUS, (0x0006 << 16) | 0x0002, 0x10000 | 20)
     case.ring_write(2, STATUS, 0x0002)
     case.ring_read(2, STATUS, 0x0000, 0x0007)
-    case.ring_poll(2, CLUSTER_STATE, 0x3F00 | state, 0x3F1F)
+    case.ring_poll(2, CLUSTER_STATE, STATE_ENABLE | state, STATE_MASK)
 
     case.note("a disabled PE on the route holds the samples until it is enabled again")
     case.mark()
-    case.ring_write(1, CORE_REGISTER, 0x3D)
+    case.ring_write(1, CORE_REGISTER, ALL_PES ^ 2)
     case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
     case.model.run(200)
     held = signed_values(generator, 3, -30000, 30000)
     case.send(held)
     case.wait(300)
     case.emit(OUT_COUNT, 0)
-    case.ring_write(1, CORE_REGISTER, 0x3F)
+    case.ring_write(1, CORE_REGISTER, ALL_PES)
     case.settle(reference=held)
     case.emit(OUT_COUNT, len(held))
     return case
@@ -829,10 +837,11 @@ def disable_phase(case, generator, targets, second):
 
     # The row 1 PE of cluster 0's last column first holds a STORE that never
     # fires, then loads alone in its cluster from the cycle after the release.
+    last = CLUSTER_COLUMNS - 1
     waiting = straight(0)
-    waiting.place(1, 2, pe_context(2, STORE, a="C", b=SOUTH))
+    waiting.place(1, last, pe_context(last, STORE, a="C", b=SOUTH))
     alone = straight(0)
-    alone.place(1, 2, pe_context(2, LOAD, a="C", raise_event=1))
+    alone.place(1, last, pe_context(last, LOAD, a="C", raise_event=1))
     alone.event_cluster = 0
     alone.event_count = 4
     case.load_program([(9, own, 0, 12), (12, waiting, 0, 15), (15, alone, 0, 10),
@@ -843,9 +852,9 @@ def disable_phase(case, generator, targets, second):
     for cell in cells:
         case.emit(STREAM_IN, 0, cell)
     for pause in (1, 2, 3, 5, 8, 13):
-        case.ring_write(0, CORE_REGISTER, 0x3D)
+        case.ring_write(0, CORE_REGISTER, ALL_PES ^ 2)
         case.wait(pause)
-        case.ring_write(0, CORE_REGISTER, 0x3F)
+        case.ring_write(0, CORE_REGISTER, ALL_PES)
     case.settle(reference=[second[cell] for cell in cells])
     case.ring_poll(MANAGER_NODE, MGR_RELEASES, case.model.manager.releases)
     case.note("the words that row 1 read are unchanged")
@@ -859,11 +868,11 @@ def handover_phase(case, generator, targets, second):
     case.note("and share its output segment with the PASS results")
     count = 12
     loads = straight(0, None)
-    loads.place(0, 2, pe_context(2, LOAD, a=WEST, out=[EAST], raise_event=1))
+    loads.place(0, 1, pe_context(1, LOAD, a=WEST, out=[EAST], raise_event=1))
     loads.event_cluster = 0
     loads.event_count = count
     passes = straight(0, None)
-    passes.place(0, 2, pe_context(2, PASS, a=WEST, out=[EAST]))
+    passes.place(0, 1, pe_context(1, PASS, a=WEST, out=[EAST]))
     case.load_program([(13, loads, 0, 14), (14, passes, 1, 0)])
     case.start(13)
     case.wait(SETTLE)
@@ -908,31 +917,31 @@ def copy_phase(case, generator):
 
 
 def event_route(into_last):
-    """Compare events routed through the last column of cluster 3.
+    """Compare events routed through the last column, in cluster 3.
 
     A sample passes as x + 1 when it is above the threshold, and its firing
     is cancelled otherwise. With into_last false the last PE of row 0 routes
     the event south to an ADD of row 1; with it true, the last PE of row 1
     routes the event north to an ADD of row 0.
     """
+    split, compare, last = COLUMNS - 3, COLUMNS - 2, COLUMNS - 1
     compare_row, add_row = (1, 0) if into_last else (0, 1)
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = add_row
-    for column in range(9):
+    for column in range(split):
         config.place(0, column, route(column, WEST, EAST))
-    config.place(0, 9, route(9, WEST, EAST, SOUTH))
+    config.place(0, split, route(split, WEST, EAST, SOUTH))
+    config.place(1, split, route(split, NORTH, EAST))
     if into_last:
-        config.place(1, 9, route(9, NORTH, EAST))
-        config.place(0, 10, route(10, WEST, EAST))
+        config.place(0, compare, route(compare, WEST, EAST))
     else:
-        config.place(1, 9, route(9, NORTH, EAST))
-        config.place(1, 10, route(10, WEST, EAST))
+        config.place(1, compare, route(compare, WEST, EAST))
     across = NORTH if into_last else SOUTH
     back = SOUTH if into_last else NORTH
-    config.place(compare_row, 10, pe_context(10, GT, a=WEST, b="C", out=[EAST], evemit=1))
-    config.place(compare_row, 11, pe_context(11, NOP, a=WEST, forward=[across], event=WEST))
-    config.place(add_row, 11, pe_context(11, ADD, a=WEST, b=back, out=[EAST], event=back))
+    config.place(compare_row, compare, pe_context(compare, GT, a=WEST, b="C", out=[EAST], evemit=1))
+    config.place(compare_row, last, pe_context(last, NOP, a=WEST, forward=[across], event=WEST))
+    config.place(add_row, last, pe_context(last, ADD, a=WEST, b=back, out=[EAST], event=back))
     return config
 
 
@@ -976,7 +985,7 @@ def westward_event_phase(case, generator):
 
 def event_route_phase(case, generator):
     threshold = 0x0100
-    own = own_values({(0, 10): threshold, (1, 10): threshold})
+    own = own_values({(0, COLUMNS - 2): threshold, (1, COLUMNS - 2): threshold})
     case.load_program([(3, own, 0, 4), (4, event_route(False), 1, 0),
                        (5, event_route(True), 1, 0)])
     for number, title in ((3, "events of both values routed south by the last PE of row 0"),
@@ -1008,10 +1017,10 @@ def case_mac_backpressure():
     case = Case("mac_backpressure", "Multiply and MAC stages under output back-pressure.")
     generator = random.Random(8)
     config = straight(0)
-    config.place(0, 5, pe_context(5, MAC, a=WEST, b="C", out=[EAST]))
-    config.place(0, 10, pe_context(10, MUL, a=WEST, b="C", out=[EAST], shift=1))
-    config.place(0, 11, pe_context(11, MAC, a=WEST, b="C", out=[EAST], shift=2))
-    own = own_values({(0, 5): 3, (0, 10): 0xFFFB, (0, 11): 7})
+    config.place(0, 3, pe_context(3, MAC, a=WEST, b="C", out=[EAST]))
+    config.place(0, 6, pe_context(6, MUL, a=WEST, b="C", out=[EAST], shift=1))
+    config.place(0, 7, pe_context(7, MAC, a=WEST, b="C", out=[EAST], shift=2))
+    own = own_values({(0, 3): 3, (0, 6): 0xFFFB, (0, 7): 7})
     case.load_program([(0, own, 0, 1), (1, config, 1, 0)])
     case.start(0)
     case.wait(SETTLE)
@@ -1028,9 +1037,10 @@ def case_mac_backpressure():
     case.ready(1, 1)
 
     case.note("SHL results of the last PE of row 1 in cluster 0 go straight to stream_out")
+    last = CLUSTER_COLUMNS - 1
     shifter = straight(1, None)
-    shifter.place(1, 2, pe_context(2, SHL, a=WEST, b="C", out=[EAST]))
-    case.load_program([(2, own_values({(1, 2): 0x5A43}), 0, 3), (3, shifter, 1, 0)])
+    shifter.place(1, last, pe_context(last, SHL, a=WEST, b="C", out=[EAST]))
+    case.load_program([(2, own_values({(1, last): 0x5A43}), 0, 3), (3, shifter, 1, 0)])
     case.start(2)
     case.wait(SETTLE)
     samples = EDGE_VALUES + [generator.getrandbits(16) for _ in range(40)]
@@ -1041,7 +1051,7 @@ def case_mac_backpressure():
 
     case.note("NOT does not wait for the link its B select names")
     inverter = straight(1, None)
-    inverter.place(1, 2, pe_context(2, NOT, a=WEST, b=NORTH, out=[EAST]))
+    inverter.place(1, last, pe_context(last, NOT, a=WEST, b=NORTH, out=[EAST]))
     case.load_program([(4, inverter, 1, 0)])
     case.start(4)
     case.wait(SETTLE)
@@ -1072,7 +1082,7 @@ def case_mac_backpressure():
     case.note("a result and a copy on arrival share the south segment of row 1: the result")
     case.note("goes first and the copy waits, so the row takes a known count of samples")
     dead_end = straight(1, None)
-    dead_end.place(1, 2, pe_context(2, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
+    dead_end.place(1, last, pe_context(last, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
     case.load_program([(7, dead_end, 1, 0)])
     case.start(7)
     case.wait(SETTLE)
@@ -1146,7 +1156,7 @@ def case_event_parity():
     case.ring_poll(2, RELEASES, 6)
     case.ring_poll(0, RELEASES, 6)
     case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 8)
-    case.ring_poll(3, CLUSTER_STATE, 0x3F00 | 0x10 | (5 << 1) | 0, 0x3F1F)
+    case.ring_poll(3, CLUSTER_STATE, STATE_ENABLE | 0x10 | (5 << 1) | 0, STATE_MASK)
     return case
 
 
@@ -1158,6 +1168,7 @@ def case_store_load():
     case = Case("store_load", "A load that waits for a store's completion, under contention.")
     generator = random.Random(10)
     bank = 5
+    loader = 5
     config = Configuration(kind=0)
     config.place(0, 0, route(0, WEST, EAST, SOUTH))
     config.place(1, 0, route(0, NORTH, EAST))
@@ -1165,7 +1176,7 @@ def case_store_load():
     config.place(0, 1, pe_context(1, STORE, a=WEST, b=SOUTH, out=[EAST]))
     for column in range(2, COLUMNS):
         config.place(0, column, route(column, WEST, EAST))
-    config.place(0, 7, pe_context(7, LOAD, a=WEST, out=[EAST]))
+    config.place(0, loader, pe_context(loader, LOAD, a=WEST, out=[EAST]))
     case.load_program([(0, config, 1, 0)])
 
     case.note("old data in the bank")
@@ -1190,10 +1201,11 @@ def case_store_load():
     case.dma_sync()
 
     case.note("stores from the last PE of row 1 in cluster 0 to the address in its C")
+    last = CLUSTER_COLUMNS - 1
     storer = straight(1, None)
-    storer.place(1, 2, pe_context(2, STORE, a="C", b=WEST, out=[EAST]))
+    storer.place(1, last, pe_context(last, STORE, a="C", b=WEST, out=[EAST]))
     target = halfword(bank, 450, 1)
-    case.load_program([(1, own_values({(1, 2): target}), 0, 2), (2, storer, 1, 0)])
+    case.load_program([(1, own_values({(1, last): target}), 0, 2), (2, storer, 1, 0)])
     case.dma_write(dma_address(bank, 450), 0x0000_5555)
     case.dma_sync()
     case.start(1)
@@ -1224,11 +1236,11 @@ def case_store_load():
     down = Configuration(kind=0)
     down.in_row = 0
     down.out_row = 1
-    for column in range(7):
+    for column in range(loader):
         down.place(0, column, route(column, WEST, EAST))
-    down.place(0, 7, route(7, WEST, SOUTH))
-    down.place(1, 7, route(7, NORTH, EAST))
-    for column in range(8, COLUMNS):
+    down.place(0, loader, route(loader, WEST, SOUTH))
+    down.place(1, loader, route(loader, NORTH, EAST))
+    for column in range(loader + 1, COLUMNS):
         down.place(1, column, route(column, WEST, EAST))
     case.load_program([(5, down, 1, 0)])
     case.start(5)
@@ -1246,10 +1258,10 @@ def case_store_load():
 def case_reconfig():
     case = Case("reconfig", "Next filter's coefficients loaded while the running filter streams.")
     generator = random.Random(11)
-    first = signed_values(generator, 24, -300, 300)
-    second = signed_values(generator, 24, -300, 300)
-    shifts = [generator.randint(0, 2) for _ in range(24)]
-    phase1 = signed_values(generator, 150, -2000, 2000) + [0] * 24
+    first = signed_values(generator, PE_WORDS, -300, 300)
+    second = signed_values(generator, PE_WORDS, -300, 300)
+    shifts = [generator.randint(0, 2) for _ in range(PE_WORDS)]
+    phase1 = signed_values(generator, 150, -2000, 2000) + [0] * PE_WORDS
     phase2 = signed_values(generator, 120, -2000, 2000)
 
     running = fir_contexts(shifts, preload=True, raise_last=True)
@@ -1315,25 +1327,31 @@ EDGE_VALUES = [0x0000, 0x0001, 0xFFFF, 0x8000, 0x7FFF, 0x0010, 0x0100, 0xFF00, 0
 
 
 def arithmetic_chain():
-    """Row 0: one operation in each PE, with C as the second operand."""
+    """Every PE on the zigzag path: one operation each, with C as the second operand."""
     steps = [(ADD, 0x1234, {}), (XOR, 0x5A5A, {}), (SUB, 0x0F0F, {}), (SHL, 3, {}),
              (OR, 0x0101, {}), (SRA, 2, {}), (AND, 0xF0FF, {}), (SHR, 1, {}),
              (NOT, 0, {}), (MUL, 0xFFFD, {"shift": 1}), (MADD, 5, {"shift": 2}),
+             (SUB, 0x7FFF, {}), (MUL, 0x0003, {}), (XOR, 0x00FF, {}), (ADD, 0x4001, {}),
              (ADD, 0x0007, {"write_c": 1})]
     config = Configuration(kind=0)
     own = Configuration(kind=1)
-    for column, (op, value, fields) in enumerate(steps):
+    for (row, column, source, target), (op, value, fields) in zip(zigzag_path(0), steps):
         b = "zero" if op == MADD else ("C" if op not in (NOT,) else None)
-        config.place(0, column, pe_context(column, op, a=WEST, b=b, out=[EAST], **fields))
-        own.own(0, column, value)
+        config.place(row, column, pe_context(column, op, a=source, b=b, out=[target], **fields))
+        own.own(row, column, value)
     return own, config
 
 
-def compare_signature():
+COMPARE_TESTS = [
+    [(EQ, 0x0010), (NE, 0x0010), (LT, 0x0000), (LE, 0x0000), (GT, 0x0000),
+     (GE, 0x0000), (EQ, 0x8000), (NE, 0x7FFF)],
+    [(LT, 0x0100), (LE, 0xFF00), (GT, 0x4000), (GE, 0xC000), (LT, 0xFFFF),
+     (GE, 0x0001), (NE, 0x0000), (GT, 0x7FFE)],
+]
+
+
+def compare_signature(tests):
     """Row 0 compares each sample with C; row 1 adds bit k as 2**k."""
-    tests = [(EQ, 0x0010), (NE, 0x0010), (LT, 0x0000), (LE, 0x0000), (GT, 0x0000),
-             (GE, 0x0000), (EQ, 0x8000), (NE, 0x7FFF), (LT, 0x0100), (LE, 0xFF00),
-             (GT, 0x4000), (GE, 0xC000)]
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = 1
@@ -1355,6 +1373,7 @@ def event_gate():
     The stages use event links in every direction: east and north in cluster
     0, east and north in the mirrored cluster 2, south in cluster 3.
     """
+    stage2, stage3 = COLUMNS - 4, COLUMNS - 2
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = 1
@@ -1366,25 +1385,27 @@ def event_gate():
     config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
     config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
     own.own(1, 0, 0x0040)
-    for column in range(2, 6):
+    for column in range(2, stage2):
         config.place(0, column, route(column, WEST, EAST))
 
     # stage 2: below 0x1000 passes as x - 1
-    config.place(0, 6, route(6, WEST, EAST, SOUTH))
-    config.place(1, 6, pe_context(6, LT, a=NORTH, b="C", out=[EAST], evemit=1))
-    config.place(1, 7, pe_context(7, NOP, a=WEST, forward=[NORTH], event=WEST))
-    config.place(0, 7, pe_context(7, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
-                                  raise_event=1))
-    own.own(1, 6, 0x1000)
+    second = stage2 + 1
+    config.place(0, stage2, route(stage2, WEST, EAST, SOUTH))
+    config.place(1, stage2, pe_context(stage2, LT, a=NORTH, b="C", out=[EAST], evemit=1))
+    config.place(1, second, pe_context(second, NOP, a=WEST, forward=[NORTH], event=WEST))
+    config.place(0, second, pe_context(second, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
+                                       raise_event=1))
+    own.own(1, stage2, 0x1000)
 
     # stage 3: from 0x200 up passes as x + 1, into row 1
-    config.place(0, 8, route(8, WEST, EAST, SOUTH))
-    config.place(1, 8, route(8, NORTH, EAST))
-    config.place(0, 9, pe_context(9, GE, a=WEST, b="C", out=[SOUTH], evemit=1))
-    config.place(1, 9, pe_context(9, ADD, a=WEST, b=NORTH, out=[EAST], event=NORTH))
-    own.own(0, 9, 0x0200)
-    config.place(1, 10, route(10, WEST, EAST))
-    config.place(1, 11, route(11, WEST, EAST))
+    second = stage3 + 1
+    config.place(0, stage3, route(stage3, WEST, EAST, SOUTH))
+    config.place(1, stage3, route(stage3, NORTH, EAST))
+    config.place(0, second, pe_context(second, GE, a=WEST, b="C", out=[SOUTH], evemit=1))
+    config.place(1, second, pe_context(second, ADD, a=WEST, b=NORTH, out=[EAST], event=NORTH))
+    own.own(0, second, 0x0200)
+    for column in range(second + 1, COLUMNS):
+        config.place(1, column, route(column, WEST, EAST))
 
     # a count far above the samples, so that every event counts and none releases
     config.event_cluster = 2
@@ -1489,9 +1510,12 @@ def case_operations():
     case = Case("operations", "Every ALU operation, compares, events and own-register writes.")
     generator = random.Random(13)
     program = []
-    for index, (own, config) in enumerate((arithmetic_chain(), compare_signature(), event_gate())):
+    for index, (own, config) in enumerate((arithmetic_chain(), compare_signature(COMPARE_TESTS[0]),
+                                           event_gate())):
         program.append((2 * index, own, 0, 2 * index + 1))
         program.append((2 * index + 1, config, 1, 0))
+    compare_own, compare_config = compare_signature(COMPARE_TESTS[1])
+    program += [(10, compare_own, 0, 11), (11, compare_config, 1, 0)]
     load, use = load_into_own()
     program += [(6, load, 1, 0), (7, use, 1, 0)]
     mac_own, mac_config = mac_gate()
@@ -1512,7 +1536,7 @@ def case_operations():
     case.send(samples[:20])
     case.settle(reference=[(value + 0x4321) & 0xFFFF for value in samples[:20]])
 
-    case.note("zigzag chains through all 24 PEs with every operation in every PE;")
+    case.note("zigzag chains through all 16 PEs with every operation in every PE;")
     case.note("each chain's last PE counts the samples that release the next chain")
     count = 40
     rotations = len(ZIGZAG_OPS)
@@ -1556,7 +1580,7 @@ def case_operations():
 
     # the event gate comes last: its event count holds back any later release
     runs = (("arithmetic chain with a running sum in C", 0, 0), ("compare signatures", 2, 1),
-            ("events from compares gate the samples", 4, 2))
+            ("more compare signatures", 10, 0), ("events from compares gate the samples", 4, 2))
     for title, number, gap in runs:
         case.note(title)
         case.start(number)

@@ -3,18 +3,18 @@
 # ==========================================================================
 
 from cgra_model import (
-    COLUMNS, NORTH, SOUTH, WEST, EAST, OPPOSITE, SELECT_C, SELECT_ZERO,
+    COLUMNS, PE_WORDS, NORTH, SOUTH, WEST, EAST, OPPOSITE, SELECT_C, SELECT_ZERO,
     NOP, PASS, ADD, MADD, LOAD,
     cluster_of, context_word, pe_word_index, settings_word, to_local,
 )
 
 
 class Configuration:
-    """One configuration of 24 PE words and its settings, in array coordinates."""
+    """One configuration of 16 PE words and its settings, in array coordinates."""
 
     def __init__(self, kind=0):
         self.kind = kind
-        self.words = [0] * 24
+        self.words = [0] * PE_WORDS
         self.in_row = 0
         self.out_row = 0
         self.event_cluster = 0
@@ -32,7 +32,7 @@ class Configuration:
 
     def image(self, last, next_config):
         """The 32 words of the configuration as they lie in the context SRAM."""
-        return [self.settings(last, next_config)] + self.words + [0] * 7
+        return [self.settings(last, next_config)] + self.words + [0] * (31 - PE_WORDS)
 
 
 def select(column, direction):
@@ -71,7 +71,7 @@ def vertical(from_row):
 # ------------------------------------------------------------------------
 
 def fir_taps():
-    """Chain position of each (row, column): the snake of the 24-tap FIR."""
+    """Chain position of each (row, column): the snake of the 16-tap FIR."""
     taps = {}
     for column in range(COLUMNS):
         first_row = 1 if column % 2 == 0 else 0
@@ -81,7 +81,7 @@ def fir_taps():
 
 
 def fir_contexts(shifts, preload=True, raise_last=False):
-    """The 24-tap FIR: tap k at chain position k; the sample enters row 0 and leaves row 1."""
+    """The 16-tap FIR: tap k at chain position k; the sample enters row 0 and leaves row 1."""
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = 1
