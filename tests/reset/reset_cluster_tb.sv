@@ -11,7 +11,7 @@ module reset_cluster_tb;
     localparam int  RESET_CYCLES = 10;
     localparam int  CHECK_FROM   = 6;
     localparam int  RUN_CYCLES   = 24;
-    localparam int  CONTROLS     = 45;
+    localparam int  CONTROLS     = 41;
 
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
@@ -32,7 +32,7 @@ module reset_cluster_tb;
     wire       event_parity;
     wire       ring_node_out_frame;
     wire       ring_node_out_valid;
-    wire [7:0] scan_out;
+    wire [5:0] scan_out;
 
     // lanes
     wire       lane_req_out_valid;
@@ -43,7 +43,7 @@ module reset_cluster_tb;
     wire       lane_event_out_valid;
     wire       lane_ring_out_frame;
     wire       lane_ring_out_valid;
-    wire [7:0] lane_scan_out;
+    wire [5:0] lane_scan_out;
 
     // Every data input is unknown and every valid low. Lanes of scan carry
     // other clusters' chain outputs, which are known after reset.
@@ -137,7 +137,7 @@ module reset_cluster_tb;
         .ring_node_out_data   (),
         .ring_node_out_frame  (ring_node_out_frame),
         .ring_node_out_valid  (ring_node_out_valid),
-        .scan_in              (8'bx),
+        .scan_in              (6'bx),
         .scan_out             (scan_out),
 
         .lane_req_in_valid    (1'b0),
@@ -184,7 +184,7 @@ module reset_cluster_tb;
         .lane_ring_out_data   (),
         .lane_ring_out_frame  (lane_ring_out_frame),
         .lane_ring_out_valid  (lane_ring_out_valid),
-        .lane_scan_in         (8'd0),
+        .lane_scan_in         (6'd0),
         .lane_scan_out        (lane_scan_out)
     );
 
@@ -223,9 +223,9 @@ module reset_cluster_tb;
     // Names from bit 0 up
     string names [CONTROLS] = '{
         "lane_scan_out[0]", "lane_scan_out[1]", "lane_scan_out[2]", "lane_scan_out[3]",
-        "lane_scan_out[4]", "lane_scan_out[5]", "lane_scan_out[6]", "lane_scan_out[7]",
+        "lane_scan_out[4]", "lane_scan_out[5]",
         "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]",
-        "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]",
+        "scan_out[4]", "scan_out[5]",
         "lane_ring_out_valid", "lane_ring_out_frame", "lane_event_out_valid", "lane_cfg_out_release",
         "lane_cfg_out_valid", "lane_rsp_out_valid", "lane_credit_out", "lane_req_out_valid",
         "ring_node_out_valid", "ring_node_out_frame", "event_parity", "event_valid", "bank_req_valid",
