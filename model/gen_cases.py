@@ -10,15 +10,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cgra_model import (  # noqa: E402
-    Array, Context, ModelError, pe_word_index, CLUSTER_COLUMNS, COLUMNS, PE_ENABLE_MASK,
-    PE_WORDS, WEST, EAST, NORTH, SOUTH,
+    Array, Context, ModelError, pe_word_index, signed, CLUSTER_COLUMNS, COLUMNS, PE_ENABLE_MASK,
+    PE_WORDS, WEST, EAST, NORTH, SOUTH, OPPOSITE,
     NOP, PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
     MUL, MADD, MAC, LOAD, STORE, cluster_of,
 )
 from mappings import (  # noqa: E402
     Configuration, bank_head, detour_route, fir2_coefficients, fir2_contexts,
-    fir_coefficients, fir_contexts, fir_reference, passing_row, pe_context, route,
-    straight, zigzag_path,
+    fir_coefficients, fir_contexts, fir_reference, passing_path, pe_context, route,
+    straight, vertical, zigzag_path,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -547,7 +547,7 @@ def case_memory():
 def case_core_reset():
     case = Case("core_reset", "Core reset in a DMA write burst and stream traffic.")
     generator = random.Random(5)
-    case.load_program([(0, passing_row(0), 1, 0)])
+    case.load_program([(0, passing_path(0), 1, 0)])
 
     case.note("both banks filled with known words")
     old = {}

@@ -228,13 +228,14 @@ def zigzag_path(start_row=0):
     return path
 
 
-def passing_row(row):
-    """A row of PASS stages, so that stage 1 of each PE carries the traffic."""
+def passing_path(start_row=0):
+    """PASS stages on the zigzag path, so that stage 1 of every PE carries the traffic."""
+    path = zigzag_path(start_row)
     config = Configuration(kind=0)
-    config.in_row = row
-    config.out_row = row
-    for column in range(COLUMNS):
-        config.place(row, column, pe_context(column, PASS, a=WEST, out=[EAST]))
+    config.in_row = start_row
+    config.out_row = path[-1][0]
+    for row, column, source, target in path:
+        config.place(row, column, pe_context(column, PASS, a=source, out=[target]))
     return config
 
 
