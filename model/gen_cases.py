@@ -48,7 +48,7 @@ STREAM_IN_COUNT, STREAM_OUT_COUNT, BANK_WAITS = 0x10, 0x11, 0x12
 # PE_ENABLE values and the fields of CLUSTER_STATE
 ALL_PES = PE_ENABLE_MASK
 STATE_ENABLE = PE_ENABLE_MASK << 8
-STATE_MASK = STATE_ENABLE | 0x1F
+STATE_MASK = 0xFFFF
 
 # Core cycles that a ring write takes to reach the core, and to come back
 # to the host. The bench waits on the ring itself, so these only pace the
@@ -685,11 +685,11 @@ def case_ring_reset():
     case.model.send(samples, 3)
 
     # row 1 carries nothing, so PE_ENABLE may drop its PEs
-    values = [0x03, 0x07, 0x0B, 0x03, 0x07, 0x0B]
+    values = [0x0003, 0x00F7, 0xFF0B, 0x1233, 0x8007, 0x7FFB]
     delays = [1, 3, 5, 7, 9, 12]
     state = 0x11
     for value, delay in zip(values, delays):
-        case.note(f"PE_ENABLE of node 1 to {value:02x}, ring reset {delay} ring cycles into the write")
+        case.note(f"PE_ENABLE of node 1 to {value:04x}, ring reset {delay} ring cycles into the write")
         case.emit(RING_WRITE, 1, CORE_REGISTER, ALL_PES, 0x1)
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 1, CORE_REGISTER, value, 0x11)
@@ -702,7 +702,7 @@ def case_ring_reset():
         case.emit(RING_WRITE, 1, SNAP, 1, 0x1)
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_EITHER, 1, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state),
-                  (value << 8) | state)
+                  ((value & ALL_PES) << 8) | state)
     case.note("core addresses that hold no register take writes without effect")
     for node, address in ((0, 0x21), (3, 0x2F), (MANAGER_NODE, 0x21)):
         case.emit(RING_WRITE, node, address, 0x0000, 0x1)
