@@ -1115,18 +1115,23 @@ def event_stage(op, count, column, b=None):
 
 
 def case_event_parity():
-    case = Case("event_parity", "An event raised twice inside the release window.")
-    program = [(0, event_stage(PASS, 1, 0), 0, 1), (1, event_stage(NOT, 1, 0), 0, 2),
-               (2, event_stage(GT, 1, 0, b="zero"), 1, 0),
-               (3, event_stage(PASS, 1, 4), 0, 4), (4, event_stage(NOT, 1, 4), 0, 5),
-               (5, event_stage(GT, 1, 4, b="zero"), 1, 0)]
+    case = Case("event_parity", "An event raised twice inside the release window, in each cluster.")
+    rounds = ((0, 0), (3, 2), (5, 1), (6, 3))   # (column, gap): one PE in each cluster
+    program = []
+    for round_, (column, _) in enumerate(rounds):
+        base = 3 * round_
+        program += [(base, event_stage(PASS, 1, column), 0, base + 1),
+                    (base + 1, event_stage(NOT, 1, column), 0, base + 2),
+                    (base + 2, event_stage(GT, 1, column, b="zero"), 1, 0)]
     case.load_program(program)
     case.start(0)
     case.wait(SETTLE)
 
-    for round_, gap in enumerate((0, 2)):
+    expected = []
+    for round_, (column, gap) in enumerate(rounds):
         base = 0x100 * (round_ + 1)
-        case.note(f"two samples {gap} cycles apart, both raising the event of cluster 0")
+        cluster = cluster_of(column)
+        case.note(f"two samples {gap} cycles apart, both raising the event of cluster {cluster}")
         case.send([base + 1])
         case.send([base + 2], gap=gap)
         case.settle()
@@ -1137,26 +1142,32 @@ def case_event_parity():
         case.wait(100)
         case.send([base + 4])
         case.settle()
-        if round_ == 0:
-            case.ring_poll(MANAGER_NODE, MGR_RELEASES, 3)
+        expected += [base + 1, base + 2, (base + 3) ^ 0xFFFF, 1]
+        if round_ < len(rounds) - 1:
+            releases = 3 * (round_ + 1)
+            case.ring_poll(MANAGER_NODE, MGR_RELEASES, releases)
             case.ring_poll(MANAGER_NODE, MGR_EVENTS, 1)
-            case.ring_poll(0, RELEASES, 3)
-            case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 4)
-            case.start(3)
+            case.ring_poll(0, RELEASES, releases)
+            case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, len(expected))
+            case.start(3 * (round_ + 1))
             case.wait(SETTLE)
-    expected = [0x101, 0x102, 0xFEFC, 1, 0x201, 0x202, 0xFDFC, 1]
     got = [value for value, _ in case.model.outputs]
     if got != expected:
         raise ModelError(f"event_parity: the model gives {[hex(v) for v in got]}")
-    case.note("snapshots taken before the second round still hold its old values")
-    case.ring_read(MANAGER_NODE, MGR_RELEASES, 3)
-    case.ring_read(0, RELEASES, 3)
-    case.ring_read(MEMORY_NODE, STREAM_OUT_COUNT, 4)
-    case.ring_poll(MANAGER_NODE, MGR_RELEASES, 6)
-    case.ring_poll(2, RELEASES, 6)
-    case.ring_poll(0, RELEASES, 6)
-    case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 8)
-    case.ring_poll(3, CLUSTER_STATE, STATE_ENABLE | 0x10 | (5 << 1) | 0, STATE_MASK)
+
+    case.note("snapshots taken before the last round still hold their old values")
+    releases = 3 * len(rounds)
+    case.ring_read(MANAGER_NODE, MGR_RELEASES, releases - 3)
+    case.ring_read(0, RELEASES, releases - 3)
+    case.ring_read(MEMORY_NODE, STREAM_OUT_COUNT, len(expected) - 4)
+    case.ring_poll(MANAGER_NODE, MGR_RELEASES, releases)
+    for cluster in range(4):
+        case.ring_poll(cluster, RELEASES, releases)
+    case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, len(expected))
+    state = case.model.cluster_state(3)
+    if state != STATE_ENABLE | 0x10 | ((releases - 1) % 8) << 1 | releases % 2:
+        raise ModelError(f"event_parity: the model's CLUSTER_STATE is {state:04x}")
+    case.ring_poll(3, CLUSTER_STATE, state, STATE_MASK)
     return case
 
 
