@@ -796,9 +796,12 @@ def case_burst_backpressure():
         case.settle(reference=[second[cell] for cell in targets])
     case.ready(1, 1)
 
-    case.note("a LOAD ignores its event select and waits for no event")
-    head = pe_context(0, LOAD, a=WEST, out=[EAST], event=SOUTH)
-    case.load_program([(6, straight(0, head), 1, 0)])
+    case.note("a LOAD ignores its event select and waits for no event; its responses carry")
+    case.note("events of value 1, which let the PASS after it act")
+    head = pe_context(0, LOAD, a=WEST, out=[EAST], event=SOUTH, evemit=1)
+    gated = straight(0, head)
+    gated.place(0, 1, pe_context(1, PASS, a=WEST, out=[EAST], event=WEST))
+    case.load_program([(6, gated, 1, 0)])
     case.start(6)
     case.wait(SETTLE)
     case.send(targets[:20])
@@ -864,24 +867,27 @@ def disable_phase(case, generator, targets, second):
 
 
 def handover_phase(case, generator, targets, second):
-    case.note("responses of a LOAD leave after the release that makes the same PE a PASS,")
-    case.note("and share its output segment with the PASS results")
-    count = 12
-    loads = straight(0, None)
-    loads.place(0, 1, pe_context(1, LOAD, a=WEST, out=[EAST], raise_event=1))
-    loads.event_cluster = 0
-    loads.event_count = count
-    passes = straight(0, None)
-    passes.place(0, 1, pe_context(1, PASS, a=WEST, out=[EAST]))
-    case.load_program([(13, loads, 0, 14), (14, passes, 1, 0)])
-    case.start(13)
-    case.wait(SETTLE)
-    cells = targets[:count]
-    values = [generator.getrandbits(16) for _ in range(count)]
-    case.send(cells + values)
-    outputs = case.settle()
-    if sorted(outputs) != sorted([second[cell] for cell in cells] + values):
-        raise ModelError("burst_backpressure: the hand-over loses or adds samples")
+    for (row, column), number, pattern in (((0, 1), 13, (1, 1)), ((1, 2), 20, (3, 0b101))):
+        case.note(f"responses of a LOAD at row {row}, column {column} leave after the release that")
+        case.note("makes the same PE a PASS, and share its output segment with the PASS results")
+        count = 12
+        loads = straight(row, None)
+        loads.place(row, column, pe_context(column, LOAD, a=WEST, out=[EAST], raise_event=1))
+        loads.event_cluster = cluster_of(column)
+        loads.event_count = count
+        passes = straight(row, None)
+        passes.place(row, column, pe_context(column, PASS, a=WEST, out=[EAST]))
+        case.load_program([(number, loads, 0, number + 1), (number + 1, passes, 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        cells = targets[:count]
+        values = [generator.getrandbits(16) for _ in range(count)]
+        case.ready(*pattern)
+        case.send(cells + values)
+        outputs = case.settle()
+        case.ready(1, 1)
+        if sorted(outputs) != sorted([second[cell] for cell in cells] + values):
+            raise ModelError("burst_backpressure: the hand-over loses or adds samples")
 
 
 def forward_copy():
@@ -916,16 +922,21 @@ def copy_phase(case, generator):
     case.ready(1, 1)
 
 
-def event_route(into_last):
-    """Compare events routed through the last column, in cluster 3.
+def event_route(kind):
+    """Compare events routed through the last two columns, in cluster 3.
 
     A sample passes as x + 1 when it is above the threshold, and its firing
-    is cancelled otherwise. With into_last false the last PE of row 0 routes
-    the event south to an ADD of row 1; with it true, the last PE of row 1
-    routes the event north to an ADD of row 0.
+    is cancelled otherwise. The compare stands in the next-to-last column.
+    In kind "south" the last PE of row 0 routes its event south to an ADD
+    of row 1, in kind "north" the last PE of row 1 routes it north to an
+    ADD of row 0, and in kinds "down" and "up" the compare sends its event
+    straight to an ADD below or above it.
     """
     split, compare, last = COLUMNS - 3, COLUMNS - 2, COLUMNS - 1
-    compare_row, add_row = (1, 0) if into_last else (0, 1)
+    compare_row = 1 if kind in ("north", "up") else 0
+    add_row = 1 - compare_row
+    across = NORTH if compare_row == 1 else SOUTH
+    back = OPPOSITE[across]
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = add_row
@@ -933,68 +944,91 @@ def event_route(into_last):
         config.place(0, column, route(column, WEST, EAST))
     config.place(0, split, route(split, WEST, EAST, SOUTH))
     config.place(1, split, route(split, NORTH, EAST))
-    if into_last:
-        config.place(0, compare, route(compare, WEST, EAST))
+    if kind in ("south", "north"):
+        config.place(add_row, compare, route(compare, WEST, EAST))
+        config.place(compare_row, compare, pe_context(compare, GT, a=WEST, b="C", out=[EAST],
+                                                      evemit=1))
+        config.place(compare_row, last, pe_context(last, NOP, a=WEST, forward=[across],
+                                                   event=WEST))
+        config.place(add_row, last, pe_context(last, ADD, a=WEST, b=back, out=[EAST], event=back))
     else:
-        config.place(1, compare, route(compare, WEST, EAST))
-    across = NORTH if into_last else SOUTH
-    back = SOUTH if into_last else NORTH
-    config.place(compare_row, compare, pe_context(compare, GT, a=WEST, b="C", out=[EAST], evemit=1))
-    config.place(compare_row, last, pe_context(last, NOP, a=WEST, forward=[across], event=WEST))
-    config.place(add_row, last, pe_context(last, ADD, a=WEST, b=back, out=[EAST], event=back))
+        config.place(compare_row, compare, pe_context(compare, GT, a=WEST, b="C", out=[across],
+                                                      evemit=1))
+        config.place(add_row, compare, pe_context(compare, ADD, a=WEST, b=back, out=[EAST],
+                                                  event=back))
+        config.place(add_row, last, route(last, WEST, EAST))
     return config
 
 
-def westward_events(threshold):
-    """Compare events of row 1 samples carried A-ward along row 0 of cluster 0.
+def westward_events(row, count):
+    """Compare events of the other row's samples carried A-ward along row of cluster 1 and 0.
 
-    The PE at row 0, column 0 takes each event and raises the cluster event
-    unless the event is 0, so the manager's count tells how many samples
-    were above the threshold. The count is far above the samples, so that
-    no release follows.
+    The compare stands in column 3, and the PE at column 0 of the row takes
+    each event and raises the cluster event unless the event is 0, so the
+    manager's count tells how many samples were above the threshold. A count
+    far above the samples holds back any release.
     """
-    config = straight(1)
-    config.place(1, 3, route(3, WEST, EAST, NORTH))
-    config.place(0, 3, pe_context(3, GT, a=SOUTH, b="C", out=[WEST], evemit=1))
-    config.place(0, 2, pe_context(2, NOP, a=EAST, forward=[WEST], event=EAST))
-    config.place(0, 1, pe_context(1, NOP, a=EAST, forward=[WEST], event=EAST))
-    config.place(0, 0, pe_context(0, PASS, a=EAST, event=EAST, raise_event=1))
+    other = 1 - row
+    config = straight(other)
+    config.place(other, 3, route(3, WEST, EAST, vertical(other)))
+    across = OPPOSITE[vertical(other)]
+    config.place(row, 3, pe_context(3, GT, a=across, b="C", out=[WEST], evemit=1))
+    config.place(row, 2, pe_context(2, NOP, a=EAST, forward=[WEST], event=EAST))
+    config.place(row, 1, pe_context(1, NOP, a=EAST, forward=[WEST], event=EAST))
+    config.place(row, 0, pe_context(0, PASS, a=EAST, event=EAST, raise_event=1))
     config.event_cluster = 0
-    config.event_count = 1000
+    config.event_count = count
     return config
 
 
 def westward_event_phase(case, generator):
-    case.note("events of both values pass A-ward through two routing PEs and are counted")
     threshold = 0x0040
-    case.load_program([(7, own_values({(0, 3): threshold}), 0, 8),
-                       (8, westward_events(threshold), 1, 0)])
-    case.start(7)
-    case.wait(SETTLE)
-    samples = signed_values(generator, 60, -0x0100, 0x0100)
-    case.ready(4, 0b0111)
-    case.send(samples)
-    case.settle(reference=samples)
-    case.ready(1, 1)
-    above = sum(1 for value in samples if value < 0x8000 and value > threshold)
-    if case.model.manager.events != above:
-        raise ModelError(f"burst_backpressure: the model counts {case.model.manager.events} "
-                         f"events, not {above}")
-    case.ring_poll(MANAGER_NODE, MGR_EVENTS, above)
+    for row, number in ((1, 18), (0, 7)):
+        case.note(f"events of both values pass A-ward along row {row} through two routing PEs")
+        case.note("and are counted")
+        samples = signed_values(generator, 60, -0x0100, 0x0100)
+        above = sum(1 for value in samples if value < 0x8000 and value > threshold)
+        count = above if row == 1 else 1000
+        case.load_program([(number, own_values({(row, 3): threshold}), 0, number + 1),
+                           (number + 1, westward_events(row, count), 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        case.ready(4, 0b0111)
+        case.send(samples)
+        case.settle(reference=samples)
+        case.ready(1, 1)
+        if case.model.manager.events != above:
+            raise ModelError(f"burst_backpressure: the model counts {case.model.manager.events} "
+                             f"events, not {above}")
+        case.ring_poll(MANAGER_NODE, MGR_EVENTS, above)
+
+
+def alternating(generator, threshold, count):
+    """Samples alternately above the threshold and not, so that neighboring events differ."""
+    values = []
+    for position in range(count):
+        if position % 2 == 0:
+            values.append(threshold + generator.randint(1, 0x300))
+        else:
+            values.append((threshold - generator.randint(0, 0x500)) & 0xFFFF)
+    return values
 
 
 def event_route_phase(case, generator):
     threshold = 0x0100
     own = own_values({(0, COLUMNS - 2): threshold, (1, COLUMNS - 2): threshold})
-    case.load_program([(3, own, 0, 4), (4, event_route(False), 1, 0),
-                       (5, event_route(True), 1, 0)])
+    case.load_program([(3, own, 0, 4), (4, event_route("south"), 1, 0),
+                       (5, event_route("north"), 1, 0), (16, event_route("down"), 1, 0),
+                       (17, event_route("up"), 1, 0)])
     for number, title in ((3, "events of both values routed south by the last PE of row 0"),
-                          (5, "events of both values routed north into the last PE of row 0")):
+                          (5, "events of both values routed north into the last PE of row 0"),
+                          (16, "events of both values sent south by a compare of row 0"),
+                          (17, "events of both values sent north by a compare of row 1")):
         case.note(title)
         case.start(number)
         case.wait(SETTLE)
         samples = [generator.choice((0x0080, 0x0100, 0x0101, 0x7000, 0x8000, 0x00FF))
-                   for _ in range(12)] + signed_values(generator, 36, -0x0400, 0x0400)
+                   for _ in range(12)] + alternating(generator, threshold, 36)
         expected = [(value + 1) & 0xFFFF for value in samples
                     if value < 0x8000 and value > threshold]
         case.ready(1, 0)
