@@ -1111,27 +1111,53 @@ def case_mac_backpressure():
     case.settle(reference=sums)
     case.ready(1, 1)
 
+    case.note("a running product kept in C by a MADD of the same PE, which waits for each")
+    case.note("result to land in C before it reads C again")
+    multiplier = straight(0, None)
+    multiplier.place(0, 1, pe_context(1, MADD, a=WEST, b="zero", out=[EAST], write_c=1))
+    case.load_program([(8, own_values({(0, 1): 0x0003}), 0, 9), (9, multiplier, 1, 0)])
+    case.start(8)
+    case.wait(SETTLE)
+    samples = [generator.choice((0x0003, 0x0005, 0xFFFF, 0xFFFD, 0x0007)) for _ in range(30)]
+    products = []
+    total = 0x0003
+    for value in samples:
+        total = (signed(value, 16) * signed(total, 16)) & 0xFFFF
+        products.append(total)
+    for length, mask in ((1, 1), (4, 0b0110)):
+        case.ready(length, mask)
+        case.send(samples[:15] if length == 1 else samples[15:])
+    case.settle(reference=products)
+    case.ready(1, 1)
+
     # Row 1's south links lead nowhere, so the segment fills for good and
     # only the count of samples taken at stream_in shows the order.
-    case.note("a result and a copy on arrival share the south segment of row 1: the result")
-    case.note("goes first and the copy waits, so the row takes a known count of samples")
-    dead_end = straight(1, None)
-    dead_end.place(1, last, pe_context(last, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
-    case.load_program([(7, dead_end, 1, 0)])
-    case.start(7)
-    case.wait(SETTLE)
-    taken = case.model.stream_in_count
-    samples = [generator.getrandbits(16) for _ in range(12)]
-    case.model.send(samples, 1)
-    for value in samples:
-        case.emit(STREAM_IN, 1, value)
-    case.wait(300)
-    taken = case.model.stream_in_count - taken
-    if taken >= len(samples):
-        raise ModelError("mac_backpressure: the dead end takes every sample")
-    case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, case.model.stream_in_count)
-    case.emit(STREAM_DROP)
-    case.model.drop_stream()
+    for column, number in ((CLUSTER_COLUMNS, 10), (CLUSTER_COLUMNS - 1, 7)):
+        case.note(f"a result and a copy on arrival share the south segment of row 1, column {column}:")
+        case.note("the result goes first and the copy waits, so the row takes a known count of samples")
+        dead_end = straight(1, None)
+        dead_end.place(1, column, pe_context(column, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
+        case.load_program([(number, dead_end, 1, 0)])
+        case.mark()
+        case.start(number)
+        case.wait(SETTLE)
+        taken = case.model.stream_in_count
+        samples = [generator.getrandbits(16) for _ in range(12)]
+        case.model.send(samples, 1)
+        for value in samples:
+            case.emit(STREAM_IN, 1, value)
+        case.wait(300)
+        taken = case.model.stream_in_count - taken
+        if taken >= len(samples):
+            raise ModelError("mac_backpressure: the dead end takes every sample")
+        # packets that the previous dead end left in row 1 come out here
+        leftover = [value for value, _ in case.model.outputs[case.mark_out:]]
+        case.expect(leftover)
+        case.emit(OUT_COUNT, len(leftover))
+        case.expected_out = len(case.model.outputs)
+        case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, case.model.stream_in_count)
+        case.emit(STREAM_DROP)
+        case.model.drop_stream()
     return case
 
 
