@@ -1287,20 +1287,25 @@ def case_store_load():
     case.dma_read(dma_address(bank, 450))
     case.dma_sync()
 
-    case.note("each store of the first PE of row 1 writes C, the address of the next store")
-    chain = straight(1, pe_context(0, STORE, a="C", b=WEST, out=[EAST], write_c=1))
-    for word in range(460, 482):
-        case.dma_write(dma_address(bank, word), 0xA5A5_0000 | word)
-    case.load_program([(3, own_values({(1, 0): halfword(bank, 481, 0)}), 0, 4), (4, chain, 1, 0)])
-    case.start(3)
-    case.wait(SETTLE)
-    cells = [halfword(bank, word, half) for word in range(460, 480) for half in (0, 1)]
-    generator.shuffle(cells)
-    case.send(cells)
-    case.settle(reference=cells)
-    for word in range(460, 482):
-        case.dma_read(dma_address(bank, word))
-    case.dma_sync()
+    for column, number, first in ((0, 3, 460), (1, 9, 420)):
+        case.note(f"each store of the PE at row 1, column {column} writes C, the address of the")
+        case.note("next store, which waits for it")
+        chain = straight(1, None)
+        chain.place(1, column, pe_context(column, STORE, a="C", b=WEST, out=[EAST], write_c=1))
+        for word in range(first, first + 22):
+            case.dma_write(dma_address(bank, word), 0xA5A5_0000 | word)
+        start = halfword(bank, first + 21, 0)
+        case.load_program([(number, own_values({(1, column): start}), 0, number + 1),
+                           (number + 1, chain, 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        cells = [halfword(bank, word, half) for word in range(first, first + 20) for half in (0, 1)]
+        generator.shuffle(cells)
+        case.send(cells)
+        case.settle(reference=cells)
+        for word in range(first, first + 22):
+            case.dma_read(dma_address(bank, word))
+        case.dma_sync()
 
     case.note("the LOAD of row 0 in cluster 2 sent nothing south: a route down its column")
     case.note("carries only the new samples")
@@ -1319,7 +1324,94 @@ def case_store_load():
     samples = [generator.getrandbits(16) for _ in range(8)]
     case.send(samples)
     case.settle(reference=samples)
+
+    case.note("every PE on a zigzag path stores each sample at the address in its C and passes")
+    case.note("it on, while the DMA works in the same bank; the other path then gives every")
+    case.note("PE's stores the other direction")
+    order = zigzag_path(0)
+    cells = [halfword(bank, 482 + position // 2, position % 2) for position in range(len(order))]
+    addresses = own_values({(row, column): cell for (row, column, _, _), cell in zip(order, cells)})
+    case.load_program([(6, addresses, 0, 7), (7, zigzag_stores(0), 1, 0),
+                       (8, zigzag_stores(1), 1, 0)])
+    for number, patterns in ((6, ((1, 1), (3, 0b110))), (8, ((4, 0b1011), (1, 1)))):
+        case.start(number)
+        case.wait(SETTLE)
+        for length, mask in patterns:
+            case.ready(length, mask)
+            samples = [generator.getrandbits(16) for _ in range(24)]
+            case.send(samples)
+            for word in generator.sample(range(300, 450), 20):
+                case.dma_read(dma_address(bank, word))
+                case.dma_write(dma_address(bank, word), generator.getrandbits(32))
+            case.settle(reference=samples)
+            case.dma_sync()
+            for word in range(482, 482 + len(order) // 2):
+                case.dma_read(dma_address(bank, word))
+            case.dma_sync()
+    case.ready(1, 1)
+
+    case.note("in cluster 1 a STORE of each sample and three LOADs without end share one word;")
+    case.note("the words that the last LOAD reads show the order of the round robin's grants.")
+    case.note("The samples wait at the STORE's link before the release, so that their timing")
+    case.note("follows from the release alone")
+    race_bank = 6
+    cell = halfword(race_bank, 100, 0)
+    case.dma_write(dma_address(race_bank, 100), 0x0000_5555)
+    case.dma_sync()
+    race, own = store_race(cell)
+    count = 20
+    race.event_count = count
+    hold = Configuration(kind=0)
+    for column in range(2):
+        hold.place(0, column, route(column, WEST, EAST))
+    case.load_program([(11, own, 0, 12), (12, hold, 1, 0), (13, race, 0, 14), (14, straight(1), 1, 0)])
+    case.start(11)
+    case.wait(SETTLE)
+    values = [0x1000 + position for position in range(count)]
+    case.send(values)
+    case.wait(100)
+    case.start(13)
+    outputs = case.settle()
+    if not set(values[:-1]) & set(outputs):
+        raise ModelError("store_load: the last LOAD of the race sees no stored word")
+    case.dma_read(dma_address(race_bank, 100))
+    case.dma_sync()
     return case
+
+
+def store_race(cell):
+    """Cluster 1: PE 0 stores each sample at cell, PEs 1 to 3 load cell, and PE 3 sends out its words.
+
+    Each store raises the cluster's event, so that the configuration is
+    released after the last sample and the loads stop.
+    """
+    config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = 1
+    own = Configuration(kind=1)
+    config.place(0, 0, route(0, WEST, EAST))
+    config.place(0, 1, route(1, WEST, EAST))
+    config.place(0, 2, pe_context(2, STORE, a="C", b=WEST, raise_event=1))
+    config.place(0, 3, pe_context(3, LOAD, a="C"))
+    config.place(1, 2, pe_context(2, LOAD, a="C"))
+    config.place(1, 3, pe_context(3, LOAD, a="C", out=[EAST]))
+    for row, column in ((0, 2), (0, 3), (1, 2), (1, 3)):
+        own.own(row, column, cell)
+    for column in range(4, COLUMNS):
+        config.place(1, column, route(column, WEST, EAST))
+    config.event_cluster = 1
+    return config, own
+
+
+def zigzag_stores(start_row):
+    """Every PE on the zigzag path stores the sample at the address in its C and passes it on."""
+    path = zigzag_path(start_row)
+    config = Configuration(kind=0)
+    config.in_row = start_row
+    config.out_row = path[-1][0]
+    for row, column, source, target in path:
+        config.place(row, column, pe_context(column, STORE, a="C", b=source, out=[target]))
+    return config
 
 
 # ----------------------------------------------------------------------
