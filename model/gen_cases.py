@@ -271,7 +271,7 @@ def case_workload():
 # ----------------------------------------------------------------------
 
 def case_latency():
-    case = Case("latency", "Bank read, release and neighbour latencies.")
+    case = Case("latency", "Bank read, release and neighbor latencies.")
     odd = list(range(1, COLUMNS, 2))
     even = list(range(2, COLUMNS, 2))
     detours = [
