@@ -10,14 +10,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cgra_model import (  # noqa: E402
-    Array, Context, ModelError, pe_word_index, COLUMNS, WEST, EAST, NORTH, SOUTH,
+    Array, Context, ModelError, pe_word_index, signed, CLUSTER_COLUMNS, COLUMNS, PE_ENABLE_MASK,
+    PE_WORDS, WEST, EAST, NORTH, SOUTH, OPPOSITE,
     NOP, PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
     MUL, MADD, MAC, LOAD, STORE, cluster_of,
 )
 from mappings import (  # noqa: E402
     Configuration, bank_head, detour_route, fir2_coefficients, fir2_contexts,
-    fir_coefficients, fir_contexts, fir_reference, passing_row, pe_context, route,
-    straight, zigzag_path,
+    fir_coefficients, fir_contexts, fir_reference, passing_path, pe_context, route,
+    straight, vertical, zigzag_path,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +44,11 @@ CORE_REGISTER = 0x20
 RELEASES, RELEASE_STAMP, CLUSTER_STATE = 0x10, 0x11, 0x12
 MGR_STATE, MGR_RELEASES, MGR_STAMP, MGR_EVENTS = 0x10, 0x11, 0x12, 0x13
 STREAM_IN_COUNT, STREAM_OUT_COUNT, BANK_WAITS = 0x10, 0x11, 0x12
+
+# PE_ENABLE values and the fields of CLUSTER_STATE
+ALL_PES = PE_ENABLE_MASK
+STATE_ENABLE = PE_ENABLE_MASK << 8
+STATE_MASK = 0xFFFF
 
 # Core cycles that a ring write takes to reach the core, and to come back
 # to the host. The bench waits on the ring itself, so these only pace the
@@ -228,10 +234,10 @@ def own_values(entries):
 # ----------------------------------------------------------------------
 
 def case_workload():
-    case = Case("workload", "24-tap FIR at one sample per cycle, from the context SRAMs.")
+    case = Case("workload", "16-tap FIR at one sample per cycle, from the context SRAMs.")
     generator = random.Random(1)
-    coefficients = signed_values(generator, 24, -400, 400)
-    shifts = [generator.randint(0, 3) for _ in range(24)]
+    coefficients = signed_values(generator, PE_WORDS, -400, 400)
+    shifts = [generator.randint(0, 3) for _ in range(PE_WORDS)]
     samples = signed_values(generator, 600, -3000, 3000)
 
     case.note("own-register values (configuration 0), then the taps (configuration 1)")
@@ -249,7 +255,7 @@ def case_workload():
     rate = (last - first) / (outputs[last][1] - outputs[first][1])
     if rate < 1.0:
         raise ModelError(f"workload: the model reaches only {rate:.3f} samples per cycle")
-    case.emit(THROUGHPUT, first, last, 24, (1000 << 16) | 24)
+    case.emit(THROUGHPUT, first, last, PE_WORDS, (1000 << 16) | PE_WORDS)
 
     case.note("counters of the memory and manager nodes")
     case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, len(samples))
@@ -265,12 +271,14 @@ def case_workload():
 # ----------------------------------------------------------------------
 
 def case_latency():
-    case = Case("latency", "Bank read, release and neighbour latencies.")
+    case = Case("latency", "Bank read, release and neighbor latencies.")
+    odd = list(range(1, COLUMNS, 2))
+    even = list(range(2, COLUMNS, 2))
     detours = [
-        detour_route(0, [1, 3, 5, 7, 9, 11]),
-        detour_route(1, [1, 3, 5, 7, 9, 11]),
-        detour_route(1, [2, 4, 6, 8, 10], start_down=True),
-        detour_route(0, [2, 4, 6, 8, 10], start_down=True),
+        detour_route(0, odd),
+        detour_route(1, odd),
+        detour_route(1, even, start_down=True),
+        detour_route(0, even, start_down=True),
     ]
     program = [(0, bank_head(PASS), 1, 0), (1, bank_head(LOAD), 1, 0),
                (2, straight(0), 1, 0), (3, straight(1), 1, 0)]
@@ -341,8 +349,8 @@ def case_latency():
 
     case.note("first-sample latency of the FIR and of a zigzag chain, against the straight route")
     generator = random.Random(2)
-    coefficients = signed_values(generator, 24, -400, 400)
-    shifts = [generator.randint(0, 3) for _ in range(24)]
+    coefficients = signed_values(generator, PE_WORDS, -400, 400)
+    shifts = [generator.randint(0, 3) for _ in range(PE_WORDS)]
     chain = zigzag_chain(generator, 3, 0, 0)
     case.load_program([(8, fir_coefficients(coefficients), 0, 9),
                        (9, fir_contexts(shifts), 1, 0),
@@ -493,7 +501,7 @@ def contention_phase(case, generator):
     case.dma_sync()
     cells = [halfword(bank_, word, half) for bank_ in range(8) for word in range(400, 408)
              for half in (0, 1)]
-    for number, column in ((19, 1), (20, 4), (21, 7), (22, 10)):
+    for number, column in ((19, 1), (20, 2), (21, 5), (22, 6)):
         case.load_program([(number, chase_route([column]), 1, 0)])
         case.start(number)
         case.wait(SETTLE)
@@ -539,7 +547,7 @@ def case_memory():
 def case_core_reset():
     case = Case("core_reset", "Core reset in a DMA write burst and stream traffic.")
     generator = random.Random(5)
-    case.load_program([(0, passing_row(0), 1, 0)])
+    case.load_program([(0, passing_path(0), 1, 0)])
 
     case.note("both banks filled with known words")
     old = {}
@@ -569,7 +577,7 @@ def case_core_reset():
 
     case.note("the ring passes packets and refuses core writes while the core is in reset")
     case.emit(RING_READ, 0, STATUS, 0x0001, 0x0007)
-    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x003F, 0x3)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, ALL_PES, 0x3)
     case.emit(RING_READ, 2, STATUS, 0x0003, 0x0007)
     case.emit(RING_WRITE, 2, STATUS, 0x0002, 0x3)
     case.emit(RING_READ, 2, STATUS, 0x0003, 0x0007)
@@ -613,30 +621,30 @@ def case_core_reset():
     case.note("a short core reset lands on a PE_ENABLE write of node 0 at several points;")
     case.note("the write is either done before the reset or abandoned, never taken after it")
     for delay in (0, 2, 4, 6, 8, 12, 16):
-        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0035, 0x11)
+        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0005, 0x11)
         case.emit(WAIT, delay)
         case.emit(CORE_RESET, 1)
         case.emit(WAIT, 1)
         case.emit(CORE_RESET, 0)
-        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0035, 0x1)
+        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0005, 0x1)
         case.emit(RING_POLL, 0, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
         case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
-        case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
+        case.emit(RING_POLL, 0, CLUSTER_STATE, (STATE_MASK << 16) | STATE_ENABLE, 3)
 
     case.note("a core reset of one cycle lands on a PE_ENABLE write of node 0 at every phase of")
     case.note("ring_clk: the ring side abandons the request only at its next edge, so the core")
     case.note("side may see it still high after the reset, and must not take it until it has")
     case.note("been low; PE_ENABLE reads its reset value each time")
     for delay in range(16):
-        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0035, 0x11)
+        case.emit(RING_WRITE, 0, CORE_REGISTER, 0x0005, 0x11)
         case.emit(WAIT, delay)
         case.emit(CORE_RESET, 2)
-        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0035, 0x1)
+        case.emit(RING_COLLECT, 0, CORE_REGISTER, 0x0005, 0x1)
         case.emit(RING_POLL, 0, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 0, STATUS, 0x0002, 0x1)
         case.emit(RING_READ, 0, STATUS, 0x0000, 0x0007)
-        case.emit(RING_POLL, 0, CLUSTER_STATE, (0x3F1F << 16) | 0x3F00, 3)
+        case.emit(RING_POLL, 0, CLUSTER_STATE, (STATE_MASK << 16) | STATE_ENABLE, 3)
     case.model.core_reset()
     case.model.run(4000 + 16 * 500)
     return case
@@ -677,12 +685,12 @@ def case_ring_reset():
     case.model.send(samples, 3)
 
     # row 1 carries nothing, so PE_ENABLE may drop its PEs
-    values = [0x07, 0x0F, 0x17, 0x27, 0x1F, 0x37]
+    values = [0x0003, 0x00F7, 0xFF0B, 0x1233, 0x8007, 0x7FFB]
     delays = [1, 3, 5, 7, 9, 12]
     state = 0x11
     for value, delay in zip(values, delays):
-        case.note(f"PE_ENABLE of node 1 to {value:02x}, ring reset {delay} ring cycles into the write")
-        case.emit(RING_WRITE, 1, CORE_REGISTER, 0x3F, 0x1)
+        case.note(f"PE_ENABLE of node 1 to {value:04x}, ring reset {delay} ring cycles into the write")
+        case.emit(RING_WRITE, 1, CORE_REGISTER, ALL_PES, 0x1)
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
         case.emit(RING_WRITE, 1, CORE_REGISTER, value, 0x11)
         case.emit(WAIT, 4 * delay)
@@ -693,14 +701,14 @@ def case_ring_reset():
         case.emit(RING_READ, 1, STATUS, 0x0000, 0x0007)
         case.emit(RING_WRITE, 1, SNAP, 1, 0x1)
         case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
-        case.emit(RING_EITHER, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state),
-                  (value << 8) | state)
+        case.emit(RING_EITHER, 1, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state),
+                  ((value & ALL_PES) << 8) | state)
     case.note("core addresses that hold no register take writes without effect")
     for node, address in ((0, 0x21), (3, 0x2F), (MANAGER_NODE, 0x21)):
         case.emit(RING_WRITE, node, address, 0x0000, 0x1)
         case.emit(RING_POLL, node, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
     for node in (0, 3):
-        case.emit(RING_POLL, node, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state), 3)
+        case.emit(RING_POLL, node, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state), 3)
     case.emit(RING_POLL, MANAGER_NODE, MGR_RELEASES, (0xFFFF << 16) | 1, 3)
 
     case.note("the system node's snapshot still follows the core after the ring resets")
@@ -708,8 +716,8 @@ def case_ring_reset():
     case.emit(CHECK_MIN, 0, 32, 31 | 0x100, 1000)
 
     case.note("back to every PE enabled")
-    case.emit(RING_WRITE, 1, CORE_REGISTER, 0x3F, 0x1)
-    case.emit(RING_POLL, 1, CLUSTER_STATE, (0x3F1F << 16) | (0x3F00 | state), 20)
+    case.emit(RING_WRITE, 1, CORE_REGISTER, ALL_PES, 0x1)
+    case.emit(RING_POLL, 1, CLUSTER_STATE, (STATE_MASK << 16) | (STATE_ENABLE | state), 20)
     case.model.run(6 * 800)
     case.model.run_until_quiet()
     case.expected_out = len(case.model.outputs)
@@ -718,25 +726,25 @@ def case_ring_reset():
     case.emit(STREAM_SYNC, 20000)
 
     case.note("a second core write while the first is in its handshake is refused")
-    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x3F, 0x11)
-    case.emit(RING_WRITE, 2, CORE_REGISTER, 0x3E, 0x11)
-    case.emit(RING_COLLECT, 2, CORE_REGISTER, 0x3F, 0x1)
-    case.emit(RING_COLLECT, 2, CORE_REGISTER, 0x3E, 0x3)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, ALL_PES, 0x11)
+    case.emit(RING_WRITE, 2, CORE_REGISTER, ALL_PES ^ 1, 0x11)
+    case.emit(RING_COLLECT, 2, CORE_REGISTER, ALL_PES, 0x1)
+    case.emit(RING_COLLECT, 2, CORE_REGISTER, ALL_PES ^ 1, 0x3)
     case.emit(RING_POLL, 2, STATUS, (0x0006 << 16) | 0x0002, 0x10000 | 20)
     case.ring_write(2, STATUS, 0x0002)
     case.ring_read(2, STATUS, 0x0000, 0x0007)
-    case.ring_poll(2, CLUSTER_STATE, 0x3F00 | state, 0x3F1F)
+    case.ring_poll(2, CLUSTER_STATE, STATE_ENABLE | state, STATE_MASK)
 
     case.note("a disabled PE on the route holds the samples until it is enabled again")
     case.mark()
-    case.ring_write(1, CORE_REGISTER, 0x3D)
+    case.ring_write(1, CORE_REGISTER, ALL_PES ^ 2)
     case.emit(RING_POLL, 1, STATUS, (0x0004 << 16) | 0x0000, 0x10000 | 20)
     case.model.run(200)
     held = signed_values(generator, 3, -30000, 30000)
     case.send(held)
     case.wait(300)
     case.emit(OUT_COUNT, 0)
-    case.ring_write(1, CORE_REGISTER, 0x3F)
+    case.ring_write(1, CORE_REGISTER, ALL_PES)
     case.settle(reference=held)
     case.emit(OUT_COUNT, len(held))
     return case
@@ -788,9 +796,12 @@ def case_burst_backpressure():
         case.settle(reference=[second[cell] for cell in targets])
     case.ready(1, 1)
 
-    case.note("a LOAD ignores its event select and waits for no event")
-    head = pe_context(0, LOAD, a=WEST, out=[EAST], event=SOUTH)
-    case.load_program([(6, straight(0, head), 1, 0)])
+    case.note("a LOAD ignores its event select and waits for no event; its responses carry")
+    case.note("events of value 1, which let the PASS after it act")
+    head = pe_context(0, LOAD, a=WEST, out=[EAST], event=SOUTH, evemit=1)
+    gated = straight(0, head)
+    gated.place(0, 1, pe_context(1, PASS, a=WEST, out=[EAST], event=WEST))
+    case.load_program([(6, gated, 1, 0)])
     case.start(6)
     case.wait(SETTLE)
     case.send(targets[:20])
@@ -829,10 +840,11 @@ def disable_phase(case, generator, targets, second):
 
     # The row 1 PE of cluster 0's last column first holds a STORE that never
     # fires, then loads alone in its cluster from the cycle after the release.
+    last = CLUSTER_COLUMNS - 1
     waiting = straight(0)
-    waiting.place(1, 2, pe_context(2, STORE, a="C", b=SOUTH))
+    waiting.place(1, last, pe_context(last, STORE, a="C", b=SOUTH))
     alone = straight(0)
-    alone.place(1, 2, pe_context(2, LOAD, a="C", raise_event=1))
+    alone.place(1, last, pe_context(last, LOAD, a="C", raise_event=1))
     alone.event_cluster = 0
     alone.event_count = 4
     case.load_program([(9, own, 0, 12), (12, waiting, 0, 15), (15, alone, 0, 10),
@@ -843,9 +855,9 @@ def disable_phase(case, generator, targets, second):
     for cell in cells:
         case.emit(STREAM_IN, 0, cell)
     for pause in (1, 2, 3, 5, 8, 13):
-        case.ring_write(0, CORE_REGISTER, 0x3D)
+        case.ring_write(0, CORE_REGISTER, ALL_PES ^ 2)
         case.wait(pause)
-        case.ring_write(0, CORE_REGISTER, 0x3F)
+        case.ring_write(0, CORE_REGISTER, ALL_PES)
     case.settle(reference=[second[cell] for cell in cells])
     case.ring_poll(MANAGER_NODE, MGR_RELEASES, case.model.manager.releases)
     case.note("the words that row 1 read are unchanged")
@@ -855,24 +867,27 @@ def disable_phase(case, generator, targets, second):
 
 
 def handover_phase(case, generator, targets, second):
-    case.note("responses of a LOAD leave after the release that makes the same PE a PASS,")
-    case.note("and share its output segment with the PASS results")
-    count = 12
-    loads = straight(0, None)
-    loads.place(0, 2, pe_context(2, LOAD, a=WEST, out=[EAST], raise_event=1))
-    loads.event_cluster = 0
-    loads.event_count = count
-    passes = straight(0, None)
-    passes.place(0, 2, pe_context(2, PASS, a=WEST, out=[EAST]))
-    case.load_program([(13, loads, 0, 14), (14, passes, 1, 0)])
-    case.start(13)
-    case.wait(SETTLE)
-    cells = targets[:count]
-    values = [generator.getrandbits(16) for _ in range(count)]
-    case.send(cells + values)
-    outputs = case.settle()
-    if sorted(outputs) != sorted([second[cell] for cell in cells] + values):
-        raise ModelError("burst_backpressure: the hand-over loses or adds samples")
+    for (row, column), number, pattern in (((0, 1), 13, (1, 1)), ((1, 2), 20, (3, 0b101))):
+        case.note(f"responses of a LOAD at row {row}, column {column} leave after the release that")
+        case.note("makes the same PE a PASS, and share its output segment with the PASS results")
+        count = 12
+        loads = straight(row, None)
+        loads.place(row, column, pe_context(column, LOAD, a=WEST, out=[EAST], raise_event=1))
+        loads.event_cluster = cluster_of(column)
+        loads.event_count = count
+        passes = straight(row, None)
+        passes.place(row, column, pe_context(column, PASS, a=WEST, out=[EAST]))
+        case.load_program([(number, loads, 0, number + 1), (number + 1, passes, 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        cells = targets[:count]
+        values = [generator.getrandbits(16) for _ in range(count)]
+        case.ready(*pattern)
+        case.send(cells + values)
+        outputs = case.settle()
+        case.ready(1, 1)
+        if sorted(outputs) != sorted([second[cell] for cell in cells] + values):
+            raise ModelError("burst_backpressure: the hand-over loses or adds samples")
 
 
 def forward_copy():
@@ -907,85 +922,113 @@ def copy_phase(case, generator):
     case.ready(1, 1)
 
 
-def event_route(into_last):
-    """Compare events routed through the last column of cluster 3.
+def event_route(kind):
+    """Compare events routed through the last two columns, in cluster 3.
 
     A sample passes as x + 1 when it is above the threshold, and its firing
-    is cancelled otherwise. With into_last false the last PE of row 0 routes
-    the event south to an ADD of row 1; with it true, the last PE of row 1
-    routes the event north to an ADD of row 0.
+    is cancelled otherwise. The compare stands in the next-to-last column.
+    In kind "south" the last PE of row 0 routes its event south to an ADD
+    of row 1, in kind "north" the last PE of row 1 routes it north to an
+    ADD of row 0, and in kinds "down" and "up" the compare sends its event
+    straight to an ADD below or above it.
     """
-    compare_row, add_row = (1, 0) if into_last else (0, 1)
+    split, compare, last = COLUMNS - 3, COLUMNS - 2, COLUMNS - 1
+    compare_row = 1 if kind in ("north", "up") else 0
+    add_row = 1 - compare_row
+    across = NORTH if compare_row == 1 else SOUTH
+    back = OPPOSITE[across]
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = add_row
-    for column in range(9):
+    for column in range(split):
         config.place(0, column, route(column, WEST, EAST))
-    config.place(0, 9, route(9, WEST, EAST, SOUTH))
-    if into_last:
-        config.place(1, 9, route(9, NORTH, EAST))
-        config.place(0, 10, route(10, WEST, EAST))
+    config.place(0, split, route(split, WEST, EAST, SOUTH))
+    config.place(1, split, route(split, NORTH, EAST))
+    if kind in ("south", "north"):
+        config.place(add_row, compare, route(compare, WEST, EAST))
+        config.place(compare_row, compare, pe_context(compare, GT, a=WEST, b="C", out=[EAST],
+                                                      evemit=1))
+        config.place(compare_row, last, pe_context(last, NOP, a=WEST, forward=[across],
+                                                   event=WEST))
+        config.place(add_row, last, pe_context(last, ADD, a=WEST, b=back, out=[EAST], event=back))
     else:
-        config.place(1, 9, route(9, NORTH, EAST))
-        config.place(1, 10, route(10, WEST, EAST))
-    across = NORTH if into_last else SOUTH
-    back = SOUTH if into_last else NORTH
-    config.place(compare_row, 10, pe_context(10, GT, a=WEST, b="C", out=[EAST], evemit=1))
-    config.place(compare_row, 11, pe_context(11, NOP, a=WEST, forward=[across], event=WEST))
-    config.place(add_row, 11, pe_context(11, ADD, a=WEST, b=back, out=[EAST], event=back))
+        config.place(compare_row, compare, pe_context(compare, GT, a=WEST, b="C", out=[across],
+                                                      evemit=1))
+        config.place(add_row, compare, pe_context(compare, ADD, a=WEST, b=back, out=[EAST],
+                                                  event=back))
+        config.place(add_row, last, route(last, WEST, EAST))
     return config
 
 
-def westward_events(threshold):
-    """Compare events of row 1 samples carried A-ward along row 0 of cluster 0.
+def westward_events(row, count):
+    """Compare events of the other row's samples carried A-ward along row of cluster 1 and 0.
 
-    The PE at row 0, column 0 takes each event and raises the cluster event
-    unless the event is 0, so the manager's count tells how many samples
-    were above the threshold. The count is far above the samples, so that
-    no release follows.
+    The compare stands in column 3, and the PE at column 0 of the row takes
+    each event and raises the cluster event unless the event is 0, so the
+    manager's count tells how many samples were above the threshold. A count
+    far above the samples holds back any release.
     """
-    config = straight(1)
-    config.place(1, 3, route(3, WEST, EAST, NORTH))
-    config.place(0, 3, pe_context(3, GT, a=SOUTH, b="C", out=[WEST], evemit=1))
-    config.place(0, 2, pe_context(2, NOP, a=EAST, forward=[WEST], event=EAST))
-    config.place(0, 1, pe_context(1, NOP, a=EAST, forward=[WEST], event=EAST))
-    config.place(0, 0, pe_context(0, PASS, a=EAST, event=EAST, raise_event=1))
+    other = 1 - row
+    config = straight(other)
+    config.place(other, 3, route(3, WEST, EAST, vertical(other)))
+    across = OPPOSITE[vertical(other)]
+    config.place(row, 3, pe_context(3, GT, a=across, b="C", out=[WEST], evemit=1))
+    config.place(row, 2, pe_context(2, NOP, a=EAST, forward=[WEST], event=EAST))
+    config.place(row, 1, pe_context(1, NOP, a=EAST, forward=[WEST], event=EAST))
+    config.place(row, 0, pe_context(0, PASS, a=EAST, event=EAST, raise_event=1))
     config.event_cluster = 0
-    config.event_count = 1000
+    config.event_count = count
     return config
 
 
 def westward_event_phase(case, generator):
-    case.note("events of both values pass A-ward through two routing PEs and are counted")
     threshold = 0x0040
-    case.load_program([(7, own_values({(0, 3): threshold}), 0, 8),
-                       (8, westward_events(threshold), 1, 0)])
-    case.start(7)
-    case.wait(SETTLE)
-    samples = signed_values(generator, 60, -0x0100, 0x0100)
-    case.ready(4, 0b0111)
-    case.send(samples)
-    case.settle(reference=samples)
-    case.ready(1, 1)
-    above = sum(1 for value in samples if value < 0x8000 and value > threshold)
-    if case.model.manager.events != above:
-        raise ModelError(f"burst_backpressure: the model counts {case.model.manager.events} "
-                         f"events, not {above}")
-    case.ring_poll(MANAGER_NODE, MGR_EVENTS, above)
+    for row, number in ((1, 18), (0, 7)):
+        case.note(f"events of both values pass A-ward along row {row} through two routing PEs")
+        case.note("and are counted")
+        samples = signed_values(generator, 60, -0x0100, 0x0100)
+        above = sum(1 for value in samples if value < 0x8000 and value > threshold)
+        count = above if row == 1 else 1000
+        case.load_program([(number, own_values({(row, 3): threshold}), 0, number + 1),
+                           (number + 1, westward_events(row, count), 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        case.ready(4, 0b0111)
+        case.send(samples)
+        case.settle(reference=samples)
+        case.ready(1, 1)
+        if case.model.manager.events != above:
+            raise ModelError(f"burst_backpressure: the model counts {case.model.manager.events} "
+                             f"events, not {above}")
+        case.ring_poll(MANAGER_NODE, MGR_EVENTS, above)
+
+
+def alternating(generator, threshold, count):
+    """Samples alternately above the threshold and not, so that neighboring events differ."""
+    values = []
+    for position in range(count):
+        if position % 2 == 0:
+            values.append(threshold + generator.randint(1, 0x300))
+        else:
+            values.append((threshold - generator.randint(0, 0x500)) & 0xFFFF)
+    return values
 
 
 def event_route_phase(case, generator):
     threshold = 0x0100
-    own = own_values({(0, 10): threshold, (1, 10): threshold})
-    case.load_program([(3, own, 0, 4), (4, event_route(False), 1, 0),
-                       (5, event_route(True), 1, 0)])
+    own = own_values({(0, COLUMNS - 2): threshold, (1, COLUMNS - 2): threshold})
+    case.load_program([(3, own, 0, 4), (4, event_route("south"), 1, 0),
+                       (5, event_route("north"), 1, 0), (16, event_route("down"), 1, 0),
+                       (17, event_route("up"), 1, 0)])
     for number, title in ((3, "events of both values routed south by the last PE of row 0"),
-                          (5, "events of both values routed north into the last PE of row 0")):
+                          (5, "events of both values routed north into the last PE of row 0"),
+                          (16, "events of both values sent south by a compare of row 0"),
+                          (17, "events of both values sent north by a compare of row 1")):
         case.note(title)
         case.start(number)
         case.wait(SETTLE)
         samples = [generator.choice((0x0080, 0x0100, 0x0101, 0x7000, 0x8000, 0x00FF))
-                   for _ in range(12)] + signed_values(generator, 36, -0x0400, 0x0400)
+                   for _ in range(12)] + alternating(generator, threshold, 36)
         expected = [(value + 1) & 0xFFFF for value in samples
                     if value < 0x8000 and value > threshold]
         case.ready(1, 0)
@@ -1008,10 +1051,10 @@ def case_mac_backpressure():
     case = Case("mac_backpressure", "Multiply and MAC stages under output back-pressure.")
     generator = random.Random(8)
     config = straight(0)
-    config.place(0, 5, pe_context(5, MAC, a=WEST, b="C", out=[EAST]))
-    config.place(0, 10, pe_context(10, MUL, a=WEST, b="C", out=[EAST], shift=1))
-    config.place(0, 11, pe_context(11, MAC, a=WEST, b="C", out=[EAST], shift=2))
-    own = own_values({(0, 5): 3, (0, 10): 0xFFFB, (0, 11): 7})
+    config.place(0, 3, pe_context(3, MAC, a=WEST, b="C", out=[EAST]))
+    config.place(0, 6, pe_context(6, MUL, a=WEST, b="C", out=[EAST], shift=1))
+    config.place(0, 7, pe_context(7, MAC, a=WEST, b="C", out=[EAST], shift=2))
+    own = own_values({(0, 3): 3, (0, 6): 0xFFFB, (0, 7): 7})
     case.load_program([(0, own, 0, 1), (1, config, 1, 0)])
     case.start(0)
     case.wait(SETTLE)
@@ -1028,9 +1071,10 @@ def case_mac_backpressure():
     case.ready(1, 1)
 
     case.note("SHL results of the last PE of row 1 in cluster 0 go straight to stream_out")
+    last = CLUSTER_COLUMNS - 1
     shifter = straight(1, None)
-    shifter.place(1, 2, pe_context(2, SHL, a=WEST, b="C", out=[EAST]))
-    case.load_program([(2, own_values({(1, 2): 0x5A43}), 0, 3), (3, shifter, 1, 0)])
+    shifter.place(1, last, pe_context(last, SHL, a=WEST, b="C", out=[EAST]))
+    case.load_program([(2, own_values({(1, last): 0x5A43}), 0, 3), (3, shifter, 1, 0)])
     case.start(2)
     case.wait(SETTLE)
     samples = EDGE_VALUES + [generator.getrandbits(16) for _ in range(40)]
@@ -1041,7 +1085,7 @@ def case_mac_backpressure():
 
     case.note("NOT does not wait for the link its B select names")
     inverter = straight(1, None)
-    inverter.place(1, 2, pe_context(2, NOT, a=WEST, b=NORTH, out=[EAST]))
+    inverter.place(1, last, pe_context(last, NOT, a=WEST, b=NORTH, out=[EAST]))
     case.load_program([(4, inverter, 1, 0)])
     case.start(4)
     case.wait(SETTLE)
@@ -1067,27 +1111,53 @@ def case_mac_backpressure():
     case.settle(reference=sums)
     case.ready(1, 1)
 
+    case.note("a running product kept in C by a MADD of the same PE, which waits for each")
+    case.note("result to land in C before it reads C again")
+    multiplier = straight(0, None)
+    multiplier.place(0, 1, pe_context(1, MADD, a=WEST, b="zero", out=[EAST], write_c=1))
+    case.load_program([(8, own_values({(0, 1): 0x0003}), 0, 9), (9, multiplier, 1, 0)])
+    case.start(8)
+    case.wait(SETTLE)
+    samples = [generator.choice((0x0003, 0x0005, 0xFFFF, 0xFFFD, 0x0007)) for _ in range(30)]
+    products = []
+    total = 0x0003
+    for value in samples:
+        total = (signed(value, 16) * signed(total, 16)) & 0xFFFF
+        products.append(total)
+    for length, mask in ((1, 1), (4, 0b0110)):
+        case.ready(length, mask)
+        case.send(samples[:15] if length == 1 else samples[15:])
+    case.settle(reference=products)
+    case.ready(1, 1)
+
     # Row 1's south links lead nowhere, so the segment fills for good and
     # only the count of samples taken at stream_in shows the order.
-    case.note("a result and a copy on arrival share the south segment of row 1: the result")
-    case.note("goes first and the copy waits, so the row takes a known count of samples")
-    dead_end = straight(1, None)
-    dead_end.place(1, 2, pe_context(2, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
-    case.load_program([(7, dead_end, 1, 0)])
-    case.start(7)
-    case.wait(SETTLE)
-    taken = case.model.stream_in_count
-    samples = [generator.getrandbits(16) for _ in range(12)]
-    case.model.send(samples, 1)
-    for value in samples:
-        case.emit(STREAM_IN, 1, value)
-    case.wait(300)
-    taken = case.model.stream_in_count - taken
-    if taken >= len(samples):
-        raise ModelError("mac_backpressure: the dead end takes every sample")
-    case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, case.model.stream_in_count)
-    case.emit(STREAM_DROP)
-    case.model.drop_stream()
+    for column, number in ((CLUSTER_COLUMNS, 10), (CLUSTER_COLUMNS - 1, 7)):
+        case.note(f"a result and a copy on arrival share the south segment of row 1, column {column}:")
+        case.note("the result goes first and the copy waits, so the row takes a known count of samples")
+        dead_end = straight(1, None)
+        dead_end.place(1, column, pe_context(column, PASS, a=WEST, out=[SOUTH], forward=[SOUTH]))
+        case.load_program([(number, dead_end, 1, 0)])
+        case.mark()
+        case.start(number)
+        case.wait(SETTLE)
+        taken = case.model.stream_in_count
+        samples = [generator.getrandbits(16) for _ in range(12)]
+        case.model.send(samples, 1)
+        for value in samples:
+            case.emit(STREAM_IN, 1, value)
+        case.wait(300)
+        taken = case.model.stream_in_count - taken
+        if taken >= len(samples):
+            raise ModelError("mac_backpressure: the dead end takes every sample")
+        # packets that the previous dead end left in row 1 come out here
+        leftover = [value for value, _ in case.model.outputs[case.mark_out:]]
+        case.expect(leftover)
+        case.emit(OUT_COUNT, len(leftover))
+        case.expected_out = len(case.model.outputs)
+        case.ring_poll(MEMORY_NODE, STREAM_IN_COUNT, case.model.stream_in_count)
+        case.emit(STREAM_DROP)
+        case.model.drop_stream()
     return case
 
 
@@ -1105,18 +1175,23 @@ def event_stage(op, count, column, b=None):
 
 
 def case_event_parity():
-    case = Case("event_parity", "An event raised twice inside the release window.")
-    program = [(0, event_stage(PASS, 1, 0), 0, 1), (1, event_stage(NOT, 1, 0), 0, 2),
-               (2, event_stage(GT, 1, 0, b="zero"), 1, 0),
-               (3, event_stage(PASS, 1, 4), 0, 4), (4, event_stage(NOT, 1, 4), 0, 5),
-               (5, event_stage(GT, 1, 4, b="zero"), 1, 0)]
+    case = Case("event_parity", "An event raised twice inside the release window, in each cluster.")
+    rounds = ((0, 0), (3, 2), (5, 1), (6, 3))   # (column, gap): one PE in each cluster
+    program = []
+    for round_, (column, _) in enumerate(rounds):
+        base = 3 * round_
+        program += [(base, event_stage(PASS, 1, column), 0, base + 1),
+                    (base + 1, event_stage(NOT, 1, column), 0, base + 2),
+                    (base + 2, event_stage(GT, 1, column, b="zero"), 1, 0)]
     case.load_program(program)
     case.start(0)
     case.wait(SETTLE)
 
-    for round_, gap in enumerate((0, 2)):
+    expected = []
+    for round_, (column, gap) in enumerate(rounds):
         base = 0x100 * (round_ + 1)
-        case.note(f"two samples {gap} cycles apart, both raising the event of cluster 0")
+        cluster = cluster_of(column)
+        case.note(f"two samples {gap} cycles apart, both raising the event of cluster {cluster}")
         case.send([base + 1])
         case.send([base + 2], gap=gap)
         case.settle()
@@ -1127,26 +1202,32 @@ def case_event_parity():
         case.wait(100)
         case.send([base + 4])
         case.settle()
-        if round_ == 0:
-            case.ring_poll(MANAGER_NODE, MGR_RELEASES, 3)
+        expected += [base + 1, base + 2, (base + 3) ^ 0xFFFF, 1]
+        if round_ < len(rounds) - 1:
+            releases = 3 * (round_ + 1)
+            case.ring_poll(MANAGER_NODE, MGR_RELEASES, releases)
             case.ring_poll(MANAGER_NODE, MGR_EVENTS, 1)
-            case.ring_poll(0, RELEASES, 3)
-            case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 4)
-            case.start(3)
+            case.ring_poll(0, RELEASES, releases)
+            case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, len(expected))
+            case.start(3 * (round_ + 1))
             case.wait(SETTLE)
-    expected = [0x101, 0x102, 0xFEFC, 1, 0x201, 0x202, 0xFDFC, 1]
     got = [value for value, _ in case.model.outputs]
     if got != expected:
         raise ModelError(f"event_parity: the model gives {[hex(v) for v in got]}")
-    case.note("snapshots taken before the second round still hold its old values")
-    case.ring_read(MANAGER_NODE, MGR_RELEASES, 3)
-    case.ring_read(0, RELEASES, 3)
-    case.ring_read(MEMORY_NODE, STREAM_OUT_COUNT, 4)
-    case.ring_poll(MANAGER_NODE, MGR_RELEASES, 6)
-    case.ring_poll(2, RELEASES, 6)
-    case.ring_poll(0, RELEASES, 6)
-    case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, 8)
-    case.ring_poll(3, CLUSTER_STATE, 0x3F00 | 0x10 | (5 << 1) | 0, 0x3F1F)
+
+    case.note("snapshots taken before the last round still hold their old values")
+    releases = 3 * len(rounds)
+    case.ring_read(MANAGER_NODE, MGR_RELEASES, releases - 3)
+    case.ring_read(0, RELEASES, releases - 3)
+    case.ring_read(MEMORY_NODE, STREAM_OUT_COUNT, len(expected) - 4)
+    case.ring_poll(MANAGER_NODE, MGR_RELEASES, releases)
+    for cluster in range(4):
+        case.ring_poll(cluster, RELEASES, releases)
+    case.ring_poll(MEMORY_NODE, STREAM_OUT_COUNT, len(expected))
+    state = case.model.cluster_state(3)
+    if state != STATE_ENABLE | 0x10 | ((releases - 1) % 8) << 1 | releases % 2:
+        raise ModelError(f"event_parity: the model's CLUSTER_STATE is {state:04x}")
+    case.ring_poll(3, CLUSTER_STATE, state, STATE_MASK)
     return case
 
 
@@ -1158,6 +1239,7 @@ def case_store_load():
     case = Case("store_load", "A load that waits for a store's completion, under contention.")
     generator = random.Random(10)
     bank = 5
+    loader = 5
     config = Configuration(kind=0)
     config.place(0, 0, route(0, WEST, EAST, SOUTH))
     config.place(1, 0, route(0, NORTH, EAST))
@@ -1165,7 +1247,7 @@ def case_store_load():
     config.place(0, 1, pe_context(1, STORE, a=WEST, b=SOUTH, out=[EAST]))
     for column in range(2, COLUMNS):
         config.place(0, column, route(column, WEST, EAST))
-    config.place(0, 7, pe_context(7, LOAD, a=WEST, out=[EAST]))
+    config.place(0, loader, pe_context(loader, LOAD, a=WEST, out=[EAST]))
     case.load_program([(0, config, 1, 0)])
 
     case.note("old data in the bank")
@@ -1190,10 +1272,11 @@ def case_store_load():
     case.dma_sync()
 
     case.note("stores from the last PE of row 1 in cluster 0 to the address in its C")
+    last = CLUSTER_COLUMNS - 1
     storer = straight(1, None)
-    storer.place(1, 2, pe_context(2, STORE, a="C", b=WEST, out=[EAST]))
+    storer.place(1, last, pe_context(last, STORE, a="C", b=WEST, out=[EAST]))
     target = halfword(bank, 450, 1)
-    case.load_program([(1, own_values({(1, 2): target}), 0, 2), (2, storer, 1, 0)])
+    case.load_program([(1, own_values({(1, last): target}), 0, 2), (2, storer, 1, 0)])
     case.dma_write(dma_address(bank, 450), 0x0000_5555)
     case.dma_sync()
     case.start(1)
@@ -1204,31 +1287,36 @@ def case_store_load():
     case.dma_read(dma_address(bank, 450))
     case.dma_sync()
 
-    case.note("each store of the first PE of row 1 writes C, the address of the next store")
-    chain = straight(1, pe_context(0, STORE, a="C", b=WEST, out=[EAST], write_c=1))
-    for word in range(460, 482):
-        case.dma_write(dma_address(bank, word), 0xA5A5_0000 | word)
-    case.load_program([(3, own_values({(1, 0): halfword(bank, 481, 0)}), 0, 4), (4, chain, 1, 0)])
-    case.start(3)
-    case.wait(SETTLE)
-    cells = [halfword(bank, word, half) for word in range(460, 480) for half in (0, 1)]
-    generator.shuffle(cells)
-    case.send(cells)
-    case.settle(reference=cells)
-    for word in range(460, 482):
-        case.dma_read(dma_address(bank, word))
-    case.dma_sync()
+    for column, number, first in ((0, 3, 460), (1, 9, 420)):
+        case.note(f"each store of the PE at row 1, column {column} writes C, the address of the")
+        case.note("next store, which waits for it")
+        chain = straight(1, None)
+        chain.place(1, column, pe_context(column, STORE, a="C", b=WEST, out=[EAST], write_c=1))
+        for word in range(first, first + 22):
+            case.dma_write(dma_address(bank, word), 0xA5A5_0000 | word)
+        start = halfword(bank, first + 21, 0)
+        case.load_program([(number, own_values({(1, column): start}), 0, number + 1),
+                           (number + 1, chain, 1, 0)])
+        case.start(number)
+        case.wait(SETTLE)
+        cells = [halfword(bank, word, half) for word in range(first, first + 20) for half in (0, 1)]
+        generator.shuffle(cells)
+        case.send(cells)
+        case.settle(reference=cells)
+        for word in range(first, first + 22):
+            case.dma_read(dma_address(bank, word))
+        case.dma_sync()
 
     case.note("the LOAD of row 0 in cluster 2 sent nothing south: a route down its column")
     case.note("carries only the new samples")
     down = Configuration(kind=0)
     down.in_row = 0
     down.out_row = 1
-    for column in range(7):
+    for column in range(loader):
         down.place(0, column, route(column, WEST, EAST))
-    down.place(0, 7, route(7, WEST, SOUTH))
-    down.place(1, 7, route(7, NORTH, EAST))
-    for column in range(8, COLUMNS):
+    down.place(0, loader, route(loader, WEST, SOUTH))
+    down.place(1, loader, route(loader, NORTH, EAST))
+    for column in range(loader + 1, COLUMNS):
         down.place(1, column, route(column, WEST, EAST))
     case.load_program([(5, down, 1, 0)])
     case.start(5)
@@ -1236,7 +1324,94 @@ def case_store_load():
     samples = [generator.getrandbits(16) for _ in range(8)]
     case.send(samples)
     case.settle(reference=samples)
+
+    case.note("every PE on a zigzag path stores each sample at the address in its C and passes")
+    case.note("it on, while the DMA works in the same bank; the other path then gives every")
+    case.note("PE's stores the other direction")
+    order = zigzag_path(0)
+    cells = [halfword(bank, 482 + position // 2, position % 2) for position in range(len(order))]
+    addresses = own_values({(row, column): cell for (row, column, _, _), cell in zip(order, cells)})
+    case.load_program([(6, addresses, 0, 7), (7, zigzag_stores(0), 1, 0),
+                       (8, zigzag_stores(1), 1, 0)])
+    for number, patterns in ((6, ((1, 1), (3, 0b110))), (8, ((4, 0b1011), (1, 1)))):
+        case.start(number)
+        case.wait(SETTLE)
+        for length, mask in patterns:
+            case.ready(length, mask)
+            samples = [generator.getrandbits(16) for _ in range(24)]
+            case.send(samples)
+            for word in generator.sample(range(300, 450), 20):
+                case.dma_read(dma_address(bank, word))
+                case.dma_write(dma_address(bank, word), generator.getrandbits(32))
+            case.settle(reference=samples)
+            case.dma_sync()
+            for word in range(482, 482 + len(order) // 2):
+                case.dma_read(dma_address(bank, word))
+            case.dma_sync()
+    case.ready(1, 1)
+
+    case.note("in cluster 1 a STORE of each sample and three LOADs without end share one word;")
+    case.note("the words that the last LOAD reads show the order of the round robin's grants.")
+    case.note("The samples wait at the STORE's link before the release, so that their timing")
+    case.note("follows from the release alone")
+    race_bank = 6
+    cell = halfword(race_bank, 100, 0)
+    case.dma_write(dma_address(race_bank, 100), 0x0000_5555)
+    case.dma_sync()
+    race, own = store_race(cell)
+    count = 20
+    race.event_count = count
+    hold = Configuration(kind=0)
+    for column in range(2):
+        hold.place(0, column, route(column, WEST, EAST))
+    case.load_program([(11, own, 0, 12), (12, hold, 1, 0), (13, race, 0, 14), (14, straight(1), 1, 0)])
+    case.start(11)
+    case.wait(SETTLE)
+    values = [0x1000 + position for position in range(count)]
+    case.send(values)
+    case.wait(100)
+    case.start(13)
+    outputs = case.settle()
+    if not set(values[:-1]) & set(outputs):
+        raise ModelError("store_load: the last LOAD of the race sees no stored word")
+    case.dma_read(dma_address(race_bank, 100))
+    case.dma_sync()
     return case
+
+
+def store_race(cell):
+    """Cluster 1: PE 0 stores each sample at cell, PEs 1 to 3 load cell, and PE 3 sends out its words.
+
+    Each store raises the cluster's event, so that the configuration is
+    released after the last sample and the loads stop.
+    """
+    config = Configuration(kind=0)
+    config.in_row = 0
+    config.out_row = 1
+    own = Configuration(kind=1)
+    config.place(0, 0, route(0, WEST, EAST))
+    config.place(0, 1, route(1, WEST, EAST))
+    config.place(0, 2, pe_context(2, STORE, a="C", b=WEST, raise_event=1))
+    config.place(0, 3, pe_context(3, LOAD, a="C"))
+    config.place(1, 2, pe_context(2, LOAD, a="C"))
+    config.place(1, 3, pe_context(3, LOAD, a="C", out=[EAST]))
+    for row, column in ((0, 2), (0, 3), (1, 2), (1, 3)):
+        own.own(row, column, cell)
+    for column in range(4, COLUMNS):
+        config.place(1, column, route(column, WEST, EAST))
+    config.event_cluster = 1
+    return config, own
+
+
+def zigzag_stores(start_row):
+    """Every PE on the zigzag path stores the sample at the address in its C and passes it on."""
+    path = zigzag_path(start_row)
+    config = Configuration(kind=0)
+    config.in_row = start_row
+    config.out_row = path[-1][0]
+    for row, column, source, target in path:
+        config.place(row, column, pe_context(column, STORE, a="C", b=source, out=[target]))
+    return config
 
 
 # ----------------------------------------------------------------------
@@ -1246,10 +1421,10 @@ def case_store_load():
 def case_reconfig():
     case = Case("reconfig", "Next filter's coefficients loaded while the running filter streams.")
     generator = random.Random(11)
-    first = signed_values(generator, 24, -300, 300)
-    second = signed_values(generator, 24, -300, 300)
-    shifts = [generator.randint(0, 2) for _ in range(24)]
-    phase1 = signed_values(generator, 150, -2000, 2000) + [0] * 24
+    first = signed_values(generator, PE_WORDS, -300, 300)
+    second = signed_values(generator, PE_WORDS, -300, 300)
+    shifts = [generator.randint(0, 2) for _ in range(PE_WORDS)]
+    phase1 = signed_values(generator, 150, -2000, 2000) + [0] * PE_WORDS
     phase2 = signed_values(generator, 120, -2000, 2000)
 
     running = fir_contexts(shifts, preload=True, raise_last=True)
@@ -1315,25 +1490,31 @@ EDGE_VALUES = [0x0000, 0x0001, 0xFFFF, 0x8000, 0x7FFF, 0x0010, 0x0100, 0xFF00, 0
 
 
 def arithmetic_chain():
-    """Row 0: one operation in each PE, with C as the second operand."""
+    """Every PE on the zigzag path: one operation each, with C as the second operand."""
     steps = [(ADD, 0x1234, {}), (XOR, 0x5A5A, {}), (SUB, 0x0F0F, {}), (SHL, 3, {}),
              (OR, 0x0101, {}), (SRA, 2, {}), (AND, 0xF0FF, {}), (SHR, 1, {}),
              (NOT, 0, {}), (MUL, 0xFFFD, {"shift": 1}), (MADD, 5, {"shift": 2}),
+             (SUB, 0x7FFF, {}), (MUL, 0x0003, {}), (XOR, 0x00FF, {}), (ADD, 0x4001, {}),
              (ADD, 0x0007, {"write_c": 1})]
     config = Configuration(kind=0)
     own = Configuration(kind=1)
-    for column, (op, value, fields) in enumerate(steps):
+    for (row, column, source, target), (op, value, fields) in zip(zigzag_path(0), steps):
         b = "zero" if op == MADD else ("C" if op not in (NOT,) else None)
-        config.place(0, column, pe_context(column, op, a=WEST, b=b, out=[EAST], **fields))
-        own.own(0, column, value)
+        config.place(row, column, pe_context(column, op, a=source, b=b, out=[target], **fields))
+        own.own(row, column, value)
     return own, config
 
 
-def compare_signature():
+COMPARE_TESTS = [
+    [(EQ, 0x0010), (NE, 0x0010), (LT, 0x0000), (LE, 0x0000), (GT, 0x0000),
+     (GE, 0x0000), (EQ, 0x8000), (NE, 0x7FFF)],
+    [(LT, 0x0100), (LE, 0xFF00), (GT, 0x4000), (GE, 0xC000), (LT, 0xFFFF),
+     (GE, 0x0001), (NE, 0x0000), (GT, 0x7FFE)],
+]
+
+
+def compare_signature(tests):
     """Row 0 compares each sample with C; row 1 adds bit k as 2**k."""
-    tests = [(EQ, 0x0010), (NE, 0x0010), (LT, 0x0000), (LE, 0x0000), (GT, 0x0000),
-             (GE, 0x0000), (EQ, 0x8000), (NE, 0x7FFF), (LT, 0x0100), (LE, 0xFF00),
-             (GT, 0x4000), (GE, 0xC000)]
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = 1
@@ -1355,6 +1536,7 @@ def event_gate():
     The stages use event links in every direction: east and north in cluster
     0, east and north in the mirrored cluster 2, south in cluster 3.
     """
+    stage2, stage3 = COLUMNS - 4, COLUMNS - 2
     config = Configuration(kind=0)
     config.in_row = 0
     config.out_row = 1
@@ -1366,25 +1548,27 @@ def event_gate():
     config.place(1, 1, pe_context(1, NOP, a=WEST, forward=[NORTH], event=WEST))
     config.place(0, 1, pe_context(1, ADD, a=WEST, b=SOUTH, out=[EAST], event=SOUTH))
     own.own(1, 0, 0x0040)
-    for column in range(2, 6):
+    for column in range(2, stage2):
         config.place(0, column, route(column, WEST, EAST))
 
     # stage 2: below 0x1000 passes as x - 1
-    config.place(0, 6, route(6, WEST, EAST, SOUTH))
-    config.place(1, 6, pe_context(6, LT, a=NORTH, b="C", out=[EAST], evemit=1))
-    config.place(1, 7, pe_context(7, NOP, a=WEST, forward=[NORTH], event=WEST))
-    config.place(0, 7, pe_context(7, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
-                                  raise_event=1))
-    own.own(1, 6, 0x1000)
+    second = stage2 + 1
+    config.place(0, stage2, route(stage2, WEST, EAST, SOUTH))
+    config.place(1, stage2, pe_context(stage2, LT, a=NORTH, b="C", out=[EAST], evemit=1))
+    config.place(1, second, pe_context(second, NOP, a=WEST, forward=[NORTH], event=WEST))
+    config.place(0, second, pe_context(second, SUB, a=WEST, b=SOUTH, out=[EAST], event=SOUTH,
+                                       raise_event=1))
+    own.own(1, stage2, 0x1000)
 
     # stage 3: from 0x200 up passes as x + 1, into row 1
-    config.place(0, 8, route(8, WEST, EAST, SOUTH))
-    config.place(1, 8, route(8, NORTH, EAST))
-    config.place(0, 9, pe_context(9, GE, a=WEST, b="C", out=[SOUTH], evemit=1))
-    config.place(1, 9, pe_context(9, ADD, a=WEST, b=NORTH, out=[EAST], event=NORTH))
-    own.own(0, 9, 0x0200)
-    config.place(1, 10, route(10, WEST, EAST))
-    config.place(1, 11, route(11, WEST, EAST))
+    second = stage3 + 1
+    config.place(0, stage3, route(stage3, WEST, EAST, SOUTH))
+    config.place(1, stage3, route(stage3, NORTH, EAST))
+    config.place(0, second, pe_context(second, GE, a=WEST, b="C", out=[SOUTH], evemit=1))
+    config.place(1, second, pe_context(second, ADD, a=WEST, b=NORTH, out=[EAST], event=NORTH))
+    own.own(0, second, 0x0200)
+    for column in range(second + 1, COLUMNS):
+        config.place(1, column, route(column, WEST, EAST))
 
     # a count far above the samples, so that every event counts and none releases
     config.event_cluster = 2
@@ -1489,9 +1673,12 @@ def case_operations():
     case = Case("operations", "Every ALU operation, compares, events and own-register writes.")
     generator = random.Random(13)
     program = []
-    for index, (own, config) in enumerate((arithmetic_chain(), compare_signature(), event_gate())):
+    for index, (own, config) in enumerate((arithmetic_chain(), compare_signature(COMPARE_TESTS[0]),
+                                           event_gate())):
         program.append((2 * index, own, 0, 2 * index + 1))
         program.append((2 * index + 1, config, 1, 0))
+    compare_own, compare_config = compare_signature(COMPARE_TESTS[1])
+    program += [(10, compare_own, 0, 11), (11, compare_config, 1, 0)]
     load, use = load_into_own()
     program += [(6, load, 1, 0), (7, use, 1, 0)]
     mac_own, mac_config = mac_gate()
@@ -1512,7 +1699,7 @@ def case_operations():
     case.send(samples[:20])
     case.settle(reference=[(value + 0x4321) & 0xFFFF for value in samples[:20]])
 
-    case.note("zigzag chains through all 24 PEs with every operation in every PE;")
+    case.note("zigzag chains through all 16 PEs with every operation in every PE;")
     case.note("each chain's last PE counts the samples that release the next chain")
     count = 40
     rotations = len(ZIGZAG_OPS)
@@ -1556,7 +1743,7 @@ def case_operations():
 
     # the event gate comes last: its event count holds back any later release
     runs = (("arithmetic chain with a running sum in C", 0, 0), ("compare signatures", 2, 1),
-            ("events from compares gate the samples", 4, 2))
+            ("more compare signatures", 10, 0), ("events from compares gate the samples", 4, 2))
     for title, number, gap in runs:
         case.note(title)
         case.start(number)

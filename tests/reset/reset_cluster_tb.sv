@@ -11,7 +11,7 @@ module reset_cluster_tb;
     localparam int  RESET_CYCLES = 10;
     localparam int  CHECK_FROM   = 6;
     localparam int  RUN_CYCLES   = 24;
-    localparam int  CONTROLS     = 45;
+    localparam int  CONTROLS     = 41;
 
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
@@ -32,7 +32,7 @@ module reset_cluster_tb;
     wire       event_parity;
     wire       ring_node_out_frame;
     wire       ring_node_out_valid;
-    wire [7:0] scan_out;
+    wire [5:0] scan_out;
 
     // lanes
     wire       lane_req_out_valid;
@@ -43,7 +43,7 @@ module reset_cluster_tb;
     wire       lane_event_out_valid;
     wire       lane_ring_out_frame;
     wire       lane_ring_out_valid;
-    wire [7:0] lane_scan_out;
+    wire [5:0] lane_scan_out;
 
     // Every data input is unknown and every valid low. Lanes of scan carry
     // other clusters' chain outputs, which are known after reset.
@@ -118,12 +118,12 @@ module reset_cluster_tb;
         .bank_req_credit      (1'b0),
         .bank_rsp_valid       (1'b0),
         .bank_rsp_write       (1'bx),
-        .bank_rsp_tag         (3'bx),
+        .bank_rsp_tag         (2'bx),
         .bank_rsp_data        (16'bx),
 
         .cfg_valid            (1'b0),
         .cfg_cluster          (2'bx),
-        .cfg_pe               (3'bx),
+        .cfg_pe               (2'bx),
         .cfg_kind             (1'bx),
         .cfg_slot             (3'bx),
         .cfg_data             (32'bx),
@@ -137,12 +137,12 @@ module reset_cluster_tb;
         .ring_node_out_data   (),
         .ring_node_out_frame  (ring_node_out_frame),
         .ring_node_out_valid  (ring_node_out_valid),
-        .scan_in              (8'bx),
+        .scan_in              (6'bx),
         .scan_out             (scan_out),
 
         .lane_req_in_valid    (1'b0),
         .lane_req_in_write    (1'bx),
-        .lane_req_in_tag      (3'bx),
+        .lane_req_in_tag      (2'bx),
         .lane_req_in_addr     (13'bx),
         .lane_req_in_data     (16'bx),
         .lane_req_out_valid   (lane_req_out_valid),
@@ -154,7 +154,7 @@ module reset_cluster_tb;
         .lane_credit_out      (lane_credit_out),
         .lane_rsp_in_valid    (1'b0),
         .lane_rsp_in_write    (1'bx),
-        .lane_rsp_in_tag      (3'bx),
+        .lane_rsp_in_tag      (2'bx),
         .lane_rsp_in_data     (16'bx),
         .lane_rsp_out_valid   (lane_rsp_out_valid),
         .lane_rsp_out_write   (),
@@ -162,7 +162,7 @@ module reset_cluster_tb;
         .lane_rsp_out_data    (),
         .lane_cfg_in_valid    (1'b0),
         .lane_cfg_in_cluster  (2'bx),
-        .lane_cfg_in_pe       (3'bx),
+        .lane_cfg_in_pe       (2'bx),
         .lane_cfg_in_kind     (1'bx),
         .lane_cfg_in_slot     (3'bx),
         .lane_cfg_in_data     (32'bx),
@@ -184,7 +184,7 @@ module reset_cluster_tb;
         .lane_ring_out_data   (),
         .lane_ring_out_frame  (lane_ring_out_frame),
         .lane_ring_out_valid  (lane_ring_out_valid),
-        .lane_scan_in         (8'd0),
+        .lane_scan_in         (6'd0),
         .lane_scan_out        (lane_scan_out)
     );
 
@@ -223,9 +223,9 @@ module reset_cluster_tb;
     // Names from bit 0 up
     string names [CONTROLS] = '{
         "lane_scan_out[0]", "lane_scan_out[1]", "lane_scan_out[2]", "lane_scan_out[3]",
-        "lane_scan_out[4]", "lane_scan_out[5]", "lane_scan_out[6]", "lane_scan_out[7]",
+        "lane_scan_out[4]", "lane_scan_out[5]",
         "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]",
-        "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]",
+        "scan_out[4]", "scan_out[5]",
         "lane_ring_out_valid", "lane_ring_out_frame", "lane_event_out_valid", "lane_cfg_out_release",
         "lane_cfg_out_valid", "lane_rsp_out_valid", "lane_credit_out", "lane_req_out_valid",
         "ring_node_out_valid", "ring_node_out_frame", "event_parity", "event_valid", "bank_req_valid",
