@@ -57,6 +57,11 @@ step "floorplan inola_cgra" scripts/check_floorplan.sh inola_cgra
 # Flat timing across both levels, with the slack of every long bus
 step "flat timing" scripts/flat_timing.sh all
 
+# Hand-off views of both levels, each checked against its source, and each
+# view check shown to fail on a bad input
+step "views" make views THREADS=$threads
+step "view checks on bad inputs" scripts/test_view_checks.sh
+
 # Scan shift through every chain, and no unknown control output after reset
 step "scan shift" scripts/sim_scan_shift.sh cgra_cluster inola_cgra
 step "four-state reset" scripts/sim_four_state.sh rtl netlist
