@@ -689,12 +689,24 @@ ring clock.
 
 The band link joins side B of ``u_cluster1`` to side B of ``u_cluster2``
 over a repeated wire of 3.6 mm with no register, about 2.5 ns at the slow
-corner and 2.63 ns with the 5% derate. The side-B link ports are therefore
-kept short inside the cluster, and the band gets 3.17 ns forward and 3.22 ns
-for ready. Side A always abuts a side B across a 20 um channel, or meets a
-stream pin buffer of the top, so its budgets take what side B leaves and
-give the channel 0.52 ns. Lanes are plain wires with a bound of their own,
-so that two lanes in a row on the ring and scan returns still fit.
+corner and 2.63 ns with the 5% derate. It gets 3.17 ns forward and 3.22 ns
+for ready, and the two side-B ports of each pair share the rest by what
+their logic needs. A ready input on side B passes 13 gates from a
+segment's pop through firing and refill into the held ready registers,
+reset scan flops with 0.67 ns of setup at the slow corner, and needs 3.8 to
+4.0 ns of the cluster in the routed layout, the uncertainty included. A
+ready output leaves a held ready register through one gate with the PE
+enable and needs 2.1 to 2.2 ns. The ready input therefore keeps 4.11 ns and
+the ready output 2.21 ns.
+
+Side A always abuts a side B across a 20 um channel, or meets a stream pin
+register of the top. Its budgets take what side B leaves, so that every
+channel gets at least 0.52 ns. The delay of a side-A input also covers the
+path from the top's stream pin register, which took 2.84 ns for data and
+2.88 ns for ready in the flat timing at six PEs (bus plan), so the channel
+from side B gets 1.17 ns and 1.27 ns in those two cases. Lanes are plain wires with a bound
+of their own, so that two lanes in a row on the ring and scan returns
+still fit.
 
 The table lists each port group, its delay and the time that the cluster
 keeps for itself.
@@ -702,18 +714,21 @@ keeps for itself.
 =====================================  ====  =========  =====  ==============================================
 Ports                                  Dir   Delay ns   Keeps  Reason
 =====================================  ====  =========  =====  ==============================================
-``b*_out_*``, ``b*_ev_out_*``          out   7.25       2.01   segment register beside side B; the band
-                                                               link takes 3.17 ns
+``b*_out_*``, ``b*_ev_out_*``          out   7.25       2.01   segment register and the PE enable through
+                                                               one gate; the band link takes 3.17 ns
 ``b*_in_*``, ``b*_ev_in_*`` (data)     in    4.9        4.36   operand buffer or forward into a segment
-``b*_in_ready``, ``b*_ev_in_ready``    out   6.3        2.96   ready is a register and a few gates; the band
-                                                               takes 3.22 ns
-``b*_out_ready``, ``b*_ev_out_ready``  in    5.9        3.36   segment pop and refill
-``a*_in_*``, ``a*_ev_in_*`` (data)     in    2.25       7.01   from a side-B output across the channel, or
-                                                               from the stream-in pin buffer
-``a*_out_*``, ``a*_ev_out_*``          out   4.6        4.66   into a side-B input across the channel, or
-                                                               into the stream-out pin buffer
-``a*_out_ready``, ``a*_ev_out_ready``  in    3.2        6.06   from a side-B ready output
-``a*_in_ready``, ``a*_ev_in_ready``    out   3.6        5.66   into a side-B ready input
+``b*_in_ready``, ``b*_ev_in_ready``    out   7.05       2.21   held ready register and the PE enable through
+                                                               one gate; the band takes 3.22 ns
+``b*_out_ready``, ``b*_ev_out_ready``  in    5.15       4.11   13 gates from the segment pop to the held
+                                                               ready registers
+``a*_in_*``, ``a*_ev_in_*`` (data)     in    2.9        6.36   from a side-B output across the channel
+                                                               (1.17 ns), or from the stream-in pin register
+``a*_out_*``, ``a*_ev_out_*``          out   4.6        4.66   into a side-B input across the channel
+                                                               (0.52 ns), or into the stream-out pin register
+``a*_out_ready``, ``a*_ev_out_ready``  in    3.2        6.06   from a side-B ready output across the channel
+                                                               (1.27 ns), or from the stream-out pin register
+``a*_in_ready``, ``a*_ev_in_ready``    out   4.35       4.91   into a side-B ready input across the channel
+                                                               (0.52 ns), or into the stream-in pin register
 ``bank_req_*``, ``event_*``            out   7.0        2.26   port and event registers beside side B;
                                                                clusters 0 and 3 cross one lane and two
                                                                channels to the band-end station

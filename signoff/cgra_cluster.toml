@@ -33,10 +33,14 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Port budgets
 # ==========================================================================
 
-# Links, forward (valid, data, event valid and event data)
+# Links, forward (valid, data, event valid and event data). The band link
+# from side B to side B gets 7.25 + 4.9 - 9.259 + 0.28 = 3.17 ns, a
+# channel from side B to side A 7.25 + 2.9 - 9.259 + 0.28 = 1.17 ns, and
+# one from side A to side B 4.6 + 4.9 - 9.259 + 0.28 = 0.52 ns. The side-A
+# input also serves the top's stream-in pin register.
 [[timing.port]]
 name      = ["a*_in_valid", "a*_in_data"]
-input_ns  = [0.0, 2.25]
+input_ns  = [0.0, 2.9]
 
 [[timing.port]]
 name      = ["a*_out_valid", "a*_out_data"]
@@ -50,22 +54,27 @@ input_ns  = [0.0, 4.9]
 name      = ["b*_out_valid", "b*_out_data"]
 output_ns = [0.0, 7.25]
 
-# Links, ready
+# Links, ready. The ready inputs on side B keep the most, for the 13 gates
+# from a segment's pop to the held ready registers; the ready outputs leave
+# a register through one gate. The band gets 7.05 + 5.15 - 9.259 + 0.28 =
+# 3.22 ns, a channel 4.35 + 5.15 - 9.259 + 0.28 = 0.52 ns one way and
+# 7.05 + 3.2 - 9.259 + 0.28 = 1.27 ns the other, where the side-A input
+# also serves the top's stream-out pin register.
 [[timing.port]]
 name      = ["a*_out_ready"]
 input_ns  = [0.0, 3.2]
 
 [[timing.port]]
 name      = ["a*_in_ready"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 4.35]
 
 [[timing.port]]
 name      = ["b*_out_ready"]
-input_ns  = [0.0, 5.9]
+input_ns  = [0.0, 5.15]
 
 [[timing.port]]
 name      = ["b*_in_ready"]
-output_ns = [0.0, 6.3]
+output_ns = [0.0, 7.05]
 
 # Bank port, configuration bus and events
 [[timing.port]]

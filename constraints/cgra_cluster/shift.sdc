@@ -61,7 +61,7 @@ set ring [at_mean_arrival ring_clk]
 # Links on side A, forward
 set side_a_forward_inputs  [get_ports {a?_in_valid a?_in_data* a?_ev_in_valid a?_ev_in_data}]
 set side_a_forward_outputs [get_ports {a?_out_valid a?_out_data* a?_ev_out_valid a?_ev_out_data}]
-set_input_delay  {*}$core -max 2.25 $side_a_forward_inputs
+set_input_delay  {*}$core -max 2.9  $side_a_forward_inputs
 set_input_delay  {*}$core -min 0.0  $side_a_forward_inputs
 set_output_delay {*}$core -max 4.6  $side_a_forward_outputs
 set_output_delay {*}$core -min 0.0  $side_a_forward_outputs
@@ -69,10 +69,10 @@ set_output_delay {*}$core -min 0.0  $side_a_forward_outputs
 # Links on side A, ready
 set side_a_ready_inputs  [get_ports {a?_out_ready a?_ev_out_ready}]
 set side_a_ready_outputs [get_ports {a?_in_ready a?_ev_in_ready}]
-set_input_delay  {*}$core -max 3.2 $side_a_ready_inputs
-set_input_delay  {*}$core -min 0.0 $side_a_ready_inputs
-set_output_delay {*}$core -max 3.6 $side_a_ready_outputs
-set_output_delay {*}$core -min 0.0 $side_a_ready_outputs
+set_input_delay  {*}$core -max 3.2  $side_a_ready_inputs
+set_input_delay  {*}$core -min 0.0  $side_a_ready_inputs
+set_output_delay {*}$core -max 4.35 $side_a_ready_outputs
+set_output_delay {*}$core -min 0.0  $side_a_ready_outputs
 
 # Links on side B, forward
 set side_b_forward_inputs  [get_ports {b?_in_valid b?_in_data* b?_ev_in_valid b?_ev_in_data}]
@@ -85,10 +85,10 @@ set_output_delay {*}$core -min 0.0  $side_b_forward_outputs
 # Links on side B, ready
 set side_b_ready_inputs  [get_ports {b?_out_ready b?_ev_out_ready}]
 set side_b_ready_outputs [get_ports {b?_in_ready b?_ev_in_ready}]
-set_input_delay  {*}$core -max 5.9 $side_b_ready_inputs
-set_input_delay  {*}$core -min 0.0 $side_b_ready_inputs
-set_output_delay {*}$core -max 6.3 $side_b_ready_outputs
-set_output_delay {*}$core -min 0.0 $side_b_ready_outputs
+set_input_delay  {*}$core -max 5.15 $side_b_ready_inputs
+set_input_delay  {*}$core -min 0.0  $side_b_ready_inputs
+set_output_delay {*}$core -max 7.05 $side_b_ready_outputs
+set_output_delay {*}$core -min 0.0  $side_b_ready_outputs
 
 # Bank port, configuration bus and events
 set bus_inputs  [get_ports {bank_req_credit bank_rsp_* cfg_*}]
