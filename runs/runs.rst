@@ -226,3 +226,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - \-
      - 0.232 (cells)
      - 2026-12-21-outline-four-pes; 5.723 mm2, 4.0 : 1
+   * - 14
+     - 4f3d33d
+     - cgra_cluster
+     - final, link budgets shared out again
+     - +0.115 (sign-off +0.137)
+     - 0
+     - +0.106 (sign-off +0.108)
+     - 2 tracks
+     - 0
+     - 0.220 (cells)
+     - 2026-12-21-cluster-budgets; slack, electrical and clocks pass in sign-off
+   * - 14
+     - c8fed89
+     - inola_cgra
+     - final, on the cluster of run 13
+     - 0.000 (flow)
+     - 0
+     - +0.091 (flow)
+     - 2,031 tracks, cleared by the route
+     - 0
+     - \-
+     - sign-off slack, electrical, clocks: 232 slew pins at ss (166 antenna diodes on long nets), the cluster's minimum period -0.267 ns from run 13's view
