@@ -14,9 +14,10 @@ proc flow_repair_price {area_per_period} {
 
 # Slew and load repair with margins in percent. With held_nets set, the
 # repair also buffers nets that case analysis holds constant, such as
-# scan_en and test_mode, which the plain repair passes over.
-proc flow_repair_design {slew_margin cap_margin {held_nets 0}} {
-  set options [list -slew_margin $slew_margin -cap_margin $cap_margin]
+# scan_en and test_mode, which the plain repair passes over. A longest
+# wire in um, where given, cuts longer nets with buffers too.
+proc flow_repair_design {slew_margin cap_margin {held_nets 0} {max_wire_length 0}} {
+  set options [list -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length]
   if {$held_nets} {
     lappend options -case_ports
   }
@@ -30,9 +31,12 @@ proc flow_repair_design {slew_margin cap_margin {held_nets 0}} {
 proc flow_routed_repair {rounds setup_margin hold_margin rules_file {design_margins {}}} {
   set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules_file] -skip_antennas]
-  if {[llength $design_margins] == 3} {
-    lassign $design_margins slew_margin cap_margin held_nets
+  if {[llength $design_margins] >= 3} {
+    lassign $design_margins slew_margin cap_margin held_nets max_wire_length
     set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+    if {$max_wire_length ne ""} {
+      lappend design_args -max_wire_length $max_wire_length
+    }
     if {$held_nets} {
       lappend design_args -case_ports
     }
@@ -79,4 +83,24 @@ proc flow_extract_options {} {
 # Nets let go of the layer range that flow_hold_net_layers gave them
 proc flow_release_net_layers {nets} {
   set_net_routing -reset $nets
+}
+
+# Extraction engine, for the extraction and the estimates that foretell it
+# Against sign-off's extraction of the same final layouts, the router's
+# current engine read 11.1% more capacitance over the cluster's nets and
+# 18% more on the top's nets under 100 um; the engine of its version
+# e6c046fa read 4.9% and 12% more, and both read the top's nets over
+# 300 um within 2%.
+proc flow_extraction_engine {} {
+  set_extraction_version e6c046fa
+}
+
+# Nets routed no longer than the given length, on a range of layers if one
+# is given, such as met4-met5
+proc flow_bound_net_length {nets length {layers {}}} {
+  set options [list -max_length $length]
+  if {$layers ne ""} {
+    lappend options -layers $layers
+  }
+  set_net_routing {*}$options $nets
 }
