@@ -3,23 +3,13 @@
 # ==========================================================================
 
 # ==========================================================================
-# Corners and extraction
+# Extraction
 # ==========================================================================
 
-# Setup is judged at the slow corner and hold at the fast one, each with the
-# kit's extraction rules of its own end of the process, as sign-off does.
-set corner_rules {
-  ss_100C_1v60 max
-  tt_025C_1v80 nom
-  ff_n40C_1v95 min
-}
-
-proc extraction_rules {corner} {
-  set end [dict get $::corner_rules $corner]
-  return [file join $::env(RCX_RULES_DIR) rules.openrcx.sky130A.$end.calibre]
-}
-
+# Each corner with its own rules and the kit's cut resistances, which a
+# platform script read since may have changed
 proc extract_corner {corner} {
+  use_signoff_wire_values
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [extraction_rules $corner] {*}[flow_extract_options]
 }

@@ -38,6 +38,60 @@ proc read_kit {{corners ss_100C_1v60}} {
   set ::corners $corners
 }
 
+# ==========================================================================
+# Wire values, as sign-off extracts them
+# ==========================================================================
+
+# Setup is judged at the slow corner and hold at the fast one, each with the
+# kit's extraction rules of its own end of the process, as sign-off does.
+set corner_rules {
+  ss_100C_1v60 max
+  tt_025C_1v80 nom
+  ff_n40C_1v95 min
+}
+
+proc extraction_rules {corner} {
+  set end [dict get $::corner_rules $corner]
+  return [file join $::env(RCX_RULES_DIR) rules.openrcx.sky130A.$end.calibre]
+}
+
+# Resistance of each cut layer in ohms, from the kit's nominal technology
+# LEF, which sign-off gives every corner's extraction
+proc kit_cut_resistances {} {
+  set tlef [file join [file dirname $::env(CELL_LIB_DIR)] techlef sky130_fd_sc_hd__nom.tlef]
+  set channel [open $tlef]
+  set text [read $channel]
+  close $channel
+  set cuts {}
+  foreach {match layer body} [regexp -all -inline {\nLAYER (\S+)\n(.*?)\nEND \1} $text] {
+    if {[regexp {TYPE CUT} $body] && [regexp {\n\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
+      lappend cuts $layer $ohms
+    }
+  }
+  if {[llength $cuts] == 0} {
+    error "setup: no cut resistance in $tlef"
+  }
+  return $cuts
+}
+
+# Estimates and extraction priced as sign-off prices the layout: the slow
+# corner's rules and the kit's cut resistances. The platform's wire values
+# give via3 and via4 a ninth and a sixtieth of the kit's resistance, and
+# with them a long net on met4 and met5 read 3 to 17% less resistance
+# than sign-off's extraction of the same wires.
+proc use_signoff_wire_values {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} [kit_cut_resistances] {
+    if {[$tech findLayer $layer] eq "NULL"} {
+      continue
+    }
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  flow_extraction_engine
+  set_extraction_rules_file [extraction_rules ss_100C_1v60]
+}
+
 # Constraints and wire values
 # The constraints count port delays from the mean clock arrival once
 # clock_tree_built is set, so they are read again after the tree.
@@ -46,6 +100,7 @@ set clock_tree_built 0
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  use_signoff_wire_values
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
