@@ -250,6 +250,58 @@ proc mend_unbuilt_trees {buffer_cell} {
 }
 
 # ==========================================================================
+# Route lengths
+# ==========================================================================
+
+# Larger side of the box of a net's pins, in database units
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+
+# Length in um that a net may take as routed: its straight distance for two
+# pins, else the half perimeter of its pins' box, times the allowance of a
+# planned route, plus the via stacks at its ends. Multi-pin nets get half
+# as much again, which a rectilinear tree over their box can need.
+proc net_route_allowance {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set factor $::route_length_factor
+  if {[llength $xs] > 2} {
+    set factor [expr {$factor * 1.5}]
+  }
+  return [expr {$factor * $span + $::route_length_slack}]
+}
+
+# ==========================================================================
 # Routing checks
 # ==========================================================================
 
@@ -261,15 +313,19 @@ proc mend_unbuilt_trees {buffer_cell} {
 # since load gates with open outputs, which the repair may also add, end
 # timing paths of their own and take slew from long nets; the later rounds
 # may use repeaters, load gates and metal bridges for the wires too long
-# for a diode (about 20 of the top's, over the clusters).
-proc repair_routed_antennas {diode_cell rounds margin} {
+# for a diode (about 20 of the top's, over the clusters). With bridges_first
+# set, a first round of metal bridges alone comes ahead of the diodes, which
+# load the net: the top's long nets had carried up to 38 diodes each.
+proc repair_routed_antennas {diode_cell rounds margin {bridges_first 0}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas]
     if {$violations == 0} {
       break
     }
     puts "antennas: round $round, $violations nets break a rule"
-    if {$round == 1} {
+    if {$round == 1 && $bridges_first} {
+      repair_antennas $diode_cell -ratio_margin $margin -jumper_only
+    } elseif {$round == 1 || ($round == 2 && $bridges_first)} {
       repair_antennas $diode_cell -ratio_margin $margin -diode_only
     } else {
       repair_antennas $diode_cell -ratio_margin $margin

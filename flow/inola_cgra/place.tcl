@@ -154,13 +154,14 @@ proc tie_macro_pins {tie_master_name} {
   return $nets
 }
 
-# Registers whose names begin with one of the prefixes
+# Registers whose names begin with one of the prefixes, or every cell so
+# named with all_cells set
 # The database keeps the netlist's escapes in front of brackets, which the
 # comparison drops.
-proc registers_with_prefix {prefixes} {
+proc registers_with_prefix {prefixes {all_cells 0}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential]} {
+    if {!$all_cells && ![[$inst getMaster] isSequential]} {
       continue
     }
     set name [string map {\\ {}} [$inst getName]]
@@ -177,8 +178,8 @@ proc registers_with_prefix {prefixes} {
 # Registers of one station held inside a box
 # Only the registers are held, so that the logic between stations is
 # placed by timing.
-proc hold_registers {name box prefixes} {
-  set insts [registers_with_prefix $prefixes]
+proc hold_registers {name box prefixes {all_cells 0}} {
+  set insts [registers_with_prefix $prefixes $all_cells]
   if {[llength $insts] == 0} {
     error "station $name: no register begins with $prefixes"
   }
@@ -239,41 +240,46 @@ proc free_runs {x_low x_high y_low y_high} {
   return $runs
 }
 
-# Repeaters of one gap packed into the free rows nearest their mean height
-# The straight-line heights of neighbouring nets lie closer than a row, so
-# each repeater takes a slot of its own in height order.
-proc settle_repeaters {repeaters x_low x_high y_low y_high} {
-  if {[llength $repeaters] == 0} {
+# Repeaters of one gap placed each in the free slot nearest its own height
+# Each repeater's wanted height is that of its own met5 track, and the
+# tracks lie more than a row apart, so that each takes a row of its own.
+proc place_at_heights {entries x_low x_high} {
+  if {[llength $entries] == 0} {
     return
   }
-  set wanted {}
-  set mean 0.0
-  foreach inst $repeaters {
-    lassign [$inst getLocation] x y
-    lappend wanted [list $y $inst]
-    set mean [expr {$mean + $y / 1000.0 / [llength $repeaters]}]
-  }
-  set width [[[lindex $repeaters 0] getMaster] getWidth]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [[[lindex $entries 0 0] getMaster] getWidth]
   set slots {}
-  foreach run [free_runs $x_low $x_high $y_low $y_high] {
+  foreach run [free_runs $x_low $x_high [expr {[$core yMin] / 1000.0}] [expr {[$core yMax] / 1000.0}]] {
     lassign $run row x x_end
     set y [[$row getBBox] yMin]
+    set height [[$row getBBox] dy]
     while {$x + $width <= $x_end} {
-      lappend slots [list [expr {abs($y / 1000.0 - $mean)}] $x $y [$row getOrient]]
+      lappend slots [list [expr {($y + $height / 2) / 1000.0}] $x $y [$row getOrient]]
       incr x $width
     }
   }
-  if {[llength $slots] < [llength $repeaters]} {
-    error "gap $x_low to $x_high has [llength $slots] slots for [llength $repeaters] repeaters"
-  }
-
-  # Nearest slots, taken in height order and along each row
-  set chosen [lrange [lsort -real -index 0 $slots] 0 [expr {[llength $repeaters] - 1}]]
-  set chosen [lsort -integer -index 2 [lsort -integer -index 1 $chosen]]
-  foreach entry [lsort -real -index 0 $wanted] slot $chosen {
-    set inst [lindex $entry 1]
-    $inst setOrient [lindex $slot 3]
-    $inst setLocation [lindex $slot 1] [lindex $slot 2]
+  set taken {}
+  foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry inst wanted
+    set best -1
+    set best_distance 1e9
+    set index 0
+    foreach slot $slots {
+      if {$index ni $taken && abs([lindex $slot 0] - $wanted) < $best_distance} {
+        set best $index
+        set best_distance [expr {abs([lindex $slot 0] - $wanted)}]
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "gap $x_low to $x_high has no slot left for [$inst getName]"
+    }
+    lappend taken $best
+    lassign [lindex $slots $best] slot_y x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }
 }
@@ -308,6 +314,85 @@ proc guard_lane_pins {clusters pattern cell} {
     }
   }
   puts "lane inputs: $guarded driven by a buffer beside the pin"
+}
+
+# Strong buffer beside each cluster output that drives a long net
+# A cluster's outputs are sized for 40 fF, its port budget's load, and the
+# top had hung up to 1,500 um of margin wire and 38 antenna diodes on the
+# return lanes of u_cluster0 to the north-west pins. The buffer stands at
+# the pin and drives the whole net; nets under dont_touch keep their plan.
+proc guard_long_outputs {clusters span cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set guarded 0
+  foreach name $clusters {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[net_span $net] <= $span * 1000} {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      set x [expr {min(max($x, [$core xMin] / 1000.0), [$core xMax] / 1000.0 - 10.0)}]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [string map {[ \[ ] \]} [$net getName]]] \
+        -location [list $x $y] -buffer_name output_guard -net_name output_guard]
+      set_dont_touch $buffer
+      incr guarded
+    }
+  }
+  puts "cluster outputs: $guarded long nets driven by $cell beside the pin"
+}
+
+# Input buffers of the north-west pins made strong and held
+# These inputs run down the west margin or over u_cluster0 to its side A,
+# 400 to 700 um, and the margin's full tracks turned some of them round
+# through the channel east of the cluster, which has no rows for a
+# repeater: 1,250 um behind a small buffer put u_cluster0/scan_in[4] at
+# 0.94 ns of slew at sign-off. The port's buffer takes the cell given,
+# which drives such a route within the slew aim, and stands at the pin,
+# where the placer had left some 430 um down the margin; repair may
+# buffer its net further but not shrink it.
+proc strengthen_port_buffers {patterns cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set strengthened 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    set net [$bterm getNet]
+    if {!$matched || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {__buf_[0-9]+$} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    $buffer swapMaster $master
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    set_dont_touch [get_cells [string map {[ \[ ] \]} [$buffer getName]]]
+    incr strengthened
+  }
+  puts "ports: $strengthened north-west input buffers are $cell"
 }
 
 # Regions dropped once their registers are placed
@@ -353,21 +438,101 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Repeaters of one band link net, one in each gap
-# Each stands at the height that a straight line between the two pins has
-# there, so that the wire runs over the SRAMs without a turn. The one in
-# the gap beside the receiving cluster keeps the long met5 wire off the
-# cluster's pin, whose small gate area would break the antenna rule.
-proc repeat_band_link {net gap_x cell} {
+# Heights of the met5 tracks that no strap of the grid blocks over an x
+# range, lowest first
+proc free_met5_tracks {x_low x_high} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer met5]
+  set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set low [expr {round($x_low * 1000)}]
+  set high [expr {round($x_high * 1000)}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire xMax] < $low || [$wire xMin] > $high} {
+          continue
+        }
+        lappend blocked [list [expr {[$wire yMin] - $clearance}] [expr {[$wire yMax] + $clearance}]]
+      }
+    }
+  }
+  set free {}
+  foreach y [[$block findTrackGrid $layer] getGridY] {
+    set open 1
+    foreach span $blocked {
+      if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+        set open 0
+        break
+      }
+    }
+    if {$open} {
+      lappend free [expr {$y / 1000.0}]
+    }
+  }
+  return $free
+}
+
+# Tracks for wanted heights, one each, in the same order
+# The nets keep their order from bottom to top, and the sum of the moves
+# from each wanted height to its track is least (dynamic programming over
+# nets and tracks).
+proc assign_tracks {wanted tracks} {
+  set count [llength $wanted]
+  set track_count [llength $tracks]
+  if {$track_count < $count} {
+    error "band link: $count nets for $track_count free met5 tracks"
+  }
+  set infinite 1e18
+  set previous [lrepeat [expr {$track_count + 1}] 0.0]
+  set choices {}
+  for {set net 0} {$net < $count} {incr net} {
+    set height [lindex $wanted $net]
+    set current [lrepeat [expr {$track_count + 1}] $infinite]
+    set picked [lrepeat [expr {$track_count + 1}] 0]
+    for {set track 1} {$track <= $track_count} {incr track} {
+      set skip [lindex $current [expr {$track - 1}]]
+      set take [expr {[lindex $previous [expr {$track - 1}]] + abs([lindex $tracks [expr {$track - 1}]] - $height)}]
+      if {$track - 1 < $net} {
+        set take $infinite
+      }
+      if {$take < $skip} {
+        lset current $track $take
+        lset picked $track 1
+      } else {
+        lset current $track $skip
+      }
+    }
+    lappend choices $picked
+    set previous $current
+  }
+  set assigned {}
+  set track $track_count
+  for {set net [expr {$count - 1}]} {$net >= 0} {incr net -1} {
+    while {![lindex $choices $net $track]} {
+      incr track -1
+    }
+    set assigned [linsert $assigned 0 [lindex $tracks [expr {$track - 1}]]]
+    incr track -1
+  }
+  return $assigned
+}
+
+# Repeaters of one band link net, one in each gap, at the height of its
+# own met5 track, which the wire between them follows straight over the
+# SRAM rows. The repeater in the gap beside the receiving cluster keeps the
+# long met5 wire off the cluster's pin, whose small gate area would break
+# the antenna rule.
+proc repeat_band_link {net gap_x height cell} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } else {
-      set load $iterm
     }
   }
   lassign [pin_centre $driver] x_driver y_driver
-  lassign [pin_centre $load] x_load y_load
   set steps {}
   foreach x $gap_x {
     lappend steps [list [expr {abs($x - $x_driver)}] $x]
@@ -376,22 +541,151 @@ proc repeat_band_link {net gap_x cell} {
   set current [get_nets [$net getName]]
   foreach step [lsort -real -index 0 $steps] {
     set x [lindex $step 1]
-    set y [expr {$y_driver + ($y_load - $y_driver) * ($x - $x_driver) / ($x_load - $x_driver)}]
-    set inst [insert_buffer -buffer_cell $cell -net $current -location [list $x $y] \
+    set inst [insert_buffer -buffer_cell $cell -net $current -location [list $x $height] \
       -buffer_name band_link_repeater -net_name band_link]
     set inst [[ord::get_db_block] findInst [get_full_name $inst]]
-    lappend repeaters $inst
+    lappend repeaters [list $inst $height]
     set current [get_nets [[[$inst findITerm X] getNet] getName]]
   }
   return $repeaters
 }
 
+# Cells of one repeated trunk from a driver's net to one load pin
+# The trunk runs along the band at the driver's height to the band's end
+# nearest the pin, then straight to the pin, with a repeater beside the
+# driver, one at the band's end and as many between as keep every stage
+# within the reach. Returns the repeaters, driver first.
+proc repeat_to_pin {source_net iterm cell reach west east name} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach candidate [$source_net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    }
+  }
+  lassign [pin_centre $driver] x_start y_start
+  lassign [pin_centre $iterm] x_pin y_pin
+  set x_corner [expr {min(max($x_pin, $west), $east)}]
+  set stages [expr {max(1, int(ceil(abs($x_corner - $x_start) / $reach)))}]
+  set points [list [list $x_start $y_start]]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lappend points [list [expr {$x_start + ($x_corner - $x_start) * $stage / double($stages)}] $y_start]
+  }
+  if {abs($x_pin - $x_corner) + abs($y_pin - $y_start) > $reach} {
+    error "reset trunk $name: [format %.0f [expr {abs($x_pin - $x_corner) + abs($y_pin - $y_start)}]] um from the band's end to the pin,\
+      over the reach of $reach um, from [[$driver getInst] getName] at [format "%.1f %.1f" $x_start $y_start]"
+  }
+  $iterm disconnect
+  set net $source_net
+  set repeaters {}
+  set index 0
+  foreach point $points {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round([lindex $point 0] * 1000)}] [expr {round([lindex $point 1] * 1000)}]
+    $inst setPlacementStatus PLACED
+    lappend repeaters $inst
+    set net $output
+    incr index
+  }
+  $iterm connect $net
+  return $repeaters
+}
+
+# Reset trunks from the reset multiplexers to every cluster's reset pins
+# Each reset pin of a cluster gets a trunk of its own from the net of the
+# cell that drives it, the test multiplexer of its domain, which stands
+# held at the middle of the band and so serves the clusters at both ends
+# alike. Left to the repairs, rst_n had reached u_cluster3 through 27
+# buffers of 0.2 to 0.45 ns from a multiplexer placed west of the middle,
+# 7.1 ns after the pin, and the cluster's own tree took 3.3 ns more against
+# the bound of 9.259 ns in the shift mode.
+# Net nearest the first cell ahead of a pin that is neither a buffer nor an
+# inverter, through those that the timing-driven global placement and the
+# synthesis put on the way, with the pin's own polarity
+proc net_driver {net} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
+}
+
+proc source_net {iterm} {
+  set net [$iterm getNet]
+  set source $net
+  set inversions 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $source
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+      set net [[$driver findITerm A] getNet]
+      incr inversions
+    } else {
+      return $source
+    }
+    if {$inversions % 2 == 0} {
+      set source $net
+    }
+  }
+}
+
+# Buffers and inverters left driving nothing, from a net upwards, taken out
+proc prune_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$driver getMaster] getName]]} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+proc plan_reset_trunks {pins cell reach layers} {
+  set block [ord::get_db_block]
+  lassign [band_box] west band_low east band_high
+  set trunks 0
+  set nets {}
+  set cells {}
+  foreach cluster $::clusters {
+    set inst [$block findInst [lindex $cluster 0]]
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "reset trunk: [lindex $cluster 0]/$pin has no net"
+      }
+      set name reset_trunk_[lindex $cluster 0]_$pin
+      set old_net [$iterm getNet]
+      set repeaters [repeat_to_pin [source_net $iterm] $iterm $cell $reach $west $east $name]
+      prune_unloaded_buffers $old_net
+      foreach repeater $repeaters {
+        lappend cells [get_cells [$repeater getName]]
+        set net [[$repeater findITerm X] getNet]
+        flow_bound_net_length [get_nets [$net getName]] [net_route_allowance $net] $layers
+        lappend nets [get_nets [$net getName]]
+      }
+      incr trunks
+    }
+  }
+  set_dont_touch $nets
+  set_dont_touch $cells
+  puts "reset trunks: $trunks with [llength $cells] repeaters of $cell"
+}
+
 read_kit
 load_stage 2_floorplan
 
-# Wire estimates from the kit's extraction rules of the slow corner, so
-# that the long wires over the SRAMs and clusters are priced as extracted
-set_extraction_rules_file [extraction_rules ss_100C_1v60]
 
 # Macro ties
 set macro_tie_nets [tie_macro_pins $tie_cell]
@@ -415,6 +709,16 @@ set station_low [expr {$band_low + $band_end_margin}]
 set station_high [expr {$band_high - $band_end_margin}]
 set west_gap [lindex [column_gaps 0] 0]
 set east_gap [lindex [column_gaps end] 1]
+# Reset control at the middle of the band
+# The synchronizers and test multiplexers of both resets stand midway
+# between the band's ends, from which a repeated trunk reaches each
+# cluster (plan_reset_trunks below).
+set reset_x [expr {($memory_west + $memory_east) / 2.0}]
+set reset_y [expr {($band_low + $band_high) / 2.0}]
+set reset_region [hold_registers reset_control [list [expr {$reset_x - $reset_region_size / 2.0}] \
+  [expr {$reset_y - $reset_region_size / 2.0}] [expr {$reset_x + $reset_region_size / 2.0}] \
+  [expr {$reset_y + $reset_region_size / 2.0}]] $reset_prefixes 1]
+
 set station_regions [list \
   [hold_registers station_west [list [lindex $west_gap 0] $station_low \
     [expr {$memory_west + $band_end_reach}] $station_high] $west_end_stations] \
@@ -443,7 +747,7 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_tie_low]
 unset_dont_touch [synchronizer_nets]
 report_stage 3_global_place
-release_registers $station_regions
+release_registers [concat $station_regions [list $reset_region]]
 
 # Scan chains
 source $flow_dir/inola_cgra/scan_stitch.tcl
@@ -452,37 +756,60 @@ set_dont_touch [synchronizer_nets]
 
 # Lane inputs of the band link clusters
 guard_lane_pins $band_link_clusters $lane_guard_pins $lane_guard_buffer
+guard_long_outputs [lmap cluster $clusters {lindex $cluster 0}] $output_guard_span $output_guard_buffer
+
+# Reset trunks to the clusters
+plan_reset_trunks $reset_pins $reset_repeater \
+  [dict get $repeater_reach [string map {sky130_fd_sc_hd__ {}} $reset_repeater] met4] $long_net_layers
 
 # Port buffers
 # Every switching port gets a buffer of its own, which also keeps each
 # port's load and drive independent of the wiring behind it.
 buffer_all_ports $port_buffer
+strengthen_port_buffers $north_west_pins $north_west_buffer
 
 # Band link repeaters
-# One repeater stands in each gap between clusters and SRAM columns, and the
-# long wires between them run on the upper layers.
+# One repeater stands in each gap between clusters and SRAM columns, on the
+# met5 track that the net takes over the SRAM rows. The pins of each row's
+# links lie closer together than met5's free tracks, so the nets are spread
+# over tracks near their pins, and each repeater stands at its own track's
+# height: repeaters packed into the rows nearest their mean height had
+# crowded the tracks, and the router took a third of the nets up into the
+# band and back, twice their length, which put 28 repeater pins over the
+# slew limit at sign-off.
 unset_dont_touch $band_link_sta
-set gap_x [lmap gap [spaces_of_kind gap] {
+set gaps [spaces_of_kind gap]
+set gap_x [lmap gap $gaps {
   expr {[lindex $gap 0] + ([lindex $gap 1] - [lindex $gap 0]) * $band_link_gap_share / 2.0}
 }]
-set repeaters {}
-foreach net $band_link {
-  lappend repeaters {*}[repeat_band_link $net $gap_x $band_link_repeater]
-}
-set core [[ord::get_db_block] getCoreArea]
-foreach gap [spaces_of_kind gap] {
-  lassign $gap x_low x_high
-  foreach y_low [list [expr {[$core yMin] / 1000.0}] $band_high] y_high [list $band_low [expr {[$core yMax] / 1000.0}]] {
-    set group {}
-    foreach inst $repeaters {
-      lassign [$inst getLocation] x y
-      if {$x >= $x_low * 1000 && $x < $x_high * 1000 && $y >= $y_low * 1000 && $y < $y_high * 1000} {
-        lappend group $inst
-      }
-    }
-    settle_repeaters $group $x_low $x_high $y_low $y_high
+set reach [dict get $repeater_reach [string map {sky130_fd_sc_hd__ {}} $band_link_repeater] met5]
+foreach x_west [lrange $gap_x 0 end-1] x_east [lrange $gap_x 1 end] {
+  if {$x_east - $x_west > $reach} {
+    error "band link: gaps $x_west and $x_east lie farther apart than the repeater's reach of $reach um"
   }
 }
+set ordered [lsort -real -index 0 [lmap net $band_link {list [lindex [pin_centre [lindex [$net getITerms] 0]] 1] $net}]]
+set heights [assign_tracks [lmap entry $ordered {lindex $entry 0}] \
+  [free_met5_tracks [lindex $gap_x 0] [lindex $gap_x end]]]
+set repeaters {}
+foreach entry $ordered height $heights {
+  lappend repeaters {*}[repeat_band_link [lindex $entry 1] $gap_x $height $band_link_repeater]
+}
+foreach gap $gaps {
+  lassign $gap x_low x_high
+  set group {}
+  foreach entry $repeaters {
+    lassign [[lindex $entry 0] getLocation] x y
+    if {$x >= $x_low * 1000 && $x < $x_high * 1000} {
+      lappend group $entry
+    }
+  }
+  place_at_heights $group $x_low $x_high
+}
+set repeaters [lmap entry $repeaters {lindex $entry 0}]
+
+# Each net between repeaters, and from and to the cluster pins, stays on
+# the upper layers within a length near its straight distance.
 set band_link_nets {}
 foreach inst $repeaters {
   foreach pin {A X} {
@@ -490,11 +817,14 @@ foreach inst $repeaters {
   }
 }
 set band_link_nets [lsort -unique $band_link_nets]
+foreach net $band_link_nets {
+  flow_bound_net_length [get_nets [$net getName]] [net_route_allowance $net] $band_link_layers
+}
 set band_link_sta [lmap net $band_link_nets {get_nets [$net getName]}]
-flow_hold_net_layers $band_link_layers $band_link_sta
 set_dont_touch $band_link_sta
 set_dont_touch [lmap inst $repeaters {get_cells [$inst getName]}]
-puts "band link: [llength $repeaters] repeaters on [llength $band_link_nets] nets"
+puts "band link: [llength $repeaters] repeaters on [llength $band_link_nets] nets,\
+  met5 tracks from [format %.1f [lindex $heights 0]] to [format %.1f [lindex $heights end]] um"
 
 # Legalize, repair, legalize again
 # Repairs are judged on legal places, since the global placer puts some

@@ -6,6 +6,53 @@
 # columns, gaps and clusters), so it follows a new outline unchanged.
 
 # ==========================================================================
+# Repeater spacing
+# ==========================================================================
+
+# Sign-off extracts at ss with the kit's maximum rules (its *.calibre
+# rules) and the kit's cut resistances. Fitted to the routed length of each
+# of the 9,720 nets over 50 um of the six-PE top, that extraction gives the
+# wire values below; met5's capacitance is the median of the nets routed
+# mostly on met5 (223 nets over 300 um), via stacks included.
+#
+#   Layer   R (ohm/um)   C (fF/um)   Cut below
+#   met4    0.223        0.228       via3, 3.41 ohm
+#   met5    0.023        0.190       via4, 0.38 ohm
+#
+# A stage of 700 um has under 0.02 ns of wire delay on either layer, so the
+# slew at its far end is the driver's own, set by the whole load: the wire,
+# the next repeater's pin and about 10 fF of via stacks. The table gives
+# each cell's largest load for 0.35 ns at ss from its Liberty tables, and
+# the longest stage that it drives with a route 1.2 times the straight
+# distance. 0.35 ns keeps 0.05 ns within the repairs' own aim of 0.4 ns (a
+# fifth off the 0.5 ns limit) for the spread of the extraction.
+#
+#   Cell        Input (pF)   Load (pF)   met4 (um)   met5 (um)
+#   buf_8       0.0069       0.137       439         527
+#   buf_12      0.0090       0.194       637         765
+#   buf_16      0.0133       0.218       710         853
+#   clkbuf_8    0.0039       0.128       416         500
+#   clkbuf_16   0.0075       0.220       739         887
+set repeater_reach {
+  buf_8     {load 0.137 met4 439 met5 527}
+  buf_12    {load 0.194 met4 637 met5 765}
+  buf_16    {load 0.218 met4 710 met5 853}
+  clkbuf_8  {load 0.128 met4 416 met5 500}
+  clkbuf_16 {load 0.220 met4 739 met5 887}
+}
+
+# Longest unbuffered wire of the repairs: buf_8's stage on met4, so that
+# a net on the lower layers, whose capacitance per um is about met4's,
+# stays within the slew aim behind the repairs' smallest strong buffer, and
+# the antenna repair finds no long net to hang diodes on.
+set long_net_length 439
+
+# Nets with a repeater plan are routed no longer than this factor times
+# their straight distance, plus the via stacks at their ends.
+set route_length_factor 1.2
+set route_length_slack  20.0
+
+# ==========================================================================
 # Station registers
 # ==========================================================================
 
@@ -32,11 +79,33 @@ set east_end_stations {
 }
 
 # ==========================================================================
+# Resets
+# ==========================================================================
+
+# The core reset's synchronizer and test multiplexers stand in a square of
+# this side at the middle of the band during global placement, and each
+# cluster's pin of a reset that rst_n bypasses gets a trunk of buf_16
+# repeaters from its multiplexer, at most the cell's met4 reach apart. A
+# trunk to an end cluster runs about 2,300 um of band and 500 um over its
+# neighbour. The ring reset's cells are left to the placer: held at the
+# middle as well, they put 3,200 um of repair buffers between ring_rst_n
+# at the north-west pins and the ring port registers beside them, 0.13 ns
+# over the bound in the shift mode.
+set reset_prefixes {
+  u_reset.u_core_sync. u_reset.core_third u_reset.u_core_bypass. u_reset.u_sram_bypass.
+  u_reset.u_core_to_ring. u_reset.u_core_to_ring_bypass.
+}
+set reset_region_size 60.0
+set reset_pins        {rst_n core_rst_ring_n}
+set reset_repeater    sky130_fd_sc_hd__buf_16
+
+# ==========================================================================
 # Band link
 # ==========================================================================
 
 # The side-B links of these clusters run over the SRAM rows on met5 and are
-# repeated in the gaps between columns, at the height of their pins.
+# repeated in the gaps between columns, each on a met5 track of its own
+# near its pins.
 set band_link_clusters  {u_cluster1 u_cluster2}
 set band_link_pins      {b[01]_*}
 set band_link_repeater  sky130_fd_sc_hd__buf_16
@@ -46,12 +115,23 @@ set band_link_layers    met4-met5
 # link cluster's lane, repeated as the band link is.
 set scan_band_return    {u_cluster2 scan_out}
 
+# Input buffers of the north-west pins, whose nets run 400 to 700 um to
+# u_cluster0 and may route 1,250 um through the channel east of it: buf_16
+# drives 0.2 pF of such a route within 0.35 ns at ss.
+set north_west_buffer   sky130_fd_sc_hd__buf_16
+
+# Cluster outputs whose nets span more than this get a strong buffer at
+# the pin: half the longest unbuffered wire, since a cluster output drives
+# at most 40 fF.
+set output_guard_span   220.0
+set output_guard_buffer sky130_fd_sc_hd__buf_16
+
 # Lane inputs of these clusters that the top drives get a buffer at the pin.
 set lane_guard_pins     {lane_*_in*}
 set lane_guard_buffer   sky130_fd_sc_hd__buf_4
 
-# Repeaters are packed into the west part of each gap, away from the
-# control pins of the SRAM east of it, one to a row in a 20 um gap.
+# Repeaters stand in the west part of each gap, away from the control pins
+# of the SRAM east of it, one to a row in a 20 um gap.
 set band_link_gap_share 0.5
 
 # ==========================================================================
@@ -65,6 +145,24 @@ set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 24
 set clock_max_skew     0.2
+
+# Longest way between two cells of the trees: a clkbuf_16 stage on met4
+# that also drives eight clkbuf_16 inputs, (0.220 - 8 x 0.0075 - 0.010) pF
+# over 0.228 fF/um and the route allowance of 1.2. The tree had spanned up
+# to 1,100 um with one clkbuf_16 on the hops to the margins, which routed
+# to 2,000 um and 0.35 pF.
+set clock_buffer_distance 540
+
+# Share of its Liberty load limit that each cell of the trees may drive:
+# clkbuf_16's table load of 0.220 pF over its limit of 1.017 pF and the
+# route allowance of 1.2. The table loads of clkbuf_4 and clkbuf_8 stand
+# at 0.22 of their limits too, so one share serves every size.
+set clock_cap_derate 0.18
+
+# A clock buffer whose load, wire counted with the route allowance, is over
+# its cell's load of the table above gets a copy beside half of its loads,
+# fed from the same net, so that no branch gains a level.
+set clock_split_passes 3
 
 # Leaf buffers whose registers spread over more than this span, as along
 # the margins, take the strongest clock buffer, which keeps their edges
@@ -125,8 +223,9 @@ set area_per_period    10
 # Repair of slew and load keeps a fifth of each limit in hand for what the
 # sign-off's extraction adds, and buffers the nets of scan_en and
 # test_mode too, which case analysis holds in the functional mode: slew
-# margin and load margin in percent, then 1 for the held nets.
-set repair_design_margins {20 20 1}
+# margin and load margin in percent, 1 for the held nets, then the longest
+# unbuffered wire in um.
+set repair_design_margins [list 20 20 1 $long_net_length]
 set held_ports           {scan_en test_mode}
 
 # ==========================================================================
@@ -142,6 +241,10 @@ set route_layer_adjustments {
   met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0
 }
 set overflow_limit       200
+
+# Signal nets whose pins span more than this are routed within their
+# route allowance.
+set bounded_net_span     200.0
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set antenna_rounds       3
