@@ -396,7 +396,6 @@ proc repair_shift_mode {wires} {
   repair_timing -hold -hold_margin $::hold_margin
   repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal {*}[flow_few_cells_options] -setup_margin $::shift_setup_margin
   read_constraints
-  set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
   estimate_parasitics -$wires
 }
 
@@ -412,7 +411,6 @@ proc repair_held_nets {ports wires} {
   estimate_parasitics -$wires
   flow_repair_design {*}$::repair_design_margins
   read_constraints
-  set_extraction_rules_file [extraction_rules [lindex $::timing_corners 0]]
   estimate_parasitics -$wires
 }
 
@@ -773,31 +771,92 @@ proc lift_long_clock_nets {clock_port reach layers} {
       }
     }
   }
-  if {[llength $lifted] > 0} {
-    flow_hold_net_layers $layers $lifted
+  foreach net $lifted {
+    flow_bound_net_length $net [net_route_allowance [$block findNet [get_full_name $net]]] $layers
   }
-  puts "clock: [llength $lifted] $clock_port nets over $reach um run on $layers"
+  puts "clock: [llength $lifted] $clock_port nets over $reach um run on $layers, each within its route allowance"
 }
 
-# Larger side of the box of a net's pins, in database units
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
+# Clock drivers copied where their load is over the cell's table load
+# A clock net's load is its pins and its wire, the wire with the route
+# allowance, on the estimate of the stage. Where that is over the load at
+# which the driving cell gives 0.35 ns at ss (settings_band.tcl), the
+# loads along the net's longer side are cut in two, and the half farther
+# from the driver moves to a copy of the driver beside it, fed from the
+# driver's own input net, so that the branch gains no level and the input
+# net no wire. A leaf buffer's parent had driven 13
+# clkbuf_16 leaves and two SRAM clock buffers over 1,400 um of met4 and
+# met5, 0.42 pF and a 0.63 ns edge at sign-off. Returns the count of
+# copies.
+proc split_heavy_clock_nets {wires passes} {
+  set block [ord::get_db_block]
+  set scene [sta::cmd_scene]
+  set copies 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -$wires
+    set heavy {}
+    foreach inst [$block getInsts] {
+      set master_name [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+      if {![dict exists $::repeater_reach $master_name] || ![string match clkbuf_* $master_name] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sta_net [get_nets -of_objects [sta_pin $inst X]]
+      set load [expr {([$sta_net pin_capacitance $scene max] \
+        + $::route_length_factor * [$sta_net wire_capacitance $scene max]) * 1e12}]
+      set limit [dict get $::repeater_reach $master_name load]
+      if {$load > $limit && [llength [$net getITerms]] > 2} {
+        lappend heavy [list $inst $load]
+      }
+    }
+    if {[llength $heavy] == 0} {
+      break
+    }
+    foreach entry $heavy {
+      lassign $entry inst load
+      set net [[$inst findITerm X] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [list {*}[pin_centre $iterm] $iterm]
+        }
+      }
+      set xs [lmap entry $loads {lindex $entry 0}]
+      set ys [lmap entry $loads {lindex $entry 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      lassign [$inst getLocation] x_driver y_driver
+      set coordinate [expr {$axis == 0 ? $x_driver / 1000.0 : $y_driver / 1000.0}]
+      set sorted [lsort -real -index $axis $loads]
+      set half [expr {[llength $sorted] / 2}]
+      set low [lrange $sorted 0 [expr {$half - 1}]]
+      set high [lrange $sorted $half end]
+      set mean_low [expr {[tcl::mathop::+ {*}[lmap entry $low {lindex $entry $axis}]] / [llength $low]}]
+      set mean_high [expr {[tcl::mathop::+ {*}[lmap entry $high {lindex $entry $axis}]] / [llength $high]}]
+      set far [expr {abs($mean_high - $coordinate) >= abs($mean_low - $coordinate) ? $high : $low}]
+      set x [expr {$x_driver / 1000.0}]
+      set y [expr {$y_driver / 1000.0}]
+      set name [$inst getName]_copy
+      set suffix 0
+      while {[$block findInst $name$suffix] ne "NULL"} {
+        incr suffix
+      }
+      set copy [new_cell [[$inst getMaster] getName] $name$suffix $x $y]
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      foreach entry $far {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect [output_net $copy]
+      }
+      puts [format "clock: %s drives %.3f pF, %d of its %d loads moved to %s" \
+        [$inst getName] $load [llength $far] [llength $loads] [$copy getName]]
+      incr copies
+    }
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2} {
-    return 0
-  }
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  return $copies
 }
 
 # ==========================================================================
@@ -981,7 +1040,9 @@ proc repeat_scan_returns {cell layers} {
       lappend nets $current
     }
   }
-  flow_hold_net_layers $layers $nets
+  foreach net $nets {
+    flow_bound_net_length $net [net_route_allowance [$block findNet [get_full_name $net]]] $layers
+  }
   set_dont_touch $nets
   set_dont_touch $repeaters
   puts "scan returns: $removed buffers and inverters taken out, [llength $repeaters] repeaters on [llength $nets] nets"

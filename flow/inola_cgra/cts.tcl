@@ -13,19 +13,21 @@ source $flow_dir/inola_cgra/clocks.tcl
 read_kit $timing_corners
 load_stage 3_place
 
-# Wire estimates from the kit's extraction rules of the slow corner, so
-# that the long wires over the SRAMs and clusters are priced as extracted
-set_extraction_rules_file [extraction_rules ss_100C_1v60]
 
 # Trees for clk and ring_clk
 # The clusters' clock pins are sinks with the insertion delay of their
 # timing views, so that the tree reaches them that much earlier than the
-# top's registers.
+# top's registers. The tree's nets keep the plain width and spacing: met5
+# over the band has four free tracks in 27.2 um, and the doubled rule took
+# two and a half of them, so that the hops along the band routed at twice
+# their span.
 set sram_clocks [detach_sram_clocks]
 set port_sinks [detach_port_sinks ring_clk]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size {*}[flow_clock_tree_options $clock_max_skew]
+  -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance \
+  -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none \
+  {*}[flow_clock_tree_options $clock_max_skew]
 mend_unbuilt_trees $clock_root_buffer
 size_long_leaves $clock_leaf_span $clock_root_buffer
 isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
@@ -37,6 +39,7 @@ build_port_branch ring_clk $port_sinks
 set clock_tree_built 1
 read_constraints
 match_port_branch ring_clk [lindex $timing_corners 0] placement
+split_heavy_clock_nets placement $clock_split_passes
 lift_long_clock_nets ring_clk $long_net_reach $long_net_layers
 lift_long_clock_nets clk $long_net_reach $long_net_layers
 estimate_parasitics -placement
