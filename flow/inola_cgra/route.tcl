@@ -9,13 +9,33 @@ source $flow_dir/inola_cgra/settings.tcl
 source $flow_dir/inola_cgra/geometry.tcl
 source $flow_dir/inola_cgra/clocks.tcl
 
+# Long signal nets routed within their allowance
+# Without a bound, the detailed route had taken nets of the west margin,
+# whose tracks are full, round through the channel east of u_cluster0, up
+# to six times their span, and the repairs had sized their drivers for a
+# fraction of that wire. A bound also puts such nets ahead of shorter ones,
+# which give way. Nets under dont_touch, clock nets and the ring reset's
+# nets keep the plan and layers that they were given.
+proc bound_long_nets {span} {
+  lassign [buffered_tree [shift_long_nets]] reset_nets
+  set bounded 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || $net in $reset_nets} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [net_span $net] <= $span * 1000} {
+      continue
+    }
+    flow_bound_net_length [get_nets [string map {[ \[ ] \]} [$net getName]]] [net_route_allowance $net]
+    incr bounded
+  }
+  puts "routing: $bounded signal nets over $span um bounded to their route allowance"
+}
+
 read_kit $timing_corners
 set clock_tree_built 1
 load_stage 4_cts
 
-# Wire estimates from the kit's extraction rules of the slow corner, so
-# that the long wires over the SRAMs and clusters are priced as extracted
-set_extraction_rules_file [extraction_rules ss_100C_1v60]
 flow_repair_price $area_per_period
 
 # Routing capacity
@@ -25,6 +45,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # Global route
+bound_long_nets $bounded_net_span
 set_placement_padding -masters $tie_cell -left 1 -right 1
 route_globally 5_route $overflow_limit
 
@@ -52,11 +73,11 @@ global_route -end_incremental
 # Antennas
 # Diodes go in on the global route with a margin below the allowed ratios,
 # and the detailed route cures what it leaves. The tie nets of the
-# clusters and the band link and scan return nets, held whole since
-# placement or the tree, are freed for it, since neither repair leaves a
-# net under dont_touch.
+# clusters and the band link, scan return and reset trunk nets, held whole
+# since placement or the tree, are freed for it, since neither repair
+# leaves a net under dont_touch.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link|^scan_return)} [$net getName]]} {
+  if {[$net isDoNotTouch] && [regexp {(_tie_(LO|HI)(_[0-9]+)?_net$|^band_link|^scan_return|^reset_trunk)} [$net getName]]} {
     $net setDoNotTouch 0
   }
 }
@@ -71,7 +92,7 @@ detailed_route -output_drc [file join $report_dir 5_route_drc_route.rpt] -verbos
 # Repair on extracted wires
 flow_routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margin \
   [extraction_rules [lindex $timing_corners 0]] $repair_design_margins
-repair_routed_antennas $diode_cell $antenna_rounds $antenna_margin
+repair_routed_antennas $diode_cell $antenna_rounds $antenna_margin 1
 
 report_corners 5_route extracted
 report_clock_branches 5_route extracted
