@@ -232,7 +232,7 @@ build/%/stamps/finish.sum: build/%/5_route.odb $$(MACRO_GDS_$$*) FORCE
 # 6_final_stream.gds, fills the metal holes where the level has a script
 # for them, and writes a copy with the pin shapes also on drawn metal as
 # 6_final.gds, so that the wires of the level above meet metal at every pin.
-build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
+build/%/6_final.odb: build/%/stamps/finish.sum
 	@rm -f build/$*/6_final.odb build/$*/6_final.gds build/$*/6_final_stream.gds
 	$(call run_step,$*,finish,$(call flow_env,$*) $(PNR_RUN) flow/$*/finish.tcl)
 	@test -s build/$*/6_final.odb
@@ -244,6 +244,12 @@ build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
 	$(GDS_EDIT_RUN) flow/common/gds_pins.py build/$*/6_final_stream.gds build/$*/6_final.gds
 	@rm -f build/$*/6_final_stream.gds
 
+# The stream is written by the final stage's recipe, after the database. A
+# rule of its own, rather than a second target of that recipe, keeps make
+# from running the final stage again when only the extraction has run.
+build/%/6_final.gds: build/%/6_final.odb
+	@test -s $@ || { echo "no $@: run the final stage again"; exit 1; }
+
 # ==========================================================================
 # Extracted parasitics
 # ==========================================================================
@@ -253,10 +259,17 @@ build/%/6_final.odb build/%/6_final.gds: build/%/stamps/finish.sum
 build/%/stamps/spef.sum: build/%/6_final.odb FORCE
 	$(call stamp,$< flow/common/spef.tcl flow/common/setup.tcl flow/common/backend.tcl $(PNR_HOOKS),$(TOOL_SETTINGS) $(CORNERS))
 
-$(call spef_files,%) &: build/%/stamps/spef.sum
-	@rm -f $(call spef_files,$*)
-	$(foreach corner,$(CORNERS),$(call run_step,$*,spef_$(corner),$(call flow_env,$*) CORNER=$(corner) $(PNR_RUN) flow/common/spef.tcl))
-	@for file in $(call spef_files,$*); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+# One rule for each corner, each after the one before it. Make takes every
+# later user of a stamp that it has checked in the same run as out of date,
+# so only the first corner reads the stamp.
+define spef_rule
+build/%/6_final_$(1).spef: $(2)
+	@rm -f $$@
+	$$(call run_step,$$*,spef_$(1),$$(call flow_env,$$*) CORNER=$(1) $$(PNR_RUN) flow/common/spef.tcl)
+	@test -s $$@ || { echo "missing $$@"; exit 1; }
+endef
+$(foreach n,$(shell seq $(words $(CORNERS))),$(eval $(call spef_rule,$(word $(n),$(CORNERS)),$(if \
+  $(filter 1,$(n)),build/%/stamps/spef.sum,build/%/6_final_$(word $(shell expr $(n) - 1),$(CORNERS)).spef))))
 
 # ==========================================================================
 # Cluster abstract
