@@ -25,9 +25,11 @@ present and every output that it will use can accept. Each PE can complete
 one multiply-accumulate per cycle, so the array does 16 per cycle, enough
 for a 16-tap FIR filter at one sample per cycle.
 
-The RTL is frozen at commit ddabeef, on which the bench, the mutant and
-coverage runs and both levels' layouts were made. After the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit cabf4f6, at four PEs a cluster with the
+hierarchical scan chains, and the outline of section 5.1 is fixed with it.
+The bench, the mutant and coverage runs and both levels' layouts are made on
+that RTL. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 The table gives the clocks.
 
