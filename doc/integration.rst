@@ -7,66 +7,83 @@ Inola-CGRA integration notes
 ==============================
 
 ``inola_cgra`` is delivered to chip integration as one hard macro in the
-sky130hd library: a long strip that holds the four ``cgra_cluster``
-partitions, the ten 512 x 32 SRAMs and the top's logic. It is placed between
-the host subsystem to the north and the capture and compression blocks to
-the south, and it is timed at 108 MHz at ss_100C_1v60. The ports and their
-behaviour are specified in the interface document, and the long buses
-inside the macro in the bus plan.
+sky130hd library. It is a strip of 4781.58 x 1196.80 um that holds the four
+``cgra_cluster`` partitions of four PEs each, the ten 512 x 32 SRAMs and
+the top's logic, and it is timed at 108 MHz at ss_100C_1v60. It lies
+between the host subsystem to the north and the capture and compression
+blocks to the south. The ports and their behaviour are specified in the
+interface document, and the long buses inside the macro in the bus plan.
 
-Figures marked *present layout* come from the final layout of
-2026-12-21T20:21Z, which still has six PEs in each partition. They are
-taken again from the final layouts of the four-PE design, and every figure
-shown as *to be taken* is filled in then. ``make views`` writes every view
-of section 7 and checks it.
+The outline and the pin places below are those of the specification
+(sections 5.1 and 5.2), fixed with the RTL. The generated tables are
+written from the final layouts by ``make views``, which also checks every
+view of section 7. A figure that only the final layouts can give is shown
+as *to be filled from the final run*, and section 8 lists each of them.
 
 1. Outline and orientation
 ==========================
 
 The outline is a rectangle with its origin at the south-west corner. The
-long edges face the neighbours and carry every signal pin, and the short
-edges carry only the ends of the supply straps. The macro is placed as
-drawn (orientation N), with the north edge toward the host subsystem.
+long edges face the neighbours and carry every signal pin. The short edges
+carry only the ends of the supply straps. The macro is placed as drawn
+(orientation N), with the north edge toward the host subsystem and the
+south edge toward the capture and compression blocks. A flipped or
+mirrored placement would move the DMA port or swap the stream ports, so
+the macro is placed in this orientation only.
 
-The table gives the outline.
+The table gives the outline and its regions.
 
-=====================================  ========================  ==================
-Figure                                 Present layout            Final layout
-=====================================  ========================  ==================
-Width x height                         5464.22 x 1093.44 um      *to be taken*
-Area                                   5.975 mm2                 *to be taken*
-Aspect ratio                           5.0 : 1                   *to be taken*
-West margin (no macro)                 x 0 to 20.00 um           *to be taken*
-East margin (no macro)                 x 5444.22 to 5464.22 um   *to be taken*
-=====================================  ========================  ==================
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Width x height                         4781.58 x 1196.80 um
+Area, aspect ratio                     5.723 mm2, 3.995 : 1
+West margin (pins, no macro)           x 0 to 20.00 um
+Clusters 0 and 1                       x 20.00 to 301.52 and 321.52 to 603.04 um
+SRAM columns 1 to 5                    x 623.04 to 4158.54 um
+Clusters 2 and 3 (mirrored)            x 4178.54 to 4460.06 and 4480.06 to
+                                       4761.58 um
+East margin (pins, no macro)           x 4761.58 to 4781.58 um
+Clusters in y                          4.76 to 1193.40 um
+South SRAM row, band, north SRAM row   y 2.72 to 419.26, 419.26 to 777.54,
+                                       777.54 to 1194.08 um
+=====================================  ==========================================
 
-The macro routes on met1 to met5, and its LEF blocks li1 and met1 to met5
-over the whole outline, so no chip wire may cross it. Pins are reached only
-from outside the outline, at the north and south edges.
+The macro routes signals on met1 to met5 and its clusters on met1 to met4.
+Its LEF abstract blocks every layer that the macro routes on over the
+whole outline, so no chip wire may cross it. Pins are reached from outside
+the outline, at the north and south edges.
 
 2. Pin order and layers
 =======================
 
-Pins sit in four groups, as the statement of work (section 3) requires.
-Within a group the pins take met2 and met4 in turn, each on a track of its
-layer, 0.46 um apart on average along the edge. Each pin is a 0.3 x 1.0 um
+Pins sit in four groups, as the statement of work (section 3) places them.
+Within a group the pins step along the edge by 0.46 um and take met2 and
+met4 in turn, each on a track of its layer. Each pin is a 0.3 x 1.0 um
 shape that ends on the die edge.
 
-The table lists the groups.
+The table lists the groups with the planned start of each row.
 
-================  ==============  ==========================================  ======================================
-Group             Edge            Place                                       Pins
-================  ==============  ==========================================  ======================================
-DMA and clock     north           beside the context SRAM column, within      ``dma_*``, ``clk``, ``rst_n``
-                                  400 um of the die's centre
-Ring and test     north           over the west margin                        ``ring_*``, ``scan_*``, ``test_mode``
-Stream in         south           over the west margin                        ``stream_in_*``
-Stream out        south           over the east margin                        ``stream_out_*``
-================  ==============  ==========================================  ======================================
+================  ======  ==========================================  ======================================
+Group             Edge    Place                                       Pins
+================  ======  ==========================================  ======================================
+Ring and test     north   over the west margin, 40 pins from           ``ring_*``, ``scan_*``, ``test_mode``
+                          x 1.00 to 19.01 um
+DMA request       north   over the gap west of the context SRAM       ``dma_req_*``
+                          column, from 2 um into the gap
+                          (x 2009.24 um)
+Clock and DMA     north   over the gap east of the context SRAM       ``clk``, ``rst_n``, ``dma_rsp_*``
+response                  column, from 2 um into the gap
+                          (x 2732.34 um)
+Stream in         south   over the west margin, from x 1.00 um        ``stream_in_*``
+Stream out        south   over the east margin, from 2 um into it     ``stream_out_*``
+================  ======  ==========================================  ======================================
 
-No pin is on a short edge. The table below is generated from the final DEF
-by ``scripts/pin_order.py`` and checked against the DEF and the groups
-above by ``scripts/check_pin_order.py``.
+Both DMA groups lie within 400 um of the die's centre (x 2390.79 um). No
+pin is on a short edge. The table below gives every pin with its layer and
+position. It is written from the final DEF by ``scripts/pin_order.py`` and
+checked against the DEF and the groups above by
+``scripts/check_pin_order.py``.
 
 .. include:: integration_pins.rst
 
@@ -74,52 +91,76 @@ above by ``scripts/check_pin_order.py``.
 =============
 
 ``VPWR`` and ``VGND`` are the macro's only supplies, both on met5. Each pin
-is the set of met5 straps of the top's grid, which run the whole width of
-the die and end on the west and east edges (the supply table in section 2).
-The straps of the two nets alternate along y.
+is the set of met5 straps of the top's grid, 1.6 um wide at a pitch of
+27.2 um, which run the whole width of the die and end on the west and east
+edges. The two nets alternate along y, from ``VPWR`` at y 16.32 um and
+``VGND`` at y 29.92 um. The floorplan of the four-PE outline gives 44
+``VPWR`` and 43 ``VGND`` straps, up to y 1185.92 um. The supply table of
+section 2, written from the final DEF, gives the straps as built.
 
 The chip's grid meets the macro at both ends of every strap, on the short
 edges. Its met5 straps continue the macro's straps across each short edge
-at the same y and width, or end in a met5 ring beside the short edge that
+at the same y and width, or end in a met5 ring beside each short edge that
 every strap joins. The static drop analysis of the top's sign-off feeds the
-grid at exactly these points, one at each end of each strap, so the
-macro's figure holds only where both ends of every strap are joined.
+grid at exactly these points, one at each end of each strap, 1 um inside
+the edge (x 1.00 and 4780.58 um). The macro's figure therefore holds only
+where both ends of every strap are joined. The long edges carry no supply.
 
 The table gives the supply figures.
 
-=====================================  =====================================  ==================
-Figure                                 Present layout                         Final layout
-=====================================  =====================================  ==================
-Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)    1.80 V
-Straps per net                         40, 1.6 um wide, 27.2 um pitch         *to be taken*
-Static drop limit of the macro         2% of the rail (the top's share)       2% of the rail
-Static drop, top's sign-off            1.27%                                  *to be taken*
-Power of the workload                  *to be taken*                          *to be taken*
-=====================================  =====================================  ==================
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)
+Static drop limit of the top           2% of the rail
+Static drop limit of each cluster      1% of the rail
+Static drop, top's sign-off            *to be filled from the final run*
+Static drop, cluster's sign-off        *to be filled from the final run*
+Power of the workload                  *to be filled from the final run*
+=====================================  ==========================================
 
-Each cluster's own grid takes another 1% of the rail, so that the drop at
-any cell of the macro stays within 3% of the rail from the strap ends.
+The two limits add to the statement of work's 3% of the rail, counted from
+the strap ends to any cell of the macro. The power of the workload rests on
+the SRAM's typical-only view and is an estimate.
 
 4. Clocks and resets
 ====================
 
 Both clocks enter on the north edge and are asynchronous to each other.
 Every port is sampled or launched on the rising edge of its clock, except
-that ``scan_out`` is launched by lockup latches on the falling edge.
+``scan_out[0]`` to ``scan_out[5]``, which the lockup latches at the ends of
+the cluster chains launch after the falling edge.
 
 The table lists the clock and reset pins with their requirements.
 
 ==============  =====================================================================
 Pin             Requirement
 ==============  =====================================================================
-``clk``         9.259 ns (108 MHz) in operation and 40 ns in shift, with 0.28 ns
-                of setup and 0.05 ns of hold uncertainty counted inside the block
-``ring_clk``    37.037 ns (27 MHz) in operation, 40 ns in shift, asynchronous to ``clk``
-``rst_n``       active low, asserted asynchronously and released through the
-                block's synchronizer, with ``clk`` running for at least four
-                cycles while it is held
-``ring_rst_n``  as ``rst_n``, on ``ring_clk``
+``clk``         9.259 ns (108 MHz) in operation and 40 ns in shift. The macro is
+                closed with 0.28 ns of setup and 0.05 ns of hold uncertainty.
+``ring_clk``    37.037 ns (27 MHz) in operation and 40 ns in shift, asynchronous
+                to ``clk``, with the same uncertainties.
+``rst_n``       active low, asynchronous to ``clk``. A low pulse acts only if it
+                spans a rising edge of ``clk``, and ``clk`` must run while it is
+                held (interface document, section 3).
+``ring_rst_n``  as ``rst_n``, on ``ring_clk``.
 ==============  =====================================================================
+
+Each reset pin is sampled as data by a synchronizer of three stages on its
+own clock. Both the fall and the rise of the pin act at the third rising
+edge after them, and the logic stays in reset one cycle for each rising
+edge at which the pin was low. A pulse that spans no rising edge of its
+clock has no effect, so a reset must be held low across at least one
+rising edge. The chip selects and write enables of the SRAMs go inactive
+one edge before the rest of the core, and the SRAM contents survive a core
+reset. Each domain's reset reaches the other domain through a synchronizer
+of the other clock, which must run as well for that copy to be released.
+A reset of one domain leaves the other running.
+
+The DMA port stays ready until the core reset takes effect, so up to two
+writes accepted in the cycles after ``rst_n`` falls can be lost. The host
+should therefore stop the DMA port before it asserts ``rst_n``. Under
+``test_mode`` both resets bypass their synchronizers and act at once.
 
 Each clock pin drives a balanced tree inside the macro, which reaches the
 clusters' registers, the top's registers and the SRAMs with one latency.
@@ -129,17 +170,13 @@ model of section 5.
 The table gives the insertion delay of ``clk`` at each corner, from the
 timing models' clock tree arcs at a pin transition of 0 (rising edge).
 
-==============  =====================  ==================
-Corner          Present layout (ns)    Final layout (ns)
-==============  =====================  ==================
-ss_100C_1v60    5.51 to 6.41           *to be taken*
-tt_025C_1v80    2.96 to 3.46           *to be taken*
-ff_n40C_1v95    1.94 to 2.29           *to be taken*
-==============  =====================  ==================
-
-A reset of one domain leaves the other running, as the interface document
-(section 3) specifies. Under ``test_mode`` both resets bypass their
-synchronizers and act at once.
+==============  ==========================================
+Corner          Insertion delay of ``clk`` (ns)
+==============  ==========================================
+ss_100C_1v60    *to be filled from the final run*
+tt_025C_1v80    *to be filled from the final run*
+ff_n40C_1v95    *to be filled from the final run*
+==============  ==========================================
 
 5. Port budgets and the timing model
 ====================================
@@ -147,7 +184,7 @@ synchronizers and act at once.
 The port budgets are the statement of work's (section 3) and hold in both
 modes. Each counts from the mean clock arrival at the registers behind the
 port, not from the clock pin. The table lists them with the load that each
-output drives.
+output is closed against.
 
 =========================================  ============  ==========  ===========  ============
 Ports                                      Clock         Input (ns)  Output (ns)  Load
@@ -162,60 +199,96 @@ Every input is budgeted for a driver of the strength of
 sky130_fd_sc_hd__buf_4, and every pin is held to 0.5 ns of transition.
 
 The timing model is one Liberty cell, ``inola_cgra``, for each corner
-(``inola_cgra_CORNER.lib``). Its arcs count from the clock pins, so the
-mean arrival is already inside them. It is used as follows.
+(``inola_cgra_CORNER.lib``), written from the final layout and its
+extracted parasitics with the functional constraints. Its arcs count from
+the clock pins, so the insertion delay is already inside them. The model
+writer leaves out every exception given with ``-to`` or ``-through``, and
+it applies no derate to the clock-to-output arcs while its setup and hold
+arcs carry the 5% derate of the constraints. The integrator must therefore
+time the macro as follows.
 
-* Load the model of the corner being timed. Each model was written in a
-  session with its corner alone, since a session with several corners gives
-  every model the slow clock-to-output times.
-* Apply the chip's own derates to the macro. The clock-to-output arcs carry
-  no derate, while the setup and hold arcs already carry the derates of the
-  session that wrote them, so the chip's derates act on the former alone.
-* Hold ``scan_en`` and ``test_mode`` low. The model covers the functional
-  mode alone, and these two pins have no arcs.
-* Disregard the arcs of ``scan_out`` and of the two reset pins. The model
-  writer leaves out exceptions given with ``-to`` or ``-through``, so the
-  model keeps ``scan_out`` arcs from the lockup latches, which the
-  functional constraints declare false, and times the resets without the
-  one-period bound that the constraints give them up to the registers.
+1. Load the model of the corner being timed, one corner a session. Each
+   model was written in a session with its corner alone.
+2. Derate the clock-to-output arcs. Apply the constraints' cell delay
+   derate (1.05 late, 0.95 early) or the chip's own, if it is larger, to
+   the delay arcs of the ``inola_cgra`` cell (``set_timing_derate
+   -cell_delay`` on that cell), and none to its setup and hold checks,
+   which already carry it. Without it, the output paths read optimistic.
+3. Declare the paths to ``scan_out`` false in the functional mode. The
+   constraints do so with ``-to``, which the model leaves out, so the model
+   keeps arcs on ``scan_out``.
+4. Treat ``rst_n`` and ``ring_rst_n`` as asynchronous inputs and cut their
+   setup and hold checks in the chip's timing. The constraints bound each
+   from its pin to the macro's registers with a ``-to`` exception of one
+   core period, which the model leaves out, so the model times the resets
+   as ordinary data inputs. That bound is closed inside the macro by its
+   own sign-off.
+5. Hold ``scan_en`` and ``test_mode`` low. The model covers the functional
+   mode alone, and these two pins have no arcs. The shift mode has no
+   model (section 8). Its scan ports keep the budgets of the table above,
+   which the macro's sign-off and flat timing check in that mode.
 
-The model was checked against flat timing of both levels' final netlists
+The model is checked against flat timing of both levels' final netlists
 with their extracted parasitics, with port delays counted from the clock
-pins in both (``scripts/check_timing_model.sh``). On the present layout at
-ss_100C_1v60 the setup and hold slack of all 138 stream, DMA and ring ports
-agreed within 0.010 ns. The setup and hold arcs of paths through an SRAM
-rest on its typical-only view, so they are estimates.
+pins in both (``scripts/check_timing_model.sh``), and the check fails where
+the port slack of the two differs by more than 0.025 ns. The setup and hold
+arcs of paths through an SRAM rest on its typical-only view, so they are
+estimates.
+
+The table gives the result of that check.
+
+=============================================  ==========================================
+Figure                                         Value
+=============================================  ==========================================
+Ports compared at ss_100C_1v60                 *to be filled from the final run*
+Largest difference of port slack               *to be filled from the final run*
+=============================================  ==========================================
 
 6. Scan ports and shift protocol
 ================================
 
 The macro has eight scan chains, each between ``scan_in[k]`` and
-``scan_out[k]``. Chains 0 to 5 pass through the four clusters in turn, and
-chains 6 and 7 hold the top's own flops. Where a chain leaves a cluster it
-passes a lockup latch, and where a ``clk`` chain crosses the band from
-``u_cluster1`` to ``u_cluster2`` a scan stage flop of the top takes it.
+``scan_out[k]``. Chains 0 to 5 pass through the four clusters in the order
+``u_cluster0``, ``u_cluster1``, ``u_cluster3``, ``u_cluster2`` and return
+west along the scan lanes, and chains 6 and 7 hold the top's own flops.
+Each cluster chain ends on a lockup latch. Chains 0 to 4 also pass a stage
+flop of the top at the west end of the band (``scan_cross[k].u_stage``),
+which adds one bit, and a re-entry lockup latch in the east margin
+(``scan_cross[k].u_lockup``), which adds none. Chains 6 and 7 end on
+their ports straight from a flop. The bus plan (section 9) gives the route.
 
-The table gives each chain's clock and length.
+The table gives each chain's clock and length in shift cycles. The lengths
+on the placed top are those of the run record of the outline and scan
+chains at four PEs, where the flow reported them and the scan shift
+simulation shifted them.
 
-=======  ============  ======================================  ==================
-Chain    Clock         Flops                                   Length
-=======  ============  ======================================  ==================
-0 to 4   ``clk``       the four clusters' chains 0 to 4        *to be taken*
-5        ``ring_clk``  the four clusters' ring-clock chain     *to be taken*
-6        ``clk``       the top's own ``clk`` flops             *to be taken*
-7        ``ring_clk``  the top's own ``ring_clk`` flops        *to be taken*
-=======  ============  ======================================  ==================
+=======  ============  ======================================  ============  ==================================
+Chain    Clock         Flops                                   Placed top    Final
+=======  ============  ======================================  ============  ==================================
+0        ``clk``       four cluster chains and a stage flop    2721          *to be filled from the final run*
+1        ``clk``       four cluster chains and a stage flop    2725          *to be filled from the final run*
+2        ``clk``       four cluster chains and a stage flop    2721          *to be filled from the final run*
+3        ``clk``       four cluster chains and a stage flop    2725          *to be filled from the final run*
+4        ``clk``       four cluster chains and a stage flop    2729          *to be filled from the final run*
+5        ``ring_clk``  four cluster chains                     180           *to be filled from the final run*
+6        ``clk``       the top's own ``clk`` flops             3037          *to be filled from the final run*
+7        ``ring_clk``  the top's own ``ring_clk`` flops        145           *to be filled from the final run*
+=======  ============  ======================================  ============  ==================================
 
 A shift follows these steps.
 
-1. Hold ``test_mode`` high for the whole test, so that clock gates are open
-   and both resets come straight from their pins. Hold ``rst_n`` and
+1. Hold ``test_mode`` high for the whole test, so that the clock gates are
+   open and both resets come straight from their pins. Hold ``rst_n`` and
    ``ring_rst_n`` high (inactive) while shifting.
 2. Raise ``scan_en`` and drive ``clk`` and ``ring_clk`` at 25 MHz (40 ns).
-   Chains 5 and 7 shift on ``ring_clk`` and the others on ``clk``.
+   Chains 5 and 7 shift on ``ring_clk`` and the others on ``clk``. The two
+   clocks may shift together or one at a time.
 3. Present ``scan_in[k]`` no later than 10 ns after the rising edge of the
-   chain's clock, and sample ``scan_out[k]`` no earlier than 10 ns before
-   the next rising edge. These are the scan ports' budgets of 10 ns.
+   chain's clock, and sample ``scan_out[k]`` in the last 10 ns before the
+   next rising edge, where ``scan_out[k]`` is valid (interface document,
+   section 8). Both budgets count from the mean clock
+   arrival at the registers, so the insertion delay of the shift clock
+   (section 4) lies between them and the clock pin.
 4. Shift for the length of the longest chain, then lower ``scan_en`` for a
    capture cycle.
 
@@ -229,8 +302,9 @@ entered it.
 ``make views`` takes every view from the final layouts and their extracted
 parasitics as they stand in ``build/``, into ``build/views/LEVEL/``, lists
 each file with its checksum in ``build/views/manifest.txt``, and checks each
-view against its source (``scripts/check_views.sh``). It rebuilds no layout.
-On the present layout two runs took 69 s and 79 s at two threads.
+view against its source (``scripts/check_views.sh``). It rebuilds no
+layout, so the views are those of the layouts that were signed off, and it
+stops where one of them is missing.
 
 The table gives each view of ``inola_cgra``, what it rests on and the check
 that compares it with its source.
@@ -246,34 +320,47 @@ View                            Rests on                                     Che
 ``inola_cgra_CORNER.lib``       the final database, the extracted            port slack against flat timing at
                                 parasitics of the corner, the functional     ss_100C_1v60 (``scripts/check_timing_model.sh``)
                                 constraints without driving cells, the
-                                clusters' timing views and the SRAMs'
+                                clusters' timing views and the SRAM's
                                 typical-only view
-``inola_cgra.v``                the final netlist, without physical cells    copied unchanged and read by the model's check
+``inola_cgra_model.sdc``        the functional constraints without           the constraints that the model and its
+                                driving cells, as the model was written      check read
+``inola_cgra.v``                the final netlist, without physical cells    copied unchanged and read by the model's
+                                                                             check
 ``inola_cgra_CORNER.spef``      extraction of the final layout at the        every loaded net annotated when the model
                                 corner, with the kit's rules of that end     is written
                                 of the process
 ``inola_cgra_MODE.sdc``         the committed constraints of each mode       copied unchanged, with its checksum
 ``pin_order.rst``               the final DEF                                against the DEF and the pin groups
                                                                              (``scripts/check_pin_order.py``)
+``bus_layers.rst``              the final DEF                                written by ``scripts/bus_layers.py``,
+                                                                             which fails on a bus with no routed net
 ==============================  ===========================================  ==========================================
 
 The same views of ``cgra_cluster`` are those that the top reads: its final
-stream, its LEF and timing views of each corner from its own abstract step,
-its final netlist, parasitics and constraints. Its LEF and pin table are
-checked against its final DEF in the same way. Every timing figure whose
-path passes through an SRAM rests on the SRAM's typical-only view and is an
-estimate.
+stream, its LEF and its timing views of each corner from its own abstract
+step, its final netlist, parasitics and constraints. Its LEF and pin table
+are checked against its final DEF in the same way. Every timing figure
+whose path passes through an SRAM rests on the SRAM's typical-only view and
+is an estimate, and so is every figure of the top that rests on the
+clusters' timing views rather than their netlists.
 
 The constraints source the sign-off command's procedures for the mean
 clock arrival (``sdc.tcl``), so a chip flow that reads them needs that file,
-or ``at_mean_arrival`` replaced by the reference pin that it returns.
+or each ``at_mean_arrival`` replaced by the reference pin that it returns.
 
 8. Open items
 =============
 
-* Views, tables and every figure marked *present layout* to be taken again
-  at the final layouts of the four-PE design.
-* Timing model of the shift mode, for the scan ports at 25 MHz.
-* Power of the workload and static drop at the final layouts.
-* Constraints for the chip flow without the sign-off command's procedures.
-* Chain lengths of section 6.
+The following figures and views are to be filled from the final run of the
+four-PE design, and the generated tables of sections 2 and 3 are written
+again from its final DEF.
+
+* Static drop of the top and of each cluster, and the power of the workload
+  (section 3).
+* Insertion delay of ``clk`` at each corner (section 4).
+* Ports compared and the largest difference between the timing model and
+  flat timing (section 5).
+* Chain lengths of the final netlists (section 6).
+* A timing model of the shift mode, for the scan ports at 25 MHz, which is
+  not written.
+* Constraints for a chip flow without the sign-off command's procedures.
