@@ -70,11 +70,11 @@ Group             Edge    Place                                       Pins
 Ring and test     north   over the west margin, 40 pins from           ``ring_*``, ``scan_*``, ``test_mode``
                           x 1.00 to 19.01 um
 DMA request       north   over the gap west of the context SRAM       ``dma_req_*``
-                          column, from 2 um into the gap
-                          (x 2009.24 um)
+                          column, from 2 um into the gap,
+                          which starts at x 2009.24 um
 Clock and DMA     north   over the gap east of the context SRAM       ``clk``, ``rst_n``, ``dma_rsp_*``
-response                  column, from 2 um into the gap
-                          (x 2732.34 um)
+response                  column, from 2 um into the gap,
+                          which starts at x 2732.34 um
 Stream in         south   over the west margin, from x 1.00 um        ``stream_in_*``
 Stream out        south   over the east margin, from 2 um into it     ``stream_out_*``
 ================  ======  ==========================================  ======================================
@@ -95,7 +95,7 @@ is the set of met5 straps of the top's grid, 1.6 um wide at a pitch of
 27.2 um, which run the whole width of the die and end on the west and east
 edges. The two nets alternate along y, from ``VPWR`` at y 16.32 um and
 ``VGND`` at y 29.92 um. The floorplan of the four-PE outline gives 44
-``VPWR`` and 43 ``VGND`` straps, up to y 1185.92 um. The supply table of
+``VPWR`` and 43 ``VGND`` straps, the last at y 1185.92 um. The supply table of
 section 2, written from the final DEF, gives the straps as built.
 
 The chip's grid meets the macro at both ends of every strap, on the short
@@ -136,8 +136,9 @@ The table lists the clock and reset pins with their requirements.
 ==============  =====================================================================
 Pin             Requirement
 ==============  =====================================================================
-``clk``         9.259 ns (108 MHz) in operation and 40 ns in shift. The macro is
-                closed with 0.28 ns of setup and 0.05 ns of hold uncertainty.
+``clk``         9.259 ns (108 MHz) in operation and 40 ns in shift. The macro's
+                constraints carry 0.28 ns of setup and 0.05 ns of hold
+                uncertainty.
 ``ring_clk``    37.037 ns (27 MHz) in operation and 40 ns in shift, asynchronous
                 to ``clk``, with the same uncertainties.
 ``rst_n``       active low, asynchronous to ``clk``. A low pulse acts only if it
