@@ -339,8 +339,10 @@ cycle                                           being activated.
 Every flop is on a scan chain of its own clock. With ``test_mode`` and
 ``scan_en`` high, each chain shifts one bit at every rising edge of its
 clock, from ``scan_in[k]`` toward ``scan_out[k]``. ``scan_in`` is sampled at
-the rising edge, and ``scan_out`` is valid from the falling edge until the
-next rising edge. The table gives the contents of each chain in shift order.
+the rising edge. ``scan_out`` of chains 0 to 5 leaves a lockup latch and is
+valid from the falling edge until the next rising edge. Chains 6 and 7 end
+on a flop, so their ``scan_out`` changes after the rising edge and holds
+until the next one. The table gives the contents of each chain in shift order.
 
 =====  ============  ==============================================================
 Chain  Clock         Contents

@@ -703,7 +703,7 @@ wire between them. T is 9.259 ns for the core clock and 37.037 ns for the
 ring clock.
 
 The band link joins side B of ``u_cluster1`` to side B of ``u_cluster2``
-over a repeated wire of 3.6 mm with no register, about 2.5 ns at the slow
+over a repeated wire of 3.58 mm with no register, about 2.5 ns at the slow
 corner and 2.63 ns with the 5% derate. It gets 3.17 ns forward and 3.22 ns
 for ready, and the two side-B ports of each pair share the rest by what
 their logic needs. A ready input on side B passes 13 gates from a
@@ -718,7 +718,7 @@ Side A always abuts a side B across a 20 um channel, or meets a stream pin
 register of the top. Its budgets take what side B leaves, so that every
 channel gets at least 0.52 ns. The delay of a side-A input also covers the
 path from the top's stream pin register, which took 2.84 ns for data and
-2.88 ns for ready in the flat timing at six PEs (bus plan), so the channel
+2.88 ns for ready in the flat timing of the six-PE layout, so the channel
 from side B gets 1.17 ns and 1.27 ns in those two cases. Lanes are plain wires with a bound
 of their own, so that two lanes in a row on the ring and scan returns
 still fit.
@@ -759,7 +759,7 @@ Ports                                  Dir   Delay ns   Keeps  Reason
                                                                channel gets 0.62 ns, the band a stage flop
 ``scan_in[5]``                         in    34.5       2.54   the same on the ring clock; the channel gets
 ``scan_out[5]``                        out   16.7       20.34  14.44 ns
-``lane_*_in`` to ``lane_*_out``        thru  1.5 max    1.5    452 um of wire and two port buffers
+``lane_*_in`` to ``lane_*_out``        thru  1.5 max    1.5    282 um of wire and two port buffers
 ``cluster_id``                         in    9.259 max  \-     tied in the top
 =====================================  ====  =========  =====  ==============================================
 

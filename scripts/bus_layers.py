@@ -72,8 +72,8 @@ BUSES = [
         (["u_ring_out.*/*"], ["PORT:ring_out_*"]),
     ]),
     ("scan", "Scan and scan returns", "met5", [
-        (["PORT:scan_in*", f"{CLUSTERS}/scan_out*", f"{CLUSTERS}/lane_scan_out*", "scan_segment*/Q"],
-         [f"{CLUSTERS}/scan_in*", f"{CLUSTERS}/lane_scan_in*", "scan_segment*/D", "PORT:scan_out*", "*/SCD"]),
+        (["PORT:scan_in*", f"{CLUSTERS}/scan_out*", f"{CLUSTERS}/lane_scan_out*", "scan_cross*/Q"],
+         [f"{CLUSTERS}/scan_in*", f"{CLUSTERS}/lane_scan_in*", "scan_cross*/D", "PORT:scan_out*", "*/SCD"]),
     ]),
     ("stream_in", "Stream in", "west margin", [
         (["PORT:stream_in_*"], ["u_stream_in.*/*"]),

@@ -177,11 +177,11 @@ def port_budget_rows(run):
 # Station registers by instance prefix, with the planned x range in um
 # (west end of the band at the channel beside cluster 1, east end at the
 # channel beside cluster 2, banks by their SRAM column).
-WEST_END = (944, 1168)
-EAST_END = (4296, 4520)
-COLUMNS = {0: (964, 1647), 1: (964, 1647), 2: (1667, 2351), 3: (1667, 2351),
-           4: (3114, 3797), 5: (3114, 3797), 6: (3817, 4500), 7: (3817, 4500)}
-CENTRE = (2391, 3074)
+WEST_END = (603, 827)
+EAST_END = (3955, 4179)
+COLUMNS = {0: (623, 1306), 1: (623, 1306), 2: (1326, 2009), 3: (1326, 2009),
+           4: (2772, 3455), 5: (2772, 3455), 6: (3475, 4159), 7: (3475, 4159)}
+CENTRE = (2049, 2732)
 
 STATIONS = (
     [(f"u_crossbar.gen_port[{port}].u_queue", "band-end request queue", WEST_END if port < 2 else EAST_END)
@@ -197,12 +197,12 @@ STATIONS = (
         ("u_dma.u_request.", "DMA request buffer", CENTRE),
         ("u_dma.response", "DMA response queue", CENTRE),
         ("u_stream_in.u_buffer.", "stream_in pin register", (0, 20)),
-        ("u_stream_out.u_buffer.", "stream_out pin register", (5444, 5464)),
+        ("u_stream_out.u_buffer.", "stream_out pin register", (4762, 4782)),
         ("u_ring_in.", "ring_in pin register", (0, 20)),
         ("u_ring_out.", "ring_out pin register", (0, 20)),
-        ("u_node_manager.out_", "ring node 4 output", (964, 4500)),
-        ("u_node_memory.out_", "ring node 5 output", (964, 4500)),
-        ("u_node_system.out_", "ring node 6 output", (964, 4500)),
+        ("u_node_manager.out_", "ring node 4 output", (623, 4159)),
+        ("u_node_memory.out_", "ring node 5 output", (623, 4159)),
+        ("u_node_system.out_", "ring node 6 output", (623, 4159)),
     ]
 )
 

@@ -388,8 +388,8 @@ foreach bank {0 1 2 3 4 5 6 7} {
   segment dma "bank $bank output to response queue" -from u_bank$bank.out_* -to u_dma.response*
 }
 
-# Band link, row 0 at PE 2 and row 1 at PE 5 of each cluster
-foreach {row pe} {0 2 1 5} {
+# Band link, row 0 at PE 1 and row 1 at PE 3 of each cluster
+foreach {row pe} {0 1 1 3} {
   foreach {sender receiver} {u_cluster1 u_cluster2 u_cluster2 u_cluster1} {
     set segment $sender/pe?$pe?.u_pe.direction?3?
     segment band "row $row data, $sender to $receiver" \
@@ -421,10 +421,10 @@ foreach {node outputs} [lrange $nodes 0 end-2] {next_node next_outputs} [lrange 
 }
 segment ring "pin register to ring_out pins" -from u_ring_out.* -to "ring_out_*"
 
-# Stream ports: row 0 at PE 0 and row 1 at PE 3 of the end clusters
+# Stream ports: row 0 at PE 0 and row 1 at PE 2 of the end clusters
 segment stream "stream_in pins to pin register" -from "stream_in_valid stream_in_data*" -to u_stream_in.u_buffer.*
 segment stream "pin register to stream_in_ready pin" -from u_stream_in.u_buffer.* -to "stream_in_ready"
-foreach {row pe} {0 0 1 3} {
+foreach {row pe} {0 0 1 2} {
   segment stream "stream_in register to u_cluster0 row $row" \
     -from u_stream_in.* -through "u_cluster0/a${row}_in_valid u_cluster0/a${row}_in_data*"
   segment stream "u_cluster0 row $row ready to stream_in register" \
