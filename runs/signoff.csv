@@ -1,24 +1,24 @@
 name,figure,value
 cgra_cluster,bench_bank_read_latency_cycles,8
-cgra_cluster,bench_cycles,1760
-cgra_cluster,bench_macs_per_cycle,24
+cgra_cluster,bench_cycles,1744
+cgra_cluster,bench_macs_per_cycle,16
 cgra_cluster,bench_macs_per_pe_cycle,1
 cgra_cluster,bench_neighbor_latency_cycles,1
 cgra_cluster,bench_release_latency_cycles,2
 cgra_cluster,bench_release_skew_cycles,0
-cgra_cluster,cell_area_um2,315879
-cgra_cluster,core_area_um2,485302
-cgra_cluster,die_area_um2,490742
-cgra_cluster,excepted_endpoints,3662
+cgra_cluster,cell_area_um2,216534
+cgra_cluster,core_area_um2,329829
+cgra_cluster,die_area_um2,334626
+cgra_cluster,excepted_endpoints,2620
 cgra_cluster,exceptions,18
-cgra_cluster,hold_slack_ns,0.100289
+cgra_cluster,hold_slack_ns,0.123705
 cgra_cluster,max_delays_ns,10.759
 cgra_cluster,period_ns,9.259
-cgra_cluster,power_mw,30.3156
-cgra_cluster,setup_slack_ns,0.104106
-cgra_cluster,synth_cells,30089
-cgra_cluster,timed_endpoints,22484
-cgra_cluster,wire_length_um,1.23064e+06
+cgra_cluster,power_mw,20.3214
+cgra_cluster,setup_slack_ns,0.140663
+cgra_cluster,synth_cells,20091
+cgra_cluster,timed_endpoints,15524
+cgra_cluster,wire_length_um,850568
 inola_cgra,bench_bank_read_latency_cycles,8
 inola_cgra,bench_cycles,1760
 inola_cgra,bench_macs_per_cycle,24
