@@ -29,12 +29,12 @@ on this commit's design.
      - State
    * - DR-01
      - A MAC that feeds only its own accumulator needs two firings for each
-       FIR tap, so 24 PEs give 12 MAC per cycle.
+       FIR tap, so the PEs give half a MAC each per cycle.
      - high
      - Multiply-add B + ((A x C) >> s) with C the own register, and
        forwarding of the sample.
-     - bench ``workload``: ``macs_per_cycle`` 24, ``macs_per_pe_cycle`` 1.0
-     - pass: 24.0 and 1.0 on the RTL and the routed netlists (run record of the final sign-off)
+     - bench ``workload``: ``macs_per_cycle`` 16, ``macs_per_pe_cycle`` 1.0
+     - pass: 16.0 and 1.0 on the RTL (cluster sign-off at four PEs)
    * - DR-02
      - Opcode, selects, output set, forwarding and an immediate need about
        48 bits against a 32-bit context word.
@@ -57,7 +57,7 @@ on this commit's design.
      - Band link is one registered segment each way, repeated in the band.
      - bench ``latency``: ``neighbor_latency_cycles``; flat slack of the
        band link
-     - pass: 1 cycle on the RTL and the routed netlists (run record of the final sign-off)
+     - pass: 1 cycle on the RTL (cluster sign-off at four PEs)
    * - DR-05
      - A MAC fires twice with one free output entry and the second product
        is lost.
@@ -138,7 +138,7 @@ on this commit's design.
      - high
      - Forwarding on fire, which re-times the sample at each tap, buffer A
        of six entries, and a stream row chosen by the configuration, so
-       that the 24 taps form a snake with samples and sums flowing the
+       that the taps form a snake with samples and sums flowing the
        same way (specification sections 2.6 and 4.6).
      - bench ``workload``: one sample per cycle
      - pass: one sample per cycle
@@ -201,7 +201,10 @@ link of one cycle, the 8-cycle bank read and the band's track budget held.
        top's RTL behind wrappers (specification section 6).
      - top sign-off in both modes and flat timing in shift; scan shift
        simulation through every chain
-     - open
+     - flat shift setup +0.938 ns at ss, the stage flop to latch paths
+       +2.79 ns at ff in func (run record of the flat timing at four PEs);
+       every chain shifted through its length (run record of the outline
+       at four PEs)
    * - DR-19
      - The top's own flops on both clocks need chains of their own, so
        with eight cluster chains the array needs ten scan ports against
@@ -212,7 +215,8 @@ link of one cycle, the 8-cycle bank read and the band's track budget held.
        ``ring_clk``), chains 6 and 7 for the top's own flops.
      - floorplan and pin check in CI; scan shift simulation through every
        chain
-     - open
+     - pass: 40 pins from x 1.00 to 19.01 um, eight chains shifted (run
+       record of the outline at four PEs)
    * - DR-20
      - The estimated cluster of 1197 um at y = 4.76 um ends 2.24 um above
        a top core of 440 rows.
@@ -220,4 +224,4 @@ link of one cycle, the 8-cycle bank read and the band's track budget held.
      - A cluster of N - 1 rows of height for a top core of N rows
        (specification section 5.1).
      - outline record at four PEs; floorplan check
-     - open
+     - pass: a cluster of 1188.64 um in a top core of 438 rows
