@@ -248,3 +248,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - \-
      - sign-off slack, electrical, clocks: 232 slew pins at ss (166 antenna diodes on long nets), the cluster's minimum period -0.267 ns from run 13's view
+   * - 15
+     - ae90948
+     - inola_cgra, six PEs
+     - final, repeater reach and reset trunks
+     - 0.000 (flow)
+     - 0
+     - +0.095 (flow)
+     - 26 tracks
+     - 0
+     - 0.268 (cells)
+     - 2026-12-21-top-slew-reset; sign-off slew 86 pins at ss, 41 at tt; flat shift +0.386
+   * - 16
+     - 513a94d
+     - inola_cgra
+     - final, four PEs, calibrated wires
+     - 0.000 (latches; sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 33 tracks, cleared by the route
+     - 0
+     - \-
+     - 2026-12-21-top-slew-reset, section 5; slew 64 pins at ss, 6 at tt; 12 antenna nets; flat shift +0.938
