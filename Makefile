@@ -334,7 +334,10 @@ runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 # as a step, but only SIGNOFF PASS at both levels signs the design off.
 SIGNOFF_LOGS := build/signoff-all
 SIGNOFF_JOBS ?=
-signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) signoff/$(1).toml --out build/signoff/$(1)
+# SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv, which
+# later runs are compared with.
+SIGNOFF_RECORD ?=
+signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record) signoff/$(1).toml --out build/signoff/$(1)
 
 # One step: its log, and a summary line with its result and last line
 define signoff_step
