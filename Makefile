@@ -143,9 +143,10 @@ flow_env = BUILD_DIR=build/$(1) REPORT_DIR=build/$(1)/reports THREADS=$(THREADS)
 
 # A stage's scripts: the common procedures, the level's settings and shared
 # procedures (settings*.tcl, geometry.tcl), and the scripts that the stage
-# itself sources, named after it. The extraction script reads only final
-# layouts, so no stage stamp counts it.
-FLOW_COMMON := $(filter-out flow/common/spef.tcl,$(sort $(wildcard flow/common/*.tcl))) $(PNR_HOOKS)
+# itself sources, named after it. The extraction and picture scripts read
+# only finished layouts, so no stage stamp counts them.
+FLOW_COMMON := $(filter-out flow/common/spef.tcl flow/common/picture.tcl flow/common/route_picture.tcl \
+  flow/common/congestion_map.tcl,$(sort $(wildcard flow/common/*.tcl))) $(PNR_HOOKS)
 stage_scripts = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/settings*.tcl flow/$(1)/geometry.tcl)) \
   $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl flow/$(1)/$(name).py))
 
