@@ -336,9 +336,12 @@ runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 SIGNOFF_LOGS := build/signoff-all
 SIGNOFF_JOBS ?=
 # SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv, which
-# later runs are compared with.
+# later runs are compared with, and SIGNOFF_RELEASE=1 applies the release
+# bars, under which an open item fails.
 SIGNOFF_RECORD ?=
-signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record) signoff/$(1).toml --out build/signoff/$(1)
+SIGNOFF_RELEASE ?=
+signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record) \
+  $(if $(SIGNOFF_RELEASE),--release) signoff/$(1).toml --out build/signoff/$(1)
 
 # One step: its log, and a summary line with its result and last line
 define signoff_step
