@@ -414,6 +414,14 @@ proc repair_held_nets {ports wires} {
   estimate_parasitics -$wires
 }
 
+# Names of the nets of the held ports' buffer trees
+proc held_tree_nets {ports} {
+  set block [ord::get_db_block]
+  lassign [buffered_tree [lmap port $ports {[$block findBTerm $port] getNet}]] tree
+  return [lmap net $tree {$net getName}]
+}
+
+
 # ==========================================================================
 # Ring clock at the north-west pins
 # ==========================================================================
@@ -786,33 +794,69 @@ proc lift_long_clock_nets {clock_port reach layers} {
 # driver's own input net, so that the branch gains no level and the input
 # net no wire. A leaf buffer's parent had driven 13
 # clkbuf_16 leaves and two SRAM clock buffers over 1,400 um of met4 and
-# met5, 0.42 pF and a 0.63 ns edge at sign-off. Returns the count of
-# copies.
-proc split_heavy_clock_nets {wires passes} {
+# met5, 0.42 pF and a 0.63 ns edge at sign-off. A clock buffer of a size
+# that the table lacks, or one over its table load, first takes the
+# smallest clock buffer of the table whose load covers its own: the tree
+# builder had left a clkbuf_4 on a 530 um net to four leaf buffers and an
+# SRAM clock buffer, 0.18 pF and a 0.87 ns edge at sign-off. Given nets,
+# their buffers are judged alike in place of the clock nets', each in its
+# own family of the table, and a buffer that the table lacks only over the
+# family's smallest table load: routed, the scan enable net of the bank and
+# manager flops had reached 0.41 pF behind one clkbuf_16, 56 pins at
+# 0.66 ns in sign-off. Returns the count of copies.
+proc split_heavy_clock_nets {wires passes {nets {}}} {
   set block [ord::get_db_block]
   set scene [sta::cmd_scene]
   set copies 0
+  set sized 0
+  set wanted [dict create]
+  foreach name $nets {
+    dict set wanted $name 1
+  }
   for {set pass 0} {$pass < $passes} {incr pass} {
-    estimate_parasitics -$wires
+    if {$wires eq "extracted"} {
+      extract_corner [lindex $::timing_corners 0]
+    } else {
+      estimate_parasitics -$wires
+    }
     set heavy {}
+    set sized_before $sized
     foreach inst [$block getInsts] {
       set master_name [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
-      if {![dict exists $::repeater_reach $master_name] || ![string match clkbuf_* $master_name] || [$inst isDoNotTouch]} {
+      set family [expr {[llength $nets] > 0 ? [lindex [split $master_name _] 0] : "clkbuf"}]
+      if {$family ni {buf clkbuf} || ![string match ${family}_* $master_name] || [$inst isDoNotTouch]} {
         continue
       }
       set output [$inst findITerm X]
-      if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+        continue
+      }
+      if {[llength $nets] > 0 ? ![dict exists $wanted [$net getName]] : [$net getSigType] ne "CLOCK"} {
         continue
       }
       set sta_net [get_nets -of_objects [sta_pin $inst X]]
       set load [expr {([$sta_net pin_capacitance $scene max] \
         + $::route_length_factor * [$sta_net wire_capacitance $scene max]) * 1e12}]
-      set limit [dict get $::repeater_reach $master_name load]
-      if {$load > $limit && [llength [$net getITerms]] > 2} {
+      if {[dict exists $::repeater_reach $master_name]} {
+        set limit [dict get $::repeater_reach $master_name load]
+      } elseif {$family eq "clkbuf"} {
+        set limit 0.0
+      } else {
+        set limit [dict get $::repeater_reach [clock_cell_for_load 0.0 $family] load]
+      }
+      if {$load <= $limit} {
+        continue
+      }
+      set larger [clock_cell_for_load $load $family]
+      if {$larger ne $master_name} {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$larger]
+        puts [format "clock: %s drives %.3f pF, %s to %s" [$inst getName] $load $master_name $larger]
+        incr sized
+      } elseif {[llength [$net getITerms]] > 2} {
         lappend heavy [list $inst $load]
       }
     }
-    if {[llength $heavy] == 0} {
+    if {[llength $heavy] == 0 && $sized == $sized_before} {
       break
     }
     foreach entry $heavy {
@@ -845,6 +889,7 @@ proc split_heavy_clock_nets {wires passes} {
         incr suffix
       }
       set copy [new_cell [[$inst getMaster] getName] $name$suffix $x $y]
+      [output_net $copy] setSigType [$net getSigType]
       [$copy findITerm A] connect [[$inst findITerm A] getNet]
       foreach entry $far {
         set iterm [lindex $entry 2]
@@ -856,7 +901,32 @@ proc split_heavy_clock_nets {wires passes} {
       incr copies
     }
   }
+  puts "split: $sized buffers sized up, $copies copies"
   return $copies
+}
+
+# Smallest buffer of a family of the reach table whose load covers the
+# given load in pF, else the strongest
+proc clock_cell_for_load {load {family clkbuf}} {
+  set best ""
+  set best_load 0.0
+  set strongest ""
+  set strongest_load 0.0
+  dict for {cell entry} $::repeater_reach {
+    if {![string match ${family}_* $cell]} {
+      continue
+    }
+    set cell_load [dict get $entry load]
+    if {$cell_load >= $load && ($best eq "" || $cell_load < $best_load)} {
+      set best $cell
+      set best_load $cell_load
+    }
+    if {$cell_load > $strongest_load} {
+      set strongest $cell
+      set strongest_load $cell_load
+    }
+  }
+  return [expr {$best ne "" ? $best : $strongest}]
 }
 
 # ==========================================================================

@@ -31,12 +31,14 @@
 #   buf_8       0.0069       0.137       439         527
 #   buf_12      0.0090       0.194       637         765
 #   buf_16      0.0133       0.218       710         853
+#   clkbuf_4    0.0021       0.072       219         263
 #   clkbuf_8    0.0039       0.128       416         500
 #   clkbuf_16   0.0075       0.220       739         887
 set repeater_reach {
   buf_8     {load 0.137 met4 439 met5 527}
   buf_12    {load 0.194 met4 637 met5 765}
   buf_16    {load 0.218 met4 710 met5 853}
+  clkbuf_4  {load 0.072 met4 219 met5 263}
   clkbuf_8  {load 0.128 met4 416 met5 500}
   clkbuf_16 {load 0.220 met4 739 met5 887}
 }
@@ -248,6 +250,13 @@ set bounded_net_span     200.0
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set antenna_rounds       3
+
+# Buffers for receivers of long wires that break an antenna rule, by gate
+# area
+set antenna_buffers {
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
 set routed_repair_rounds 3
 set routed_setup_margin  0.1
 set routed_hold_margin   0.05
