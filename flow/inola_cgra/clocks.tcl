@@ -415,9 +415,22 @@ proc repair_held_nets {ports wires} {
 }
 
 # Names of the nets of the held ports' buffer trees
+# The walk starts behind each port's own buffer, which stays under
+# dont_touch at its pin and would stop it there.
 proc held_tree_nets {ports} {
   set block [ord::get_db_block]
-  lassign [buffered_tree [lmap port $ports {[$block findBTerm $port] getNet}]] tree
+  set starts {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    lappend starts $net
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm X]
+      if {![$iterm isOutputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend starts [$output getNet]
+      }
+    }
+  }
+  lassign [buffered_tree $starts] tree
   return [lmap net $tree {$net getName}]
 }
 
@@ -486,12 +499,12 @@ proc new_cell {master_name name x y} {
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$inst findITerm X] connect $net
+  [driver_output $inst] connect $net
   return $inst
 }
 
 proc output_net {inst} {
-  return [[$inst findITerm X] getNet]
+  return [[driver_output $inst] getNet]
 }
 
 # Branch of the port sinks, fed from the clock port
@@ -824,21 +837,36 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
     foreach inst [$block getInsts] {
       set master_name [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
       set family [expr {[llength $nets] > 0 ? [lindex [split $master_name _] 0] : "clkbuf"}]
-      if {$family ni {buf clkbuf} || ![string match ${family}_* $master_name] || [$inst isDoNotTouch]} {
+      if {$family ni {buf clkbuf inv clkinv} || ![string match ${family}_* $master_name] || [$inst isDoNotTouch]} {
         continue
       }
-      set output [$inst findITerm X]
+      set output [driver_output $inst]
       if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
         continue
       }
       if {[llength $nets] > 0 ? ![dict exists $wanted [$net getName]] : [$net getSigType] ne "CLOCK"} {
         continue
       }
-      set sta_net [get_nets -of_objects [sta_pin $inst X]]
+      set sta_net [get_nets -of_objects [sta_pin $inst [[$output getMTerm] getName]]]
       set load [expr {([$sta_net pin_capacitance $scene max] \
         + $::route_length_factor * [$sta_net wire_capacitance $scene max]) * 1e12}]
+
+      # Extracted wires give the timer no wire capacitance of a net, so the
+      # routed length is priced at met4's value, which the lower layers
+      # come near. Read as zero, it had left 57 scan enable pins behind one
+      # clkbuf_16 at 0.38 pF.
+      if {$wires eq "extracted" && [$net getWire] ne "NULL"} {
+        set routed_um [expr {[[$net getWire] getLength] / 1000.0}]
+        set load [expr {[$sta_net pin_capacitance $scene max] * 1e12 + $routed_um * $::routed_capacitance_per_um}]
+      }
+      # An inverter drives about what the buffer of its size does, and is
+      # split rather than sized, so that the tree keeps its polarity.
+      set twin [string map {clkinv_ clkbuf_ inv_ buf_} $master_name]
       if {[dict exists $::repeater_reach $master_name]} {
         set limit [dict get $::repeater_reach $master_name load]
+      } elseif {$family in {inv clkinv}} {
+        set limit [expr {[dict exists $::repeater_reach $twin] ? [dict get $::repeater_reach $twin load] \
+          : [dict get $::repeater_reach buf_8 load]}]
       } elseif {$family eq "clkbuf"} {
         set limit 0.0
       } else {
@@ -847,7 +875,7 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
       if {$load <= $limit} {
         continue
       }
-      set larger [clock_cell_for_load $load $family]
+      set larger [expr {$family in {inv clkinv} ? $master_name : [clock_cell_for_load $load $family]}]
       if {$larger ne $master_name} {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$larger]
         puts [format "clock: %s drives %.3f pF, %s to %s" [$inst getName] $load $master_name $larger]
@@ -861,7 +889,7 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
     }
     foreach entry $heavy {
       lassign $entry inst load
-      set net [[$inst findITerm X] getNet]
+      set net [[driver_output $inst] getNet]
       set loads {}
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -903,6 +931,15 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
   }
   puts "split: $sized buffers sized up, $copies copies"
   return $copies
+}
+
+# Output pin of a buffer or an inverter
+proc driver_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  return $output
 }
 
 # Smallest buffer of a family of the reach table whose load covers the

@@ -222,7 +222,7 @@ flow_routed_repair $routed_repair_rounds $routed_setup_margin $routed_hold_margi
 # The routed repair buffers the held nets for load alone, since case
 # analysis hides their slew: it had left 56 scan enable pins of the bank
 # and manager flops behind one clkbuf_16 at 0.41 pF.
-set held_copies [split_heavy_clock_nets extracted 1 [held_tree_nets $held_ports]]
+set held_copies [split_heavy_clock_nets extracted 3 [held_tree_nets $held_ports]]
 
 # Antennas on the detailed route
 # Long wires into small gates get larger receivers or a repeater at the

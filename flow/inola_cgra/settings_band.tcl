@@ -52,6 +52,9 @@ set long_net_length 439
 # Nets with a repeater plan are routed no longer than this factor times
 # their straight distance, plus the via stacks at their ends.
 set route_length_factor 1.2
+
+# Capacitance of a routed um in pF, met4's value of the table above
+set routed_capacitance_per_um 0.000228
 set route_length_slack  20.0
 
 # ==========================================================================
