@@ -95,3 +95,46 @@ shorter cluster, and the remaining pins are the ``scan_en`` distribution
 repairs) and one core clock net at ``u_sram_bank7``. Flat timing passed in
 both modes at both corners: functional setup 0.000 ns at the scan
 re-entry latches, shift setup +0.938 ns at ss.
+
+6. Second round at four PEs
+===========================
+
+Sign-off's 64 slew pins at ss (run 16) were about 55 scan enable pins of
+the bank and manager flops at 0.62 to 0.67 ns and one core clock net at
+0.87 ns. The clock net was a clkbuf_4, a cell missing from the reach table,
+on 530 um of wire: clkbuf_4 joined the table (0.072 pF for 0.35 ns at ss),
+and each clock buffer is sized to the smallest table cell that covers its
+load before a net is split. Twelve antenna nets were long wires into small
+gates, which now get a receiver of the gate area that the ratio needs
+ahead of the diode repair.
+
+The scan enable tree took three faults to find. The routed repair buffers
+its nets for load alone, since case analysis hides their slew, and left
+one clkbuf_16 at 0.38 pF over 57 pins and one clkinv_16 at 0.50 pF over 75
+pins. The split of heavy nets on extracted wires then found nothing: the
+walk of the tree stopped at the port's own buffer, held under dont_touch
+at the pin, so the tree held two nets; the timer gives no wire capacitance
+on extracted wires, so the load read 0.21 pF; and inverters were not
+split. The walk now starts behind the pin buffer, the routed length is
+priced at met4's 0.228 fF a um, and inverters are split like buffers.
+
+The table gives the runs, with 6 and 8 threads. Slew and antennas are
+sign-off's (``--only slack,electrical,antenna``).
+
+==================  ===========  ==========  ============  =============
+Run                 Flow setup   Hold, ff    Slew ss / tt  Antenna nets
+==================  ===========  ==========  ============  =============
+16 (c0213ea^)       0.000        +0.095      64 / 6        12
+17, clock, guards   0.000        +0.123      135 / 0       0
+18, scan enable     0.000        +0.124      2 / 0         2
+==================  ===========  ==========  ============  =============
+
+Run 17 cleared the clock pin and every antenna, but the extra diodes and
+receivers moved the scan enable loads, and the tree's overloaded nets grew
+to 135 pins. Run 18 left two pins just over the limit at ss (a repair
+buffer on a long net of the band at 0.5055 ns and one SRAM address pin at
+0.5004 ns) and two met4 wires into SRAM data pins over the antenna rule
+(ratios 1233 and 1695 against 400), which the flow's own antenna check
+passes. Setup at ss (0.000 ns at the borrowing re-entry latches) and hold
+at ff pass in sign-off in both modes. These four items stand in
+``signoff/pending``.

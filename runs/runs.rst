@@ -270,3 +270,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - \-
      - 2026-12-21-top-slew-reset, section 5; slew 64 pins at ss, 6 at tt; 12 antenna nets; flat shift +0.938
+   * - 17
+     - b24b0a2
+     - inola_cgra
+     - final, clock sizing, antenna receivers
+     - 0.000 (latches)
+     - 0
+     - +0.123 (sign-off)
+     - 32 tracks, cleared by the route
+     - 0
+     - \-
+     - 2026-12-21-top-slew-reset, section 6; slew 135 pins at ss (scan enable tree), 0 at tt; antennas 0
+   * - 18
+     - 16436af
+     - inola_cgra
+     - final, scan enable tree split
+     - 0.000 (latches)
+     - 0
+     - +0.124 (sign-off)
+     - \-
+     - 0
+     - \-
+     - 2026-12-21-top-slew-reset, section 6; slew 2 pins at ss, 0 at tt; antennas 2 nets (SRAM data pins)
