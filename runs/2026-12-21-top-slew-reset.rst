@@ -124,7 +124,7 @@ sign-off's (``--only slack,electrical,antenna``).
 ==================  ===========  ==========  ============  =============
 Run                 Flow setup   Hold, ff    Slew ss / tt  Antenna nets
 ==================  ===========  ==========  ============  =============
-16 (c0213ea^)       0.000        +0.095      64 / 6        12
+16 (513a94d)       0.000        +0.095      64 / 6        12
 17, clock, guards   0.000        +0.123      135 / 0       0
 18, scan enable     0.000        +0.124      2 / 0         2
 ==================  ===========  ==========  ============  =============
