@@ -838,6 +838,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# Supply pins of the cells added since the last connection
+global_connect
+
 report_stage 3_place
 report_cells 3_place
 save_stage 3_place
