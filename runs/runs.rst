@@ -292,3 +292,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - \-
      - 2026-12-21-top-slew-reset, section 6; slew 2 pins at ss, 0 at tt; antennas 2 nets (SRAM data pins)
+   * - 19
+     - d614389
+     - both, make signoff from a clean checkout
+     - final, GDS, sign-off, flat timing
+     - +0.141 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.124 (cluster), +0.124 (top)
+     - \-
+     - 0
+     - 0.217 (cluster), 0.250 (top cells)
+     - 2026-12-21-release-signoff; cluster SIGNOFF PASS; top SIGNOFF OPEN on 2 slew pins and 2 antenna nets; flat timing met in both modes (2026-12-21-flat-timing-four-pes)

@@ -6,104 +6,95 @@
 Sign-off report excerpts
 =========================
 
-The verdict lines of the last whole run of each level, on the layouts that
-``make flow THREADS=8`` built from the flow of commit 280c68b, which a
-clean build of commit 81c7960 repeats byte for byte (the run record of the
-final sign-off). Each run's report is ``build/signoff/LEVEL/report.json``.
+The verdict lines of the whole sign-off run of each level in ``make signoff
+THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_RECORD=1`` at commit d614389, from a clean
+checkout that rebuilt both levels from nothing (run record of the release
+sign-off). Each run's report is ``build/signoff/LEVEL/report.json``. The
+clean checkout has no locked limits beside it, so the lock check reads N/A
+there; the project's own copy of the run passed it (``signoff lock``).
 
 1. cgra_cluster
 ===============
 
-``signoff run signoff/cgra_cluster.toml --record --out
-build/signoff/cgra_cluster``. A run of the same layout without
-``--record`` had given the same verdict on every check but ``record``,
-which failed because the figures had moved from those of the cluster's
-previous layout (excepted endpoints 3,662 against 3,582); this run wrote
-the new figures to ``runs/signoff.csv``.
-
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 12 s
+   PASS  size         2 of 2 items passed, 13 s
    N/A   macros       the layout holds no macro
-   PASS  bench        16 of 16 items passed, 39 s
-   PASS  grid         7 of 7 items passed, 46 s
-   PASS  structure    7 of 7 items passed, 50 s
-   PASS  placement    4 of 4 items passed, 60 s
-   PASS  crossings    6 of 6 items passed, 124 s
-   PASS  coverage     3 of 3 items passed, 129 s
-   PASS  antenna      1 of 1 items passed, 142 s
-   PASS  parasitics   3 of 3 items passed, 149 s
-   PASS  electrical   13 of 13 items passed, 151 s
-   PASS  slack        42 of 42 items passed, 154 s
-   PASS  equiv        5 of 5 items passed, 156 s
-   PASS  corners      12 of 12 items passed, 156 s
-   PASS  mutants      2 of 2 items passed, 232 s
-   PASS  exceptions   3 of 3 items passed, 332 s
-   PASS  clocks       16 of 16 items passed, 334 s
-   PASS  constrained  19 of 19 items passed, 334 s
-   PASS  gatesim      24 of 24 items passed, 336 s
-   PASS  sdc          23 of 23 items passed, 343 s
-   PASS  routing      6 of 6 items passed, 381 s
-   PASS  power        4 of 4 items passed, 488 s
-   PASS  ir           2 of 2 items passed, 521 s
-   PASS  rtl          6 of 6 items passed, 598 s
-   PASS  lvs          9 of 9 items passed, 622 s
-   PASS  drc          3 of 3 items passed, 888 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 69 s
+   PASS  coverage     3 of 3 items passed, 84 s
+   PASS  antenna      1 of 1 items passed, 99 s
+   PASS  crossings    6 of 6 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 124 s
+   PASS  electrical   13 of 13 items passed, 127 s
+   PASS  equiv        5 of 5 items passed, 129 s
+   PASS  slack        42 of 42 items passed, 132 s
+   PASS  corners      12 of 12 items passed, 134 s
+   PASS  exceptions   3 of 3 items passed, 272 s
+   PASS  clocks       16 of 16 items passed, 278 s
+   PASS  constrained  19 of 19 items passed, 283 s
+   PASS  sdc          23 of 23 items passed, 294 s
+   PASS  routing      6 of 6 items passed, 344 s
+   PASS  gatesim      24 of 24 items passed, 357 s
+   PASS  mutants      2 of 2 items passed, 394 s
+   PASS  power        4 of 4 items passed, 407 s
+   PASS  ir           2 of 2 items passed, 429 s
+   PASS  lvs          9 of 9 items passed, 514 s
+   PASS  rtl          6 of 6 items passed, 522 s
+   PASS  drc          3 of 3 items passed, 777 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS cgra_cluster: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   figures: bench_macs_per_cycle=16 bench_macs_per_pe_cycle=1 bench_cycles=1744 bench_release_latency_cycles=2 bench_release_skew_cycles=0 bench_bank_
+   SIGNOFF PASS cgra_cluster: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
 
 2. inola_cgra
 =============
 
-``signoff run signoff/inola_cgra.toml --record --out
-build/signoff/inola_cgra``, after the cluster's run. The open items stand
-in ``signoff/pending`` with their figures and causes.
-
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  size         2 of 2 items passed, 5 s
-   PASS  design       14 of 14 items passed, 8 s
-   PASS  structure    7 of 7 items passed, 31 s
-   PASS  bench        16 of 16 items passed, 51 s
-   PASS  grid         7 of 7 items passed, 84 s
-   PASS  antenna      1 of 1 items passed, 152 s
-   PASS  parasitics   3 of 3 items passed, 190 s
-   OPEN  electrical   15 of 19 items passed, 195 s
-         fail slew/func/ss_100C_1v60: 113 pins over; worst u_cluster0/scan_in[4] 0.9392 ns (at most 0.5), antload1/A 0.9392 ns (at most 0.5
-         fail slew/func/tt_025C_1v80: 9 pins over; worst u_cluster0/scan_in[4] 0.5551 ns (at most 0.5), antload1/A 0.555 ns (at most 0.5)
-   PASS  slack        45 of 45 items passed, 197 s
-   PASS  crossings    9 of 9 items passed, 197 s
-   PASS  corners      12 of 12 items passed, 199 s
-   PASS  macros       11 of 11 items passed, 210 s
-   PASS  placement    4 of 4 items passed, 213 s
-   PASS  coverage     3 of 3 items passed, 220 s
-   PASS  gatesim      24 of 24 items passed, 227 s
-   PASS  clocks       16 of 16 items passed, 260 s
-   PASS  constrained  19 of 19 items passed, 260 s
-   PASS  exceptions   3 of 3 items passed, 268 s
-   PASS  sdc          23 of 23 items passed, 271 s
-   PASS  power        4 of 4 items passed, 282 s
-   PASS  routing      6 of 6 items passed, 450 s
-   OPEN  equiv        5 of 6 items passed, 469 s
-         fail macros: 16 of 1774 macro inputs differ from the synthesised netlist: u_cluster2/lane_scan_in[0], u_cluster2/lane_scan_in[1], 
-   PASS  ir           2 of 2 items passed, 479 s
-   PASS  mutants      2 of 2 items passed, 598 s
-   OPEN  rtl          5 of 6 items passed, 757 s
-         fail macros: 16 of 1774 macro inputs differ from the RTL: u_cluster2/lane_scan_in[0], u_cluster2/lane_scan_in[1], u_cluster2/lane_
-   PASS  lvs          11 of 11 items passed, 1028 s
-   PASS  drc          3 of 3 items passed, 1469 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  bench        16 of 16 items passed, 52 s
+   PASS  equiv        6 of 6 items passed, 95 s
+   PASS  grid         7 of 7 items passed, 123 s
+   OPEN  antenna      0 of 1 items passed, 130 s
+           fail nets: 2 nets break an antenna rule: net11609 on met4 at u_sram_bank5.u_macro/din0[14] (ratio 1232.80, at most 400.00), net13569 on met
+   PASS  crossings    9 of 9 items passed, 136 s
+   PASS  parasitics   3 of 3 items passed, 140 s
+   OPEN  electrical   17 of 19 items passed, 142 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst max_length18679/A 0.5055 ns (at most 0.5), u_sram_context0.u_macro/addr0[4] 0.5004 ns (at m
+           fail slew/shift/ss_100C_1v60: 2 pins over; worst max_length18679/A 0.5055 ns (at most 0.5), u_sram_context0.u_macro/addr0[4] 0.5004 ns (at 
+   PASS  slack        45 of 45 items passed, 146 s
+   PASS  corners      12 of 12 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  placement    4 of 4 items passed, 225 s
+   PASS  macros       11 of 11 items passed, 236 s
+   PASS  constrained  19 of 19 items passed, 237 s
+   PASS  rtl          6 of 6 items passed, 237 s
+   PASS  clocks       16 of 16 items passed, 237 s
+   PASS  exceptions   3 of 3 items passed, 237 s
+   PASS  sdc          23 of 23 items passed, 238 s
+   PASS  gatesim      24 of 24 items passed, 247 s
+   PASS  power        4 of 4 items passed, 308 s
+   PASS  routing      6 of 6 items passed, 407 s
+   PASS  ir           2 of 2 items passed, 556 s
+   PASS  mutants      2 of 2 items passed, 604 s
+   PASS  lvs          11 of 11 items passed, 1075 s
+   PASS  drc          3 of 3 items passed, 1635 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        6 of 6 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN inola_cgra (not signed off): 27 passed; open: equiv, rtl, electrical; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN inola_cgra (not signed off): 27 passed; open: antenna, electrical; not applicable: lock, frozen, rebuilt, faults, record
