@@ -17,8 +17,10 @@ interface document, and the long buses inside the macro in the bus plan.
 The outline and the pin places below are those of the specification
 (sections 5.1 and 5.2), fixed with the RTL. The generated tables are
 written from the final layouts by ``make views``, which also checks every
-view of section 7. A figure that only the final layouts can give is shown
-as *to be filled from the final run*, and section 8 lists each of them.
+view of section 7. The figures of the final layouts come from the sign-off of both levels
+at commit d614389 (run record of the release sign-off) and from
+``make views`` on the same layouts, built again at commit b3d69e2 byte for
+byte.
 
 1. Outline and orientation
 ==========================
@@ -114,9 +116,9 @@ Figure                                 Value
 Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)
 Static drop limit of the top           2% of the rail
 Static drop limit of each cluster      1% of the rail
-Static drop, top's sign-off            *to be filled from the final run*
-Static drop, cluster's sign-off        *to be filled from the final run*
-Power of the workload                  *to be filled from the final run*
+Static drop, top's sign-off            0.970% (VGND), 0.934% (VPWR), estimate
+Static drop, cluster's sign-off        0.013% (VGND), 0.009% (VPWR)
+Power of the workload                  194.8 mW at tt, 171.3 mW in the SRAMs
 =====================================  ==========================================
 
 The two limits add to the statement of work's 3% of the rail, counted from
@@ -174,9 +176,9 @@ timing models' clock tree arcs at a pin transition of 0 (rising edge).
 ==============  ==========================================
 Corner          Insertion delay of ``clk`` (ns)
 ==============  ==========================================
-ss_100C_1v60    *to be filled from the final run*
-tt_025C_1v80    *to be filled from the final run*
-ff_n40C_1v95    *to be filled from the final run*
+ss_100C_1v60    6.452                                     
+tt_025C_1v80    3.534                                     
+ff_n40C_1v95    2.353                                     
 ==============  ==========================================
 
 5. Port budgets and the timing model
@@ -241,8 +243,8 @@ The table gives the result of that check.
 =============================================  ==========================================
 Figure                                         Value
 =============================================  ==========================================
-Ports compared at ss_100C_1v60                 *to be filled from the final run*
-Largest difference of port slack               *to be filled from the final run*
+Ports compared at ss_100C_1v60                 138 data ports                            
+Largest difference of port slack               0.011 ns setup, 0.008 ns hold             
 =============================================  ==========================================
 
 6. Scan ports and shift protocol
@@ -266,14 +268,14 @@ simulation shifted them.
 =======  ============  ======================================  ============  ==================================
 Chain    Clock         Flops                                   Placed top    Final
 =======  ============  ======================================  ============  ==================================
-0        ``clk``       four cluster chains and a stage flop    2721          *to be filled from the final run*
-1        ``clk``       four cluster chains and a stage flop    2725          *to be filled from the final run*
-2        ``clk``       four cluster chains and a stage flop    2721          *to be filled from the final run*
-3        ``clk``       four cluster chains and a stage flop    2725          *to be filled from the final run*
-4        ``clk``       four cluster chains and a stage flop    2729          *to be filled from the final run*
-5        ``ring_clk``  four cluster chains                     180           *to be filled from the final run*
-6        ``clk``       the top's own ``clk`` flops             3037          *to be filled from the final run*
-7        ``ring_clk``  the top's own ``ring_clk`` flops        145           *to be filled from the final run*
+0        ``clk``       four cluster chains and a stage flop    2721          2721                             
+1        ``clk``       four cluster chains and a stage flop    2725          2725                             
+2        ``clk``       four cluster chains and a stage flop    2721          2721                             
+3        ``clk``       four cluster chains and a stage flop    2725          2725                             
+4        ``clk``       four cluster chains and a stage flop    2729          2729                             
+5        ``ring_clk``  four cluster chains                     180           180                              
+6        ``clk``       the top's own ``clk`` flops             3037          3037                             
+7        ``ring_clk``  the top's own ``ring_clk`` flops        145           145                              
 =======  ============  ======================================  ============  ==================================
 
 A shift follows these steps.
@@ -352,16 +354,12 @@ or each ``at_mean_arrival`` replaced by the reference pin that it returns.
 8. Open items
 =============
 
-The following figures and views are to be filled from the final run of the
-four-PE design, and the generated tables of sections 2 and 3 are written
-again from its final DEF.
+The following items stay open.
 
-* Static drop of the top and of each cluster, and the power of the workload
-  (section 3).
-* Insertion delay of ``clk`` at each corner (section 4).
-* Ports compared and the largest difference between the timing model and
-  flat timing (section 5).
-* Chain lengths of the final netlists (section 6).
+* The top is not signed off: two pins over the slew limit at ss and two
+  met4 wires into SRAM data pins over the antenna rule (``signoff/pending``).
+* The flow does not yet hold the long buses to their planned layers (bus
+  plan).
 * A timing model of the shift mode, for the scan ports at 25 MHz, which is
   not written.
 * Constraints for a chip flow without the sign-off command's procedures.
