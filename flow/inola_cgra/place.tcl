@@ -316,6 +316,54 @@ proc guard_lane_pins {clusters pattern cell} {
   puts "lane inputs: $guarded driven by a buffer beside the pin"
 }
 
+# Buffer beside each switching input of an SRAM
+# The SRAM's input pins stand on met4, and sign-off's antenna check counts
+# no diffusion for them across a met4 wire that reaches the pin through a
+# lower layer: two met4 wires of 45 and 65 um into data pins read side
+# area ratios of 1233 and 1695 against 400 there, while the flow's own
+# check, which credits the driver, passed them. The same long nets put an
+# address pin at 0.500 ns of slew behind an inv_2. A buffer in the row
+# beside each pin leaves the pin a stub of a few um, and the long wire ends
+# on a cell pin that both checks read alike. Pins tied or held whole and
+# the clock pins are left as they are. The SRAM inputs have over 3.5 ns of
+# setup slack at ss, which the buffer's delay does not reach.
+proc guard_macro_inputs {cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set guarded 0
+  set macros {}
+  foreach column $::sram_columns {
+    lappend macros {*}[lrange $column 1 2]
+  }
+  foreach macro $macros {
+    set inst [$block findInst [flat_instance $macro]]
+    if {$inst eq "NULL"} {
+      error "macro inputs: no instance $macro"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set pin [get_pins [string map {[ \[ ] \]} [$inst getName]/[[$iterm getMTerm] getName]]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name macro_guard -net_name macro_guard]
+      set_dont_touch $buffer
+      incr guarded
+    }
+  }
+  puts "macro inputs: $guarded pins of [llength $macros] SRAMs driven by $cell beside the pin"
+  if {$guarded == 0} {
+    error "macro inputs: no SRAM input pin found to guard"
+  }
+}
+
 # Strong buffer beside each cluster output that drives a long net
 # A cluster's outputs are sized for 40 fF, its port budget's load, and the
 # top had hung up to 1,500 um of margin wire and 38 antenna diodes on the
@@ -757,6 +805,9 @@ set_dont_touch [synchronizer_nets]
 # Lane inputs of the band link clusters
 guard_lane_pins $band_link_clusters $lane_guard_pins $lane_guard_buffer
 guard_long_outputs [lmap cluster $clusters {lindex $cluster 0}] $output_guard_span $output_guard_buffer
+
+# SRAM inputs
+guard_macro_inputs $macro_guard_buffer
 
 # Reset trunks to the clusters
 plan_reset_trunks $reset_pins $reset_repeater \

@@ -135,6 +135,10 @@ set output_guard_buffer sky130_fd_sc_hd__buf_16
 set lane_guard_pins     {lane_*_in*}
 set lane_guard_buffer   sky130_fd_sc_hd__buf_4
 
+# Each switching SRAM input gets a buffer in the row beside its pin, which
+# drives the pin's 7 fF and a stub of a few um.
+set macro_guard_buffer  sky130_fd_sc_hd__buf_4
+
 # Repeaters stand in the west part of each gap, away from the control pins
 # of the SRAM east of it, one to a row in a 20 um gap.
 set band_link_gap_share 0.5
