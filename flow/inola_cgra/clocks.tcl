@@ -1164,6 +1164,38 @@ proc pin_centre {iterm} {
 # Core clock at the margins
 # ==========================================================================
 
+# Root buffer of a clock beside the clock's pin
+# The port's net is priced with the port's driver (a buf_4), which no
+# repair strengthens. The tree builder had left the core clock's root in
+# the band, 480 um below its pin on the north edge, and that wire put the
+# pin and the root's input at 0.596 ns of slew at ss in sign-off. The root,
+# a clkbuf_16, now stands beside the pin and drives that wire itself; every
+# sink stays behind it, so the skew is unchanged. Returns the distance in
+# um that the root moved.
+proc root_at_port {clock_port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock root: no port $clock_port"
+  }
+  set loads [lmap iterm [[$bterm getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {[llength $loads] != 1} {
+    error "clock root: $clock_port drives [llength $loads] pins, not one root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set master [$root getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set box [$root getBBox]
+  set moved [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts [format "clock root: %s of %s moved %.1f um to beside its pin" [$root getName] $clock_port $moved]
+  return $moved
+}
+
 # Output pin of a clock buffer, and the one load of its net if it has one
 proc clock_output {inst} {
   return [$inst findITerm X]

@@ -29,6 +29,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_buffer_max_cap_derate $clock_cap_derate -apply_ndr none \
   {*}[flow_clock_tree_options $clock_max_skew]
 mend_unbuilt_trees $clock_root_buffer
+root_at_port clk
 size_long_leaves $clock_leaf_span $clock_root_buffer
 isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
 size_hop_receivers $clock_hop_span $clock_root_buffer

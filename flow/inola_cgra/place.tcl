@@ -364,35 +364,6 @@ proc guard_macro_inputs {cell} {
   }
 }
 
-# Strong buffer beside each cluster output that drives a long net
-# A cluster's outputs are sized for 40 fF, its port budget's load, and the
-# top had hung up to 1,500 um of margin wire and 38 antenna diodes on the
-# return lanes of u_cluster0 to the north-west pins. The buffer stands at
-# the pin and drives the whole net; nets under dont_touch keep their plan.
-proc guard_long_outputs {clusters span cell} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set guarded 0
-  foreach name $clusters {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[net_span $net] <= $span * 1000} {
-        continue
-      }
-      lassign [pin_centre $iterm] x y
-      set x [expr {min(max($x, [$core xMin] / 1000.0), [$core xMax] / 1000.0 - 10.0)}]
-      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [string map {[ \[ ] \]} [$net getName]]] \
-        -location [list $x $y] -buffer_name output_guard -net_name output_guard]
-      set_dont_touch $buffer
-      incr guarded
-    }
-  }
-  puts "cluster outputs: $guarded long nets driven by $cell beside the pin"
-}
-
 # Input buffers of the north-west pins made strong and held
 # These inputs run down the west margin or over u_cluster0 to its side A,
 # 400 to 700 um, and the margin's full tracks turned some of them round

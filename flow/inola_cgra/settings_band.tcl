@@ -254,6 +254,51 @@ set overflow_limit       200
 # Signal nets whose pins span more than this are routed within their
 # route allowance.
 set bounded_net_span     200.0
+
+# Layers of the long buses (bus plan, section on layers): every bus runs
+# along the band on met3, with met4 for its turns, and a net that crosses
+# a cluster reaches met5 over it. The band link's 84 wires, repeated in
+# each gap, fill the band's met5 tracks between the straps. Held to met4
+# and met5, the DMA, ring and scan nets of the band climbed 300 to 600 um
+# of met4 to reach met5 over the SRAM rows, and 38 such nets behind inv_4
+# to inv_8 reached 0.50 to 0.74 ns of slew at ss; on met3-met5 some still
+# took that way, and a 306 um net of the band ran 546 um to reach 0.547
+# ns. The ring and scan also run down the margins, whose vertical tracks
+# are met2 and met4: held to met3-met4 there, a 626 um net from a
+# north-west pin ran 2.4 mm. They take met2 as well.
+#
+# A net over bounded_net_span that reaches a terminal of a bus
+# (INSTANCE/PIN or PORT:NAME, with * and ? wild) through repeaters and at
+# most bus_gate_depth other gates, toward its drivers or its loads, takes
+# that bus's range; the first bus listed that claims a net takes it. The
+# DMA is named by its request registers alone, so that the bank outputs
+# that it also reads stay with the band's buses. The band link, the scan
+# returns across the band and the reset trunks keep the met4-met5 range of
+# their repeater plans, and scan_en and test_mode are no bus.
+set bus_layer_plan {
+  {dma        met3-met4 {u_dma.u_request.*}}
+  {band       met3-met4 {
+    u_manager.* u_station_* u_crossbar.* u_bank?.*
+    u_cluster?/bank_* u_cluster?/cfg_* u_cluster?/event_*
+    u_cluster?/lane_req_* u_cluster?/lane_rsp_* u_cluster?/lane_credit_*
+    u_cluster?/lane_cfg_* u_cluster?/lane_event_*
+    u_stream_in.row* u_stream_out.row*}}
+  {ring       met2-met4 {
+    PORT:ring_in* PORT:ring_out* u_ring_in.* u_ring_out.* u_node_*
+    u_cluster?/ring_* u_cluster?/lane_ring_*}}
+  {scan       met2-met4 {
+    PORT:scan_in* PORT:scan_out* u_cluster?/scan_* u_cluster?/lane_scan_*
+    scan_cross*}}
+}
+
+set bus_gate_depth       2
+
+# A long net that crosses a cluster reaches this layer, over the cluster.
+set crossing_layer       met5
+
+# A long net that no bus claims, longer than the repairs' longest
+# unbuffered wire, keeps off met1.
+set long_signal_layers   met2-met4
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set antenna_rounds       3
@@ -267,6 +312,13 @@ set antenna_buffers {
 set routed_repair_rounds 3
 set routed_setup_margin  0.1
 set routed_hold_margin   0.05
+
+# Rounds of repair on the final wires, after the antenna repair, each
+# taken only while a pin is over the aim at ss: a tenth under the SDC's
+# 0.5 ns, for sign-off's extraction, which read 2 to 18% more slew than
+# the flow's on long nets of the band
+set final_repair_rounds  2
+set final_slew_aim       0.45
 
 # ==========================================================================
 # Finish
