@@ -32,7 +32,7 @@ instance (``u_cluster0/u_port_arbiter``).
 
 The table lists each long bus with its wires, counted from the RTL at four
 PEs a cluster (a PE number, and so a tag, is 2 bits), its lanes and the
-layer planned for it in the band.
+layer that it takes along the band (section 1.2).
 
 ========================  =====================================  ===========================  ===========
 Bus                       Wires                                  Lanes                        Layer
@@ -42,11 +42,11 @@ Bank request, response    33 out per port, 1 credit and 20       request, credit
 Configuration bus         42 to the clusters, and the stream     configuration                met3
                           row to each stream port
 Cluster events            2 per cluster, 8 into the manager      event                        met3
-DMA to banks              50 out, one grant from each bank       none                         met5
+DMA to banks              50 out, one grant from each bank       none                         met3
                           back, the bank outputs read back
 Band link                 84                                     none                         met5
-Ring and return           10 out, 10 back                        ring                         met5
-Scan and return           6 chains through the clusters, and     scan                         met5
+Ring and return           10 out, 10 back                        ring                         met3
+Scan and return           6 chains through the clusters, and     scan                         met3
                           chains 6 and 7 in the top
 Stream in, stream out     18 each                                none                         margins
 ========================  =====================================  ===========================  ===========
@@ -58,22 +58,58 @@ before they reach the band.
 1.2 Layers
 ----------
 
-The plan puts the buses that end in the band on met3, the bank ports, the
-configuration bus and the events, and the buses that cross the SRAM rows or
-run the length of the die on met5, the DMA, the band link, the ring and the
-scan chains. The stream ports stay in the margins. Inside a cluster, lanes
-and ports route on met1 to met4, the cluster's own layers.
+The first plan put the buses that end in the band on met3, the bank ports,
+the configuration bus and the events, and the buses that cross the SRAM
+rows or run the length of the die on met5, the DMA, the band link, the
+ring and the scan chains. The built design keeps met5 in the band for the
+band link alone and runs every other bus along the band on met3, as below.
+The stream ports stay in the margins. Inside a cluster, lanes and ports
+route on met1 to met4, the cluster's own layers.
 
-The flow holds two of these buses to the upper layers. Each band link net
-and each scan return from ``u_cluster2`` across the band runs on met4 and
-met5, with one buf_16 repeater in each gap between SRAM columns at the
-height of its track. The long nets of both clock trees and the ring reset
-also run on met4 and met5. Every other bus takes the layers that the router
-chooses on met1 to met5.
+The flow holds every long bus to a range of layers. Before the global
+route, each signal net whose pins span more than 200 um is traced through
+repeaters and up to two other gates, toward its drivers and its loads, to
+the stations at its ends, and takes the range of the first bus whose
+stations it reaches (``bus_layer_plan`` in the top's band settings):
 
-The table below gives the routed length of each bus by layer. It is written
-by ``scripts/bus_layers.py`` from the final DEF of the top (``make views``),
-so it shows the final layout and no hand-typed figure.
+=====================================  ===========  ==============================
+Bus                                    Range        Stations that claim a net
+=====================================  ===========  ==============================
+DMA to banks                           met3-met4    the DMA's request registers
+Bank ports, configuration, release,    met3-met4    manager, stations, crossbar,
+events, credits                                     banks, the clusters' bank,
+                                                    configuration and event ports
+                                                    and lanes, the stream rows
+Ring and return                        met2-met4    ring ports, ring registers
+                                                    and nodes, the clusters' ring
+                                                    ports and lanes
+Scan and returns                       met2-met4    scan ports, the clusters'
+                                                    scan ports and lanes, the
+                                                    band's scan stages
+=====================================  ===========  ==============================
+
+Along the band the buses run on met3, with met4 for their turns, and a net
+whose pins lie on both sides of a cluster, whose grid and routes take met1
+to met4, reaches met5 over it. The ring and scan also run down the
+margins, whose vertical tracks are met2 and met4, so their range takes
+met2 as well. A long net that no bus claims and that is longer than the
+repairs' longest unbuffered wire (439 um) takes met2-met4. The band link,
+the scan returns across the band, the reset trunks and the long nets of
+both clock trees keep met4 and met5, with their repeater plans.
+
+This departs from the first plan, which put the DMA, ring and scan on met5.
+The band link's 84 wires, each repeated in every gap between SRAM columns,
+fill the band's met5 tracks between the straps. Held to met4 and met5, the
+DMA, ring and scan nets of the band climbed 300 to 600 um of met4 to reach
+met5 over the SRAM rows and missed the slew limit; held to met3 and met4
+without met2, nets from the north-west pins ran up to four times their
+span down the crowded west margin (run record of the SRAM antennas, slew
+and bus layers).
+
+The tables below give the routed length of each bus by layer, and of its
+nets over 200 um with the share of their wire on the bus's range. They are
+written by ``scripts/bus_layers.py`` from the final DEF of the top (``make
+views``), so they show the final layout and no hand-typed figure.
 
 .. include:: bus_plan_layers.rst
 

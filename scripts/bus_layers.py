@@ -87,6 +87,18 @@ BUSES = [
     ]),
 ]
 
+# The layer range that the flow holds a bus's long nets to (the bus plan's
+# section on layers), and the span over which a net counts as long: the
+# flow's own bound, measured here on the box round the routed wires. A net
+# whose wires cross a cluster may also take the layer given over it.
+PLANNED_RANGE = {
+    "release": ("met3", "met4"), "configuration": ("met3", "met4"), "events": ("met3", "met4"),
+    "credits": ("met3", "met4"), "bank_request": ("met3", "met4"), "bank_response": ("met3", "met4"),
+    "dma": ("met3", "met4"), "band": ("met4", "met5"), "ring": ("met2", "met4"), "scan": ("met2", "met4"),
+}
+CROSSING_LAYER = "met5"
+LONG_SPAN = 200.0
+
 # Cells that end a path: registers, latches and clock gates, and macros
 SEQUENTIAL = re.compile(r"__(s?df|s?dl[xr]|s?dlclkp|e?s?edf)")
 
@@ -129,10 +141,12 @@ def glob_regex(pattern):
 try:
     layout = Def(arguments.def_file)
     outputs = {}
+    sizes = {}
     macros = set()
     for lef in arguments.lef:
         for name, macro in read_lef_macros(lef).items():
             outputs[name] = {pin for pin, entry in macro["pins"].items() if entry["direction"] in ("OUTPUT", "INOUT")}
+            sizes[name] = macro["size"]
             if macro["class"] == "BLOCK":
                 macros.add(name)
 except ReadError as error:
@@ -152,11 +166,13 @@ def is_stop(instance):
 
 
 def routed_lengths(text):
-    """Length in um of each layer's wires in one net's ROUTED statement."""
+    """Length in um of each layer's wires in one net's ROUTED statement,
+    and the half perimeter in um of the box round its wires."""
     lengths = defaultdict(float)
+    xs, ys = [], []
     match = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) (.*?)(?= \+ (?!ROUTED|FIXED|COVER)\w|;)", text)
     if not match:
-        return lengths
+        return lengths, 0.0, (0, 0)
     for piece in re.split(r"\s(?:NEW|\+ ROUTED|\+ FIXED|\+ COVER)\s", " " + match.group(1)):
         words = piece.split()
         if not words:
@@ -171,7 +187,11 @@ def routed_lengths(text):
             if previous is not None:
                 lengths[layer] += (abs(x - previous[0]) + abs(y - previous[1])) / layout.units
             previous = (x, y)
-    return lengths
+            xs.append(x)
+            ys.append(y)
+    span = (max(xs) - min(xs) + max(ys) - min(ys)) / layout.units if xs else 0.0
+    extent = (min(xs), max(xs)) if xs else (0, 0)
+    return lengths, span, extent
 
 
 nets = {}
@@ -191,7 +211,8 @@ for text in layout.nets():
             terminals.append(("PORT", pin.replace("\\", "")))
         elif instance in masters:
             terminals.append((instance, pin.replace("\\", "")))
-    nets[name] = {"terminals": terminals, "lengths": routed_lengths(text)}
+    lengths, span, extent = routed_lengths(text)
+    nets[name] = {"terminals": terminals, "lengths": lengths, "span": span, "extent": extent}
 
 if not nets:
     fail(f"read: {arguments.def_file} has no signal nets")
@@ -321,6 +342,50 @@ for key, title, planned, segments in BUSES:
                 + [f"{lengths[layer] / 1000:.2f}" if lengths[layer] else "-" for layer in layers]
                 + [f"{total / 1000:.2f}", top_layer])
 
+# Clusters along x, from their placement and LEF size, in DEF units
+cluster_spans = []
+for name, (master, x, y, orientation) in layout.components.items():
+    if master in sizes and master in macros and master.startswith("cgra_cluster"):
+        width = sizes[master][0] if orientation in ("N", "S", "FN", "FS") else sizes[master][1]
+        cluster_spans.append((x, x + round(width * layout.units)))
+if not cluster_spans:
+    fail("read: no cluster placed in the DEF")
+    sys.exit(1)
+
+
+def crosses_cluster(net):
+    west, east = nets[net]["extent"]
+    return any(west < x0 and east > x1 for x0, x1 in cluster_spans)
+
+
+long_rows = []
+crossing_count = 0
+for key, title, planned, segments in BUSES:
+    long_nets = [net for net in members[key] if nets[net]["span"] > LONG_SPAN]
+    lengths = defaultdict(float)
+    on_range = 0.0
+    for net in long_nets:
+        if key in PLANNED_RANGE:
+            low, high = PLANNED_RANGE[key]
+            if crosses_cluster(net) and high < CROSSING_LAYER:
+                high = CROSSING_LAYER
+                crossing_count += 1
+        for layer, length in nets[net]["lengths"].items():
+            lengths[layer] += length
+            if key in PLANNED_RANGE and low <= layer <= high:
+                on_range += length
+    total = sum(lengths.values())
+    if key in PLANNED_RANGE:
+        low, high = PLANNED_RANGE[key]
+        share = f"{100.0 * on_range / total:.0f}%" if total else "-"
+        planned_range = f"{low}-{high}"
+    else:
+        share = "-"
+        planned_range = "any"
+    long_rows.append([title, planned_range, len(long_nets)]
+                     + [f"{lengths[layer] / 1000:.2f}" if lengths[layer] else "-" for layer in layers]
+                     + [f"{total / 1000:.2f}", share])
+
 if failures:
     print(f"bus layers: {len(failures)} failed")
     sys.exit(1)
@@ -339,6 +404,13 @@ lines += textwrap.fill(
     f"and at most {GATE_DEPTH} gates. The planned layer is that of the bus plan in the band, or the margin "
     f"that a stream port runs in.", width=78).split("\n") + [""]
 lines += table(["Bus", "Planned", "Nets"] + layers + ["Total", "Most on"], rows)
+lines.append("")
+lines += textwrap.fill(
+    f"The second table takes only the nets of each bus whose routed wires span more than {LONG_SPAN:.0f} um, "
+    f"which the flow holds to the bus's layer range, and gives the share of their wire on that range; "
+    f"a net whose wires cross a cluster may also take {CROSSING_LAYER} over it ({crossing_count} nets).",
+    width=78).split("\n") + [""]
+lines += table(["Bus", "Range", "Nets"] + layers + ["Total", "On range"], long_rows)
 lines.append("")
 Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
 Path(arguments.output).write_text("\n".join(lines))
