@@ -303,3 +303,113 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (cluster), 0.250 (top cells)
      - 2026-12-21-release-signoff; cluster SIGNOFF PASS; top SIGNOFF OPEN on 2 slew pins and 2 antenna nets; flat timing met in both modes (2026-12-21-flat-timing-four-pes)
+   * - 20
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.099 (sign-off)
+     - 8
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 1: SRAM input receivers, buses by chain ends; slew 121 pins at ss, 12 at tt; antennas 0
+   * - 21
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.085 (sign-off)
+     - 4
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 2: buses traced through two gates; slew 160 pins at ss, 1 at tt; 36 nets routed far over their span
+   * - 22
+     - working tree on 3601d8a
+     - inola_cgra
+     - route
+     - 0.000 (latches)
+     - 0
+     - +0.098 (flow, ff)
+     - 3
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 3: met5 over clusters, one routed repair round; 206 pins over the slew limit in the flow
+   * - 23
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.088 (sign-off)
+     - 2
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 4: DMA, ring, scan met3-met5; slew 29 pins at ss, 0 at tt; antennas 0
+   * - 24
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.071 (sign-off)
+     - 22
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 5: clock root at its pin, slew repair as an ECO; slew 26 pins at ss; antennas 0
+   * - 25
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.085 (sign-off)
+     - 8
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 6: cluster output guards at the route, held ports let go; slew 4 pins at ss; antennas 0
+   * - 26
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.085 (sign-off)
+     - 8
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 7: two rounds against 0.45 ns; slew 5 pins at ss; antennas 0
+   * - 27
+     - working tree on 3601d8a
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.106 (sign-off)
+     - 21
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 8: every bus met3-met4, met5 over clusters; slew 9 pins at ss; antennas 0
+   * - 28
+     - 86bf79c
+     - inola_cgra
+     - final, quick sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.095 (sign-off)
+     - 27
+     - 0
+     - \-
+     - 2026-12-22-antennas-slew-layers, run 9: ring and scan met2-met4; slew 0 pins; antennas 1 net (band link into u_cluster1)
+   * - 29
+     - 58413bc
+     - both, make signoff from a clean checkout
+     - final, GDS, sign-off, flat timing
+     - +0.141 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.124 (cluster), +0.095 (top)
+     - 27 (top)
+     - 0
+     - 0.217 (cluster), 0.254 (top cells)
+     - 2026-12-22-antennas-slew-layers, section 5; cluster SIGNOFF PASS, also under --release; top SIGNOFF OPEN on 1 antenna net (band link into u_cluster1); slew 0 pins; flat shift setup -0.106 ns at ss
