@@ -116,9 +116,9 @@ Figure                                 Value
 Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)
 Static drop limit of the top           2% of the rail
 Static drop limit of each cluster      1% of the rail
-Static drop, top's sign-off            0.970% (VGND), 0.934% (VPWR), estimate
+Static drop, top's sign-off            0.970% (VGND), 0.935% (VPWR), estimate
 Static drop, cluster's sign-off        0.013% (VGND), 0.009% (VPWR)
-Power of the workload                  194.8 mW at tt, 171.3 mW in the SRAMs
+Power of the workload                  194.3 mW at tt, 171.3 mW in the SRAMs
 =====================================  ==========================================
 
 The two limits add to the statement of work's 3% of the rail, counted from

@@ -1,13 +1,87 @@
 .. ===========================================================================
-.. release.rst : Inola-CGRA release 1.0
+.. release.rst : Inola-CGRA releases 1.1 and 1.0
 .. ===========================================================================
 
-==========================
-Inola-CGRA release 1.0
-==========================
+=====================
+Inola-CGRA releases
+=====================
 
-1. Content
-==========
+Release 1.1
+===========
+
+1.1.1 Content
+-------------
+
+Release 1.1 is the commit tagged ``v1.1``. Its RTL, outline and floorplan
+are those of release 1.0 (RTL frozen at cabf4f6). Its layouts are those
+that ``make signoff`` built from a clean checkout of commit 58413bc; the
+later commits add pending rows of the project's own checks, records and
+documents. Against 1.0, the top's flow drives every switching SRAM input
+from a buffer beside its pin, holds every long bus to its layer range,
+stands the core clock's root beside its pin, guards the clusters' long
+outputs again at the route, and repairs slew on the final wires (run
+record of the SRAM antennas, slew and bus layers).
+
+The cluster is signed off, also under the release bars. The top is not
+signed off: its sign-off is open on one antenna net, and flat timing
+across both levels misses in shift mode at ss, both listed in section
+1.1.3. The release goes on from the best routed layout.
+
+1.1.2 Figures and runs
+----------------------
+
+=====================================  ==============================================
+Figures                                Run
+=====================================  ==============================================
+Sign-off verdicts, slack, IR, power    ``make signoff`` at 58413bc (run record of the
+                                       SRAM antennas, slew and bus layers,
+                                       ``runs/signoff_excerpts.rst``)
+Release bars                           ``signoff run --release`` on each level, on the
+                                       same layouts
+Latencies and throughput on the        netlist bench in the same ``make signoff``
+routed netlists
+Flat timing across both levels         flat timing in the same ``make signoff``
+Layers of the long buses               ``scripts/bus_layers.py`` on the final DEF
+                                       (``make views``, bus plan)
+=====================================  ==============================================
+
+The top's figures rest on the cluster's timing views and on the SRAM's
+typical-only view, so they are estimates. The power of the workload,
+194.3 mW, holds 171.3 mW of the SRAMs from that view, while the grid and
+the static IR drop take each SRAM at 6 mW at full activity.
+
+1.1.3 Open items
+----------------
+
+=====================================  =============================================  ==========================================
+Item                                   Best figure                                    Attempts and limit
+=====================================  =============================================  ==========================================
+Top, antennas (``antenna``)            1 net: the band link's last segment into       diodes and receivers by the flow's check
+                                       ``u_cluster1/b1_in_data[12]``, met4 side       (1.0); receivers beside every SRAM input
+                                       area ratio 535 against 400                     (1.1), which cleared the SRAM nets; the
+                                                                                      band link's pins keep their repeater
+                                                                                      plan and have no receiver yet
+Flat timing, shift, setup at ss        -0.106 ns, ring reset recovery into            the reset trunks by design (1.0, +0.840
+                                       ``u_cluster3``                                 ns); the slew repair on the final wires
+                                                                                      of 1.1 times no shift path and lengthened
+                                                                                      the ring reset's way to the bypass
+Top, not signed off                    SIGNOFF OPEN, 28 checks passed                 the two items above
+Five mutant survivors                  27/30 and 19/20 in the cluster, 30/30 and      no test within the interface reaches
+                                       19/20 at the top                               them (run record of the bench)
+No timing model of the shift mode      \-                                             the model covers the functional mode
+                                                                                      (integration notes)
+=====================================  =============================================  ==========================================
+
+The 1.0 items of slew at ss, the SRAM antenna nets and the buses' layers
+are closed in 1.1: sign-off reads no slew pin over its limit at any corner
+and no SRAM net over the antenna rule, and the long nets of every bus lie
+on their range (bus plan).
+
+Release 1.0
+===========
+
+1.0.1 Content
+-------------
 
 Release 1.0 is the four-PE Inola-CGRA: four ``cgra_cluster`` partitions of
 four PEs in a 2 x 8 mesh, and the top ``inola_cgra`` with ten 512 x 32
@@ -23,8 +97,8 @@ section 3, and the release goes on from the best routed layout, as the
 statement of work allows once three different attempts have missed a
 target.
 
-2. Figures and runs
-===================
+1.0.2 Figures and runs
+----------------------
 
 The table names the run behind each group of figures. The README gives
 each target against its figure.
@@ -48,8 +122,8 @@ typical-only view, so they are estimates. The power of the workload holds
 171.3 mW of the SRAMs from that view, while the grid and the static IR
 drop take each SRAM at 6 mW at full activity.
 
-3. Open items
-=============
+1.0.3 Open items
+----------------
 
 The table lists each open item, its best figure and what limits it.
 
