@@ -17,10 +17,10 @@ interface document, and the long buses inside the macro in the bus plan.
 The outline and the pin places below are those of the specification
 (sections 5.1 and 5.2), fixed with the RTL. The generated tables are
 written from the final layouts by ``make views``, which also checks every
-view of section 7. The figures of the final layouts come from the sign-off of both levels
-at commit d614389 (run record of the release sign-off) and from
-``make views`` on the same layouts, built again at commit b3d69e2 byte for
-byte.
+view of section 7. The figures of the final layouts come from the sign-off
+of both levels at commit 58413bc (run record of the SRAM antennas, slew
+and bus layers) and from ``make views`` on the same layouts, built again
+byte for byte from a clean checkout of commit c18aa27 in CI.
 
 1. Outline and orientation
 ==========================
@@ -170,16 +170,19 @@ clusters' registers, the top's registers and the SRAMs with one latency.
 The chip balances its own tree against the insertion delay of the timing
 model of section 5.
 
-The table gives the insertion delay of ``clk`` at each corner, from the
-timing models' clock tree arcs at a pin transition of 0 (rising edge).
+The table gives the insertion delay of each clock at each corner, from the
+timing models' clock tree arcs at a pin transition of 0 (rising edge),
+shortest and longest, as ``make views`` wrote them from the layouts of
+commit 58413bc. Since release 1.1 the core clock's root buffer stands
+beside its pin.
 
-==============  ==========================================
-Corner          Insertion delay of ``clk`` (ns)
-==============  ==========================================
-ss_100C_1v60    6.452                                     
-tt_025C_1v80    3.534                                     
-ff_n40C_1v95    2.353                                     
-==============  ==========================================
+==============  ========================  ========================
+Corner          ``clk`` (ns)              ``ring_clk`` (ns)
+==============  ========================  ========================
+ss_100C_1v60    4.109 to 4.774            5.488 to 5.882
+tt_025C_1v80    2.219 to 2.565            3.020 to 3.403
+ff_n40C_1v95    1.468 to 1.695            2.006 to 2.231
+==============  ========================  ========================
 
 5. Port budgets and the timing model
 ====================================
@@ -244,7 +247,7 @@ The table gives the result of that check.
 Figure                                         Value
 =============================================  ==========================================
 Ports compared at ss_100C_1v60                 138 data ports                            
-Largest difference of port slack               0.011 ns setup, 0.008 ns hold             
+Largest difference of port slack               0.010 ns setup, 0.010 ns hold             
 =============================================  ==========================================
 
 6. Scan ports and shift protocol

@@ -22,8 +22,11 @@ stands the core clock's root beside its pin, guards the clusters' long
 outputs again at the route, and repairs slew on the final wires (run
 record of the SRAM antennas, slew and bus layers).
 
-The cluster is signed off, also under the release bars. The top is not
-signed off: its sign-off is open on one antenna net, and flat timing
+The cluster is signed off, also under the release bars
+(``signoff run --release``: SIGNOFF PASS). The top is not signed off: its
+sign-off is open on one antenna net, which fails its run under the
+release bars (SIGNOFF FAIL, 29 checks passed, failed: antenna), and flat
+timing
 across both levels misses in shift mode at ss, both listed in section
 1.1.3. The release goes on from the best routed layout.
 

@@ -99,3 +99,17 @@ copy passed it (``signoff lock``).
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN inola_cgra (not signed off): 28 passed; open: antenna; not applicable: lock, frozen, rebuilt, faults, record
 
+3. Under the release bars
+=========================
+
+``signoff run --release`` on each level, on the layouts and build of the
+same ``make signoff``, into folders of their own: the failing and open
+lines and the last line of each run.
+
+.. code-block:: text
+
+   SIGNOFF PASS cgra_cluster: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   
+   FAIL  antenna      0 of 1 items passed, 264 s
+           fail nets: 1 nets break an antenna rule: _00514_ on met4 at u_cluster1/b1_in_data[12] (ratio 535.11, at most 400.00); see build/signoff-release/inola_cg
+   SIGNOFF FAIL inola_cgra (not signed off): 29 passed; failed: antenna; not applicable: lock, frozen, rebuilt, faults
