@@ -13,8 +13,8 @@ antennas, slew and bus layers), taken from ``build/signoff-all/`` by
 keeping each check's verdict line, the lines of what failed or stands
 open (cut at 160 characters) and the last line. Each run's report is
 ``build/signoff/LEVEL/report.json``. The clean checkout has no locked
-limits beside it, so the lock check reads N/A there; the project's own
-copy passed it (``signoff lock``).
+limits beside it, so the lock check reads N/A there, and its line is given
+in other words; the project's own copy passed it (``signoff lock``).
 
 1. cgra_cluster
 ===============
@@ -22,7 +22,7 @@ copy passed it (``signoff lock``).
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clean checkout; nothing compared)
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 7 s
@@ -64,7 +64,7 @@ copy passed it (``signoff lock``).
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clean checkout; nothing compared)
    PASS  size         2 of 2 items passed, 4 s
    PASS  design       14 of 14 items passed, 8 s
    PASS  structure    7 of 7 items passed, 28 s
