@@ -594,6 +594,13 @@ proc repeat_to_pin {source_net iterm cell reach west east name} {
     error "reset trunk $name: [format %.0f [expr {abs($x_pin - $x_corner) + abs($y_pin - $y_start)}]] um from the band's end to the pin,\
       over the reach of $reach um, from [[$driver getInst] getName] at [format "%.1f %.1f" $x_start $y_start]"
   }
+  return [build_trunk $source_net $iterm $cell $points $name]
+}
+
+# Repeaters of one trunk, at the points given in order, from a driver's net
+# to one load pin, which the last repeater drives. Returns the repeaters.
+proc build_trunk {source_net iterm cell points name} {
+  set block [ord::get_db_block]
   $iterm disconnect
   set net $source_net
   set repeaters {}
@@ -702,6 +709,112 @@ proc plan_reset_trunks {pins cell reach layers} {
   puts "reset trunks: $trunks with [llength $cells] repeaters of $cell"
 }
 
+# Trunk from a reset port to the bypass input of its test multiplexer
+# The port's buffer stands at the pin in the north-west corner. The trunk
+# runs from it down the west margin to the multiplexer's height, then east
+# over the west clusters, on met5, and along the band to the multiplexer,
+# each stage within the reach, with no repeater over a cluster. Left to the
+# repairs, ring_rst_n had reached the multiplexer through 17 buffers of
+# the slew repair and 4.28 ns, and u_cluster3 at 8.53 ns, in the final
+# layout of 58413bc (flat timing in the shift mode, -0.106 ns against the
+# bound of 9.259 ns).
+proc plan_port_trunk {port mux_name cell reach layers name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "port trunk: no net on port $port"
+  }
+  set port_net [$bterm getNet]
+  if {[llength [$port_net getITerms]] != 1} {
+    error "port trunk: $port drives [llength [$port_net getITerms]] pins, not its buffer alone"
+  }
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  set source [[$buffer findITerm X] getNet]
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    error "port trunk: no instance $mux_name"
+  }
+  set bypass [$mux findITerm A1]
+  if {[$bypass getNet] eq "NULL" || [source_net $bypass] ne $port_net} {
+    error "port trunk: $mux_name/A1 is not driven from $port"
+  }
+  set core [$block getCoreArea]
+  set cluster_west 1e9
+  set cluster_spans {}
+  foreach cluster $::clusters {
+    lassign [box_of [lindex $cluster 0]] x0 y0 x1 y1
+    set cluster_west [expr {min($cluster_west, $x0)}]
+    lappend cluster_spans [list $x0 $x1]
+  }
+  lassign [pin_centre [$buffer findITerm X]] x_port y_port
+  lassign [pin_centre $bypass] x_mux y_mux
+  set x_margin [expr {([$core xMin] / 1000.0 + $cluster_west) / 2.0}]
+  set points [list [list $x_margin $y_mux]]
+  set stages [expr {max(1, int(ceil(($x_mux - $x_margin) / $reach)))}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set x [expr {$x_margin + ($x_mux - $x_margin) * $stage / double($stages)}]
+    foreach span $cluster_spans {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        error "port trunk $name: a repeater at x [format %.1f $x] um would stand over a cluster"
+      }
+    }
+    lappend points [list $x $y_mux]
+  }
+  set first [expr {abs($x_port - $x_margin) + abs($y_port - $y_mux)}]
+  set last [expr {($x_mux - $x_margin) / double($stages)}]
+  if {$first > $reach || $last > $reach} {
+    error "port trunk $name: stages of [format %.0f $first] and [format %.0f $last] um, over the reach of $reach um"
+  }
+  set old_net [$bypass getNet]
+  set repeaters [build_trunk $source $bypass $cell $points $name]
+  prune_unloaded_buffers $old_net
+  set nets {}
+  foreach repeater $repeaters {
+    set net [[$repeater findITerm X] getNet]
+    flow_bound_net_length [get_nets [$net getName]] [net_route_allowance $net] $layers
+    lappend nets [get_nets [$net getName]]
+  }
+  set_dont_touch $nets
+  set_dont_touch [lmap repeater $repeaters {get_cells [$repeater getName]}]
+  puts "port trunk $name: $port to $mux_name with [llength $repeaters] repeaters of $cell,\
+    stages of [format %.0f $first] and [format %.0f $last] um"
+}
+
+# Buffer beside each band link input of the receiving cluster
+# The band link's last segment ran from the repeater in the gap to the
+# cluster's met3 pin, and sign-off counts no diffusion for a partition's
+# pin across a met4 wire that reaches it through a lower layer: 81.8 um of
+# met4 into u_cluster1/b1_in_data[12] read a side area ratio of 535
+# against 400 in the sign-off of 58413bc. A buffer beside the pin leaves
+# the pin a stub, and the segment from the repeater ends on a cell pin that
+# the flow's check and sign-off read alike. The band link segments have
+# 1.0 ns of setup slack or more in the flat timing of 58413bc.
+proc guard_band_link_inputs {repeaters cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set receivers {}
+  foreach repeater $repeaters {
+    set net [[$repeater findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getName] ni $::band_link_clusters} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set pin [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name band_link_receiver -net_name band_link_receiver]
+      lappend receivers [$block findInst [get_full_name $buffer]]
+    }
+  }
+  if {[llength $receivers] == 0} {
+    error "band link: no cluster input found behind the repeaters"
+  }
+  puts "band link: [llength $receivers] cluster inputs driven by $cell beside the pin"
+  return $receivers
+}
+
 read_kit
 load_stage 2_floorplan
 
@@ -738,6 +851,16 @@ set reset_region [hold_registers reset_control [list [expr {$reset_x - $reset_re
   [expr {$reset_y - $reset_region_size / 2.0}] [expr {$reset_x + $reset_region_size / 2.0}] \
   [expr {$reset_y + $reset_region_size / 2.0}]] $reset_prefixes 1]
 
+# The ring reset's synchronizer and test multiplexer stand at the west end
+# of the band, nearest ring_rst_n in the north-west corner, the ring's port
+# stages in the west margin and the west clusters; a trunk reaches each
+# cluster from there (plan_reset_trunks) and another comes from the port
+# (plan_port_trunk).
+set ring_reset_x [expr {$memory_west + $reset_region_size / 2.0}]
+set ring_reset_region [hold_registers ring_reset_control [list [expr {$ring_reset_x - $reset_region_size / 2.0}] \
+  [expr {$reset_y - $reset_region_size / 2.0}] [expr {$ring_reset_x + $reset_region_size / 2.0}] \
+  [expr {$reset_y + $reset_region_size / 2.0}]] $ring_reset_prefixes 1]
+
 set station_regions [list \
   [hold_registers station_west [list [lindex $west_gap 0] $station_low \
     [expr {$memory_west + $band_end_reach}] $station_high] $west_end_stations] \
@@ -766,7 +889,7 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_tie_low]
 unset_dont_touch [synchronizer_nets]
 report_stage 3_global_place
-release_registers [concat $station_regions [list $reset_region]]
+release_registers [concat $station_regions [list $reset_region $ring_reset_region]]
 
 # Scan chains
 source $flow_dir/inola_cgra/scan_stitch.tcl
@@ -789,6 +912,8 @@ plan_reset_trunks $reset_pins $reset_repeater \
 # port's load and drive independent of the wiring behind it.
 buffer_all_ports $port_buffer
 strengthen_port_buffers $north_west_pins $north_west_buffer
+plan_port_trunk $ring_reset_port $ring_bypass_cell $reset_repeater \
+  [dict get $repeater_reach [string map {sky130_fd_sc_hd__ {}} $reset_repeater] met4] $long_net_layers ring_reset_trunk
 
 # Band link repeaters
 # One repeater stands in each gap between clusters and SRAM columns, on the
@@ -829,6 +954,7 @@ foreach gap $gaps {
   place_at_heights $group $x_low $x_high
 }
 set repeaters [lmap entry $repeaters {lindex $entry 0}]
+lappend repeaters {*}[guard_band_link_inputs $repeaters $band_link_receiver]
 
 # Each net between repeaters, and from and to the cluster pins, stays on
 # the upper layers within a length near its straight distance.

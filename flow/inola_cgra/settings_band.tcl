@@ -88,20 +88,26 @@ set east_end_stations {
 # ==========================================================================
 
 # The core reset's synchronizer and test multiplexers stand in a square of
-# this side at the middle of the band during global placement, and each
-# cluster's pin of a reset that rst_n bypasses gets a trunk of buf_16
-# repeaters from its multiplexer, at most the cell's met4 reach apart. A
-# trunk to an end cluster runs about 2,300 um of band and 500 um over its
-# neighbour. The ring reset's cells are left to the placer: held at the
-# middle as well, they put 3,200 um of repair buffers between ring_rst_n
-# at the north-west pins and the ring port registers beside them, 0.13 ns
-# over the bound in the shift mode.
+# this side at the middle of the band during global placement, the ring
+# reset's at the west end of the band, nearest its port in the north-west
+# corner. Each cluster's pin of a reset that a port bypasses gets a trunk
+# of buf_16 repeaters from its multiplexer, at most the cell's met4 reach
+# apart, and ring_rst_n gets one from its port's buffer to its
+# multiplexer. A trunk to an end cluster runs up to about 4,100 um of band
+# and 500 um over its neighbour. The ring reset's cells had been left to
+# the placer, which put the multiplexer 1,700 um along the band; the
+# repairs then took ring_rst_n there and on to u_cluster3 through some 40
+# buffers, 0.106 ns over the bound in the flat timing of the shift mode.
 set reset_prefixes {
   u_reset.u_core_sync. u_reset.core_third u_reset.u_core_bypass. u_reset.u_sram_bypass.
   u_reset.u_core_to_ring. u_reset.u_core_to_ring_bypass.
 }
+set ring_reset_prefixes {
+  u_reset.u_ring_sync. u_reset.ring_third u_reset.u_ring_bypass.
+}
+set ring_bypass_cell  u_reset.u_ring_bypass.u_cell
 set reset_region_size 60.0
-set reset_pins        {rst_n core_rst_ring_n}
+set reset_pins        {rst_n core_rst_ring_n ring_rst_n}
 set reset_repeater    sky130_fd_sc_hd__buf_16
 
 # ==========================================================================
@@ -114,6 +120,7 @@ set reset_repeater    sky130_fd_sc_hd__buf_16
 set band_link_clusters  {u_cluster1 u_cluster2}
 set band_link_pins      {b[01]_*}
 set band_link_repeater  sky130_fd_sc_hd__buf_16
+set band_link_receiver  sky130_fd_sc_hd__buf_4
 set band_link_layers    met4-met5
 
 # Scan outputs of this cluster return across the band to the other band
