@@ -413,3 +413,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (cluster), 0.254 (top cells)
      - 2026-12-22-antennas-slew-layers, section 5; cluster SIGNOFF PASS, also under --release; top SIGNOFF OPEN on 1 antenna net (band link into u_cluster1); slew 0 pins; flat shift setup -0.106 ns at ss
+   * - 30
+     - fca6eb5
+     - inola_cgra
+     - final, quick sign-off, flat timing
+     - 0.000 (latches)
+     - 0
+     - +0.110 (sign-off), +0.034 (flat)
+     - 0
+     - 0
+     - \-
+     - 2026-12-22-ring-reset-band-link, section 4: ring reset trunks from the port and to each cluster, band link receivers; antennas 0; flat shift setup +1.161 ns at ss
+   * - 31
+     - 33d9b1e
+     - both, make signoff
+     - final, GDS, sign-off, flat timing
+     - +0.141 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.124 (cluster), +0.110 (top)
+     - 0
+     - 0
+     - 0.217 (cluster), 0.256 (top cells)
+     - 2026-12-22-ring-reset-band-link, section 5; cluster SIGNOFF PASS; top SIGNOFF FAIL on clocks alone (4 clock pins at 169.4 ps against 150 ps at tt), antennas 0; flat timing met in both modes
