@@ -111,9 +111,9 @@ Top figures: setup 0.000 ns (latches), hold +0.110 ns, power 194.1 mW
 (estimate), cell area 0.2562 mm2, wire 2.819 m. CI on a clean clone of
 33d9b1e passed 18 of 18 steps in 1381 s.
 
-The clock slew miss is new in this layout. The placement changes of
-section 3 moved cells in the band, and the core clock's leaves there were
-built and repaired at ss alone; the flow reads no clock slew at tt. It
+The clock slew miss is new in this layout; the check passed at 58413bc,
+and the changes of section 3 are the only ones since. Its tree net was not
+read in this session, and the flow reads no clock slew at tt. It
 stands in ``signoff/pending``. Not yet done: the cause was not traced to a
 tree net; the next step is to read the four pins' nets, and to repair the
 clock slew at the tree's stage against the 150 ps limit at every corner.
