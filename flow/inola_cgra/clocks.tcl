@@ -816,7 +816,11 @@ proc lift_long_clock_nets {clock_port reach layers} {
 # own family of the table, and a buffer that the table lacks only over the
 # family's smallest table load: routed, the scan enable net of the bank and
 # manager flops had reached 0.41 pF behind one clkbuf_16, 56 pins at
-# 0.66 ns in sign-off. Returns the count of copies.
+# 0.66 ns in sign-off. A clock net that reaches register clock pins, a
+# leaf, is judged on the leaf table instead (settings_band.tcl), which
+# keeps those pins within sign-off's clock slew limit at tt: a clkbuf_16
+# leaf at 0.157 pF, within the ss table, had put four registers 300 um
+# apart at 169 ps at tt. Returns the count of copies.
 proc split_heavy_clock_nets {wires passes {nets {}}} {
   set block [ord::get_db_block]
   set scene [sta::cmd_scene]
@@ -862,8 +866,9 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
       # An inverter drives about what the buffer of its size does, and is
       # split rather than sized, so that the tree keeps its polarity.
       set twin [string map {clkinv_ clkbuf_ inv_ buf_} $master_name]
-      if {[dict exists $::repeater_reach $master_name]} {
-        set limit [dict get $::repeater_reach $master_name load]
+      set table [expr {[llength $nets] == 0 && [drives_register_clocks $net] ? $::clock_leaf_reach : $::repeater_reach}]
+      if {[dict exists $table $master_name]} {
+        set limit [dict get $table $master_name load]
       } elseif {$family in {inv clkinv}} {
         set limit [expr {[dict exists $::repeater_reach $twin] ? [dict get $::repeater_reach $twin load] \
           : [dict get $::repeater_reach buf_8 load]}]
@@ -875,7 +880,7 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
       if {$load <= $limit} {
         continue
       }
-      set larger [expr {$family in {inv clkinv} ? $master_name : [clock_cell_for_load $load $family]}]
+      set larger [expr {$family in {inv clkinv} ? $master_name : [clock_cell_for_load $load $family $table]}]
       if {$larger ne $master_name} {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$larger]
         puts [format "clock: %s drives %.3f pF, %s to %s" [$inst getName] $load $master_name $larger]
@@ -933,6 +938,18 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
   return $copies
 }
 
+# Whether a net reaches the clock pin of a register of the standard cells,
+# as a leaf net of a clock tree does
+proc drives_register_clocks {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Output pin of a buffer or an inverter
 proc driver_output {inst} {
   set output [$inst findITerm X]
@@ -944,12 +961,15 @@ proc driver_output {inst} {
 
 # Smallest buffer of a family of the reach table whose load covers the
 # given load in pF, else the strongest
-proc clock_cell_for_load {load {family clkbuf}} {
+proc clock_cell_for_load {load {family clkbuf} {table {}}} {
+  if {$table eq ""} {
+    set table $::repeater_reach
+  }
   set best ""
   set best_load 0.0
   set strongest ""
   set strongest_load 0.0
-  dict for {cell entry} $::repeater_reach {
+  dict for {cell entry} $table {
     if {![string match ${family}_* $cell]} {
       continue
     }
