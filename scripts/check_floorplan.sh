@@ -15,7 +15,7 @@ settings=${3:-$root/flow/$level/settings.tcl}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
 lefs="$platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef"
 if [ "$level" = inola_cgra ]; then
-  lefs="$lefs $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+  lefs="$lefs ${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
   lefs="$lefs ${CHECK_CLUSTER_LEF:-$root/build/cgra_cluster/abstract/cgra_cluster.lef}"
 fi
 for file in $lefs "$def" "$settings"; do

@@ -13,6 +13,8 @@ seed=${SEED:-1}
 period=${PERIOD_NS:-9.259}
 folder=build/bench/$simulator
 mkdir -p "$folder"
+PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export PDK_ROOT
 
 # sources in the order of the design description
 python3 - > "$folder/files.f" <<'EOF'
