@@ -435,3 +435,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (cluster), 0.256 (top cells)
      - 2026-12-22-ring-reset-band-link, section 5; cluster SIGNOFF PASS; top SIGNOFF FAIL on clocks alone (4 clock pins at 169.4 ps against 150 ps at tt), antennas 0; flat timing met in both modes
+   * - 32
+     - 262577e
+     - inola_cgra
+     - final, quick sign-off, flat timing
+     - +0.052
+     - 0
+     - +0.075 (sign-off), +0.039 (flat)
+     - 0
+     - 0
+     - \-
+     - 2026-12-22-leaf-clock-slew, section 4: leaf clock nets on a load table for 0.12 ns at tt; clock pins over 150 ps at tt 4 to 0 (worst 134.2 ps); scan re-entry latches no longer borrow
+   * - 33
+     - 71a62c6
+     - both, make signoff
+     - final, GDS, sign-off, flat timing
+     - +0.141 (cluster), +0.052 (top)
+     - 0
+     - +0.124 (cluster), +0.075 (top)
+     - 0
+     - 0
+     - 0.217 (cluster), 0.260 (top cells)
+     - 2026-12-22-leaf-clock-slew, section 5; SIGNOFF PASS at both levels; every project step of make signoff passed; flat timing met in both modes
