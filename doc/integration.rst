@@ -18,9 +18,8 @@ The outline and the pin places below are those of the specification
 (sections 5.1 and 5.2), fixed with the RTL. The generated tables are
 written from the final layouts by ``make views``, which also checks every
 view of section 7. The figures of the final layouts come from the sign-off
-of both levels at commit 58413bc (run record of the SRAM antennas, slew
-and bus layers) and from ``make views`` on the same layouts, built again
-byte for byte from a clean checkout of commit c18aa27 in CI.
+of both levels in ``make signoff`` at commit 71a62c6 (run record of the
+leaf clock slew) and from ``make views`` on the same layouts.
 
 1. Outline and orientation
 ==========================
@@ -173,15 +172,18 @@ model of section 5.
 The table gives the insertion delay of each clock at each corner, from the
 timing models' clock tree arcs at a pin transition of 0 (rising edge),
 shortest and longest, as ``make views`` wrote them from the layouts of
-commit 58413bc. Since release 1.1 the core clock's root buffer stands
-beside its pin.
+commit 71a62c6. Since release 1.1 the core clock's root buffer stands
+beside its pin. Since release 1.1 the leaf nets of both trees are also
+held to the clock slew limit at tt; against the models of release 1.1
+(4.109 to 4.774 ns at ss), the core clock's insertion delay at ss is 0.43
+to 0.50 ns longer. The models of the commits between were not written.
 
 ==============  ========================  ========================
 Corner          ``clk`` (ns)              ``ring_clk`` (ns)
 ==============  ========================  ========================
-ss_100C_1v60    4.109 to 4.774            5.488 to 5.882
-tt_025C_1v80    2.219 to 2.565            3.020 to 3.403
-ff_n40C_1v95    1.468 to 1.695            2.006 to 2.231
+ss_100C_1v60    4.538 to 5.272            5.525 to 5.882
+tt_025C_1v80    2.451 to 2.840            3.070 to 3.391
+ff_n40C_1v95    1.613 to 1.869            2.039 to 2.227
 ==============  ========================  ========================
 
 5. Port budgets and the timing model
@@ -247,7 +249,7 @@ The table gives the result of that check.
 Figure                                         Value
 =============================================  ==========================================
 Ports compared at ss_100C_1v60                 138 data ports                            
-Largest difference of port slack               0.010 ns setup, 0.010 ns hold             
+Largest difference of port slack               0.009 ns setup, 0.008 ns hold             
 =============================================  ==========================================
 
 6. Scan ports and shift protocol
