@@ -1,10 +1,74 @@
 .. ===========================================================================
-.. release.rst : Inola-CGRA releases 1.1 and 1.0
+.. release.rst : Inola-CGRA releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =====================
 Inola-CGRA releases
 =====================
+
+Release 1.2
+===========
+
+1.2.1 Content
+-------------
+
+Release 1.2 is the first release signed off at both levels. Its RTL,
+outline and floorplan are those of releases 1.0 and 1.1 (RTL frozen at
+cabf4f6). Its layouts are those that ``make signoff`` built, from a build
+folder emptied by the target itself, at commit 71a62c6; the later commits
+give two scripts a default kit folder and add records and documents, and
+leave the layouts the same (CI rebuilt them from a clean clone of
+e92f2ab). The release is the commit tagged ``v1.2`` in the repository
+where it was made. Against 1.1, the top's flow gives the ring reset trunks
+from its port and to each cluster, puts a receiver beside each input of
+the band link (run record of the ring reset trunks and band link
+receivers), and holds the leaf nets of the clock trees to a load for
+0.12 ns at tt (run record of the leaf clock slew).
+
+Both levels give SIGNOFF PASS in ``make signoff``, and again under the
+release bars (``signoff run --release``). Every project check of the
+target passes, flat timing across both levels among them, and
+``signoff/pending`` holds no item.
+
+1.2.2 Figures and runs
+----------------------
+
+=====================================  ==============================================
+Figures                                Run
+=====================================  ==============================================
+Sign-off verdicts, slack, IR, power    ``make signoff`` at 71a62c6 (run record of the
+                                       leaf clock slew,
+                                       ``runs/signoff_excerpts.rst``)
+Release bars                           ``signoff run --release`` on each level, on the
+                                       same layouts
+Latencies and throughput on the        netlist bench in the same ``make signoff``
+routed netlists
+Flat timing across both levels         flat timing in the same ``make signoff``
+Views, insertion delays, bus layers    ``make views`` on the same layouts
+=====================================  ==============================================
+
+The top's figures rest on the cluster's timing views and on the SRAM's
+typical-only view, so they are estimates. The power of the workload,
+195.5 mW, holds 171.3 mW of the SRAMs from that view, while the grid and
+the static IR drop take each SRAM at 6 mW at full activity.
+
+1.2.3 Open items
+----------------
+
+No sign-off item is open. These stay open outside sign-off:
+
+=====================================  =============================================  ==========================================
+Item                                   Best figure                                    Attempts and limit
+=====================================  =============================================  ==========================================
+Five mutant survivors                  27/30 and 19/20 in the cluster, 30/30 and      no test within the interface reaches
+                                       19/20 at the top, each level within its        them (run record of the bench); both
+                                       bars                                           levels meet the mutant bars
+No timing model of the shift mode      \-                                             the model covers the functional mode
+                                                                                      (integration notes)
+Tags of releases 1.0 and 1.1           \-                                             the tags ``v1.0`` and ``v1.1`` are not in
+                                                                                      this repository's history; each
+                                                                                      release's section names its commits
+=====================================  =============================================  ==========================================
 
 Release 1.1
 ===========
