@@ -387,6 +387,18 @@ signoff:
 	fi
 
 # ==========================================================================
+# Exceptions table
+# ==========================================================================
+
+# The specification's table of timing exceptions, with the endpoints that
+# each covers in the sign-off runs under build/signoff. COMMIT names the
+# commit that those runs read.
+.PHONY: exceptions
+exceptions:
+	@test -n "$(COMMIT)" || { echo "exceptions: give COMMIT, the commit of the sign-off runs"; exit 1; }
+	python3 scripts/exception_table.py $(COMMIT) build/signoff/cgra_cluster build/signoff/inola_cgra --out doc/exceptions.rst
+
+# ==========================================================================
 # Hand-off views
 # ==========================================================================
 

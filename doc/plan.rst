@@ -773,35 +773,12 @@ each lane input a sky130_fd_sc_hd__buf_6 that drives the lane's wire.
 7.3 Timing exceptions
 ---------------------
 
-Every exception stands in the constraints with its reason beside it. None
-is a multicycle path, and no false path lies between two registers of one
-clock. The table gives each exception of each level and mode, with the
-endpoints that it covers at ss_100C_1v60 in the sign-off runs of
-``make signoff`` at commit d614389. Over both modes they cover 2,620 of the
-cluster's 15,524 timed endpoints and 1,860 of the top's 15,974.
+Every exception stands in the constraints with the reason for it above it.
+None is a multicycle path, and no false path lies between two registers of
+one clock. The table of exceptions is generated from the sign-off runs by
+``make exceptions``.
 
-==================================================  =========  =========  ==========================================
-Exception                                           Func       Shift      Reason
-==================================================  =========  =========  ==========================================
-``cgra_cluster``: lanes, max 1.5 ns                 114        114        plain wires across the cluster, bounded so
-                                                                          that two lanes in a row fit the bus budgets
-``cgra_cluster``: ``cluster_id``, max 9.259 ns      527        527        tied to a constant in the top for each
-and no hold                                                               cluster, feeding both clocks
-``cgra_cluster``: ``clk`` to ``ring_clk``, max      17         17         asynchronous clocks; every path ends in a
-9.259 ns and no hold                                                      synchronizer or in held data
-``cgra_cluster``: ``ring_clk`` to ``clk``, max      54         54         as above, the ring node's handshake and
-9.259 ns and no hold                                                      held data
-``inola_cgra``: ``rst_n``, ``ring_rst_n`` to        2          532        asynchronous reset pins, sampled by
-registers, max 9.259 ns and no hold                                       synchronizers, and under ``test_mode``
-                                                                          taken straight to every reset pin
-``inola_cgra``: from ``scan_in``                    8          \-         while ``scan_en`` is low no register
-                                                                          reads ``scan_in``
-``inola_cgra``: to ``scan_out``                     8          \-         ``scan_out`` is read only in shift
-``inola_cgra``: ``clk`` to ``ring_clk``, max        53         51         asynchronous clocks, as in the cluster
-9.259 ns and no hold
-``inola_cgra``: ``ring_clk`` to ``clk``, max        143        141        as above
-9.259 ns and no hold
-==================================================  =========  =========  ==========================================
+.. include:: exceptions.rst
 
 The false paths from ``scan_in`` in functional mode rest on a proof:
 sign-off's equivalence of the final netlist with the RTL holds
