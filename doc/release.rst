@@ -18,12 +18,11 @@ cabf4f6). Its layouts are those that ``make signoff`` built, from a build
 folder emptied by the target itself, at commit 71a62c6; the later commits
 give two scripts a default kit folder and add records and documents, and
 leave the layouts the same (CI rebuilt them from a clean clone of
-e92f2ab). The release is the commit tagged ``v1.2`` in the repository
-where it was made. Against 1.1, the top's flow gives the ring reset trunks
-from its port and to each cluster, puts a receiver beside each input of
-the band link (run record of the ring reset trunks and band link
-receivers), and holds the leaf nets of the clock trees to a load for
-0.12 ns at tt (run record of the leaf clock slew).
+e92f2ab). The release is commit 8ca7e5a. Against 1.1, the top's flow gives
+the ring reset trunks from its port and to each cluster, puts a receiver
+beside each input of the band link (run record of the ring reset trunks
+and band link receivers), and holds the leaf nets of the clock trees to a
+load for 0.12 ns at tt (run record of the leaf clock slew).
 
 Both levels give SIGNOFF PASS in ``make signoff``, and again under the
 release bars (``signoff run --release``). Every project check of the
@@ -76,7 +75,7 @@ Release 1.1
 1.1.1 Content
 -------------
 
-Release 1.1 is the commit tagged ``v1.1``. Its RTL, outline and floorplan
+Release 1.1 is commit ce306bf. Its RTL, outline and floorplan
 are those of release 1.0 (RTL frozen at cabf4f6). Its layouts are those
 that ``make signoff`` built from a clean checkout of commit 58413bc; the
 later commits add pending rows of the project's own checks, records and
@@ -153,8 +152,8 @@ Release 1.0
 Release 1.0 is the four-PE Inola-CGRA: four ``cgra_cluster`` partitions of
 four PEs in a 2 x 8 mesh, and the top ``inola_cgra`` with ten 512 x 32
 SRAMs, on a 4781.58 x 1196.80 um outline (5.723 mm2, 4.0 : 1) in sky130hd
-at 108 MHz. The RTL is frozen at commit cabf4f6. The release is the commit
-tagged ``v1.0``. Its layouts are those that ``make signoff`` built from a
+at 108 MHz. The RTL is frozen at commit cabf4f6. The release is commit
+3601d8a. Its layouts are those that ``make signoff`` built from a
 clean checkout of commit d614389; the later commits add a supply connection
 in the top's placement, which leaves the final layout byte for byte the
 same (run record of the release sign-off), and records and documents.
