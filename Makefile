@@ -405,7 +405,10 @@ VIEW_SOURCES   := $(foreach level,$(VIEW_LEVELS),$(call final_views,$(level))) b
 VIEW_SCRIPTS   := flow/inola_cgra/abstract.tcl flow/inola_cgra/settings.tcl flow/common/setup.tcl \
   flow/common/backend.tcl $(PNR_HOOKS) $(wildcard scripts/def_view.py scripts/pin_order.py scripts/bus_layers.py \
   scripts/check_lef.py scripts/check_gds.py scripts/check_pin_order.py scripts/check_timing_model.* scripts/check_views.sh)
-TOP_MODELS     := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/inola_cgra/inola_cgra_$(corner).lib)
+# Timing models of the top for each mode; the functional ones keep the
+# plain name.
+model_name      = inola_cgra$(if $(filter-out func,$(1)),_$(1))
+TOP_MODELS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/inola_cgra/$(call model_name,$(mode))_$(corner).lib))
 VIEW_LEFS      := $(CELL_LEF) $(SRAM_LEF_COPY) $(ABSTRACT_LEF)
 
 .PHONY: views
@@ -431,13 +434,16 @@ $(VIEWS_DIR)/stamps/sources.sum: FORCE
 	done
 	$(call stamp,$(VIEW_SOURCES) $(wildcard constraints/*/*.sdc) $(VIEW_SCRIPTS),$(TOOL_SETTINGS) $(CORNERS))
 
-# LEF abstract and timing models of the top, one session a corner, on the
-# extracted parasitics of each corner
+# LEF abstract and timing models of the top, one session for each mode and
+# corner, on the extracted parasitics of the corner. Each model reads its
+# mode's constraints, whose SDC_FILE comes after the one of flow_env and
+# so wins.
 $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS) &: $(VIEWS_DIR)/stamps/sources.sum
 	@rm -f $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
 	@mkdir -p $(VIEWS_DIR)/inola_cgra
-	$(foreach corner,$(CORNERS),$(call run_step,views,model_$(corner),$(call flow_env,inola_cgra) CORNER=$(corner) \
-	  VIEWS_DIR=$(VIEWS_DIR)/inola_cgra $(PNR_RUN) flow/inola_cgra/abstract.tcl))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(call run_step,views,model_$(mode)_$(corner), \
+	  $(call flow_env,inola_cgra) SDC_FILE=constraints/inola_cgra/$(mode).sdc MODE=$(mode) CORNER=$(corner) \
+	  VIEWS_DIR=$(VIEWS_DIR)/inola_cgra $(PNR_RUN) flow/inola_cgra/abstract.tcl)))
 	@for view in $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
 
 # The remaining views of both levels, the cluster's as the top reads them,

@@ -1,5 +1,5 @@
 # ==========================================================================
-# abstract.tcl : inola_cgra LEF and timing model of one corner
+# abstract.tcl : inola_cgra LEF and timing model of one mode and corner
 # ==========================================================================
 
 set flow_dir [file dirname [file dirname [info script]]]
@@ -8,8 +8,12 @@ source $flow_dir/common/backend.tcl
 source $flow_dir/inola_cgra/settings.tcl
 
 set corner    $::env(CORNER)
+set mode      $::env(MODE)
 set views_dir $::env(VIEWS_DIR)
 set spef_file [file join $build_dir 6_final_$corner.spef]
+
+# The functional files keep the plain name, and every other mode's carry it.
+set model_name [expr {$mode eq "func" ? $design_top : "${design_top}_$mode"}]
 
 read_kit $corner
 read_db [file join $build_dir 6_final.odb]
@@ -20,11 +24,15 @@ read_db [file join $build_dir 6_final.odb]
 set source_file [open $::env(SDC_FILE)]
 set text [string map [list "\\\n" " "] [read $source_file]]
 close $source_file
-set view_sdc [file join $views_dir ${design_top}_model.sdc]
+set view_sdc [file join $views_dir ${model_name}_model.sdc]
 set copy [open $view_sdc w]
+set held {}
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
     puts $copy $line
+  }
+  if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
+    lappend held "$port at $value"
   }
 }
 close $copy
@@ -68,8 +76,25 @@ if {[llength $missing] > 0} {
 }
 
 # Views
-if {$corner eq "ss_100C_1v60"} {
+if {$mode eq "func" && $corner eq "ss_100C_1v60"} {
   write_abstract_lef -bloat_occupied_layers [file join $views_dir $design_top.lef]
 }
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-  [file join $views_dir ${design_top}_$corner.lib]
+set model_file [file join $views_dir ${model_name}_$corner.lib]
+write_timing_model -library_name ${model_name}_$corner -cell_name $design_top $model_file
+
+# Mode in the library comment
+# Pins held by case analysis have no arcs, so the comment names them and
+# their values, which the chip's timing must hold too.
+set comment "Mode $mode of $design_top at $corner, from [file tail $view_sdc]."
+if {[llength $held] > 0} {
+  append comment " Case analysis holds [join $held { and }], which have no arcs."
+}
+set handle [open $model_file]
+set library [read $handle]
+close $handle
+if {[regsub {\n  comment : "";\n} $library "\n  comment : \"$comment\";\n" library] != 1} {
+  error "abstract: no empty library comment in $model_file"
+}
+set handle [open $model_file w]
+puts -nonewline $handle $library
+close $handle
