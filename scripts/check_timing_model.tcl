@@ -67,25 +67,59 @@ proc check_constraints {model_sdc for_model} {
 # Port slack
 # ==========================================================================
 
-# Worst setup and hold slack of every data port, one line each: the port,
-# its direction, then setup and hold in ns or 'none'.
+# Clock edges of a path as its report gives them, each as clock, rise or
+# fall, and time: the launching edge first, then the capturing one.
+proc path_edges {path_end} {
+  with_output_to_variable text {sta::report_path_end $path_end}
+  set edges {}
+  foreach {line time clock edge} [regexp -all -inline -line \
+    {^\s*\S+\s+(-?[0-9.]+)\s+clock\s+(\S+)\s+\((rise|fall) edge\)} $text] {
+    lappend edges [list $clock $edge $time]
+  }
+  return $edges
+}
+
+# Worst setup and hold slack of every port, one line each, with the clock
+# and edge of the registers behind it (launching behind an output,
+# capturing behind an input) and the port's own late and early figures,
+# which are delays from that edge for an output and the setup and hold
+# margins for an input. Times are in ns, or 'none' where no path exists.
 proc report_ports {patterns} {
   set handle [open $::out_file w]
   set count 0
-  foreach port [get_ports $patterns] {
+  foreach port [get_ports -quiet $patterns] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set slacks {}
     set figures {}
+    set register {none none}
     foreach delay {max min} {
       set ends [find_timing_paths $option $port -path_delay $delay -group_path_count 1 -sort_by_slack]
       if {[llength $ends] == 0} {
+        lappend slacks none
         lappend figures none
+        continue
+      }
+      set path_end [lindex $ends 0]
+      lappend slacks [format %.3f [sta::time_sta_ui [$path_end slack]]]
+      set edges [path_edges $path_end]
+      if {[llength $edges] != 2} {
+        fail "report: $name has [llength $edges] clock edges in its $delay path, not 2"
+        lappend figures none
+        continue
+      }
+      lassign [lindex $edges [expr {$direction eq "input" ? 1 : 0}]] clock edge time
+      if {$delay eq "max"} {
+        set register [list $clock $edge]
+      }
+      if {$direction eq "input"} {
+        lappend figures [format %.3f [sta::time_sta_ui [$path_end margin]]]
       } else {
-        lappend figures [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+        lappend figures [format %.3f [expr {[get_property $path_end arrival] - $time}]]
       }
     }
-    puts $handle [format "%-24s %-7s %9s %9s" $name $direction {*}$figures]
+    puts $handle [format "%-24s %-7s %9s %9s %-9s %-5s %9s %9s" $name $direction {*}$slacks {*}$register {*}$figures]
     incr count
   }
   close $handle
@@ -95,7 +129,7 @@ proc report_ports {patterns} {
   }
 }
 
-set data_ports {stream_* dma_* ring_in_* ring_out_*}
+set data_ports $::env(MODEL_PORTS)
 foreach library $::env(MODEL_LIBS) {
   require_file $library
   read_liberty $library

@@ -46,9 +46,12 @@ check pin_order_inola_cgra python3 scripts/check_pin_order.py $views/inola_cgra/
 check pin_order_cgra_cluster python3 scripts/check_pin_order.py $views/cgra_cluster/pin_order.rst \
   build/cgra_cluster/6_final.def
 
-# Timing model against flat timing of both levels at the slow corner
+# Timing models of both modes against flat timing of both levels at the
+# slow corner
 check timing_model_ss env MODEL_VIEWS_DIR=$views/inola_cgra MODEL_RESULTS=$out/timing_model_ss_100C_1v60 \
-  scripts/check_timing_model.sh ss_100C_1v60
+  scripts/check_timing_model.sh ss_100C_1v60 func
+check timing_model_shift_ss env MODEL_VIEWS_DIR=$views/inola_cgra MODEL_RESULTS=$out/timing_model_shift_ss_100C_1v60 \
+  scripts/check_timing_model.sh ss_100C_1v60 shift
 
 echo "views: $(grep -c ' passed ' "$summary") passed, $failed failed"
 [ $failed -eq 0 ]

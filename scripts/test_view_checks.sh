@@ -75,15 +75,27 @@ expect_failures "pin order without a table" "read" \
 # ==========================================================================
 
 # The timing model with the setup and hold arcs of dma_req_valid moved by
-# about 10 ns, and the final DEF with its routes taken out
+# about 10 ns, the shift model with scan_out[0] launched at the rising edge,
+# and the final DEF with its routes taken out
 views=build/views/inola_cgra
-if [ -s $views/inola_cgra_ss_100C_1v60.lib ] && [ -s build/inola_cgra/6_final.def ]; then
+if [ -s $views/inola_cgra_ss_100C_1v60.lib ] && [ -s $views/inola_cgra_shift_ss_100C_1v60.lib ] \
+  && [ -s build/inola_cgra/6_final.def ]; then
   sed -f $cases/model_bad.sed $views/inola_cgra_ss_100C_1v60.lib > "$scratch/model_bad.lib"
   expect_failures "timing model with moved arcs" "model/setup model/hold" \
     env MODEL_LIB="$scratch/model_bad.lib" MODEL_RESULTS="$scratch/model_bad" scripts/check_timing_model.sh
 
   expect_failures "timing model without a model" "read" \
     env MODEL_LIB="$scratch/no_such.lib" MODEL_RESULTS="$scratch/model_none" scripts/check_timing_model.sh
+
+  sed -f $cases/model_shift_bad.sed $views/inola_cgra_shift_ss_100C_1v60.lib > "$scratch/model_shift_bad.lib"
+  expect_failures "shift timing model with scan_out[0] on the rising edge" \
+    "model/setup model/hold model/edges model/chains" \
+    env MODEL_LIB="$scratch/model_shift_bad.lib" MODEL_RESULTS="$scratch/model_shift_bad" \
+    scripts/check_timing_model.sh ss_100C_1v60 shift
+
+  expect_failures "shift timing model without a model" "read" \
+    env MODEL_LIB="$scratch/no_such.lib" MODEL_RESULTS="$scratch/model_shift_none" \
+    scripts/check_timing_model.sh ss_100C_1v60 shift
 
   awk -f $cases/strip_routes.awk build/inola_cgra/6_final.def > "$scratch/unrouted.def"
   expect_failures "long buses of the final DEF without routes" \
