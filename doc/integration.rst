@@ -231,15 +231,16 @@ time the macro as follows.
    core period, which the model leaves out, so the model times the resets
    as ordinary data inputs. That bound is closed inside the macro by its
    own sign-off.
-5. Hold ``scan_en`` and ``test_mode`` low. The model covers the functional
-   mode alone, and these two pins have no arcs. The shift mode has no
-   model (section 8). Its scan ports keep the budgets of the table above,
-   which the macro's sign-off and flat timing check in that mode.
+5. Hold ``scan_en`` and ``test_mode`` low. The functional constraints set
+   both to 0 by case analysis, so these two pins have no arcs, and the
+   library comment of each model says so. The shift mode has a model of
+   its own (section 6).
 
 The model is checked against flat timing of both levels' final netlists
 with their extracted parasitics, with port delays counted from the clock
-pins in both (``scripts/check_timing_model.sh``), and the check fails where
-the port slack of the two differs by more than 0.025 ns. The setup and hold
+pins in both (``scripts/check_timing_model.sh``). The check fails where
+the port slack of the two differs by more than 0.025 ns, or where the
+clock or edge of the registers behind a port differs. The setup and hold
 arcs of paths through an SRAM rest on its typical-only view, so they are
 estimates.
 
@@ -304,6 +305,71 @@ A shift follows these steps.
 final netlists at 40 ns and compares what leaves each chain with what
 entered it.
 
+The shift mode has a timing model of its own, one Liberty cell
+``inola_cgra`` for each corner (``inola_cgra_shift_CORNER.lib``, library
+``inola_cgra_shift_CORNER``). ``make views`` writes it from the final
+layout and the extracted parasitics of the corner, one corner a session,
+with the shift constraints without driving cells, which it copies into the
+views as ``inola_cgra_shift_model.sdc``. Both clock pins run at 40 ns
+there, and ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
+so these two pins have no arcs. The library comment of each model states
+the mode and the two held pins. Every scan port has its arcs on its
+chain's clock. ``scan_out[0]`` to ``scan_out[5]`` have ``falling_edge``
+arcs, from the lockup latches that end the chains in ``u_cluster2``, and
+``scan_out[6]`` and ``scan_out[7]`` have ``rising_edge`` arcs.
+
+The integrator times the shift mode as follows.
+
+1. Load the shift model of the corner being timed in place of the
+   functional model, one corner a session, and read the chip's shift
+   constraints with both clock pins at 40 ns.
+2. Hold ``scan_en`` and ``test_mode`` at 1 by case analysis, as the model
+   assumes.
+3. Derate the clock-to-output arcs as for the functional model (section 5,
+   step 2).
+4. Cut the checks of ``rst_n`` and ``ring_rst_n``, which stay high while
+   shifting. Under ``test_mode`` they reach every reset pin directly, and
+   the model keeps setup arcs for them on both clocks without the bound of
+   one core period that the constraints give them with ``-to``.
+
+The model also has arcs for the functional ports, which the shift
+constraints time at 40 ns. Its check compares only the scan ports, so the
+functional model remains the one for those ports.
+
+The shift model is checked as the functional one is, against flat timing
+of both levels' final netlists in shift mode, with port delays counted
+from the clock pins (``scripts/check_timing_model.sh CORNER shift``).
+The check fails where the setup or hold slack of a scan port differs by
+more than 0.025 ns, where a port has a path on one side only, and where
+the clock or edge behind a port differs from flat timing or from its
+chain's. ``make views`` runs it at ss_100C_1v60.
+
+The table gives the model's figures at each corner as the check reads
+them through the model. The clock pins and ``scan_in`` switch in 0 ns,
+each ``scan_out`` drives 15 fF, and the delays to ``scan_out`` carry the
+5% derate of step 3. A setup time below 0 lets ``scan_in`` change that
+long after the rising edge at the clock pin. Each range runs over the
+ports of its row, from the earliest early figure to the latest late one.
+
+===========================================  ==================  ==================  ==================
+Figure (ns)                                  ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
+===========================================  ==================  ==================  ==================
+``scan_in`` setup time                       -3.440 to -2.641    -2.089 to -1.520    -1.427 to -1.017
+``scan_in`` hold time                        3.626 to 4.406      2.002 to 2.632      1.312 to 1.737
+``scan_out[0]`` to ``scan_out[5]``, delay    10.216 to 13.296    5.616 to 7.244      3.717 to 4.723
+from the falling edge
+``scan_out[6]`` and ``scan_out[7]``, delay   6.819 to 8.556      3.654 to 4.831      2.390 to 3.146
+from the rising edge
+Largest difference of port slack from        0.007, 0.007        0.004, 0.004        0.002, 0.003
+flat timing, setup and hold
+===========================================  ==================  ==================  ==================
+
+The figures at ss_100C_1v60 come from ``make views THREADS=4`` at commit
+e20b502, and those at tt_025C_1v80 and ff_n40C_1v95 from
+``scripts/check_timing_model.sh CORNER shift`` on the same views, all on
+the layouts of commit 71a62c6. The model rests on the clusters' timing
+views, and no scan path passes through an SRAM.
+
 7. Views
 ========
 
@@ -317,32 +383,37 @@ stops where one of them is missing.
 The table gives each view of ``inola_cgra``, what it rests on and the check
 that compares it with its source.
 
-==============================  ===========================================  ==========================================
-View                            Rests on                                     Check
-==============================  ===========================================  ==========================================
-``inola_cgra.gds``              the final stream, merged with the SRAMs'     every cluster and SRAM instance where the
-                                layout from the kit and the clusters'        DEF places it, each cell the same as its
-                                final stream                                 source layout (``scripts/check_gds.py``)
-``inola_cgra.lef``              the final database, with pins, supply        size, pins, layers and shapes against the
-                                straps and a blockage of each routed layer   final DEF (``scripts/check_lef.py``)
-``inola_cgra_CORNER.lib``       the final database, the extracted            port slack against flat timing at
-                                parasitics of the corner, the functional     ss_100C_1v60 (``scripts/check_timing_model.sh``)
-                                constraints without driving cells, the
-                                clusters' timing views and the SRAM's
-                                typical-only view
-``inola_cgra_model.sdc``        the functional constraints without           the constraints that the model and its
-                                driving cells, as the model was written      check read
-``inola_cgra.v``                the final netlist, without physical cells    copied unchanged and read by the model's
-                                                                             check
-``inola_cgra_CORNER.spef``      extraction of the final layout at the        every loaded net annotated when the model
-                                corner, with the kit's rules of that end     is written
-                                of the process
-``inola_cgra_MODE.sdc``         the committed constraints of each mode       copied unchanged, with its checksum
-``pin_order.rst``               the final DEF                                against the DEF and the pin groups
-                                                                             (``scripts/check_pin_order.py``)
-``bus_layers.rst``              the final DEF                                written by ``scripts/bus_layers.py``,
-                                                                             which fails on a bus with no routed net
-==============================  ===========================================  ==========================================
+==================================  ===========================================  ==========================================
+View                                Rests on                                     Check
+==================================  ===========================================  ==========================================
+``inola_cgra.gds``                  the final stream, merged with the SRAMs'     every cluster and SRAM instance where the
+                                    layout from the kit and the clusters'        DEF places it, each cell the same as its
+                                    final stream                                 source layout (``scripts/check_gds.py``)
+``inola_cgra.lef``                  the final database, with pins, supply        size, pins, layers and shapes against the
+                                    straps and a blockage of each routed layer   final DEF (``scripts/check_lef.py``)
+``inola_cgra_CORNER.lib``           the final database, the extracted            port slack, clock and edge against flat
+                                    parasitics of the corner, the functional     timing at ss_100C_1v60
+                                    constraints without driving cells, the       (``scripts/check_timing_model.sh``)
+                                    clusters' timing views and the SRAM's
+                                    typical-only view
+``inola_cgra_model.sdc``            the functional constraints without           the constraints that the model and its
+                                    driving cells, as the model was written      check read
+``inola_cgra_shift_CORNER.lib``     as the functional model, with the shift      slack, clock and edge of every scan port
+                                    constraints without driving cells            against flat shift timing at ss_100C_1v60
+                                                                                 (``scripts/check_timing_model.sh``)
+``inola_cgra_shift_model.sdc``      the shift constraints without driving        the constraints that the shift model and
+                                    cells, as the shift model was written        its check read
+``inola_cgra.v``                    the final netlist, without physical cells    copied unchanged and read by the model's
+                                                                                 check
+``inola_cgra_CORNER.spef``          extraction of the final layout at the        every loaded net annotated when the model
+                                    corner, with the kit's rules of that end     is written
+                                    of the process
+``inola_cgra_MODE.sdc``             the committed constraints of each mode       copied unchanged, with its checksum
+``pin_order.rst``                   the final DEF                                against the DEF and the pin groups
+                                                                                 (``scripts/check_pin_order.py``)
+``bus_layers.rst``                  the final DEF                                written by ``scripts/bus_layers.py``,
+                                                                                 which fails on a bus with no routed net
+==================================  ===========================================  ==========================================
 
 The same views of ``cgra_cluster`` are those that the top reads: its final
 stream, its LEF and its timing views of each corner from its own abstract
@@ -365,6 +436,4 @@ The following items stay open.
   met4 wires into SRAM data pins over the antenna rule (``signoff/pending``).
 * The flow does not yet hold the long buses to their planned layers (bus
   plan).
-* A timing model of the shift mode, for the scan ports at 25 MHz, which is
-  not written.
 * Constraints for a chip flow without the sign-off command's procedures.
