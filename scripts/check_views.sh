@@ -46,12 +46,14 @@ check pin_order_inola_cgra python3 scripts/check_pin_order.py $views/inola_cgra/
 check pin_order_cgra_cluster python3 scripts/check_pin_order.py $views/cgra_cluster/pin_order.rst \
   build/cgra_cluster/6_final.def
 
-# Timing models of both modes against flat timing of both levels at the
-# slow corner
-check timing_model_ss env MODEL_VIEWS_DIR=$views/inola_cgra MODEL_RESULTS=$out/timing_model_ss_100C_1v60 \
-  scripts/check_timing_model.sh ss_100C_1v60 func
-check timing_model_shift_ss env MODEL_VIEWS_DIR=$views/inola_cgra MODEL_RESULTS=$out/timing_model_shift_ss_100C_1v60 \
-  scripts/check_timing_model.sh ss_100C_1v60 shift
+# Timing models of both modes against flat timing of both levels at each
+# corner
+for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+  for mode in func shift; do
+    check timing_model_${mode}_${corner%%_*} env MODEL_VIEWS_DIR=$views/inola_cgra \
+      MODEL_RESULTS=$out/timing_model_${mode}_$corner scripts/check_timing_model.sh $corner $mode
+  done
+done
 
 echo "views: $(grep -c ' passed ' "$summary") passed, $failed failed"
 [ $failed -eq 0 ]
