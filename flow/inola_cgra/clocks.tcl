@@ -938,16 +938,110 @@ proc split_heavy_clock_nets {wires passes {nets {}}} {
   return $copies
 }
 
-# Whether a net reaches the clock pin of a register of the standard cells,
-# as a leaf net of a clock tree does
+# Whether a net reaches the clock pin of a register of the standard cells
+# or of a cluster, as a leaf net of a clock tree does
 proc drives_register_clocks {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]} {
+    if {[$iterm isInputSignal] && ([$master isBlock] ? [is_cluster_clock_pin $iterm] : [$master isSequential])} {
       return 1
     }
   }
   return 0
+}
+
+proc is_cluster_clock_pin {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "cgra_cluster" && [[$iterm getMTerm] getName] in {clk ring_clk}}]
+}
+
+# Cluster clock pins given a buffer of their own near the pin
+# A cluster's clock pin is held to the leaf table like a register's. Where
+# it is the only load of a buffer that the table already gives its
+# strongest cell, and the pin and the wire still weigh more than that
+# cell's table load, a buffer of that cell goes in on the row at the pin's
+# height nearest the pin, on the side of the cluster that faces the
+# driver, so that the pin keeps only the wire from there. The ring clock's
+# hop to u_cluster0 had reached its pin over 590 um, with the cluster's
+# 0.058 pF, at 165 ps at tt in sign-off. The channels between clusters
+# have no rows, so a pin there is reached across one cluster at least, and
+# a buffer that comes no nearer the pin than its driver is left out.
+# Returns the count of buffers.
+proc buffer_cluster_clock_pins {wires} {
+  set block [ord::get_db_block]
+  set scene [sta::cmd_scene]
+  estimate_parasitics -$wires
+  set strongest [clock_cell_for_load 1e9 clkbuf $::clock_leaf_reach]
+  set limit [dict get $::clock_leaf_reach $strongest load]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__$strongest]
+  set added 0
+  foreach cluster $::clusters {
+    set inst [$block findInst [lindex $cluster 0]]
+    foreach port {clk ring_clk} {
+      set pin [$inst findITerm $port]
+      set net [$pin getNet]
+      set iterms [$net getITerms]
+      set driver [lindex [lmap iterm $iterms {
+        if {![$iterm isOutputSignal]} continue
+        $iterm getInst
+      }] 0]
+      if {[llength $iterms] != 2 || $driver eq "" || [$driver getMaster] ne $master} {
+        continue
+      }
+      set sta_net [get_nets -of_objects [sta_pin $inst $port]]
+      set load [expr {([$sta_net pin_capacitance $scene max] \
+        + $::route_length_factor * [$sta_net wire_capacitance $scene max]) * 1e12}]
+      if {$load <= $limit} {
+        puts [format "clock: %s/%s %.3f pF, within %s's leaf load" [$inst getName] $port $load $strongest]
+        continue
+      }
+      lassign [pin_centre $pin] pin_x pin_y
+      lassign [$driver getLocation] driver_x driver_y
+      set driver_x [expr {$driver_x / 1000.0}]
+      set driver_y [expr {$driver_y / 1000.0}]
+      set place [row_beside_block $inst $master $pin_x $pin_y $driver_x $driver_y]
+      set reach [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      if {$place eq "" || [lindex $place 2] > $reach - $::cluster_pin_buffer_gain} {
+        puts [format "clock: %s/%s %.3f pF over %s's leaf load, no row nearer the pin than its driver" \
+          [$inst getName] $port $load $strongest]
+        continue
+      }
+      lassign $place x y distance
+      set buffer [new_cell [$master getName] [$inst getName]_${port}_pin_buffer $x $y]
+      $pin disconnect
+      [$buffer findITerm A] connect $net
+      $pin connect [output_net $buffer]
+      puts [format "clock: %s/%s %.3f pF over %s's leaf load, buffered %.0f um from the pin in place of %.0f um" \
+        [$inst getName] $port $load $strongest $distance $reach]
+      incr added
+    }
+  }
+  return $added
+}
+
+# Place on the row at a pin's height, outside the block, nearest the
+# driver: x, y and the distance to the pin, or nothing
+proc row_beside_block {inst master pin_x pin_y driver_x driver_y} {
+  set box [$inst getBBox]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] / 1000.0 > $pin_y || [$row_box yMax] / 1000.0 < $pin_y} {
+      continue
+    }
+    set low [expr {[$row_box xMin] / 1000.0}]
+    set high [expr {[$row_box xMax] / 1000.0 - $width}]
+    set x [expr {min(max($pin_x, $low), $high)}]
+    if {$x + $width > [$box xMin] / 1000.0 && $x < [$box xMax] / 1000.0} {
+      continue
+    }
+    set y [expr {[$row_box yMin] / 1000.0}]
+    set cost [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $cost < [lindex $best 3]} {
+      set best [list $x $y [expr {abs($pin_x - $x) + abs($pin_y - $y)}] $cost]
+    }
+  }
+  return [lrange $best 0 2]
 }
 
 # Output pin of a buffer or an inverter

@@ -396,6 +396,7 @@ foreach clock {clk ring_clk} {
 match_port_branch ring_clk [lindex $timing_corners 0] global_routing
 size_hop_receivers $clock_hop_span $clock_root_buffer
 split_heavy_clock_nets global_routing $clock_split_passes
+buffer_cluster_clock_pins global_routing
 estimate_parasitics -global_routing
 hasten_late_port_branches clk $stream_port_inputs $stream_port_outputs [lindex $timing_corners 0] $port_branch_limit \
   $port_branch_hop_allowance

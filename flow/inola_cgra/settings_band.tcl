@@ -180,13 +180,14 @@ set clock_cap_derate 0.18
 # fed from the same net, so that no branch gains a level.
 set clock_split_passes 3
 
-# Leaf nets, those that reach register clock pins, are judged on loads of
-# their own: sign-off holds clock pins to 150 ps of slew at tt, which the
-# table above, at 0.35 ns at ss, leaves a clkbuf_16 short of (0.157 pF
-# gave 169 ps at tt in sign-off, and 145 ps on the flow's extraction). The
-# table gives each cell's load for 0.12 ns at tt from its Liberty tables
-# at a 0.05 ns input edge, which keeps about a fifth of the load in hand
-# for the spread between the stage's estimate and sign-off's extraction.
+# Leaf nets, those that reach register or cluster clock pins, are judged
+# on loads of their own: sign-off holds clock pins to 150 ps of slew at
+# tt, which the table above, at 0.35 ns at ss, leaves a clkbuf_16 short of
+# (0.157 pF gave 169 ps at tt in sign-off, and 145 ps on the flow's
+# extraction). The table gives each cell's load for 0.12 ns at tt from its
+# Liberty tables at a 0.05 ns input edge, which keeps about a fifth of the
+# load in hand for the spread between the stage's estimate and sign-off's
+# extraction.
 #
 #   Cell        Load (pF)
 #   clkbuf_4    0.036
@@ -197,6 +198,10 @@ set clock_leaf_reach {
   clkbuf_8  {load 0.063}
   clkbuf_16 {load 0.102}
 }
+
+# A cluster clock pin's own buffer must come at least this much nearer the
+# pin than the pin's driver.
+set cluster_pin_buffer_gain 50.0
 
 # Leaf buffers whose registers spread over more than this span, as along
 # the margins, take the strongest clock buffer, which keeps their edges
