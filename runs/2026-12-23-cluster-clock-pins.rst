@@ -18,18 +18,18 @@ held to neither, although each cluster was signed off with its clock pins
 driven by a buf_4. The sign-off's own figures at tt, from the ``register``
 rows of its timing report, were these:
 
-==================  =========  =============================================
-Pin                 Slew (ps)  Driver and net
-==================  =========  =============================================
-u_cluster0/clk      119.3      clkbuf_16, 504 um over ``u_cluster1``
-u_cluster0/ring_clk 164.6      clkbuf_16 in the west margin, 590 um
-u_cluster1/clk      112.6      clkbuf_4 beside the pin, 8 um
-u_cluster1/ring_clk 78.3       clkbuf_16 beside the pin
-u_cluster2/clk      114.6      clkbuf_4 beside the pin, 13 um
-u_cluster2/ring_clk 77.4       clkbuf_16 beside the pin
-u_cluster3/clk      101.2      clkbuf_16 in the east margin, 297 um
-u_cluster3/ring_clk 105.7      clkbuf_16 in the east margin, 297 um
-==================  =========  =============================================
+====================  =========  =============================================
+Pin                   Slew (ps)  Driver and net
+====================  =========  =============================================
+u_cluster0/clk        119.3      clkbuf_16, 504 um over ``u_cluster1``
+u_cluster0/ring_clk   164.6      clkbuf_16 in the west margin, 590 um
+u_cluster1/clk        112.6      clkbuf_4 beside the pin, 8 um
+u_cluster1/ring_clk   78.3       clkbuf_16 beside the pin
+u_cluster2/clk        114.6      clkbuf_4 beside the pin, 13 um
+u_cluster2/ring_clk   77.4       clkbuf_16 beside the pin
+u_cluster3/clk        101.2      clkbuf_16 in the east margin, 297 um
+u_cluster3/ring_clk   105.7      clkbuf_16 in the east margin, 297 um
+====================  =========  =============================================
 
 2. Diagnosis
 ============
