@@ -292,6 +292,7 @@ class Array:
         self.ready_phase = 0
         self.inputs = []                 # (value, cycle of the transfer)
         self.outputs = []                # (value, cycle of the transfer)
+        self.test_mode = False
         self.core_reset()
 
     def core_reset(self):
@@ -807,9 +808,18 @@ class Array:
         pe = self.pes[row][array_column(cluster, local)]
 
         def write():
+            if kind and self.test_mode:
+                raise ModelError(f"{pe.name()}: own-register value written under test_mode, "
+                                 "where every slot gate is open")
             if kind:
                 pe.shadow = data & MASK16
                 pe.pending = True
+            elif self.test_mode:
+                # test_mode holds every slot gate open
+                word = data & 0xFFFFFFFF
+                if pe.active is not None and pe.contexts[pe.active] != word:
+                    raise ModelError(f"{pe.name()}: a write under test_mode changes the active slot")
+                pe.contexts = [word] * 8
             else:
                 pe.contexts[slot] = data & 0xFFFFFFFF
 

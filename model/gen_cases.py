@@ -13,7 +13,7 @@ from cgra_model import (  # noqa: E402
     Array, Context, ModelError, pe_word_index, signed, CLUSTER_COLUMNS, COLUMNS, PE_ENABLE_MASK,
     PE_WORDS, WEST, EAST, NORTH, SOUTH, OPPOSITE,
     NOP, PASS, NOT, GT, ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, EQ, NE, LT, LE, GE,
-    MUL, MADD, MAC, LOAD, STORE, cluster_of,
+    MUL, MADD, MAC, LOAD, STORE, SELECT_A, SELECT_C, cluster_of, context_word,
 )
 from mappings import (  # noqa: E402
     Configuration, bank_head, detour_route, fir2_coefficients, fir2_contexts,
@@ -30,6 +30,7 @@ STREAM_SYNC, WAIT, RING_WRITE, RING_READ, RING_SAVE, RING_EITHER = range(7, 13)
 OUT_READY, RSP_READY, CORE_RESET, RING_RESET, STREAM_DROP, LATENCY = range(13, 19)
 CHECK_DIFF, CHECK_SPREAD, THROUGHPUT, MARK, HOPS, HOPS_FIGURE = range(19, 25)
 RING_POLL, CHECK_MIN, CYCLES, RING_COLLECT, OUT_COUNT = range(25, 30)
+TEST_MODE, TEST_PULSE, CHECK_ACCEPT = range(30, 33)
 MAGIC = 0x1A0CCA5E
 
 # figures
@@ -195,6 +196,11 @@ class Case:
     def wait(self, cycles):
         self.emit(WAIT, cycles)
         self.model.run(cycles)
+
+    def test_mode(self, on):
+        self.emit(TEST_MODE, 1 if on else 0)
+        self.model.run(1)
+        self.model.test_mode = on
 
     def ready(self, length, mask):
         self.emit(OUT_READY, length, mask)
@@ -1419,7 +1425,8 @@ def zigzag_stores(start_row):
 # ----------------------------------------------------------------------
 
 def case_reconfig():
-    case = Case("reconfig", "Next filter's coefficients loaded while the running filter streams.")
+    case = Case("reconfig", "Next filter's coefficients loaded while the running filter streams, "
+                "then resets and context writes under test_mode.")
     generator = random.Random(11)
     first = signed_values(generator, PE_WORDS, -300, 300)
     second = signed_values(generator, PE_WORDS, -300, 300)
@@ -1456,7 +1463,147 @@ def case_reconfig():
     case.send(phase2)
     case.settle(reference=fir_reference(phase2, second, shifts))
     case.ring_poll(MANAGER_NODE, MGR_RELEASES, 2)
+
+    test_mode_phase(case, generator)
     return case
+
+
+# ----------------------------------------------------------------------
+# Test mode, in the reconfiguration run
+# ----------------------------------------------------------------------
+
+PROBE_WORD = 440
+
+
+def probe_address(index, step):
+    """Half-word that PE word index stores to in the step-th slot that the probe runs in."""
+    return halfword(index % 8, PROBE_WORD + step, index // 8)
+
+
+def probe_addresses(step):
+    config = Configuration(kind=1)
+    config.words = [probe_address(index, step) for index in range(PE_WORDS)]
+    return config
+
+
+def slot_probe():
+    """One word for every PE: at each release, store the preload zero at address C and raise.
+
+    Only PE 0 of cluster 0 gets more packets for B, the samples of stream_in,
+    each of which it stores at C and raises the event for. Two events
+    release the next slot.
+    """
+    config = Configuration(kind=0)
+    config.words = [context_word(STORE, asel=SELECT_C, bsel=SELECT_A, preload=1,
+                                 raise_event=1)] * PE_WORDS
+    config.event_cluster = 0
+    config.event_count = 2
+    return config
+
+
+def waiting_route(config):
+    config.in_row = 0
+    config.event_cluster = 0
+    config.event_count = 2
+    return config
+
+
+def test_mode_phase(case, generator):
+    route, first_own, probe, held, probe_in_test, chain_own, load_route = 4, 5, 6, 7, 13, 14, 21
+    routes = [straight(0), passing_path(0), bank_head(PASS)] * 2
+    program = [(route, straight(0), 1, 0)]
+    program += [(first_own, probe_addresses(0), 0, probe), (probe, slot_probe(), 0, held)]
+    program += [(held + k, waiting_route(config), int(k == 5), held + k + 1)
+                for k, config in enumerate(routes)]
+    program += [(probe_in_test, slot_probe(), 1, 0)]
+    program += [(chain_own + k, probe_addresses(1 + k), int(k == 6), chain_own + k + 1)
+                for k in range(7)]
+    program += [(load_route, bank_head(LOAD), 1, 0)]
+    case.note("test mode: a route, the slot probe, waiting routes, the store addresses of each")
+    case.note("slot and a LOAD route")
+    case.load_program(program)
+
+    case.note("under test_mode the core reset holds the ports from the first edge, and a DMA")
+    case.note("write offered in the first cycle after it is taken within two")
+    case.test_mode(True)
+    case.emit(CORE_RESET, 1)
+    case.emit(RING_READ, 0, STATUS, 0x0001, 0x0001)
+    case.emit(CORE_RESET, 0)
+    case.model.run(RING_PACKET)
+    case.model.core_reset()
+    address = dma_address(3, 500)
+    index = case.dma_write(address, generator.getrandbits(32))
+    case.dma_sync()
+    case.emit(CHECK_ACCEPT, index, 2)
+    case.dma_read(address)
+    case.dma_sync()
+
+    case.note("the ring reset cuts a packet as it leaves ring_out, and a read sent in the")
+    case.note("ring cycle of the release comes back")
+    case.emit(RING_RESET, 1)
+    case.emit(WAIT, 20)
+    case.emit(RING_RESET, 0)
+    case.emit(WAIT, 20)
+    case.model.run(RING_PACKET * 2)
+    case.test_mode(False)
+
+    case.note("the route runs from slot 0 after the resets")
+    case.start(route)
+    case.wait(SETTLE)
+    samples = signed_values(generator, 20, -30000, 30000)
+    case.send(samples)
+    case.settle(reference=samples)
+
+    case.note("the probe runs from slot 1, and six routes wait in slots 2 to 7 for its events")
+    for bank in range(8):
+        for step in range(8):
+            case.dma_write(dma_address(bank, PROBE_WORD + step), generator.getrandbits(32) | 0x00010001)
+    case.dma_sync()
+    case.start(first_own)
+    case.wait(SETTLE)
+    case.ring_poll(MANAGER_NODE, MGR_STATE, case.model.manager.state(), 0x003F)
+
+    case.note("under test_mode the probe goes into slot 0, and every slot gate is open")
+    case.test_mode(True)
+    case.start(probe_in_test)
+    case.wait(SETTLE)
+    case.ring_poll(MANAGER_NODE, MGR_STATE, case.model.manager.state(), 0x003F)
+    case.test_mode(False)
+
+    case.note("with test_mode low each sample releases the next slot: slots 2 to 0 must all hold")
+    case.note("the probe, which stores once at the addresses of the slot's own values")
+    case.start(chain_own)
+    case.wait(SETTLE)
+    for _ in range(7):
+        case.send([generator.getrandbits(16)])
+        case.wait(SETTLE)
+    case.ring_poll(MANAGER_NODE, MGR_RELEASES, case.model.manager.releases)
+    case.ring_poll(0, CLUSTER_STATE, case.model.cluster_state(0))
+    for bank in range(8):
+        for step in range(8):
+            case.dma_read(dma_address(bank, PROBE_WORD + step))
+    case.dma_sync()
+
+    case.note("a core reset pulse between two edges, under test_mode, at each cycle of a LOAD's")
+    case.note("flight: the sample is lost, and the route then works again")
+    target = halfword(5, 77, 1)
+    case.dma_write(dma_address(5, 77), generator.getrandbits(32))
+    case.dma_sync()
+    for delay in range(16):
+        case.start(load_route)
+        case.wait(SETTLE)
+        case.mark()
+        case.emit(STREAM_IN, 0, target)
+        case.emit(TEST_PULSE, delay)
+        case.emit(WAIT, 60)
+        case.emit(STREAM_DROP)
+        case.model.run(100)
+        case.model.core_reset()
+    case.start(load_route)
+    case.wait(SETTLE)
+    case.send([target])
+    case.settle()
+    case.ring_poll(MANAGER_NODE, MGR_RELEASES, 1)
 
 
 # ----------------------------------------------------------------------

@@ -40,6 +40,9 @@ module inola_cgra_tb;
     localparam logic [7:0] OP_CYCLES        = 8'h1B;
     localparam logic [7:0] OP_RING_COLLECT  = 8'h1C;
     localparam logic [7:0] OP_OUT_COUNT     = 8'h1D;
+    localparam logic [7:0] OP_TEST_MODE     = 8'h1E;
+    localparam logic [7:0] OP_TEST_PULSE    = 8'h1F;
+    localparam logic [7:0] OP_CHECK_ACCEPT  = 8'h20;
 
     localparam int PROGRAM_WORDS = 16384;
     localparam logic [31:0] MAGIC = 32'h1A0C_CA5E;
@@ -231,6 +234,56 @@ module inola_cgra_tb;
         repeat (3) @(posedge ring_clk);
         ring_held = 1'b0;
         ring_abort();
+    endtask
+
+    // Under test_mode both resets reach the logic straight from their pins,
+    // so the ports are held from the first edge after rst_n falls and free
+    // again as soon as it rises.
+    int core_release_cycle = -1000000;
+
+    task automatic test_core_reset_assert();
+        @(negedge clk);
+        if (dma_req_ready !== 1'b1)
+            fail("dma_req_ready is not high before the core reset under test_mode");
+        rst_n = 1'b0;
+        core_reset_fall = cycle;
+        @(posedge clk);
+        core_held = 1'b1;
+    endtask
+
+    task automatic test_core_reset_release();
+        @(negedge clk);
+        rst_n = 1'b1;
+        core_held = 1'b0;
+        core_reset_end = cycle;
+        core_release_cycle = cycle;
+    endtask
+
+    // A pulse inside one low phase of clk, which without test_mode has no
+    // effect. It falls a given number of cycles after the sample taken
+    // since the last mark entered the array. test_mode then stays high
+    // until the ring's copy of the core reset has passed its synchronizer.
+    task automatic test_reset_pulse(input int delay);
+        int waited;
+        waited = 0;
+        while (in_times.size() <= mark_in && waited < 1000) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (in_times.size() <= mark_in) begin
+            fail("the sample before the reset pulse was not taken");
+            return;
+        end
+        while (cycle < in_times[mark_in] + 1 + delay) @(negedge clk);
+        test_mode = 1'b1;
+        #(period_ns / 8.0);
+        rst_n = 1'b0;
+        core_reset_fall = cycle;
+        #(period_ns / 8.0);
+        rst_n = 1'b1;
+        core_reset_end = cycle;
+        repeat (20) @(negedge clk);
+        test_mode = 1'b0;
     endtask
 
     always @(negedge clk) begin
@@ -461,9 +514,10 @@ module inola_cgra_tb;
         ring_departures.delete();
     endtask
 
-    task automatic ring_send(input logic [31:0] packet);
+    // immediate drives the first byte in the current ring_clk cycle
+    task automatic ring_send(input logic [31:0] packet, input bit immediate = 1'b0);
         for (int i = 0; i < 4; i++) begin
-            @(negedge ring_clk);
+            if (i > 0 || !immediate) @(negedge ring_clk);
             ring_in_valid = 1'b1;
             ring_in_frame = i == 0;
             ring_in_data = packet[31 - 8 * i -: 8];
@@ -560,6 +614,41 @@ module inola_cgra_tb;
             tries++;
         end while (status[2] === 1'b1 && tries < 20);
         if (status[2] !== 1'b0) fail($sformatf("STATUS.busy of node %0d stays set", node));
+    endtask
+
+    // Under test_mode the ring reset cuts a read of the system node's ID as
+    // its first byte leaves ring_out, and ring_out_valid must be low from
+    // the next edge. A read sent in the cycle of the release must come back.
+    localparam int SYSTEM_NODE = 6;
+
+    task automatic test_ring_reset_assert();
+        int waited;
+        ring_send(ring_packet(1'b0, SYSTEM_NODE, 8'h00, 16'h0));
+        waited = 0;
+        while (ring_out_valid !== 1'b1 && waited < 2 * RING_LATENCY) begin
+            @(negedge ring_clk);
+            waited++;
+        end
+        if (ring_out_valid !== 1'b1) fail("the ring packet before the ring reset did not come out");
+        ring_rst_n = 1'b0;
+        @(posedge ring_clk);
+        ring_held = 1'b1;
+        ring_abort();
+    endtask
+
+    task automatic test_ring_reset_release();
+        logic [31:0] packet;
+        logic [31:0] back;
+        bit ok;
+        packet = ring_packet(1'b0, SYSTEM_NODE, 8'h00, 16'h0);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_held = 1'b0;
+        ring_abort();
+        ring_send(packet, 1'b1);
+        ring_collect(packet, 1'b1, back, ok);
+        if (ok && back[15:0] !== 16'h0C00 + SYSTEM_NODE)
+            fail($sformatf("ID of node %0d read as %h right after the ring reset", SYSTEM_NODE, back[15:0]));
     endtask
 
     // ----------------------------------------------------------------------
@@ -684,8 +773,20 @@ module inola_cgra_tb;
                 rsp_ready_mask = b;
                 rsp_ready_phase = 0;
             end
-            OP_CORE_RESET: if (a[1]) core_reset_pulse(); else if (a[0]) core_reset_assert(); else core_reset_release();
-            OP_RING_RESET: if (a[0]) ring_reset_assert(); else ring_reset_release();
+            OP_CORE_RESET: begin
+                if (test_mode) begin
+                    if (a[0]) test_core_reset_assert(); else test_core_reset_release();
+                end else begin
+                    if (a[1]) core_reset_pulse(); else if (a[0]) core_reset_assert(); else core_reset_release();
+                end
+            end
+            OP_RING_RESET: begin
+                if (test_mode) begin
+                    if (a[0]) test_ring_reset_assert(); else test_ring_reset_release();
+                end else begin
+                    if (a[0]) ring_reset_assert(); else ring_reset_release();
+                end
+            end
             OP_STREAM_DROP: begin
                 if (got_values.size() > 0)
                     fail($sformatf("%0d stream outputs arrived that no sample explains", got_values.size()));
@@ -789,6 +890,18 @@ module inola_cgra_tb;
                 if (out_times.size() - mark_out != int'(a))
                     fail($sformatf("%0d stream outputs since the mark, expected %0d",
                                    out_times.size() - mark_out, a));
+            end
+            OP_TEST_MODE: begin
+                @(negedge clk);
+                test_mode = a[0];
+            end
+            OP_TEST_PULSE: test_reset_pulse(int'(a));
+            OP_CHECK_ACCEPT: begin
+                int taken;
+                taken = dma_write_time[a[12:0]];
+                if (taken < 0 || taken - core_release_cycle > int'(b))
+                    fail($sformatf("DMA write %0d was taken %0d cycles after rst_n rose, more than %0d",
+                                   a, taken - core_release_cycle, b));
             end
             default: begin
                 fail($sformatf("unknown command %h", op));
