@@ -337,7 +337,8 @@ SIGNOFF_LOGS := build/signoff-all
 SIGNOFF_JOBS ?=
 # SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv, which
 # later runs are compared with, and SIGNOFF_RELEASE=1 applies the release
-# bars, under which an open item fails.
+# bars, under which an open item fails. A release run compares its figures
+# with the record, so the two go in runs of their own.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 signoff_run   = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record) \
@@ -355,6 +356,8 @@ define signoff_step
 endef
 
 signoff:
+	@if [ -n "$(SIGNOFF_RECORD)" ] && [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE go in runs of their own"; exit 1; fi
 	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@printf '%-26s %-7s %8s  %s\n' step result time "last line of the log" > $(SIGNOFF_LOGS)/summary.txt
