@@ -26,16 +26,16 @@ inola_cgra,bench_macs_per_pe_cycle,1
 inola_cgra,bench_neighbor_latency_cycles,1
 inola_cgra,bench_release_latency_cycles,2
 inola_cgra,bench_release_skew_cycles,0
-inola_cgra,cell_area_um2,259949
+inola_cgra,cell_area_um2,256083
 inola_cgra,core_area_um2,5.69399e+06
 inola_cgra,die_area_um2,5.72259e+06
 inola_cgra,excepted_endpoints,1860
 inola_cgra,exceptions,18
-inola_cgra,hold_slack_ns,0.075156
+inola_cgra,hold_slack_ns,0.077337
 inola_cgra,max_delays_ns,9.259
 inola_cgra,period_ns,9.259
 inola_cgra,power_mw,195.461
-inola_cgra,setup_slack_ns,0.052394
+inola_cgra,setup_slack_ns,0
 inola_cgra,synth_cells,11233
 inola_cgra,timed_endpoints,15974
-inola_cgra,wire_length_um,2.86339e+06
+inola_cgra,wire_length_um,2.82995e+06
