@@ -133,3 +133,26 @@ the root delays every register of the cluster alike. The flat timing of
 both levels, which reads both netlists with their own parasitics and so
 the edges that the top delivers, passes in both modes. The cluster's
 sign-off was not run again under the top's edges.
+
+5. Release sign-off
+===================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`` ran from a
+clean clone of commit ee35c25, in a shell with only ``PATH`` and ``HOME``
+set, and rebuilt both levels from nothing. Both levels gave SIGNOFF PASS
+(27 checks at ``cgra_cluster``, 30 at
+``inola_cgra``), and every project step passed. ``signoff run --release``
+then gave SIGNOFF PASS at both levels on the same layouts, and the
+figures of the quick sign-off above stood: the final DEF, GDS and
+parasitics were byte for byte those of that build.
+
+Two earlier attempts at 16e5512 did not count. The first asked for the
+record and the release bars in one run, which the sign-off command
+refuses ("CI and releases compare figures with the record; write it in a
+run of your own"), so both sign-off steps stopped at once; ``make
+signoff`` now refuses that pair before it deletes anything. In the
+second, both sign-off runs passed, but a ``make pictures`` started in the
+same build folder while the run went on built the top's trial route
+after its final stage, and the flat timing step then refused the final
+database as older than that stage. The run at ee35c25 had the build
+folder to itself.

@@ -457,3 +457,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (cluster), 0.260 (top cells)
      - 2026-12-22-leaf-clock-slew, section 5; SIGNOFF PASS at both levels; every project step of make signoff passed; flat timing met in both modes
+   * - 34
+     - 8ca125f
+     - inola_cgra
+     - final, quick sign-off, flat timing
+     - 0.000 (latches)
+     - 0
+     - +0.077 (sign-off), +0.052 (flat)
+     - 0
+     - 0
+     - \-
+     - 2026-12-23-cluster-clock-pins, section 4: cluster clock pins on the leaf table, two pin buffers for u_cluster0; u_cluster0/ring_clk 164.6 to 104.9 ps at tt, every cluster clock pin within 120 ps; scan re-entry latches borrow again
+   * - 35
+     - ee35c25
+     - both, make signoff
+     - final, GDS, sign-off, flat timing
+     - +0.141 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.124 (cluster), +0.077 (top)
+     - 0
+     - 0
+     - 0.217 (cluster), 0.256 (top cells)
+     - 2026-12-23-cluster-clock-pins, section 5; SIGNOFF PASS at both levels, also under --release; every project step of make signoff passed
