@@ -18,8 +18,9 @@ The outline and the pin places below are those of the specification
 (sections 5.1 and 5.2), fixed with the RTL. The generated tables are
 written from the final layouts by ``make views``, which also checks every
 view of section 7. The figures of the final layouts come from the sign-off
-of both levels in ``make signoff`` at commit 71a62c6 (run record of the
-leaf clock slew) and from ``make views`` on the same layouts.
+of both levels in ``make signoff`` from a clean checkout of commit ee35c25
+(run record of the cluster clock pins) and from ``make views`` on the same
+layouts.
 
 1. Outline and orientation
 ==========================
@@ -172,19 +173,41 @@ model of section 5.
 The table gives the insertion delay of each clock at each corner, from the
 timing models' clock tree arcs at a pin transition of 0 (rising edge),
 shortest and longest, as ``make views`` wrote them from the layouts of
-commit 71a62c6. Since release 1.1 the core clock's root buffer stands
-beside its pin. Since release 1.1 the leaf nets of both trees are also
-held to the clock slew limit at tt; against the models of release 1.1
-(4.109 to 4.774 ns at ss), the core clock's insertion delay at ss is 0.43
-to 0.50 ns longer. The models of the commits between were not written.
+commit ee35c25. Since release 1.1 the core clock's root buffer stands
+beside its pin, and since release 1.2 the leaf nets of both trees are
+held to the clock slew limit at tt. Against the models of release 1.1
+(4.109 to 4.774 ns at ss), the core clock's insertion delay at ss is 0.39
+to 0.48 ns longer, and against those of release 1.2 (4.538 to 5.272 ns)
+0.02 to 0.04 ns shorter.
 
 ==============  ========================  ========================
 Corner          ``clk`` (ns)              ``ring_clk`` (ns)
 ==============  ========================  ========================
-ss_100C_1v60    4.538 to 5.272            5.525 to 5.882
-tt_025C_1v80    2.451 to 2.840            3.070 to 3.391
-ff_n40C_1v95    1.613 to 1.869            2.039 to 2.227
+ss_100C_1v60    4.501 to 5.249            5.654 to 5.889
+tt_025C_1v80    2.430 to 2.825            3.075 to 3.410
+ff_n40C_1v95    1.611 to 1.856            2.043 to 2.243
 ==============  ========================  ========================
+
+Inside the macro, each cluster's clock pins are held to the same edge as
+the top's register clock pins, whose leaf nets are sized for 0.12 ns at
+tt. The end clusters are reached across a neighbouring cluster, and two
+of their pins have a clock buffer of their own beside the cluster facing
+the driver. The table gives the slowest edge at the eight cluster clock
+pins in the top's sign-off, and the edge that the buf_4 of the cluster's
+own constraints gives at its root buffers, which the cluster was signed
+off with (run record of the cluster clock pins).
+
+==============  ===============================  ===============================
+Corner          ``clk``, top / cluster (ps)      ``ring_clk``, top / cluster (ps)
+==============  ===============================  ===============================
+ss_100C_1v60    172.8 / 175.2                    189.2 / 281.9
+tt_025C_1v80    104.3 / 99.6                     115.6 / 163.8
+ff_n40C_1v95    74.3 / 68.8                      84.7 / 117.9
+==============  ===============================  ===============================
+
+The core clock reaches ``u_cluster3`` up to 5.5 ps slower at tt and ff
+than the cluster's sign-off assumed. The flat timing of both levels, which
+reads the edges that the top delivers, passes in both modes.
 
 5. Port budgets and the timing model
 ====================================
@@ -244,14 +267,16 @@ clock or edge of the registers behind a port differs. The setup and hold
 arcs of paths through an SRAM rest on its typical-only view, so they are
 estimates.
 
-The table gives the result of that check.
+The table gives the result of that check at each corner, from ``make
+views`` on the layouts of commit ee35c25. It compares all 138 data ports.
 
-=============================================  ==========================================
-Figure                                         Value
-=============================================  ==========================================
-Ports compared at ss_100C_1v60                 138 data ports                            
-Largest difference of port slack               0.009 ns setup, 0.008 ns hold             
-=============================================  ==========================================
+==============  ==========================================
+Corner          Largest difference of port slack (ns)
+==============  ==========================================
+ss_100C_1v60    0.008 setup, 0.010 hold
+tt_025C_1v80    0.006 setup, 0.005 hold
+ff_n40C_1v95    0.004 setup, 0.003 hold
+==============  ==========================================
 
 6. Scan ports and shift protocol
 ================================
@@ -342,7 +367,7 @@ from the clock pins (``scripts/check_timing_model.sh CORNER shift``).
 The check fails where the setup or hold slack of a scan port differs by
 more than 0.025 ns, where a port has a path on one side only, and where
 the clock or edge behind a port differs from flat timing or from its
-chain's. ``make views`` runs it at ss_100C_1v60.
+chain's. ``make views`` runs it at each corner.
 
 The table gives the model's figures at each corner as the check reads
 them through the model. The clock pins and ``scan_in`` switch in 0 ns,
@@ -354,20 +379,22 @@ ports of its row, from the earliest early figure to the latest late one.
 ===========================================  ==================  ==================  ==================
 Figure (ns)                                  ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
 ===========================================  ==================  ==================  ==================
-``scan_in`` setup time                       -3.440 to -2.641    -2.089 to -1.520    -1.427 to -1.017
-``scan_in`` hold time                        3.626 to 4.406      2.002 to 2.632      1.312 to 1.737
-``scan_out[0]`` to ``scan_out[5]``, delay    10.216 to 13.296    5.616 to 7.244      3.717 to 4.723
+``scan_in`` setup time                       -3.691 to -2.860    -2.240 to -1.566    -1.524 to -1.059
+``scan_in`` hold time                        3.859 to 4.662      2.110 to 2.784      1.404 to 1.835
+``scan_out[0]`` to ``scan_out[5]``, delay    10.146 to 13.236    5.577 to 7.215      3.694 to 4.708
 from the falling edge
-``scan_out[6]`` and ``scan_out[7]``, delay   6.819 to 8.556      3.654 to 4.831      2.390 to 3.146
+``scan_out[6]`` and ``scan_out[7]``, delay   6.827 to 8.318      3.637 to 4.730      2.383 to 3.086
 from the rising edge
-Largest difference of port slack from        0.007, 0.007        0.004, 0.004        0.002, 0.003
+Largest difference of port slack from        0.003, 0.008        0.004, 0.004        0.003, 0.003
 flat timing, setup and hold
 ===========================================  ==================  ==================  ==================
 
-The figures at ss_100C_1v60 come from ``make views THREADS=4`` at commit
-e20b502, and those at tt_025C_1v80 and ff_n40C_1v95 from
-``scripts/check_timing_model.sh CORNER shift`` on the same views, all on
-the layouts of commit 71a62c6. The model rests on the clusters' timing
+The figures come from the checks of ``make views THREADS=8`` on the
+layouts of commit ee35c25, at all three corners. On the layouts of release
+1.2 the setup times of ``scan_in`` at ss were 0.22 to 0.25 ns less
+negative (run record of the shift timing model), since both clocks now
+reach ``u_cluster0``, where every cluster chain starts, through a buffer
+of their own. The model rests on the clusters' timing
 views, and no scan path passes through an SRAM.
 
 7. Views
@@ -392,14 +419,14 @@ View                                Rests on                                    
 ``inola_cgra.lef``                  the final database, with pins, supply        size, pins, layers and shapes against the
                                     straps and a blockage of each routed layer   final DEF (``scripts/check_lef.py``)
 ``inola_cgra_CORNER.lib``           the final database, the extracted            port slack, clock and edge against flat
-                                    parasitics of the corner, the functional     timing at ss_100C_1v60
+                                    parasitics of the corner, the functional     timing at each corner
                                     constraints without driving cells, the       (``scripts/check_timing_model.sh``)
                                     clusters' timing views and the SRAM's
                                     typical-only view
 ``inola_cgra_model.sdc``            the functional constraints without           the constraints that the model and its
                                     driving cells, as the model was written      check read
 ``inola_cgra_shift_CORNER.lib``     as the functional model, with the shift      slack, clock and edge of every scan port
-                                    constraints without driving cells            against flat shift timing at ss_100C_1v60
+                                    constraints without driving cells            against flat shift timing at each corner
                                                                                  (``scripts/check_timing_model.sh``)
 ``inola_cgra_shift_model.sdc``      the shift constraints without driving        the constraints that the shift model and
                                     cells, as the shift model was written        its check read
@@ -430,10 +457,5 @@ or each ``at_mean_arrival`` replaced by the reference pin that it returns.
 8. Open items
 =============
 
-The following items stay open.
-
-* The top is not signed off: two pins over the slew limit at ss and two
-  met4 wires into SRAM data pins over the antenna rule (``signoff/pending``).
-* The flow does not yet hold the long buses to their planned layers (bus
-  plan).
-* Constraints for a chip flow without the sign-off command's procedures.
+One item stays open: the constraints have no form for a chip flow without
+the sign-off command's procedures (section 7).
