@@ -1,10 +1,94 @@
 .. ===========================================================================
-.. release.rst : Inola-CGRA releases 1.2, 1.1 and 1.0
+.. release.rst : Inola-CGRA releases 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =====================
 Inola-CGRA releases
 =====================
+
+Release 1.3
+===========
+
+1.3.1 Content
+-------------
+
+Release 1.3 keeps the RTL, outline and floorplan of the earlier releases
+(RTL frozen at cabf4f6) and completes the hand-off. Its layouts are those
+that ``make signoff`` built from a clean checkout of commit ee35c25, in a
+shell with only ``PATH`` and ``HOME`` set; the later commits add records
+and documents and leave the layouts the same. Against 1.2 it adds the
+following.
+
+- A timing model of the top for the shift mode at each corner, with arcs
+  for every ``scan_in`` and ``scan_out`` on its own clock, checked against
+  flat shift timing of both levels at every scan port (run record of the
+  shift timing model). ``make views`` now checks both models at all three
+  corners.
+- A test-mode phase in the bench's ``reconfig`` run: resets that act at
+  once under ``test_mode``, and a context written under ``test_mode`` that
+  every slot of every PE then holds (run record of the bench under test
+  mode). The cluster's mutants caught rose from 27/30 and 19/20 to 28/30
+  and 20/20.
+- The clusters' clock pins held to the tree's leaf table as the register
+  clock pins are, with a buffer of its own for ``u_cluster0``'s two pins
+  (run record of the cluster clock pins). ``u_cluster0/ring_clk`` went
+  from 164.6 to 104.9 ps at tt in sign-off.
+- The specification's table of timing exceptions generated from the
+  sign-off runs of this release (``make exceptions``), and each release
+  named by its commit.
+
+Both levels give SIGNOFF PASS in that ``make signoff``, which recorded
+its figures in ``runs/signoff.csv``, and again under the release bars
+(``signoff run --release`` on each level, on the same layouts). Every
+project check of the target passes, and ``signoff/pending`` holds no
+item.
+
+1.3.2 Figures and runs
+----------------------
+
+The table names the run behind each group of figures.
+
+=====================================  ==============================================
+Figures                                Run
+=====================================  ==============================================
+Sign-off verdicts, slack, IR, power,   ``make signoff SIGNOFF_RECORD=1`` at
+endpoints of the exceptions            ee35c25 (``runs/signoff_excerpts.rst``)
+Release bars                           ``signoff run --release`` on each level, on
+                                       the same layouts
+Latencies and throughput on the        netlist bench in the same ``make signoff``
+routed netlists
+Flat timing across both levels         flat timing in the same ``make signoff``
+Views, both timing models and their    ``make views`` on the same layouts
+checks, insertion delays, bus layers
+Mutants after the test-mode phase      mutant runs of both levels at 1d74996 (run
+                                       record of the bench under test mode), and
+                                       the same ``make signoff``
+=====================================  ==============================================
+
+The top's figures rest on the cluster's timing views and on the SRAM's
+typical-only view, so they are estimates.
+
+1.3.3 Open items
+----------------
+
+No sign-off item is open. These stay open outside sign-off:
+
+=====================================  =============================================  ==========================================
+Item                                   Best figure                                    Attempts and limit
+=====================================  =============================================  ==========================================
+Three mutant survivors                 28/30 and 20/20 in the cluster, 30/30 and      traced again with every output counted
+                                       19/20 at the top, each level within its        in every cycle; no test within the
+                                       bars                                           interface reaches them (run record of
+                                                                                      the bench under test mode)
+Shift model checked at scan ports      every scan port within 0.025 ns of flat        the model's arcs of the functional
+only                                   timing at each corner                          ports and resets in shift are not
+                                                                                      compared (run record of the shift
+                                                                                      timing model)
+Scan re-entry latches borrow           0.000 ns of setup slack at the latches in      the core clock's east branch came
+                                       sign-off, the next flop's slack kept           0.2 ns earlier with the resized
+                                                                                      cluster clock leaves; the bus plan
+                                                                                      allows the borrow
+=====================================  =============================================  ==========================================
 
 Release 1.2
 ===========
