@@ -16,8 +16,8 @@ Release 1.3 keeps the RTL, outline and floorplan of the earlier releases
 (RTL frozen at cabf4f6) and completes the hand-off. Its layouts are those
 that ``make signoff`` built from a clean checkout of commit ee35c25, in a
 shell with only ``PATH`` and ``HOME`` set; the later commits add records
-and documents and leave the layouts the same. Against 1.2 it adds the
-following.
+and documents and leave the layouts the same. The release is commit
+3657313. Against 1.2 it adds the following.
 
 - A timing model of the top for the shift mode at each corner, with arcs
   for every ``scan_in`` and ``scan_out`` on its own clock, checked against
