@@ -11,10 +11,9 @@ module cgra_cluster #(
     input  wire                                ring_rst_n,
     input  wire                                core_rst_ring_n,
     input  wire                                ring_rst_core_n,
-    // Scan is stitched after placement, so scan_en and scan_in are unread here.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Scan is stitched after placement, so scan_in is unread here; scan_en
+    // opens the register gates for shift.
     input  wire                                scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire                                test_mode,
     input  wire [1:0]                          cluster_id,
 
@@ -423,6 +422,7 @@ module cgra_cluster #(
                 .clk             (clk),
                 .rst_n           (rst_n),
                 .test_mode       (test_mode),
+                .scan_en         (scan_en),
                 .enable          (pe_enable[i]),
                 .n_in_valid      (pe_n_in_valid[i]),
                 .n_in_data       (pe_n_in_data[16*i +: 16]),
@@ -497,6 +497,7 @@ module cgra_cluster #(
     ) u_port_arbiter (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .req_valid       (pe_req_valid),
         .req_write       (pe_req_write),
         .req_addr        (pe_req_addr),
@@ -521,6 +522,7 @@ module cgra_cluster #(
     ) u_control (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .cluster_id     (cluster_id),
         .cfg_valid      (cfg_valid),
         .cfg_cluster    (cfg_cluster),
@@ -563,6 +565,7 @@ module cgra_cluster #(
         .clk             (clk),
         .core_rst_n      (rst_n),
         .ring_rst_core_n (ring_rst_core_n),
+        .scan_en         (scan_en),
         .core_write      (core_write),
         .core_addr       (core_addr),
         .core_data       (core_data),

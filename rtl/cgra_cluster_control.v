@@ -7,6 +7,7 @@ module cgra_cluster_control #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
     input  wire [1:0]             cluster_id,
     input  wire                   cfg_valid,
     input  wire [1:0]             cfg_cluster,
@@ -72,14 +73,24 @@ module cgra_cluster_control #(
         end
     end
 
-    always @(posedge clk) begin
-        if (cfg_valid) begin
-            input_cluster <= cfg_cluster;
-            input_pe      <= cfg_pe;
-            input_kind    <= cfg_kind;
-            input_slot    <= cfg_slot;
-            input_data    <= cfg_data;
-        end
+    // The word's fields load only with a word on the bus. cfg_valid is a
+    // register of the band station. The gate, like every register gate
+    // added for power, takes scan_en as test enable.
+    wire input_clk;
+
+    cgra_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (cfg_valid),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always @(posedge input_clk) begin
+        input_cluster <= cfg_cluster;
+        input_pe      <= cfg_pe;
+        input_kind    <= cfg_kind;
+        input_slot    <= cfg_slot;
+        input_data    <= cfg_data;
     end
 
     // word decode
@@ -114,18 +125,32 @@ module cgra_cluster_control #(
     assign event_valid  = event_valid_reg;
     assign event_parity = event_parity_reg;
 
-    // cycle counter, release count and stamp
+    // cycle counter, release count and stamp; the release count and stamp
+    // load only at a release, through a gate of their own
+    wire release_clk;
+
+    cgra_clock_gate u_release_gate (
+        .clk         (clk),
+        .enable      (cfg_release),
+        .test_enable (scan_en),
+        .gated_clk   (release_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cycle_count   <= 16'd0;
+            cycle_count <= 16'd0;
+        end else begin
+            cycle_count <= cycle_count + 16'd1;
+        end
+    end
+
+    always @(posedge release_clk or negedge rst_n) begin
+        if (!rst_n) begin
             release_count <= 16'd0;
             release_stamp <= 16'd0;
         end else begin
-            cycle_count <= cycle_count + 16'd1;
-            if (cfg_release) begin
-                release_count <= release_count + 16'd1;
-                release_stamp <= cycle_count;
-            end
+            release_count <= release_count + 16'd1;
+            release_stamp <= cycle_count;
         end
     end
 

@@ -3,12 +3,15 @@
 // ==========================================================================
 
 module cgra_link_segment #(
-    parameter WIDTH = 16
+    parameter WIDTH = 16,
+    parameter GATED = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
 
     input  wire             push,
+    input  wire             push_early,
     input  wire [WIDTH-1:0] push_data,
     output wire             can_accept,
     output wire             room_if_push,
@@ -39,15 +42,45 @@ module cgra_link_segment #(
         end
     end
 
+    // With GATED, each data entry is clocked through a gate of its own. The
+    // head loads only from the skid entry or a push, and the skid entry
+    // only from a push behind a valid head. push_early, formed from
+    // registers, is 1 in every cycle in which push may be; push and pop
+    // come too late for a gate's enable, so the hold selects stay. scan_en
+    // opens the gates for shift, as every register gate added for power.
+    wire head_clk;
+    wire skid_clk;
+
+    generate
+        if (GATED) begin : gated
+            cgra_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (skid_valid | push_early),
+                .test_enable (scan_en),
+                .gated_clk   (head_clk)
+            );
+
+            cgra_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (head_valid & push_early),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+        end else begin : free
+            assign head_clk = clk;
+            assign skid_clk = clk;
+        end
+    endgenerate
+
     // head entry
-    always @(posedge clk) begin
+    always @(posedge head_clk) begin
         if ((pop | ~head_valid) & (skid_valid | push)) begin
             head_data <= skid_valid ? skid_data : push_data;
         end
     end
 
     // skid entry
-    always @(posedge clk) begin
+    always @(posedge skid_clk) begin
         if (~pop & head_valid & push) begin
             skid_data <= push_data;
         end

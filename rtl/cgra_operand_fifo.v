@@ -4,12 +4,15 @@
 
 module cgra_operand_fifo #(
     parameter DEPTH = 2,
-    parameter WIDTH = 16
+    parameter WIDTH = 16,
+    parameter GATED = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
 
     input  wire             push,
+    input  wire             push_early,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
 
@@ -56,9 +59,33 @@ module cgra_operand_fifo #(
             localparam [COUNT_WIDTH-1:0] AFTER = i + 1;
 
             reg [WIDTH-1:0] word;
+            wire            entry_clk;
+
+            // With GATED, each entry is clocked through a gate of its own.
+            // An entry loads only while it holds a word (a pop moves the
+            // next one in) or while it is the first free one and a push may
+            // come, so the gate opens on the fill level, a register, and on
+            // push_early, which is 1 in every cycle in which push may be.
+            // pop arrives too late for a gate's enable, so the hold select
+            // below stays, and the words above the fill level no longer
+            // follow the pops. scan_en opens the gate for shift (a gate held
+            // open by test_mode would cost nothing here, as the hold select
+            // stays, but every register gate added for power takes scan_en).
+            if (GATED) begin : gated
+                wire entry_enable = (fill > HERE) | ((fill == HERE) & push_early);
+
+                cgra_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (entry_enable),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+            end else begin : free
+                assign entry_clk = clk;
+            end
 
             // pop arrives late from the firing decision, so it selects last
-            always @(posedge clk) begin
+            always @(posedge entry_clk) begin
                 if (pop) begin
                     word <= (push & (fill == AFTER)) ? push_data : following[i*WIDTH +: WIDTH];
                 end else if (push & (fill == HERE)) begin

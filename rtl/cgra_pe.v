@@ -6,6 +6,7 @@ module cgra_pe (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        enable,
 
     input  wire        n_in_valid,
@@ -112,6 +113,18 @@ module cgra_pe (
         .gated_clk   (pe_clk)
     );
 
+    // Register groups that load in few cycles (the context, the shadow and
+    // own registers, the accumulator, the bank request, the response buffer,
+    // buffer A and the data segments) are clocked through gates of their
+    // own, which take the ungated clock, so that no gate stands in series
+    // with the PE gate. Each such enable implies the PE gate's enable (a
+    // configuration write, a release, or a step qualified by enable), or
+    // the group keeps its hold select, so the PE's enable is folded in. An
+    // enable is formed from registers and the configuration inputs, which
+    // are registers of the cluster's control. These gates take scan_en as
+    // test enable: where the hold select is gone, a gate held open by
+    // test_mode would load its register in every cycle.
+
     // ======================================================================
     // Link bundles
     // ======================================================================
@@ -182,10 +195,18 @@ module cgra_pe (
     reg [31:0] context_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge pe_clk) begin
-        if (context_load) begin
-            context_word <= load_word;
-        end
+    // the active context and its flags load only at context_load
+    wire context_clk;
+
+    cgra_clock_gate u_context_gate (
+        .clk         (clk),
+        .enable      (context_load),
+        .test_enable (scan_en),
+        .gated_clk   (context_clk)
+    );
+
+    always @(posedge context_clk) begin
+        context_word <= load_word;
     end
 
     // context fields
@@ -241,10 +262,10 @@ module cgra_pe (
         .multiplier_head  (flags_next[31])
     );
 
-    always @(posedge pe_clk or negedge rst_n) begin
+    always @(posedge context_clk or negedge rst_n) begin
         if (!rst_n) begin
             flags <= 32'd0;
-        end else if (context_load) begin
+        end else begin
             flags <= flags_next;
         end
     end
@@ -470,11 +491,22 @@ module cgra_pe (
                    & (&(~stage_data_dirs | data_can_accept))
                    & (&(~stage_event_dirs | event_can_accept));
 
+    // The accumulator loads at a release and when a MAC completes. advance
+    // is formed from registers and enable, ahead of the firing decision.
+    wire accumulator_clk;
+
+    cgra_clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (cfg_release | (advance & stage_accumulate)),
+        .test_enable (scan_en),
+        .gated_clk   (accumulator_clk)
+    );
+
     // a release clears the accumulator even if a MAC completes at that edge
-    always @(posedge pe_clk) begin
+    always @(posedge accumulator_clk) begin
         if (cfg_release) begin
             accumulator <= 40'd0;
-        end else if (advance & stage_accumulate) begin
+        end else begin
             accumulator <= accumulator_next;
         end
     end
@@ -503,7 +535,19 @@ module cgra_pe (
         end
     end
 
-    always @(posedge pe_clk) begin
+    // request_load follows the firing decision, too late for a gate's
+    // enable, so the gate opens while a load or store context runs on an
+    // enabled PE, and the hold select stays
+    wire request_clk;
+
+    cgra_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (is_load_store & enable),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (request_load) begin
             request_addr <= a_operand[12:0];
             request_data <= b_operand;
@@ -537,7 +581,9 @@ module cgra_pe (
     ) u_response_route (
         .clk             (pe_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .push            (request_load),
+        .push_early      (1'b0),
         .push_data       ({evemit, outset}),
         .pop             (response_go),
         .head            (response_route),
@@ -570,13 +616,17 @@ module cgra_pe (
     // the credit rule keeps an entry free for every response, so the
     // buffer's own accept flag is not needed
     /* verilator lint_off PINCONNECTEMPTY */
+    // the response entries take the ungated clock behind gates of their own
     cgra_operand_fifo #(
         .DEPTH (2),
-        .WIDTH (16)
+        .WIDTH (16),
+        .GATED (1)
     ) u_response (
-        .clk             (pe_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .push            (rsp_valid),
+        .push_early      (rsp_valid),
         .push_data       (rsp_data),
         .pop             (response_go),
         .head            (response_head),
@@ -604,13 +654,18 @@ module cgra_pe (
 
     // the room of A and of the event buffer is read for the next cycle only
     /* verilator lint_off PINCONNECTEMPTY */
+    // the entries of A take the ungated clock behind gates of their own; a
+    // take is known from the link's valid and held registers
     cgra_operand_fifo #(
         .DEPTH (6),
-        .WIDTH (16)
+        .WIDTH (16),
+        .GATED (1)
     ) u_buffer_a (
-        .clk             (pe_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .push            (a_push),
+        .push_early      (a_push),
         .push_data       (a_link_data),
         .pop             (a_pop),
         .head            (a_head),
@@ -643,7 +698,9 @@ module cgra_pe (
     ) u_buffer_b (
         .clk             (pe_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .push            (b_link_push | preload_push),
+        .push_early      (1'b0),
         .push_data       (preload_push ? 16'd0 : b_link_data),
         .pop             (b_pop),
         .head            (b_head),
@@ -660,7 +717,9 @@ module cgra_pe (
     ) u_buffer_event (
         .clk             (pe_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .push            (event_push),
+        .push_early      (1'b0),
         .push_data       (event_link_data),
         .pop             (event_pop),
         .head            (event_head),
@@ -678,10 +737,17 @@ module cgra_pe (
     reg [15:0] shadow;
     reg        shadow_pending;
 
-    always @(posedge pe_clk) begin
-        if (shadow_write) begin
-            shadow <= cfg_data[15:0];
-        end
+    wire shadow_clk;
+
+    cgra_clock_gate u_shadow_gate (
+        .clk         (clk),
+        .enable      (shadow_write),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_clk)
+    );
+
+    always @(posedge shadow_clk) begin
+        shadow <= cfg_data[15:0];
     end
 
     // a shadow write in the release cycle stays pending for the next release
@@ -693,14 +759,29 @@ module cgra_pe (
         end
     end
 
-    always @(posedge pe_clk or negedge rst_n) begin
+    // C loads from the shadow at a release, from stage 2 or from a
+    // response; response_go, like advance, is formed from registers and
+    // enable
+    wire own_load = (cfg_release & shadow_pending)
+                  | (advance & stage_write_own)
+                  | (response_go & response_write_own);
+    wire own_clk;
+
+    cgra_clock_gate u_own_gate (
+        .clk         (clk),
+        .enable      (own_load),
+        .test_enable (scan_en),
+        .gated_clk   (own_clk)
+    );
+
+    always @(posedge own_clk or negedge rst_n) begin
         if (!rst_n) begin
             own_value <= 16'd0;
         end else if (cfg_release & shadow_pending) begin
             own_value <= shadow;
         end else if (advance & stage_write_own) begin
             own_value <= stage_result;
-        end else if (response_go & response_write_own) begin
+        end else begin
             own_value <= response_head;
         end
     end
@@ -828,12 +909,21 @@ module cgra_pe (
                                    response_event_push[d] ? 1'b1 :
                                    event_link_data;
 
+            // A push comes from stage 1, the response head or a forward
+            // copy, each only where its registers name this segment.
+            wire push_early = (stage_valid & stage_data_dirs[d])
+                            | (response_not_empty & response_data_dirs[d])
+                            | fwdset[d];
+
             cgra_link_segment #(
-                .WIDTH (16)
+                .WIDTH (16),
+                .GATED (1)
             ) u_data (
-                .clk             (pe_clk),
+                .clk             (clk),
                 .rst_n           (rst_n),
+                .scan_en         (scan_en),
                 .push            (stage_data_push[d] | response_data_push[d] | forward_data_push[d]),
+                .push_early      (push_early),
                 .push_data       (data_in),
                 .can_accept      (data_can_accept[d]),
                 .room_if_push    (data_room_if_push[d]),
@@ -848,7 +938,9 @@ module cgra_pe (
             ) u_event (
                 .clk             (pe_clk),
                 .rst_n           (rst_n),
+                .scan_en         (scan_en),
                 .push            (stage_event_push[d] | response_event_push[d] | route_event_push[d]),
+                .push_early      (1'b0),
                 .push_data       (event_in),
                 .can_accept      (event_can_accept[d]),
                 .room_if_push    (event_room_if_push[d]),

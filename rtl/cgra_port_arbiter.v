@@ -7,6 +7,7 @@ module cgra_port_arbiter #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
     input  wire [PORTS-1:0]         req_valid,
     input  wire [PORTS-1:0]         req_write,
     input  wire [13*PORTS-1:0]      req_addr,
@@ -118,11 +119,21 @@ module cgra_port_arbiter #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            port_addr <= taken_addr;
-            port_data <= taken_data;
-        end
+    // The address and data load only with a request taken; take follows
+    // the PEs' request registers and the credit count. The gate, like every
+    // register gate added for power, takes scan_en as test enable.
+    wire port_clk;
+
+    cgra_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
+        port_addr <= taken_addr;
+        port_data <= taken_data;
     end
 
     // response register
@@ -134,11 +145,20 @@ module cgra_port_arbiter #(
         end
     end
 
-    always @(posedge clk) begin
-        if (bank_rsp_valid) begin
-            response_tag  <= bank_rsp_tag;
-            response_data <= bank_rsp_data;
-        end
+    // the response loads only with a response on the bus, a register of
+    // the top's response station
+    wire response_clk;
+
+    cgra_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (bank_rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_tag  <= bank_rsp_tag;
+        response_data <= bank_rsp_data;
     end
 
     // response to the tagged PE

@@ -8,6 +8,7 @@ module cgra_ring_handshake #(
     input  wire                     clk,
     input  wire                     core_rst_n,
     input  wire                     ring_rst_core_n,
+    input  wire                     scan_en,
     input  wire                     request,
     input  wire                     request_snap,
     output wire                     acknowledge,
@@ -68,9 +69,23 @@ module cgra_ring_handshake #(
         end
     end
 
-    // snapshot capture
-    always @(posedge clk) begin
-        if (accept && request_snap) begin
+    // Snapshot capture. The snapshot loads only at an accepted request,
+    // so it is clocked through a gate opened by accept, which is formed
+    // from registers of this domain. The held snap flag comes from the ring
+    // domain, and it stays a select behind the gate, where the crossing
+    // takes it only with the synchronized request. The gate, like every
+    // register gate added for power, takes scan_en as test enable.
+    wire snapshot_clk;
+
+    cgra_clock_gate u_snapshot_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (snapshot_clk)
+    );
+
+    always @(posedge snapshot_clk) begin
+        if (request_snap) begin
             snapshot_reg <= snap_values;
         end
     end
