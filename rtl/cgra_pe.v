@@ -654,8 +654,12 @@ module cgra_pe (
 
     // the room of A and of the event buffer is read for the next cycle only
     /* verilator lint_off PINCONNECTEMPTY */
-    // the entries of A take the ungated clock behind gates of their own; a
-    // take is known from the link's valid and held registers
+    // The entries of A take the ungated clock behind gates of their own. A
+    // take needs the link's valid, which comes from a neighbour or a pin
+    // late in the cycle, so the gates open while A is ready on a link that
+    // feeds it, from registers alone.
+    wire a_take_ready = |(ready_held & a_feed) & enable;
+
     cgra_operand_fifo #(
         .DEPTH (6),
         .WIDTH (16),
@@ -665,7 +669,7 @@ module cgra_pe (
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .push            (a_push),
-        .push_early      (a_push),
+        .push_early      (a_take_ready),
         .push_data       (a_link_data),
         .pop             (a_pop),
         .head            (a_head),
