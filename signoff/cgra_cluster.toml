@@ -187,3 +187,14 @@ reason = "lockup latches where a scan chain leaves this level, so that the next 
 what   = "unread_input"
 names  = ["bank_rsp_write", "cfg_data[27]"]
 reason = "a PE knows the kind of each of its own requests, so the response's write flag is carried on the bus but not read; context bit 27 is reserved and reads as 0"
+
+# ==========================================================================
+# Goals of the project
+# ==========================================================================
+
+# Power of the workload at tt, at most 17.0 mW: the goal of the revision
+# for power (architecture plan, section 10.4), against 20.3 mW at
+# release 1.3. The locked limits hold the others.
+[[goal]]
+figure = "power_mw"
+max = 17.0

@@ -242,3 +242,14 @@ sources.VGND = [
   ["met5", 1.0, 1145.12], ["met5", 4780.58, 1145.12],
   ["met5", 1.0, 1172.32], ["met5", 4780.58, 1172.32]
 ]
+
+# ==========================================================================
+# Goals of the project
+# ==========================================================================
+
+# Power of the workload at tt, at most 160.0 mW: the goal of the revision
+# for power (architecture plan, section 10.4), against 195.5 mW at
+# release 1.3. The locked limits hold the others.
+[[goal]]
+figure = "power_mw"
+max = 160.0
