@@ -402,6 +402,21 @@ exceptions:
 	python3 scripts/exception_table.py $(COMMIT) build/signoff/cgra_cluster build/signoff/inola_cgra --out doc/exceptions.rst
 
 # ==========================================================================
+# Power breakdown
+# ==========================================================================
+
+# Power of both levels' sign-off runs under build/signoff by part, with
+# the load counts of scripts/load_enables.sh where they have been taken.
+# The cluster's sign-off takes its activity from u_cluster0 of the bench.
+.PHONY: power-breakdown
+LOAD_COUNTS := build/load_enables/workload.txt
+power-breakdown:
+	python3 scripts/power_breakdown.py build/signoff/cgra_cluster/power/instances.tsv \
+	  $(if $(wildcard $(LOAD_COUNTS)),--enables $(LOAD_COUNTS) --within u_cluster0)
+	python3 scripts/power_breakdown.py build/signoff/inola_cgra/power/instances.tsv \
+	  $(if $(wildcard $(LOAD_COUNTS)),--enables $(LOAD_COUNTS))
+
+# ==========================================================================
 # Hand-off views
 # ==========================================================================
 
