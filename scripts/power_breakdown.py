@@ -436,9 +436,11 @@ def workload_text(run, group):
             kinds[kind] = kinds.get(kind, 0) + 1
         if len(kinds) == 1:
             return next(iter(kinds))
-        copies = len(group.shares)
-        return ", ".join(f"{count} of {copies} {kind}" for kind, count in
-                         sorted(kinds.items(), key=lambda item: -item[1]))
+        plural = {"never loads": "never load", "idle in most cycles": "idle in most cycles",
+                  "loads in most cycles": "load in most cycles", "loads every cycle": "load every cycle"}
+        counts = ", ".join(f"{count} {kind if count == 1 else plural[kind]}"
+                           for kind, count in sorted(kinds.items(), key=lambda item: -item[1]))
+        return f"of {len(group.shares)} copies, {counts}"
     if run.activity is None:
         return "\\-"
     if group.changed == 0:
