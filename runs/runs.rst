@@ -479,3 +479,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (cluster), 0.256 (top cells)
      - 2026-12-23-cluster-clock-pins, section 5; SIGNOFF PASS at both levels, also under --release; every project step of make signoff passed
+   * - 36
+     - 3657313, on the sign-off of ee35c25
+     - both
+     - analysis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2026-12-23-power-breakdown; power of run 35 by part; top 195.5 mW from clusters 81.3, SRAM Liberty 30.0 (estimate), SRAM allowance 60.0 and own cells 24.2; cluster registers 11.4 of 20.3 mW; idle register clock 7.55 mW (cluster) and 6.10 mW (top) in groups of 8 bits or more
