@@ -110,20 +110,22 @@ where both ends of every strap are joined. The long edges carry no supply.
 
 The table gives the supply figures.
 
-=====================================  ==========================================
+=====================================  ===================================================
 Figure                                 Value
-=====================================  ==========================================
+=====================================  ===================================================
 Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)
 Static drop limit of the top           2% of the rail
 Static drop limit of each cluster      1% of the rail
 Static drop, top's sign-off            0.970% (VGND), 0.935% (VPWR), estimate
 Static drop, cluster's sign-off        0.013% (VGND), 0.009% (VPWR)
-Power of the workload                  194.3 mW at tt, 171.3 mW in the SRAMs
-=====================================  ==========================================
+Power of the workload                  194.3 mW at tt, 171.3 mW in the clusters and SRAMs
+=====================================  ===================================================
 
 The two limits add to the statement of work's 3% of the rail, counted from
 the strap ends to any cell of the macro. The power of the workload rests on
-the SRAM's typical-only view and is an estimate.
+the SRAM's typical-only view and is an estimate. Its 171.3 mW in the
+clusters and SRAMs holds the four cluster copies at 81.3 mW, the ten SRAMs'
+Liberty power at about 30 mW and their allowance of 60 mW.
 
 4. Clocks and resets
 ====================

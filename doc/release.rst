@@ -132,8 +132,10 @@ Views, insertion delays, bus layers    ``make views`` on the same layouts
 
 The top's figures rest on the cluster's timing views and on the SRAM's
 typical-only view, so they are estimates. The power of the workload,
-195.5 mW, holds 171.3 mW of the SRAMs from that view, while the grid and
-the static IR drop take each SRAM at 6 mW at full activity.
+195.5 mW, holds 171.3 mW in the macro group: the four cluster copies at
+81.3 mW, the ten SRAMs' Liberty power from that view at about 30 mW and
+their allowance of 60 mW. The grid and the static IR drop also take each
+SRAM at 6 mW at full activity.
 
 1.2.3 Open items
 ----------------
@@ -197,8 +199,10 @@ Layers of the long buses               ``scripts/bus_layers.py`` on the final DE
 
 The top's figures rest on the cluster's timing views and on the SRAM's
 typical-only view, so they are estimates. The power of the workload,
-194.3 mW, holds 171.3 mW of the SRAMs from that view, while the grid and
-the static IR drop take each SRAM at 6 mW at full activity.
+194.3 mW, holds 171.3 mW in the macro group: the four cluster copies at
+81.3 mW, the ten SRAMs' Liberty power from that view at about 30 mW and
+their allowance of 60 mW. The grid and the static IR drop also take each
+SRAM at 6 mW at full activity.
 
 1.1.3 Open items
 ----------------
@@ -269,8 +273,10 @@ Views and their checks                 ``make views`` on the same layouts
 
 The top's figures rest on the cluster's timing views and on the SRAM's
 typical-only view, so they are estimates. The power of the workload holds
-171.3 mW of the SRAMs from that view, while the grid and the static IR
-drop take each SRAM at 6 mW at full activity.
+171.3 mW in the macro group: the four cluster copies at 81.3 mW, the ten
+SRAMs' Liberty power from that view at about 30 mW and their allowance of
+60 mW. The grid and the static IR drop also take each SRAM at 6 mW at full
+activity.
 
 1.0.3 Open items
 ----------------
