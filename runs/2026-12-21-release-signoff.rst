@@ -77,7 +77,7 @@ Hold slack at ff                       +0.124 ns           +0.124 ns
 Clock skew, port skew                  \-                  0.465, 0.173 ns
 Static IR drop, worst rail             0.013%              0.970%
 Power of the workload at tt            20.3 mW             194.8 mW
-Power in the SRAMs, typical view       \-                  171.3 mW
+Power in the clusters and SRAMs        \-                  171.3 mW
 Cell area                              216,530 um2         249,548 um2
 Die area                               0.335 mm2           5.723 mm2
 Synthesized cells                      20,091              11,233
@@ -90,8 +90,15 @@ The top's figures rest on the cluster's timing views and on the SRAM's
 typical-only view, and the power and IR figures of the top on the SRAM's
 typical view as well, so they are estimates. The workload is the 16-tap
 FIR at one sample per cycle. Sign-off's IR analysis of the top takes each
-SRAM at the 6 mW of the statement of work, where the workload's typical
-view gives the ten SRAMs 171.3 mW in all, about 17 mW each.
+SRAM at the 6 mW of the statement of work. The 171.3 mW of the macro group
+holds the four cluster copies at 81.3 mW, the ten SRAMs' Liberty power
+from the typical view at about 30 mW and their allowance of 60 mW.
+
+The row and the sentence above first gave the 171.3 mW as the power of
+the ten SRAMs, about 17 mW each. Their wording was corrected after the
+power breakdown of release 1.3 (run record of the power breakdown) showed
+that the sign-off's macro group also holds the four clusters. The figures
+of the run are unchanged.
 
 4. Not run
 ==========

@@ -115,11 +115,17 @@ those of section 4, figure for figure.
 - ``inola_cgra``: SIGNOFF PASS, 30 checks passed. Setup +0.052 ns at ss,
   hold +0.075 ns at ff, worst register clock pin 134.2 ps at tt, port
   skew 0.342 ns, static IR drop 0.976%, power 195.5 mW (estimate, 171.3 mW
-  of it in the SRAMs' typical-only view), cell area 0.2599 mm2, wire
-  2.863 m.
+  of it in the macro group: the four cluster copies at 81.3 mW, the ten
+  SRAMs' Liberty power at about 30 mW from their typical-only view and
+  their allowance of 60 mW), cell area 0.2599 mm2, wire 2.863 m.
 - Every project step passed: flat timing (figures of section 4), scan
   shift, four-state reset, the bench on the final netlists, equivalence
   of both levels, floorplan targets and utilization.
+
+The power of the top first read "171.3 mW of it in the SRAMs' typical-only
+view". The wording was corrected after the power breakdown of release 1.3
+(run record of the power breakdown) showed that the sign-off's macro group
+also holds the four clusters. The figures of the run are unchanged.
 
 CI on a clean clone of e92f2ab, in a shell with an empty environment
 beside ``PATH`` and ``HOME``, passed 18 of 18 steps in 1541 s. The run
