@@ -9,18 +9,36 @@
 # Clock pins of every SRAM, taken off their net
 # The tree builder puts macro pins on a tree of their own, which clocked the
 # SRAMs of a sky130 top 1.5 ns before its registers, so the SRAMs join the
-# register tree once it stands.
+# register tree once it stands. Where a clock gate drives the SRAM's clock
+# pin, the gate's clock input is taken off instead, so that the gate stays
+# the last stage in front of the macro.
 proc detach_sram_clocks {} {
   set detached {}
   foreach column $::sram_columns {
     foreach macro [lrange $column 1 2] {
       set inst [[ord::get_db_block] findInst [flat_instance $macro]]
-      set iterm [$inst findITerm $::sram_clock_pin]
-      lappend detached [list $iterm [[$iterm getNet] getName]]
+      set pin [$inst findITerm $::sram_clock_pin]
+      set gate [sram_clock_gate $pin]
+      set iterm [expr {$gate ne "" ? [$gate findITerm $::sram_gate_clock_pin] : $pin}]
+      lappend detached [list $iterm [[$iterm getNet] getName] $gate $pin]
       $iterm disconnect
     }
   }
   return $detached
+}
+
+# Clock gate that drives an SRAM clock pin, or nothing
+proc sram_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [regexp {dlclkp} [[[$candidate getInst] getMaster] getName]]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
 }
 
 # Clock buffers whose output reaches register clock pins directly
@@ -158,18 +176,22 @@ proc size_long_leaves {span cell} {
 
 # Each detached pin driven by a buffer of its own beside the nearest leaf
 # buffer of the register tree, from that buffer's input, so that the SRAM
-# sees the latency of the registers around it.
-proc hang_on_tree {detached clock_port buffer_name} {
+# sees the latency of the registers around it. A detached clock gate takes
+# the buffer's place: it is sized to gate_name and placed where the buffer
+# would stand, as the tree's last stage in front of the macro, and its
+# delay stands for the buffer's.
+proc hang_on_tree {detached clock_port buffer_name gate_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
+  set gate_master [[ord::get_db] findMaster $gate_name]
   set leaves [leaf_buffers $clock_port]
   if {[llength $leaves] == 0} {
     error "clock $clock_port has no leaf buffer to hang macros on"
   }
   lassign [band_box] memory_west band_low memory_east band_high
   foreach entry $detached {
-    lassign $entry iterm net_name
-    set box [$iterm getBBox]
+    lassign $entry iterm net_name gate pin
+    set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set y [expr {min(max($y, round($band_low * 1000) + 3000), round($band_high * 1000) - 6000)}]
@@ -182,6 +204,15 @@ proc hang_on_tree {detached clock_port buffer_name} {
         set best $distance
         set nearest $leaf
       }
+    }
+    if {$gate ne ""} {
+      $gate swapMaster $gate_master
+      $iterm connect [[$nearest findITerm A] getNet]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      puts [format "clock: gate %s hung beside %s, %.0f um away" [$gate getName] \
+        [$nearest getName] [expr {$best / 1000.0}]]
+      continue
     }
     set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
     set buffer [odb::dbInst_create $block $master $name]

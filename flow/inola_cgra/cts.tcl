@@ -33,7 +33,7 @@ root_at_port clk
 size_long_leaves $clock_leaf_span $clock_root_buffer
 isolate_far_clock_loads ring_clk $clock_hop_reach $clock_root_buffer
 size_hop_receivers $clock_hop_span $clock_root_buffer
-hang_on_tree $sram_clocks clk $sram_clock_buffer
+hang_on_tree $sram_clocks clk $sram_clock_buffer $sram_clock_gate_cell
 build_port_branch ring_clk $port_sinks
 
 # Constraints again, now counting port delays from the tree's mean arrival

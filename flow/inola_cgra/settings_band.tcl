@@ -232,6 +232,11 @@ set port_branch_hop_allowance 0.39
 set sram_clock_pin     clk0
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_8
 
+# The gate in front of each SRAM's clock pin, sized to drive the pin from
+# the band's edge as the hang buffer did
+set sram_gate_clock_pin   CLK
+set sram_clock_gate_cell  sky130_fd_sc_hd__sdlclkp_4
+
 # The ring's port registers and the nearest cluster's clock pin take a
 # chain of delay cells from the ring clock's port, matched to the mean of
 # the tree, with leaf buffers of this many registers each.
