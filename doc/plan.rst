@@ -605,8 +605,70 @@ and the four cluster clock pins. Each cluster pin is fed early by that
 cluster's own insertion delay, so that all registers share one latency at
 the slow corner. The ring tree is built the same way.
 
-Clock gates (``cgra_clock_gate``) sit on the context slots, on each PE and on
-the SRAM input registers, with ``test_mode`` as their test enable.
+Clock gates (``cgra_clock_gate``, a latch gate with a test enable) are of
+two kinds, which differ in their test enable.
+
+- ``test_mode`` opens the gates of the context slots, of each PE and of the
+  SRAM input registers, and the gate in front of each SRAM's clock pin
+  (section 4.2). Their registers keep a hold select, or the SRAM its chip
+  select, so a gate held open changes no state; the context slots, whose
+  gate is their only write enable, are the exception of section 2.9.
+- ``scan_en`` opens the register gates added for power. Where such a
+  register has lost its hold select, a gate held open by ``test_mode``
+  would load it in every cycle: a pulse of ``test_mode`` between an own
+  register write and its release would give every PE the last word on the
+  configuration bus. ``scan_en`` opens them for shift, and in capture the
+  functional enable decides, so a fault in the enable logic stays
+  observable by scan.
+
+A register gate clocks a group of eight bits or more that loads in few
+cycles of the workload, and takes the ungated clock, so that no gate
+stands in series with a PE gate: each enable inside a PE implies the PE
+gate's enable (a configuration write, a release, or a step qualified by the
+PE's enable), or the group keeps its hold select. An enable is formed from
+registers, or the configuration and response inputs, which are registers
+one level up, and never from the firing decision or a link's valid, which
+arrive late; where the exact load condition comes that late, the gate opens
+on a wider condition formed from registers, and the hold select stays. The
+table gives the register gates of the cluster; each PE has those without a
+place.
+
+==========================================  =====  ==============================  ======
+Gate and registers                          Bits   Enable                          Hold
+==========================================  =====  ==============================  ======
+``u_context_gate``: active context, flags   64     a release, or a write to the    no
+                                                   active slot
+``u_shadow_gate``: shadow own register      16     an own register write           no
+``u_own_gate``: own register C              16     a release with a shadow word,   no
+                                                   stage 2 or a response writing C
+``u_accumulator_gate``: accumulator         40     a release, or a MAC leaving     no
+                                                   stage 2
+``u_request_gate``: request address, data   29     a load or store context on an   yes
+                                                   enabled PE
+``u_response.entry[i]``: response entry i   16     fill above i, or fill i and a   yes
+                                                   response on the bus
+``u_buffer_a.entry[i]``: buffer A entry i   16     fill above i, or fill i and A   yes
+                                                   ready on a link that feeds it
+``direction[d].u_data``, head entry         16     skid entry full, or a push      yes
+                                                   possible (stage 1, the response
+                                                   head or a forward naming d)
+``direction[d].u_data``, skid entry         16     head full and a push possible   yes
+``u_control.u_input_gate`` (cluster):       38     a word on the configuration     no
+configuration input fields                         bus
+``u_control.u_release_gate`` (cluster):     32     a release                       no
+release count and stamp
+``u_port_arbiter.u_port_gate`` (cluster):   29     a request taken                 no
+bank request address and data
+``u_port_arbiter.u_response_gate``          18     a response on the bus           no
+(cluster): response tag and data
+``u_handshake.u_snapshot_gate`` in each     16 to  an accepted ring request        yes
+ring node: snapshot                         64
+==========================================  =====  ==============================  ======
+
+The entries of a buffer above its fill level, and a segment's entries
+while they are empty, no longer follow the pops; no output reads them. The
+snapshot keeps its select on the ring domain's held flag, so that the
+crossing takes that flag only with the synchronized request.
 
 Every flop is on a scan chain of its own domain. Scan is hierarchical, so
 that no cluster pin is rewired after synthesis. Each cluster has six
