@@ -1278,103 +1278,113 @@ module inola_cgra (
     // ======================================================================
 
     cgra_sram u_sram_bank0 (
-        .clk   (clk),
-        .csb   (bank_csb[0]),
-        .web   (bank_web[0]),
-        .wmask (bank_wmask[3:0]),
-        .addr  (bank_addr[8:0]),
-        .din   (bank_din[31:0]),
-        .dout  (bank_dout[31:0])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[0]),
+        .web       (bank_web[0]),
+        .wmask     (bank_wmask[3:0]),
+        .addr      (bank_addr[8:0]),
+        .din       (bank_din[31:0]),
+        .dout      (bank_dout[31:0])
     );
 
     cgra_sram u_sram_bank1 (
-        .clk   (clk),
-        .csb   (bank_csb[1]),
-        .web   (bank_web[1]),
-        .wmask (bank_wmask[7:4]),
-        .addr  (bank_addr[17:9]),
-        .din   (bank_din[63:32]),
-        .dout  (bank_dout[63:32])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[1]),
+        .web       (bank_web[1]),
+        .wmask     (bank_wmask[7:4]),
+        .addr      (bank_addr[17:9]),
+        .din       (bank_din[63:32]),
+        .dout      (bank_dout[63:32])
     );
 
     cgra_sram u_sram_bank2 (
-        .clk   (clk),
-        .csb   (bank_csb[2]),
-        .web   (bank_web[2]),
-        .wmask (bank_wmask[11:8]),
-        .addr  (bank_addr[26:18]),
-        .din   (bank_din[95:64]),
-        .dout  (bank_dout[95:64])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[2]),
+        .web       (bank_web[2]),
+        .wmask     (bank_wmask[11:8]),
+        .addr      (bank_addr[26:18]),
+        .din       (bank_din[95:64]),
+        .dout      (bank_dout[95:64])
     );
 
     cgra_sram u_sram_bank3 (
-        .clk   (clk),
-        .csb   (bank_csb[3]),
-        .web   (bank_web[3]),
-        .wmask (bank_wmask[15:12]),
-        .addr  (bank_addr[35:27]),
-        .din   (bank_din[127:96]),
-        .dout  (bank_dout[127:96])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[3]),
+        .web       (bank_web[3]),
+        .wmask     (bank_wmask[15:12]),
+        .addr      (bank_addr[35:27]),
+        .din       (bank_din[127:96]),
+        .dout      (bank_dout[127:96])
     );
 
     cgra_sram u_sram_bank4 (
-        .clk   (clk),
-        .csb   (bank_csb[4]),
-        .web   (bank_web[4]),
-        .wmask (bank_wmask[19:16]),
-        .addr  (bank_addr[44:36]),
-        .din   (bank_din[159:128]),
-        .dout  (bank_dout[159:128])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[4]),
+        .web       (bank_web[4]),
+        .wmask     (bank_wmask[19:16]),
+        .addr      (bank_addr[44:36]),
+        .din       (bank_din[159:128]),
+        .dout      (bank_dout[159:128])
     );
 
     cgra_sram u_sram_bank5 (
-        .clk   (clk),
-        .csb   (bank_csb[5]),
-        .web   (bank_web[5]),
-        .wmask (bank_wmask[23:20]),
-        .addr  (bank_addr[53:45]),
-        .din   (bank_din[191:160]),
-        .dout  (bank_dout[191:160])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[5]),
+        .web       (bank_web[5]),
+        .wmask     (bank_wmask[23:20]),
+        .addr      (bank_addr[53:45]),
+        .din       (bank_din[191:160]),
+        .dout      (bank_dout[191:160])
     );
 
     cgra_sram u_sram_bank6 (
-        .clk   (clk),
-        .csb   (bank_csb[6]),
-        .web   (bank_web[6]),
-        .wmask (bank_wmask[27:24]),
-        .addr  (bank_addr[62:54]),
-        .din   (bank_din[223:192]),
-        .dout  (bank_dout[223:192])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[6]),
+        .web       (bank_web[6]),
+        .wmask     (bank_wmask[27:24]),
+        .addr      (bank_addr[62:54]),
+        .din       (bank_din[223:192]),
+        .dout      (bank_dout[223:192])
     );
 
     cgra_sram u_sram_bank7 (
-        .clk   (clk),
-        .csb   (bank_csb[7]),
-        .web   (bank_web[7]),
-        .wmask (bank_wmask[31:28]),
-        .addr  (bank_addr[71:63]),
-        .din   (bank_din[255:224]),
-        .dout  (bank_dout[255:224])
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (bank_csb[7]),
+        .web       (bank_web[7]),
+        .wmask     (bank_wmask[31:28]),
+        .addr      (bank_addr[71:63]),
+        .din       (bank_din[255:224]),
+        .dout      (bank_dout[255:224])
     );
 
     cgra_sram u_sram_context0 (
-        .clk   (clk),
-        .csb   (ctx0_csb),
-        .web   (ctx0_web),
-        .wmask (ctx0_wmask),
-        .addr  (ctx0_addr),
-        .din   (ctx0_din),
-        .dout  (ctx0_dout)
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (ctx0_csb),
+        .web       (ctx0_web),
+        .wmask     (ctx0_wmask),
+        .addr      (ctx0_addr),
+        .din       (ctx0_din),
+        .dout      (ctx0_dout)
     );
 
     cgra_sram u_sram_context1 (
-        .clk   (clk),
-        .csb   (ctx1_csb),
-        .web   (ctx1_web),
-        .wmask (ctx1_wmask),
-        .addr  (ctx1_addr),
-        .din   (ctx1_din),
-        .dout  (ctx1_dout)
+        .clk       (clk),
+        .test_mode (test_mode),
+        .csb       (ctx1_csb),
+        .web       (ctx1_web),
+        .wmask     (ctx1_wmask),
+        .addr      (ctx1_addr),
+        .din       (ctx1_din),
+        .dout      (ctx1_dout)
     );
 
     // ======================================================================
