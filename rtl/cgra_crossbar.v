@@ -5,6 +5,7 @@
 module cgra_crossbar (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // cluster ports 0 to 3
     input  wire [3:0]   req_valid,
@@ -92,6 +93,7 @@ module cgra_crossbar (
             ) u_queue (
                 .clk        (clk),
                 .rst_n      (rst_n),
+                .scan_en    (scan_en),
                 .push       (req_valid[p]),
                 .push_data  ({target[8*p +: 8], req_write[p], req_tag[2*p +: 2], req_addr[13*p +: 10], req_data[16*p +: 16]}),
                 .take       (pop[p]),

@@ -5,6 +5,7 @@
 module cgra_dma (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // host port
     input  wire         req_valid,
@@ -97,6 +98,7 @@ module cgra_dma (
     ) u_request (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push       (req_valid & req_ready),
         .push_data  ({empty_target, context_target, bank_target, req_write, req_addr[8:0], req_wdata}),
         .take       (head_take),

@@ -9,6 +9,7 @@ module cgra_port_queue #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             take,
@@ -24,7 +25,8 @@ module cgra_port_queue #(
     reg [DEPTH-1:0] remaining;
     reg [DEPTH-1:0] shift_in;
     reg [DEPTH-1:0] first_free;
-    reg [WIDTH-1:0] entry [0:DEPTH-1];
+
+    wire [DEPTH*WIDTH-1:0] entries;
 
     // Copies of the taken flag, each loaded from the same take. A take only
     // sets them, and the taken entry leaves at the following edge while the
@@ -37,8 +39,8 @@ module cgra_port_queue #(
     reg             data_skip;
 
     assign head_valid = lead_skip ? occupied[1] : occupied[0];
-    assign head_data[WIDTH-1:WIDTH-LEAD] = lead_skip ? entry[1][WIDTH-1:WIDTH-LEAD] : entry[0][WIDTH-1:WIDTH-LEAD];
-    assign head_data[WIDTH-LEAD-1:0]     = data_skip ? entry[1][WIDTH-LEAD-1:0] : entry[0][WIDTH-LEAD-1:0];
+    assign head_data[WIDTH-1:WIDTH-LEAD] = lead_skip ? entries[2*WIDTH-1:2*WIDTH-LEAD] : entries[WIDTH-1:WIDTH-LEAD];
+    assign head_data[WIDTH-LEAD-1:0]     = data_skip ? entries[2*WIDTH-LEAD-1:WIDTH] : entries[WIDTH-LEAD-1:0];
 
     // Entries stay packed toward entry 0, so the occupancy is a thermometer
     // code. The first free entry takes the bus in every cycle and counts
@@ -81,20 +83,37 @@ module cgra_port_queue #(
         end
     end
 
-    // Entries. The first free entry is never one that shifts, so the
-    // pushed word, which arrives late from the pins or the lanes, is the
-    // last select in front of the flops.
-    always @(posedge clk) begin
-        for (i = 0; i < DEPTH - 1; i = i + 1) begin
-            if (first_free[i]) begin
-                entry[i] <= push_data;
-            end else if (shift_in[i]) begin
-                entry[i] <= entry[i+1];
+    // Entries, each on its own clock gate (test enable scan_en), open while
+    // the entry is the first free one or shifts. Both are decoded from the
+    // occupancy and taken flags. push arrives too late to gate, so the first
+    // free entry still takes the bus in every cycle. The first free entry
+    // never shifts, so the pushed word, which arrives late from the pins or
+    // the lanes, is the last select in front of the flops.
+    genvar e;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : entry
+            wire            entry_clk;
+            reg [WIDTH-1:0] word;
+
+            cgra_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (first_free[e] | shift_in[e]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            if (e == DEPTH - 1) begin : last
+                always @(posedge entry_clk) begin
+                    word <= push_data;
+                end
+            end else begin : inner
+                always @(posedge entry_clk) begin
+                    word <= first_free[e] ? push_data : entries[(e+1)*WIDTH +: WIDTH];
+                end
             end
+
+            assign entries[e*WIDTH +: WIDTH] = word;
         end
-        if (first_free[DEPTH-1]) begin
-            entry[DEPTH-1] <= push_data;
-        end
-    end
+    endgenerate
 
 endmodule

@@ -1019,6 +1019,7 @@ module inola_cgra (
     cgra_crossbar u_crossbar (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .req_valid   ({c2_lane_req_out_valid, c2_bank_req_valid, c1_bank_req_valid, c1_lane_req_out_valid}),
         .req_write   ({c2_lane_req_out_write, c2_bank_req_write, c1_bank_req_write, c1_lane_req_out_write}),
         .req_tag     ({c2_lane_req_out_tag, c2_bank_req_tag, c1_bank_req_tag, c1_lane_req_out_tag}),
@@ -1394,6 +1395,7 @@ module inola_cgra (
     cgra_dma u_dma (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .req_valid         (dma_req_valid),
         .req_ready         (dma_req_ready),
         .req_write         (dma_req_write),
