@@ -119,6 +119,8 @@ module cgra_crossbar (
             ) u_station (
                 .clk        (clk),
                 .rst_n      (rst_n),
+                .scan_en    (scan_en),
+                .granted    (req_credit[p]),
                 .bank_valid (bank_valid),
                 .bank_port  (bank_port),
                 .bank_tag   (bank_tag),

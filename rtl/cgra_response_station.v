@@ -7,6 +7,8 @@ module cgra_response_station #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         granted,
     input  wire [7:0]   bank_valid,
     input  wire [23:0]  bank_port,
     input  wire [15:0]  bank_tag,
@@ -27,6 +29,9 @@ module cgra_response_station #(
     reg [15:0] hit_data;
     reg [7:0]  selected;
     reg [15:0] half_data [0:7];
+    reg [1:0]  granted_delay;
+
+    wire       data_clk;
 
     // half-word of each bank output
     always @(*) begin
@@ -62,10 +67,29 @@ module cgra_response_station #(
         end
     end
 
-    always @(posedge clk) begin
-        if (hit) begin
-            rsp_data <= hit_data;
+    // The port's taken flag rises at the edge at which a bank takes its
+    // request, and the response stands in the bank output register two
+    // edges later, every bank alike. The flag delayed by two edges is
+    // therefore hit, but from flops, where hit itself comes over the band
+    // too late to open a gate.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            granted_delay <= 2'd0;
+        end else begin
+            granted_delay <= {granted_delay[0], granted};
         end
+    end
+
+    // response data, test enable scan_en
+    cgra_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (granted_delay[1]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        rsp_data <= hit_data;
     end
 
 endmodule
