@@ -7,6 +7,7 @@ module cgra_bank (
     input  wire         rst_n,
     input  wire         sram_rst_n,
     input  wire         test_mode,
+    input  wire         scan_en,
 
     // port heads, port 4 is the DMA
     input  wire [4:0]   port_request,
@@ -63,6 +64,9 @@ module cgra_bank (
     reg         access_write;
     reg         access_half;
     reg  [15:0] access_store;
+
+    wire        access_clk;
+    wire        output_clk;
 
     // Round robin from the port after the last one served. Ports above the
     // last one go first, then the others, each group from the lowest port.
@@ -167,33 +171,44 @@ module cgra_bank (
         end
     end
 
-    // SRAM access cycle
-    always @(posedge clk) begin
-        if (issue_valid) begin
-            access_port  <= issue_port;
-            access_tag   <= issue_tag;
-            access_write <= issue_write;
-            access_half  <= issue_half;
-            access_store <= sram_din[15:0];
-        end
+    // SRAM access cycle, loaded only behind an issued request. Its gate
+    // (test enable scan_en) opens on the issue_valid flop.
+    cgra_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        access_port  <= issue_port;
+        access_tag   <= issue_tag;
+        access_write <= issue_write;
+        access_half  <= issue_half;
+        access_store <= sram_din[15:0];
     end
 
-    // bank output register
-    always @(posedge clk) begin
-        if (access_valid) begin
-            out_port  <= access_port;
-            out_tag   <= access_tag;
-            out_write <= access_write;
-            out_half  <= access_half;
-        end
+    // Bank output register, loaded only at the end of an access. Its gate
+    // (test enable scan_en) opens on the access_valid flop, and the register
+    // is read only with out_valid. The read data appear after the falling
+    // edge, so the data flops close a half-cycle path from the macro, with
+    // no hold select in it. A store returns the stored half-word, which a
+    // cluster port sends on both halves of the SRAM data.
+    cgra_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (access_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        out_port  <= access_port;
+        out_tag   <= access_tag;
+        out_write <= access_write;
+        out_half  <= access_half;
     end
 
-    // The read data appear after the falling edge, so this register closes
-    // a half-cycle path from the macro. It loads in every cycle, without a
-    // hold select in that path, and is read only with out_valid. A store
-    // returns the stored half-word, which a cluster port sends on both
-    // halves of the SRAM data.
-    always @(posedge clk) begin
+    always @(posedge output_clk) begin
         if (access_write) begin
             out_data <= {access_store, access_store};
         end else begin

@@ -7,6 +7,7 @@ module cgra_config_manager (
     input  wire        rst_n,
     input  wire        sram_rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
 
     // core writes from the manager's ring node, START uses five bits
     input  wire        core_write,
@@ -157,6 +158,7 @@ module cgra_config_manager (
         .rst_n         (rst_n),
         .sram_rst_n    (sram_rst_n),
         .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .dma_valid     (dma_valid[0]),
         .dma_write     (dma_write),
         .dma_word      (dma_word),
@@ -182,6 +184,7 @@ module cgra_config_manager (
         .rst_n         (rst_n),
         .sram_rst_n    (sram_rst_n),
         .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .dma_valid     (dma_valid[1]),
         .dma_write     (dma_write),
         .dma_word      (dma_word),

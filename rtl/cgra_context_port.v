@@ -7,6 +7,7 @@ module cgra_context_port (
     input  wire        rst_n,
     input  wire        sram_rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
 
     // DMA access, never refused
     input  wire        dma_valid,
@@ -44,6 +45,7 @@ module cgra_context_port (
 
     wire       access;
     wire       read;
+    wire       output_clk;
 
     // the DMA goes first
     assign manager_taken = manager_valid & ~dma_valid;
@@ -91,17 +93,20 @@ module cgra_context_port (
         end
     end
 
-    // read data register
-    always @(posedge clk) begin
-        if (access_valid) begin
-            out_dma <= access_dma;
-            out_tag <= access_tag;
-        end
-    end
+    // Read data register, loaded only at the end of a read. Its gate (test
+    // enable scan_en) opens on the access_valid flop, and the register is
+    // read only with out_valid. The data appear after the falling edge, a
+    // half-cycle path with no hold select in it.
+    cgra_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (access_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
 
-    // Read data appear after the falling edge, a half-cycle path, so the
-    // data register loads in every cycle and is read only with out_valid.
-    always @(posedge clk) begin
+    always @(posedge output_clk) begin
+        out_dma  <= access_dma;
+        out_tag  <= access_tag;
         out_data <= sram_dout;
     end
 
