@@ -54,7 +54,7 @@ module cgra_dma (
     reg         bank_hit;
     reg  [31:0] bank_hit_data;
     reg         selected;
-    reg  [31:0] response [0:3];
+    reg         reads_before;
     reg  [1:0]  response_write;
     reg  [1:0]  response_read;
     reg  [2:0]  response_count;
@@ -77,6 +77,9 @@ module cgra_dma (
     wire        reload;
     wire        push;
     wire [31:0] push_data;
+    wire        rdata_clk;
+
+    wire [127:0] responses;
 
     // Address map, decoded before the queue into one-hot targets so that
     // the banks and the context port see flops.
@@ -199,13 +202,57 @@ module cgra_dma (
     // At most four reads are open and the head holds one of them whenever
     // the buffer holds any, so the entry at the write pointer is always free
     // and takes the data in every cycle. Only the pointer waits on push.
-    always @(posedge clk) begin
-        response[response_write] <= push_data;
+    // Each entry has its own gate (test enable scan_en), open while the
+    // pointer is at it and a read is open. push comes over the band from
+    // the bank outputs, too late to gate, but it never comes without an
+    // open read, and reads is a flop.
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : response
+            localparam [1:0] INDEX = e;
+
+            wire        entry_clk;
+            reg  [31:0] word;
+
+            cgra_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (reads[0] & (response_write == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= push_data;
+            end
+
+            assign responses[32*e +: 32] = word;
+        end
+    endgenerate
+
+    // The head reloads on the ready pin, too late to gate, so its gate
+    // (test enable scan_en) opens on a superset from flops and the hold on
+    // the ready pin stays. With no read open in this cycle or the one
+    // before, the last load wrote 0 and nothing is pushed, so the head
+    // keeps 0 as before. reads_before is set in reset, so that the head is
+    // cleared then.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reads_before <= 1'b1;
+        end else begin
+            reads_before <= reads[0];
+        end
     end
 
-    always @(posedge clk) begin
+    cgra_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (reads[0] | reads_before),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
         if (reload) begin
-            rsp_rdata <= (response_count != 3'd0) ? response[response_read] : push_data;
+            rsp_rdata <= (response_count != 3'd0) ? responses[32*response_read +: 32] : push_data;
         end
     end
 
