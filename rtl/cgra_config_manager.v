@@ -95,10 +95,12 @@ module cgra_config_manager (
     reg  [2:0]  loaded_count;
     reg         active_any;
     reg         own_pending;
-    reg  [1:0]  slot_event_cluster [0:7];
-    reg  [15:0] slot_event_count [0:7];
-    reg         slot_in_row [0:7];
-    reg         slot_out_row [0:7];
+
+    wire         slot_load;
+    wire [15:0]  slot_event_clusters;
+    wire [127:0] slot_event_counts;
+    wire [7:0]   slot_in_rows;
+    wire [7:0]   slot_out_rows;
 
     // release and events
     reg  [1:0]  active_cluster;
@@ -139,6 +141,10 @@ module cgra_config_manager (
     wire [15:0] events_counted;
     wire [15:0] releases;
     wire [15:0] manager_state;
+    wire        settings_load;
+    wire        settings_clk;
+    wire        word_clk;
+    wire        stamp_clk;
 
     // START
     assign start = core_write & (core_addr == ADDRESS_START) & (state == STATE_IDLE);
@@ -294,8 +300,19 @@ module cgra_config_manager (
         end
     end
 
-    // settings word
-    always @(posedge clk or negedge rst_n) begin
+    // Settings word, clocked only when it is returned (test enable
+    // scan_en). The enable is formed from the state and the SRAM ports'
+    // output flops.
+    assign settings_load = settings_return & (state == STATE_SETTINGS_WAIT);
+
+    cgra_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (settings_load),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             settings_kind          <= 1'b0;
             settings_last          <= 1'b0;
@@ -304,7 +321,7 @@ module cgra_config_manager (
             settings_out_row       <= 1'b0;
             settings_event_cluster <= 2'd0;
             settings_event_count   <= 16'd0;
-        end else if (settings_return && state == STATE_SETTINGS_WAIT) begin
+        end else begin
             settings_kind          <= return_data[0];
             settings_last          <= return_data[1];
             settings_next          <= return_data[6:2];
@@ -326,31 +343,64 @@ module cgra_config_manager (
             cfg_valid   <= word_return;
             cfg_release <= release_now;
             if (release_now) begin
-                stream_in_row  <= slot_in_row[release_slot];
-                stream_out_row <= slot_out_row[release_slot];
+                stream_in_row  <= slot_in_rows[release_slot];
+                stream_out_row <= slot_out_rows[release_slot];
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (word_return) begin
-            cfg_cluster <= return_tag[3:2];
-            cfg_pe      <= return_tag[1:0];
-            cfg_kind    <= settings_kind;
-            cfg_slot    <= load_slot;
-            cfg_data    <= return_data;
-        end
+    // Configuration word, clocked only when a PE word is returned (test
+    // enable scan_en), which the SRAM ports' output flops tell.
+    cgra_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_return),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        cfg_cluster <= return_tag[3:2];
+        cfg_pe      <= return_tag[1:0];
+        cfg_kind    <= settings_kind;
+        cfg_slot    <= load_slot;
+        cfg_data    <= return_data;
     end
 
-    // slot table
-    always @(posedge clk) begin
-        if (finished && !settings_kind) begin
-            slot_event_cluster[load_slot] <= settings_event_cluster;
-            slot_event_count[load_slot]   <= settings_event_count;
-            slot_in_row[load_slot]        <= settings_in_row;
-            slot_out_row[load_slot]       <= settings_out_row;
+    // Slot table. Each slot is clocked only when it is loaded (test enable
+    // scan_en), with an enable decoded from registers.
+    assign slot_load = finished & ~settings_kind;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : slot
+            localparam [2:0] INDEX = k;
+
+            wire        slot_clk;
+            reg  [1:0]  event_cluster;
+            reg  [15:0] event_count;
+            reg         in_row;
+            reg         out_row;
+
+            cgra_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (slot_load & (load_slot == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                event_cluster <= settings_event_cluster;
+                event_count   <= settings_event_count;
+                in_row        <= settings_in_row;
+                out_row       <= settings_out_row;
+            end
+
+            assign slot_event_clusters[2*k +: 2] = event_cluster;
+            assign slot_event_counts[16*k +: 16] = event_count;
+            assign slot_in_rows[k]               = in_row;
+            assign slot_out_rows[k]              = out_row;
         end
-    end
+    endgenerate
 
     // The last word's return is registered first, so the slot table and the
     // counts act one edge after it, away from the context SRAM outputs.
@@ -371,16 +421,16 @@ module cgra_config_manager (
             active_any   <= 1'b0;
             own_pending  <= 1'b0;
         end else begin
-            if (finished && !settings_kind) begin
+            if (slot_load) begin
                 load_slot <= load_slot + 3'd1;
             end
             if (release_now) begin
                 release_slot <= release_slot + 3'd1;
                 active_any   <= 1'b1;
             end
-            if (finished && !settings_kind && !release_now) begin
+            if (slot_load && !release_now) begin
                 loaded_count <= loaded_count + 3'd1;
-            end else if (release_now && !(finished && !settings_kind)) begin
+            end else if (release_now && !slot_load) begin
                 loaded_count <= loaded_count - 3'd1;
             end
             if (finished && settings_kind) begin
@@ -393,7 +443,7 @@ module cgra_config_manager (
 
     // Active configuration and its events. The count runs down to a
     // registered flag, so no wide compare sits in front of the release.
-    assign release_count = slot_event_count[release_slot];
+    assign release_count = slot_event_counts[16*release_slot +: 16];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -402,7 +452,7 @@ module cgra_config_manager (
             parity         <= 1'b0;
         end else begin
             if (release_now) begin
-                active_cluster <= slot_event_cluster[release_slot];
+                active_cluster <= slot_event_clusters[2*release_slot +: 2];
                 reached        <= release_count == 16'd0;
                 parity         <= ~parity;
             end else if (event_counts) begin
@@ -454,10 +504,18 @@ module cgra_config_manager (
         .value      (releases)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    // release stamp, clocked only at a release (test enable scan_en)
+    cgra_clock_gate u_stamp_gate (
+        .clk         (clk),
+        .enable      (release_now),
+        .test_enable (scan_en),
+        .gated_clk   (stamp_clk)
+    );
+
+    always @(posedge stamp_clk or negedge rst_n) begin
         if (!rst_n) begin
             release_stamp <= 16'd0;
-        end else if (release_now) begin
+        end else begin
             release_stamp <= cycle;
         end
     end
