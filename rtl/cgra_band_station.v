@@ -5,6 +5,7 @@
 module cgra_band_station (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // configuration bus from the manager
     input  wire        in_cfg_valid,
@@ -33,6 +34,8 @@ module cgra_band_station (
     output reg  [1:0]  out_event_parity
 );
 
+    wire word_clk;
+
     // control
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -50,15 +53,22 @@ module cgra_band_station (
         end
     end
 
-    // configuration word
-    always @(posedge clk) begin
-        if (in_cfg_valid) begin
-            out_cfg_cluster <= in_cfg_cluster;
-            out_cfg_pe      <= in_cfg_pe;
-            out_cfg_kind    <= in_cfg_kind;
-            out_cfg_slot    <= in_cfg_slot;
-            out_cfg_data    <= in_cfg_data;
-        end
+    // Configuration word, clocked only with a valid word (test enable
+    // scan_en). in_cfg_valid comes from the manager's flop through
+    // repeaters alone, so it settles ahead of the gate's edge.
+    cgra_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (in_cfg_valid),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        out_cfg_cluster <= in_cfg_cluster;
+        out_cfg_pe      <= in_cfg_pe;
+        out_cfg_kind    <= in_cfg_kind;
+        out_cfg_slot    <= in_cfg_slot;
+        out_cfg_data    <= in_cfg_data;
     end
 
 endmodule

@@ -1480,6 +1480,7 @@ module inola_cgra (
     cgra_band_station u_station_west (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .in_cfg_valid     (manager_cfg_valid),
         .in_cfg_cluster   (manager_cfg_cluster),
         .in_cfg_pe        (manager_cfg_pe),
@@ -1505,6 +1506,7 @@ module inola_cgra (
     cgra_band_station u_station_east (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .in_cfg_valid     (manager_cfg_valid),
         .in_cfg_cluster   (manager_cfg_cluster),
         .in_cfg_pe        (manager_cfg_pe),
