@@ -357,3 +357,11 @@ Chain  Clock         Contents
 
 A chain's length is the number of its flops. A lockup latch adds no bit,
 and the stage flop of chains 0 to 4 adds one.
+
+Both test controls open clock gates. ``test_mode`` opens those of the
+context slots, of every PE, of the SRAM input registers and of the SRAM
+clock pins. Behind them only the context slots change, since they load the
+configuration bus in every cycle while ``test_mode`` is high (specification,
+section 2.9). ``scan_en`` opens the gates of the top's idle register groups
+(specification, section 4.8), whose registers then load in every cycle, so
+``scan_en`` must be low in functional operation.

@@ -412,9 +412,12 @@ Each bank has a round-robin arbiter over the five port heads that target it.
 
 The bank input register drives the SRAM pins and is loaded when the bank
 grants a request. The SRAM latches the address at the next rising edge and
-returns data after the falling edge. The bank output register takes the data
-at the following rising edge, with the tag, port and write flag carried
-alongside. A store's response carries the stored half-word. From the bank
+returns data after the falling edge. The SRAM's clock pin is gated by the
+registered chip select, so the macro sees a rising edge only in a cycle in
+which it samples an access, and its output holds the last read between
+accesses. The bank output register takes the data at the following rising
+edge, with the tag, port and write flag carried alongside, and loads only
+then. A store's response carries the stored half-word. From the bank
 output register a response reaches the band-end response register of its
 port, then the cluster. Every bank lies one register stage from each band
 end, so the latency of a port is the same for every bank.
@@ -505,6 +508,62 @@ pin changes while a write is being sampled. A copy of each reset,
 synchronized to the other clock, goes to the ring nodes and to the core side
 of every ring handshake. Under ``test_mode`` the resets come straight from
 the pins.
+
+4.8 Clock gates
+---------------
+
+Register groups of the top that load in few cycles are clocked through
+clock gates (``cgra_clock_gate``) of their own. A gated register loads at
+every edge at which its gate is open, so it has no hold select. The gate's
+enable is sampled before the rising edge at the gate, which comes earlier
+than at its registers by the gate and its sub-tree (about 0.3 to 0.5 ns at
+the slow corner), so every enable is formed from registers through a few
+gates at most. Where the exact load condition arrives too late for that, because
+it comes over the band or from a pin, the gate opens on an earlier condition
+formed from registers that contains it, and the hold select on the exact
+condition stays.
+
+The table lists these gates, with each SRAM's clock gate. Names are relative
+to ``inola_cgra``, with N for the bank or context SRAM, P from 0 to 3 for the
+crossbar port, E from 0 to 3 for the entry and K from 0 to 7 for the slot.
+
+==================================================  =====  ====================================  =======================================  =============
+Instance                                            Flops  Registers                             Enable                                   Test enable
+==================================================  =====  ====================================  =======================================  =============
+``u_sram_bankN.u_clock_gate``                       \-     ``clk0`` of the macro                 ``~csb`` of the input register           ``test_mode``
+``u_sram_contextN.u_clock_gate``                    \-     ``clk0`` of the macro                 ``~csb`` of the input register           ``test_mode``
+``u_crossbar.gen_port[P].u_queue.entry[E].u_gate``  37     queue entry E                         entry E is the first free one or shifts  ``scan_en``
+``u_dma.u_request.entry[E].u_gate``                 53     queue entry E                         entry E is the first free one or shifts  ``scan_en``
+``u_crossbar.gen_port[P].u_station.u_gate``         16     ``rsp_data``                          taken flag delayed by two edges          ``scan_en``
+``u_bankN.u_access_gate``                           23     ``access_*``                          ``issue_valid``                          ``scan_en``
+``u_bankN.u_output_gate``                           39     ``out_*`` except ``out_valid``        ``access_valid``                         ``scan_en``
+``u_manager.u_contextN.u_output_gate``              39     ``out_*`` except ``out_valid``        ``access_valid``                         ``scan_en``
+``u_manager.u_settings_gate``                       27     ``settings_*``                        settings word returned while awaited     ``scan_en``
+``u_manager.u_word_gate``                           40     word fields of ``cfg_*``              PE word returned (``word_return``)       ``scan_en``
+``u_manager.slot[K].u_gate``                        20     slot K of the slot table              context configuration finished and       ``scan_en``
+                                                                                                 ``load_slot`` equal to K
+``u_manager.u_stamp_gate``                          16     ``release_stamp``                     ``release_now``                          ``scan_en``
+``u_station_west.u_word_gate``                      40     word fields of ``out_cfg_*``          ``in_cfg_valid``                         ``scan_en``
+``u_station_east.u_word_gate``                      40     as ``u_station_west``                 ``in_cfg_valid``                         ``scan_en``
+``u_dma.response[E].u_gate``                        32     response entry E                      read open and write pointer at E         ``scan_en``
+``u_dma.u_rdata_gate``                              32     ``rsp_rdata`` (hold select kept)      read open in this cycle or the one       ``scan_en``
+                                                                                                 before, or DMA in reset
+==================================================  =====  ====================================  =======================================  =============
+
+The DMA response head keeps its hold select because ``dma_rsp_ready`` arrives
+from a pin. While no read is open its input is 0 and the head holds 0, as an
+ungated head would. The response stations' exact condition comes over the
+band from the bank output registers, and every bank returns a response two
+edges after the port's taken flag, so the delayed flag equals it.
+
+``test_mode`` opens the gates of the context slots, of every PE, of the SRAM
+input registers and of the SRAM clock pins. Apart from the context slots
+(section 2.9), their registers keep their hold selects or, for the SRAMs,
+the chip select, so an open gate changes no state. ``scan_en`` opens the
+gates of the table above that take it. Their registers have no hold select,
+so they load in every cycle while ``scan_en`` is high, which shifts them in
+the shift mode. In capture the functional enables decide, so that a fault
+in the enable logic can be observed.
 
 5. Floorplan
 ============
@@ -605,8 +664,10 @@ and the four cluster clock pins. Each cluster pin is fed early by that
 cluster's own insertion delay, so that all registers share one latency at
 the slow corner. The ring tree is built the same way.
 
-Clock gates (``cgra_clock_gate``) sit on the context slots, on each PE and on
-the SRAM input registers, with ``test_mode`` as their test enable.
+Clock gates (``cgra_clock_gate``) with ``test_mode`` as their test enable sit
+on the context slots, on each PE, on the SRAM input registers and on the SRAM
+clock pins. The gates on the top's idle register groups take ``scan_en`` as
+their test enable (section 4.8).
 
 Every flop is on a scan chain of its own domain. Scan is hierarchical, so
 that no cluster pin is rewired after synthesis. Each cluster has six
