@@ -125,13 +125,16 @@ module cgra_cluster_control #(
     assign event_valid  = event_valid_reg;
     assign event_parity = event_parity_reg;
 
-    // cycle counter, release count and stamp; the release count and stamp
-    // load only at a release, through a gate of their own
+    // Cycle counter, release count and stamp. The release count and stamp
+    // load only at a release, through a gate of their own, which also opens
+    // while rst_n is low: a simulation in which the reset is low from the
+    // first instant gives the asynchronous reset no edge, and the registers
+    // then reset at a clock edge, as every register on a free clock does.
     wire release_clk;
 
     cgra_clock_gate u_release_gate (
         .clk         (clk),
-        .enable      (cfg_release),
+        .enable      (cfg_release | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (release_clk)
     );

@@ -305,9 +305,12 @@ module cgra_config_manager (
     // output flops.
     assign settings_load = settings_return & (state == STATE_SETTINGS_WAIT);
 
+    // Like every gate of registers with a reset, it also opens while rst_n
+    // is low, so that a simulation that starts in reset, which gives the
+    // asynchronous reset no edge, resets them at a clock edge.
     cgra_clock_gate u_settings_gate (
         .clk         (clk),
-        .enable      (settings_load),
+        .enable      (settings_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (settings_clk)
     );
@@ -507,7 +510,7 @@ module cgra_config_manager (
     // release stamp, clocked only at a release (test enable scan_en)
     cgra_clock_gate u_stamp_gate (
         .clk         (clk),
-        .enable      (release_now),
+        .enable      (release_now | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (stamp_clk)
     );

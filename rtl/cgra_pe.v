@@ -195,12 +195,16 @@ module cgra_pe (
     reg [31:0] context_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // the active context and its flags load only at context_load
+    // The active context and its flags load only at context_load.
+    // The gates of registers with a reset also open while rst_n is low. A
+    // simulation in which the reset is low from the first instant gives the
+    // asynchronous reset no edge, and such a register then resets only at a
+    // clock edge, as every register on a free clock does.
     wire context_clk;
 
     cgra_clock_gate u_context_gate (
         .clk         (clk),
-        .enable      (context_load),
+        .enable      (context_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (context_clk)
     );
@@ -773,7 +777,7 @@ module cgra_pe (
 
     cgra_clock_gate u_own_gate (
         .clk         (clk),
-        .enable      (own_load),
+        .enable      (own_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (own_clk)
     );
