@@ -176,10 +176,12 @@ proc size_long_leaves {span cell} {
 
 # Each detached pin driven by a buffer of its own beside the nearest leaf
 # buffer of the register tree, from that buffer's input, so that the SRAM
-# sees the latency of the registers around it. A detached clock gate takes
-# the buffer's place: it is sized to gate_name and placed where the buffer
-# would stand, as the tree's last stage in front of the macro, and its
-# delay stands for the buffer's.
+# sees the latency of the registers around it. A detached clock gate stands
+# behind that buffer, sized to gate_name and placed beside it at the
+# macro's clock pin, as the tree's last stage in front of the macro. The
+# gate takes the buffer's output rather than the leaf's input net: hung on
+# that net over up to 600 um of wire, the gate's small clock input drew 24
+# antenna diodes, and the net reached it at 0.52 ns of slew at ss.
 proc hang_on_tree {detached clock_port buffer_name gate_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
@@ -205,16 +207,7 @@ proc hang_on_tree {detached clock_port buffer_name gate_name} {
         set nearest $leaf
       }
     }
-    if {$gate ne ""} {
-      $gate swapMaster $gate_master
-      $iterm connect [[$nearest findITerm A] getNet]
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
-      puts [format "clock: gate %s hung beside %s, %.0f um away" [$gate getName] \
-        [$nearest getName] [expr {$best / 1000.0}]]
-      continue
-    }
-    set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
+    set name [string map {. _ / _} [[$pin getInst] getName]]_clock
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -223,8 +216,13 @@ proc hang_on_tree {detached clock_port buffer_name gate_name} {
     $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %s hung beside %s, %.0f um away" [[$iterm getInst] getName] \
-      [$nearest getName] [expr {$best / 1000.0}]]
+    if {$gate ne ""} {
+      $gate swapMaster $gate_master
+      $gate setLocation [expr {$x + [$master getWidth]}] $y
+      $gate setPlacementStatus PLACED
+    }
+    puts [format "clock: %s hung beside %s, %.0f um away%s" [[$pin getInst] getName] \
+      [$nearest getName] [expr {$best / 1000.0}] [expr {$gate ne "" ? ", behind [$gate getName]" : ""}]]
   }
 }
 
