@@ -66,8 +66,9 @@ step "view checks on bad inputs" scripts/test_view_checks.sh
 step "scan shift" scripts/sim_scan_shift.sh cgra_cluster inola_cgra
 step "four-state reset" scripts/sim_four_state.sh rtl netlist
 
-# Latency and throughput runs of the bench on the routed netlists
-step "netlist bench" scripts/sim_netlist_bench.sh latency workload
+# Latency and throughput runs of the bench, and every run of the extra
+# benches, on the routed netlists
+step "netlist bench" scripts/sim_netlist_bench.sh
 
 # Last netlist of the flow against the RTL
 step "equivalence cgra_cluster" scripts/equiv.sh cgra_cluster

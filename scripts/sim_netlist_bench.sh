@@ -6,11 +6,30 @@
 set -u -o pipefail
 source "$(dirname "$0")/sim_common.sh"
 
-tests=${*:-latency workload}
 simulator=${SIMULATOR:-four}
 period=9.259
 folder=$out/bench/$simulator
 mkdir -p "$folder"
+
+# ==========================================================================
+# Run list
+# ==========================================================================
+
+# A plain name is a test of the design's bench. A name with '=' is a run of
+# an extra bench of signoff/inola_cgra.toml, named by its plusargs as
+# sign-off names it (pulse=after,cycles=6). With no names the runs are
+# latency, workload and every run of the extra benches.
+extra_runs=$(python3 - signoff/inola_cgra.toml <<'EOF'
+import sys
+import tomllib
+
+for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []):
+    for plusargs in bench.get("plusargs", []):
+        name = ",".join(word.lstrip("+") for word in plusargs.split())
+        print(name, bench["top"], ",".join(bench["files"]), plusargs)
+EOF
+) || { cannot_run bench "the extra benches of signoff/inola_cgra.toml could not be read"; finish "netlist bench"; exit 1; }
+tests=${*:-latency workload $(cut -d ' ' -f 1 <<< "$extra_runs")}
 
 # ==========================================================================
 # Netlists
@@ -19,9 +38,37 @@ mkdir -p "$folder"
 # The top's netlist holds the clusters as blocks, so both levels go in.
 netlist=$(netlist_of inola_cgra) || { cannot_run bench "$netlist"; finish "netlist bench"; exit 1; }
 cluster_netlist=$(netlist_of cgra_cluster) || { cannot_run bench "$cluster_netlist"; finish "netlist bench"; exit 1; }
-printf '%s\n' "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" "$sram_model" \
-  "$cluster_netlist" "$netlist" tb/inola_cgra_tb.sv > "$folder/files.f"
 echo "bench on $(describe_netlist inola_cgra) and $(describe_netlist cgra_cluster), simulator $simulator"
+
+# Top, files and plusargs of a run
+bench_of() {
+  local test=$1 name top files plusargs
+  if [[ "$test" != *=* ]]; then
+    echo "inola_cgra_tb tb/inola_cgra_tb.sv +test=$test"
+    return 0
+  fi
+  while read -r name top files plusargs; do
+    if [ "$name" = "$test" ]; then
+      echo "$top ${files//,/ } $plusargs"
+      return 0
+    fi
+  done <<< "$extra_runs"
+  return 1
+}
+
+# One file list for each bench that the runs need
+tops=()
+for test in $tests; do
+  bench=$(bench_of "$test") || { cannot_run "bench/$test" "no such run in the extra benches"; continue; }
+  top=${bench%% *}
+  [[ " ${tops[*]} " == *" $top "* ]] && continue
+  tops+=("$top")
+  printf '%s\n' "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" "$sram_model" \
+    "$cluster_netlist" "$netlist" > "$folder/$top.f"
+  for file in ${bench#* }; do
+    [[ "$file" == +* ]] || echo "$file" >> "$folder/$top.f"
+  done
+done
 
 # ==========================================================================
 # Build
@@ -30,16 +77,18 @@ echo "bench on $(describe_netlist inola_cgra) and $(describe_netlist cgra_cluste
 # The two-state build starts every register at random, as sign-off does;
 # the four-state run starts them unknown and needs no build.
 if [ "$simulator" = verilator ]; then
-  timeout "$sim_timeout" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY "${kit_defines[@]}" \
-    --x-initial unique --x-assign unique --top-module inola_cgra_tb --Mdir "$folder/obj" -o bench \
-    -j "$threads" --build-jobs "$threads" -f "$folder/files.f" > "$folder/build.log" 2>&1
-  if [ $? -ne 0 ]; then
-    tail -20 "$folder/build.log"
-    cannot_run bench "the netlist bench did not build, see $folder/build.log"
-    finish "netlist bench"
-    exit 1
-  fi
+  for top in "${tops[@]}"; do
+    timeout "$sim_timeout" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY "${kit_defines[@]}" \
+      --x-initial unique --x-assign unique --top-module "$top" --Mdir "$folder/obj_$top" -o bench \
+      -j "$threads" --build-jobs "$threads" -f "$folder/$top.f" > "$folder/build_$top.log" 2>&1
+    if [ $? -ne 0 ]; then
+      tail -20 "$folder/build_$top.log"
+      cannot_run bench "the netlist bench $top did not build, see $folder/build_$top.log"
+      finish "netlist bench"
+      exit 1
+    fi
+  done
 elif [ "$simulator" != four ]; then
   cannot_run bench "no simulator $simulator; give four or verilator"
   finish "netlist bench"
@@ -52,14 +101,20 @@ fi
 
 passing=()
 for test in $tests; do
+  bench=$(bench_of "$test") || continue
+  top=${bench%% *}
+  plusargs=()
+  for word in ${bench#* }; do
+    [[ "$word" == +* ]] && plusargs+=("$word")
+  done
   log=$folder/$test.log
   rm -f "$log"
   start=$SECONDS
   if [ "$simulator" = verilator ]; then
-    timeout "$sim_timeout" "$folder/obj/bench" +verilator+seed+$seed +verilator+rand+reset+2 \
-      "+test=$test" "+period_ns=$period" > "$log" 2>&1
+    timeout "$sim_timeout" "$folder/obj_$top/bench" +verilator+seed+$seed +verilator+rand+reset+2 \
+      "${plusargs[@]}" "+period_ns=$period" > "$log" 2>&1
   else
-    run_four_state "$folder/files.f" inola_cgra_tb "$log" "+test=$test" "+period_ns=$period"
+    run_four_state "$folder/$top.f" "$top" "$log" "${plusargs[@]}" "+period_ns=$period"
   fi
   status=$?
   closing=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
