@@ -14,12 +14,12 @@ gds   = "build/inola_cgra/6_final.gds"
 # Benches
 # ==========================================================================
 
-# A pulse of test_mode between the own-register words and their release,
-# beside the bench of the design description
+# Pulses of test_mode between the own-register words and their release, and
+# while the FIR runs, beside the bench of the design description
 [[extra_bench]]
 top      = "inola_cgra_test_mode_tb"
 files    = ["tb/inola_cgra_test_mode_tb.sv"]
-plusargs = ["+pulse=after", "+pulse=after +cycles=6", "+pulse=sweep"]
+plusargs = ["+pulse=after", "+pulse=after +cycles=6", "+pulse=sweep", "+pulse=running"]
 
 # ==========================================================================
 # Modes

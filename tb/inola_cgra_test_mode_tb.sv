@@ -10,9 +10,11 @@
 //
 // test_mode also takes both resets past their synchronizers and holds the
 // context slot gates open, so a slot may take any word while it is high.
-// Each pulse therefore comes with both resets high for many cycles, while
-// no slot is active and before any context of the run is written. The taps
-// are written and released only after test_mode has fallen.
+// Each pulse therefore comes with both resets high for many cycles, and
+// either while no slot is active, before any context of the run is
+// written, or while the FIR runs with no release to follow, since the
+// running context is held in a register of its own. Contexts are written
+// and released only while test_mode is low.
 
 `timescale 1ns / 1ps
 
@@ -536,6 +538,37 @@ module inola_cgra_test_mode_tb;
         check_image();
     endtask
 
+    // Pulses while the FIR streams, with samples and partial sums in every
+    // buffer and segment. The running context sits in a register of its
+    // own, and no release follows, so the slots that a pulse may rewrite
+    // are never read again.
+    task automatic run_running();
+        int marks [5] = '{20, 37, 61, 90, 113};
+        load_image();
+        ring_write(MANAGER_NODE, START, 16'(own_config));
+        expect_register(MANAGER_NODE, MGR_STATE, OWN_PENDING, STATE_MASK, 4, "own values loaded");
+        ring_write(MANAGER_NODE, START, 16'(fir_config));
+        stream(sample_count);
+        $display("test_mode high for %0d cycles after samples 20, 37, 61, 90 and 113", pulse_cycles);
+        foreach (marks[i]) begin
+            int waited;
+            waited = 0;
+            while (in_taken < marks[i] && waited < 2000) begin
+                @(negedge clk);
+                waited++;
+            end
+            if (in_taken < marks[i]) begin
+                fail($sformatf("the FIR stopped after %0d samples", in_taken));
+                break;
+            end
+            test_mode_pulse(pulse_cycles);
+        end
+        stream_wait(sample_count, 20 * sample_count + 2000);
+        $display("%0d FIR outputs checked against the convolution", out_count);
+        check_counters(sample_count);
+        check_image();
+    endtask
+
     // One trial for each delay from the START write of the own-register
     // words to the pulse, which moves the pulse from before the first word
     // on the configuration bus to after the last. A core reset before each
@@ -607,6 +640,7 @@ module inola_cgra_test_mode_tb;
         case (variant)
             "after": run_after();
             "sweep": run_sweep();
+            "running": run_running();
             default: fail($sformatf("no variant pulse=%s", variant));
         endcase
 
