@@ -16,60 +16,18 @@ export CHECK_PENDING=/dev/null
 # ==========================================================================
 
 # The RTL as it stands, and a copy in which every clock gate that takes
-# scan_en as its test enable takes test_mode instead. The copy fails when
-# no gate takes scan_en, or when a module of such a gate has no test_mode.
+# scan_en as its test enable takes test_mode instead, carried down beside
+# scan_en where a module lacks it. The copy fails when no gate takes
+# scan_en, so that the runs below cannot pass on an unchanged RTL.
 files=$(rtl_files inola_cgra) || { cannot_run bad/test_enable "the RTL files could not be read"; finish "bad test enable"; exit 1; }
 for name in $files; do
   mkdir -p "$work/good/$(dirname "$name")" "$work/bad/$(dirname "$name")"
   cp "$name" "$work/good/$name"
 done
 
-python3 - "$work/good" "$work/bad" $files <<'EOF' | tee "$work/rewrite.log"
-import os
-import re
-import sys
-
-good, bad, names = sys.argv[1], sys.argv[2], sys.argv[3:]
-instance = re.compile(r"\bcgra_clock_gate\b(\s*#\s*\(.*?\))?\s+\w+\s*\((.*?)\)\s*;", re.S)
-scan_enable = re.compile(r"(\.test_enable\s*\(\s*)scan_en(\s*\))")
-any_enable = re.compile(r"\.test_enable\s*\(\s*([^)]*?)\s*\)")
-has_test_mode = re.compile(r"\b(input|output|inout|wire|reg|logic)\b[^;]*\btest_mode\b")
-
-rewritten = 0
-problems = []
-others = []
-for name in names:
-    text = open(os.path.join(good, name)).read()
-    pieces = []
-    position = 0
-    count = 0
-    for match in instance.finditer(text):
-        gate, found = scan_enable.subn(r"\1test_mode\2", match.group(0))
-        if not found:
-            others.extend(f"{name}: {connection}" for connection in any_enable.findall(gate))
-        count += found
-        pieces += [text[position:match.start()], gate]
-        position = match.end()
-    pieces.append(text[position:])
-    if count:
-        print(f"{name}: {count} gates from scan_en to test_mode")
-        if not has_test_mode.search(text):
-            problems.append(f"{name} has no test_mode to connect")
-    rewritten += count
-    open(os.path.join(bad, name), "w").write("".join(pieces))
-
-if problems:
-    for problem in problems:
-        print(f"cannot rewrite: {problem}")
-    sys.exit(1)
-if rewritten == 0:
-    print("no cgra_clock_gate instance takes scan_en as its test enable, so there is no gate to rewrite;")
-    print("test enables found: " + (", ".join(sorted(set(others))) or "none"))
-    sys.exit(1)
-print(f"{rewritten} gates rewritten")
-EOF
+python3 scripts/rtl_test_enable_edit.py "$work/good" "$work/bad" $files | tee "$work/rewrite.log"
 if [ $? -ne 0 ]; then
-  cannot_run bad/test_enable "no register gate with scan_en as its test enable to rewrite, see $work/rewrite.log"
+  cannot_run bad/test_enable "no RTL copy with the register gates on test_mode, see $work/rewrite.log"
   finish "bad test enable"
   exit 1
 fi
