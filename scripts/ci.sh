@@ -50,6 +50,7 @@ step "early inola_cgra" signoff run $jobs signoff/inola_cgra.toml --early build/
 
 # Floorplan, scan and utilization targets
 step "checks on bad inputs" scripts/test_checks.sh
+step "test_mode pulse bench on bad input" scripts/sim_bad_test_enable.sh
 step "cluster utilization" scripts/cluster_utilization.sh
 step "floorplan cgra_cluster" scripts/check_floorplan.sh cgra_cluster
 step "floorplan inola_cgra" scripts/check_floorplan.sh inola_cgra
