@@ -21,7 +21,8 @@ Port                      Dir    Width   Clock     Function
 ``rst_n``                 in     1       async     core reset, active low
 ``ring_clk``              in     1       \-        ring clock, 37.037 ns
 ``ring_rst_n``            in     1       async     ring reset, active low
-``test_mode``             in     1       static    1 in test, bypasses reset synchronizers
+``test_mode``             in     1       static    1 in test, bypasses reset synchronizers;
+                                                   see the note below on a pulse
 ``scan_en``               in     1       clk       scan shift enable
 ``scan_in``               in     8       clk/ring  scan chain inputs (section 8)
 ``scan_out``              out    8       clk/ring  scan chain outputs (section 8)
@@ -46,6 +47,15 @@ Port                      Dir    Width   Clock     Function
 ``ring_out_frame``        out    1       ring_clk  first byte of a packet
 ``ring_out_valid``        out    1       ring_clk  byte valid
 ========================  =====  ======  ========  ==================================================
+
+``test_mode`` is meant to be held for the whole of a test. A pulse of it in
+functional operation, with ``scan_en`` low and both resets high, bypasses
+the reset synchronizers for its cycles, and loads every context slot of
+every PE with the word that its cluster's configuration input register
+holds (specification section 2.9); it changes no other register. The
+register gates added for power take ``scan_en`` as test enable, so the own
+registers, active contexts, accumulators and the DMA's held response keep
+their values across the pulse.
 
 Input and output delays at the top are 3.7 ns for ``stream_*``, 4.6 ns for
 ``dma_*`` and 14.8 ns for ``ring_*``, counted from the mean clock arrival at

@@ -256,7 +256,13 @@ A preload that finds buffer B full waits, and B takes no packet from its
 link until the zero is in.
 
 Context slots are written through their clock gates, which ``test_mode``
-holds open, so configuration writes are made with ``test_mode`` low.
+holds open, so configuration writes are made with ``test_mode`` low: in
+every cycle in which ``test_mode`` is high, every slot of every PE takes
+the word that its cluster's configuration input register holds, whether
+or not a word is written. A pulse of ``test_mode`` changes no other state
+of a PE: the own register, the active context and the accumulator load
+only under their own enables (section 6), and a pulse between own
+register writes and their release leaves the taps as written.
 
 2.10 Timing
 -----------
