@@ -9,6 +9,31 @@ source $flow_dir/inola_cgra/settings.tcl
 source $flow_dir/inola_cgra/geometry.tcl
 source $flow_dir/inola_cgra/clocks.tcl
 
+# Hold padding at the stream ports
+# The top's hold at its port registers counts port delays from the mean
+# clock arrival of the top's own registers and its views of the clusters,
+# while flat timing counts them from the mean over every register of both
+# levels. With the clusters' register gates that mean came 0.195 ns
+# earlier at ff than the top's (1.797 against 1.992 ns on the route of
+# e438ca4), so stream_out_ready met hold at the top by 0.094 ns and missed
+# it flat by 0.017 ns. Each register that a stream input reaches with less
+# than the margin of hold slack gets a delay cell in front of its data pin.
+# Returns the count.
+proc pad_port_holds {inputs margin cell} {
+  set padded 0
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name port_hold -net_name port_hold
+    puts [format "hold: %s at %+.3f ns of hold slack padded with %s" [get_full_name $pin] $slack $cell]
+    incr padded
+  }
+  puts "hold: $padded stream port registers padded to $margin ns of hold"
+  return $padded
+}
+
 # Long signal nets routed within their allowance, on their bus's layers
 # Without a bound, the detailed route had taken nets of the west margin,
 # whose tracks are full, round through the channel east of u_cluster0, up
@@ -407,6 +432,8 @@ split_heavy_clock_nets global_routing $clock_split_passes [held_tree_nets $held_
 repair_shift_mode global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+pad_port_holds $stream_port_inputs $port_hold_margin $port_hold_cell
+estimate_parasitics -global_routing
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental

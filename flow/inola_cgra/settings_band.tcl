@@ -223,6 +223,13 @@ set stream_port_inputs  {stream_in_valid stream_in_data* stream_out_ready}
 set stream_port_outputs {stream_in_ready stream_out_valid stream_out_data*}
 set port_branch_limit   0.25
 
+# Hold slack that the stream port registers keep at the top's own timing on
+# the global route, for the difference of 0.195 ns at ff between the top's
+# mean clock arrival and the mean over both levels, with the delay cell
+# that pads a register short of it
+set port_hold_margin   0.3
+set port_hold_cell     sky130_fd_sc_hd__clkdlybuf4s25_1
+
 # What sign-off adds to the hop over the clusters against the global route,
 # read on the stream-out registers in the east margin: 0.97 ns after the
 # core clock's mean in sign-off on the route of commit 6fd76fe, and 0.58 ns
