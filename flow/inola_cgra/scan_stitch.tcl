@@ -56,6 +56,59 @@ proc place_level_with {inst iterm x} {
   $inst setPlacementStatus PLACED
 }
 
+# Register set on a legal site at its place, and held there
+# The band's west end is full of the crossbar's port 1 queue: a stage flop
+# left to the legalizer was moved 124 um east, out of the gap beside
+# u_cluster1 (route of c577740). The flop takes the row nearest its place
+# and the first site at or east of it that no fixed or held cell covers,
+# and is held there, so that the legalizer moves the cells around it.
+proc settle_held {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no row holds [$inst getName] at x [expr {$x / 1000.0}] um"
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+  set y [$box yMin]
+  set blocked 1
+  while {$blocked} {
+    set blocked 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < $y + [[$inst getMaster] getHeight] && [$other_box yMax] > $y
+          && [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+        set x [expr {[$box xMin] + (([$other_box xMax] - [$box xMin] + $site - 1) / $site) * $site}]
+        set blocked 1
+      }
+    }
+  }
+  if {$x + $width > [$box xMax]} {
+    error "scan: no free site in row [$best getName] for [$inst getName]"
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # ==========================================================================
 # Stage flops and re-entry latches
 # ==========================================================================
@@ -76,6 +129,7 @@ dict for {bit inst} $stages {
   incr joined [join_to_source [$inst findITerm D]]
   incr joined [join_to_source [[[ord::get_db_block] findInst $stage_cluster] findITerm $stage_pin\[$bit\]]]
   place_level_with $inst [lindex [source_before [$inst findITerm D]] 0] $stage_x
+  settle_held $inst
 }
 dict for {bit inst} $reentries {
   set pin [[[ord::get_db_block] findInst $reentry_cluster] findITerm $reentry_pin\[$bit\]]
