@@ -34,6 +34,39 @@ proc pad_port_holds {inputs margin cell} {
   return $padded
 }
 
+# Hold padding at the scan inputs in the shift mode
+# The ring chain enters u_cluster0 from scan_in[5] over a few buffers,
+# against a cluster clock pin that the tree reaches late: on the route of
+# e7bdee5 the shift mode at ff read -0.119 ns of hold at u_cluster0/
+# scan_in[5] in the top's timing, and -0.100 ns at the flop inside flat,
+# where the route of d064232 had read +0.025 ns flat. The repair of the
+# shift mode passes over the scan wires, which are held since placement.
+# Under the shift constraints, each load of a scan input with less than
+# the margin of hold slack gets a delay cell in front of it, with its net
+# freed for the edit. Returns the count.
+proc pad_shift_holds {inputs margin cell wires} {
+  read_sdc [file join [file dirname $::env(SDC_FILE)] $::shift_sdc_name]
+  estimate_parasitics -$wires
+  set padded 0
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold -net_name shift_hold
+    $net setDoNotTouch $held
+    puts [format "hold: %s at %+.3f ns of shift hold slack padded with %s" [get_full_name $pin] $slack $cell]
+    incr padded
+  }
+  puts "hold: $padded scan input loads padded to $margin ns of shift hold"
+  read_constraints
+  estimate_parasitics -$wires
+  return $padded
+}
+
 # Long signal nets routed within their allowance, on their bus's layers
 # Without a bound, the detailed route had taken nets of the west margin,
 # whose tracks are full, round through the channel east of u_cluster0, up
@@ -434,6 +467,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 pad_port_holds $stream_port_inputs $port_hold_margin $port_hold_cell
 estimate_parasitics -global_routing
+pad_shift_holds {scan_in*} $shift_hold_margin $shift_hold_cell global_routing
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental

@@ -230,6 +230,11 @@ set port_branch_limit   0.25
 set port_hold_margin   0.3
 set port_hold_cell     sky130_fd_sc_hd__clkdlybuf4s25_1
 
+# Shift hold that the loads of the scan inputs keep at the top's own timing
+# on the global route, with the delay cell that pads a load short of it
+set shift_hold_margin  0.4
+set shift_hold_cell    sky130_fd_sc_hd__clkdlybuf4s50_1
+
 # What sign-off adds to the hop over the clusters against the global route,
 # read on the stream-out registers in the east margin: 0.97 ns after the
 # core clock's mean in sign-off on the route of commit 6fd76fe, and 0.58 ns
