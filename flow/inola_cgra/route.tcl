@@ -34,37 +34,58 @@ proc pad_port_holds {inputs margin cell} {
   return $padded
 }
 
-# Hold padding at the scan inputs in the shift mode
+# Hold padding at the scan inputs in the shift mode, on the routed wires
 # The ring chain enters u_cluster0 from scan_in[5] over a few buffers,
 # against a cluster clock pin that the tree reaches late: on the route of
 # e7bdee5 the shift mode at ff read -0.119 ns of hold at u_cluster0/
 # scan_in[5] in the top's timing, and -0.100 ns at the flop inside flat,
 # where the route of d064232 had read +0.025 ns flat. The repair of the
-# shift mode passes over the scan wires, which are held since placement.
-# Under the shift constraints, each load of a scan input with less than
-# the margin of hold slack gets a delay cell in front of it, with its net
-# freed for the edit. Returns the count.
-proc pad_shift_holds {inputs margin cell wires} {
+# shift mode passes over the scan wires, which are held since placement,
+# and the global route had read the same pin above 0.4 ns. On the wires of
+# the corner given, under the shift constraints, each load of a scan input
+# with less than the margin of hold slack gets a delay cell in front of
+# it, with its net freed for the edit; the nets that changed are routed
+# again. Returns the count.
+proc pad_routed_shift_holds {inputs margin cell corner} {
+  set block [ord::get_db_block]
+  extract_corner $corner
   read_sdc [file join [file dirname $::env(SDC_FILE)] $::shift_sdc_name]
-  estimate_parasitics -$wires
-  set padded 0
+  set loads {}
   foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
     set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} {
-      continue
+    if {$slack ne "" && $slack ne "INF" && $slack < $margin} {
+      lappend loads [list $pin $slack]
     }
+  }
+  if {[llength $loads] == 0} {
+    read_constraints
+    puts "hold: no scan input load under $margin ns of shift hold at $corner"
+    return 0
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach entry $loads {
+    lassign $entry pin slack
     set net [[sta::sta_to_db_pin $pin] getNet]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold -net_name shift_hold
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold -net_name shift_hold]
     $net setDoNotTouch $held
-    puts [format "hold: %s at %+.3f ns of shift hold slack padded with %s" [get_full_name $pin] $slack $cell]
-    incr padded
+    lappend touched $net [[$buffer findITerm X] getNet]
+    puts [format "hold: %s at %+.3f ns of shift hold slack at %s padded with %s" [get_full_name $pin] $slack $corner $cell]
   }
-  puts "hold: $padded scan input loads padded to $margin ns of shift hold"
   read_constraints
-  estimate_parasitics -$wires
-  return $padded
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::report_dir 5_route_drc_shift_hold.rpt] -verbose 1
+  puts "hold: [llength $loads] scan input loads padded to $margin ns of shift hold at $corner"
+  return [llength $loads]
 }
 
 # Long signal nets routed within their allowance, on their bus's layers
@@ -467,7 +488,6 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 pad_port_holds $stream_port_inputs $port_hold_margin $port_hold_cell
 estimate_parasitics -global_routing
-pad_shift_holds {scan_in*} $shift_hold_margin $shift_hold_cell global_routing
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental
@@ -530,6 +550,9 @@ for {set round 1} {$round <= $final_repair_rounds} {incr round} {
     break
   }
   repair_routed_slew [lindex $timing_corners 0] $repair_design_margins $held_ports
+  repair_routed_antennas $diode_cell $antenna_rounds $antenna_margin 1
+}
+if {[pad_routed_shift_holds {scan_in*} $shift_hold_margin $shift_hold_cell [lindex $timing_corners end]] > 0} {
   repair_routed_antennas $diode_cell $antenna_rounds $antenna_margin 1
 }
 set late [held_free_slew_count [lindex $timing_corners 0] $held_ports $final_slew_aim]

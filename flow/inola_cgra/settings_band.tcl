@@ -231,8 +231,8 @@ set port_hold_margin   0.3
 set port_hold_cell     sky130_fd_sc_hd__clkdlybuf4s25_1
 
 # Shift hold that the loads of the scan inputs keep at the top's own timing
-# on the global route, with the delay cell that pads a load short of it
-set shift_hold_margin  0.4
+# on the routed wires at ff, with the delay cell that pads a load short of it
+set shift_hold_margin  0.1
 set shift_hold_cell    sky130_fd_sc_hd__clkdlybuf4s50_1
 
 # What sign-off adds to the hop over the clusters against the global route,
