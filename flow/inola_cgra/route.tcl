@@ -40,8 +40,10 @@ proc pad_port_holds {inputs margin cell} {
 # e7bdee5 the shift mode at ff read -0.119 ns of hold at u_cluster0/
 # scan_in[5] in the top's timing, and -0.100 ns at the flop inside flat,
 # where the route of d064232 had read +0.025 ns flat. The repair of the
-# shift mode passes over the scan wires, which are held since placement,
-# and the global route had read the same pin above 0.4 ns. On the wires of
+# shift mode passes over the scan wires: it reads the shift constraints
+# over the functional ones, whose false paths from the scan inputs stay,
+# so it never saw these paths. Here those false paths are taken off
+# first, and then, on the wires of
 # the corner given, under the shift constraints, each load of a scan input
 # with less than the margin of hold slack gets a delay cell in front of
 # it, with its net freed for the edit; the nets that changed are routed
@@ -49,6 +51,7 @@ proc pad_port_holds {inputs margin cell} {
 proc pad_routed_shift_holds {inputs margin cell corner} {
   set block [ord::get_db_block]
   extract_corner $corner
+  unset_path_exceptions -from [get_ports $inputs]
   read_sdc [file join [file dirname $::env(SDC_FILE)] $::shift_sdc_name]
   set loads {}
   foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
