@@ -158,14 +158,20 @@ four-state simulator beside ``latency`` and ``workload``, 14 s for the six:
 All four also passed in Verilator from a random start (seed 1), which takes
 about 7 minutes to build the netlist bench.
 
-5. Not run
-==========
+5. Runs after the merge
+=======================
 
-- The pulse runs on the final netlists of a layout built from gated RTL:
-  not yet run.
-- ``scripts/sim_bad_test_enable.sh`` on the RTL of this branch after a merge
-  with the gated RTL, and in CI: not yet run. It is not a CI step, since it
-  fails on RTL without register gates.
-- ``make signoff`` and CI with the bench: not yet run.
+- ``scripts/sim_bad_test_enable.sh`` on main's RTL after the merge
+  (e438ca4, whose RTL is that of c577740, the RTL of release 1.4): it
+  rewrote the register gates' test enable to ``test_mode`` and all four
+  runs failed on the rewritten copy, the first on ``pulse=after``
+  (``DMA read of 12ad gave 00000000, expected 22101332``), while all four
+  passed on the RTL as it stands: ``PASS bad/test_enable: 4 of 4 runs fail
+  with the register gates on test_mode``. It is now a CI step, beside the
+  other checks on bad inputs.
+- The pulse runs on the final netlists of the gated layouts: in the
+  netlist bench of ``make signoff`` at 823685f, with the latency and workload
+  runs (run record of the register gates, section 6).
 - The accumulator is not reached: the FIR does not use it, and a pulse is
-  never given under a ``MAC``.
+  never given under a ``MAC``. Its gate takes ``scan_en`` like the others;
+  this is left open.

@@ -490,3 +490,91 @@ named in the last column gives the paths, the diagnosis and the fix.
      - \-
      - \-
      - 2026-12-23-power-breakdown; power of run 35 by part; top 195.5 mW from clusters 81.3, SRAM Liberty 30.0 (estimate), SRAM allowance 60.0 and own cells 24.2; cluster registers 11.4 of 20.3 mW; idle register clock 7.55 mW (cluster) and 6.10 mW (top) in groups of 8 bits or more
+   * - 37
+     - 2629a14
+     - cgra_cluster
+     - final, sign-off
+     - +0.158
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 0.220
+     - 2026-12-23-register-gates, section 3: the cluster's register gates; buffer A's gates open from registers after its link-valid enable missed setup by 0.141 ns at f17ebb2; 12.911 mW; every check but the record passed
+   * - 38
+     - 0e0873f
+     - inola_cgra
+     - final, sign-off
+     - 0.000 (latches)
+     - 0
+     - -0.028
+     - 0
+     - 0
+     - \-
+     - 2026-12-23-register-gates, section 4: the SRAM clock gates alone; 3 pins over the slew limit, a reset synchronizer 0.028 ns short of hold at ff, and event_parity failing at gate level from random state 3 (reset-low gates)
+   * - 39
+     - 497e51f
+     - inola_cgra
+     - final, sign-off
+     - 0.000 (latches)
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+     - 2026-12-23-register-gates, section 3: the top's register gates; 10 pins of one clock hop at 0.561 ns of slew; every other check passed
+   * - 40
+     - c577740
+     - both
+     - final
+     - 0.000 (latches)
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+     - 2026-12-23-sram-clock-gates, section 2: an SRAM gate hung on the leaf's input net drew 24 diodes and 0.52 ns of slew at ss
+   * - 41
+     - e438ca4
+     - both
+     - final, sign-off, flat timing
+     - +0.120 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.104 (cluster), -0.017 (flat)
+     - 0
+     - 0
+     - \-
+     - 2026-12-23-register-gates, section 5: both levels passed every check but the record; flat hold at ff missed by 0.017 ns at stream_out_ready
+   * - 42
+     - d064232
+     - both, make signoff
+     - final, GDS, sign-off, flat timing
+     - +0.120 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.104 (cluster), +0.076 (top), +0.019 (flat)
+     - 0
+     - 0
+     - 0.216 (cluster), 0.245 (top cells)
+     - 2026-12-23-register-gates, section 6: SIGNOFF PASS at both levels, 12.704 and 123.9 mW; the floorplan check found scan_cross[3]'s stage flop 64 um east of its place
+   * - 43
+     - e7bdee5
+     - inola_cgra
+     - final, flat timing
+     - 0.000 (latches)
+     - 0
+     - -0.100 (flat, shift)
+     - 0
+     - 0
+     - \-
+     - 2026-12-23-register-gates, section 5: stage flops held in the gap beside u_cluster1, floorplan check passed; the new placement moved the ring clock tree, and shift hold at ff at scan_in[5] into u_cluster0 read -0.119 ns at the top and -0.100 ns flat
+   * - 44
+     - 823685f
+     - both, make signoff
+     - final, GDS, sign-off, flat timing
+     - +0.120 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.104 (cluster), +0.096 (top), +0.095 (flat)
+     - 0
+     - 0
+     - 0.216 (cluster), 0.244 (top cells)
+     - 2026-12-23-register-gates, section 6: SIGNOFF PASS at both levels, also under --release; every project step of make signoff passed; 12.704 and 123.657 mW (estimate); release 1.4
