@@ -225,3 +225,80 @@ link of one cycle, the 8-cycle bank read and the band's track budget held.
        (specification section 5.1).
      - outline record at four PEs; floorplan check
      - pass: a cluster of 1188.64 um in a top core of 438 rows
+
+3. Findings on the revision for power
+=====================================
+
+The revision for power (specification sections 4.8 and 6, the gates of
+release 1.4) was read against the statement of work, the plan and the
+released RTL by one independent reading, which recomputed the power
+breakdown of release 1.3 and traced the SRAM clock gate through a read, a
+write, back-to-back accesses, a reset in mid-access, the first access
+after reset and scan shift. The breakdown, the saving at the SRAM clocks,
+the reachability of both power goals and the enable timing of the link
+segment gates held. Its three findings follow under this record's own
+numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - DR-21
+     - A register gate with ``test_mode`` as test enable and no hold select
+       loads its register in every cycle while ``test_mode`` is high: a
+       pulse of ``test_mode`` between the own register words h0 to h15 and
+       their release gives every PE's shadow register the last word on its
+       cluster's configuration bus, so all 16 taps equal it. The same holds
+       for the context word, the accumulator and the DMA's held response,
+       and with ``test_mode`` open in capture a fault in the enable logic
+       cannot be seen by scan.
+     - high
+     - The register gates for power take ``scan_en`` as test enable; the
+       released gates and the SRAM clock gates keep ``test_mode``
+       (specification section 6, which says what each opens, and the
+       interface document on a pulse of ``test_mode``).
+     - bench ``inola_cgra_test_mode_tb`` (four runs that pulse
+       ``test_mode`` between the own register words and their release, or
+       while the FIR runs, and check every FIR output against the
+       convolution) on the RTL in the coverage and mutant runs and on the
+       final netlists in the netlist bench; the same bench on RTL whose
+       register gates take ``test_mode`` (``sim_bad_test_enable.sh``, in
+       CI); the locked ``reconfig`` run; the scan shift simulation through
+       every chain
+     - pass: the four pulse runs on the RTL (coverage and mutant runs)
+       and on the final netlists (netlist bench of ``make signoff`` at
+       823685f); all four fail on the rewritten RTL (run record of the
+       test_mode pulse bench); ``reconfig`` and the scan shift pass on the
+       same layouts. The pulse runs do not reach the accumulator's gate.
+   * - DR-22
+     - The plan said that the bank output register loads only after a
+       read. It loaded in every cycle and was read only with its valid
+       bit, in the banks and the context ports alike.
+     - low
+     - Wording corrected. Since release 1.4 the output register of each
+       bank and context port loads only after an access, through a gate
+       opened by the access stage's valid bit; it is still read only with
+       its valid bit, and the SRAM's held ``dout0`` is never used.
+     - locked ``memory`` and ``latency`` runs on the final netlists
+     - pass: ``memory`` and ``latency`` on the final netlists in the
+       gate-level runs of both sign-offs at 823685f; bank read latency 8
+       cycles
+   * - DR-23
+     - Every PE register already runs on the PE's gated clock, so a group
+       gate inside a PE would be a second gate in series, adding its delay
+       to that sub-tree.
+     - low
+     - The group gates take the ungated clock; each enable implies the PE
+       gate's enable, or the group keeps its hold select (specification
+       section 6).
+     - cluster sign-off: its clock gating checks, and clock slew at ss and
+       tt
+     - pass: cluster sign-off at 823685f, clocks and its gating checks,
+       clock slew 109.6 ps at its worst corner (limit 150 ps); the gates'
+       enables keep +0.536 ns or more at ss

@@ -18,9 +18,8 @@ The outline and the pin places below are those of the specification
 (sections 5.1 and 5.2), fixed with the RTL. The generated tables are
 written from the final layouts by ``make views``, which also checks every
 view of section 7. The figures of the final layouts come from the sign-off
-of both levels in ``make signoff`` from a clean checkout of commit ee35c25
-(run record of the cluster clock pins) and from ``make views`` on the same
-layouts.
+of both levels in ``make signoff`` from a clean checkout of commit 823685f
+(release 1.4) and from ``make views`` on the same layouts.
 
 1. Outline and orientation
 ==========================
@@ -110,22 +109,47 @@ where both ends of every strap are joined. The long edges carry no supply.
 
 The table gives the supply figures.
 
-=====================================  ===================================================
+=====================================  ==========================================
 Figure                                 Value
-=====================================  ===================================================
+=====================================  ==========================================
 Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)
 Static drop limit of the top           2% of the rail
 Static drop limit of each cluster      1% of the rail
-Static drop, top's sign-off            0.970% (VGND), 0.935% (VPWR), estimate
-Static drop, cluster's sign-off        0.013% (VGND), 0.009% (VPWR)
-Power of the workload                  194.3 mW at tt, 171.3 mW in the clusters and SRAMs
-=====================================  ===================================================
+Static drop, top's sign-off            0.622% (VGND), 0.606% (VPWR), estimate
+Static drop, cluster's sign-off        0.020% (VGND), 0.011% (VPWR)
+Power of the workload                  123.7 mW at tt, estimate, of which
+                                       111.2 mW in the clusters and SRAMs
+=====================================  ==========================================
 
 The two limits add to the statement of work's 3% of the rail, counted from
 the strap ends to any cell of the macro. The power of the workload rests on
-the SRAM's typical-only view and is an estimate. Its 171.3 mW in the
-clusters and SRAMs holds the four cluster copies at 81.3 mW, the ten SRAMs'
-Liberty power at about 30 mW and their allowance of 60 mW.
+the SRAM's typical-only view and is an estimate. Its 111.2 mW in the
+clusters and SRAMs holds the four cluster copies at 50.8 mW (4 x 12.7 mW,
+the cluster's own sign-off), the ten SRAMs' Liberty power at 0.3 mW and
+their allowance of 60 mW, which the limits fix at 6 mW for each SRAM
+whatever its activity. The top's own cells take the other 12.5 mW, of
+which 7.4 mW is the clock network. With its clock gated (section 4), an
+SRAM that sees no access on the workload keeps 0.019 mW of Liberty power,
+almost all of it leakage, and the context SRAM that the manager reads
+0.170 mW.
+
+The table gives the power of the workload by part, from
+``scripts/power_breakdown.py`` on the top's power by instance in the
+sign-off of commit 823685f (``build/signoff/inola_cgra/power/instances.tsv``).
+The clock network includes the clock gates, and the SRAM rows are
+estimates.
+
+=====================================  ==========
+Part                                   Power (mW)
+=====================================  ==========
+Four cluster copies, 4 x 12.704            50.816
+Ten SRAMs, Liberty view                     0.344
+Ten SRAMs, allowance                       60.000
+Top's own registers                         3.799
+Clock network                               7.408
+Logic, buffers and repeaters                1.290
+Total                                     123.657
+=====================================  ==========
 
 4. Clocks and resets
 ====================
@@ -172,44 +196,63 @@ clusters' registers, the top's registers and the SRAMs with one latency.
 The chip balances its own tree against the insertion delay of the timing
 model of section 5.
 
+Each SRAM's ``clk0`` is gated inside its wrapper. A clock gate
+(``u_sram_bankN.u_clock_gate`` or ``u_sram_contextN.u_clock_gate``, an
+sdlclkp_4 in the layout) is opened by the registered chip select and takes
+``test_mode`` as its test enable, so an SRAM's clock runs only in the
+cycles in which it samples an access. The gate stands at the macro's clock
+pin as the last stage of the tree, behind the SRAM's hang buffer. The
+register groups that load in few cycles have clock gates of their own,
+which take ``scan_en`` as test enable (specification, sections 4.8 and 6).
+While ``test_mode`` is held high for a test, the gates of earlier
+releases (context slots, PEs and SRAM input registers) and the SRAM gates
+are open, and ``scan_en`` opens the register gates for shift.
+
 The table gives the insertion delay of each clock at each corner, from the
 timing models' clock tree arcs at a pin transition of 0 (rising edge),
 shortest and longest, as ``make views`` wrote them from the layouts of
-commit ee35c25. Since release 1.1 the core clock's root buffer stands
+commit 823685f. Since release 1.1 the core clock's root buffer stands
 beside its pin, and since release 1.2 the leaf nets of both trees are
-held to the clock slew limit at tt. Against the models of release 1.1
-(4.109 to 4.774 ns at ss), the core clock's insertion delay at ss is 0.39
-to 0.48 ns longer, and against those of release 1.2 (4.538 to 5.272 ns)
-0.02 to 0.04 ns shorter.
+held to the clock slew limit at tt. Since release 1.4 the gated registers
+are reached through their clock gate and the sub-tree behind it, and each
+SRAM clock pin through its gate. Against the models of release 1.1 (4.109
+to 4.774 ns at ss), the core clock's insertion delay at ss is 0.58 to
+0.87 ns longer, against those of release 1.2 (4.538 to 5.272 ns) 0.16 to
+0.37 ns longer, and against those of release 1.3 (4.501 to 5.249 ns)
+0.19 to 0.39 ns longer.
 
 ==============  ========================  ========================
 Corner          ``clk`` (ns)              ``ring_clk`` (ns)
 ==============  ========================  ========================
-ss_100C_1v60    4.501 to 5.249            5.654 to 5.889
-tt_025C_1v80    2.430 to 2.825            3.075 to 3.410
-ff_n40C_1v95    1.611 to 1.856            2.043 to 2.243
+ss_100C_1v60    4.694 to 5.644            5.439 to 5.902
+tt_025C_1v80    2.573 to 3.058            2.966 to 3.428
+ff_n40C_1v95    1.713 to 2.038            1.963 to 2.267
 ==============  ========================  ========================
 
 Inside the macro, each cluster's clock pins are held to the same edge as
 the top's register clock pins, whose leaf nets are sized for 0.12 ns at
-tt. The end clusters are reached across a neighbouring cluster, and two
-of their pins have a clock buffer of their own beside the cluster facing
-the driver. The table gives the slowest edge at the eight cluster clock
-pins in the top's sign-off, and the edge that the buf_4 of the cluster's
-own constraints gives at its root buffers, which the cluster was signed
-off with (run record of the cluster clock pins).
+tt. The end clusters are reached across a neighbouring cluster, and one
+of their pins (``u_cluster0/ring_clk``) has a clock buffer of its own
+beside the cluster facing the driver. The table gives the slowest edge at
+the eight cluster clock pins in the top's sign-off of commit 823685f, and
+the edge that the buf_4 of the cluster's own constraints gives at its root
+buffers on the cluster's final netlist and parasitics of the same commit,
+which the cluster was signed off with (run record of the cluster clock
+pins).
 
 ==============  ===============================  ===============================
 Corner          ``clk``, top / cluster (ps)      ``ring_clk``, top / cluster (ps)
 ==============  ===============================  ===============================
-ss_100C_1v60    172.8 / 175.2                    189.2 / 281.9
-tt_025C_1v80    104.3 / 99.6                     115.6 / 163.8
-ff_n40C_1v95    74.3 / 68.8                      84.7 / 117.9
+ss_100C_1v60    124.0 / 86.4                     163.4 / 242.6
+tt_025C_1v80    75.3 / 50.2                      97.3 / 140.6
+ff_n40C_1v95    54.7 / 35.8                      71.3 / 100.7
 ==============  ===============================  ===============================
 
-The core clock reaches ``u_cluster3`` up to 5.5 ps slower at tt and ff
-than the cluster's sign-off assumed. The flat timing of both levels, which
-reads the edges that the top delivers, passes in both modes.
+The core clock reaches ``u_cluster0`` and ``u_cluster3`` with a slower
+edge than the cluster's sign-off assumed, at ``u_cluster3`` by 37.6 ps at
+ss, 25.1 ps at tt and 18.9 ps at ff. The ring clock's edge is faster than
+assumed at every cluster. The flat timing of both levels, which reads the
+edges that the top delivers, passes in both modes at ss and ff.
 
 5. Port budgets and the timing model
 ====================================
@@ -270,14 +313,14 @@ arcs of paths through an SRAM rest on its typical-only view, so they are
 estimates.
 
 The table gives the result of that check at each corner, from ``make
-views`` on the layouts of commit ee35c25. It compares all 138 data ports.
+views`` on the layouts of commit 823685f. It compares all 138 data ports.
 
 ==============  ==========================================
 Corner          Largest difference of port slack (ns)
 ==============  ==========================================
-ss_100C_1v60    0.008 setup, 0.010 hold
-tt_025C_1v80    0.006 setup, 0.005 hold
-ff_n40C_1v95    0.004 setup, 0.003 hold
+ss_100C_1v60    0.011 setup, 0.006 hold
+tt_025C_1v80    0.006 setup, 0.003 hold
+ff_n40C_1v95    0.005 setup, 0.003 hold
 ==============  ==========================================
 
 6. Scan ports and shift protocol
@@ -296,29 +339,34 @@ their ports straight from a flop. The bus plan (section 9) gives the route.
 The table gives each chain's clock and length in shift cycles. The lengths
 on the placed top are those of the run record of the outline and scan
 chains at four PEs, where the flow reported them and the scan shift
-simulation shifted them.
+simulation shifted them. The final lengths are those that the flow
+reported for the layouts of commit 823685f and that the scan shift
+simulation of its sign-off shifted, with the clusters' chains at 683 to
+685 flops (45 on ``ring_clk``).
 
 =======  ============  ======================================  ============  ==================================
 Chain    Clock         Flops                                   Placed top    Final
 =======  ============  ======================================  ============  ==================================
-0        ``clk``       four cluster chains and a stage flop    2721          2721                             
-1        ``clk``       four cluster chains and a stage flop    2725          2725                             
-2        ``clk``       four cluster chains and a stage flop    2721          2721                             
-3        ``clk``       four cluster chains and a stage flop    2725          2725                             
-4        ``clk``       four cluster chains and a stage flop    2729          2729                             
+0        ``clk``       four cluster chains and a stage flop    2721          2733                             
+1        ``clk``       four cluster chains and a stage flop    2725          2737                             
+2        ``clk``       four cluster chains and a stage flop    2721          2737                             
+3        ``clk``       four cluster chains and a stage flop    2725          2737                             
+4        ``clk``       four cluster chains and a stage flop    2729          2741                             
 5        ``ring_clk``  four cluster chains                     180           180                              
-6        ``clk``       the top's own ``clk`` flops             3037          3037                             
+6        ``clk``       the top's own ``clk`` flops             3037          3046                             
 7        ``ring_clk``  the top's own ``ring_clk`` flops        145           145                              
 =======  ============  ======================================  ============  ==================================
 
 A shift follows these steps.
 
-1. Hold ``test_mode`` high for the whole test, so that the clock gates are
-   open and both resets come straight from their pins. Hold ``rst_n`` and
-   ``ring_rst_n`` high (inactive) while shifting.
-2. Raise ``scan_en`` and drive ``clk`` and ``ring_clk`` at 25 MHz (40 ns).
-   Chains 5 and 7 shift on ``ring_clk`` and the others on ``clk``. The two
-   clocks may shift together or one at a time.
+1. Hold ``test_mode`` high for the whole test, so that the clock gates of
+   earlier releases (context slots, PEs and SRAM input registers) and the
+   SRAM gates are open and both resets come straight from their pins.
+   Hold ``rst_n`` and ``ring_rst_n`` high (inactive) while shifting.
+2. Raise ``scan_en``, which opens the register gates for shift, and drive
+   ``clk`` and ``ring_clk`` at 25 MHz (40 ns). Chains 5 and 7 shift on
+   ``ring_clk`` and the others on ``clk``. The two clocks may shift
+   together or one at a time.
 3. Present ``scan_in[k]`` no later than 10 ns after the rising edge of the
    chain's clock, and sample ``scan_out[k]`` in the last 10 ns before the
    next rising edge, where ``scan_out[k]`` is valid (interface document,
@@ -326,7 +374,8 @@ A shift follows these steps.
    arrival at the registers, so the insertion delay of the shift clock
    (section 4) lies between them and the clock pin.
 4. Shift for the length of the longest chain, then lower ``scan_en`` for a
-   capture cycle.
+   capture cycle, in which the register gates follow their functional
+   enables.
 
 ``scripts/sim_scan_shift.sh`` shifts patterns through every chain of the
 final netlists at 40 ns and compares what leaves each chain with what
@@ -381,23 +430,21 @@ ports of its row, from the earliest early figure to the latest late one.
 ===========================================  ==================  ==================  ==================
 Figure (ns)                                  ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
 ===========================================  ==================  ==================  ==================
-``scan_in`` setup time                       -3.691 to -2.860    -2.240 to -1.566    -1.524 to -1.059
-``scan_in`` hold time                        3.859 to 4.662      2.110 to 2.784      1.404 to 1.835
-``scan_out[0]`` to ``scan_out[5]``, delay    10.146 to 13.236    5.577 to 7.215      3.694 to 4.708
+``scan_in`` setup time                       -3.350 to -2.428    -2.032 to -1.337    -1.359 to -0.941
+``scan_in`` hold time                        3.757 to 4.380      2.045 to 2.565      1.366 to 1.700
+``scan_out[0]`` to ``scan_out[5]``, delay    10.339 to 13.067    5.709 to 7.107      3.788 to 4.627
 from the falling edge
-``scan_out[6]`` and ``scan_out[7]``, delay   6.827 to 8.318      3.637 to 4.730      2.383 to 3.086
+``scan_out[6]`` and ``scan_out[7]``, delay   6.158 to 8.029      3.529 to 4.297      2.308 to 2.815
 from the rising edge
-Largest difference of port slack from        0.003, 0.008        0.004, 0.004        0.003, 0.003
+Largest difference of port slack from        0.006, 0.011        0.005, 0.006        0.003, 0.005
 flat timing, setup and hold
 ===========================================  ==================  ==================  ==================
 
-The figures come from the checks of ``make views THREADS=8`` on the
-layouts of commit ee35c25, at all three corners. On the layouts of release
-1.2 the setup times of ``scan_in`` at ss were 0.22 to 0.25 ns less
-negative (run record of the shift timing model), since both clocks now
-reach ``u_cluster0``, where every cluster chain starts, through a buffer
-of their own. The model rests on the clusters' timing
-views, and no scan path passes through an SRAM.
+The figures come from the checks of ``make views`` on the
+layouts of commit 823685f, at all three corners. On the layouts of release
+1.3 (commit ee35c25) the setup times of ``scan_in`` at ss ran from -3.691
+to -2.860 ns, 0.34 to 0.43 ns more negative than now. The model rests on
+the clusters' timing views, and no scan path passes through an SRAM.
 
 7. Views
 ========

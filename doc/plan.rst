@@ -25,11 +25,16 @@ present and every output that it will use can accept. Each PE can complete
 one multiply-accumulate per cycle, so the array does 16 per cycle, enough
 for a 16-tap FIR filter at one sample per cycle.
 
-The RTL is frozen at commit cabf4f6, at four PEs a cluster with the
+The RTL was frozen at commit cabf4f6, at four PEs a cluster with the
 hierarchical scan chains, and the outline of section 5.1 is fixed with it.
-The bench, the mutant and coverage runs and both levels' layouts are made on
-that RTL. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+Release 1.4 moved the freeze to commit c577740, the last RTL change of the
+revision for power, whose reason is the power report of release 1.3 (run
+record of the power breakdown): the clock gates of the SRAMs and of the
+idle register groups (sections 4.8 and 6). The bench and its cases stay as
+released and judge the revised RTL. The mutant and coverage runs and both
+levels' layouts are made on the frozen RTL. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 The table gives the clocks.
 
@@ -705,7 +710,8 @@ Gate and registers                          Bits   Enable                       
                                                    active slot
 ``u_shadow_gate``: shadow own register      16     an own register write           no
 ``u_own_gate``: own register C              16     a release with a shadow word,   no
-                                                   stage 2 or a response writing C
+                                                   stage 2 or a response writing
+                                                   C
 ``u_accumulator_gate``: accumulator         40     a release, or a MAC leaving     no
                                                    stage 2
 ``u_request_gate``: request address, data   29     a load or store context on an   yes
@@ -715,8 +721,9 @@ Gate and registers                          Bits   Enable                       
 ``u_buffer_a.entry[i]``: buffer A entry i   16     fill above i, or fill i and A   yes
                                                    ready on a link that feeds it
 ``direction[d].u_data``, head entry         16     skid entry full, or a push      yes
-                                                   possible (stage 1, the response
-                                                   head or a forward naming d)
+                                                   possible (stage 1, the
+                                                   response head or a forward
+                                                   naming d)
 ``direction[d].u_data``, skid entry         16     head full and a push possible   yes
 ``u_control.u_input_gate`` (cluster):       38     a word on the configuration     no
 configuration input fields                         bus
