@@ -1,10 +1,146 @@
 .. ===========================================================================
-.. release.rst : Inola-CGRA releases 1.3, 1.2, 1.1 and 1.0
+.. release.rst : Inola-CGRA releases 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =====================
 Inola-CGRA releases
 =====================
+
+Release 1.4
+===========
+
+1.4.1 Content
+-------------
+
+Release 1.4 cuts the power of the workload at its causes (architecture
+plan, section 10): each SRAM's clock is gated behind its wrapper, and the
+register groups that load in few cycles are clocked through gates of their
+own, at both levels. It changes the RTL of both levels, and the RTL freeze
+moves to c577740, with the power report of release 1.3 as its reason (run
+record of the power breakdown). Function, ports, latencies, outline and
+floorplan are those of release 1.3, and the locked bench and its cases,
+unchanged, judge the revised RTL. Its layouts are those that ``make
+signoff`` built from a clean checkout of commit 823685f, in a shell with
+only ``PATH`` and ``HOME`` set; the later commits add records and
+documents and leave the layouts the same. The release is the commit that
+adds this note. Against 1.3 it adds the following.
+
+- The power of release 1.3 broken down by part, and the documents that
+  called the top's 171.3 mW macro group the SRAMs' power corrected (run
+  record of the power breakdown).
+- A ``cgra_clock_gate`` in front of each SRAM's ``clk0``, opened by the
+  registered chip select, with ``test_mode`` as test enable, placed at the
+  macro's clock pin as the tree's last stage (run record of the SRAM clock
+  gates). The SRAMs' Liberty power fell from 30.0 to 0.344 mW, an
+  estimate on their typical-only view.
+- 84 register gates in the cluster and 60 at the top, each with ``scan_en``
+  as test enable (run record of the register gates). The specification's
+  sections 4.8 and 6 list every gate, its enable and what ``test_mode`` and
+  ``scan_en`` each open.
+- A bench of its own that pulses ``test_mode`` between the own register
+  words and their release, on the RTL, on the final netlists and, in CI, on
+  RTL whose register gates take ``test_mode``, where it fails (run record
+  of the test_mode pulse bench).
+- The flow hangs each SRAM gate behind the SRAM's hang buffer, holds the
+  scan stage flops in the gap beside ``u_cluster1``, pads the hold of the
+  stream port registers and the shift hold of the scan inputs' loads.
+- The reading of the top's clock network by stage after the gates (run
+  record of the top's clock network); nothing was cut.
+
+Both levels give SIGNOFF PASS in that ``make signoff``, which recorded its
+figures in ``runs/signoff.csv``, and again under the release bars
+(``signoff run --release`` on each level, on the same layouts). Every
+project check of the target passes, and ``signoff/pending`` holds no item.
+
+1.4.2 Figures and runs
+----------------------
+
+=====================================  ==============================================
+Figure                                 Value and run
+=====================================  ==============================================
+Power of the workload, cluster         12.7 mW (20.3 at 1.3; goal 17.0 or less),
+                                       ``make signoff`` at 823685f
+Power of the workload, top             123.7 mW (195.5 at 1.3; goal 160 or
+                                       less), an estimate, same run
+Cluster, setup at ss, hold at ff       +0.120, +0.104 ns, same run
+Top, setup at ss (func, shift), hold   0.000 (latches), +1.142 and +0.096
+at ff                                  ns, same run
+Flat timing, func and shift            setup 0.000 and 0.030 ns at ss,
+                                       hold 0.098 and 0.095 ns at ff, same run
+Latencies and throughput on the        8, 2, 0 and 1 cycles, 16.0 MAC per cycle;
+routed netlists                        netlist bench of the same run
+Mutants, all and control               cluster 28/30, 20/20, top 28/30, 19/20;
+                                       same run
+Release bars                           ``signoff run --release`` on each level, on
+                                       the same layouts
+Views and their checks                 ``make views`` on the same layouts
+=====================================  ==============================================
+
+The top's figures rest on the cluster's timing views and on the SRAM's
+typical-only view, so they are estimates. The top's 123.7 mW holds
+the four cluster copies at 50.8 mW, the ten SRAMs' Liberty power at
+0.344 mW and their allowance of 60 mW in its macro group, and
+12.5 mW of the top's own cells, 7.4 mW of it in the clock
+network.
+
+1.4.3 Open items
+----------------
+
+No sign-off item is open. These stay open outside sign-off:
+
+=====================================  =============================================  ==========================================
+Item                                   Best figure                                    Reason
+=====================================  =============================================  ==========================================
+Mutant survivors                       cluster 28/30, 20/20 and top                   listed in the sign-off reports with
+                                       28/30, 19/20, each level within its bars       their places; no test at the interface
+                                                                                      reaches them (section 1.4.4)
+One clock pulse at each idle SRAM      two toggles of ``clk0`` in the workload run,   the pulse comes at the first edge,
+                                       against 3,888 without the gate                 before the synchronous reset of the
+                                                                                      chip select; no RTL change was made
+Pulse bench and the accumulator        the FIR uses multiply-add, so no pulse of      the accumulator's gate takes
+                                       ``test_mode`` is given under a MAC             ``scan_en`` like the others
+Scan re-entry latches borrow           0.000 ns of setup slack at the latches,        the bus plan allows the borrow
+                                       the next flop's slack kept
+Cluster clock edges from the top       the core clock reaches ``u_cluster3`` up to    flat timing of both levels reads the
+                                       37.6 ps slower at ss than the buf_4 that the   top's edges and passes in both modes;
+                                       cluster was signed off with (integration       the cluster's sign-off was not run
+                                       notes, section 4)                              again under them
+Shift model checked at scan ports      every scan port against flat timing at each    as in release 1.3
+only                                   corner
+=====================================  =============================================  ==========================================
+
+1.4.4 Mutant survivors
+----------------------
+
+The sign-off runs of ``make signoff`` at 823685f name these survivors. The
+last two at the top are new in release 1.4; the others were traced in
+release 1.3 (run record of the bench under test mode).
+
+===========================================  ===============================================
+Survivor                                     Why no test at the interface reaches it
+===========================================  ===============================================
+Top 18: ``taken`` of a crossbar port queue   The flag holds 0 when the first reset comes, as
+never reset (``cgra_port_queue.v:70``)       no request is taken before it, and since 1.4 it
+                                             only opens the response station's data gate,
+                                             whose word is read with its valid bit alone.
+Top 24: ``access`` stuck at 1 in a bank's    The SRAM is then selected in every cycle and
+chip select (``cgra_sram_port.v:29``)        reads the held address; the write enable and
+                                             the output register's gate follow the access
+                                             stages, so no port sees it. Only the SRAM's
+                                             clock activity and power show it.
+Top 98 (control): ``stage_valid`` never      traced in release 1.3 (as 97): a stale valid
+reset (``cgra_pe.v:444``)                    drains at the next edge with the stage's
+                                             directions and flags cleared, and no output
+                                             changes
+Cluster 21: buffer B entry 1 takes the       traced in release 1.3 (as 6): the wrong word
+pushed word (``cgra_operand_fifo.v:90``)     reaches B's head only when B is empty, when no
+                                             firing reads it
+Cluster 26: an empty ``fwdset`` taken as     traced in release 1.3: the forward permission
+non-empty (``cgra_pe.v:384``)                register is 1 at every edge of the PE's clock
+                                             with an empty forward set, so the extra term
+                                             never holds a firing
+===========================================  ===============================================
+
 
 Release 1.3
 ===========
