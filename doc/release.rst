@@ -22,8 +22,8 @@ floorplan are those of release 1.3, and the locked bench and its cases,
 unchanged, judge the revised RTL. Its layouts are those that ``make
 signoff`` built from a clean checkout of commit 823685f, in a shell with
 only ``PATH`` and ``HOME`` set; the later commits add records and
-documents and leave the layouts the same. The release is the commit that
-adds this note. Against 1.3 it adds the following.
+documents and leave the layouts the same. The release is commit f4efa88.
+Against 1.3 it adds the following.
 
 - The power of release 1.3 broken down by part, and the documents that
   called the top's 171.3 mW macro group the SRAMs' power corrected (run
