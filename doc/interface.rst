@@ -51,11 +51,12 @@ Port                      Dir    Width   Clock     Function
 ``test_mode`` is meant to be held for the whole of a test. A pulse of it in
 functional operation, with ``scan_en`` low and both resets high, bypasses
 the reset synchronizers for its cycles, and loads every context slot of
-every PE with the word that its cluster's configuration input register
-holds (specification section 2.9); it changes no other register. The
-register gates added for power take ``scan_en`` as test enable, so the own
-registers, active contexts, accumulators and the DMA's held response keep
-their values across the pulse.
+every PE with the whole word that its cluster's configuration input
+register holds, bit 27 (``keep``) included (specification section 2.9); it
+changes no other register. The register gates added for power take
+``scan_en`` as test enable, so the own registers, active contexts,
+accumulators and the DMA's held response keep their values across the
+pulse.
 
 Input and output delays at the top are 3.7 ns for ``stream_*``, 4.6 ns for
 ``dma_*`` and 14.8 ns for ``ring_*``, counted from the mean clock arrival at
@@ -125,9 +126,11 @@ Port                          Core in reset   Ring in reset
 ============================  ==============  ==============================
 
 A core reset alone clears the core logic and leaves every SRAM's contents,
-every context slot and the ring nodes as they are. The DMA port stays ready
-until the reset takes effect, so up to two writes accepted in the cycles
-after ``rst_n`` falls can be lost with the requests in flight. No other word
+every context slot and the ring nodes as they are. The accumulators have
+no reset, and the first release after a core reset clears them whatever
+``keep`` says. The DMA port stays ready until the reset takes effect, so up
+to two writes accepted in the cycles after ``rst_n`` falls can be lost with
+the requests in flight. No other word
 changes. The chip select and write
 enable of each SRAM are forced inactive one cycle before the rest of the core
 logic is reset, so that no SRAM writes during the assertion. Ring packets
@@ -307,6 +310,14 @@ PE word i is for PE (i mod 4) of cluster (i div 4). Fields 7 to 31 of a
 configuration of own-register values are not used. The context format is
 given in the specification (section 2.3).
 
+Release 1.5 gives bit 27 of a context the meaning ``keep``: at a release
+into a context with ``keep`` set, the PE's accumulator is not cleared, so a
+``MAC`` sum can run on over several configurations, through contexts of
+other operations in between. Release 1.4 reserved the bit and reads it as
+0 whatever is written, and a program with bit 27 at 0 in every context
+runs the same on both releases. The release rules are in the specification
+(section 2.9).
+
 7. Requests that meet
 =====================
 
@@ -341,6 +352,13 @@ Two PEs of one cluster raise events in one      One event is sent.
 cycle
 A release and a configuration word in one       Both act; the word never targets the slot
 cycle                                           being activated.
+A release and a ``MAC`` completing in one       With ``keep`` at 0 in the new context the
+cycle in a PE                                   release wins: the accumulator is cleared
+                                                and the ``MAC`` result still leaves. With
+                                                ``keep`` at 1 both act: the product adds
+                                                into the kept accumulator. The first
+                                                release after a core reset clears it
+                                                whatever ``keep`` says.
 ==============================================  ============================================
 
 8. Scan

@@ -36,6 +36,12 @@ levels' layouts are made on the frozen RTL. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
+Release 1.5 gives context bit 27, reserved until then, a meaning:
+``keep``, which holds the accumulator across a release (sections 2.3 and
+2.9). It is made as a functional ECO on the frozen design, whose RTL,
+model and bench stay as released, and the change to each is a patch
+applied to a copy.
+
 The table gives the clocks.
 
 ==============  ==========  =========  =========================================
@@ -115,9 +121,14 @@ Bits     Field        Meaning
 24       evemit       send an event packet with each result
 25       preload      put one zero packet into buffer B at the release
 26       raise        raise the cluster event at each firing
-27       \-           0
+27       keep         keep the accumulator at the release into this
+                      context (section 2.9)
 31:28    shift        shift amount s
 =======  ===========  =====================================================
+
+Release 1.4 reserved bit 27 and reads it as 0 whatever is written. In
+release 1.5 it is ``keep``, and a program whose contexts all have it at 0
+behaves exactly as in release 1.4.
 
 Values of ``asel``, ``bsel`` and ``evsel`` not listed, and unused operation
 codes, make the context act as ``NOP``.
@@ -246,28 +257,51 @@ A release makes the next slot active (slot 0 after reset, then slot + 1
 modulo 8). At the same edge the PE
 
 * copies the shadow register into C if own-register values are pending,
-* clears the accumulator,
+* clears the accumulator, unless the new context has ``keep`` set,
 * appends one zero packet to buffer B if the new context has ``preload`` set.
 
 A release does not flush buffers or segments. A program issues it once the
 previous configuration's packets have drained. Before the first release no
 context is active and the PE neither fires nor routes.
 
-Where a release meets other updates at one edge, the release wins: the
-accumulator is cleared even if a ``MAC`` completes at that edge (its result
-still leaves), and the shadow copy wins over a write of C by a result. A
-shadow write in the cycle of a release stays pending for the next release.
-A preload that finds buffer B full waits, and B takes no packet from its
-link until the zero is in.
+Where a release meets other updates at one edge, the release wins: with
+``keep`` at 0 the accumulator is cleared even if a ``MAC`` completes at
+that edge (its result still leaves), and the shadow copy wins over a write
+of C by a result. A shadow write in the cycle of a release stays pending
+for the next release. A preload that finds buffer B full waits, and B takes
+no packet from its link until the zero is in.
+
+The accumulator has no reset, and no context is active before the first
+release after a core reset, so that release clears it whatever ``keep``
+says. The table gives the accumulator after a release edge.
+
+=============================  ======  ===============================================
+Release                        keep    Accumulator after the edge
+=============================  ======  ===============================================
+first after a core reset       0 or 1  0
+any later release              0       0, even if a ``MAC`` completes at the edge
+any later release              1       unchanged, plus the product of a ``MAC`` that
+                                       completes at the edge
+=============================  ======  ===============================================
+
+``keep`` acts whatever the new context's operation. Only ``MAC`` reads or
+writes the accumulator, so a context of another operation with ``keep``
+set carries the sum unchanged to the next ``MAC`` context, which adds to
+it if it has ``keep`` set too. A ``MAC`` that is in stage 1 at the release
+completes after it, under the output set it fired with, and adds its
+product to the accumulator that the release left. Like ``preload``,
+``keep`` is read from the word that becomes active at the release, which
+is the word written into that slot in the release cycle if there is one.
 
 Context slots are written through their clock gates, which ``test_mode``
 holds open, so configuration writes are made with ``test_mode`` low: in
 every cycle in which ``test_mode`` is high, every slot of every PE takes
-the word that its cluster's configuration input register holds, whether
-or not a word is written. A pulse of ``test_mode`` changes no other state
-of a PE: the own register, the active context and the accumulator load
-only under their own enables (section 6), and a pulse between own
-register writes and their release leaves the taps as written.
+the whole word that its cluster's configuration input register holds,
+bit 27 included, whether or not a word is written. A pulse of
+``test_mode`` changes no other state of a PE: the own register, the active
+context and the accumulator load only under their own enables (section
+6), and a pulse between own register writes and their release leaves the
+taps as written.
 
 2.10 Timing
 -----------
