@@ -324,6 +324,137 @@ runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 	cp build/inola_cgra/reports/4_grt_congestion.png $@
 
 # ==========================================================================
+# Functional ECO of release 1.5: context bit 27, keep
+# ==========================================================================
+
+# The frozen RTL, model and flow stay as released, so that make rebuilds
+# the released layouts. make eco-src copies the RTL and the model under
+# build/eco and applies the patches of eco/ in this order.
+ECO_SRC_DIR    := build/eco
+ECO_PATCHES    := eco/rtl.patch eco/model.patch
+ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/*.py))
+ECO_SRC_DONE   := $(ECO_SRC_DIR)/patched.txt
+
+# The ECO'd levels, beside the frozen ones. The cluster is the frozen
+# routed database changed by flow/cgra_cluster/eco.tcl; the top keeps its
+# netlist and layout, and only its stream is merged again with the ECO'd
+# cluster's.
+ECO_CLUSTER    := build/cgra_cluster_eco
+ECO_TOP        := build/inola_cgra_eco
+ECO_ABSTRACT_DIR  := $(ECO_CLUSTER)/abstract
+ECO_ABSTRACT_LEF  := $(ECO_ABSTRACT_DIR)/cgra_cluster.lef
+ECO_ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(ECO_ABSTRACT_DIR)/cgra_cluster_$(corner).lib)
+ECO_LEF_CHECK     := $(ECO_ABSTRACT_DIR)/pins_equal.txt
+
+TOP_cgra_cluster_eco        := cgra_cluster
+BLACKBOXES_cgra_cluster_eco :=
+SDC_cgra_cluster_eco        := $(SDC_cgra_cluster)
+SYNTH_LIBS_cgra_cluster_eco := $(SLOW_LIB)
+MACRO_LEFS_cgra_cluster_eco :=
+MACRO_LIBS_cgra_cluster_eco :=
+MACRO_FILES_cgra_cluster_eco :=
+MACRO_GDS_cgra_cluster_eco  :=
+SYNTH_FILES_cgra_cluster_eco := $(ECO_SRC_DONE)
+RTL_FILES_cgra_cluster_eco  ?= $(call rtl_files_of,cgra_cluster_eco)
+
+TOP_inola_cgra_eco          := inola_cgra
+SDC_inola_cgra_eco          := $(SDC_inola_cgra)
+MACRO_LEFS_inola_cgra_eco   := $(SRAM_LEF_COPY) $(ECO_ABSTRACT_LEF)
+MACRO_LIBS_inola_cgra_eco   := $(SRAM_LIB_COPY) $(ECO_ABSTRACT_DIR)/cgra_cluster_%CORNER%.lib
+MACRO_GDS_inola_cgra_eco    := $(SRAM_DIR)/gds/$(SRAM).gds $(ECO_CLUSTER)/6_final.gds
+
+.PHONY: eco-src eco eco-cluster eco-top
+
+eco-src:     $(ECO_SRC_DONE)
+eco-cluster: $(ECO_CLUSTER)/6_final.gds $(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS) $(ECO_LEF_CHECK) \
+  $(call spef_files,cgra_cluster_eco)
+eco-top:     $(ECO_TOP)/6_final.gds $(call spef_files,inola_cgra_eco)
+eco:         eco-cluster eco-top
+
+build/eco/stamps/src.sum: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),)
+
+$(ECO_SRC_DONE): build/eco/stamps/src.sum
+	@rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/model $@
+	cp -r rtl model $(ECO_SRC_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "== $$patch"; \
+	  (cd $(ECO_SRC_DIR) && patch -p1 --batch --forward --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) || exit 1; \
+	done > $@.log || { cat $@.log; exit 1; }
+	@mv $@.log $@
+	@cat $@
+
+# The ECO runs on the cluster's routed database as make builds it from the
+# frozen sources. Its synthesis of the patched RTL is the reference that
+# equivalence reads, and a change of the patch runs the ECO again.
+$(ECO_CLUSTER)/stamps/eco.sum: build/cgra_cluster/6_final.odb $(ECO_CLUSTER)/1_synth.v FORCE
+	$(call stamp,build/cgra_cluster/6_final.odb $(ECO_CLUSTER)/1_synth.v $(SDC_cgra_cluster) \
+	  $(call stage_scripts,cgra_cluster,eco),$(TOOL_SETTINGS) $(THREADS))
+
+# The stream is merged as the final stage merges it, from the ECO's DEF.
+define merge_stream
+	$(GDS_EDIT_RUN) flow/common/merge_gds.py $(GDS_TECH) $(2) $(1)/6_final.def $(1)/6_final_stream.gds \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(3) --gds $(CELL_GDS) $(4) > $(1)/logs/merge_gds.log 2>&1 \
+	  || { cat $(1)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(1)/logs/merge_gds.log
+	$(if $(wildcard $(5)),$(GDS_EDIT_RUN) $(5) $(1)/6_final_stream.gds)
+	$(GDS_EDIT_RUN) flow/common/gds_pins.py $(1)/6_final_stream.gds $(1)/6_final.gds
+	@rm -f $(1)/6_final_stream.gds
+endef
+
+$(ECO_CLUSTER)/6_final.odb: $(ECO_CLUSTER)/stamps/eco.sum
+	@rm -f $(ECO_CLUSTER)/6_final.odb $(ECO_CLUSTER)/6_final.gds $(ECO_CLUSTER)/6_final_stream.gds
+	$(call run_step,cgra_cluster_eco,eco,$(call flow_env,cgra_cluster_eco) ECO_START=build/cgra_cluster/6_final.odb \
+	  $(PNR_RUN) flow/cgra_cluster/eco.tcl)
+	@test -s $(ECO_CLUSTER)/6_final.odb
+	@cat $(ECO_CLUSTER)/reports/eco_summary.txt
+	$(call merge_stream,$(ECO_CLUSTER),cgra_cluster,,,flow/cgra_cluster/metal_holes.py)
+
+$(ECO_CLUSTER)/6_final.gds: $(ECO_CLUSTER)/6_final.odb
+	@test -s $@ || { echo "no $@: run the ECO again"; exit 1; }
+
+# Views of the ECO'd cluster, one session a corner as for the frozen one
+$(ECO_CLUSTER)/stamps/abstract.sum: $(ECO_CLUSTER)/6_final.odb FORCE
+	$(call stamp,$< $(SDC_cgra_cluster) $(wildcard constraints/cgra_cluster/*.sdc) $(call stage_scripts,cgra_cluster,abstract),$(TOOL_SETTINGS) $(CORNERS))
+
+$(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS) &: $(ECO_CLUSTER)/stamps/abstract.sum
+	@rm -f $(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS)
+	@mkdir -p $(ECO_ABSTRACT_DIR)
+	$(foreach corner,$(CORNERS),$(call run_step,cgra_cluster_eco,abstract_$(corner),$(call flow_env,cgra_cluster_eco) \
+	  ABSTRACT_DIR=$(ECO_ABSTRACT_DIR) CORNER=$(corner) $(PNR_RUN) flow/cgra_cluster/abstract.tcl))
+	@for view in $(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+
+# The top is placed and routed against the frozen cluster's LEF, so the
+# ECO'd cluster's pins must equal those.
+$(ECO_LEF_CHECK): $(ECO_ABSTRACT_LEF) $(ABSTRACT_LEF) scripts/compare_lef_pins.py
+	@rm -f $@
+	$(PYTHON) scripts/compare_lef_pins.py $(ABSTRACT_LEF) $(ECO_ABSTRACT_LEF) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# The top: the frozen database, DEF and netlist, and its stream merged
+# again with the ECO'd cluster's
+ECO_TOP_COPIES := $(foreach file,6_final.odb 6_final.def 6_final.v,$(ECO_TOP)/$(file))
+
+$(ECO_TOP)/stamps/assembly.sum: build/inola_cgra/6_final.odb $(ECO_CLUSTER)/6_final.gds $(ECO_LEF_CHECK) FORCE
+	$(call stamp,build/inola_cgra/6_final.odb build/inola_cgra/6_final.def build/inola_cgra/6_final.v \
+	  $(ECO_CLUSTER)/6_final.gds $(ECO_ABSTRACT_LEF) $(SRAM_LEF_COPY) flow/common/merge_gds.py flow/common/gds_pins.py \
+	  flow/inola_cgra/metal_holes.py,)
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/assembly.sum
+	@rm -f $@ $(ECO_TOP_COPIES)
+	@mkdir -p $(ECO_TOP)/logs
+	cp build/inola_cgra/6_final.odb build/inola_cgra/6_final.def build/inola_cgra/6_final.v $(ECO_TOP)/
+	$(call merge_stream,$(ECO_TOP),inola_cgra,$(MACRO_LEFS_inola_cgra_eco),$(MACRO_GDS_inola_cgra_eco),flow/inola_cgra/metal_holes.py)
+
+$(ECO_TOP_COPIES): $(ECO_TOP)/6_final.gds
+	@test -s $@ || { echo "no $@: assemble the top again"; exit 1; }
+
+# The top's wires are those of the frozen layout, and so are its
+# parasitics.
+$(foreach corner,$(CORNERS),$(eval $(ECO_TOP)/6_final_$(corner).spef: build/inola_cgra/6_final_$(corner).spef $(ECO_TOP)/6_final.gds ; cp $$< $$@))
+
+# ==========================================================================
 # Sign-off of every level and the project's own checks
 # ==========================================================================
 
