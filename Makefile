@@ -387,8 +387,8 @@ $(ECO_SRC_DONE): build/eco/stamps/src.sum
 # The ECO runs on the cluster's routed database as make builds it from the
 # frozen sources. Its synthesis of the patched RTL is the reference that
 # equivalence reads, and a change of the patch runs the ECO again.
-$(ECO_CLUSTER)/stamps/eco.sum: build/cgra_cluster/6_final.odb $(ECO_CLUSTER)/1_synth.v FORCE
-	$(call stamp,build/cgra_cluster/6_final.odb $(ECO_CLUSTER)/1_synth.v $(SDC_cgra_cluster) \
+$(ECO_CLUSTER)/stamps/eco.sum: build/cgra_cluster/6_final.gds $(ECO_CLUSTER)/1_synth.v FORCE
+	$(call stamp,build/cgra_cluster/6_final.odb $(ECO_CLUSTER)/1_synth.v $(SDC_cgra_cluster) eco/start.sha256 \
 	  $(call stage_scripts,cgra_cluster,eco),$(TOOL_SETTINGS) $(THREADS))
 
 # The stream is merged as the final stage merges it, from the ECO's DEF.
@@ -404,6 +404,7 @@ endef
 
 $(ECO_CLUSTER)/6_final.odb: $(ECO_CLUSTER)/stamps/eco.sum
 	@rm -f $(ECO_CLUSTER)/6_final.odb $(ECO_CLUSTER)/6_final.gds $(ECO_CLUSTER)/6_final_stream.gds
+	scripts/check_eco_start.sh eco/start.sha256
 	$(call run_step,cgra_cluster_eco,eco,$(call flow_env,cgra_cluster_eco) ECO_START=build/cgra_cluster/6_final.odb \
 	  $(PNR_RUN) flow/cgra_cluster/eco.tcl)
 	@test -s $(ECO_CLUSTER)/6_final.odb

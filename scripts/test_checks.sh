@@ -50,6 +50,18 @@ CHECK_CLUSTER_LEF=$cases/cgra_cluster_stub.lef expect_failures "floorplan inola_
 expect_failures "utilization" "budget placed" \
   "$root/scripts/cluster_utilization.sh" "$cases/cluster_bad.v" "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
 
+expect_failures "lef pins" "macro pin/data_out pin/extra_out pin/data_in" \
+  python3 "$root/scripts/compare_lef_pins.py" "$cases/lef_pins_reference.lef" "$cases/lef_pins_bad.lef"
+
+expect_failures "lef pins without a file" "read" \
+  python3 "$root/scripts/compare_lef_pins.py" "$cases/lef_pins_reference.lef" "$cases/no_such_file.lef"
+
+# The sums name files from the project's root.
+cd "$root" || exit 1
+expect_failures "eco start" "start" scripts/check_eco_start.sh tests/cases/checks/eco_start_bad.sha256
+
+expect_failures "eco start without sums" "read" "$root/scripts/check_eco_start.sh" "$cases/no_such_file.sha256"
+
 expect_failures "stage reports" "drc_markers setup/ss_100C_1v60 hold/ff_n40C_1v95" \
   python3 "$root/scripts/check_stage_reports.py" cgra_cluster "$cases/stage_bad"
 
