@@ -1,0 +1,60 @@
+# ==========================================================================
+# inola_cgra_eco.toml : sign-off of the top assembled with the cluster of
+# the ECO of release 1.5 (context bit 27, keep)
+# ==========================================================================
+
+# The limits and the settings are those of the frozen top; the design
+# description lists the patched RTL and model under build/eco.
+include = ["signoff/inola_cgra.limits.toml", "signoff/inola_cgra.common.toml"]
+design  = "designs/inola_cgra_eco.json"
+
+# The top's netlist, DEF and database are the frozen ones; its stream is
+# merged again with the ECO'd cluster's.
+[files]
+synth = "build/inola_cgra/1_synth.v"
+def   = "build/inola_cgra_eco/6_final.def"
+gds   = "build/inola_cgra_eco/6_final.gds"
+
+# The ECO'd cluster, with the verdict of its own sign-off
+[[macro]]
+name   = "cgra_cluster"
+lef    = "build/cgra_cluster_eco/abstract/cgra_cluster.lef"
+gds    = "build/cgra_cluster_eco/6_final.gds"
+lib    = { ss_100C_1v60 = "build/cgra_cluster_eco/abstract/cgra_cluster_ss_100C_1v60.lib", tt_025C_1v80 = "build/cgra_cluster_eco/abstract/cgra_cluster_tt_025C_1v80.lib", ff_n40C_1v95 = "build/cgra_cluster_eco/abstract/cgra_cluster_ff_n40C_1v95.lib" }
+report = "build/signoff/cgra_cluster_eco/report.json"
+
+# ==========================================================================
+# What the ECO keeps
+# ==========================================================================
+
+# Bit 27 reaches the cluster pins in the frozen top, so the ECO changes no
+# cell, wire or pin of it.
+[frozen]
+start  = "build/inola_cgra/6_final.def"
+keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the top keeps its netlist and layout; only the cluster inside it is changed"
+
+# ==========================================================================
+# Goals of the ECO
+# ==========================================================================
+
+# Power of the workload at tt, at most 160.0 mW, as for the frozen top
+[[goal]]
+figure = "power_mw"
+max = 160.0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
