@@ -245,6 +245,7 @@ set pe_count 4
 set slot_count 8
 set clear_cell   sky130_fd_sc_hd__a21boi_4
 set clear_n_cell sky130_fd_sc_hd__a21bo_2
+set active_cell  sky130_fd_sc_hd__buf_2
 set slots26 {}
 for {set pe 0} {$pe < $pe_count} {incr pe} {
   for {set slot 0} {$slot < $slot_count} {incr slot} {
@@ -505,11 +506,17 @@ for {set pe 0} {$pe < $pe_count} {incr pe} {
   set enable_cell [driver_inst [pin_net $gate GATE]]
   set clear [add_cell clear "eco_keep_clear_$pe" $clear_cell $enable_cell]
   set clear_n [add_cell clear "eco_keep_clear_n_$pe" $clear_n_cell $enable_cell]
+  # slot_active drives a long net already: the clear cells take it through
+  # a buffer of their own beside its flop.
+  set active_flop [inst_of "pe\\\[$pe\\\].u_pe.slot_active\$_DFFE_PN0P_"]
+  set active_buffer [add_cell buffer "eco_keep_active_$pe" $active_cell $active_flop]
   if {$plan_only} {
     continue
   }
   set keep_net [dict get $twins [[[output_of [lindex $cone end]] getNet] getName]]
-  set slot_active [pin_net [inst_of "pe\\\[$pe\\\].u_pe.slot_active\$_DFFE_PN0P_"] Q]
+  attach $active_buffer A [pin_net $active_flop Q]
+  set slot_active [new_net "eco_keep_active_net_$pe"]
+  attach $active_buffer X $slot_active
   set release_net ""
   foreach item [lindex $clear_pins $pe] {
     lassign $item iterm polarity
@@ -806,6 +813,14 @@ foreach inst $added_cells {
     lappend new_logic $cell
   }
 }
+# Slew and load limits at the slow corner, as sign-off judges them
+extract_corner [lindex $corners 0]
+report_check_types -max_slew -max_capacitance -violators > [file join $report_dir eco_electrical.txt]
+set handle [open [file join $report_dir eco_electrical.txt]]
+set electrical [string trim [read $handle]]
+close $handle
+puts "eco: [expr {$electrical eq "" ? "no pin over its slew or load limit" : "pins over their slew or load limits, see eco_electrical.txt"}] at [lindex $corners 0]"
+
 set paths [file join $report_dir eco_paths.txt]
 file delete $paths
 foreach {corner side} [list [lindex $corners 0] max [lindex $corners end] min] {
