@@ -11,8 +11,23 @@ if [ "$threads" -gt 4 ]; then
 fi
 seed=${SEED:-1}
 sim_timeout=${SIM_TIMEOUT:-1800}
-out=${GATESIM_OUT:-build/gatesim}
+
+# ==========================================================================
+# Levels
+# ==========================================================================
+
+# A script given --eco sets eco=1 before it sources this file. The ECO'd
+# levels stand beside the frozen ones, with the patched sources under
+# build/eco, and their runs and result names are kept apart
+# (scan/cgra_cluster_eco against scan/cgra_cluster).
+eco=${eco:-0}
+suffix=$([ "$eco" = 1 ] && echo _eco)
+out=${GATESIM_OUT:-build/gatesim$suffix}
 mkdir -p "$out"
+
+level_dir() {
+  echo "build/$1$suffix"
+}
 
 # ==========================================================================
 # Kit
@@ -26,7 +41,7 @@ sram_model=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$sram_name.v
 sram_lef=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/$sram_name.lef
 tech_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 cell_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-cluster_lef=build/cgra_cluster/abstract/cgra_cluster.lef
+cluster_lef=$(level_dir cgra_cluster)/abstract/cgra_cluster.lef
 
 # The functional cell models without delays, as sign-off runs them
 kit_defines=(-DFUNCTIONAL -DUNIT_DELAY=)
@@ -94,6 +109,14 @@ finish() {
 # from an earlier run, so it ends the walk.
 latest_def() {
   local level=$1 best="" def
+
+  # An ECO'd level has its final stage only, which the ECO writes for the
+  # cluster and copies from the frozen layout for the top.
+  if [ "$eco" = 1 ]; then
+    [ -s "$(level_dir "$level")/6_final.def" ] && echo "$(level_dir "$level")/6_final.def"
+    return 0
+  fi
+
   # The trial global route (4_grt) is a side branch of the stages and is
   # passed over.
   for def in $(ls build/"$level"/[3-9]_*.def 2>/dev/null | grep -v '/4_grt\.def$' | sort); do
@@ -110,17 +133,29 @@ latest_def() {
 # wrote one for that stage. NETLIST_<level> names another file instead.
 # On failure the reason takes the place of the path.
 netlist_of() {
-  local level=$1 override="NETLIST_$1" def stage netlist
+  local level=$1 override="NETLIST_$1" dir def stage netlist
   if [ -n "${!override:-}" ]; then
     [ -s "${!override}" ] || { echo "no netlist ${!override}"; return 1; }
     echo "${!override}"
     return 0
   fi
+  dir=$(level_dir "$level")
   def=$(latest_def "$level")
-  [ -n "$def" ] || { echo "no placed or later DEF in build/$level"; return 1; }
+
+  # An ECO'd level is judged on the netlist that the ECO wrote, never on
+  # one written here from its DEF.
+  if [ "$eco" = 1 ]; then
+    [ -n "$def" ] || { echo "no final DEF $dir/6_final.def, which make eco writes"; return 1; }
+    [ -s "$dir/6_final.v" ] || { echo "no final netlist $dir/6_final.v, which make eco writes"; return 1; }
+    [ ! "$dir/6_final.v" -ot "$def" ] || { echo "$dir/6_final.v is older than $def"; return 1; }
+    echo "$dir/6_final.v"
+    return 0
+  fi
+
+  [ -n "$def" ] || { echo "no placed or later DEF in $dir"; return 1; }
   stage=$(basename "$def" .def)
-  if [ -s "build/$level/$stage.v" ] && [ ! "build/$level/$stage.v" -ot "$def" ]; then
-    echo "build/$level/$stage.v"
+  if [ -s "$dir/$stage.v" ] && [ ! "$dir/$stage.v" -ot "$def" ]; then
+    echo "$dir/$stage.v"
     return 0
   fi
   netlist=$out/netlist/$level/$stage.v
@@ -159,6 +194,8 @@ describe_netlist() {
   local level=$1 override="NETLIST_$1"
   if [ -n "${!override:-}" ]; then
     echo "${!override}"
+  elif [ "$eco" = 1 ]; then
+    echo "$(level_dir "$level")/6_final.v"
   else
     latest_def "$level"
   fi
@@ -171,9 +208,25 @@ describe_netlist() {
 # RTL files of a level as its design description lists them. With
 # REVISION set, the description and the files are copied out of that
 # commit, which leaves out files being edited in the work tree.
+# For the ECO a failure gives its reason in place of the list.
 rtl_files() {
-  local level=$1 name source=$out/source names
+  local level=$1 name source=$out/source names design
   local list_files="import json, sys; print('\n'.join(json.load(sys.stdin)['files']))"
+
+  # The ECO's description lists the patched copy that make eco-src writes.
+  if [ "$eco" = 1 ]; then
+    design=designs/${level}_eco.json
+    [ -z "${REVISION:-}" ] || { echo "REVISION does not apply to the patched copy in build/eco"; return 1; }
+    [ -s "$design" ] || { echo "no design description $design"; return 1; }
+    names=$(python3 -c "$list_files" < "$design") || { echo "$design cannot be read"; return 1; }
+    for name in $names; do
+      [ -s "$name" ] || { echo "no RTL file $name, which make eco-src writes"; return 1; }
+    done
+    [ -s build/eco/patched.txt ] || { echo "no build/eco/patched.txt, so make eco-src has not finished"; return 1; }
+    echo "$names"
+    return 0
+  fi
+
   if [ -z "${REVISION:-}" ]; then
     python3 -c "$list_files" < "designs/$level.json"
     return

@@ -4,6 +4,13 @@
 # ==========================================================================
 
 set -u -o pipefail
+
+# ECO'd levels beside the frozen ones
+eco=0
+if [ "${1:-}" = --eco ]; then
+  eco=1
+  shift
+fi
 source "$(dirname "$0")/sim_common.sh"
 
 levels=${LEVELS:-cgra_cluster inola_cgra}
@@ -21,7 +28,7 @@ for level in $levels; do
   fi
 
   for view in $views; do
-    name=reset/$level/$view
+    name=reset/$level$suffix/$view
     folder=$out/reset/$level/$view
     mkdir -p "$folder"
     files=("$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v")
@@ -31,9 +38,14 @@ for level in $levels; do
 
     # sources
     if [ "$view" = rtl ]; then
-      sources=$(rtl_files "$level") || { cannot_run "$name" "no RTL file list for $level"; continue; }
+      if [ "$eco" = 1 ]; then
+        sources=$(rtl_files "$level") || { cannot_run "$name" "$sources"; continue; }
+        origin="patched RTL in build/eco"
+      else
+        sources=$(rtl_files "$level") || { cannot_run "$name" "no RTL file list for $level"; continue; }
+        origin="RTL${REVISION:+ of $REVISION}"
+      fi
       files+=($sources)
-      origin="RTL${REVISION:+ of $REVISION}"
     elif [ "$view" = netlist ]; then
       netlist=$(netlist_of "$level") || { cannot_run "$name" "$netlist"; continue; }
       if [ "$level" = inola_cgra ]; then
