@@ -4,6 +4,13 @@
 # ==========================================================================
 
 set -u -o pipefail
+
+# ECO'd levels beside the frozen ones
+eco=0
+if [ "${1:-}" = --eco ]; then
+  eco=1
+  shift
+fi
 source "$(dirname "$0")/sim_common.sh"
 
 simulator=${SIMULATOR:-four}
@@ -18,8 +25,24 @@ mkdir -p "$folder"
 # A plain name is a test of the design's bench. A name with '=' is a run of
 # an extra bench of signoff/inola_cgra.toml, named by its plusargs as
 # sign-off names it (pulse=after,cycles=6). With no names the runs are
-# latency, workload and every run of the extra benches.
-extra_runs=$(python3 - signoff/inola_cgra.toml <<'EOF'
+# latency, workload and every run of the extra benches. BENCH_CONFIG names
+# another configuration.
+config=${BENCH_CONFIG:-signoff/inola_cgra.toml}
+
+# The ECO's extra benches stand in its own configuration. Sign-off's
+# gate-level check leaves them out, so they must run here, and a missing
+# configuration or one without extra bench runs fails the check.
+key=bench$suffix
+if [ "$eco" = 1 ]; then
+  config=${BENCH_CONFIG:-signoff/inola_cgra_eco.toml}
+  if [ ! -f "$config" ]; then
+    cannot_run "$key" "no configuration $config, so the ECO's extra benches cannot run"
+    finish "netlist bench"
+    exit 1
+  fi
+fi
+
+extra_runs=$(python3 - "$config" <<'EOF'
 import sys
 import tomllib
 
@@ -28,7 +51,12 @@ for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []):
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         print(name, bench["top"], ",".join(bench["files"]), plusargs)
 EOF
-) || { cannot_run bench "the extra benches of signoff/inola_cgra.toml could not be read"; finish "netlist bench"; exit 1; }
+) || { cannot_run "$key" "the extra benches of $config could not be read"; finish "netlist bench"; exit 1; }
+if [ "$eco" = 1 ] && [ -z "$extra_runs" ]; then
+  cannot_run "$key" "$config lists no run of an extra bench"
+  finish "netlist bench"
+  exit 1
+fi
 tests=${*:-latency workload $(cut -d ' ' -f 1 <<< "$extra_runs")}
 
 # ==========================================================================
@@ -36,8 +64,8 @@ tests=${*:-latency workload $(cut -d ' ' -f 1 <<< "$extra_runs")}
 # ==========================================================================
 
 # The top's netlist holds the clusters as blocks, so both levels go in.
-netlist=$(netlist_of inola_cgra) || { cannot_run bench "$netlist"; finish "netlist bench"; exit 1; }
-cluster_netlist=$(netlist_of cgra_cluster) || { cannot_run bench "$cluster_netlist"; finish "netlist bench"; exit 1; }
+netlist=$(netlist_of inola_cgra) || { cannot_run "$key" "$netlist"; finish "netlist bench"; exit 1; }
+cluster_netlist=$(netlist_of cgra_cluster) || { cannot_run "$key" "$cluster_netlist"; finish "netlist bench"; exit 1; }
 echo "bench on $(describe_netlist inola_cgra) and $(describe_netlist cgra_cluster), simulator $simulator"
 
 # Top, files and plusargs of a run
@@ -56,18 +84,23 @@ bench_of() {
   return 1
 }
 
-# One file list for each bench that the runs need
+# One file list for each bench that the runs need. A bench with a file
+# missing fails each of its runs.
 tops=()
+declare -A absent
 for test in $tests; do
-  bench=$(bench_of "$test") || { cannot_run "bench/$test" "no such run in the extra benches"; continue; }
+  bench=$(bench_of "$test") || { cannot_run "$key/$test" "no such run in the extra benches"; continue; }
   top=${bench%% *}
   [[ " ${tops[*]} " == *" $top "* ]] && continue
-  tops+=("$top")
+  [ -n "${absent[$top]:-}" ] && continue
   printf '%s\n' "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" "$sram_model" \
     "$cluster_netlist" "$netlist" > "$folder/$top.f"
   for file in ${bench#* }; do
-    [[ "$file" == +* ]] || echo "$file" >> "$folder/$top.f"
+    [[ "$file" == +* ]] && continue
+    [ -s "$file" ] || absent[$top]=$file
+    echo "$file" >> "$folder/$top.f"
   done
+  [ -n "${absent[$top]:-}" ] || tops+=("$top")
 done
 
 # ==========================================================================
@@ -84,13 +117,13 @@ if [ "$simulator" = verilator ]; then
       -j "$threads" --build-jobs "$threads" -f "$folder/$top.f" > "$folder/build_$top.log" 2>&1
     if [ $? -ne 0 ]; then
       tail -20 "$folder/build_$top.log"
-      cannot_run bench "the netlist bench $top did not build, see $folder/build_$top.log"
+      cannot_run "$key" "the netlist bench $top did not build, see $folder/build_$top.log"
       finish "netlist bench"
       exit 1
     fi
   done
 elif [ "$simulator" != four ]; then
-  cannot_run bench "no simulator $simulator; give four or verilator"
+  cannot_run "$key" "no simulator $simulator; give four or verilator"
   finish "netlist bench"
   exit 1
 fi
@@ -103,6 +136,10 @@ passing=()
 for test in $tests; do
   bench=$(bench_of "$test") || continue
   top=${bench%% *}
+  if [ -n "${absent[$top]:-}" ]; then
+    cannot_run "$key/$test" "no bench file ${absent[$top]}"
+    continue
+  fi
   plusargs=()
   for word in ${bench#* }; do
     [[ "$word" == +* ]] && plusargs+=("$word")
@@ -118,17 +155,17 @@ for test in $tests; do
   fi
   status=$?
   closing=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-  echo "bench/$test: $((SECONDS - start)) s"
+  echo "$key/$test: $((SECONDS - start)) s"
   grep -E '^FIGURE ' "$log" | sed 's/^/    /'
   if [ $status -eq 124 ]; then
-    cannot_run "bench/$test" "timed out after $sim_timeout s, see $log"
+    cannot_run "$key/$test" "timed out after $sim_timeout s, see $log"
   elif [ -z "$closing" ]; then
     show_errors "$log"
-    cannot_run "bench/$test" "the run ended without a verdict, see $log"
+    cannot_run "$key/$test" "the run ended without a verdict, see $log"
   elif [ "$closing" != "BENCH PASS" ] || grep -q -E '^BENCH FAIL' "$log"; then
-    verdict "bench/$test" 0 "${closing#BENCH }, see $log"
+    verdict "$key/$test" 0 "${closing#BENCH }, see $log"
   else
-    verdict "bench/$test" 1 "BENCH PASS on the netlist"
+    verdict "$key/$test" 1 "BENCH PASS on the netlist"
     passing+=("$test")
   fi
 done
@@ -162,9 +199,9 @@ for goal in limits.get("goal", []):
     bound = " ".join("%s %g" % (key, goal[key]) for key in ("min", "max") if key in goal)
     print("%s %d %g against %s" % (name, ok, value, bound))
 EOF
-) || { cannot_run bench "the goals in signoff/inola_cgra.limits.toml could not be read"; }
+) || { cannot_run "$key" "the goals in signoff/inola_cgra.limits.toml could not be read"; }
 while read -r name ok detail; do
-  [ -n "$name" ] && verdict "bench/figure/$name" "$ok" "$detail"
+  [ -n "$name" ] && verdict "$key/figure/$name" "$ok" "$detail"
 done <<< "$goals"
 
 finish "netlist bench"
