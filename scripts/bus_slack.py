@@ -12,6 +12,14 @@ ROOT = Path(__file__).resolve().parent.parent
 FLAT = ROOT / "build" / "flat"
 INCLUDE = ROOT / "doc" / "bus_plan_slack.rst"
 
+# The ECO'd levels' runs, whose table stays beside them and leaves the
+# plan's table to the frozen layout
+if sys.argv[1:] == ["--eco"]:
+    FLAT = ROOT / "build" / "flat_eco"
+    INCLUDE = FLAT / "bus_plan_slack.rst"
+elif sys.argv[1:]:
+    sys.exit("usage: scripts/bus_slack.py [--eco]")
+
 # Setup binds at the slow corner and hold at the fast one.
 SETUP_RUN = "func_ss_100C_1v60"
 HOLD_RUN = "func_ff_n40C_1v95"

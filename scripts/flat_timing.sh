@@ -2,12 +2,21 @@
 # ==========================================================================
 # flat_timing.sh : flat timing of one mode and corner
 # ==========================================================================
-# usage: scripts/flat_timing.sh MODE CORNER, or scripts/flat_timing.sh all
+# usage: scripts/flat_timing.sh [--eco] MODE CORNER, or scripts/flat_timing.sh [--eco] all
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+
+# The ECO'd levels, whose runs and pending rows are kept apart
+eco=0
+suffix=""
+if [ "${1:-}" = --eco ]; then
+  eco=1
+  suffix=_eco
+  shift
+fi
 threads=${THREADS:-4}
 if [ "$threads" -gt 4 ]; then
   threads=4
@@ -18,9 +27,10 @@ fi
 # ==========================================================================
 
 # Folder of a level's final stage, the flow's own unless FLAT_DIR_<level>
-# names a copy
+# names a copy. The ECO'd cluster is the ECO's layout with its own netlist
+# and parasitics, and the ECO'd top holds copies of the frozen top's.
 level_dir() {
-  eval echo "\${FLAT_DIR_$1:-build/$1}"
+  eval echo "\${FLAT_DIR_$1:-build/$1$suffix}"
 }
 
 # Parasitics of a level at one corner, as make spef writes them
@@ -46,7 +56,7 @@ check_inputs() {
     fi
     for file in $(level_dir $level)/6_final.v $(spef_of $level $corner); do
       if [ ! -s "$file" ]; then
-        echo "FAIL spef: $level has no $file, which make spef writes"
+        echo "FAIL spef: $level has no $file, which make $([ $eco = 1 ] && echo eco || echo spef) writes"
         return 1
       fi
       if [ "$file" -ot "$database" ]; then
@@ -70,22 +80,37 @@ if [ "${1:-}" = all ]; then
   done
   [ $status -eq 0 ] || exit 1
 
-  snapshot=build/flat/databases
+  snapshot=build/flat$suffix/databases
   rm -rf $snapshot
   for level in cgra_cluster inola_cgra; do
     mkdir -p $snapshot/$level
     cp -p $(level_dir $level)/6_final.{odb,def,v} $(level_dir $level)/6_final_*.spef $snapshot/$level/ || exit 1
     export FLAT_DIR_$level=$snapshot/$level
   done
-  cp -p build/cgra_cluster/abstract/*.lib $snapshot/cgra_cluster/ || exit 1
+  if [ $eco = 1 ]; then
+    for corner in ss_100C_1v60 ff_n40C_1v95; do
+      if [ ! -s build/cgra_cluster_eco/abstract/cgra_cluster_$corner.lib ]; then
+        echo "FAIL abstract: no build/cgra_cluster_eco/abstract/cgra_cluster_$corner.lib, which make eco writes"
+        exit 1
+      fi
+    done
+  fi
+  cp -p build/cgra_cluster$suffix/abstract/*.lib $snapshot/cgra_cluster/ || exit 1
   export FLAT_ABSTRACT_DIR=$snapshot/cgra_cluster
 
   for mode in func shift; do
     for corner in ss_100C_1v60 ff_n40C_1v95; do
-      "$0" $mode $corner || status=1
+      "$0" ${suffix:+--eco} $mode $corner || status=1
     done
   done
-  python3 scripts/bus_slack.py || status=1
+
+  # The ECO's bus table stays in its own results, and the plan's table
+  # keeps the frozen layout's slack.
+  if [ $eco = 1 ]; then
+    python3 scripts/bus_slack.py --eco || status=1
+  else
+    python3 scripts/bus_slack.py || status=1
+  fi
   exit $status
 fi
 
@@ -95,7 +120,7 @@ fi
 
 mode=${1:?mode: func or shift}
 corner=${2:?corner: ss_100C_1v60 or ff_n40C_1v95}
-out=${FLAT_RESULTS:-build/flat}/${mode}_$corner
+out=${FLAT_RESULTS:-build/flat$suffix}/${mode}_$corner
 
 case $corner in
   ss_*|ff_*|tt_*) ;;
@@ -107,7 +132,7 @@ cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 # The SRAM has a typical view only, used at every corner. The flow's
 # run-time copy is taken, which drops the address pins' slew limit.
 sram_lib=build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-abstract_lib=${FLAT_ABSTRACT_DIR:-build/cgra_cluster/abstract}/cgra_cluster_$corner.lib
+abstract_lib=${FLAT_ABSTRACT_DIR:-build/cgra_cluster$suffix/abstract}/cgra_cluster_$corner.lib
 
 router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
 
@@ -123,7 +148,7 @@ mkdir -p "$out/logs"
 # Record of the run
 # ==========================================================================
 
-changed=$(git status --porcelain -- rtl constraints flow tools Makefile 2>/dev/null | awk '{print $2}' | tr '\n' ' ')
+changed=$(git status --porcelain -- rtl constraints flow tools Makefile ${suffix:+eco} 2>/dev/null | awk '{print $2}' | tr '\n' ' ')
 {
   echo "mode        $mode"
   echo "corner      $corner"
@@ -139,9 +164,10 @@ changed=$(git status --porcelain -- rtl constraints flow tools Makefile 2>/dev/n
     # Sources committed after the database was written, which it may not
     # reflect; file dates would name every file of a fresh clone. The
     # extraction script comes after the database anyway.
+    # The ECO's sources are the frozen ones with the patches of eco/.
     sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))" 2>/dev/null)
     newer=$(git log --since="$(date -u -r $database +%Y-%m-%dT%H:%M:%SZ)" --name-only --format= -- \
-      $sources constraints/$level flow/$level flow/common ':(exclude)flow/common/spef.tcl' 2>/dev/null \
+      $sources ${suffix:+eco} constraints/$level flow/$level flow/common ':(exclude)flow/common/spef.tcl' 2>/dev/null \
       | sort -u | tr '\n' ' ')
     echo "newer_$level ${newer:-none}"
   done
@@ -204,7 +230,7 @@ fi
 pending=${FLAT_PENDING:-signoff/pending}
 open=0
 for check in setup hold; do
-  key=flat/${mode}_$corner/$check
+  key=flat$suffix/${mode}_$corner/$check
   slack=$(awk -v name=${check}_ns '$1 == name {print $2}' "$out/summary.txt")
   listed=$(awk -v key=$key '$1 == key' "$pending" 2>/dev/null)
   if [ -z "$slack" ]; then
