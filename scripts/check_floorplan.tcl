@@ -9,6 +9,10 @@ set level    $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 set settings_file $::env(CHECK_SETTINGS)
 
+# Name of the results and pending rows, the level's own unless the ECO'd
+# level is checked against the same targets
+set result_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $level}]
+
 source [file join [file dirname [info script]] floorplan_targets.tcl]
 if {![dict exists $targets $level]} {
   puts "FAIL level: no targets for $level"
@@ -30,8 +34,8 @@ if {[file readable $::env(CHECK_PENDING)]} {
       continue
     }
     set key [lindex [split $line] 0]
-    if {[string match "floorplan/$::level/*" $key]} {
-      dict set pending [string range $key [string length "floorplan/$::level/"] end] [string trim [string range $line [string length $key] end]]
+    if {[string match "floorplan/$::result_name/*" $key]} {
+      dict set pending [string range $key [string length "floorplan/$::result_name/"] end] [string trim [string range $line [string length $key] end]]
     }
   }
   close $handle
@@ -66,7 +70,7 @@ proc some {names {count 4}} {
 }
 
 proc finish {} {
-  puts "floorplan $::level: $::passed passed, $::failed failed, $::open open"
+  puts "floorplan $::result_name: $::passed passed, $::failed failed, $::open open"
   exit [expr {$::failed > 0 ? 1 : 0}]
 }
 

@@ -6,6 +6,10 @@
 # netlist and once on the placed DEF.
 
 set stage $::env(UTIL_STAGE)
+
+# Name of the results and pending rows, utilization_eco for the ECO'd
+# cluster
+set check [expr {[info exists ::env(UTIL_CHECK)] ? $::env(UTIL_CHECK) : "utilization"}]
 set input $::env(UTIL_INPUT)
 set settings_file $::env(UTIL_SETTINGS)
 
@@ -35,8 +39,8 @@ if {[file readable $::env(CHECK_PENDING)]} {
       continue
     }
     set key [lindex [split $line] 0]
-    if {[string match "utilization/$::stage/*" $key]} {
-      dict set pending [string range $key [string length "utilization/$::stage/"] end] [string trim [string range $line [string length $key] end]]
+    if {[string match "$::check/$::stage/*" $key]} {
+      dict set pending [string range $key [string length "$::check/$::stage/"] end] [string trim [string range $line [string length $key] end]]
     }
   }
   close $handle
@@ -62,7 +66,7 @@ proc verdict {name ok detail} {
 }
 
 proc finish {} {
-  puts "utilization $::stage: $::passed passed, $::failed failed, $::open open"
+  puts "$::check $::stage: $::passed passed, $::failed failed, $::open open"
   exit [expr {$::failed > 0 ? 1 : 0}]
 }
 
