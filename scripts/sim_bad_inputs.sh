@@ -55,7 +55,7 @@ head -c 200000 "$cluster" > "$bad/cluster_cut_off.v"
 
 # A chain report that claims one flop more on chain 3
 report=build/cgra_cluster/logs/place.log
-awk '/^scan: chain scan_chain3 holds [0-9]+ flops$/ {$5 = $5 + 1} {print}' "$report" \
+awk '/^scan: chain scan_chain3 holds [0-9]+ flops( and ends on .*)?$/ {$5 = $5 + 1} {print}' "$report" \
   > "$bad/place_long_chain.log"
 cmp -s "$report" "$bad/place_long_chain.log" && { echo "FAIL bad: chain 3 is not in $report"; exit 1; }
 
