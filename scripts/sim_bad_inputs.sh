@@ -4,6 +4,14 @@
 # ==========================================================================
 
 set -u -o pipefail
+
+# With --eco the faults are made in the ECO'd netlists and each check runs
+# with --eco.
+eco=0
+if [ "${1:-}" = --eco ]; then
+  eco=1
+  shift
+fi
 source "$(dirname "$0")/sim_common.sh"
 
 bad=$out/bad
@@ -55,9 +63,77 @@ head -c 200000 "$cluster" > "$bad/cluster_cut_off.v"
 
 # A chain report that claims one flop more on chain 3
 report=build/cgra_cluster/logs/place.log
+[ "$eco" = 1 ] && report=$(level_dir cgra_cluster)/logs/eco.log
 awk '/^scan: chain scan_chain3 holds [0-9]+ flops( and ends on .*)?$/ {$5 = $5 + 1} {print}' "$report" \
   > "$bad/place_long_chain.log"
 cmp -s "$report" "$bad/place_long_chain.log" && { echo "FAIL bad: chain 3 is not in $report"; exit 1; }
+
+# ==========================================================================
+# ECO'd levels
+# ==========================================================================
+
+if [ "$eco" = 1 ]; then
+  top=$(netlist_of inola_cgra) || { echo "FAIL bad: $top"; exit 1; }
+  python3 scripts/sim_netlist_edit.py cut-scan "$top" "$bad/top_cut_chain.v" --module inola_cgra --flop 100 \
+    | sed "s/^/top_cut_chain: /" || exit 1
+
+  # Configurations of the ECO's extra benches: none at all, one without
+  # a run, and one whose bench file is missing
+  printf '# no extra bench\n' > "$bad/bench_none.toml"
+  printf '[[extra_bench]]\ntop = "inola_cgra_keep_tb"\nfiles = ["%s"]\nplusargs = ["+test=keep"]\n' \
+    "$bad/no_such_bench.sv" > "$bad/bench_no_file.toml"
+
+  # scan shift
+  NETLIST_cgra_cluster=$bad/cluster_cut_chain.v \
+    expect_failure scan_eco/cut_chain 'SCAN chain [0-7], both clocks: .*no delay matches' \
+    scripts/sim_scan_shift.sh --eco cgra_cluster
+
+  CHAIN_REPORT_cgra_cluster=$bad/place_long_chain.log \
+    expect_failure scan_eco/long_report 'FAIL scan/cgra_cluster_eco: the chain reports hold [0-9]+ flops' \
+    scripts/sim_scan_shift.sh --eco cgra_cluster
+
+  CHAIN_REPORT_cgra_cluster=build/cgra_cluster/logs/place.log \
+    expect_failure scan_eco/frozen_report 'FAIL scan/cgra_cluster_eco: chain report .* belongs to another layout' \
+    scripts/sim_scan_shift.sh --eco cgra_cluster
+
+  CHAIN_REPORT_cgra_cluster=$bad/no_such_report.log \
+    expect_failure scan_eco/no_report 'FAIL scan/cgra_cluster_eco: no chain report' \
+    scripts/sim_scan_shift.sh --eco cgra_cluster
+
+  NETLIST_inola_cgra=$bad/top_cut_chain.v \
+    expect_failure scan_eco/changed_top 'FAIL scan/inola_cgra_eco: .* differs from build/inola_cgra/6_final.v' \
+    scripts/sim_scan_shift.sh --eco inola_cgra
+
+  # four-state reset
+  NETLIST_cgra_cluster=$bad/cluster_no_core_reset.v LEVELS=cgra_cluster \
+    expect_failure reset_eco/no_core_reset 'FAIL reset/cgra_cluster_eco/netlist: .*a0_in_ready' \
+    scripts/sim_four_state.sh --eco netlist
+
+  NETLIST_cgra_cluster=$bad/no_such_netlist.v LEVELS=cgra_cluster \
+    expect_failure reset_eco/no_netlist 'FAIL reset/cgra_cluster_eco/netlist: no netlist' \
+    scripts/sim_four_state.sh --eco netlist
+
+  # netlist bench
+  BENCH_CONFIG=$bad/no_such_config.toml \
+    expect_failure bench_eco/no_config 'FAIL bench_eco: no configuration' \
+    scripts/sim_netlist_bench.sh --eco
+
+  BENCH_CONFIG=$bad/bench_none.toml \
+    expect_failure bench_eco/no_extra_bench 'FAIL bench_eco: .* lists no run of an extra bench' \
+    scripts/sim_netlist_bench.sh --eco
+
+  BENCH_CONFIG=$bad/bench_no_file.toml \
+    expect_failure bench_eco/no_bench_file 'FAIL bench_eco/test=keep: no bench file' \
+    scripts/sim_netlist_bench.sh --eco test=keep
+
+  NETLIST_cgra_cluster=$bad/cluster_no_bank_response.v BENCH_CONFIG=signoff/inola_cgra.toml \
+    expect_failure bench_eco/no_bank_response 'FAIL bench_eco/latency: ' \
+    scripts/sim_netlist_bench.sh --eco latency
+
+  echo "bad inputs: $shown passed, $missed failed"
+  [ $missed -eq 0 ]
+  exit
+fi
 
 # ==========================================================================
 # Scan shift
