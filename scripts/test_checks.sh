@@ -8,6 +8,13 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/checks
 
+# With --eco each check runs with --eco, on bad inputs and on inputs of
+# the frozen release that the ECO'd levels must not pass for.
+eco=0
+if [ "${1:-}" = --eco ]; then
+  eco=1
+fi
+
 # The pending list covers the design, never a bad input
 export CHECK_PENDING=/dev/null
 passed=0
@@ -34,6 +41,94 @@ expect_failures() {
     fi
   done
 }
+
+# Run one check on a bad input; it must exit non-zero and print the pattern
+expect_message() {
+  local title=$1 pattern=$2
+  shift 2
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  if [ $status -eq 0 ]; then
+    echo "FAIL $title: the check passed a bad input"
+    failed=$((failed + 1))
+  elif grep -q -E "$pattern" <<<"$output"; then
+    echo "PASS $title: $(grep -m 1 -E "$pattern" <<<"$output" | cut -c 1-140)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $title: the check failed without reporting /$pattern/"
+    failed=$((failed + 1))
+  fi
+}
+
+# ==========================================================================
+# ECO'd levels
+# ==========================================================================
+
+if [ $eco = 1 ]; then
+  scratch=$(mktemp -d)
+
+  # floorplan and utilization, the options read before the files
+  expect_failures "floorplan cgra_cluster_eco" \
+    "outline utilization supply/grid pins/placed pins/sides scan/chains scan/flops" \
+    "$root/scripts/check_floorplan.sh" --eco cgra_cluster "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
+
+  CHECK_CLUSTER_LEF=$cases/cgra_cluster_stub.lef expect_failures "floorplan inola_cgra_eco" \
+    "macros/clusters scan/chains" \
+    "$root/scripts/check_floorplan.sh" --eco inola_cgra "$cases/top_bad.def" "$cases/top_bad_settings.tcl"
+
+  expect_failures "utilization_eco" "budget placed" \
+    "$root/scripts/cluster_utilization.sh" --eco "$cases/cluster_bad.v" "$cases/cluster_bad.def" "$cases/cluster_bad_settings.tcl"
+
+  expect_failures "floorplan cgra_cluster_eco without a layout" "read" \
+    "$root/scripts/check_floorplan.sh" --eco cgra_cluster "$cases/no_such.def"
+
+  # Flat timing with the ECO'd cluster's parasitics missing or short of two
+  # nets, and without its timing view
+  cluster=$root/build/cgra_cluster_eco
+  spef=$cluster/6_final_ss_100C_1v60.spef
+  if [ -s "$cluster/6_final.odb" ] && [ -s "$cluster/6_final.v" ] && [ -s "$spef" ]; then
+    for folder in no_spef short_spef; do
+      mkdir -p "$scratch/$folder"
+      ln -s "$cluster/6_final.odb" "$cluster/6_final.v" "$scratch/$folder/"
+    done
+    awk '/^\*D_NET/ {nets++; if (nets <= 2) skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+      "$spef" > "$scratch/short_spef/6_final_ss_100C_1v60.spef"
+    mkdir -p "$scratch/no_abstract"
+
+    FLAT_DIR_cgra_cluster=$scratch/no_spef FLAT_RESULTS=$scratch/results FLAT_PENDING=/dev/null \
+      expect_failures "flat timing --eco without parasitics" "spef" \
+      "$root/scripts/flat_timing.sh" --eco func ss_100C_1v60
+
+    FLAT_DIR_cgra_cluster=$scratch/short_spef FLAT_RESULTS=$scratch/results FLAT_PENDING=/dev/null \
+      expect_failures "flat timing --eco with nets missing" "annotation" \
+      "$root/scripts/flat_timing.sh" --eco func ss_100C_1v60
+
+    FLAT_ABSTRACT_DIR=$scratch/no_abstract FLAT_RESULTS=$scratch/results FLAT_PENDING=/dev/null \
+      expect_message "flat timing --eco without the cluster's timing view" "^FAIL missing or empty file .*cgra_cluster_ss" \
+      "$root/scripts/flat_timing.sh" --eco func ss_100C_1v60
+  else
+    echo "FAIL flat timing --eco: no ECO'd cluster layout with its parasitics in $cluster to make bad inputs from"
+    failed=$((failed + 1))
+  fi
+
+  # The frozen cluster lacks the restored flops, so it must differ from the
+  # patched RTL.
+  expect_message "equivalence --eco of the frozen cluster" "^equiv cgra_cluster_eco: FAIL, not equal to the RTL" \
+    "$root/scripts/equiv.sh" cgra_cluster --eco --netlist "$root/build/cgra_cluster/6_final.v" --out "$scratch/equiv"
+
+  expect_message "equivalence --eco without a netlist" "^equiv cgra_cluster_eco: FAIL, no netlist" \
+    "$root/scripts/equiv.sh" cgra_cluster --eco --netlist "$scratch/no_such.v" --out "$scratch/equiv"
+
+  rm -rf "$scratch"
+  echo "bad inputs: $passed passed, $failed failed"
+  [ $failed -eq 0 ]
+  exit
+fi
+
+# ==========================================================================
+# Frozen levels
+# ==========================================================================
 
 expect_failures "floorplan cgra_cluster" \
   "outline setting/die_width setting/die_height setting/signal_layers setting/strap_layer
