@@ -42,11 +42,23 @@ if [ "$eco" = 1 ]; then
   fi
 fi
 
+# The extra benches of a configuration and of every file that it
+# includes, since sign-off adds the included files up
 extra_runs=$(python3 - "$config" <<'EOF'
 import sys
 import tomllib
 
-for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []):
+
+def benches(path):
+    config = tomllib.load(open(path, "rb"))
+    included = config.get("include", [])
+    found = []
+    for name in [included] if isinstance(included, str) else included:
+        found += benches(name)
+    return found + config.get("extra_bench", [])
+
+
+for bench in benches(sys.argv[1]):
     for plusargs in bench.get("plusargs", []):
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         print(name, bench["top"], ",".join(bench["files"]), plusargs)
@@ -57,6 +69,7 @@ if [ "$eco" = 1 ] && [ -z "$extra_runs" ]; then
   finish "netlist bench"
   exit 1
 fi
+
 tests=${*:-latency workload $(cut -d ' ' -f 1 <<< "$extra_runs")}
 
 # ==========================================================================
