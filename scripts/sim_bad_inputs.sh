@@ -78,8 +78,12 @@ if [ "$eco" = 1 ]; then
     | sed "s/^/top_cut_chain: /" || exit 1
 
   # Configurations of the ECO's extra benches: none at all, one without
-  # a run, and one whose bench file is missing
+  # a run, one whose bench file is missing, and one whose own bench is a
+  # run of the design's bench
   printf '# no extra bench\n' > "$bad/bench_none.toml"
+  printf 'include = "signoff/inola_cgra.toml"\n' > "$bad/bench_frozen.toml"
+  printf '[[extra_bench]]\ntop = "inola_cgra_tb"\nfiles = ["tb/inola_cgra_tb.sv"]\nplusargs = ["+test=latency"]\n' \
+    > "$bad/bench_design.toml"
   printf '[[extra_bench]]\ntop = "inola_cgra_keep_tb"\nfiles = ["%s"]\nplusargs = ["+test=keep"]\n' \
     "$bad/no_such_bench.sv" > "$bad/bench_no_file.toml"
 
@@ -122,11 +126,15 @@ if [ "$eco" = 1 ]; then
     expect_failure bench_eco/no_extra_bench 'FAIL bench_eco: .* lists no run of an extra bench' \
     scripts/sim_netlist_bench.sh --eco
 
+  BENCH_CONFIG=$bad/bench_frozen.toml \
+    expect_failure bench_eco/frozen_benches_only 'FAIL bench_eco: .* beyond those of signoff/inola_cgra.toml' \
+    scripts/sim_netlist_bench.sh --eco
+
   BENCH_CONFIG=$bad/bench_no_file.toml \
     expect_failure bench_eco/no_bench_file 'FAIL bench_eco/test=keep: no bench file' \
     scripts/sim_netlist_bench.sh --eco test=keep
 
-  NETLIST_cgra_cluster=$bad/cluster_no_bank_response.v BENCH_CONFIG=signoff/inola_cgra.toml \
+  NETLIST_cgra_cluster=$bad/cluster_no_bank_response.v BENCH_CONFIG=$bad/bench_design.toml \
     expect_failure bench_eco/no_bank_response 'FAIL bench_eco/latency: ' \
     scripts/sim_netlist_bench.sh --eco latency
 

@@ -31,7 +31,7 @@ config=${BENCH_CONFIG:-signoff/inola_cgra.toml}
 
 # The ECO's extra benches stand in its own configuration. Sign-off's
 # gate-level check leaves them out, so they must run here, and a missing
-# configuration or one without extra bench runs fails the check.
+# configuration fails the check.
 key=bench$suffix
 if [ "$eco" = 1 ]; then
   config=${BENCH_CONFIG:-signoff/inola_cgra_eco.toml}
@@ -43,8 +43,9 @@ if [ "$eco" = 1 ]; then
 fi
 
 # The extra benches of a configuration and of every file that it
-# includes, since sign-off adds the included files up
-extra_runs=$(python3 - "$config" <<'EOF'
+# includes, since sign-off adds the included files up: one line a run
+extra_runs_of() {
+  python3 - "$1" <<'EOF'
 import sys
 import tomllib
 
@@ -63,11 +64,23 @@ for bench in benches(sys.argv[1]):
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         print(name, bench["top"], ",".join(bench["files"]), plusargs)
 EOF
-) || { cannot_run "$key" "the extra benches of $config could not be read"; finish "netlist bench"; exit 1; }
-if [ "$eco" = 1 ] && [ -z "$extra_runs" ]; then
-  cannot_run "$key" "$config lists no run of an extra bench"
-  finish "netlist bench"
-  exit 1
+}
+
+extra_runs=$(extra_runs_of "$config") \
+  || { cannot_run "$key" "the extra benches of $config could not be read"; finish "netlist bench"; exit 1; }
+
+# The ECO's configuration shares the frozen extra benches and must add a
+# bench of its own, the one for the new function.
+if [ "$eco" = 1 ]; then
+  frozen_tops=$(extra_runs_of signoff/inola_cgra.toml | cut -d ' ' -f 2 | sort -u) \
+    || { cannot_run "$key" "the extra benches of signoff/inola_cgra.toml could not be read"; finish "netlist bench"; exit 1; }
+  own_tops=$(comm -23 <(cut -d ' ' -f 2 <<< "$extra_runs" | grep . | sort -u) <(echo "$frozen_tops"))
+  if [ -z "$own_tops" ]; then
+    cannot_run "$key" "$config lists no run of an extra bench beyond those of signoff/inola_cgra.toml"
+    finish "netlist bench"
+    exit 1
+  fi
+  echo "ECO benches: $(echo $own_tops)"
 fi
 
 tests=${*:-latency workload $(cut -d ' ' -f 1 <<< "$extra_runs")}
