@@ -465,6 +465,8 @@ $(foreach corner,$(CORNERS),$(eval $(ECO_TOP)/6_final_$(corner).spef: build/inol
 # of the summary, and the target fails if any step did. A sign-off run
 # whose misses all stand in signoff/pending says SIGNOFF OPEN and passes
 # as a step, but only SIGNOFF PASS at both levels signs the design off.
+# The ECO of release 1.5 then runs on the frozen cluster just rebuilt, and
+# both ECO'd levels are signed off and checked in the same way.
 SIGNOFF_LOGS := build/signoff-all
 SIGNOFF_JOBS ?=
 # SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv, which
@@ -490,7 +492,8 @@ endef
 signoff:
 	@if [ -n "$(SIGNOFF_RECORD)" ] && [ -n "$(SIGNOFF_RELEASE)" ]; then \
 	  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE go in runs of their own"; exit 1; fi
-	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS)
+	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS) \
+	  build/eco build/cgra_cluster_eco build/inola_cgra_eco build/flat_eco build/gatesim_eco build/equiv_eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	@printf '%-26s %-7s %8s  %s\n' step result time "last line of the log" > $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,flow cgra_cluster,$(MAKE) finish LEVEL=cgra_cluster THREADS=$(THREADS),flow_cgra_cluster)
@@ -508,6 +511,18 @@ signoff:
 	$(call signoff_step,floorplan cgra_cluster,scripts/check_floorplan.sh cgra_cluster,floorplan_cgra_cluster)
 	$(call signoff_step,floorplan inola_cgra,scripts/check_floorplan.sh inola_cgra,floorplan_inola_cgra)
 	$(call signoff_step,cluster utilization,scripts/cluster_utilization.sh,utilization)
+	$(call signoff_step,eco,$(MAKE) eco THREADS=$(THREADS),eco)
+	$(call signoff_step,sign-off cgra_cluster_eco,$(call signoff_run,cgra_cluster_eco),signoff_cgra_cluster_eco)
+	$(call signoff_step,sign-off inola_cgra_eco,$(call signoff_run,inola_cgra_eco),signoff_inola_cgra_eco)
+	$(call signoff_step,flat timing eco,THREADS=$(THREADS) scripts/flat_timing.sh --eco all,flat_timing_eco)
+	$(call signoff_step,scan shift eco,THREADS=$(THREADS) scripts/sim_scan_shift.sh --eco cgra_cluster inola_cgra,scan_shift_eco)
+	$(call signoff_step,four-state reset eco,THREADS=$(THREADS) scripts/sim_four_state.sh --eco rtl netlist,four_state_eco)
+	$(call signoff_step,netlist bench eco,THREADS=$(THREADS) scripts/sim_netlist_bench.sh --eco,netlist_bench_eco)
+	$(call signoff_step,equivalence cgra_cluster eco,scripts/equiv.sh cgra_cluster --eco,equiv_cgra_cluster_eco)
+	$(call signoff_step,equivalence inola_cgra eco,scripts/equiv.sh inola_cgra --eco,equiv_inola_cgra_eco)
+	$(call signoff_step,floorplan cgra_cluster eco,scripts/check_floorplan.sh --eco cgra_cluster,floorplan_cgra_cluster_eco)
+	$(call signoff_step,floorplan inola_cgra eco,scripts/check_floorplan.sh --eco inola_cgra,floorplan_inola_cgra_eco)
+	$(call signoff_step,cluster utilization eco,scripts/cluster_utilization.sh --eco,utilization_eco)
 	@echo
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@if grep -q ' FAILED ' $(SIGNOFF_LOGS)/summary.txt; then \
@@ -515,8 +530,10 @@ signoff:
 	  exit 1; \
 	elif grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_cgra_cluster.log \
 	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_inola_cgra.log \
+	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_cgra_cluster_eco.log \
+	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_inola_cgra_eco.log \
 	  && ! grep -q '^OPEN ' $(SIGNOFF_LOGS)/*.log; then \
-	  echo "signoff: signed off, SIGNOFF PASS at both levels and every check passed"; \
+	  echo "signoff: signed off, SIGNOFF PASS at both levels, frozen and ECO'd, and every check passed"; \
 	else \
 	  echo "signoff: not signed off, the open items stand in signoff/pending"; \
 	fi
