@@ -5,7 +5,8 @@
 
 # Arguments: the design description's name under designs/ (default
 # inola_cgra_eco, the patched RTL), then the cases to run (default every
-# file of eco/tests/keep). Each case ends as PASS or FAIL keep/NAME, and
+# file of eco/tests/keep). KEEP_SIMULATOR=four_state runs the cases in
+# the four-state simulator instead, where the accumulator starts unknown. Each case ends as PASS or FAIL keep/NAME, and
 # $work/summary.txt gives NAME and pass, fail (the bench's own verdict) or
 # none (no verdict: crash, time-out or a bench that did not build).
 
@@ -56,11 +57,15 @@ done
   printf '%s\n' $files "$bench"
 } > "$work/files.f"
 
-timeout "$sim_timeout" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY "${kit_defines[@]}" \
-  --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/obj" -o bench \
-  -j "$threads" --build-jobs "$threads" -f "$work/files.f" > "$work/build.log" 2>&1 \
-  || give_up "the bench did not build on $level, see $work/build.log"
+simulator=${KEEP_SIMULATOR:-verilator}
+[ "$simulator" = verilator ] || [ "$simulator" = four_state ] || give_up "unknown simulator $simulator"
+if [ "$simulator" = verilator ]; then
+  timeout "$sim_timeout" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY "${kit_defines[@]}" \
+    --x-initial unique --x-assign unique --top-module "$top" --Mdir "$work/obj" -o bench \
+    -j "$threads" --build-jobs "$threads" -f "$work/files.f" > "$work/build.log" 2>&1 \
+    || give_up "the bench did not build on $level, see $work/build.log"
+fi
 
 # ==========================================================================
 # Runs
@@ -70,8 +75,12 @@ timeout "$sim_timeout" verilator --binary --timing --timescale 1ns/1ps -Wno-fata
 # does in silicon, so a first release that fails to clear shows.
 for name in "${cases[@]}"; do
   log=$work/$name.log
-  timeout "$run_timeout" "$work/obj/bench" +test="$name" +period_ns=9.259 \
-    +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
+  if [ "$simulator" = four_state ]; then
+    sim_timeout=$run_timeout run_four_state "$work/files.f" "$top" "$log" +test="$name" +period_ns=9.259
+  else
+    timeout "$run_timeout" "$work/obj/bench" +test="$name" +period_ns=9.259 \
+      +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
+  fi
   status=$?
   closing=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   line=$(grep -E '^KEEP (PASS|FAIL)' "$log" | tail -1 | cut -d ' ' -f 4-)
