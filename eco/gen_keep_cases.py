@@ -6,6 +6,7 @@
 import os
 import random
 import sys
+from collections import deque
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PATCHED = os.path.join(ROOT, "build", "eco", "model")
@@ -22,7 +23,7 @@ sys.path.insert(0, PATCHED)
 import cgra_model  # noqa: E402
 import gen_cases  # noqa: E402
 from cgra_model import (  # noqa: E402
-    Array, Context, ModelError, PE_WORDS, WEST, EAST, NOP, PASS, ADD, MAC, MASK40,
+    Array, Context, Manager, ModelError, PE_WORDS, WEST, EAST, NOP, PASS, ADD, MAC, MASK40,
     cluster_of, context_word, signed,
 )
 from gen_cases import (  # noqa: E402
@@ -93,6 +94,66 @@ def _probed_stage2(self, pe, entry, edge, claim):
 Array.step = _probed_step
 Array._release = _probed_release
 Array._stage2 = _probed_stage2
+
+
+# ==========================================================================
+# Manager timing of the RTL
+# ==========================================================================
+
+# The specification leaves free how long the manager takes between two
+# configurations and from a loaded slot to its release, and the model's
+# manager is faster than the RTL's on both. The cases that need a release
+# to meet one given configuration word take the RTL's timing, read at the
+# cluster's configuration inputs on the patched RTL: ten cycles from a
+# configuration's last word to the next one's first (the model's three),
+# and two from a slot's last word to a release that waits for nothing
+# else (the model's one). Releases that wait for events are on time.
+RTL_SETTINGS_CYCLES = 9
+manager_timing = {"rtl": False}
+_manager_init = Manager.__init__
+_manager_cycle = Manager.cycle
+
+
+class _LoadedSlots(deque):
+    """Settings of the loaded slots, with the cycle at which each was loaded."""
+
+    def __init__(self, array):
+        super().__init__()
+        self.array = array
+        self.cycles = deque()
+
+    def append(self, settings):
+        super().append(settings)
+        self.cycles.append(self.array.cycle)
+
+    def popleft(self):
+        self.cycles.popleft()
+        return super().popleft()
+
+
+def _timed_init(self, array):
+    _manager_init(self, array)
+    if manager_timing["rtl"]:
+        self.SETTINGS_CYCLES = RTL_SETTINGS_CYCLES
+        self.loaded = _LoadedSlots(array)
+
+
+def _timed_cycle(self, edge):
+    fresh = (isinstance(self.loaded, _LoadedSlots) and self.loaded
+             and self.loaded.cycles[0] >= self.array.cycle - 1)
+    if not fresh:
+        return _manager_cycle(self, edge)
+    # a slot loaded at the last edge is not released yet
+    active, events = self.active, self.events
+    self.active, self.events = 0xFFFF0000, 0
+    try:
+        return _manager_cycle(self, edge)
+    finally:
+        self.active, self.events = active, events
+
+
+Manager.__init__ = _timed_init
+Manager.cycle = _timed_cycle
 
 
 # ==========================================================================
@@ -553,6 +614,14 @@ def bypass_round(case, count, keep, generator, tap, reference, written=True):
 
 
 def bypass_case(count, generator, tap, rounds=(1, 0), written=True):
+    manager_timing["rtl"] = True
+    try:
+        return _bypass_case(count, generator, tap, rounds, written)
+    finally:
+        manager_timing["rtl"] = False
+
+
+def _bypass_case(count, generator, tap, rounds, written):
     if written:
         case = KeepCase("bypass", "Release into a slot that test_mode writes in the release cycle: "
                         "keep is read from the word written, once 1 and once 0.")
@@ -593,8 +662,8 @@ def case_bypass():
 def case_held_release():
     """Two events more than the bypass case: the slot took the word two cycles before the release.
 
-    The next configuration's first word reaches the slots three cycles
-    after the written word, so the slot still holds it at the release.
+    The next configuration's first word reaches the slots ten cycles after
+    the written word, so the slot still holds it at the release.
     """
     tap = 0x00C9
     for count in range(1, 60):
