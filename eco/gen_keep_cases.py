@@ -570,7 +570,10 @@ def idle_word(keep):
 # The PE under test of the bypass case holds the last PE word of a
 # configuration (row 1, column 6), so that the word written at the tested
 # release is the last on the bus. The configuration loaded under test_mode
-# differs only in that word's keep bit.
+# differs only in that word's keep bit. Under test_mode held high the
+# model writes a word into the slots of its own PE alone, where the
+# specification (section 2.9) has every PE take each word on the bus, so
+# only a PE whose own word is the last one sees the same slots in both.
 BYPASS_ROW = 1
 BYPASS_COLUMN = 6
 BYPASS_EVENTS = 30
