@@ -2,7 +2,7 @@
 # ==========================================================================
 # check_timing_model.sh : timing model of the top against flat timing
 # ==========================================================================
-# usage: scripts/check_timing_model.sh [CORNER] [MODE]
+# usage: scripts/check_timing_model.sh [CORNER] [MODE] [LEVEL_SUFFIX]
 
 set -u -o pipefail
 
@@ -43,21 +43,28 @@ case $mode in
     ;;
 esac
 
+# Levels the model and flat timing come from
+# The suffix _eco names the ECO'd levels and their views. The SRAM's
+# run-time copy stays with the frozen top, whose kit the ECO'd top shares.
+suffix=${3:-}
+cluster=build/cgra_cluster$suffix
+top=build/inola_cgra$suffix
+
 # Inputs: the views and the final layouts, or copies that the environment names
-views=${MODEL_VIEWS_DIR:-build/views/inola_cgra}
+views=${MODEL_VIEWS_DIR:-build/views$suffix/inola_cgra}
 model_lib=${MODEL_LIB:-$views/${name}_$corner.lib}
 model_sdc=${MODEL_SDC:-$views/${name}_model.sdc}
 cell_lib=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 sram_lib=build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-out=${MODEL_RESULTS:-build/views/checks/$results}
+out=${MODEL_RESULTS:-build/views$suffix/checks/$results}
 
 # Largest difference of port slack between the model and the flat netlist
 tolerance_ns=0.025
 
 router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_RUN)' print THREADS=$threads)
 
-for file in "$model_lib" "$model_sdc" "$cell_lib" "$sram_lib" build/cgra_cluster/6_final.v build/inola_cgra/6_final.v \
-  build/cgra_cluster/6_final_$corner.spef build/inola_cgra/6_final_$corner.spef; do
+for file in "$model_lib" "$model_sdc" "$cell_lib" "$sram_lib" $cluster/6_final.v $top/6_final.v \
+  $cluster/6_final_$corner.spef $top/6_final_$corner.spef; do
   [ -s "$file" ] || fail_run "read: missing or empty $file"
 done
 
@@ -69,13 +76,13 @@ mkdir -p "$out"
 # ==========================================================================
 
 env MODEL_STEP=flat MODEL_OUT=$out/flat.txt MODEL_SDC=$model_sdc MODEL_LIBS="$cell_lib $sram_lib" MODEL_PORTS="$ports" \
-  MODEL_NETLISTS="build/cgra_cluster/6_final.v build/inola_cgra/6_final.v" \
-  MODEL_SPEF_TOP=build/inola_cgra/6_final_$corner.spef MODEL_SPEF_CLUSTER=build/cgra_cluster/6_final_$corner.spef \
+  MODEL_NETLISTS="$cluster/6_final.v $top/6_final.v" \
+  MODEL_SPEF_TOP=$top/6_final_$corner.spef MODEL_SPEF_CLUSTER=$cluster/6_final_$corner.spef \
   $router scripts/check_timing_model.tcl > "$out/flat.log" 2>&1
 grep -q "^timing model flat: passed$" "$out/flat.log" || { grep "^FAIL" "$out/flat.log"; fail_run "flat: see $out/flat.log"; }
 
 env MODEL_STEP=model MODEL_OUT=$out/model.txt MODEL_SDC=$model_sdc MODEL_LIBS="$model_lib" MODEL_PORTS="$ports" \
-  MODEL_TOP_NETLIST=build/inola_cgra/6_final.v \
+  MODEL_TOP_NETLIST=$top/6_final.v \
   $router scripts/check_timing_model.tcl > "$out/model.log" 2>&1
 grep -q "^timing model model: passed$" "$out/model.log" || { grep "^FAIL" "$out/model.log"; fail_run "model: see $out/model.log"; }
 
