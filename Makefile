@@ -558,12 +558,26 @@ power-breakdown:
 # and it stops where one of them is missing. The pin order and long-bus
 # tables also go into doc/, where the integration notes and the bus plan
 # include them.
-VIEWS_DIR      := build/views
+#
+# VIEW_SUFFIX=_eco takes the views of the ECO'd levels instead, from
+# build/cgra_cluster_eco and build/inola_cgra_eco, which make eco writes,
+# into build/views_eco. The view folders and file names inside keep the
+# level names, since the ECO'd levels keep their designs' names.
+VIEW_SUFFIX    ?=
+VIEWS_DIR      := build/views$(VIEW_SUFFIX)
 VIEW_LEVELS    := cgra_cluster inola_cgra
 VIEW_MODES     := func shift
-final_views     = build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.gds $(call spef_files,$(1))
-VIEW_SOURCES   := $(foreach level,$(VIEW_LEVELS),$(call final_views,$(level))) build/inola_cgra/6_final.odb \
-  $(ABSTRACT_LEF) $(ABSTRACT_LIBS) $(ABSTRACT_DIR)/cgra_cluster_views.sdc $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
+view_build      = build/$(1)$(VIEW_SUFFIX)
+VIEW_ABSTRACT_DIR  := $(call view_build,cgra_cluster)/abstract
+VIEW_ABSTRACT_LEF  := $(VIEW_ABSTRACT_DIR)/cgra_cluster.lef
+VIEW_ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(VIEW_ABSTRACT_DIR)/cgra_cluster_$(corner).lib)
+final_views     = $(call view_build,$(1))/6_final.def $(call view_build,$(1))/6_final.v $(call view_build,$(1))/6_final.gds \
+  $(call spef_files,$(1)$(VIEW_SUFFIX))
+# The ECO'd top is placed and routed against the frozen cluster's LEF, so
+# its views also need the check that the ECO'd cluster's pins equal those.
+VIEW_SOURCES   := $(foreach level,$(VIEW_LEVELS),$(call final_views,$(level))) $(call view_build,inola_cgra)/6_final.odb \
+  $(VIEW_ABSTRACT_LEF) $(VIEW_ABSTRACT_LIBS) $(VIEW_ABSTRACT_DIR)/cgra_cluster_views.sdc $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) \
+  $(if $(VIEW_SUFFIX),$(VIEW_ABSTRACT_DIR)/pins_equal.txt)
 VIEW_SCRIPTS   := flow/inola_cgra/abstract.tcl flow/inola_cgra/settings.tcl flow/common/setup.tcl \
   flow/common/backend.tcl $(PNR_HOOKS) $(wildcard scripts/def_view.py scripts/pin_order.py scripts/bus_layers.py \
   scripts/check_lef.py scripts/check_gds.py scripts/check_pin_order.py scripts/check_timing_model.* scripts/check_views.sh)
@@ -571,24 +585,27 @@ VIEW_SCRIPTS   := flow/inola_cgra/abstract.tcl flow/inola_cgra/settings.tcl flow
 # plain name.
 model_name      = inola_cgra$(if $(filter-out func,$(1)),_$(1))
 TOP_MODELS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/inola_cgra/$(call model_name,$(mode))_$(corner).lib))
-VIEW_LEFS      := $(CELL_LEF) $(SRAM_LEF_COPY) $(ABSTRACT_LEF)
+VIEW_LEFS      := $(CELL_LEF) $(SRAM_LEF_COPY) $(VIEW_ABSTRACT_LEF)
 
-.PHONY: views
+.PHONY: views views-eco
 
 views: $(VIEWS_DIR)/checks/summary.txt
+
+views-eco:
+	$(MAKE) views VIEW_SUFFIX=_eco THREADS=$(THREADS)
 
 # Layout, netlist, parasitics and constraints of one level, as read
 define copy_level_views
 	@mkdir -p $(VIEWS_DIR)/$(1)
-	cp build/$(1)/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	cp build/$(1)/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
-	$(foreach corner,$(CORNERS),cp build/$(1)/6_final_$(corner).spef $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef
+	cp $(call view_build,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp $(call view_build,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+	$(foreach corner,$(CORNERS),cp $(call view_build,$(1))/6_final_$(corner).spef $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef
 	)$(foreach mode,$(VIEW_MODES),cp constraints/$(1)/$(mode).sdc $(VIEWS_DIR)/$(1)/$(1)_$(mode).sdc
 	)
 endef
 
 # Words that name the layout a generated table comes from
-layout_run = final layout of $$(date -u -r build/$(1)/6_final.def +%Y-%m-%dT%H:%MZ)
+layout_run = final layout of $$(date -u -r $(call view_build,$(1))/6_final.def +%Y-%m-%dT%H:%MZ)
 
 $(VIEWS_DIR)/stamps/sources.sum: FORCE
 	@for file in $(VIEW_SOURCES); do \
@@ -603,31 +620,33 @@ $(VIEWS_DIR)/stamps/sources.sum: FORCE
 $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS) &: $(VIEWS_DIR)/stamps/sources.sum
 	@rm -f $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
 	@mkdir -p $(VIEWS_DIR)/inola_cgra
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(call run_step,views,model_$(mode)_$(corner), \
-	  $(call flow_env,inola_cgra) SDC_FILE=constraints/inola_cgra/$(mode).sdc MODE=$(mode) CORNER=$(corner) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(call run_step,views$(VIEW_SUFFIX),model_$(mode)_$(corner), \
+	  $(call flow_env,inola_cgra$(VIEW_SUFFIX)) SDC_FILE=constraints/inola_cgra/$(mode).sdc MODE=$(mode) CORNER=$(corner) \
 	  VIEWS_DIR=$(VIEWS_DIR)/inola_cgra $(PNR_RUN) flow/inola_cgra/abstract.tcl)))
 	@for view in $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
 
 # The remaining views of both levels, the cluster's as the top reads them,
-# and the generated tables
+# and the generated tables. Only the frozen views' tables go into doc/: the
+# ECO'd top is the frozen top's layout with the ECO'd cluster's stream, and
+# the ECO'd cluster's pins equal the frozen ones, so the tables are alike.
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
 	@rm -f $@
 	$(call copy_level_views,inola_cgra)
 	$(call copy_level_views,cgra_cluster)
-	cp $(ABSTRACT_LEF) $(ABSTRACT_LIBS) $(VIEWS_DIR)/cgra_cluster/
-	cp $(ABSTRACT_DIR)/cgra_cluster_views.sdc $(VIEWS_DIR)/cgra_cluster/cgra_cluster_model.sdc
-	$(PYTHON) scripts/pin_order.py build/inola_cgra/6_final.def $(VIEWS_DIR)/inola_cgra/pin_order.rst \
+	cp $(VIEW_ABSTRACT_LEF) $(VIEW_ABSTRACT_LIBS) $(VIEWS_DIR)/cgra_cluster/
+	cp $(VIEW_ABSTRACT_DIR)/cgra_cluster_views.sdc $(VIEWS_DIR)/cgra_cluster/cgra_cluster_model.sdc
+	$(PYTHON) scripts/pin_order.py $(call view_build,inola_cgra)/6_final.def $(VIEWS_DIR)/inola_cgra/pin_order.rst \
 	  --run "$(call layout_run,inola_cgra)"
-	$(PYTHON) scripts/pin_order.py build/cgra_cluster/6_final.def $(VIEWS_DIR)/cgra_cluster/pin_order.rst \
+	$(PYTHON) scripts/pin_order.py $(call view_build,cgra_cluster)/6_final.def $(VIEWS_DIR)/cgra_cluster/pin_order.rst \
 	  --run "$(call layout_run,cgra_cluster)"
-	$(PYTHON) scripts/bus_layers.py build/inola_cgra/6_final.def $(VIEWS_DIR)/inola_cgra/bus_layers.rst \
+	$(PYTHON) scripts/bus_layers.py $(call view_build,inola_cgra)/6_final.def $(VIEWS_DIR)/inola_cgra/bus_layers.rst \
 	  --lef $(VIEW_LEFS) --run "$(call layout_run,inola_cgra)"
-	cp $(VIEWS_DIR)/inola_cgra/pin_order.rst doc/integration_pins.rst
-	cp $(VIEWS_DIR)/inola_cgra/bus_layers.rst doc/bus_plan_layers.rst
+	$(if $(VIEW_SUFFIX),,cp $(VIEWS_DIR)/inola_cgra/pin_order.rst doc/integration_pins.rst)
+	$(if $(VIEW_SUFFIX),,cp $(VIEWS_DIR)/inola_cgra/bus_layers.rst doc/bus_plan_layers.rst)
 	@cd $(VIEWS_DIR) && find $(VIEW_LEVELS) -type f | sort | xargs sha1sum > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@echo "views: $$(wc -l < $@) files in $(VIEWS_DIR), listed in $@"
 
 # Each view checked against its source; a failed check fails the target.
 $(VIEWS_DIR)/checks/summary.txt: $(VIEWS_DIR)/manifest.txt
 	@rm -f $@
-	THREADS=$(THREADS) scripts/check_views.sh $(VIEWS_DIR)
+	THREADS=$(THREADS) scripts/check_views.sh $(VIEWS_DIR) $(VIEW_SUFFIX)
