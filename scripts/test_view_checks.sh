@@ -2,12 +2,14 @@
 # ==========================================================================
 # test_view_checks.sh : show that each view check fails on its bad input
 # ==========================================================================
+# usage: scripts/test_view_checks.sh [LEVEL_SUFFIX]
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 cases=tests/cases/checks
+suffix=${1:-}
 kit_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 sram_lef=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 passed=0
@@ -76,34 +78,38 @@ expect_failures "pin order without a table" "read" \
 
 # The timing model with the setup and hold arcs of dma_req_valid moved by
 # about 10 ns, the shift model with scan_out[0] launched at the rising edge,
-# and the final DEF with its routes taken out
-views=build/views/inola_cgra
+# and the final DEF with its routes taken out. The suffix _eco makes them
+# from the ECO'd levels and their views.
+views=build/views$suffix/inola_cgra
+top=build/inola_cgra$suffix
 if [ -s $views/inola_cgra_ss_100C_1v60.lib ] && [ -s $views/inola_cgra_shift_ss_100C_1v60.lib ] \
-  && [ -s build/inola_cgra/6_final.def ]; then
+  && [ -s $top/6_final.def ]; then
   sed -f $cases/model_bad.sed $views/inola_cgra_ss_100C_1v60.lib > "$scratch/model_bad.lib"
   expect_failures "timing model with moved arcs" "model/setup model/hold" \
-    env MODEL_LIB="$scratch/model_bad.lib" MODEL_RESULTS="$scratch/model_bad" scripts/check_timing_model.sh
+    env MODEL_LIB="$scratch/model_bad.lib" MODEL_RESULTS="$scratch/model_bad" \
+    scripts/check_timing_model.sh ss_100C_1v60 func $suffix
 
   expect_failures "timing model without a model" "read" \
-    env MODEL_LIB="$scratch/no_such.lib" MODEL_RESULTS="$scratch/model_none" scripts/check_timing_model.sh
+    env MODEL_LIB="$scratch/no_such.lib" MODEL_RESULTS="$scratch/model_none" \
+    scripts/check_timing_model.sh ss_100C_1v60 func $suffix
 
   sed -f $cases/model_shift_bad.sed $views/inola_cgra_shift_ss_100C_1v60.lib > "$scratch/model_shift_bad.lib"
   expect_failures "shift timing model with scan_out[0] on the rising edge" \
     "model/setup model/hold model/edges model/chains" \
     env MODEL_LIB="$scratch/model_shift_bad.lib" MODEL_RESULTS="$scratch/model_shift_bad" \
-    scripts/check_timing_model.sh ss_100C_1v60 shift
+    scripts/check_timing_model.sh ss_100C_1v60 shift $suffix
 
   expect_failures "shift timing model without a model" "read" \
     env MODEL_LIB="$scratch/no_such.lib" MODEL_RESULTS="$scratch/model_shift_none" \
-    scripts/check_timing_model.sh ss_100C_1v60 shift
+    scripts/check_timing_model.sh ss_100C_1v60 shift $suffix
 
-  awk -f $cases/strip_routes.awk build/inola_cgra/6_final.def > "$scratch/unrouted.def"
+  awk -f $cases/strip_routes.awk $top/6_final.def > "$scratch/unrouted.def"
   expect_failures "long buses of the final DEF without routes" \
     "routes bus/bank_request bus/configuration bus/band bus/ring bus/scan" \
     python3 scripts/bus_layers.py "$scratch/unrouted.def" "$scratch/bus_layers_final.rst" \
-    --lef "$kit_lef" build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/cgra_cluster/abstract/cgra_cluster.lef
+    --lef "$kit_lef" build/inola_cgra/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/cgra_cluster$suffix/abstract/cgra_cluster.lef
 else
-  echo "FAIL views: no timing model or final DEF in the build to make bad inputs from; run make views"
+  echo "FAIL views: no timing model or final DEF in the build to make bad inputs from; run make views${suffix:+ VIEW_SUFFIX=$suffix}"
   failed=$((failed + 1))
 fi
 
