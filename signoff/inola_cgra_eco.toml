@@ -24,16 +24,29 @@ lib    = { ss_100C_1v60 = "build/cgra_cluster_eco/abstract/cgra_cluster_ss_100C_
 report = "build/signoff/cgra_cluster_eco/report.json"
 
 # ==========================================================================
+# Benches
+# ==========================================================================
+
+# The keep bench of the ECO, written from the specification (sections 2.3
+# and 2.9), beside the locked bench of the design description and the
+# test_mode pulse bench; every result is compared with the patched model.
+[[extra_bench]]
+top      = "inola_cgra_keep_tb"
+files    = ["eco/tb/inola_cgra_keep_tb.sv"]
+plusargs = ["+test=integration", "+test=between", "+test=edge_keep0", "+test=edge_keep1", "+test=stage1_keep0", "+test=stage1_keep1", "+test=first_release", "+test=core_reset", "+test=bypass", "+test=held_release", "+test=test_mode"]
+
+# ==========================================================================
 # What the ECO keeps
 # ==========================================================================
 
 # Bit 27 reaches the cluster pins in the frozen top, so the ECO changes no
-# cell, connection or port of it. The top's DEF is a copy of the frozen one,
-# which the check cannot take as its own start; the start is the frozen
-# top's final netlist instead.
+# cell, connection, port or clock tree cell of it. The top's DEF is a byte
+# copy of the frozen one, which the check refuses as its own start, so the
+# start is the frozen top's final netlist; the placement, pins and outline
+# are those of the frozen DEF, which the assembly copies unchanged.
 [frozen]
 start  = "build/inola_cgra/6_final.v"
-keep   = ["ports", "netlist"]
+keep   = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top keeps its netlist and layout; only the cluster inside it is changed"
 
 # ==========================================================================
