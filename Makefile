@@ -451,6 +451,11 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/assembly.sum
 $(ECO_TOP_COPIES): $(ECO_TOP)/6_final.gds
 	@test -s $@ || { echo "no $@: assemble the top again"; exit 1; }
 
+# The ECO'd cluster with the cells that the ECO added drawn red
+runs/cgra_cluster_eco_cells.png: $(ECO_CLUSTER)/6_final.gds build/cgra_cluster/6_final.def scripts/eco_picture.py
+	@mkdir -p runs
+	$(GDS_EDIT_RUN) scripts/eco_picture.py build/cgra_cluster/6_final.def $(ECO_CLUSTER)/6_final.def $(CELL_LEF) $@
+
 # The top's wires are those of the frozen layout, and so are its
 # parasitics.
 $(foreach corner,$(CORNERS),$(eval $(ECO_TOP)/6_final_$(corner).spef: build/inola_cgra/6_final_$(corner).spef $(ECO_TOP)/6_final.gds ; cp $$< $$@))
