@@ -351,7 +351,10 @@ cluster                                         cluster had before the release, 
 Two PEs of one cluster raise events in one      One event is sent.
 cycle
 A release and a configuration word in one       Both act; the word never targets the slot
-cycle                                           being activated.
+cycle                                           being activated. Under ``test_mode`` every
+                                                slot takes the word, and the new context
+                                                is still the slot's word from before the
+                                                edge (specification, section 2.9).
 A release and a ``MAC`` completing in one       With ``keep`` at 0 in the new context the
 cycle in a PE                                   release wins: the accumulator is cleared
                                                 and the ``MAC`` result still leaves. With

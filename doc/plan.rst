@@ -289,9 +289,12 @@ writes the accumulator, so a context of another operation with ``keep``
 set carries the sum unchanged to the next ``MAC`` context, which adds to
 it if it has ``keep`` set too. A ``MAC`` that is in stage 1 at the release
 completes after it, under the output set it fired with, and adds its
-product to the accumulator that the release left. Like ``preload``,
-``keep`` is read from the word that becomes active at the release, which
-is the word written into that slot in the release cycle if there is one.
+product to the accumulator that the release left.
+
+The new context, ``keep`` and ``preload`` included, is the word that its
+slot holds before the release edge, or a configuration word addressed to
+that slot in the release cycle (the write bypass of the active context
+register).
 
 Context slots are written through their clock gates, which ``test_mode``
 holds open, so configuration writes are made with ``test_mode`` low: in
@@ -301,7 +304,10 @@ bit 27 included, whether or not a word is written. A pulse of
 ``test_mode`` changes no other state of a PE: the own register, the active
 context and the accumulator load only under their own enables (section
 6), and a pulse between own register writes and their release leaves the
-taps as written.
+taps as written. A release at an edge at which ``test_mode`` loads the
+slots does not see that load. Unless the word is addressed to the slot
+being activated, the new context is the slot's word from before the
+edge, as in release 1.4.
 
 2.10 Timing
 -----------
