@@ -136,3 +136,12 @@
              if len(pe.buffer_b) >= BUFFER_B_DEPTH:
                  raise ModelError(f"{pe.name()} preload finds buffer B full")
              pe.buffer_b.append(0)
+@@ -948,7 +990,7 @@
+         array = self.array
+         if self.loaded and (self.active is None or self.events >= self.active >> 16):
+             settings = self.loaded[0]
+-            edge.later(lambda: self._release(settings))
++            edge.later(lambda released=settings: self._release(released))
+ 
+         if not self.loading:
+             return
