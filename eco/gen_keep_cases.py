@@ -52,8 +52,9 @@ HEAD_COLUMN = 0
 # ==========================================================================
 
 # Every release and every completing MAC of the PE under test, by the
-# edge at which it acts, and whether the word made active differs from
-# the word its slot held before that edge.
+# edge at which it acts, with the word its slot held before that edge,
+# the word the slot holds after it, the word made active, and whether a
+# configuration word addressed to that slot came at that edge.
 releases = []
 completions = []
 _step = Array.step
@@ -81,8 +82,10 @@ def _probed_release(self, pe):
     _release(self, pe)
     if pe is _probe_pe(self):
         before = self.probe_slots[pe.active]
+        after = pe.contexts[pe.active]
         releases.append({"cycle": self.cycle, "slot": pe.active, "word": pe.active_word,
-                         "written": before != pe.active_word})
+                         "before": before, "loaded": before != after,
+                         "addressed": pe.bypass == (self.cycle, pe.active)})
 
 
 def _probed_stage2(self, pe, entry, edge, claim):
@@ -568,12 +571,12 @@ def idle_word(keep):
 
 
 # The PE under test of the bypass case holds the last PE word of a
-# configuration (row 1, column 6), so that the word written at the tested
-# release is the last on the bus. The configuration loaded under test_mode
-# differs only in that word's keep bit. Under test_mode held high the
-# model writes a word into the slots of its own PE alone, where the
-# specification (section 2.9) has every PE take each word on the bus, so
-# only a PE whose own word is the last one sees the same slots in both.
+# configuration (row 1, column 6), the only word of that configuration
+# with the round's keep, so that the word test_mode loads into every slot
+# at the tested release differs from the slots' content before it. The
+# word goes to another slot of that PE than the one activated, so the new
+# context is the slot's content from before the edge (specification,
+# section 2.9).
 BYPASS_ROW = 1
 BYPASS_COLUMN = 6
 BYPASS_EVENTS = 30
@@ -589,7 +592,7 @@ def bypass_program(count, keep):
 
 
 def bypass_round(case, count, keep, generator, tap, reference, written=True):
-    """One release into a slot that test_mode writes in its cycle, or two cycles before it."""
+    """One release into a slot that test_mode loads in its cycle, or two cycles before it."""
     case.note(f"test_mode held while uniform words load; the release after {count} events meets")
     case.note(f"the last word of the third configuration, which alone has keep {keep}")
     case.load_program(bypass_program(count, keep))
@@ -599,11 +602,20 @@ def bypass_round(case, count, keep, generator, tap, reference, written=True):
     case.wait(SETTLE)
     case.test_mode_off()
     tested = releases[marks + 1]
-    if tested["written"] != written or Context(tested["word"]).keep != keep:
+    if written:
+        found = (tested["loaded"] and not tested["addressed"]
+                 and Context(tested["before"]).keep == 1 - keep)
+    else:
+        found = not tested["loaded"] and Context(tested["before"]).keep == keep
+    if not found:
         raise ModelError(f"{case.name}: with {count} events the release does not find the word "
-                         f"with keep {keep} {'written at its edge' if written else 'in its slot'}")
+                         f"with keep {keep} {'loaded at its edge' if written else 'in its slot'}")
     reference.release(1)                  # the first firing words
-    reference.release(keep)               # the word written at the release edge
+    if written:
+        case.note(f"the new context is the slot's word from before the edge, keep {1 - keep}")
+        reference.release(1 - keep)       # test_mode's load at the edge is not seen
+    else:
+        reference.release(keep)           # the word the slot took two cycles before
     reference.release(1)                  # the following words, keep 1
     reference.release(1)
 
@@ -626,8 +638,9 @@ def bypass_case(count, generator, tap, rounds=(1, 0), written=True):
 
 def _bypass_case(count, generator, tap, rounds, written):
     if written:
-        case = KeepCase("bypass", "Release into a slot that test_mode writes in the release cycle: "
-                        "keep is read from the word written, once 1 and once 0.")
+        case = KeepCase("bypass", "Release into a slot that test_mode loads in the release cycle "
+                        "with a word of the other keep: keep is read from the slot's word from "
+                        "before the edge, once 0 and once 1.")
     else:
         case = KeepCase("held_release", "Release under test_mode into a slot that test_mode wrote two "
                         "cycles before: keep is read from that word, once 1 and once 0.")
@@ -659,7 +672,7 @@ def case_bypass():
         case = bypass_case(count, random.Random(81), tap)
         probe_at(MAC_ROW, MAC_COLUMN)
         return case, {"events": count}
-    raise ModelError("bypass: no event count gives a release that meets the written word")
+    raise ModelError("bypass: no event count gives a release that meets the loaded word")
 
 
 def case_held_release():

@@ -25,15 +25,17 @@
      word |= (shift & 0xF) << 28
      return word
  
-@@ -248,6 +250,7 @@
+@@ -248,6 +250,9 @@
  
      def core_reset(self):
          self.active = None
 +        self.active_word = 0
++        self.slots_before = (None, None)
++        self.bypass = None
          self.buffer_a = deque()
          self.buffer_b = deque()
          self.buffer_event = deque()
-@@ -270,7 +273,7 @@
+@@ -270,7 +275,7 @@
      def context(self):
          if self.active is None:
              return None
@@ -42,7 +44,7 @@
  
      def directions(self, bits):
          return [to_global(self.cluster, s) for s in range(4) if bits >> s & 1]
-@@ -293,6 +296,7 @@
+@@ -293,6 +298,7 @@
          self.inputs = []                 # (value, cycle of the transfer)
          self.outputs = []                # (value, cycle of the transfer)
          self.test_mode = False
@@ -50,7 +52,7 @@
          self.core_reset()
  
      def core_reset(self):
-@@ -466,13 +470,26 @@
+@@ -466,13 +472,27 @@
  
          moved = edge.apply()
          due = [entry for entry in self.timed if entry[0] <= cycle]
@@ -66,8 +68,9 @@
 +    def _edge_order(action):
 +        """Context writes, then releases, then the rest, within one edge.
 +
-+        A release reads the word written into its slot at the same edge,
-+        while a shadow write at that edge stays pending for the next release.
++        A release reads a word addressed to its slot at the same edge (the
++        write bypass), while a shadow write at that edge stays pending for
++        the next release.
 +        """
 +        if getattr(action, "context_write", False):
 +            return 0
@@ -78,13 +81,24 @@
      def _accept_input(self, value):
          self.in_queue.popleft()
          self.in_gap = 0
-@@ -817,14 +834,34 @@
+@@ -815,16 +835,43 @@
+                 pe.shadow = data & MASK16
+                 pe.pending = True
              elif self.test_mode:
-                 # test_mode holds every slot gate open
+-                # test_mode holds every slot gate open
++                # test_mode holds every slot gate open, so every slot of every
++                # PE takes the word. A release at this edge reads its slot as
++                # it was before the edge, unless the word is addressed to that
++                # slot (the write bypass of the active context register).
                  word = data & 0xFFFFFFFF
 -                if pe.active is not None and pe.contexts[pe.active] != word:
 -                    raise ModelError(f"{pe.name()}: a write under test_mode changes the active slot")
-                 pe.contexts = [word] * 8
+-                pe.contexts = [word] * 8
++                for each_row in self.pes:
++                    for each in each_row:
++                        each.slots_before = (self.cycle, list(each.contexts))
++                        each.contexts = [word] * 8
++                pe.bypass = (self.cycle, slot)
 +                if slot == pe.active:
 +                    pe.active_word = word
              else:
@@ -115,7 +129,7 @@
      def send_release(self, in_row, out_row):
          def at_clusters():
              for cluster in range(CLUSTERS):
-@@ -844,12 +881,17 @@
+@@ -844,12 +891,19 @@
          self.timed.append((self.cycle + CONFIG_EDGES, at_pes))
  
      def _release(self, pe):
@@ -123,6 +137,8 @@
 +        first = pe.active is None
 +        pe.active = 0 if first else (pe.active + 1) % 8
 +        pe.active_word = pe.contexts[pe.active]
++        if pe.slots_before[0] == self.cycle and pe.bypass != (self.cycle, pe.active):
++            pe.active_word = pe.slots_before[1][pe.active]
 +        context = Context(pe.active_word)
          if pe.pending:
              pe.own = pe.shadow
@@ -136,7 +152,7 @@
              if len(pe.buffer_b) >= BUFFER_B_DEPTH:
                  raise ModelError(f"{pe.name()} preload finds buffer B full")
              pe.buffer_b.append(0)
-@@ -948,7 +990,7 @@
+@@ -948,7 +1002,7 @@
          array = self.array
          if self.loaded and (self.active is None or self.events >= self.active >> 16):
              settings = self.loaded[0]
