@@ -302,3 +302,94 @@ numbering.
      - pass: cluster sign-off at 823685f, clocks and its gating checks,
        clock slew 109.6 ps at its worst corner (limit 150 ps); the gates'
        enables keep +0.536 ns or more at ss
+
+4. Findings on the keep ECO
+===========================
+
+The plan for context bit 27, ``keep`` (architecture plan, section 11), was
+read against the statement of work and the released design; four findings
+of that reading follow under this record's own numbering (DR-24 to
+DR-27). DR-28 was found by the keep bench while the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - DR-24
+     - A MAC leaves 100 in the accumulator, a NOP context with ``keep``
+       1 follows, then a MAC context with ``keep`` 1. A rule that gave
+       ``keep`` meaning for MAC contexts only would clear at the NOP and
+       give A x B, where an enable term that ignores the operation holds
+       100 and gives 100 + A x B: model and RTL would disagree.
+     - medium
+     - One rule: ``keep`` holds the accumulator at any release, whatever
+       the new context's operation (specification, section 2.9).
+     - keep bench run ``between`` on the patched RTL and on the ECO'd
+       final netlists, compared with the patched model
+     - pass: ``between`` in the ECO'd top's sign-off bench and in the
+       netlist bench with ``--eco``
+   * - DR-25
+     - CI with bench, coverage and mutants of both the frozen and the
+       patched RTL, then the ECO and its netlist checks, would run past 30
+       minutes.
+     - medium
+     - In CI, bench, coverage and mutants run on the patched RTL only;
+       the frozen configurations' function checks stay in ``make
+       signoff``.
+     - CI on a clean clone of the release commit
+     - see the release note of release 1.5 for the CI time
+   * - DR-26
+     - Antenna repair on the rerouted nets and buffering of the restored
+       bit add cells that no netlist reading can predict, so an exact
+       target on all cells added would be missed by one diode.
+     - low
+     - Logic cells added are predicted exactly; repair cells (buffers,
+       hold cells, diodes) are reported apart within a bound given
+       before the ECO ran (run record of the prediction).
+     - the ECO'd cluster's sign-off, ``frozen`` figures, against the
+       prediction
+     - pass: 65 logic cells as predicted, 4 input and fanout repeaters
+       as predicted, 4 repair buffers and no hold cell or diode within
+       the bound (run record of the keep ECO)
+   * - DR-27
+     - The locked bench has the most runs that a design bench may have,
+       so the keep bench is an extra bench, which ``--release`` leaves
+       out and the gate-level check does not run: a patched RTL with
+       ``keep`` stuck at 0 would pass every release bar.
+     - low
+     - The keep bench also runs on the ECO'd final netlists through the
+       project's netlist bench script in ``make signoff`` and CI, and
+       CI shows it failing on the frozen RTL; the release note says that
+       the release bars do not run it.
+     - ``scripts/sim_netlist_bench.sh --eco`` and
+       ``scripts/sim_bad_keep.sh``
+     - pass: 11 keep runs on the ECO'd netlists; on the frozen RTL 9 of
+       the 11 keep runs fail, the two with ``keep`` 0 pass
+   * - DR-28
+     - A release while ``test_mode`` is high meets the ``test_mode``
+       load of every slot, the slot being activated among them. The
+       specification first read that load as a write into the slot in
+       the release cycle, so that ``keep`` would come from the loaded
+       word; the RTL, as release 1.4 for every field, takes the slot's
+       word from before the edge, and the bench's ``bypass`` run failed.
+       The patched model also wrote a word under ``test_mode`` into its
+       own PE's slots only, and released a configuration too early when
+       a release and a configuration's last word left its manager in one
+       cycle.
+     - low
+     - The specification follows the plan (section 11.1): the new
+       context comes from the slot's word before the edge, or from a
+       configuration word addressed to that slot in the release cycle,
+       for every field (section 2.9). The model was corrected on all
+       three counts; the ``bypass`` run keeps its stimulus and its
+       expected results now follow the specification.
+     - keep bench runs ``bypass`` and ``held_release``
+     - pass on the patched RTL and the ECO'd netlists; ``bypass`` fails
+       on the frozen RTL in its second round, and on a model that reads
+       the loaded word in both rounds
