@@ -56,16 +56,16 @@ stream and views.
 =====================  =========================================  ======
 Group                  Cells                                      Count
 =====================  =========================================  ======
-Flops                  ``sdfxtp_1``: 32 slot flops, 1 input        33
+Flops                  ``sdfxtp_1``: 32 slot flops, 1 input       33
                        register bit
-Slot read and bypass   copies of bit 26's cells in each PE:        24
+Slot read and bypass   copies of bit 26's cells in each PE:       24
                        ``a22oi`` 14, ``a22o`` 4, ``nand4`` 4,
                        ``a221oi`` 1, ``nand2`` 1
-Accumulator clear      each PE one ``a21boi`` (the clear) and one   8
-                       ``a21bo`` (its complement), from keep,
-                       ``slot_active`` and the release
-Input and fanout       ``buf_4`` 2, ``buf_1`` 1, ``clkdlybuf4s25_2``   4
-                       1, as bit 26 has them
+Accumulator clear      each PE one ``a21boi`` (the clear) and     8
+                       one ``a21bo`` (its complement), from
+                       keep, ``slot_active`` and the release
+Input and fanout       ``buf_4`` 2, ``buf_1`` 1,                  4
+                       ``clkdlybuf4s25_2`` 1, as bit 26 has them
 =====================  =========================================  ======
 
 New logic: 65 cells; with the input and fanout repeaters, 69. Bound on
