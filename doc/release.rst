@@ -1,10 +1,91 @@
 .. ===========================================================================
-.. release.rst : Inola-CGRA releases 1.4, 1.3, 1.2, 1.1 and 1.0
+.. release.rst : Inola-CGRA releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =====================
 Inola-CGRA releases
 =====================
+
+Release 1.5
+===========
+
+1.5.1 Content
+-------------
+
+Release 1.5 gives context bit 27, reserved until then, the meaning
+``keep``: a release into a context with ``keep`` set leaves the
+accumulator as it is, so that a sum runs on across configurations while
+the taps change (architecture plan, section 11; specification, sections
+2.3 and 2.9). It is made as a functional ECO on release 1.4, whose RTL,
+model, bench, scripts and layouts stay as released:
+
+- ``eco/rtl.patch`` and ``eco/model.patch`` change the PE and the
+  reference model; ``make eco-src`` applies them to a copy in
+  ``build/eco``.
+- ``flow/cgra_cluster/eco.tcl`` changes the cluster's routed database as
+  make rebuilds it from the frozen sources (``eco/start.sha256``): 73
+  cells added, none moved, removed or resized, and the touched nets
+  routed again (run record of the keep ECO, against the prediction
+  recorded before the ECO ran).
+- The top keeps its netlist and layout, since bit 27 already reaches the
+  cluster pins there; it is assembled again with the ECO'd cluster's
+  stream and views, whose LEF pins equal release 1.4's.
+- A keep bench of its own (``eco/tb/inola_cgra_keep_tb.sv``, 11 runs, its
+  cases from ``eco/gen_keep_cases.py`` on the patched model).
+- ``signoff/cgra_cluster_eco.toml`` and ``signoff/inola_cgra_eco.toml``,
+  with the same locked limits as the frozen configurations, a
+  ``[frozen]`` table and goals of their own. ``make signoff`` signs off
+  the frozen levels, then runs the ECO and signs off the ECO'd levels.
+
+Programs with bit 27 at 0 run as in release 1.4: the locked bench passes
+on the patched RTL and on the ECO'd netlists unchanged.
+
+1.5.2 Figures and runs
+----------------------
+
+Figures of the ECO'd levels from the sign-off runs recorded in
+``runs/signoff.csv`` at 41b12f5 (run record of the keep ECO):
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+Cells added, moved, removed, resized   73, 0, 0, 0 (cluster); 0 at the top
+Cluster, setup at ss, hold at ff       +0.117, +0.101 ns (+0.120, +0.104 at 1.4)
+Top, setup at ss (func), hold at ff    0.000 (latches), +0.096 ns, as at 1.4
+Flat timing, func and shift            setup 0.000 and +0.029 ns at ss, hold
+                                       +0.098 and +0.098 ns at ff
+Power of the workload                  cluster 12.71 mW, top 123.7 mW, an
+                                       estimate, as at 1.4
+Cluster clock slew, worst corner       112.2 ps (109.6 at 1.4)
+Latencies and throughput               8, 2, 0 and 1 cycles, 16.0 MAC per cycle,
+                                       on the ECO'd netlists
+Mutants, all and control               cluster 28/30 and 20/20, top 28/30 and 19/20,
+                                       within the bars
+=====================================  ==============================================
+
+1.5.3 Open items
+----------------
+
+No sign-off item is open. These stay open outside sign-off:
+
+=====================================  ==============================================  ==========================================
+Item                                   State                                           Reason
+=====================================  ==============================================  ==========================================
+The keep bench at a release            ``--release`` and the sign-off's gate-level     the locked bench has the most runs a
+                                       check leave the keep bench out                  design bench may have; the keep bench
+                                                                                       runs on the ECO'd netlists through the
+                                                                                       project's netlist bench (DR-27)
+Scan chain 2 of the cluster            717 flops against 683 to 685 on the others      each new flop follows its bit 26
+                                                                                       sibling, all of which are on chain 2
+A release at the edge where            the model rejects a release in flight at a      not covered by a run; the RTL takes
+``test_mode`` rises                    one-cycle pulse, and an own-register word       the slot's word from before the edge
+                                       under ``test_mode``                             (specification, section 2.9)
+Case search of the keep generator      the ``bypass`` and ``held_release`` cases       a later change of the manager's timing
+                                       search for the event count at which the         would need the cases written again
+                                       release meets the word, with the RTL's
+                                       manager timing
+The items of release 1.4               as in section 1.4.3                             unchanged by the ECO
+=====================================  ==============================================  ==========================================
 
 Release 1.4
 ===========
