@@ -503,7 +503,26 @@ The constraints source the sign-off command's procedures for the mean
 clock arrival (``sdc.tcl``), so a chip flow that reads them needs that file,
 or each ``at_mean_arrival`` replaced by the reference pin that it returns.
 
-8. Open items
+8. Release 1.5
+==============
+
+Release 1.5 changes the cluster by an ECO (context bit 27, ``keep``;
+release note of release 1.5) and leaves the top's netlist and layout as
+they are. For chip integration:
+
+- Outline, pins, layers, power pins and the top's timing constraints are
+  those of release 1.4. The ECO'd cluster's LEF has the pins, shapes and
+  size of the frozen one; only ``cfg_data[27]`` now states an antenna gate
+  area (0.2475 um2 on met3), since it drives a gate.
+- ``make views-eco`` writes the views of the ECO'd levels into
+  ``build/views_eco`` and checks each as in section 7. Against release
+  1.4's views, the functional models' port slack is unchanged and the
+  shift models' moved by up to 0.019 ns (at ``scan_in[3]``), from the
+  flops added to chain 2.
+- Chain 2 of the top grows from 2,737 to 2,869 flops, 33 in each cluster;
+  the longest chain is still chain 6, of 3,046 flops.
+
+9. Open items
 =============
 
 One item stays open: the constraints have no form for a chip flow without

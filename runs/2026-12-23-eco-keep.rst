@@ -113,7 +113,9 @@ setup as +0.117 ns.
 
 Scan: the new flops follow their bit 26 siblings, which all sit on chain
 2, so that chain grows from 684 to 717 flops (683, 684, 717, 684, 685
-and 45 on the ring clock); the top's chain through it from 2,836 to 2,869.
+and 45 on the ring clock); the top's chain 2, which passes chain 2 of
+all four clusters, from 2,737 to 2,869, still shorter than chain 6 of
+3,046.
 The scan shift check passes on both ECO'd levels.
 
 The LEF of the ECO'd cluster has the same 538 pins, shapes, size and
