@@ -578,3 +578,25 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.216 (cluster), 0.244 (top cells)
      - 2026-12-23-register-gates, section 6: SIGNOFF PASS at both levels, also under --release; every project step of make signoff passed; 12.704 and 123.657 mW (estimate); release 1.4
+   * - 45
+     - 50e00bc
+     - cgra_cluster, ECO
+     - ECO, GDS, sign-off
+     - +0.116 (cluster)
+     - 0
+     - +0.103 (cluster)
+     - 0
+     - 0
+     - 0.217 (cluster)
+     - 2026-12-23-eco-keep, section 3: the first whole ECO, 69 cells added and none moved; sign-off failed electrical only, slot_active of pe[1] at 137.8 fF and 1.775 ns of slew at ss from the two clear cells
+   * - 46
+     - c5e88d6
+     - both, ECO
+     - ECO, GDS, sign-off, flat timing
+     - +0.117 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.101 (cluster), +0.096 (top), +0.098 (flat)
+     - 0
+     - 0
+     - 0.217 (cluster), 0.244 (top cells)
+     - 2026-12-23-eco-keep, section 4: a buffer on slot_active for the clear cells; SIGNOFF PASS at both ECO'd levels, recorded in runs/signoff.csv at 41b12f5; 73 cells added, none moved, removed or resized; every project check with --eco passed
