@@ -36,12 +36,22 @@ fi
 # Runs
 # ==========================================================================
 
-# The runs of the test_mode pulse bench, as signoff/inola_cgra.toml gives them
+# The runs of the test_mode pulse bench, as signoff/inola_cgra.toml gives
+# them with the files that it includes, which sign-off adds up
 bench=$(python3 - signoff/inola_cgra.toml <<'EOF'
 import sys
 import tomllib
 
-for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []):
+
+def benches(path):
+    config = tomllib.load(open(path, "rb"))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        yield from benches(name)
+    yield from config.get("extra_bench", [])
+
+
+for bench in benches(sys.argv[1]):
     if bench["top"] == "inola_cgra_test_mode_tb":
         print(bench["top"], " ".join(bench["files"]))
         for plusargs in bench["plusargs"]:
