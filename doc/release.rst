@@ -43,8 +43,12 @@ on the patched RTL and on the ECO'd netlists unchanged.
 1.5.2 Figures and runs
 ----------------------
 
-Figures of the ECO'd levels from the sign-off runs recorded in
-``runs/signoff.csv`` at 41b12f5 (run record of the keep ECO):
+Figures of the ECO'd levels from ``make signoff THREADS=8
+SIGNOFF_JOBS=6`` on a clean clone of commit 41b12f5, in a shell with only
+``PATH`` and ``HOME`` set, which gave SIGNOFF PASS at the frozen and the
+ECO'd configurations of both levels, passed every project step and
+repeated the figures recorded in ``runs/signoff.csv`` (run record of the
+keep ECO):
 
 =====================================  ==============================================
 Figure                                 Value

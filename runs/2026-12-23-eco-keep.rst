@@ -79,9 +79,13 @@ pins over their limits itself; the final one has none.
 4. Results
 ==========
 
-Sign-off of the ECO'd cluster (``signoff run --record
-signoff/cgra_cluster_eco.toml``, on the ECO of commit 4023fa4, which is
-the final script): SIGNOFF PASS, 29 checks passed.
+Sign-off of the ECO'd cluster: ``signoff run --record
+signoff/cgra_cluster_eco.toml`` on the ECO made by the script of commit
+c5e88d6, unchanged since, gave SIGNOFF PASS, and ``make signoff`` from a
+clean clone of commit 41b12f5, which rebuilt everything and compared its
+figures with that record, gave SIGNOFF PASS at all four configurations
+with the same figures (30 checks passed for the ECO'd cluster, 32 for the
+ECO'd top; excerpts in ``runs/signoff_excerpts.rst``).
 
 ================================  =====================  =====================
 Figure                            Release 1.4            ECO

@@ -600,3 +600,14 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (cluster), 0.244 (top cells)
      - 2026-12-23-eco-keep, section 4: a buffer on slot_active for the clear cells; SIGNOFF PASS at both ECO'd levels, recorded in runs/signoff.csv at 41b12f5; 73 cells added, none moved, removed or resized; every project check with --eco passed
+   * - 47
+     - 41b12f5
+     - both, frozen and ECO, make signoff
+     - final, GDS, ECO, sign-off, flat timing
+     - +0.120 (cluster), +0.117 (ECO'd cluster), 0.000 (top, latches)
+     - 0
+     - +0.104 (cluster), +0.101 (ECO'd cluster), +0.096 (top), +0.098 (flat, ECO)
+     - 0
+     - 0
+     - 0.217 (ECO'd cluster), 0.244 (top cells)
+     - 2026-12-23-eco-keep, section 4: clean clone, SIGNOFF PASS at all four configurations with the recorded figures, every project step passed, frozen and with --eco; release 1.5

@@ -179,3 +179,94 @@ line of each run, made in the same clone at 823685f.
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS inola_cgra: 31 passed; not applicable: frozen, rebuilt, faults
 
+4. The ECO of release 1.5
+=========================
+
+The verdict lines of the sign-off runs of the ECO'd levels in ``make
+signoff THREADS=8 SIGNOFF_JOBS=6``, run from a clean clone of commit
+41b12f5 in a shell with only ``PATH`` and ``HOME`` set, which rebuilt the
+frozen levels from nothing, signed them off (SIGNOFF PASS at both, with
+the same figures as release 1.4's record), ran the ECO and signed off the
+ECO'd levels; every project step passed (run record of the keep ECO).
+
+4.1 cgra_cluster_eco
+--------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 5 s
+   N/A   macros       the layout holds no macro
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  bench        16 of 16 items passed, 54 s
+   PASS  antenna      1 of 1 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 61 s
+   PASS  equiv        5 of 5 items passed, 68 s
+   PASS  parasitics   3 of 3 items passed, 70 s
+   PASS  crossings    6 of 6 items passed, 70 s
+   PASS  corners      12 of 12 items passed, 73 s
+   PASS  electrical   13 of 13 items passed, 73 s
+   PASS  slack        42 of 42 items passed, 74 s
+   PASS  frozen       7 of 7 items passed, 96 s
+   PASS  constrained  19 of 19 items passed, 112 s
+   PASS  clocks       16 of 16 items passed, 112 s
+   PASS  exceptions   3 of 3 items passed, 112 s
+   PASS  sdc          23 of 23 items passed, 113 s
+   PASS  routing      6 of 6 items passed, 128 s
+   PASS  lvs          9 of 9 items passed, 205 s
+   PASS  power        4 of 4 items passed, 210 s
+   PASS  ir           2 of 2 items passed, 232 s
+   PASS  gatesim      24 of 24 items passed, 241 s
+   PASS  drc          3 of 3 items passed, 302 s
+   PASS  mutants      2 of 2 items passed, 332 s
+   PASS  rtl          6 of 6 items passed, 349 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cgra_cluster_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+4.2 inola_cgra_eco
+------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  frozen       4 of 4 items passed, 19 s
+   PASS  equiv        6 of 6 items passed, 20 s
+   PASS  crossings    9 of 9 items passed, 51 s
+   PASS  antenna      1 of 1 items passed, 102 s
+   PASS  bench        16 of 16 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 125 s
+   PASS  electrical   19 of 19 items passed, 126 s
+   PASS  corners      12 of 12 items passed, 126 s
+   PASS  slack        45 of 45 items passed, 126 s
+   PASS  placement    4 of 4 items passed, 128 s
+   PASS  rtl          6 of 6 items passed, 134 s
+   PASS  power        4 of 4 items passed, 140 s
+   PASS  constrained  19 of 19 items passed, 202 s
+   PASS  clocks       16 of 16 items passed, 202 s
+   PASS  sdc          23 of 23 items passed, 203 s
+   PASS  exceptions   3 of 3 items passed, 204 s
+   PASS  macros       11 of 11 items passed, 214 s
+   PASS  gatesim      24 of 24 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 217 s
+   PASS  routing      6 of 6 items passed, 221 s
+   PASS  ir           2 of 2 items passed, 225 s
+   PASS  lvs          11 of 11 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 478 s
+   PASS  drc          3 of 3 items passed, 570 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS inola_cgra_eco: 32 passed; not applicable: rebuilt, faults
