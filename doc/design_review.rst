@@ -343,7 +343,7 @@ DR-27). DR-28 was found by the keep bench while the ECO was made.
        the frozen configurations' function checks stay in ``make
        signoff``.
      - CI on a clean clone of the release commit
-     - see the release note of release 1.5 for the CI time
+     - pass: CI on a clean clone of 708247f, 29 steps in 921 s
    * - DR-26
      - Antenna repair on the rerouted nets and buffering of the restored
        bit add cells that no netlist reading can predict, so an exact

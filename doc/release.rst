@@ -40,6 +40,15 @@ model, bench, scripts and layouts stay as released:
 Programs with bit 27 at 0 run as in release 1.4: the locked bench passes
 on the patched RTL and on the ECO'd netlists unchanged.
 
+Both ECO'd levels give SIGNOFF PASS in ``make signoff`` at 41b12f5 and
+again under the release bars (``signoff run --release`` on each, on the
+same layouts). The release bars do not run the keep bench, which is an
+extra bench; the project's netlist bench ran it on the ECO'd final
+netlists in the same ``make signoff``, all 11 runs passing. ``make
+views-eco`` on the same layouts wrote the ECO'd views and passed its 11
+checks. CI on a clean clone of 708247f, with bench, coverage and mutants
+on the patched RTL only (DR-25), passed its 29 steps in 921 s.
+
 1.5.2 Figures and runs
 ----------------------
 

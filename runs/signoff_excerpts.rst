@@ -270,3 +270,18 @@ ECO'd levels; every project step passed (run record of the keep ECO).
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS inola_cgra_eco: 32 passed; not applicable: rebuilt, faults
+
+4.3 Under the release bars
+--------------------------
+
+``signoff run --release -j 6`` on each ECO'd level, on the layouts and
+build of the same ``make signoff`` at 41b12f5, into folders of their own
+(``build/signoff-release/LEVEL``): the failing and open lines and the last
+line of each run. The release bars leave out the keep bench, an extra
+bench, which the netlist bench of the same ``make signoff`` ran on the
+ECO'd final netlists (23 checks passed).
+
+.. code-block:: text
+
+   SIGNOFF PASS cgra_cluster_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS inola_cgra_eco: 32 passed; not applicable: rebuilt, faults
