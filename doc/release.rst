@@ -37,7 +37,8 @@ model, bench, scripts and layouts stay as released:
   ``[frozen]`` table and goals of their own. ``make signoff`` signs off
   the frozen levels, then runs the ECO and signs off the ECO'd levels.
 
-Programs with bit 27 at 0 run as in release 1.4: the locked bench passes
+The release is commit f0780ad. Programs with bit 27 at 0 run as in
+release 1.4: the locked bench passes
 on the patched RTL and on the ECO'd netlists unchanged.
 
 Both ECO'd levels give SIGNOFF PASS in ``make signoff`` at 41b12f5 and
