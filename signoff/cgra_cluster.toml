@@ -12,8 +12,8 @@ gds   = "build/cgra_cluster/6_final.gds"
 
 [[allow]]
 what   = "unread_input"
-names  = ["bank_rsp_write", "cfg_data[27]"]
-reason = "a PE knows the kind of each of its own requests, so the response's write flag is carried on the bus but not read; context bit 27 is reserved and reads as 0"
+names  = ["bank_rsp_write"]
+reason = "a PE knows the kind of each of its own requests, so the response's write flag is carried on the bus but not read"
 
 # ==========================================================================
 # Goals of the project
