@@ -19,6 +19,8 @@ module cgra_reset_control (
     wire ring_second;
     wire core_in_ring;
     wire ring_in_core;
+    wire core_seen_ring;
+    wire ring_seen_core;
 
     reg  core_third;
     reg  ring_third;
@@ -85,16 +87,33 @@ module cgra_reset_control (
         .q     (ring_in_core)
     );
 
+    // The clear of each copy above falls at an edge of the other clock, so
+    // two stages without a clear sample it again for the ring nodes and the
+    // handshakes. The cleared stages hold a short reset until these see it.
+    cgra_sync u_core_to_ring_sample (
+        .clk   (ring_clk),
+        .rst_n (1'b1),
+        .d     (core_in_ring),
+        .q     (core_seen_ring)
+    );
+
+    cgra_sync u_ring_to_core_sample (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (ring_in_core),
+        .q     (ring_seen_core)
+    );
+
     cgra_test_mux u_core_to_ring_bypass (
         .test_mode  (test_mode),
-        .functional (core_in_ring),
+        .functional (core_seen_ring),
         .bypass     (rst_n),
         .out        (core_rst_ring_n)
     );
 
     cgra_test_mux u_ring_to_core_bypass (
         .test_mode  (test_mode),
-        .functional (ring_in_core),
+        .functional (ring_seen_core),
         .bypass     (ring_rst_n),
         .out        (ring_rst_core_n)
     );
