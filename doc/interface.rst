@@ -142,6 +142,16 @@ handshake. The core keeps running, and core registers keep their values. A
 handshake in flight when the ring reset falls is dropped, and its held data
 has no reset, so a core register never loads a value that nobody wrote.
 
+Each domain sees the other's reset through a synchronizer on its own clock,
+so the copy changes only at its own rising edges. The core side of the
+handshakes enters reset at the second rising edge of ``clk`` after the ring
+reset takes effect and leaves it at the fourth after the ring reset ends.
+The ring nodes see a core reset the same way on ``ring_clk``: from the
+second rising edge after it takes effect to the fourth after it ends. Each
+of these is one edge later when the change meets the setup window of that
+edge. A core register therefore takes either the whole written value or
+nothing.
+
 4. Ring
 =======
 
@@ -284,6 +294,12 @@ If the core enters reset while a handshake is pending, the node abandons it,
 clears busy and sets ``STATUS.refused``. The core side of every handshake
 accepts a request only after it has seen the request low since the last reset
 of either domain.
+
+The node reads the core reset (``STATUS`` bit 0) only at rising edges of
+``ring_clk``, from the second edge after the core reset takes effect to the
+fourth after it ends (section 3). Every write is therefore either carried to
+the core or refused, with the refused bit in byte 0 and ``STATUS.refused``
+both set.
 
 6. Configuration memory
 =======================

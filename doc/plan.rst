@@ -506,8 +506,11 @@ set.
 * A configuration of contexts is written into the next free slot of every PE,
   one word per cycle. At most seven slots may be loaded and not yet released.
 * A configuration of own-register values is written into the shadow
-  registers. The manager loads it only when no own-register values are
-  pending, and they stay pending until the next release.
+  registers, and the values stay pending until the next release copies them.
+  While values are pending, a later configuration of own-register values
+  waits for that release if a loaded slot waits. If none waits, no release
+  can copy the pending values before the next configuration of contexts is
+  loaded, so the later configuration is loaded at once and writes over them.
 
 The manager issues a release when a loaded slot waits and either no slot is
 active yet, or the active configuration's event count has been reached. An
@@ -555,10 +558,19 @@ The far links of the end clusters are tied inactive.
 Each domain has a reset synchronizer of three stages in the top. The core
 reset forces the chip select and write enable of every SRAM inactive after
 two stages, and resets the rest of the core one edge later, so that no SRAM
-pin changes while a write is being sampled. A copy of each reset,
-synchronized to the other clock, goes to the ring nodes and to the core side
-of every ring handshake. Under ``test_mode`` the resets come straight from
-the pins.
+pin changes while a write is being sampled. Both edges of each reset
+therefore fall on rising edges of its own clock.
+
+A copy of the core reset goes to every ring node, and a copy of the ring
+reset to the core side of every ring handshake. Each copy is a two-stage
+synchronizer of the reading clock, cleared by the reset, followed by two
+stages of the same clock without a clear, so the copy changes only at a
+rising edge of the clock that reads it. It is asserted at the second rising
+edge of the reading clock after the reset takes effect, and released at the
+fourth after the reset ends, one edge later in either case when the change
+meets that edge's setup window. The cleared stages hold a reset of one cycle
+until the reading clock has seen it. Under ``test_mode`` the resets and
+their copies come straight from the pins.
 
 4.8 Clock gates
 ---------------

@@ -227,9 +227,12 @@ module cgra_config_manager (
     assign complete        = word_return & return_tag[4];
 
     // Own-register values must reach every shadow register before a release
-    // copies them, so no release leaves while they are being loaded.
+    // copies them, so no release leaves while they are being loaded. Values
+    // still pending with no loaded slot waiting can only be copied after the
+    // next configuration of contexts is loaded, so a later configuration of
+    // own-register values may write over them.
     assign own_loading = settings_kind & ((state == STATE_WORDS) | (state == STATE_DRAIN));
-    assign room        = settings_kind ? ~own_pending : (loaded_count != 3'd7);
+    assign room        = settings_kind ? (~own_pending | (loaded_count == 3'd0)) : (loaded_count != 3'd7);
 
     // release decision
     assign release_now = (loaded_count != 3'd0) & (~active_any | reached) & ~own_loading;
