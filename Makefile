@@ -324,143 +324,6 @@ runs/inola_cgra_congestion.png: build/inola_cgra/4_grt.odb
 	cp build/inola_cgra/reports/4_grt_congestion.png $@
 
 # ==========================================================================
-# Functional ECO of release 1.5: context bit 27, keep
-# ==========================================================================
-
-# The frozen RTL, model and flow stay as released, so that make rebuilds
-# the released layouts. make eco-src copies the RTL and the model under
-# build/eco and applies the patches of eco/ in this order.
-ECO_SRC_DIR    := build/eco
-ECO_PATCHES    := eco/rtl.patch eco/model.patch
-ECO_SOURCES    := $(sort $(wildcard rtl/*.v model/*.py))
-ECO_SRC_DONE   := $(ECO_SRC_DIR)/patched.txt
-
-# The ECO'd levels, beside the frozen ones. The cluster is the frozen
-# routed database changed by flow/cgra_cluster/eco.tcl; the top keeps its
-# netlist and layout, and only its stream is merged again with the ECO'd
-# cluster's.
-ECO_CLUSTER    := build/cgra_cluster_eco
-ECO_TOP        := build/inola_cgra_eco
-ECO_ABSTRACT_DIR  := $(ECO_CLUSTER)/abstract
-ECO_ABSTRACT_LEF  := $(ECO_ABSTRACT_DIR)/cgra_cluster.lef
-ECO_ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(ECO_ABSTRACT_DIR)/cgra_cluster_$(corner).lib)
-ECO_LEF_CHECK     := $(ECO_ABSTRACT_DIR)/pins_equal.txt
-
-TOP_cgra_cluster_eco        := cgra_cluster
-BLACKBOXES_cgra_cluster_eco :=
-SDC_cgra_cluster_eco        := $(SDC_cgra_cluster)
-SYNTH_LIBS_cgra_cluster_eco := $(SLOW_LIB)
-MACRO_LEFS_cgra_cluster_eco :=
-MACRO_LIBS_cgra_cluster_eco :=
-MACRO_FILES_cgra_cluster_eco :=
-MACRO_GDS_cgra_cluster_eco  :=
-SYNTH_FILES_cgra_cluster_eco := $(ECO_SRC_DONE)
-RTL_FILES_cgra_cluster_eco  ?= $(call rtl_files_of,cgra_cluster_eco)
-
-TOP_inola_cgra_eco          := inola_cgra
-SDC_inola_cgra_eco          := $(SDC_inola_cgra)
-MACRO_LEFS_inola_cgra_eco   := $(SRAM_LEF_COPY) $(ECO_ABSTRACT_LEF)
-MACRO_LIBS_inola_cgra_eco   := $(SRAM_LIB_COPY) $(ECO_ABSTRACT_DIR)/cgra_cluster_%CORNER%.lib
-MACRO_GDS_inola_cgra_eco    := $(SRAM_DIR)/gds/$(SRAM).gds $(ECO_CLUSTER)/6_final.gds
-
-.PHONY: eco-src eco eco-cluster eco-top
-
-eco-src:     $(ECO_SRC_DONE)
-eco-cluster: $(ECO_CLUSTER)/6_final.gds $(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS) $(ECO_LEF_CHECK) \
-  $(call spef_files,cgra_cluster_eco)
-eco-top:     $(ECO_TOP)/6_final.gds $(call spef_files,inola_cgra_eco)
-eco:         eco-cluster eco-top
-
-build/eco/stamps/src.sum: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),)
-
-$(ECO_SRC_DONE): build/eco/stamps/src.sum
-	@rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/model $@
-	cp -r rtl model $(ECO_SRC_DIR)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "== $$patch"; \
-	  (cd $(ECO_SRC_DIR) && patch -p1 --batch --forward --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) || exit 1; \
-	done > $@.log || { cat $@.log; exit 1; }
-	@mv $@.log $@
-	@cat $@
-
-# The ECO runs on the cluster's routed database as make builds it from the
-# frozen sources. Its synthesis of the patched RTL is the reference that
-# equivalence reads, and a change of the patch runs the ECO again.
-$(ECO_CLUSTER)/stamps/eco.sum: build/cgra_cluster/6_final.gds $(ECO_CLUSTER)/1_synth.v FORCE
-	$(call stamp,build/cgra_cluster/6_final.odb $(ECO_CLUSTER)/1_synth.v $(SDC_cgra_cluster) eco/start.sha256 \
-	  $(call stage_scripts,cgra_cluster,eco),$(TOOL_SETTINGS) $(THREADS))
-
-# The stream is merged as the final stage merges it, from the ECO's DEF.
-define merge_stream
-	$(GDS_EDIT_RUN) flow/common/merge_gds.py $(GDS_TECH) $(2) $(1)/6_final.def $(1)/6_final_stream.gds \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(3) --gds $(CELL_GDS) $(4) > $(1)/logs/merge_gds.log 2>&1 \
-	  || { cat $(1)/logs/merge_gds.log; exit 1; }
-	@tail -1 $(1)/logs/merge_gds.log
-	$(if $(wildcard $(5)),$(GDS_EDIT_RUN) $(5) $(1)/6_final_stream.gds)
-	$(GDS_EDIT_RUN) flow/common/gds_pins.py $(1)/6_final_stream.gds $(1)/6_final.gds
-	@rm -f $(1)/6_final_stream.gds
-endef
-
-$(ECO_CLUSTER)/6_final.odb: $(ECO_CLUSTER)/stamps/eco.sum
-	@rm -f $(ECO_CLUSTER)/6_final.odb $(ECO_CLUSTER)/6_final.gds $(ECO_CLUSTER)/6_final_stream.gds
-	scripts/check_eco_start.sh eco/start.sha256
-	$(call run_step,cgra_cluster_eco,eco,$(call flow_env,cgra_cluster_eco) ECO_START=build/cgra_cluster/6_final.odb \
-	  $(PNR_RUN) flow/cgra_cluster/eco.tcl)
-	@test -s $(ECO_CLUSTER)/6_final.odb
-	@cat $(ECO_CLUSTER)/reports/eco_summary.txt
-	$(call merge_stream,$(ECO_CLUSTER),cgra_cluster,,,flow/cgra_cluster/metal_holes.py)
-
-$(ECO_CLUSTER)/6_final.gds: $(ECO_CLUSTER)/6_final.odb
-	@test -s $@ || { echo "no $@: run the ECO again"; exit 1; }
-
-# Views of the ECO'd cluster, one session a corner as for the frozen one
-$(ECO_CLUSTER)/stamps/abstract.sum: $(ECO_CLUSTER)/6_final.odb FORCE
-	$(call stamp,$< $(SDC_cgra_cluster) $(wildcard constraints/cgra_cluster/*.sdc) $(call stage_scripts,cgra_cluster,abstract),$(TOOL_SETTINGS) $(CORNERS))
-
-$(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS) &: $(ECO_CLUSTER)/stamps/abstract.sum
-	@rm -f $(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS)
-	@mkdir -p $(ECO_ABSTRACT_DIR)
-	$(foreach corner,$(CORNERS),$(call run_step,cgra_cluster_eco,abstract_$(corner),$(call flow_env,cgra_cluster_eco) \
-	  ABSTRACT_DIR=$(ECO_ABSTRACT_DIR) CORNER=$(corner) $(PNR_RUN) flow/cgra_cluster/abstract.tcl))
-	@for view in $(ECO_ABSTRACT_LEF) $(ECO_ABSTRACT_LIBS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
-
-# The top is placed and routed against the frozen cluster's LEF, so the
-# ECO'd cluster's pins must equal those.
-$(ECO_LEF_CHECK): $(ECO_ABSTRACT_LEF) $(ABSTRACT_LEF) scripts/compare_lef_pins.py
-	@rm -f $@
-	$(PYTHON) scripts/compare_lef_pins.py $(ABSTRACT_LEF) $(ECO_ABSTRACT_LEF) > $@.new || { cat $@.new; exit 1; }
-	@mv $@.new $@
-	@cat $@
-
-# The top: the frozen database, DEF and netlist, and its stream merged
-# again with the ECO'd cluster's
-ECO_TOP_COPIES := $(foreach file,6_final.odb 6_final.def 6_final.v,$(ECO_TOP)/$(file))
-
-$(ECO_TOP)/stamps/assembly.sum: build/inola_cgra/6_final.odb $(ECO_CLUSTER)/6_final.gds $(ECO_LEF_CHECK) FORCE
-	$(call stamp,build/inola_cgra/6_final.odb build/inola_cgra/6_final.def build/inola_cgra/6_final.v \
-	  $(ECO_CLUSTER)/6_final.gds $(ECO_ABSTRACT_LEF) $(SRAM_LEF_COPY) flow/common/merge_gds.py flow/common/gds_pins.py \
-	  flow/inola_cgra/metal_holes.py,)
-
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/assembly.sum
-	@rm -f $@ $(ECO_TOP_COPIES)
-	@mkdir -p $(ECO_TOP)/logs
-	cp build/inola_cgra/6_final.odb build/inola_cgra/6_final.def build/inola_cgra/6_final.v $(ECO_TOP)/
-	$(call merge_stream,$(ECO_TOP),inola_cgra,$(MACRO_LEFS_inola_cgra_eco),$(MACRO_GDS_inola_cgra_eco),flow/inola_cgra/metal_holes.py)
-
-$(ECO_TOP_COPIES): $(ECO_TOP)/6_final.gds
-	@test -s $@ || { echo "no $@: assemble the top again"; exit 1; }
-
-# The ECO'd cluster with the cells that the ECO added drawn red
-runs/cgra_cluster_eco_cells.png: $(ECO_CLUSTER)/6_final.gds build/cgra_cluster/6_final.def scripts/eco_picture.py
-	@mkdir -p runs
-	$(GDS_EDIT_RUN) scripts/eco_picture.py build/cgra_cluster/6_final.def $(ECO_CLUSTER)/6_final.def $(CELL_LEF) $@
-
-# The top's wires are those of the frozen layout, and so are its
-# parasitics.
-$(foreach corner,$(CORNERS),$(eval $(ECO_TOP)/6_final_$(corner).spef: build/inola_cgra/6_final_$(corner).spef $(ECO_TOP)/6_final.gds ; cp $$< $$@))
-
-# ==========================================================================
 # Sign-off of every level and the project's own checks
 # ==========================================================================
 
@@ -470,8 +333,6 @@ $(foreach corner,$(CORNERS),$(eval $(ECO_TOP)/6_final_$(corner).spef: build/inol
 # of the summary, and the target fails if any step did. A sign-off run
 # whose misses all stand in signoff/pending says SIGNOFF OPEN and passes
 # as a step, but only SIGNOFF PASS at both levels signs the design off.
-# The ECO of release 1.5 then runs on the frozen cluster just rebuilt, and
-# both ECO'd levels are signed off and checked in the same way.
 SIGNOFF_LOGS := build/signoff-all
 SIGNOFF_JOBS ?=
 # SIGNOFF_RECORD=1 writes both runs' figures to runs/signoff.csv, which
@@ -497,8 +358,7 @@ endef
 signoff:
 	@if [ -n "$(SIGNOFF_RECORD)" ] && [ -n "$(SIGNOFF_RELEASE)" ]; then \
 	  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE go in runs of their own"; exit 1; fi
-	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS) \
-	  build/eco build/cgra_cluster_eco build/inola_cgra_eco build/flat_eco build/gatesim_eco build/equiv_eco
+	rm -rf build/cgra_cluster build/inola_cgra build/flat $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@printf '%-26s %-7s %8s  %s\n' step result time "last line of the log" > $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,flow cgra_cluster,$(MAKE) finish LEVEL=cgra_cluster THREADS=$(THREADS),flow_cgra_cluster)
@@ -516,18 +376,6 @@ signoff:
 	$(call signoff_step,floorplan cgra_cluster,scripts/check_floorplan.sh cgra_cluster,floorplan_cgra_cluster)
 	$(call signoff_step,floorplan inola_cgra,scripts/check_floorplan.sh inola_cgra,floorplan_inola_cgra)
 	$(call signoff_step,cluster utilization,scripts/cluster_utilization.sh,utilization)
-	$(call signoff_step,eco,$(MAKE) eco THREADS=$(THREADS),eco)
-	$(call signoff_step,sign-off cgra_cluster_eco,$(call signoff_run,cgra_cluster_eco),signoff_cgra_cluster_eco)
-	$(call signoff_step,sign-off inola_cgra_eco,$(call signoff_run,inola_cgra_eco),signoff_inola_cgra_eco)
-	$(call signoff_step,flat timing eco,THREADS=$(THREADS) scripts/flat_timing.sh --eco all,flat_timing_eco)
-	$(call signoff_step,scan shift eco,THREADS=$(THREADS) scripts/sim_scan_shift.sh --eco cgra_cluster inola_cgra,scan_shift_eco)
-	$(call signoff_step,four-state reset eco,THREADS=$(THREADS) scripts/sim_four_state.sh --eco rtl netlist,four_state_eco)
-	$(call signoff_step,netlist bench eco,THREADS=$(THREADS) scripts/sim_netlist_bench.sh --eco,netlist_bench_eco)
-	$(call signoff_step,equivalence cgra_cluster eco,scripts/equiv.sh cgra_cluster --eco,equiv_cgra_cluster_eco)
-	$(call signoff_step,equivalence inola_cgra eco,scripts/equiv.sh inola_cgra --eco,equiv_inola_cgra_eco)
-	$(call signoff_step,floorplan cgra_cluster eco,scripts/check_floorplan.sh --eco cgra_cluster,floorplan_cgra_cluster_eco)
-	$(call signoff_step,floorplan inola_cgra eco,scripts/check_floorplan.sh --eco inola_cgra,floorplan_inola_cgra_eco)
-	$(call signoff_step,cluster utilization eco,scripts/cluster_utilization.sh --eco,utilization_eco)
 	@echo
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@if grep -q ' FAILED ' $(SIGNOFF_LOGS)/summary.txt; then \
@@ -535,10 +383,8 @@ signoff:
 	  exit 1; \
 	elif grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_cgra_cluster.log \
 	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_inola_cgra.log \
-	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_cgra_cluster_eco.log \
-	  && grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_inola_cgra_eco.log \
 	  && ! grep -q '^OPEN ' $(SIGNOFF_LOGS)/*.log; then \
-	  echo "signoff: signed off, SIGNOFF PASS at both levels, frozen and ECO'd, and every check passed"; \
+	  echo "signoff: signed off, SIGNOFF PASS at both levels, and every check passed"; \
 	else \
 	  echo "signoff: not signed off, the open items stand in signoff/pending"; \
 	fi
@@ -580,26 +426,17 @@ power-breakdown:
 # and it stops where one of them is missing. The pin order and long-bus
 # tables also go into doc/, where the integration notes and the bus plan
 # include them.
-#
-# VIEW_SUFFIX=_eco takes the views of the ECO'd levels instead, from
-# build/cgra_cluster_eco and build/inola_cgra_eco, which make eco writes,
-# into build/views_eco. The view folders and file names inside keep the
-# level names, since the ECO'd levels keep their designs' names.
-VIEW_SUFFIX    ?=
-VIEWS_DIR      := build/views$(VIEW_SUFFIX)
+VIEWS_DIR      := build/views
 VIEW_LEVELS    := cgra_cluster inola_cgra
 VIEW_MODES     := func shift
-view_build      = build/$(1)$(VIEW_SUFFIX)
+view_build      = build/$(1)
 VIEW_ABSTRACT_DIR  := $(call view_build,cgra_cluster)/abstract
 VIEW_ABSTRACT_LEF  := $(VIEW_ABSTRACT_DIR)/cgra_cluster.lef
 VIEW_ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(VIEW_ABSTRACT_DIR)/cgra_cluster_$(corner).lib)
 final_views     = $(call view_build,$(1))/6_final.def $(call view_build,$(1))/6_final.v $(call view_build,$(1))/6_final.gds \
-  $(call spef_files,$(1)$(VIEW_SUFFIX))
-# The ECO'd top is placed and routed against the frozen cluster's LEF, so
-# its views also need the check that the ECO'd cluster's pins equal those.
+  $(call spef_files,$(1))
 VIEW_SOURCES   := $(foreach level,$(VIEW_LEVELS),$(call final_views,$(level))) $(call view_build,inola_cgra)/6_final.odb \
-  $(VIEW_ABSTRACT_LEF) $(VIEW_ABSTRACT_LIBS) $(VIEW_ABSTRACT_DIR)/cgra_cluster_views.sdc $(SRAM_LIB_COPY) $(SRAM_LEF_COPY) \
-  $(if $(VIEW_SUFFIX),$(VIEW_ABSTRACT_DIR)/pins_equal.txt)
+  $(VIEW_ABSTRACT_LEF) $(VIEW_ABSTRACT_LIBS) $(VIEW_ABSTRACT_DIR)/cgra_cluster_views.sdc $(SRAM_LIB_COPY) $(SRAM_LEF_COPY)
 VIEW_SCRIPTS   := flow/inola_cgra/abstract.tcl flow/inola_cgra/settings.tcl flow/common/setup.tcl \
   flow/common/backend.tcl $(PNR_HOOKS) $(wildcard scripts/def_view.py scripts/pin_order.py scripts/bus_layers.py \
   scripts/check_lef.py scripts/check_gds.py scripts/check_pin_order.py scripts/check_timing_model.* scripts/check_views.sh)
@@ -609,12 +446,9 @@ model_name      = inola_cgra$(if $(filter-out func,$(1)),_$(1))
 TOP_MODELS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/inola_cgra/$(call model_name,$(mode))_$(corner).lib))
 VIEW_LEFS      := $(CELL_LEF) $(SRAM_LEF_COPY) $(VIEW_ABSTRACT_LEF)
 
-.PHONY: views views-eco
+.PHONY: views
 
 views: $(VIEWS_DIR)/checks/summary.txt
-
-views-eco:
-	$(MAKE) views VIEW_SUFFIX=_eco THREADS=$(THREADS)
 
 # Layout, netlist, parasitics and constraints of one level, as read
 define copy_level_views
@@ -642,15 +476,13 @@ $(VIEWS_DIR)/stamps/sources.sum: FORCE
 $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS) &: $(VIEWS_DIR)/stamps/sources.sum
 	@rm -f $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
 	@mkdir -p $(VIEWS_DIR)/inola_cgra
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(call run_step,views$(VIEW_SUFFIX),model_$(mode)_$(corner), \
-	  $(call flow_env,inola_cgra$(VIEW_SUFFIX)) SDC_FILE=constraints/inola_cgra/$(mode).sdc MODE=$(mode) CORNER=$(corner) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(call run_step,views,model_$(mode)_$(corner), \
+	  $(call flow_env,inola_cgra) SDC_FILE=constraints/inola_cgra/$(mode).sdc MODE=$(mode) CORNER=$(corner) \
 	  VIEWS_DIR=$(VIEWS_DIR)/inola_cgra $(PNR_RUN) flow/inola_cgra/abstract.tcl)))
 	@for view in $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
 
 # The remaining views of both levels, the cluster's as the top reads them,
-# and the generated tables. Only the frozen views' tables go into doc/: the
-# ECO'd top is the frozen top's layout with the ECO'd cluster's stream, and
-# the ECO'd cluster's pins equal the frozen ones, so the tables are alike.
+# and the generated tables.
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
 	@rm -f $@
 	$(call copy_level_views,inola_cgra)
@@ -663,12 +495,12 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inola_cgra/inola_cgra.lef $(TOP_MODELS)
 	  --run "$(call layout_run,cgra_cluster)"
 	$(PYTHON) scripts/bus_layers.py $(call view_build,inola_cgra)/6_final.def $(VIEWS_DIR)/inola_cgra/bus_layers.rst \
 	  --lef $(VIEW_LEFS) --run "$(call layout_run,inola_cgra)"
-	$(if $(VIEW_SUFFIX),,cp $(VIEWS_DIR)/inola_cgra/pin_order.rst doc/integration_pins.rst)
-	$(if $(VIEW_SUFFIX),,cp $(VIEWS_DIR)/inola_cgra/bus_layers.rst doc/bus_plan_layers.rst)
+	cp $(VIEWS_DIR)/inola_cgra/pin_order.rst doc/integration_pins.rst
+	cp $(VIEWS_DIR)/inola_cgra/bus_layers.rst doc/bus_plan_layers.rst
 	@cd $(VIEWS_DIR) && find $(VIEW_LEVELS) -type f | sort | xargs sha1sum > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@echo "views: $$(wc -l < $@) files in $(VIEWS_DIR), listed in $@"
 
 # Each view checked against its source; a failed check fails the target.
 $(VIEWS_DIR)/checks/summary.txt: $(VIEWS_DIR)/manifest.txt
 	@rm -f $@
-	THREADS=$(THREADS) scripts/check_views.sh $(VIEWS_DIR) $(VIEW_SUFFIX)
+	THREADS=$(THREADS) scripts/check_views.sh $(VIEWS_DIR)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# ci.sh : bench, full-size flow and ECO, early sign-off and floorplan checks
+# ci.sh : bench, full-size flow, early sign-off and floorplan checks
 # ==========================================================================
 
 set -u -o pipefail
@@ -36,11 +36,9 @@ if [ ! -d build ]; then
   mkdir build
 fi
 
-# Bench, coverage and mutants of the patched RTL of the ECO, whose benches
-# hold the frozen one's runs beside the keep bench; the frozen RTL's
-# function checks run in make signoff
-step "patched sources" make eco-src
-step "bench" signoff run $jobs signoff/inola_cgra_eco.toml --only lock,design,bench,coverage,mutants --out $out/bench-eco
+# Bench, coverage and mutants of the top, with the extra benches beside the
+# locked one
+step "bench" signoff run $jobs signoff/inola_cgra.toml --only lock,design,bench,coverage,mutants --out $out/bench
 step "keep bench on bad input" scripts/sim_bad_keep.sh
 
 # Flow at full size, every level, through detailed routing
@@ -48,17 +46,12 @@ step "flow" make flow THREADS=$threads
 step "routed cgra_cluster" python3 scripts/check_stage_reports.py cgra_cluster
 step "routed inola_cgra" python3 scripts/check_stage_reports.py inola_cgra
 
-# The ECO on the frozen cluster's routed database, and the top assembled
-# with the ECO'd cluster
-step "eco" make eco THREADS=$threads
-
 # Constraints of each level on its placed layout
 step "early cgra_cluster" signoff run $jobs signoff/cgra_cluster.toml --early build/cgra_cluster/3_place.def --out $out/cgra_cluster-early
 step "early inola_cgra" signoff run $jobs signoff/inola_cgra.toml --early build/inola_cgra/3_place.def --out $out/inola_cgra-early
 
 # Floorplan, scan and utilization targets
 step "checks on bad inputs" scripts/test_checks.sh
-step "checks on bad inputs, eco" scripts/test_checks.sh --eco
 step "test_mode pulse bench on bad input" scripts/sim_bad_test_enable.sh
 step "cluster utilization" scripts/cluster_utilization.sh
 step "floorplan cgra_cluster" scripts/check_floorplan.sh cgra_cluster
@@ -66,7 +59,6 @@ step "floorplan inola_cgra" scripts/check_floorplan.sh inola_cgra
 
 # Flat timing across both levels, with the slack of every long bus
 step "flat timing" scripts/flat_timing.sh all
-step "flat timing eco" scripts/flat_timing.sh --eco all
 
 # Hand-off views of both levels, each checked against its source, and each
 # view check shown to fail on a bad input
@@ -75,20 +67,15 @@ step "view checks on bad inputs" scripts/test_view_checks.sh
 
 # Scan shift through every chain, and no unknown control output after reset
 step "scan shift" scripts/sim_scan_shift.sh cgra_cluster inola_cgra
-step "scan shift eco" scripts/sim_scan_shift.sh --eco cgra_cluster inola_cgra
 step "four-state reset" scripts/sim_four_state.sh rtl netlist
-step "four-state reset eco" scripts/sim_four_state.sh --eco rtl netlist
 
 # Latency and throughput runs of the bench, and every run of the extra
 # benches, on the routed netlists
 step "netlist bench" scripts/sim_netlist_bench.sh
-step "netlist bench eco" scripts/sim_netlist_bench.sh --eco
 
 # Last netlist of the flow against the RTL
 step "equivalence cgra_cluster" scripts/equiv.sh cgra_cluster
 step "equivalence inola_cgra" scripts/equiv.sh inola_cgra
-step "equivalence cgra_cluster eco" scripts/equiv.sh cgra_cluster --eco
-step "equivalence inola_cgra eco" scripts/equiv.sh inola_cgra --eco
 
 echo
 echo "ci: time $SECONDS s"

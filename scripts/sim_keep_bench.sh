@@ -4,22 +4,24 @@
 # ==========================================================================
 
 # Arguments: the design description's name under designs/ (default
-# inola_cgra_eco, the patched RTL), then the cases to run (default every
-# file of eco/tests/keep). KEEP_SIMULATOR=four_state runs the cases in
-# the four-state simulator instead, where the accumulator starts unknown. Each case ends as PASS or FAIL keep/NAME, and
+# inola_cgra), then the cases to run (default every file of tests/keep).
+# KEEP_SOURCE names a folder that holds an edited copy of that RTL under
+# the same paths, which is run in its place. KEEP_SIMULATOR=four_state
+# runs the cases in the four-state simulator instead, where the
+# accumulator starts unknown. Each case ends as PASS or FAIL keep/NAME, and
 # $work/summary.txt gives NAME and pass, fail (the bench's own verdict) or
 # none (no verdict: crash, time-out or a bench that did not build).
 
 set -u -o pipefail
 source "$(dirname "$0")/sim_common.sh"
 
-level=${1:-inola_cgra_eco}
+level=${1:-inola_cgra}
 [ $# -gt 0 ] && shift
 label=${KEEP_LABEL:-keep}
 work=${KEEP_WORK:-$out/keep/$level}
 run_timeout=${KEEP_TIMEOUT:-60}
 top=inola_cgra_keep_tb
-bench=eco/tb/inola_cgra_keep_tb.sv
+bench=tb/inola_cgra_keep_tb.sv
 rm -rf "$work"
 mkdir -p "$work"
 : > "$work/summary.txt"
@@ -28,7 +30,7 @@ if [ $# -gt 0 ]; then
   cases=("$@")
 else
   cases=()
-  for file in eco/tests/keep/*.hex; do
+  for file in tests/keep/*.hex; do
     [ -e "$file" ] && cases+=("$(basename "$file" .hex)")
   done
 fi
@@ -40,7 +42,7 @@ give_up() {
   exit 1
 }
 
-[ ${#cases[@]} -gt 0 ] || give_up "no case in eco/tests/keep"
+[ ${#cases[@]} -gt 0 ] || give_up "no case in tests/keep"
 [ -r "$bench" ] || give_up "no bench $bench"
 
 # ==========================================================================
@@ -49,8 +51,11 @@ give_up() {
 
 # Kit cells, the SRAM model, the RTL as its description lists it, the bench
 files=$(rtl_files "$level") || give_up "designs/$level.json could not be read"
+if [ -n "${KEEP_SOURCE:-}" ]; then
+  files=$(for name in $files; do echo "$KEEP_SOURCE/$name"; done)
+fi
 for name in $files; do
-  [ -r "$name" ] || give_up "no RTL file $name (the patched copy comes from make eco-src)"
+  [ -r "$name" ] || give_up "no RTL file $name"
 done
 {
   printf '%s\n' "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v" "$sram_model"

@@ -1,6 +1,5 @@
 # ==========================================================================
-# cgra_cluster.common.toml : sign-off settings of the cluster that every
-# layout of it shares, frozen and ECO'd
+# cgra_cluster.common.toml : sign-off settings of the cluster
 # ==========================================================================
 
 # ==========================================================================

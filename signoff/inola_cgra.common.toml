@@ -1,6 +1,5 @@
 # ==========================================================================
-# inola_cgra.common.toml : sign-off settings of the top that every
-# assembly of it shares, frozen and ECO'd
+# inola_cgra.common.toml : sign-off settings of the top
 # ==========================================================================
 
 # ==========================================================================
@@ -13,6 +12,14 @@
 top      = "inola_cgra_test_mode_tb"
 files    = ["tb/inola_cgra_test_mode_tb.sv"]
 plusargs = ["+pulse=after", "+pulse=after +cycles=6", "+pulse=sweep", "+pulse=running"]
+
+# The accumulator's keep bit across releases, written from the
+# specification (sections 2.3 and 2.9); every result is compared with the
+# reference model
+[[extra_bench]]
+top      = "inola_cgra_keep_tb"
+files    = ["tb/inola_cgra_keep_tb.sv"]
+plusargs = ["+test=integration", "+test=between", "+test=edge_keep0", "+test=edge_keep1", "+test=stage1_keep0", "+test=stage1_keep1", "+test=first_release", "+test=core_reset", "+test=bypass", "+test=held_release", "+test=test_mode"]
 
 # ==========================================================================
 # Modes

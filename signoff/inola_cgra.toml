@@ -10,7 +10,7 @@ synth = "build/inola_cgra/1_synth.v"
 def   = "build/inola_cgra/6_final.def"
 gds   = "build/inola_cgra/6_final.gds"
 
-# The cluster, as the frozen flow builds it
+# The cluster, as its flow builds it
 [[macro]]
 name = "cgra_cluster"
 lef  = "build/cgra_cluster/abstract/cgra_cluster.lef"

@@ -1,5 +1,5 @@
 // ==========================================================================
-// inola_cgra_keep_tb.sv : ECO bench of the accumulator keep bit
+// inola_cgra_keep_tb.sv : bench of the accumulator keep bit
 // ==========================================================================
 
 `timescale 1ns / 1ps
@@ -472,7 +472,7 @@ module inola_cgra_keep_tb;
         int index;
         for (int i = 0; i < PROGRAM_WORDS; i++) program_words[i] = {8'hFF, 120'h0};
         if (!$value$plusargs("test=%s", test_name)) test_name = "integration";
-        case_file = {"eco/tests/keep/", test_name, ".hex"};
+        case_file = {"tests/keep/", test_name, ".hex"};
         $readmemh(case_file, program_words);
         if (program_words[0][127:120] !== OP_HEADER || program_words[0][95:64] !== MAGIC) begin
             $display("ERROR: %s is missing or has no header", case_file);
