@@ -187,6 +187,48 @@ proc delay_port_captures {buffer_cell corner} {
   return $delayed
 }
 
+# Registers that launch a failing path to an output port take their clock
+# from the net ahead of their leaf buffer. Such a register on a late leaf
+# loses to the output budget, which counts from the mean arrival, what it
+# arrives after the mean; one buffer earlier stays within the 300 ps that
+# sign-off allows between port registers and the mean. A register behind
+# a clock gate stays behind it, since only a clock buffer is passed.
+proc advance_port_launches {corner} {
+  set block [ord::get_db_block]
+  set list_file [file join $::report_dir port_launches.tsv]
+  flow_failing_paths $corner $list_file
+  set channel [open $list_file]
+  set columns [split [gets $channel] "\t"]
+  set advanced {}
+  while {[gets $channel line] >= 0} {
+    set row [dict create {*}[concat {*}[lmap column $columns value [split $line "\t"] {list $column $value}]]]
+    if {[dict get $row check] ne "output_delay" || [$block findBTerm [dict get $row end]] eq "NULL"} {
+      continue
+    }
+    set start [dict get $row start]
+    set inst_name [string range $start 0 [expr {[string last / $start] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL" || $inst_name in $advanced} {
+      continue
+    }
+    set leaf_net [$clock_pin getNet]
+    set driver [expr {$leaf_net eq "NULL" ? "NULL" : [$leaf_net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    if {$upper_net eq "NULL"} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    lappend advanced $inst_name
+  }
+  close $channel
+  puts "clock: [llength $advanced] registers behind output port paths clocked one buffer earlier"
+  return $advanced
+}
+
 # Clock buffers at the far end of a long hop sized up
 # A clock net that spans more than the given length, as where a tree hops
 # over a cluster to the margins, reaches its buffers with a slow edge, and
