@@ -112,7 +112,7 @@ reason = "each reset pin is sampled as data by a two-stage synchronizer of its o
 scheme = "reset"
 from   = ["u_reset.core_third", "u_reset.ring_third"]
 modes  = ["func"]
-reason = "each domain's reset, once released by its third stage, clears a two-stage synchronizer of the other domain"
+reason = "each domain's reset, from its third stage, clears a two-stage synchronizer of the other domain, whose output two more stages of that domain sample before any ring node or handshake reads it"
 
 [[crossing]]
 scheme = "synchroniser"

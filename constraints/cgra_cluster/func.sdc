@@ -96,7 +96,8 @@ set_input_delay  {*}$core -min 0.0 $bus_inputs
 set_output_delay {*}$core -max 7.0 $bus_outputs
 set_output_delay {*}$core -min 0.0 $bus_outputs
 
-# Resets, each released by a register of the top in its own domain. The
+# Resets, each asserted and released by a register of the top on the clock
+# that reads it here, the copies of the other domain's reset included. The
 # least delay counts that register and the top's reset tree, which keep a
 # release clear of the removal window of the cluster's flops.
 set core_resets [get_ports {rst_n ring_rst_core_n}]

@@ -126,7 +126,9 @@ set_false_path -to [get_ports scan_out*]
 
 # clk and ring_clk are asynchronous. Every path between them ends in a
 # synchronizer or in held data that a synchronized handshake qualifies, so
-# it is bounded to one core period and has no hold check.
+# it is bounded to one core period and has no hold check. A reset reaches
+# the other domain only at the clear of such a synchronizer, whose output
+# two more stages sample before a ring node or handshake reads it.
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
