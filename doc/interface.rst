@@ -179,7 +179,8 @@ Byte   Bits         Content
 The node whose number matches and that sees the acknowledge bit clear acts on
 the packet and sets the bit. Other nodes pass it unchanged. A read of an
 address that the node lacks returns 0, and a write to it is acknowledged and
-dropped. A packet that comes back with the acknowledge bit clear named no
+dropped. A write to an address of 0x20 to 0x2F that the node lacks runs the
+handshake of section 5.3 and is dropped in the core. A packet that comes back with the acknowledge bit clear named no
 node. Bytes with ``valid`` low are ignored, and may stand between packets but
 never inside one.
 
@@ -202,7 +203,7 @@ Ring registers are 16 bits wide. Each node holds three kinds.
   appear in the snapshot.
 * Snapshot registers (0x10 to 0x1F) hold core values captured by a write to
   ``SNAP``. They have no reset, so they are undefined until the first
-  snapshot. They are stable until the next snapshot, which must wait until
+  snapshot. Neither reset changes them. They are stable until the next snapshot, which must wait until
   ``STATUS.busy`` is clear.
 
 5. Ring registers
@@ -220,6 +221,8 @@ Address     Name    Access      Reset                 Function
 0x02        SNAP    WO, core    \-                    any write captures the node's snapshot
 ==========  ======  ==========  ====================  ===========================================
 
+A read of SNAP returns 0.
+
 5.2 Node registers
 ------------------
 
@@ -233,7 +236,9 @@ Address     Name             Access      Reset    Function
 0x12        CLUSTER_STATE    snapshot    \-       bit 0 release parity, bits 3:1 active slot,
                                                   bit 4 a slot is active, bits 11:8 PE_ENABLE
 0x20        PE_ENABLE        WO, core    0x0F     bit i enables PE i. A disabled PE has its
-                                                  clock gated and neither fires nor routes
+                                                  clock gated and neither fires nor routes.
+                                                  It still takes configuration words,
+                                                  releases and bank responses
 ==========  ===============  ==========  =======  =============================================
 
 The PE_ENABLE field has one bit for each PE of the cluster, so its width is
@@ -247,10 +252,14 @@ Address     Name             Access      Reset    Function
 ==========  ===============  ==========  =======  =============================================
 0x10        MGR_STATE        snapshot    \-       bit 0 loading, bit 1 program ended, bits 4:2
                                                   slots loaded and not released, bit 5 own
-                                                  values pending, bits 10:6 next configuration
+                                                  values pending, bits 10:6 the configuration
+                                                  being loaded, or after the last one its
+                                                  next field
 0x11        RELEASES         snapshot    \-       releases issued since core reset
 0x12        RELEASE_STAMP    snapshot    \-       cycle counter when the last release was issued
-0x13        EVENTS           snapshot    \-       events counted toward the next release
+0x13        EVENTS           snapshot    \-       events counted toward the next release; it
+                                                  stops at the active configuration's event
+                                                  count
 0x20        START            WO, core    \-       bits 4:0 first configuration. Starts loading
                                                   if the manager is idle, else ignored
 ==========  ===============  ==========  =======  =============================================
@@ -262,7 +271,9 @@ Address     Name             Access      Reset    Function
 ==========  ===============  ==========  =======  =============================================
 0x10        STREAM_IN        snapshot    \-       samples accepted on ``stream_in``
 0x11        STREAM_OUT       snapshot    \-       samples delivered on ``stream_out``
-0x12        BANK_WAITS       snapshot    \-       cycles in which a bank request waited
+0x12        BANK_WAITS       snapshot    \-       cycles in which the head of a crossbar port
+                                                  (a cluster's queue or the DMA) was not
+                                                  granted
 ==========  ===============  ==========  =======  =============================================
 
 The system node (6).

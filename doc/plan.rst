@@ -92,7 +92,8 @@ of the following hold.
 * Stage 1 is empty, or it moves to stage 2 in this cycle.
 * Every segment of the forward set can accept, if forwarding is on fire.
 * No operation that writes C is in stage 1, and no ``LOAD`` or ``STORE``
-  whose result writes C is in flight, if an operand selects C.
+  whose result writes C is in flight, if an operand selects C or the
+  operation is ``MADD``.
 * For ``LOAD`` and ``STORE``, the request register is empty or is taken by
   the cluster's arbiter in this cycle, and a response entry is free
   (section 2.8).
@@ -204,6 +205,8 @@ A result goes to every direction of ``outset`` in one cycle, and to C if bit
 * With ``fwdfire`` = 1 the copy is made when the PE fires, from the operand
   that it takes. The copy reaches the segment one cycle before the result
   would.
+* With ``asel`` naming C or zero, ``fwdfire`` = 1 copies that value at each
+  firing, and ``fwdfire`` = 0 makes no copy.
 * Under ``NOP`` the packet does not enter buffer A. It passes from the link
   named by ``asel`` straight into the segments of ``fwdset``, and an event on
   the link named by ``evsel`` passes into the event segments of ``fwdset``.
@@ -507,6 +510,8 @@ set.
   one word per cycle. At most seven slots may be loaded and not yet released.
 * A configuration of own-register values is written into the shadow
   registers, and the values stay pending until the next release copies them.
+  The manager issues no release while it loads own-register values, so
+  every PE takes them at one release.
   While values are pending, a later configuration of own-register values
   waits for that release if a loaded slot waits. If none waits, no release
   can copy the pending values before the next configuration of contexts is
@@ -550,7 +555,9 @@ Each stream port has a two-entry register at its pin. ``stream_in`` feeds
 the data link into row 0 or row 1 of side A of ``u_cluster0``, and the other
 row's link sees no valid. ``stream_out`` takes the data link out of the
 chosen row of side A of ``u_cluster3``, and the other row's ready is low.
-The far links of the end clusters are tied inactive.
+The far links of the end clusters are tied inactive. These links, and the
+north links of row 0 and the south links of row 1, carry no packet and never
+accept one.
 
 4.7 Resets
 ----------
