@@ -192,8 +192,10 @@ proc delay_port_captures {buffer_cell corner} {
 # loses to the output budget, which counts from the mean arrival, what it
 # arrives after the mean; one buffer earlier stays within the 300 ps that
 # sign-off allows between port registers and the mean. A register behind
-# a clock gate stays behind it, since only a clock buffer is passed.
-proc advance_port_launches {corner} {
+# a clock gate stays behind it, since only a clock buffer is passed. The
+# register adds a sink and a wire to the net ahead, so that net's driver
+# is sized up to the given buffer to keep its slew.
+proc advance_port_launches {buffer_cell corner} {
   set block [ord::get_db_block]
   set list_file [file join $::report_dir port_launches.tsv]
   flow_failing_paths $corner $list_file
@@ -222,6 +224,10 @@ proc advance_port_launches {corner} {
     }
     $clock_pin disconnect
     $clock_pin connect $upper_net
+    set upper_driver [$upper_net getFirstOutput]
+    if {$upper_driver ne "NULL" && [string match *__clkbuf_* [[[$upper_driver getInst] getMaster] getName]]} {
+      [$upper_driver getInst] swapMaster [[ord::get_db] findMaster $buffer_cell]
+    }
     lappend advanced $inst_name
   }
   close $channel
