@@ -27,7 +27,7 @@ read_constraints
 flow_repair_price $area_per_period
 estimate_parasitics -placement
 delay_port_captures $late_clock_buffer [lindex $timing_corners 0]
-advance_port_launches $clock_root_buffer [lindex $timing_corners 0]
+advance_port_launches $late_clock_buffer [lindex $timing_corners 0]
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -188,13 +188,13 @@ proc delay_port_captures {buffer_cell corner} {
 }
 
 # Registers that launch a failing path to an output port take their clock
-# from the net ahead of their leaf buffer. Such a register on a late leaf
-# loses to the output budget, which counts from the mean arrival, what it
-# arrives after the mean; one buffer earlier stays within the 300 ps that
-# sign-off allows between port registers and the mean. A register behind
-# a clock gate stays behind it, since only a clock buffer is passed. The
-# register adds a sink and a wire to the net ahead, so that net's driver
-# is sized up to the given buffer to keep its slew.
+# from the net ahead of their leaf buffer, through a small buffer of their
+# own beside them. Such a register on a late leaf loses to the output
+# budget, which counts from the mean arrival, what it arrives after the
+# mean. A small buffer with one load is faster than a loaded leaf, and it
+# keeps the long wire off the register's pin, whose slew it would spoil.
+# A register behind a clock gate stays behind it, since only a clock
+# buffer is passed.
 proc advance_port_launches {buffer_cell corner} {
   set block [ord::get_db_block]
   set list_file [file join $::report_dir port_launches.tsv]
@@ -224,14 +224,14 @@ proc advance_port_launches {buffer_cell corner} {
     }
     $clock_pin disconnect
     $clock_pin connect $upper_net
-    set upper_driver [$upper_net getFirstOutput]
-    if {$upper_driver ne "NULL" && [string match *__clkbuf_* [[[$upper_driver getInst] getMaster] getName]]} {
-      [$upper_driver getInst] swapMaster [[ord::get_db] findMaster $buffer_cell]
-    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $inst_name]/CLK]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -buffer_name early_clock -net_name early_clock]
+    set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]]
     lappend advanced $inst_name
   }
   close $channel
-  puts "clock: [llength $advanced] registers behind output port paths clocked one buffer earlier"
+  puts "clock: [llength $advanced] registers behind output port paths clocked from the net ahead of their leaf"
   return $advanced
 }
 
