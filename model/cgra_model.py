@@ -45,6 +45,16 @@ GRANT_TO_SRAM_EDGES = 1
 GRANT_TO_PE_EDGES = 5
 CREDIT_EDGES = 1
 
+# Resets. A pin takes effect, and ends, at the third rising edge of its own
+# clock. Each domain's copy of the other's reset changes only at a rising
+# edge of the clock that reads it: asserted at the second after the reset
+# takes effect and released at the fourth after it ends, one edge later
+# where the change meets that edge's setup window.
+RESET_PIN_EDGES = 3
+RESET_COPY_ASSERT_EDGES = 2
+RESET_COPY_RELEASE_EDGES = 4
+RESET_COPY_SLIP_EDGES = 1
+
 MASK16 = 0xFFFF
 MASK40 = (1 << 40) - 1
 
@@ -1018,9 +1028,7 @@ class Manager:
             self.words = deque(enumerate(words[1:]))
         kind = self.settings & 1
         if not self.writing:
-            if kind == 1 and self.own_pending:
-                return
-            if kind == 0 and len(self.loaded) >= 7:
+            if not self.room(kind):
                 return
             self.writing = True
             self.slot = self.write_slot
@@ -1043,6 +1051,15 @@ class Manager:
             self.ended = True
         else:
             self.configuration = self.next_configuration
+
+    def room(self, kind):
+        """Whether the configuration of this kind may start its words."""
+        if kind == 0:
+            return len(self.loaded) < 7
+        # Pending values with no loaded slot waiting wait for no release,
+        # since none can come before the next configuration of contexts,
+        # so the later values are written over them.
+        return not (self.own_pending and self.loaded)
 
     def _release(self, settings):
         self.loaded.popleft()
