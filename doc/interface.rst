@@ -309,8 +309,10 @@ of either domain.
 The node reads the core reset (``STATUS`` bit 0) only at rising edges of
 ``ring_clk``, from the second edge after the core reset takes effect to the
 fourth after it ends (section 3). Every write is therefore either carried to
-the core or refused, with the refused bit in byte 0 and ``STATUS.refused``
-both set.
+the core, refused with the refused bit in byte 0 and ``STATUS.refused`` both
+set, or abandoned in a core reset with ``STATUS.refused`` set. A host waits
+for ``STATUS`` bit 0 to clear after a core reset before it writes to the
+core again.
 
 6. Configuration memory
 =======================

@@ -1010,7 +1010,10 @@ class Manager:
 
     def cycle(self, edge):
         array = self.array
-        if self.loaded and (self.active is None or self.events >= self.active >> 16):
+        # No release while own-register values are being written, so that
+        # every PE takes them at one release.
+        own_loading = self.writing and self.settings & 1
+        if self.loaded and not own_loading and (self.active is None or self.events >= self.active >> 16):
             settings = self.loaded[0]
             edge.later(lambda released=settings: self._release(released))
 

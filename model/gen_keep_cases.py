@@ -22,7 +22,7 @@ from cgra_model import (  # noqa: E402
     cluster_of, context_word, signed,
 )
 from gen_cases import (  # noqa: E402
-    CORE_RESET, HEADER, SETTLE, STREAM_DROP, STREAM_EXPECT, STREAM_IN, TEST_MODE,
+    CORE_RESET, HEADER, SETTLE, STATUS, STREAM_DROP, STREAM_EXPECT, STREAM_IN, TEST_MODE,
     WAIT, MANAGER_NODE, MGR_RELEASES, signed_values, own_values,
 )
 from mappings import Configuration, pe_context, straight  # noqa: E402
@@ -532,6 +532,10 @@ def case_core_reset():
     case.model.drop_stream()
     case.model.run(400)
     case.expected_out = len(case.model.outputs)
+
+    case.note("the ring sees the core leave reset up to five ring_clk edges after it, so the")
+    case.note("host waits for STATUS bit 0 to clear before it starts the manager")
+    case.ring_poll(MANAGER_NODE, STATUS, 0x0000, 0x0001, tries=10)
 
     case.note("the first release after the reset, keep 1, clears; the second keeps")
     case.start(3)
