@@ -370,6 +370,7 @@ signoff:
 	$(call signoff_step,flat timing,THREADS=$(THREADS) scripts/flat_timing.sh all,flat_timing)
 	$(call signoff_step,scan shift,THREADS=$(THREADS) scripts/sim_scan_shift.sh cgra_cluster inola_cgra,scan_shift)
 	$(call signoff_step,four-state reset,THREADS=$(THREADS) scripts/sim_four_state.sh rtl netlist,four_state)
+	$(call signoff_step,reset copies,THREADS=$(THREADS) scripts/sim_reset_copies.sh,reset_copies)
 	$(call signoff_step,netlist bench,THREADS=$(THREADS) scripts/sim_netlist_bench.sh,netlist_bench)
 	$(call signoff_step,equivalence cgra_cluster,scripts/equiv.sh cgra_cluster,equiv_cgra_cluster)
 	$(call signoff_step,equivalence inola_cgra,scripts/equiv.sh inola_cgra,equiv_inola_cgra)

@@ -40,6 +40,10 @@ fi
 # locked one
 step "bench" signoff run $jobs signoff/inola_cgra.toml --only lock,design,bench,coverage,mutants --out $out/bench
 step "keep bench on bad input" scripts/sim_bad_keep.sh
+step "manager bench" scripts/sim_manager_bench.sh
+step "manager bench on bad input" scripts/sim_bad_manager.sh
+step "reset copies" scripts/sim_reset_copies.sh
+step "reset copies on bad input" scripts/sim_bad_reset_copies.sh
 
 # Flow at full size, every level, through detailed routing
 step "flow" make flow THREADS=$threads

@@ -21,6 +21,13 @@ top      = "inola_cgra_keep_tb"
 files    = ["tb/inola_cgra_keep_tb.sv"]
 plusargs = ["+test=integration", "+test=between", "+test=edge_keep0", "+test=edge_keep1", "+test=stage1_keep0", "+test=stage1_keep1", "+test=first_release", "+test=core_reset", "+test=bypass", "+test=held_release", "+test=test_mode"]
 
+# Configurations of own-register values in a row, after contexts released
+# at once, across a new START and behind a waiting slot, against the model
+[[extra_bench]]
+top      = "inola_cgra_manager_tb"
+files    = ["tb/inola_cgra_manager_tb.sv"]
+plusargs = ["+test=own_twice", "+test=after_release", "+test=three_own", "+test=restart", "+test=active_waits", "+test=slot_waits"]
+
 # ==========================================================================
 # Modes
 # ==========================================================================
