@@ -100,7 +100,7 @@ set east_end_stations {
 # buffers, 0.106 ns over the bound in the flat timing of the shift mode.
 set reset_prefixes {
   u_reset.u_core_sync. u_reset.core_third u_reset.u_core_bypass. u_reset.u_sram_bypass.
-  u_reset.u_core_to_ring. u_reset.u_core_to_ring_bypass.
+  u_reset.u_core_to_ring. u_reset.u_core_to_ring_sample. u_reset.u_core_to_ring_bypass.
 }
 set ring_reset_prefixes {
   u_reset.u_ring_sync. u_reset.ring_third u_reset.u_ring_bypass.
