@@ -36,11 +36,13 @@ levels' layouts are made on the frozen RTL. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
-Release 1.5 gives context bit 27, reserved until then, a meaning:
+Release 1.5 gave context bit 27, reserved until then, a meaning:
 ``keep``, which holds the accumulator across a release (sections 2.3 and
-2.9). It is made as a functional ECO on the frozen design, whose RTL,
-model and bench stay as released, and the change to each is a patch
-applied to a copy.
+2.9), as a functional ECO on the frozen design. Release 1.6 takes ``keep``
+into the RTL and mends three faults: the configuration manager's rule for
+own-register values (section 4.3) and the two cross-domain reset copies
+(section 4.7). Its RTL is that of commit a41eeec, from which both levels
+are laid out again.
 
 The table gives the clocks.
 
