@@ -184,6 +184,11 @@ rising edge. The chip selects and write enables of the SRAMs go inactive
 one edge before the rest of the core, and the SRAM contents survive a core
 reset. Each domain's reset reaches the other domain through a synchronizer
 of the other clock, which must run as well for that copy to be released.
+The copy changes only at a rising edge of the other clock: the other
+domain sees the reset from the second edge after it takes effect to the
+fourth after it ends, one edge later where the change meets that edge's
+setup window. After a core reset the host therefore waits for ``STATUS``
+bit 0 of a node to clear before it writes to the core through the ring.
 A reset of one domain leaves the other running.
 
 The DMA port stays ready until the core reset takes effect, so up to two
@@ -503,24 +508,23 @@ The constraints source the sign-off command's procedures for the mean
 clock arrival (``sdc.tcl``), so a chip flow that reads them needs that file,
 or each ``at_mean_arrival`` replaced by the reference pin that it returns.
 
-8. Release 1.5
+8. Release 1.6
 ==============
 
-Release 1.5 changes the cluster by an ECO (context bit 27, ``keep``;
-release note of release 1.5) and leaves the top's netlist and layout as
-they are. For chip integration:
+Release 1.6 lays out both levels again from one RTL, which holds the
+``keep`` bit of release 1.5 and the mends of the manager's rule for
+own-register values and of the cross-domain reset copies (release note of
+release 1.6). For chip integration:
 
-- Outline, pins, layers, power pins and the top's timing constraints are
-  those of release 1.4. The ECO'd cluster's LEF has the pins, shapes and
-  size of the frozen one; only ``cfg_data[27]`` now states an antenna gate
-  area (0.2475 um2 on met3), since it drives a gate.
-- ``make views-eco`` writes the views of the ECO'd levels into
-  ``build/views_eco`` and checks each as in section 7. Against release
-  1.4's views, the functional models' port slack is unchanged and the
-  shift models' moved by up to 0.019 ns (at ``scan_in[3]``), from the
-  flops added to chain 2.
-- Chain 2 of the top grows from 2,737 to 2,869 flops, 33 in each cluster;
-  the longest chain is still chain 6, of 3,046 flops.
+- The outline, the pin places and layers, the power pins and the timing
+  constraints of the ports are those of release 1.4, and the pin order
+  table of section 2 is written from the new layout.
+- A core reset now reaches the ring nodes two ``ring_clk`` edges later
+  than before it is released (section 4), so ``STATUS`` bit 0 clears up
+  to five ``ring_clk`` edges after the core leaves reset.
+- The figures of sections 3 to 6 that name commit 823685f come from the
+  layouts of release 1.4, and the timing models of the new layout replace
+  them in the views.
 
 9. Open items
 =============
