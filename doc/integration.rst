@@ -18,8 +18,9 @@ The outline and the pin places below are those of the specification
 (sections 5.1 and 5.2), fixed with the RTL. The generated tables are
 written from the final layouts by ``make views``, which also checks every
 view of section 7. The figures of the final layouts come from the sign-off
-of both levels in ``make signoff`` from a clean checkout of commit 823685f
-(release 1.4) and from ``make views`` on the same layouts.
+of both levels in ``make signoff`` from a clean checkout of commit b0a146e
+(release 1.6), which gave SIGNOFF PASS at both levels, and from ``make
+views`` and ``make power-breakdown`` on the same layouts.
 
 1. Outline and orientation
 ==========================
@@ -115,40 +116,40 @@ Figure                                 Value
 Nominal supply                         1.80 V (1.60 V at ss, 1.95 V at ff)
 Static drop limit of the top           2% of the rail
 Static drop limit of each cluster      1% of the rail
-Static drop, top's sign-off            0.622% (VGND), 0.606% (VPWR), estimate
-Static drop, cluster's sign-off        0.020% (VGND), 0.011% (VPWR)
-Power of the workload                  123.7 mW at tt, estimate, of which
-                                       111.2 mW in the clusters and SRAMs
+Static drop, top's sign-off            0.624% (VGND), 0.606% (VPWR), estimate
+Static drop, cluster's sign-off        0.018% (VGND), 0.009% (VPWR)
+Power of the workload                  122.4 mW at tt, estimate, of which
+                                       109.4 mW in the clusters and SRAMs
 =====================================  ==========================================
 
 The two limits add to the statement of work's 3% of the rail, counted from
 the strap ends to any cell of the macro. The power of the workload rests on
-the SRAM's typical-only view and is an estimate. Its 111.2 mW in the
-clusters and SRAMs holds the four cluster copies at 50.8 mW (4 x 12.7 mW,
+the SRAM's typical-only view and is an estimate. Its 109.4 mW in the
+clusters and SRAMs holds the four cluster copies at 49.1 mW (4 x 12.3 mW,
 the cluster's own sign-off), the ten SRAMs' Liberty power at 0.3 mW and
 their allowance of 60 mW, which the limits fix at 6 mW for each SRAM
-whatever its activity. The top's own cells take the other 12.5 mW, of
-which 7.4 mW is the clock network. With its clock gated (section 4), an
+whatever its activity. The top's own cells take the other 13.0 mW, of
+which 7.9 mW is the clock network. With its clock gated (section 4), an
 SRAM that sees no access on the workload keeps 0.019 mW of Liberty power,
 almost all of it leakage, and the context SRAM that the manager reads
 0.170 mW.
 
 The table gives the power of the workload by part, from
 ``scripts/power_breakdown.py`` on the top's power by instance in the
-sign-off of commit 823685f (``build/signoff/inola_cgra/power/instances.tsv``).
-The clock network includes the clock gates, and the SRAM rows are
-estimates.
+sign-off of commit b0a146e (``build/signoff/inola_cgra/power/instances.tsv``),
+as ``make power-breakdown`` wrote it. The clock network includes the clock
+gates, and the SRAM rows are estimates.
 
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Four cluster copies, 4 x 12.704            50.816
+Four cluster copies, 4 x 12.268            49.074
 Ten SRAMs, Liberty view                     0.344
 Ten SRAMs, allowance                       60.000
-Top's own registers                         3.799
-Clock network                               7.408
-Logic, buffers and repeaters                1.290
-Total                                     123.657
+Top's own registers                         3.810
+Clock network                               7.856
+Logic, buffers and repeaters                1.305
+Total                                     122.389
 =====================================  ==========
 
 4. Clocks and resets
@@ -213,51 +214,71 @@ While ``test_mode`` is held high for a test, the gates of earlier
 releases (context slots, PEs and SRAM input registers) and the SRAM gates
 are open, and ``scan_en`` opens the register gates for shift.
 
-The table gives the insertion delay of each clock at each corner, from the
-timing models' clock tree arcs at a pin transition of 0 (rising edge),
-shortest and longest, as ``make views`` wrote them from the layouts of
-commit 823685f. Since release 1.1 the core clock's root buffer stands
-beside its pin, and since release 1.2 the leaf nets of both trees are
-held to the clock slew limit at tt. Since release 1.4 the gated registers
-are reached through their clock gate and the sub-tree behind it, and each
-SRAM clock pin through its gate. Against the models of release 1.1 (4.109
-to 4.774 ns at ss), the core clock's insertion delay at ss is 0.58 to
-0.87 ns longer, against those of release 1.2 (4.538 to 5.272 ns) 0.16 to
-0.37 ns longer, and against those of release 1.3 (4.501 to 5.249 ns)
-0.19 to 0.39 ns longer.
+The insertion delays below are the timing models' clock tree arcs at a
+pin transition of 0 (rising edge), shortest and longest, as ``make views``
+wrote them from the layouts of commit b0a146e. Each is the first entry of
+the ``cell_rise`` table of the pin's ``min_clock_tree_path`` or
+``max_clock_tree_path`` arc in ``inola_cgra_CORNER.lib``, and the shift
+models carry the same arcs. The models rest on the clusters' timing
+views, so these figures are estimates.
+
+Since release 1.1 the core clock's root buffer stands beside its pin, and
+since release 1.2 the leaf nets of both trees are held to the clock slew
+limit at tt. Since release 1.4 the gated registers are reached through
+their clock gate and the sub-tree behind it, and each SRAM clock pin
+through its gate. Against the models of release 1.4 (4.694 to 5.644 ns at
+ss), the core clock's shortest arc is 0.03 ns shorter and its longest
+0.12 ns longer. Against those of release 1.1 (4.109 to 4.774 ns) the core
+clock's insertion delay at ss is 0.56 to 0.99 ns longer, against those of
+release 1.2 (4.538 to 5.272 ns) 0.13 to 0.49 ns longer, and against those
+of release 1.3 (4.501 to 5.249 ns) 0.16 to 0.51 ns longer.
+
+The table gives the insertion delay of each clock at each corner.
 
 ==============  ========================  ========================
 Corner          ``clk`` (ns)              ``ring_clk`` (ns)
 ==============  ========================  ========================
-ss_100C_1v60    4.694 to 5.644            5.439 to 5.902
-tt_025C_1v80    2.573 to 3.058            2.966 to 3.428
-ff_n40C_1v95    1.713 to 2.038            1.963 to 2.267
+ss_100C_1v60    4.665 to 5.764            5.257 to 5.556
+tt_025C_1v80    2.552 to 3.118            2.853 to 3.188
+ff_n40C_1v95    1.698 to 2.063            1.889 to 2.106
 ==============  ========================  ========================
 
 Inside the macro, each cluster's clock pins are held to the same edge as
 the top's register clock pins, whose leaf nets are sized for 0.12 ns at
 tt. The end clusters are reached across a neighbouring cluster, and one
 of their pins (``u_cluster0/ring_clk``) has a clock buffer of its own
-beside the cluster facing the driver. The table gives the slowest edge at
-the eight cluster clock pins in the top's sign-off of commit 823685f, and
-the edge that the buf_4 of the cluster's own constraints gives at its root
-buffers on the cluster's final netlist and parasitics of the same commit,
-which the cluster was signed off with (run record of the cluster clock
-pins).
+beside the cluster facing the driver. The top's edge at each cluster pin
+is read from the ``register`` rows of the timing tables of its sign-off
+(``build/signoff/inola_cgra/timing/func/CORNER/sta.tsv``), where the
+rising edge is the slower at every pin. The top takes each cluster pin's
+load from the cluster's timing view, so these edges are estimates.
+
+The cluster was signed off with a buf_4 of its own constraints driving
+each clock pin (run record of the cluster clock pins). The edge that this
+buf_4 gives at the cluster's root buffers was read by the static timer on
+the cluster's final database and the parasitics of its sign-off, under its
+functional constraints. The clock ports in the paths of that sign-off's
+timing reports give the same edges within 0.1 ps.
+
+The table gives the slowest edge at the eight cluster clock pins in the
+top's sign-off of commit b0a146e, and the cluster's edge at the same
+commit.
 
 ==============  ===============================  ===============================
 Corner          ``clk``, top / cluster (ps)      ``ring_clk``, top / cluster (ps)
 ==============  ===============================  ===============================
-ss_100C_1v60    124.0 / 86.4                     163.4 / 242.6
-tt_025C_1v80    75.3 / 50.2                      97.3 / 140.6
-ff_n40C_1v95    54.7 / 35.8                      71.3 / 100.7
+ss_100C_1v60    161.5 / 141.0                    152.7 / 245.3
+tt_025C_1v80    97.8 / 82.7                      93.5 / 149.7
+ff_n40C_1v95    70.1 / 58.3                      68.7 / 108.3
 ==============  ===============================  ===============================
 
 The core clock reaches ``u_cluster0`` and ``u_cluster3`` with a slower
-edge than the cluster's sign-off assumed, at ``u_cluster3`` by 37.6 ps at
-ss, 25.1 ps at tt and 18.9 ps at ff. The ring clock's edge is faster than
-assumed at every cluster. The flat timing of both levels, which reads the
-edges that the top delivers, passes in both modes at ss and ff.
+edge than the cluster's sign-off assumed, at ``u_cluster3`` by 20.5 ps at
+ss, 15.1 ps at tt and 11.8 ps at ff. It reaches ``u_cluster1`` and
+``u_cluster2`` with a faster one. The ring clock's edge is faster than
+assumed at every cluster. The flat timing of both levels in the same
+``make signoff``, which reads the edges that the top delivers, passes in
+both modes at ss and ff.
 
 5. Port budgets and the timing model
 ====================================
@@ -318,14 +339,15 @@ arcs of paths through an SRAM rest on its typical-only view, so they are
 estimates.
 
 The table gives the result of that check at each corner, from ``make
-views`` on the layouts of commit 823685f. It compares all 138 data ports.
+views`` on the layouts of commit b0a146e (``build/views/checks``). It
+compares all 138 data ports.
 
 ==============  ==========================================
 Corner          Largest difference of port slack (ns)
 ==============  ==========================================
-ss_100C_1v60    0.011 setup, 0.006 hold
-tt_025C_1v80    0.006 setup, 0.003 hold
-ff_n40C_1v95    0.005 setup, 0.003 hold
+ss_100C_1v60    0.008 setup, 0.008 hold
+tt_025C_1v80    0.007 setup, 0.003 hold
+ff_n40C_1v95    0.005 setup, 0.002 hold
 ==============  ==========================================
 
 6. Scan ports and shift protocol
@@ -341,26 +363,29 @@ which adds one bit, and a re-entry lockup latch in the east margin
 (``scan_cross[k].u_lockup``), which adds none. Chains 6 and 7 end on
 their ports straight from a flop. The bus plan (section 9) gives the route.
 
-The table gives each chain's clock and length in shift cycles. The lengths
-on the placed top are those of the run record of the outline and scan
-chains at four PEs, where the flow reported them and the scan shift
-simulation shifted them. The final lengths are those that the flow
-reported for the layouts of commit 823685f and that the scan shift
-simulation of its sign-off shifted, with the clusters' chains at 683 to
-685 flops (45 on ``ring_clk``).
+The flow stitches the chains at placement. For the layouts of commit
+b0a146e its placement logs give the clusters' chains 690, 690, 691, 690
+and 692 flops on ``clk`` and 45 on ``ring_clk``, and the top's own chains
+3048 and 147 flops, so the placed top has the chains of the final layout.
+The scan shift simulation of ``make signoff`` shifted every chain through
+exactly its length in the table below. The lengths on the placed top in
+the run record of the outline and scan chains at four PEs came from an
+earlier RTL and no longer hold.
 
-=======  ============  ======================================  ============  ==================================
-Chain    Clock         Flops                                   Placed top    Final
-=======  ============  ======================================  ============  ==================================
-0        ``clk``       four cluster chains and a stage flop    2721          2733                             
-1        ``clk``       four cluster chains and a stage flop    2725          2737                             
-2        ``clk``       four cluster chains and a stage flop    2721          2737                             
-3        ``clk``       four cluster chains and a stage flop    2725          2737                             
-4        ``clk``       four cluster chains and a stage flop    2729          2741                             
-5        ``ring_clk``  four cluster chains                     180           180                              
-6        ``clk``       the top's own ``clk`` flops             3037          3046                             
-7        ``ring_clk``  the top's own ``ring_clk`` flops        145           145                              
-=======  ============  ======================================  ============  ==================================
+The table gives each chain's clock and length in shift cycles.
+
+=======  ============  ======================================  ======
+Chain    Clock         Flops                                   Length
+=======  ============  ======================================  ======
+0        ``clk``       four cluster chains and a stage flop    2761
+1        ``clk``       four cluster chains and a stage flop    2761
+2        ``clk``       four cluster chains and a stage flop    2765
+3        ``clk``       four cluster chains and a stage flop    2761
+4        ``clk``       four cluster chains and a stage flop    2769
+5        ``ring_clk``  four cluster chains                     180
+6        ``clk``       the top's own ``clk`` flops             3048
+7        ``ring_clk``  the top's own ``ring_clk`` flops        147
+=======  ============  ======================================  ======
 
 A shift follows these steps.
 
@@ -435,21 +460,22 @@ ports of its row, from the earliest early figure to the latest late one.
 ===========================================  ==================  ==================  ==================
 Figure (ns)                                  ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
 ===========================================  ==================  ==================  ==================
-``scan_in`` setup time                       -3.350 to -2.428    -2.032 to -1.337    -1.359 to -0.941
-``scan_in`` hold time                        3.757 to 4.380      2.045 to 2.565      1.366 to 1.700
-``scan_out[0]`` to ``scan_out[5]``, delay    10.339 to 13.067    5.709 to 7.107      3.788 to 4.627
+``scan_in`` setup time                       -3.530 to -2.970    -2.154 to -1.638    -1.465 to -1.100
+``scan_in`` hold time                        3.893 to 4.417      2.150 to 2.636      1.443 to 1.739
+``scan_out[0]`` to ``scan_out[5]``, delay    10.376 to 13.042    5.721 to 7.076      3.795 to 4.587
 from the falling edge
-``scan_out[6]`` and ``scan_out[7]``, delay   6.158 to 8.029      3.529 to 4.297      2.308 to 2.815
+``scan_out[6]`` and ``scan_out[7]``, delay   6.528 to 8.249      3.734 to 4.425      2.440 to 2.888
 from the rising edge
-Largest difference of port slack from        0.006, 0.011        0.005, 0.006        0.003, 0.005
+Largest difference of port slack from        0.004, 0.014        0.004, 0.006        0.002, 0.004
 flat timing, setup and hold
 ===========================================  ==================  ==================  ==================
 
-The figures come from the checks of ``make views`` on the
-layouts of commit 823685f, at all three corners. On the layouts of release
-1.3 (commit ee35c25) the setup times of ``scan_in`` at ss ran from -3.691
-to -2.860 ns, 0.34 to 0.43 ns more negative than now. The model rests on
-the clusters' timing views, and no scan path passes through an SRAM.
+The figures come from the checks of ``make views`` on the layouts of
+commit b0a146e, at all three corners (``build/views/checks``). On the
+layouts of release 1.4 (commit 823685f) the setup times of ``scan_in`` at
+ss ran from -3.350 to -2.428 ns, 0.18 to 0.54 ns less negative than now.
+The model rests on the clusters' timing views, so its figures are
+estimates, and no scan path passes through an SRAM.
 
 7. Views
 ========
@@ -522,9 +548,12 @@ release 1.6). For chip integration:
 - A core reset now reaches the ring nodes two ``ring_clk`` edges later
   than before it is released (section 4), so ``STATUS`` bit 0 clears up
   to five ``ring_clk`` edges after the core leaves reset.
-- The figures of sections 3 to 6 that name commit 823685f come from the
-  layouts of release 1.4, and the timing models of the new layout replace
-  them in the views.
+- The figures of sections 3 to 6 come from the sign-off, the views and
+  the power breakdown of the new layouts at commit b0a146e, where both
+  levels gave SIGNOFF PASS. Against release 1.4, the core clock's longest
+  insertion delay at ss is 0.12 ns longer, the power of the workload is
+  1.3 mW lower, and the longest scan chain (chain 6) takes 3048 shift
+  cycles in place of 3046.
 
 9. Open items
 =============
