@@ -545,9 +545,9 @@ release 1.6). For chip integration:
 - The outline, the pin places and layers, the power pins and the timing
   constraints of the ports are those of release 1.4, and the pin order
   table of section 2 is written from the new layout.
-- A core reset now reaches the ring nodes two ``ring_clk`` edges later
-  than before it is released (section 4), so ``STATUS`` bit 0 clears up
-  to five ``ring_clk`` edges after the core leaves reset.
+- Each domain sees the other's reset, and its end, two edges of its own
+  clock later than in release 1.4 (section 4), so ``STATUS`` bit 0 clears
+  up to five ``ring_clk`` edges after the core leaves reset.
 - The figures of sections 3 to 6 come from the sign-off, the views and
   the power breakdown of the new layouts at commit b0a146e, where both
   levels gave SIGNOFF PASS. Against release 1.4, the core clock's longest

@@ -885,11 +885,10 @@ The cluster's synthesized cells take 0.176 mm2, and 0.198 mm2 with scan,
 each plain flop counted at the area of its scan twin (0.291 mm2 at six
 PEs). The outline is derived from this area (section 5.1).
 
-The ECO of release 1.5 adds 73 cells to the cluster's final layout, 33 of
-them flops, which restore bit 27 of the context slots and of the
-configuration input register (run record of the keep ECO); the routed
-cluster then holds 22,480 cells and taps fill 67.5% of its core. The top
-is unchanged.
+With ``keep`` and the mends of release 1.6 in the RTL, the cluster
+synthesizes to 19,801 cells with 3,498 flops, which take 0.197 mm2 with
+scan, 58.8% of the outline. The routed cluster holds 22,339 cells, and
+cells and taps fill 67.0% of its core (``make signoff`` at b0a146e).
 
 7.2 Cluster port budgets
 ------------------------

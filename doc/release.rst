@@ -1,10 +1,114 @@
 .. ===========================================================================
-.. release.rst : Inola-CGRA releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+.. release.rst : Inola-CGRA releases 1.6 down to 1.0
 .. ===========================================================================
 
 =====================
 Inola-CGRA releases
 =====================
+
+Release 1.6
+===========
+
+1.6.1 Content
+-------------
+
+Release 1.6 mends three faults of the top's RTL and lays out both levels
+again from one RTL, which also holds the ``keep`` bit of release 1.5
+(run record of the manager's rule and the reset copies):
+
+- The configuration manager loads a configuration of own-register values
+  over pending own values when no loaded slot waits (specification,
+  section 4.3). Two such configurations in a row had hung it.
+- Each cross-domain reset copy is sampled again by two stages without a
+  clear on the clock that reads it, so every ring node and handshake sees
+  the other domain's reset change only at a rising edge of its own clock
+  (specification, section 4.7). The other domain sees a reset from the
+  second edge after it takes effect to the fourth after it ends, and a host
+  waits for ``STATUS`` bit 0 to clear after a core reset before it writes
+  to the core (interface, sections 3 and 5.3).
+- ``keep`` stands in the RTL and the model, and the ECO of release 1.5 is
+  no longer part of the build. Its files stay in the tree and run at
+  commit f0780ad.
+- The manager bench (``tb/inola_cgra_manager_tb.sv``, six runs) and the
+  keep bench are extra benches of the top beside the ``test_mode`` pulse
+  bench, and ``scripts/sim_reset_copies.sh`` checks the reset copies at
+  all seven ring nodes. Each was seen to fail on the RTL before its
+  change.
+- The interface and the specification also state eleven behaviours that
+  the RTL already had: a read of ``SNAP``, a write to a core address that
+  a node lacks, a disabled PE, no release while own values load,
+  ``EVENTS`` at its count, snapshots under both resets, ``MADD`` and a
+  pending write of C, the links that leave the array, forwarding when A
+  is not a link, ``BANK_WAITS`` and ``MGR_STATE`` bits 10:6.
+
+The outline, pins, layers, power pins, port budgets and the locked bench
+and its cases are those of release 1.4. ``make signoff`` on a clean clone
+of commit b0a146e, in a shell with only ``PATH`` and ``HOME`` set, gave
+SIGNOFF PASS at ``cgra_cluster`` and at ``inola_cgra``, and every project
+step passed. ``signoff run --release`` then gave SIGNOFF PASS at both levels on the same layouts. The release bars leave the extra benches out; the project's netlist bench ran every run of them on the final netlists in the same ``make signoff``, 29 runs in all passing.
+
+1.6.2 Figures and runs
+----------------------
+
+The table gives the figures of that ``make signoff`` and of ``make views``
+on the same layouts, with those of release 1.4 (823685f) beside them.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+Cluster, setup at ss, hold at ff       +0.160, +0.093 ns (+0.120, +0.104 at 1.4)
+Top, setup at ss (func), hold at ff    0.000 (latches), +0.091 ns (+0.096 at 1.4)
+Top, setup at ss (shift)               +2.639 ns (+1.142 at 1.4)
+Flat timing, func and shift            setup 0.000 and +0.882 ns at ss, hold
+                                       +0.085 and +0.085 ns at ff
+Power of the workload                  cluster 12.27 mW, top 122.4 mW, an estimate
+                                       (12.70 and 123.7 mW at 1.4)
+Clock slew, worst corner               cluster 129.3 ps, top 122.1 ps
+Static IR drop                         cluster 0.018%, top 0.624%, an estimate
+Cluster cells, utilization             19,801 synthesized, 22,339 placed; cells
+                                       and taps 67.0% of the core
+Scan chains                            cluster 690 to 692 flops on ``clk``, 45 on
+                                       ``ring_clk``; the top's longest is chain 6,
+                                       3,048 flops
+Latencies and throughput               8, 2, 0 and 1 cycles, 16.0 MAC per cycle,
+                                       on the final netlists
+Mutants, all and control               cluster 28/30 and 20/20, top 28/30 and 19/20,
+                                       within the bars; the survivors of 1.4.4
+Coverage of the top, lines, branches   99.8%, 99.7%
+Views                                  11 checks passed
+=====================================  ==============================================
+
+1.6.3 Open items
+----------------
+
+No sign-off item is open. These stay open outside sign-off:
+
+=====================================  ==============================================  ==========================================
+Item                                   State                                           Reason
+=====================================  ==============================================  ==========================================
+Extra benches at a release             ``--release`` and the sign-off's gate-level     the locked bench has the most runs a
+                                       check leave the keep, manager and               design bench may have; the project's
+                                       ``test_mode`` benches out                       netlist bench runs every extra run on
+                                                                                       the final netlists
+Reset copy check on the netlists       ``scripts/sim_reset_copies.sh`` runs on the     the top's nodes are flattened in its
+                                       RTL only                                        netlist; equivalence ties the netlists
+                                                                                       to that RTL
+Manager timing in the model            the model sets ``MGR_STATE`` bit 5 at an        a snapshot taken while own values load
+                                       own-register configuration's first word, the    can differ; no case takes one
+                                       RTL one edge after its last
+A release at the edge where            the model rejects a release in flight at a      not covered by a run (as at 1.5)
+``test_mode`` rises                    one-cycle pulse, and an own-register word
+                                       under ``test_mode``
+Case search of the keep generator      the ``bypass`` and ``held_release`` cases       a later change of the manager's timing
+                                       search for the event count at which the         would need the cases written again
+                                       release meets the word, with the RTL's
+                                       manager timing
+Shift budget of ``scan_out``           the flat timing's budget report finds the       the flat slack is +1.48 ns there, and
+                                       flat slack of the shift path through            both levels pass their shift
+                                       ``scan_out`` of ``u_cluster2`` 0.33 ns below    constraints
+                                       the cluster's own
+The items of release 1.4               as in section 1.4.3                             unchanged
+=====================================  ==============================================  ==========================================
 
 Release 1.5
 ===========

@@ -611,3 +611,80 @@ named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 0.217 (ECO'd cluster), 0.244 (top cells)
      - 2026-12-23-eco-keep, section 4: clean clone, SIGNOFF PASS at all four configurations with the recorded figures, every project step passed, frozen and with --eco; release 1.5
+   * - 48
+     - a41eeec
+     - cluster
+     - final, GDS
+     - -0.063
+     - -0.063
+     - +0.111
+     - 0
+     - 0
+     - 0.215
+     - 2026-12-24-manager-reset-copies, section 4: keep and the mends in the RTL; b1_ev_out_valid and b1_out_valid from u_control.enable_reg[3] on a late leaf, repair stopped at -0.039 ns at the tree
+   * - 49
+     - 7765c59
+     - cluster
+     - final, GDS, sign-off
+     - +0.158 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 0.215
+     - 2026-12-24-manager-reset-copies, section 4: the register tapped from the net ahead of its leaf; SIGNOFF FAIL on clock slew, 156.66 ps at tt on its pin
+   * - 50
+     - 0f4581e
+     - cluster
+     - final, GDS, quick sign-off
+     - +0.162 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - \-
+     - 2026-12-24-manager-reset-copies, section 4: that net's driver sized up; port skew 0.306 ns against 0.3
+   * - 51
+     - c3cdff9
+     - cluster
+     - final, GDS, quick sign-off
+     - +0.160 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 0
+     - 0
+     - 0.216
+     - 2026-12-24-manager-reset-copies, section 4: a clkbuf_2 of its own from the net ahead of its leaf; clocks, slack and electrical passed
+   * - 52
+     - f13e290
+     - top
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2026-12-24-manager-reset-copies, section 4: the reset trunk to u_cluster3's core_rst_ring_n began at a buffer in the north-east corner, 801 um from the pin against a reach of 710 um
+   * - 53
+     - c931d94
+     - both
+     - final, GDS, sign-off
+     - +0.160 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.093 (cluster), +0.091 (top)
+     - 0
+     - 0
+     - 0.216 (cluster), 0.243 (top cells)
+     - 2026-12-24-manager-reset-copies, section 4: the sample stages held with the core reset's cells; both levels failed only the comparison with the record, and the top the cluster's verdict
+   * - 54
+     - b0a146e
+     - both, make signoff
+     - final, GDS, sign-off, flat timing
+     - +0.160 (cluster), 0.000 (top, latches)
+     - 0
+     - +0.093 (cluster), +0.091 (top), +0.085 (flat)
+     - 0
+     - 0
+     - 0.216 (cluster), 0.243 (top cells)
+     - 2026-12-24-manager-reset-copies, section 5: clean clone, SIGNOFF PASS at both levels, recorded in runs/signoff.csv, every project step passed; release 1.6

@@ -8,12 +8,12 @@ Sign-off report excerpts
 
 The verdict lines of the whole sign-off run of each level in ``make signoff
 THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1``, run from a clean clone of
-commit 823685f beside the locked limits, in a shell with only ``PATH`` and
+commit b0a146e beside the locked limits, in a shell with only ``PATH`` and
 ``HOME`` set, which rebuilt both levels from nothing (run record of the
-register gates, section 6). They are taken from ``build/signoff-all/`` by
-keeping each check's verdict line, the lines of what failed or stands open
-(cut at 160 characters) and the last line. Each run's report is
-``build/signoff/LEVEL/report.json``.
+manager's rule and the reset copies, section 5). They are taken from
+``build/signoff-all/`` by keeping each check's verdict line, the lines of
+what failed or stands open (cut at 160 characters) and the last line. Each
+run's report is ``build/signoff/LEVEL/report.json``.
 
 1. cgra_cluster
 ===============
@@ -23,33 +23,33 @@ keeping each check's verdict line, the lines of what failed or stands open
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 8 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 4 s
    N/A   macros       the layout holds no macro
-   PASS  structure    7 of 7 items passed, 28 s
-   PASS  grid         7 of 7 items passed, 50 s
-   PASS  equiv        5 of 5 items passed, 71 s
-   PASS  placement    4 of 4 items passed, 107 s
-   PASS  parasitics   3 of 3 items passed, 127 s
-   PASS  electrical   13 of 13 items passed, 128 s
-   PASS  corners      12 of 12 items passed, 128 s
-   PASS  slack        42 of 42 items passed, 128 s
-   PASS  antenna      1 of 1 items passed, 145 s
-   PASS  crossings    6 of 6 items passed, 184 s
-   PASS  routing      6 of 6 items passed, 230 s
-   PASS  coverage     3 of 3 items passed, 250 s
-   PASS  bench        16 of 16 items passed, 335 s
-   PASS  clocks       16 of 16 items passed, 336 s
-   PASS  constrained  19 of 19 items passed, 336 s
-   PASS  exceptions   3 of 3 items passed, 337 s
-   PASS  sdc          23 of 23 items passed, 337 s
-   PASS  power        4 of 4 items passed, 383 s
-   PASS  lvs          9 of 9 items passed, 384 s
-   PASS  gatesim      24 of 24 items passed, 397 s
-   PASS  ir           2 of 2 items passed, 411 s
-   PASS  rtl          6 of 6 items passed, 516 s
-   PASS  drc          3 of 3 items passed, 521 s
-   PASS  mutants      2 of 2 items passed, 525 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  equiv        5 of 5 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 41 s
+   PASS  bench        16 of 16 items passed, 54 s
+   PASS  crossings    6 of 6 items passed, 58 s
+   PASS  parasitics   3 of 3 items passed, 59 s
+   PASS  corners      12 of 12 items passed, 60 s
+   PASS  electrical   13 of 13 items passed, 60 s
+   PASS  slack        42 of 42 items passed, 60 s
+   PASS  antenna      1 of 1 items passed, 67 s
+   PASS  placement    4 of 4 items passed, 69 s
+   PASS  routing      6 of 6 items passed, 102 s
+   PASS  clocks       16 of 16 items passed, 127 s
+   PASS  constrained  19 of 19 items passed, 127 s
+   PASS  exceptions   3 of 3 items passed, 127 s
+   PASS  sdc          23 of 23 items passed, 128 s
+   PASS  power        4 of 4 items passed, 195 s
+   PASS  coverage     3 of 3 items passed, 206 s
+   PASS  ir           2 of 2 items passed, 223 s
+   PASS  lvs          9 of 9 items passed, 254 s
+   PASS  gatesim      24 of 24 items passed, 276 s
+   PASS  drc          3 of 3 items passed, 306 s
+   PASS  rtl          6 of 6 items passed, 352 s
+   PASS  mutants      2 of 2 items passed, 356 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -64,224 +64,148 @@ keeping each check's verdict line, the lines of what failed or stands open
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 3 s
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  structure    7 of 7 items passed, 17 s
-   PASS  equiv        6 of 6 items passed, 27 s
-   PASS  crossings    9 of 9 items passed, 128 s
-   PASS  grid         7 of 7 items passed, 179 s
-   PASS  antenna      1 of 1 items passed, 221 s
-   PASS  bench        16 of 16 items passed, 222 s
-   PASS  placement    4 of 4 items passed, 227 s
-   PASS  power        4 of 4 items passed, 263 s
-   PASS  coverage     3 of 3 items passed, 272 s
-   PASS  rtl          6 of 6 items passed, 275 s
-   PASS  macros       11 of 11 items passed, 290 s
-   PASS  parasitics   3 of 3 items passed, 376 s
-   PASS  electrical   19 of 19 items passed, 378 s
-   PASS  slack        45 of 45 items passed, 380 s
-   PASS  corners      12 of 12 items passed, 380 s
-   PASS  routing      6 of 6 items passed, 389 s
-   PASS  gatesim      24 of 24 items passed, 400 s
-   PASS  clocks       16 of 16 items passed, 432 s
-   PASS  constrained  19 of 19 items passed, 434 s
-   PASS  exceptions   3 of 3 items passed, 435 s
-   PASS  sdc          23 of 23 items passed, 436 s
-   PASS  ir           2 of 2 items passed, 452 s
-   PASS  lvs          11 of 11 items passed, 795 s
-   PASS  mutants      2 of 2 items passed, 864 s
-   PASS  drc          3 of 3 items passed, 1209 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 23 s
+   PASS  crossings    9 of 9 items passed, 80 s
+   PASS  placement    4 of 4 items passed, 83 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  rtl          6 of 6 items passed, 118 s
+   PASS  antenna      1 of 1 items passed, 137 s
+   PASS  bench        16 of 16 items passed, 167 s
+   PASS  macros       11 of 11 items passed, 220 s
+   PASS  parasitics   3 of 3 items passed, 223 s
+   PASS  corners      12 of 12 items passed, 244 s
+   PASS  electrical   19 of 19 items passed, 245 s
+   PASS  slack        45 of 45 items passed, 245 s
+   PASS  power        4 of 4 items passed, 249 s
+   PASS  clocks       16 of 16 items passed, 288 s
+   PASS  constrained  19 of 19 items passed, 288 s
+   PASS  sdc          23 of 23 items passed, 289 s
+   PASS  exceptions   3 of 3 items passed, 289 s
+   PASS  routing      6 of 6 items passed, 302 s
+   PASS  coverage     3 of 3 items passed, 304 s
+   PASS  ir           2 of 2 items passed, 321 s
+   PASS  gatesim      24 of 24 items passed, 332 s
+   PASS  lvs          11 of 11 items passed, 520 s
+   PASS  mutants      2 of 2 items passed, 682 s
+   PASS  drc          3 of 3 items passed, 825 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        8 of 8 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS inola_cgra: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-3. Under the release bars
-=========================
+3. The project's steps
+======================
 
-``signoff run --release -j 6`` on each level, on the layouts and build of
-the same ``make signoff``, into folders of their own
-(``build/signoff-release/LEVEL``): the failing and open lines and the last
-line of each run, made in the same clone at 823685f.
+The summary that ``make signoff`` printed at its end.
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
+   step                       result      time  last line of the log
+   flow cgra_cluster          passed      52 s  make[1]: Leaving directory '/work/final'
+   abstract cgra_cluster      passed       9 s  make[1]: Leaving directory '/work/final'
+   flow inola_cgra            passed     446 s  make[1]: Leaving directory '/work/final'
+   extraction                 passed       9 s  make[1]: Leaving directory '/work/final'
+   sign-off cgra_cluster      passed     360 s  SIGNOFF PASS cgra_cluster: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, recor
+   sign-off inola_cgra        passed     827 s  SIGNOFF PASS inola_cgra: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat timing                passed      21 s  bus slack: passed
+   scan shift                 passed       2 s  scan shift: 2 passed, 0 failed, 0 open
+   four-state reset           passed       1 s  four-state reset: 4 passed, 0 failed, 0 open
+   reset copies               passed      19 s  reset copies: 1 passed, 0 failed, 0 open
+   netlist bench              passed      24 s  netlist bench: 29 passed, 0 failed, 0 open
+   equivalence cgra_cluster   passed       8 s  equiv cgra_cluster: PASS, equal to the RTL in 8 s
+   equivalence inola_cgra     passed       6 s  equiv inola_cgra: PASS, equal to the RTL in 5 s
+   floorplan cgra_cluster     passed       2 s  floorplan cgra_cluster: 20 passed, 0 failed, 0 open
+   floorplan inola_cgra       passed       5 s  floorplan inola_cgra: 24 passed, 0 failed, 0 open
+   cluster utilization        passed       3 s  utilization placement: 2 passed, 0 failed, 0 open
+
+4. Under the release bars
+=========================
+
+``signoff run --release`` on each level, on the same layouts, with the
+figures compared with those that the run above recorded.
+
+4.1 cgra_cluster
+----------------
+
+.. code-block:: text
+
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 8 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 4 s
    N/A   macros       the layout holds no macro
-   PASS  structure    7 of 7 items passed, 25 s
-   PASS  placement    4 of 4 items passed, 53 s
-   PASS  equiv        5 of 5 items passed, 72 s
-   PASS  crossings    6 of 6 items passed, 83 s
-   PASS  antenna      1 of 1 items passed, 86 s
-   PASS  grid         7 of 7 items passed, 90 s
-   PASS  parasitics   3 of 3 items passed, 123 s
-   PASS  electrical   13 of 13 items passed, 124 s
-   PASS  corners      12 of 12 items passed, 125 s
-   PASS  slack        42 of 42 items passed, 125 s
-   PASS  coverage     3 of 3 items passed, 173 s
-   PASS  bench        16 of 16 items passed, 173 s
-   PASS  routing      6 of 6 items passed, 206 s
-   PASS  clocks       16 of 16 items passed, 252 s
-   PASS  exceptions   3 of 3 items passed, 252 s
-   PASS  constrained  19 of 19 items passed, 252 s
-   PASS  sdc          23 of 23 items passed, 253 s
-   PASS  power        4 of 4 items passed, 395 s
-   PASS  rtl          6 of 6 items passed, 403 s
-   PASS  ir           2 of 2 items passed, 435 s
-   PASS  gatesim      24 of 24 items passed, 448 s
-   PASS  lvs          9 of 9 items passed, 512 s
-   PASS  drc          3 of 3 items passed, 555 s
-   PASS  mutants      2 of 2 items passed, 568 s
+   PASS  structure    7 of 7 items passed, 15 s
+   PASS  grid         7 of 7 items passed, 19 s
+   PASS  placement    4 of 4 items passed, 24 s
+   PASS  equiv        5 of 5 items passed, 36 s
+   PASS  antenna      1 of 1 items passed, 45 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  parasitics   3 of 3 items passed, 69 s
+   PASS  corners      12 of 12 items passed, 70 s
+   PASS  electrical   13 of 13 items passed, 70 s
+   PASS  slack        42 of 42 items passed, 71 s
+   PASS  crossings    6 of 6 items passed, 77 s
+   PASS  coverage     3 of 3 items passed, 170 s
+   PASS  routing      6 of 6 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 210 s
+   PASS  constrained  19 of 19 items passed, 210 s
+   PASS  exceptions   3 of 3 items passed, 210 s
+   PASS  sdc          23 of 23 items passed, 210 s
+   PASS  power        4 of 4 items passed, 216 s
+   PASS  bench        16 of 16 items passed, 228 s
+   PASS  ir           2 of 2 items passed, 260 s
+   PASS  lvs          9 of 9 items passed, 261 s
+   PASS  gatesim      24 of 24 items passed, 283 s
+   PASS  drc          3 of 3 items passed, 308 s
+   PASS  mutants      2 of 2 items passed, 370 s
+   PASS  rtl          6 of 6 items passed, 396 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS cgra_cluster: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
+4.2 inola_cgra
+--------------
+
+.. code-block:: text
+
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 4 s
-   PASS  design       14 of 14 items passed, 8 s
-   PASS  structure    7 of 7 items passed, 21 s
-   PASS  equiv        6 of 6 items passed, 30 s
-   PASS  crossings    9 of 9 items passed, 100 s
-   PASS  bench        16 of 16 items passed, 130 s
-   PASS  rtl          6 of 6 items passed, 135 s
-   PASS  placement    4 of 4 items passed, 140 s
-   PASS  grid         7 of 7 items passed, 146 s
-   PASS  antenna      1 of 1 items passed, 177 s
-   PASS  coverage     3 of 3 items passed, 217 s
-   PASS  parasitics   3 of 3 items passed, 269 s
-   PASS  electrical   19 of 19 items passed, 273 s
-   PASS  slack        45 of 45 items passed, 273 s
-   PASS  corners      12 of 12 items passed, 274 s
-   PASS  macros       11 of 11 items passed, 340 s
-   PASS  clocks       16 of 16 items passed, 341 s
-   PASS  constrained  19 of 19 items passed, 345 s
-   PASS  gatesim      24 of 24 items passed, 377 s
-   PASS  exceptions   3 of 3 items passed, 380 s
-   PASS  sdc          23 of 23 items passed, 380 s
-   PASS  routing      6 of 6 items passed, 387 s
-   PASS  power        4 of 4 items passed, 388 s
-   PASS  ir           2 of 2 items passed, 479 s
-   PASS  lvs          11 of 11 items passed, 782 s
-   PASS  mutants      2 of 2 items passed, 859 s
-   PASS  drc          3 of 3 items passed, 1214 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  bench        16 of 16 items passed, 77 s
+   PASS  crossings    9 of 9 items passed, 88 s
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  rtl          6 of 6 items passed, 116 s
+   PASS  parasitics   3 of 3 items passed, 121 s
+   PASS  electrical   19 of 19 items passed, 124 s
+   PASS  corners      12 of 12 items passed, 124 s
+   PASS  slack        45 of 45 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 167 s
+   PASS  clocks       16 of 16 items passed, 179 s
+   PASS  constrained  19 of 19 items passed, 179 s
+   PASS  sdc          23 of 23 items passed, 179 s
+   PASS  exceptions   3 of 3 items passed, 180 s
+   PASS  macros       11 of 11 items passed, 205 s
+   PASS  power        4 of 4 items passed, 223 s
+   PASS  gatesim      24 of 24 items passed, 243 s
+   PASS  routing      6 of 6 items passed, 267 s
+   PASS  ir           2 of 2 items passed, 267 s
+   PASS  lvs          11 of 11 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 546 s
+   PASS  drc          3 of 3 items passed, 685 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        8 of 8 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS inola_cgra: 31 passed; not applicable: frozen, rebuilt, faults
-
-4. The ECO of release 1.5
-=========================
-
-The verdict lines of the sign-off runs of the ECO'd levels in ``make
-signoff THREADS=8 SIGNOFF_JOBS=6``, run from a clean clone of commit
-41b12f5 in a shell with only ``PATH`` and ``HOME`` set, which rebuilt the
-frozen levels from nothing, signed them off (SIGNOFF PASS at both, with
-the same figures as release 1.4's record), ran the ECO and signed off the
-ECO'd levels; every project step passed (run record of the keep ECO).
-
-4.1 cgra_cluster_eco
---------------------
-
-.. code-block:: text
-
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 5 s
-   N/A   macros       the layout holds no macro
-   PASS  structure    7 of 7 items passed, 18 s
-   PASS  grid         7 of 7 items passed, 21 s
-   PASS  placement    4 of 4 items passed, 53 s
-   PASS  bench        16 of 16 items passed, 54 s
-   PASS  antenna      1 of 1 items passed, 54 s
-   PASS  coverage     3 of 3 items passed, 61 s
-   PASS  equiv        5 of 5 items passed, 68 s
-   PASS  parasitics   3 of 3 items passed, 70 s
-   PASS  crossings    6 of 6 items passed, 70 s
-   PASS  corners      12 of 12 items passed, 73 s
-   PASS  electrical   13 of 13 items passed, 73 s
-   PASS  slack        42 of 42 items passed, 74 s
-   PASS  frozen       7 of 7 items passed, 96 s
-   PASS  constrained  19 of 19 items passed, 112 s
-   PASS  clocks       16 of 16 items passed, 112 s
-   PASS  exceptions   3 of 3 items passed, 112 s
-   PASS  sdc          23 of 23 items passed, 113 s
-   PASS  routing      6 of 6 items passed, 128 s
-   PASS  lvs          9 of 9 items passed, 205 s
-   PASS  power        4 of 4 items passed, 210 s
-   PASS  ir           2 of 2 items passed, 232 s
-   PASS  gatesim      24 of 24 items passed, 241 s
-   PASS  drc          3 of 3 items passed, 302 s
-   PASS  mutants      2 of 2 items passed, 332 s
-   PASS  rtl          6 of 6 items passed, 349 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        5 of 5 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   PASS  record       22 of 22 items passed, 0 s
-   SIGNOFF PASS cgra_cluster_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
-
-4.2 inola_cgra_eco
-------------------
-
-.. code-block:: text
-
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 2 s
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  structure    7 of 7 items passed, 12 s
-   PASS  frozen       4 of 4 items passed, 19 s
-   PASS  equiv        6 of 6 items passed, 20 s
-   PASS  crossings    9 of 9 items passed, 51 s
-   PASS  antenna      1 of 1 items passed, 102 s
-   PASS  bench        16 of 16 items passed, 102 s
-   PASS  grid         7 of 7 items passed, 109 s
-   PASS  parasitics   3 of 3 items passed, 125 s
-   PASS  electrical   19 of 19 items passed, 126 s
-   PASS  corners      12 of 12 items passed, 126 s
-   PASS  slack        45 of 45 items passed, 126 s
-   PASS  placement    4 of 4 items passed, 128 s
-   PASS  rtl          6 of 6 items passed, 134 s
-   PASS  power        4 of 4 items passed, 140 s
-   PASS  constrained  19 of 19 items passed, 202 s
-   PASS  clocks       16 of 16 items passed, 202 s
-   PASS  sdc          23 of 23 items passed, 203 s
-   PASS  exceptions   3 of 3 items passed, 204 s
-   PASS  macros       11 of 11 items passed, 214 s
-   PASS  gatesim      24 of 24 items passed, 216 s
-   PASS  coverage     3 of 3 items passed, 217 s
-   PASS  routing      6 of 6 items passed, 221 s
-   PASS  ir           2 of 2 items passed, 225 s
-   PASS  lvs          11 of 11 items passed, 370 s
-   PASS  mutants      2 of 2 items passed, 478 s
-   PASS  drc          3 of 3 items passed, 570 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        11 of 11 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   PASS  record       22 of 22 items passed, 0 s
-   SIGNOFF PASS inola_cgra_eco: 32 passed; not applicable: rebuilt, faults
-
-4.3 Under the release bars
---------------------------
-
-``signoff run --release -j 6`` on each ECO'd level, on the layouts and
-build of the same ``make signoff`` at 41b12f5, into folders of their own
-(``build/signoff-release/LEVEL``): the failing and open lines and the last
-line of each run. The release bars leave out the keep bench, an extra
-bench, which the netlist bench of the same ``make signoff`` ran on the
-ECO'd final netlists (23 checks passed).
-
-.. code-block:: text
-
-   SIGNOFF PASS cgra_cluster_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
-   SIGNOFF PASS inola_cgra_eco: 32 passed; not applicable: rebuilt, faults
