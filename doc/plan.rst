@@ -513,11 +513,11 @@ set.
 * A configuration of own-register values is written into the shadow
   registers, and the values stay pending until the next release copies them.
   The manager issues no release while it loads own-register values, so
-  every PE takes them at one release.
-  While values are pending, a later configuration of own-register values
-  waits for that release if a loaded slot waits. If none waits, no release
-  can copy the pending values before the next configuration of contexts is
-  loaded, so the later configuration is loaded at once and writes over them.
+  every PE takes them at one release. While values are pending, a later
+  configuration of own-register values waits for that release if a loaded
+  slot waits. If none waits, no release can copy the pending values before
+  the next configuration of contexts is loaded, so the later configuration
+  is loaded at once and writes over them.
 
 The manager issues a release when a loaded slot waits and either no slot is
 active yet, or the active configuration's event count has been reached. An
