@@ -46,6 +46,7 @@ and its cases are those of release 1.4. ``make signoff`` on a clean clone
 of commit b0a146e, in a shell with only ``PATH`` and ``HOME`` set, gave
 SIGNOFF PASS at ``cgra_cluster`` and at ``inola_cgra``, and every project
 step passed. ``signoff run --release`` then gave SIGNOFF PASS at both levels on the same layouts. The release bars leave the extra benches out; the project's netlist bench ran every run of them on the final netlists in the same ``make signoff``, 29 runs in all passing.
+CI on a clean clone of ed870ba passed its 24 steps in 1110 s.
 
 1.6.2 Figures and runs
 ----------------------

@@ -138,7 +138,8 @@ c931d94    top         With the sample stages held beside the core reset's
 of b0a146e, in a shell with only ``PATH`` and ``HOME`` set, rebuilt both
 levels and gave SIGNOFF PASS at both, and every project step passed,
 the reset copy check and the netlist bench's 29 runs among them. The
-figures went into ``runs/signoff.csv``. ``signoff run --release`` on the same layouts then gave SIGNOFF PASS at both levels (29 and 31 checks).
+figures went into ``runs/signoff.csv``. ``signoff run --release`` on the same layouts then gave SIGNOFF PASS at both levels (29 and 31 checks),
+and CI on a clean clone of ed870ba passed its 24 steps in 1110 s.
 
 ::
 
