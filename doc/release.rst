@@ -41,8 +41,8 @@ again from one RTL, which also holds the ``keep`` bit of release 1.5
   pending write of C, the links that leave the array, forwarding when A
   is not a link, ``BANK_WAITS`` and ``MGR_STATE`` bits 10:6.
 
-The outline, pins, layers, power pins, port budgets and the locked bench
-and its cases are those of release 1.4. ``make signoff`` on a clean clone
+The release is commit 1764b9d. The outline, pins, layers, power pins, port
+budgets and the locked bench and its cases are those of release 1.4. ``make signoff`` on a clean clone
 of commit b0a146e, in a shell with only ``PATH`` and ``HOME`` set, gave
 SIGNOFF PASS at ``cgra_cluster`` and at ``inola_cgra``, and every project
 step passed. ``signoff run --release`` then gave SIGNOFF PASS at both levels on the same layouts. The release bars leave the extra benches out; the project's netlist bench ran every run of them on the final netlists in the same ``make signoff``, 29 runs in all passing.
